@@ -1,0 +1,436 @@
+=========================
+Luque-ARS Interface
+=========================
+
+1. Overview
+===========
+
+Luque-ARS keeps the state of 2,048 command tags, aborts the commands that a host
+request names, fences the flash channels that those commands use, and posts every
+completion to its owner host port. This document gives everything that is seen at
+the ports and registers of the level ``luque_ars``. Internal structure is in the
+Luque-ARS Specification.
+
+Every link is a valid/ready link. A transfer takes place on a rising edge of its
+clock where valid and ready are both high. A valid output stays high, with its data
+unchanged, until it is transferred. Every link except ``cfg_`` is clocked by
+``clk_core``.
+
+2. Clocks and Resets
+====================
+
+2.1 Clocks
+----------
+
+The block has one clock input. The configuration clock is made inside the block, as
+the table below gives.
+
+=============  ============================  ===========  ===============================
+Clock          Source                        Period       Used by
+=============  ============================  ===========  ===============================
+``clk_core``   input port                    1.176 ns     every link but ``cfg_``
+``clk_cfg``    ``clk_core`` divided by two   2.352 ns     ``cfg_`` (AXI4-Lite), registers
+=============  ============================  ===========  ===============================
+
+``clk_cfg`` rises on every second rising edge of ``clk_core``. The output
+``cfg_phase`` is a ``clk_cfg`` register that toggles on every ``clk_cfg`` rising
+edge, so the master of the ``cfg_`` link finds the ``clk_cfg`` edges as the
+``clk_core`` rising edges after which ``cfg_phase`` changes. The master must change
+its ``cfg_`` outputs only just after such an edge. While both resets are asserted
+``clk_cfg`` runs at the ``clk_core`` rate.
+
+2.2 Resets
+----------
+
+The two resets are active low and are taken as asynchronous inputs.
+
+=============  =====================  ===============================================
+Port           Domain                 Clears
+=============  =====================  ===============================================
+``rst_core_n`` ``clk_core`` logic     tag table, abort flags, queues, fences, buffer
+``rst_cfg_n``  ``clk_cfg`` logic      registers and counters (section 6)
+=============  =====================  ===============================================
+
+A reset of one domain alone is synchronized in both directions by two registers of
+that domain. It takes effect on the second rising edge of the domain's clock after
+the reset input falls, and it ends on the second rising edge after the input rises.
+From the edge where it takes effect, every ready and valid output of that domain's
+links is low, and ``cfg_phase`` is held low while the configuration domain is in
+reset.
+
+When both reset inputs are low together (power-on), both domains enter reset at
+once, without a clock edge, and every ready and valid output of the block is low
+from that moment. The power-on state ends as each input rises, as above.
+
+After the core reset ends, the block writes an empty entry to each of the 2,048
+tags, which takes 256 cycles plus a few cycles of latency. Only then do the core
+links become ready. ``STATUS.CORE_READY`` shows the end of this step. A testbench
+must not rely on the exact count. A ``clk_core`` link is first ready at most 300
+cycles after the core reset ends.
+
+What a reset of each domain alone does is given below.
+
+* Core reset alone: every tag becomes empty, every abort flag is cleared, requests,
+  events and completions that were accepted but not finished are discarded, the
+  completion buffer is emptied without posting, and fences not yet acknowledged are
+  forgotten. The fence epoch advances by one (modulo 4), so acknowledgments of
+  fences sent before the reset are dropped and counted (section 5.3). Registers and
+  counters keep their values, and the ``cfg_`` link keeps working.
+* Configuration reset alone: the registers return to their reset values and the
+  counters to zero. An AXI4-Lite transaction in progress is abandoned, with no
+  response. The core keeps running and keeps every tag, fence and completion.
+* Both resets together: both of the above, and the epoch returns to 0.
+
+3. Ports
+========
+
+The ports are listed below by interface. Directions are seen from the block.
+
+=====================  =====  =====  ================================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ================================================
+``clk_core``           in     1      core clock
+``rst_core_n``         in     1      core reset, active low
+``rst_cfg_n``          in     1      configuration reset, active low
+``hp0_req_valid``      in     1      host port 0 request
+``hp0_req_ready``      out    1
+``hp0_req_data``       in     64     request (section 4.1)
+``hp0_cpl_valid``      out    1      host port 0 completion
+``hp0_cpl_ready``      in     1
+``hp0_cpl_data``       out    128    NVMe completion entry (section 4.5)
+``hp1_req_*``                        as ``hp0_req_*``, for host port 1
+``hp1_cpl_*``                        as ``hp0_cpl_*``, for host port 1
+``ev_fetch_valid``     in     1      fetch-stage event
+``ev_fetch_ready``     out    1
+``ev_fetch_data``      in     64     event (section 4.2)
+``ev_flash_*``                       as ``ev_fetch_*``, flash-stage event
+``ev_xfer_*``                        as ``ev_fetch_*``, transfer-stage event
+``cin_valid``          in     1      finished completion from the transfer stage
+``cin_ready``          out    1
+``cin_data``           in     128    completion with its tag (section 4.4)
+``fn_req_valid``       out    1      fence to the channel sequencers
+``fn_req_ready``       in     1
+``fn_req_data``        out    32     fence (section 4.3)
+``fn_ack_valid``       in     1      fence acknowledgment
+``fn_ack_ready``       out    1
+``fn_ack_data``        in     32     acknowledgment (section 4.3)
+``cfg_awvalid``        in     1      AXI4-Lite write address
+``cfg_awready``        out    1
+``cfg_awaddr``         in     12
+``cfg_awprot``         in     3      not used
+``cfg_wvalid``         in     1      AXI4-Lite write data
+``cfg_wready``         out    1
+``cfg_wdata``          in     32
+``cfg_wstrb``          in     4
+``cfg_bvalid``         out    1      AXI4-Lite write response
+``cfg_bready``         in     1
+``cfg_bresp``          out    2
+``cfg_arvalid``        in     1      AXI4-Lite read address
+``cfg_arready``        out    1
+``cfg_araddr``         in     12
+``cfg_arprot``         in     3      not used
+``cfg_rvalid``         out    1      AXI4-Lite read data
+``cfg_rready``         in     1
+``cfg_rdata``          out    32
+``cfg_rresp``          out    2
+``cfg_phase``          out    1      ``clk_cfg`` phase (section 2.1)
+``scan_en``            in     1      scan shift enable, 0 in functional use
+``test_mode``          in     1      test mode, 0 in functional use
+``scan_in``            in     16     scan chain inputs
+``scan_out``           out    16     scan chain outputs
+=====================  =====  =====  ================================================
+
+In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored.
+In the RTL ``scan_out`` is 0. The chains are added after synthesis.
+
+4. Link Encodings
+=================
+
+A tag is 11 bits (0 to 2,047). A field marked reserved is 0 on outputs and is
+ignored on inputs.
+
+4.1 Host Requests
+-----------------
+
+Each host port sends requests on ``hpN_req_data``. The fields are the following.
+
+=========  =======  ==============================================================
+Bits       Field    Use
+=========  =======  ==============================================================
+63:60      op       1 abort by tag, 2 abort by ID, 3 controller reset, 4 preempt
+59:49      --       reserved
+48         target   preempt: the host port whose commands are aborted
+47:38      nsid     preempt: namespace index
+37:22      cid      abort by tag, abort by ID: command ID
+21:12      sqid     abort by tag, abort by ID: submission queue ID
+11         --       reserved
+10:0       tag      abort by tag: the command's tag
+=========  =======  ==============================================================
+
+A command matches a request when its tag entry is live (fetched and not yet
+completed) and its fields agree, as the table below gives. Port N is the port that
+sent the request.
+
+===================  ============================================  =============
+Request              A live command matches when                   Method
+===================  ============================================  =============
+abort by tag         its tag, owner N, sqid and cid agree          direct
+abort by ID          owner N, sqid and cid agree                   sweep
+controller reset     owner N                                       sweep
+preempt              owner ``target`` and nsid agree               sweep
+===================  ============================================  =============
+
+Every matching command that is not already aborted is aborted (section 5.2). An
+abort by tag that finds no such command, and any request with another op code, is
+dropped and counted in ``DROPPED_REQUESTS``. A sweep visits every tag, and one sweep
+runs at a time. Later sweep requests of either port wait, and a port's requests are
+taken in the order in which it sent them. A controller reset also starts dropping
+completions for port N (section 5.4).
+
+4.2 Events
+----------
+
+The fetch, flash and transfer stages report progress on ``ev_fetch_``,
+``ev_flash_`` and ``ev_xfer_``. All three share the layout below.
+
+=========  =======  ==============================================================
+Bits       Field    Use
+=========  =======  ==============================================================
+63:60      code     event code, per link (table below)
+59:48      --       reserved
+47:38      nsid     fetch: namespace index
+37:22      cid      fetch: command ID
+21:12      sqid     fetch: submission queue ID
+11         owner    fetch: the host port that submitted the command
+10:0       tag      the command's tag
+=========  =======  ==============================================================
+
+On ``ev_flash_`` bits 27:12 are the channel mask instead of ``sqid`` and ``cid``
+(bit 12 is channel 0). The codes are the following.
+
+=============  ======  ======================  ====================================
+Link           Code    Name                    Effect on the tag entry
+=============  ======  ======================  ====================================
+``ev_fetch_``  1       command fetched         creates a live entry in stage FETCH
+``ev_flash_``  1       channels started        adds the mask, stage becomes FLASH
+``ev_flash_``  2       channels finished       removes the mask
+``ev_xfer_``   1       transfer started        stage becomes TRANSFER
+=============  ======  ======================  ====================================
+
+A fetch event for a tag whose entry is live is dropped and counted in
+``TAG_CONFLICTS``. Any other event for a tag that is not live, and any event with
+another code, is dropped and counted in ``DROPPED_EVENTS``. An aborted command stays
+live until the block makes its completion, so its events still apply. The stage
+codes are FETCH 0, FLASH 1 and TRANSFER 2. Stage FLASH is not set back by a
+transfer event, and the stage only moves forward.
+
+4.3 Fences and Acknowledgments
+------------------------------
+
+The block sends one or more fences for each aborted command on ``fn_req_``. Each
+channel sequencer named in a fence stops the command and then acknowledges once on
+``fn_ack_``.
+
+=========  =======  ==============================================================
+Bits       Field    Use
+=========  =======  ==============================================================
+31:30      epoch    fence epoch (section 2.2); the acknowledgment returns it
+29         --       reserved
+28:27      stage    the command's stage when the fence was made
+26:16      tag      the command's tag
+15:0       mask     fence: channels to stop (bit 0 is channel 0)
+3:0        channel  acknowledgment: the channel that acknowledges
+=========  =======  ==============================================================
+
+Bits 15:4 of an acknowledgment and bits 28:27 are reserved there. The rules for
+fences are these.
+
+* A fence names every channel in the command's mask. Where the mask is empty, the
+  fence names all 16 channels, because the command may still reach a channel.
+* After the fences of a command are all acknowledged, the block sends a further
+  fence for every channel that the command gained since (a channel started after the
+  abort) and waits for it too. Only then is the command's completion made.
+* An acknowledgment whose epoch differs from the current one, or that names a tag
+  and channel with no fence outstanding, is dropped and counted in ``STALE_ACKS``.
+* ``fn_ack_ready`` is high whenever the core is out of reset and initialized. It
+  never waits for ``fn_req_ready`` or for any other link.
+
+4.4 Completions from the Transfer Stage
+---------------------------------------
+
+``cin_data`` holds a 16-byte NVMe completion entry with the command's tag in the
+reserved double word 1.
+
+=========  =======  ==============================================================
+Bits       Field    Use
+=========  =======  ==============================================================
+127:113    status   NVMe status field
+112        --       phase (ignored; the host interface sets it)
+111:96     cid      command ID
+95:80      sqid     submission queue ID
+79:64      --       SQ head (ignored; the host interface sets it)
+63:43      --       reserved
+42:32      tag      the command's tag
+31:0       dw0      command-specific double word 0
+=========  =======  ==============================================================
+
+The completion of a live, unaborted command is posted to the command's owner port,
+and the tag entry becomes empty. The completion of an aborted command is dropped
+silently, since the block makes that command's completion itself. A completion for a
+tag that is not live is dropped and counted in ``DROPPED_LOOKUPS``.
+
+4.5 Completions to the Hosts
+----------------------------
+
+``hpN_cpl_data`` has the layout of section 4.4, with bits 79:32 and bit 112 set to 0.
+A completion from the transfer stage keeps its status, cid, sqid and dw0. A
+completion that the block makes for an aborted command has dw0 0, the command's
+sqid and cid from its fetch event, and status ``0x0007`` (status code type 0,
+status code 07h, Command Abort Requested), whatever the request that aborted it.
+
+The block posts both ports' completions from one buffer of 256 entries, in one
+order. A completion joins that order when the block has resolved it (for the
+transfer stage's completions, when its tag has been looked up). A completion waiting
+for a stalled port holds the buffer. ``cin_ready`` falls while the buffer has eight
+free entries or fewer.
+
+5. Behaviour
+============
+
+5.1 Tag Life
+------------
+
+A tag entry is empty after reset. A fetch event makes it live, with owner, sqid, cid,
+nsid, stage FETCH and an empty channel mask, and clears any abort of an earlier
+command on that tag. Flash and transfer events change the mask and stage. The entry
+becomes empty again when the command's completion is posted or dropped, or when the
+block makes its completion after an abort.
+
+5.2 Aborts
+----------
+
+An abort marks the command aborted and sends its fences (section 4.3). When all of
+its fences are acknowledged, the block makes the command's completion (section 4.5)
+and posts it, unless it is dropped by a controller reset (section 5.4). Each
+command is aborted at most once, however many requests match it. The number of
+aborted commands is counted in ``ABORTED_TAGS``.
+
+An abort by tag, with no other request, event, sweep or fence waiting, transfers its
+fence at most 6 ``clk_core`` rising edges after the edge that transferred the request
+(``fn_req_ready`` held high). A sweep reads all 2,048 tags in 512 cycles and sets
+``STATUS.SWEEP_BUSY`` from its start until its end. It does not pause for fences:
+where the fence queue is full, a matched command's fence is sent later.
+
+A sweep also aborts every matching command whose fetch event is accepted after the
+request and before the sweep ends, and the sweep ends only after every event
+accepted before its last tag was read has been applied. A command whose fetch event
+is accepted after ``STATUS.SWEEP_BUSY`` has fallen is not aborted by that sweep.
+
+5.3 Fence Epoch
+---------------
+
+Every fence carries the current 2-bit epoch (``STATUS.EPOCH``). The epoch advances
+at each core reset alone and returns to 0 when both resets are asserted together.
+Acknowledgments of another epoch are dropped and counted, so a late acknowledgment of
+a fence sent before a core reset cannot clear a fence of a command that reuses the
+tag.
+
+5.4 Controller Reset
+--------------------
+
+A controller reset from port N aborts every live command of port N. From the moment
+the request is accepted, no completion is posted to port N for a command that was
+fetched before the reset's sweep ends. The completion already presented on
+``hpN_cpl_`` when the request is accepted stays presented until it is transferred.
+Commands fetched after ``STATUS.SWEEP_BUSY`` has fallen complete normally.
+``STATUS.DROP_P0`` and ``STATUS.DROP_P1`` show the window from the request to the end
+of its sweep.
+
+5.5 Where Requests Meet
+-----------------------
+
+The table below gives the outcome wherever two requests can meet on one tag,
+register or resource.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+updates for one tag on different links     applied in the order in which the links accepted
+                                           them; within one edge the order is ``ev_fetch_``,
+                                           ``ev_flash_``, ``ev_xfer_``, ``cin_``, ``hp0_req_``,
+                                           ``hp1_req_``
+two ports abort one tag                    only a request of the owner port can match; the
+                                           other is dropped and counted
+one port aborts one tag twice              the command is aborted once; the second request is
+                                           dropped and counted
+abort by tag against the tag's completion  in link order (first row): the completion first
+                                           posts it and drops the abort; the abort first
+                                           aborts it and drops the transfer stage's completion
+abort by tag against a sweep that matches  the command is aborted once, with one completion
+event against a running sweep              section 5.2; a command fetched while the sweep runs
+                                           is aborted if it matches
+completion against a running sweep         order free: the command is either posted normally
+                                           or aborted, never both, and has one completion
+channel started after the abort            fenced before the command's completion (4.3)
+acknowledgment against completion          the completion is made only after the last
+                                           acknowledgment
+tag reused after its completion            the new command starts with no abort; a late
+                                           acknowledgment of the old one is counted as stale
+AXI write and read of one register         in the same ``clk_cfg`` cycle the read returns the
+                                           old value
+any request against a reset                section 2.2: work not finished is discarded, and
+                                           no link is ready while its logic is in reset
+=========================================  ====================================================
+
+6. Registers
+============
+
+The registers sit on the 32-bit AXI4-Lite slave ``cfg_``, clocked by ``clk_cfg``.
+Addresses are byte addresses, and bits 1:0 of an address are ignored. The slave
+takes one write and one read at a time. The write address and data may come in
+either order or together, and the response follows both. An access to an address
+that is not listed gets ``SLVERR`` (2), and its read data is 0. A write to a
+read-only register is ignored with ``OKAY`` (0). ``cfg_wstrb`` selects the bytes that
+a write changes, and a write of any data to a counter clears it. The map is given
+below.
+
+=======  ====================  ======  ===========  ======================================
+Offset   Name                  Access  Reset        Contents
+=======  ====================  ======  ===========  ======================================
+0x000    ``ID``                RO      0x4C415253   block identifier
+0x004    ``CTRL``              RW      0x00000003   bit 0 ``HP0_EN``, bit 1 ``HP1_EN``
+0x008    ``STATUS``            RO      --           bit 0 ``CORE_READY``, bit 1
+                                                    ``SWEEP_BUSY``, bits 3:2 ``EPOCH``,
+                                                    bit 4 ``DROP_P0``, bit 5 ``DROP_P1``
+0x00C    ``SCRATCH``           RW      0x00000000   free for software
+0x010    ``STALE_ACKS``        RC      0            acknowledgments dropped (4.3)
+0x014    ``DROPPED_EVENTS``    RC      0            events dropped (4.2)
+0x018    ``DROPPED_LOOKUPS``   RC      0            transfer completions for empty tags
+0x01C    ``TAG_CONFLICTS``     RC      0            fetch events for live tags
+0x020    ``ABORTED_TAGS``      RC      0            commands aborted
+0x024    ``SWEEPS``            RC      0            sweeps finished
+0x028    ``SWEEP_CYCLES``      RO      0            cycles of the last sweep's tag reads
+0x02C    ``DROPPED_REQUESTS``  RC      0            requests dropped (4.1)
+=======  ====================  ======  ===========  ======================================
+
+RC marks a counter. Counters are 16 bits wide in bits 15:0 and stop at 0xFFFF.
+Counters and ``SWEEP_CYCLES`` belong to the configuration domain: a core reset
+leaves them, and a configuration reset clears them. ``SWEEP_CYCLES`` counts
+``clk_core`` cycles from the first tag read of a sweep to its last one, inclusive,
+and is 512 for a sweep that never pauses. While ``HPn_EN`` is 0, ``hpN_req_ready``
+is low. Completions are still posted to that port.
+
+7. Figures
+==========
+
+The testbench prints three figures, each on a line ``FIGURE NAME value``.
+
+================  ==========  ========================================================
+Figure            Limit       Measured as
+================  ==========  ========================================================
+``sweep_cycles``  at most 512 ``SWEEP_CYCLES`` after the workload's preempt sweep
+``event_rate``    at least 1  events accepted on the three event links per ``clk_core``
+                              cycle while that sweep runs
+``abort_cycles``  at most 6   rising edges from the request's transfer to its fence's
+                              transfer, for an abort by tag in a quiet block
+================  ==========  ========================================================
