@@ -44,12 +44,12 @@ its ``cfg_`` outputs only just after such an edge. While both resets are asserte
 
 The two resets are active low and are taken as asynchronous inputs.
 
-=============  =====================  ===============================================
-Port           Domain                 Clears
-=============  =====================  ===============================================
-``rst_core_n`` ``clk_core`` logic     tag table, abort flags, queues, fences, buffer
-``rst_cfg_n``  ``clk_cfg`` logic      registers and counters (section 6)
-=============  =====================  ===============================================
+==============  =====================  ===============================================
+Port            Domain                 Clears
+==============  =====================  ===============================================
+``rst_core_n``  ``clk_core`` logic     tag table, abort flags, queues, fences, buffer
+``rst_cfg_n``   ``clk_cfg`` logic      registers and counters (section 6)
+==============  =====================  ===============================================
 
 A reset of one domain alone is synchronized in both directions by two registers of
 that domain. It takes effect on the second rising edge of the domain's clock after
@@ -322,7 +322,7 @@ fence at most 6 ``clk_core`` rising edges after the edge that transferred the re
 where the fence queue is full, a matched command's fence is sent later.
 
 A sweep also aborts every matching command whose fetch event is accepted after the
-request and before the sweep ends, and the sweep ends only after every event
+request and before the sweep ends, and the sweep ends only after every fetch event
 accepted before its last tag was read has been applied. A command whose fetch event
 is accepted after ``STATUS.SWEEP_BUSY`` has fallen is not aborted by that sweep.
 
@@ -425,12 +425,12 @@ is low. Completions are still posted to that port.
 
 The testbench prints three figures, each on a line ``FIGURE NAME value``.
 
-================  ==========  ========================================================
-Figure            Limit       Measured as
-================  ==========  ========================================================
-``sweep_cycles``  at most 512 ``SWEEP_CYCLES`` after the workload's preempt sweep
-``event_rate``    at least 1  events accepted on the three event links per ``clk_core``
-                              cycle while that sweep runs
-``abort_cycles``  at most 6   rising edges from the request's transfer to its fence's
-                              transfer, for an abort by tag in a quiet block
-================  ==========  ========================================================
+================  ===========  ========================================================
+Figure            Limit        Measured as
+================  ===========  ========================================================
+``sweep_cycles``  at most 512  ``SWEEP_CYCLES`` after the workload's preempt sweep
+``event_rate``    at least 1   events accepted on the three event links per ``clk_core``
+                               cycle while that sweep runs
+``abort_cycles``  at most 6    rising edges from the request's transfer to its fence's
+                               transfer, for an abort by tag in a quiet block
+================  ===========  ========================================================

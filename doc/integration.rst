@@ -1,0 +1,170 @@
+=============================
+Luque-ARS Integration Notes
+=============================
+
+1. Block
+========
+
+Luque-ARS (level ``luque_ars``) is the abort and reset sequencer of the dual-port
+NVMe SSD controller, with one instance on the die. It is a hard block on ASAP7 with
+a 1.5:1 landscape outline, whose size is fixed at RTL freeze from the first
+synthesis (about 225 x 150 um in the plan figures of the Luque-ARS Specification,
+section 6.1). A keep-out of a quarter of the width by 30% of the height in the
+north-east corner is left empty on every layer for the die's fuse bank. Signals use
+M1 to M7, and the supply pins are on M8 and M9. The ports, link encodings and
+registers are given in the Luque-ARS Interface.
+
+2. Clocks
+=========
+
+The block has one clock input, ``clk_core``, with a period of 1.176 ns. It makes
+``clk_cfg`` inside from ``clk_core`` through a clock gate, so both share one tree
+root, and it balances its own tree. ``clk_cfg`` rises on every second rising edge
+of ``clk_core`` and clocks the AXI4-Lite link ``cfg_``.
+
+The AXI4-Lite master runs on ``clk_core`` and finds the ``clk_cfg`` edges from
+``cfg_phase``, which toggles at every ``clk_cfg`` rising edge (Luque-ARS Interface,
+section 2.1). It must change its ``cfg_`` outputs only just after such an edge, so
+that they are stable for the two ``clk_core`` cycles up to the next one.
+``cfg_phase`` is held low while the configuration domain is in reset, so the master
+finds the phase again from the first toggle after the reset ends.
+
+The chip's constraints must time the ``cfg_`` link against ``clk_cfg`` as the
+block's SDC defines it, a clock generated at the gate's output with edges 1, 2 and
+5 of ``clk_core``. Timed against ``clk_core`` alone, these paths would get one
+cycle instead of two. In the shift mode ``test_mode`` holds the divider gate open,
+and ``clk_cfg`` equals ``clk_core``. While both resets are low, ``clk_cfg`` also runs
+at the ``clk_core`` rate.
+
+3. Resets
+=========
+
+The two reset inputs, ``rst_core_n`` and ``rst_cfg_n``, are active low and may
+change at any time. Each is synchronized inside by two registers of its own
+domain. Their use is summarized below.
+
+* Power-on. Both inputs are low together. Every ready and valid output falls at
+  once, without a clock edge. ``clk_core`` must run before the inputs rise, because
+  every register other than the synchronizers is reset on a clock edge, and one
+  rising edge is enough.
+* Release. The inputs may rise in either order. Each domain leaves reset on the
+  second rising edge of its own clock after its input rises. After the core reset
+  ends, the block empties its tag table, and the core links are first ready at
+  most 300 ``clk_core`` cycles later (``STATUS.CORE_READY``).
+* One domain alone. The input must stay low for at least two cycles of its domain's
+  clock, which is four ``clk_core`` cycles for ``rst_cfg_n``, so that the
+  synchronizer is sure to see it. The reset takes effect on the second rising edge
+  of the domain's clock, and the other domain keeps running.
+
+A core reset alone discards every command, fence and completion that the block
+holds (Luque-ARS Interface, section 2.2). It makes no completion for those
+commands, so the chip must treat them as lost. Acknowledgments of fences sent
+before the reset are dropped and counted as stale, and the sequencers need no reset
+of their own. A configuration reset alone abandons an AXI4-Lite transaction in
+progress without a response, so the AXI4-Lite master must be reset with it.
+
+4. Links
+========
+
+Every link is a valid/ready link that transfers on a rising edge of its clock where
+both are high. The block keeps a valid output high, with its data unchanged, until
+it is transferred, and its link partners must do the same. Every port has a
+register next to its pins, so no path runs through the block from an input to an
+output. A partner may make its ready depend on the block's valid, or its valid on
+the block's ready, without forming a loop. The external delays that each link may
+use are given in the Luque-ARS Specification, section 3.
+
+No link is ready while the logic behind it is in reset or initializing.
+``fn_ack_ready`` is high whenever the core is out of reset and initialized, and
+never waits for ``fn_req_ready`` or any other link. ``hpN_req_ready`` is low while
+``CTRL.HPn_EN`` is 0. ``cin_ready`` falls while the completion buffer has eight
+free entries or fewer. A host port that stops taking completions holds the buffer,
+so the host interfaces must keep taking them or send a controller reset, which
+drops that port's completions.
+
+5. Pins by Edge
+===============
+
+The pins are placed one in six tracks (0.288 um) on the edges below. The fence link
+is on the east edge because the sequencers sit across the die, and its external
+delay of 645 ps assumes that.
+
+=======================  ==========================================  =====  =====  ==========  ==========
+Edge                     Links                                       Pins   Layer  Length      Available
+=======================  ==========================================  =====  =====  ==========  ==========
+west                     ``hp0_``, ``hp1_``                          392    M4     113 um      150 um
+south, west end          ``cin_``                                    130    M5     37 um       225 um
+south, along the row     ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  198    M5     57 um       225 um
+east, below keep-out     ``fn_req_``, ``fn_ack_``                    68     M4     20 um       105 um
+north, west of keep-out  ``cfg_``, ``cfg_phase``, ``clk_core``,      150    M5     43 um       169 um
+                         resets, scan and test inputs
+=======================  ==========================================  =====  =====  ==========  ==========
+
+The lengths available follow the plan's outline and change with the outline fixed
+at RTL freeze.
+
+6. Power
+========
+
+The block's grid ends in M8 and M9 straps, which carry power only and are its
+supply pins (VDD and VSS). The chip's grid must connect to those straps. No strap
+enters the keep-out.
+
+The block's own static drop limit is 3% per rail, which is 19 mV at 0.63 V, from
+its supply pins to its cells. It is analyzed with 3 mW assumed for each SRAM, 27 mW
+for the nine, or about 43 mA at 0.63 V, and with the standard-cell activity of the
+testbench's workload run. The chip's drop up to the block's pins adds to the block's
+own, so the chip must budget its part of the supply from its total limit less these
+3%. The standard-cell power is not yet known and comes with the Liberty views.
+
+7. What the Chip Provides
+=========================
+
+The block relies on the chip for the following.
+
+* Fence network. ``fn_req_`` is one link to the 16 channel sequencers. The chip
+  delivers each fence to the sequencer of every channel named in its mask, and
+  merges their acknowledgments onto ``fn_ack_`` at up to one per cycle.
+* Acknowledgments. Each sequencer named in a fence acknowledges it exactly once,
+  after its channel has stopped the command, with the fence's tag and epoch and its
+  own channel number (Luque-ARS Interface, section 4.3). A channel acknowledges even
+  when it holds no work of the command, because a fence of an empty mask names all
+  16 channels. A sequencer may keep a fence until its acknowledgment is taken.
+* Channel events. A channel that has acknowledged a fence of a command reports
+  nothing more for that command on ``ev_flash_``.
+* Event order. The block applies the updates of one tag in the order in which its
+  links accepted them (Luque-ARS Interface, section 5.5). A command's fetch event
+  must therefore be accepted before any other event or completion of that command.
+* Tag reuse. A tag is given to a new command (a new fetch event) only after the
+  block has finished the previous one. That is after ``cin_`` has accepted the
+  command's completion, or, for an aborted command, after the block's completion of
+  it has been posted on ``hpN_cpl_``. A command whose completion a controller reset
+  drops gives no such signal. Its tag should be reused only after that reset's sweep
+  has ended and every fence of the command has been acknowledged. A fetch event that
+  still finds the entry live is dropped and counted in ``TAG_CONFLICTS``.
+* Configuration. The AXI4-Lite master is reset with ``rst_cfg_n`` and keeps to
+  the ``clk_cfg`` edges of section 2.
+* Test. ``scan_en`` and ``test_mode`` are tied to 0 in functional use. In the shift
+  mode the 16 chains shift at up to 100 MHz on ``clk_core``.
+* Floorplan. The fuse bank is placed in the keep-out, and the chip's other routes
+  reach each link on its own edge.
+
+8. Hand-off Views
+=================
+
+The views below are handed to chip integration. They are produced by the
+Makefile's hand-off targets once the layout is complete.
+
+==========  ===================================================================
+View        Contents
+==========  ===================================================================
+GDS         layout of ``luque_ars`` with the SRAM macros merged
+LEF         abstract with the outline, pins, keep-out and blockages on M1 to M9
+Liberty     timing and power model, one per corner (SS, TT and FF)
+netlist     Verilog gate-level netlist with the scan chains
+SPEF        extracted parasitics, one per corner
+SDC         constraints of the modes func and shift
+==========  ===================================================================
+
+The SRAM has only a typical view, so every figure in these views that involves an
+SRAM path rests on a derated typical model and is an estimate.

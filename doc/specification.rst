@@ -1,0 +1,740 @@
+=========================
+Luque-ARS Specification
+=========================
+
+1. Design
+=========
+
+Luque-ARS is the abort and reset sequencer of a dual-port NVMe SSD controller. It
+keeps the state of 2,048 command tags, aborts the commands that a host request
+names, fences the flash channels that those commands use, and posts every
+completion to its owner port through one ordered buffer. What is seen at the ports
+and registers is given in the Luque-ARS Interface. This document gives the
+structure behind it.
+
+The block is one flat level, ``luque_ars``, on ASAP7. It is closed at 850 MHz at the
+SS corner (0.63 V, 100 C). Tag state is held in eight single-port 256x128 SRAM
+banks at one tag per word, and the completion buffer in a ninth. The abort and
+drop flags of all tags are kept apart from the SRAM in flip-flops, so a sweep can
+mark eight tags per cycle without taking an SRAM slot. Every port has a register
+next to its pins.
+
+2. Clocks, Resets and Modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has one clock input and two clock domains, as the table below gives.
+
+=============  ========================================  ===========  ==================================
+Clock          Source                                    Period       Contents
+=============  ========================================  ===========  ==================================
+``clk_core``   input port                                1.176 ns     all other logic, counters included
+``clk_cfg``    clock gate ``u_clock_reset/u_cfg_gate``   2.352 ns     AXI4-Lite slave, registers
+=============  ========================================  ===========  ==================================
+
+The enable of the divider gate (``div_en``) is a ``clk_core`` register that toggles
+every cycle, so ``clk_cfg`` rises on every second rising edge of ``clk_core`` and
+has the same tree root. In the SDC ``clk_cfg`` is a generated clock on the gate's
+output pin with ``-edges {1 2 5}``. While both resets are asserted, ``div_en`` is
+held at 1 and ``clk_cfg`` runs at the ``clk_core`` rate, so the configuration
+registers see clock edges during their synchronous reset. A reset of one domain
+alone leaves the divider running.
+
+Paths between the two domains are synchronous. They are timed as single-cycle
+``clk_core`` paths, with registers on both sides, and no multicycle path is used.
+The output ``cfg_phase`` toggles on every ``clk_cfg`` rising edge so that the
+AXI4-Lite master can find the divided clock's edges (Luque-ARS Interface,
+section 2.1).
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset input, ``rst_core_n`` and ``rst_cfg_n``.
+Each goes to a two-register synchronizer of its own domain (``reset_sync``
+instances ``u_core_sync`` on ``clk_core`` and ``u_cfg_sync`` on ``clk_cfg``). The
+synchronizer's data input is the inverted reset, so a reset of one domain alone is
+both asserted and released on that domain's clock edges. The power-on signal
+``por_n`` is ``rst_core_n`` OR ``rst_cfg_n``. It is low only while both inputs are
+low, and it sets both synchronizers asynchronously. This is the only asynchronous
+reset path in the block. Every other register is reset synchronously from the
+synchronizer outputs (``rst`` and ``cfg_rst``, active high), because the ASAP7
+scan flip-flops have no reset pin.
+
+Every ready and valid output is ANDed with ``por_n`` after its output register, so
+at power-on all of them fall at once, before any clock edge. A reset of one domain
+alone lowers its links' ready and valid outputs through the synchronous reset, from
+the second rising edge of the domain's clock. It never changes a signal of the
+other domain between clock edges.
+
+The fence epoch is a 2-bit ``clk_core`` register. It is cleared while both
+synchronized resets are asserted, and it advances by one when the synchronized core
+reset is asserted at any other time. The effects of each reset are listed below.
+
+=================  ======================  =====================  ==========================  =============  =======
+Inputs low         ``rst``                 ``cfg_rst``            Ready and valid outputs     ``clk_cfg``    Epoch
+=================  ======================  =====================  ==========================  =============  =======
+``rst_core_n``     2nd ``clk_core`` edge   no                     core links, from that edge  divided        +1
+``rst_cfg_n``      no                      2nd ``clk_cfg`` edge   ``cfg_`` links, from that   divided        kept
+                                                                  edge, and ``cfg_phase``
+both (power-on)    at once                 at once                all, at once (``por_n``)    ``clk_core``   0
+=================  ======================  =====================  ==========================  =============  =======
+
+A core reset clears the queues, the abort vector, the service bits, the fence
+table and the completion buffer's flags, and the lanes then empty the tag table
+(section 4.11). It leaves the registers and counters, which belong to the
+configuration domain. A configuration reset returns them to their reset values
+while the core keeps running. No port accepts a transfer while the logic behind it is in
+reset or initializing.
+
+2.3 Modes
+---------
+
+Two modes are signed off, with the case settings below.
+
+========  ===========  =============  ==================================================
+Mode      ``scan_en``  ``test_mode``  Clocks
+========  ===========  =============  ==================================================
+func      0            0              ``clk_core`` 1.176 ns, ``clk_cfg`` 2.352 ns
+shift     1            1              ``clk_core`` 10 ns, divider gate held open by
+                                      ``test_mode``, so every register shifts on
+                                      ``clk_core``
+========  ===========  =============  ==================================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Hold is met at
+SS and FF. Timing is signed off with 5% OCV on cells and nets, and with 10% on the
+SRAM, whose only view is typical.
+
+3. Interfaces
+=============
+
+The links and their encodings are given in the Luque-ARS Interface, sections 3 and 4.
+Their external delays in the func mode and the time left inside the block for the
+path between a pin and its register are listed below. The time left is the clock
+period less 35 ps of uncertainty and the external delay.
+
+==============================  =============================  ===========  ========  ==========
+Link                            Prefix                         Edge         External  Left
+==============================  =============================  ===========  ========  ==========
+host requests and completions   ``hp0_``, ``hp1_``             west         530 ps    611 ps
+events                          ``ev_fetch_``, ``ev_flash_``,  south        470 ps    671 ps
+                                ``ev_xfer_``
+completions in                  ``cin_``                       south, west  470 ps    671 ps
+                                                               end
+fences and acknowledgments      ``fn_req_``, ``fn_ack_``       east, below  645 ps    496 ps
+                                                               keep-out
+AXI4-Lite, against ``clk_cfg``  ``cfg_``, ``cfg_phase``        north        1,175 ps  1,142 ps
+resets, scan and test inputs    ``rst_*``, ``scan_*``,         north        530 ps    611 ps
+                                ``test_mode``
+==============================  =============================  ===========  ========  ==========
+
+The fence link has the least time inside because the sequencers sit across the die.
+The fence unit is therefore placed against the east edge, and its output register
+drives the ``fn_req_`` pins directly. In the shift mode every port has 3.0 ns of
+the 10 ns period outside.
+
+4. Units and Pipeline
+=====================
+
+4.1 Units
+---------
+
+The block is built from the modules below, one module per file. SRAMs, clock gates
+and synchronizers are used only through the wrappers ``sram_256x128``,
+``clock_gate`` and ``reset_sync``.
+
+===================  =====================================  =========================================
+Module               Instances                              Contents
+===================  =====================================  =========================================
+``luque_ars``        top                                    wiring, ``por_n`` gating of ready and
+                                                            valid outputs
+``clock_reset``      ``u_clock_reset``                      divider gate ``u_cfg_gate``, two
+                                                            synchronizers, epoch register
+``host_port``        ``u_host_port0``, ``u_host_port1``     request pin register and decode,
+                                                            completion output register
+``event_ingress``    ``u_ev_fetch``, ``u_ev_flash``,        pin register, 4-entry FIFO, decode
+                     ``u_ev_xfer``
+``cpl_ingress``      ``u_cpl_ingress``                      pin register, 4-entry FIFO
+``update_dispatch``  ``u_dispatch``                         sequence numbers, per-bank ordering,
+                                                            two updates per cycle into lane queues
+``bank_lane``        ``u_lane[0..7]``                       SRAM bank ``u_bank``, 4-entry queue, two
+                                                            side slots, in-flight register, merge,
+                                                            sweep comparator
+``abort_vector``     ``u_abort_vector``                     2,048 x {A, D} flags in flip-flops
+``service_scanner``  ``u_service``                          2,048 service bits, per-bank search
+``sweep_engine``     ``u_sweep``                            two-entry request queue, row pointer,
+                                                            32-entry match FIFO, tail
+``fence_unit``       ``u_fence``                            64-entry outstanding-fence table,
+                                                            ``fn_req_`` and ``fn_ack_`` registers
+``cpl_orderer``      ``u_orderer``                          256-entry buffer SRAM ``u_buffer``,
+                                                            entry flags, posting queue
+``cfg_regs``         ``u_cfg_regs``                         AXI4-Lite slave, registers, counters
+===================  =====================================  =========================================
+
+The cell count is estimated at about 57,600 cells with 13,000 flip-flops, to which
+the D flags and the service bits add 4,096 flip-flops. The first synthesis replaces
+this estimate. The sweep comparators are sized by the parameter ``SWEEP_LANES``,
+which is 8. The RTL also accepts 4 to 7, where some banks share a comparator, each
+row is read twice and a sweep takes 1,024 cycles. That misses the 512-cycle sweep of the Luque-ARS
+Interface, section 5.2, so only 8 is built and simulated.
+
+4.2 Tag-State Table
+-------------------
+
+Tag ``t`` lives in bank ``t[2:0]`` at row ``t[10:3]``, one tag per 128-bit word.
+The entry fills the word's low 72 bits and the rest is 0. Its fields are the
+following.
+
+=========  ====  ===================================================================
+Field      Bits  Contents
+=========  ====  ===================================================================
+valid      1     the tag holds a live command
+owner      1     host port that submitted the command
+sqid       10    submission queue ID
+cid        16    command ID
+nsid       10    namespace index
+stage      2     FETCH 0, FLASH 1, TRANSFER 2
+mask       16    flash channels in use
+fenced     16    union of the channels already fenced and acknowledged
+=========  ====  ===================================================================
+
+Two flags per tag are held in ``abort_vector``: A (the command is aborted) and D
+(its block-made completion is dropped, because a controller reset of its owner
+aborted it). The abort vector is the only record of whether a tag is aborted. A
+third flag, the service bit, is held in ``service_scanner`` (section 4.6). Each bank
+has its own lane, so a bank's 128 read bits go only to its own merge logic and its
+own sweep comparator.
+
+4.3 Access Schedule
+-------------------
+
+Every SRAM is single-port. While a sweep runs, the even cycles are sweep slots, in
+which every lane reads the same row for the sweep. All other cycles are lane slots.
+An update takes a read slot, merges in the next cycle on the read data, and writes
+in the next free lane slot. The steps of one update are listed below.
+
+=============  ====================================  ====================================
+Step           Outside a sweep                       During a sweep
+=============  ====================================  ====================================
+read           cycle k                               cycle k (odd)
+merge          cycle k+1, registered at edge k+2     cycle k+1 (sweep slot)
+write          cycle k+2                             cycle k+2 (odd)
+next read      cycle k+3                             cycle k+4
+=============  ====================================  ====================================
+
+An update therefore holds its bank for three cycles outside a sweep and four during
+one. A read of a tag is issued only after the bank's previous write has taken
+place, so a read never returns stale data.
+
+4.4 Bank Lane and Merge
+-----------------------
+
+Each lane has a 4-entry update queue fed by dispatch, a fence-done side slot fed by
+the fence unit, a service side slot fed by the service scanner, and an in-flight
+register. The in-flight register holds the tag, its entry, its A and D flags and a
+dirty flag from the read until the write. At each lane slot the lane starts the
+first candidate that can go, in this order:
+
+1. the fence-done slot,
+2. the service slot, if the lane's fence slot and made-completion register are both
+   free,
+3. the queue head. An abort by tag goes only if the fence slot is free, and a
+   lookup only if the answer register is free.
+
+A candidate that cannot start waits, and a lower one may go. Each cycle the lane
+compares the next candidate's tag with the in-flight tag. On a match the update is
+merged into the in-flight state in the same cycle, with no new read, so back-to-back
+updates on one tag are applied at one per cycle. An update merged in or after the
+write cycle marks the state dirty, and the tag stays in flight until a write holds
+every merged update. The A and D flags are read from the abort vector in the merge
+cycle. Anything set later for the in-flight tag reaches the lane through its own
+comparator, its own aborts, or the set and clear ports that it drives.
+
+The merge rules are given below, for state S of tag T.
+
+=====================  ==============================================================
+Update                 Effect
+=====================  ==============================================================
+fetch                  If S is live, a tag conflict is counted and nothing changes.
+                       Otherwise S becomes live with the event's owner, sqid, cid and
+                       nsid, stage FETCH, an empty mask and an empty fenced set, and
+                       A, D and the service bit of T are cleared.
+channels started       If S is empty, a dropped event is counted. Otherwise the
+                       channels join the mask, and stage FETCH becomes FLASH.
+channels finished      If S is empty, a dropped event is counted. Otherwise the
+                       channels leave the mask.
+transfer started       If S is empty, a dropped event is counted. Otherwise the stage
+                       becomes TRANSFER.
+lookup                 If S is empty, the answer is a drop and a dropped lookup is
+                       counted. If A is set, the answer is a drop. Otherwise the
+                       answer posts to S's owner and S becomes empty.
+abort by tag           If S is live, its owner is the requesting port, sqid and cid
+                       agree and A is clear, A is set, the fence slot takes T with its
+                       mask, stage and no prior channels, and an aborted tag is
+                       counted. Otherwise a dropped request is counted.
+fence done             If S is live, the acknowledged union joins S's fenced set and
+                       the service bit of T is set.
+service                Section 4.6. The lane clears T's service bit when it takes the
+                       service into its slot.
+=====================  ==============================================================
+
+In every fence request an empty mask is sent as all 16 channels, because the
+command may still reach a channel.
+
+4.5 Sweep
+---------
+
+A sweep serves an abort by ID, a controller reset or a preempt. Requests from both
+host ports wait in a two-entry queue, taken from the ports in turn, and one sweep
+runs at a time. Each request kind gives a key and the set of fields compared
+(care), as below. The valid bit is always compared and must be 1.
+
+================  ==============================  =======================================
+Request           Fields compared                 Key
+================  ==============================  =======================================
+abort by ID       valid, owner, sqid, cid         port N and the request's sqid and cid
+controller reset  valid, owner                    port N
+preempt           valid, owner, nsid              the request's target port and nsid
+================  ==============================  =======================================
+
+The sweep reads row 0 to row 255, one row of all eight banks in each sweep slot, so
+it takes 512 cycles. In the cycle after a sweep read, each lane compares its view
+of the tag in that row with the key, a 38-bit masked equality. The view is the SRAM
+word, or the in-flight state when that tag is in flight in the lane (the sweep
+bypass). The lane registers the hit with the tag, its mask, its stage and a flag
+``sw_hit_new``, which is set when A was clear as the lane knows it, including its
+own aborts of the last cycles. In the next cycle the sweep engine takes every bank
+whose hit is new and whose A flag in the abort vector is clear. It sets A (and D
+for a controller reset), counts an aborted tag, and pushes the tag to the match FIFO
+(section 4.6). For a controller reset it also sets D where A was already set.
+
+Three hazards between the lane and the sweep are covered in the lane.
+
+* A hit on the lane's own in-flight tag aborts that tag. The lane sets A (and D for
+  a controller reset) in its in-flight register, so an abort by tag merged in that
+  cycle or later finds A set and is dropped.
+* An abort by tag merged before the hit is registered makes the hit not new, so the
+  sweep engine does not abort the tag a second time.
+* A tag whose read is issued while the sweep compares it from the SRAM gets the
+  lane's own registered hit forwarded into the A of its merge cycle.
+
+While the key is active, the lane also checks every state that it writes. A state
+that is live, not aborted and matches the key, in a row that the sweep has already
+passed (or during the tail), is aborted by the lane. It sets A (and D for a
+controller reset), sets T's service bit and counts an aborted tag. The fence is
+sent later through the service path, so the lane never stops halfway through an
+update. For a controller reset a matching state that is already aborted gets D
+only. A command created or changed during a sweep is therefore never missed.
+
+The sweep ends with a tail. At the last row read the engine takes a snapshot of the
+fetch link's count of accepted events. It waits until the count of fetch events
+moved into lane queues reaches that snapshot, then takes a snapshot of every lane's
+count of queue pushes, and waits until each lane's count of written queue updates
+reaches it. The key stays active until then, so every fetch event accepted before
+the last row read is checked against the key. ``STATUS.SWEEP_BUSY`` is high from the
+first row read to the end of the tail. ``SWEEP_CYCLES`` counts the cycles from the
+first row read to the last, inclusive, and is 512.
+
+4.6 Match Handling and Service Bits
+-----------------------------------
+
+The sweep never pauses. The 32-entry match FIFO takes up to eight pushes per cycle,
+and the fence unit drains one per cycle. A match for which the FIFO has no room sets
+the tag's service bit instead. Its A flag is already set, so its fence is sent
+later, when the lane serves the tag.
+
+A service bit is set by a lane (after a fence done, or after an abort by the key
+check on write) or by the sweep engine (after a match that the FIFO could not take).
+The service scanner examines 16 rows of each bank per cycle from a rotating pointer
+and offers a tag with its bit set to that bank's lane. It never offers a tag whose
+bit is clear, and never offers one again before the lane's clear is visible. The
+lane serves tag T as follows.
+
+* If S is empty or A is clear, nothing happens.
+* If the fenced set is empty, the fence slot takes T with its mask (all 16 channels
+  if the mask is empty).
+* If the mask holds channels outside the fenced set, the fence slot takes those
+  channels, with the fenced set as prior channels. This is the re-fence of a channel
+  started after the abort.
+* Otherwise the command is finished. Unless D is set, the made-completion register
+  takes the owner, sqid and cid, and S becomes empty in either case.
+
+4.7 Abort Path
+--------------
+
+An abort by tag needs no sweep. The limit is 6 ``clk_core`` rising edges from the
+edge that transfers the request to the edge that transfers the fence, with no other
+request, update, sweep or fence waiting and ``fn_req_ready`` high. The steps are
+given below.
+
+=====  =============================================================  ================
+Edge   Step                                                           Unit
+=====  =============================================================  ================
+0      request captured in the pin register                           host port
+1      decoded, sequence number given, pushed into the lane queue     host port,
+                                                                      dispatch
+2      SRAM read captured (read issued in cycle 1 from the queue,     bank lane
+       which passes a push to an idle head at once)
+3      merge and abort decision registered, fence slot loaded,        bank lane
+       A set in the abort vector
+4      fence request registered, table entry allocated                fence unit
+5      ``fn_req_`` output register loaded, ``fn_req_valid`` high      fence unit
+6      fence transferred                                              link
+=====  =============================================================  ================
+
+The path uses the whole limit, so no stage may be added to it. The abort does not
+take a buffer entry on this path. Its completion takes one only when it is made
+(section 4.9).
+
+4.8 Fence Unit
+--------------
+
+The fence unit takes one request per cycle. It alternates between the match FIFO
+and the eight lane fence slots, and serves the lanes in turn. A lane's fence credit
+is its fence slot being empty. The outstanding-fence table has 64 entries, one per tag,
+each with the tag, an outstanding mask, a fenced union and a state (FREE, OUT,
+DONE). A request for a tag that is in the table adds its channels to the outstanding
+mask and its channels and prior channels to the union, and fences only the channels
+that were not already outstanding. A request for another tag takes a FREE entry,
+with the union set to its channels and prior channels. Where no entry is free, the
+request waits. A fence carries the epoch, the stage, the tag and the channels in the
+layout of the Luque-ARS Interface, section 4.3.
+
+Acknowledgments arrive in the ``fn_ack_`` pin register, at most one per cycle, and
+are never held back (``fn_ack_ready`` is high whenever the core is out of reset and
+initialized). An acknowledgment of another epoch, or one that names no outstanding
+channel of an OUT entry with its tag, is counted as stale. Otherwise its channel is
+cleared, and an entry with nothing outstanding becomes DONE. A DONE entry sends a
+fence done with its tag and union to the tag's lane, one per bank at a time, and is
+then FREE. The lane adds the union to the entry's fenced set, and the service that
+follows either makes the completion or fences the channels that the command gained
+since (section 4.6).
+
+4.9 Completion Orderer
+----------------------
+
+The orderer owns the buffer SRAM of 256 entries of 128 bits and a set of flags per
+entry. A completion from ``cin_`` gets its sequence number when it is accepted on
+the link and keeps it through ``cpl_ingress``. The orderer gives it a free entry,
+writes the word to the SRAM, marks the entry waiting and offers the lookup to
+dispatch as the source ``cin_``. A lookup answer that posts marks the entry resolved
+for its port and appends it to the posting queue. An answer that drops frees the
+entry. A made completion from a lane takes a free entry, is written in the layout of
+the Luque-ARS Interface, section 4.5 (status 0x0007, dw0 0), and is appended.
+
+Completions accepted from ``cin_`` are given entries before made completions.
+``cin_ready`` is high only while the free entries exceed eight plus the completions
+accepted and not yet given an entry. Every accepted completion thus finds an entry
+at once. One that waited for an entry would hold back every later update of its
+bank in dispatch (section 4.10). A made
+completion waits in its lane's register until an entry is free. That register blocks
+only the lane's service slot, never its queue.
+
+The head of the posting queue is read from the SRAM and handed to the output
+register of its port. The head waits while its port is not ready, so both ports
+share one order. The SRAM is single-port, so writes and posting reads share its
+cycles.
+
+A controller reset of port N opens a drop window for port N when the host port
+decodes the request and the sweep engine takes it. At that moment every resolved
+entry of port N in the posting queue is marked to be dropped. Between the edge that
+accepts the request on ``hpN_req_`` and the opening of the window, the host port
+itself discards every completion that the orderer hands it, so none is posted after
+the request is accepted. A completion already in the port's output register stays
+there until it is transferred. While the window is open, an answer that would post
+to port N is treated as a drop, and a marked head is freed without posting. The
+window closes at the end of that reset's sweep (``STATUS.DROP_P0``,
+``STATUS.DROP_P1``). Made completions need no marking, because a lane does not make
+a completion for a command with D set.
+
+4.10 Dispatch Ordering
+----------------------
+
+Six sources feed the lanes. Their order within one edge is the order of the
+Luque-ARS Interface, section 5.5.
+
+=======  ==============  ======================================================
+Source   Link            Updates
+=======  ==============  ======================================================
+0        ``ev_fetch_``   fetch
+1        ``ev_flash_``   channels started, channels finished
+2        ``ev_xfer_``    transfer started
+3        ``cin_``        lookup, from the orderer
+4        ``hp0_req_``    abort by tag
+5        ``hp1_req_``    abort by tag
+=======  ==============  ======================================================
+
+An entry is given a 6-bit sequence number in the cycle after it is captured in its
+pin register. The counter advances by the number of new entries, and entries of one
+edge are numbered in source order. A number a is older than b when (b - a) modulo
+64 lies in 1 to 31. Dispatch moves up to two updates per cycle from the six source
+heads into the eight lane queues, at most one per lane, and is one register stage.
+A head goes when its lane queue has room and no other waiting update for the same
+bank, at a head or behind one, is older. The completions in ``cpl_ingress`` that
+have numbers but are not yet lookups count as waiting updates. Of the heads that
+may go, the two oldest go. Updates for one bank thus enter its queue in acceptance
+order, and a lookup can never pass the fetch event of its command. Fence-done and
+service updates come from inside the block and use the side slots of section 4.4.
+
+4.11 Initialization
+-------------------
+
+After a core reset each lane writes an empty entry to its 256 rows, one per cycle,
+and then raises its ``init_done``. The abort vector, the service bits, the fence
+table and the orderer's flags are cleared by the reset itself, and the buffer SRAM
+needs no initialization. ``STATUS.CORE_READY`` is every lane's ``init_done``,
+registered. The core links stay not ready until then, which is 256 cycles plus a few
+cycles of latency.
+
+4.12 Counters
+-------------
+
+The counters of the Luque-ARS Interface, section 6, are summed in ``cfg_regs`` from
+one-cycle pulses of the units listed below.
+
+=====================  ============================================================
+Counter                Sources
+=====================  ============================================================
+``STALE_ACKS``         fence unit
+``DROPPED_EVENTS``     event ingress (bad codes), lanes
+``DROPPED_LOOKUPS``    lanes
+``TAG_CONFLICTS``      lanes
+``ABORTED_TAGS``       lanes (one each), sweep engine (0 to 8 per cycle)
+``SWEEPS``             sweep engine
+``SWEEP_CYCLES``       sweep engine (a value, not a count)
+``DROPPED_REQUESTS``   host ports (bad op codes), lanes
+=====================  ============================================================
+
+5. Budgets
+==========
+
+5.1 Update Throughput
+---------------------
+
+Each bank completes one update per four cycles during a sweep and one per three
+outside it, so the eight banks complete up to 8 / 4 = 2.0 updates per cycle during a
+sweep and 8 / 3 = 2.67 outside one. Dispatch moves at most two queue updates per
+cycle, so outside a sweep the queues are limited to 2.0 and the rest of the lane
+capacity serves the side slots. Sweep matches and acknowledgments take no lane slot.
+
+The throughput target is one event per cycle absorbed while a sweep runs. The load
+offered during the workload's preempt sweep, which matches about 205 of 2,048 live
+tags in 512 cycles, is estimated below with tags spread evenly over the banks.
+
+===============================  =====================  ===========
+Updates                          Basis                  Per cycle
+===============================  =====================  ===========
+events                           target                 1.00
+completion lookups               one per three events   0.33
+fence done                       205 / 512              0.40
+service                          205 / 512              0.40
+total                                                   2.13
+capacity during a sweep                                 2.00
+===============================  =====================  ===========
+
+The side slots go first. If every matched command's fences are acknowledged within
+the sweep, the abort work takes 0.80 of the capacity, and the events are absorbed
+at about (2.00 - 0.80) / 1.33 = 0.90 per cycle. The target of 1.0 is reached only
+if part of the abort work falls after the sweep, or if there is at most one lookup
+per five events. The estimate leaves no margin, and the workload run's
+``event_rate`` figure decides it.
+
+5.2 Fences and Completions
+--------------------------
+
+The fence link carries one fence per cycle and the acknowledgment link one
+acknowledgment per cycle. A fence of n channels needs n acknowledgments, and a
+fence of an empty mask needs 16. A sweep with m matches of n channels each still
+takes 512 cycles, but its fences need at least m x n cycles of the acknowledgment
+link. A controller reset with 400 matches of four channels each ends its sweep after
+512 cycles, and its fences take about 1,600 cycles.
+
+The 64-entry fence table covers one fence per cycle with acknowledgments returning
+within 64 cycles, as in the workload run. Beyond that, requests wait in the match
+FIFO and the lane fence slots, and overflowing matches wait as service bits.
+
+Each completion needs one write and one posting read of the single-port buffer SRAM,
+so the orderer moves at most 0.5 completions per cycle. During the workload's sweep
+the transfer stage offers about 0.33 and the block makes about 0.40. The excess of
+about 0.23 per cycle, about 120 entries over a 512-cycle sweep, is held in the
+buffer, and ``cin_ready`` holds back the transfer stage beyond that.
+
+5.3 Main Sizes
+--------------
+
+The main sizes follow from the figures below.
+
+=========================  ======================================================  =============
+Size                       Derivation                                              Margin
+=========================  ======================================================  =============
+sweep time                 256 rows x 2 cycles = 512 cycles, limit 512             none
+abort path                 section 4.7, 6 edges, limit 6                           none
+sequence numbers, 6 bits   at most 6 x (1 pin register + 4 FIFO entries) = 30      1 update
+                           updates wait, and a 6-bit number orders 31
+fence table, 64 entries    1 fence per cycle x 64 cycles of acknowledgment time    none
+buffer reserve, 8 entries  kept free by ``cin_ready`` for accepted completions     8 entries
+initialization             256 rows at one per cycle, limit 300 cycles             44 cycles,
+                           (Luque-ARS Interface, section 2.2)                      less latency
+=========================  ======================================================  =============
+
+5.4 Timing
+----------
+
+The timing budgets below are estimates, because the SRAM has only a typical view.
+Its clock-to-data time of 218 ps is taken as 240 ps with a 10% derate, and its
+setup time of 50 ps as 55 ps. The clock period of 1,176 ps less 35 ps of setup
+uncertainty leaves 1,141 ps.
+
+===========  ==============================================  ===============  =======  =========  =======
+Path         From and to                                     Planned          Total    Available  Margin
+===========  ==============================================  ===============  =======  =========  =======
+merge        SRAM data through about 100 um of wire and the  240 ps + 650 ps  890 ps   1,141 ps   251 ps
+             merge logic to the in-flight register
+compare      SRAM data through the bypass select and the     240 ps + 450 ps  690 ps   1,141 ps   451 ps
+             38-bit masked equality to the hit register
+SRAM inputs  register through the candidate select to the                              1,086 ps
+             SRAM address and write data, 55 ps setup
+===========  ==============================================  ===============  =======  =========  =======
+
+The A and D flags are selected from the abort vector (256 to 1 in each bank) by the
+registered row address in the merge cycle, in parallel with the SRAM's clock-to-data
+time. They must arrive within about 240 ps to leave the merge path as planned. The
+one-cycle merge, from the queue head and the in-flight tag through the tag compare
+and the merge to the in-flight register, has no SRAM in its path. No read wire from
+a bank pin to its lane's first register is longer than 120 um (section 6.3).
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 1.5:1 landscape rectangle derived from the standard-cell area A
+and the macro and halo area M. The free area is A / 0.52 for the starting
+utilization of 52%. The keep-out takes a quarter of the width by 30% of the height,
+which is 7.5% of the core, so the core area is (A / 0.52 + M) / 0.925. The figures
+below are plan figures. The first synthesis's A replaces them, and the outline is
+fixed at RTL freeze.
+
+====================  ======================================================  ================
+Quantity              Derivation                                              Plan figure
+====================  ======================================================  ================
+A                     13,000 scan flip-flops x 0.36 um2 + 44,600 cells x      8,500 um2
+                      0.085 um2
+M                     9 x 16.72 x 84 um (macros) + 4 x 6 x 84 um (pin         15,000 um2
+                      channels) + 2 x 2 x 84 um (end halos)
+free area             A / 0.52                                                16,350 um2
+core area             (16,350 + 15,000) / 0.925                               33,890 um2
+height                square root of (33,890 / 1.5)                           150.3 um
+width                 1.5 x height                                            225.5 um
+keep-out              0.25 x 225.5 um by 0.30 x 150.3 um                      56.4 x 45.1 um
+width check           20 (west strip) + 178.5 (row) + 25 (east strip)         223.5 um, 2.0 um
+                                                                              margin
+====================  ======================================================  ================
+
+The 4,096 flip-flops of the D flags and service bits add about 1,500 um2 to A, so
+the first synthesis is expected to give a larger outline. The row and strips fit
+only while A is at least about 8,200 um2. A smaller A would need a wider outline
+than the rule gives. The keep-out in the north-east corner reserves room for the
+die's fuse bank and holds no cell, wire or strap on any layer.
+
+6.2 Macro Row
+-------------
+
+The nine macros stand upright in one row along the south edge, above a 6 um
+corridor for the event-link registers. From west to east the row holds the
+completion buffer (R0, pins facing west toward the orderer) and then the eight banks
+as four mirrored pairs (MY, then R0). The banks of each pair face a 6 um pin
+channel that holds no logic. Neighboring macros without pins touch back to back,
+and the two ends of the row have 2 um halos, so the row is 9 x 16.72 + 4 x 6 + 2 x 2
+= 178.5 um long and 84 um high. The pins of each bank leave on M4 into the channel
+and rise over the macros on M5 to M7, which the macros do not block.
+
+6.3 Regions
+-----------
+
+The logic is placed in the regions below.
+
+==============================  ===========================  ===============================
+Region                          Place                        Contents
+==============================  ===========================  ===============================
+west strip                      about 20 um wide, west edge  host ports, completion orderer
+hub                             above the row, west of the   bank lanes (each over its own
+                                keep-out                     pair), dispatch, sweep engine,
+                                                             abort vector, service scanner,
+                                                             register file by the north edge
+shelf                           90 um to 105 um from the     first read registers of the
+                                south edge, between the row  eastern pair
+                                and the keep-out
+east strip                      about 25 um wide, below the  fence unit
+                                keep-out
+south corridor                  6 um under the row           event-link and completion-in
+                                                             pin registers
+==============================  ===========================  ===============================
+
+The eastern pair lies partly under the keep-out, so its first read registers sit on
+the shelf and the rest of its lanes just west of the keep-out. No read wire from a
+bank pin to its lane's first register is longer than 120 um.
+
+6.4 Pins
+--------
+
+Pins are placed one in six tracks, which is 0.288 um on M4 (west and east edges)
+and on M5 (north and south edges). The lengths that they take are listed below.
+The two groups on the south edge share it and take 94 um together.
+
+=======================  ==========================================  =====  ==========  ==========
+Edge                     Links                                       Pins   Length      Available
+=======================  ==========================================  =====  ==========  ==========
+west                     ``hp0_``, ``hp1_``                          392    113 um      150 um
+south, west end          ``cin_``                                    130    37 um       225 um
+south, along the row     ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  198    57 um       225 um
+east, below keep-out     ``fn_req_``, ``fn_ack_``                    68     20 um       105 um
+north, west of keep-out  ``cfg_``, ``cfg_phase``, clock, resets,      150    43 um       169 um
+                         scan
+=======================  ==========================================  =====  ==========  ==========
+
+6.5 Power Grid
+--------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8
+and M9 straps that carry power only and are the block's supply pins. Each macro's M4
+supply stripes are joined by M5 straps over it. No strap enters the keep-out. The
+static drop limit is 3% per rail (19 mV at 0.63 V), with 3 mW assumed for each SRAM,
+27 mW for the nine.
+
+7. Test Structures
+==================
+
+Full scan uses 16 chains of about equal length, stitched by location after the
+first global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. The four
+reset synchronizer registers are the only non-scan registers. Every enabled
+register group is clock-gated through ``clock_gate``, whose test enable is
+``scan_en``, and the divider gate's test enable is ``test_mode``. In the shift mode
+``clk_cfg`` equals ``clk_core``, so every chain begins and ends at registers of one
+clock root and needs no lockup latch. No chain ends on a synchronizer's first
+stage. SLVT cells are at most 32% of all cells. No netlist holds a 256x256 SRAM,
+and the flow's setup removes that macro from its run-time copy of the platform.
+
+8. Verification and Sign-off
+============================
+
+The top-level testbench is written from the Luque-ARS Interface and checks the
+block against its own reference model. Its runs are workload, quiet_abort,
+core_reset, cfg_reset, both_resets, ctrl_reset, abort_id_and_races, backpressure,
+slow_sequencer, axi_regs and host_stall. It prints three figures, ``sweep_cycles``
+(at most 512) and ``event_rate`` (at least 1.0) from the workload run, and
+``abort_cycles`` (at most 6) from the quiet_abort run. The abort, fence and
+completion rules are model-checked by two protocol models, one of the messages
+between the units and one of the bank-lane pipeline cycle by cycle. The Luque-ARS
+Design Review lists which run or model covers each hazard.
+
+The level ``luque_ars`` is signed off by the ``signoff`` command in the modes func and
+shift at the kit's SS, TT and FF corners. The limits fix the clocks, uncertainty,
+port budgets, drivers and loads, the cell ceiling of 100,000, the drop limit, the
+signal and supply layers, the SRAM power and the three figures above. The project's
+own scripts measure what the command does not: utilization, the outline and
+keep-out, pin edges and spacing, macro orientation, the scan chains by simulation,
+the SLVT share, the absence of 256x256 instances, clock skew at the port registers,
+and a four-state simulation in which no control output is unknown after reset.
