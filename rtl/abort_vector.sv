@@ -1,0 +1,133 @@
+// ---------------------------------------------------------------------------
+// abort_vector.sv : abort and drop flags of all 2048 tags
+// ---------------------------------------------------------------------------
+
+module abort_vector
+  import luque_pkg::*;
+(
+  // clock_reset
+  input  logic             clk,
+  input  logic             rst,
+
+  // read ports of bank_lane
+  input  row_t             av_rd_row [BANKS],
+  output logic [BANKS-1:0] av_rd_a,
+  output logic [BANKS-1:0] av_rd_d,
+
+  // set and clear ports of bank_lane
+  input  logic [BANKS-1:0] av_set_a,
+  input  logic [BANKS-1:0] av_set_d,
+  input  logic [BANKS-1:0] av_clr,
+  input  row_t             av_row [BANKS],
+
+  // sweep_engine, one row of all banks
+  input  row_t             sw_row,
+  output logic [BANKS-1:0] sw_a,
+  output logic [BANKS-1:0] sw_d,
+  input  logic [BANKS-1:0] sw_set_a,
+  input  logic [BANKS-1:0] sw_set_d
+);
+
+  // A lane request is applied as clear first, then set, so one request can
+  // write the final flags of a reused tag. The sweep only sets, and its set
+  // lands after the lane's clear of the same tag in the same cycle: the sweep
+  // matched the state that the lane has just created.
+
+  // one-hot row select from two decoded nibbles
+  function automatic logic [ROWS-1:0] row_decode(row_t row);
+    logic [15:0] high;
+    logic [15:0] low;
+    high = 16'(1) << row[7:4];
+    low  = 16'(1) << row[3:0];
+    for (int r = 0; r < ROWS; r++) begin
+      row_decode[r] = high[r / 16] & low[r % 16];
+    end
+  endfunction
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+
+    logic [ROWS-1:0] abort_flag;
+    logic [ROWS-1:0] drop_flag;
+    logic [ROWS-1:0] lane_sel;
+    logic [ROWS-1:0] sweep_sel;
+    logic [ROWS-1:0] lane_clear;
+    logic [ROWS-1:0] abort_next;
+    logic [ROWS-1:0] drop_next;
+
+    // ========================================================================
+    // Update
+    // ========================================================================
+    assign lane_sel   = row_decode(av_row[b]);
+    assign sweep_sel  = row_decode(sw_row);
+    assign lane_clear = av_clr[b] ? lane_sel : '0;
+
+    always_comb begin
+      abort_next = abort_flag & ~lane_clear;
+      drop_next  = drop_flag & ~lane_clear;
+      if (av_set_a[b]) begin
+        abort_next = abort_next | lane_sel;
+      end
+      if (av_set_d[b]) begin
+        drop_next = drop_next | lane_sel;
+      end
+      if (sw_set_a[b]) begin
+        abort_next = abort_next | sweep_sel;
+      end
+      if (sw_set_d[b]) begin
+        drop_next = drop_next | sweep_sel;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        abort_flag <= '0;
+        drop_flag  <= '0;
+      end else begin
+        abort_flag <= abort_next;
+        drop_flag  <= drop_next;
+      end
+    end
+
+    // ========================================================================
+    // Lane read
+    // ========================================================================
+    assign av_rd_a[b] = abort_flag[av_rd_row[b]];
+    assign av_rd_d[b] = drop_flag[av_rd_row[b]];
+
+    // ========================================================================
+    // Sweep read
+    // ========================================================================
+    // The lane's request of the same cycle is forwarded, so the sweep never
+    // decides on flags that the lane is changing at this edge.
+    logic lane_on_row;
+    logic sweep_abort;
+    logic sweep_drop;
+
+    assign lane_on_row = av_row[b] == sw_row;
+    assign sweep_abort = abort_flag[sw_row];
+    assign sweep_drop  = drop_flag[sw_row];
+
+    always_comb begin
+      sw_a[b] = sweep_abort;
+      sw_d[b] = sweep_drop;
+      if (lane_on_row) begin
+        sw_a[b] = (sweep_abort & !av_clr[b]) | av_set_a[b];
+        sw_d[b] = (sweep_drop & !av_clr[b]) | av_set_d[b];
+      end
+    end
+
+    // ========================================================================
+    // Assertions
+    // ========================================================================
+    // A tag is aborted once: neither unit sets A where it is already set,
+    // unless a lane clears it in the same request for a new command.
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        lane_aborts_once: assert (!(av_set_a[b] && !av_clr[b] && abort_flag[av_row[b]]));
+        sweep_aborts_once: assert (!(sw_set_a[b] && sw_a[b]));
+      end
+    end
+
+  end
+
+endmodule

@@ -1,0 +1,834 @@
+// ---------------------------------------------------------------------------
+// bank_lane.sv : read, merge and write of one tag-state bank
+// ---------------------------------------------------------------------------
+
+module bank_lane
+  import luque_pkg::*;
+#(
+  parameter int BANK        = 0,
+  parameter int SWEEP_LANES = 8
+) (
+  input  logic        clk,
+  input  logic        rst,
+  output logic        init_done,
+
+  input  logic        lq_valid,
+  output logic        lq_ready,
+  input  update_t     lq_update,
+
+  input  logic        fd_valid,
+  output logic        fd_ready,
+  input  tag_t        fd_tag,
+  input  chmask_t     fd_fenced,
+
+  input  logic        sv_valid,
+  output logic        sv_ready,
+  input  tag_t        sv_tag,
+
+  output logic        fr_valid,
+  input  logic        fr_ready,
+  output fence_req_t  fr_req,
+
+  output logic        an_valid,
+  input  logic        an_ready,
+  output cpl_idx_t    an_idx,
+  output logic        an_post,
+  output logic        an_port,
+
+  output logic        mk_valid,
+  input  logic        mk_ready,
+  output made_cpl_t   mk_cpl,
+
+  output row_t        av_rd_row,
+  input  logic        av_rd_a,
+  input  logic        av_rd_d,
+  output logic        av_set_a,
+  output logic        av_set_d,
+  output logic        av_clr,
+  output row_t        av_row,
+
+  output logic        sv_set,
+  output logic        sv_clr,
+  output row_t        sv_row,
+
+  input  logic        sweep_slot,
+  input  row_t        sweep_row,
+  input  logic        sweep_pass,
+  input  logic        key_active,
+  input  row_t        sweep_ptr,
+  input  logic        sweep_tail,
+  input  key_t        sweep_key,
+  input  key_t        sweep_care,
+  input  sweep_kind_e sweep_kind,
+  output logic        sw_hit,
+  output logic        sw_hit_new,
+  output tag_t        sw_hit_tag,
+  output chmask_t     sw_hit_mask,
+  output stage_e      sw_hit_stage,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  output logic        share_view_valid,
+  output entry_t      share_view_entry,
+  output logic        share_view_aborted,
+  input  logic        share_peer_valid,
+  input  entry_t      share_peer_entry,
+  input  logic        share_peer_aborted,
+  input  logic        share_hit,
+  input  tag_t        share_hit_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic [7:0]  q_pushed,
+  output logic [7:0]  q_retired,
+
+  output logic        cnt_tag_conflict,
+  output logic        cnt_drop_event,
+  output logic        cnt_drop_lookup,
+  output logic        cnt_abort,
+  output logic        cnt_drop_request
+);
+
+  // ==========================================================================
+  // Constants and local types
+  // ==========================================================================
+  localparam int    QUEUE_DEPTH = 4;
+  localparam int    PEER        = BANK + SWEEP_LANES;
+  localparam bit    HAS_COMPARE = (BANK < SWEEP_LANES);
+  localparam bit    HAS_PEER    = (PEER < BANKS);
+  localparam bit    ALL_COMPARE = (SWEEP_LANES >= BANKS);
+  localparam bank_t BANK_ID     = bank_t'(BANK % BANKS);
+  localparam bank_t PEER_ID     = bank_t'(PEER % BANKS);
+
+  typedef enum logic [1:0] {
+    FROM_QUEUE   = 2'd0,
+    FROM_DONE    = 2'd1,
+    FROM_SERVICE = 2'd2
+  } source_e;
+
+  function automatic chmask_t fence_mask(chmask_t mask);
+    return (mask == '0) ? 16'hFFFF : mask;
+  endfunction
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+  logic                       lane_slot;
+  logic                       reset_sweep;
+
+  update_t                    queue_mem [QUEUE_DEPTH];
+  logic [1:0]                 queue_rd_ptr;
+  logic [1:0]                 queue_wr_ptr;
+  logic [2:0]                 queue_count;
+  logic [2:0]                 queue_count_next;
+  logic                       queue_push;
+  logic                       queue_pop;
+  update_t                    head;
+
+  logic                       done_valid;
+  row_t                       done_row;
+  chmask_t                    done_fenced;
+  logic                       done_accept;
+
+  logic                       service_valid;
+  row_t                       service_row;
+  logic                       service_accept;
+  logic                       clear_pending;
+  row_t                       clear_row;
+
+  logic                       done_go;
+  logic                       service_go;
+  logic                       queue_go;
+  logic                       candidate_valid;
+  source_e                    candidate_source;
+  row_t                       candidate_row;
+  logic                       candidate_hit;
+
+  logic                       read_now;
+  logic                       write_now;
+  logic                       merge_now;
+  logic                       read_valid;
+  source_e                    read_source;
+  row_t                       read_row;
+
+  logic                       flight_valid;
+  row_t                       flight_row;
+  entry_t                     flight_entry;
+  logic                       flight_aborted;
+  logic                       flight_drop;
+  logic                       flight_dirty;
+  logic [2:0]                 flight_merged;
+  logic                       flight_match;
+
+  logic                       row_passed;
+  logic                       check_hit;
+  logic                       check_abort;
+  logic                       check_drop;
+
+  entry_t                     stored_entry;
+  logic                       apply;
+  source_e                    op_source;
+  row_t                       op_row;
+  tag_t                       op_tag;
+  entry_t                     op_entry;
+  logic                       op_aborted;
+  logic                       op_drop;
+  logic                       queue_applied;
+
+  entry_t                     next_entry;
+  logic                       next_aborted;
+  logic                       next_drop;
+  chmask_t                    extra_mask;
+  logic                       fence_load;
+  fence_req_t                 fence_data;
+  logic                       answer_load;
+  logic                       answer_post;
+  logic                       made_load;
+  logic                       abort_set;
+  logic                       fetch_clear;
+  logic                       done_mark;
+  logic                       entry_gone;
+  logic                       count_conflict;
+  logic                       count_event;
+  logic                       count_lookup;
+  logic                       count_abort;
+  logic                       count_request;
+
+  logic                       bit_set;
+  logic                       bit_clear;
+
+  logic                       compare_valid;
+  row_t                       compare_row;
+  logic                       compare_pass;
+  logic                       own_turn;
+  logic                       bypass;
+  logic                       view_aborted;
+  entry_t                     view_entry;
+  logic                       flight_hit;
+  logic                       own_hit_flight;
+
+  logic                       forward_now;
+  row_t                       forward_now_row;
+  logic                       forward_held;
+  row_t                       forward_held_row;
+  logic                       forward_hit;
+
+  logic                       sram_ce;
+  logic                       sram_we;
+  row_t                       sram_addr;
+  logic [127:0]               sram_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0]               sram_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  row_t                       init_row;
+
+  assign lane_slot    = init_done & !sweep_slot;
+  assign reset_sweep  = (sweep_kind == SWEEP_RESET);
+  assign stored_entry = entry_t'(sram_rdata[ENTRY_BITS-1:0]);
+
+  // ==========================================================================
+  // Initialization
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_row  <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row  <= init_row + 8'd1;
+      init_done <= (init_row == 8'hFF);
+    end
+  end
+
+  // ==========================================================================
+  // Update queue
+  // ==========================================================================
+  assign head             = queue_mem[queue_rd_ptr];
+  assign queue_push       = lq_valid & lq_ready;
+  assign queue_pop        = queue_applied;
+  assign queue_count_next = queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_mem[i] <= '0;
+      end
+      queue_rd_ptr <= '0;
+      queue_wr_ptr <= '0;
+      queue_count  <= '0;
+      lq_ready     <= 1'b0;
+      q_pushed     <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_mem[queue_wr_ptr] <= lq_update;
+        queue_wr_ptr            <= queue_wr_ptr + 2'd1;
+        q_pushed                <= q_pushed + 8'd1;
+      end
+      if (queue_pop) begin
+        queue_rd_ptr <= queue_rd_ptr + 2'd1;
+      end
+      queue_count <= queue_count_next;
+      lq_ready    <= init_done & (queue_count_next != 3'(QUEUE_DEPTH));
+    end
+  end
+
+  // ==========================================================================
+  // Side slots
+  // ==========================================================================
+  assign fd_ready       = init_done & !done_valid;
+  assign sv_ready       = init_done & !service_valid & !clear_pending;
+  assign done_accept    = fd_valid & fd_ready;
+  assign service_accept = sv_valid & sv_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid    <= 1'b0;
+      done_row      <= '0;
+      done_fenced   <= '0;
+      service_valid <= 1'b0;
+      service_row   <= '0;
+    end else begin
+      if (done_accept) begin
+        done_valid  <= 1'b1;
+        done_row    <= fd_tag[10:3];
+        done_fenced <= fd_fenced;
+      end else if (apply & (op_source == FROM_DONE)) begin
+        done_valid <= 1'b0;
+      end
+      if (service_accept) begin
+        service_valid <= 1'b1;
+        service_row   <= sv_tag[10:3];
+      end else if (apply & (op_source == FROM_SERVICE)) begin
+        service_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Candidate selection
+  // ==========================================================================
+  // A candidate blocked by a busy output register lets the next one go, but
+  // one that only waits for the bank holds the lower ones. Otherwise a stream
+  // of merges on the in-flight tag could starve it.
+  assign done_go    = done_valid;
+  assign service_go = service_valid & !fr_valid & !mk_valid;
+  assign queue_go   = (queue_count != 3'd0)
+                    & ((head.kind != UPD_ABORT) | !fr_valid)
+                    & ((head.kind != UPD_LOOKUP) | !an_valid);
+
+  always_comb begin
+    candidate_valid  = 1'b1;
+    candidate_source = FROM_QUEUE;
+    candidate_row    = head.tag[10:3];
+    if (done_go) begin
+      candidate_source = FROM_DONE;
+      candidate_row    = done_row;
+    end else if (service_go) begin
+      candidate_source = FROM_SERVICE;
+      candidate_row    = service_row;
+    end else if (!queue_go) begin
+      candidate_valid = 1'b0;
+    end
+  end
+
+  assign candidate_hit = flight_valid & (candidate_row == flight_row);
+
+  // ==========================================================================
+  // Bank schedule
+  // ==========================================================================
+  // Slot use
+  assign write_now = lane_slot & flight_dirty;
+  assign read_now  = lane_slot & candidate_valid & !candidate_hit & !flight_dirty & !read_valid;
+  assign merge_now = candidate_valid & candidate_hit & !read_valid;
+
+  // Read stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid  <= 1'b0;
+      read_source <= FROM_QUEUE;
+      read_row    <= '0;
+    end else begin
+      read_valid <= read_now;
+      if (read_now) begin
+        read_source <= candidate_source;
+        read_row    <= candidate_row;
+      end
+    end
+  end
+
+  // SRAM port
+  assign sram_ce    = !init_done | sweep_slot | read_now | write_now;
+  assign sram_we    = !init_done | write_now;
+  assign sram_wdata = {{(128 - ENTRY_BITS){1'b0}}, flight_entry};
+
+  always_comb begin
+    if (!init_done) begin
+      sram_addr = init_row;
+    end else if (sweep_slot) begin
+      sram_addr = sweep_row;
+    end else if (read_now) begin
+      sram_addr = candidate_row;
+    end else begin
+      sram_addr = flight_row;
+    end
+  end
+
+  sram_256x128 u_bank (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // ==========================================================================
+  // Key check on write
+  // ==========================================================================
+  // The check sees the state being written, ahead of a merge in the same
+  // cycle, so that merge already sees the abort.
+  assign flight_match = key_match(sweep_key, sweep_care, entry_key(flight_entry));
+  assign row_passed   = (flight_row < sweep_ptr) | sweep_tail;
+  assign check_hit    = write_now & key_active & flight_entry.valid & flight_match & row_passed;
+  assign check_abort  = check_hit & !flight_aborted;
+  assign check_drop   = check_hit & reset_sweep & !flight_drop;
+
+  // ==========================================================================
+  // Merge
+  // ==========================================================================
+  // A sweep hit registered in the last two cycles may not be in the abort
+  // vector yet, so it is forwarded into the data cycle.
+  assign av_rd_row = read_row;
+  assign apply     = read_valid | merge_now;
+  assign op_source = read_valid ? read_source : candidate_source;
+  assign op_row    = read_valid ? read_row : flight_row;
+  assign op_tag    = {op_row, BANK_ID};
+  assign op_entry  = read_valid ? stored_entry : flight_entry;
+
+  assign forward_hit = (forward_now & (forward_now_row == read_row))
+                     | (forward_held & (forward_held_row == read_row));
+
+  always_comb begin
+    if (read_valid) begin
+      op_aborted = av_rd_a | forward_hit;
+      op_drop    = av_rd_d | (forward_hit & reset_sweep);
+    end else begin
+      op_aborted = flight_aborted | check_abort;
+      op_drop    = flight_drop | check_drop;
+    end
+  end
+
+  assign queue_applied = apply & (op_source == FROM_QUEUE);
+  assign extra_mask    = op_entry.mask & ~op_entry.fenced;
+
+  always_comb begin
+    next_entry        = op_entry;
+    next_aborted      = op_aborted;
+    next_drop         = op_drop;
+    fence_data.tag    = op_tag;
+    fence_data.mask   = fence_mask(op_entry.mask);
+    fence_data.prior  = '0;
+    fence_data.stage  = op_entry.stage;
+    fence_load        = 1'b0;
+    answer_load       = 1'b0;
+    answer_post       = 1'b0;
+    made_load         = 1'b0;
+    abort_set         = 1'b0;
+    fetch_clear       = 1'b0;
+    done_mark         = 1'b0;
+    entry_gone        = 1'b0;
+    count_conflict    = 1'b0;
+    count_event       = 1'b0;
+    count_lookup      = 1'b0;
+    count_abort       = 1'b0;
+    count_request     = 1'b0;
+
+    if (apply) begin
+      case (op_source)
+
+        // Fence done
+        FROM_DONE: begin
+          if (op_entry.valid) begin
+            next_entry.fenced = op_entry.fenced | done_fenced;
+            done_mark         = 1'b1;
+          end
+        end
+
+        // Service of an aborted tag
+        FROM_SERVICE: begin
+          if (op_entry.valid & op_aborted) begin
+            if (op_entry.fenced == '0) begin
+              fence_load = 1'b1;
+            end else if (extra_mask != '0) begin
+              fence_load       = 1'b1;
+              fence_data.mask  = extra_mask;
+              fence_data.prior = op_entry.fenced;
+            end else begin
+              made_load        = !op_drop;
+              next_entry.valid = 1'b0;
+              entry_gone       = 1'b1;
+            end
+          end
+        end
+
+        // Queue head
+        default: begin
+          case (head.kind)
+            UPD_FETCH: begin
+              if (op_entry.valid) begin
+                count_conflict = 1'b1;
+              end else begin
+                next_entry.valid  = 1'b1;
+                next_entry.owner  = head.owner;
+                next_entry.sqid   = head.sqid;
+                next_entry.cid    = head.cid;
+                next_entry.nsid   = head.nsid;
+                next_entry.stage  = STAGE_FETCH;
+                next_entry.mask   = '0;
+                next_entry.fenced = '0;
+                next_aborted      = 1'b0;
+                next_drop         = 1'b0;
+                fetch_clear       = 1'b1;
+              end
+            end
+            UPD_CH_START: begin
+              if (op_entry.valid) begin
+                next_entry.mask = op_entry.mask | head.mask;
+                if (op_entry.stage == STAGE_FETCH) begin
+                  next_entry.stage = STAGE_FLASH;
+                end
+              end else begin
+                count_event = 1'b1;
+              end
+            end
+            UPD_CH_DONE: begin
+              if (op_entry.valid) begin
+                next_entry.mask = op_entry.mask & ~head.mask;
+              end else begin
+                count_event = 1'b1;
+              end
+            end
+            UPD_XFER: begin
+              if (op_entry.valid) begin
+                next_entry.stage = STAGE_XFER;
+              end else begin
+                count_event = 1'b1;
+              end
+            end
+            UPD_LOOKUP: begin
+              answer_load = 1'b1;
+              if (!op_entry.valid) begin
+                count_lookup = 1'b1;
+              end else if (!op_aborted) begin
+                answer_post      = 1'b1;
+                next_entry.valid = 1'b0;
+                entry_gone       = 1'b1;
+              end
+            end
+            UPD_ABORT: begin
+              if (op_entry.valid & !op_aborted
+                  & (op_entry.owner == head.owner)
+                  & (op_entry.sqid == head.sqid)
+                  & (op_entry.cid == head.cid)) begin
+                next_aborted = 1'b1;
+                abort_set    = 1'b1;
+                fence_load   = 1'b1;
+                count_abort  = 1'b1;
+              end else begin
+                count_request = 1'b1;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // In-flight register
+  // ==========================================================================
+  // A merge in the write cycle leaves the state dirty again, because that
+  // write holds the state from before the merge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_valid   <= 1'b0;
+      flight_row     <= '0;
+      flight_entry   <= '0;
+      flight_aborted <= 1'b0;
+      flight_drop    <= 1'b0;
+      flight_dirty   <= 1'b0;
+      flight_merged  <= '0;
+      q_retired      <= '0;
+    end else begin
+      flight_entry   <= next_entry;
+      flight_aborted <= next_aborted | own_hit_flight;
+      flight_drop    <= next_drop | (own_hit_flight & reset_sweep);
+      flight_dirty   <= apply | (flight_dirty & !write_now);
+      if (read_valid) begin
+        flight_valid <= 1'b1;
+        flight_row   <= read_row;
+      end
+      if (write_now) begin
+        flight_merged <= {2'b00, queue_applied};
+        q_retired     <= q_retired + {5'b00000, flight_merged};
+      end else begin
+        flight_merged <= flight_merged + {2'b00, queue_applied};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output registers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fr_valid <= 1'b0;
+      fr_req   <= '0;
+      an_valid <= 1'b0;
+      an_idx   <= '0;
+      an_post  <= 1'b0;
+      an_port  <= 1'b0;
+      mk_valid <= 1'b0;
+      mk_cpl   <= '0;
+    end else begin
+      // Fence slot
+      if (fence_load) begin
+        fr_valid <= 1'b1;
+        fr_req   <= fence_data;
+      end else if (fr_ready) begin
+        fr_valid <= 1'b0;
+      end
+      // Lookup answer
+      if (answer_load) begin
+        an_valid <= 1'b1;
+        an_idx   <= head.idx;
+        an_post  <= answer_post;
+        an_port  <= op_entry.owner;
+      end else if (an_ready) begin
+        an_valid <= 1'b0;
+      end
+      // Made completion
+      if (made_load) begin
+        mk_valid    <= 1'b1;
+        mk_cpl.port <= op_entry.owner;
+        mk_cpl.sqid <= op_entry.sqid;
+        mk_cpl.cid  <= op_entry.cid;
+      end else if (mk_ready) begin
+        mk_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Abort vector and service bits
+  // ==========================================================================
+  // The clear of an accepted service waits in clear_pending when the
+  // in-flight tag uses the port in the same cycle. No service is accepted
+  // while a clear waits.
+  assign bit_set   = done_mark | (check_abort & !(apply & (op_source == FROM_SERVICE)));
+  assign bit_clear = fetch_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      av_set_a      <= 1'b0;
+      av_set_d      <= 1'b0;
+      av_clr        <= 1'b0;
+      av_row        <= '0;
+      sv_set        <= 1'b0;
+      sv_clr        <= 1'b0;
+      sv_row        <= '0;
+      clear_pending <= 1'b0;
+      clear_row     <= '0;
+    end else begin
+      // Abort vector
+      av_set_a <= abort_set | check_abort;
+      av_set_d <= check_drop;
+      av_clr   <= fetch_clear;
+      av_row   <= op_row;
+
+      // Service bits
+      if (bit_set | bit_clear) begin
+        sv_set <= bit_set;
+        sv_clr <= bit_clear;
+        sv_row <= op_row;
+        if (service_accept) begin
+          clear_pending <= 1'b1;
+          clear_row     <= sv_tag[10:3];
+        end
+      end else if (clear_pending) begin
+        sv_set        <= 1'b0;
+        sv_clr        <= 1'b1;
+        sv_row        <= clear_row;
+        clear_pending <= 1'b0;
+      end else begin
+        sv_set <= 1'b0;
+        sv_clr <= service_accept;
+        sv_row <= sv_tag[10:3];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Counter pulses
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cnt_tag_conflict <= 1'b0;
+      cnt_drop_event   <= 1'b0;
+      cnt_drop_lookup  <= 1'b0;
+      cnt_abort        <= 1'b0;
+      cnt_drop_request <= 1'b0;
+    end else begin
+      cnt_tag_conflict <= count_conflict;
+      cnt_drop_event   <= count_event;
+      cnt_drop_lookup  <= count_lookup;
+      cnt_abort        <= count_abort | check_abort;
+      cnt_drop_request <= count_request;
+    end
+  end
+
+  // ==========================================================================
+  // Sweep comparison
+  // ==========================================================================
+  // A tag in flight is compared as it stands before this cycle's merge, but a
+  // merge that empties the entry (posted lookup, finished command) hides it,
+  // so a command is never both completed and aborted.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compare_valid <= 1'b0;
+      compare_row   <= '0;
+      compare_pass  <= 1'b0;
+    end else begin
+      compare_valid <= sweep_slot;
+      compare_row   <= sweep_row;
+      compare_pass  <= sweep_pass;
+    end
+  end
+
+  // View of the compared tag
+  assign own_turn = compare_valid & (ALL_COMPARE | (HAS_COMPARE ? !compare_pass : compare_pass));
+  assign bypass   = flight_valid & (flight_row == compare_row);
+
+  assign view_aborted   = bypass & (flight_aborted | check_abort | abort_set);
+  assign flight_hit     = bypass & flight_entry.valid & !(merge_now & entry_gone) & flight_match;
+  assign own_hit_flight = own_turn & flight_hit;
+
+  always_comb begin
+    if (bypass) begin
+      view_entry       = flight_entry;
+      view_entry.valid = flight_entry.valid & !(merge_now & entry_gone);
+    end else begin
+      view_entry = stored_entry;
+    end
+  end
+
+  generate
+    if (HAS_COMPARE) begin : g_compare
+
+      logic   peer_turn;
+      entry_t compare_entry;
+      logic   compare_match;
+      logic   view_hit;
+      logic   peer_hit;
+
+      assign peer_turn = compare_valid & HAS_PEER & !ALL_COMPARE & compare_pass;
+
+      if (HAS_PEER & !ALL_COMPARE) begin : g_peer_mux
+        assign compare_entry = compare_pass ? share_peer_entry : stored_entry;
+      end else begin : g_own_only
+        assign compare_entry = stored_entry;
+      end
+
+      assign compare_match = key_match(sweep_key, sweep_care, entry_key(compare_entry));
+      assign view_hit      = bypass ? flight_hit : (stored_entry.valid & compare_match);
+      assign peer_hit      = share_peer_valid & share_peer_entry.valid & compare_match;
+
+      // Hit registers
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          sw_hit       <= 1'b0;
+          sw_hit_new   <= 1'b0;
+          sw_hit_tag   <= '0;
+          sw_hit_mask  <= '0;
+          sw_hit_stage <= STAGE_FETCH;
+        end else if (own_turn) begin
+          sw_hit       <= view_hit;
+          sw_hit_new   <= view_hit & !view_aborted;
+          sw_hit_tag   <= {compare_row, BANK_ID};
+          sw_hit_mask  <= fence_mask(view_entry.mask);
+          sw_hit_stage <= view_entry.stage;
+        end else if (peer_turn) begin
+          sw_hit       <= peer_hit;
+          sw_hit_new   <= peer_hit & !share_peer_aborted;
+          sw_hit_tag   <= {compare_row, PEER_ID};
+          sw_hit_mask  <= fence_mask(share_peer_entry.mask);
+          sw_hit_stage <= share_peer_entry.stage;
+        end else begin
+          sw_hit     <= 1'b0;
+          sw_hit_new <= 1'b0;
+        end
+      end
+
+      assign share_view_valid   = 1'b0;
+      assign share_view_entry   = '0;
+      assign share_view_aborted = 1'b0;
+      assign forward_now        = sw_hit & (sw_hit_tag[2:0] == BANK_ID);
+      assign forward_now_row    = sw_hit_tag[10:3];
+
+    end else begin : g_shared
+
+      // Lane BANK - SWEEP_LANES compares this view in the second sweep read
+      assign sw_hit             = 1'b0;
+      assign sw_hit_new         = 1'b0;
+      assign sw_hit_tag         = '0;
+      assign sw_hit_mask        = '0;
+      assign sw_hit_stage       = STAGE_FETCH;
+      assign share_view_valid   = own_turn;
+      assign share_view_entry   = view_entry;
+      assign share_view_aborted = view_aborted;
+      assign forward_now        = share_hit & (share_hit_tag[2:0] == BANK_ID);
+      assign forward_now_row    = share_hit_tag[10:3];
+
+    end
+  endgenerate
+
+  // Forwarded hits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward_held     <= 1'b0;
+      forward_held_row <= '0;
+    end else begin
+      forward_held     <= forward_now;
+      forward_held_row <= forward_now_row;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_sweep_lanes: assert (SWEEP_LANES >= 4 && SWEEP_LANES <= BANKS);
+      a_sweep_after_init: assert (!sweep_slot || init_done);
+      a_slot_owner: assert (!(sweep_slot && (read_now || write_now)));
+      a_read_clean: assert (!read_now || !flight_dirty);
+      a_replace_clean: assert (!read_valid || (!flight_dirty && flight_merged == '0));
+      a_merged_dirty: assert (flight_dirty || flight_merged == '0);
+      a_compare_not_merge: assert (!(read_valid && compare_valid));
+      a_push_bank: assert (!queue_push || lq_update.tag[2:0] == BANK_ID);
+      a_done_bank: assert (!done_accept || fd_tag[2:0] == BANK_ID);
+      a_service_bank: assert (!service_accept || sv_tag[2:0] == BANK_ID);
+      a_push_room: assert (!queue_push || queue_count != 3'(QUEUE_DEPTH));
+      a_pop_valid: assert (!queue_pop || queue_count != 3'd0);
+      a_head_kind: assert (queue_count == 3'd0 || head.kind <= UPD_ABORT);
+      a_fence_free: assert (!fence_load || !fr_valid);
+      a_answer_free: assert (!answer_load || !an_valid);
+      a_made_free: assert (!made_load || !mk_valid);
+      a_abort_once: assert (!(abort_set && check_abort));
+      a_vector_op: assert (!((abort_set || check_abort) && fetch_clear));
+      a_service_op: assert (!(bit_set && bit_clear));
+      a_retire_bound: assert (8'(q_pushed - q_retired) <= 8'(QUEUE_DEPTH + 3));
+    end
+  end
+
+endmodule

@@ -1,0 +1,83 @@
+// ---------------------------------------------------------------------------
+// clock_reset.sv : reset synchronizers, clock divider and fence epoch
+// ---------------------------------------------------------------------------
+
+module clock_reset
+  import luque_pkg::*;
+(
+  input  logic   clk_core,
+  input  logic   rst_core_n,
+  input  logic   rst_cfg_n,
+  input  logic   test_mode,
+
+  output logic   clk_cfg,
+  output logic   rst,
+  output logic   cfg_rst,
+  output epoch_t epoch,
+  output logic   por_n
+);
+
+  // ==========================================================================
+  // Reset synchronizers
+  // ==========================================================================
+  // Both inputs low together is power-on, which sets both synchronizers at
+  // once without a clock edge.
+  assign por_n = rst_core_n | rst_cfg_n;
+
+  reset_sync u_core_sync (
+    .clk     (clk_core),
+    .preset  (!por_n),
+    .request (!rst_core_n),
+    .rst     (rst)
+  );
+
+  reset_sync u_cfg_sync (
+    .clk     (clk_cfg),
+    .preset  (!por_n),
+    .request (!rst_cfg_n),
+    .rst     (cfg_rst)
+  );
+
+  // ==========================================================================
+  // Divider
+  // ==========================================================================
+  // The gate is held open while both domains are in reset, so the
+  // configuration registers see clock edges during their synchronous reset.
+  logic both_resets;
+  logic divide_enable;
+
+  assign both_resets = rst & cfg_rst;
+
+  always_ff @(posedge clk_core) begin
+    if (both_resets) begin
+      divide_enable <= 1'b1;
+    end else begin
+      divide_enable <= !divide_enable;
+    end
+  end
+
+  clock_gate u_cfg_gate (
+    .clk  (clk_core),
+    .en   (divide_enable),
+    .te   (test_mode),
+    .gclk (clk_cfg)
+  );
+
+  // ==========================================================================
+  // Fence epoch
+  // ==========================================================================
+  logic core_reset_seen;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_seen <= rst;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (both_resets) begin
+      epoch <= '0;
+    end else if (rst & !core_reset_seen) begin
+      epoch <= epoch + 2'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,597 @@
+// ---------------------------------------------------------------------------
+// cpl_orderer.sv : completion buffer and ordered posting to the hosts
+// ---------------------------------------------------------------------------
+
+module cpl_orderer
+  import luque_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 init_done,
+
+  input  logic                 ci_valid,
+  output logic                 ci_ready,
+  input  logic [127:0]         ci_data,
+  input  seq_t                 ci_seq,
+
+  output logic                 lk_valid,
+  input  logic                 lk_ready,
+  output update_t              lk_update,
+  output seq_t                 lk_seq,
+  output logic [7:0]           wait_bank,
+  output seq_t [7:0]           wait_seq,
+
+  input  logic [7:0]           an_valid,
+  output logic [7:0]           an_ready,
+  input  cpl_idx_t [7:0]       an_idx,
+  input  logic [7:0]           an_post,
+  input  logic [7:0]           an_port,
+
+  input  logic [7:0]           mk_valid,
+  output logic [7:0]           mk_ready,
+  input  made_cpl_t [7:0]      mk_cpl,
+
+  input  logic [1:0]           ctrl_reset_pulse,
+  input  logic [1:0]           drop_window,
+
+  output logic [1:0]           po_valid,
+  input  logic [1:0]           po_ready,
+  output logic [1:0][127:0]    po_data,
+
+  output logic [8:0]           free_count
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int           ENTRIES   = CPL_DEPTH;
+  localparam int           RESERVE   = 8;
+  localparam logic [127:0] HOST_MASK = ~((128'h1 << 112) | (128'({48{1'b1}}) << 32));
+
+  // ==========================================================================
+  // Entry flags
+  // ==========================================================================
+  // entry_used      holds a completion
+  // entry_resolved  has joined the posting order
+  // entry_port      owner port, once resolved
+  // entry_drop      freed at the head without posting
+  logic [ENTRIES-1:0] entry_used;
+  logic [ENTRIES-1:0] entry_resolved;
+  logic [ENTRIES-1:0] entry_port;
+  logic [ENTRIES-1:0] entry_drop;
+
+  logic [8:0]         free_total;
+  cpl_idx_t           free_index;
+  logic               free_any;
+
+  // ==========================================================================
+  // Lookup register, the SRC_CIN head
+  // ==========================================================================
+  logic     lk_valid_q;
+  tag_t     lk_tag;
+  cpl_idx_t lk_idx;
+  seq_t     lk_seq_q;
+
+  always_comb begin
+    lk_update      = '0;
+    lk_update.kind = UPD_LOOKUP;
+    lk_update.tag  = lk_tag;
+    lk_update.idx  = lk_idx;
+  end
+
+  assign lk_valid = lk_valid_q;
+  assign lk_seq   = lk_seq_q;
+
+  always_comb begin
+    wait_bank = '0;
+    if (lk_valid_q) begin
+      wait_bank[lk_tag[2:0]] = 1'b1;
+    end
+    for (int b = 0; b < 8; b++) begin
+      wait_seq[b] = lk_seq_q;
+    end
+  end
+
+  // ==========================================================================
+  // Posting order
+  // ==========================================================================
+  cpl_idx_t   order_mem [ENTRIES];
+  cpl_idx_t   order_wr;
+  cpl_idx_t   order_rd;
+  logic [8:0] order_count;
+  logic       append;
+  cpl_idx_t   append_idx;
+
+  logic       head_valid;
+  cpl_idx_t   head_idx;
+  logic       head_drop;
+  logic       head_pop;
+  logic       head_load;
+
+  assign head_drop = entry_drop[head_idx];
+  assign head_load = (order_count != '0) && (!head_valid || head_pop);
+
+  // ==========================================================================
+  // Buffer read pipeline and post queue
+  // ==========================================================================
+  logic         read1_valid;
+  cpl_idx_t     read1_idx;
+  logic         read2_valid;
+  cpl_idx_t     read2_idx;
+  logic [127:0] buffer_rdata;
+
+  logic [1:0]        post_valid;
+  logic [1:0]        post_port;
+  logic [1:0][127:0] post_data;
+  logic [2:0]        post_used;
+
+  always_comb begin
+    post_used = 3'd0;
+    if (post_valid[0]) begin
+      post_used = post_used + 3'd1;
+    end
+    if (post_valid[1]) begin
+      post_used = post_used + 3'd1;
+    end
+    if (read1_valid) begin
+      post_used = post_used + 3'd1;
+    end
+    if (read2_valid) begin
+      post_used = post_used + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Lane answers and made completions, round robin
+  // ==========================================================================
+  logic [2:0] answer_last;
+  logic [2:0] answer_pick;
+  logic       answer_any;
+  logic [2:0] made_last;
+  logic [2:0] made_pick;
+  logic       made_any;
+
+  always_comb begin
+    answer_pick = answer_last;
+    answer_any  = 1'b0;
+    made_pick   = made_last;
+    made_any    = 1'b0;
+    for (int step = 8; step >= 1; step--) begin
+      if (an_valid[3'(answer_last + 3'(step))]) begin
+        answer_pick = 3'(answer_last + 3'(step));
+        answer_any  = 1'b1;
+      end
+      if (mk_valid[3'(made_last + 3'(step))]) begin
+        made_pick = 3'(made_last + 3'(step));
+        made_any  = 1'b1;
+      end
+    end
+  end
+
+  made_cpl_t made;
+  logic      made_discard;
+  cpl_idx_t  answer_idx;
+  logic      answer_port;
+  logic      answer_drop;
+
+  assign made         = mk_cpl[made_pick];
+  assign made_discard = drop_window[made.port] || ctrl_reset_pulse[made.port];
+  assign answer_idx   = an_idx[answer_pick];
+  assign answer_port  = an_port[answer_pick];
+  assign answer_drop  = !an_post[answer_pick]
+                     || drop_window[answer_port]
+                     || ctrl_reset_pulse[answer_port];
+
+  // ==========================================================================
+  // Buffer port arbitration
+  // ==========================================================================
+  logic prefer_read;
+  logic prefer_made;
+  logic want_read;
+  logic want_cin;
+  logic want_made;
+  logic made_first;
+  logic grant_read;
+  logic grant_write;
+  logic grant_cin;
+  logic grant_made;
+  logic take_made;
+  logic take_answer;
+  logic alloc;
+  logic read_issue;
+
+  // Accepted completions stop short of the last eight entries, which are
+  // kept for the made completions of the lanes (one register per lane).
+  // The head's drop flag stays out of the grants, to keep the 256:1 flag
+  // mux off the ready paths: a read granted to a drop head does nothing.
+  assign want_read  = head_valid && (post_used < 3'd2);
+  assign want_cin   = ci_valid && init_done && !lk_valid_q && free_any && (free_total > 9'(RESERVE));
+  assign want_made  = made_any && free_any;
+
+  // The lookup register lets a cin write through every other cycle at
+  // most, so it goes ahead of reads and the reads fill the gaps. Made
+  // writes take turns with cin writes and with reads.
+  assign made_first  = want_made && prefer_made;
+  assign grant_cin   = want_cin && (!made_first || (want_read && prefer_read));
+  assign grant_made  = want_made && !grant_cin && (!want_read || !prefer_read);
+  assign grant_read  = want_read && !grant_cin && !grant_made;
+  assign grant_write = grant_cin || grant_made;
+  assign alloc       = grant_write;
+  assign read_issue  = grant_read && !head_drop;
+
+  assign take_made   = grant_made;
+  assign take_answer = answer_any && !grant_made;
+
+  assign ci_ready = grant_cin;
+
+  always_comb begin
+    mk_ready = '0;
+    an_ready = '0;
+    if (take_made) begin
+      mk_ready[made_pick] = 1'b1;
+    end
+    if (take_answer) begin
+      an_ready[answer_pick] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_read <= 1'b0;
+      prefer_made <= 1'b0;
+      answer_last <= 3'd7;
+      made_last   <= 3'd7;
+    end else begin
+      if (want_read && want_made && (grant_read || grant_made)) begin
+        prefer_read <= grant_made;
+      end
+      if (want_cin && want_made && (grant_cin || grant_made)) begin
+        prefer_made <= grant_cin;
+      end
+      if (take_answer) begin
+        answer_last <= answer_pick;
+      end
+      if (take_made) begin
+        made_last <= made_pick;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Buffer SRAM, inputs registered
+  // ==========================================================================
+  logic         sram_ce;
+  logic         sram_we;
+  cpl_idx_t     sram_addr;
+  logic [127:0] sram_wdata;
+  logic [127:0] made_word;
+
+  assign made_word = {STATUS_ABORTED, 1'b0, made.cid, 6'd0, made.sqid, 80'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_ce    <= 1'b0;
+      sram_we    <= 1'b0;
+      sram_addr  <= '0;
+      sram_wdata <= '0;
+    end else begin
+      sram_ce <= read_issue || alloc;
+      sram_we <= alloc;
+      if (read_issue) begin
+        sram_addr <= head_idx;
+      end else if (alloc) begin
+        sram_addr <= free_index;
+      end
+      if (grant_cin) begin
+        sram_wdata <= ci_data;
+      end else if (grant_made) begin
+        sram_wdata <= made_word;
+      end
+    end
+  end
+
+  sram_256x128 u_buffer (
+    .clk   (clk),
+    .ce    (sram_ce),
+    .we    (sram_we),
+    .addr  (sram_addr),
+    .wdata (sram_wdata),
+    .rdata (buffer_rdata)
+  );
+
+  // ==========================================================================
+  // Read pipeline and capture
+  // ==========================================================================
+  logic capture;
+  logic capture_drop;
+  logic capture_port;
+
+  assign capture      = read2_valid;
+  assign capture_drop = entry_drop[read2_idx];
+  assign capture_port = entry_port[read2_idx];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+      read1_idx   <= '0;
+      read2_idx   <= '0;
+    end else begin
+      read1_valid <= read_issue;
+      read2_valid <= read1_valid;
+      if (read_issue) begin
+        read1_idx <= head_idx;
+      end
+      read2_idx <= read1_idx;
+    end
+  end
+
+  // ==========================================================================
+  // Post queue to the host ports
+  // ==========================================================================
+  logic         post_taken;
+  logic         keep0;
+  logic         keep1;
+  logic         push_post;
+  logic [127:0] push_data;
+
+  assign post_taken = post_valid[0] && po_ready[post_port[0]];
+  assign keep0      = post_valid[0] && !post_taken && !ctrl_reset_pulse[post_port[0]];
+  assign keep1      = post_valid[1] && !ctrl_reset_pulse[post_port[1]];
+  assign push_post  = capture && !capture_drop && !ctrl_reset_pulse[capture_port];
+  assign push_data  = buffer_rdata & HOST_MASK;
+
+  // A controller reset takes back what its port has not yet taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      post_valid <= '0;
+      post_port  <= '0;
+      post_data  <= '0;
+    end else begin
+      if (keep0) begin
+        post_valid[0] <= 1'b1;
+        post_valid[1] <= keep1 || push_post;
+        if (!keep1 && push_post) begin
+          post_port[1] <= capture_port;
+          post_data[1] <= push_data;
+        end
+      end else if (keep1) begin
+        post_valid[0] <= 1'b1;
+        post_port[0]  <= post_port[1];
+        post_data[0]  <= post_data[1];
+        post_valid[1] <= push_post;
+        if (push_post) begin
+          post_port[1] <= capture_port;
+          post_data[1] <= push_data;
+        end
+      end else begin
+        post_valid[0] <= push_post;
+        post_valid[1] <= 1'b0;
+        if (push_post) begin
+          post_port[0] <= capture_port;
+          post_data[0] <= push_data;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      po_valid[p] = post_valid[0] && (post_port[0] == 1'(p));
+      po_data[p]  = post_data[0];
+    end
+  end
+
+  // ==========================================================================
+  // Posting order queue and head
+  // ==========================================================================
+  assign head_pop   = head_valid && (grant_read || head_drop);
+  assign append     = grant_made || (take_answer && !answer_drop);
+  assign append_idx = grant_made ? free_index : answer_idx;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_wr    <= '0;
+      order_rd    <= '0;
+      order_count <= '0;
+      head_valid  <= 1'b0;
+      head_idx    <= '0;
+    end else begin
+      if (append) begin
+        order_wr <= order_wr + 8'd1;
+      end
+      if (head_load) begin
+        order_rd   <= order_rd + 8'd1;
+        head_valid <= 1'b1;
+        head_idx   <= order_mem[order_rd];
+      end else if (head_pop) begin
+        head_valid <= 1'b0;
+      end
+      order_count <= order_count + 9'(append) - 9'(head_load);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      order_mem[order_wr] <= append_idx;
+    end
+  end
+
+  // ==========================================================================
+  // Lookup register load
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lk_valid_q <= 1'b0;
+      lk_tag     <= '0;
+      lk_idx     <= '0;
+      lk_seq_q   <= '0;
+    end else begin
+      if (grant_cin) begin
+        lk_valid_q <= 1'b1;
+        lk_tag     <= ci_data[42:32];
+        lk_idx     <= free_index;
+        lk_seq_q   <= ci_seq;
+      end else if (lk_ready) begin
+        lk_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry flag update
+  // ==========================================================================
+  logic [ENTRIES-1:0] alloc_hot;
+  logic [ENTRIES-1:0] answer_hot;
+  logic [ENTRIES-1:0] head_hot;
+  logic [ENTRIES-1:0] capture_hot;
+  logic [ENTRIES-1:0] port_match;
+  logic [8:0]         free_gain;
+
+  always_comb begin
+    alloc_hot   = '0;
+    answer_hot  = '0;
+    head_hot    = '0;
+    capture_hot = '0;
+    if (alloc) begin
+      alloc_hot[free_index] = 1'b1;
+    end
+    if (take_answer) begin
+      answer_hot[answer_idx] = 1'b1;
+    end
+    if (head_valid && head_drop) begin
+      head_hot[head_idx] = 1'b1;
+    end
+    if (capture) begin
+      capture_hot[read2_idx] = 1'b1;
+    end
+    port_match = ({ENTRIES{ctrl_reset_pulse[1]}} & entry_port)
+               | ({ENTRIES{ctrl_reset_pulse[0]}} & ~entry_port);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_used     <= '0;
+      entry_resolved <= '0;
+      entry_port     <= '0;
+      entry_drop     <= '0;
+    end else begin
+      entry_drop <= entry_drop | (entry_used & entry_resolved & port_match);
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (alloc_hot[i]) begin
+          entry_used[i]     <= 1'b1;
+          entry_resolved[i] <= grant_made;
+          entry_port[i]     <= made.port;
+          entry_drop[i]     <= grant_made && made_discard;
+        end
+        if (answer_hot[i]) begin
+          if (answer_drop) begin
+            entry_used[i] <= 1'b0;
+          end else begin
+            entry_resolved[i] <= 1'b1;
+            entry_port[i]     <= answer_port;
+          end
+        end
+        if (head_hot[i] || capture_hot[i]) begin
+          entry_used[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Free entries, next index prepared a cycle ahead
+  // ==========================================================================
+  // The search skips the current candidate and reads registers only, so
+  // the allocation of this cycle just selects its result.
+  logic [ENTRIES-1:0] free_next;
+  logic [ENTRIES-1:0] free_held;
+
+  always_comb begin
+    free_held = '0;
+    if (free_any) begin
+      free_held[free_index] = 1'b1;
+    end
+  end
+
+  assign free_next = ~entry_used & ~free_held;
+  assign free_gain = 9'(take_answer && answer_drop)
+                   + 9'(head_valid && head_drop)
+                   + 9'(capture);
+
+  // lowest free entry, in two levels of sixteen
+  logic [15:0] group_free;
+  logic [3:0]  group_pick;
+  logic [15:0] group_bits;
+  logic [3:0]  low_pick;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_free[g] = free_next[g*16 +: 16] != '0;
+    end
+    group_pick = '0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_free[g]) begin
+        group_pick = 4'(g);
+      end
+    end
+    group_bits = free_next[group_pick*16 +: 16];
+    low_pick = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (group_bits[b]) begin
+        low_pick = 4'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_total <= 9'(ENTRIES);
+      free_any   <= 1'b0;
+      free_index <= '0;
+    end else begin
+      free_total <= free_total - 9'(alloc) + free_gain;
+      if (alloc || !free_any) begin
+        free_any   <= group_free != '0;
+        free_index <= {group_pick, low_pick};
+      end
+    end
+  end
+
+  assign free_count = free_total;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (alloc) begin
+        assert (!entry_used[free_index])
+          else $error("buffer entry %0d allocated while in use", free_index);
+      end
+      if (take_answer) begin
+        assert (entry_used[answer_idx] && !entry_resolved[answer_idx])
+          else $error("answer for buffer entry %0d, which awaits none", answer_idx);
+      end
+      if (append) begin
+        assert (order_count < 9'(ENTRIES))
+          else $error("posting order overrun");
+      end
+      if (capture) begin
+        assert (entry_used[read2_idx] && entry_resolved[read2_idx])
+          else $error("read of buffer entry %0d, which is not resolved", read2_idx);
+      end
+      if (grant_cin) begin
+        assert (!lk_valid_q)
+          else $error("lookup register overwritten");
+      end
+      assert (free_total <= 9'(ENTRIES))
+        else $error("free count out of range");
+      if (push_post) begin
+        assert (!(keep0 && keep1))
+          else $error("post queue overrun");
+      end
+    end
+  end
+
+endmodule
