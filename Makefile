@@ -1,0 +1,138 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis, floorplan, placement and checks of luque_ars
+# -----------------------------------------------------------------------------
+# The tools' own command lines are in tools/tools.mk (see tools/README.rst).
+
+SHELL := /bin/bash
+
+# =============================================================================
+# Design and folders
+# =============================================================================
+DESIGN_TOP    := luque_ars
+THREADS       ?= 8
+BUILD_DIR     := build
+PLATFORM_SRC  ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR  := $(BUILD_DIR)/platform/asap7
+RESULTS_DIR   := $(BUILD_DIR)/$(DESIGN_TOP)
+REPORTS_DIR   := $(RESULTS_DIR)/reports
+LOG_DIR       := $(RESULTS_DIR)/logs
+SYNTH_DIR     := $(RESULTS_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/1_synth.v
+FLOW_DIR      := flow
+DESIGN_SDC    := constraints/func.sdc
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_SOURCES = $(RTL_FILES)
+
+# Slow-corner views of every cell kind in the netlists
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+LIBERTY_FILES  = $(sort $(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+                 $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib) \
+                 $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib.gz) \
+                 $(LIB_DIR)/fakeram_256x128.lib
+
+# The equivalence check takes the netlist of the last ci-flow step.
+EQUIV_STAGE    ?= 3_1_global
+EQUIV_STAGE_DB := $(RESULTS_DIR)/$(EQUIV_STAGE).odb
+
+export DESIGN_TOP THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR DESIGN_SDC DESIGN_SOURCES
+export OMP_NUM_THREADS := $(THREADS)
+
+include tools/tools.mk
+
+# Each step's wall time goes to a file of its own beside its log.
+timed = mkdir -p $(LOG_DIR) $(REPORTS_DIR) && start=$$(date +%s) && $(2) && \
+        echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(1).time
+
+STEP_FILES = $(FLOW_DIR)/design.tcl $(DESIGN_SDC)
+
+# =============================================================================
+# Platform
+# =============================================================================
+$(PLATFORM_DIR)/.copied: $(FLOW_DIR)/setup.tcl
+	tclsh $(FLOW_DIR)/setup.tcl $(PLATFORM_SRC) $(PLATFORM_DIR)
+	touch $@
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(DESIGN_SDC) $(PLATFORM_DIR)/.copied
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call timed,synthesis,$(SYNTH_RUN) > $(LOG_DIR)/synthesis.log 2>&1 || (tail -20 $(LOG_DIR)/synthesis.log; false))
+
+# =============================================================================
+# Floorplan to detailed placement
+# =============================================================================
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(STEP_FILES)
+	$(call timed,floorplan,$(call PNR_STEP,floorplan))
+
+$(RESULTS_DIR)/2_2_macros.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl $(STEP_FILES)
+	$(call timed,macros,$(call PNR_STEP,macros))
+
+$(RESULTS_DIR)/2_3_pins.odb: $(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/pins.tcl $(STEP_FILES)
+	$(call timed,pins,$(call PNR_STEP,pins))
+
+$(RESULTS_DIR)/2_4_power.odb: $(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/power.tcl $(STEP_FILES)
+	$(call timed,power,$(call PNR_STEP,power))
+
+$(RESULTS_DIR)/2_5_scan_swap.odb: $(RESULTS_DIR)/2_4_power.odb $(FLOW_DIR)/scan_swap.tcl $(STEP_FILES)
+	$(call timed,scan_swap,$(call PNR_STEP,scan_swap))
+
+$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+	$(call timed,global_place,$(call PNR_STEP,global_place))
+
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(FLOW_DIR)/scan_stitch.tcl $(STEP_FILES)
+	$(call timed,scan_stitch,$(call PNR_STEP,scan_stitch))
+
+$(RESULTS_DIR)/3_3_detail.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+	$(call timed,detail_place,$(call PNR_STEP,detail_place))
+
+# =============================================================================
+# Targets
+# =============================================================================
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULTS_DIR)/2_5_scan_swap.odb
+place: $(RESULTS_DIR)/3_3_detail.odb
+
+# Through global placement. The steps stop on an untimed endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply.
+ci-flow: $(RESULTS_DIR)/3_1_global.odb
+
+# The last netlist of ci-flow against the RTL
+eqcheck: equivalence
+
+# Constraints and taps of the placed design, before routing
+EARLY_DEF ?= $(RESULTS_DIR)/3_1_global.def
+early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(EARLY_DEF)
+
+$(RESULTS_DIR)/3_1_global.def: $(RESULTS_DIR)/3_1_global.odb
+$(RESULTS_DIR)/3_3_detail.def: $(RESULTS_DIR)/3_3_detail.odb
+
+# Floorplan and scan targets of the placed design. The second target runs the
+# same check on a small bad case and passes only if the check fails there.
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef
+checks: check-floorplan check-floorplan-fails
+
+check-floorplan: $(RESULTS_DIR)/3_3_detail.def
+	$(CHECK_FLOORPLAN) --def $(RESULTS_DIR)/3_3_detail.def --plan $(REPORTS_DIR)/floorplan.txt \
+	    --chains $(REPORTS_DIR)/scan_chains.tsv
+
+check-floorplan-fails: $(PLATFORM_DIR)/.copied
+	@mkdir -p $(REPORTS_DIR)
+	@$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/placed.def --plan tests/cases/floorplan_bad/floorplan.txt \
+	    --chains tests/cases/floorplan_bad/scan_chains.tsv > $(REPORTS_DIR)/check_floorplan_bad.txt 2>&1; \
+	status=$$?; cat $(REPORTS_DIR)/check_floorplan_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL' $(REPORTS_DIR)/check_floorplan_bad.txt; then \
+	    echo "check_floorplan found the faults of the bad case"; \
+	else \
+	    echo "check_floorplan missed the faults of the bad case (exit $$status)"; false; \
+	fi
+
+STEPS = synthesis floorplan macros pins power scan_swap global_place scan_stitch detail_place
+stage-times:
+	@for step in $(STEPS); do cat $(LOG_DIR)/$$step.time 2>/dev/null || echo "$$step not run"; done
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+.PHONY: synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean

@@ -1,0 +1,60 @@
+{
+  "top": "luque_ars",
+  "files": [
+    "rtl/luque_pkg.sv",
+    "rtl/abort_vector.sv",
+    "rtl/bank_lane.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_reset.sv",
+    "rtl/cpl_ingress.sv",
+    "rtl/cpl_orderer.sv",
+    "rtl/event_ingress.sv",
+    "rtl/fence_unit.sv",
+    "rtl/host_port.sv",
+    "rtl/luque_ars.sv",
+    "rtl/reset_sync.sv",
+    "rtl/service_scanner.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sweep_engine.sv",
+    "rtl/update_dispatch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

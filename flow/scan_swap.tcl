@@ -1,0 +1,51 @@
+# -----------------------------------------------------------------------------
+# scan_swap.tcl : registers swapped for their scan twins
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/design.tcl
+load_stage 2_4_power
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# =============================================================================
+# Scan enable
+# =============================================================================
+set port [$block findBTerm scan_en]
+set scan_enable [$port getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    $port connect $scan_enable
+}
+
+# =============================================================================
+# Swap
+# =============================================================================
+# SDFH has the pins of DFFHQN and adds SE and SI, so each register is made
+# again under its own name on the twin master. The scan inputs stay open until
+# the chains are stitched after global placement. The reset synchronizers use
+# other flops and stay as they are.
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regsub {^DFFHQN(x\d)_} $name {SDFH\1_} twin]} continue
+    set master [$db findMaster $twin]
+    if {$master eq "NULL"} { error "no scan twin $twin for $name" }
+
+    set instance [$inst getName]
+    set nets [lmap pin {CLK D QN} { [$inst findITerm $pin] getNet }]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $instance]
+    foreach pin {CLK D QN} net $nets {
+        if {$net ne "NULL"} { [$inst findITerm $pin] connect $net }
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+global_connect
+puts "swapped $swapped registers for their scan twins"
+
+foreach inst [$block getInsts] {
+    if {[string match DFFHQN* [[$inst getMaster] getName]]} { error "[$inst getName] was not swapped" }
+}
+
+save_stage 2_5_scan_swap

@@ -1,0 +1,563 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_floorplan.py : placed design against floorplan and scan targets
+# -----------------------------------------------------------------------------
+"""Usage: check_floorplan.py --def PLACED.def --plan floorplan.txt --chains scan_chains.tsv --lef-dir DIR
+
+Reads the placed DEF, the cell views and the floorplan derivation that the
+flow wrote, and prints one PASS or FAIL line for each target of the
+Luque-ARS Specification, sections 6 and 7. Exits 1 if a target is missed and
+2 if an input cannot be read.
+"""
+
+import argparse
+import glob
+import math
+import os
+import re
+import sys
+
+SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
+SUPPLY_LAYERS = {"M8", "M9"}
+TRACK_PITCH = {"M4": 0.048, "M5": 0.048}
+ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+
+
+# =============================================================================
+# Readers
+# =============================================================================
+def read_plan(path):
+    plan = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split(None, 1)
+            if len(parts) == 2 and not line.startswith("#"):
+                plan[parts[0]] = parts[1].strip()
+    for key in ("cell_area_um2", "macro_area_um2", "utilization", "keepout_x", "keepout_y", "keepout_um",
+                "pin_channel_um", "pin_pitch_tracks", "scan_chains", "signal_layers", "supply_pin_layers",
+                "bank_pattern"):
+        if key not in plan:
+            raise ValueError(f"{path} has no {key}")
+    return plan
+
+
+def read_lefs(folder):
+    """Size, class and pin directions of every macro in the folder's LEF files."""
+    masters = {}
+    files = sorted(glob.glob(os.path.join(folder, "*.lef")))
+    if not files:
+        raise ValueError(f"no LEF in {folder}")
+    for path in files:
+        name = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None:
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None:
+                    masters[name]["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return masters
+
+
+def statements(lines):
+    """Joins the lines of a DEF section into statements that end in ';'."""
+    text = []
+    for line in lines:
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "rows": []}
+    sections = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if current is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = float(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                    design["die"] = numbers[:4]
+                elif words[0] == "ROW":
+                    design["rows"].append(line)
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                    current = words[0]
+                    sections[current] = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == current:
+                current = None
+            else:
+                sections[current].append(line)
+    if "dbu" not in design or "die" not in design:
+        raise ValueError(f"{path} has no UNITS or DIEAREA")
+    scale = design["dbu"]
+    design["die"] = [value / scale for value in design["die"]]
+
+    for text in statements(sections.get("COMPONENTS", [])):
+        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            design["components"][name] = {"master": master, "status": status, "x": int(x) / scale,
+                                          "y": int(y) / scale, "orient": orient}
+        elif text.startswith("-"):
+            name, master = text.split()[1:3]
+            design["components"][name] = {"master": master, "status": "UNPLACED", "x": 0.0, "y": 0.0, "orient": "N"}
+
+    for text in statements(sections.get("PINS", [])):
+        name = text.split()[1]
+        pin = {"net": None, "use": "SIGNAL", "layer": None, "box": None, "location": None}
+        if (match := re.search(r"\+\s+NET\s+(\S+)", text)):
+            pin["net"] = match.group(1)
+        if (match := re.search(r"\+\s+USE\s+(\S+)", text)):
+            pin["use"] = match.group(1)
+        if (match := re.search(r"\+\s+LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)):
+            pin["layer"] = match.group(1)
+            pin["box"] = [int(value) / scale for value in match.groups()[1:]]
+        if (match := re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)):
+            pin["location"] = (int(match.group(1)) / scale, int(match.group(2)) / scale)
+        design["pins"][name] = pin
+
+    for text in statements(sections.get("BLOCKAGES", [])):
+        kind = "PLACEMENT" if "PLACEMENT" in text.split()[1:2] else None
+        if (match := re.search(r"LAYER\s+(\S+)", text)):
+            kind = match.group(1)
+        for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+            design["blockages"].append((kind, [int(value) / scale for value in box]))
+
+    for text in statements(sections.get("SPECIALNETS", [])):
+        net = text.split()[1]
+        use = re.search(r"\+\s+USE\s+(\S+)", text)
+        use = use.group(1) if use else "SIGNAL"
+        for part in re.split(r"\s(?:\+\s+ROUTED|\+\s+FIXED|NEW)\s", text)[1:]:
+            words = part.split()
+            if len(words) < 2 or not words[1].isdigit():
+                continue
+            layer, width = words[0], int(words[1]) / scale
+            points = []
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(?:-?\d+\s*)?\)", part):
+                last = points[-1] if points else (0, 0)
+                points.append((last[0] if x == "*" else int(x) / scale, last[1] if y == "*" else int(y) / scale))
+            half = width / 2
+            for first, second in zip(points, points[1:]):
+                # A wire of a grid ends where its path ends; it is wide across its run.
+                if first[0] == second[0]:
+                    box = [first[0] - half, min(first[1], second[1]), first[0] + half, max(first[1], second[1])]
+                else:
+                    box = [min(first[0], second[0]), first[1] - half, max(first[0], second[0]), first[1] + half]
+                design["special"].append((net, use, layer, box))
+            if len(points) == 1:
+                design["special"].append((net, use, layer, [points[0][0], points[0][1], points[0][0], points[0][1]]))
+
+    for text in statements(sections.get("NETS", [])):
+        name = text.split()[1]
+        head = text.split("+", 1)[0]
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        routed = re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text)
+        design["nets"][name] = {"connections": connections, "layers": set(routed)}
+    return design
+
+
+# =============================================================================
+# Geometry
+# =============================================================================
+def overlaps(first, second):
+    return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
+
+
+def component_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def core_box(design):
+    boxes = []
+    for row in design["rows"]:
+        words = row.split()
+        x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
+        boxes.append((x, y, x + count * step))
+    scale = design["dbu"]
+    return [min(box[0] for box in boxes) / scale, min(box[1] for box in boxes) / scale,
+            max(box[2] for box in boxes) / scale, max(box[1] for box in boxes) / scale]
+
+
+# =============================================================================
+# Checks
+# =============================================================================
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, name, faults, passed):
+        if faults:
+            self.failed += 1
+            print(f"FAIL {name}: {len(faults)} fault(s)")
+            for fault in faults[:12]:
+                print(f"     {fault}")
+        else:
+            print(f"PASS {name}: {passed}")
+
+
+def check_settings(plan, design, report):
+    faults = []
+    if abs(float(plan["utilization"]) - 0.52) > 1e-6:
+        faults.append(f"utilization setting {plan['utilization']}, not 0.52")
+    if abs(float(plan["keepout_x"]) - 0.25) > 1e-6 or abs(float(plan["keepout_y"]) - 0.30) > 1e-6:
+        faults.append(f"keep-out setting {plan['keepout_x']} x {plan['keepout_y']}, not 0.25 x 0.30")
+    if int(float(plan["pin_pitch_tracks"])) != 6:
+        faults.append(f"pins every {plan['pin_pitch_tracks']} tracks, not 6")
+    if int(float(plan["scan_chains"])) != 16:
+        faults.append(f"{plan['scan_chains']} scan chains planned, not 16")
+    low, high = plan["signal_layers"].split("-")
+    if low not in SIGNAL_LAYERS or high not in SIGNAL_LAYERS:
+        faults.append(f"signal layers {plan['signal_layers']} leave M1 to M7")
+    if set(plan["supply_pin_layers"].split()) != SUPPLY_LAYERS:
+        faults.append(f"supply pins on {plan['supply_pin_layers']}, not M8 and M9")
+    report.result("settings", faults, "52% free-area use, keep-out 0.25 x 0.30, pins every 6 tracks, 16 chains, "
+                  f"signals on {plan['signal_layers']}")
+
+
+def check_outline(plan, design, masters, report, keepout):
+    """The core is 1.5:1, the keep-out covers its north-east corner, and the
+    netlist's area fills 52% of what macros, halos and the keep-out leave."""
+    faults = []
+    die = design["die"]
+    rows = core_box(design)
+    width = float(plan["core_width_um"])
+    height = float(plan["core_height_um"])
+    if abs(rows[0] + width - rows[2]) > 0.1 or rows[3] > rows[1] + height:
+        faults.append(f"rows {rows} do not fill a core of {width} x {height} um")
+    if abs(width / height - 1.5) > 0.02:
+        faults.append(f"core {width} x {height} um is not 1.5:1")
+    if keepout[2] < die[2] - 1e-3 or keepout[3] < die[3] - 1e-3:
+        faults.append(f"keep-out {keepout} does not reach the north-east corner of the die {die}")
+    if keepout[0] > rows[0] + 0.75 * width + 0.1 or keepout[1] > rows[1] + 0.70 * height + 0.3:
+        faults.append(f"keep-out {keepout} is smaller than a quarter of the width by 30% of the height")
+
+    cell_area = float(plan["cell_area_um2"])
+    macro_area = float(plan["macro_area_um2"])
+    keepout_core = (rows[0] + width - keepout[0]) * (rows[1] + height - keepout[1])
+    free = width * height - macro_area - keepout_core
+    utilization = cell_area / free
+    if abs(utilization - 0.52) > 0.01:
+        faults.append(f"starting utilization {utilization:.3f} of the free area, not 0.52")
+
+    blocks = [component_box(component, masters) for component in design["components"].values()
+              if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+    sram_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in blocks)
+    if sram_area > macro_area + 1e-3:
+        faults.append(f"macro area {sram_area:.0f} um2 exceeds the derivation's {macro_area:.0f} um2")
+    report.result("outline", faults, f"core {width:.1f} x {height:.1f} um, A {cell_area:.0f} um2, "
+                  f"M {macro_area:.0f} um2, keep-out {keepout_core:.0f} um2 of the core, "
+                  f"starting utilization {utilization:.3f} of the free area")
+
+
+def check_keepout(design, masters, report, keepout):
+    faults = []
+    layers_blocked = {kind for kind, box in design["blockages"] if kind and box[0] <= keepout[0] + 1e-3
+                      and box[1] <= keepout[1] + 1e-3 and box[2] >= keepout[2] - 1e-3 and box[3] >= keepout[3] - 1e-3}
+    for needed in ["PLACEMENT"] + [f"M{level}" for level in range(1, 10)]:
+        if needed not in layers_blocked:
+            faults.append(f"keep-out has no {needed.lower() if needed == 'PLACEMENT' else needed} blockage")
+    for name, component in design["components"].items():
+        if component["master"] not in masters:
+            faults.append(f"{name} has no LEF view ({component['master']})")
+            continue
+        if overlaps(component_box(component, masters), keepout):
+            faults.append(f"cell {name} ({component['master']}) in the keep-out")
+    for net, use, layer, box in design["special"]:
+        if overlaps(box, keepout):
+            faults.append(f"{net} strap on {layer} at {[round(value, 3) for value in box]} in the keep-out")
+    for name, pin in design["pins"].items():
+        if pin["location"] and keepout[0] < pin["location"][0] < keepout[2] and keepout[1] < pin["location"][1] < keepout[3]:
+            faults.append(f"pin {name} in the keep-out")
+    report.result("keep-out", faults, f"{keepout} holds no cell, strap or pin and is blocked on every layer")
+
+
+def pin_edge(pin, die):
+    x, y = pin["location"]
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(plan, design, report, keepout):
+    faults = []
+    die = design["die"]
+    rules = [("hp0_", "west"), ("hp1_", "west"), ("ev_", "south"), ("cin_", "south"), ("fn_", "east"),
+             ("cfg_", "north"), ("clk_", "north"), ("rst_", "north"), ("scan_", "north"), ("test_", "north")]
+    edges = {}
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for name, pin in signal.items():
+        if pin["location"] is None:
+            faults.append(f"pin {name} is not placed")
+            continue
+        edge = pin_edge(pin, die)
+        expected = next((side for prefix, side in rules if name.startswith(prefix)), None)
+        if expected is None:
+            faults.append(f"pin {name} has no edge in the plan")
+        elif edge != expected:
+            faults.append(f"pin {name} on the {edge} edge, not the {expected}")
+        if pin["layer"] not in SIGNAL_LAYERS:
+            faults.append(f"pin {name} on {pin['layer']}, outside M1 to M7")
+        edges.setdefault(edge, []).append((name, pin))
+    for name, pin in signal.items():
+        if pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        if name.startswith("fn_") and y > keepout[1]:
+            faults.append(f"fence pin {name} beside the keep-out")
+        if pin_edge(pin, die) == "north" and x > keepout[0]:
+            faults.append(f"north pin {name} above the keep-out")
+    cin = [pin["location"][0] for name, pin in signal.items() if name.startswith("cin_") and pin["location"]]
+    events = [pin["location"][0] for name, pin in signal.items() if name.startswith("ev_") and pin["location"]]
+    if cin and events and max(cin) > min(events):
+        faults.append("completion-in pins are not all west of the event pins on the south edge")
+
+    least = {}
+    for edge, pins in edges.items():
+        along = 1 if edge in ("west", "east") else 0
+        spots = sorted(pin["location"][along] for name, pin in pins)
+        layer = pins[0][1]["layer"]
+        pitch = TRACK_PITCH.get(layer, 0.048) * int(float(plan["pin_pitch_tracks"]))
+        gaps = [second - first for first, second in zip(spots, spots[1:])]
+        least[edge] = min(gaps) if gaps else math.inf
+        if gaps and least[edge] < pitch - 1e-3:
+            faults.append(f"pins on the {edge} edge stand {least[edge]:.3f} um apart, under {pitch:.3f} um")
+    report.result("pins", faults, f"{len(signal)} pins on their edges, closest "
+                  + ", ".join(f"{edge} {gap:.3f} um" for edge, gap in sorted(least.items())))
+
+
+def check_macros(plan, design, masters, report):
+    faults = []
+    pattern = re.compile(plan["bank_pattern"])
+    srams = [(name, component) for name, component in design["components"].items()
+             if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+    if len(srams) != 9:
+        faults.append(f"{len(srams)} macros, not nine")
+    banks = [(int(match.group(1)), name, component) for name, component in srams if (match := pattern.search(name))]
+    buffers = [(name, component) for name, component in srams if not pattern.search(name)]
+    if len(banks) != 8 or len(buffers) != 1:
+        faults.append(f"{len(banks)} banks and {len(buffers)} completion buffers, not eight and one")
+    row = sorted(srams, key=lambda item: item[1]["x"])
+    if buffers and row and row[0][0] != buffers[0][0]:
+        faults.append(f"{row[0][0]} stands at the west end, not the completion buffer")
+    if buffers and ORIENTATIONS.get(buffers[0][1]["orient"]) != "R0":
+        faults.append(f"completion buffer in {ORIENTATIONS.get(buffers[0][1]['orient'])}, not R0 with its pins west")
+    bank_row = [item for item in row if pattern.search(item[0])]
+    order = [int(pattern.search(name).group(1)) for name, component in bank_row]
+    if order != sorted(order):
+        faults.append(f"banks stand in the order {order}")
+    channel = float(plan["pin_channel_um"])
+    for index, (name, component) in enumerate(bank_row):
+        expected = "MY" if index % 2 == 0 else "R0"
+        if ORIENTATIONS.get(component["orient"]) != expected:
+            faults.append(f"bank {name} in {ORIENTATIONS.get(component['orient'])}, not {expected}")
+    boxes = [component_box(component, masters) for name, component in row]
+    for index in range(1, len(boxes)):
+        gap = boxes[index][0] - boxes[index - 1][2]
+        facing = index % 2 == 0
+        expected = channel if facing else 0.0
+        if abs(gap - expected) > 1e-3:
+            faults.append(f"{row[index - 1][0]} and {row[index][0]} stand {gap:.3f} um apart, not {expected}")
+    if len({round(box[1], 3) for box in boxes}) > 1:
+        faults.append("macros do not stand in one row")
+    if boxes and boxes[0][1] - core_box(design)[1] < 6.0 - 1e-3:
+        faults.append("the macro row leaves no 6 um corridor along the south edge")
+    for name, component in srams:
+        if component["status"] not in ("FIXED", "COVER"):
+            faults.append(f"macro {name} is {component['status']}, not fixed")
+    report.result("macros", faults, "completion buffer R0 at the west end, banks in MY/R0 pairs on 6 um channels")
+
+
+def check_chains(plan, design, masters, chains_file, report):
+    """Sixteen chains of about equal length from scan_in[i] to scan_out[i], through every
+    scan register once, on one clock root, as the chain table records them."""
+    faults = []
+    drivers = {}
+    loads = {}
+    net_of = {}
+    for net, entry in design["nets"].items():
+        for inst, pin in entry["connections"]:
+            net_of[(inst, pin)] = net
+            master = design["components"].get(inst, {}).get("master")
+            if inst != "PIN" and masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+
+    scan = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    seen = set()
+    lengths = {}
+    count = int(float(plan["scan_chains"]))
+    for index in range(count):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        members = []
+        while net is not None:
+            net = through_buffers(net, loads, net_of, design)
+            following = [inst for inst, pin in loads.get(net, []) if pin == "SI" and inst != "PIN"]
+            if len(following) > 1:
+                faults.append(f"chain {index}: net {net} feeds {len(following)} scan inputs")
+                break
+            if not following:
+                break
+            member = following[0]
+            if member in seen or member in members:
+                faults.append(f"chain {index}: {member} is stitched twice")
+                break
+            members.append(member)
+            net = net_of.get((member, "QN"))
+        ends = ("PIN", f"scan_out[{index}]") in loads.get(through_buffers(net, loads, net_of, design, "PIN"), [])
+        if not members:
+            faults.append(f"chain {index}: scan_in[{index}] reaches no scan register")
+        elif not ends:
+            faults.append(f"chain {index}: the last register does not reach scan_out[{index}]")
+        for member in members:
+            if member not in scan:
+                faults.append(f"chain {index}: {member} is no scan register")
+        seen.update(members)
+        lengths[index] = len(members)
+    missing = scan - seen
+    if missing:
+        faults.append(f"{len(missing)} scan registers in no chain, such as {sorted(missing)[:3]}")
+    if lengths and max(lengths.values()) - min(lengths.values()) > max(2, 0.01 * sum(lengths.values()) / len(lengths)):
+        faults.append(f"chain lengths from {min(lengths.values())} to {max(lengths.values())}")
+
+    ports = {pin["net"]: name for name, pin in design["pins"].items() if pin["net"]}
+    roots = {}
+    for name in scan:
+        roots.setdefault(clock_root(net_of.get((name, "CLK")), drivers, net_of, design, ports), []).append(name)
+    if len(roots) != 1:
+        faults.append(f"scan registers on {len(roots)} clock roots: {sorted(str(root) for root in roots)}")
+
+    table = {}
+    with open(chains_file) as handle:
+        lines = [line for line in handle.read().splitlines() if line and not line.startswith("#")]
+    for line in lines[1:]:
+        fields = line.split("\t")
+        table[int(fields[0])] = (int(fields[3]), fields[4])
+    for index, length in lengths.items():
+        recorded = table.get(index)
+        if recorded is None:
+            faults.append(f"chain {index} missing from {chains_file}")
+        elif recorded != (length, "yes" if length % 2 else "no"):
+            faults.append(f"chain {index}: {chains_file} records {recorded}, the layout has {length} registers")
+    report.result("scan chains", faults, f"{count} chains of {min(lengths.values(), default=0)} to "
+                  f"{max(lengths.values(), default=0)} registers on clock root {next(iter(roots), None)}, "
+                  "inversion recorded")
+
+
+def through_buffers(net, loads, net_of, design, stop="SI"):
+    """The first net, from this one through buffers alone, that feeds a scan input or a port."""
+    frontier = [net]
+    for step in range(6):
+        following = []
+        for current in frontier:
+            if current is None:
+                continue
+            if any(pin == stop or inst == stop for inst, pin in loads.get(current, [])):
+                return current
+            following += [net_of.get((inst, "Y")) for inst, pin in loads.get(current, [])
+                          if inst != "PIN" and pin == "A" and design["components"][inst]["master"].startswith("BUF")]
+        frontier = following
+    return net
+
+
+def clock_root(net, drivers, net_of, design, ports):
+    for step in range(64):
+        if net is None:
+            return None
+        driver = drivers.get(net)
+        if driver is None:
+            return ports.get(net)
+        inst = driver[0]
+        master = design["components"][inst]["master"]
+        if master.startswith("ICG"):
+            net = net_of.get((inst, "CLK"))
+        elif re.match(r"(BUF|INV|CKINV|HB)", master):
+            net = net_of.get((inst, "A"))
+        else:
+            return inst
+    return None
+
+
+def check_layers(design, report):
+    faults = []
+    for net, use, layer, box in design["special"]:
+        if layer in SUPPLY_LAYERS and use not in ("POWER", "GROUND"):
+            faults.append(f"{net} ({use}) on {layer}, which carries power only")
+    for name, entry in design["nets"].items():
+        high = entry["layers"] - SIGNAL_LAYERS
+        if high:
+            faults.append(f"signal net {name} routed on {sorted(high)}")
+    supply = {name: pin for name, pin in design["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    if not supply:
+        faults.append("no supply pins")
+    for name, pin in supply.items():
+        if pin["layer"] not in SUPPLY_LAYERS:
+            faults.append(f"supply pin {name} on {pin['layer']}, not M8 or M9")
+    straps = {layer for net, use, layer, box in design["special"] if use in ("POWER", "GROUND")}
+    if not SUPPLY_LAYERS <= straps:
+        faults.append(f"no supply straps on {sorted(SUPPLY_LAYERS - straps)}")
+    report.result("layers", faults, "signals on M1 to M7, M8 and M9 carry power only and hold the supply pins")
+
+
+# =============================================================================
+# Main
+# =============================================================================
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--lef-dir", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        plan = read_plan(arguments.plan)
+        masters = read_lefs(arguments.lef_dir)
+        design = read_def(arguments.def_file)
+        keepout = [float(value) for value in plan["keepout_um"].split()]
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL inputs: {error}")
+        return 2
+
+    report = Report()
+    check_settings(plan, design, report)
+    check_outline(plan, design, masters, report, keepout)
+    check_keepout(design, masters, report, keepout)
+    check_pins(plan, design, report, keepout)
+    check_macros(plan, design, masters, report)
+    try:
+        check_chains(plan, design, masters, arguments.chains, report)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        report.result("scan chains", [f"cannot be traced: {error}"], "")
+    check_layers(design, report)
+    print(f"{report.failed} of 7 targets missed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,60 @@
+# -----------------------------------------------------------------------------
+# luque_ars.toml : sign-off configuration of the luque_ars block
+# -----------------------------------------------------------------------------
+include = "signoff/luque_ars.limits.toml"
+design  = "design.json"
+
+# The placed database stands in for the routed one until routing lands.
+[files]
+synth = "build/luque_ars/synth/1_synth.v"
+def   = "build/luque_ars/3_3_detail.def"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each taken through its own two-register synchronizer in reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "the resets are held inactive by the tester while the chains shift"
+
+# =============================================================================
+# Structure
+# =============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awprot", "cfg_arprot"]
+reason = "AXI4-Lite protection is not used (Luque-ARS Interface, section 3)"
