@@ -30,8 +30,8 @@ module abort_vector
 
   // A lane request is applied as clear first, then set, so one request can
   // write the final flags of a reused tag. The sweep only sets, and its set
-  // lands after the lane's clear of the same tag in the same cycle: the sweep
-  // matched the state that the lane has just created.
+  // lands after a lane clear of the same tag in the same cycle, because the
+  // sweep has matched the state that the lane has just created.
 
   // one-hot row select from two decoded nibbles
   function automatic logic [ROWS-1:0] row_decode(row_t row);
@@ -119,7 +119,7 @@ module abort_vector
     // ========================================================================
     // Assertions
     // ========================================================================
-    // A tag is aborted once: neither unit sets A where it is already set,
+    // A tag is aborted once, so neither unit sets A where it is already set,
     // unless a lane clears it in the same request for a new command.
     always_ff @(posedge clk) begin
       if (!rst) begin

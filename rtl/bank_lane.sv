@@ -90,7 +90,8 @@ module bank_lane
   // ==========================================================================
   // Constants and local types
   // ==========================================================================
-  localparam int    QUEUE_DEPTH = 4;
+  localparam int    QUEUE_DEPTH = 8;
+  localparam int    QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam int    PEER        = BANK + SWEEP_LANES;
   localparam bit    HAS_COMPARE = (BANK < SWEEP_LANES);
   localparam bit    HAS_PEER    = (PEER < BANKS);
@@ -104,10 +105,6 @@ module bank_lane
     FROM_SERVICE = 2'd2
   } source_e;
 
-  function automatic chmask_t fence_mask(chmask_t mask);
-    return (mask == '0) ? 16'hFFFF : mask;
-  endfunction
-
   // ==========================================================================
   // Declarations
   // ==========================================================================
@@ -115,10 +112,10 @@ module bank_lane
   logic                       reset_sweep;
 
   update_t                    queue_mem [QUEUE_DEPTH];
-  logic [1:0]                 queue_rd_ptr;
-  logic [1:0]                 queue_wr_ptr;
-  logic [2:0]                 queue_count;
-  logic [2:0]                 queue_count_next;
+  logic [QUEUE_BITS-1:0]      queue_rd_ptr;
+  logic [QUEUE_BITS-1:0]      queue_wr_ptr;
+  logic [QUEUE_BITS:0]        queue_count;
+  logic [QUEUE_BITS:0]        queue_count_next;
   logic                       queue_push;
   logic                       queue_pop;
   update_t                    head;
@@ -243,7 +240,7 @@ module bank_lane
   assign head             = queue_mem[queue_rd_ptr];
   assign queue_push       = lq_valid & lq_ready;
   assign queue_pop        = queue_applied;
-  assign queue_count_next = queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+  assign queue_count_next = queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,14 +255,14 @@ module bank_lane
     end else begin
       if (queue_push) begin
         queue_mem[queue_wr_ptr] <= lq_update;
-        queue_wr_ptr            <= queue_wr_ptr + 2'd1;
+        queue_wr_ptr            <= queue_wr_ptr + 1'b1;
         q_pushed                <= q_pushed + 8'd1;
       end
       if (queue_pop) begin
-        queue_rd_ptr <= queue_rd_ptr + 2'd1;
+        queue_rd_ptr <= queue_rd_ptr + 1'b1;
       end
       queue_count <= queue_count_next;
-      lq_ready    <= init_done & (queue_count_next != 3'(QUEUE_DEPTH));
+      lq_ready    <= init_done & (queue_count_next != (QUEUE_BITS+1)'(QUEUE_DEPTH));
     end
   end
 
@@ -309,7 +306,7 @@ module bank_lane
   // of merges on the in-flight tag could starve it.
   assign done_go    = done_valid;
   assign service_go = service_valid & !fr_valid & !mk_valid;
-  assign queue_go   = (queue_count != 3'd0)
+  assign queue_go   = (queue_count != '0)
                     & ((head.kind != UPD_ABORT) | !fr_valid)
                     & ((head.kind != UPD_LOOKUP) | !an_valid);
 
@@ -423,7 +420,7 @@ module bank_lane
     next_aborted      = op_aborted;
     next_drop         = op_drop;
     fence_data.tag    = op_tag;
-    fence_data.mask   = fence_mask(op_entry.mask);
+    fence_data.mask   = op_entry.mask;
     fence_data.prior  = '0;
     fence_data.stage  = op_entry.stage;
     fence_load        = 1'b0;
@@ -444,17 +441,26 @@ module bank_lane
       case (op_source)
 
         // Fence done
+        // A command whose channels are all fenced finishes here when the
+        // made-completion register is free, which saves the service update.
         FROM_DONE: begin
           if (op_entry.valid) begin
-            next_entry.fenced = op_entry.fenced | done_fenced;
-            done_mark         = 1'b1;
+            next_entry.fenced     = op_entry.fenced | done_fenced;
+            next_entry.fence_seen = 1'b1;
+            if (op_aborted & ((op_entry.mask & ~next_entry.fenced) == '0) & !mk_valid) begin
+              made_load        = !op_drop;
+              next_entry.valid = 1'b0;
+              entry_gone       = 1'b1;
+            end else begin
+              done_mark = 1'b1;
+            end
           end
         end
 
         // Service of an aborted tag
         FROM_SERVICE: begin
           if (op_entry.valid & op_aborted) begin
-            if (op_entry.fenced == '0) begin
+            if (!op_entry.fence_seen) begin
               fence_load = 1'b1;
             end else if (extra_mask != '0) begin
               fence_load       = 1'b1;
@@ -475,17 +481,18 @@ module bank_lane
               if (op_entry.valid) begin
                 count_conflict = 1'b1;
               end else begin
-                next_entry.valid  = 1'b1;
-                next_entry.owner  = head.owner;
-                next_entry.sqid   = head.sqid;
-                next_entry.cid    = head.cid;
-                next_entry.nsid   = head.nsid;
-                next_entry.stage  = STAGE_FETCH;
-                next_entry.mask   = '0;
-                next_entry.fenced = '0;
-                next_aborted      = 1'b0;
-                next_drop         = 1'b0;
-                fetch_clear       = 1'b1;
+                next_entry.valid      = 1'b1;
+                next_entry.owner      = head.owner;
+                next_entry.sqid       = head.sqid;
+                next_entry.cid        = head.cid;
+                next_entry.nsid       = head.nsid;
+                next_entry.stage      = STAGE_FETCH;
+                next_entry.mask       = '0;
+                next_entry.fenced     = '0;
+                next_entry.fence_seen = 1'b0;
+                next_aborted          = 1'b0;
+                next_drop             = 1'b0;
+                fetch_clear           = 1'b1;
               end
             end
             UPD_CH_START: begin
@@ -755,13 +762,13 @@ module bank_lane
           sw_hit       <= view_hit;
           sw_hit_new   <= view_hit & !view_aborted;
           sw_hit_tag   <= {compare_row, BANK_ID};
-          sw_hit_mask  <= fence_mask(view_entry.mask);
+          sw_hit_mask  <= view_entry.mask;
           sw_hit_stage <= view_entry.stage;
         end else if (peer_turn) begin
           sw_hit       <= peer_hit;
           sw_hit_new   <= peer_hit & !share_peer_aborted;
           sw_hit_tag   <= {compare_row, PEER_ID};
-          sw_hit_mask  <= fence_mask(share_peer_entry.mask);
+          sw_hit_mask  <= share_peer_entry.mask;
           sw_hit_stage <= share_peer_entry.stage;
         end else begin
           sw_hit     <= 1'b0;
@@ -818,9 +825,9 @@ module bank_lane
       a_push_bank: assert (!queue_push || lq_update.tag[2:0] == BANK_ID);
       a_done_bank: assert (!done_accept || fd_tag[2:0] == BANK_ID);
       a_service_bank: assert (!service_accept || sv_tag[2:0] == BANK_ID);
-      a_push_room: assert (!queue_push || queue_count != 3'(QUEUE_DEPTH));
-      a_pop_valid: assert (!queue_pop || queue_count != 3'd0);
-      a_head_kind: assert (queue_count == 3'd0 || head.kind <= UPD_ABORT);
+      a_push_room: assert (!queue_push || queue_count != (QUEUE_BITS+1)'(QUEUE_DEPTH));
+      a_pop_valid: assert (!queue_pop || queue_count != '0);
+      a_head_kind: assert (queue_count == '0 || head.kind <= UPD_ABORT);
       a_fence_free: assert (!fence_load || !fr_valid);
       a_answer_free: assert (!answer_load || !an_valid);
       a_made_free: assert (!made_load || !mk_valid);

@@ -95,21 +95,30 @@ module cpl_orderer
   // ==========================================================================
   // Posting order
   // ==========================================================================
-  cpl_idx_t   order_mem [ENTRIES];
-  cpl_idx_t   order_wr;
-  cpl_idx_t   order_rd;
-  logic [8:0] order_count;
-  logic       append;
-  cpl_idx_t   append_idx;
+  logic [15:0][15:0][7:0] order_mem;
+  cpl_idx_t               order_wr;
+  cpl_idx_t               order_rd;
+  logic [8:0]             order_count;
+  logic                   append;
+  cpl_idx_t               append_idx;
 
-  logic       head_valid;
-  cpl_idx_t   head_idx;
-  logic       head_drop;
-  logic       head_pop;
-  logic       head_load;
+  logic                   fetch;
+  logic                   fetch_valid;
+  logic [3:0]             fetch_row;
+  logic [15:0][7:0]       fetch_column;
 
-  assign head_drop = entry_drop[head_idx];
-  assign head_load = (order_count != '0) && (!head_valid || head_pop);
+  logic [1:0]             queue_valid;
+  logic [1:0][7:0]        queue_idx;
+  logic [1:0]             queue_used;
+
+  logic                   head_valid;
+  cpl_idx_t               head_idx;
+  logic                   head_drop;
+  logic                   head_pop;
+
+  assign head_valid = queue_valid[0];
+  assign head_idx   = queue_idx[0];
+  assign head_drop  = entry_drop[head_idx];
 
   // ==========================================================================
   // Buffer read pipeline and post queue
@@ -174,6 +183,8 @@ module cpl_orderer
   logic      answer_port;
   logic      answer_drop;
 
+  // A made completion for a port in its drop window is still written, and
+  // its entry is freed at the head like any dropped entry.
   assign made         = mk_cpl[made_pick];
   assign made_discard = drop_window[made.port] || ctrl_reset_pulse[made.port];
   assign answer_idx   = an_idx[answer_pick];
@@ -192,7 +203,6 @@ module cpl_orderer
   logic want_made;
   logic made_first;
   logic grant_read;
-  logic grant_write;
   logic grant_cin;
   logic grant_made;
   logic take_made;
@@ -203,7 +213,7 @@ module cpl_orderer
   // Accepted completions stop short of the last eight entries, which are
   // kept for the made completions of the lanes (one register per lane).
   // The head's drop flag stays out of the grants, to keep the 256:1 flag
-  // mux off the ready paths: a read granted to a drop head does nothing.
+  // mux off the ready paths. A read granted to a drop head does nothing.
   assign want_read  = head_valid && (post_used < 3'd2);
   assign want_cin   = ci_valid && init_done && !lk_valid_q && free_any && (free_total > 9'(RESERVE));
   assign want_made  = made_any && free_any;
@@ -215,8 +225,7 @@ module cpl_orderer
   assign grant_cin   = want_cin && (!made_first || (want_read && prefer_read));
   assign grant_made  = want_made && !grant_cin && (!want_read || !prefer_read);
   assign grant_read  = want_read && !grant_cin && !grant_made;
-  assign grant_write = grant_cin || grant_made;
-  assign alloc       = grant_write;
+  assign alloc       = grant_cin || grant_made;
   assign read_issue  = grant_read && !head_drop;
 
   assign take_made   = grant_made;
@@ -385,35 +394,62 @@ module cpl_orderer
   // ==========================================================================
   // Posting order queue and head
   // ==========================================================================
+  // The 256-entry order is read in two stages (column, then row) into a
+  // two-entry head queue, to keep the wide mux out of one cycle.
   assign head_pop   = head_valid && (grant_read || head_drop);
   assign append     = grant_made || (take_answer && !answer_drop);
   assign append_idx = grant_made ? free_index : answer_idx;
+  assign queue_used = 2'(queue_valid[0]) + 2'(queue_valid[1]) + 2'(fetch_valid);
+  assign fetch      = (order_count != '0) && (queue_used < 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       order_wr    <= '0;
       order_rd    <= '0;
       order_count <= '0;
-      head_valid  <= 1'b0;
-      head_idx    <= '0;
+      fetch_valid <= 1'b0;
+      fetch_row   <= '0;
     end else begin
       if (append) begin
         order_wr <= order_wr + 8'd1;
       end
-      if (head_load) begin
-        order_rd   <= order_rd + 8'd1;
-        head_valid <= 1'b1;
-        head_idx   <= order_mem[order_rd];
-      end else if (head_pop) begin
-        head_valid <= 1'b0;
+      if (fetch) begin
+        order_rd <= order_rd + 8'd1;
       end
-      order_count <= order_count + 9'(append) - 9'(head_load);
+      order_count <= order_count + 9'(append) - 9'(fetch);
+      fetch_valid <= fetch;
+      fetch_row   <= order_rd[7:4];
     end
   end
 
   always_ff @(posedge clk) begin
     if (append) begin
-      order_mem[order_wr] <= append_idx;
+      order_mem[order_wr[7:4]][order_wr[3:0]] <= append_idx;
+    end
+    for (int row = 0; row < 16; row++) begin
+      fetch_column[row] <= order_mem[row][order_rd[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+      queue_idx   <= '0;
+    end else begin
+      if (head_pop) begin
+        queue_valid[0] <= queue_valid[1] || fetch_valid;
+        queue_idx[0]   <= queue_valid[1] ? queue_idx[1] : fetch_column[fetch_row];
+        queue_valid[1] <= queue_valid[1] && fetch_valid;
+        queue_idx[1]   <= fetch_column[fetch_row];
+      end else if (fetch_valid) begin
+        if (!queue_valid[0]) begin
+          queue_valid[0] <= 1'b1;
+          queue_idx[0]   <= fetch_column[fetch_row];
+        end else begin
+          queue_valid[1] <= 1'b1;
+          queue_idx[1]   <= fetch_column[fetch_row];
+        end
+      end
     end
   end
 
@@ -446,7 +482,8 @@ module cpl_orderer
   logic [ENTRIES-1:0] head_hot;
   logic [ENTRIES-1:0] capture_hot;
   logic [ENTRIES-1:0] port_match;
-  logic [8:0]         free_gain;
+  logic [1:0]         free_gain;
+  logic [1:0]         free_gain_q;
 
   always_comb begin
     alloc_hot   = '0;
@@ -503,7 +540,8 @@ module cpl_orderer
   // Free entries, next index prepared a cycle ahead
   // ==========================================================================
   // The search skips the current candidate and reads registers only, so
-  // the allocation of this cycle just selects its result.
+  // the allocation of this cycle just selects its result. Freed entries
+  // reach the count a cycle late, which only delays cin acceptance.
   logic [ENTRIES-1:0] free_next;
   logic [ENTRIES-1:0] free_held;
 
@@ -515,45 +553,59 @@ module cpl_orderer
   end
 
   assign free_next = ~entry_used & ~free_held;
-  assign free_gain = 9'(take_answer && answer_drop)
-                   + 9'(head_valid && head_drop)
-                   + 9'(capture);
+  assign free_gain = 2'(take_answer && answer_drop)
+                   + 2'(head_valid && head_drop)
+                   + 2'(capture);
 
-  // lowest free entry, in two levels of sixteen
-  logic [15:0] group_free;
-  logic [3:0]  group_pick;
-  logic [15:0] group_bits;
-  logic [3:0]  low_pick;
+  // lowest set bit of sixteen, by a prefix OR
+  function automatic logic [15:0] lowest_hot(logic [15:0] bits);
+    logic [15:0] below;
+    below = bits;
+    for (int span = 1; span < 16; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~(below << 1);
+  endfunction
+
+  function automatic logic [3:0] hot_index(logic [15:0] hot);
+    logic [3:0] index;
+    index = '0;
+    for (int b = 0; b < 16; b++) begin
+      index = index | (4'(b) & {4{hot[b]}});
+    end
+    return index;
+  endfunction
+
+  // lowest free entry, with every group searched alongside the group choice
+  logic [15:0]      group_free;
+  logic [15:0]      group_hot;
+  logic [15:0][3:0] group_low;
+  logic [3:0]       low_pick;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_free[g] = free_next[g*16 +: 16] != '0;
+      group_low[g]  = hot_index(lowest_hot(free_next[g*16 +: 16]));
     end
-    group_pick = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_free[g]) begin
-        group_pick = 4'(g);
-      end
-    end
-    group_bits = free_next[group_pick*16 +: 16];
-    low_pick = '0;
-    for (int b = 15; b >= 0; b--) begin
-      if (group_bits[b]) begin
-        low_pick = 4'(b);
-      end
+    group_hot = lowest_hot(group_free);
+    low_pick  = '0;
+    for (int g = 0; g < 16; g++) begin
+      low_pick = low_pick | (group_low[g] & {4{group_hot[g]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_total <= 9'(ENTRIES);
-      free_any   <= 1'b0;
-      free_index <= '0;
+      free_total  <= 9'(ENTRIES);
+      free_gain_q <= '0;
+      free_any    <= 1'b0;
+      free_index  <= '0;
     end else begin
-      free_total <= free_total - 9'(alloc) + free_gain;
+      free_gain_q <= free_gain;
+      free_total  <= free_total - 9'(alloc) + 9'(free_gain_q);
       if (alloc || !free_any) begin
         free_any   <= group_free != '0;
-        free_index <= {group_pick, low_pick};
+        free_index <= {hot_index(group_hot), low_pick};
       end
     end
   end
@@ -576,6 +628,10 @@ module cpl_orderer
       if (append) begin
         assert (order_count < 9'(ENTRIES))
           else $error("posting order overrun");
+      end
+      if (fetch_valid && !head_pop) begin
+        assert (!queue_valid[1])
+          else $error("head queue overrun");
       end
       if (capture) begin
         assert (entry_used[read2_idx] && entry_resolved[read2_idx])

@@ -52,6 +52,15 @@ module fence_unit
   chmask_t      [ENTRIES-1:0] entry_outstanding;
   chmask_t      [ENTRIES-1:0] entry_union;
 
+  // lowest set bit of eight, one-hot
+  function automatic logic [7:0] lowest_hot8(logic [7:0] bits);
+    logic [7:0] below;
+    below = bits | (bits << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    return bits & ~(below << 1);
+  endfunction
+
   // lowest set bit of 64 as {found, index}, in two levels of eight
   function automatic logic [6:0] first_set(logic [ENTRIES-1:0] bits);
     logic [7:0] group_any;
@@ -144,7 +153,7 @@ module fence_unit
   end
 
   // ==========================================================================
-  // Stage A: tag lookup
+  // Tag lookup, stage A
   // ==========================================================================
   logic [ENTRIES-1:0] cam_hit;
 
@@ -155,7 +164,7 @@ module fence_unit
   end
 
   // ==========================================================================
-  // Stage B: merge or allocate, one request per cycle
+  // Merge or allocate, stage B, one request per cycle
   // ==========================================================================
   logic               b_valid;
   fence_req_t         b_req;
@@ -177,6 +186,7 @@ module fence_unit
   logic [ENTRIES-1:0] proc_hit;
   logic [ENTRIES-1:0] alloc_hot;
   chmask_t            hit_outstanding;
+  chmask_t            link_mask;
   chmask_t            new_bits;
   logic               push;
   logic [31:0]        push_data;
@@ -210,7 +220,11 @@ module fence_unit
     end
   end
 
-  assign new_bits  = proc_req.mask & ~hit_outstanding;
+  // A command with no channel in use is fenced on all 16, because it may
+  // still reach one. The union that returns to the lane keeps only the
+  // channels that were in use, so a channel started later gets its own fence.
+  assign link_mask = (proc_req.mask == '0) ? 16'hFFFF : proc_req.mask;
+  assign new_bits  = link_mask & ~hit_outstanding;
   assign push      = proc_valid && (new_bits != '0);
   assign push_data = {epoch, 1'b0, proc_req.stage, proc_req.tag, new_bits};
 
@@ -305,8 +319,11 @@ module fence_unit
   // because the merge may reopen it, or if the bank register has just
   // been loaded. The entry is then picked again.
   logic [ENTRIES-1:0] done_ready;
-  logic [ENTRIES-1:0] done_below;
+  logic [7:0]         done_group;
+  logic [7:0]         done_group_hot;
+  logic [7:0][7:0]    done_in_group;
   logic [ENTRIES-1:0] pick_next;
+  bank_t              pick_next_bank;
 
   logic               pick_valid;
   logic [ENTRIES-1:0] pick_hot;
@@ -328,22 +345,32 @@ module fence_unit
     end
   end
 
-  // lowest ready entry, by a prefix OR
+  // lowest ready entry, from the lowest group of eight and, in parallel,
+  // the lowest entry of every group
   always_comb begin
-    done_below = done_ready;
-    for (int span = 1; span < ENTRIES; span = span * 2) begin
-      done_below = done_below | (done_below << span);
+    for (int g = 0; g < 8; g++) begin
+      done_group[g]    = done_ready[g*8 +: 8] != '0;
+      done_in_group[g] = lowest_hot8(done_ready[g*8 +: 8]);
     end
-    pick_next = done_ready & ~(done_below << 1);
+    done_group_hot = lowest_hot8(done_group);
+    for (int g = 0; g < 8; g++) begin
+      pick_next[g*8 +: 8] = done_in_group[g] & {8{done_group_hot[g]}};
+    end
+    pick_next_bank = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      pick_next_bank = pick_next_bank | (entry_tag[i][2:0] & {3{pick_next[i]}});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
       pick_hot   <= '0;
+      pick_bank  <= '0;
     end else begin
       pick_valid <= done_ready != '0;
       pick_hot   <= pick_next;
+      pick_bank  <= pick_next_bank;
     end
   end
 
@@ -356,7 +383,6 @@ module fence_unit
     end
   end
 
-  assign pick_bank = done_tag[2:0];
   assign take      = pick_valid
                   && !(b_valid && ((b_hit & pick_hot) != '0))
                   && !fd_valid_q[pick_bank];
@@ -393,7 +419,7 @@ module fence_unit
   // merged request bits in, acknowledged channel out
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      outstanding_next[i] = (entry_outstanding[i] | (proc_req.mask & {16{proc_hit[i]}}))
+      outstanding_next[i] = (entry_outstanding[i] | (link_mask & {16{proc_hit[i]}}))
                           & ~(ack_bit & {16{ack_hit[i]}});
     end
   end
@@ -406,7 +432,7 @@ module fence_unit
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (alloc_hot[i]) begin
-          entry_state[i] <= (proc_req.mask != '0) ? ENTRY_OUT : ENTRY_DONE;
+          entry_state[i] <= ENTRY_OUT;
         end else if (done_take[i]) begin
           entry_state[i] <= ENTRY_FREE;
         end else if (entry_state[i] != ENTRY_FREE) begin
@@ -421,7 +447,7 @@ module fence_unit
     for (int i = 0; i < ENTRIES; i++) begin
       if (alloc_hot[i]) begin
         entry_tag[i]         <= proc_req.tag;
-        entry_outstanding[i] <= proc_req.mask;
+        entry_outstanding[i] <= link_mask;
         entry_union[i]       <= proc_req.mask | proc_req.prior;
       end else begin
         if (proc_hit[i] || ack_hit[i]) begin
@@ -529,8 +555,8 @@ module fence_unit
           else $error("fence output overrun");
       end
       if (take) begin
-        assert ((pick_hot & (pick_hot - 1)) == 0)
-          else $error("two fence entries picked at once");
+        assert (((pick_hot & (pick_hot - 1)) == 0) && (done_tag[2:0] == pick_bank))
+          else $error("fence entry pick is not one entry of bank %0d", pick_bank);
       end
       for (int i = 0; i < ENTRIES; i++) begin
         if (entry_state[i] == ENTRY_OUT) begin

@@ -65,6 +65,7 @@ package luque_pkg;
     stage_e      stage;
     chmask_t     mask;
     chmask_t     fenced;
+    logic        fence_seen;
   } entry_t;
 
   localparam int ENTRY_BITS = $bits(entry_t);

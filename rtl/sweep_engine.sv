@@ -383,7 +383,8 @@ module sweep_engine
   // ==========================================================================
   // Drop window
   // ==========================================================================
-  // From the edge that accepts a controller reset until its key falls.
+  // From the edge that accepts a controller reset until sweep_busy falls, as
+  // STATUS shows it.
   sweep_kind_e kind_next;
   logic        port_next;
   logic [1:0]  drop_next;
@@ -392,7 +393,7 @@ module sweep_engine
     kind_next = load_key ? queue_req[0].kind : sweep_kind;
     port_next = load_key ? queue_req[0].port : run_port;
     for (int p = 0; p < 2; p++) begin
-      drop_next[p] = key_next & (kind_next == SWEEP_RESET) & (port_next == 1'(p));
+      drop_next[p] = busy_next & (kind_next == SWEEP_RESET) & (port_next == 1'(p));
       for (int i = 0; i < 2; i++) begin
         if (queue_valid_next[i] && queue_req_next[i].kind == SWEEP_RESET && queue_req_next[i].port == 1'(p)) begin
           drop_next[p] = 1'b1;

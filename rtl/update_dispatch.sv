@@ -118,7 +118,7 @@ module update_dispatch
     end
   end
 
-  // oldest marked number: first mark above the counter, going round
+  // oldest marked number, the first mark above the counter going round
   assign rotated = SEQ_RANGE'({outstanding, outstanding} >> seq_count);
 
   always_comb begin
