@@ -39,6 +39,24 @@ export OMP_NUM_THREADS := $(THREADS)
 
 include tools/tools.mk
 
+# =============================================================================
+# Content stamps
+# =============================================================================
+# A step depends on a stamp that holds the checksums of its source inputs. The
+# stamp is rewritten only when a checksum changes, so a fresh checkout with new
+# file dates redoes nothing that is already built, and an edited file redoes
+# its step and every step after it.
+STAMP_DIR := $(RESULTS_DIR)/stamps
+
+$(STAMP_DIR)/%.sum: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(sort $(INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.PRECIOUS: $(STAMP_DIR)/%.sum
+
 # Each step's wall time goes to a file of its own beside its log.
 timed = mkdir -p $(LOG_DIR) $(REPORTS_DIR) && start=$$(date +%s) && $(2) && \
         echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(1).time
@@ -48,42 +66,62 @@ STEP_FILES = $(FLOW_DIR)/design.tcl $(DESIGN_SDC)
 # =============================================================================
 # Platform
 # =============================================================================
-$(PLATFORM_DIR)/.copied: $(FLOW_DIR)/setup.tcl
+INPUTS_platform = $(FLOW_DIR)/setup.tcl
+
+$(PLATFORM_DIR)/.copied: $(STAMP_DIR)/platform.sum
 	tclsh $(FLOW_DIR)/setup.tcl $(PLATFORM_SRC) $(PLATFORM_DIR)
 	touch $@
 
 # =============================================================================
 # Synthesis
 # =============================================================================
-$(SYNTH_NETLIST): $(RTL_FILES) tools/synth.tcl $(DESIGN_SDC) $(PLATFORM_DIR)/.copied
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(DESIGN_SDC)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum $(PLATFORM_DIR)/.copied
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call timed,synthesis,$(SYNTH_RUN) > $(LOG_DIR)/synthesis.log 2>&1 || (tail -20 $(LOG_DIR)/synthesis.log; false))
 
 # =============================================================================
 # Floorplan to detailed placement
 # =============================================================================
-$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(STEP_FILES)
+INPUTS_floorplan = $(FLOW_DIR)/floorplan.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/2_1_floorplan.odb: $(SYNTH_NETLIST) $(STAMP_DIR)/floorplan.sum
 	$(call timed,floorplan,$(call PNR_STEP,floorplan))
 
-$(RESULTS_DIR)/2_2_macros.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl $(STEP_FILES)
+INPUTS_macros = $(FLOW_DIR)/macros.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/2_2_macros.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(STAMP_DIR)/macros.sum
 	$(call timed,macros,$(call PNR_STEP,macros))
 
-$(RESULTS_DIR)/2_3_pins.odb: $(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/pins.tcl $(STEP_FILES)
+INPUTS_pins = $(FLOW_DIR)/pins.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/2_3_pins.odb: $(RESULTS_DIR)/2_2_macros.odb $(STAMP_DIR)/pins.sum
 	$(call timed,pins,$(call PNR_STEP,pins))
 
-$(RESULTS_DIR)/2_4_power.odb: $(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/power.tcl $(STEP_FILES)
+INPUTS_power = $(FLOW_DIR)/power.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/2_4_power.odb: $(RESULTS_DIR)/2_3_pins.odb $(STAMP_DIR)/power.sum
 	$(call timed,power,$(call PNR_STEP,power))
 
-$(RESULTS_DIR)/2_5_scan_swap.odb: $(RESULTS_DIR)/2_4_power.odb $(FLOW_DIR)/scan_swap.tcl $(STEP_FILES)
+INPUTS_scan_swap = $(FLOW_DIR)/scan_swap.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/2_5_scan_swap.odb: $(RESULTS_DIR)/2_4_power.odb $(STAMP_DIR)/scan_swap.sum
 	$(call timed,scan_swap,$(call PNR_STEP,scan_swap))
 
-$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+INPUTS_global_place = $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_5_scan_swap.odb $(STAMP_DIR)/global_place.sum
 	$(call timed,global_place,$(call PNR_STEP,global_place))
 
-$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(FLOW_DIR)/scan_stitch.tcl $(STEP_FILES)
+INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(STAMP_DIR)/scan_stitch.sum
 	$(call timed,scan_stitch,$(call PNR_STEP,scan_stitch))
 
-$(RESULTS_DIR)/3_3_detail.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+INPUTS_detail_place = $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+
+$(RESULTS_DIR)/3_3_detail.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb $(STAMP_DIR)/detail_place.sum
 	$(call timed,detail_place,$(call PNR_STEP,detail_place))
 
 # =============================================================================
@@ -128,6 +166,20 @@ check-floorplan-fails: $(PLATFORM_DIR)/.copied
 	    echo "check_floorplan missed the faults of the bad case (exit $$status)"; false; \
 	fi
 
+# Clock tree, routing and the final views
+-include flow/backend.mk
+
+# =============================================================================
+# Continuous integration and protocol models
+# =============================================================================
+# The CI steps, each counted; the last line is "ci: N passed, M failed".
+ci:
+	bash scripts/ci.sh
+
+# The protocol models run outside CI; they take several minutes each.
+model:
+	bash models/run.sh
+
 STEPS = synthesis floorplan macros pins power scan_swap global_place scan_stitch detail_place
 stage-times:
 	@for step in $(STEPS); do cat $(LOG_DIR)/$$step.time 2>/dev/null || echo "$$step not run"; done
@@ -135,4 +187,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean

@@ -58,3 +58,8 @@ reason = "the resets are held inactive by the tester while the chains shift"
 what   = "unread_input"
 names  = ["cfg_awprot", "cfg_arprot"]
 reason = "AXI4-Lite protection is not used (Luque-ARS Interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awaddr", "cfg_araddr", "cin_data", "ev_fetch_data", "ev_flash_data", "ev_xfer_data", "fn_ack_data", "hp0_req_data", "hp1_req_data"]
+reason = "reserved and ignored fields of the links, and the byte offset of register addresses (Luque-ARS Interface, sections 4 and 6)"

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# ci.sh : the continuous-integration steps, with a pass/fail count
+# ---------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+# ============================================================================
+# Steps
+# ============================================================================
+step() {
+  local name="$1"
+  shift
+  echo "=== ${name}: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed"
+  else
+    failed=$((failed + 1))
+    failures="${failures} ${name}"
+    echo "=== ${name}: FAILED"
+  fi
+}
+
+# A signoff run passes with SIGNOFF PARTIAL (--only, --early) or better.
+signoff_step() {
+  local log="$1"
+  shift
+  mkdir -p "$(dirname "${log}")"
+  signoff run signoff/luque_ars.toml "$@" 2>&1 | tee "${log}"
+  local status=${PIPESTATUS[0]}
+  [ "${status}" -eq 0 ] && tail -1 "${log}" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+
+step sign-off-function signoff_step build/ci/function.log --only "${CI_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_function -j 8
+step flow-to-global-placement make ci-flow THREADS=8
+step equivalence make eqcheck THREADS=8
+step sign-off-early signoff_step build/ci/early.log --early build/luque_ars/3_1_global.def --out build/signoff/ci_early -j 8
+step detailed-placement make place THREADS=8
+step floorplan-targets make checks
+
+# ============================================================================
+# Summary
+# ============================================================================
+echo "ci: ${passed} passed, ${failed} failed"
+if [ "${failed}" -ne 0 ]; then
+  echo "failed steps:${failures}"
+  exit 1
+fi
