@@ -39,9 +39,31 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "luque_ars_tb",
+    "files": [
+      "tb/ref_model.sv",
+      "tb/luque_ars_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=quiet_abort",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=ctrl_reset",
+      "+test=abort_id_and_races",
+      "+test=backpressure",
+      "+test=slow_sequencer",
+      "+test=axi_regs",
+      "+test=host_stall"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ref_model.sv",
   "macros": [
     "fakeram_256x128"
   ],

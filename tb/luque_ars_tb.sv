@@ -1,0 +1,3095 @@
+// ---------------------------------------------------------------------------
+// luque_ars_tb.sv : self-checking top-level testbench of Luque-ARS
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module luque_ars_tb;
+
+  import luque_ref_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Block ports
+  // ---------------------------------------------------------------------------
+
+  logic       clk_core   = 1'b0;
+  logic       rst_core_n = 1'b0;
+  logic       rst_cfg_n  = 1'b0;
+
+  logic         hp0_req_valid;
+  logic         hp0_req_ready;
+  logic [63:0]  hp0_req_data;
+  logic         hp0_cpl_valid;
+  logic         hp0_cpl_ready = 1'b0;
+  logic [127:0] hp0_cpl_data;
+  logic         hp1_req_valid;
+  logic         hp1_req_ready;
+  logic [63:0]  hp1_req_data;
+  logic         hp1_cpl_valid;
+  logic         hp1_cpl_ready = 1'b0;
+  logic [127:0] hp1_cpl_data;
+
+  logic        ev_fetch_valid;
+  logic        ev_fetch_ready;
+  logic [63:0] ev_fetch_data;
+  logic        ev_flash_valid;
+  logic        ev_flash_ready;
+  logic [63:0] ev_flash_data;
+  logic        ev_xfer_valid;
+  logic        ev_xfer_ready;
+  logic [63:0] ev_xfer_data;
+
+  logic         cin_valid;
+  logic         cin_ready;
+  logic [127:0] cin_data;
+
+  logic        fn_req_valid;
+  logic        fn_req_ready = 1'b0;
+  logic [31:0] fn_req_data;
+  logic        fn_ack_valid;
+  logic        fn_ack_ready;
+  logic [31:0] fn_ack_data;
+
+  logic        cfg_awvalid = 1'b0;
+  logic        cfg_awready;
+  logic [11:0] cfg_awaddr  = '0;
+  logic [2:0]  cfg_awprot  = '0;
+  logic        cfg_wvalid  = 1'b0;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata   = '0;
+  logic [3:0]  cfg_wstrb   = '0;
+  logic        cfg_bvalid;
+  logic        cfg_bready  = 1'b0;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid = 1'b0;
+  logic        cfg_arready;
+  logic [11:0] cfg_araddr  = '0;
+  logic [2:0]  cfg_arprot  = '0;
+  logic        cfg_rvalid;
+  logic        cfg_rready  = 1'b0;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_phase;
+
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in   = '0;
+  logic [15:0] scan_out;
+
+  luque_ars dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .hp0_req_valid  (hp0_req_valid),
+    .hp0_req_ready  (hp0_req_ready),
+    .hp0_req_data   (hp0_req_data),
+    .hp0_cpl_valid  (hp0_cpl_valid),
+    .hp0_cpl_ready  (hp0_cpl_ready),
+    .hp0_cpl_data   (hp0_cpl_data),
+    .hp1_req_valid  (hp1_req_valid),
+    .hp1_req_ready  (hp1_req_ready),
+    .hp1_req_data   (hp1_req_data),
+    .hp1_cpl_valid  (hp1_cpl_valid),
+    .hp1_cpl_ready  (hp1_cpl_ready),
+    .hp1_cpl_data   (hp1_cpl_data),
+    .ev_fetch_valid (ev_fetch_valid),
+    .ev_fetch_ready (ev_fetch_ready),
+    .ev_fetch_data  (ev_fetch_data),
+    .ev_flash_valid (ev_flash_valid),
+    .ev_flash_ready (ev_flash_ready),
+    .ev_flash_data  (ev_flash_data),
+    .ev_xfer_valid  (ev_xfer_valid),
+    .ev_xfer_ready  (ev_xfer_ready),
+    .ev_xfer_data   (ev_xfer_data),
+    .cin_valid      (cin_valid),
+    .cin_ready      (cin_ready),
+    .cin_data       (cin_data),
+    .fn_req_valid   (fn_req_valid),
+    .fn_req_ready   (fn_req_ready),
+    .fn_req_data    (fn_req_data),
+    .fn_ack_valid   (fn_ack_valid),
+    .fn_ack_ready   (fn_ack_ready),
+    .fn_ack_data    (fn_ack_data),
+    .cfg_awvalid    (cfg_awvalid),
+    .cfg_awready    (cfg_awready),
+    .cfg_awaddr     (cfg_awaddr),
+    .cfg_awprot     (cfg_awprot),
+    .cfg_wvalid     (cfg_wvalid),
+    .cfg_wready     (cfg_wready),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_wstrb      (cfg_wstrb),
+    .cfg_bvalid     (cfg_bvalid),
+    .cfg_bready     (cfg_bready),
+    .cfg_bresp      (cfg_bresp),
+    .cfg_arvalid    (cfg_arvalid),
+    .cfg_arready    (cfg_arready),
+    .cfg_araddr     (cfg_araddr),
+    .cfg_arprot     (cfg_arprot),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rready     (cfg_rready),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_rresp      (cfg_rresp),
+    .cfg_phase      (cfg_phase),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Input links
+  // ---------------------------------------------------------------------------
+
+  localparam int LK_FETCH = 0;
+  localparam int LK_FLASH = 1;
+  localparam int LK_XFER  = 2;
+  localparam int LK_CIN   = 3;
+  localparam int LK_HP0   = 4;
+  localparam int LK_HP1   = 5;
+  localparam int LK_ACK   = 6;
+  localparam int LINKS    = 7;
+  localparam int ACK_GAP  = 32;
+
+  bit [127:0] in_data    [LINKS];
+  bit         in_valid   [LINKS];
+  bit         in_done    [LINKS];
+  bit         in_traffic [LINKS];
+  int         in_tag     [LINKS];
+  int         in_id      [LINKS];
+
+  // Directed items wait in one FIFO object per link. Arrays of queues are
+  // avoided, since Verilator 5 reads the wrong element of them.
+  typedef struct {
+    bit [127:0] data;
+    longint     not_before;
+    int         tag;
+    int         id;
+  } item_t;
+
+  class item_fifo;
+    item_t items [$];
+
+    function void put(item_t item);
+      items.push_back(item);
+    endfunction
+
+    function item_t take();
+      item_t item;
+      item = items[0];
+      items.delete(0);
+      return item;
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+  endclass
+
+  item_fifo   directed       [LINKS];
+  longint     item_edge      [int];
+  int         item_serial            = 0;
+  int         tag_busy       [TAGS];
+  longint     tag_event_edge [TAGS];
+
+  assign ev_fetch_valid = in_valid[LK_FETCH];
+  assign ev_fetch_data  = in_data[LK_FETCH][63:0];
+  assign ev_flash_valid = in_valid[LK_FLASH];
+  assign ev_flash_data  = in_data[LK_FLASH][63:0];
+  assign ev_xfer_valid  = in_valid[LK_XFER];
+  assign ev_xfer_data   = in_data[LK_XFER][63:0];
+  assign cin_valid      = in_valid[LK_CIN];
+  assign cin_data       = in_data[LK_CIN];
+  assign hp0_req_valid  = in_valid[LK_HP0];
+  assign hp0_req_data   = in_data[LK_HP0][63:0];
+  assign hp1_req_valid  = in_valid[LK_HP1];
+  assign hp1_req_data   = in_data[LK_HP1][63:0];
+  assign fn_ack_valid   = in_valid[LK_ACK];
+  assign fn_ack_data    = in_data[LK_ACK][31:0];
+
+  function automatic bit link_ready(int link);
+    case (link)
+      LK_FETCH: return ev_fetch_ready === 1'b1;
+      LK_FLASH: return ev_flash_ready === 1'b1;
+      LK_XFER:  return ev_xfer_ready === 1'b1;
+      LK_CIN:   return cin_ready === 1'b1;
+      LK_HP0:   return hp0_req_ready === 1'b1;
+      LK_HP1:   return hp1_req_ready === 1'b1;
+      default:  return fn_ack_ready === 1'b1;
+    endcase
+  endfunction
+
+  function automatic string link_name(int link);
+    case (link)
+      LK_FETCH: return "ev_fetch";
+      LK_FLASH: return "ev_flash";
+      LK_XFER:  return "ev_xfer";
+      LK_CIN:   return "cin";
+      LK_HP0:   return "hp0_req";
+      LK_HP1:   return "hp1_req";
+      default:  return "fn_ack";
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run state
+  // ---------------------------------------------------------------------------
+
+  real        period_ns  = 1.176;
+  real        half_ns    = 0.588;
+  longint     cycle      = 0;
+  longint     max_cycles = 200000;
+  int         seed       = 1;
+  string      test_name  = "";
+  event       cycle_done;
+  luque_model model;
+
+  // reset windows, as edge numbers
+  longint     core_effect               = 2;
+  longint     core_end                  = NEVER;
+  longint     cfg_effect                = 2;
+  longint     cfg_end                   = NEVER;
+  longint     model_reset_edge          = NEVER;
+  bit         model_reset_both          = 0;
+  longint     init_deadline             = NEVER;
+  bit         seen_ready        [LINKS];
+  bit         core_initialized          = 0;
+  longint     phase_check_from          = NEVER;
+  longint     phase_last_toggle         = NEVER;
+  longint     cfg_edge_ref              = 0;
+  bit         phase_sample              = 1'b0;
+  longint     x_check_from              = NEVER;
+
+  bit         want_core_n   = 1'b0;
+  bit         want_cfg_n    = 1'b0;
+  event       reset_request;
+
+  // register shadow
+  bit [1:0]   hp_enable          = 2'b11;
+  longint     hp_enable_edge [2];
+
+  // output monitors
+  bit         out_prev_valid [3];
+  bit         out_prev_taken [3];
+  bit [127:0] out_prev_data  [3];
+  longint     fence_log_edge [$];
+  bit [31:0]  fence_log_data [$];
+  longint     cpl_log_edge   [$];
+  int         cpl_log_port   [$];
+  bit [127:0] cpl_log_data   [$];
+  int         cpl_posted     [2];
+
+  // event rate
+  bit         event_counting = 1'b0;
+  longint     event_total    = 0;
+
+  // stimulus of single runs
+  bit         flood_bad                     = 1'b0;
+  int         traffic_target_open           = 0;
+  longint     events_at           [longint];
+  longint     event_offers                  = 0;
+  longint     offers_at           [longint];
+  longint     first_ready         [LINKS]   = '{default: NEVER};
+  longint     first_take          [LINKS]   = '{default: NEVER};
+  bit         drop_seen           [2]       = '{default: 1'b0};
+  int         saved_percent       [LINKS]   = '{default: 0};
+
+  // watchdogs
+  bit         watchdog_on     = 1'b1;
+  int         watchdog_limit  = 4000;
+  longint     watchdog_output = 0;
+  longint     watchdog_idle   = 0;
+
+  // ---------------------------------------------------------------------------
+  // Output sinks and fence sequencers
+  // ---------------------------------------------------------------------------
+
+  localparam int SK_HP0 = 0;
+  localparam int SK_HP1 = 1;
+  localparam int SK_FN  = 2;
+
+  int         sink_mode     [3];
+  int         sink_left     [3];
+  bit         sink_state    [3];
+  int         stall_percent [3];
+  int         stall_max     [3];
+  int         flow_max      [3];
+
+  int         ack_tag        [$];
+  int         ack_channel    [$];
+  int         ack_epoch      [$];
+  longint     ack_due        [$];
+  bit         ack_hold       [TAGS];
+  int         ack_delay_min         = 1;
+  int         ack_delay_max         = 64;
+  bit         sequencer_slow        = 1'b0;
+  bit         sequencer_stop        = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Background traffic
+  // ---------------------------------------------------------------------------
+
+  int         traffic_percent       [LINKS];
+  int         traffic_lo                    = 0;
+  int         traffic_hi                    = TAGS - 1;
+  int         traffic_owner                 = -1;
+  int         traffic_nsid                  = 7;
+  int         traffic_match_percent         = 0;
+  int         traffic_max_open              = TAGS;
+  int         traffic_open                  = 0;
+  int         free_tags             [$];
+  int         live_tags             [$];
+  int         fenced_tags           [$];
+  int         new_tags              [$];
+  int         cid_serial                    = 0;
+  int         dw0_serial                    = 0;
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    int         id;
+    bit         write;
+    bit [11:0]  addr;
+    bit [31:0]  data;
+    bit [3:0]   strb;
+    int         addr_delay;
+    int         data_delay;
+    int         resp_delay;
+    bit         poll;
+  } axi_op_t;
+
+  typedef struct packed {
+    bit         awvalid;
+    bit         awready;
+    bit         wvalid;
+    bit         wready;
+    bit         bvalid;
+    bit         bready;
+    bit [1:0]   bresp;
+    bit         arvalid;
+    bit         arready;
+    bit         rvalid;
+    bit         rready;
+    bit [31:0]  rdata;
+    bit [1:0]   rresp;
+  } axi_seen_t;
+
+  axi_op_t    axi_wq        [$];
+  axi_op_t    axi_rq        [$];
+  int         axi_serial          = 0;
+  bit         axi_done      [int];
+  bit         axi_abandoned [int];
+  bit [31:0]  axi_rdata     [int];
+  bit [1:0]   axi_resp      [int];
+  longint     axi_addr_edge [int];
+  longint     axi_data_edge [int];
+  longint     axi_done_edge [int];
+  axi_seen_t  seen                = '0;
+
+  bit         write_busy      = 1'b0;
+  axi_op_t    write_op        = '{default: 0};
+  int         write_addr_wait = 0;
+  int         write_data_wait = 0;
+  int         write_resp_wait = 0;
+  bit         write_addr_done = 1'b0;
+  bit         write_data_done = 1'b0;
+  bit         write_resp_seen = 1'b0;
+  bit         write_applied   = 1'b0;
+  bit [1:0]   write_resp_code = 2'b00;
+
+  bit         read_busy      = 1'b0;
+  axi_op_t    read_op        = '{default: 0};
+  int         read_addr_wait = 0;
+  int         read_resp_wait = 0;
+  bit         read_addr_done = 1'b0;
+  bit         read_resp_seen = 1'b0;
+  bit [31:0]  read_resp_data = '0;
+  bit [1:0]   read_resp_code = 2'b00;
+
+  bit         phase_seen  = 1'b0;
+  bit         poll_on     = 1'b0;
+  bit [31:0]  poll_status = '0;
+  longint     poll_edge   = 0;
+  longint     busy_first  = NEVER;
+  longint     busy_last   = NEVER;
+  longint     idle_after  = NEVER;
+  longint     idle_since  = NEVER;
+  int         polls       = 0;
+
+  // ---------------------------------------------------------------------------
+  // Clock
+  // ---------------------------------------------------------------------------
+
+  // Half periods are whole picoseconds, so that the test sequences, which
+  // count time in periods, stay aligned with the clock.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    forever #(half_ns) clk_core = ~clk_core;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle engine
+  // ---------------------------------------------------------------------------
+
+  // Inputs change on the falling edge, and every link is judged a quarter
+  // period later, when all that the next rising edge sees has settled.
+  initial begin
+    foreach (in_valid[i]) begin
+      directed[i]        = new();
+      in_valid[i]        = 1'b0;
+      in_done[i]         = 1'b0;
+      in_traffic[i]      = 1'b0;
+      in_tag[i]          = -1;
+      in_id[i]           = 0;
+      in_data[i]         = '0;
+      traffic_percent[i] = 0;
+      seen_ready[i]      = 1'b0;
+    end
+    foreach (tag_busy[i]) tag_busy[i] = 0;
+    foreach (tag_event_edge[i]) tag_event_edge[i] = LONG_AGO;
+    foreach (ack_hold[i]) ack_hold[i] = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      sink_mode[i]      = 0;
+      sink_left[i]      = 0;
+      sink_state[i]     = 1'b1;
+      stall_percent[i]  = 50;
+      stall_max[i]      = 20;
+      flow_max[i]       = 20;
+      out_prev_valid[i] = 1'b0;
+      out_prev_taken[i] = 1'b0;
+      out_prev_data[i]  = '0;
+    end
+    hp_enable_edge = '{NEVER, NEVER};
+    cpl_posted     = '{0, 0};
+    forever begin
+      @(negedge clk_core);
+      cycle++;
+      drive_phase();
+      #(half_ns / 2.0);
+      sample_phase();
+      ->cycle_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drive phase
+  // ---------------------------------------------------------------------------
+
+  function automatic void drive_phase();
+    bit         cfg_edge;
+
+    foreach (in_done[i]) begin
+      if (in_done[i]) begin
+        in_valid[i]   = 1'b0;
+        in_done[i]    = 1'b0;
+        in_traffic[i] = 1'b0;
+        in_tag[i]     = -1;
+        in_id[i]      = 0;
+      end
+    end
+
+    while (model.freed_count() > 0) begin
+      int         t;
+      t = model.pop_freed();
+      if (t >= traffic_lo && t <= traffic_hi) begin
+        free_tags.push_back(t);
+        if (traffic_open > 0) traffic_open--;
+      end
+    end
+
+    cfg_edge = 1'b0;
+    if (!$isunknown(cfg_phase) && cfg_phase !== phase_seen) begin
+      cfg_edge   = 1'b1;
+      phase_seen = cfg_phase;
+    end
+    axi_step(cfg_edge);
+
+    drive_sinks();
+    drive_acks();
+    for (int i = LK_FETCH; i <= LK_HP1; i++) drive_link(i);
+  endfunction
+
+  function automatic bit take_directed(int link);
+    item_t item;
+    if (directed[link].size() == 0) return 0;
+    if (directed[link].items[0].not_before > cycle) return 0;
+    item          = directed[link].take();
+    in_data[link] = item.data;
+    in_tag[link]  = item.tag;
+    in_id[link]   = item.id;
+    if (model.verbose) $display("edge %0d: %s presents item %0d", cycle, link_name(link), in_id[link]);
+    in_traffic[link] = 1'b0;
+    in_valid[link]   = 1'b1;
+    return 1;
+  endfunction
+
+  function automatic void drive_link(int link);
+    if (in_valid[link]) return;
+    if (take_directed(link)) return;
+    if (flood_bad && link <= LK_XFER) begin
+      present_traffic(link, widen(xfer_word($urandom_range(TAGS - 1), 15)), -1);
+      return;
+    end
+    if (traffic_percent[link] == 0 || $urandom_range(99) >= traffic_percent[link]) return;
+    case (link)
+      LK_FETCH:       traffic_fetch();
+      LK_FLASH:       traffic_flash();
+      LK_XFER:        traffic_xfer();
+      LK_CIN:         traffic_cin();
+      default:        traffic_request(link);
+    endcase
+  endfunction
+
+  function automatic void present_traffic(int link, bit [127:0] data, int tag);
+    in_data[link]    = data;
+    in_tag[link]     = tag;
+    in_id[link]      = 0;
+    in_traffic[link] = 1'b1;
+    in_valid[link]   = 1'b1;
+    if (link <= LK_CIN && tag >= 0) tag_busy[tag]++;
+  endfunction
+
+  function automatic void drive_sinks();
+    for (int i = 0; i < 3; i++) begin
+      case (sink_mode[i])
+        0: sink_state[i] = 1'b1;
+        1: sink_state[i] = 1'b0;
+        default: begin
+          if (sink_left[i] <= 0) begin
+            if ($urandom_range(99) < stall_percent[i]) begin
+              sink_state[i] = 1'b0;
+              sink_left[i]  = $urandom_range(stall_max[i], 1);
+            end else begin
+              sink_state[i] = 1'b1;
+              sink_left[i]  = $urandom_range(flow_max[i], 1);
+            end
+          end
+          sink_left[i]--;
+        end
+      endcase
+    end
+    hp0_cpl_ready = sink_state[SK_HP0];
+    hp1_cpl_ready = sink_state[SK_HP1];
+    if (sequencer_slow) fn_req_ready = ack_tag.size() == 0 && !in_valid[LK_ACK] && sink_state[SK_FN];
+    else          fn_req_ready = sink_state[SK_FN];
+  endfunction
+
+  // Each channel acknowledges each fence once. An acknowledgment waits while
+  // an event or completion for its tag is queued, and for ACK_GAP cycles
+  // after one was taken, because the order of an acknowledgment and an
+  // event still inside the block is not specified.
+  function automatic void drive_acks();
+    int         pick;
+    if (in_valid[LK_ACK]) return;
+    if (take_directed(LK_ACK)) return;
+    if (sequencer_stop) return;
+    pick = -1;
+    foreach (ack_tag[i]) begin
+      if (ack_due[i] <= cycle && !ack_hold[ack_tag[i]] && tag_busy[ack_tag[i]] == 0 && cycle - tag_event_edge[ack_tag[i]] >= ACK_GAP) begin
+        pick = i;
+        break;
+      end
+    end
+    if (pick < 0) return;
+    in_data[LK_ACK]    = {96'b0, ack_word(ack_epoch[pick], ack_tag[pick], ack_channel[pick])};
+    in_tag[LK_ACK]     = -1;
+    in_id[LK_ACK]      = 0;
+    in_traffic[LK_ACK] = 1'b1;
+    in_valid[LK_ACK]   = 1'b1;
+    ack_tag.delete(pick);
+    ack_channel.delete(pick);
+    ack_epoch.delete(pick);
+    ack_due.delete(pick);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Background generators
+  // ---------------------------------------------------------------------------
+
+  function automatic bit [127:0] noise(int bits);
+    bit [127:0] value;
+    value = {$urandom, $urandom, $urandom, $urandom};
+    return value & ((128'b1 << bits) - 1);
+  endfunction
+
+  function automatic void traffic_fetch();
+    int         t;
+    int         idx;
+    int         nsid;
+    bit         owner;
+    bit [63:0]  word;
+    if (traffic_open >= traffic_max_open) return;
+    for (int tries = 0; tries < 4; tries++) begin
+      if (free_tags.size() == 0) return;
+      idx            = $urandom_range(free_tags.size() - 1);
+      t              = free_tags[idx];
+      free_tags[idx] = free_tags[free_tags.size() - 1];
+      free_tags.pop_back();
+      if (t < traffic_lo || t > traffic_hi || model.open_count[t] != 0 || tag_busy[t] != 0) continue;
+      owner = traffic_owner < 0 ? $urandom_range(1) : traffic_owner[0];
+      if ($urandom_range(99) < traffic_match_percent) nsid = traffic_nsid;
+      else nsid = (traffic_nsid + 1 + $urandom_range(14)) % 16;
+      cid_serial++;
+      word        = fetch_word(t, owner, $urandom_range(1023), cid_serial, nsid);
+      word[59:48] = noise(12);
+      present_traffic(LK_FETCH, {64'b0, word}, t);
+      return;
+    end
+  endfunction
+
+  // A live background command that may still take an event
+  function automatic int traffic_pick(int prefer_stage = -1);
+    for (int tries = 0; tries < 6; tries++) begin
+      int         idx;
+      int         t;
+      command_c c;
+      if (live_tags.size() == 0) return -1;
+      idx = $urandom_range(live_tags.size() - 1);
+      t   = live_tags[idx];
+      c   = model.tag_cmd[t];
+      if (c == null || t < traffic_lo || t > traffic_hi) begin
+        live_tags[idx] = live_tags[live_tags.size() - 1];
+        live_tags.pop_back();
+        continue;
+      end
+      if (c.cin_sent || c.fences > 0) begin
+        live_tags[idx] = live_tags[live_tags.size() - 1];
+        live_tags.pop_back();
+        continue;
+      end
+      if (model.uncertain(c) || tag_busy[t] != 0) continue;
+      if (prefer_stage >= 0 && c.stage != prefer_stage && tries < 3) continue;
+      return t;
+    end
+    return -1;
+  endfunction
+
+  function automatic void traffic_flash();
+    int         t;
+    command_c  c;
+    bit [15:0]  m;
+    bit [63:0]  word;
+    t = -1;
+    while (new_tags.size() > 0 && t < 0) begin
+      int         candidate;
+      candidate = new_tags.pop_front();
+      c         = model.tag_cmd[candidate];
+      if (c != null) begin
+        if (c.mask == 0 && !c.cin_sent && c.fences == 0 && !model.uncertain(c) && tag_busy[candidate] == 0) t = candidate;
+      end
+    end
+    if (t < 0) t = traffic_pick();
+    if (t < 0) return;
+    c = model.tag_cmd[t];
+    m = '0;
+    if ($countones(c.mask) >= 3 || ($countones(c.mask) >= 2 && $urandom_range(2) == 0)) begin
+      int         ch;
+      do ch = $urandom_range(15); while (!c.mask[ch]);
+      m[ch] = 1'b1;
+      word  = flash_word(t, m, 2);
+    end else begin
+      int         ch;
+      do ch = $urandom_range(15); while (c.mask[ch]);
+      m[ch] = 1'b1;
+      word  = flash_word(t, m, 1);
+    end
+    word[59:28] = noise(32);
+    word[11]    = $urandom_range(1);
+    present_traffic(LK_FLASH, {64'b0, word}, t);
+  endfunction
+
+  function automatic void traffic_xfer();
+    int         t;
+    bit [63:0]  word;
+    t = traffic_pick(STAGE_FLASH);
+    if (t < 0) return;
+    word        = xfer_word(t);
+    word[59:11] = noise(49);
+    present_traffic(LK_XFER, {64'b0, word}, t);
+  endfunction
+
+  // A fenced background command whose fences are still outstanding, for a
+  // transfer-stage completion that the block must drop
+  function automatic int traffic_pick_fenced();
+    for (int tries = 0; tries < 4; tries++) begin
+      int         idx;
+      int         t;
+      command_c c;
+      if (fenced_tags.size() == 0) return -1;
+      idx              = $urandom_range(fenced_tags.size() - 1);
+      t                = fenced_tags[idx];
+      c                = model.tag_cmd[t];
+      fenced_tags[idx] = fenced_tags[fenced_tags.size() - 1];
+      fenced_tags.pop_back();
+      if (c == null || t < traffic_lo || t > traffic_hi) continue;
+      if (!c.confirmed || c.outstanding == 0 || c.cin_sent || tag_busy[t] != 0) continue;
+      if (in_valid[LK_ACK] && in_data[LK_ACK][26:16] == t) continue;
+      return t;
+    end
+    return -1;
+  endfunction
+
+  function automatic void traffic_cin();
+    int         t;
+    command_c   c;
+    int         status;
+    bit [127:0] word;
+    t = $urandom_range(1) == 0 ? traffic_pick_fenced() : -1;
+    if (t < 0) t = traffic_pick(STAGE_TRANSFER);
+    if (t < 0) return;
+    c      = model.tag_cmd[t];
+    status = $urandom_range(7) == 0 ? 32'h100 + $urandom_range(255) : 0;
+    dw0_serial++;
+    word        = cin_word(t, c.sqid, c.cid, status, {4'hD, dw0_serial[27:0]});
+    word[112]   = $urandom_range(1);
+    word[79:43] = noise(37);
+    present_traffic(LK_CIN, word, t);
+  endfunction
+
+  function automatic void traffic_request(int link);
+    int         t;
+    command_c  c;
+    int         port;
+    bit [63:0]  word;
+    port = link - LK_HP0;
+    t    = traffic_pick();
+    if (t < 0) return;
+    c = model.tag_cmd[t];
+    if (c.owner != port && $urandom_range(9) != 0) return;
+    word = request_word(OP_ABORT_TAG, t, c.sqid, c.cid);
+    if ($urandom_range(19) == 0) word[37:22] = c.cid + 1;
+    word[59:49] = noise(11);
+    word[48:38] = noise(11);
+    present_traffic(link, {64'b0, word}, -1);
+  endfunction
+
+  function automatic void traffic_fetched(int t, longint e);
+    command_c c;
+    c = model.tag_cmd[t];
+    if (c == null) return;
+    if (c.fetch_edge == e && t >= traffic_lo && t <= traffic_hi) begin
+      live_tags.push_back(t);
+      new_tags.push_back(t);
+      traffic_open++;
+    end
+  endfunction
+
+  function automatic void traffic_range(int lo, int hi);
+    traffic_lo = lo;
+    traffic_hi = hi;
+    free_tags.delete();
+    live_tags.delete();
+    new_tags.delete();
+    fenced_tags.delete();
+    traffic_open = 0;
+    for (int t = lo; t <= hi; t++) begin
+      if (model.open_count[t] == 0 && tag_busy[t] == 0) free_tags.push_back(t);
+      else begin
+        traffic_open++;
+        if (model.tag_cmd[t] != null) live_tags.push_back(t);
+      end
+    end
+  endfunction
+
+  function automatic void traffic_off();
+    foreach (traffic_percent[i]) traffic_percent[i] = 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sample phase
+  // ---------------------------------------------------------------------------
+
+  function automatic bit core_out_low();
+    return hp0_req_ready === 1'b0 && hp1_req_ready === 1'b0 && hp0_cpl_valid === 1'b0 && hp1_cpl_valid === 1'b0 &&
+           ev_fetch_ready === 1'b0 && ev_flash_ready === 1'b0 && ev_xfer_ready === 1'b0 && cin_ready === 1'b0 &&
+           fn_req_valid === 1'b0 && fn_ack_ready === 1'b0;
+  endfunction
+
+  function automatic bit cfg_out_low();
+    return cfg_awready === 1'b0 && cfg_wready === 1'b0 && cfg_bvalid === 1'b0 && cfg_arready === 1'b0 && cfg_rvalid === 1'b0;
+  endfunction
+
+  function automatic string core_out_text();
+    return $sformatf("hp0_req_ready %b hp1_req_ready %b hp0_cpl_valid %b hp1_cpl_valid %b ev_fetch_ready %b ev_flash_ready %b ev_xfer_ready %b cin_ready %b fn_req_valid %b fn_ack_ready %b",
+                     hp0_req_ready, hp1_req_ready, hp0_cpl_valid, hp1_cpl_valid, ev_fetch_ready, ev_flash_ready,
+                     ev_xfer_ready, cin_ready, fn_req_valid, fn_ack_ready);
+  endfunction
+
+  function automatic string cfg_out_text();
+    return $sformatf("cfg_awready %b cfg_wready %b cfg_bvalid %b cfg_arready %b cfg_rvalid %b",
+                     cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid);
+  endfunction
+
+  function automatic void fail_at(longint e, string reason);
+    bench_fail($sformatf("[%s edge %0d] %s", test_name, e, reason));
+  endfunction
+
+  function automatic void check_outputs(longint e);
+    longint     last;
+    bit         controls_known;
+    last = e - 1;
+
+    // reset windows
+    if (last >= core_effect && last < core_end && !core_out_low())
+      fail_at(e, $sformatf("core link output high after edge %0d in a core reset that took effect at edge %0d (Luque-ARS Interface, section 2.2): %s",
+                           last, core_effect, core_out_text()));
+    if (last >= cfg_effect && last < cfg_end && !cfg_out_low())
+      fail_at(e, $sformatf("cfg link output high after edge %0d in a configuration reset that took effect at edge %0d (section 2.2): %s",
+                           last, cfg_effect, cfg_out_text()));
+
+    // unknown controls once reset has acted
+    controls_known = !$isunknown({hp0_req_ready, hp1_req_ready, hp0_cpl_valid, hp1_cpl_valid, ev_fetch_ready,
+                                  ev_flash_ready, ev_xfer_ready, cin_ready, fn_req_valid, fn_ack_ready, cfg_awready,
+                                  cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, cfg_phase});
+    if (last >= x_check_from && !controls_known)
+      fail_at(e, $sformatf("a ready, valid or cfg_phase output is unknown: %s %s phase %b", core_out_text(), cfg_out_text(), cfg_phase));
+
+    // first readiness after a core reset
+    if (last > core_end && rst_core_n) begin
+      if (ev_fetch_ready === 1'b1) seen_ready[LK_FETCH] = 1'b1;
+      if (ev_flash_ready === 1'b1) seen_ready[LK_FLASH] = 1'b1;
+      if (ev_xfer_ready === 1'b1)  seen_ready[LK_XFER]  = 1'b1;
+      if (cin_ready === 1'b1)      seen_ready[LK_CIN]   = 1'b1;
+      if (hp0_req_ready === 1'b1 || !hp_enable[0]) seen_ready[LK_HP0] = 1'b1;
+      if (hp1_req_ready === 1'b1 || !hp_enable[1]) seen_ready[LK_HP1] = 1'b1;
+      if (fn_ack_ready === 1'b1) begin
+        seen_ready[LK_ACK] = 1'b1;
+        core_initialized   = 1'b1;
+      end
+      if (last == init_deadline) begin
+        foreach (seen_ready[i]) begin
+          if (!seen_ready[i])
+            fail_at(e, $sformatf("%s not ready 300 cycles after the core reset ended (section 2.2)", link_name(i)));
+        end
+      end
+    end
+
+    // fn_ack_ready never waits
+    if (core_initialized && rst_core_n && fn_ack_ready !== 1'b1)
+      fail_at(e, "fn_ack_ready low while the core is out of reset and initialized (section 4.3)");
+
+    // host port enables
+    for (int p = 0; p < 2; p++) begin
+      if (!hp_enable[p] && last >= hp_enable_edge[p] && (p == 0 ? hp0_req_ready : hp1_req_ready) !== 1'b0)
+        fail_at(e, $sformatf("hp%0d_req_ready high while CTRL.HP%0d_EN is 0 (section 6)", p, p));
+    end
+
+    // cfg_phase toggles on every second core edge
+    if (cfg_phase !== phase_sample && !$isunknown(cfg_phase)) begin
+      if (last >= phase_check_from && phase_last_toggle != NEVER && last - phase_last_toggle != 2)
+        fail_at(e, $sformatf("cfg_phase toggled %0d core edges after its last toggle, expected 2 (section 2.1)", last - phase_last_toggle));
+      phase_last_toggle = last;
+      phase_sample      = cfg_phase;
+    end else if (last >= phase_check_from && phase_last_toggle != NEVER && last - phase_last_toggle > 2) begin
+      fail_at(e, "cfg_phase stopped toggling (section 2.1)");
+    end
+  endfunction
+
+  // A valid output holds, with its data, until it is transferred.
+  function automatic void check_hold(longint e, int which, bit valid, bit [127:0] data, bit taken, string name);
+    if (out_prev_valid[which] && !out_prev_taken[which]) begin
+      if (!valid) fail_at(e, $sformatf("%s_valid fell before its transfer (section 1)", name));
+      if (data !== out_prev_data[which])
+        fail_at(e, $sformatf("%s_data changed before its transfer: 0x%0h to 0x%0h (section 1)", name, out_prev_data[which], data));
+    end
+    out_prev_valid[which] = valid;
+    out_prev_data[which]  = data;
+    out_prev_taken[which] = taken;
+  endfunction
+
+  function automatic void sample_phase();
+    longint     e;
+    bit         valid;
+    bit         taken;
+    bit         core_active;
+    e           = cycle + 1;
+    core_active = rst_core_n && core_end != NEVER && e - 1 >= core_end;
+
+    check_outputs(e);
+    if (!core_active) begin
+      for (int i = 0; i < 3; i++) out_prev_valid[i] = 1'b0;
+    end
+
+    // completions to the hosts
+    valid = hp0_cpl_valid === 1'b1;
+    taken = valid && hp0_cpl_ready;
+    if (core_active) check_hold(e, SK_HP0, valid, hp0_cpl_data, taken, "hp0_cpl");
+    if (taken) host_cpl(e, 0, hp0_cpl_data);
+    valid = hp1_cpl_valid === 1'b1;
+    taken = valid && hp1_cpl_ready;
+    if (core_active) check_hold(e, SK_HP1, valid, hp1_cpl_data, taken, "hp1_cpl");
+    if (taken) host_cpl(e, 1, hp1_cpl_data);
+
+    // fences
+    valid = fn_req_valid === 1'b1;
+    taken = valid && fn_req_ready;
+    if (core_active) check_hold(e, SK_FN, valid, {96'b0, fn_req_data}, taken, "fn_req");
+    if (taken) fence(e, fn_req_data);
+
+    // inputs, in link order
+    for (int i = 0; i < LINKS; i++) begin
+      if (in_valid[i] && link_ready(i)) take(i, e);
+    end
+
+    if (e == model_reset_edge) begin
+      model.core_reset(e, model_reset_both);
+      model_reset_edge = NEVER;
+      for (int i = 0; i < 3; i++) out_prev_valid[i] = 1'b0;
+    end
+
+    seen.awvalid = cfg_awvalid;
+    seen.awready = cfg_awready === 1'b1;
+    seen.wvalid  = cfg_wvalid;
+    seen.wready  = cfg_wready === 1'b1;
+    seen.bvalid  = cfg_bvalid === 1'b1;
+    seen.bready  = cfg_bready;
+    seen.bresp   = cfg_bresp;
+    seen.arvalid = cfg_arvalid;
+    seen.arready = cfg_arready === 1'b1;
+    seen.rvalid  = cfg_rvalid === 1'b1;
+    seen.rready  = cfg_rready;
+    seen.rdata   = cfg_rdata;
+    seen.rresp   = cfg_rresp;
+
+    if (model.verbose && e % 500 == 0)
+      $display("edge %0d: valid %b%b%b%b%b%b%b ready %b%b%b%b%b%b%b queued %0d %0d %0d %0d %0d %0d %0d axi w%0d r%0d",
+               e, in_valid[0], in_valid[1], in_valid[2], in_valid[3], in_valid[4], in_valid[5], in_valid[6],
+               link_ready(0), link_ready(1), link_ready(2), link_ready(3), link_ready(4), link_ready(5), link_ready(6),
+               directed[0].size(), directed[1].size(), directed[2].size(), directed[3].size(), directed[4].size(),
+               directed[5].size(), directed[6].size(), write_busy, read_busy);
+
+    if (cycle >= max_cycles) fail_at(e, $sformatf("watchdog: the run went past %0d cycles", max_cycles));
+
+    // no fence, completion or acknowledgment while work is open
+    if (watchdog_on && e % 64 == 0) begin
+      if (model.expected_open() == 0 && model.outstanding_fences() == 0) watchdog_idle = e;
+      else if (e - watchdog_output > watchdog_limit && e - watchdog_idle > watchdog_limit)
+        fail_at(e, $sformatf("no progress for %0d cycles with %0d completions and %0d fenced tags open",
+                             watchdog_limit, model.expected_open(), model.outstanding_fences()));
+    end
+  endfunction
+
+  function automatic void host_cpl(longint e, int port, bit [127:0] data);
+    model.on_host_cpl(e, port, data);
+    cpl_log_edge.push_back(e);
+    cpl_log_port.push_back(port);
+    cpl_log_data.push_back(data);
+    cpl_posted[port]++;
+    watchdog_output = e;
+  endfunction
+
+  function automatic void fence(longint e, bit [31:0] data);
+    model.on_fence(e, data);
+    if (data[26:16] >= traffic_lo && data[26:16] <= traffic_hi) fenced_tags.push_back(data[26:16]);
+    fence_log_edge.push_back(e);
+    fence_log_data.push_back(data);
+    for (int ch = 0; ch < 16; ch++) begin
+      if (data[ch]) begin
+        ack_tag.push_back(data[26:16]);
+        ack_channel.push_back(ch);
+        ack_epoch.push_back(data[31:30]);
+        ack_due.push_back(e + $urandom_range(ack_delay_max, ack_delay_min));
+      end
+    end
+    watchdog_output = e;
+  endfunction
+
+  function automatic void take(int link, longint e);
+    bit [127:0] data;
+    data = in_data[link];
+    case (link)
+      LK_FETCH: begin
+        model.on_fetch(e, data[63:0]);
+        if (in_traffic[link]) traffic_fetched(in_tag[link], e);
+      end
+      LK_FLASH: model.on_flash(e, data[63:0]);
+      LK_XFER:  model.on_xfer(e, data[63:0]);
+      LK_CIN:   model.on_cin(e, data);
+      LK_HP0:   model.on_request(e, 0, data[63:0], hp0_cpl_valid === 1'b1 && !hp0_cpl_ready, hp0_cpl_data);
+      LK_HP1:   model.on_request(e, 1, data[63:0], hp1_cpl_valid === 1'b1 && !hp1_cpl_ready, hp1_cpl_data);
+      default:  begin
+        model.on_ack(e, data[31:0]);
+        watchdog_output = e;
+      end
+    endcase
+    if (link <= LK_CIN && in_tag[link] >= 0) tag_busy[in_tag[link]]--;
+    if (link <= LK_XFER) tag_event_edge[data[10:0]] = e;
+    if (link == LK_CIN) tag_event_edge[data[42:32]] = e;
+    if (in_id[link] > 0) item_edge[in_id[link]] = e;
+    if (link <= LK_XFER && event_counting) event_total++;
+    in_done[link] = 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite engine, run just after each clk_cfg edge
+  // ---------------------------------------------------------------------------
+
+  function automatic void axi_idle_outputs();
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    cfg_bready  = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_rready  = 1'b0;
+  endfunction
+
+  function automatic void axi_abandon();
+    if (write_busy) begin
+      axi_done[write_op.id]      = 1'b1;
+      axi_abandoned[write_op.id] = 1'b1;
+      axi_resp[write_op.id]      = 2'b11;
+    end
+    if (read_busy) begin
+      axi_done[read_op.id]      = 1'b1;
+      axi_abandoned[read_op.id] = 1'b1;
+      axi_resp[read_op.id]      = 2'b11;
+    end
+    write_busy = 1'b0;
+    read_busy  = 1'b0;
+    axi_idle_outputs();
+  endfunction
+
+  function automatic void axi_step(bit cfg_edge);
+    longint     k;
+    k = cycle;
+    if (!rst_cfg_n) begin
+      axi_abandon();
+      return;
+    end
+    if (!cfg_edge) return;
+
+    // write channel, as seen at edge k
+    if (write_busy) begin
+      if (seen.bvalid) begin
+        if (!(write_addr_done && write_data_done))
+          fail_at(k, "cfg_bvalid before both write address and data were taken (section 6)");
+        if (write_resp_seen && seen.bresp != write_resp_code)
+          fail_at(k, "cfg_bresp changed while cfg_bvalid waited (section 1)");
+        write_resp_seen = 1'b1;
+        write_resp_code = seen.bresp;
+        if (seen.bready) begin
+          axi_resp[write_op.id]      = seen.bresp;
+          axi_done_edge[write_op.id] = k;
+          axi_done[write_op.id]      = 1'b1;
+          write_busy                 = 1'b0;
+        end
+      end else if (write_resp_seen) begin
+        fail_at(k, "cfg_bvalid fell before its transfer (section 1)");
+      end
+      if (write_busy && seen.awvalid && seen.awready) begin
+        write_addr_done            = 1'b1;
+        axi_addr_edge[write_op.id] = k;
+      end
+      if (write_busy && seen.wvalid && seen.wready) begin
+        write_data_done            = 1'b1;
+        axi_data_edge[write_op.id] = k;
+      end
+      if (write_busy && write_addr_done && write_data_done && !write_applied) begin
+        write_applied = 1'b1;
+        axi_write_effect(write_op);
+      end
+    end else if (seen.bvalid) begin
+      fail_at(k, "cfg_bvalid with no write outstanding");
+    end
+
+    // read channel
+    if (read_busy) begin
+      if (seen.rvalid) begin
+        if (!read_addr_done) fail_at(k, "cfg_rvalid before the read address was taken");
+        if (read_resp_seen && (seen.rdata != read_resp_data || seen.rresp != read_resp_code))
+          fail_at(k, "cfg_rdata or cfg_rresp changed while cfg_rvalid waited (section 1)");
+        read_resp_seen = 1'b1;
+        read_resp_data = seen.rdata;
+        read_resp_code = seen.rresp;
+        if (seen.rready) begin
+          axi_resp[read_op.id]      = seen.rresp;
+          axi_rdata[read_op.id]     = seen.rdata;
+          axi_done_edge[read_op.id] = k;
+          axi_done[read_op.id]      = 1'b1;
+          if (read_op.poll) poll_result(seen.rdata, axi_addr_edge[read_op.id], k);
+          read_busy = 1'b0;
+        end
+      end else if (read_resp_seen) begin
+        fail_at(k, "cfg_rvalid fell before its transfer (section 1)");
+      end
+      if (read_busy && seen.arvalid && seen.arready) begin
+        read_addr_done            = 1'b1;
+        axi_addr_edge[read_op.id] = k;
+      end
+    end else if (seen.rvalid) begin
+      fail_at(k, "cfg_rvalid with no read outstanding");
+    end
+
+    // next write
+    if (!write_busy && axi_wq.size() > 0) begin
+      write_op        = axi_wq.pop_front();
+      write_busy      = 1'b1;
+      write_addr_wait = write_op.addr_delay;
+      write_data_wait = write_op.data_delay;
+      write_resp_wait = write_op.resp_delay;
+      write_addr_done = 1'b0;
+      write_data_done = 1'b0;
+      write_resp_seen = 1'b0;
+      write_applied   = 1'b0;
+    end
+    if (write_busy) begin
+      cfg_awvalid = 1'b0;
+      cfg_wvalid  = 1'b0;
+      if (!write_addr_done) begin
+        if (write_addr_wait > 0) write_addr_wait--;
+        else begin
+          cfg_awvalid = 1'b1;
+          cfg_awaddr  = write_op.addr;
+        end
+      end
+      if (!write_data_done) begin
+        if (write_data_wait > 0) write_data_wait--;
+        else begin
+          cfg_wvalid = 1'b1;
+          cfg_wdata  = write_op.data;
+          cfg_wstrb  = write_op.strb;
+        end
+      end
+      if (write_op.resp_delay == 0) cfg_bready = 1'b1;
+      else if (write_resp_seen) begin
+        if (write_resp_wait > 0) write_resp_wait--;
+        cfg_bready = write_resp_wait == 0;
+      end else cfg_bready = 1'b0;
+    end else begin
+      cfg_awvalid = 1'b0;
+      cfg_wvalid  = 1'b0;
+      cfg_bready  = 1'b0;
+    end
+
+    // next read
+    if (!read_busy && axi_rq.size() == 0 && poll_on) begin
+      axi_op_t    op;
+      op = '{id: ++axi_serial, write: 0, addr: ADDR_STATUS, data: 0, strb: 0, addr_delay: 0, data_delay: 0, resp_delay: 0, poll: 1};
+      axi_rq.push_back(op);
+    end
+    if (!read_busy && axi_rq.size() > 0) begin
+      read_op        = axi_rq.pop_front();
+      read_busy      = 1'b1;
+      read_addr_wait = read_op.addr_delay;
+      read_resp_wait = read_op.resp_delay;
+      read_addr_done = 1'b0;
+      read_resp_seen = 1'b0;
+    end
+    if (read_busy) begin
+      cfg_arvalid = 1'b0;
+      if (!read_addr_done) begin
+        if (read_addr_wait > 0) read_addr_wait--;
+        else begin
+          cfg_arvalid = 1'b1;
+          cfg_araddr  = read_op.addr;
+        end
+      end
+      if (read_op.resp_delay == 0) cfg_rready = 1'b1;
+      else if (read_resp_seen) begin
+        if (read_resp_wait > 0) read_resp_wait--;
+        cfg_rready = read_resp_wait == 0;
+      end else cfg_rready = 1'b0;
+    end else begin
+      cfg_arvalid = 1'b0;
+      cfg_rready  = 1'b0;
+    end
+  endfunction
+
+  // What a write does to the bench's view of the registers, from the edge
+  // that took the later of its address and data
+  function automatic void axi_write_effect(axi_op_t op);
+    longint     e;
+    e = axi_addr_edge[op.id] > axi_data_edge[op.id] ? axi_addr_edge[op.id] : axi_data_edge[op.id];
+    if (op.addr[11:2] == ADDR_CTRL[11:2] && op.strb[0]) begin
+      for (int p = 0; p < 2; p++) begin
+        if (hp_enable[p] && !op.data[p]) hp_enable_edge[p] = e + 8;
+        hp_enable[p] = op.data[p];
+      end
+    end
+    for (int i = 0; i < CNT_NUM; i++) begin
+      if (op.addr[11:2] == counter_addr(i) >> 2) model.counter_clear(i, e);
+    end
+  endfunction
+
+  // STATUS as polled while sweeps run
+  function automatic void poll_result(bit [31:0] status, longint ar_edge, longint r_edge);
+    polls++;
+    poll_status = status;
+    poll_edge   = ar_edge;
+    if (status[31:6] != 0)
+      fail_at(r_edge, $sformatf("STATUS 0x%08h has bits set above DROP_P1 (section 6)", status));
+    if (rst_core_n && core_end != NEVER && ar_edge > core_end + 400) begin
+      if (status[0] !== 1'b1) fail_at(r_edge, "STATUS.CORE_READY is 0 long after the core reset ended (section 2.2)");
+      if (status[3:2] != model.epoch[1:0])
+        fail_at(r_edge, $sformatf("STATUS.EPOCH is %0d, expected %0d (section 5.3)", status[3:2], model.epoch));
+    end
+    for (int p = 0; p < 2; p++) begin
+      bit         possible;
+      possible = 1'b0;
+      foreach (model.sweeps[i]) begin
+        sweep_c s;
+        s = model.sweeps[i];
+        if (s.op == OP_CTRL_RESET && s.port == p && s.req_edge <= r_edge + LAG && s.end_edge >= ar_edge - LAG) possible = 1'b1;
+      end
+      if (status[4 + p] && !possible)
+        fail_at(r_edge, $sformatf("STATUS.DROP_P%0d set with no controller reset of port %0d running (section 5.4)", p, p));
+      if (!status[4 + p] && model.drop_window_sure(p, ar_edge) && model.drop_window_sure(p, r_edge))
+        fail_at(r_edge, $sformatf("STATUS.DROP_P%0d clear while the controller reset of port %0d runs (section 5.4)", p, p));
+    end
+    if (status[1]) begin
+      bit         possible;
+      possible = 1'b0;
+      foreach (model.sweeps[i]) begin
+        if (model.sweeps[i].req_edge <= r_edge + LAG && model.sweeps[i].end_edge >= ar_edge - LAG) possible = 1'b1;
+      end
+      if (!possible) fail_at(r_edge, "STATUS.SWEEP_BUSY set with no sweep requested (section 5.2)");
+      model.busy_seen(ar_edge);
+      if (busy_first == NEVER) busy_first = ar_edge;
+      busy_last  = ar_edge;
+      idle_since = NEVER;
+    end else begin
+      sweep_c s;
+      s = model.sole_sweep();
+      if (s != null) begin
+        if (s.req_edge + 64 + LAG < ar_edge && r_edge + LAG < s.running_until)
+          fail_at(r_edge, $sformatf("STATUS.SWEEP_BUSY clear while sweep %0d, requested at edge %0d, must still run (section 5.2)", s.id, s.req_edge));
+      end
+      // A queued sweep may start a few cycles after the previous one ends,
+      // so a sweep is taken as ended only after idle polls 24 cycles apart.
+      if (idle_since == NEVER) idle_since = ar_edge;
+      if (ar_edge - idle_since >= 24) model.idle_seen(idle_since, r_edge);
+      if (busy_first != NEVER && idle_after == NEVER) idle_after = ar_edge;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset inputs
+  // ---------------------------------------------------------------------------
+
+  // The reset inputs and the master's own reset are driven from this process
+  // and not from the test class, since Verilator does not wake logic on a
+  // signal that only a class method writes.
+  always begin
+    @(reset_request);
+    rst_core_n = want_core_n;
+    rst_cfg_n  = want_cfg_n;
+    if (!want_cfg_n) axi_abandon();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Per-cycle monitors of single runs
+  // ---------------------------------------------------------------------------
+
+  always @(cycle_done) begin
+    if (traffic_target_open > 0)
+      traffic_percent[LK_CIN] = traffic_open > traffic_target_open + 40 ? 100 : (traffic_open > traffic_target_open ? 60 : 10);
+  end
+
+  always @(cycle_done) begin
+    if (event_counting) begin
+      events_at[cycle + 1] = event_total;
+      event_offers += in_valid[LK_FETCH] + in_valid[LK_FLASH] + in_valid[LK_XFER];
+      offers_at[cycle + 1] = event_offers;
+    end
+  end
+
+  always @(cycle_done) begin
+    for (int i = 0; i < LINKS; i++) begin
+      if (core_end != NEVER && cycle >= core_end && first_ready[i] == NEVER && link_ready(i)) first_ready[i] = cycle + 1;
+      if (core_end != NEVER && cycle >= core_end && first_take[i] == NEVER && in_done[i]) first_take[i] = cycle + 1;
+    end
+  end
+
+  always @(cycle_done) begin
+    if (polls > 0 && poll_status[4]) drop_seen[0] = 1'b1;
+    if (polls > 0 && poll_status[5]) drop_seen[1] = 1'b1;
+  end
+
+  function automatic bit [127:0] widen(bit [63:0] word);
+    return {64'b0, word};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Test sequences
+  // ---------------------------------------------------------------------------
+
+  // The sequences sit in a class because Verilator inlines every task call
+  // made from a process, which makes the bench too large to compile.
+  class bench_tests;
+
+    // ---------------------------------------------------------------------------
+    // Test utilities: cycles, links and registers
+    // ---------------------------------------------------------------------------
+
+    // Test code runs 0.3 of a period after each falling edge, after the
+    // sample phase. It waits by delays, since a class method that waits on
+    // a module event in Verilator can resume on an earlier trigger.
+    task tick(int n = 1);
+      #(2.0 * half_ns * n);
+    endtask
+
+    function int send(int link, bit [127:0] data, int tag = -1, longint not_before = 0);
+      item_t item;
+      item_serial++;
+      item.data       = data;
+      item.not_before = not_before;
+      item.tag        = link <= LK_CIN ? tag : -1;
+      item.id         = item_serial;
+      directed[link].put(item);
+      if (link <= LK_CIN && tag >= 0) tag_busy[tag]++;
+      return item_serial;
+    endfunction
+
+    function bit sent(int id);
+      return item_edge.exists(id);
+    endfunction
+
+    task wait_item(int id, int limit = 20000);
+      int         n;
+      n = 0;
+      while (!item_edge.exists(id)) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("stimulus item %0d waited %0d cycles for its link", id, limit));
+      end
+    endtask
+
+    task send_wait(int link, bit [127:0] data, int tag = -1, output longint e);
+      int         id;
+      id = send(link, data, tag);
+      wait_item(id);
+      e = item_edge[id];
+    endtask
+
+    function bit links_quiet();
+      for (int i = 0; i < LINKS; i++) begin
+        if (i == LK_ACK) continue;
+        if (in_valid[i] || directed[i].size() > 0) return 0;
+      end
+      return 1;
+    endfunction
+
+    task wait_links_quiet(int limit = 20000);
+      int         n;
+      n = 0;
+      while (!links_quiet()) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, "stimulus links did not empty");
+      end
+    endtask
+
+    function int axi_push(bit write, bit [11:0] addr, bit [31:0] data, bit [3:0] strb, int addr_delay, int data_delay, int resp_delay);
+      axi_op_t    op;
+      axi_serial++;
+      op = '{id: axi_serial, write: write, addr: addr, data: data, strb: strb, addr_delay: addr_delay, data_delay: data_delay,
+             resp_delay: resp_delay, poll: 0};
+      if (write) axi_wq.push_back(op);
+      else       axi_rq.push_back(op);
+      return axi_serial;
+    endfunction
+
+    task axi_wait(int id, int limit = 4000);
+      int         n;
+      n = 0;
+      while (!axi_done.exists(id)) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("AXI4-Lite access %0d got no response in %0d cycles", id, limit));
+      end
+    endtask
+
+    task reg_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF, bit [1:0] expect_resp = 2'b00);
+      int         id;
+      id = axi_push(1, addr, data, strb, 0, 0, 0);
+      axi_wait(id);
+      if (axi_resp[id] != expect_resp)
+        fail_at(cycle, $sformatf("write of 0x%08h to 0x%03h answered %0d, expected %0d (section 6)", data, addr, axi_resp[id], expect_resp));
+    endtask
+
+    task reg_read(bit [11:0] addr, output bit [31:0] data, output longint ar_edge);
+      int         id;
+      id = axi_push(0, addr, 0, 0, 0, 0, 0);
+      axi_wait(id);
+      if (axi_resp[id] != 2'b00)
+        fail_at(cycle, $sformatf("read of 0x%03h answered %0d, expected OKAY (section 6)", addr, axi_resp[id]));
+      data    = axi_rdata[id];
+      ar_edge = axi_addr_edge[id];
+    endtask
+
+    task expect_reg(bit [11:0] addr, bit [31:0] expected, string what, bit [31:0] care = '1);
+      bit [31:0]  data;
+      longint     e;
+      reg_read(addr, data, e);
+      if ((data & care) != (expected & care))
+        fail_at(e, $sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (section 6)", what, addr, data & care, expected & care));
+    endtask
+
+    task read_status(output bit [31:0] status);
+      longint     e;
+      reg_read(ADDR_STATUS, status, e);
+    endtask
+
+    task check_counters(string where);
+      for (int i = 0; i < CNT_NUM; i++) begin
+        bit [31:0]  value;
+        longint     e;
+        reg_read(counter_addr(i), value, e);
+        model.check_counter(i, value, e, $sformatf("%s %s", test_name, where));
+      end
+    endtask
+
+    task counter_value(int idx, output bit [31:0] value);
+      longint     e;
+      reg_read(counter_addr(idx), value, e);
+    endtask
+
+    task poll_sweeps_idle(int limit = 20000);
+      int         n;
+      bit [31:0]  status;
+      n = 0;
+      forever begin
+        longint     e;
+        reg_read(ADDR_STATUS, status, e);
+        poll_result(status, e, cycle);
+        if (!status[1] && model.open_sweep_count() == 0) break;
+        n++;
+        if (n > limit / 8) fail_at(cycle, "SWEEP_BUSY did not fall");
+        tick(8);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Test utilities: resets
+    // ---------------------------------------------------------------------------
+
+    // Both inputs change together, just after the next falling edge. The
+    // caller checks outputs and books the edges, then calls realign().
+    task set_resets(bit core_n, bit cfg_n);
+      #(2.0 * half_ns * 0.75);
+      want_core_n = core_n;
+      want_cfg_n  = cfg_n;
+      ->reset_request;
+      #(2.0 * half_ns * 0.05);
+    endtask
+
+    task realign();
+      #(2.0 * half_ns * 0.2);
+    endtask
+
+    // Acknowledgments stop a few cycles ahead of a core reset, so that none is
+    // in flight while the reset takes effect.
+    task quiet_acks();
+      sequencer_stop = 1'b1;
+      while (in_valid[LK_ACK] || directed[LK_ACK].size() > 0) tick();
+      tick(2);
+    endtask
+
+    task core_reset_on();
+      quiet_acks();
+      set_resets(1'b0, rst_cfg_n);
+      core_effect      = cycle + 2;
+      core_end         = NEVER;
+      core_initialized = 1'b0;
+      model_reset_edge = cycle + 2;
+      model_reset_both = 1'b0;
+      model.mark_unsure(cycle - LAG, NEVER);
+      realign();
+    endtask
+
+    task core_reset_off();
+      set_resets(1'b1, rst_cfg_n);
+      core_end      = cycle + 2;
+      init_deadline = cycle + 2 + 300;
+      foreach (seen_ready[i]) seen_ready[i] = 1'b0;
+      model.mark_unsure(NEVER, cycle + 2 + LAG);
+      sequencer_stop = 1'b0;
+      realign();
+    endtask
+
+    // A configuration reset alone acts on the second clk_cfg edge after its
+    // input changes (section 2.2). clk_cfg keeps its phase through the reset,
+    // so its edges follow from the last toggle of cfg_phase.
+    function automatic longint second_cfg_edge(longint after);
+      longint first;
+      first = cfg_edge_ref + 2 * ((after + 1 - cfg_edge_ref + 1) / 2);
+      return first + 2;
+    endfunction
+
+    task cfg_reset_on();
+      set_resets(rst_core_n, 1'b0);
+      cfg_edge_ref      = phase_last_toggle;
+      cfg_effect        = second_cfg_edge(cycle);
+      cfg_end           = NEVER;
+      phase_check_from  = NEVER;
+      phase_last_toggle = NEVER;
+      model.cfg_reset(cfg_effect, NEVER);
+      hp_enable = 2'b11;
+      poll_on   = 1'b0;
+      realign();
+    endtask
+
+    task cfg_reset_off();
+      set_resets(rst_core_n, 1'b1);
+      cfg_end          = second_cfg_edge(cycle);
+      phase_check_from = cycle + 8;
+      model.cfg_reset(cfg_effect, cfg_end);
+      realign();
+    endtask
+
+    // Both resets fall together between clock edges, and every ready and
+    // valid output must be low at once.
+    task both_reset_on();
+      quiet_acks();
+      set_resets(1'b0, 1'b0);
+      if (!core_out_low() || !cfg_out_low())
+        fail_at(cycle, $sformatf("both resets asserted, outputs not low at once (section 2.2): %s %s", core_out_text(), cfg_out_text()));
+      core_effect       = cycle;
+      core_end          = NEVER;
+      cfg_effect        = cycle;
+      cfg_end           = NEVER;
+      core_initialized  = 1'b0;
+      model_reset_edge  = cycle + 1;
+      model_reset_both  = 1'b1;
+      phase_check_from  = NEVER;
+      phase_last_toggle = NEVER;
+      model.mark_unsure(cycle - LAG, NEVER);
+      model.cfg_reset(cycle, NEVER);
+      hp_enable = 2'b11;
+      poll_on   = 1'b0;
+      realign();
+    endtask
+
+    task both_reset_off();
+      set_resets(1'b1, 1'b1);
+      core_end      = cycle + 2;
+      cfg_end       = cycle + 2;
+      init_deadline = cycle + 2 + 300;
+      foreach (seen_ready[i]) seen_ready[i] = 1'b0;
+      phase_check_from   = cycle + 8;
+      model.mark_unsure(NEVER, cycle + 2 + LAG);
+      model.cfg_reset(cfg_effect, cfg_end);
+      sequencer_stop = 1'b0;
+      realign();
+    endtask
+
+    task wait_core_ready();
+      int         n;
+      n = 0;
+      while (!core_initialized) begin
+        tick();
+        n++;
+        if (n > 400) fail_at(cycle, "the core links did not become ready after reset (section 2.2)");
+      end
+      while (cycle <= init_deadline) tick();
+    endtask
+
+    // Power-on with both resets from time 0
+    task power_on();
+      core_effect  = 2;
+      cfg_effect   = 2;
+      x_check_from = 2;
+      tick(8);
+      both_reset_off();
+      x_check_from = cycle;
+      wait_core_ready();
+      expect_reg(ADDR_STATUS, 32'h1, "STATUS after power-on");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Test utilities: commands
+    // ---------------------------------------------------------------------------
+
+    task fetch_cmd(int tag, bit owner, int sqid, int cid, int nsid = 0, bit [15:0] mask = 0, bit xfer = 0);
+      longint     e;
+      send_wait(LK_FETCH, widen(fetch_word(tag, owner, sqid, cid, nsid)), tag, e);
+      if (mask != 0) send_wait(LK_FLASH, widen(flash_word(tag, mask, 1)), tag, e);
+      if (xfer) send_wait(LK_XFER, widen(xfer_word(tag)), tag, e);
+    endtask
+
+    task complete_cmd(int tag, output longint e);
+      command_c c;
+      c = model.tag_cmd[tag];
+      if (c == null) fail_at(cycle, $sformatf("bench: no command on tag %0d to complete", tag));
+      dw0_serial++;
+      send_wait(LK_CIN, cin_word(tag, c.sqid, c.cid, 0, {4'hE, dw0_serial[27:0]}), tag, e);
+    endtask
+
+    function int last_fence_index(int tag, longint after);
+      for (int i = fence_log_edge.size() - 1; i >= 0; i--) begin
+        if (fence_log_edge[i] <= after) break;
+        if (fence_log_data[i][26:16] == tag) return i;
+      end
+      return -1;
+    endfunction
+
+    task wait_fence(int tag, longint after, output int index, input int limit = 4000);
+      int         n;
+      n     = 0;
+      index = last_fence_index(tag, after);
+      while (index < 0) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("no fence for tag %0d after edge %0d (section 5.2)", tag, after));
+        index = last_fence_index(tag, after);
+      end
+    endtask
+
+    task wait_done(command_c c, int limit = 6000);
+      int         n;
+      n = 0;
+      while (!c.done) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("%s got no completion in %0d cycles", c.name(), limit));
+      end
+    endtask
+
+    function void release_acks(int tag);
+      ack_hold[tag] = 1'b0;
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // Test utilities: end of run
+    // ---------------------------------------------------------------------------
+
+    task drain(string where);
+      int         n;
+      traffic_off();
+      wait_links_quiet();
+      for (int i = 0; i < 3; i++) sink_mode[i] = 0;
+      sequencer_slow = 1'b0;
+      sequencer_stop = 1'b0;
+      ack_delay_min  = 1;
+      ack_delay_max  = 8;
+      foreach (ack_hold[i]) ack_hold[i] = 1'b0;
+      foreach (ack_due[i]) if (ack_due[i] > cycle + 8) ack_due[i] = cycle + 8;
+      n = 0;
+      while (model.expected_open() > 0 || model.outstanding_fences() > 0 || ack_tag.size() > 0 || in_valid[LK_ACK]) begin
+        tick();
+        n++;
+        if (n > 60000) fail_at(cycle, $sformatf("drain: %0d completions and %0d fenced tags still open",
+                                              model.expected_open(), model.outstanding_fences()));
+      end
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+      n = 0;
+      while (n < 300) begin
+        tick();
+        n++;
+        if (model.expected_open() > 0 || model.outstanding_fences() > 0 || ack_tag.size() > 0) n = 0;
+      end
+      model.settle(cycle);
+      tick(50);
+      check_counters(where);
+      expect_reg(ADDR_STATUS, {26'b0, 2'b00, model.epoch[1:0], 2'b01}, $sformatf("STATUS after %s", where));
+    endtask
+
+    task pass();
+      $display("%s: %0d cycles, %0d completions to port 0, %0d to port 1, %0d fences, %0d acknowledgments, %0d stale",
+               test_name, cycle, cpl_posted[0], cpl_posted[1], model.fences_seen, model.acks_seen, model.stale_seen);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run workload: preempt sweep under full event load
+    // ---------------------------------------------------------------------------
+
+    function int count_matching(bit owner, int nsid);
+      int         n;
+      n = 0;
+      foreach (model.tag_cmd[t]) begin
+        command_c c;
+        c = model.tag_cmd[t];
+        if (c == null) continue;
+        if (c.owner == owner && c.nsid == nsid && !c.can_abort) n++;
+      end
+      return n;
+    endfunction
+
+    function int count_live();
+      int         n;
+      n = 0;
+      foreach (model.tag_cmd[t]) if (model.tag_cmd[t] != null) n++;
+      return n;
+    endfunction
+
+    task wait_open(int target, int limit);
+      int         n;
+      n = 0;
+      while (traffic_open < target) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("bench: only %0d of %0d background commands open after %0d cycles", traffic_open, target, limit));
+      end
+    endtask
+
+    task wait_sweep_window(int limit);
+      int         n;
+      n = 0;
+      while (idle_after == NEVER) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("SWEEP_BUSY did not rise and fall within %0d cycles (section 5.2)", limit));
+      end
+    endtask
+
+    task start_polling();
+      busy_first = NEVER;
+      busy_last  = NEVER;
+      idle_after = NEVER;
+      idle_since = NEVER;
+      poll_on    = 1'b1;
+    endtask
+
+    task test_workload();
+      int         matched;
+      int         live;
+      longint     e_req;
+      longint     window;
+      longint     events;
+      bit [31:0]  sweep_cycles;
+      longint     e;
+      real        rate;
+
+      max_cycles = 40000;
+      power_on();
+      traffic_range(0, TAGS - 1);
+      traffic_owner         = -1;
+      traffic_nsid          = 7;
+      traffic_match_percent = 20;
+      ack_delay_min         = 1;
+      ack_delay_max         = 64;
+
+      // fill the table
+      traffic_percent[LK_FETCH] = 100;
+      traffic_percent[LK_FLASH] = 100;
+      traffic_percent[LK_XFER]  = 20;
+      wait_open(1850, 8000);
+
+      // steady traffic on every event link and on cin_
+      traffic_percent[LK_XFER] = 100;
+      traffic_target_open      = 1850;
+      tick(400);
+
+      // preempt from port 0 of port 1's namespace 7
+      live    = count_live();
+      matched = count_matching(1, 7);
+      start_polling();
+      event_counting = 1'b1;
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 7)), -1, e_req);
+      wait_sweep_window(8000);
+      poll_on = 1'b0;
+
+      // Event rate over the busy window seen by polling STATUS, from the first
+      // read that found SWEEP_BUSY set to the first read that found it clear.
+      window = idle_after - busy_first;
+      events = events_at[idle_after] - events_at[busy_first];
+      rate   = real'(events) / real'(window);
+      $display("workload: preempt at edge %0d matched %0d of %0d live tags; SWEEP_BUSY seen from edge %0d to %0d, %0d events offered, %0d accepted",
+               e_req, matched, live, busy_first, idle_after, offers_at[idle_after] - offers_at[busy_first], events);
+      tick(300);
+      traffic_target_open = 0;
+      drain("workload");
+
+      reg_read(ADDR_SWEEP_CYC, sweep_cycles, e);
+      if (sweep_cycles < SWEEP_MIN || sweep_cycles > idle_after - e_req)
+        fail_at(e, $sformatf("SWEEP_CYCLES is %0d, outside %0d to %0d, the cycles from the request to the end seen (section 6)",
+                             sweep_cycles, SWEEP_MIN, idle_after - e_req));
+      $display("FIGURE sweep_cycles %0d", sweep_cycles);
+      $display("FIGURE event_rate %0.3f", rate);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run quiet_abort: abort by tag in an idle block
+    // ---------------------------------------------------------------------------
+
+    task quiet_abort_case(int tag, bit owner, int sqid, int cid, int nsid, bit [15:0] mask, bit xfer, inout int worst);
+      command_c   c;
+      longint     e_req;
+      int         index;
+      int         cycles;
+      bit [31:0]  f;
+      int         stage;
+      bit [127:0] expected;
+
+      fetch_cmd(tag, owner, sqid, cid, nsid, mask, xfer);
+      c             = model.tag_cmd[tag];
+      ack_hold[tag] = 1'b1;
+      tick(40);
+      send_wait(owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, tag, sqid, cid)), -1, e_req);
+      wait_fence(tag, e_req, index, 200);
+      cycles = fence_log_edge[index] - e_req;
+      f      = fence_log_data[index];
+      stage  = xfer ? STAGE_TRANSFER : (mask != 0 ? STAGE_FLASH : STAGE_FETCH);
+      if (f !== {2'b00, 1'b0, stage[1:0], tag[10:0], mask == 0 ? 16'hFFFF : mask})
+        fail_at(fence_log_edge[index], $sformatf("fence 0x%08h for tag %0d, expected epoch 0, stage %0d, mask 0x%04h (section 4.3)",
+                                                 f, tag, stage, mask == 0 ? 16'hFFFF : mask));
+      $display("quiet_abort: tag %0d fenced %0d edges after the request", tag, cycles);
+      if (cycles > worst) worst = cycles;
+
+      tick(30);
+      if (c.done) fail_at(cycle, $sformatf("tag %0d completed before its fence was acknowledged (section 5.2)", tag));
+      release_acks(tag);
+      wait_done(c);
+      expected = c.abort_data();
+      if (cpl_log_data[cpl_log_data.size() - 1] !== expected || cpl_log_port[cpl_log_port.size() - 1] != owner)
+        fail_at(cycle, $sformatf("abort completion of tag %0d is 0x%032h on port %0d, expected 0x%032h on port %0d (section 4.5)",
+                               tag, cpl_log_data[cpl_log_data.size() - 1], cpl_log_port[cpl_log_port.size() - 1], expected, owner));
+    endtask
+
+    task test_quiet_abort();
+      int         worst;
+      max_cycles    = 8000;
+      ack_delay_min = 2;
+      ack_delay_max = 6;
+      power_on();
+      worst = 0;
+      quiet_abort_case(100,  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
+      quiet_abort_case(613,  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
+      quiet_abort_case(2047, 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
+      $display("FIGURE abort_cycles %0d", worst);
+      drain("quiet_abort");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run core_reset: core reset alone in mid-traffic
+    // ---------------------------------------------------------------------------
+
+    task test_core_reset();
+      bit [31:0]  kept      [CNT_NUM];
+      bit [31:0]  value;
+      bit [31:0]  status;
+      int         old_epoch;
+      int         index;
+      int         ids       [LINKS];
+      longint     e;
+      longint     e_req;
+      command_c  c;
+
+      max_cycles = 20000;
+      power_on();
+      traffic_range(0, 1023);
+      traffic_percent[LK_FETCH] = 60;
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 30;
+      traffic_percent[LK_CIN]   = 25;
+      traffic_percent[LK_HP0]   = 3;
+      traffic_percent[LK_HP1]   = 3;
+      ack_delay_min             = 20;
+      ack_delay_max             = 120;
+      tick(1500);
+
+      // tag 1500 fenced on channels 2 and 3, acknowledgments held back
+      ack_hold[1500] = 1'b1;
+      fetch_cmd(1500, 1'b0, 11, 16'h0AB0, 2, 16'h000C);
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_TAG, 1500, 11, 16'h0AB0)), -1, e_req);
+      wait_fence(1500, e_req, index);
+
+      // counters settle, then must keep their values through the reset
+      traffic_percent[LK_HP0] = 0;
+      traffic_percent[LK_HP1] = 0;
+      tick(200);
+      for (int i = 0; i < CNT_NUM; i++) begin
+        reg_read(counter_addr(i), kept[i], e);
+        model.check_counter(i, kept[i], e, "core_reset before the reset");
+      end
+      read_status(status);
+      old_epoch = status[3:2];
+
+      core_reset_on();
+      traffic_off();
+      tick(4);
+      for (int i = 0; i < CNT_NUM; i++) begin
+        reg_read(counter_addr(i), value, e);
+        if (value != kept[i])
+          fail_at(e, $sformatf("%s changed from %0d to %0d across a core reset (section 6)", counter_name(i), kept[i], value));
+      end
+      reg_write(ADDR_SCRATCH, 32'h5A5A_0001);
+      expect_reg(ADDR_SCRATCH, 32'h5A5A_0001, "SCRATCH written during a core reset");
+      expect_reg(ADDR_STATUS, 32'h0, "STATUS.CORE_READY during a core reset", 32'h1);
+
+      // one access waits on every core link for its first ready cycle
+      foreach (first_ready[i]) begin
+        first_ready[i] = NEVER;
+        first_take[i]  = NEVER;
+      end
+      ids[LK_FETCH] = send(LK_FETCH, widen(fetch_word(1500, 1'b0, 7, 16'h0055, 1)), 1500);
+      ids[LK_FLASH] = send(LK_FLASH, widen(flash_word(1700, 16'h0001, 1)), 1700);
+      ids[LK_XFER]  = send(LK_XFER,  widen(xfer_word(1701)), 1701);
+      ids[LK_CIN]   = send(LK_CIN,   cin_word(1702, 3, 16'h0333, 0, 32'h1111_2222), 1702);
+      ids[LK_HP0]   = send(LK_HP0,   widen(request_word(OP_ABORT_TAG, 1800, 1, 1)));
+      ids[LK_HP1]   = send(LK_HP1,   widen(request_word(0)));
+      ids[LK_ACK]   = send(LK_ACK,   {96'b0, ack_word(old_epoch, 1500, 2)});
+      tick(40);
+      core_reset_off();
+      wait_core_ready();
+      for (int i = 0; i < LINKS; i++) begin
+        wait_item(ids[i], 400);
+        if (first_take[i] != first_ready[i])
+          fail_at(cycle, $sformatf("%s: first transfer at edge %0d, first ready at edge %0d after the core reset",
+                                 link_name(i), first_take[i], first_ready[i]));
+      end
+      $display("core_reset: reset ended at edge %0d, links first ready at edges %0d %0d %0d %0d %0d %0d %0d", core_end,
+               first_ready[0], first_ready[1], first_ready[2], first_ready[3], first_ready[4], first_ready[5], first_ready[6]);
+      read_status(status);
+      if (status[3:2] != (old_epoch + 1) % 4 || status[3:2] != model.epoch || status[0] !== 1'b1)
+        fail_at(cycle, $sformatf("STATUS 0x%08h after a core reset, expected CORE_READY and EPOCH %0d (section 5.3)", status, (old_epoch + 1) % 4));
+
+      // tag 1500 reused: fenced in the new epoch while an old acknowledgment arrives
+      c = model.tag_cmd[1500];
+      if (c == null) fail_at(cycle, "bench: tag 1500 not live after the reset");
+      send_wait(LK_FLASH, widen(flash_word(1500, 16'h0028, 1)), 1500, e);
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_TAG, 1500, 7, 16'h0055)), -1, e_req);
+      wait_fence(1500, e_req, index);
+      if (fence_log_data[index][15:0] != 16'h0028 || fence_log_data[index][31:30] != model.epoch)
+        fail_at(cycle, $sformatf("fence 0x%08h of reused tag 1500, expected channels 3 and 5 in epoch %0d", fence_log_data[index], model.epoch));
+      send_wait(LK_ACK, {96'b0, ack_word(old_epoch, 1500, 3)}, -1, e);
+      tick(40);
+      if (c.done) fail_at(cycle, "tag 1500 completed on a stale acknowledgment (section 5.3)");
+      release_acks(1500);
+      wait_done(c);
+
+      // three more core resets take the epoch round to where it began
+      for (int k = 2; k <= 4; k++) begin
+        core_reset_on();
+        tick(6);
+        core_reset_off();
+        wait_core_ready();
+        tick(60);
+        read_status(status);
+        if (status[3:2] != (old_epoch + k) % 4)
+          fail_at(cycle, $sformatf("STATUS.EPOCH is %0d after %0d core resets, expected %0d (section 5.3)", status[3:2], k, (old_epoch + k) % 4));
+        fetch_cmd(1600 + k, k % 2, 30 + k, 16'h0600 + k, 4, 16'h0100 << k);
+        c = model.tag_cmd[1600 + k];
+        send_wait(k % 2 ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, 1600 + k, 30 + k, 16'h0600 + k)), -1, e_req);
+        wait_fence(1600 + k, e_req, index);
+        wait_done(c);
+      end
+
+      // traffic again, then the end
+      traffic_range(0, 1023);
+      traffic_percent[LK_FETCH] = 60;
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 30;
+      traffic_percent[LK_CIN]   = 30;
+      traffic_percent[LK_HP0]   = 2;
+      traffic_percent[LK_HP1]   = 2;
+      ack_delay_min             = 1;
+      ack_delay_max             = 64;
+      tick(800);
+      drain("core_reset");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run cfg_reset: configuration reset alone in mid-traffic
+    // ---------------------------------------------------------------------------
+
+    task test_cfg_reset();
+      longint     e;
+      longint     e_req;
+      int         write_id;
+      int         read_id;
+      int         first_read;
+      int         first_write;
+      bit [31:0]  value;
+
+      max_cycles = 20000;
+      power_on();
+
+      // registers and counters away from their reset values
+      reg_write(ADDR_CTRL, 32'h1);
+      reg_write(ADDR_SCRATCH, 32'hDEAD_BEEF);
+      send_wait(LK_FETCH, widen(fetch_word(2000, 1'b0, 1, 1, 1, 5)), 2000, e);
+      send_wait(LK_FLASH, widen(flash_word(2001, 16'h0001, 3)), 2001, e);
+      send_wait(LK_XFER,  widen(xfer_word(2002, 0)), 2002, e);
+      send_wait(LK_CIN,   cin_word(2003, 1, 1, 0, 32'h1), 2003, e);
+      send_wait(LK_HP0,   widen(request_word(7)), -1, e);
+      send_wait(LK_ACK,   {96'b0, ack_word(0, 2004, 1)}, -1, e);
+      fetch_cmd(2005, 1'b0, 2, 2, 2);
+      fetch_cmd(2005, 1'b1, 3, 3, 3);
+      tick(100);
+      check_counters("before the configuration reset");
+
+      // traffic, and a sweep that spans the reset
+      traffic_range(0, 1535);
+      traffic_owner             = -1;
+      traffic_nsid              = 7;
+      traffic_match_percent     = 20;
+      traffic_percent[LK_FETCH] = 60;
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 30;
+      traffic_percent[LK_CIN]   = 20;
+      ack_delay_min             = 1;
+      ack_delay_max             = 40;
+      tick(1200);
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 7)), -1, e_req);
+      tick(100);
+
+      // a write whose data waits, and a read, cut off by the reset
+      write_id = axi_push(1, ADDR_SCRATCH, 32'h1111_1111, 4'hF, 0, 6, 0);
+      read_id  = axi_push(0, ADDR_ID, 0, 0, 2, 0, 0);
+      tick(4);
+      cfg_reset_on();
+      if (!axi_abandoned.exists(write_id))
+        fail_at(cycle, "bench: the write was not in progress when the configuration reset fell");
+      tick(24);
+
+      // accesses queued now start at the master's first clk_cfg edge
+      first_read  = axi_push(0, ADDR_CTRL, 0, 0, 0, 0, 0);
+      first_write = axi_push(1, ADDR_SCRATCH, 32'h1234_5678, 4'hF, 0, 0, 0);
+      cfg_reset_off();
+      axi_wait(first_read);
+      axi_wait(first_write);
+      $display("cfg_reset: reset ended at edge %0d; first read taken at edge %0d, first write at edges %0d and %0d",
+               cfg_end, axi_addr_edge[first_read], axi_addr_edge[first_write], axi_data_edge[first_write]);
+      if (axi_rdata[first_read] != CTRL_RESET || axi_resp[first_read] != 2'b00)
+        fail_at(cycle, $sformatf("CTRL reads 0x%08h after the configuration reset, expected 0x%08h (section 6)", axi_rdata[first_read], CTRL_RESET));
+      if (axi_resp[first_write] != 2'b00) fail_at(cycle, "first write after the configuration reset not OKAY");
+      expect_reg(ADDR_SCRATCH, 32'h1234_5678, "SCRATCH written in the first cycle after the configuration reset");
+      expect_reg(ADDR_ID, ID_VALUE, "ID after the configuration reset");
+      expect_reg(ADDR_SWEEP_CYC, 32'h0, "SWEEP_CYCLES after the configuration reset");
+      expect_reg(ADDR_STATUS, 32'h3, "STATUS in a sweep after the configuration reset", 32'h3);
+      check_counters("after the configuration reset");
+
+      // port 1 is enabled again
+      send_wait(LK_HP1, widen(request_word(6)), -1, e);
+
+      start_polling();
+      wait_sweep_window(6000);
+      poll_on = 1'b0;
+      tick(200);
+      drain("cfg_reset");
+      reg_read(ADDR_SWEEP_CYC, value, e);
+      if (value < SWEEP_MIN) fail_at(e, $sformatf("SWEEP_CYCLES is %0d after a sweep, expected at least %0d", value, SWEEP_MIN));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run both_resets: power-on and both resets in mid-transaction
+    // ---------------------------------------------------------------------------
+
+    task test_both_resets();
+      longint     e;
+      longint     e_req;
+      int         write_id;
+      int         index;
+
+      max_cycles   = 15000;
+      core_effect  = 2;
+      cfg_effect   = 2;
+      x_check_from = 2;
+      for (int i = 0; i < 10; i++) begin
+        tick();
+        if (cycle >= 2 && cfg_phase !== 1'b0) fail_at(cycle, "cfg_phase not low while both resets are asserted (section 2.1)");
+      end
+      both_reset_off();
+      x_check_from = cycle;
+      wait_core_ready();
+      expect_reg(ADDR_STATUS, 32'h1, "STATUS after power-on");
+
+      // a core reset alone moves the epoch on
+      core_reset_on();
+      tick(10);
+      core_reset_off();
+      wait_core_ready();
+      tick(400);
+      expect_reg(ADDR_STATUS, 32'h5, "STATUS after a core reset alone");
+
+      // traffic, a sweep, and a write in flight
+      reg_write(ADDR_SCRATCH, 32'hCAFE_0001);
+      reg_write(ADDR_CTRL, 32'h2);
+      traffic_range(0, 1023);
+      traffic_owner             = 1;
+      traffic_nsid              = 3;
+      traffic_match_percent     = 30;
+      traffic_percent[LK_FETCH] = 60;
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 30;
+      traffic_percent[LK_CIN]   = 25;
+      tick(800);
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 3)), -1, e_req);
+      tick(60);
+      write_id = axi_push(1, ADDR_SCRATCH, 32'h2222_2222, 4'hF, 0, 8, 0);
+      tick(5);
+      both_reset_on();
+      for (int i = 0; i < 12; i++) begin
+        tick();
+        if (i >= 2 && cfg_phase !== 1'b0) fail_at(cycle, "cfg_phase not low while both resets are asserted (section 2.1)");
+      end
+      if (!axi_abandoned.exists(write_id)) fail_at(cycle, "bench: the write was not in progress when both resets fell");
+      both_reset_off();
+      wait_core_ready();
+      tick(400);
+      expect_reg(ADDR_STATUS, 32'h1, "STATUS after both resets (epoch back to 0)");
+      expect_reg(ADDR_CTRL, CTRL_RESET, "CTRL after both resets");
+      expect_reg(ADDR_SCRATCH, 32'h0, "SCRATCH after both resets");
+      expect_reg(ADDR_SWEEP_CYC, 32'h0, "SWEEP_CYCLES after both resets");
+      check_counters("after both resets");
+
+      // clean restart
+      traffic_range(0, 1023);
+      traffic_owner             = -1;
+      traffic_percent[LK_FETCH] = 60;
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 30;
+      traffic_percent[LK_CIN]   = 25;
+      traffic_percent[LK_HP0]   = 2;
+      traffic_percent[LK_HP1]   = 2;
+      tick(700);
+      fetch_cmd(1900, 1'b0, 9, 16'h0909, 9, 16'h0300);
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_TAG, 1900, 9, 16'h0909)), -1, e_req);
+      wait_fence(1900, e_req, index);
+      if (fence_log_data[index][31:30] != 2'b00) fail_at(cycle, "fence after both resets not in epoch 0 (section 5.3)");
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 7)), -1, e_req);
+      tick(300);
+      drain("both_resets");
+    endtask
+    // ---------------------------------------------------------------------------
+    // Run ctrl_reset: controller reset of port 0 with 1,024 live tags
+    // ---------------------------------------------------------------------------
+
+    task fill_range(int lo, int hi, int owner, int nsid, int match_pct, int limit);
+      traffic_range(lo, hi);
+      traffic_owner             = owner;
+      traffic_nsid              = nsid;
+      traffic_match_percent     = match_pct;
+      traffic_percent[LK_FETCH] = 100;
+      traffic_percent[LK_FLASH] = 100;
+      wait_open(hi - lo + 1, limit);
+      while (new_tags.size() > 0) tick();
+      traffic_percent[LK_FETCH] = 0;
+      tick(4);
+    endtask
+
+    // A completion for a live command whose entry is not in doubt
+    task try_complete(int t);
+      command_c c;
+      c = model.tag_cmd[t];
+      if (c == null) return;
+      if (c.cin_sent || model.uncertain(c) || tag_busy[t] != 0) return;
+      if (in_valid[LK_ACK] && in_data[LK_ACK][26:16] == t) return;
+      dw0_serial++;
+      void'(send(LK_CIN, cin_word(t, c.sqid, c.cid, 0, {4'hE, dw0_serial[27:0]}), t));
+    endtask
+
+    task test_ctrl_reset();
+      longint     e;
+      longint     e_req;
+      bit [127:0] presented;
+      bit [31:0]  sweep_cycles;
+      int         ids          [$];
+      int         aborted;
+
+      max_cycles    = 40000;
+      ack_delay_min = 40;
+      ack_delay_max = 160;
+      power_on();
+
+      // 1,024 commands of port 0, then 512 of port 1
+      fill_range(0, 1023, 0, 1, 100, 4000);
+      fill_range(1024, 1535, 1, 1, 100, 3000);
+
+      // port 1 keeps working on its own range
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 40;
+      traffic_percent[LK_CIN]   = 30;
+      traffic_percent[LK_FETCH] = 40;
+      tick(200);
+
+      // a port-0 completion waits on hp0_cpl when the request arrives
+      sink_mode[SK_HP0] = 1;
+      for (int t = 5; t < 10; t++) complete_cmd(t, e);
+      for (int n = 0; hp0_cpl_valid !== 1'b1; n++) begin
+        tick();
+        if (n > 300) fail_at(cycle, "bench: the port-0 completion never showed on hp0_cpl");
+      end
+      presented = hp0_cpl_data;
+      tick(5);
+
+      start_polling();
+      drop_seen = '{0, 0};
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      tick(20);
+      sink_mode[SK_HP0] = 0;
+
+      // port-0 work during the sweep: new commands and late completions
+      for (int t = 1600; t < 1610; t++) ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b0, t % 1024, t, 1)), t, e_req + 40 + 30 * (t - 1600)));
+      foreach (ids[i]) wait_item(ids[i]);
+      for (int t = 1014; t < 1024; t++) try_complete(t);
+      wait_sweep_window(12000);
+      poll_on = 1'b0;
+      if (!drop_seen[0]) fail_at(cycle, "STATUS.DROP_P0 never seen set during the controller reset (section 5.4)");
+      reg_read(ADDR_SWEEP_CYC, sweep_cycles, e);
+      aborted = 0;
+      for (int t = 0; t < 1024; t++) begin
+        if (model.tag_cmd[t] != null) begin
+          if (model.tag_cmd[t].can_abort) aborted++;
+        end
+      end
+      $display("ctrl_reset: the controller reset of port 0 took %0d cycles of tag reads (SWEEP_CYCLES), SWEEP_BUSY seen for about %0d cycles, %0d port-0 commands aborted",
+               sweep_cycles, idle_after - busy_first, aborted);
+
+      // after the sweep, port 0 completes normally
+      for (int t = 1700; t < 1710; t++) fetch_cmd(t, 1'b0, 100, t, 4, 16'h0010);
+      for (int t = 1700; t < 1710; t++) complete_cmd(t, e);
+      tick(200);
+      drain("ctrl_reset");
+      if (model.posted_normal[0] < 11) fail_at(cycle, "port 0 did not complete normally after its controller reset (section 5.4)");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run abort_id_and_races
+    // ---------------------------------------------------------------------------
+
+    task pause_background();
+      foreach (traffic_percent[i]) begin
+        saved_percent[i]   = traffic_percent[i];
+        traffic_percent[i] = 0;
+      end
+      wait_links_quiet();
+    endtask
+
+    task resume_background();
+      foreach (traffic_percent[i]) traffic_percent[i] = saved_percent[i];
+    endtask
+
+    task wait_sweeps_end();
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+    endtask
+
+    function void same_edge_note(int first, int second, int apart, string what);
+      if (item_edge[second] - item_edge[first] != apart)
+        $display("abort_id_and_races: %s came %0d edges apart instead of %0d", what, item_edge[second] - item_edge[first], apart);
+    endfunction
+
+    task test_abort_id_and_races();
+      longint     e;
+      longint     e_req;
+      longint     start;
+      int         first_id;
+      int         second_id;
+      int         index;
+      command_c c;
+      command_c d;
+      command_c cmds [$];
+      int         ids [$];
+
+      max_cycles    = 60000;
+      ack_delay_min = 2;
+      ack_delay_max = 24;
+      power_on();
+      traffic_range(0, 1023);
+      traffic_owner             = -1;
+      traffic_nsid              = 60;
+      traffic_match_percent     = 0;
+      traffic_percent[LK_FETCH] = 30;
+      traffic_percent[LK_FLASH] = 30;
+      traffic_percent[LK_XFER]  = 20;
+      traffic_percent[LK_CIN]   = 15;
+      tick(600);
+
+      // abort by ID: two commands share the key, two others miss it
+      fetch_cmd(1100, 1'b0, 3, 16'h0100, 0, 16'h0010);
+      fetch_cmd(1101, 1'b0, 3, 16'h0100, 0, 16'h0000);
+      fetch_cmd(1102, 1'b0, 3, 16'h0101, 0, 16'h0020);
+      fetch_cmd(1103, 1'b1, 3, 16'h0100, 0, 16'h0040);
+      cmds = '{model.tag_cmd[1100], model.tag_cmd[1101]};
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 3, 16'h0100)), -1, e_req);
+      send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 999, 16'h7777)), -1, e);
+      foreach (cmds[i]) wait_done(cmds[i], 3000);
+      wait_sweeps_end();
+      if (model.tag_cmd[1102].can_abort || model.tag_cmd[1103].can_abort) fail_at(cycle, "bench: abort by ID model matched the wrong commands");
+      complete_cmd(1102, e);
+      complete_cmd(1103, e);
+
+      // two ports abort one tag at the same edge, then apart
+      pause_background();
+      fetch_cmd(1110, 1'b1, 4, 16'h0200, 0, 16'h0100);
+      fetch_cmd(1111, 1'b0, 4, 16'h0201, 0, 16'h0101);
+      start     = cycle + 2;
+      first_id  = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1110, 4, 16'h0200)), -1, start);
+      second_id = send(LK_HP1, widen(request_word(OP_ABORT_TAG, 1110, 4, 16'h0200)), -1, start);
+      wait_item(first_id);
+      wait_item(second_id);
+      same_edge_note(first_id, second_id, 0, "two ports aborting one tag");
+      first_id  = send(LK_HP1, widen(request_word(OP_ABORT_TAG, 1111, 4, 16'h0201)), -1, start + 10);
+      second_id = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1111, 4, 16'h0201)), -1, start + 13);
+      wait_item(first_id);
+      wait_item(second_id);
+
+      // one port aborts one tag twice
+      fetch_cmd(1112, 1'b0, 4, 16'h0202, 0, 16'h0003);
+      first_id  = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1112, 4, 16'h0202)));
+      second_id = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1112, 4, 16'h0202)));
+      wait_item(second_id);
+
+      // abort by tag against the tag's completion: same edge, then one edge either way
+      fetch_cmd(1113, 1'b0, 5, 16'h0203, 0, 16'h0002, 1'b1);
+      fetch_cmd(1114, 1'b0, 5, 16'h0204, 0, 16'h0004, 1'b1);
+      fetch_cmd(1115, 1'b1, 5, 16'h0205, 0, 16'h0008, 1'b1);
+      start     = cycle + 2;
+      first_id  = send(LK_CIN, cin_word(1113, 5, 16'h0203, 0, 32'hAAAA_0001), 1113, start);
+      second_id = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1113, 5, 16'h0203)), -1, start);
+      wait_item(first_id);
+      wait_item(second_id);
+      same_edge_note(first_id, second_id, 0, "completion and abort of tag 1113");
+      start     = cycle + 2;
+      first_id  = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1114, 5, 16'h0204)), -1, start);
+      second_id = send(LK_CIN, cin_word(1114, 5, 16'h0204, 0, 32'hAAAA_0002), 1114, start + 1);
+      wait_item(first_id);
+      wait_item(second_id);
+      same_edge_note(first_id, second_id, 1, "abort then completion of tag 1114");
+      start     = cycle + 2;
+      first_id  = send(LK_CIN, cin_word(1115, 5, 16'h0205, 0, 32'hAAAA_0003), 1115, start);
+      second_id = send(LK_HP1, widen(request_word(OP_ABORT_TAG, 1115, 5, 16'h0205)), -1, start + 1);
+      wait_item(first_id);
+      wait_item(second_id);
+      same_edge_note(first_id, second_id, 1, "completion then abort of tag 1115");
+      resume_background();
+      tick(100);
+
+      // abort by tag against a sweep that matches the same tag
+      fetch_cmd(1116, 1'b0, 6, 16'h0206, 9, 16'h0400);
+      fetch_cmd(1117, 1'b0, 6, 16'h0207, 9, 16'h0800);
+      fetch_cmd(1118, 1'b1, 6, 16'h0208, 10, 16'h1000);
+      pause_background();
+      start     = cycle + 2;
+      first_id  = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1116, 6, 16'h0206)), -1, start);
+      second_id = send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 9)), -1, start);
+      wait_item(first_id);
+      wait_item(second_id);
+      same_edge_note(first_id, second_id, 0, "abort by tag and preempt of tag 1116");
+      resume_background();
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 10)), -1, e_req);
+      send(LK_HP1, widen(request_word(OP_ABORT_TAG, 1118, 6, 16'h0208)), -1, e_req + 20);
+      wait_sweeps_end();
+
+      // Two to four updates on one tag, 1, 2 and 3 cycles apart, out of a
+      // sweep, on a tag of every bank. The fence shows every update.
+      for (int s = 1; s <= 3; s++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          int         t;
+          t = 1200 + 8 * (s - 1) + bank;
+          fetch_cmd(t, bank % 2, 7, 16'h3000 + t, 1);
+          pause_background();
+          start = cycle + 2;
+          void'(send(LK_FLASH, widen(flash_word(t, 16'h0002, 1)), t, start));
+          void'(send(LK_FLASH, widen(flash_word(t, 16'h0010, 1)), t, start + s));
+          void'(send(LK_XFER,  widen(xfer_word(t)), t, start + s));
+          void'(send(LK_FLASH, widen(flash_word(t, 16'h0002, 2)), t, start + 2 * s));
+          void'(send(LK_FLASH, widen(flash_word(t, 16'h0200, 1)), t, start + 3 * s));
+          void'(send(LK_XFER,  widen(xfer_word(t, 9)), t, start + 4 * s));
+          wait_links_quiet();
+          resume_background();
+          send_wait(bank % 2 ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, t, 7, 16'h3000 + t)), -1, e_req);
+          wait_fence(t, e_req, index);
+          if (fence_log_data[index][15:0] != 16'h0210 || fence_log_data[index][28:27] != STAGE_TRANSFER)
+            fail_at(cycle, $sformatf("fence 0x%08h for tag %0d after updates %0d cycles apart, expected channels 4 and 9 in stage TRANSFER (section 5.5)",
+                                     fence_log_data[index], t, s));
+        end
+      end
+
+      // acknowledgments of one fence, 1, 2 and 3 cycles apart
+      for (int s = 1; s <= 3; s++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          int         t;
+          t = 1224 + 8 * (s - 1) + bank;
+          fetch_cmd(t, 1'b1, 7, 16'h3000 + t, 1, 16'h8421);
+          ack_hold[t] = 1'b1;
+          send_wait(LK_HP1, widen(request_word(OP_ABORT_TAG, t, 7, 16'h3000 + t)), -1, e_req);
+          wait_fence(t, e_req, index);
+          for (int i = ack_tag.size() - 1; i >= 0; i--) begin
+            if (ack_tag[i] == t) begin
+              ack_tag.delete(i);
+              ack_channel.delete(i);
+              ack_epoch.delete(i);
+              ack_due.delete(i);
+            end
+          end
+          ack_hold[t] = 1'b0;
+          c           = model.tag_cmd[t];
+          start       = cycle + 2;
+          for (int i = 0; i < 4; i++) void'(send(LK_ACK, {96'b0, ack_word(model.epoch, t, 5 * i)}, -1, start + i * s));
+          wait_done(c);
+        end
+      end
+
+      // a second acknowledgment of a fence already answered is stale
+      for (int t = 1224; t < 1248; t++) void'(send(LK_ACK, {96'b0, ack_word(model.epoch, t, 5 * (t % 4))}, -1));
+
+      // fetch, flash, transfer and completion of one tag, s cycles apart
+      for (int s = 0; s <= 3; s++) begin
+        pause_background();
+        for (int bank = 0; bank < 8; bank++) begin
+          int         t;
+          t     = 1248 + 8 * s + bank;
+          start = cycle + 2;
+          void'(send(LK_FETCH, widen(fetch_word(t, bank % 2, 8, 16'h3000 + t, 2)), t, start));
+          void'(send(LK_FLASH, widen(flash_word(t, 16'h0040, 1)), t, start + s));
+          void'(send(LK_XFER,  widen(xfer_word(t)), t, start + 2 * s));
+          void'(send(LK_CIN,   cin_word(t, 8, 16'h3000 + t, 0, 32'hBBBB_0000 + t), t, start + 3 * s));
+          wait_links_quiet();
+        end
+        resume_background();
+      end
+      tick(100);
+
+      // a tag completed with updates close together is empty: reuse it, then sweep its old key
+      for (int t = 1248; t < 1280; t++) fetch_cmd(t, t % 2, 8, 16'h3400 + t, 2);
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 8, 16'h3000 + 1248)), -1, e);
+      send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 8, 16'h3000 + 1279)), -1, e);
+      wait_sweeps_end();
+
+      // aborts by tag with a wrong key, on a tag of every bank
+      for (int bank = 0; bank < 8; bank++) begin
+        int         t;
+        int         link;
+        t    = 1288 + bank;
+        link = bank % 2 ? LK_HP1 : LK_HP0;
+        fetch_cmd(t, bank % 2, 200 + bank, 16'h3800 + bank, 3, 16'h0001 << bank);
+        send_wait(link, widen(request_word(OP_ABORT_TAG, t, 200 + bank, 16'h3801 + bank)), -1, e);
+        send_wait(link, widen(request_word(OP_ABORT_TAG, t, 201 + bank, 16'h3800 + bank)), -1, e);
+        send_wait(bank % 2 ? LK_HP0 : LK_HP1, widen(request_word(OP_ABORT_TAG, t, 200 + bank, 16'h3800 + bank)), -1, e);
+        tick(30);
+        send_wait(link, widen(request_word(OP_ABORT_TAG, t, 200 + bank, 16'h3800 + bank)), -1, e_req);
+        wait_fence(t, e_req, index);
+      end
+
+      // the same updates while a sweep runs, on tags it does and does not match
+      fetch_cmd(1140, 1'b0, 9, 16'h0330, 11);
+      fetch_cmd(1141, 1'b1, 9, 16'h0331, 11);
+      fetch_cmd(1142, 1'b1, 9, 16'h0332, 11);
+      ack_hold[1141] = 1'b1;
+      ack_hold[1142] = 1'b1;
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 11)), -1, e_req);
+      pause_background();
+      for (int s = 1; s <= 3; s++) begin
+        int         t;
+        t     = s == 1 ? 1140 : (s == 2 ? 1141 : 1142);
+        start = cycle + 2;
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0001, 1)), t, start));
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0100, 1)), t, start + s));
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0001, 2)), t, start + 2 * s));
+        void'(send(LK_XFER,  widen(xfer_word(t)), t, start + 2 * s));
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h4000, 1)), t, start + 3 * s));
+        wait_links_quiet();
+      end
+      resume_background();
+      release_acks(1141);
+      release_acks(1142);
+      wait_sweeps_end();
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_TAG, 1140, 9, 16'h0330)), -1, e_req);
+      wait_fence(1140, e_req, index);
+      if (fence_log_data[index][15:0] != 16'h4100)
+        fail_at(cycle, $sformatf("fence 0x%08h for tag 1140 after updates during a sweep, expected channels 8 and 14", fence_log_data[index]));
+
+      // a channel started 0, 1, 5 and 50 cycles after the abort
+      for (int i = 0; i < 4; i++) begin
+        int         t;
+        int         delay;
+        t     = 1150 + i;
+        delay = i == 0 ? 0 : (i == 1 ? 1 : (i == 2 ? 5 : 50));
+        fetch_cmd(t, 1'b0, 10, 16'h0340 + i, 12, 16'h0004);
+        ack_hold[t] = 1'b1;
+        c           = model.tag_cmd[t];
+        pause_background();
+        start     = cycle + 2;
+        first_id  = send(LK_HP0,   widen(request_word(OP_ABORT_TAG, t, 10, 16'h0340 + i)), -1, start);
+        second_id = send(LK_FLASH, widen(flash_word(t, 16'h0080, 1)), t, start + delay);
+        wait_item(first_id);
+        wait_item(second_id);
+        resume_background();
+        same_edge_note(first_id, second_id, delay, $sformatf("abort and channel start of tag %0d", t));
+        while (cycle < start + 60) tick();
+        release_acks(t);
+        wait_done(c);
+        if (c.last_fence[7] <= item_edge[second_id])
+          fail_at(cycle, $sformatf("channel 7 of tag %0d started %0d cycles after the abort and was not fenced after that (section 4.3)", t, delay));
+      end
+
+      // a channel started during a sweep, after the command's first fence
+      fetch_cmd(1156, 1'b1, 10, 16'h0350, 13, 16'h0008);
+      ack_hold[1156] = 1'b1;
+      c              = model.tag_cmd[1156];
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 13)), -1, e_req);
+      wait_fence(1156, e_req, index, 2000);
+      send_wait(LK_FLASH, widen(flash_word(1156, 16'h1000, 1)), 1156, e);
+      tick(30);
+      release_acks(1156);
+      wait_done(c);
+      if (c.last_fence[12] <= e) fail_at(cycle, "channel 12 of tag 1156 started during the sweep and was never fenced (section 4.3)");
+      wait_sweeps_end();
+
+      // a completion while a sweep that matches the tag runs
+      fetch_cmd(1160, 1'b0, 11, 16'h0360, 14, 16'h0040, 1'b1);
+      fetch_cmd(1161, 1'b0, 11, 16'h0361, 14, 16'h0080, 1'b1);
+      fetch_cmd(1162, 1'b0, 11, 16'h0362, 14, 16'h0100, 1'b1);
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 14)), -1, e_req);
+      void'(send(LK_CIN, cin_word(1160, 11, 16'h0360, 0, 32'hCCCC_0000), 1160, e_req + 1));
+      void'(send(LK_CIN, cin_word(1161, 11, 16'h0361, 0, 32'hCCCC_0001), 1161, e_req + 100));
+      void'(send(LK_CIN, cin_word(1162, 11, 16'h0362, 0, 32'hCCCC_0002), 1162, e_req + 300));
+
+      // commands fetched while the sweep runs, and after it
+      void'(send(LK_FETCH, widen(fetch_word(1163, 1'b0, 11, 16'h0363, 14)), 1163, e_req + 10));
+      void'(send(LK_FETCH, widen(fetch_word(1164, 1'b0, 11, 16'h0364, 14)), 1164, e_req + 400));
+      wait_sweeps_end();
+      fetch_cmd(1165, 1'b0, 11, 16'h0365, 14, 16'h0001);
+      tick(100);
+      complete_cmd(1165, e);
+
+      // events for empty tags and bad codes, requests with bad op codes
+      fetch_cmd(1170, 1'b1, 12, 16'h0370, 15, 16'h0200);
+      pause_background();
+      void'(send(LK_FLASH, widen(flash_word(1171, 16'h0001, 1)), 1171));
+      void'(send(LK_XFER,  widen(xfer_word(1172)), 1172));
+      void'(send(LK_FETCH, widen(fetch_word(1173, 1'b0, 1, 1, 1, 0)), 1173));
+      void'(send(LK_FETCH, widen(fetch_word(1174, 1'b0, 1, 1, 1, 2)), 1174));
+      void'(send(LK_FLASH, widen(flash_word(1170, 16'h0001, 3)), 1170));
+      void'(send(LK_XFER,  widen(xfer_word(1170, 5)), 1170));
+      void'(send(LK_FLASH, widen(flash_word(1170, 16'h0001, 0)), 1170));
+      void'(send(LK_CIN,   cin_word(1175, 1, 1, 0, 32'h1), 1175));
+      void'(send(LK_FETCH, widen(fetch_word(1170, 1'b0, 99, 16'h0999, 15)), 1170));
+      for (int op = 0; op < 16; op++) begin
+        if (op inside {OP_ABORT_TAG, OP_ABORT_ID, OP_CTRL_RESET, OP_PREEMPT}) continue;
+        void'(send(LK_HP0, widen(request_word(op, 1170, 12, 16'h0370))));
+        void'(send(LK_HP1, widen(request_word(op, 1170, 12, 16'h0370))));
+      end
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, 1176, 1, 1))));
+      void'(send(LK_HP1, widen(request_word(OP_ABORT_TAG, 1170, 13, 16'h0370))));
+      void'(send(LK_HP1, widen(request_word(OP_ABORT_TAG, 1170, 12, 16'h0371))));
+      wait_links_quiet();
+      resume_background();
+      send_wait(LK_HP1, widen(request_word(OP_ABORT_TAG, 1170, 12, 16'h0370)), -1, e_req);
+      wait_fence(1170, e_req, index);
+
+      // three sweeps queued from both ports
+      fetch_cmd(1180, 1'b0, 20, 16'h0500, 16, 16'h0001);
+      fetch_cmd(1181, 1'b1, 21, 16'h0501, 17, 16'h0002);
+      fetch_cmd(1182, 1'b0, 22, 16'h0502, 18, 16'h0004);
+      pause_background();
+      start = cycle + 2;
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 20, 16'h0500)), -1, start));
+      void'(send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 17)), -1, start));
+      void'(send(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 18)), -1, start + 1));
+      wait_links_quiet();
+      resume_background();
+      wait_sweeps_end();
+      tick(200);
+      drain("abort_id_and_races");
+    endtask
+    // ---------------------------------------------------------------------------
+    // Run backpressure: stalled host and fence links
+    // ---------------------------------------------------------------------------
+
+    function int pick_live(int lo, int hi, int owner = -1);
+      for (int tries = 0; tries < 64; tries++) begin
+        int         t;
+        command_c c;
+        t = $urandom_range(hi, lo);
+        c = model.tag_cmd[t];
+        if (c == null) continue;
+        if (!c.cin_sent && !c.can_abort && !model.uncertain(c) && tag_busy[t] == 0 && (owner < 0 || c.owner == owner))
+          return t;
+      end
+      return -1;
+    endfunction
+
+    task test_backpressure();
+      longint     e;
+      int         t;
+      int         ids    [$];
+      int         others [$];
+      command_c c;
+      int         posted_during_stall;
+
+      max_cycles    = 50000;
+      ack_delay_min = 1;
+      ack_delay_max = 64;
+      power_on();
+      traffic_range(0, 1535);
+      traffic_owner             = -1;
+      traffic_nsid              = 5;
+      traffic_match_percent     = 10;
+      traffic_percent[LK_FETCH] = 70;
+      traffic_percent[LK_FLASH] = 60;
+      traffic_percent[LK_XFER]  = 30;
+      traffic_percent[LK_CIN]   = 35;
+      traffic_percent[LK_HP0]   = 4;
+      traffic_percent[LK_HP1]   = 4;
+      for (int i = 0; i < 3; i++) begin
+        sink_mode[i]     = 2;
+        stall_percent[i] = 40;
+        stall_max[i]     = 300;
+        flow_max[i]      = 120;
+      end
+      watchdog_limit = 9000;
+      tick(2500);
+      void'(send(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 5))));
+      tick(1500);
+      t = pick_live(0, 1535);
+      if (t >= 0) begin
+        c = model.tag_cmd[t];
+        void'(send(c.owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_ID, 0, c.sqid, c.cid))));
+      end
+      tick(1500);
+
+      // Fence link stalled with aborts of one bank pending, a completion of
+      // that bank first in line, and 300 more completions behind it.
+      pause_background();
+      for (int i = 0; i < 3; i++) sink_mode[i] = 0;
+      tick(600);
+      for (int k = 0; k < 61; k++) begin
+        t = 1536 + 8 * k;
+        void'(send(LK_FETCH, widen(fetch_word(t, k % 2, k, 16'h6000 + k, 20)), t));
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0007 << (k % 14), 1)), t));
+      end
+      for (int t2 = 1537; t2 < 2048 && others.size() < 300; t2++) begin
+        if (t2 % 8 == 0) continue;
+        others.push_back(t2);
+        void'(send(LK_FETCH, widen(fetch_word(t2, t2 % 2, t2 % 1024, 16'h7000 + t2, 21)), t2));
+        void'(send(LK_FLASH, widen(flash_word(t2, 16'h0001 << (t2 % 16), 1)), t2));
+      end
+      wait_links_quiet();
+      sink_mode[SK_FN] = 1;
+      watchdog_on      = 1'b0;
+      for (int k = 0; k < 60; k++) begin
+        t = 1536 + 8 * k;
+        void'(send(k % 2 ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, t, k, 16'h6000 + k))));
+      end
+      tick(50);
+      void'(send(LK_CIN, cin_word(1536 + 8 * 60, 60, 16'h6000 + 60, 0, 32'hDDDD_0000), 1536 + 8 * 60));
+      foreach (others[i]) begin
+        command_c o;
+        o = model.tag_cmd[others[i]];
+        void'(send(LK_CIN, cin_word(others[i], o.sqid, o.cid, 0, 32'hDDDD_1000 + i), others[i]));
+      end
+      posted_during_stall = cpl_posted[0] + cpl_posted[1];
+      tick(1200);
+      posted_during_stall = cpl_posted[0] + cpl_posted[1] - posted_during_stall;
+      $display("backpressure: %0d completions posted while the fence link was stalled", posted_during_stall);
+
+      // The fence link comes back, the aborted commands start one more channel
+      // each while their fences wait, and every completion must follow.
+      watchdog_on    = 1'b1;
+      watchdog_limit = 3000;
+      for (int k = 0; k < 60; k++) ack_hold[1536 + 8 * k] = 1'b1;
+      sink_mode[SK_FN] = 0;
+      for (int k = 0; k < 60; k++) begin
+        int         index;
+        t = 1536 + 8 * k;
+        wait_fence(t, 0, index, 3000);
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0001 << ((k % 14) + 3) % 16 | 16'h0001 << ((k + 9) % 16), 1)), t));
+      end
+      wait_links_quiet(30000);
+      for (int k = 0; k < 60; k++) release_acks(1536 + 8 * k);
+      resume_background();
+      traffic_percent[LK_HP0] = 0;
+      traffic_percent[LK_HP1] = 0;
+      for (int i = 0; i < 3; i++) sink_mode[i] = 2;
+      tick(1500);
+      drain("backpressure");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run slow_sequencer: one fence at a time
+    // ---------------------------------------------------------------------------
+
+    task test_slow_sequencer();
+      longint     e;
+      longint     e_req;
+      bit [31:0]  sweep_cycles;
+      int         n;
+
+      max_cycles = 60000;
+      power_on();
+      sequencer_slow = 1'b1;
+      ack_delay_min  = 1;
+      ack_delay_max  = 3;
+      watchdog_limit = 1500;
+
+      // every live tag is port 1's in namespace 5
+      fill_range(0, 1023, 1, 5, 100, 4000);
+      traffic_percent[LK_FLASH] = 50;
+      traffic_percent[LK_XFER]  = 30;
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 5)), -1, e_req);
+      wait_sweep_window(40000);
+      poll_on = 1'b0;
+      reg_read(ADDR_SWEEP_CYC, sweep_cycles, e);
+      $display("slow_sequencer: preempt of every live tag took %0d cycles of tag reads (SWEEP_CYCLES), SWEEP_BUSY seen for about %0d cycles",
+               sweep_cycles, idle_after - busy_first);
+      traffic_off();
+      n = 0;
+      while (model.expected_open() > 0) begin
+        tick();
+        n++;
+        if (n > 30000) fail_at(cycle, "slow_sequencer: aborted completions did not all follow");
+      end
+
+      // controller reset of 400 commands with four channels each
+      wait_links_quiet();
+      for (int t = 1024; t < 1424; t++) begin
+        int         base;
+        base = t % 13;
+        void'(send(LK_FETCH, widen(fetch_word(t, 1'b0, t % 1024, t, 6)), t));
+        void'(send(LK_FLASH, widen(flash_word(t, (16'h0001 << base) | (16'h0008 << base) | (16'h0004 << base) | (16'h0002 << base), 1)), t));
+      end
+      for (int t = 1424; t < 1624; t++) begin
+        void'(send(LK_FETCH, widen(fetch_word(t, 1'b1, t % 1024, t, 6)), t));
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0001 << (t % 16), 1)), t));
+      end
+      wait_links_quiet();
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      wait_sweep_window(40000);
+      poll_on = 1'b0;
+      reg_read(ADDR_SWEEP_CYC, sweep_cycles, e);
+      $display("slow_sequencer: controller reset of 400 commands with four channels took %0d cycles of tag reads (SWEEP_CYCLES), SWEEP_BUSY seen for about %0d cycles",
+               sweep_cycles, idle_after - busy_first);
+      drain("slow_sequencer");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run axi_regs: every register through AXI4-Lite
+    // ---------------------------------------------------------------------------
+
+    task raw_access(bit write, bit [11:0] addr, bit [31:0] data, bit [1:0] expect_resp, bit [31:0] expect_data = 0);
+      int         id;
+      id = axi_push(write, addr, data, 4'hF, 0, 0, 0);
+      axi_wait(id);
+      if (axi_resp[id] != expect_resp)
+        fail_at(cycle, $sformatf("%s of 0x%03h answered %0d, expected %0d (section 6)", write ? "write" : "read", addr, axi_resp[id], expect_resp));
+      if (!write && axi_rdata[id] != expect_data)
+        fail_at(cycle, $sformatf("read of 0x%03h returned 0x%08h, expected 0x%08h (section 6)", addr, axi_rdata[id], expect_data));
+    endtask
+
+    task test_axi_regs();
+      bit [31:0]  value;
+      bit [31:0]  scratch;
+      longint     e;
+      int         w;
+      int         r;
+      int         id0;
+      int         id1;
+      command_c  c;
+      bit [11:0]  unmapped [$];
+
+      max_cycles = 120000;
+      power_on();
+
+      // reset values
+      expect_reg(ADDR_ID,        ID_VALUE,   "ID at reset");
+      expect_reg(ADDR_CTRL,      CTRL_RESET, "CTRL at reset");
+      expect_reg(ADDR_STATUS,    32'h1,      "STATUS at reset");
+      expect_reg(ADDR_SCRATCH,   32'h0,      "SCRATCH at reset");
+      expect_reg(ADDR_SWEEP_CYC, 32'h0,      "SWEEP_CYCLES at reset");
+      for (int i = 0; i < CNT_NUM; i++) expect_reg(counter_addr(i), 32'h0, $sformatf("%s at reset", counter_name(i)));
+
+      // SCRATCH as a whole and by byte lanes
+      scratch = 32'hA5A5_5A5A;
+      reg_write(ADDR_SCRATCH, scratch);
+      expect_reg(ADDR_SCRATCH, scratch, "SCRATCH written");
+      for (int s = 0; s < 16; s++) begin
+        bit [31:0]  data;
+        data = $urandom;
+        reg_write(ADDR_SCRATCH, data, s[3:0]);
+        for (int lane = 0; lane < 4; lane++) if (s[lane]) scratch[8 * lane +: 8] = data[8 * lane +: 8];
+        expect_reg(ADDR_SCRATCH, scratch, $sformatf("SCRATCH after a write with wstrb 0x%0h", s));
+      end
+
+      // bits 1:0 of an address are ignored
+      for (int offset = 1; offset < 4; offset++) expect_reg(offset[11:0], ID_VALUE, "ID at an unaligned address");
+      reg_write(12'h00F, 32'h0BAD_F00D);
+      expect_reg(ADDR_SCRATCH, 32'h0BAD_F00D, "SCRATCH written at 0x00F");
+      scratch = 32'h0BAD_F00D;
+
+      // read-only registers ignore writes
+      reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_write(ADDR_SWEEP_CYC, 32'h0000_0123);
+      expect_reg(ADDR_ID, ID_VALUE, "ID after a write");
+      expect_reg(ADDR_STATUS, 32'h1, "STATUS after a write");
+      expect_reg(ADDR_SWEEP_CYC, 32'h0, "SWEEP_CYCLES after a write");
+
+      // unmapped addresses
+      unmapped = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h7FC, 12'h800, 12'hFFC, 12'hFFF};
+      foreach (unmapped[i]) begin
+        raw_access(0, unmapped[i], 0, 2'b10, 32'h0);
+        raw_access(1, unmapped[i], 32'hFFFF_FFFF, 2'b10);
+      end
+      expect_reg(ADDR_SCRATCH, scratch, "SCRATCH after writes to unmapped addresses");
+
+      // address and data in either order, and together
+      for (int order = 0; order < 3; order++) begin
+        bit [31:0]  data;
+        data = 32'h1357_0000 + order;
+        w    = axi_push(1, ADDR_SCRATCH, data, 4'hF, order == 1 ? 3 : 0, order == 0 ? 3 : 0, 0);
+        axi_wait(w);
+        if (axi_resp[w] != 2'b00) fail_at(cycle, "write with address and data apart not OKAY");
+        if (order == 0 && axi_addr_edge[w] >= axi_data_edge[w]) fail_at(cycle, "bench: write address was meant to come first");
+        if (order == 1 && axi_data_edge[w] >= axi_addr_edge[w]) fail_at(cycle, "bench: write data was meant to come first");
+        expect_reg(ADDR_SCRATCH, data, "SCRATCH after a write with address and data apart");
+        scratch = data;
+      end
+
+      // responses held back by bready and rready
+      w = axi_push(1, ADDR_SCRATCH, 32'h2468_ACE0, 4'hF, 0, 0, 5);
+      axi_wait(w);
+      r = axi_push(0, ADDR_SCRATCH, 0, 0, 0, 0, 7);
+      axi_wait(r);
+      if (axi_rdata[r] != 32'h2468_ACE0) fail_at(cycle, "SCRATCH read with rready held back returned the wrong value");
+      scratch = 32'h2468_ACE0;
+
+      // write and read of one register in the same clk_cfg cycle
+      for (int i = 0; i < 4; i++) begin
+        bit [31:0]  data;
+        data = 32'h7000_0000 + i;
+        w    = axi_push(1, ADDR_SCRATCH, data, 4'hF, 0, 0, 0);
+        r    = axi_push(0, ADDR_SCRATCH, 0, 0, 0, 0, 0);
+        axi_wait(w);
+        axi_wait(r);
+        if (axi_addr_edge[r] == axi_addr_edge[w] && axi_addr_edge[w] == axi_data_edge[w]) begin
+          if (axi_rdata[r] != scratch)
+            fail_at(cycle, $sformatf("read in the cycle of a write returned 0x%08h, expected the old value 0x%08h (section 5.5)", axi_rdata[r], scratch));
+        end else begin
+          $display("axi_regs: read and write of SCRATCH were taken at edges %0d and %0d/%0d", axi_addr_edge[r], axi_addr_edge[w], axi_data_edge[w]);
+          if (axi_rdata[r] != scratch && axi_rdata[r] != data) fail_at(cycle, "read beside a write returned neither value");
+        end
+        scratch = data;
+        expect_reg(ADDR_SCRATCH, scratch, "SCRATCH after a write beside a read");
+      end
+
+      // a read and a write of different registers together
+      w = axi_push(1, ADDR_SCRATCH, 32'h0F0F_F0F0, 4'hF, 0, 0, 0);
+      r = axi_push(0, ADDR_ID, 0, 0, 0, 0, 0);
+      axi_wait(w);
+      axi_wait(r);
+      if (axi_rdata[r] != ID_VALUE) fail_at(cycle, "ID read beside a write returned the wrong value");
+
+      // CTRL holds the host request links
+      reg_write(ADDR_CTRL, 32'h0);
+      expect_reg(ADDR_CTRL, 32'h0, "CTRL written 0");
+      tick(10);
+      id0 = send(LK_HP0, widen(request_word(9)));
+      id1 = send(LK_HP1, widen(request_word(10)));
+      fetch_cmd(300, 1'b0, 30, 16'h0300, 1, 16'h0010);
+      c = model.tag_cmd[300];
+      complete_cmd(300, e);
+      wait_done(c, 500);
+      tick(100);
+      if (sent(id0) || sent(id1)) fail_at(cycle, "a host request was taken while CTRL.HPn_EN was 0 (section 6)");
+      reg_write(ADDR_CTRL, 32'h1);
+      tick(60);
+      if (!sent(id0) || sent(id1)) fail_at(cycle, "CTRL 0x1 did not enable port 0 alone (section 6)");
+      reg_write(ADDR_CTRL, 32'h3, 4'h0);
+      expect_reg(ADDR_CTRL, 32'h1, "CTRL after a write with no byte enabled");
+      tick(60);
+      if (sent(id1)) fail_at(cycle, "a write with wstrb 0 changed CTRL (section 6)");
+      reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+      expect_reg(ADDR_CTRL, 32'h2, "CTRL written 0xFFFFFFFE", 32'h3);
+      wait_item(id1, 200);
+      reg_write(ADDR_CTRL, 32'h3);
+
+      // counters count, keep their values on a read, and clear on a write
+      send_wait(LK_ACK, {96'b0, ack_word(0, 5, 5)}, -1, e);
+      send_wait(LK_ACK, {96'b0, ack_word(1, 6, 6)}, -1, e);
+      send_wait(LK_ACK, {96'b0, ack_word(2, 7, 7)}, -1, e);
+      void'(send(LK_FETCH, widen(fetch_word(400, 1'b0, 1, 1, 1, 9)), 400));
+      void'(send(LK_FLASH, widen(flash_word(401, 16'h0001, 1)), 401));
+      void'(send(LK_XFER,  widen(xfer_word(402)), 402));
+      void'(send(LK_XFER,  widen(xfer_word(403, 3)), 403));
+      void'(send(LK_CIN,   cin_word(404, 1, 1, 0, 32'h1), 404));
+      void'(send(LK_CIN,   cin_word(405, 1, 1, 0, 32'h1), 405));
+      fetch_cmd(406, 1'b1, 2, 2, 2, 16'h0100);
+      fetch_cmd(406, 1'b1, 2, 2, 2);
+      fetch_cmd(407, 1'b0, 3, 3, 3, 16'h0200);
+      void'(send(LK_HP1, widen(request_word(OP_ABORT_TAG, 406, 2, 2))));
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, 407, 3, 3))));
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, 407, 3, 3))));
+      void'(send(LK_HP1, widen(request_word(OP_ABORT_TAG, 408, 3, 3))));
+      void'(send(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 500, 500))));
+      for (int op = 11; op < 14; op++) void'(send(LK_HP0, widen(request_word(op))));
+      wait_links_quiet();
+      poll_sweeps_idle();
+      tick(100);
+      check_counters("after counted events");
+      check_counters("on a second read");
+      for (int i = 0; i < CNT_NUM; i++) begin
+        reg_write(counter_addr(i), i == 3 ? 32'h0 : 32'hFFFF_FFFF);
+        tick(4);
+        check_counters($sformatf("after %s was cleared", counter_name(i)));
+      end
+
+      // a counter stops at 0xFFFF
+      flood_bad = 1'b1;
+      while (model.count_idx.size() < 65600) begin
+        tick();
+        if (cycle > max_cycles - 5000) fail_at(cycle, "bench: bad events not taken fast enough to fill a counter");
+      end
+      flood_bad = 1'b0;
+      wait_links_quiet();
+      tick(100);
+      expect_reg(counter_addr(CNT_DROPPED_EVENTS), 32'hFFFF, "DROPPED_EVENTS after 65,600 bad events");
+      check_counters("after the flood");
+      reg_write(counter_addr(CNT_DROPPED_EVENTS), 32'h0);
+      tick(4);
+      expect_reg(counter_addr(CNT_DROPPED_EVENTS), 32'h0, "DROPPED_EVENTS cleared after it stopped");
+      drain("axi_regs");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Run host_stall: full buffer, then requests on the stalled port
+    // ---------------------------------------------------------------------------
+
+    function int open_normal(int port);
+      int         n;
+      n = 0;
+      foreach (model.pending[i]) begin
+        command_c c;
+        c = model.pending[i];
+        if (!c.done && c.owner == port && c.cin_sent && c.can_normal && c.drop == 0) n++;
+      end
+      return n;
+    endfunction
+
+    task test_host_stall();
+      longint     e;
+      longint     e_req;
+      longint     start;
+      int         accepted;
+      int         ids       [$];
+      int         index;
+      int         n;
+      int         bank_tags [$];
+
+      max_cycles    = 40000;
+      ack_delay_min = 1;
+      ack_delay_max = 16;
+      power_on();
+      fill_range(0, 599, 0, 1, 0, 3000);
+      fill_range(600, 799, 1, 1, 0, 2000);
+      traffic_off();
+
+      // host 0 stops taking completions until cin_ready falls
+      sink_mode[SK_HP0] = 1;
+      watchdog_on       = 1'b0;
+      for (int t = 600; t < 640; t++) try_complete(t);
+      for (int t = 0; t < 300; t++) try_complete(t);
+      accepted = 0;
+      n        = 0;
+      while (cin_ready === 1'b1 || !in_valid[LK_CIN]) begin
+        tick();
+        n++;
+        if (n > 4000) fail_at(cycle, "cin_ready did not fall with host 0 stalled and the buffer filling (section 4.5)");
+      end
+      accepted = 0;
+      foreach (model.pending[i]) if (!model.pending[i].done && model.pending[i].cin_sent) accepted++;
+      $display("host_stall: cin_ready fell with %0d completions held", accepted);
+      // 248 entries leave eight free, and the two egress registers and the
+      // ready path may hold a few more.
+      if (accepted > 252)
+        fail_at(cycle, $sformatf("cin_ready fell only after %0d completions were held in a 256-entry buffer (section 4.5)", accepted));
+      tick(100);
+
+      // nine aborts and a controller reset on the stalled port
+      for (int t = 300; t < 309; t++) begin
+        command_c c;
+        c = model.tag_cmd[t];
+        ids.push_back(send(LK_HP0, widen(request_word(OP_ABORT_TAG, t, c.sqid, c.cid))));
+      end
+      ids.push_back(send(LK_HP0, widen(request_word(OP_CTRL_RESET))));
+      start_polling();
+      foreach (ids[i]) wait_item(ids[i], 3000);
+      for (int t = 300; t < 309; t++) wait_fence(t, 0, index, 3000);
+
+      // port 1 resumes while host 0 still stalls
+      n = 0;
+      while (open_normal(1) > 0) begin
+        tick();
+        n++;
+        if (n > 4000) fail_at(cycle, "port 1 completions did not resume after the controller reset of port 0");
+      end
+      wait_sweep_window(8000);
+      poll_on           = 1'b0;
+      sink_mode[SK_HP0] = 0;
+      watchdog_on       = 1'b1;
+      tick(200);
+
+      // a completion must not overtake the fetch of its own tag
+      bank_tags.delete();
+      for (int t = 600; t < 800; t++) if (t % 8 == 3 && model.tag_live(t)) if (!model.tag_cmd[t].cin_sent) bank_tags.push_back(t);
+      start = cycle + 4;
+      for (int i = 0; i < 60; i++) begin
+        int         t;
+        t = bank_tags[i % bank_tags.size()];
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0001 << (i % 16), i % 2 ? 2 : 1)), t, start + i));
+        void'(send(LK_XFER,  widen(xfer_word(t)), t, start + i));
+      end
+      for (int k = 0; k < 3; k++) begin
+        int         t;
+        t = 1003 + 8 * k;
+        void'(send(LK_FETCH, widen(fetch_word(t, 1'b1, 40 + k, 16'h0800 + k, 3)), t, start + 10 + 10 * k));
+        void'(send(LK_CIN,   cin_word(t, 40 + k, 16'h0800 + k, 0, 32'hEEEE_0000 + k), t, start + 10 + 11 * k));
+      end
+      wait_links_quiet();
+      tick(100);
+
+      // fetches still queued when a sweep ends are aborted by it
+      for (int k = 0; k < 4; k++) fetch_cmd(1100 + 8 * k, 1'b1, 50 + k, 16'h0900 + k, 2, 16'h0010);
+      bank_tags.delete();
+      for (int t = 600; t < 800; t++) if (t % 8 == 4 && model.tag_live(t)) if (!model.tag_cmd[t].cin_sent) bank_tags.push_back(t);
+      start_polling();
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 2)), -1, e_req);
+      for (int i = 0; i < 40; i++) begin
+        int         t;
+        t = bank_tags[i % bank_tags.size()];
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0001 << (i % 16), i % 2 ? 2 : 1)), t, e_req + 470 + i));
+        void'(send(LK_XFER,  widen(xfer_word(t)), t, e_req + 470 + i));
+      end
+      for (int k = 0; k < 8; k++) begin
+        int         t;
+        t = 1204 + 8 * k;
+        void'(send(LK_FETCH, widen(fetch_word(t, 1'b1, 60 + k, 16'h0A00 + k, 2)), t, e_req + 496 + 2 * k));
+      end
+      wait_sweep_window(6000);
+      poll_on = 1'b0;
+      tick(200);
+      drain("host_stall");
+    endtask
+
+  endclass
+
+  bench_tests tests;
+
+  // The model is made at time 0, ahead of the first falling clock edge on
+  // which the cycle engine starts.
+  initial begin
+    model = new();
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    if ($test$plusargs("verbose")) model.set_verbose();
+    @(cycle_done);
+    #(2.0 * half_ns * 0.05);
+    tests = new();
+    case (test_name)
+      "workload":           tests.test_workload();
+      "quiet_abort":        tests.test_quiet_abort();
+      "core_reset":         tests.test_core_reset();
+      "cfg_reset":          tests.test_cfg_reset();
+      "both_resets":        tests.test_both_resets();
+      "ctrl_reset":         tests.test_ctrl_reset();
+      "abort_id_and_races": tests.test_abort_id_and_races();
+      "backpressure":       tests.test_backpressure();
+      "slow_sequencer":     tests.test_slow_sequencer();
+      "axi_regs":           tests.test_axi_regs();
+      "host_stall":         tests.test_host_stall();
+      default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
+    endcase
+    tests.pass();
+  end
+
+endmodule
