@@ -38,6 +38,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG*}
 # =============================================================================
 read_rtl -top $top {*}$::env(DESIGN_SOURCES)
 
+# A count run keeps every module apart, so the cells can be counted per unit.
+if {[info exists ::env(KEEP_UNITS)]} {
+    set_keep_hierarchy -all
+}
+
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

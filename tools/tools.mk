@@ -15,6 +15,15 @@ EQUIV_TOOL := eqcheck
 # tools/synth.tcl reads DESIGN_SOURCES, DESIGN_SDC and SYNTH_DIR.
 SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 
+# Cells per unit, from a run that keeps the hierarchy; not used by the flow.
+unit-counts: $(PLATFORM_DIR)/.copied
+	rm -rf $(RESULTS_DIR)/units && mkdir -p $(RESULTS_DIR)/units $(LOG_DIR)
+	SYNTH_DIR=$(RESULTS_DIR)/units KEEP_UNITS=1 $(SYNTH_RUN) > $(LOG_DIR)/unit_counts.log 2>&1
+	python3 scripts/unit_counts.py $(RESULTS_DIR)/units/synth_cells.txt > $(REPORTS_DIR)/unit_counts.txt
+	cat $(REPORTS_DIR)/unit_counts.txt
+
+.PHONY: unit-counts
+
 # =============================================================================
 # Router
 # =============================================================================
