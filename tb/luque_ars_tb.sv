@@ -2960,6 +2960,7 @@ module luque_ars_tb;
       longint     e_req;
       longint     start;
       int         accepted;
+      int         still;
       int         ids       [$];
       int         index;
       int         n;
@@ -2973,25 +2974,27 @@ module luque_ars_tb;
       fill_range(600, 799, 1, 1, 0, 2000);
       traffic_off();
 
-      // host 0 stops taking completions until cin_ready falls
+      // Host 0 stops taking completions. The buffer fills behind its first
+      // completion until cin_ready falls and stays low.
       sink_mode[SK_HP0] = 1;
       watchdog_on       = 1'b0;
       for (int t = 600; t < 640; t++) try_complete(t);
       for (int t = 0; t < 300; t++) try_complete(t);
-      accepted = 0;
-      n        = 0;
-      while (cin_ready === 1'b1 || !in_valid[LK_CIN]) begin
+      n     = 0;
+      still = 0;
+      while (still < 64) begin
         tick();
         n++;
-        if (n > 4000) fail_at(cycle, "cin_ready did not fall with host 0 stalled and the buffer filling (section 4.5)");
+        still = cin_ready !== 1'b1 && in_valid[LK_CIN] ? still + 1 : 0;
+        if (n > 4000) fail_at(cycle, "cin_ready did not stay low with host 0 stalled and the buffer filling (section 4.5)");
       end
       accepted = 0;
       foreach (model.pending[i]) if (!model.pending[i].done && model.pending[i].cin_sent) accepted++;
-      $display("host_stall: cin_ready fell with %0d completions held", accepted);
+      $display("host_stall: cin_ready stayed low with %0d completions held", accepted);
       // 248 entries leave eight free, and the two egress registers and the
       // ready path may hold a few more.
-      if (accepted > 252)
-        fail_at(cycle, $sformatf("cin_ready fell only after %0d completions were held in a 256-entry buffer (section 4.5)", accepted));
+      if (accepted < 240 || accepted > 252)
+        fail_at(cycle, $sformatf("cin_ready stayed low with %0d completions held in the 256-entry buffer, expected about 248 (section 4.5)", accepted));
       tick(100);
 
       // nine aborts and a controller reset on the stalled port
