@@ -1,0 +1,110 @@
+=================
+Luque-ARS Runs
+=================
+
+1. Runs
+=======
+
+The runs that decided something are listed below. Timing is the flow's own
+report at SS (setup) and FF (hold) from the router's parasitics estimate, not
+sign-off. The SRAM has only a typical view, so every timing figure is an
+estimate. Area is the standard-cell and macro area with the core utilization.
+
+======  ============================  =================  ==========  ======  ========  ========  =====  ================
+Run     RTL                           Stage reached      WNS (ps)    TNS     Hold      Overflow  DRC    Area (um2, %)
+======  ============================  =================  ==========  ======  ========  ========  =====  ================
+p1      first full RTL                global placement   -1,409      --      --        --        --     --
+p2      orderer timing restructured   global placement   -918        --      --        --        --     --
+p3      fence and orderer split       detailed place     +45.5       0       +3.7      --        --     31,383 (59%)
+b1      as p3                         routed, final      +62.4       0       +4.4      0         0      31,948 (60%)
+r2      committed RTL                 routed, final      +51.0       0       +3.9      0         0      32,989 (58%)
+======  ============================  =================  ==========  ======  ========  ========  =====  ================
+
+DRC in this table is the router's violation count. The kit's DRC deck has not
+been run. The function runs of the sign-off command are listed below.
+
+======  =========================================  =============================================
+Run     Checks                                     Result
+======  =========================================  =============================================
+fn1     lock, design, bench                        bench failed on ``cfg_reset`` (testbench
+                                                   counted the reset delay in ``clk_core`` edges)
+fn2     lock, design, bench, coverage, mutants     lock, design, bench (11 of 11), coverage
+                                                   pass; mutants 23 of 30 (76.7%, bar 85%),
+                                                   control mutants pass
+======  =========================================  =============================================
+
+2. Records
+==========
+
+2.1 First synthesis and cell count (p1, r2)
+-------------------------------------------
+
+The first synthesis of the full RTL gave 120,460 cells, and run r2 gives 122,555,
+of which 25,302 are registers. The plan estimated about 57,600 cells and set a
+goal of about 50,000. A synthesis that keeps the hierarchy (``make unit-counts``)
+gives the count per unit.
+
+==================  ==========  ========  ==============
+Unit                Modules     Cells     Planned cells
+==================  ==========  ========  ==============
+bank_lane           8           29,521    20,000
+abort_vector        1           24,052    6,000
+fence_unit          1           18,377    6,000
+cpl_orderer         1           17,920    8,000
+service_scanner     1           13,363    --
+update_dispatch     1           7,689     4,000
+sweep_engine        1           5,489     3,000
+event_ingress       3           4,745     4,000 (with cpl_ingress)
+host_port           2           2,778     3,000
+cpl_ingress         1           2,755     --
+cfg_regs            1           1,266     3,500
+others                          180       100
+total                           128,141   57,600
+==================  ==========  ========  ==============
+
+``SWEEP_LANES`` stays at 8. At 4 lanes a sweep takes 1,024 cycles and misses the
+512-cycle target, and the comparators are about 2,900 cells of the total, so no
+value within the range comes near 50,000. The excess sits in register arrays that
+the architecture needs: the 2,048 abort and drop flags and 2,048 service bits,
+the 64-entry fence table and the 256-entry posting order. Each register with a
+synchronous reset and an enable costs a multiplexer and a gate beside its scan
+flip-flop, because synthesis gates no enable of a register that it keeps. The
+count is reported as it stands, with nothing padded or cut.
+
+2.2 Timing of the fence unit and orderer (p1, p2, p3)
+----------------------------------------------------
+
+Runs p1 and p2 missed the clock by 1,409 ps and 918 ps on paths into
+``u_orderer.free_index``, where the search for a free buffer entry fed the grant
+of the same cycle, and into ``u_fence.fd_fenced_q``, where the fence-done
+selection over 64 table entries and its payload multiplexer shared one cycle. Because one path missed by
+far, synthesis relaxed the whole clock. The free-entry search was moved a cycle
+ahead of the grants, the fence-done selection was split into a pick and a take
+stage with log-depth encoders, the epoch compare moved to the acknowledgment pin
+register, and the posting read was split into two stages. Run p3 then met the
+clock at placement with 45.5 ps to spare, and its worst paths ran from the
+transfer-event queue into lane 7's queue.
+
+2.3 Event rate (workload run)
+-----------------------------
+
+The first integrated workload accepted 0.746 events per cycle during the sweep
+against a target of 1.0. Dispatch waited on full lane queues, and every aborted
+command cost two lane updates (fence done, then service). The lane queues were
+deepened from 4 to 8 entries, and a fence-done update that finds every channel
+fenced now makes the command's completion at once. The workload then accepted
+1.056 events per cycle, and 1.065 in run fn2. The testbench's workload changed
+between these measurements, and the figure ranges from 0.89 to 1.02 over other
+seeds of the same run, so the margin is thin.
+
+2.4 Routing (b1, r2)
+--------------------
+
+The clock tree hangs the SRAM clock pins on the register tree and estimates clock
+wires on M5. In run r2 hold at FF was -25.8 ps before repair after the tree and
++5.9 ps after repair at global route, with no overflow and no antenna violation.
+Detailed routing finished with no violation, setup +51.0 ps and hold +3.9 ps. The
+worst setup path after routing runs inside dispatch, from ``outstanding`` to
+``spread_floor``. These are the router's figures. Sign-off has not been run on
+this layout, so extraction, the 5% derates at every corner, IR drop, DRC and LVS
+are still unchecked.
