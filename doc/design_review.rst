@@ -15,7 +15,13 @@ that a failing case shows are listed. The plan was reviewed once as first writte
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in
 the fixes refer to the Luque-ARS Specification, which describes the block as fixed.
-No covering run has been made yet, so every row is marked planned.
+The status column names what has covered the row so far: ``fn2`` where every named
+testbench run passed in the sign-off command's bench check of run fn2, ``r2``
+where the floorplan run r2 and its CI check passed, ``part`` where the testbench
+runs passed in fn2 but another named check (a protocol model, the four-state
+simulation, the crossing check or a floorplan run) has not been run on the design
+as it stands, and ``open`` where nothing has covered it yet. Section 5 lists what
+each ``part`` and ``open`` row still lacks.
 
 2. Plan as First Written
 ========================
@@ -25,7 +31,7 @@ The findings on the plan as first written are listed below.
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-DR-1   Every sweep match was a lane update. A      serious   The comparators set A in the abort vector,    workload (``sweep_cycles``,   planned
+DR-1   Every sweep match was a lane update. A      serious   The comparators set A in the abort vector,    workload (``sweep_cycles``,   fn2
        controller reset with 1,024 live tags of              held in flip-flops, and take no lane slot.    ``event_rate``), ctrl_reset
        one port needs about 218 updates per bank             Matches go to a 32-entry match FIFO that the
        against the 128 that a 512-cycle sweep                fence unit drains at one fence per cycle,
@@ -36,7 +42,7 @@ DR-1   Every sweep match was a lane update. A      serious   The comparators set
                                                              the 32-bit fence would then have no room for
                                                              the epoch of DR-5.
 
-DR-2   Two updates for one tag arrive two cycles   serious   A merge in or after the write cycle marks     abort_id_and_races (two to    planned
+DR-2   Two updates for one tag arrive two cycles   serious   A merge in or after the write cycle marks     abort_id_and_races (two to    part
        apart. The second merges at the write                 the in-flight state dirty, and the tag stays  four flash events on one tag
        edge, the state leaves flight, and the                in flight until a write holds every merged    1, 2 and 3 cycles apart, in
        second change is never written. A lost                update (section 4.4).                         and out of a sweep),
@@ -44,7 +50,7 @@ DR-2   Two updates for one tag arrive two cycles   serious   A merge in or after
        sweep aborts a finished command and a
        second completion is posted.
 
-DR-3   The fence link stalls and a lane holds an   serious   An entry joins the posting order only when    backpressure (this sequence   planned
+DR-3   The fence link stalls and a lane holds an   serious   An entry joins the posting order only when    backpressure (this sequence   part
        abort. A transfer completion for the same             its lane answers, so a waiting lookup never   with a no-progress
        bank becomes the buffer head and waits for            holds the head. A made completion takes an    watchdog), models/messages.m
        its lookup behind that lane, 255 other                entry only when it is made. Accepted
@@ -53,7 +59,7 @@ DR-3   The fence link stalls and a lane holds an   serious   An entry joins the 
        completion. Nothing posts, with both host             more than eight entries beyond the accepted
        ports ready.                                          ones are free (section 4.9).
 
-DR-4   The fence queue is full, a lane holds an    serious   Acknowledgments go to the fence unit's        slow_sequencer,               planned
+DR-4   The fence queue is full, a lane holds an    serious   Acknowledgments go to the fence unit's        slow_sequencer,               part
        abort that waits for it, the bank queue is            64-entry table and never through a lane, so   models/messages.m
        full, and dispatch holds an acknowledgment            ``fn_ack_ready`` depends only on reset and
        for that bank, so ``fn_ack_ready`` is low             initialization. An abort by tag starts only
@@ -62,7 +68,7 @@ DR-4   The fence queue is full, a lane holds an    serious   Acknowledgments go 
        taken holds ``fn_req_ready`` low, and                 the queue head waits (section 4.4).
        nothing drains.
 
-DR-5   Tag 100 has a fence outstanding on          serious   Every fence and acknowledgment carries a      core_reset,                   planned
+DR-5   Tag 100 has a fence outstanding on          serious   Every fence and acknowledgment carries a      core_reset,                   part
        channels 2 and 3 when the core resets. The            2-bit epoch, which advances at each core      models/messages.m
        tag is reused and aborted on channels 3               reset and is cleared only when both resets
        and 5, the old channel 3 acknowledgment               are asserted. Acknowledgments of another
@@ -73,14 +79,14 @@ DR-5   Tag 100 has a fence outstanding on          serious   Every fence and ack
        empty entry whose reset owner is port 0
        and is posted to port 0.
 
-DR-6   The abort of tag T reads the channel mask   serious   After the fences are acknowledged, the        abort_id_and_races (flash     planned
+DR-6   The abort of tag T reads the channel mask   serious   After the fences are acknowledged, the        abort_id_and_races (flash     part
        {3}, and the event that starts channel 7              lane's service compares the mask with the     event 1, 5 and 50 cycles
        merges one cycle later. The one fence                 fenced union and fences the channels gained   after the abort),
        covers channel 3 only. Once it is                     since, with the union as prior channels,      models/messages.m
        acknowledged the command looks finished               before it makes the completion (section
        while channel 7 still runs it.                        4.6).
 
-DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, also in the      planned
+DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, also in the      part
        resets, the gate enable is constant and               resets are asserted, so ``clk_cfg`` runs at   four-state simulation
        the configuration registers see no edge               the ``clk_core`` rate. Ready and valid
        during their synchronous reset. The                   outputs are gated asynchronously only while
@@ -88,26 +94,26 @@ DR-7   With the divider cleared under both         moderate  The divider holds i
        unknown or stale at power-up, so the port             domain alone lowers them synchronously
        can accept a write while in reset.                    (SR-5, section 2.2).
 
-DR-8   Read literally, two lane slots apart gives  moderate  An update takes a read slot and the next      workload (``event_rate``)     planned
+DR-8   Read literally, two lane slots apart gives  moderate  An update takes a read slot and the next      workload (``event_rate``)     fn2
        six cycles per update during a sweep, 1.33            free write slot, four cycles during a sweep
        updates per cycle, below the offered load.            and three outside one, so the banks complete
        Outside a sweep the same schedule gives               2.0 and 2.67 updates per cycle (sections 4.3
        2.67, not twice the sweep figure.                     and 5.1).
 
-DR-9   With halos on every side the macro row is   moderate  Macros touch back to back where they have no  floorplan run at the first    planned
+DR-9   With halos on every side the macro row is   moderate  Macros touch back to back where they have no  floorplan run at the first    part
        194.5 to 210.5 um long, against about 197             pins, so the row is 178.5 um long. The        synthesis's A with the
        um that the derived width leaves beside               outline derivation checks that the west       flow's illegal-macro check,
        the west strip.                                       strip, row and east strip fit the width,      and at 6,200 um2, where the
                                                              which holds while A is at least about 8,200   width check must fail (209
                                                              um2 (section 6.1).                            um)
 
-DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    global placement run (shelf   planned
+DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    global placement run (shelf   open
        could hold the fence unit only at about               next to the fence pins. The shelf holds the   density, longest read wire
        73% density, and the eastern pair's read              eastern pair's first read registers, and no   of each bank)
        pins were up to 117 um from the nearest               read wire is longer than 120 um (section
        lane site west of the keep-out.                       6.3).
 
-DR-11  At one pin in eight M4 tracks the 392 host  moderate  Pins are placed one in six tracks (0.288      floorplan run (pin            planned
+DR-11  At one pin in eight M4 tracks the 392 host  moderate  Pins are placed one in six tracks (0.288      floorplan run (pin            r2
        pins need 150.5 um, more than the west                um), so the host pins take 113 um and the     placement), CI floorplan
        edge of about 150 um.                                 completion-in pins 37 um (section 6.4).       check of pin count, spacing
                                                                                                            and edge
@@ -123,7 +129,7 @@ block as it now stands.
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-SR-1   Tag T is in flight in its lane when the     serious   Sweep bypass. In the compare cycle the lane   abort_id_and_races            planned
+SR-1   Tag T is in flight in its lane when the     serious   Sweep bypass. In the compare cycle the lane   abort_id_and_races            part
        sweep reads T's row, so the sweep compares            shows the sweep its in-flight state instead   (completion and flash events
        an older SRAM word. If the lane has just              of the SRAM word. The hit carries a flag      on a matching tag during a
        completed T, the sweep matches the old                that is clear when the lane has already       sweep),
@@ -131,7 +137,7 @@ SR-1   Tag T is in flight in its lane when the     serious   Sweep bypass. In th
        If the lane has just added a channel, the             own hit into a read of the same tag (section
        fence misses it.                                      4.5).
 
-SR-2   Host port 0 stops taking completions and    serious   An abort reserves nothing, and its            host_stall,                   planned
+SR-2   Host port 0 stops taking completions and    serious   An abort reserves nothing, and its            host_stall,                   part
        the buffer fills. Port 0 then sends nine              completion takes an entry only when it is     models/messages.m
        aborts by tag and a controller reset. Each            made. Accepted transfer completions are
        abort reserves an entry when it is                    given entries first, and ``cin_ready`` keeps
@@ -142,7 +148,7 @@ SR-2   Host port 0 stops taking completions and    serious   An abort reserves n
                                                              port 0's resolved entries to be dropped,
                                                              which frees the buffer (section 4.9).
 
-SR-3   A completion's lookup is served from the    serious   Lookups are ordinary queue updates. A         host_stall,                   planned
+SR-3   A completion's lookup is served from the    serious   Lookups are ordinary queue updates. A         host_stall,                   part
        lane's response slot while the queue head             completion gets its sequence number when      models/messages.m
        waits for a fence credit. It overtakes the            ``cin_`` accepts it, and dispatch moves the
        fetch event of its own command, finds the             updates of one bank in sequence order, so a
@@ -150,14 +156,14 @@ SR-3   A completion's lookup is served from the    serious   Lookups are ordinar
        fetch leaves a live entry for a finished              fence-done and service updates, which no
        command.                                              link orders, use side slots (section 4.10).
 
-SR-4   The fetch event of a matching command is    serious   Sweep tail. The key stays active until every  host_stall,                   planned
+SR-4   The fetch event of a matching command is    serious   Sweep tail. The key stays active until every  host_stall,                   part
        still in the fetch FIFO or a lane queue               fetch event accepted before the last row      models/messages.m
        when the last row has been compared. Its              read has been dispatched and every lane
        row has been passed and the key check has             queue entry pushed up to then has been
        ended, so the command escapes the abort               written. ``STATUS.SWEEP_BUSY`` falls only
        although it was accepted in time.                     then (section 4.5).
 
-SR-5   A reset of one domain, asserted             serious   A reset of one domain alone is synchronized   core_reset, cfg_reset,        planned
+SR-5   A reset of one domain, asserted             serious   A reset of one domain alone is synchronized   core_reset, cfg_reset,        part
        asynchronously, changes register outputs              in both directions by two registers of its    both_resets, clock-domain
        and the ready and valid gating at any                 domain. Assertion is asynchronous only at     crossing check in sign-off
        time. Registers of the other domain and               power-on, when both inputs are low and both
@@ -167,7 +173,7 @@ SR-5   A reset of one domain, asserted             serious   A reset of one doma
        change at any point of a ``clk_core``                 low (section 2.2).
        cycle.
 
-SR-6   A controller reset matches 400 commands of  moderate  The sweep never pauses. A match that finds    slow_sequencer (400 tags of   planned
+SR-6   A controller reset matches 400 commands of  moderate  The sweep never pauses. A match that finds    slow_sequencer (400 tags of   part
        four channels each. Acknowledgments return            the FIFO full sets the tag's service bit,     four channels), ctrl_reset,
        at one per cycle, so once the 64-entry                and the lane sends its fence later through    models/messages.m
        table is full the fence unit takes one                its fence slot. The sweep takes 512 cycles
@@ -179,7 +185,45 @@ SR-6   A controller reset matches 400 commands of  moderate  The sweep never pau
        link was expected to limit it.
 =====  ==========================================  ========  ============================================  ============================  =======
 
-4. Checked and Found to Hold
+4. Later Findings
+=================
+
+The findings below came from reasoning about the decided design and from the
+testbench, after the review. They are open.
+
+=====  ==========================================  ========  ============================================  ============================  =======
+ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
+=====  ==========================================  ========  ============================================  ============================  =======
+LF-1   A channel-start event for an aborted        serious   None yet. Fence-done and service updates use  none yet                      open
+       command is accepted before the last                   side slots, which no link orders, so they
+       acknowledgment but waits in a queue. The              can pass it. A fix must hold the completion
+       fence-done update passes it, finds every              while an older update of the same tag waits
+       channel fenced and makes the completion,              anywhere before the lane.
+       and the channel is never fenced.
+LF-2   A transfer completion of an aborted         minor     None yet, for the same reason as LF-1. The    abort_id_and_races,           open
+       command, accepted before its last                     completion is dropped either way, so only     backpressure (the testbench
+       acknowledgment, reaches its tag after the             the counter is affected. The testbench        accepts the extra counts)
+       fence-done update has made the block's                accepts the extra counts.
+       completion and emptied the entry. It is
+       counted in ``DROPPED_LOOKUPS`` instead of
+       being dropped silently.
+=====  ==========================================  ========  ============================================  ============================  =======
+
+5. Open Coverage
+================
+
+The rows marked ``part`` or ``open`` lack the checks listed below.
+
+* Protocol models (DR-2 to DR-6, SR-1 to SR-4, SR-6): ``models/messages.m`` and
+  ``models/lane_pipeline.m`` model the decided rules, and their results are in
+  ``models/README.rst``. They model the contract of the units, not the RTL.
+* Four-state simulation of the resets (DR-7): not written yet.
+* Crossing check of the sign-off command (SR-5): not run yet.
+* Floorplan at 6,200 um2 (DR-9): not run. The floorplan at the synthesized area of
+  run r2 passed with the flow's macro check.
+* Shelf density and read-wire length (DR-10): no script yet.
+
+6. Checked and Found to Hold
 ============================
 
 The abort path of 6 cycles, the outline arithmetic, the pin totals of each link,
