@@ -149,7 +149,19 @@ $(RESULTS_DIR)/3_3_detail.def: $(RESULTS_DIR)/3_3_detail.odb
 # Floorplan and scan targets of the placed design. The second target runs the
 # same check on a small bad case and passes only if the check fails there.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef
-checks: check-floorplan check-floorplan-fails
+checks: check-floorplan check-floorplan-fails check-netlist check-netlist-fails
+
+# SLVT share and the withdrawn SRAM, in every netlist built so far. The second
+# target passes only if the check fails on a small bad netlist.
+CHECK_NETLIST = python3 scripts/check_netlist.py
+
+check-netlist: $(SYNTH_NETLIST)
+	$(CHECK_NETLIST) $(SYNTH_NETLIST) $(wildcard $(RESULTS_DIR)/6_final.v)
+
+check-netlist-fails:
+	@$(CHECK_NETLIST) tests/cases/netlist_bad/netlist.v; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check_netlist found the faults of the bad case"; \
+	else echo "check_netlist missed the faults of the bad case (exit $$status)"; false; fi
 
 check-floorplan: $(RESULTS_DIR)/3_3_detail.def
 	$(CHECK_FLOORPLAN) --def $(RESULTS_DIR)/3_3_detail.def --plan $(REPORTS_DIR)/floorplan.txt \
@@ -187,4 +199,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: FORCE ci model synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model check-netlist check-netlist-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean

@@ -37,8 +37,8 @@ typical-only view, so they are estimates.
 | Mutants caught | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), control passed | fn2 (open) |
 | Starting utilization | 52% of the free area | 52.0% | r2, floorplan |
 | Outline | 1.5:1, derived at 52% | core 291.2 x 194.1 um | r2, floorplan |
-| SLVT share | at most 32% of cells | 7.9% synthesized, 2.3% routed | r2 |
-| 256x256 instances | none in any netlist | none | r2 |
+| SLVT share | at most 32% of cells | 7.9% synthesized, 2.3% routed (`make check-netlist`) | r2 |
+| 256x256 instances | none in any netlist | none (`make check-netlist`) | r2 |
 | Cells | about 50,000 planned, 100,000 ceiling | 122,555 synthesized (open) | r2 |
 | Router violations, overflow | none | 0, 0 | r2 |
 | Static IR drop | at most 3% per rail | not run | |
