@@ -59,7 +59,8 @@
       "+test=backpressure",
       "+test=slow_sequencer",
       "+test=axi_regs",
-      "+test=host_stall"
+      "+test=host_stall",
+      "+test=mutant_probe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3063,6 +3063,217 @@ module luque_ars_tb;
       drain("host_stall");
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Run mutant_probe: neighbour rows, same-edge links, buffer positions
+    // ---------------------------------------------------------------------------
+
+    // An abort by tag in a quiet block, fenced within six edges (section 5.2)
+    task probe_quiet_abort(int tag, string what);
+      command_c   c;
+      longint     e_req;
+      int         index;
+      c = model.tag_cmd[tag];
+      send_wait(c.owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, tag, c.sqid, c.cid)), -1, e_req);
+      wait_fence(tag, e_req, index, 200);
+      if (fence_log_edge[index] - e_req > 6)
+        fail_at(fence_log_edge[index], $sformatf("%s: abort of tag %0d fenced %0d edges after the request in a quiet block, limit 6 (section 5.2)",
+                                                 what, tag, fence_log_edge[index] - e_req));
+      wait_done(c, 400);
+    endtask
+
+    // Two updates of one bank on one edge, or a given number of edges apart,
+    // then an abort by tag of probe_tag once the block is quiet
+    task probe_same_bank(int first_link, bit [127:0] first, int first_tag, int second_link, bit [127:0] second, int second_tag,
+                         int apart, int probe_tag, string what);
+      longint     start;
+      start = cycle + 3;
+      void'(send(first_link, first, first_tag, start));
+      void'(send(second_link, second, second_tag, start + apart));
+      tick(60);
+      probe_quiet_abort(probe_tag, what);
+      tick(20);
+    endtask
+
+    // Completions of one bank back to back, with an abort of the tag of
+    // completion number late sent on hp0_req_ just after that completion's
+    // transfer. Link order makes the abort too late (section 5.5).
+    task probe_cin_burst(int first_row, int count, int late);
+      int         tags [$];
+      int         ids  [$];
+      command_c   c;
+      int         n;
+      for (int k = 0; k < count; k++) begin
+        int         t;
+        t = 8 * (first_row + k) + 6;
+        tags.push_back(t);
+        void'(send(LK_FETCH, widen(fetch_word(t, 1'b0, 7, 16'h6000 + t, 0)), t));
+      end
+      wait_links_quiet();
+      tick(20);
+      foreach (tags[k]) begin
+        c = model.tag_cmd[tags[k]];
+        dw0_serial++;
+        ids.push_back(send(LK_CIN, cin_word(tags[k], c.sqid, c.cid, 0, {4'hB, dw0_serial[27:0]}), tags[k]));
+      end
+      n = 0;
+      while (!sent(ids[late])) begin
+        tick();
+        n++;
+        if (n > 1000) fail_at(cycle, "bench: back-to-back completions were not taken");
+      end
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, tags[late], 7, 16'h6000 + tags[late]))));
+      wait_links_quiet();
+      tick(60);
+    endtask
+
+    // Both hosts stalled while completions fill the buffer from index 0
+    task probe_stall_hosts();
+      sink_mode[SK_HP0] = 1;
+      sink_mode[SK_HP1] = 1;
+      watchdog_on       = 1'b0;
+    endtask
+
+    task probe_release_hosts();
+      sink_mode[SK_HP0] = 0;
+      sink_mode[SK_HP1] = 0;
+      watchdog_on       = 1'b1;
+    endtask
+
+    task probe_fetch_range(int lo, int hi, bit owner, bit [15:0] mask = 0);
+      for (int t = lo; t <= hi; t++) void'(send(LK_FETCH, widen(fetch_word(t, owner, 8 + owner, t, 0)), t));
+      if (mask != 0) for (int t = lo; t <= hi; t++) void'(send(LK_FLASH, widen(flash_word(t, mask, 1)), t));
+      wait_links_quiet();
+      tick(20);
+    endtask
+
+    task probe_settle_fences();
+      int         n;
+      n = 0;
+      while (ack_tag.size() > 0 || in_valid[LK_ACK] || model.outstanding_fences() > 0) begin
+        tick();
+        n++;
+        if (n > 4000) fail_at(cycle, "bench: fences were not acknowledged");
+      end
+      tick(60);
+    endtask
+
+    task test_mutant_probe();
+      command_c   c;
+      longint     e;
+      longint     start;
+
+      max_cycles    = 20000;
+      ack_delay_min = 2;
+      ack_delay_max = 8;
+      power_on();
+
+      // Neighbour rows of bank 2. Aborts on rows 181 and 190 must leave the
+      // command on row 180 of the same bank untouched.
+      fetch_cmd(1442, 1'b0, 3, 16'h0342, 0, 16'h0002);
+      fetch_cmd(1450, 1'b0, 3, 16'h0350, 0, 16'h0004);
+      fetch_cmd(1522, 1'b1, 4, 16'h0422, 0);
+      tick(40);
+      probe_quiet_abort(1450, "bank 2 row 181");
+      probe_quiet_abort(1522, "bank 2 row 190");
+      c = model.tag_cmd[1442];
+      complete_cmd(1442, e);
+      wait_done(c, 400);
+      tick(40);
+
+      // Updates of one bank from two links on one edge, or one edge apart.
+      // Both must be applied while the block stays quiet.
+      fetch_cmd(165, 1'b0, 5, 16'h1650, 0, 16'h0001);
+      fetch_cmd(181, 1'b1, 5, 16'h1810, 0, 16'h0010);
+      fetch_cmd(197, 1'b0, 5, 16'h1970, 0, 16'h0100);
+      fetch_cmd(205, 1'b0, 5, 16'h2050, 0);
+      for (int apart = 1; apart <= 4; apart++) fetch_cmd(301 + 8 * apart, 1'b1, 5, 16'h3000 + apart, 0);
+      tick(40);
+      probe_same_bank(LK_FETCH, widen(fetch_word(173, 1'b1, 6, 16'h1730, 0)), 173, LK_XFER, widen(xfer_word(165)), 165, 0, 173,
+                      "fetch and transfer event of bank 5 on one edge");
+      probe_same_bank(LK_FETCH, widen(fetch_word(189, 1'b1, 6, 16'h1890, 0)), 189, LK_XFER, widen(xfer_word(181)), 181, 1, 189,
+                      "transfer event of bank 5 one edge after a fetch");
+      probe_same_bank(LK_FLASH, widen(flash_word(197, 16'h0200, 1)), 197, LK_XFER, widen(xfer_word(165)), 165, 0, 197,
+                      "flash and transfer event of bank 5 on one edge");
+
+      // A request held for a cycle behind a fetch of its bank, while a
+      // transfer event of that bank arrives after it
+      for (int port = 0; port < 2; port++) begin
+        int         t;
+        t     = port == 0 ? 213 : 221;
+        start = cycle + 3;
+        void'(send(LK_FETCH, widen(fetch_word(t, port[0], 6, 16'h2000 + t, 0)), t, start));
+        void'(send(port == 0 ? LK_HP0 : LK_HP1, widen(request_word(OP_ABORT_TAG, 205, 5, 16'h0BAD)), -1, start));
+        void'(send(LK_XFER, widen(xfer_word(165)), 165, start + 1));
+        tick(60);
+        probe_quiet_abort(t, $sformatf("fetch and request of port %0d on one edge, then a transfer event, all of bank 5", port));
+        tick(20);
+      end
+
+      // The same with the held request on port 1 and a younger one on port 0
+      fetch_cmd(210, 1'b0, 5, 16'h2100, 0);
+      tick(20);
+      start = cycle + 3;
+      void'(send(LK_FETCH, widen(fetch_word(218, 1'b0, 6, 16'h2180, 0)), 218, start));
+      void'(send(LK_HP1, widen(request_word(OP_ABORT_TAG, 210, 5, 16'h0BAD)), -1, start));
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, 210, 5, 16'h0BAD)), -1, start + 1));
+      tick(60);
+      probe_quiet_abort(218, "fetch and request of port 1 on one edge, then a request of port 0, all of bank 2");
+      tick(20);
+
+      // a completion and a transfer event of bank 5, one to four edges apart
+      for (int apart = 1; apart <= 4; apart++) begin
+        int         t;
+        t = 237 + 8 * apart;
+        fetch_cmd(t, 1'b0, 5, 16'h2000 + t, 0, 16'h0001);
+        tick(20);
+        c = model.tag_cmd[t];
+        probe_same_bank(LK_CIN, cin_word(t, c.sqid, c.cid, 0, 32'hCAFE_0000 + t), t, LK_XFER, widen(xfer_word(165)), 165, apart, 301 + 8 * apart,
+                        $sformatf("completion and transfer event of bank 5 %0d edges apart", apart));
+      end
+      for (int t = 165; t <= 349; t += 8) if (model.tag_cmd[t] != null) complete_cmd(t, e);
+      tick(100);
+
+      // completions of one bank queued behind each other on cin_
+      for (int late = 4; late < 12; late++) probe_cin_burst(151 + 12 * (late - 4), 14, late);
+      tick(100);
+
+      // Made completions of port 0 behind 185 completions of port 1, with
+      // both hosts stalled, so that they take buffer indices near 183
+      probe_fetch_range(256, 440, 1'b1);
+      probe_fetch_range(450, 459, 1'b0, 16'h0008);
+      probe_stall_hosts();
+      for (int t = 256; t <= 440; t++) try_complete(t);
+      wait_links_quiet();
+      tick(60);
+      for (int t = 450; t <= 459; t++) begin
+        c = model.tag_cmd[t];
+        void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, t, c.sqid, c.cid))));
+      end
+      wait_links_quiet();
+      probe_settle_fences();
+      probe_release_hosts();
+      tick(600);
+
+      // A controller reset of port 0 while 150 of its completions wait in
+      // the buffer behind completions of port 1, whose host is stalled until
+      // the reset's sweep has ended. None of port 0's may post after it.
+      probe_fetch_range(612, 619, 1'b1);
+      probe_fetch_range(460, 609, 1'b0);
+      probe_stall_hosts();
+      for (int t = 612; t <= 619; t++) try_complete(t);
+      for (int t = 460; t <= 609; t++) try_complete(t);
+      wait_links_quiet();
+      tick(100);
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e);
+      wait_sweep_window(4000);
+      poll_on = 1'b0;
+      tick(100);
+      probe_release_hosts();
+      tick(400);
+      drain("mutant_probe");
+    endtask
+
   endclass
 
   bench_tests tests;
@@ -3090,6 +3301,7 @@ module luque_ars_tb;
       "slow_sequencer":     tests.test_slow_sequencer();
       "axi_regs":           tests.test_axi_regs();
       "host_stall":         tests.test_host_stall();
+      "mutant_probe":       tests.test_mutant_probe();
       default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
     endcase
     tests.pass();
