@@ -31,7 +31,18 @@ fn1     lock, design, bench                        bench failed on ``cfg_reset``
 fn2     lock, design, bench, coverage, mutants     lock, design, bench (11 of 11), coverage
                                                    pass; mutants 23 of 30 (76.7%, bar 85%),
                                                    control mutants pass
+mp1     mutants, with the ``mutant_probe`` run     28 of 30 (93.3%), control 19 of 20 (95%)
 ======  =========================================  =============================================
+
+Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
+fn2. It aborts tags beside a live row of one bank, fills the buffer so that made
+completions land in busy entries, orders requests of both ports in one bank, and
+sends a controller reset while port 0's completions wait behind a stalled port 1.
+Three survivors remain. Two (the ingress's look-ahead at its fourth entry, and the
+fence table's merge of a second request for a tag still in the table) change no
+order or value that the ports show, and no lane sends such a second request. The
+third (the buffer port's arbitration between a write and a read) only delays a
+made completion by a few cycles, which the interface does not bound.
 
 2. Records
 ==========

@@ -15,8 +15,8 @@ flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 in the north-east corner.*
 
 **Status: not signed off.** The design is routed (run r2) but no whole sign-off
-run has been made yet. The function checks pass except the mutant bar, and every
-known miss is listed in `signoff/pending`.
+run has been made yet. The function checks pass (lock, design, bench, coverage
+and mutants), and every known miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,9 +32,9 @@ typical-only view, so they are estimates.
 | Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 | fn2, workload |
 | Event rate during a sweep (`event_rate`) | at least 1.0 per cycle | 1.065 | fn2, workload |
 | Abort by tag to fence (`abort_cycles`) | at most 6 cycles | 5 | fn2, quiet_abort |
-| Testbench on the RTL | every run passes | 11 of 11 | fn2 |
+| Testbench on the RTL | every run passes | 12 of 12 | fn2, mp1 |
 | Coverage of lines and branches | 90% | passed | fn2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), control passed | fn2 (open) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 95% (19 of 20) | mp1 |
 | Starting utilization | 52% of the free area | 52.0% | r2, floorplan |
 | Outline | 1.5:1, derived at 52% | core 291.2 x 194.1 um | r2, floorplan |
 | SLVT share | at most 32% of cells | 7.9% synthesized, 2.3% routed (`make check-netlist`) | r2 |
