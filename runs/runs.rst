@@ -40,7 +40,8 @@ completions land in busy entries, orders requests of both ports in one bank, and
 sends a controller reset while port 0's completions wait behind a stalled port 1.
 Three survivors remain. Two (the ingress's look-ahead at its fourth entry, and the
 fence table's merge of a second request for a tag still in the table) change no
-order or value that the ports show, and no lane sends such a second request. The
+order or value that the ports show, and no second request for a tag still in the
+table was seen in the six heaviest runs. The
 third (the buffer port's arbitration between a write and a read) only delays a
 made completion by a few cycles, which the interface does not bound.
 
