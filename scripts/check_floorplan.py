@@ -182,8 +182,14 @@ def read_def(path):
 # =============================================================================
 # Geometry
 # =============================================================================
+# Boxes that only touch do not overlap. Coordinates are in microns from a
+# 1 nm grid, so sums of them carry rounding below a tenth of a nanometre.
+EPSILON = 1e-4
+
+
 def overlaps(first, second):
-    return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
+    return (first[0] < second[2] - EPSILON and first[2] > second[0] + EPSILON
+            and first[1] < second[3] - EPSILON and first[3] > second[1] + EPSILON)
 
 
 def component_box(component, masters):
