@@ -1,0 +1,156 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : clock tree, timing repair and legal placement
+# -----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/design.tcl
+load_stage 3_3_detail
+foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
+define_scene slow -liberty $::env(SLOW_LIBERTY_FILES)
+define_scene fast -liberty $::env(FAST_LIBERTY_FILES)
+set block [ord::get_db_block]
+
+# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and above,
+# so it is estimated with M5's values, here and after each reading of the SDC.
+set_wire_rc -clock -layer M5
+
+# =============================================================================
+# SRAM clock pins off the tree
+# =============================================================================
+# The tree builder would give the SRAMs a macro tree of their own, clocked well
+# ahead of the registers. Their pins come back on the register tree below.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+}
+
+# =============================================================================
+# Tree
+# =============================================================================
+set tree_cells [lmap size {4 6f 8 12f 16f} { string cat BUFx $size _ASAP7_75t_SL }]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_cells
+
+# =============================================================================
+# SRAM clock pins on the register tree
+# =============================================================================
+# Each SRAM's clock pin takes 25 fF, as much as a whole leaf of registers, so
+# it gets a leaf buffer of its own. That buffer hangs on the parent of the
+# nearest register leaf outside the divided branch, so the SRAM is clocked at
+# the registers' depth and time.
+set divided {}
+set front [list [[[$block findInst u_clock_reset.u_cfg_gate.u_cell] findITerm GCLK] getNet]]
+while {[llength $front]} {
+    set net   [lindex $front 0]
+    set front [lrange $front 1 end]
+    dict set divided [$net getName] 1
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal]} continue
+        set master [[$sink getInst] getMaster]
+        if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} continue
+        foreach output [[$sink getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend front [$output getNet] }
+        }
+    }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set net [$clock_pin getNet]
+    if {[dict exists $divided [$net getName]]} continue
+    lassign [$clock_pin getAvgXY] found x y
+    lappend leaves $x $y $net
+}
+
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set leaf ""
+    foreach {leaf_x leaf_y net} $leaves {
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$leaf eq "" || $distance < $leaf_distance} {
+            set leaf          $net
+            set leaf_distance $distance
+        }
+    }
+    set driver [[$leaf getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    $pin connect $parent
+    set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] \
+        -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name clkbuf_sram -net_name clknet_sram]
+    puts "[$inst getName]: clock buffer [get_full_name $buffer] on [$parent getName], beside leaf [$leaf getName]"
+}
+
+# =============================================================================
+# Constraints after the tree
+# =============================================================================
+# The port budgets now count from the registers' mean clock arrival, which is
+# measured on the estimated wires. Reading the SDC resets the clock wire, so
+# the estimate is made again.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# =============================================================================
+# Reports
+# =============================================================================
+proc report_corners {channel label} {
+    foreach {side scene} {max slow min fast} {
+        puts $channel [format "%-13s %s at %-4s WNS %8.1f ps  TNS %10.1f ps" $label \
+            [expr {$side eq "max" ? "setup" : "hold "}] $scene \
+            [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
+    }
+}
+
+# Mean arrival at the registers, against which the ports are timed, and the
+# earliest and latest arrival at any clock pin
+proc report_arrivals {file} {
+    set channel [open $file w]
+    foreach scene {slow fast} {
+        puts $channel [format "clk_core at %-4s mean arrival %6.1f ps" $scene [mean_clock_arrival clk_core $scene]]
+    }
+    close $channel
+    foreach scene {slow fast} {
+        report_clock_latency -scenes $scene -digits 1 >> $file
+    }
+    report_clock_skew -digits 1 >> $file
+}
+
+set timing  $reports/4_1_cts_timing.txt
+set channel [open $timing w]
+report_corners $channel "before repair"
+
+# =============================================================================
+# Repair
+# =============================================================================
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+
+# =============================================================================
+# Legal placement
+# =============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# =============================================================================
+# Final reports
+# =============================================================================
+estimate_parasitics -placement
+report_corners $channel "after repair"
+close $channel
+report_checks -path_delay max -scenes slow -group_path_count 10 -format summary >> $timing
+report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $timing
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1  >> $timing
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1  >> $timing
+report_arrivals $reports/4_1_cts_clock.txt
+report_design_area                                                               > $reports/4_1_cts_area.txt
+
+save_stage 4_1_cts

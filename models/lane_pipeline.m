@@ -1,0 +1,889 @@
+-- ---------------------------------------------------------------------------
+-- lane_pipeline.m : one bank lane of Luque-ARS, cycle by cycle
+-- ---------------------------------------------------------------------------
+
+-- ===========================================================================
+-- Sizes
+-- ===========================================================================
+const
+  ROW_COUNT      : 2;     -- two tags of one bank, one per row
+  CHANNEL_COUNT  : 2;
+  QUEUE_DEPTH    : 2;
+
+-- ===========================================================================
+-- Stimulus budget
+-- ===========================================================================
+  FETCH_BUDGET   : 2;
+  FLASH_BUDGET   : 2;
+  LOOKUP_BUDGET  : 1;
+  ABORT_BUDGET   : 1;
+  SWEEP_BUDGET   : 1;
+
+-- ===========================================================================
+-- Design options
+-- ===========================================================================
+--   HIT_RULE 1  a merge in the compare cycle treats the lane's own hit as A
+--   HIT_RULE 2  sw_hit_new only leaves out the lane's own aborts of that cycle
+--   HIT_RULE 3  no new hit for a tag that merges or is written in the compare
+--               cycle, whose next write is then aborted by the key check
+  HIT_RULE       : 1;
+
+--   false  the key check skips a write whose cycle also merges an update
+--   true   the key check looks at every write, as the written state stands
+  CHECK_MERGED   : false;
+
+-- ===========================================================================
+-- Deliberate faults for the self-test (0: none)
+-- ===========================================================================
+--   1  an update merged in the write cycle does not mark the state dirty
+--   2  the sweep compares the SRAM word even when the tag is in flight
+--   3  the data cycle does not forward the lane's registered hit into A
+--   4  a read takes the lane slot ahead of the write of the in-flight state
+  FAULT          : 0;
+
+  TAG_LIMIT      : ROW_COUNT - 1;
+
+-- ===========================================================================
+-- Types
+-- ===========================================================================
+type
+  tag_t     : 0..TAG_LIMIT;
+  ptr_t     : 0..ROW_COUNT;
+  chan_t    : 0..CHANNEL_COUNT-1;
+  port_t    : 0..1;
+  mask_t    : array [chan_t] of boolean;
+  inst_t    : 0..FETCH_BUDGET;
+
+  kind_t    : enum { UPD_FETCH, UPD_CH_START, UPD_CH_DONE, UPD_LOOKUP, UPD_ABORT,
+                     UPD_FENCE_DONE, UPD_SERVICE };
+
+  update_t : record
+    kind   : kind_t;
+    tag    : tag_t;
+    owner  : port_t;
+    chan   : chan_t;
+    mask   : mask_t;       -- fenced channels of a fence done
+    tail   : boolean;      -- pushed before the sweep's last row read
+    age    : 0..3;         -- cycles since an abort entered a quiet lane
+    timed  : boolean;
+  end;
+
+  entry_t : record
+    valid  : boolean;
+    owner  : port_t;
+    mask   : mask_t;
+    fenced : mask_t;
+  end;
+
+  fly_state_t : enum { FLY_NONE, FLY_READ, FLY_HOLD };
+
+  fly_t : record
+    state  : fly_state_t;
+    tag    : tag_t;
+    upd    : update_t;     -- update whose read is outstanding
+    entry  : entry_t;
+    a      : boolean;
+    d      : boolean;
+    dirty  : boolean;
+  end;
+
+  fence_req_t : record
+    full   : boolean;
+    tag    : tag_t;
+    mask   : mask_t;
+    prior  : mask_t;
+  end;
+
+  answer_t : record
+    full   : boolean;
+    post   : boolean;
+    tag    : tag_t;
+  end;
+
+  made_t : record
+    full   : boolean;
+    tag    : tag_t;
+  end;
+
+  -- registered set and clear outputs of the lane, applied at the next edge
+  vector_op_t : record
+    set_a  : array [tag_t] of boolean;
+    set_d  : array [tag_t] of boolean;
+    clr    : array [tag_t] of boolean;
+    sv_set : array [tag_t] of boolean;
+    sv_clr : array [tag_t] of boolean;
+  end;
+
+  hit_t : record
+    valid  : boolean;
+    new    : boolean;
+    tag    : tag_t;
+    mask   : mask_t;
+    inst   : inst_t;
+  end;
+
+  compare_t : record
+    valid  : boolean;
+    tag    : tag_t;
+    word   : entry_t;
+  end;
+
+  phase_t : enum { SW_IDLE, SW_RUN, SW_TAIL };
+
+  sweep_t : record
+    phase  : phase_t;
+    reset  : boolean;      -- controller reset: D is set with A
+    owner  : port_t;
+    ptr    : ptr_t;        -- rows whose sweep read has been issued
+  end;
+
+  outstanding_t : record
+    busy   : boolean;
+    fenced : mask_t;
+  end;
+
+-- ===========================================================================
+-- State
+-- ===========================================================================
+var
+  even       : boolean;
+  sram       : array [tag_t] of entry_t;
+  av_a       : array [tag_t] of boolean;
+  av_d       : array [tag_t] of boolean;
+  service    : array [tag_t] of boolean;
+
+  queue      : array [0..QUEUE_DEPTH-1] of update_t;
+  queue_n    : 0..QUEUE_DEPTH;
+  done_slot  : update_t;
+  done_full  : boolean;
+  serv_slot  : update_t;
+  serv_full  : boolean;
+
+  fly        : fly_t;
+  fence      : fence_req_t;
+  answer     : answer_t;
+  made       : made_t;
+  op         : vector_op_t;
+  hit        : hit_t;
+  compare    : compare_t;
+
+  sweep      : sweep_t;
+  outstanding: array [tag_t] of outstanding_t;
+
+  -- reference model
+  logical    : array [tag_t] of entry_t;
+  aborted    : array [tag_t] of boolean;
+  inst       : array [tag_t] of inst_t;
+  rest       : boolean;
+
+  used_fetch : 0..FETCH_BUDGET;
+  used_flash : 0..FLASH_BUDGET;
+  used_look  : 0..LOOKUP_BUDGET;
+  used_abort : 0..ABORT_BUDGET;
+  used_sweep : 0..SWEEP_BUDGET;
+
+-- ===========================================================================
+-- Channel masks
+-- ===========================================================================
+function mask_none(): mask_t;
+var m: mask_t;
+begin
+  for c: chan_t do m[c] := false; endfor;
+  return m;
+end;
+
+function mask_empty(m: mask_t): boolean;
+begin
+  for c: chan_t do
+    if m[c] then return false; endif;
+  endfor;
+  return true;
+end;
+
+function mask_or(a: mask_t; b: mask_t): mask_t;
+var m: mask_t;
+begin
+  for c: chan_t do m[c] := a[c] | b[c]; endfor;
+  return m;
+end;
+
+function mask_andnot(a: mask_t; b: mask_t): mask_t;
+var m: mask_t;
+begin
+  for c: chan_t do m[c] := a[c] & !b[c]; endfor;
+  return m;
+end;
+
+function mask_fence(m: mask_t): mask_t;
+var all: mask_t;
+begin
+  if mask_empty(m) then
+    for c: chan_t do all[c] := true; endfor;
+    return all;
+  endif;
+  return m;
+end;
+
+function same_entry(x: entry_t; y: entry_t): boolean;
+begin
+  if x.valid != y.valid then return false; endif;
+  if !x.valid then return true; endif;
+  return x.owner = y.owner & x.mask = y.mask & x.fenced = y.fenced;
+end;
+
+function invalid_entry(): entry_t;
+var e: entry_t;
+begin
+  undefine e;
+  e.valid := false;
+  return e;
+end;
+
+-- ===========================================================================
+-- Start state
+-- ===========================================================================
+startstate "initialized lane"
+begin
+  even := false;
+  for t: tag_t do
+    sram[t] := invalid_entry();
+    logical[t] := invalid_entry();
+    av_a[t] := false;
+    av_d[t] := false;
+    service[t] := false;
+    aborted[t] := false;
+    inst[t] := 0;
+    undefine outstanding[t];
+    outstanding[t].busy := false;
+    op.set_a[t] := false;
+    op.set_d[t] := false;
+    op.clr[t] := false;
+    op.sv_set[t] := false;
+    op.sv_clr[t] := false;
+  endfor;
+  undefine queue;
+  queue_n := 0;
+  undefine done_slot;
+  done_full := false;
+  undefine serv_slot;
+  serv_full := false;
+  undefine fly;
+  fly.state := FLY_NONE;
+  undefine fence;
+  fence.full := false;
+  undefine answer;
+  answer.full := false;
+  undefine made;
+  made.full := false;
+  undefine hit;
+  hit.valid := false;
+  undefine compare;
+  compare.valid := false;
+  undefine sweep;
+  sweep.phase := SW_IDLE;
+  rest := false;
+  used_fetch := 0;
+  used_flash := 0;
+  used_look := 0;
+  used_abort := 0;
+  used_sweep := 0;
+end;
+
+-- ===========================================================================
+-- Reference checks
+-- ===========================================================================
+procedure note_abort(t: tag_t);
+begin
+  assert logical[t].valid "abort of an empty tag";
+  assert !aborted[t] "command aborted twice";
+  aborted[t] := true;
+end;
+
+function key_match(e: entry_t): boolean;
+begin
+  return e.valid & e.owner = sweep.owner;
+end;
+
+function row_passed(t: tag_t): boolean;
+begin
+  return sweep.phase = SW_TAIL | t < sweep.ptr;
+end;
+
+-- ===========================================================================
+-- Merge
+-- ===========================================================================
+-- merges u into (e, a, d) and registers the side effects for the next edge
+procedure merge(var e: entry_t; var a: boolean; var d: boolean; u: update_t);
+var t: tag_t;
+var extra: mask_t;
+begin
+  t := u.tag;
+  assert same_entry(e, logical[t]) "merge starts from a stale state";
+
+  switch u.kind
+  case UPD_FETCH:
+    if !e.valid then
+      e.valid := true;
+      e.owner := u.owner;
+      e.mask := mask_none();
+      e.fenced := mask_none();
+      a := false;
+      d := false;
+      op.clr[t] := true;
+      op.sv_clr[t] := true;
+      aborted[t] := false;
+      inst[t] := inst[t] + 1;
+    endif;
+  case UPD_CH_START:
+    if e.valid then e.mask[u.chan] := true; endif;
+  case UPD_CH_DONE:
+    if e.valid then e.mask[u.chan] := false; endif;
+  case UPD_LOOKUP:
+    answer.full := true;
+    answer.tag := t;
+    answer.post := e.valid & !a;
+    if e.valid & !a then
+      assert !aborted[t] "transfer completion posted for an aborted command";
+      e := invalid_entry();
+    endif;
+  case UPD_ABORT:
+    cover "abort by tag finds the command already aborted" e.valid & e.owner = u.owner & a;
+    if e.valid & e.owner = u.owner & !a then
+      a := true;
+      op.set_a[t] := true;
+      note_abort(t);
+      fence.full := true;
+      fence.tag := t;
+      fence.mask := mask_fence(e.mask);
+      fence.prior := mask_none();
+    endif;
+  case UPD_FENCE_DONE:
+    cover "fence done merged" e.valid;
+    if e.valid then
+      assert a "fence done for a tag that is not aborted";
+      e.fenced := mask_or(e.fenced, u.mask);
+      op.sv_set[t] := true;
+    endif;
+  case UPD_SERVICE:
+    if e.valid & a then
+      extra := mask_andnot(e.mask, e.fenced);
+      if mask_empty(e.fenced) then
+        fence.full := true;
+        fence.tag := t;
+        fence.mask := mask_fence(e.mask);
+        fence.prior := mask_none();
+      elsif !mask_empty(extra) then
+        fence.full := true;
+        fence.tag := t;
+        fence.mask := extra;
+        fence.prior := e.fenced;
+      else
+        assert !outstanding[t].busy "completion made while a fence is outstanding";
+        cover "service finishes an aborted command" true;
+        if !d then
+          made.full := true;
+          made.tag := t;
+        endif;
+        e := invalid_entry();
+      endif;
+    else
+      error "service for a tag that is not aborted";
+    endif;
+  endswitch;
+
+  logical[t] := e;
+end;
+
+-- ===========================================================================
+-- Candidates
+-- ===========================================================================
+function can_start(u: update_t): boolean;
+begin
+  switch u.kind
+  case UPD_ABORT:   return !fence.full;
+  case UPD_LOOKUP:  return !answer.full;
+  case UPD_SERVICE: return !fence.full & !made.full;
+  else              return true;
+  endswitch;
+end;
+
+-- ===========================================================================
+-- Quiescence
+-- ===========================================================================
+function quiet(): boolean;
+begin
+  if queue_n != 0 | done_full | serv_full | fence.full | answer.full | made.full then
+    return false;
+  endif;
+  if fly.state = FLY_READ then return false; endif;
+  if fly.state = FLY_HOLD then
+    if fly.dirty then return false; endif;
+  endif;
+  if sweep.phase != SW_IDLE | hit.valid | compare.valid then return false; endif;
+  for t: tag_t do
+    if service[t] | outstanding[t].busy then return false; endif;
+    if op.set_a[t] | op.set_d[t] | op.clr[t] | op.sv_set[t] | op.sv_clr[t] then return false; endif;
+  endfor;
+  return true;
+end;
+
+-- ===========================================================================
+-- One clock cycle
+-- ===========================================================================
+-- push       update offered to the queue (0: none)
+-- stall      the fence unit and the orderer take nothing this cycle
+-- done_tag   the fence unit reports the fence of this tag done (ROW_COUNT: none)
+-- start      a sweep request for port 0 (0: none, 1: abort by ID, 2: reset)
+procedure cycle(push: update_t; pushing: boolean; stall: boolean; done_tag: ptr_t; start: 0..2);
+var
+  sweep_slot  : boolean;
+  write_now   : boolean;
+  data_cycle  : boolean;
+  cand        : 0..3;     -- 0 none, 1 fence done, 2 service, 3 queue head
+  act_merge   : boolean;
+  act_read    : boolean;
+  u           : update_t;
+  t           : tag_t;
+  e           : entry_t;
+  a           : boolean;
+  d           : boolean;
+  merged_tag  : ptr_t;
+  abort_now   : ptr_t;
+  old_fly     : fly_t;
+  old_hit     : hit_t;
+  old_compare : compare_t;
+  old_av_a    : array [tag_t] of boolean;
+  old_op      : vector_op_t;
+  view        : entry_t;
+  view_a      : boolean;
+  hit_now     : boolean;
+  hit_tag     : tag_t;
+  hit_new     : boolean;
+  was_aborted : boolean;
+  engine_set  : array [tag_t] of boolean;
+  engine_d    : array [tag_t] of boolean;
+  engine_sv   : array [tag_t] of boolean;
+  offer       : ptr_t;
+  enter_tail  : boolean;
+begin
+  enter_tail := false;
+  old_fly := fly;
+  old_hit := hit;
+  old_compare := compare;
+  old_av_a := av_a;
+  old_op := op;
+  for x: tag_t do
+    op.set_a[x] := false;
+    op.set_d[x] := false;
+    op.clr[x] := false;
+    op.sv_set[x] := false;
+    op.sv_clr[x] := false;
+    engine_set[x] := false;
+    engine_d[x] := false;
+    engine_sv[x] := false;
+  endfor;
+  merged_tag := ROW_COUNT;
+  abort_now := ROW_COUNT;
+
+  -- slot of this cycle
+  sweep_slot := sweep.phase = SW_RUN & even & sweep.ptr < ROW_COUNT;
+  data_cycle := old_fly.state = FLY_READ;
+  write_now := !sweep_slot & old_fly.state = FLY_HOLD & old_fly.dirty;
+
+  -- candidate
+  cand := 0;
+  act_merge := false;
+  act_read := false;
+  if !data_cycle then
+    for k: 1..3 do
+      if cand = 0 then
+        undefine u;
+        if k = 1 & done_full then u := done_slot; endif;
+        if k = 2 & serv_full then u := serv_slot; endif;
+        if k = 3 & queue_n > 0 then u := queue[0]; endif;
+        if !isundefined(u.kind) then
+          if can_start(u) then
+            if old_fly.state = FLY_HOLD & old_fly.tag = u.tag then
+              cand := k;
+              act_merge := true;
+            elsif !sweep_slot & (FAULT = 4 | !write_now)
+                  & (old_fly.state = FLY_NONE | !old_fly.dirty | FAULT = 4) then
+              cand := k;
+              act_read := true;
+            endif;
+          endif;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if act_read then write_now := false; endif;
+  if cand = 1 then u := done_slot; undefine done_slot; done_full := false; endif;
+  if cand = 2 then u := serv_slot; undefine serv_slot; serv_full := false; endif;
+  if cand = 3 then
+    u := queue[0];
+    for i: 0..QUEUE_DEPTH-1 do
+      if i + 1 < queue_n then queue[i] := queue[i+1]; endif;
+    endfor;
+    queue_n := queue_n - 1;
+    undefine queue[queue_n];
+  endif;
+
+  -- merge of this cycle
+  if data_cycle then
+    t := old_fly.tag;
+    u := old_fly.upd;
+    e := sram[t];
+    a := av_a[t];
+    d := av_d[t];
+    if FAULT != 3 & old_hit.valid & old_hit.new & old_hit.tag = t then
+      cover "data cycle takes A from the registered hit" true;
+      a := true;
+      d := d | sweep.reset;
+    endif;
+    was_aborted := a;
+    merge(e, a, d, u);
+    fly.state := FLY_HOLD;
+    fly.entry := e;
+    fly.a := a;
+    fly.d := d;
+    fly.dirty := true;
+    undefine fly.upd;
+    merged_tag := t;
+    if a & !was_aborted then abort_now := t; endif;
+    if u.timed then
+      assert u.age <= 1 "abort path longer than the limit";
+      cover "abort in a quiet lane reaches its fence slot" true;
+    endif;
+  elsif act_merge then
+    cover "update merged in the write cycle" write_now;
+    cover "update merged into the in-flight state in a sweep slot" sweep_slot;
+    cover "update merged in the compare cycle of its tag" old_compare.valid & old_compare.tag = old_fly.tag;
+    t := old_fly.tag;
+    e := old_fly.entry;
+    a := old_fly.a;
+    d := old_fly.d;
+    -- own hit of this cycle, seen by the merge
+    if HIT_RULE = 1 & old_compare.valid & old_compare.tag = t then
+      if key_match(old_fly.entry) & !old_fly.a then
+        a := true;
+        d := d | sweep.reset;
+      endif;
+    endif;
+    was_aborted := a;
+    merge(e, a, d, u);
+    fly.entry := e;
+    fly.a := a;
+    fly.d := d;
+    if !write_now | FAULT != 1 then fly.dirty := true; endif;
+    merged_tag := t;
+    if a & !was_aborted then abort_now := t; endif;
+    if u.timed then assert u.age <= 1 "abort path longer than the limit"; endif;
+  elsif act_read then
+    cover "read issued in the compare cycle of its tag" old_compare.valid & old_compare.tag = u.tag;
+    fly.state := FLY_READ;
+    fly.tag := u.tag;
+    fly.upd := u;
+    undefine fly.entry;
+    fly.a := false;
+    fly.d := false;
+    fly.dirty := false;
+  endif;
+
+  -- write slot, with the key check on the written state
+  if write_now then
+    t := old_fly.tag;
+    sram[t] := old_fly.entry;
+    if !act_merge | FAULT = 1 then fly.dirty := false; endif;
+    -- a write whose cycle also merges is repeated, so only the repeat is checked
+    if sweep.phase != SW_IDLE & row_passed(t) & key_match(old_fly.entry)
+       & (!act_merge | CHECK_MERGED) then
+      a := fly.a;
+      if HIT_RULE = 1 & old_compare.valid & old_compare.tag = t then
+        if !old_fly.a then a := true; endif;
+      endif;
+      if !a then
+        cover "key check aborts a command written behind the sweep" true;
+        fly.a := true;
+        fly.d := sweep.reset;
+        op.set_a[t] := true;
+        op.set_d[t] := sweep.reset;
+        op.sv_set[t] := true;
+        note_abort(t);
+        abort_now := t;
+      elsif sweep.reset & !fly.d then
+        fly.d := true;
+        op.set_d[t] := true;
+      endif;
+    endif;
+  endif;
+
+  -- comparison in the cycle after a sweep read
+  if old_compare.valid then
+    hit_tag := old_compare.tag;
+    if old_fly.state = FLY_HOLD & old_fly.tag = hit_tag & FAULT != 2 then
+      cover "sweep compares the in-flight copy" old_fly.dirty;
+      view := old_fly.entry;
+      view_a := old_fly.a;
+    else
+      view := old_compare.word;
+      view_a := old_av_a[hit_tag] | old_op.set_a[hit_tag];
+    endif;
+    assert same_entry(view, logical[hit_tag]) | merged_tag = hit_tag "sweep compares a stale state";
+    hit_now := key_match(view);
+    hit_new := hit_now & !view_a;
+    if HIT_RULE = 2 & abort_now = hit_tag then hit_new := false; endif;
+    if HIT_RULE = 3 & (merged_tag = hit_tag | (write_now & old_fly.tag = hit_tag)) then
+      hit_new := false;
+    endif;
+    undefine hit;
+    hit.valid := hit_now;
+    if hit_now then
+      hit.new := hit_new;
+      hit.tag := hit_tag;
+      hit.mask := mask_fence(view.mask);
+      hit.inst := inst[hit_tag];
+    endif;
+
+    -- the lane's own hit aborts its in-flight copy at once
+    if hit_new & fly.state = FLY_HOLD & fly.tag = hit_tag then
+      fly.a := true;
+      fly.d := fly.d | sweep.reset;
+    endif;
+  else
+    undefine hit;
+    hit.valid := false;
+  endif;
+
+  -- sweep engine acts on the hit registered at the last edge
+  if old_hit.valid then
+    t := old_hit.tag;
+    if old_hit.new & !old_av_a[t] then
+      assert inst[t] = old_hit.inst & logical[t].valid "sweep aborts a command that has completed";
+      note_abort(t);
+      engine_set[t] := true;
+      engine_d[t] := sweep.reset;
+      assert !outstanding[t].busy "second fence for one abort";
+      outstanding[t].busy := true;
+      outstanding[t].fenced := old_hit.mask;
+    elsif sweep.reset then
+      engine_d[t] := true;
+    endif;
+  endif;
+
+  -- sweep engine: rows, tail and end
+  undefine compare;
+  compare.valid := false;
+  if sweep.phase = SW_RUN then
+    if sweep_slot then
+      compare.valid := true;
+      compare.tag := sweep.ptr;
+      compare.word := sram[sweep.ptr];
+      sweep.ptr := sweep.ptr + 1;
+    elsif sweep.ptr = ROW_COUNT & !old_compare.valid & !old_hit.valid then
+      sweep.phase := SW_TAIL;
+      enter_tail := true;
+    endif;
+  elsif sweep.phase = SW_TAIL then
+    if forall i: 0..QUEUE_DEPTH-1 do i >= queue_n | !queue[i].tail endforall
+       & fly.state != FLY_READ & !(fly.state = FLY_HOLD & fly.dirty) then
+      for x: tag_t do
+        assert !(logical[x].valid & logical[x].owner = sweep.owner) | aborted[x]
+          "sweep ends with a matching command not aborted";
+      endfor;
+      undefine sweep;
+      sweep.phase := SW_IDLE;
+    endif;
+  endif;
+
+  -- service scanner offers a set bit whose clear is not on its way
+  offer := ROW_COUNT;
+  if !serv_full & cand != 2 then
+    for x: tag_t do
+      if offer = ROW_COUNT & service[x] & !old_op.sv_clr[x] & !op.sv_clr[x] then offer := x; endif;
+    endfor;
+  endif;
+  if offer < ROW_COUNT & !serv_full then
+    undefine serv_slot;
+    serv_slot.kind := UPD_SERVICE;
+    serv_slot.tag := offer;
+    serv_slot.tail := false;
+    serv_slot.timed := false;
+    serv_full := true;
+    op.sv_clr[offer] := true;
+  endif;
+
+  -- abort vector and service bits take the registered outputs
+  for x: tag_t do
+    if old_op.clr[x] then
+      av_a[x] := false;
+      av_d[x] := false;
+    endif;
+    if old_op.set_a[x] | engine_set[x] then av_a[x] := true; endif;
+    if old_op.set_d[x] | engine_d[x] then av_d[x] := true; endif;
+    if old_op.sv_clr[x] then service[x] := false; endif;
+    if old_op.sv_set[x] | engine_sv[x] then service[x] := true; endif;
+  endfor;
+
+  -- fence unit and orderer
+  if !stall then
+    if fence.full then
+      t := fence.tag;
+      if outstanding[t].busy then
+        outstanding[t].fenced := mask_or(outstanding[t].fenced, mask_or(fence.mask, fence.prior));
+      else
+        outstanding[t].busy := true;
+        outstanding[t].fenced := mask_or(fence.mask, fence.prior);
+      endif;
+      undefine fence;
+      fence.full := false;
+    endif;
+    undefine answer;
+    answer.full := false;
+    undefine made;
+    made.full := false;
+  endif;
+  if done_tag < ROW_COUNT & !done_full & cand != 1 then
+    t := done_tag;
+    undefine done_slot;
+    done_slot.kind := UPD_FENCE_DONE;
+    done_slot.tag := t;
+    done_slot.mask := outstanding[t].fenced;
+    done_slot.tail := false;
+    done_slot.timed := false;
+    done_full := true;
+    undefine outstanding[t];
+    outstanding[t].busy := false;
+  endif;
+
+  -- queue push
+  if pushing then
+    queue[queue_n] := push;
+    queue_n := queue_n + 1;
+  endif;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_n then
+      if queue[i].timed & queue[i].age < 3 then queue[i].age := queue[i].age + 1; endif;
+      -- q_pushed snapshot: the tail waits for every update queued so far
+      if enter_tail then queue[i].tail := true; endif;
+    endif;
+  endfor;
+
+  -- sweep request
+  if start > 0 then
+    sweep.phase := SW_RUN;
+    sweep.reset := start = 2;
+    sweep.owner := 0;
+    sweep.ptr := 0;
+    used_sweep := used_sweep + 1;
+  endif;
+
+  if sweep.phase = SW_RUN then even := !even; else even := false; endif;
+end;
+
+-- ===========================================================================
+-- Stimulus
+-- ===========================================================================
+const
+  PUSH_CHOICES : 16;
+
+-- 0 none, 1-4 fetch, 5-8 channel started, 9-10 channel 0 finished,
+-- 11-12 lookup, 13-16 abort by tag
+function push_update(i: 0..PUSH_CHOICES): update_t;
+var u: update_t;
+var j: 0..3;
+begin
+  undefine u;
+  u.tail := false;
+  u.timed := false;
+  u.age := 0;
+  if i >= 1 & i <= 4 then
+    j := i - 1;
+    u.kind := UPD_FETCH;
+    u.tag := j / 2;
+    u.owner := j % 2;
+  elsif i >= 5 & i <= 8 then
+    j := i - 5;
+    u.kind := UPD_CH_START;
+    u.tag := j / 2;
+    u.chan := j % 2;
+  elsif i >= 9 & i <= 10 then
+    u.kind := UPD_CH_DONE;
+    u.tag := i - 9;
+    u.chan := 0;
+  elsif i >= 11 & i <= 12 then
+    u.kind := UPD_LOOKUP;
+    u.tag := i - 11;
+  elsif i >= 13 then
+    j := i - 13;
+    u.kind := UPD_ABORT;
+    u.tag := j / 2;
+    u.owner := j % 2;
+  endif;
+  return u;
+end;
+
+-- no fetch event reaches the lane during the tail, since the fetch link is
+-- held from the last row read and the tail waits for those already taken
+function push_allowed(i: 0..PUSH_CHOICES): boolean;
+begin
+  if i = 0 then return true; endif;
+  if queue_n = QUEUE_DEPTH then return false; endif;
+  if i <= 4 then return used_fetch < FETCH_BUDGET & sweep.phase != SW_TAIL; endif;
+  if i <= 10 then return used_flash < FLASH_BUDGET; endif;
+  if i <= 12 then return used_look < LOOKUP_BUDGET; endif;
+  return used_abort < ABORT_BUDGET;
+end;
+
+procedure count_push(i: 0..PUSH_CHOICES);
+begin
+  if i = 0 then return; endif;
+  if i <= 4 then used_fetch := used_fetch + 1;
+  elsif i <= 10 then used_flash := used_flash + 1;
+  elsif i <= 12 then used_look := used_look + 1;
+  else used_abort := used_abort + 1;
+  endif;
+end;
+
+-- an abort that reaches a quiet lane must have its fence slot at edge 3
+function lane_idle(): boolean;
+begin
+  return queue_n = 0 & !done_full & !serv_full & !fence.full & sweep.phase = SW_IDLE
+         & fly.state != FLY_READ & !(fly.state = FLY_HOLD & fly.dirty)
+         & forall t: tag_t do !service[t] & !op.sv_set[t] & !outstanding[t].busy endforall;
+end;
+
+ruleset pk: 0..PUSH_CHOICES; stall: boolean; done_tag: ptr_t; start: 0..2 do
+rule "clock"
+  push_allowed(pk)
+  & (!stall | fence.full | answer.full | made.full)
+  & (done_tag = ROW_COUNT | (outstanding[done_tag].busy & !done_full))
+  & (start = 0 | (sweep.phase = SW_IDLE & used_sweep < SWEEP_BUDGET))
+==>
+var u: update_t;
+begin
+  u := push_update(pk);
+  if pk != 0 & u.kind = UPD_ABORT & lane_idle() & start = 0 then u.timed := true; endif;
+  count_push(pk);
+  cycle(u, pk != 0, stall, done_tag, start);
+end;
+end;
+
+-- a quiet lane has somewhere to go, so that a stuck lane stands out
+rule "rest"
+  quiet()
+==>
+begin
+  rest := !rest;
+end;
+
+-- ===========================================================================
+-- Properties
+-- ===========================================================================
+invariant "a written in-flight state matches its row"
+  fly.state != FLY_HOLD | fly.dirty | same_entry(fly.entry, sram[fly.tag]);
+
+invariant "a quiet lane has written every merged update"
+  !quiet() | forall t: tag_t do same_entry(sram[t], logical[t]) endforall;
+
+invariant "the in-flight copy holds every merged update"
+  fly.state != FLY_HOLD | same_entry(fly.entry, logical[fly.tag]);
