@@ -188,18 +188,20 @@ SR-6   A controller reset matches 400 commands of  moderate  The sweep never pau
 4. Later Findings
 =================
 
-The findings below came from reasoning about the decided design and from the
-testbench, after the review. They are open.
+The findings below came from reasoning about the decided design, from the
+testbench and from the protocol models, after the review. They are open. The
+models found LF-1 too, as ``ORDERED_FINISH``.
 
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-LF-1   A channel-start event for an aborted        serious   None yet. Fence-done and service updates use  none yet                      open
-       command is accepted before the last                   side slots, which no link orders, so they
+LF-1   A channel-start event for an aborted        serious   None yet. Fence-done and service updates use  models/messages.m             open
+       command is accepted before the last                   side slots, which no link orders, so they     (``ORDERED_FINISH``)
        acknowledgment but waits in a queue. The              can pass it. A fix must hold the completion
        fence-done update passes it, finds every              while an older update of the same tag waits
        channel fenced and makes the completion,              anywhere before the lane.
        and the channel is never fenced.
+
 LF-2   A transfer completion of an aborted         minor     None yet, for the same reason as LF-1. The    abort_id_and_races,           open
        command, accepted before its last                     completion is dropped either way, so only     backpressure (the testbench
        acknowledgment, reaches its tag after the             the counter is affected. The testbench        accepts the extra counts)
@@ -207,6 +209,17 @@ LF-2   A transfer completion of an aborted         minor     None yet, for the s
        completion and emptied the entry. It is
        counted in ``DROPPED_LOOKUPS`` instead of
        being dropped silently.
+
+LF-3   The protocol models found that a sweep      moderate  The models propose rule 3: no new hit for a   models/lane_pipeline.m        open
+       hit must not abort a command that a merge             tag merged or written in its compare cycle,   (``HIT_RULE``,
+       of the same compare cycle completes, and              and no key check on a write whose cycle also  ``CHECK_MERGED``)
+       that a key check must not judge a write               merges. Whether the lane follows both has
+       whose cycle also merges an update.                    not been checked against the models.
+
+LF-4   The epoch repeats after four core resets,   minor     The interface now bounds an acknowledgment's  models/messages.m             open
+       and returns to 0 at power-on while the                delay to three core resets and asks that the  (``SEQUENCERS_RESET``,
+       sequencers may keep old fences, so a late             sequencers be reset with the block at         ``epoch_wrap``)
+       acknowledgment can look current.                      power-on (Luque-ARS Interface, section 5.3).
 =====  ==========================================  ========  ============================================  ============================  =======
 
 5. Open Coverage

@@ -335,6 +335,11 @@ Acknowledgments of another epoch are dropped and counted, so a late acknowledgme
 a fence sent before a core reset cannot clear a fence of a command that reuses the
 tag.
 
+The epoch has four values, so an acknowledgment must arrive before three further
+core resets have taken place. The channel sequencers must be reset together with
+the block when both resets are asserted, because the epoch then returns to 0 and a
+fence of the old epoch 0 would again look current.
+
 5.4 Controller Reset
 --------------------
 

@@ -84,7 +84,7 @@ flip-flop, because synthesis gates no enable of a register that it keeps. The
 count is reported as it stands, with nothing padded or cut.
 
 2.2 Timing of the fence unit and orderer (p1, p2, p3)
-----------------------------------------------------
+-----------------------------------------------------
 
 Runs p1 and p2 missed the clock by 1,409 ps and 918 ps on paths into
 ``u_orderer.free_index``, where the search for a free buffer entry fed the grant
