@@ -423,7 +423,9 @@ Counters and ``SWEEP_CYCLES`` belong to the configuration domain: a core reset
 leaves them, and a configuration reset clears them. ``SWEEP_CYCLES`` counts
 ``clk_core`` cycles from the first tag read of a sweep to its last one, inclusive,
 and is 512 for a sweep that never pauses. While ``HPn_EN`` is 0, ``hpN_req_ready``
-is low. Completions are still posted to that port.
+is low. Completions are still posted to that port. Software must not clear
+``HPn_EN`` of a port whose host has stopped taking completions, because only that
+port's controller reset frees the buffer of its completions.
 
 7. Figures
 ==========

@@ -158,7 +158,7 @@ Module               Instances                              Contents
 ``cpl_ingress``      ``u_cpl_ingress``                      pin register, 4-entry FIFO
 ``update_dispatch``  ``u_dispatch``                         sequence numbers, per-bank ordering,
                                                             two updates per cycle into lane queues
-``bank_lane``        ``u_lane[0..7]``                       SRAM bank ``u_bank``, 4-entry queue, two
+``bank_lane``        ``g_lane[0..7].u_lane``                SRAM bank ``u_bank``, 8-entry queue, two
                                                             side slots, in-flight register, merge,
                                                             sweep comparator
 ``abort_vector``     ``u_abort_vector``                     2,048 x {A, D} flags in flip-flops
@@ -230,7 +230,7 @@ place, so a read never returns stale data.
 4.4 Bank Lane and Merge
 -----------------------
 
-Each lane has a 4-entry update queue fed by dispatch, a fence-done side slot fed by
+Each lane has an 8-entry update queue fed by dispatch, a fence-done side slot fed by
 the fence unit, a service side slot fed by the service scanner, and an in-flight
 register. The in-flight register holds the tag, its entry, its A and D flags and a
 dirty flag from the read until the write. At each lane slot the lane starts the
@@ -279,8 +279,15 @@ service                Section 4.6. The lane clears T's service bit when it take
                        service into its slot.
 =====================  ==============================================================
 
-In every fence request an empty mask is sent as all 16 channels, because the
-command may still reach a channel.
+A fence request carries the command's mask as it is, and the fence unit sends an
+empty mask as all 16 channels, because the command may still reach a channel. The
+fenced union that returns to the lane holds only the channels that were in use,
+and a ``fence_seen`` flag of the entry records that a fence round has completed,
+so a channel started after the abort is fenced again even after an all-16 fence.
+
+A fence-done update that finds every channel of the mask fenced finishes the
+command at once when the made-completion register is free, and sets the service
+bit only otherwise. This saves one lane update for most aborted commands.
 
 4.5 Sweep
 ---------
@@ -339,8 +346,9 @@ first row read to the last, inclusive, and is 512.
 4.6 Match Handling and Service Bits
 -----------------------------------
 
-The sweep never pauses. The 32-entry match FIFO takes up to eight pushes per cycle,
-and the fence unit drains one per cycle. A match for which the FIFO has no room sets
+The sweep never pauses. The 32-entry match FIFO is built as eight 4-entry queues,
+one per bank, behind one registered output, so it takes up to eight pushes per
+cycle without a write crossbar, and the fence unit drains one per cycle. A match for which the FIFO has no room sets
 the tag's service bit instead. Its A flag is already set, so its fence is sent
 later, when the lane serves the tag.
 
@@ -352,8 +360,8 @@ bit is clear, and never offers one again before the lane's clear is visible. The
 lane serves tag T as follows.
 
 * If S is empty or A is clear, nothing happens.
-* If the fenced set is empty, the fence slot takes T with its mask (all 16 channels
-  if the mask is empty).
+* If no fence round has completed (``fence_seen`` clear), the fence slot takes T
+  with its mask.
 * If the mask holds channels outside the fenced set, the fence slot takes those
   channels, with the fenced set as prior channels. This is the re-fence of a channel
   started after the abort.
@@ -473,7 +481,10 @@ heads into the eight lane queues, at most one per lane, and is one register stag
 A head goes when its lane queue has room and no other waiting update for the same
 bank, at a head or behind one, is older. The completions in ``cpl_ingress`` that
 have numbers but are not yet lookups count as waiting updates. Of the heads that
-may go, the two oldest go. Updates for one bank thus enter its queue in acceptance
+may go, the two oldest go. A head that waits on a full lane queue can fall more
+than 31 numbers behind while the other banks flow, so dispatch keeps a map of the
+numbers still outstanding, ranks every number against the oldest of them, and lets
+a head go only while it is fewer than 24 numbers younger than that oldest one. Updates for one bank thus enter its queue in acceptance
 order, and a lookup can never pass the fetch event of its command. Fence-done and
 service updates come from inside the block and use the side slots of section 4.4.
 
@@ -569,9 +580,9 @@ The main sizes follow from the figures below.
 Size                       Derivation                                              Margin
 =========================  ======================================================  =============
 sweep time                 256 rows x 2 cycles = 512 cycles, limit 512             none
-abort path                 section 4.7, 6 edges, limit 6                           none
-sequence numbers, 6 bits   at most 6 x (1 pin register + 4 FIFO entries) = 30      1 update
-                           updates wait, and a 6-bit number orders 31
+abort path                 section 4.7, limit 6; quiet_abort measures 5            1 edge
+sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       7 numbers
+                           outstanding, and a 6-bit number orders 31
 fence table, 64 entries    1 fence per cycle x 64 cycles of acknowledgment time    none
 buffer reserve, 8 entries  kept free by ``cin_ready`` for accepted completions     8 entries
 initialization             256 rows at one per cycle, limit 300 cycles             44 cycles,
