@@ -120,3 +120,28 @@ worst setup path after routing runs inside dispatch, from ``outstanding`` to
 ``spread_floor``. These are the router's figures. Sign-off has not been run on
 this layout, so extraction, the 5% derates at every corner, IR drop, DRC and LVS
 are still unchecked.
+
+2.6 Partial sign-off of the routed layout (s1, on b1)
+-----------------------------------------------------
+
+The sign-off command ran some of its checks on the final views of run b1, whose
+RTL is the snapshot before the lane-queue and fence changes of section 2.3, so the
+result does not stand for the committed RTL. Its lines are these::
+
+    PASS  placement    4 of 4 items passed, 106 s
+    PASS  electrical   13 of 13 items passed, 1773 s
+    PASS  slack        42 of 42 items passed, 1778 s
+            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+    PASS  routing      6 of 6 items passed, 1934 s
+    ERROR clocks       0 of 1 items passed, 5378 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    figures: setup_slack_ns=0.069627 hold_slack_ns=0.004524
+    PASS  lvs          7 of 7 items passed, 501 s
+    PASS  drc          3 of 3 items passed, 2477 s
+            note: the deck ran on 116 of the die's 580 windows; --seed draws others
+
+Setup +69.6 ps and hold +4.5 ps with sign-off's own extraction agree with the
+router's figures. The clocks check did not finish: its pass over the port
+registers covered about 230 of 752 ports an hour, so a whole run needs a larger
+``patience`` or the clocks check run apart. Hold at FF keeps only 4.5 ps, against
+a repair margin of 5 ps. These checks have not been run on r2.

@@ -42,6 +42,7 @@ typical-only view, so they are estimates.
 | Cells | about 50,000 planned, 100,000 ceiling | 122,555 synthesized (open) | r2 |
 | Router violations, overflow | none | 0, 0 | r2 |
 | Static IR drop | at most 3% per rail | not run | |
+| Partial sign-off (placement, electrical, slack, routing, DRC, LVS) | pass | passed; clocks timed out; setup +69.6 ps, hold +4.5 ps | s1 (older layout b1) |
 | Sign-off | SIGNOFF PASS | not run whole | |
 
 ## Building and testing
