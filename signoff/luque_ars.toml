@@ -4,10 +4,15 @@
 include = "signoff/luque_ars.limits.toml"
 design  = "design.json"
 
-# The placed database stands in for the routed one until routing lands.
+# The routed database and stream of the flow (make gds). At about 120,000
+# cells the port pass of the clocks check takes over three hours, so every
+# time-out is stretched twelvefold.
+patience = 12
+
 [files]
 synth = "build/luque_ars/synth/1_synth.v"
-def   = "build/luque_ars/3_3_detail.def"
+odb   = "build/luque_ars/6_final.odb"
+gds   = "build/luque_ars/6_final.gds"
 
 # =============================================================================
 # Modes
