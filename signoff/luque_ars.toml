@@ -4,14 +4,15 @@
 include = "signoff/luque_ars.limits.toml"
 design  = "design.json"
 
-# The routed database and stream of the flow (make gds). At about 120,000
+# The routed layout and stream of the flow (make gds). The DEF stands in for
+# the database, whose schema is newer than the sign-off reader's. At about 120,000
 # cells the port pass of the clocks check takes over three hours, so every
 # time-out is stretched twelvefold.
 patience = 12
 
 [files]
 synth = "build/luque_ars/synth/1_synth.v"
-odb   = "build/luque_ars/6_final.odb"
+def   = "build/luque_ars/6_final.def"
 gds   = "build/luque_ars/6_final.gds"
 
 # =============================================================================
