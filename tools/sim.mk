@@ -1,0 +1,21 @@
+# -----------------------------------------------------------------------------
+# sim.mk : simulator command lines of the own checks
+# -----------------------------------------------------------------------------
+# Kept apart from tools.mk, which is an input of the synthesis step, so that a
+# new check does not redo synthesis.
+
+# =============================================================================
+# Reset check
+# =============================================================================
+# $(call RESET_XCHECK,LIST) runs the reset testbench on the files of LIST.
+# A netlist runs without the cells' timing paths and checks.
+RESET_XCHECK       = $(SIM_RUN) -f $(1) --top reset_xcheck_tb --seed 1 --threads 2 --build-threads 2
+RESET_XCHECK_GATES = $(call RESET_XCHECK,$(1)) -nospecify
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+# $(SCAN_SIM) LIST runs the scan shift bench on a gate netlist. The cells'
+# specify blocks are left out, so the netlist runs with zero delay from X.
+SCAN_SIM = $(SIM_RUN) -nospecify --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
+           --top scan_flush_tb -f
