@@ -38,6 +38,7 @@ export DESIGN_TOP THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR SYNTH_N
 export OMP_NUM_THREADS := $(THREADS)
 
 include tools/tools.mk
+include tools/sim.mk
 
 # =============================================================================
 # Content stamps
@@ -178,6 +179,88 @@ check-floorplan-fails: $(PLATFORM_DIR)/.copied
 	    echo "check_floorplan missed the faults of the bad case (exit $$status)"; false; \
 	fi
 
+# Scan shift of every chain in the final netlist. Neither target rebuilds the
+# layout, and a missing netlist or chain table fails the check. The second
+# target leaves one register of chain 5 out of a copy of the netlist and
+# passes only if the check fails on chain 5 alone.
+SCAN_DIR     := $(BUILD_DIR)/scan
+SCAN_THREADS := 3
+CHECK_SCAN    = python3 scripts/scan_flush.py --simulator "$(SCAN_SIM)" --chains $(REPORTS_DIR)/scan_chains.tsv \
+                --cell-models $(PLATFORM_SRC)/verilog/stdcell \
+                --models tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+check-scan:
+	$(CHECK_SCAN) --netlist $(RESULTS_DIR)/6_final.v --work $(SCAN_DIR)/final
+
+check-scan-fails:
+	@mkdir -p $(SCAN_DIR)
+	@$(CHECK_SCAN) --netlist $(RESULTS_DIR)/6_final.v --order $(REPORTS_DIR)/scan_order.tsv --bypass 5:700 \
+	    --work $(SCAN_DIR)/bypassed > $(SCAN_DIR)/bypassed.txt 2>&1; \
+	status=$$?; cat $(SCAN_DIR)/bypassed.txt; \
+	if [ $$status -eq 1 ] && grep -q 'verdict FAIL, broken chains: 5$$' $(SCAN_DIR)/bypassed.txt; then \
+	    echo "scan_flush found the bypassed register of chain 5"; \
+	else \
+	    echo "scan_flush missed the bypassed register of chain 5 (exit $$status)"; false; \
+	fi
+
+# Four-state reset check. The testbench starts the block from unknown values
+# and checks every ready, valid and phase output through each kind of reset.
+# The second target removes one register reset from a copy of the RTL and
+# passes only if the check fails and names that output. The third runs the
+# testbench on the synthesized netlist.
+XRESET_DIR      := $(BUILD_DIR)/xreset
+XRESET_BENCH    := tb/models/fakeram_256x128.sv tb/reset_xcheck_tb.sv
+XRESET_PASS     := reset_xcheck: 4 passed, 0 failed
+XRESET_BAD      := tests/cases/reset_bad/cfg_bvalid_no_reset.patch
+XRESET_BAD_FILE := rtl/cfg_regs.sv
+XRESET_BAD_COPY := $(XRESET_DIR)/bad/$(notdir $(XRESET_BAD_FILE))
+XRESET_BAD_NAME := cfg_bvalid
+XRESET_TIMEOUT  := 900
+
+# The kit's cell models are regular-Vt only, so the LVT and SLVT cells get
+# renamed copies of them. Each user primitive is kept once, since every model
+# file repeats them.
+CELL_MODELS     = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+FIRST_PRIMITIVE = /^primitive/ { name = $$2; sub(/\(.*/, "", name); skip = (name in seen); seen[name] = 1 } \
+                  !skip { print } /^endprimitive/ { skip = 0 }
+NO_PRIMITIVE    = /^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }
+
+xreset_result = status=$$?; grep -E '^reset_xcheck:| at cycle ' $(1) | head -40; \
+	if [ $$status -eq 0 ] && grep -qx '$(XRESET_PASS)' $(1); then echo "reset check passed"; \
+	else echo "reset check failed (exit $$status, log $(1))"; false; fi
+
+check-reset:
+	@mkdir -p $(XRESET_DIR)
+	@printf '%s\n' $(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.sv $(XRESET_BENCH) > $(XRESET_DIR)/rtl.f
+	@timeout $(XRESET_TIMEOUT) $(call RESET_XCHECK,$(XRESET_DIR)/rtl.f) > $(XRESET_DIR)/rtl.log 2>&1; \
+	$(call xreset_result,$(XRESET_DIR)/rtl.log)
+
+check-reset-fails:
+	@rm -rf $(XRESET_DIR)/bad && mkdir -p $(XRESET_DIR)/bad
+	@cp $(XRESET_BAD_FILE) $(XRESET_BAD_COPY)
+	@patch -s $(XRESET_BAD_COPY) $(XRESET_BAD)
+	@printf '%s\n' $(patsubst $(XRESET_BAD_FILE),$(XRESET_BAD_COPY),$(RTL_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+	    $(XRESET_BENCH) > $(XRESET_DIR)/bad/bad.f
+	@timeout $(XRESET_TIMEOUT) $(call RESET_XCHECK,$(XRESET_DIR)/bad/bad.f) > $(XRESET_DIR)/bad/bad.log 2>&1; \
+	status=$$?; grep -E ' at cycle ' $(XRESET_DIR)/bad/bad.log | head -10; \
+	if [ $$status -eq 1 ] && grep -q '$(XRESET_BAD_NAME) is [xz] at cycle' $(XRESET_DIR)/bad/bad.log; then \
+	    echo "reset check found $(XRESET_BAD_NAME) unknown in the bad case"; \
+	else \
+	    echo "reset check missed $(XRESET_BAD_NAME) in the bad case (exit $$status)"; false; \
+	fi
+
+check-reset-netlist: $(SYNTH_NETLIST)
+	@rm -rf $(XRESET_DIR)/gates && mkdir -p $(XRESET_DIR)/gates
+	@test -n "$(CELL_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; false; }
+	@{ cat $(CELL_MODELS) | awk '$(FIRST_PRIMITIVE)'; \
+	   for vt in L SL; do cat $(CELL_MODELS) | awk '$(NO_PRIMITIVE)' | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done; \
+	 } > $(XRESET_DIR)/gates/cells.v
+	@printf '%s\n' $(SYNTH_NETLIST) $(XRESET_DIR)/gates/cells.v $(XRESET_BENCH) > $(XRESET_DIR)/gates/gates.f
+	@timeout $(XRESET_TIMEOUT) $(call RESET_XCHECK_GATES,$(XRESET_DIR)/gates/gates.f) > $(XRESET_DIR)/gates/gates.log 2>&1; \
+	$(call xreset_result,$(XRESET_DIR)/gates/gates.log)
+
+.PHONY: check-reset check-reset-fails check-reset-netlist
+
 # Clock tree, routing and the final views
 -include flow/backend.mk
 
@@ -199,4 +282,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: FORCE ci model check-netlist check-netlist-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
