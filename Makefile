@@ -76,9 +76,11 @@ $(PLATFORM_DIR)/.copied: $(STAMP_DIR)/platform.sum
 # =============================================================================
 # Synthesis
 # =============================================================================
-INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(DESIGN_SDC)
+# The platform copy is shared by every results folder, so synthesis follows the
+# content of its script rather than the copy's date.
+INPUTS_synth = $(RTL_FILES) tools/synth.tcl tools/tools.mk $(DESIGN_SDC) $(FLOW_DIR)/setup.tcl
 
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum $(PLATFORM_DIR)/.copied
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum | $(PLATFORM_DIR)/.copied
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call timed,synthesis,$(SYNTH_RUN) > $(LOG_DIR)/synthesis.log 2>&1 || (tail -20 $(LOG_DIR)/synthesis.log; false))
 
@@ -110,7 +112,7 @@ INPUTS_scan_swap = $(FLOW_DIR)/scan_swap.tcl $(STEP_FILES)
 $(RESULTS_DIR)/2_5_scan_swap.odb: $(RESULTS_DIR)/2_4_power.odb $(STAMP_DIR)/scan_swap.sum
 	$(call timed,scan_swap,$(call PNR_STEP,scan_swap))
 
-INPUTS_global_place = $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
+INPUTS_global_place = $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/lane_regions.tcl $(FLOW_DIR)/checks.tcl $(STEP_FILES)
 
 $(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_5_scan_swap.odb $(STAMP_DIR)/global_place.sum
 	$(call timed,global_place,$(call PNR_STEP,global_place))
@@ -150,7 +152,8 @@ $(RESULTS_DIR)/3_3_detail.def: $(RESULTS_DIR)/3_3_detail.odb
 # Floorplan and scan targets of the placed design. The second target runs the
 # same check on a small bad case and passes only if the check fails there.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef
-checks: check-floorplan check-floorplan-fails check-netlist check-netlist-fails
+checks: check-floorplan check-floorplan-fails check-read-wires check-read-wires-fails check-netlist \
+        check-netlist-fails
 
 # SLVT share and the withdrawn SRAM, in every netlist built so far. The second
 # target passes only if the check fails on a small bad netlist.
@@ -178,6 +181,28 @@ check-floorplan-fails: $(PLATFORM_DIR)/.copied
 	else \
 	    echo "check_floorplan missed the faults of the bad case (exit $$status)"; false; \
 	fi
+
+# Read wires of every SRAM and the shelf's density, on the placed layout and on
+# the final one once it is built. The second target passes only if the check
+# fails on a small bad placement, naming bank 6 and the shelf and no more.
+CHECK_READ_WIRES = python3 scripts/check_read_wires.py --lef-dir $(PLATFORM_DIR)/lef
+
+check-read-wires: $(RESULTS_DIR)/3_3_detail.def
+	$(CHECK_READ_WIRES) --def $(RESULTS_DIR)/3_3_detail.def $(addprefix --def ,$(wildcard $(RESULTS_DIR)/6_final.def))
+
+check-read-wires-fails: $(PLATFORM_DIR)/.copied
+	@mkdir -p $(REPORTS_DIR)
+	@$(CHECK_READ_WIRES) --def tests/cases/read_wires_bad/placed.def > $(REPORTS_DIR)/check_read_wires_bad.txt 2>&1; \
+	status=$$?; cat $(REPORTS_DIR)/check_read_wires_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL bank g_lane\[6\]' $(REPORTS_DIR)/check_read_wires_bad.txt \
+	    && grep -q '^FAIL shelf' $(REPORTS_DIR)/check_read_wires_bad.txt \
+	    && grep -q '^2 of 10 targets missed' $(REPORTS_DIR)/check_read_wires_bad.txt; then \
+	    echo "check_read_wires found the faults of the bad case"; \
+	else \
+	    echo "check_read_wires missed the faults of the bad case (exit $$status)"; false; \
+	fi
+
+.PHONY: check-read-wires check-read-wires-fails
 
 # Scan shift of every chain in the final netlist. Neither target rebuilds the
 # layout, and a missing netlist or chain table fails the check. The second
@@ -263,6 +288,7 @@ check-reset-netlist: $(SYNTH_NETLIST)
 
 # Clock tree, routing and the final views
 -include flow/backend.mk
+-include flow/handoff.mk
 
 # =============================================================================
 # Continuous integration and protocol models

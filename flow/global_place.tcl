@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/design.tcl
 source $::env(FLOW_DIR)/checks.tcl
 load_stage 2_5_scan_swap
 set plan [read_plan]
+source $::env(FLOW_DIR)/lane_regions.tcl
 
 # =============================================================================
 # Placement
