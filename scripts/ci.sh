@@ -36,7 +36,7 @@ signoff_step() {
   [ "${status}" -eq 0 ] && tail -1 "${log}" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-step sign-off-function signoff_step build/ci/function.log --only "${CI_CHECKS:-lock,design,bench,mutants}" --out build/signoff/ci_function -j 8
+step sign-off-function signoff_step build/ci/function.log --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function -j 8
 step flow-to-global-placement make ci-flow THREADS=8
 step equivalence make eqcheck THREADS=8
 step sign-off-early signoff_step build/ci/early.log --early build/luque_ars/3_1_global.def --out build/signoff/ci_early -j 8
