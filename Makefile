@@ -146,14 +146,28 @@ EARLY_DEF ?= $(RESULTS_DIR)/3_1_global.def
 early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(EARLY_DEF)
 
+# The whole sign-off of the final layout, then every own check. At about
+# 120,000 cells the command needs about 20 GB at four jobs. The own checks run
+# whatever its verdict, and the target fails if either fails.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist
+
+signoff: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(REPORTS_DIR)
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS_DIR)/signoff.txt; \
+	verdict=$${PIPESTATUS[0]}; \
+	$(MAKE) -k $(OWN_CHECKS); own=$$?; \
+	echo "sign-off exit $$verdict, own checks exit $$own"; \
+	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
+
 $(RESULTS_DIR)/3_1_global.def: $(RESULTS_DIR)/3_1_global.odb
-$(RESULTS_DIR)/3_3_detail.def: $(RESULTS_DIR)/3_3_detail.odb
+$(RESULTS_DIR)/3_3_detail.def $(RESULTS_DIR)/3_3_detail.v: $(RESULTS_DIR)/3_3_detail.odb
 
 # Floorplan and scan targets of the placed design. The second target runs the
 # same check on a small bad case and passes only if the check fails there.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef
 checks: check-floorplan check-floorplan-fails check-read-wires check-read-wires-fails check-netlist \
-        check-netlist-fails
+        check-netlist-fails check-reset check-reset-fails
 
 # SLVT share and the withdrawn SRAM, in every netlist built so far. The second
 # target passes only if the check fails on a small bad netlist.
@@ -209,17 +223,18 @@ check-read-wires-fails: $(PLATFORM_DIR)/.copied
 # target leaves one register of chain 5 out of a copy of the netlist and
 # passes only if the check fails on chain 5 alone.
 SCAN_DIR     := $(BUILD_DIR)/scan
+SCAN_NETLIST ?= $(RESULTS_DIR)/6_final.v
 SCAN_THREADS := 3
 CHECK_SCAN    = python3 scripts/scan_flush.py --simulator "$(SCAN_SIM)" --chains $(REPORTS_DIR)/scan_chains.tsv \
                 --cell-models $(PLATFORM_SRC)/verilog/stdcell \
                 --models tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv
 
 check-scan:
-	$(CHECK_SCAN) --netlist $(RESULTS_DIR)/6_final.v --work $(SCAN_DIR)/final
+	$(CHECK_SCAN) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR)/final
 
 check-scan-fails:
 	@mkdir -p $(SCAN_DIR)
-	@$(CHECK_SCAN) --netlist $(RESULTS_DIR)/6_final.v --order $(REPORTS_DIR)/scan_order.tsv --bypass 5:700 \
+	@$(CHECK_SCAN) --netlist $(SCAN_NETLIST) --order $(REPORTS_DIR)/scan_order.tsv --bypass 5:700 \
 	    --work $(SCAN_DIR)/bypassed > $(SCAN_DIR)/bypassed.txt 2>&1; \
 	status=$$?; cat $(SCAN_DIR)/bypassed.txt; \
 	if [ $$status -eq 1 ] && grep -q 'verdict FAIL, broken chains: 5$$' $(SCAN_DIR)/bypassed.txt; then \
@@ -308,4 +323,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: FORCE ci model check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model signoff check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean

@@ -38,3 +38,6 @@ report_checks -path_delay max -fields {slew cap fanout} -digits 1  >> $timing
 report_design_area                                                  > $reports/3_3_detail_area.txt
 
 save_stage 3_3_detail
+
+# Netlist of the placed chains, for the scan shift check
+write_verilog $results/3_3_detail.v

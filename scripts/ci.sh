@@ -42,6 +42,7 @@ step equivalence make eqcheck THREADS=8
 step sign-off-early signoff_step build/ci/early.log --early build/luque_ars/3_1_global.def --out build/signoff/ci_early -j 8
 step detailed-placement make place THREADS=8
 step floorplan-targets make checks
+step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_3_detail.v
 
 # ============================================================================
 # Summary
