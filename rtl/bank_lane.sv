@@ -25,6 +25,9 @@ module bank_lane
   output logic        sv_ready,
   input  tag_t        sv_tag,
 
+  input  logic [EV_DEPTH:0] start_valid,
+  input  tag_t [EV_DEPTH:0] start_tag,
+
   output logic        fr_valid,
   input  logic        fr_ready,
   output fence_req_t  fr_req,
@@ -116,6 +119,7 @@ module bank_lane
   logic [QUEUE_BITS-1:0]      queue_wr_ptr;
   logic [QUEUE_BITS:0]        queue_count;
   logic [QUEUE_BITS:0]        queue_count_next;
+  logic [QUEUE_DEPTH-1:0]     queue_valid;
   logic                       queue_push;
   logic                       queue_pop;
   update_t                    head;
@@ -130,6 +134,7 @@ module bank_lane
   logic                       service_accept;
   logic                       clear_pending;
   row_t                       clear_row;
+  logic                       queue_turn;
 
   logic                       done_go;
   logic                       service_go;
@@ -169,6 +174,7 @@ module bank_lane
   logic                       op_aborted;
   logic                       op_drop;
   logic                       queue_applied;
+  logic                       start_waiting;
 
   entry_t                     next_entry;
   logic                       next_aborted;
@@ -182,6 +188,7 @@ module bank_lane
   logic                       abort_set;
   logic                       fetch_clear;
   logic                       done_mark;
+  logic                       service_again;
   logic                       entry_gone;
   logic                       count_conflict;
   logic                       count_event;
@@ -191,6 +198,7 @@ module bank_lane
 
   logic                       bit_set;
   logic                       bit_clear;
+  logic                       fold_clear;
 
   logic                       compare_valid;
   row_t                       compare_row;
@@ -250,16 +258,19 @@ module bank_lane
       queue_rd_ptr <= '0;
       queue_wr_ptr <= '0;
       queue_count  <= '0;
+      queue_valid  <= '0;
       lq_ready     <= 1'b0;
       q_pushed     <= '0;
     end else begin
       if (queue_push) begin
-        queue_mem[queue_wr_ptr] <= lq_update;
-        queue_wr_ptr            <= queue_wr_ptr + 1'b1;
-        q_pushed                <= q_pushed + 8'd1;
+        queue_mem[queue_wr_ptr]   <= lq_update;
+        queue_valid[queue_wr_ptr] <= 1'b1;
+        queue_wr_ptr              <= queue_wr_ptr + 1'b1;
+        q_pushed                  <= q_pushed + 8'd1;
       end
       if (queue_pop) begin
-        queue_rd_ptr <= queue_rd_ptr + 1'b1;
+        queue_valid[queue_rd_ptr] <= 1'b0;
+        queue_rd_ptr              <= queue_rd_ptr + 1'b1;
       end
       queue_count <= queue_count_next;
       lq_ready    <= init_done & (queue_count_next != (QUEUE_BITS+1)'(QUEUE_DEPTH));
@@ -298,6 +309,19 @@ module bank_lane
     end
   end
 
+  // A service that has to wait for a channel start lets the next queue
+  // update go first. Without this, services offered again and again could
+  // take every lane slot, and the channel start would never merge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_turn <= 1'b0;
+    end else if (service_again) begin
+      queue_turn <= 1'b1;
+    end else if (queue_applied | (queue_count == '0)) begin
+      queue_turn <= 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Candidate selection
   // ==========================================================================
@@ -305,7 +329,7 @@ module bank_lane
   // one that only waits for the bank holds the lower ones. Otherwise a stream
   // of merges on the in-flight tag could starve it.
   assign done_go    = done_valid;
-  assign service_go = service_valid & !fr_valid & !mk_valid;
+  assign service_go = service_valid & !fr_valid & !mk_valid & !(queue_turn & queue_go);
   assign queue_go   = (queue_count != '0)
                     & ((head.kind != UPD_ABORT) | !fr_valid)
                     & ((head.kind != UPD_LOOKUP) | !an_valid);
@@ -388,6 +412,28 @@ module bank_lane
   assign check_drop   = check_hit & reset_sweep & !flight_drop;
 
   // ==========================================================================
+  // Finish check
+  // ==========================================================================
+  // A channel start accepted before the finish may still wait in the flash
+  // link's ingress or in this queue, behind the fence done or service that
+  // would finish its command. The finish then waits, since that channel would
+  // never be fenced. Other updates cannot add a channel, so they are not
+  // looked for.
+  always_comb begin
+    start_waiting = 1'b0;
+    for (int i = 0; i <= EV_DEPTH; i++) begin
+      if (start_valid[i] & (start_tag[i] == op_tag)) begin
+        start_waiting = 1'b1;
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_valid[i] & (queue_mem[i].kind == UPD_CH_START) & (queue_mem[i].tag[10:3] == op_row)) begin
+        start_waiting = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Merge
   // ==========================================================================
   // A sweep hit registered in the last two cycles may not be in the abort
@@ -430,6 +476,7 @@ module bank_lane
     abort_set         = 1'b0;
     fetch_clear       = 1'b0;
     done_mark         = 1'b0;
+    service_again     = 1'b0;
     entry_gone        = 1'b0;
     count_conflict    = 1'b0;
     count_event       = 1'b0;
@@ -442,12 +489,13 @@ module bank_lane
 
         // Fence done
         // A command whose channels are all fenced finishes here when the
-        // made-completion register is free, which saves the service update.
+        // made-completion register is free and no channel start of it waits,
+        // which saves the service update.
         FROM_DONE: begin
           if (op_entry.valid) begin
             next_entry.fenced     = op_entry.fenced | done_fenced;
             next_entry.fence_seen = 1'b1;
-            if (op_aborted & ((op_entry.mask & ~next_entry.fenced) == '0) & !mk_valid) begin
+            if (op_aborted & ((op_entry.mask & ~next_entry.fenced) == '0) & !mk_valid & !start_waiting) begin
               made_load        = !op_drop;
               next_entry.valid = 1'b0;
               entry_gone       = 1'b1;
@@ -466,6 +514,8 @@ module bank_lane
               fence_load       = 1'b1;
               fence_data.mask  = extra_mask;
               fence_data.prior = op_entry.fenced;
+            end else if (start_waiting) begin
+              service_again = 1'b1;
             end else begin
               made_load        = !op_drop;
               next_entry.valid = 1'b0;
@@ -632,8 +682,9 @@ module bank_lane
   // The clear of an accepted service waits in clear_pending when the
   // in-flight tag uses the port in the same cycle. No service is accepted
   // while a clear waits.
-  assign bit_set   = done_mark | (check_abort & !(apply & (op_source == FROM_SERVICE)));
-  assign bit_clear = fetch_clear;
+  assign bit_set    = done_mark | service_again | (check_abort & !(apply & (op_source == FROM_SERVICE)));
+  assign bit_clear  = fetch_clear;
+  assign fold_clear = service_again & clear_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -654,13 +705,17 @@ module bank_lane
       av_row   <= op_row;
 
       // Service bits
+      // A service set again while the clear of its take still waits sends
+      // both at once, so the clear cannot land after the set.
       if (bit_set | bit_clear) begin
         sv_set <= bit_set;
-        sv_clr <= bit_clear;
+        sv_clr <= bit_clear | fold_clear;
         sv_row <= op_row;
         if (service_accept) begin
           clear_pending <= 1'b1;
           clear_row     <= sv_tag[10:3];
+        end else if (fold_clear) begin
+          clear_pending <= 1'b0;
         end
       end else if (clear_pending) begin
         sv_set        <= 1'b0;
@@ -835,6 +890,8 @@ module bank_lane
       a_vector_op: assert (!((abort_set || check_abort) && fetch_clear));
       a_service_op: assert (!(bit_set && bit_clear));
       a_retire_bound: assert (8'(q_pushed - q_retired) <= 8'(QUEUE_DEPTH + 3));
+      a_queue_valid: assert (32'(queue_count) == $countones(queue_valid));
+      a_fold_row: assert (!fold_clear || clear_row == op_row);
     end
   end
 

@@ -24,12 +24,15 @@ module event_ingress
   output logic [BANKS-1:0]     wait_bank,
   output seq_t [BANKS-1:0]     wait_seq,
 
+  output logic [EV_DEPTH:0]    start_valid,
+  output tag_t [EV_DEPTH:0]    start_tag,
+
   output logic [7:0]           fetch_accepted,
   output logic [7:0]           fetch_dispatched,
   output logic                 cnt_drop_event
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = EV_DEPTH;
 
   typedef struct packed {
     seq_t    seq;
@@ -179,6 +182,18 @@ module event_ingress
           wait_seq[b]  = queue[read_ptr + 2'(k)].seq;
         end
       end
+    end
+  end
+
+  // ==========================================================================
+  // Channel starts held here, for the lanes' finish check
+  // ==========================================================================
+  always_comb begin
+    start_valid[DEPTH] = (SOURCE == SRC_FLASH) & pin_valid & pin_good & (pin_update.kind == UPD_CH_START);
+    start_tag[DEPTH]   = pin_update.tag;
+    for (int i = 0; i < DEPTH; i++) begin
+      start_valid[i] = (SOURCE == SRC_FLASH) & queue_valid[i] & (queue[i].update.kind == UPD_CH_START);
+      start_tag[i]   = queue[i].update.tag;
     end
   end
 

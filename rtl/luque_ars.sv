@@ -308,11 +308,18 @@ module luque_ars
   // Event links
   // ==========================================================================
   // Only the fetch link feeds the sweep tail, so the other two leave their
-  // fetch counters open.
-  logic [7:0] unused_flash_accepted;
-  logic [7:0] unused_flash_dispatched;
-  logic [7:0] unused_xfer_accepted;
-  logic [7:0] unused_xfer_dispatched;
+  // fetch counters open. Only the flash link carries channel starts, which
+  // the lanes look for before they finish a command.
+  logic [7:0]             unused_flash_accepted;
+  logic [7:0]             unused_flash_dispatched;
+  logic [7:0]             unused_xfer_accepted;
+  logic [7:0]             unused_xfer_dispatched;
+  logic [EV_DEPTH:0]      unused_fetch_start_valid;
+  tag_t [EV_DEPTH:0]      unused_fetch_start_tag;
+  logic [EV_DEPTH:0]      unused_xfer_start_valid;
+  tag_t [EV_DEPTH:0]      unused_xfer_start_tag;
+  logic [EV_DEPTH:0]      start_valid;
+  tag_t [EV_DEPTH:0]      start_tag;
 
   event_ingress #(
     .SOURCE (SRC_FETCH)
@@ -331,6 +338,8 @@ module luque_ars
     .seq_given        (seq_given[SRC_FETCH]),
     .wait_bank        (wait_bank[SRC_FETCH]),
     .wait_seq         (wait_seq[SRC_FETCH]),
+    .start_valid      (unused_fetch_start_valid),
+    .start_tag        (unused_fetch_start_tag),
     .fetch_accepted   (fetch_accepted),
     .fetch_dispatched (fetch_dispatched),
     .cnt_drop_event   (ingress_drop_event[0])
@@ -353,6 +362,8 @@ module luque_ars
     .seq_given        (seq_given[SRC_FLASH]),
     .wait_bank        (wait_bank[SRC_FLASH]),
     .wait_seq         (wait_seq[SRC_FLASH]),
+    .start_valid      (start_valid),
+    .start_tag        (start_tag),
     .fetch_accepted   (unused_flash_accepted),
     .fetch_dispatched (unused_flash_dispatched),
     .cnt_drop_event   (ingress_drop_event[1])
@@ -375,6 +386,8 @@ module luque_ars
     .seq_given        (seq_given[SRC_XFER]),
     .wait_bank        (wait_bank[SRC_XFER]),
     .wait_seq         (wait_seq[SRC_XFER]),
+    .start_valid      (unused_xfer_start_valid),
+    .start_tag        (unused_xfer_start_tag),
     .fetch_accepted   (unused_xfer_accepted),
     .fetch_dispatched (unused_xfer_dispatched),
     .cnt_drop_event   (ingress_drop_event[2])
@@ -503,6 +516,8 @@ module luque_ars
       .sv_valid           (sv_valid[b]),
       .sv_ready           (sv_ready[b]),
       .sv_tag             (sv_tag[b]),
+      .start_valid        (start_valid),
+      .start_tag          (start_tag),
       .fr_valid           (fr_valid[b]),
       .fr_ready           (fr_ready[b]),
       .fr_req             (fr_req[b]),

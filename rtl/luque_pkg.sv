@@ -13,6 +13,7 @@ package luque_pkg;
   localparam int CPL_DEPTH = 256;
   localparam int SEQ_BITS  = 6;
   localparam int SOURCES   = 6;
+  localparam int EV_DEPTH  = 4;
 
   typedef logic [10:0]         tag_t;
   typedef logic [7:0]          row_t;
