@@ -205,6 +205,7 @@ module bank_lane
   logic                       compare_pass;
   logic                       own_turn;
   logic                       bypass;
+  logic                       hit_blocked;
   logic                       view_aborted;
   entry_t                     view_entry;
   logic                       flight_hit;
@@ -618,7 +619,7 @@ module bank_lane
       q_retired      <= '0;
     end else begin
       flight_entry   <= next_entry;
-      flight_aborted <= next_aborted | own_hit_flight;
+      flight_aborted <= next_aborted | (own_hit_flight & !hit_blocked);
       flight_drop    <= next_drop | (own_hit_flight & reset_sweep);
       flight_dirty   <= apply | (flight_dirty & !write_now);
       if (read_valid) begin
@@ -754,7 +755,9 @@ module bank_lane
   // ==========================================================================
   // A tag in flight is compared as it stands before this cycle's merge, but a
   // merge that empties the entry (posted lookup, finished command) hides it,
-  // so a command is never both completed and aborted.
+  // so a command is never both completed and aborted. A tag that merges or
+  // is written in its compare cycle gives no new hit. The key check of that
+  // write, or of the write that follows the merge, aborts it instead.
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid <= 1'b0;
@@ -771,7 +774,8 @@ module bank_lane
   assign own_turn = compare_valid & (ALL_COMPARE | (HAS_COMPARE ? !compare_pass : compare_pass));
   assign bypass   = flight_valid & (flight_row == compare_row);
 
-  assign view_aborted   = bypass & (flight_aborted | check_abort | abort_set);
+  assign hit_blocked    = merge_now | write_now;
+  assign view_aborted   = bypass & (flight_aborted | hit_blocked);
   assign flight_hit     = bypass & flight_entry.valid & !(merge_now & entry_gone) & flight_match;
   assign own_hit_flight = own_turn & flight_hit;
 
