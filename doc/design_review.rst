@@ -195,12 +195,20 @@ models found LF-1 too, as ``ORDERED_FINISH``.
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-LF-1   A channel-start event for an aborted        serious   None yet. Fence-done and service updates use  models/messages.m             open
-       command is accepted before the last                   side slots, which no link orders, so they     (``ORDERED_FINISH``)
-       acknowledgment but waits in a queue. The              can pass it. A fix must hold the completion
-       fence-done update passes it, finds every              while an older update of the same tag waits
-       channel fenced and makes the completion,              anywhere before the lane.
-       and the channel is never fenced.
+LF-1   A channel-start event for an aborted        serious   In the merge of a fence done or a service,    models/messages.m             open
+       command is accepted before the last                   the lane looks for a channel start of the     (``ORDERED_FINISH``). No
+       acknowledgment but waits in a queue. The              same tag in the flash link's pin register     testbench run reaches the
+       fence-done update passes it, finds every              and queue and in its own queue. If one        case yet (section 5).
+       channel fenced and makes the completion,              waits, the fence done sets the service bit
+       and the channel is never fenced.                      instead of finishing, and the service sets
+                                                             its bit again. The service after the start
+                                                             has merged fences the new channel before the
+                                                             completion is made. After such a retry the
+                                                             next queue update goes ahead of the service
+                                                             slot, so repeated services cannot hold back
+                                                             the start. Starts accepted up to the cycle
+                                                             of the finish are seen. Other updates cannot
+                                                             add a channel and are not waited for.
 
 LF-2   A transfer completion of an aborted         minor     None yet, for the same reason as LF-1. The    abort_id_and_races,           open
        command, accepted before its last                     completion is dropped either way, so only     backpressure (the testbench
@@ -210,11 +218,19 @@ LF-2   A transfer completion of an aborted         minor     None yet, for the s
        counted in ``DROPPED_LOOKUPS`` instead of
        being dropped silently.
 
-LF-3   The protocol models found that a sweep      moderate  The models propose rule 3: no new hit for a   models/lane_pipeline.m        open
-       hit must not abort a command that a merge             tag merged or written in its compare cycle,   (``HIT_RULE``,
-       of the same compare cycle completes, and              and no key check on a write whose cycle also  ``CHECK_MERGED``)
-       that a key check must not judge a write               merges. Whether the lane follows both has
-       whose cycle also merges an update.                    not been checked against the models.
+LF-3   The protocol models found that a sweep      moderate  The lane follows rule 3. A tag that merges    models/lane_pipeline.m        open
+       hit must not abort a command that a merge             or is written in its compare cycle gives no   (``HIT_RULE`` 3), cfg_reset,
+       of the same compare cycle completes, and              new hit, and the key check of that write or   abort_id_and_races,
+       that a key check must not judge a write               of the next one aborts it. The lane does not  slow_sequencer. The key
+       whose cycle also merges an update.                    skip the key check on a write whose cycle     check ahead of the merge is
+                                                             also merges. Its check judges the written     not modelled (section 5).
+                                                             state ahead of that merge, and the merge
+                                                             sees the abort, so a lookup merged there is
+                                                             dropped instead of posted. A skip would let
+                                                             the sweep tail end before the repeated
+                                                             write, because the tail counts the queue
+                                                             updates of a write as retired even when
+                                                             another update merges in its cycle.
 
 LF-4   The epoch repeats after four core resets,   minor     The interface now bounds an acknowledgment's  models/messages.m             open
        and returns to 0 at power-on while the                delay to three core resets and asks that the  (``SEQUENCERS_RESET``,
@@ -235,6 +251,13 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Floorplan at 6,200 um2 (DR-9): not run. The floorplan at the synthesized area of
   run r2 passed with the flow's macro check.
 * Shelf density and read-wire length (DR-10): no script yet.
+* Channel start against the last acknowledgment (LF-1): the testbench
+  acknowledges a fence only some cycles after the tag's last event, so in no run
+  does a channel start wait in a queue while the fence done arrives. A directed
+  run of that case is not written yet.
+* Key check ahead of the merge (LF-3): the lane model checks a key check that
+  skips a write whose cycle also merges, not the lane's check, which runs first
+  and lets the merge see its abort.
 
 6. Checked and Found to Hold
 ============================
