@@ -50,7 +50,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quiet_abort",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",

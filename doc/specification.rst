@@ -580,7 +580,7 @@ The main sizes follow from the figures below.
 Size                       Derivation                                              Margin
 =========================  ======================================================  =============
 sweep time                 256 rows x 2 cycles = 512 cycles, limit 512             none
-abort path                 section 4.7, limit 6; quiet_abort measures 5            1 edge
+abort path                 section 4.7, limit 6; the workload run measures 5       1 edge
 sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       7 numbers
                            outstanding, and a 6-bit number orders 31
 fence table, 64 entries    1 fence per cycle x 64 cycles of acknowledgment time    none
@@ -732,14 +732,15 @@ and the flow's setup removes that macro from its run-time copy of the platform.
 ============================
 
 The top-level testbench is written from the Luque-ARS Interface and checks the
-block against its own reference model. Its runs are workload, quiet_abort,
-core_reset, cfg_reset, both_resets, ctrl_reset, abort_id_and_races, backpressure,
-slow_sequencer, axi_regs and host_stall. It prints three figures, ``sweep_cycles``
-(at most 512) and ``event_rate`` (at least 1.0) from the workload run, and
-``abort_cycles`` (at most 6) from the quiet_abort run. The abort, fence and
-completion rules are model-checked by two protocol models, one of the messages
-between the units and one of the bank-lane pipeline cycle by cycle. The Luque-ARS
-Design Review lists which run or model covers each hazard.
+block against its own reference model. Its runs are workload, core_reset,
+cfg_reset, both_resets, ctrl_reset, abort_id_and_races, backpressure,
+slow_sequencer, axi_regs, host_stall and mutant_probe. The workload run prints
+three figures, ``sweep_cycles`` (at most 512) and ``event_rate`` (at least 1.0)
+from its preempt sweep, and ``abort_cycles`` (at most 6) from aborts by tag in
+the quiet block at its end. The abort, fence and completion rules are
+model-checked by two protocol models, one of the messages between the units and
+one of the bank-lane pipeline cycle by cycle. The Luque-ARS Design Review lists
+which run or model covers each hazard.
 
 The level ``luque_ars`` is signed off by the ``signoff`` command in the modes func and
 shift at the kit's SS, TT and FF corners. The limits fix the clocks, uncertainty,

@@ -1753,6 +1753,7 @@ module luque_ars_tb;
       bit [31:0]  sweep_cycles;
       longint     e;
       real        rate;
+      int         worst;
 
       max_cycles = 40000;
       power_on();
@@ -1800,6 +1801,16 @@ module luque_ars_tb;
                              sweep_cycles, SWEEP_MIN, idle_after - e_req));
       $display("FIGURE sweep_cycles %0d", sweep_cycles);
       $display("FIGURE event_rate %0.3f", rate);
+
+      // Aborts by tag in the quiet block, on free tags of the banks that the
+      // quiet_abort run uses. They come last, so that the sweep above sees the
+      // same stimulus as before.
+      worst = 0;
+      quiet_abort_case(free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
+      quiet_abort_case(free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
+      quiet_abort_case(free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
+      $display("FIGURE abort_cycles %0d", worst);
+      drain("workload quiet aborts");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1839,6 +1850,20 @@ module luque_ars_tb;
         fail_at(cycle, $sformatf("abort completion of tag %0d is 0x%032h on port %0d, expected 0x%032h on port %0d (section 4.5)",
                                tag, cpl_log_data[cpl_log_data.size() - 1], cpl_log_port[cpl_log_port.size() - 1], expected, owner));
     endtask
+
+    // The nearest tag of the same bank that holds no command
+    function int free_tag_near(int tag);
+      for (int step = 0; step < TAGS / 8; step++) begin
+        int         up;
+        int         down;
+        up   = tag + 8 * step;
+        down = tag - 8 * step;
+        if (up < TAGS && model.open_count[up] == 0 && tag_busy[up] == 0) return up;
+        if (down >= 0 && model.open_count[down] == 0 && tag_busy[down] == 0) return down;
+      end
+      fail_at(cycle, $sformatf("bench: no free tag in the bank of tag %0d", tag));
+      return -1;
+    endfunction
 
     task test_quiet_abort();
       int         worst;
