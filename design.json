@@ -59,7 +59,8 @@
       "+test=slow_sequencer",
       "+test=axi_regs",
       "+test=host_stall",
-      "+test=mutant_probe"
+      "+test=mutant_probe",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",

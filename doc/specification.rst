@@ -734,7 +734,8 @@ and the flow's setup removes that macro from its run-time copy of the platform.
 The top-level testbench is written from the Luque-ARS Interface and checks the
 block against its own reference model. Its runs are workload, core_reset,
 cfg_reset, both_resets, ctrl_reset, abort_id_and_races, backpressure,
-slow_sequencer, axi_regs, host_stall and mutant_probe. The workload run prints
+slow_sequencer, axi_regs, host_stall, mutant_probe and model_cases, which drives
+the protocol models' counterexamples at the ports. The workload run prints
 three figures, ``sweep_cycles`` (at most 512) and ``event_rate`` (at least 1.0)
 from its preempt sweep, and ``abort_cycles`` (at most 6) from aborts by tag in
 the quiet block at its end. The abort, fence and completion rules are

@@ -187,6 +187,7 @@ module luque_ars_tb;
 
   item_fifo   directed       [LINKS];
   longint     item_edge      [int];
+  command_c   item_cmd       [int];
   int         item_serial            = 0;
   int         tag_busy       [TAGS];
   longint     tag_event_edge [TAGS];
@@ -1018,6 +1019,7 @@ module luque_ars_tb;
     if (link <= LK_XFER) tag_event_edge[data[10:0]] = e;
     if (link == LK_CIN) tag_event_edge[data[42:32]] = e;
     if (in_id[link] > 0) item_edge[in_id[link]] = e;
+    if (in_id[link] > 0 && link == LK_FETCH) item_cmd[in_id[link]] = model.tag_cmd[data[10:0]];
     if (link <= LK_XFER && event_counting) event_total++;
     in_done[link] = 1'b1;
   endfunction
@@ -3299,6 +3301,589 @@ module luque_ars_tb;
       drain("mutant_probe");
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Run model_cases: the protocol models' counterexamples at the ports
+    // ---------------------------------------------------------------------------
+
+    // The sequencer model's acknowledgments of a tag are withdrawn, so that
+    // the case sends them itself.
+    function void withdraw_acks(int tag);
+      ack_hold[tag] = 1'b1;
+      for (int i = ack_tag.size() - 1; i >= 0; i--) begin
+        if (ack_tag[i] == tag) begin
+          ack_tag.delete(i);
+          ack_channel.delete(i);
+          ack_epoch.delete(i);
+          ack_due.delete(i);
+        end
+      end
+    endfunction
+
+    function int send_ack(int tag, int channel, longint not_before = 0, int epoch = -1);
+      return send(LK_ACK, {96'b0, ack_word(epoch < 0 ? model.epoch : epoch, tag, channel)}, -1, not_before);
+    endfunction
+
+    function int fetch_later(int tag, bit owner, int sqid, int cid, int nsid = 0, bit [15:0] mask = 0, longint not_before = 0);
+      int         id;
+      id = send(LK_FETCH, widen(fetch_word(tag, owner, sqid, cid, nsid)), tag, not_before);
+      if (mask != 0) void'(send(LK_FLASH, widen(flash_word(tag, mask, 1)), tag, not_before));
+      return id;
+    endfunction
+
+    function int cin_later(int tag, longint not_before = 0);
+      command_c   c;
+      c = model.tag_cmd[tag];
+      dw0_serial++;
+      return send(LK_CIN, cin_word(tag, c.sqid, c.cid, 0, {4'hC, dw0_serial[27:0]}), tag, not_before);
+    endfunction
+
+    function int abort_later(int tag, longint not_before = 0);
+      command_c   c;
+      c = model.tag_cmd[tag];
+      return send(c.owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, tag, c.sqid, c.cid)), -1, not_before);
+    endfunction
+
+    // An abort by tag whose fence is transferred, with the acknowledgments
+    // left to the case
+    task abort_held(int tag);
+      int         id;
+      int         index;
+      id = abort_later(tag);
+      wait_item(id, 400);
+      wait_fence(tag, item_edge[id], index, 400);
+      withdraw_acks(tag);
+    endtask
+
+    task case_start(string name, string what);
+      test_name = {"model_cases ", name};
+      $display("model_cases: %s: %s", name, what);
+    endtask
+
+    task case_end(string name);
+      drain(name);
+      test_name = "model_cases";
+      $display("model_cases: %s passed", name);
+    endtask
+
+    function int posted_between(int port, longint from, longint upto);
+      int         n;
+      n = 0;
+      foreach (cpl_log_edge[i]) if (cpl_log_port[i] == port && cpl_log_edge[i] >= from && cpl_log_edge[i] <= upto) n++;
+      return n;
+    endfunction
+
+    function bit aborted(command_c c);
+      return c.confirmed && !c.not_aborted;
+    endfunction
+
+    // Three sweeps of port 1 that match nothing. One runs and two fill the
+    // request queue, so that a later sweep request waits in its host port
+    // for about 500 cycles.
+    task fill_sweep_queue();
+      longint     e;
+      for (int k = 0; k < 3; k++) send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 1000 + k, 16'hFFF0)), -1, e);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // HIT_RULE
+    // ---------------------------------------------------------------------------
+
+    // A fetch and a completion of a tag that the running sweep matches, sent
+    // from 14 cycles before to 14 cycles after the sweep reads the tag's row
+    // (two cycles a row), so that the lookup reaches the lane in each cycle
+    // around the comparison of the row.
+    task case_hit_rule();
+      longint     e_req;
+      int         ids  [$];
+      int         aborts;
+      int         normal;
+
+      case_start("HIT_RULE", "fetch and completion of matching tags merge around the comparison of their row");
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 21)), -1, e_req);
+      for (int i = 0; i < 58; i++) begin
+        int         row;
+        int         t;
+        longint     at;
+        row = 100 + 2 * i;
+        t   = 8 * row + i % 8;
+        at  = e_req + 2 * row + i % 29 - 14;
+        ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b1, 21, 16'h2100 + i, 21)), t, at));
+        void'(send(LK_CIN, cin_word(t, 21, 16'h2100 + i, 0, 32'h2100_0000 + i), t, at + i / 29));
+      end
+      wait_sweep_window(4000);
+      poll_on = 1'b0;
+      aborts = 0;
+      normal = 0;
+      foreach (ids[i]) begin
+        wait_item(ids[i], 100);
+        wait_done(item_cmd[ids[i]], 4000);
+        if (aborted(item_cmd[ids[i]])) aborts++;
+        else normal++;
+      end
+      $display("model_cases: HIT_RULE: %0d commands aborted and %0d posted normally, none both", aborts, normal);
+      case_end("HIT_RULE");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // CHECK_MERGED
+    // ---------------------------------------------------------------------------
+
+    // Fetches of matching tags in rows the sweep has passed, each followed
+    // 0 to 7 cycles later by its completion, on both cycle parities, so that
+    // some lookups merge in the cycle that writes the fetched entry and
+    // checks its key.
+    task case_check_merged();
+      longint     e_req;
+      int         ids [$];
+      int         aborts;
+      int         normal;
+
+      case_start("CHECK_MERGED", "completions merge into the key-checked write of a fetch behind the sweep");
+      start_polling();
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 22)), -1, e_req);
+      for (int i = 0; i < 32; i++) begin
+        longint     at;
+        at = e_req + 120 + 8 * i + (i / 8) % 2;
+        ids.push_back(send(LK_FETCH, widen(fetch_word(i, 1'b0, 22, 16'h2200 + i, 22)), i, at));
+        void'(send(LK_CIN, cin_word(i, 22, 16'h2200 + i, 0, 32'h2200_0000 + i), i, at + i % 8));
+      end
+      wait_sweep_window(4000);
+      poll_on = 1'b0;
+      aborts = 0;
+      normal = 0;
+      foreach (ids[i]) begin
+        wait_item(ids[i], 100);
+        wait_done(item_cmd[ids[i]], 4000);
+        if (aborted(item_cmd[ids[i]])) aborts++;
+        else normal++;
+      end
+      $display("model_cases: CHECK_MERGED: %0d commands aborted and %0d posted normally, none both", aborts, normal);
+      case_end("CHECK_MERGED");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // TAIL_HOLDS_FETCH
+    // ---------------------------------------------------------------------------
+
+    // Lane 0's queue head is an abort whose fence waits on a stalled fence
+    // link, which holds an abort by ID in its tail for several hundred cycles
+    // after the last tag read. Matching fetches of banks 1 to 7 arrive all through
+    // the sweep and its tail, while bank 1's lane is kept busy at the last
+    // reads. Seven more aborts reach lane 0 after the last read, and the
+    // fence link then trickles, so that the tail and the hold after it end
+    // slowly under a stream of events. Matching fetches follow once STATUS
+    // shows the sweep ended.
+    task case_tail_holds_fetch();
+      longint     e_req;
+      longint     busy_seen;
+      longint     idle_seen;
+      longint     last_aborted;
+      longint     first_kept;
+      int         ids     [$];
+      int         offsets [$];
+      int         noise   [$];
+      int         tail_count;
+      int         kept;
+      int         next;
+      int         noise_left;
+
+      case_start("TAIL_HOLDS_FETCH", "matching fetches after the last tag read and before SWEEP_BUSY falls are aborted");
+      ack_delay_min = 1;
+      ack_delay_max = 8;
+      for (int k = 0; k < 13; k++) void'(fetch_later(32 + 8 * k, 1'b0, 300 + k, 16'h5000 + k, 0, 16'h0001 << k));
+      for (int k = 0; k < 28; k++) begin
+        noise.push_back(8 * (64 + k / 7) + 1 + k % 7);
+        void'(fetch_later(noise[k], 1'b0, 310, 16'h5100 + k, 1, 16'h0001));
+      end
+      wait_links_quiet();
+      tick(20);
+
+      // fence unit, lane 0's fence slot, then lane 0's queue head
+      sink_mode[SK_FN] = 1;
+      for (int k = 0; k < 6; k++) void'(abort_later(32 + 8 * k));
+      wait_links_quiet();
+      tick(20);
+
+      start_polling();
+      send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 77, 16'h7777)), -1, e_req);
+      offsets = '{50, 200, 400, 480, 490, 500, 504, 506, 508, 509, 510, 511, 512, 513, 514, 515, 516, 517, 518,
+                  519, 520, 522, 524, 526, 528, 530, 535, 540, 560, 600, 700, 800, 900, 1000, 1080, 1095};
+      next = 0;
+      foreach (offsets[i]) begin
+        int         t;
+        t = 8 * (4 + next / 7) + 1 + next % 7;
+        next++;
+        ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b1, 77, 16'h7777, 4)), t, e_req + offsets[i]));
+      end
+      for (int i = 0; i < 48; i++) begin
+        int         t;
+        t = noise[7 * (i % 4)];
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0002 << (i / 8), i % 8 < 4 ? 1 : 2)), t, e_req + 470 + i));
+      end
+      for (int k = 6; k < 13; k++) void'(abort_later(32 + 8 * k, e_req + 600));
+      while (cycle < e_req + 1100) tick();
+      sink_mode[SK_FN]     = 2;
+      stall_percent[SK_FN] = 50;
+      stall_max[SK_FN]     = 20;
+      flow_max[SK_FN]      = 1;
+
+      // events on banks 1 to 7 until 200 cycles after the end is seen
+      noise_left = -1;
+      for (int i = 0; noise_left != 0; i++) begin
+        int         t;
+        t = noise[i % 28];
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0002 << ((i / 56) % 15), (i / 28) % 2 ? 2 : 1)), t));
+        void'(send(LK_XFER, widen(xfer_word(t)), t));
+        while (directed[LK_FLASH].size() > 1) tick();
+        if (noise_left > 0) noise_left--;
+        if (noise_left < 0 && idle_after != NEVER) begin
+          noise_left = 200;
+          for (int k = 0; k < 16; k++) begin
+            t = 8 * (4 + next / 7) + 1 + next % 7;
+            next++;
+            ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b1, 77, 16'h7777, 4)), t, idle_after + 40 + 8 * k));
+          end
+        end
+        if (cycle > e_req + 12000) fail_at(cycle, "SWEEP_BUSY did not fall after the fence link came back (section 5.2)");
+      end
+      busy_seen        = busy_last;
+      idle_seen        = idle_after;
+      poll_on          = 1'b0;
+      sink_mode[SK_FN] = 0;
+      wait_links_quiet();
+      tick(600);
+
+      // STATUS is a register copy of the sweep state, read a few cycles after
+      // its address is taken, so only fetches 8 cycles ahead of the last busy
+      // read are taken as surely inside the sweep.
+      tail_count   = 0;
+      kept         = 0;
+      last_aborted = LONG_AGO;
+      first_kept   = NEVER;
+      foreach (ids[i]) begin
+        command_c   c;
+        longint     f;
+        wait_item(ids[i], 100);
+        c = item_cmd[ids[i]];
+        f = item_edge[ids[i]];
+        if (f > e_req + 512 && f < busy_seen - 8) tail_count++;
+        if (aborted(c)) begin
+          if (f > last_aborted) last_aborted = f;
+        end else begin
+          kept++;
+          if (f < first_kept) first_kept = f;
+        end
+        if (!aborted(c) && f < busy_seen - 8)
+          fail_at(cycle, $sformatf("%s, fetched at edge %0d before SWEEP_BUSY was last seen set (read at edge %0d), was not aborted (section 5.2)",
+                                   c.name(), f, busy_seen));
+        if (aborted(c) && f > idle_seen)
+          fail_at(cycle, $sformatf("%s, fetched at edge %0d after SWEEP_BUSY was seen clear (read at edge %0d), was aborted (section 5.2)",
+                                   c.name(), f, idle_seen));
+      end
+      if (first_kept < last_aborted)
+        fail_at(cycle, $sformatf("the fetch at edge %0d escaped the sweep but the one at edge %0d was aborted (section 5.2)", first_kept, last_aborted));
+      $display("model_cases: TAIL_HOLDS_FETCH: request at edge %0d, SWEEP_BUSY last seen set at edge %0d and clear at edge %0d; %0d fetches in the tail, %0d not aborted from edge %0d on",
+               e_req, busy_seen, idle_seen, tail_count, kept, first_kept);
+      if (tail_count < 10) fail_at(cycle, $sformatf("bench: only %0d matching fetches fell in the sweep's tail", tail_count));
+      if (kept < 16) fail_at(cycle, $sformatf("bench: only %0d matching fetches fell after the end of the sweep", kept));
+      case_end("TAIL_HOLDS_FETCH");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // SEQUENCERS_RESET
+    // ---------------------------------------------------------------------------
+
+    // Fences of epochs 0 and 1 whose acknowledgments are held over a reset of
+    // both domains and arrive after it. The table is empty then, so both are
+    // stale whatever their epoch. The sequencers are reset with the block, as
+    // the interface requires, so the reused tag's fence gets only its own
+    // acknowledgments. An old acknowledgment that meets a reused tag's fence
+    // is outside the interface and is not driven.
+    task case_sequencers_reset();
+      int         old_zero;
+      int         old_one;
+      int         index;
+      int         reuse;
+      command_c   c;
+      bit [31:0]  stale;
+
+      case_start("SEQUENCERS_RESET", "acknowledgments of fences sent before a reset of both domains arrive after it");
+      fetch_cmd(1912, 1'b0, 40, 16'h4000, 0, 16'h0008);
+      abort_held(1912);
+      if (fence_log_data[fence_log_data.size() - 1][31:30] != 2'd0)
+        fail_at(cycle, "bench: the first fence is not of epoch 0");
+      core_reset_on();
+      tick(6);
+      core_reset_off();
+      wait_core_ready();
+      tick(60);
+      fetch_cmd(1917, 1'b1, 41, 16'h4100, 0, 16'h0020);
+      abort_held(1917);
+      if (fence_log_data[fence_log_data.size() - 1][31:30] != 2'd1)
+        fail_at(cycle, "bench: the fence after a core reset alone is not of epoch 1");
+      tick(40);
+
+      both_reset_on();
+      ack_tag.delete();
+      ack_channel.delete();
+      ack_epoch.delete();
+      ack_due.delete();
+      tick(10);
+      old_zero = send_ack(1912, 3, 0, 0);
+      old_one  = send_ack(1917, 5, 0, 1);
+      both_reset_off();
+      wait_core_ready();
+      wait_item(old_zero, 400);
+      wait_item(old_one, 400);
+      $display("model_cases: SEQUENCERS_RESET: old acknowledgments of epochs 0 and 1 taken at edges %0d and %0d, reset ended at edge %0d",
+               item_edge[old_zero], item_edge[old_one], core_end);
+      tick(60);
+      expect_reg(ADDR_STATUS, 32'h1, "STATUS after both resets, epoch back to 0");
+      counter_value(CNT_STALE_ACKS, stale);
+      if (stale != 2)
+        fail_at(cycle, $sformatf("STALE_ACKS reads %0d after two acknowledgments of fences sent before both resets, expected 2 (sections 4.3, 5.3)",
+                                 stale));
+
+      fetch_cmd(1912, 1'b0, 42, 16'h4200, 0, 16'h0028);
+      c = model.tag_cmd[1912];
+      ack_hold[1912] = 1'b0;
+      reuse = abort_later(1912);
+      wait_item(reuse, 400);
+      wait_fence(1912, item_edge[reuse], index, 400);
+      if (fence_log_data[index] != {2'b00, 1'b0, 2'(STAGE_FLASH), 11'd1912, 16'h0028})
+        fail_at(cycle, $sformatf("fence 0x%08h of reused tag 1912 after both resets, expected epoch 0 and channels 3 and 5 (section 5.3)",
+                                 fence_log_data[index]));
+      wait_done(c, 400);
+      case_end("SEQUENCERS_RESET");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // MADE_IN_WINDOW
+    // ---------------------------------------------------------------------------
+
+    // Aborted commands of port 0 in late rows, fenced on two channels. Port 0
+    // sends a controller reset, and both channels of each command acknowledge
+    // from 24 cycles before the request to 240 cycles after it, before the
+    // sweep reaches the row. Only completions posted before the request, or
+    // presented when it is taken, may reach port 0. A command of port 1 is
+    // aborted alongside and must complete.
+    task made_window_round(int first_row, bit held);
+      int         delays [$];
+      int         tags   [$];
+      int         order  [$];
+      int         other;
+      int         reset_id;
+      longint     start;
+      longint     e_r;
+      command_c   c;
+      string      how;
+
+      delays = '{-24, -16, -10, -6, -3, -1, 0, 1, 2, 4, 10, 60, 240};
+      foreach (delays[k]) begin
+        tags.push_back(8 * (first_row + k) + k % 8);
+        void'(fetch_later(tags[k], 1'b0, 60, 16'h6000 + tags[k], 0, 16'h0003));
+      end
+      other = 8 * (first_row + 13) + 5;
+      void'(fetch_later(other, 1'b1, 61, 16'h6100, 0, 16'h0003));
+      wait_links_quiet();
+      tick(20);
+      foreach (tags[k]) abort_held(tags[k]);
+      abort_held(other);
+      tick(20);
+      if (held) fill_sweep_queue();
+
+      // STATUS is not read while the request waits in its host port, since
+      // the window it shows there is WINDOW_AT_PORT's check.
+      if (!held) start_polling();
+      start    = cycle + 40;
+      reset_id = send(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, start);
+      foreach (delays[k]) begin
+        void'(send_ack(tags[k], 0, start + delays[k] + (held ? 20 : 0)));
+        void'(send_ack(tags[k], 1, start + delays[k] + (held ? 20 : 0)));
+      end
+      void'(send_ack(other, 0, start + 4));
+      void'(send_ack(other, 1, start + 4));
+      wait_item(reset_id, 200);
+      e_r = item_edge[reset_id];
+      c   = model.tag_cmd[other];
+      wait_done(c, 2000);
+      if (held) begin
+        while (cycle < e_r + 2200) tick();
+        idle_since = NEVER;
+        poll_sweeps_idle();
+        how = " and held in its host port";
+      end else begin
+        wait_sweep_window(2000);
+        poll_on = 1'b0;
+        how     = "";
+      end
+      $display("model_cases: MADE_IN_WINDOW: controller reset taken at edge %0d%s; %0d of %0d made completions posted to port 0 before it, none after",
+               e_r, how, posted_between(0, e_r - 60, e_r), tags.size());
+    endtask
+
+    task case_made_in_window();
+      case_start("MADE_IN_WINDOW", "completions made for aborted commands of port 0 around its controller reset");
+      made_window_round(240, 1'b0);
+      poll_sweeps_idle();
+      made_window_round(223, 1'b1);
+      case_end("MADE_IN_WINDOW");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // WINDOW_AT_PORT
+    // ---------------------------------------------------------------------------
+
+    // Transfer-stage completions of port 0 taken on cin_ from 24 cycles
+    // before port 0's controller reset to 7 after it, first with the sweep
+    // engine idle on both cycle parities, then with the sweep queue full so
+    // that the request waits in its host port. Port 1's completions keep
+    // flowing. STATUS is polled all the while.
+    task window_round(int first_tag, bit held, int phase);
+      int         tags [$];
+      int         others [$];
+      int         reset_id;
+      longint     start;
+      longint     e_r;
+      string      how;
+
+      for (int k = 0; k < 16; k++) begin
+        tags.push_back(first_tag + k);
+        void'(fetch_later(first_tag + k, 1'b0, 70, 16'h7000 + first_tag + k, 0));
+      end
+      for (int k = 0; k < 4; k++) begin
+        others.push_back(first_tag + 16 + k);
+        void'(fetch_later(first_tag + 16 + k, 1'b1, 71, 16'h7100 + first_tag + k, 0));
+      end
+      wait_links_quiet();
+      tick(20);
+      if (held) fill_sweep_queue();
+
+      start_polling();
+      start    = cycle + 10;
+      reset_id = send(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, start + 24);
+      foreach (tags[k]) void'(cin_later(tags[k], start + 2 * k + phase));
+      foreach (others[k]) void'(cin_later(others[k], start + 8 + 2 * k));
+      wait_item(reset_id, 200);
+      e_r = item_edge[reset_id];
+      wait_sweep_window(held ? 4000 : 2000);
+      poll_on = 1'b0;
+      how     = held ? " and held in its host port" : "";
+      $display("model_cases: WINDOW_AT_PORT: controller reset taken at edge %0d%s; %0d of %0d port-0 completions posted before it, none after",
+               e_r, how, posted_between(0, start, e_r), tags.size());
+    endtask
+
+    task case_window_at_port();
+      case_start("WINDOW_AT_PORT", "transfer-stage completions of port 0 around its controller reset");
+      window_round(1720, 1'b0, 0);
+      poll_sweeps_idle();
+      window_round(1740, 1'b0, 1);
+      poll_sweeps_idle();
+      window_round(1760, 1'b1, 0);
+      case_end("WINDOW_AT_PORT");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // ORDERED_FINISH
+    // ---------------------------------------------------------------------------
+
+    // Tag 576 of bank 0 runs on channel 0 and is aborted. The fence link then
+    // stalls, six more aborts of bank 0 fill the fence unit and leave lane 0's
+    // queue head waiting for its fence slot, and seven transfer events fill
+    // the queue. Channel 1 of tag 576 is reported started and waits in the
+    // flash FIFO, and only then does channel 0 acknowledge. Channel 1 must be
+    // fenced before the completion. The same is then done with the block
+    // idle, the acknowledgment 1 to 8 cycles after the channel start.
+    task case_ordered_finish();
+      int         start_id;
+      int         ack_id;
+      int         fillers [$];
+      longint     start;
+      command_c   c;
+
+      case_start("ORDERED_FINISH", "a channel start waits before lane 0 while the last acknowledgment arrives");
+      ack_delay_min = 2;
+      ack_delay_max = 8;
+      void'(fetch_later(576, 1'b0, 80, 16'h8000, 0, 16'h0001));
+      for (int k = 1; k <= 6; k++) void'(fetch_later(576 + 8 * k, 1'b0, 80, 16'h8000 + k, 0, 16'h0010 << (k % 8)));
+      for (int k = 7; k <= 13; k++) begin
+        fillers.push_back(576 + 8 * k);
+        void'(fetch_later(576 + 8 * k, 1'b1, 81, 16'h8100 + k, 0, 16'h0100));
+      end
+      wait_links_quiet();
+      tick(20);
+      c = model.tag_cmd[576];
+      abort_held(576);
+      tick(10);
+
+      sink_mode[SK_FN] = 1;
+      for (int k = 1; k <= 6; k++) void'(abort_later(576 + 8 * k));
+      wait_links_quiet();
+      tick(20);
+      foreach (fillers[k]) void'(send(LK_XFER, widen(xfer_word(fillers[k])), fillers[k]));
+      wait_links_quiet();
+      tick(10);
+      start_id = send(LK_FLASH, widen(flash_word(576, 16'h0002, 1)), 576);
+      wait_item(start_id, 100);
+      ack_id = send_ack(576, 0, item_edge[start_id] + 4);
+      wait_item(ack_id, 100);
+      ack_hold[576] = 1'b0;
+      $display("model_cases: ORDERED_FINISH: channel 1 of tag 576 started at edge %0d, channel 0 acknowledged at edge %0d, fence link stalled",
+               item_edge[start_id], item_edge[ack_id]);
+      tick(150);
+      sink_mode[SK_FN] = 0;
+      wait_done(c, 2000);
+      tick(100);
+
+      for (int d = 1; d <= 8; d++) begin
+        int         t;
+        t = 8 * (88 + d) + d % 8;
+        fetch_cmd(t, d % 2, 82, 16'h8200 + d, 0, 16'h0001);
+        c = model.tag_cmd[t];
+        abort_held(t);
+        start    = cycle + 4;
+        start_id = send(LK_FLASH, widen(flash_word(t, 16'h0002, 1)), t, start);
+        ack_id   = send_ack(t, 0, start + d);
+        wait_item(ack_id, 100);
+        ack_hold[t] = 1'b0;
+        wait_done(c, 2000);
+      end
+      case_end("ORDERED_FINISH");
+    endtask
+
+    // A name from the +case list, or every case when there is no list
+    function bit chosen(string list, string name);
+      int         from;
+      if (list == "") return 1;
+      from = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          if (list.substr(from, i - 1) == name) return 1;
+          from = i + 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    task test_model_cases();
+      string      only;
+
+      if (!$value$plusargs("case=%s", only)) only = "";
+      max_cycles = 80000;
+      ack_delay_min = 2;
+      ack_delay_max = 12;
+      power_on();
+      $display("model_cases: HIT_RULE, CHECK_MERGED, TAIL_HOLDS_FETCH, SEQUENCERS_RESET, MADE_IN_WINDOW, ORDERED_FINISH, WINDOW_AT_PORT%s",
+               only == "" ? "" : {"; only ", only});
+      if (chosen(only, "HIT_RULE"))         case_hit_rule();
+      if (chosen(only, "CHECK_MERGED"))     case_check_merged();
+      if (chosen(only, "TAIL_HOLDS_FETCH")) case_tail_holds_fetch();
+      if (chosen(only, "SEQUENCERS_RESET")) case_sequencers_reset();
+      if (chosen(only, "MADE_IN_WINDOW"))   case_made_in_window();
+      if (chosen(only, "ORDERED_FINISH"))   case_ordered_finish();
+      if (chosen(only, "WINDOW_AT_PORT"))   case_window_at_port();
+    endtask
+
   endclass
 
   bench_tests tests;
@@ -3327,6 +3912,7 @@ module luque_ars_tb;
       "axi_regs":           tests.test_axi_regs();
       "host_stall":         tests.test_host_stall();
       "mutant_probe":       tests.test_mutant_probe();
+      "model_cases":        tests.test_model_cases();
       default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
     endcase
     tests.pass();
