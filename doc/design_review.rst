@@ -235,6 +235,16 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Floorplan at 6,200 um2 (DR-9): not run. The floorplan at the synthesized area of
   run r2 passed with the flow's macro check.
 * Shelf density and read-wire length (DR-10): no script yet.
+* Later findings (LF-1, LF-3, LF-4): the protocol models' counterexamples are
+  directed cases of the testbench run ``model_cases``. ORDERED_FINISH (LF-1)
+  fails on the current RTL. HIT_RULE and CHECK_MERGED (LF-3) pass, which shows at
+  the ports that no command is both posted and aborted around the comparison or
+  the key-checked write of its tag, but not which rule the lane follows.
+  SEQUENCERS_RESET (LF-4) passes for what the ports show, and an old
+  acknowledgment that meets a reused tag's fence is not driven. LF-2 has no
+  directed case. WINDOW_AT_PORT also fails on the current RTL, because
+  ``STATUS.DROP_P0`` stays clear while a controller reset waits in its host port
+  behind a full sweep queue (Luque-ARS Interface, section 5.4).
 
 6. Checked and Found to Hold
 ============================
