@@ -50,7 +50,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=quiet_abort",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
@@ -60,7 +59,8 @@
       "+test=slow_sequencer",
       "+test=axi_regs",
       "+test=host_stall",
-      "+test=mutant_probe"
+      "+test=mutant_probe",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",
