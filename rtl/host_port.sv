@@ -37,6 +37,7 @@ module host_port
   output logic                 po_ready,
   input  logic [127:0]         po_data,
   input  logic                 drop_window,
+  output logic                 reset_waiting,
 
   output logic                 cnt_drop_request
 );
@@ -224,6 +225,16 @@ module host_port
   assign reset_accept = capture & (req_data[63:60] == OP_CTRL_RESET);
   assign reset_held   = head_reset | (slot[1].valid & (slot[1].op == OP_CTRL_RESET));
   assign drop_active  = reset_accept | reset_held | reset_handoff | drop_window;
+
+  // STATUS shows the window from the accepting edge, while the request still
+  // waits here for the sweep queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_waiting <= 1'b0;
+    end else begin
+      reset_waiting <= reset_accept | reset_held | reset_handoff;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

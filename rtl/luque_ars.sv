@@ -193,6 +193,8 @@ module luque_ars
   fence_req_t             mf_req;
   logic                   sweep_busy;
   logic [1:0]             drop_window;
+  logic [1:0]             reset_waiting;
+  logic [1:0]             drop_status;
   logic [1:0]             ctrl_reset_pulse;
   logic [15:0]            sweep_cycles;
 
@@ -270,6 +272,7 @@ module luque_ars
     .po_ready         (po_ready[0]),
     .po_data          (po_data[0]),
     .drop_window      (drop_window[0]),
+    .reset_waiting    (reset_waiting[0]),
     .cnt_drop_request (port_drop_request[0])
   );
 
@@ -301,6 +304,7 @@ module luque_ars
     .po_ready         (po_ready[1]),
     .po_data          (po_data[1]),
     .drop_window      (drop_window[1]),
+    .reset_waiting    (reset_waiting[1]),
     .cnt_drop_request (port_drop_request[1])
   );
 
@@ -684,6 +688,9 @@ module luque_ars
   // ==========================================================================
   // Registers
   // ==========================================================================
+  // STATUS.DROP_Pn rises when the host port accepts the controller reset.
+  assign drop_status = drop_window | reset_waiting;
+
   cfg_regs u_cfg_regs (
     .clk              (clk_core),
     .clk_cfg          (clk_cfg),
@@ -710,7 +717,7 @@ module luque_ars
     .core_ready       (core_ready),
     .sweep_busy       (sweep_busy),
     .epoch            (epoch),
-    .drop_window      (drop_window),
+    .drop_window      (drop_status),
     .cnt_stale_ack    (cnt_stale_ack),
     .cnt_drop_event   ({lane_drop_event, ingress_drop_event}),
     .cnt_drop_lookup  (lane_drop_lookup),
