@@ -189,16 +189,16 @@ SR-6   A controller reset matches 400 commands of  moderate  The sweep never pau
 =================
 
 The findings below came from reasoning about the decided design, from the
-testbench and from the protocol models, after the review. They are open. The
-models found LF-1 too, as ``ORDERED_FINISH``.
+testbench and from the protocol models, after the review. The models found LF-1
+too, as ``ORDERED_FINISH``, and the testbench's directed cases found LF-5.
 
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-LF-1   A channel-start event for an aborted        serious   In the merge of a fence done or a service,    models/messages.m             open
-       command is accepted before the last                   the lane looks for a channel start of the     (``ORDERED_FINISH``). No
-       acknowledgment but waits in a queue. The              same tag in the flash link's pin register     testbench run reaches the
-       fence-done update passes it, finds every              and queue and in its own queue. If one        case yet (section 5).
+LF-1   A channel-start event for an aborted        serious   In the merge of a fence done or a service,    models/messages.m             fn5
+       command is accepted before the last                   the lane looks for a channel start of the     (``ORDERED_FINISH``),
+       acknowledgment but waits in a queue. The              same tag in the flash link's pin register     model_cases
+       fence-done update passes it, finds every              and queue and in its own queue. If one        (``ORDERED_FINISH``)
        channel fenced and makes the completion,              waits, the fence done sets the service bit
        and the channel is never fenced.                      instead of finishing, and the service sets
                                                              its bit again. The service after the start
@@ -236,6 +236,13 @@ LF-4   The epoch repeats after four core resets,   minor     The interface now b
        and returns to 0 at power-on while the                delay to three core resets and asks that the  (``SEQUENCERS_RESET``,
        sequencers may keep old fences, so a late             sequencers be reset with the block at         ``epoch_wrap``)
        acknowledgment can look current.                      power-on (Luque-ARS Interface, section 5.3).
+
+LF-5   A controller reset waits in its host port   moderate  The host port reports a waiting controller    model_cases                   fn5
+       behind a full sweep queue. Completions for            reset, and ``STATUS.DROP_Pn`` shows it with   (``WINDOW_AT_PORT``)
+       its port are already dropped, but                     the sweep engine's window, from the edge
+       ``STATUS.DROP_Pn`` stays clear until the              after the port accepts the request
+       sweep queue takes the request (Luque-ARS              (Luque-ARS Interface, section 5.4).
+       Interface, section 5.4).
 =====  ==========================================  ========  ============================================  ============================  =======
 
 5. Open Coverage
@@ -246,28 +253,25 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Protocol models (DR-2 to DR-6, SR-1 to SR-4, SR-6): ``models/messages.m`` and
   ``models/lane_pipeline.m`` model the decided rules, and their results are in
   ``models/README.rst``. They model the contract of the units, not the RTL.
-* Four-state simulation of the resets (DR-7): not written yet.
-* Crossing check of the sign-off command (SR-5): not run yet.
+* Four-state simulation of the resets (DR-7): ``make check-reset`` starts the
+  block from unknown values and checks 16 ready, valid and phase outputs through
+  power-on, each reset alone and both together. It passes on the RTL and on the
+  synthesized netlist of run r3.
+* Crossing check of the sign-off command (SR-5): passed in the whole sign-off run
+  s2 on the layout of run r2, with the RTL before LF-1 and LF-5.
 * Floorplan at 6,200 um2 (DR-9): not run. The floorplan at the synthesized area of
-  run r2 passed with the flow's macro check.
-* Shelf density and read-wire length (DR-10): no script yet.
-* Channel start against the last acknowledgment (LF-1): the testbench
-  acknowledges a fence only some cycles after the tag's last event, so in no run
-  does a channel start wait in a queue while the fence done arrives. A directed
-  run of that case is not written yet.
-* Key check ahead of the merge (LF-3): the lane model checks a key check that
-  skips a write whose cycle also merges, not the lane's check, which runs first
-  and lets the merge see its abort.
-* Later findings (LF-1, LF-3, LF-4): the protocol models' counterexamples are
-  directed cases of the testbench run ``model_cases``. ORDERED_FINISH (LF-1)
-  fails on the current RTL. HIT_RULE and CHECK_MERGED (LF-3) pass, which shows at
-  the ports that no command is both posted and aborted around the comparison or
-  the key-checked write of its tag, but not which rule the lane follows.
-  SEQUENCERS_RESET (LF-4) passes for what the ports show, and an old
-  acknowledgment that meets a reused tag's fence is not driven. LF-2 has no
-  directed case. WINDOW_AT_PORT also fails on the current RTL, because
-  ``STATUS.DROP_P0`` stays clear while a controller reset waits in its host port
-  behind a full sweep queue (Luque-ARS Interface, section 5.4).
+  run r3 passed with the flow's macro check.
+* Shelf density and read-wire length (DR-10): ``make check-read-wires`` measures
+  both. Run r2, with no shelves, missed on eight banks (161 to 282 um).
+* Later findings (LF-1, LF-3, LF-4, LF-5): the protocol models' counterexamples
+  are directed cases of the testbench run ``model_cases``, and all seven pass on
+  the RTL of run fn5. HIT_RULE and CHECK_MERGED (LF-3) show at the ports that no
+  command is both posted and aborted around the comparison or the key-checked
+  write of its tag, but not which rule the lane follows. The lane model checks a
+  key check that skips a write whose cycle also merges, not the lane's check,
+  which runs first and lets the merge see its abort. SEQUENCERS_RESET (LF-4)
+  passes for what the ports show, and an old acknowledgment that meets a reused
+  tag's fence is not driven. LF-2 has no directed case.
 
 6. Checked and Found to Hold
 ============================

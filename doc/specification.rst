@@ -242,14 +242,19 @@ first candidate that can go, in this order:
 3. the queue head. An abort by tag goes only if the fence slot is free, and a
    lookup only if the answer register is free.
 
-A candidate that cannot start waits, and a lower one may go. Each cycle the lane
-compares the next candidate's tag with the in-flight tag. On a match the update is
-merged into the in-flight state in the same cycle, with no new read, so back-to-back
-updates on one tag are applied at one per cycle. An update merged in or after the
-write cycle marks the state dirty, and the tag stays in flight until a write holds
-every merged update. The A and D flags are read from the abort vector in the merge
-cycle. Anything set later for the in-flight tag reaches the lane through its own
-comparator, its own aborts, or the set and clear ports that it drives.
+A candidate that cannot start waits, and a lower one may go. After a service that
+has to wait for a channel start (section 4.6), the service slot yields to a queue
+head that can go, until one queue update has been applied or the queue is empty.
+Repeated services thus cannot hold back the start that they wait for.
+
+Each cycle the lane compares the next candidate's tag with the in-flight tag. On a
+match the update is merged into the in-flight state in the same cycle, with no new
+read, so back-to-back updates on one tag are applied at one per cycle. An update
+merged in or after the write cycle marks the state dirty, and the tag stays in
+flight until a write holds every merged update. The A and D flags are read from the
+abort vector in the merge cycle. Anything set later for the in-flight tag reaches
+the lane through its own comparator, its own aborts, or the set and clear ports that
+it drives.
 
 The merge rules are given below, for state S of tag T.
 
@@ -273,8 +278,9 @@ abort by tag           If S is live, its owner is the requesting port, sqid and 
                        agree and A is clear, A is set, the fence slot takes T with its
                        mask, stage and no prior channels, and an aborted tag is
                        counted. Otherwise a dropped request is counted.
-fence done             If S is live, the acknowledged union joins S's fenced set and
-                       the service bit of T is set.
+fence done             If S is live, the acknowledged union joins S's fenced set.
+                       The command then finishes, or the service bit of T is set,
+                       as given below.
 service                Section 4.6. The lane clears T's service bit when it takes the
                        service into its slot.
 =====================  ==============================================================
@@ -285,9 +291,14 @@ fenced union that returns to the lane holds only the channels that were in use,
 and a ``fence_seen`` flag of the entry records that a fence round has completed,
 so a channel started after the abort is fenced again even after an all-16 fence.
 
-A fence-done update that finds every channel of the mask fenced finishes the
-command at once when the made-completion register is free, and sets the service
-bit only otherwise. This saves one lane update for most aborted commands.
+A fence-done update of an aborted command that finds every channel of the mask
+fenced finishes the command at once, if the made-completion register is free and no
+channel start of T waits. This saves one lane update for most aborted commands.
+Otherwise the fence done sets the service bit of T. A channel start waits when it is
+held in the flash link's pin register or queue, or in the lane's own queue. It was
+accepted before the finish, and its channel would never be fenced if the command
+finished ahead of it. The lane looks for waiting starts only in the merge of a
+fence done or a service, because no other update can add a channel.
 
 4.5 Sweep
 ---------
@@ -310,18 +321,26 @@ it takes 512 cycles. In the cycle after a sweep read, each lane compares its vie
 of the tag in that row with the key, a 38-bit masked equality. The view is the SRAM
 word, or the in-flight state when that tag is in flight in the lane (the sweep
 bypass). The lane registers the hit with the tag, its mask, its stage and a flag
-``sw_hit_new``, which is set when A was clear as the lane knows it, including its
-own aborts of the last cycles. In the next cycle the sweep engine takes every bank
-whose hit is new and whose A flag in the abort vector is clear. It sets A (and D
-for a controller reset), counts an aborted tag, and pushes the tag to the match FIFO
-(section 4.6). For a controller reset it also sets D where A was already set.
+``sw_hit_new``. The flag is set when A was clear as the lane knows it, including its
+own aborts of the last cycles, and the tag neither merges an update nor is written
+in the compare cycle. In the next cycle the sweep engine takes every bank whose hit
+is new and whose A flag in the abort vector is clear. It sets A, counts an aborted
+tag, and pushes the tag to the match FIFO (section 4.6). For a controller reset it
+sets D on every hit, new or not.
 
-Three hazards between the lane and the sweep are covered in the lane.
+Four hazards between the lane and the sweep are covered in the lane.
 
-* A hit on the lane's own in-flight tag aborts that tag. The lane sets A (and D for
-  a controller reset) in its in-flight register, so an abort by tag merged in that
-  cycle or later finds A set and is dropped.
-* An abort by tag merged before the hit is registered makes the hit not new, so the
+* A hit on the lane's own in-flight tag, in a compare cycle in which that tag
+  neither merges nor is written, aborts the tag. The lane sets A (and D for a
+  controller reset) in its in-flight register, so an abort by tag merged later
+  finds A set and is dropped.
+* A hit on an in-flight tag that merges an update or is written in the compare
+  cycle is not new, and the lane sets only D (for a controller reset) in its
+  in-flight register. The key check of that write, or of the write that follows the
+  merge, aborts the command instead. A merge that empties the entry (a posted
+  lookup or a finished command) hides the tag from the compare, so a command is
+  never both completed and aborted.
+* An abort by tag merged before the compare cycle makes the hit not new, so the
   sweep engine does not abort the tag a second time.
 * A tag whose read is issued while the sweep compares it from the SRAM gets the
   lane's own registered hit forwarded into the A of its merge cycle.
@@ -333,6 +352,14 @@ controller reset), sets T's service bit and counts an aborted tag. The fence is
 sent later through the service path, so the lane never stops halfway through an
 update. For a controller reset a matching state that is already aborted gets D
 only. A command created or changed during a sweep is therefore never missed.
+
+The check judges the state being written, ahead of any update merged in the same
+cycle, and that merge sees the abort. A lookup merged there is answered with a
+drop, and T's own service merged there serves the abort at once instead of setting
+the service bit. A write whose cycle also merges is checked like any other. The
+tail counts the queue updates held by a write as retired even when another update
+merges in its cycle, so a skipped check could let the sweep end before the repeated
+write is checked.
 
 The sweep ends with a tail. At the last row read the engine takes a snapshot of the
 fetch link's count of accepted events. It waits until the count of fetch events
@@ -352,12 +379,13 @@ cycle without a write crossbar, and the fence unit drains one per cycle. A match
 the tag's service bit instead. Its A flag is already set, so its fence is sent
 later, when the lane serves the tag.
 
-A service bit is set by a lane (after a fence done, or after an abort by the key
-check on write) or by the sweep engine (after a match that the FIFO could not take).
-The service scanner examines 16 rows of each bank per cycle from a rotating pointer
-and offers a tag with its bit set to that bank's lane. It never offers a tag whose
-bit is clear, and never offers one again before the lane's clear is visible. The
-lane serves tag T as follows.
+A service bit is set by a lane (after a fence done that does not finish the
+command, after a service that has to wait for a channel start, or after an abort by
+the key check on write) or by the sweep engine (after a match that the FIFO could
+not take). The service scanner examines 16 rows of each bank per cycle from a
+rotating pointer and offers a tag with its bit set to that bank's lane. It never
+offers a tag whose bit is clear, and never offers one again before the lane's clear
+is visible. The lane serves tag T as follows.
 
 * If S is empty or A is clear, nothing happens.
 * If no fence round has completed (``fence_seen`` clear), the fence slot takes T
@@ -365,8 +393,15 @@ lane serves tag T as follows.
 * If the mask holds channels outside the fenced set, the fence slot takes those
   channels, with the fenced set as prior channels. This is the re-fence of a channel
   started after the abort.
+* If a channel start of T waits (section 4.4), the lane sets T's service bit again.
+  The service after the start has merged fences the new channel before the
+  completion is made.
 * Otherwise the command is finished. Unless D is set, the made-completion register
   takes the owner, sqid and cid, and S becomes empty in either case.
+
+Where the service bit is set again while the clear of the same service's take is
+still waiting, the lane sends the clear and the set together, and the scanner
+applies the clear first. The bit therefore stays set.
 
 4.7 Abort Path
 --------------
@@ -415,9 +450,9 @@ initialized). An acknowledgment of another epoch, or one that names no outstandi
 channel of an OUT entry with its tag, is counted as stale. Otherwise its channel is
 cleared, and an entry with nothing outstanding becomes DONE. A DONE entry sends a
 fence done with its tag and union to the tag's lane, one per bank at a time, and is
-then FREE. The lane adds the union to the entry's fenced set, and the service that
-follows either makes the completion or fences the channels that the command gained
-since (section 4.6).
+then FREE. The lane adds the union to the entry's fenced set. The fence done itself
+or the service that follows then makes the completion, or the service fences the
+channels that the command gained since (sections 4.4 and 4.6).
 
 4.9 Completion Orderer
 ----------------------
@@ -452,9 +487,14 @@ itself discards every completion that the orderer hands it, so none is posted af
 the request is accepted. A completion already in the port's output register stays
 there until it is transferred. While the window is open, an answer that would post
 to port N is treated as a drop, and a marked head is freed without posting. The
-window closes at the end of that reset's sweep (``STATUS.DROP_P0``,
-``STATUS.DROP_P1``). Made completions need no marking, because a lane does not make
-a completion for a command with D set.
+window closes at the end of that reset's sweep. Made completions need no marking,
+because a lane does not make a completion for a command with D set.
+
+``STATUS.DROP_P0`` and ``STATUS.DROP_P1`` show the window together with a flag that
+the host port raises while it holds an accepted controller reset. Each bit is
+therefore set from the edge after the request is accepted on ``hpN_req_``, also
+while the request waits in the port behind a full sweep queue, until the end of
+the reset's sweep.
 
 4.10 Dispatch Ordering
 ----------------------
