@@ -684,8 +684,27 @@ width check           20 (west strip) + 178.5 (row) + 25 (east strip)         22
                                                                               margin
 ====================  ======================================================  ================
 
+The outline was fixed at RTL freeze from the synthesis of run r3, as the table
+below gives. The flow derives it from A and M by the same rule, and the figures
+are the flow's floorplan report rounded to the placement grid.
+
+====================  ======================================================  ================
+Quantity              Source                                                  RTL freeze (r3)
+====================  ======================================================  ================
+A                     synthesized standard-cell area, scan flip-flops         19,597.1 um2
+                      counted at their scan size
+M                     macros, pin channels and end halos as above             14,992.3 um2
+free area             A / 0.52                                                37,686.7 um2
+core area             (A / 0.52 + M) / 0.925                                  56,950.3 um2
+core                  width by height                                         292.302 x
+                                                                              194.940 um
+die                   core and a 1.08 um margin on every side                 294.462 x
+                                                                              197.100 um,
+                                                                              58,038.5 um2
+====================  ======================================================  ================
+
 The 4,096 flip-flops of the D flags and service bits add about 1,500 um2 to A, so
-the first synthesis is expected to give a larger outline. The row and strips fit
+the first synthesis was expected to give a larger outline. The row and strips fit
 only while A is at least about 8,200 um2. A smaller A would need a wider outline
 than the rule gives. The keep-out in the north-east corner reserves room for the
 die's fuse bank and holds no cell, wire or strap on any layer.
@@ -715,18 +734,23 @@ hub                             above the row, west of the   bank lanes (each ov
                                 keep-out                     pair), dispatch, sweep engine,
                                                              abort vector, service scanner,
                                                              register file by the north edge
-shelf                           90 um to 105 um from the     first read registers of the
-                                south edge, between the row  eastern pair
-                                and the keep-out
+shelves                         a 12 um band above the row,  first read registers of each
+                                over each pair of banks      pair
 east strip                      about 25 um wide, below the  fence unit
                                 keep-out
 south corridor                  6 um under the row           event-link and completion-in
                                                              pin registers
 ==============================  ===========================  ===============================
 
-The eastern pair lies partly under the keep-out, so its first read registers sit on
-the shelf and the rest of its lanes just west of the keep-out. No read wire from a
-bank pin to its lane's first register is longer than 120 um.
+In the plan's outline the eastern pair lies partly under the keep-out, so its
+first read registers sit on the shelf and the rest of its lanes just west of the
+keep-out. In the outline of RTL freeze the keep-out starts east of the row's end,
+and the lowest read pin of a bank is 84 um under the row's top, so every pair
+needs a shelf. Placement fences the first read registers of each pair (about 396)
+in a band 12 um deep above the row and as wide as the pair, and the rest of the
+lanes stay free. No read wire from a bank pin to its lane's first register is
+longer than 120 um, and the eastern shelf (90 um to 105 um from the south edge)
+holds its cells at no more than 52%.
 
 6.4 Pins
 --------

@@ -69,3 +69,20 @@ reason = "AXI4-Lite protection is not used (Luque-ARS Interface, section 3)"
 what   = "unread_input"
 names  = ["cfg_awaddr", "cfg_araddr", "cin_data", "ev_fetch_data", "ev_flash_data", "ev_xfer_data", "fn_ack_data", "hp0_req_data", "hp1_req_data"]
 reason = "reserved and ignored fields of the links, and the byte offset of register addresses (Luque-ARS Interface, sections 4 and 6)"
+
+# =============================================================================
+# Outline
+# =============================================================================
+# Fixed at RTL freeze from the synthesis of run r3 at 52% starting
+# utilization (Luque-ARS Specification, section 6.1): die 294.462 x 197.100 um.
+[[goal]]
+figure = "die_width_um"
+max    = 294.47
+
+[[goal]]
+figure = "die_height_um"
+max    = 197.11
+
+[[goal]]
+figure = "die_area_um2"
+max    = 58040
