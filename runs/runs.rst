@@ -18,6 +18,7 @@ p2      orderer timing restructured   global placement   -918        --      -- 
 p3      fence and orderer split       detailed place     +45.5       0       +3.7      --        --     31,383 (59%)
 b1      as p3                         routed, final      +62.4       0       +4.4      0         0      31,948 (60%)
 r2      committed RTL                 routed, final      +51.0       0       +3.9      0         0      32,989 (58%)
+r3      RTL freeze, shelves           routed, final      +54.3       0       +7.4      0         0      33,709 (59%)
 ======  ============================  =================  ==========  ======  ========  ========  =====  ================
 
 DRC in this table is the router's violation count. The kit's DRC deck has not
@@ -32,6 +33,11 @@ fn2     lock, design, bench, coverage, mutants     lock, design, bench (11 of 11
                                                    pass; mutants 23 of 30 (76.7%, bar 85%),
                                                    control mutants pass
 mp1     mutants, with the ``mutant_probe`` run     28 of 30 (93.3%), control 19 of 20 (95%)
+fn3     design, bench, after the ordered-finish    bench 11 of 12: ``model_cases`` fails on
+        fix and the directed model cases           WINDOW_AT_PORT (LF-5)
+fn4     design, bench, after the status-window     bench 12 of 12
+        fix
+fn5     lock, design, bench, coverage, mutants     see section 2.5
 ======  =========================================  =============================================
 
 Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
@@ -121,6 +127,31 @@ worst setup path after routing runs inside dispatch, from ``outstanding`` to
 this layout, so extraction, the 5% derates at every corner, IR drop, DRC and LVS
 are still unchecked.
 
+2.5 Ordered finish and status window (fn3 to fn5, r3)
+-----------------------------------------------------
+
+The testbench run ``model_cases`` drives the seven counterexamples of the
+protocol models at the ports. On the RTL of run r2, ORDERED_FINISH (LF-1)
+failed::
+
+    BENCH FAIL unexpected completion on port 0 at edge 10829: ...; it is the abort
+    completion of tag 576 (owner 0 sqid 80 cid 0x8000 nsid 0), but channels 0x0002
+    of its mask were never fenced
+
+The lane now looks for a channel start of the same tag in the flash link's
+ingress and in its own queue before a fence done finishes a command, and falls
+back to the service path when one waits. Run fn3 then showed a new miss, LF-5::
+
+    BENCH FAIL [model_cases WINDOW_AT_PORT edge 13425] STATUS.DROP_P0 clear while
+    the controller reset of port 0 runs (section 5.4)
+
+``STATUS.DROP_Pn`` followed only the sweep engine's window, which opens when the
+sweep queue takes the request. The host port now reports a waiting controller
+reset, and run fn4 passed all 12 runs. The lane also follows the models' hit rule
+3 (LF-3). The changes cost 1,771 cells (122,555 to 124,326) and left the
+workload's figures as they were (sweep_cycles 512, event_rate 1.065,
+abort_cycles 5).
+
 2.6 Partial sign-off of the routed layout (s1, on b1)
 -----------------------------------------------------
 
@@ -145,3 +176,54 @@ router's figures. The clocks check did not finish: its pass over the port
 registers covered about 230 of 752 ports an hour, so a whole run needs a larger
 ``patience`` or the clocks check run apart. Hold at FF keeps only 4.5 ps, against
 a repair margin of 5 ps. These checks have not been run on r2.
+
+2.7 Shelves and read wires (r2, r3)
+-----------------------------------
+
+``make check-read-wires`` follows each SRAM's read pins through combinational
+cells to the first registers and measures the longest pin-to-register distance.
+On run r2 eight of the nine SRAMs missed the 120 um limit, because nothing held a
+lane's registers near its bank::
+
+    FAIL bank g_lane[1].u_lane.u_bank.u_macro: longest read wire 281.7 um (limit 120)
+
+A first trial fenced each pair of lanes over its banks. Flat synthesis names only
+about a quarter of a lane's cells after the lane, so the fence kept the lane's
+own logic out, and setup fell to -441 ps at detailed placement. The lowest read
+pin of a bank lies 84 um under the row's top, so the first registers must sit in
+a narrow band above the row. Placement now fences only the first read registers
+of each pair (about 396) in a band 12 um deep over the pair, and leaves every
+other cell free.
+
+====================================  =============  =============  =============
+Figure                                r2             trial fence    r3
+====================================  =============  =============  =============
+longest read wire, banks (um)         161 to 282     125 to 136     111 to 118
+eastern shelf density                 0.618          0.589          0.414
+setup WNS at detailed placement (ps)  +40.2          -441.1         +76.8
+setup WNS after routing (ps)          +51.0          --             +54.3
+hold WNS after routing (ps)           +3.9           --             +7.4
+====================================  =============  =============  =============
+
+The longest read wire keeps only 2.4 um of margin, and the check measures the
+shelf density of the eastern pair alone.
+
+2.8 RTL freeze (r3)
+-------------------
+
+The RTL is frozen at run r3. Its synthesis gives 124,326 cells, of which 25,376
+are registers, and a standard-cell area of 19,597 um2 counted at the scan
+flip-flops' size. With 14,992 um2 of macros, pin channels and halos, the outline
+at 52% starting utilization is a core of 292.302 x 194.940 um and a die of
+294.462 x 197.100 um (58,038.5 um2), as the Luque-ARS Specification, section 6.1,
+derives. The die's width, height and area are goals of the sign-off
+configuration from here on, and a later RTL change needs a reason from a report,
+a review or a failing test.
+
+The own checks passed on r3: the scan shift of all 16 chains of the routed
+netlist (1,585 to 1,586 registers each), the four-state reset check on the RTL
+and on the synthesized netlist, the read wires and shelf on the placed and routed
+layout, the floorplan check (starting utilization 0.520), and the netlist check
+(SLVT 8.1% synthesized and 2.3% routed, no 256x256 instance). The router ends with
+no violation and no overflow.
+
