@@ -7,9 +7,8 @@ Luque-ARS Integration Notes
 
 Luque-ARS (level ``luque_ars``) is the abort and reset sequencer of the dual-port
 NVMe SSD controller, with one instance on the die. It is a hard block on ASAP7 with
-a 1.5:1 landscape outline, whose size is fixed at RTL freeze from the first
-synthesis (about 225 x 150 um in the plan figures of the Luque-ARS Specification,
-section 6.1). A keep-out of a quarter of the width by 30% of the height in the
+a 1.5:1 landscape outline, fixed at RTL freeze as a die of 294.462 x 197.100 um
+(Luque-ARS Specification, section 6.1). A keep-out of a quarter of the width by 30% of the height in the
 north-east corner is left empty on every layer for the die's fuse bank. Signals use
 M1 to M7, and the supply pins are on M8 and M9. The ports, link encodings and
 registers are given in the Luque-ARS Interface.
@@ -152,8 +151,9 @@ The block relies on the chip for the following.
 8. Hand-off Views
 =================
 
-The views below are handed to chip integration. They are produced by the
-Makefile's hand-off targets once the layout is complete.
+The views below are handed to chip integration. ``make handoff`` writes them into
+the results folder's ``handoff`` folder from the routed layout, and a target for
+each view writes it alone.
 
 ==========  ===================================================================
 View        Contents
@@ -168,3 +168,17 @@ SDC         constraints of the modes func and shift
 
 The SRAM has only a typical view, so every figure in these views that involves an
 SRAM path rests on a derated typical model and is an estimate.
+
+The notes below apply to the views.
+
+* Each Liberty view is written in a session that holds only its corner, from the
+  functional SDC without its driving cells. The ``cfg_`` arcs are timed against
+  ``clk_core``, and Liberty cannot show that ``clk_cfg`` runs at half its rate, so
+  the top must give ``cfg_`` paths two ``clk_core`` periods.
+* The kit has one set of extraction rules, so the three SPEF files carry the same
+  resistance and capacitance, and only the cell delays differ by corner.
+* The abstract blocks every layer over the whole die, so the top connects only at
+  the pins.
+* The delivered SDC files take the port budgets from the mean clock arrival by a
+  helper script of the sign-off environment, which the receiving flow must supply
+  or replace with fixed latencies.
