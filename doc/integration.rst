@@ -180,5 +180,5 @@ The notes below apply to the views.
 * The abstract blocks every layer over the whole die, so the top connects only at
   the pins.
 * The delivered SDC files take the port budgets from the mean clock arrival by a
-  helper script of the sign-off environment, which the receiving flow must supply
+  procedure of the sign-off environment, which the receiving flow must supply
   or replace with fixed latencies.
