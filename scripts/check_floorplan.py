@@ -11,11 +11,11 @@ Luque-ARS Specification, sections 6 and 7. Exits 1 if a target is missed and
 """
 
 import argparse
-import glob
 import math
-import os
 import re
 import sys
+
+from layout_reader import read_def, read_lefs
 
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
@@ -41,112 +41,34 @@ def read_plan(path):
     return plan
 
 
-def read_lefs(folder):
-    """Size, class and pin directions of every macro in the folder's LEF files."""
-    masters = {}
-    files = sorted(glob.glob(os.path.join(folder, "*.lef")))
-    if not files:
-        raise ValueError(f"no LEF in {folder}")
-    for path in files:
-        name = None
-        pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
-                elif name is None:
-                    continue
-                elif words[0] == "SIZE":
-                    masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif words[0] == "CLASS" and pin is None:
-                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-                elif words[0] == "PIN":
-                    pin = words[1]
-                elif words[0] == "DIRECTION" and pin is not None:
-                    masters[name]["pins"][pin] = words[1]
-                elif words[0] == "END" and len(words) > 1:
-                    if words[1] == pin:
-                        pin = None
-                    elif words[1] == name:
-                        name = None
-    return masters
+def read_design(path):
+    """The DEF in microns, with the pin shapes, supply straps and routing
+    layers that the layout reader passes over."""
+    layout = read_def(path, keep=("PINS", "SPECIALNETS", "NETS"))
+    scale = layout.dbu
+    design = {"dbu": scale, "die": [value / scale for value in layout.die], "rows": layout.rows,
+              "components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}}
 
+    for name, (master, status, x, y, orient) in layout.components.items():
+        design["components"][name] = {"master": master, "status": status, "x": x / scale, "y": y / scale,
+                                      "orient": orient}
 
-def statements(lines):
-    """Joins the lines of a DEF section into statements that end in ';'."""
-    text = []
-    for line in lines:
-        text.append(line.strip())
-        if line.rstrip().endswith(";"):
-            yield " ".join(text)
-            text = []
-
-
-def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": [], "special": [], "nets": {}, "rows": []}
-    sections = {}
-    current = None
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if not words:
-                continue
-            if current is None:
-                if words[0] == "UNITS":
-                    design["dbu"] = float(words[3])
-                elif words[0] == "DIEAREA":
-                    numbers = [float(value) for value in re.findall(r"-?\d+", line)]
-                    design["die"] = numbers[:4]
-                elif words[0] == "ROW":
-                    design["rows"].append(line)
-                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
-                    current = words[0]
-                    sections[current] = []
-            elif words[0] == "END" and len(words) > 1 and words[1] == current:
-                current = None
-            else:
-                sections[current].append(line)
-    if "dbu" not in design or "die" not in design:
-        raise ValueError(f"{path} has no UNITS or DIEAREA")
-    scale = design["dbu"]
-    design["die"] = [value / scale for value in design["die"]]
-
-    for text in statements(sections.get("COMPONENTS", [])):
-        match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", text)
-        if match:
-            name, master, status, x, y, orient = match.groups()
-            design["components"][name] = {"master": master, "status": status, "x": int(x) / scale,
-                                          "y": int(y) / scale, "orient": orient}
-        elif text.startswith("-"):
-            name, master = text.split()[1:3]
-            design["components"][name] = {"master": master, "status": "UNPLACED", "x": 0.0, "y": 0.0, "orient": "N"}
-
-    for text in statements(sections.get("PINS", [])):
+    for text in layout.statements.get("PINS", []):
         name = text.split()[1]
-        pin = {"net": None, "use": "SIGNAL", "layer": None, "box": None, "location": None}
-        if (match := re.search(r"\+\s+NET\s+(\S+)", text)):
-            pin["net"] = match.group(1)
+        net, location = layout.pins[name]
+        pin = {"net": net, "use": "SIGNAL", "layer": None, "box": None,
+               "location": (location[0] / scale, location[1] / scale) if location else None}
         if (match := re.search(r"\+\s+USE\s+(\S+)", text)):
             pin["use"] = match.group(1)
         if (match := re.search(r"\+\s+LAYER\s+(\S+)\s+(?:MASK\s+\d+\s+)?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)):
             pin["layer"] = match.group(1)
             pin["box"] = [int(value) / scale for value in match.groups()[1:]]
-        if (match := re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)):
-            pin["location"] = (int(match.group(1)) / scale, int(match.group(2)) / scale)
         design["pins"][name] = pin
 
-    for text in statements(sections.get("BLOCKAGES", [])):
-        kind = "PLACEMENT" if "PLACEMENT" in text.split()[1:2] else None
-        if (match := re.search(r"LAYER\s+(\S+)", text)):
-            kind = match.group(1)
-        for box in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
-            design["blockages"].append((kind, [int(value) / scale for value in box]))
+    for kind, box in layout.blockages:
+        design["blockages"].append((kind, [value / scale for value in box]))
 
-    for text in statements(sections.get("SPECIALNETS", [])):
+    for text in layout.statements.get("SPECIALNETS", []):
         net = text.split()[1]
         use = re.search(r"\+\s+USE\s+(\S+)", text)
         use = use.group(1) if use else "SIGNAL"
@@ -170,12 +92,11 @@ def read_def(path):
             if len(points) == 1:
                 design["special"].append((net, use, layer, [points[0][0], points[0][1], points[0][0], points[0][1]]))
 
-    for text in statements(sections.get("NETS", [])):
-        name = text.split()[1]
-        head = text.split("+", 1)[0]
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-        routed = re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text)
-        design["nets"][name] = {"connections": connections, "layers": set(routed)}
+    layers = {}
+    for text in layout.statements.get("NETS", []):
+        layers[text.split()[1]] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", text))
+    for name, connections in layout.nets.items():
+        design["nets"][name] = {"connections": connections, "layers": layers.get(name, set())}
     return design
 
 
@@ -193,16 +114,21 @@ def overlaps(first, second):
 
 
 def component_box(component, masters):
-    width, height = masters[component["master"]]["size"]
+    master = masters[component["master"]]
+    width, height = master.width, master.height
     if component["orient"] in ("W", "E", "FW", "FE"):
         width, height = height, width
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
+def is_macro(component, masters):
+    master = masters.get(component["master"])
+    return master is not None and master.kind.startswith("BLOCK")
+
+
 def core_box(design):
     boxes = []
-    for row in design["rows"]:
-        words = row.split()
+    for words in design["rows"]:
         x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
         boxes.append((x, y, x + count * step))
     scale = design["dbu"]
@@ -272,7 +198,7 @@ def check_outline(plan, design, masters, report, keepout):
         faults.append(f"starting utilization {utilization:.3f} of the free area, not 0.52")
 
     blocks = [component_box(component, masters) for component in design["components"].values()
-              if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+              if is_macro(component, masters)]
     sram_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in blocks)
     if sram_area > macro_area + 1e-3:
         faults.append(f"macro area {sram_area:.0f} um2 exceeds the derivation's {macro_area:.0f} um2")
@@ -360,7 +286,7 @@ def check_macros(plan, design, masters, report):
     faults = []
     pattern = re.compile(plan["bank_pattern"])
     srams = [(name, component) for name, component in design["components"].items()
-             if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")]
+             if is_macro(component, masters)]
     if len(srams) != 9:
         faults.append(f"{len(srams)} macros, not nine")
     banks = [(int(match.group(1)), name, component) for name, component in srams if (match := pattern.search(name))]
@@ -408,8 +334,8 @@ def check_chains(plan, design, masters, chains_file, report):
     for net, entry in design["nets"].items():
         for inst, pin in entry["connections"]:
             net_of[(inst, pin)] = net
-            master = design["components"].get(inst, {}).get("master")
-            if inst != "PIN" and masters.get(master, {}).get("pins", {}).get(pin) == "OUTPUT":
+            master = masters.get(design["components"].get(inst, {}).get("master"))
+            if inst != "PIN" and master is not None and master.pins.get(pin, {}).get("direction") == "OUTPUT":
                 drivers[net] = (inst, pin)
             else:
                 loads.setdefault(net, []).append((inst, pin))
@@ -543,8 +469,8 @@ def main():
 
     try:
         plan = read_plan(arguments.plan)
-        masters = read_lefs(arguments.lef_dir)
-        design = read_def(arguments.def_file)
+        masters = read_lefs([arguments.lef_dir])
+        design = read_design(arguments.def_file)
         keepout = [float(value) for value in plan["keepout_um"].split()]
     except (OSError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL inputs: {error}")

@@ -98,14 +98,17 @@ class Layout:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.statements = {}
 
 
-def read_def(path):
+def read_def(path, keep=()):
     """Reads a DEF in one pass. Wires and special nets are skipped, so a routed
-    DEF costs little more than a placed one."""
+    DEF costs little more than a placed one. The whole statements of the
+    sections named in keep are also held, for a caller that reads more."""
     layout = Layout()
     section = None
     statement = []
+    kept = []
     net = None
     in_head = False
     declared = {}
@@ -135,6 +138,12 @@ def read_def(path):
             if text.startswith("END ") and text.split()[1] == section:
                 section = None
                 continue
+
+            if section in keep:
+                kept.append(text)
+                if text.endswith(";"):
+                    layout.statements.setdefault(section, []).append(" ".join(kept))
+                    kept = []
             if section == "SPECIALNETS":
                 continue
 

@@ -25,129 +25,30 @@ module reset_xcheck_tb;
   // Block ports
   // ==========================================================================
   // Every input is defined from time 0. The block itself starts unknown.
-  logic         clk_core      = 1'b0;
-  logic         rst_core_n    = 1'b0;
-  logic         rst_cfg_n     = 1'b0;
+  logic         clk_core = 1'b0, rst_core_n = 1'b0, rst_cfg_n = 1'b0;
+  logic         hp0_req_valid = 1'b0, hp0_cpl_ready = 1'b0, hp1_req_valid = 1'b0, hp1_cpl_ready = 1'b0;
+  logic         ev_fetch_valid = 1'b0, ev_flash_valid = 1'b0, ev_xfer_valid = 1'b0, cin_valid = 1'b0;
+  logic         fn_req_ready = 1'b0, fn_ack_valid = 1'b0;
+  logic         cfg_awvalid = 1'b0, cfg_wvalid = 1'b0, cfg_bready = 1'b0, cfg_arvalid = 1'b0, cfg_rready = 1'b0;
+  logic         scan_en = 1'b0, test_mode = 1'b0;
+  logic [2:0]   cfg_awprot = '0, cfg_arprot = '0;
+  logic [3:0]   cfg_wstrb = '0;
+  logic [11:0]  cfg_awaddr = '0, cfg_araddr = '0;
+  logic [15:0]  scan_in = '0;
+  logic [31:0]  fn_ack_data = '0, cfg_wdata = '0;
+  logic [63:0]  hp0_req_data = '0, hp1_req_data = '0, ev_fetch_data = '0, ev_flash_data = '0, ev_xfer_data = '0;
+  logic [127:0] cin_data = '0;
 
-  logic         hp0_req_valid = 1'b0;
-  logic         hp0_req_ready;
-  logic [63:0]  hp0_req_data  = '0;
-  logic         hp0_cpl_valid;
-  logic         hp0_cpl_ready = 1'b0;
-  logic [127:0] hp0_cpl_data;
-  logic         hp1_req_valid = 1'b0;
-  logic         hp1_req_ready;
-  logic [63:0]  hp1_req_data  = '0;
-  logic         hp1_cpl_valid;
-  logic         hp1_cpl_ready = 1'b0;
-  logic [127:0] hp1_cpl_data;
-
-  logic         ev_fetch_valid = 1'b0;
-  logic         ev_fetch_ready;
-  logic [63:0]  ev_fetch_data  = '0;
-  logic         ev_flash_valid = 1'b0;
-  logic         ev_flash_ready;
-  logic [63:0]  ev_flash_data  = '0;
-  logic         ev_xfer_valid  = 1'b0;
-  logic         ev_xfer_ready;
-  logic [63:0]  ev_xfer_data   = '0;
-
-  logic         cin_valid = 1'b0;
-  logic         cin_ready;
-  logic [127:0] cin_data  = '0;
-
-  logic         fn_req_valid;
-  logic         fn_req_ready = 1'b0;
-  logic [31:0]  fn_req_data;
-  logic         fn_ack_valid = 1'b0;
-  logic         fn_ack_ready;
-  logic [31:0]  fn_ack_data  = '0;
-
-  logic         cfg_awvalid = 1'b0;
-  logic         cfg_awready;
-  logic [11:0]  cfg_awaddr  = '0;
-  logic [2:0]   cfg_awprot  = '0;
-  logic         cfg_wvalid  = 1'b0;
-  logic         cfg_wready;
-  logic [31:0]  cfg_wdata   = '0;
-  logic [3:0]   cfg_wstrb   = '0;
-  logic         cfg_bvalid;
-  logic         cfg_bready  = 1'b0;
-  logic [1:0]   cfg_bresp;
-  logic         cfg_arvalid = 1'b0;
-  logic         cfg_arready;
-  logic [11:0]  cfg_araddr  = '0;
-  logic [2:0]   cfg_arprot  = '0;
-  logic         cfg_rvalid;
-  logic         cfg_rready  = 1'b0;
-  logic [31:0]  cfg_rdata;
-  logic [1:0]   cfg_rresp;
-  logic         cfg_phase;
-
-  logic         scan_en   = 1'b0;
-  logic         test_mode = 1'b0;
-  logic [15:0]  scan_in   = '0;
+  // Outputs
+  logic         hp0_req_ready, hp0_cpl_valid, hp1_req_ready, hp1_cpl_valid;
+  logic         ev_fetch_ready, ev_flash_ready, ev_xfer_ready, cin_ready, fn_req_valid, fn_ack_ready;
+  logic         cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, cfg_phase;
+  logic [1:0]   cfg_bresp, cfg_rresp;
+  logic [31:0]  fn_req_data, cfg_rdata;
+  logic [127:0] hp0_cpl_data, hp1_cpl_data;
   logic [15:0]  scan_out;
 
-  luque_ars dut (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
-    .rst_cfg_n      (rst_cfg_n),
-    .hp0_req_valid  (hp0_req_valid),
-    .hp0_req_ready  (hp0_req_ready),
-    .hp0_req_data   (hp0_req_data),
-    .hp0_cpl_valid  (hp0_cpl_valid),
-    .hp0_cpl_ready  (hp0_cpl_ready),
-    .hp0_cpl_data   (hp0_cpl_data),
-    .hp1_req_valid  (hp1_req_valid),
-    .hp1_req_ready  (hp1_req_ready),
-    .hp1_req_data   (hp1_req_data),
-    .hp1_cpl_valid  (hp1_cpl_valid),
-    .hp1_cpl_ready  (hp1_cpl_ready),
-    .hp1_cpl_data   (hp1_cpl_data),
-    .ev_fetch_valid (ev_fetch_valid),
-    .ev_fetch_ready (ev_fetch_ready),
-    .ev_fetch_data  (ev_fetch_data),
-    .ev_flash_valid (ev_flash_valid),
-    .ev_flash_ready (ev_flash_ready),
-    .ev_flash_data  (ev_flash_data),
-    .ev_xfer_valid  (ev_xfer_valid),
-    .ev_xfer_ready  (ev_xfer_ready),
-    .ev_xfer_data   (ev_xfer_data),
-    .cin_valid      (cin_valid),
-    .cin_ready      (cin_ready),
-    .cin_data       (cin_data),
-    .fn_req_valid   (fn_req_valid),
-    .fn_req_ready   (fn_req_ready),
-    .fn_req_data    (fn_req_data),
-    .fn_ack_valid   (fn_ack_valid),
-    .fn_ack_ready   (fn_ack_ready),
-    .fn_ack_data    (fn_ack_data),
-    .cfg_awvalid    (cfg_awvalid),
-    .cfg_awready    (cfg_awready),
-    .cfg_awaddr     (cfg_awaddr),
-    .cfg_awprot     (cfg_awprot),
-    .cfg_wvalid     (cfg_wvalid),
-    .cfg_wready     (cfg_wready),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_wstrb      (cfg_wstrb),
-    .cfg_bvalid     (cfg_bvalid),
-    .cfg_bready     (cfg_bready),
-    .cfg_bresp      (cfg_bresp),
-    .cfg_arvalid    (cfg_arvalid),
-    .cfg_arready    (cfg_arready),
-    .cfg_araddr     (cfg_araddr),
-    .cfg_arprot     (cfg_arprot),
-    .cfg_rvalid     (cfg_rvalid),
-    .cfg_rready     (cfg_rready),
-    .cfg_rdata      (cfg_rdata),
-    .cfg_rresp      (cfg_rresp),
-    .cfg_phase      (cfg_phase),
-    .scan_en        (scan_en),
-    .test_mode      (test_mode),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  luque_ars dut (.*);
 
   // ==========================================================================
   // Control outputs
@@ -156,15 +57,18 @@ module reset_xcheck_tb;
   // clk_core links, the rest to the cfg_ link. Data outputs are checked only
   // while their valid is high. scan_out is left out because in the layout it
   // carries the last register of each chain.
-  localparam int CONTROLS      = 16;
-  localparam int DATA_CHECKS   = 5;
-  localparam int CORE_CONTROLS = 10;
-  localparam int HP0_CPL_VALID = 2;
-  localparam int HP1_CPL_VALID = 3;
-  localparam int FN_REQ_VALID  = 8;
-  localparam int FN_ACK_READY  = 9;
-  localparam int CFG_BVALID    = 12;
-  localparam int CFG_RVALID    = 14;
+  localparam int CONTROLS       = 16;
+  localparam int DATA_CHECKS    = 5;
+  localparam int CORE_CONTROLS  = 10;
+  localparam int HP0_REQ_READY  = 0;
+  localparam int HP0_CPL_VALID  = 2;
+  localparam int HP1_CPL_VALID  = 3;
+  localparam int EV_FETCH_READY = 4;
+  localparam int CIN_READY      = 7;
+  localparam int FN_REQ_VALID   = 8;
+  localparam int FN_ACK_READY   = 9;
+  localparam int CFG_BVALID     = 12;
+  localparam int CFG_RVALID     = 14;
 
   logic [CONTROLS-1:0] control;
   string               control_name [CONTROLS];
@@ -259,50 +163,52 @@ module reset_xcheck_tb;
   endtask
 
   // ==========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ==========================================================================
   // Inputs change on the falling edge of clk_core.
   task automatic fall(int count = 1);
     repeat (count) @(negedge clk_core);
   endtask
 
-  task automatic send_fetch(logic [10:0] tag, logic owner, logic [9:0] sqid, logic [15:0] cid);
-    bit taken;
-    fall();
-    ev_fetch_data  = {4'd1, 12'd0, 10'd0, cid, sqid, owner, tag};
-    ev_fetch_valid = 1'b1;
-    for (int wait_cycles = 0; !taken; wait_cycles++) begin
-      taken = ev_fetch_ready === 1'b1;
+  task automatic wait_high(int index, int limit = 100);
+    for (int wait_cycles = 0; control[index] !== 1'b1; wait_cycles++) begin
       fall();
-      if (wait_cycles > 400) $fatal(1, "reset_xcheck: ev_fetch never ready (%s)", case_name);
+      if (wait_cycles > limit) $fatal(1, "reset_xcheck: %s never rose (%s)", control_name[index], case_name);
     end
-    ev_fetch_valid = 1'b0;
+  endtask
+
+  // A valid falls on the first falling edge after its ready was high.
+  function automatic void set_valid(int ready, logic value);
+    case (ready)
+      HP0_REQ_READY:  hp0_req_valid  = value;
+      EV_FETCH_READY: ev_fetch_valid = value;
+      CIN_READY:      cin_valid      = value;
+    endcase
+  endfunction
+
+  task automatic handshake(int ready);
+    set_valid(ready, 1'b1);
+    wait_high(ready, 400);
+    fall();
+    set_valid(ready, 1'b0);
+  endtask
+
+  task automatic send_fetch(logic [10:0] tag, logic owner, logic [9:0] sqid, logic [15:0] cid);
+    fall();
+    ev_fetch_data = {4'd1, 12'd0, 10'd0, cid, sqid, owner, tag};
+    handshake(EV_FETCH_READY);
   endtask
 
   task automatic send_abort(logic [10:0] tag, logic [9:0] sqid, logic [15:0] cid);
-    bit taken;
     fall();
-    hp0_req_data  = {4'd1, 11'd0, 1'b0, 10'd0, cid, sqid, 1'b0, tag};
-    hp0_req_valid = 1'b1;
-    for (int wait_cycles = 0; !taken; wait_cycles++) begin
-      taken = hp0_req_ready === 1'b1;
-      fall();
-      if (wait_cycles > 400) $fatal(1, "reset_xcheck: hp0_req never ready (%s)", case_name);
-    end
-    hp0_req_valid = 1'b0;
+    hp0_req_data = {4'd1, 11'd0, 1'b0, 10'd0, cid, sqid, 1'b0, tag};
+    handshake(HP0_REQ_READY);
   endtask
 
   task automatic send_completion(logic [10:0] tag, logic [9:0] sqid, logic [15:0] cid);
-    bit taken;
     fall();
-    cin_data  = {15'd0, 1'b0, cid, 6'd0, sqid, 16'd0, 21'd0, tag, 32'h0000_5A5A};
-    cin_valid = 1'b1;
-    for (int wait_cycles = 0; !taken; wait_cycles++) begin
-      taken = cin_ready === 1'b1;
-      fall();
-      if (wait_cycles > 400) $fatal(1, "reset_xcheck: cin never ready (%s)", case_name);
-    end
-    cin_valid = 1'b0;
+    cin_data = {15'd0, 1'b0, cid, 6'd0, sqid, 16'd0, 21'd0, tag, 32'h0000_5A5A};
+    handshake(CIN_READY);
   endtask
 
   // The cfg_ master moves only just after a clk_cfg edge, which shows as a
@@ -318,43 +224,37 @@ module reset_xcheck_tb;
     $fatal(1, "reset_xcheck: cfg_phase stopped (%s)", case_name);
   endtask
 
-  task automatic cfg_write(logic [11:0] address, logic [31:0] data);
+  task automatic cfg_transfer(string kind);
     bit aw_taken;
     bit w_taken;
+    bit ar_taken;
+    for (int wait_cycles = 0; cfg_awvalid || cfg_wvalid || cfg_arvalid; wait_cycles++) begin
+      aw_taken = cfg_awready === 1'b1;
+      w_taken  = cfg_wready === 1'b1;
+      ar_taken = cfg_arready === 1'b1;
+      cfg_edge();
+      if (aw_taken) cfg_awvalid = 1'b0;
+      if (w_taken) cfg_wvalid = 1'b0;
+      if (ar_taken) cfg_arvalid = 1'b0;
+      if (wait_cycles > 50) $fatal(1, "reset_xcheck: %s not taken (%s)", kind, case_name);
+    end
+  endtask
+
+  task automatic cfg_write(logic [11:0] address, logic [31:0] data);
     cfg_edge();
     cfg_awaddr  = address;
     cfg_awvalid = 1'b1;
     cfg_wdata   = data;
     cfg_wstrb   = 4'hF;
     cfg_wvalid  = 1'b1;
-    for (int wait_cycles = 0; cfg_awvalid || cfg_wvalid; wait_cycles++) begin
-      aw_taken = cfg_awready === 1'b1;
-      w_taken  = cfg_wready === 1'b1;
-      cfg_edge();
-      if (aw_taken) cfg_awvalid = 1'b0;
-      if (w_taken) cfg_wvalid = 1'b0;
-      if (wait_cycles > 50) $fatal(1, "reset_xcheck: write not taken (%s)", case_name);
-    end
+    cfg_transfer("write");
   endtask
 
   task automatic cfg_read(logic [11:0] address);
-    bit taken;
     cfg_edge();
     cfg_araddr  = address;
     cfg_arvalid = 1'b1;
-    for (int wait_cycles = 0; !taken; wait_cycles++) begin
-      taken = cfg_arready === 1'b1;
-      cfg_edge();
-      if (wait_cycles > 50) $fatal(1, "reset_xcheck: read not taken (%s)", case_name);
-    end
-    cfg_arvalid = 1'b0;
-  endtask
-
-  task automatic wait_high(int index);
-    for (int wait_cycles = 0; control[index] !== 1'b1; wait_cycles++) begin
-      fall();
-      if (wait_cycles > 100) $fatal(1, "reset_xcheck: %s never rose (%s)", control_name[index], case_name);
-    end
+    cfg_transfer("read");
   endtask
 
   // ==========================================================================
@@ -364,19 +264,17 @@ module reset_xcheck_tb;
   // port's completion stays presented, and an AXI response waits. A held
   // read leaves the write channel ready and the reverse, so between the
   // cases every cfg_ output is high before some reset.
+  task automatic hold_command(int index, logic [10:0] tag, logic owner, logic [9:0] sqid, logic [15:0] cid);
+    if (control[index] === 1'b1) return;
+    send_fetch(tag, owner, sqid, cid);
+    if (index == FN_REQ_VALID) send_abort(tag, sqid, cid);
+    else send_completion(tag, sqid, cid);
+  endtask
+
   task automatic hold_core_busy();
-    if (fn_req_valid !== 1'b1) begin
-      send_fetch(11'd5, 1'b0, 10'd1, 16'h0022);
-      send_abort(11'd5, 10'd1, 16'h0022);
-    end
-    if (hp0_cpl_valid !== 1'b1) begin
-      send_fetch(11'd7, 1'b0, 10'd3, 16'h0044);
-      send_completion(11'd7, 10'd3, 16'h0044);
-    end
-    if (hp1_cpl_valid !== 1'b1) begin
-      send_fetch(11'd9, 1'b1, 10'd2, 16'h0033);
-      send_completion(11'd9, 10'd2, 16'h0033);
-    end
+    hold_command(FN_REQ_VALID, 11'd5, 1'b0, 10'd1, 16'h0022);
+    hold_command(HP0_CPL_VALID, 11'd7, 1'b0, 10'd3, 16'h0044);
+    hold_command(HP1_CPL_VALID, 11'd9, 1'b1, 10'd2, 16'h0033);
     wait_high(FN_REQ_VALID);
     wait_high(HP0_CPL_VALID);
     wait_high(HP1_CPL_VALID);
@@ -429,66 +327,59 @@ module reset_xcheck_tb;
     else failed++;
   endtask
 
+  // Reset pulses
+  task automatic release_resets(bit core, bit cfg);
+    if (core) rst_core_n = 1'b1;
+    if (cfg) rst_cfg_n = 1'b1;
+    release_cycle = cycle;
+    if (core) core_low_to = cycle + CORE_SYNC;
+    if (cfg) cfg_low_to = core ? cycle + CORE_SYNC : cycle + CFG_SYNC - 1;
+  endtask
+
+  task automatic pulse_resets(bit core, bit cfg);
+    fall();
+    show_held();
+    if (core) begin
+      rst_core_n    = 1'b0;
+      core_low_from = cfg ? cycle : cycle + CORE_SYNC;
+      core_low_to   = NEVER;
+    end
+    if (cfg) begin
+      rst_cfg_n    = 1'b0;
+      cfg_low_from = core ? cycle : cycle + CFG_SYNC;
+      cfg_low_to   = NEVER;
+    end
+    if (core && cfg) check_all_low("as both resets fall");
+    fall(RESET_CYCLES);
+    release_resets(core, cfg);
+  endtask
+
   initial begin
     // Power-on with both resets from time 0
     check_all_low("as power-on begins");
     fall(POWER_ON_CYCLES);
-    rst_core_n    = 1'b1;
-    rst_cfg_n     = 1'b1;
-    release_cycle = cycle;
-    core_low_to   = cycle + CORE_SYNC;
-    cfg_low_to    = cycle + CORE_SYNC;
+    release_resets(1'b1, 1'b1);
     run_window();
 
     // Configuration reset alone, with both domains busy
     start_case("cfg_only");
     hold_core_busy();
     hold_read();
-    fall();
-    show_held();
-    rst_cfg_n    = 1'b0;
-    cfg_low_from = cycle + CFG_SYNC;
-    cfg_low_to   = NEVER;
-    fall(RESET_CYCLES);
-    rst_cfg_n     = 1'b1;
-    release_cycle = cycle;
-    cfg_low_to    = cycle + CFG_SYNC - 1;
+    pulse_resets(1'b0, 1'b1);
     run_window();
 
     // Core reset alone, with both domains busy
     start_case("core_only");
     hold_write();
     hold_core_busy();
-    fall();
-    show_held();
-    rst_core_n    = 1'b0;
-    core_low_from = cycle + CORE_SYNC;
-    core_low_to   = NEVER;
-    fall(RESET_CYCLES);
-    rst_core_n    = 1'b1;
-    release_cycle = cycle;
-    core_low_to   = cycle + CORE_SYNC;
+    pulse_resets(1'b1, 1'b0);
     run_window();
 
     // Both resets together, with both domains busy
     start_case("both");
     hold_core_busy();
     hold_write();
-    fall();
-    show_held();
-    rst_core_n    = 1'b0;
-    rst_cfg_n     = 1'b0;
-    core_low_from = cycle;
-    core_low_to   = NEVER;
-    cfg_low_from  = cycle;
-    cfg_low_to    = NEVER;
-    check_all_low("as both resets fall");
-    fall(RESET_CYCLES);
-    rst_core_n    = 1'b1;
-    rst_cfg_n     = 1'b1;
-    release_cycle = cycle;
-    core_low_to   = cycle + CORE_SYNC;
-    cfg_low_to    = cycle + CORE_SYNC;
+    pulse_resets(1'b1, 1'b1);
     run_window();
 
     $display("reset_xcheck: %0d checks, %0d faults", checks, faults);
