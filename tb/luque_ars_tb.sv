@@ -3184,6 +3184,118 @@ module luque_ars_tb;
       tick(60);
     endtask
 
+    // Six aborts of one bank with the fence link stalled. Four fences fill
+    // the fence unit, the fifth holds the lane's fence slot, and the sixth
+    // stays at the head of the lane's queue.
+    task probe_block_lane(int first, int count);
+      sink_mode[SK_FN] = 1;
+      for (int k = 0; k < count; k++) void'(abort_later(first + 8 * k));
+      wait_links_quiet();
+      tick(20);
+    endtask
+
+    // Tag 640 + bank runs on channel 0 and is aborted. Its lane's queue is
+    // then held behind an abort, channel 1 is reported started and enters
+    // that queue, and only then does channel 0 acknowledge. Channel 1 must
+    // be fenced before the completion.
+    task probe_start_in_lane(int bank);
+      int         t;
+      int         start_id;
+      int         ack_id;
+      command_c   c;
+
+      t = 640 + bank;
+      void'(fetch_later(t, 1'b0, 12, 16'h5000 + t, 0, 16'h0001));
+      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, 12, 16'h5000 + t + 8 * k, 0, 16'h0001 << k));
+      wait_links_quiet();
+      tick(20);
+      c = model.tag_cmd[t];
+      abort_held(t);
+      tick(10);
+      probe_block_lane(t + 8, 6);
+
+      start_id = send(LK_FLASH, widen(flash_word(t, 16'h0002, 1)), t);
+      wait_item(start_id, 100);
+      tick(10);
+      ack_id = send_ack(t, 0);
+      wait_item(ack_id, 100);
+      ack_hold[t] = 1'b0;
+      tick(100);
+      sink_mode[SK_FN] = 0;
+      wait_done(c, 2000);
+      probe_settle_fences();
+    endtask
+
+    // Lane 3 is held full, so the lookup of a completion of bank 3 waits
+    // and four more completions queue behind it on cin_. The first of them
+    // is for tag T of bank 5, and a fetch of a new command on T follows it
+    // before the fourth. The fetch must not reach the lane ahead of the
+    // completion (Luque-ARS Interface, section 5.5). Each round moves the
+    // completion queue by an odd count, so two rounds put T on both of its
+    // slot parities.
+    task probe_cin_behind_lookup(int row);
+      int         fillers [$];
+      int         others  [$];
+      int         first;
+      int         held;
+      int         t;
+      int         cin_id;
+      int         fetch_id;
+      int         last_id;
+      longint     start;
+      command_c   c;
+
+      first = 8 * row + 3;
+      for (int k = 0; k < 6; k++) void'(fetch_later(first + 8 * k, 1'b1, row, 16'h5300 + k, 0, 16'h0010 << k));
+      for (int k = 6; k < 13; k++) begin
+        fillers.push_back(first + 8 * k);
+        void'(fetch_later(first + 8 * k, 1'b1, row, 16'h5300 + k, 0));
+      end
+      held = first + 8 * 13;
+      t    = 8 * (row + 14) + 5;
+      void'(fetch_later(held, 1'b1, row, 16'h5310, 0));
+      void'(fetch_later(t, 1'b1, row, 16'h5320, 0));
+      for (int k = 0; k < 3; k++) begin
+        others.push_back(8 * (row + 14 + k) + 7);
+        void'(fetch_later(others[k], 1'b1, row, 16'h5330 + k, 0));
+      end
+      wait_links_quiet();
+      tick(20);
+
+      // lane 3 full, the lookup of bank 3 held
+      probe_block_lane(first, 6);
+      foreach (fillers[k]) void'(send(LK_XFER, widen(xfer_word(fillers[k])), fillers[k]));
+      wait_links_quiet();
+      tick(10);
+      void'(cin_later(held));
+      wait_links_quiet();
+      tick(10);
+
+      // completion of T, the fetch on T, and the completions around them
+      start    = cycle + 3;
+      cin_id   = cin_later(t, start);
+      void'(cin_later(others[0], start + 1));
+      void'(cin_later(others[1], start + 2));
+      fetch_id = send(LK_FETCH, widen(fetch_word(t, 1'b0, row + 1, 16'h5400, 0)), t, start + 4);
+      last_id  = cin_later(others[2], start + 6);
+      wait_links_quiet();
+      if (!(item_edge[cin_id] < item_edge[fetch_id] && item_edge[fetch_id] < item_edge[last_id]))
+        fail_at(cycle, $sformatf("bench: the fetch on tag %0d was taken at edge %0d, not between the completions at edges %0d and %0d",
+                                 t, item_edge[fetch_id], item_edge[cin_id], item_edge[last_id]));
+      tick(40);
+      sink_mode[SK_FN] = 0;
+      probe_settle_fences();
+
+      // the new command on T is live and completes
+      c = item_cmd[fetch_id];
+      if (c == null) fail_at(cycle, $sformatf("bench: no command fetched on tag %0d", t));
+      void'(cin_later(t));
+      wait_done(c, 400);
+      void'(cin_later(fillers[0]));
+      wait_links_quiet();
+      tick(40);
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
@@ -3280,6 +3392,16 @@ module luque_ars_tb;
       probe_settle_fences();
       probe_release_hosts();
       tick(600);
+
+      // channel starts held in each lane's queue while the last
+      // acknowledgment arrives
+      for (int bank = 0; bank < 8; bank++) probe_start_in_lane(bank);
+      tick(100);
+
+      // a fetch behind a completion of its tag that waits on cin_
+      probe_cin_behind_lookup(100);
+      probe_cin_behind_lookup(120);
+      tick(100);
 
       // A controller reset of port 0 while 150 of its completions wait in
       // the buffer behind completions of port 1, whose host is stalled until
