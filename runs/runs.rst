@@ -32,6 +32,7 @@ fn2     lock, design, bench, coverage, mutants     lock, design, bench (11 of 11
                                                    pass; mutants 23 of 30 (76.7%, bar 85%),
                                                    control mutants pass
 mp1     mutants, with the ``mutant_probe`` run     28 of 30 (93.3%), control 19 of 20 (95%)
+mp2     design, bench, coverage, mutants           28 of 30 (93.3%), control 18 of 20 (90%)
 ======  =========================================  =============================================
 
 Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
@@ -44,6 +45,93 @@ order or value that the ports show, and no second request for a tag still in the
 table was seen in the six heaviest runs. The
 third (the buffer port's arbitration between a write and a read) only delays a
 made completion by a few cycles, which the interface does not bound.
+
+Run mp2 answered the survivors of the current draw. ``mutant_probe`` now stalls
+the fence link so that an abort waits at the head of a lane's queue, lets a
+channel start of an aborted command enter that queue, and then sends the command's
+last acknowledgment, once in each lane. It also holds lane 3 full, so that
+completions queue on ``cin_`` behind a held lookup, and fetches a new command on a
+tag just behind that tag's queued completion. The check's own lines are these::
+
+    PASS  mutants      2 of 2 items passed, 761 s
+    93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The figures before and after the change are compared below. The wall times were
+taken on a shared machine and vary with its load.
+
+============================  ==========  ==========
+Figure                        Before      After
+============================  ==========  ==========
+mutants caught                28 of 30    28 of 30
+control mutants caught        17 of 20    18 of 20
+``mutant_probe`` cycles       6,347       9,471
+twelve runs, wall time        6.2 s       7.4 s
+============================  ==========  ==========
+
+Mutant 90 is now caught. It clears the push into ``queue_valid`` of lane 2 only,
+while the queue's data, pointers and count still move, so the lane keeps working.
+``queue_valid`` is read only by the finish check that looks for a waiting channel
+start. Case ORDERED_FINISH holds its start in the flash link's queue, because lane
+0's queue is full, and in its idle rounds the start leaves the lane's queue before
+the fence done arrives. No run therefore had a start in a lane's own queue when
+the command finished. Four survivors remain, and none of them changes what the
+interface specifies, as the table below gives.
+
+=======  =================================  ==============================================
+Mutant   Change                             Why the ports show no difference
+=======  =================================  ==============================================
+7        the ingress look-ahead at its      That term counts only when the queue is full
+         fourth entry reads the sequence    and its last entry is the oldest of its bank.
+         number of the entry below it       The entry below it is older, so a younger
+                                            update of that bank is held longer, never
+                                            released early. Only latency changes.
+31       one outstanding bit of fence       A table hit needs a second fence request for
+         table entry 32 inverted where a    a tag whose entry is still in the table. A
+         request merges                     lane sends one only with the abort that sets
+                                            A, from a service after an abort that sent no
+                                            fence, or for channels gained after a fence
+                                            done, by which time the entry is free. A hit
+                                            therefore needs a double abort.
+101      made writes always lose the        A made write still takes each cycle in which
+         buffer port to reads               no read or ``cin_`` write is wanted, and reads
+                                            leave such cycles because at most two posts
+                                            are in flight. Only the made completion's
+                                            latency changes.
+106      any channel start in one slot of   The finish waits until that start merges,
+         lane 2's queue holds the finish    which needs only the fence slot or answer
+                                            register to drain. Only latency changes.
+=======  =================================  ==============================================
+
+The interface bounds no latency of a made completion. A scratch copy with a probe
+in the fence unit saw no table hit in the twelve runs, nor in 24 further runs of
+six of them on seeds 2 to 5.
+
+Each fault was also applied by hand to a scratch copy of the RTL, built without
+its assertions as the mutation check builds it, and run in Verilator. The results
+are given below.
+
+==============================================  ==================================
+Fault applied                                   Result
+==============================================  ==================================
+lane 2 sets no ``queue_valid`` bit (90)         ``mutant_probe`` fails: tag 642
+                                                completes with channel 1 unfenced
+look-ahead at the fourth entry (7)              every run passes
+look-ahead at the first entry, which reads a    ``mutant_probe`` fails, both in
+younger number                                  the older completion burst and, with
+                                                that burst removed, at the new fetch
+                                                behind a queued completion
+look-ahead at all four entries                  ``mutant_probe`` fails
+entry 32, channel 2 inverted at merge (31)      every run passes
+made writes always lose to reads (101)          every run passes
+any queued start holds the finish, all lanes    every run passes
+and slots (106, widened)
+==============================================  ==================================
+
+Faults 7, 101 and 106 were also run with the RTL's own assertions, which include
+the dispatch check that each lane takes its updates in order, on six of the runs,
+and all passed. The survivors were judged from the RTL and these runs. None
+of them was proved equivalent by a formal tool.
 
 2. Records
 ==========

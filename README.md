@@ -32,9 +32,9 @@ typical-only view, so they are estimates.
 | Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 | fn2, workload |
 | Event rate during a sweep (`event_rate`) | at least 1.0 per cycle | 1.065 | fn2, workload |
 | Abort by tag to fence (`abort_cycles`) | at most 6 cycles | 5 | fn2, quiet_abort |
-| Testbench on the RTL | every run passes | 12 of 12 | fn2, mp1 |
+| Testbench on the RTL | every run passes | 12 of 12 | fn2, mp2 |
 | Coverage of lines and branches | 90% | passed | fn2 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 95% (19 of 20) | mp1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 90% (18 of 20) | mp2 |
 | Starting utilization | 52% of the free area | 52.0% | r2, floorplan |
 | Outline | 1.5:1, derived at 52% | core 291.2 x 194.1 um | r2, floorplan |
 | SLVT share | at most 32% of cells | 7.9% synthesized, 2.3% routed (`make check-netlist`) | r2 |
