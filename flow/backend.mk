@@ -40,10 +40,11 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_global_route.odb $(STAMP_DIR)/d
 # =============================================================================
 INPUTS_finish = $(FLOW_DIR)/finish.tcl $(BACKEND_FILES)
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(STAMP_DIR)/finish.sum
+# The step writes the database, DEF and netlist together, so the GDS follows a
+# new DEF in the same make run.
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: \
+        $(RESULTS_DIR)/5_2_route.odb $(STAMP_DIR)/finish.sum
 	$(call timed,finish,$(call PNR_STEP,finish))
-
-$(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v: $(RESULTS_DIR)/6_final.odb
 
 # =============================================================================
 # GDS

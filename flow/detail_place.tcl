@@ -14,6 +14,22 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Timing repair after the tree may bypass a port's buffer and leave the port on
+# logic, so every buffer on a port net is kept as it is from here on.
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers kept: $port_buffers"
+
 # =============================================================================
 # Legal placement
 # =============================================================================
