@@ -5,6 +5,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Jobs and threads of every step; a shared machine can give fewer.
+CI_JOBS="${CI_JOBS:-8}"
+
 passed=0
 failed=0
 failures=""
@@ -36,11 +39,11 @@ signoff_step() {
   [ "${status}" -eq 0 ] && tail -1 "${log}" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-step sign-off-function signoff_step build/ci/function.log --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function -j 8
-step flow-to-global-placement make ci-flow THREADS=8
-step equivalence make eqcheck THREADS=8
-step sign-off-early signoff_step build/ci/early.log --early build/luque_ars/3_1_global.def --out build/signoff/ci_early -j 8
-step detailed-placement make place THREADS=8
+step sign-off-function signoff_step build/ci/function.log --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function -j "${CI_JOBS}"
+step flow-to-global-placement make ci-flow THREADS="${CI_JOBS}"
+step equivalence make eqcheck THREADS="${CI_JOBS}"
+step sign-off-early signoff_step build/ci/early.log --early build/luque_ars/3_1_global.def --out build/signoff/ci_early -j "${CI_JOBS}"
+step detailed-placement make place THREADS="${CI_JOBS}"
 step floorplan-targets make checks
 step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_3_detail.v
 
