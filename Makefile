@@ -11,6 +11,10 @@ SHELL := /bin/bash
 DESIGN_TOP    := luque_ars
 THREADS       ?= 8
 BUILD_DIR     := build
+# The machine's flow and kit, where the environment does not name them
+FLOW_HOME     ?= /opt/orfs/flow
+PDK_ROOT      ?= /opt/pdk
+PYTHON_EXE    ?= /opt/eda/bin/python3
 PLATFORM_SRC  ?= $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR  := $(BUILD_DIR)/platform/asap7
 RESULTS_DIR   := $(BUILD_DIR)/$(DESIGN_TOP)
@@ -34,7 +38,7 @@ LIBERTY_FILES  = $(sort $(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_
 EQUIV_STAGE    ?= 3_1_global
 EQUIV_STAGE_DB := $(RESULTS_DIR)/$(EQUIV_STAGE).odb
 
-export DESIGN_TOP THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR DESIGN_SDC DESIGN_SOURCES
+export FLOW_HOME PDK_ROOT PYTHON_EXE DESIGN_TOP THREADS PLATFORM_DIR RESULTS_DIR REPORTS_DIR SYNTH_DIR SYNTH_NETLIST FLOW_DIR DESIGN_SDC DESIGN_SOURCES
 export OMP_NUM_THREADS := $(THREADS)
 
 include tools/tools.mk
