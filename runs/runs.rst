@@ -19,10 +19,12 @@ p3      fence and orderer split       detailed place     +45.5       0       +3.
 b1      as p3                         routed, final      +62.4       0       +4.4      0         0      31,948 (60%)
 r2      committed RTL                 routed, final      +51.0       0       +3.9      0         0      32,989 (58%)
 r3      RTL freeze, shelves           routed, final      +54.3       0       +7.4      0         0      33,709 (59%)
+r4      as r3, port buffers kept      routed, final      +57.5       0       +4.7      0         0      33,759 (59%)
 ======  ============================  =================  ==========  ======  ========  ========  =====  ================
 
-DRC in this table is the router's violation count. The kit's DRC deck has not
-been run. The function runs of the sign-off command are listed below.
+DRC in this table is the router's violation count. The sign-off command's own
+DRC ran in runs s1 and s2 (section 2.10). The function runs of the sign-off
+command are listed below.
 
 ======  =========================================  =============================================
 Run     Checks                                     Result
@@ -316,4 +318,60 @@ and on the synthesized netlist, the read wires and shelf on the placed and route
 layout, the floorplan check (starting utilization 0.520), and the netlist check
 (SLVT 8.1% synthesized and 2.3% routed, no 256x256 instance). The router ends with
 no violation and no overflow.
+
+2.9 Port buffers (s3, r4)
+-------------------------
+
+The partial sign-off s3 of run r3 failed one electrical item::
+
+    FAIL  electrical   12 of 13 items passed, 2901 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between:
+            ev_fetch_valid, ev_flash_valid
+
+Detailed placement had buffered all 392 inputs and 356 outputs, but timing repair
+after the tree bypassed the buffers of these two inputs and drove an AND gate
+from each port. Every buffer on a port net is now held from detailed placement
+on, 804 in all. Run r4 keeps a buffer on both ports, and its other figures stay
+close to r3's.
+
+2.10 Whole sign-off of run r2 (s2)
+----------------------------------
+
+The whole sign-off ran on the routed layout of run r2, with the RTL before LF-1
+and LF-5, in 168 minutes at four jobs. 28 checks passed, and the only failure is
+the record check, which needs a first run with ``--record``. The log's lines are
+in ``runs/signoff_s2.txt``, and its main figures are these:
+
+==================================  ===================  ==========================
+Figure                              Value                Limit
+==================================  ===================  ==========================
+setup slack, func, SS               +61.1 ps             >= 0
+hold slack, func and shift, FF      +4.1 ps              >= 0
+setup slack, shift, SS              +604.2 ps            >= 0
+port-register skew, clk_core        5.6 ps, 0 of 1,119   58.8 ps
+port-register skew, clk_cfg         1.2 ps, 0 of 102     117.6 ps
+clock skew, latency                 15.0 ps, 221.6 ps    --
+power, func workload at TT          91.5 mW              --
+static IR drop                      1.23%                3%
+utilization                         59.4%                --
+gate-level runs                     24 of 24             every run
+DRC                                 pass, 120 of 600     no marker in judged rules
+                                    windows
+==================================  ===================  ==========================
+
+The clocks check, whose pass over the port registers timed out in s1, finished
+in about 110 minutes with a patience of 12. The deck ran on 120 of the die's 600
+windows, and 60,298 markers in 15 rules that stock blocks also break were not
+judged. LVS traces the GDS's metal to the cells' pins, because the kit has no LVS
+deck. Hold keeps only 4.1 ps at FF.
+
+2.11 Sign-off of the frozen RTL (s3, s4)
+----------------------------------------
+
+Run s3 checked the layout of run r3 in part, leaving out the checks of the port
+pass, DRC, LVS and the function checks. Apart from the port buffers of section
+2.9 every check passed, with setup +66.1 ps at SS, hold +7.5 ps at FF, 91.2 mW
+and an IR drop of 1.23%. Its goals check found the outline within the goals of
+RTL freeze and could not judge the testbench's figures, which a partial run does
+not measure.
 

@@ -9,49 +9,71 @@ its owner port from one 256-entry buffer held in a ninth SRAM. The block is one
 flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 (0.63 V, 100 C).
 
-![Routed layout of run r2](runs/layout.png)
+![Routed layout of run r4](runs/layout.png)
 
-*Routed layout of run r2: the SRAM row along the south, the fuse-bank keep-out
-in the north-east corner.*
+*Routed layout of run r4: the SRAM row along the south with the shelves of first
+read registers above it (grey band), the fuse-bank keep-out in the north-east
+corner.*
 
-**Status: not signed off.** The design is routed (run r2) but no whole sign-off
-run has been made yet. The function checks pass (lock, design, bench, coverage
-and mutants), and every known miss is listed in `signoff/pending`.
+**Status: not signed off. RTL frozen at run r3, layout r4.** The whole sign-off of run r2 (s2, the RTL before
+the last two fixes) passed 28 checks and failed only the record check, which needs
+a first recorded run. The frozen RTL's layout r4 is in its own whole run (s4), see
+`runs/runs.rst`, section 2.11. Every known miss is listed in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at run r3. Its outline, derived at the starting utilization of
+52% (Luque-ARS Specification, section 6.1), is bound as sign-off goals:
+
+| Quantity | Figure |
+|---|---|
+| Standard-cell area A (synthesis, scan flip-flops at their scan size) | 19,597.1 um2 |
+| Macros, pin channels and end halos M | 14,992.3 um2 |
+| Core | 292.302 x 194.940 um (56,950.3 um2) |
+| Die | 294.462 x 197.100 um (58,038.5 um2) |
+
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured, with
-the run that measured it. Runs are described in `runs/runs.rst`. Flow figures come
-from the router's own timing after routing, not from sign-off, and rest on the SRAM's
-typical-only view, so they are estimates.
+the run that measured it. Runs are described in `runs/runs.rst`. The SRAM has only
+a typical timing view, so every timing figure that involves an SRAM path is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 35 ps uncertainty, 5% OCV | slack >= 0 at 1.176 ns | +51.0 ps (routed, flow estimate) | r2 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.9 ps (routed, flow estimate) | r2 |
-| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 | fn2, workload |
-| Event rate during a sweep (`event_rate`) | at least 1.0 per cycle | 1.065 | fn2, workload |
-| Abort by tag to fence (`abort_cycles`) | at most 6 cycles | 5 | fn2, quiet_abort |
-| Testbench on the RTL | every run passes | 12 of 12 | fn2, mp2 |
-| Coverage of lines and branches | 90% | passed | fn2 |
+| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +66.1 ps (sign-off, r3); +57.5 ps (router, r4) | s3, r4 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.5 ps (sign-off, r3); +4.7 ps (router, r4) | s3, r4 |
+| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 | fn5, workload |
+| Event rate during a sweep (`event_rate`) | at least 1.0 per cycle | 1.065 (0.89 to 1.02 on other seeds) | fn5, workload |
+| Abort by tag to fence (`abort_cycles`) | at most 6 cycles | 5 | fn5, workload |
+| Testbench on the RTL | every run passes | 12 of 12, with the seven model cases | fn5, mp2 |
+| Coverage of lines and branches | 90% | passed (99.5% lines, 98.9% branches) | fn5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 90% (18 of 20) | mp2 |
-| Starting utilization | 52% of the free area | 52.0% | r2, floorplan |
-| Outline | 1.5:1, derived at 52% | core 291.2 x 194.1 um | r2, floorplan |
-| SLVT share | at most 32% of cells | 7.9% synthesized, 2.3% routed (`make check-netlist`) | r2 |
-| 256x256 instances | none in any netlist | none (`make check-netlist`) | r2 |
-| Cells | about 50,000 planned, 100,000 ceiling | 122,555 synthesized (open) | r2 |
-| Router violations, overflow | none | 0, 0 | r2 |
-| Static IR drop | at most 3% per rail | not run | |
-| Partial sign-off (placement, electrical, slack, routing, DRC, LVS) | pass | passed; clocks timed out; setup +69.6 ps, hold +4.5 ps | s1 (older layout b1) |
-| Sign-off | SIGNOFF PASS | not run whole | |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | s2, s3 |
+| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, RTL and synthesized netlist | r3 |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16, routed netlist | r3 |
+| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um | 111 to 118 um | r3 |
+| Starting utilization | 52% of the free area | 52.0% | r3, floorplan |
+| Outline | 1.5:1, derived at 52% | die 294.462 x 197.100 um | r3 |
+| SLVT share | at most 32% of cells | 8.1% synthesized, 2.3% routed | r3 |
+| 256x256 instances | none in any netlist | none | r3 |
+| Cells | about 50,000 planned, 100,000 ceiling | 124,326 synthesized (open) | r3 |
+| Router violations, overflow | none | 0, 0 | r3 |
+| Port-register skew at every corner | 5% of the period | 5.6 ps of 58.8 ps (clk_core) | s2 |
+| Static IR drop | at most 3% per rail | 1.23% | s2, s3 |
+| DRC (the command's deck) | no marker in judged rules | pass, 120 of 600 windows | s2 |
+| Whole sign-off | SIGNOFF PASS | 28 checks pass, record fails (no recorded run yet) | s2 (layout r2) |
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
-command's function checks (lock, design, bench, mutants), the flow through global
-placement with its checks, the equivalence check of that netlist against the RTL,
-the early sign-off on the placed design and the floorplan and scan targets, and
-ends with a line `ci: N passed, M failed`.
+command's function checks (lock, design, bench, coverage, mutants), the flow
+through global placement, the equivalence check of that netlist against the RTL,
+the early sign-off on the placed design, detailed placement, the own checks
+(floorplan, read wires, netlist, four-state reset) and the scan shift of the placed
+netlist, and ends with a line `ci: N passed, M failed`.
 
 Other targets:
 
@@ -59,6 +81,9 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make route`, `make final`, `make gds` | clock tree, routing, fill, final views, GDS |
+| `make signoff` | the layout to GDS, the whole sign-off run, then every own check |
+| `make handoff` | GDS, abstract LEF, netlists, and SPEF and Liberty for SS, TT and FF, SDC |
+| `make check-scan`, `make check-reset`, `make check-read-wires` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
 | `make picture` | the layout picture |
 | `make unit-counts` | cells per unit from a synthesis that keeps the hierarchy |
 | `make model` | the two protocol models (outside CI; needs Debian's `rumur`) |
@@ -70,14 +95,14 @@ its work only when the content of its inputs changes.
 
 The project needs the installed `signoff` command (its sign-off), synthesis, the
 router, the simulator and the equivalence checker named in `tools/README.rst`,
-OpenROAD (pictures), KLayout (GDS), Verilator and, for `make model`, rumur. All
-that names the four project tools stands in `tools/`.
+OpenROAD (pictures, own timing checks), KLayout (GDS), Verilator and, for
+`make model`, rumur. All that names the four project tools stands in `tools/`.
 
 ## Documents
 
 - `doc/specification.rst`: the block, its pipeline, budgets, floorplan and clocking
 - `doc/interface.rst`: ports, link encodings, registers and ordering rules
 - `doc/design_review.rst`: the review findings and what covers them
-- `doc/integration.rst`: notes for chip integration
+- `doc/integration.rst`: notes for chip integration and the hand-off views
 - `runs/runs.rst`: the runs and what each decided
 - `models/README.rst`: the protocol models
