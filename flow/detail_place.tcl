@@ -56,4 +56,4 @@ report_design_area                                                  > $reports/3
 save_stage 3_3_detail
 
 # Netlist of the placed chains, for the scan shift check
-write_verilog $results/3_3_detail.v
+write_verilog -remove_cells {TAPCELL*} $results/3_3_detail.v
