@@ -86,9 +86,9 @@ DR-6   The abort of tag T reads the channel mask   serious   After the fences ar
        acknowledged the command looks finished               before it makes the completion (section
        while channel 7 still runs it.                        4.6).
 
-DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, also in the      part
-       resets, the gate enable is constant and               resets are asserted, so ``clk_cfg`` runs at   four-state simulation
-       the configuration registers see no edge               the ``clk_core`` rate. Ready and valid
+DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, check-reset      r3
+       resets, the gate enable is constant and               resets are asserted, so ``clk_cfg`` runs at   (four-state, RTL and
+       the configuration registers see no edge               the ``clk_core`` rate. Ready and valid        synthesized netlist)
        during their synchronous reset. The                   outputs are gated asynchronously only while
        AXI4-Lite ready and valid outputs are                 both reset inputs are low. A reset of one
        unknown or stale at power-up, so the port             domain alone lowers them synchronously
@@ -107,11 +107,11 @@ DR-9   With halos on every side the macro row is   moderate  Macros touch back t
                                                              which holds while A is at least about 8,200   width check must fail (209
                                                              um2 (section 6.1).                            um)
 
-DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    global placement run (shelf   open
-       could hold the fence unit only at about               next to the fence pins. The shelf holds the   density, longest read wire
-       73% density, and the eastern pair's read              eastern pair's first read registers, and no   of each bank)
-       pins were up to 117 um from the nearest               read wire is longer than 120 um (section
-       lane site west of the keep-out.                       6.3).
+DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    check-read-wires (111 to      r4
+       could hold the fence unit only at about               next to the fence pins. Placement fences the  118 um, eastern shelf at
+       73% density, and the eastern pair's read              first read registers of every bank pair in a  0.44)
+       pins were up to 117 um from the nearest               12 um band above the row, and no read wire
+       lane site west of the keep-out.                       is longer than 120 um (section 6.3).
 
 DR-11  At one pin in eight M4 tracks the 392 host  moderate  Pins are placed one in six tracks (0.288      floorplan run (pin            r2
        pins need 150.5 um, more than the west                um), so the host pins take 113 um and the     placement), CI floorplan
@@ -262,7 +262,9 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Floorplan at 6,200 um2 (DR-9): not run. The floorplan at the synthesized area of
   run r3 passed with the flow's macro check.
 * Shelf density and read-wire length (DR-10): ``make check-read-wires`` measures
-  both. Run r2, with no shelves, missed on eight banks (161 to 282 um).
+  both. Run r2, with no shelves, missed on eight banks (161 to 282 um), and runs
+  r3 and r4, with the shelves, pass (111 to 118 um). Only the eastern shelf's
+  density is measured.
 * Later findings (LF-1, LF-3, LF-4, LF-5): the protocol models' counterexamples
   are directed cases of the testbench run ``model_cases``, and all seven pass on
   the RTL of run fn5. HIT_RULE and CHECK_MERGED (LF-3) show at the ports that no
