@@ -15,17 +15,18 @@ buffer_ports
 repair_design
 
 # Timing repair after the tree may bypass a port's buffer and leave the port on
-# logic, so every buffer on a port net is kept as it is from here on.
+# logic, so a port net whose only cell is a buffer is kept as it is from here
+# on. The buffer itself can still be resized, and a port net with several
+# loads, such as the scan enable's branches, stays free for repair.
 set port_buffers 0
 foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr port_buffers
-        }
+    set terms [$net getITerms]
+    if {[llength $terms] != 1} continue
+    if {[string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr port_buffers
     }
 }
 puts "port buffers kept: $port_buffers"

@@ -260,8 +260,13 @@ foreach term [enable_loads $scan_enable 0] {
 }
 set leaves   [buffer_level [snake $loads $chains] 32 [$db findMaster BUFx4_ASAP7_75t_L] scan_enable_leaf]
 set branches [buffer_level [snake $leaves 4] 16 [$db findMaster BUFx8_ASAP7_75t_L] scan_enable_branch]
-foreach entry $branches { [lindex $entry 0] connect $scan_enable }
-puts "scan enable: [llength $loads] loads, [llength $leaves] leaf and [llength $branches] branch buffers"
+
+# The enable is held constant in the functional constraints, so no repair step
+# buffers the port net, and its 50 branches across the die would see a slew
+# of about 2 ns. A trunk level of eight branches a buffer keeps it short.
+set trunks   [buffer_level [snake $branches 2] 8 [$db findMaster BUFx12f_ASAP7_75t_L] scan_enable_trunk]
+foreach entry $trunks { [lindex $entry 0] connect $scan_enable }
+puts "scan enable: [llength $loads] loads, [llength $leaves] leaf, [llength $branches] branch and [llength $trunks] trunk buffers"
 
 global_connect
 save_stage 3_2_scan_stitch
