@@ -20,6 +20,7 @@ b1      as p3                         routed, final      +62.4       0       +4.
 r2      committed RTL                 routed, final      +51.0       0       +3.9      0         0      32,989 (58%)
 r3      RTL freeze, shelves           routed, final      +54.3       0       +7.4      0         0      33,709 (59%)
 r4      as r3, port buffers kept      routed, final      +57.5       0       +4.7      0         0      33,759 (59%)
+r7      as r4, scan-enable trunk      routed, final      +47.4       0       +4.5      0         0      33,757 (59%)
 ======  ============================  =================  ==========  ======  ========  ========  =====  ================
 
 DRC in this table is the router's violation count. The sign-off command's own
@@ -319,8 +320,8 @@ layout, the floorplan check (starting utilization 0.520), and the netlist check
 (SLVT 8.1% synthesized and 2.3% routed, no 256x256 instance). The router ends with
 no violation and no overflow.
 
-2.9 Port buffers (s3, r4)
--------------------------
+2.9 Port buffers and scan-enable slew (s3, s4, r4 to r7)
+--------------------------------------------------------
 
 The partial sign-off s3 of run r3 failed one electrical item::
 
@@ -330,9 +331,24 @@ The partial sign-off s3 of run r3 failed one electrical item::
 
 Detailed placement had buffered all 392 inputs and 356 outputs, but timing repair
 after the tree bypassed the buffers of these two inputs and drove an AND gate
-from each port. Every buffer on a port net is now held from detailed placement
-on, 804 in all. Run r4 keeps a buffer on both ports, and its other figures stay
-close to r3's.
+from each port. Run r4 held every buffer on a port net from detailed placement
+on, and the whole run s4 of that layout then failed the slew of the scan
+enable::
+
+    FAIL  electrical   7 of 13 items passed, 3370 s
+            fail slew/func/SS: 51 pins over; worst scan_enable_branch_50/A 2.043 ns
+            (at most 0.32)
+
+The scan enable is held constant in the functional constraints, so no repair
+step buffers its port net, and the 50 branch buffers of its tree hung on the port
+across the die. In r2 and r3 timing repair had restructured that net by chance,
+and the held branch buffers of r4 stopped it. Runs r5 and r6 held only port
+nets with a single buffer and showed that the slew stays without an explicit
+fix. Run r7 gives the tree a trunk level of seven buffers, holds the port nets
+with a single buffer rather than the buffers, and ends with no slew, capacitance
+or fanout violation in the router's report. The rerun of r4 from detailed
+placement gave a DEF identical byte for byte, so the flow repeats exactly at a
+pinned thread count.
 
 2.10 Whole sign-off of run r2 (s2)
 ----------------------------------
@@ -374,4 +390,32 @@ pass, DRC, LVS and the function checks. Apart from the port buffers of section
 and an IR drop of 1.23%. Its goals check found the outline within the goals of
 RTL freeze and could not judge the testbench's figures, which a partial run does
 not measure.
+
+Run s4 is a whole run of layout r4, started with ``--record``. By the end of the
+session it had passed 21 checks, among them DRC, LVS, slack, gate-level
+simulation of 24 runs and mutants, and failed electrical on the scan enable's
+slew (section 2.9). Its port census, which feeds the clocks, sdc, constrained
+and exceptions checks, had not finished, so the run left no verdict and no
+record. Its lines are in ``runs/signoff_s4.txt``.
+
+Run s5 checked layout r7 in part, with the checks that its changes touch. Every
+one passed, as ``runs/signoff_s5.txt`` gives::
+
+    PASS  electrical   13 of 13 items passed, 2491 s
+    PASS  slack        42 of 42 items passed, 2520 s
+    figures: ... setup_slack_ns=0.057303 hold_slack_ns=0.006277
+
+=============================  =============  =============  =============  =============
+Figure                         s2 (r2)        s3 (r3)        s4 (r4)        s5 (r7)
+=============================  =============  =============  =============  =============
+setup slack, func, SS          +61.1 ps       +66.1 ps       passed         +57.3 ps
+hold slack, FF                 +4.1 ps        +7.5 ps        passed         +6.3 ps
+electrical                     pass           2 ports        51 slew pins   pass
+port census (clocks, sdc)      pass           not run        unfinished     not run
+DRC, LVS                       pass           not run        pass           not run
+=============================  =============  =============  =============  =============
+
+No whole run of layout r7 has been made. DRC, LVS, the routing check, gate-level
+simulation and the port census were last run on r4 (all but the census passed)
+and on r2, and a whole run with ``--record`` is the next step.
 

@@ -9,16 +9,17 @@ its owner port from one 256-entry buffer held in a ninth SRAM. The block is one
 flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 (0.63 V, 100 C).
 
-![Routed layout of run r4](runs/layout.png)
+![Routed layout of run r7](runs/layout.png)
 
-*Routed layout of run r4: the SRAM row along the south with the shelves of first
+*Routed layout of run r7: the SRAM row along the south with the shelves of first
 read registers above it (grey band), the fuse-bank keep-out in the north-east
 corner.*
 
-**Status: not signed off. RTL frozen at run r3, layout r4.** The whole sign-off of run r2 (s2, the RTL before
+**Status: not signed off. RTL frozen at run r3, layout r7.** The whole sign-off of run r2 (s2, the RTL before
 the last two fixes) passed 28 checks and failed only the record check, which needs
-a first recorded run. The frozen RTL's layout r4 is in its own whole run (s4), see
-`runs/runs.rst`, section 2.11. Every known miss is listed in `signoff/pending`.
+a first recorded run. The whole run s4 of layout r4, with the frozen RTL, found 51
+scan-enable pins over the slew limit, which layout r7 mends (see `runs/runs.rst`,
+sections 2.9 to 2.11). Every known miss is listed in `signoff/pending`.
 
 ## RTL freeze
 
@@ -43,28 +44,29 @@ estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +66.1 ps (sign-off, r3); +57.5 ps (router, r4) | s3, r4 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.5 ps (sign-off, r3); +4.7 ps (router, r4) | s3, r4 |
+| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +57.3 ps (sign-off, layout r7); shift +658.5 ps | s5 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +6.3 ps (sign-off, layout r7) | s5 |
 | Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 | fn5, workload |
 | Event rate during a sweep (`event_rate`) | at least 1.0 per cycle | 1.065 (0.89 to 1.02 on other seeds) | fn5, workload |
 | Abort by tag to fence (`abort_cycles`) | at most 6 cycles | 5 | fn5, workload |
 | Testbench on the RTL | every run passes | 12 of 12, with the seven model cases | fn5, mp2 |
 | Coverage of lines and branches | 90% | passed (99.5% lines, 98.9% branches) | fn5 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 90% (18 of 20) | mp2 |
-| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | s2, s3 |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | s2, s3, s4 |
 | Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, RTL and synthesized netlist | r3 |
-| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16, routed netlist | r3 |
-| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um | 111 to 118 um | r3 |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16, routed netlist | r3, r7 |
+| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um | 110.6 to 117.6 um | r7 |
 | Starting utilization | 52% of the free area | 52.0% | r3, floorplan |
 | Outline | 1.5:1, derived at 52% | die 294.462 x 197.100 um | r3 |
-| SLVT share | at most 32% of cells | 8.1% synthesized, 2.3% routed | r3 |
-| 256x256 instances | none in any netlist | none | r3 |
+| SLVT share | at most 32% of cells | 8.1% synthesized, 2.2% routed | r7 |
+| 256x256 instances | none in any netlist | none | r7 |
 | Cells | about 50,000 planned, 100,000 ceiling | 124,326 synthesized (open) | r3 |
-| Router violations, overflow | none | 0, 0 | r3 |
+| Router violations, overflow | none | 0, 0 | r7 |
 | Port-register skew at every corner | 5% of the period | 5.6 ps of 58.8 ps (clk_core) | s2 |
 | Static IR drop | at most 3% per rail | 1.23% | s2, s3 |
 | DRC (the command's deck) | no marker in judged rules | pass, 120 of 600 windows | s2 |
-| Whole sign-off | SIGNOFF PASS | 28 checks pass, record fails (no recorded run yet) | s2 (layout r2) |
+| Electrical (slew, capacitance, fanout, port buffers) | every item | 13 of 13 | s5 (layout r7) |
+| Whole sign-off | SIGNOFF PASS | layout r2: 28 checks pass, record fails (no recorded run yet); layout r4: 21 checks pass, electrical fails (mended in r7), port census unfinished | s2, s4 |
 
 ## Building and testing
 
