@@ -342,9 +342,9 @@ enable::
 The scan enable is held constant in the functional constraints, so no repair
 step buffers its port net, and the 50 branch buffers of its tree hung on the port
 across the die. In r2 and r3 timing repair had restructured that net by chance,
-and the held branch buffers of r4 stopped it. Runs r5 and r6 held only port
-nets with a single buffer and showed that the slew stays without an explicit
-fix. Run r7 gives the tree a trunk level of seven buffers, holds the port nets
+and in r4 it did not. Runs r5 and r6 held only port nets with a single buffer,
+and the slew stayed, so the cause of the difference was not found and an
+explicit fix was made instead. Run r7 gives the tree a trunk level of seven buffers, holds the port nets
 with a single buffer rather than the buffers, and ends with no slew, capacitance
 or fanout violation in the router's report. The rerun of r4 from detailed
 placement gave a DEF identical byte for byte, so the flow repeats exactly at a
