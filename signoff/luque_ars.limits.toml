@@ -87,3 +87,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_abort_cycles"
 max    = 6
+
+# Outline of RTL freeze: 1.5:1 at 52% starting utilization of the free area
+[[goal]]
+figure = "die_area_um2"
+max    = 58040
