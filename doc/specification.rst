@@ -14,9 +14,10 @@ structure behind it.
 
 The block is one flat level, ``luque_ars``, on ASAP7. It is closed at 850 MHz at the
 SS corner (0.63 V, 100 C). Tag state is held in eight single-port 256x128 SRAM
-banks at one tag per word, and the completion buffer in a ninth. The abort and
-drop flags of all tags are kept apart from the SRAM in flip-flops, so a sweep can
-mark eight tags per cycle without taking an SRAM slot. Every port has a register
+banks at one tag per word, and the completion buffer in a ninth. The live, abort
+and drop flags of all tags are kept apart from the SRAM in flip-flops, so a sweep
+can mark eight tags per cycle without taking an SRAM slot, and a command can
+retire without an SRAM write. Every port has a register
 next to its pins.
 
 2. Clocks, Resets and Modes
@@ -161,7 +162,7 @@ Module               Instances                              Contents
 ``bank_lane``        ``g_lane[0..7].u_lane``                SRAM bank ``u_bank``, 8-entry queue, two
                                                             side slots, in-flight register, merge,
                                                             sweep comparator
-``abort_vector``     ``u_abort_vector``                     2,048 x {A, D} flags in flip-flops
+``abort_vector``     ``u_abort_vector``                     2,048 x {L, A, D} flags in flip-flops
 ``service_scanner``  ``u_service``                          2,048 service bits, per-bank search
 ``sweep_engine``     ``u_sweep``                            two-entry request queue, row pointer,
                                                             32-entry match FIFO, tail
@@ -189,7 +190,7 @@ following.
 =========  ====  ===================================================================
 Field      Bits  Contents
 =========  ====  ===================================================================
-valid      1     the tag holds a live command
+valid      1     written with the entry, never read (the live flag L decides)
 owner      1     host port that submitted the command
 sqid       10    submission queue ID
 cid        16    command ID
@@ -199,10 +200,13 @@ mask       16    flash channels in use
 fenced     16    union of the channels already fenced and acknowledged
 =========  ====  ===================================================================
 
-Two flags per tag are held in ``abort_vector``: A (the command is aborted) and D
-(its block-made completion is dropped, because a controller reset of its owner
-aborted it). The abort vector is the only record of whether a tag is aborted. A
-third flag, the service bit, is held in ``service_scanner`` (section 4.6). Each bank
+Three flags per tag are held in ``abort_vector``: L (the tag holds a live
+command), A (the command is aborted) and D (its block-made completion is dropped,
+because a controller reset of its owner aborted it). The abort vector is the only
+record of whether a tag is live and whether it is aborted. The SRAM word of a tag
+whose L is clear may hold a retired command's fields, and every reader of the
+word takes its valid bit from L instead. A fourth flag, the service bit, is held
+in ``service_scanner`` (section 4.6). Each bank
 has its own lane, so a bank's 128 read bits go only to its own merge logic and its
 own sweep comparator.
 
@@ -211,8 +215,9 @@ own sweep comparator.
 
 Every SRAM is single-port. While a sweep runs, the even cycles are sweep slots, in
 which every lane reads the same row for the sweep. All other cycles are lane slots.
-An update takes a read slot, merges in the next cycle on the read data, and writes
-in the next free lane slot. The steps of one update are listed below.
+An update takes a read slot and merges in the next cycle on the read data. It
+writes in the next free lane slot only if it changes a stored field. The steps of
+one update are listed below.
 
 =============  ====================================  ====================================
 Step           Outside a sweep                       During a sweep
@@ -223,17 +228,38 @@ write          cycle k+2                             cycle k+2 (odd)
 next read      cycle k+3                             cycle k+4
 =============  ====================================  ====================================
 
-An update therefore holds its bank for three cycles outside a sweep and four during
-one. A read of a tag is issued only after the bank's previous write has taken
-place, so a read never returns stale data.
+An update that writes therefore holds its bank for three cycles outside a sweep
+and four during one. An update that writes nothing takes the read slot only, and
+the next read follows at cycle k+2 both outside a sweep and during one. A read of a
+tag is issued only after the bank's previous write has taken place, so a read
+never returns stale data. The slots that each kind of update takes are listed
+below.
+
+=====================================  ===========  ================================
+Update                                 Lane slots   Reason
+=====================================  ===========  ================================
+fetch, channels started or finished,   2            stored fields change
+transfer started
+fence done that does not finish        2            the fenced set changes
+lookup, abort by tag, service, fence   1            L, A, the answer, the fence slot
+done that finishes                                  or the made completion change,
+                                                    and the stored fields do not
+any update on a tag whose L is clear   1            nothing is stored
+=====================================  ===========  ================================
+
+A retired command's fields stay in the word until the tag's next fetch writes it.
+An update merged into the in-flight state in the tag's own sweep compare cycle is
+written even if it changes no stored field, so that the key check judges the state
+(section 4.5).
 
 4.4 Bank Lane and Merge
 -----------------------
 
 Each lane has an 8-entry update queue fed by dispatch, a fence-done side slot fed by
 the fence unit, a service side slot fed by the service scanner, and an in-flight
-register. The in-flight register holds the tag, its entry, its A and D flags and a
-dirty flag from the read until the write. At each lane slot the lane starts the
+register. The in-flight register holds the tag, its entry, its L, A and D flags
+and a dirty flag from the read until the write, or until the next read if nothing
+is to be written. At each lane slot the lane starts the
 first candidate that can go, in this order:
 
 1. the fence-done slot,
@@ -250,9 +276,12 @@ Repeated services thus cannot hold back the start that they wait for.
 Each cycle the lane compares the next candidate's tag with the in-flight tag. On a
 match the update is merged into the in-flight state in the same cycle, with no new
 read, so back-to-back updates on one tag are applied at one per cycle. An update
-merged in or after the write cycle marks the state dirty, and the tag stays in
-flight until a write holds every merged update. The A and D flags are read from the
-abort vector in the merge cycle. Anything set later for the in-flight tag reaches
+that changes a stored field marks the state dirty, also when it is merged in the
+write cycle, and the tag stays in flight until a write holds every such update. An
+update that changes no stored field leaves the dirty flag as it is. The L, A and D
+flags are read from the abort vector in the merge cycle. The lane clears L in the
+merge of an update that empties S and sets it in the merge of a fetch that makes S
+live. Neither needs a write for L itself. Anything set later for the in-flight tag reaches
 the lane through its own comparator, its own aborts, or the set and clear ports that
 it drives.
 
@@ -306,7 +335,7 @@ fence done or a service, because no other update can add a channel.
 A sweep serves an abort by ID, a controller reset or a preempt. Requests from both
 host ports wait in a two-entry queue, taken from the ports in turn, and one sweep
 runs at a time. Each request kind gives a key and the set of fields compared
-(care), as below. The valid bit is always compared and must be 1.
+(care), as below. The live flag L is always compared and must be 1.
 
 ================  ==============================  =======================================
 Request           Fields compared                 Key
@@ -319,8 +348,9 @@ preempt           valid, owner, nsid              the request's target port and 
 The sweep reads row 0 to row 255, one row of all eight banks in each sweep slot, so
 it takes 512 cycles. In the cycle after a sweep read, each lane compares its view
 of the tag in that row with the key, a 38-bit masked equality. The view is the SRAM
-word, or the in-flight state when that tag is in flight in the lane (the sweep
-bypass). The lane registers the hit with the tag, its mask, its stage and a flag
+word with the tag's L from the abort vector, in which a set or clear by the lane in
+the same cycle is forwarded, or the in-flight state when that tag is in flight in
+the lane (the sweep bypass). The lane registers the hit with the tag, its mask, its stage and a flag
 ``sw_hit_new``. The flag is set when A was clear as the lane knows it, including its
 own aborts of the last cycles, and the tag neither merges an update nor is written
 in the compare cycle. In the next cycle the sweep engine takes every bank whose hit
@@ -364,8 +394,9 @@ write is checked.
 The sweep ends with a tail. At the last row read the engine takes a snapshot of the
 fetch link's count of accepted events. It waits until the count of fetch events
 moved into lane queues reaches that snapshot, then takes a snapshot of every lane's
-count of queue pushes, and waits until each lane's count of written queue updates
-reaches it. The key stays active until then, so every fetch event accepted before
+count of queue pushes, and waits until each lane's count of retired queue updates
+reaches it. A queue update retires with the write that holds it, or when it is
+applied if it has nothing to write and the in-flight state is not dirty. The key stays active until then, so every fetch event accepted before
 the last row read is checked against the key. ``STATUS.SWEEP_BUSY`` is high from the
 first row read to the end of the tail. ``SWEEP_CYCLES`` counts the cycles from the
 first row read to the last, inclusive, and is 512.
@@ -563,33 +594,56 @@ Counter                Sources
 5.1 Update Throughput
 ---------------------
 
-Each bank completes one update per four cycles during a sweep and one per three
-outside it, so the eight banks complete up to 8 / 4 = 2.0 updates per cycle during a
-sweep and 8 / 3 = 2.67 outside one. Dispatch moves at most two queue updates per
-cycle, so outside a sweep the queues are limited to 2.0 and the rest of the lane
-capacity serves the side slots. Sweep matches and acknowledgments take no lane slot.
+Throughput is counted in lane slots. During a sweep every second cycle of a bank is
+a lane slot, so the eight banks offer 4.0 lane slots per cycle, and 8.0 outside a
+sweep. An update that writes takes two slots and one that writes nothing takes one
+(section 4.3). Dispatch moves at most two queue updates per cycle, which bounds
+events and lookups together to 2.0 per cycle. Sweep matches and acknowledgments
+take no lane slot.
 
 The throughput target is one event per cycle absorbed while a sweep runs. The load
 offered during the workload's preempt sweep, which matches about 205 of 2,048 live
 tags in 512 cycles, is estimated below with tags spread evenly over the banks.
 
-===============================  =====================  ===========
-Updates                          Basis                  Per cycle
-===============================  =====================  ===========
-events                           target                 1.00
-completion lookups               one per three events   0.33
-fence done                       205 / 512              0.40
-service                          205 / 512              0.40
-total                                                   2.13
-capacity during a sweep                                 2.00
-===============================  =====================  ===========
+===============================  =====================  ==========  ===========
+Updates                          Basis                  Per cycle   Lane slots
+===============================  =====================  ==========  ===========
+events                           target                 1.00        2.00
+completion lookups               one per three events   0.33        0.33
+fence done                       205 / 512              0.40        0.40
+service                          205 / 512              0.40        0.40
+total                                                   2.13        3.13
+capacity during a sweep                                             4.00
+===============================  =====================  ==========  ===========
 
-The side slots go first. If every matched command's fences are acknowledged within
-the sweep, the abort work takes 0.80 of the capacity, and the events are absorbed
-at about (2.00 - 0.80) / 1.33 = 0.90 per cycle. The target of 1.0 is reached only
-if part of the abort work falls after the sweep, or if there is at most one lookup
-per five events. The estimate leaves no margin, and the workload run's
-``event_rate`` figure decides it.
+The load takes 78% of the lane slots, and the rest is the headroom that covers
+tags that are not spread evenly over the banks. With the abort work as above,
+events and their lookups fill the lane slots at (4.00 - 0.80) / 2.33 = 1.37 events
+per cycle, and dispatch caps them at 2.00 / 1.33 = 1.50.
+
+A controller reset that matches 400 tags of four channels each is bound by the
+acknowledgment link. Its fences need about 1,600 acknowledgments, so during the
+512-cycle sweep at most about 128 of them finish (0.25 fence done per cycle), and
+the rest of the abort work falls after the sweep. Its made completions are
+dropped, so no finish waits for the made-completion register. The load is given
+below.
+
+===============================  =====================  ==========  ===========
+Updates                          Basis                  Per cycle   Lane slots
+===============================  =====================  ==========  ===========
+events                           target                 1.00        2.00
+completion lookups               one per three events   0.33        0.33
+fence done                       one per four cycles    0.25        0.25
+service                          at most one per fence  0.25        0.25
+                                 done
+total                                                   1.83        2.83
+capacity during a sweep                                             4.00
+===============================  =====================  ==========  ===========
+
+Events then fill the lane slots at (4.00 - 0.50) / 2.33 = 1.50 per cycle, which is
+also the dispatch cap. The workload run makes four sweeps from different states
+under saturated event traffic, a controller reset of about 400 tags among them,
+and its ``event_rate`` figure is the lowest rate of the four.
 
 5.2 Fences and Completions
 --------------------------
