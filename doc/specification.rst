@@ -184,7 +184,7 @@ Interface, section 5.2, so only 8 is built and simulated.
 -------------------
 
 Tag ``t`` lives in bank ``t[2:0]`` at row ``t[10:3]``, one tag per 128-bit word.
-The entry fills the word's low 72 bits and the rest is 0. Its fields are the
+The entry fills the word's low 73 bits and the rest is 0. Its fields are the
 following.
 
 =========  ====  ===================================================================
@@ -198,6 +198,7 @@ nsid       10    namespace index
 stage      2     FETCH 0, FLASH 1, TRANSFER 2
 mask       16    flash channels in use
 fenced     16    union of the channels already fenced and acknowledged
+fence_seen 1     a fence round of the command has completed
 =========  ====  ===================================================================
 
 Three flags per tag are held in ``abort_vector``: L (the tag holds a live
@@ -238,13 +239,17 @@ below.
 =====================================  ===========  ================================
 Update                                 Lane slots   Reason
 =====================================  ===========  ================================
-fetch, channels started or finished,   2            stored fields change
-transfer started
-fence done that does not finish        2            the fenced set changes
+fetch on a tag whose L is clear        2            the new entry is written
+channels started or finished,          2            stored fields change
+transfer started, on a live tag
+fence done on a live tag that does     2            the fenced set and ``fence_seen``
+not finish                                          change
 lookup, abort by tag, service, fence   1            L, A, the answer, the fence slot
 done that finishes                                  or the made completion change,
                                                     and the stored fields do not
-any update on a tag whose L is clear   1            nothing is stored
+fetch on a live tag (a conflict), and  1            only a counter changes
+any other update on a tag whose L is
+clear
 =====================================  ===========  ================================
 
 A retired command's fields stay in the word until the tag's next fetch writes it.
@@ -278,7 +283,8 @@ match the update is merged into the in-flight state in the same cycle, with no n
 read, so back-to-back updates on one tag are applied at one per cycle. An update
 that changes a stored field marks the state dirty, also when it is merged in the
 write cycle, and the tag stays in flight until a write holds every such update. An
-update that changes no stored field leaves the dirty flag as it is. The L, A and D
+update that changes no stored field leaves the dirty flag as it is, except in the
+tag's own sweep compare cycle, where every merge marks the state dirty. The L, A and D
 flags are read from the abort vector in the merge cycle. The lane clears L in the
 merge of an update that empties S and sets it in the merge of a fetch that makes S
 live. Neither needs a write for L itself. Anything set later for the in-flight tag reaches
@@ -292,8 +298,9 @@ Update                 Effect
 =====================  ==============================================================
 fetch                  If S is live, a tag conflict is counted and nothing changes.
                        Otherwise S becomes live with the event's owner, sqid, cid and
-                       nsid, stage FETCH, an empty mask and an empty fenced set, and
-                       A, D and the service bit of T are cleared.
+                       nsid, stage FETCH, an empty mask, an empty fenced set and a
+                       clear ``fence_seen``, L is set, and A, D and the service bit
+                       of T are cleared.
 channels started       If S is empty, a dropped event is counted. Otherwise the
                        channels join the mask, and stage FETCH becomes FLASH.
 channels finished      If S is empty, a dropped event is counted. Otherwise the
@@ -395,10 +402,14 @@ The sweep ends with a tail. At the last row read the engine takes a snapshot of 
 fetch link's count of accepted events. It waits until the count of fetch events
 moved into lane queues reaches that snapshot, then takes a snapshot of every lane's
 count of queue pushes, and waits until each lane's count of retired queue updates
-reaches it. A queue update retires with the write that holds it, or when it is
-applied if it has nothing to write and the in-flight state is not dirty. The key stays active until then, so every fetch event accepted before
+reaches it. A queue update that marks the state dirty retires with the write that holds it.
+Any other queue update retires when it is applied, because it creates or changes
+no state that the key check must judge. The key stays active until then, so every fetch event accepted before
 the last row read is checked against the key. ``STATUS.SWEEP_BUSY`` is high from the
-first row read to the end of the tail. ``SWEEP_CYCLES`` counts the cycles from the
+first row read to the end of the tail. After it falls, the key stays active while
+dispatch holds every fetch event numbered after the fall and the earlier ones
+retire, so a fetch accepted before the fall is checked against the key and none
+accepted after it is. ``SWEEP_CYCLES`` counts the cycles from the
 first row read to the last, inclusive, and is 512.
 
 4.6 Match Handling and Service Bits
@@ -518,8 +529,11 @@ itself discards every completion that the orderer hands it, so none is posted af
 the request is accepted. A completion already in the port's output register stays
 there until it is transferred. While the window is open, an answer that would post
 to port N is treated as a drop, and a marked head is freed without posting. The
-window closes at the end of that reset's sweep. Made completions need no marking,
-because a lane does not make a completion for a command with D set.
+window closes at the end of that reset's sweep. A made completion of port N that
+the orderer takes while the window is open is dropped without taking an entry. The
+lane makes no completion for a command with D set, but a command aborted by tag
+before the reset can finish before the sweep reaches its row, while D is still
+clear, and its command was fetched before the sweep ends.
 
 ``STATUS.DROP_P0`` and ``STATUS.DROP_P1`` show the window together with a flag that
 the host port raises while it holds an accepted controller reset. Each bit is
@@ -546,17 +560,20 @@ Source   Link            Updates
 
 An entry is given a 6-bit sequence number in the cycle after it is captured in its
 pin register. The counter advances by the number of new entries, and entries of one
-edge are numbered in source order. A number a is older than b when (b - a) modulo
-64 lies in 1 to 31. Dispatch moves up to two updates per cycle from the six source
-heads into the eight lane queues, at most one per lane, and is one register stage.
+edge are numbered in source order. Dispatch keeps a map of the numbers given and
+not yet dispatched, and ranks every number by its distance from the oldest of
+them, so a number is older than another when its rank is lower. Dispatch moves up
+to two updates per cycle from the six source heads into the eight lane queues, at
+most one per lane, and is one register stage.
 A head goes when its lane queue has room and no other waiting update for the same
 bank, at a head or behind one, is older. The completions in ``cpl_ingress`` that
 have numbers but are not yet lookups count as waiting updates. Of the heads that
-may go, the two oldest go. A head that waits on a full lane queue can fall more
-than 31 numbers behind while the other banks flow, so dispatch keeps a map of the
-numbers still outstanding, ranks every number against the oldest of them, and lets
-a head go only while it is fewer than 24 numbers younger than that oldest one. Updates for one bank thus enter its queue in acceptance
-order, and a lookup can never pass the fetch event of its command. Fence-done and
+may go, the two oldest go. A head that waits on a full lane queue could fall a
+whole lap of numbers behind while the other banks flow, so a head goes only while
+it is fewer than 24 numbers younger than the oldest one. The updates further
+behind stay in their sources, at most 31 of them, so the newest number stays
+within 24 + 31 = 55 of the oldest, and ranks in 64 numbers are never ambiguous.
+Updates for one bank thus enter its queue in acceptance order, and a lookup can never pass the fetch event of its command. Fence-done and
 service updates come from inside the block and use the side slots of section 4.4.
 
 4.11 Initialization
@@ -595,9 +612,11 @@ Counter                Sources
 ---------------------
 
 Throughput is counted in lane slots. During a sweep every second cycle of a bank is
-a lane slot, so the eight banks offer 4.0 lane slots per cycle, and 8.0 outside a
-sweep. An update that writes takes two slots and one that writes nothing takes one
-(section 4.3). Dispatch moves at most two queue updates per cycle, which bounds
+a lane slot, so the eight banks offer 4.0 lane slots per cycle. An update that
+writes takes two slots and one that writes nothing takes one (section 4.3), so a
+bank completes one update every two to four cycles during a sweep. Outside a sweep
+an update takes two or three cycles, and the eight banks complete 2.7 to 4.0
+updates per cycle. Dispatch moves at most two queue updates per cycle, which bounds
 events and lookups together to 2.0 per cycle. Sweep matches and acknowledgments
 take no lane slot.
 
@@ -675,8 +694,9 @@ Size                       Derivation                                           
 =========================  ======================================================  =============
 sweep time                 256 rows x 2 cycles = 512 cycles, limit 512             none
 abort path                 section 4.7, limit 6; the workload run measures 5       1 edge
-sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       7 numbers
-                           outstanding, and a 6-bit number orders 31
+sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       8 numbers
+                           outstanding, at most 31 more wait in the sources, and
+                           a 6-bit rank from the oldest orders 64
 fence table, 64 entries    1 fence per cycle x 64 cycles of acknowledgment time    none
 buffer reserve, 8 entries  kept free by ``cin_ready`` for accepted completions     8 entries
 initialization             256 rows at one per cycle, limit 300 cycles             44 cycles,
