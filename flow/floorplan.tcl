@@ -46,14 +46,13 @@ set macro_area    [expr {$row_length * $sram_height}]
 # =============================================================================
 # Outline
 # =============================================================================
-# Luque-ARS Specification, section 6: the free area holds the cells at 52%, and
-# the keep-out takes a quarter of the width by 30% of the height.
-set utilization   0.52
+# Luque-ARS Specification, section 6.1: the core was fixed at RTL freeze from
+# 52% of the free area, and the keep-out takes a quarter of the width by 30% of
+# the height. The starting utilization of this netlist is reported.
+set core_width    292.302
+set core_height   194.940
 set keepout_x     0.25
 set keepout_y     0.30
-set aspect        1.5
-set free_area     [expr {$cell_area / $utilization}]
-set core_area     [expr {($free_area + $macro_area) / (1 - $keepout_x * $keepout_y)}]
 
 set site          ""
 foreach library [$db getLibs] {
@@ -61,8 +60,10 @@ foreach library [$db getLibs] {
 }
 set site_width    [expr {[$site getWidth] / double($dbu)}]
 set row_height    [expr {[$site getHeight] / double($dbu)}]
-set core_width    [expr {ceil(sqrt($aspect * $core_area) / $site_width) * $site_width}]
-set core_height   [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} { error "outline $length um is off the $step um grid" }
+}
+set core_area     [expr {$core_width * $core_height}]
 
 set west_strip    20.0
 set east_strip    25.0
@@ -95,6 +96,11 @@ foreach layer [[ord::get_db_tech] getLayers] {
 # The row below the keep-out loses its part under it too, so that no rail runs
 # along the keep-out's edge.
 clear_rows [list $keepout_west [expr {$keepout_south - $row_height}] $die_width $die_height]
+
+set keepout_area  [expr {($margin + $core_width - $keepout_west) * ($margin + $core_height - $keepout_south)}]
+set free_area     [expr {$core_area - $macro_area - $keepout_area}]
+set utilization   [expr {$cell_area / $free_area}]
+if {$utilization > 0.60} { error "cells fill [format %.3f $utilization] of the free area, above 0.60" }
 
 # =============================================================================
 # Derivation

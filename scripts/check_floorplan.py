@@ -20,6 +20,12 @@ from layout_reader import read_def, read_lefs
 SIGNAL_LAYERS = {f"M{level}" for level in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 TRACK_PITCH = {"M4": 0.048, "M5": 0.048}
+
+# Outline of RTL freeze (Luque-ARS Specification, section 6.1). Taps, the clock
+# tree and repair added 7 to 10 points of utilization in the routed layouts, so
+# a start above 60% would end near 70%.
+FREEZE_CORE = (292.302, 194.940)
+MAX_UTILIZATION = 0.60
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -155,8 +161,8 @@ class Report:
 
 def check_settings(plan, design, report):
     faults = []
-    if abs(float(plan["utilization"]) - 0.52) > 1e-6:
-        faults.append(f"utilization setting {plan['utilization']}, not 0.52")
+    if float(plan["utilization"]) > MAX_UTILIZATION:
+        faults.append(f"starting utilization {plan['utilization']} of the free area, above {MAX_UTILIZATION}")
     if abs(float(plan["keepout_x"]) - 0.25) > 1e-6 or abs(float(plan["keepout_y"]) - 0.30) > 1e-6:
         faults.append(f"keep-out setting {plan['keepout_x']} x {plan['keepout_y']}, not 0.25 x 0.30")
     if int(float(plan["pin_pitch_tracks"])) != 6:
@@ -168,13 +174,14 @@ def check_settings(plan, design, report):
         faults.append(f"signal layers {plan['signal_layers']} leave M1 to M7")
     if set(plan["supply_pin_layers"].split()) != SUPPLY_LAYERS:
         faults.append(f"supply pins on {plan['supply_pin_layers']}, not M8 and M9")
-    report.result("settings", faults, "52% free-area use, keep-out 0.25 x 0.30, pins every 6 tracks, 16 chains, "
+    report.result("settings", faults, f"free-area use at most {MAX_UTILIZATION}, keep-out 0.25 x 0.30, pins every 6 tracks, 16 chains, "
                   f"signals on {plan['signal_layers']}")
 
 
 def check_outline(plan, design, masters, report, keepout):
-    """The core is 1.5:1, the keep-out covers its north-east corner, and the
-    netlist's area fills 52% of what macros, halos and the keep-out leave."""
+    """The core is the outline of RTL freeze, the keep-out covers its north-east
+    corner, and the netlist's area fills at most 60% of what macros, halos and
+    the keep-out leave."""
     faults = []
     die = design["die"]
     rows = core_box(design)
@@ -182,8 +189,9 @@ def check_outline(plan, design, masters, report, keepout):
     height = float(plan["core_height_um"])
     if abs(rows[0] + width - rows[2]) > 0.1 or rows[3] > rows[1] + height:
         faults.append(f"rows {rows} do not fill a core of {width} x {height} um")
-    if abs(width / height - 1.5) > 0.02:
-        faults.append(f"core {width} x {height} um is not 1.5:1")
+    if abs(width - FREEZE_CORE[0]) > 1e-3 or abs(height - FREEZE_CORE[1]) > 1e-3:
+        faults.append(f"core {width} x {height} um is not the outline of RTL freeze, "
+                      f"{FREEZE_CORE[0]} x {FREEZE_CORE[1]} um")
     if keepout[2] < die[2] - 1e-3 or keepout[3] < die[3] - 1e-3:
         faults.append(f"keep-out {keepout} does not reach the north-east corner of the die {die}")
     if keepout[0] > rows[0] + 0.75 * width + 0.1 or keepout[1] > rows[1] + 0.70 * height + 0.3:
@@ -194,8 +202,8 @@ def check_outline(plan, design, masters, report, keepout):
     keepout_core = (rows[0] + width - keepout[0]) * (rows[1] + height - keepout[1])
     free = width * height - macro_area - keepout_core
     utilization = cell_area / free
-    if abs(utilization - 0.52) > 0.01:
-        faults.append(f"starting utilization {utilization:.3f} of the free area, not 0.52")
+    if utilization > MAX_UTILIZATION:
+        faults.append(f"starting utilization {utilization:.3f} of the free area, above {MAX_UTILIZATION}")
 
     blocks = [component_box(component, masters) for component in design["components"].values()
               if is_macro(component, masters)]
