@@ -3506,6 +3506,32 @@ module luque_ars_tb;
       for (int k = 0; k < 3; k++) send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 1000 + k, 16'hFFF0)), -1, e);
     endtask
 
+    // A preempt of the other port's namespace, with STATUS polled
+    task preempt_polled(int port, int nsid, output longint e_req);
+      start_polling();
+      send_wait(port ? LK_HP1 : LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, !port[0], nsid)), -1, e_req);
+    endtask
+
+    // Each command fetched by the listed items ends either aborted or posted
+    // normally once the sweep is over. The model fails a command that ends
+    // both ways.
+    task sweep_outcomes(string name, int ids [$]);
+      int         aborts;
+      int         normal;
+      wait_sweep_window(4000);
+      poll_on = 1'b0;
+      aborts  = 0;
+      normal  = 0;
+      foreach (ids[i]) begin
+        wait_item(ids[i], 100);
+        wait_done(item_cmd[ids[i]], 4000);
+        if (aborted(item_cmd[ids[i]])) aborts++;
+        else normal++;
+      end
+      $display("model_cases: %s: %0d commands aborted and %0d posted normally, none both", name, aborts, normal);
+      case_end(name);
+    endtask
+
     // ---------------------------------------------------------------------------
     // HIT_RULE
     // ---------------------------------------------------------------------------
@@ -3517,12 +3543,9 @@ module luque_ars_tb;
     task case_hit_rule();
       longint     e_req;
       int         ids  [$];
-      int         aborts;
-      int         normal;
 
       case_start("HIT_RULE", "fetch and completion of matching tags merge around the comparison of their row");
-      start_polling();
-      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 21)), -1, e_req);
+      preempt_polled(0, 21, e_req);
       for (int i = 0; i < 58; i++) begin
         int         row;
         int         t;
@@ -3533,18 +3556,7 @@ module luque_ars_tb;
         ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b1, 21, 16'h2100 + i, 21)), t, at));
         void'(send(LK_CIN, cin_word(t, 21, 16'h2100 + i, 0, 32'h2100_0000 + i), t, at + i / 29));
       end
-      wait_sweep_window(4000);
-      poll_on = 1'b0;
-      aborts = 0;
-      normal = 0;
-      foreach (ids[i]) begin
-        wait_item(ids[i], 100);
-        wait_done(item_cmd[ids[i]], 4000);
-        if (aborted(item_cmd[ids[i]])) aborts++;
-        else normal++;
-      end
-      $display("model_cases: HIT_RULE: %0d commands aborted and %0d posted normally, none both", aborts, normal);
-      case_end("HIT_RULE");
+      sweep_outcomes("HIT_RULE", ids);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3558,30 +3570,16 @@ module luque_ars_tb;
     task case_check_merged();
       longint     e_req;
       int         ids [$];
-      int         aborts;
-      int         normal;
 
       case_start("CHECK_MERGED", "completions merge into the key-checked write of a fetch behind the sweep");
-      start_polling();
-      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 22)), -1, e_req);
+      preempt_polled(1, 22, e_req);
       for (int i = 0; i < 32; i++) begin
         longint     at;
         at = e_req + 120 + 8 * i + (i / 8) % 2;
         ids.push_back(send(LK_FETCH, widen(fetch_word(i, 1'b0, 22, 16'h2200 + i, 22)), i, at));
         void'(send(LK_CIN, cin_word(i, 22, 16'h2200 + i, 0, 32'h2200_0000 + i), i, at + i % 8));
       end
-      wait_sweep_window(4000);
-      poll_on = 1'b0;
-      aborts = 0;
-      normal = 0;
-      foreach (ids[i]) begin
-        wait_item(ids[i], 100);
-        wait_done(item_cmd[ids[i]], 4000);
-        if (aborted(item_cmd[ids[i]])) aborts++;
-        else normal++;
-      end
-      $display("model_cases: CHECK_MERGED: %0d commands aborted and %0d posted normally, none both", aborts, normal);
-      case_end("CHECK_MERGED");
+      sweep_outcomes("CHECK_MERGED", ids);
     endtask
 
     // ---------------------------------------------------------------------------
