@@ -240,6 +240,7 @@ package luque_ref_pkg;
     int         direct_stage;
     longint     abort_lb;
     sweep_c     sweeps[$];
+    bit         sweep_must[$];
     bit         confirmed;
     bit         not_aborted;
     longint     first_fence_edge;
@@ -489,9 +490,11 @@ package luque_ref_pkg;
       c.mask_value.push_back(c.mask);
     endfunction
 
+    // A sweep decides the outcome only if it had to abort the command. One
+    // that ended before it and only might have matched its fetch does not.
     function bit sweep_decided(command_c c, longint edge_number);
       foreach (c.sweeps[i]) begin
-        if (!c.sweeps[i].discarded && c.sweeps[i].end_edge <= edge_number) return 1;
+        if (!c.sweeps[i].discarded && c.sweep_must[i] && c.sweeps[i].end_edge <= edge_number) return 1;
       end
       return 0;
     endfunction
@@ -538,6 +541,7 @@ package luque_ref_pkg;
           bit must;
           must = e <= open_sweeps[i].running_until;
           c.sweeps.push_back(open_sweeps[i]);
+          c.sweep_must.push_back(must);
           mark_abort(c, e, must);
           if (open_sweeps[i].op == OP_CTRL_RESET) c.drop = must ? 2 : (c.drop == 2 ? 2 : 1);
         end
@@ -707,6 +711,7 @@ package luque_ref_pkg;
         if (c == null) continue;
         if (s.covers(c)) begin
           c.sweeps.push_back(s);
+          c.sweep_must.push_back(!c.cin_sent);
           if (!(c.confirmed || c.direct)) begin
             mark_abort(c, e, !c.cin_sent);
           end
@@ -719,6 +724,7 @@ package luque_ref_pkg;
         keep.push_back(c);
         if (tag_cmd[c.tag] == null && !c.can_abort && s.covers(c)) begin
           c.sweeps.push_back(s);
+          c.sweep_must.push_back(1'b0);
           mark_abort(c, e, 0);
           tag_cmd[c.tag] = c;
         end
