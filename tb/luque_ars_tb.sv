@@ -333,6 +333,7 @@ module luque_ars_tb;
   int         traffic_lo                    = 0;
   int         traffic_hi                    = TAGS - 1;
   int         traffic_owner                 = -1;
+  int         traffic_port0_percent         = -1;
   int         traffic_nsid                  = 7;
   int         traffic_match_percent         = 0;
   int         traffic_max_open              = TAGS;
@@ -629,7 +630,9 @@ module luque_ars_tb;
       free_tags[idx] = free_tags[free_tags.size() - 1];
       free_tags.pop_back();
       if (t < traffic_lo || t > traffic_hi || model.open_count[t] != 0 || tag_busy[t] != 0) continue;
-      owner = traffic_owner < 0 ? $urandom_range(1) : traffic_owner[0];
+      if (traffic_owner >= 0)              owner = traffic_owner[0];
+      else if (traffic_port0_percent >= 0) owner = $urandom_range(99) >= traffic_port0_percent;
+      else                                 owner = $urandom_range(1);
       if ($urandom_range(99) < traffic_match_percent) nsid = traffic_nsid;
       else nsid = (traffic_nsid + 1 + $urandom_range(14)) % 16;
       cid_serial++;
@@ -1696,17 +1699,27 @@ module luque_ars_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Run workload: preempt sweep under full event load
+    // Run workload: four sweeps under full event load
     // ---------------------------------------------------------------------------
 
-    function int count_matching(bit owner, int nsid);
+    // Live commands that a sweep request would abort, leaving out those
+    // already aborted
+    function int count_covered(int port, bit [63:0] word);
+      sweep_c     s;
       int         n;
-      n = 0;
+      s        = new();
+      s.port   = port;
+      s.op     = word[63:60];
+      s.sqid   = word[21:12];
+      s.cid    = word[37:22];
+      s.target = word[48];
+      s.nsid   = word[47:38];
+      n        = 0;
       foreach (model.tag_cmd[t]) begin
         command_c c;
         c = model.tag_cmd[t];
         if (c == null) continue;
-        if (c.owner == owner && c.nsid == nsid && !c.can_abort) n++;
+        if (s.covers(c) && !c.can_abort) n++;
       end
       return n;
     endfunction
@@ -1746,23 +1759,75 @@ module luque_ars_tb;
       poll_on    = 1'b1;
     endtask
 
-    task test_workload();
+    // One sweep under the running traffic. The event rate is taken over the
+    // busy window seen by polling STATUS, from the first read that found
+    // SWEEP_BUSY set to the first read that found it clear.
+    task measure_sweep(string what, int port, bit [63:0] word, output real rate, output int sweep_cycles);
       int         matched;
       int         live;
       longint     e_req;
       longint     window;
       longint     events;
-      bit [31:0]  sweep_cycles;
+      longint     offered;
+      bit [31:0]  value;
       longint     e;
-      real        rate;
+
+      live    = count_live();
+      matched = count_covered(port, word);
+      start_polling();
+      event_counting = 1'b1;
+      send_wait(port ? LK_HP1 : LK_HP0, widen(word), -1, e_req);
+      wait_sweep_window(8000);
+      poll_on        = 1'b0;
+      event_counting = 1'b0;
+      poll_sweeps_idle();
+
+      window  = idle_after - busy_first;
+      events  = events_at[idle_after] - events_at[busy_first];
+      offered = offers_at[idle_after] - offers_at[busy_first];
+      rate    = real'(events) / real'(window);
+      reg_read(ADDR_SWEEP_CYC, value, e);
+      if (value < SWEEP_MIN || value > idle_after - e_req)
+        fail_at(e, $sformatf("SWEEP_CYCLES is %0d after the %s, outside %0d to %0d, the cycles from the request to the end seen (section 6)",
+                             value, what, SWEEP_MIN, idle_after - e_req));
+      sweep_cycles = value;
+      $display("workload: %s at edge %0d matched %0d of %0d live tags; SWEEP_BUSY seen from edge %0d to %0d (%0d cycles), %0d events offered, %0d accepted, rate %0.3f, SWEEP_CYCLES %0d",
+               what, e_req, matched, live, busy_first, idle_after, window, offered, events, rate, sweep_cycles);
+      if (word[63:60] == OP_CTRL_RESET)
+        $display("workload: controller reset of port %0d with %0d tags matched, event rate %0.3f", port, matched, rate);
+    endtask
+
+    // The abort work of the last sweep is done and the table is full again.
+    task refill(int limit);
+      int         n;
+      n = 0;
+      while (n < 300 || traffic_open < 1800 || model.outstanding_fences() > 8) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("bench: %0d commands open and %0d fenced tags outstanding %0d cycles after a sweep",
+                                              traffic_open, model.outstanding_fences(), limit));
+      end
+    endtask
+
+    task test_workload();
+      string      names   [4];
+      int         ports   [4];
+      bit [63:0]  words   [4];
+      real        rates   [4];
+      int         cycles  [4];
+      real        lowest;
+      real        mean;
+      int         longest;
       int         worst;
+      int         t;
 
       max_cycles = 40000;
       power_on();
       traffic_range(0, TAGS - 1);
       traffic_owner         = -1;
+      traffic_port0_percent = 22;
       traffic_nsid          = 7;
-      traffic_match_percent = 20;
+      traffic_match_percent = 13;
       ack_delay_min         = 1;
       ack_delay_max         = 64;
 
@@ -1777,36 +1842,48 @@ module luque_ars_tb;
       traffic_target_open      = 1850;
       tick(400);
 
-      // preempt from port 0 of port 1's namespace 7
-      live    = count_live();
-      matched = count_matching(1, 7);
-      start_polling();
-      event_counting = 1'b1;
-      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 7)), -1, e_req);
-      wait_sweep_window(8000);
-      poll_on = 1'b0;
+      // Four sweeps, each from the table that the one before left. About a
+      // fifth of the commands are port 0's, so that its controller reset
+      // matches about 400 of them.
+      names[0] = "preempt of port 1's namespace 7 from port 0";
+      ports[0] = 0;
+      words[0] = request_word(OP_PREEMPT, 0, 0, 0, 1, 7);
+      names[1] = "abort by ID of one port-1 command";
+      ports[1] = 1;
+      names[2] = "controller reset of port 0";
+      ports[2] = 0;
+      words[2] = request_word(OP_CTRL_RESET);
+      names[3] = "preempt of its own namespace 7 from port 1";
+      ports[3] = 1;
+      words[3] = request_word(OP_PREEMPT, 0, 0, 0, 1, 7);
+      for (int k = 0; k < 4; k++) begin
+        if (k == 1) begin
+          t = pick_live(0, TAGS - 1, 1);
+          if (t < 0) fail_at(cycle, "bench: no live port-1 command for the abort by ID");
+          words[1] = request_word(OP_ABORT_ID, 0, model.tag_cmd[t].sqid, model.tag_cmd[t].cid);
+        end
+        measure_sweep(names[k], ports[k], words[k], rates[k], cycles[k]);
+        if (k < 3) refill(4000);
+      end
 
-      // Event rate over the busy window seen by polling STATUS, from the first
-      // read that found SWEEP_BUSY set to the first read that found it clear.
-      window = idle_after - busy_first;
-      events = events_at[idle_after] - events_at[busy_first];
-      rate   = real'(events) / real'(window);
-      $display("workload: preempt at edge %0d matched %0d of %0d live tags; SWEEP_BUSY seen from edge %0d to %0d, %0d events offered, %0d accepted",
-               e_req, matched, live, busy_first, idle_after, offers_at[idle_after] - offers_at[busy_first], events);
+      lowest  = rates[0];
+      mean    = 0.0;
+      longest = 0;
+      foreach (rates[k]) begin
+        if (rates[k] < lowest) lowest = rates[k];
+        mean += rates[k] / 4.0;
+        if (cycles[k] > longest) longest = cycles[k];
+      end
+      $display("workload: event rates %0.3f %0.3f %0.3f %0.3f, lowest %0.3f, mean %0.3f", rates[0], rates[1], rates[2], rates[3], lowest, mean);
       tick(300);
       traffic_target_open = 0;
       drain("workload");
-
-      reg_read(ADDR_SWEEP_CYC, sweep_cycles, e);
-      if (sweep_cycles < SWEEP_MIN || sweep_cycles > idle_after - e_req)
-        fail_at(e, $sformatf("SWEEP_CYCLES is %0d, outside %0d to %0d, the cycles from the request to the end seen (section 6)",
-                             sweep_cycles, SWEEP_MIN, idle_after - e_req));
-      $display("FIGURE sweep_cycles %0d", sweep_cycles);
-      $display("FIGURE event_rate %0.3f", rate);
+      $display("FIGURE sweep_cycles %0d", longest);
+      $display("FIGURE event_rate %0.3f", lowest);
 
       // Aborts by tag in the quiet block, on free tags of the banks that the
-      // quiet_abort run uses. They come last, so that the sweep above sees the
-      // same stimulus as before.
+      // quiet_abort run uses. They come last, so that the sweeps above see
+      // the same stimulus whatever these cases do.
       worst = 0;
       quiet_abort_case(free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
       quiet_abort_case(free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
