@@ -294,6 +294,25 @@ transfer stage's completions, when its tag has been looked up). A completion wai
 for a stalled port holds the buffer. ``cin_ready`` falls while the buffer has eight
 free entries or fewer.
 
+A completion reaches its host port within the limits below, counted in ``clk_core``
+rising edges from the transfer named in the table to the completion's transfer on
+``hpN_cpl_``. The limits hold in a quiet block, where no sweep runs,
+``hpN_cpl_ready`` is high, the buffer holds no other completion, and nothing else is
+taken on any link in between.
+
+================================  ===========================================  =========
+Completion                        Counted from the transfer of                 Limit
+================================  ===========================================  =========
+from the transfer stage           the completion on ``cin_``                   16 edges
+made for an aborted command       its last acknowledgment on ``fn_ack_``       16 edges
+================================  ===========================================  =========
+
+The limit for a made completion also holds while ``fn_req_ready`` is low and updates
+of other commands wait behind an abort whose fence cannot be sent, because a command
+waits only for a channel start of its own before it finishes. It does not hold for a
+command that started a channel after its abort, whose completion follows the further
+fence of section 4.3.
+
 5. Behaviour
 ============
 

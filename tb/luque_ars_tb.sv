@@ -1889,6 +1889,7 @@ module luque_ars_tb;
       quiet_abort_case(free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
       quiet_abort_case(free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
       $display("FIGURE abort_cycles %0d", worst);
+      delay_summary("in a quiet block");
       drain("workload quiet aborts");
     endtask
 
@@ -1923,7 +1924,7 @@ module luque_ars_tb;
       tick(30);
       if (c.done) fail_at(cycle, $sformatf("tag %0d completed before its fence was acknowledged (section 5.2)", tag));
       release_acks(tag);
-      wait_done(c);
+      wait_made(c, "quiet block");
       expected = c.abort_data();
       if (cpl_log_data[cpl_log_data.size() - 1] !== expected || cpl_log_port[cpl_log_port.size() - 1] != owner)
         fail_at(cycle, $sformatf("abort completion of tag %0d is 0x%032h on port %0d, expected 0x%032h on port %0d (section 4.5)",
@@ -3182,7 +3183,7 @@ module luque_ars_tb;
       if (fence_log_edge[index] - e_req > 6)
         fail_at(fence_log_edge[index], $sformatf("%s: abort of tag %0d fenced %0d edges after the request in a quiet block, limit 6 (section 5.2)",
                                                  what, tag, fence_log_edge[index] - e_req));
-      wait_done(c, 400);
+      wait_made(c, what);
     endtask
 
     // Two updates of one bank on one edge, or a given number of edges apart,
@@ -3373,12 +3374,159 @@ module luque_ars_tb;
       tick(40);
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Completion delays (Luque-ARS Interface, section 4.5)
+    // ---------------------------------------------------------------------------
+
+    localparam int MADE_LIMIT = 16;
+    localparam int POST_LIMIT = 16;
+
+    int         made_worst = 0;
+    int         made_count = 0;
+    int         post_worst = 0;
+    int         post_count = 0;
+
+    function longint last_ack_edge(command_c c);
+      longint     last;
+      last = LONG_AGO;
+      foreach (c.last_ack[ch]) if (c.last_ack[ch] > last) last = c.last_ack[ch];
+      return last;
+    endfunction
+
+    function void check_made_delay(command_c c, string what);
+      longint     delay;
+      delay = c.cpl_edge - last_ack_edge(c);
+      if (delay > MADE_LIMIT)
+        fail_at(c.cpl_edge, $sformatf("%s: the completion of aborted %s was transferred %0d edges after its last acknowledgment, limit %0d (section 4.5)",
+                                      what, c.name(), delay, MADE_LIMIT));
+      if (delay > made_worst) made_worst = delay;
+      made_count++;
+    endfunction
+
+    function void check_post_delay(command_c c, string what);
+      longint     delay;
+      delay = c.cpl_edge - c.cin_edge;
+      if (delay > POST_LIMIT)
+        fail_at(c.cpl_edge, $sformatf("%s: the completion of %s was transferred %0d edges after it was taken on cin_, limit %0d (section 4.5)",
+                                      what, c.name(), delay, POST_LIMIT));
+      if (delay > post_worst) post_worst = delay;
+      post_count++;
+    endfunction
+
+    task delay_summary(string what);
+      if (made_count > 0)
+        $display("%s: made completions %s: worst %0d edges after the last acknowledgment over %0d commands, limit %0d",
+                 test_name, what, made_worst, made_count, MADE_LIMIT);
+      if (post_count > 0)
+        $display("%s: completions %s: worst %0d edges after cin_ over %0d commands, limit %0d", test_name, what, post_worst, post_count, POST_LIMIT);
+      made_worst = 0;
+      made_count = 0;
+      post_worst = 0;
+      post_count = 0;
+    endtask
+
+    // The made completion must follow the last acknowledgment within the
+    // limit, also while the fence link stalls.
+    task wait_made(command_c c, string what);
+      int         n;
+      n = 0;
+      while (!c.done) begin
+        tick();
+        n++;
+        if (c.outstanding == 0 && cycle > last_ack_edge(c) + MADE_LIMIT + 8)
+          fail_at(cycle, $sformatf("%s: aborted %s got no completion within %0d edges of its last acknowledgment (section 4.5)",
+                                   what, c.name(), MADE_LIMIT));
+        if (n > 4000) fail_at(cycle, $sformatf("%s: aborted %s got no completion in 4000 cycles", what, c.name()));
+      end
+      check_made_delay(c, what);
+    endtask
+
+    // On every bank and both ports, in a quiet block: a command completed on
+    // cin_, and an aborted command on one, two or four channels whose
+    // acknowledgments come back to back, or with the last one 20 cycles late
+    task probe_delays(int first_row);
+      for (int bank = 0; bank < 8; bank++) begin
+        int         t;
+        int         u;
+        bit [15:0]  mask;
+        int         n;
+        longint     e;
+        longint     start;
+        command_c   c;
+
+        t    = 8 * (first_row + bank) + bank;
+        u    = t + 64;
+        mask = bank % 3 == 0 ? 16'h0001 << bank : (bank % 3 == 1 ? 16'h0101 << bank % 8 : 16'h1111 << bank % 4);
+        fetch_cmd(t, bank % 2, 20, 16'h7000 + t, 0, 16'h0001 << bank);
+        fetch_cmd(u, !bank[0], 21, 16'h7000 + u, 0, mask);
+        tick(20);
+        c = model.tag_cmd[t];
+        complete_cmd(t, e);
+        wait_done(c, 400);
+        check_post_delay(c, "quiet block");
+        tick(20);
+
+        c = model.tag_cmd[u];
+        abort_held(u);
+        tick(20);
+        start = cycle + 2;
+        n     = 0;
+        for (int ch = 0; ch < 16; ch++) begin
+          if (!mask[ch]) continue;
+          n++;
+          void'(send_ack(u, ch, start + n + (n == $countones(mask) && bank >= 4 ? 20 : 0)));
+        end
+        wait_made(c, "quiet block");
+        ack_hold[u] = 1'b0;
+        tick(20);
+      end
+    endtask
+
+    // Tag T of one bank is aborted and its fence sent. The fence link then
+    // stalls, six aborts of the bank leave one at the head of the lane's
+    // queue, and channel starts of seven other commands of the bank queue
+    // behind it. A finish waits only for a start of its own command, so T's
+    // last acknowledgment must still bring its completion within the limit.
+    task probe_finish_past_starts(int bank, int row);
+      int         t;
+      int         starts [$];
+      int         ack_id;
+      command_c   c;
+
+      t = 8 * row + bank;
+      void'(fetch_later(t, 1'b0, 13, 16'h5800 + t, 0, 16'h0001));
+      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, 13, 16'h5800 + t + 8 * k, 0, 16'h0001 << k));
+      for (int k = 7; k <= 13; k++) begin
+        starts.push_back(t + 8 * k);
+        void'(fetch_later(t + 8 * k, 1'b1, 14, 16'h5800 + t + 8 * k, 0, 16'h0100));
+      end
+      wait_links_quiet();
+      tick(20);
+      c = model.tag_cmd[t];
+      abort_held(t);
+      tick(10);
+      probe_block_lane(t + 8, 6);
+      foreach (starts[k]) void'(send(LK_FLASH, widen(flash_word(starts[k], 16'h0200, 1)), starts[k]));
+      wait_links_quiet();
+      tick(10);
+
+      ack_id = send_ack(t, 0);
+      wait_item(ack_id, 100);
+      ack_hold[t] = 1'b0;
+      wait_made(c, $sformatf("fence link stalled, seven starts of other commands queued in lane %0d", bank));
+      sink_mode[SK_FN] = 0;
+      probe_settle_fences();
+      foreach (starts[k]) void'(cin_later(starts[k]));
+      wait_links_quiet();
+      tick(40);
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
       longint     start;
 
-      max_cycles    = 20000;
+      max_cycles    = 40000;
       ack_delay_min = 2;
       ack_delay_max = 8;
       power_on();
@@ -3394,6 +3542,7 @@ module luque_ars_tb;
       c = model.tag_cmd[1442];
       complete_cmd(1442, e);
       wait_done(c, 400);
+      check_post_delay(c, "quiet block");
       tick(40);
 
       // Updates of one bank from two links on one edge, or one edge apart.
@@ -3498,6 +3647,15 @@ module luque_ars_tb;
       probe_release_hosts();
       tick(400);
       drain("mutant_probe");
+
+      // completion delays in a quiet block, and past starts held in each lane
+      probe_delays(10);
+      delay_summary("in a quiet block");
+      for (int round = 0; round < 2; round++) begin
+        for (int bank = 0; bank < 8; bank++) probe_finish_past_starts(bank, 30 + 14 * round);
+      end
+      delay_summary("with the fence link stalled and starts of other commands queued");
+      drain("mutant_probe delays");
     endtask
 
     // ---------------------------------------------------------------------------

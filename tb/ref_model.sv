@@ -257,6 +257,7 @@ package luque_ref_pkg;
     bit         can_normal;
     int         drop;
     bit         done;
+    longint     cpl_edge;
     bit         in_pending;
 
     // Every field is set here, since a simulator that starts variables at
@@ -290,6 +291,7 @@ package luque_ref_pkg;
       can_normal       = 1'b0;
       drop             = 0;
       done             = 1'b0;
+      cpl_edge         = NEVER;
       in_pending       = 1'b0;
       foreach (last_fence[i]) last_fence[i] = LONG_AGO;
       foreach (last_ack[i]) last_ack[i] = LONG_AGO;
@@ -959,6 +961,7 @@ package luque_ref_pkg;
         posted_normal[port]++;
       end
       if (verbose) $display("model: edge %0d completion on port %0d for %s (%s)", e, port, best.name(), best_normal ? "normal" : "aborted");
+      best.cpl_edge = e;
       finish(best, e);
     endfunction
 
