@@ -3521,6 +3521,151 @@ module luque_ars_tb;
       tick(40);
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Double aborts (Luque-ARS Interface, section 5.5)
+    // ---------------------------------------------------------------------------
+
+    // A second abort by tag of one command: while its fence is outstanding
+    // (0, 3 and 20 cycles after the fence), from 2 cycles before to 8 after
+    // its last acknowledgment, and after its completion, on every bank. The
+    // command is aborted and fenced once and completes once, and every
+    // second request is dropped and counted.
+    task probe_second_abort(int first_row);
+      int         kinds  [$];
+      int         delays [$];
+      bit [31:0]  aborted_before;
+      bit [31:0]  aborted_after;
+      bit [31:0]  dropped_before;
+      bit [31:0]  dropped_after;
+
+      // kind 0: fence outstanding, 1: around the last acknowledgment, 2: after the completion
+      kinds  = '{0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2};
+      delays = '{0, 3, 20, -2, -1, 0, 1, 2, 3, 4, 6, 8, 0, 30};
+      counter_value(CNT_ABORTED_TAGS, aborted_before);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_before);
+      foreach (kinds[k]) begin
+        int         t;
+        int         link;
+        bit [127:0] request;
+        int         index;
+        int         second;
+        int         ack_id;
+        longint     start;
+        command_c   c;
+
+        t       = 8 * (first_row + k) + k % 8;
+        link    = k % 2 ? LK_HP1 : LK_HP0;
+        request = widen(request_word(OP_ABORT_TAG, t, 30, 16'h3000 + k));
+        fetch_cmd(t, k % 2, 30, 16'h3000 + k, 0, 16'h0041 << k % 8);
+        tick(20);
+        c = model.tag_cmd[t];
+        abort_held(t);
+        index = last_fence_index(t, 0);
+        case (kinds[k])
+          0: begin
+            second = send(link, request, -1, fence_log_edge[index] + delays[k]);
+            wait_item(second, 100);
+            tick(20);
+            void'(send_ack(t, k % 8));
+            void'(send_ack(t, k % 8 + 6));
+            wait_made(c, "second abort by tag while the fence was outstanding");
+          end
+          1: begin
+            start  = cycle + 4;
+            void'(send_ack(t, k % 8, start));
+            ack_id = send_ack(t, k % 8 + 6, start + 4);
+            second = send(link, request, -1, start + 4 + delays[k]);
+            wait_item(ack_id, 100);
+            wait_item(second, 100);
+            if (item_edge[second] - item_edge[ack_id] != delays[k])
+              $display("mutant_probe: second abort of tag %0d came %0d edges after the last acknowledgment instead of %0d",
+                       t, item_edge[second] - item_edge[ack_id], delays[k]);
+            wait_done(c, 400);
+          end
+          default: begin
+            void'(send_ack(t, k % 8));
+            void'(send_ack(t, k % 8 + 6));
+            wait_made(c, "quiet block");
+            tick(delays[k]);
+            second = send(link, request);
+            wait_item(second, 100);
+          end
+        endcase
+        ack_hold[t] = 1'b0;
+        tick(20);
+        if (last_fence_index(t, fence_log_edge[index]) >= 0)
+          fail_at(cycle, $sformatf("tag %0d was fenced again after a second abort by tag (section 5.5)", t));
+      end
+
+      tick(60);
+      counter_value(CNT_ABORTED_TAGS, aborted_after);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_after);
+      if (aborted_after - aborted_before != kinds.size() || dropped_after - dropped_before != kinds.size())
+        fail_at(cycle, $sformatf("%0d commands each aborted twice by tag raised ABORTED_TAGS by %0d and DROPPED_REQUESTS by %0d, expected %0d each (section 5.5)",
+                                 kinds.size(), aborted_after - aborted_before, dropped_after - dropped_before, kinds.size()));
+      $display("mutant_probe: %0d commands aborted twice by tag, each aborted once, the second request dropped", kinds.size());
+    endtask
+
+    // Twenty-five commands of port 0, one every nine rows on every bank, are
+    // matched by a controller reset or a preempt of port 0, which also
+    // aborts each by tag from 12 cycles before to 12 cycles after the sweep
+    // reads its row (two cycles a row). The acknowledgments wait until
+    // every request is taken. Each command is aborted and fenced once, and
+    // completes once after a preempt and not at all after a controller
+    // reset (sections 5.4 and 5.5).
+    task probe_abort_in_sweep(int op, int first_row);
+      int         tags  [$];
+      int         ids   [$];
+      command_c   cmds  [$];
+      int         swept;
+      longint     e_req;
+      bit [31:0]  aborted_before;
+      bit [31:0]  aborted_after;
+      bit [31:0]  dropped_before;
+      bit [31:0]  dropped_after;
+      string      what;
+
+      what = op == OP_CTRL_RESET ? "controller reset" : "preempt";
+      for (int k = 0; k < 25; k++) begin
+        tags.push_back(8 * (first_row + 9 * k) + k % 8);
+        void'(fetch_later(tags[k], 1'b0, 90, 16'h9000 + k, 31, 16'h0003 << k % 15));
+      end
+      wait_links_quiet();
+      tick(20);
+      foreach (tags[k]) begin
+        ack_hold[tags[k]] = 1'b1;
+        cmds.push_back(model.tag_cmd[tags[k]]);
+      end
+      counter_value(CNT_ABORTED_TAGS, aborted_before);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_before);
+
+      start_polling();
+      send_wait(LK_HP0, widen(op == OP_CTRL_RESET ? request_word(OP_CTRL_RESET) : request_word(OP_PREEMPT, 0, 0, 0, 0, 31)), -1, e_req);
+      foreach (tags[k])
+        ids.push_back(send(LK_HP0, widen(request_word(OP_ABORT_TAG, tags[k], 90, 16'h9000 + k)), -1, e_req + 2 * (first_row + 9 * k) + k - 12));
+      foreach (ids[k]) wait_item(ids[k], 200);
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      tick(40);
+      foreach (tags[k]) release_acks(tags[k]);
+      if (op != OP_CTRL_RESET) foreach (cmds[k]) wait_done(cmds[k], 2000);
+      probe_settle_fences();
+      poll_sweeps_idle();
+
+      swept = 0;
+      foreach (cmds[k]) if (cmds[k].first_fence_edge < item_edge[ids[k]]) swept++;
+      counter_value(CNT_ABORTED_TAGS, aborted_after);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_after);
+      $display("mutant_probe: %s of port 0 and aborts by tag of its %0d commands: %0d fenced before their request, DROPPED_REQUESTS rose by %0d",
+               what, tags.size(), swept, dropped_after - dropped_before);
+      if (aborted_after - aborted_before != tags.size())
+        fail_at(cycle, $sformatf("ABORTED_TAGS rose by %0d for %0d commands each matched by a %s and aborted by tag, expected %0d (sections 4.1, 5.5)",
+                                 aborted_after - aborted_before, tags.size(), what, tags.size()));
+      if (dropped_after - dropped_before < swept || dropped_after - dropped_before > tags.size())
+        fail_at(cycle, $sformatf("DROPPED_REQUESTS rose by %0d for %0d aborts by tag, %0d of them of commands already fenced by the %s, expected %0d to %0d (section 4.1)",
+                                 dropped_after - dropped_before, tags.size(), swept, what, swept, tags.size()));
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
@@ -3656,6 +3801,14 @@ module luque_ars_tb;
       end
       delay_summary("with the fence link stalled and starts of other commands queued");
       drain("mutant_probe delays");
+
+      // double aborts
+      probe_second_abort(60);
+      probe_abort_in_sweep(OP_PREEMPT, 2);
+      drain("mutant_probe second aborts and preempt");
+      probe_abort_in_sweep(OP_CTRL_RESET, 3);
+      drain("mutant_probe controller reset");
+      delay_summary("after second aborts");
     endtask
 
     // ---------------------------------------------------------------------------

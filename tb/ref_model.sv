@@ -657,8 +657,6 @@ package luque_ref_pkg;
       tag = d[10:0];
       c   = tag_cmd[tag];
       if (verbose) $display("model: edge %0d abort request 0x%016h from port %0d, %s", e, d, port, c == null ? "tag empty" : c.name());
-      if (uncertain(c))
-        bench_fail($sformatf("bench: abort by tag for tag %0d while its entry is in doubt", tag));
       if (c == null) begin
         count(CNT_DROPPED_REQUESTS, e);
         return;
@@ -667,6 +665,9 @@ package luque_ref_pkg;
         count(CNT_DROPPED_REQUESTS, e);
         return;
       end
+      // A fenced command, one already aborted by tag, and one whose own
+      // completion came first are dropped, also while the block may be
+      // emptying the entry (section 5.5).
       if (c.confirmed || c.direct || c.cin_sent) begin
         count(CNT_DROPPED_REQUESTS, e);
         return;
