@@ -2381,6 +2381,9 @@ module luque_ars_tb;
       command_c d;
       command_c cmds [$];
       int         ids [$];
+      bit [31:0]  lookups_before;
+      bit [31:0]  lookups_after;
+      int         lookups_total;
 
       max_cycles    = 60000;
       ack_delay_min = 2;
@@ -2669,6 +2672,55 @@ module luque_ars_tb;
       resume_background();
       send_wait(LK_HP1, widen(request_word(OP_ABORT_TAG, 1170, 12, 16'h0370)), -1, e_req);
       wait_fence(1170, e_req, index);
+
+      // A completion on cin_ of an aborted command, taken 0 to 11 cycles
+      // before the command's last acknowledgment, on every bank, with the
+      // lane idle and then with six events of the bank just ahead of the
+      // completion. The block's own completion is posted, the transfer
+      // stage's is dropped, and the tag then takes a new command (sections
+      // 4.4 and 5.1). Whether a late lookup counts in DROPPED_LOOKUPS is not
+      // specified, so the count is only logged.
+      pause_background();
+      counter_value(CNT_DROPPED_LOOKUPS, lookups_before);
+      lookups_total = 0;
+      for (int d = 0; d < 24; d++) begin
+        int         t;
+        int         cin_id;
+        int         ack_id;
+        t = 1296 + d;
+        fetch_cmd(t, d % 2, 15, 16'h0600 + d, 0, 16'h0003);
+        c = model.tag_cmd[t];
+        abort_held(t);
+        void'(send_ack(t, 0));
+        start  = cycle + 10;
+        cin_id = send(LK_CIN, cin_word(t, 15, 16'h0600 + d, 0, 32'hF00D_0000 + d), t, start);
+        ack_id = send_ack(t, 1, start + d % 12);
+
+        // from the 13th case on, six events for empty tags of the bank ahead
+        // of the lookup
+        if (d >= 12) begin
+          for (int k = 1; k <= 6; k++) void'(send(LK_XFER, widen(xfer_word(t + 64 * k)), t + 64 * k, start - 7 + k));
+        end
+        wait_item(cin_id);
+        wait_item(ack_id);
+        same_edge_note(cin_id, ack_id, d % 12, $sformatf("completion and last acknowledgment of aborted tag %0d", t));
+        ack_hold[t] = 1'b0;
+        wait_done(c, 400);
+        fetch_cmd(t, !d[0], 16, 16'h0700 + d, 0);
+        c = model.tag_cmd[t];
+        if (c == null) fail_at(cycle, $sformatf("bench: no new command on tag %0d", t));
+        complete_cmd(t, e);
+        wait_done(c, 400);
+        tick(40);
+        counter_value(CNT_DROPPED_LOOKUPS, lookups_after);
+        $display("abort_id_and_races: completion of aborted tag %0d taken %0d edges before its last acknowledgment, lane %s, DROPPED_LOOKUPS +%0d",
+                 t, item_edge[ack_id] - item_edge[cin_id], d < 12 ? "idle" : "busy", lookups_after - lookups_before);
+        lookups_total += lookups_after - lookups_before;
+        lookups_before = lookups_after;
+      end
+      $display("abort_id_and_races: %0d of 24 completions of aborted commands taken before the last acknowledgment counted in DROPPED_LOOKUPS",
+               lookups_total);
+      resume_background();
 
       // three sweeps queued from both ports
       fetch_cmd(1180, 1'b0, 20, 16'h0500, 16, 16'h0001);
