@@ -1707,14 +1707,9 @@ module luque_ars_tb;
     function int count_covered(int port, bit [63:0] word);
       sweep_c     s;
       int         n;
-      s        = new();
-      s.port   = port;
-      s.op     = word[63:60];
-      s.sqid   = word[21:12];
-      s.cid    = word[37:22];
-      s.target = word[48];
-      s.nsid   = word[47:38];
-      n        = 0;
+      s = new();
+      s.take_request(port, word);
+      n = 0;
       foreach (model.tag_cmd[t]) begin
         command_c c;
         c = model.tag_cmd[t];
@@ -3324,6 +3319,20 @@ module luque_ars_tb;
       tick(20);
     endtask
 
+    // Tag t runs on channel 0 and is aborted, with its fence sent and its
+    // acknowledgment held. The fence link then stalls, and six aborts of its
+    // bank leave one at the head of the lane's queue.
+    task abort_and_hold_lane(int t, int sqid, int cid, output command_c c);
+      void'(fetch_later(t, 1'b0, sqid, cid + t, 0, 16'h0001));
+      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, sqid, cid + t + 8 * k, 0, 16'h0001 << k));
+      wait_links_quiet();
+      tick(20);
+      c = model.tag_cmd[t];
+      abort_held(t);
+      tick(10);
+      probe_block_lane(t + 8, 6);
+    endtask
+
     // Tag 640 + bank runs on channel 0 and is aborted. Its lane's queue is
     // then held behind an abort, channel 1 is reported started and enters
     // that queue, and only then does channel 0 acknowledge. Channel 1 must
@@ -3335,14 +3344,7 @@ module luque_ars_tb;
       command_c   c;
 
       t = 640 + bank;
-      void'(fetch_later(t, 1'b0, 12, 16'h5000 + t, 0, 16'h0001));
-      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, 12, 16'h5000 + t + 8 * k, 0, 16'h0001 << k));
-      wait_links_quiet();
-      tick(20);
-      c = model.tag_cmd[t];
-      abort_held(t);
-      tick(10);
-      probe_block_lane(t + 8, 6);
+      abort_and_hold_lane(t, 12, 16'h5000, c);
 
       start_id = send(LK_FLASH, widen(flash_word(t, 16'h0002, 1)), t);
       wait_item(start_id, 100);
@@ -3430,13 +3432,14 @@ module luque_ars_tb;
     // Completion delays (Luque-ARS Interface, section 4.5)
     // ---------------------------------------------------------------------------
 
-    localparam int MADE_LIMIT = 16;
-    localparam int POST_LIMIT = 16;
+    // Index 0 counts from the completion on cin_, index 1 from the last
+    // acknowledgment of an aborted command.
+    localparam int DELAY_LIMIT [2] = '{16, 16};
 
-    int         made_worst = 0;
-    int         made_count = 0;
-    int         post_worst = 0;
-    int         post_count = 0;
+    string      delay_kind  [2] = '{"transfer-stage", "made"};
+    string      delay_from  [2] = '{"its transfer on cin_", "its last acknowledgment"};
+    int         delay_worst [2] = '{0, 0};
+    int         delay_count [2] = '{0, 0};
 
     function longint last_ack_edge(command_c c);
       longint     last;
@@ -3445,36 +3448,24 @@ module luque_ars_tb;
       return last;
     endfunction
 
-    function void check_made_delay(command_c c, string what);
+    function void check_delay(command_c c, bit made, string what);
       longint     delay;
-      delay = c.cpl_edge - last_ack_edge(c);
-      if (delay > MADE_LIMIT)
-        fail_at(c.cpl_edge, $sformatf("%s: the completion of aborted %s was transferred %0d edges after its last acknowledgment, limit %0d (section 4.5)",
-                                      what, c.name(), delay, MADE_LIMIT));
-      if (delay > made_worst) made_worst = delay;
-      made_count++;
-    endfunction
-
-    function void check_post_delay(command_c c, string what);
-      longint     delay;
-      delay = c.cpl_edge - c.cin_edge;
-      if (delay > POST_LIMIT)
-        fail_at(c.cpl_edge, $sformatf("%s: the completion of %s was transferred %0d edges after it was taken on cin_, limit %0d (section 4.5)",
-                                      what, c.name(), delay, POST_LIMIT));
-      if (delay > post_worst) post_worst = delay;
-      post_count++;
+      delay = c.cpl_edge - (made ? last_ack_edge(c) : c.cin_edge);
+      if (delay > DELAY_LIMIT[made])
+        fail_at(c.cpl_edge, $sformatf("%s: the completion of %s was transferred %0d edges after %s, limit %0d (section 4.5)",
+                                      what, c.name(), delay, delay_from[made], DELAY_LIMIT[made]));
+      if (delay > delay_worst[made]) delay_worst[made] = delay;
+      delay_count[made]++;
     endfunction
 
     task delay_summary(string what);
-      if (made_count > 0)
-        $display("%s: made completions %s: worst %0d edges after the last acknowledgment over %0d commands, limit %0d",
-                 test_name, what, made_worst, made_count, MADE_LIMIT);
-      if (post_count > 0)
-        $display("%s: completions %s: worst %0d edges after cin_ over %0d commands, limit %0d", test_name, what, post_worst, post_count, POST_LIMIT);
-      made_worst = 0;
-      made_count = 0;
-      post_worst = 0;
-      post_count = 0;
+      foreach (delay_count[made]) begin
+        if (delay_count[made] > 0)
+          $display("%s: %s completions %s: worst %0d edges after %s over %0d commands, limit %0d", test_name, delay_kind[made], what,
+                   delay_worst[made], delay_from[made], delay_count[made], DELAY_LIMIT[made]);
+        delay_worst[made] = 0;
+        delay_count[made] = 0;
+      end
     endtask
 
     // The made completion must follow the last acknowledgment within the
@@ -3485,12 +3476,12 @@ module luque_ars_tb;
       while (!c.done) begin
         tick();
         n++;
-        if (c.outstanding == 0 && cycle > last_ack_edge(c) + MADE_LIMIT + 8)
+        if (c.outstanding == 0 && cycle > last_ack_edge(c) + DELAY_LIMIT[1] + 8)
           fail_at(cycle, $sformatf("%s: aborted %s got no completion within %0d edges of its last acknowledgment (section 4.5)",
-                                   what, c.name(), MADE_LIMIT));
+                                   what, c.name(), DELAY_LIMIT[1]));
         if (n > 4000) fail_at(cycle, $sformatf("%s: aborted %s got no completion in 4000 cycles", what, c.name()));
       end
-      check_made_delay(c, what);
+      check_delay(c, 1, what);
     endtask
 
     // On every bank and both ports, in a quiet block: a command completed on
@@ -3515,7 +3506,7 @@ module luque_ars_tb;
         c = model.tag_cmd[t];
         complete_cmd(t, e);
         wait_done(c, 400);
-        check_post_delay(c, "quiet block");
+        check_delay(c, 0, "quiet block");
         tick(20);
 
         c = model.tag_cmd[u];
@@ -3546,18 +3537,11 @@ module luque_ars_tb;
       command_c   c;
 
       t = 8 * row + bank;
-      void'(fetch_later(t, 1'b0, 13, 16'h5800 + t, 0, 16'h0001));
-      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, 13, 16'h5800 + t + 8 * k, 0, 16'h0001 << k));
       for (int k = 7; k <= 13; k++) begin
         starts.push_back(t + 8 * k);
         void'(fetch_later(t + 8 * k, 1'b1, 14, 16'h5800 + t + 8 * k, 0, 16'h0100));
       end
-      wait_links_quiet();
-      tick(20);
-      c = model.tag_cmd[t];
-      abort_held(t);
-      tick(10);
-      probe_block_lane(t + 8, 6);
+      abort_and_hold_lane(t, 13, 16'h5800, c);
       foreach (starts[k]) void'(send(LK_FLASH, widen(flash_word(starts[k], 16'h0200, 1)), starts[k]));
       wait_links_quiet();
       tick(10);
@@ -3739,7 +3723,7 @@ module luque_ars_tb;
       c = model.tag_cmd[1442];
       complete_cmd(1442, e);
       wait_done(c, 400);
-      check_post_delay(c, "quiet block");
+      check_delay(c, 0, "quiet block");
       tick(40);
 
       // Updates of one bank from two links on one edge, or one edge apart.

@@ -200,6 +200,15 @@ package luque_ref_pkg;
       discarded     = 1'b0;
     endfunction
 
+    function void take_request(int port_number, bit [63:0] d);
+      port   = port_number;
+      op     = d[63:60];
+      sqid   = d[21:12];
+      cid    = d[37:22];
+      target = d[48];
+      nsid   = d[47:38];
+    endfunction
+
     function bit covers(command_c c);
       case (op)
         OP_ABORT_ID:   return c.owner == port[0] && c.sqid == sqid && c.cid == cid;
@@ -687,15 +696,10 @@ package luque_ref_pkg;
       s = new();
       sweep_serial++;
       s.id            = sweep_serial;
-      s.port          = port;
-      s.op            = d[63:60];
-      s.sqid          = d[21:12];
-      s.cid           = d[37:22];
-      s.target        = d[48];
-      s.nsid          = d[47:38];
       s.req_edge      = e;
       s.running_until = e + SWEEP_MIN - 1;
       s.end_edge      = NEVER;
+      s.take_request(port, d);
       sweeps.push_back(s);
       open_sweeps.push_back(s);
       if (s.op == OP_CTRL_RESET) begin
