@@ -333,6 +333,7 @@ module luque_ars_tb;
   int         traffic_lo                    = 0;
   int         traffic_hi                    = TAGS - 1;
   int         traffic_owner                 = -1;
+  int         traffic_port0_percent         = -1;
   int         traffic_nsid                  = 7;
   int         traffic_match_percent         = 0;
   int         traffic_max_open              = TAGS;
@@ -629,7 +630,9 @@ module luque_ars_tb;
       free_tags[idx] = free_tags[free_tags.size() - 1];
       free_tags.pop_back();
       if (t < traffic_lo || t > traffic_hi || model.open_count[t] != 0 || tag_busy[t] != 0) continue;
-      owner = traffic_owner < 0 ? $urandom_range(1) : traffic_owner[0];
+      if (traffic_owner >= 0)              owner = traffic_owner[0];
+      else if (traffic_port0_percent >= 0) owner = $urandom_range(99) >= traffic_port0_percent;
+      else                                 owner = $urandom_range(1);
       if ($urandom_range(99) < traffic_match_percent) nsid = traffic_nsid;
       else nsid = (traffic_nsid + 1 + $urandom_range(14)) % 16;
       cid_serial++;
@@ -1696,17 +1699,22 @@ module luque_ars_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // Run workload: preempt sweep under full event load
+    // Run workload: four sweeps under full event load
     // ---------------------------------------------------------------------------
 
-    function int count_matching(bit owner, int nsid);
+    // Live commands that a sweep request would abort, leaving out those
+    // already aborted
+    function int count_covered(int port, bit [63:0] word);
+      sweep_c     s;
       int         n;
+      s = new();
+      s.take_request(port, word);
       n = 0;
       foreach (model.tag_cmd[t]) begin
         command_c c;
         c = model.tag_cmd[t];
         if (c == null) continue;
-        if (c.owner == owner && c.nsid == nsid && !c.can_abort) n++;
+        if (s.covers(c) && !c.can_abort) n++;
       end
       return n;
     endfunction
@@ -1746,23 +1754,75 @@ module luque_ars_tb;
       poll_on    = 1'b1;
     endtask
 
-    task test_workload();
+    // One sweep under the running traffic. The event rate is taken over the
+    // busy window seen by polling STATUS, from the first read that found
+    // SWEEP_BUSY set to the first read that found it clear.
+    task measure_sweep(string what, int port, bit [63:0] word, output real rate, output int sweep_cycles);
       int         matched;
       int         live;
       longint     e_req;
       longint     window;
       longint     events;
-      bit [31:0]  sweep_cycles;
+      longint     offered;
+      bit [31:0]  value;
       longint     e;
-      real        rate;
+
+      live    = count_live();
+      matched = count_covered(port, word);
+      start_polling();
+      event_counting = 1'b1;
+      send_wait(port ? LK_HP1 : LK_HP0, widen(word), -1, e_req);
+      wait_sweep_window(8000);
+      poll_on        = 1'b0;
+      event_counting = 1'b0;
+      poll_sweeps_idle();
+
+      window  = idle_after - busy_first;
+      events  = events_at[idle_after] - events_at[busy_first];
+      offered = offers_at[idle_after] - offers_at[busy_first];
+      rate    = real'(events) / real'(window);
+      reg_read(ADDR_SWEEP_CYC, value, e);
+      if (value < SWEEP_MIN || value > idle_after - e_req)
+        fail_at(e, $sformatf("SWEEP_CYCLES is %0d after the %s, outside %0d to %0d, the cycles from the request to the end seen (section 6)",
+                             value, what, SWEEP_MIN, idle_after - e_req));
+      sweep_cycles = value;
+      $display("workload: %s at edge %0d matched %0d of %0d live tags; SWEEP_BUSY seen from edge %0d to %0d (%0d cycles), %0d events offered, %0d accepted, rate %0.3f, SWEEP_CYCLES %0d",
+               what, e_req, matched, live, busy_first, idle_after, window, offered, events, rate, sweep_cycles);
+      if (word[63:60] == OP_CTRL_RESET)
+        $display("workload: controller reset of port %0d with %0d tags matched, event rate %0.3f", port, matched, rate);
+    endtask
+
+    // The abort work of the last sweep is done and the table is full again.
+    task refill(int limit);
+      int         n;
+      n = 0;
+      while (n < 300 || traffic_open < 1800 || model.outstanding_fences() > 8) begin
+        tick();
+        n++;
+        if (n > limit) fail_at(cycle, $sformatf("bench: %0d commands open and %0d fenced tags outstanding %0d cycles after a sweep",
+                                              traffic_open, model.outstanding_fences(), limit));
+      end
+    endtask
+
+    task test_workload();
+      string      names   [4];
+      int         ports   [4];
+      bit [63:0]  words   [4];
+      real        rates   [4];
+      int         cycles  [4];
+      real        lowest;
+      real        mean;
+      int         longest;
       int         worst;
+      int         t;
 
       max_cycles = 40000;
       power_on();
       traffic_range(0, TAGS - 1);
       traffic_owner         = -1;
+      traffic_port0_percent = 22;
       traffic_nsid          = 7;
-      traffic_match_percent = 20;
+      traffic_match_percent = 13;
       ack_delay_min         = 1;
       ack_delay_max         = 64;
 
@@ -1777,41 +1837,54 @@ module luque_ars_tb;
       traffic_target_open      = 1850;
       tick(400);
 
-      // preempt from port 0 of port 1's namespace 7
-      live    = count_live();
-      matched = count_matching(1, 7);
-      start_polling();
-      event_counting = 1'b1;
-      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 7)), -1, e_req);
-      wait_sweep_window(8000);
-      poll_on = 1'b0;
+      // Four sweeps, each from the table that the one before left. About a
+      // fifth of the commands are port 0's, so that its controller reset
+      // matches about 400 of them.
+      names[0] = "preempt of port 1's namespace 7 from port 0";
+      ports[0] = 0;
+      words[0] = request_word(OP_PREEMPT, 0, 0, 0, 1, 7);
+      names[1] = "abort by ID of one port-1 command";
+      ports[1] = 1;
+      names[2] = "controller reset of port 0";
+      ports[2] = 0;
+      words[2] = request_word(OP_CTRL_RESET);
+      names[3] = "preempt of its own namespace 7 from port 1";
+      ports[3] = 1;
+      words[3] = request_word(OP_PREEMPT, 0, 0, 0, 1, 7);
+      for (int k = 0; k < 4; k++) begin
+        if (k == 1) begin
+          t = pick_live(0, TAGS - 1, 1);
+          if (t < 0) fail_at(cycle, "bench: no live port-1 command for the abort by ID");
+          words[1] = request_word(OP_ABORT_ID, 0, model.tag_cmd[t].sqid, model.tag_cmd[t].cid);
+        end
+        measure_sweep(names[k], ports[k], words[k], rates[k], cycles[k]);
+        if (k < 3) refill(4000);
+      end
 
-      // Event rate over the busy window seen by polling STATUS, from the first
-      // read that found SWEEP_BUSY set to the first read that found it clear.
-      window = idle_after - busy_first;
-      events = events_at[idle_after] - events_at[busy_first];
-      rate   = real'(events) / real'(window);
-      $display("workload: preempt at edge %0d matched %0d of %0d live tags; SWEEP_BUSY seen from edge %0d to %0d, %0d events offered, %0d accepted",
-               e_req, matched, live, busy_first, idle_after, offers_at[idle_after] - offers_at[busy_first], events);
+      lowest  = rates[0];
+      mean    = 0.0;
+      longest = 0;
+      foreach (rates[k]) begin
+        if (rates[k] < lowest) lowest = rates[k];
+        mean += rates[k] / 4.0;
+        if (cycles[k] > longest) longest = cycles[k];
+      end
+      $display("workload: event rates %0.3f %0.3f %0.3f %0.3f, lowest %0.3f, mean %0.3f", rates[0], rates[1], rates[2], rates[3], lowest, mean);
       tick(300);
       traffic_target_open = 0;
       drain("workload");
-
-      reg_read(ADDR_SWEEP_CYC, sweep_cycles, e);
-      if (sweep_cycles < SWEEP_MIN || sweep_cycles > idle_after - e_req)
-        fail_at(e, $sformatf("SWEEP_CYCLES is %0d, outside %0d to %0d, the cycles from the request to the end seen (section 6)",
-                             sweep_cycles, SWEEP_MIN, idle_after - e_req));
-      $display("FIGURE sweep_cycles %0d", sweep_cycles);
-      $display("FIGURE event_rate %0.3f", rate);
+      $display("FIGURE sweep_cycles %0d", longest);
+      $display("FIGURE event_rate %0.3f", lowest);
 
       // Aborts by tag in the quiet block, on free tags of the banks that the
-      // quiet_abort run uses. They come last, so that the sweep above sees the
-      // same stimulus as before.
+      // quiet_abort run uses. They come last, so that the sweeps above see
+      // the same stimulus whatever these cases do.
       worst = 0;
       quiet_abort_case(free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
       quiet_abort_case(free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
       quiet_abort_case(free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
       $display("FIGURE abort_cycles %0d", worst);
+      delay_summary("in a quiet block");
       drain("workload quiet aborts");
     endtask
 
@@ -1846,7 +1919,7 @@ module luque_ars_tb;
       tick(30);
       if (c.done) fail_at(cycle, $sformatf("tag %0d completed before its fence was acknowledged (section 5.2)", tag));
       release_acks(tag);
-      wait_done(c);
+      wait_made(c, "quiet block");
       expected = c.abort_data();
       if (cpl_log_data[cpl_log_data.size() - 1] !== expected || cpl_log_port[cpl_log_port.size() - 1] != owner)
         fail_at(cycle, $sformatf("abort completion of tag %0d is 0x%032h on port %0d, expected 0x%032h on port %0d (section 4.5)",
@@ -2303,6 +2376,9 @@ module luque_ars_tb;
       command_c d;
       command_c cmds [$];
       int         ids [$];
+      bit [31:0]  lookups_before;
+      bit [31:0]  lookups_after;
+      int         lookups_total;
 
       max_cycles    = 60000;
       ack_delay_min = 2;
@@ -2591,6 +2667,55 @@ module luque_ars_tb;
       resume_background();
       send_wait(LK_HP1, widen(request_word(OP_ABORT_TAG, 1170, 12, 16'h0370)), -1, e_req);
       wait_fence(1170, e_req, index);
+
+      // A completion on cin_ of an aborted command, taken 0 to 11 cycles
+      // before the command's last acknowledgment, on every bank, with the
+      // lane idle and then with six events of the bank just ahead of the
+      // completion. The block's own completion is posted, the transfer
+      // stage's is dropped, and the tag then takes a new command (sections
+      // 4.4 and 5.1). Whether a late lookup counts in DROPPED_LOOKUPS is not
+      // specified, so the count is only logged.
+      pause_background();
+      counter_value(CNT_DROPPED_LOOKUPS, lookups_before);
+      lookups_total = 0;
+      for (int d = 0; d < 24; d++) begin
+        int         t;
+        int         cin_id;
+        int         ack_id;
+        t = 1296 + d;
+        fetch_cmd(t, d % 2, 15, 16'h0600 + d, 0, 16'h0003);
+        c = model.tag_cmd[t];
+        abort_held(t);
+        void'(send_ack(t, 0));
+        start  = cycle + 10;
+        cin_id = send(LK_CIN, cin_word(t, 15, 16'h0600 + d, 0, 32'hF00D_0000 + d), t, start);
+        ack_id = send_ack(t, 1, start + d % 12);
+
+        // from the 13th case on, six events for empty tags of the bank ahead
+        // of the lookup
+        if (d >= 12) begin
+          for (int k = 1; k <= 6; k++) void'(send(LK_XFER, widen(xfer_word(t + 64 * k)), t + 64 * k, start - 7 + k));
+        end
+        wait_item(cin_id);
+        wait_item(ack_id);
+        same_edge_note(cin_id, ack_id, d % 12, $sformatf("completion and last acknowledgment of aborted tag %0d", t));
+        ack_hold[t] = 1'b0;
+        wait_done(c, 400);
+        fetch_cmd(t, !d[0], 16, 16'h0700 + d, 0);
+        c = model.tag_cmd[t];
+        if (c == null) fail_at(cycle, $sformatf("bench: no new command on tag %0d", t));
+        complete_cmd(t, e);
+        wait_done(c, 400);
+        tick(40);
+        counter_value(CNT_DROPPED_LOOKUPS, lookups_after);
+        $display("abort_id_and_races: completion of aborted tag %0d taken %0d edges before its last acknowledgment, lane %s, DROPPED_LOOKUPS +%0d",
+                 t, item_edge[ack_id] - item_edge[cin_id], d < 12 ? "idle" : "busy", lookups_after - lookups_before);
+        lookups_total += lookups_after - lookups_before;
+        lookups_before = lookups_after;
+      end
+      $display("abort_id_and_races: %0d of 24 completions of aborted commands taken before the last acknowledgment counted in DROPPED_LOOKUPS",
+               lookups_total);
+      resume_background();
 
       // three sweeps queued from both ports
       fetch_cmd(1180, 1'b0, 20, 16'h0500, 16, 16'h0001);
@@ -3105,7 +3230,7 @@ module luque_ars_tb;
       if (fence_log_edge[index] - e_req > 6)
         fail_at(fence_log_edge[index], $sformatf("%s: abort of tag %0d fenced %0d edges after the request in a quiet block, limit 6 (section 5.2)",
                                                  what, tag, fence_log_edge[index] - e_req));
-      wait_done(c, 400);
+      wait_made(c, what);
     endtask
 
     // Two updates of one bank on one edge, or a given number of edges apart,
@@ -3194,6 +3319,20 @@ module luque_ars_tb;
       tick(20);
     endtask
 
+    // Tag t runs on channel 0 and is aborted, with its fence sent and its
+    // acknowledgment held. The fence link then stalls, and six aborts of its
+    // bank leave one at the head of the lane's queue.
+    task abort_and_hold_lane(int t, int sqid, int cid, output command_c c);
+      void'(fetch_later(t, 1'b0, sqid, cid + t, 0, 16'h0001));
+      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, sqid, cid + t + 8 * k, 0, 16'h0001 << k));
+      wait_links_quiet();
+      tick(20);
+      c = model.tag_cmd[t];
+      abort_held(t);
+      tick(10);
+      probe_block_lane(t + 8, 6);
+    endtask
+
     // Tag 640 + bank runs on channel 0 and is aborted. Its lane's queue is
     // then held behind an abort, channel 1 is reported started and enters
     // that queue, and only then does channel 0 acknowledge. Channel 1 must
@@ -3205,14 +3344,7 @@ module luque_ars_tb;
       command_c   c;
 
       t = 640 + bank;
-      void'(fetch_later(t, 1'b0, 12, 16'h5000 + t, 0, 16'h0001));
-      for (int k = 1; k <= 6; k++) void'(fetch_later(t + 8 * k, 1'b1, 12, 16'h5000 + t + 8 * k, 0, 16'h0001 << k));
-      wait_links_quiet();
-      tick(20);
-      c = model.tag_cmd[t];
-      abort_held(t);
-      tick(10);
-      probe_block_lane(t + 8, 6);
+      abort_and_hold_lane(t, 12, 16'h5000, c);
 
       start_id = send(LK_FLASH, widen(flash_word(t, 16'h0002, 1)), t);
       wait_item(start_id, 100);
@@ -3296,12 +3428,286 @@ module luque_ars_tb;
       tick(40);
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Completion delays (Luque-ARS Interface, section 4.5)
+    // ---------------------------------------------------------------------------
+
+    // Index 0 counts from the completion on cin_, index 1 from the last
+    // acknowledgment of an aborted command.
+    localparam int DELAY_LIMIT [2] = '{16, 16};
+
+    string      delay_kind  [2] = '{"transfer-stage", "made"};
+    string      delay_from  [2] = '{"its transfer on cin_", "its last acknowledgment"};
+    int         delay_worst [2] = '{0, 0};
+    int         delay_count [2] = '{0, 0};
+
+    function longint last_ack_edge(command_c c);
+      longint     last;
+      last = LONG_AGO;
+      foreach (c.last_ack[ch]) if (c.last_ack[ch] > last) last = c.last_ack[ch];
+      return last;
+    endfunction
+
+    function void check_delay(command_c c, bit made, string what);
+      longint     delay;
+      delay = c.cpl_edge - (made ? last_ack_edge(c) : c.cin_edge);
+      if (delay > DELAY_LIMIT[made])
+        fail_at(c.cpl_edge, $sformatf("%s: the completion of %s was transferred %0d edges after %s, limit %0d (section 4.5)",
+                                      what, c.name(), delay, delay_from[made], DELAY_LIMIT[made]));
+      if (delay > delay_worst[made]) delay_worst[made] = delay;
+      delay_count[made]++;
+    endfunction
+
+    task delay_summary(string what);
+      foreach (delay_count[made]) begin
+        if (delay_count[made] > 0)
+          $display("%s: %s completions %s: worst %0d edges after %s over %0d commands, limit %0d", test_name, delay_kind[made], what,
+                   delay_worst[made], delay_from[made], delay_count[made], DELAY_LIMIT[made]);
+        delay_worst[made] = 0;
+        delay_count[made] = 0;
+      end
+    endtask
+
+    // The made completion must follow the last acknowledgment within the
+    // limit, also while the fence link stalls.
+    task wait_made(command_c c, string what);
+      int         n;
+      n = 0;
+      while (!c.done) begin
+        tick();
+        n++;
+        if (c.outstanding == 0 && cycle > last_ack_edge(c) + DELAY_LIMIT[1] + 8)
+          fail_at(cycle, $sformatf("%s: aborted %s got no completion within %0d edges of its last acknowledgment (section 4.5)",
+                                   what, c.name(), DELAY_LIMIT[1]));
+        if (n > 4000) fail_at(cycle, $sformatf("%s: aborted %s got no completion in 4000 cycles", what, c.name()));
+      end
+      check_delay(c, 1, what);
+    endtask
+
+    // On every bank and both ports, in a quiet block: a command completed on
+    // cin_, and an aborted command on one, two or four channels whose
+    // acknowledgments come back to back, or with the last one 20 cycles late
+    task probe_delays(int first_row);
+      for (int bank = 0; bank < 8; bank++) begin
+        int         t;
+        int         u;
+        bit [15:0]  mask;
+        int         n;
+        longint     e;
+        longint     start;
+        command_c   c;
+
+        t    = 8 * (first_row + bank) + bank;
+        u    = t + 64;
+        mask = bank % 3 == 0 ? 16'h0001 << bank : (bank % 3 == 1 ? 16'h0101 << bank % 8 : 16'h1111 << bank % 4);
+        fetch_cmd(t, bank % 2, 20, 16'h7000 + t, 0, 16'h0001 << bank);
+        fetch_cmd(u, !bank[0], 21, 16'h7000 + u, 0, mask);
+        tick(20);
+        c = model.tag_cmd[t];
+        complete_cmd(t, e);
+        wait_done(c, 400);
+        check_delay(c, 0, "quiet block");
+        tick(20);
+
+        c = model.tag_cmd[u];
+        abort_held(u);
+        tick(20);
+        start = cycle + 2;
+        n     = 0;
+        for (int ch = 0; ch < 16; ch++) begin
+          if (!mask[ch]) continue;
+          n++;
+          void'(send_ack(u, ch, start + n + (n == $countones(mask) && bank >= 4 ? 20 : 0)));
+        end
+        wait_made(c, "quiet block");
+        ack_hold[u] = 1'b0;
+        tick(20);
+      end
+    endtask
+
+    // Tag T of one bank is aborted and its fence sent. The fence link then
+    // stalls, six aborts of the bank leave one at the head of the lane's
+    // queue, and channel starts of seven other commands of the bank queue
+    // behind it. A finish waits only for a start of its own command, so T's
+    // last acknowledgment must still bring its completion within the limit.
+    task probe_finish_past_starts(int bank, int row);
+      int         t;
+      int         starts [$];
+      int         ack_id;
+      command_c   c;
+
+      t = 8 * row + bank;
+      for (int k = 7; k <= 13; k++) begin
+        starts.push_back(t + 8 * k);
+        void'(fetch_later(t + 8 * k, 1'b1, 14, 16'h5800 + t + 8 * k, 0, 16'h0100));
+      end
+      abort_and_hold_lane(t, 13, 16'h5800, c);
+      foreach (starts[k]) void'(send(LK_FLASH, widen(flash_word(starts[k], 16'h0200, 1)), starts[k]));
+      wait_links_quiet();
+      tick(10);
+
+      ack_id = send_ack(t, 0);
+      wait_item(ack_id, 100);
+      ack_hold[t] = 1'b0;
+      wait_made(c, $sformatf("fence link stalled, seven starts of other commands queued in lane %0d", bank));
+      sink_mode[SK_FN] = 0;
+      probe_settle_fences();
+      foreach (starts[k]) void'(cin_later(starts[k]));
+      wait_links_quiet();
+      tick(40);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Double aborts (Luque-ARS Interface, section 5.5)
+    // ---------------------------------------------------------------------------
+
+    // A second abort by tag of one command: while its fence is outstanding
+    // (0, 3 and 20 cycles after the fence), from 2 cycles before to 8 after
+    // its last acknowledgment, and after its completion, on every bank. The
+    // command is aborted and fenced once and completes once, and every
+    // second request is dropped and counted.
+    task probe_second_abort(int first_row);
+      int         kinds  [$];
+      int         delays [$];
+      bit [31:0]  aborted_before;
+      bit [31:0]  aborted_after;
+      bit [31:0]  dropped_before;
+      bit [31:0]  dropped_after;
+
+      // kind 0: fence outstanding, 1: around the last acknowledgment, 2: after the completion
+      kinds  = '{0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2, 2};
+      delays = '{0, 3, 20, -2, -1, 0, 1, 2, 3, 4, 6, 8, 0, 30};
+      counter_value(CNT_ABORTED_TAGS, aborted_before);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_before);
+      foreach (kinds[k]) begin
+        int         t;
+        int         link;
+        bit [127:0] request;
+        int         index;
+        int         second;
+        int         ack_id;
+        longint     start;
+        command_c   c;
+
+        t       = 8 * (first_row + k) + k % 8;
+        link    = k % 2 ? LK_HP1 : LK_HP0;
+        request = widen(request_word(OP_ABORT_TAG, t, 30, 16'h3000 + k));
+        fetch_cmd(t, k % 2, 30, 16'h3000 + k, 0, 16'h0041 << k % 8);
+        tick(20);
+        c = model.tag_cmd[t];
+        abort_held(t);
+        index = last_fence_index(t, 0);
+        case (kinds[k])
+          0: begin
+            second = send(link, request, -1, fence_log_edge[index] + delays[k]);
+            wait_item(second, 100);
+            tick(20);
+            void'(send_ack(t, k % 8));
+            void'(send_ack(t, k % 8 + 6));
+            wait_made(c, "second abort by tag while the fence was outstanding");
+          end
+          1: begin
+            start  = cycle + 4;
+            void'(send_ack(t, k % 8, start));
+            ack_id = send_ack(t, k % 8 + 6, start + 4);
+            second = send(link, request, -1, start + 4 + delays[k]);
+            wait_item(ack_id, 100);
+            wait_item(second, 100);
+            if (item_edge[second] - item_edge[ack_id] != delays[k])
+              $display("mutant_probe: second abort of tag %0d came %0d edges after the last acknowledgment instead of %0d",
+                       t, item_edge[second] - item_edge[ack_id], delays[k]);
+            wait_done(c, 400);
+          end
+          default: begin
+            void'(send_ack(t, k % 8));
+            void'(send_ack(t, k % 8 + 6));
+            wait_made(c, "quiet block");
+            tick(delays[k]);
+            second = send(link, request);
+            wait_item(second, 100);
+          end
+        endcase
+        ack_hold[t] = 1'b0;
+        tick(20);
+        if (last_fence_index(t, fence_log_edge[index]) >= 0)
+          fail_at(cycle, $sformatf("tag %0d was fenced again after a second abort by tag (section 5.5)", t));
+      end
+
+      tick(60);
+      counter_value(CNT_ABORTED_TAGS, aborted_after);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_after);
+      if (aborted_after - aborted_before != kinds.size() || dropped_after - dropped_before != kinds.size())
+        fail_at(cycle, $sformatf("%0d commands each aborted twice by tag raised ABORTED_TAGS by %0d and DROPPED_REQUESTS by %0d, expected %0d each (section 5.5)",
+                                 kinds.size(), aborted_after - aborted_before, dropped_after - dropped_before, kinds.size()));
+      $display("mutant_probe: %0d commands aborted twice by tag, each aborted once, the second request dropped", kinds.size());
+    endtask
+
+    // Twenty-five commands of port 0, one every nine rows on every bank, are
+    // matched by a controller reset or a preempt of port 0, which also
+    // aborts each by tag from 12 cycles before to 12 cycles after the sweep
+    // reads its row (two cycles a row). The acknowledgments wait until
+    // every request is taken. Each command is aborted and fenced once, and
+    // completes once after a preempt and not at all after a controller
+    // reset (sections 5.4 and 5.5).
+    task probe_abort_in_sweep(int op, int first_row);
+      int         tags  [$];
+      int         ids   [$];
+      command_c   cmds  [$];
+      int         swept;
+      longint     e_req;
+      bit [31:0]  aborted_before;
+      bit [31:0]  aborted_after;
+      bit [31:0]  dropped_before;
+      bit [31:0]  dropped_after;
+      string      what;
+
+      what = op == OP_CTRL_RESET ? "controller reset" : "preempt";
+      for (int k = 0; k < 25; k++) begin
+        tags.push_back(8 * (first_row + 9 * k) + k % 8);
+        void'(fetch_later(tags[k], 1'b0, 90, 16'h9000 + k, 31, 16'h0003 << k % 15));
+      end
+      wait_links_quiet();
+      tick(20);
+      foreach (tags[k]) begin
+        ack_hold[tags[k]] = 1'b1;
+        cmds.push_back(model.tag_cmd[tags[k]]);
+      end
+      counter_value(CNT_ABORTED_TAGS, aborted_before);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_before);
+
+      start_polling();
+      send_wait(LK_HP0, widen(op == OP_CTRL_RESET ? request_word(OP_CTRL_RESET) : request_word(OP_PREEMPT, 0, 0, 0, 0, 31)), -1, e_req);
+      foreach (tags[k])
+        ids.push_back(send(LK_HP0, widen(request_word(OP_ABORT_TAG, tags[k], 90, 16'h9000 + k)), -1, e_req + 2 * (first_row + 9 * k) + k - 12));
+      foreach (ids[k]) wait_item(ids[k], 200);
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      tick(40);
+      foreach (tags[k]) release_acks(tags[k]);
+      if (op != OP_CTRL_RESET) foreach (cmds[k]) wait_done(cmds[k], 2000);
+      probe_settle_fences();
+      poll_sweeps_idle();
+
+      swept = 0;
+      foreach (cmds[k]) if (cmds[k].first_fence_edge < item_edge[ids[k]]) swept++;
+      counter_value(CNT_ABORTED_TAGS, aborted_after);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_after);
+      $display("mutant_probe: %s of port 0 and aborts by tag of its %0d commands: %0d fenced before their request, DROPPED_REQUESTS rose by %0d",
+               what, tags.size(), swept, dropped_after - dropped_before);
+      if (aborted_after - aborted_before != tags.size())
+        fail_at(cycle, $sformatf("ABORTED_TAGS rose by %0d for %0d commands each matched by a %s and aborted by tag, expected %0d (sections 4.1, 5.5)",
+                                 aborted_after - aborted_before, tags.size(), what, tags.size()));
+      if (dropped_after - dropped_before < swept || dropped_after - dropped_before > tags.size())
+        fail_at(cycle, $sformatf("DROPPED_REQUESTS rose by %0d for %0d aborts by tag, %0d of them of commands already fenced by the %s, expected %0d to %0d (section 4.1)",
+                                 dropped_after - dropped_before, tags.size(), swept, what, swept, tags.size()));
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
       longint     start;
 
-      max_cycles    = 20000;
+      max_cycles    = 40000;
       ack_delay_min = 2;
       ack_delay_max = 8;
       power_on();
@@ -3317,6 +3723,7 @@ module luque_ars_tb;
       c = model.tag_cmd[1442];
       complete_cmd(1442, e);
       wait_done(c, 400);
+      check_delay(c, 0, "quiet block");
       tick(40);
 
       // Updates of one bank from two links on one edge, or one edge apart.
@@ -3421,6 +3828,23 @@ module luque_ars_tb;
       probe_release_hosts();
       tick(400);
       drain("mutant_probe");
+
+      // completion delays in a quiet block, and past starts held in each lane
+      probe_delays(10);
+      delay_summary("in a quiet block");
+      for (int round = 0; round < 2; round++) begin
+        for (int bank = 0; bank < 8; bank++) probe_finish_past_starts(bank, 30 + 14 * round);
+      end
+      delay_summary("with the fence link stalled and starts of other commands queued");
+      drain("mutant_probe delays");
+
+      // double aborts
+      probe_second_abort(60);
+      probe_abort_in_sweep(OP_PREEMPT, 2);
+      drain("mutant_probe second aborts and preempt");
+      probe_abort_in_sweep(OP_CTRL_RESET, 3);
+      drain("mutant_probe controller reset");
+      delay_summary("after second aborts");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3506,6 +3930,32 @@ module luque_ars_tb;
       for (int k = 0; k < 3; k++) send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 1000 + k, 16'hFFF0)), -1, e);
     endtask
 
+    // A preempt of the other port's namespace, with STATUS polled
+    task preempt_polled(int port, int nsid, output longint e_req);
+      start_polling();
+      send_wait(port ? LK_HP1 : LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, !port[0], nsid)), -1, e_req);
+    endtask
+
+    // Each command fetched by the listed items ends either aborted or posted
+    // normally once the sweep is over. The model fails a command that ends
+    // both ways.
+    task sweep_outcomes(string name, int ids [$]);
+      int         aborts;
+      int         normal;
+      wait_sweep_window(4000);
+      poll_on = 1'b0;
+      aborts  = 0;
+      normal  = 0;
+      foreach (ids[i]) begin
+        wait_item(ids[i], 100);
+        wait_done(item_cmd[ids[i]], 4000);
+        if (aborted(item_cmd[ids[i]])) aborts++;
+        else normal++;
+      end
+      $display("model_cases: %s: %0d commands aborted and %0d posted normally, none both", name, aborts, normal);
+      case_end(name);
+    endtask
+
     // ---------------------------------------------------------------------------
     // HIT_RULE
     // ---------------------------------------------------------------------------
@@ -3517,12 +3967,9 @@ module luque_ars_tb;
     task case_hit_rule();
       longint     e_req;
       int         ids  [$];
-      int         aborts;
-      int         normal;
 
       case_start("HIT_RULE", "fetch and completion of matching tags merge around the comparison of their row");
-      start_polling();
-      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 21)), -1, e_req);
+      preempt_polled(0, 21, e_req);
       for (int i = 0; i < 58; i++) begin
         int         row;
         int         t;
@@ -3533,18 +3980,7 @@ module luque_ars_tb;
         ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b1, 21, 16'h2100 + i, 21)), t, at));
         void'(send(LK_CIN, cin_word(t, 21, 16'h2100 + i, 0, 32'h2100_0000 + i), t, at + i / 29));
       end
-      wait_sweep_window(4000);
-      poll_on = 1'b0;
-      aborts = 0;
-      normal = 0;
-      foreach (ids[i]) begin
-        wait_item(ids[i], 100);
-        wait_done(item_cmd[ids[i]], 4000);
-        if (aborted(item_cmd[ids[i]])) aborts++;
-        else normal++;
-      end
-      $display("model_cases: HIT_RULE: %0d commands aborted and %0d posted normally, none both", aborts, normal);
-      case_end("HIT_RULE");
+      sweep_outcomes("HIT_RULE", ids);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3558,30 +3994,16 @@ module luque_ars_tb;
     task case_check_merged();
       longint     e_req;
       int         ids [$];
-      int         aborts;
-      int         normal;
 
       case_start("CHECK_MERGED", "completions merge into the key-checked write of a fetch behind the sweep");
-      start_polling();
-      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 22)), -1, e_req);
+      preempt_polled(1, 22, e_req);
       for (int i = 0; i < 32; i++) begin
         longint     at;
         at = e_req + 120 + 8 * i + (i / 8) % 2;
         ids.push_back(send(LK_FETCH, widen(fetch_word(i, 1'b0, 22, 16'h2200 + i, 22)), i, at));
         void'(send(LK_CIN, cin_word(i, 22, 16'h2200 + i, 0, 32'h2200_0000 + i), i, at + i % 8));
       end
-      wait_sweep_window(4000);
-      poll_on = 1'b0;
-      aborts = 0;
-      normal = 0;
-      foreach (ids[i]) begin
-        wait_item(ids[i], 100);
-        wait_done(item_cmd[ids[i]], 4000);
-        if (aborted(item_cmd[ids[i]])) aborts++;
-        else normal++;
-      end
-      $display("model_cases: CHECK_MERGED: %0d commands aborted and %0d posted normally, none both", aborts, normal);
-      case_end("CHECK_MERGED");
+      sweep_outcomes("CHECK_MERGED", ids);
     endtask
 
     // ---------------------------------------------------------------------------

@@ -200,6 +200,15 @@ package luque_ref_pkg;
       discarded     = 1'b0;
     endfunction
 
+    function void take_request(int port_number, bit [63:0] d);
+      port   = port_number;
+      op     = d[63:60];
+      sqid   = d[21:12];
+      cid    = d[37:22];
+      target = d[48];
+      nsid   = d[47:38];
+    endfunction
+
     function bit covers(command_c c);
       case (op)
         OP_ABORT_ID:   return c.owner == port[0] && c.sqid == sqid && c.cid == cid;
@@ -240,6 +249,7 @@ package luque_ref_pkg;
     int         direct_stage;
     longint     abort_lb;
     sweep_c     sweeps[$];
+    bit         sweep_must[$];
     bit         confirmed;
     bit         not_aborted;
     longint     first_fence_edge;
@@ -256,6 +266,7 @@ package luque_ref_pkg;
     bit         can_normal;
     int         drop;
     bit         done;
+    longint     cpl_edge;
     bit         in_pending;
 
     // Every field is set here, since a simulator that starts variables at
@@ -289,6 +300,7 @@ package luque_ref_pkg;
       can_normal       = 1'b0;
       drop             = 0;
       done             = 1'b0;
+      cpl_edge         = NEVER;
       in_pending       = 1'b0;
       foreach (last_fence[i]) last_fence[i] = LONG_AGO;
       foreach (last_ack[i]) last_ack[i] = LONG_AGO;
@@ -489,9 +501,11 @@ package luque_ref_pkg;
       c.mask_value.push_back(c.mask);
     endfunction
 
+    // A sweep decides the outcome only if it had to abort the command. One
+    // that ended before it and only might have matched its fetch does not.
     function bit sweep_decided(command_c c, longint edge_number);
       foreach (c.sweeps[i]) begin
-        if (!c.sweeps[i].discarded && c.sweeps[i].end_edge <= edge_number) return 1;
+        if (!c.sweeps[i].discarded && c.sweep_must[i] && c.sweeps[i].end_edge <= edge_number) return 1;
       end
       return 0;
     endfunction
@@ -538,6 +552,7 @@ package luque_ref_pkg;
           bit must;
           must = e <= open_sweeps[i].running_until;
           c.sweeps.push_back(open_sweeps[i]);
+          c.sweep_must.push_back(must);
           mark_abort(c, e, must);
           if (open_sweeps[i].op == OP_CTRL_RESET) c.drop = must ? 2 : (c.drop == 2 ? 2 : 1);
         end
@@ -651,8 +666,6 @@ package luque_ref_pkg;
       tag = d[10:0];
       c   = tag_cmd[tag];
       if (verbose) $display("model: edge %0d abort request 0x%016h from port %0d, %s", e, d, port, c == null ? "tag empty" : c.name());
-      if (uncertain(c))
-        bench_fail($sformatf("bench: abort by tag for tag %0d while its entry is in doubt", tag));
       if (c == null) begin
         count(CNT_DROPPED_REQUESTS, e);
         return;
@@ -661,6 +674,9 @@ package luque_ref_pkg;
         count(CNT_DROPPED_REQUESTS, e);
         return;
       end
+      // A fenced command, one already aborted by tag, and one whose own
+      // completion came first are dropped, also while the block may be
+      // emptying the entry (section 5.5).
       if (c.confirmed || c.direct || c.cin_sent) begin
         count(CNT_DROPPED_REQUESTS, e);
         return;
@@ -680,15 +696,10 @@ package luque_ref_pkg;
       s = new();
       sweep_serial++;
       s.id            = sweep_serial;
-      s.port          = port;
-      s.op            = d[63:60];
-      s.sqid          = d[21:12];
-      s.cid           = d[37:22];
-      s.target        = d[48];
-      s.nsid          = d[47:38];
       s.req_edge      = e;
       s.running_until = e + SWEEP_MIN - 1;
       s.end_edge      = NEVER;
+      s.take_request(port, d);
       sweeps.push_back(s);
       open_sweeps.push_back(s);
       if (s.op == OP_CTRL_RESET) begin
@@ -707,6 +718,7 @@ package luque_ref_pkg;
         if (c == null) continue;
         if (s.covers(c)) begin
           c.sweeps.push_back(s);
+          c.sweep_must.push_back(!c.cin_sent);
           if (!(c.confirmed || c.direct)) begin
             mark_abort(c, e, !c.cin_sent);
           end
@@ -719,6 +731,7 @@ package luque_ref_pkg;
         keep.push_back(c);
         if (tag_cmd[c.tag] == null && !c.can_abort && s.covers(c)) begin
           c.sweeps.push_back(s);
+          c.sweep_must.push_back(1'b0);
           mark_abort(c, e, 0);
           tag_cmd[c.tag] = c;
         end
@@ -953,6 +966,7 @@ package luque_ref_pkg;
         posted_normal[port]++;
       end
       if (verbose) $display("model: edge %0d completion on port %0d for %s (%s)", e, port, best.name(), best_normal ? "normal" : "aborted");
+      best.cpl_edge = e;
       finish(best, e);
     endfunction
 
