@@ -874,9 +874,11 @@ block against its own reference model. Its runs are workload, core_reset,
 cfg_reset, both_resets, ctrl_reset, abort_id_and_races, backpressure,
 slow_sequencer, axi_regs, host_stall, mutant_probe and model_cases, which drives
 the protocol models' counterexamples at the ports. The workload run prints
-three figures, ``sweep_cycles`` (at most 512) and ``event_rate`` (at least 1.0)
-from its preempt sweep, and ``abort_cycles`` (at most 6) from aborts by tag in
-the quiet block at its end. The abort, fence and completion rules are
+three figures. It makes four sweeps under saturated event traffic (a preempt, an
+abort by ID, a controller reset of about 400 tags and a second preempt), and
+prints the largest ``SWEEP_CYCLES`` as ``sweep_cycles`` (at most 512) and the
+lowest rate of the four as ``event_rate`` (at least 1.0). ``abort_cycles`` (at
+most 6) comes from aborts by tag in the quiet block at its end. The abort, fence and completion rules are
 model-checked by two protocol models, one of the messages between the units and
 one of the bank-lane pipeline cycle by cycle. The Luque-ARS Design Review lists
 which run or model covers each hazard.
