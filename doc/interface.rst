@@ -277,7 +277,9 @@ Bits       Field    Use
 The completion of a live, unaborted command is posted to the command's owner port,
 and the tag entry becomes empty. The completion of an aborted command is dropped
 silently, since the block makes that command's completion itself. A completion for a
-tag that is not live is dropped and counted in ``DROPPED_LOOKUPS``.
+tag whose last command was aborted and completed by the block is dropped silently as
+well, until the tag takes a new command. A completion for any other tag that is not
+live is dropped and counted in ``DROPPED_LOOKUPS``.
 
 4.5 Completions to the Hosts
 ----------------------------
@@ -390,7 +392,10 @@ one port aborts one tag twice              the command is aborted once; the seco
 abort by tag against the tag's completion  in link order (first row): the completion first
                                            posts it and drops the abort; the abort first
                                            aborts it and drops the transfer stage's completion
-abort by tag against a sweep that matches  the command is aborted once, with one completion
+abort by tag against a sweep that matches  the command is aborted once, with one completion,
+                                           and an abort by tag that finds it already aborted
+                                           by the sweep is dropped and counted in
+                                           ``DROPPED_REQUESTS`` (section 4.1)
 event against a running sweep              section 5.2; a command fetched while the sweep runs
                                            is aborted if it matches
 completion against a running sweep         order free: the command is either posted normally
@@ -449,14 +454,19 @@ port's controller reset frees the buffer of its completions.
 7. Figures
 ==========
 
-The testbench prints three figures, each on a line ``FIGURE NAME value``.
+The testbench prints three figures, each on a line ``FIGURE NAME value``. The
+workload run makes four sweeps under full event traffic (a preempt, an abort by ID,
+a controller reset and a second preempt), and ``sweep_cycles`` and ``event_rate``
+are taken over all four. The figures are given below.
 
 ================  ===========  ========================================================
 Figure            Limit        Measured as
 ================  ===========  ========================================================
-``sweep_cycles``  at most 512  ``SWEEP_CYCLES`` after the workload's preempt sweep
-``event_rate``    at least 1   events accepted on the three event links per ``clk_core``
-                               cycle while that sweep runs
+``sweep_cycles``  at most 512  the largest ``SWEEP_CYCLES`` read after each of the
+                               four sweeps
+``event_rate``    at least 1   the lowest rate of the four sweeps, each rate counted
+                               as events accepted on the three event links per
+                               ``clk_core`` cycle while that sweep runs
 ``abort_cycles``  at most 6    rising edges from the request's transfer to its fence's
                                transfer, for an abort by tag in a quiet block
 ================  ===========  ========================================================
