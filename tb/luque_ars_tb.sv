@@ -2379,6 +2379,8 @@ module luque_ars_tb;
       bit [31:0]  lookups_before;
       bit [31:0]  lookups_after;
       int         lookups_total;
+      string      counted;
+      int         stray [$];
 
       max_cycles    = 60000;
       ack_delay_min = 2;
@@ -2668,21 +2670,40 @@ module luque_ars_tb;
       send_wait(LK_HP1, widen(request_word(OP_ABORT_TAG, 1170, 12, 16'h0370)), -1, e_req);
       wait_fence(1170, e_req, index);
 
+      // three sweeps queued from both ports
+      fetch_cmd(1180, 1'b0, 20, 16'h0500, 16, 16'h0001);
+      fetch_cmd(1181, 1'b1, 21, 16'h0501, 17, 16'h0002);
+      fetch_cmd(1182, 1'b0, 22, 16'h0502, 18, 16'h0004);
+      pause_background();
+      start = cycle + 2;
+      void'(send(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 20, 16'h0500)), -1, start));
+      void'(send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 17)), -1, start));
+      void'(send(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 18)), -1, start + 1));
+      wait_links_quiet();
+      resume_background();
+      wait_sweeps_end();
+      tick(200);
+
       // A completion on cin_ of an aborted command, taken 0 to 11 cycles
       // before the command's last acknowledgment, on every bank, with the
       // lane idle and then with six events of the bank just ahead of the
       // completion. The block's own completion is posted, the transfer
-      // stage's is dropped, and the tag then takes a new command (sections
-      // 4.4 and 5.1). Whether a late lookup counts in DROPPED_LOOKUPS is not
-      // specified, so the count is only logged.
+      // stage's is dropped silently, and DROPPED_LOOKUPS does not rise even
+      // where the block has finished the command first. In every sixth case
+      // the transfer stage repeats the completion after the block's own has
+      // been posted, which is dropped silently as well. The tag then takes a
+      // new command (sections 4.4 and 5.1).
       pause_background();
       counter_value(CNT_DROPPED_LOOKUPS, lookups_before);
       lookups_total = 0;
+      counted       = "";
       for (int d = 0; d < 24; d++) begin
         int         t;
         int         cin_id;
         int         ack_id;
-        t = 1296 + d;
+        string      again;
+        t     = 1296 + d;
+        again = "";
         fetch_cmd(t, d % 2, 15, 16'h0600 + d, 0, 16'h0003);
         c = model.tag_cmd[t];
         abort_held(t);
@@ -2701,6 +2722,12 @@ module luque_ars_tb;
         same_edge_note(cin_id, ack_id, d % 12, $sformatf("completion and last acknowledgment of aborted tag %0d", t));
         ack_hold[t] = 1'b0;
         wait_done(c, 400);
+        if (d % 6 == 5) begin
+          void'(send(LK_CIN, cin_word(t, 15, 16'h0600 + d, 0, 32'hF00D_0100 + d), t));
+          wait_links_quiet();
+          tick(10);
+          again = ", repeated after the block's completion";
+        end
         fetch_cmd(t, !d[0], 16, 16'h0700 + d, 0);
         c = model.tag_cmd[t];
         if (c == null) fail_at(cycle, $sformatf("bench: no new command on tag %0d", t));
@@ -2708,27 +2735,36 @@ module luque_ars_tb;
         wait_done(c, 400);
         tick(40);
         counter_value(CNT_DROPPED_LOOKUPS, lookups_after);
-        $display("abort_id_and_races: completion of aborted tag %0d taken %0d edges before its last acknowledgment, lane %s, DROPPED_LOOKUPS +%0d",
-                 t, item_edge[ack_id] - item_edge[cin_id], d < 12 ? "idle" : "busy", lookups_after - lookups_before);
+        $display("abort_id_and_races: completion of aborted tag %0d taken %0d edges before its last acknowledgment, lane %s%s, DROPPED_LOOKUPS +%0d",
+                 t, item_edge[ack_id] - item_edge[cin_id], d < 12 ? "idle" : "busy", again,
+                 lookups_after - lookups_before);
+        if (lookups_after != lookups_before) counted = $sformatf("%s %0d", counted, t);
         lookups_total += lookups_after - lookups_before;
         lookups_before = lookups_after;
       end
-      $display("abort_id_and_races: %0d of 24 completions of aborted commands taken before the last acknowledgment counted in DROPPED_LOOKUPS",
+      $display("abort_id_and_races: DROPPED_LOOKUPS rose by %0d over 24 completions of aborted commands taken before the last acknowledgment and 4 repeated after the block's completion",
                lookups_total);
-      resume_background();
 
-      // three sweeps queued from both ports
-      fetch_cmd(1180, 1'b0, 20, 16'h0500, 16, 16'h0001);
-      fetch_cmd(1181, 1'b1, 21, 16'h0501, 17, 16'h0002);
-      fetch_cmd(1182, 1'b0, 22, 16'h0502, 18, 16'h0004);
-      pause_background();
-      start = cycle + 2;
-      void'(send(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 20, 16'h0500)), -1, start));
-      void'(send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 17)), -1, start));
-      void'(send(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 18)), -1, start + 1));
-      wait_links_quiet();
+      // A completion for a tag never fetched, and one for a tag whose last
+      // command completed normally, are still counted.
+      stray = '{2040, 1319};
+      foreach (stray[i]) begin
+        string      what;
+        if (i == 0) what = "never fetched";
+        else        what = "whose last command completed normally";
+        counter_value(CNT_DROPPED_LOOKUPS, lookups_before);
+        void'(send(LK_CIN, cin_word(stray[i], 15, 16'h0800 + i, 0, 32'hF00D_1000 + i), stray[i]));
+        wait_links_quiet();
+        tick(40);
+        counter_value(CNT_DROPPED_LOOKUPS, lookups_after);
+        if (lookups_after - lookups_before != 1)
+          fail_at(cycle, $sformatf("a completion for tag %0d, %s, raised DROPPED_LOOKUPS by %0d, expected 1 (section 4.4)",
+                                   stray[i], what, lookups_after - lookups_before));
+      end
       resume_background();
-      wait_sweeps_end();
+      if (lookups_total != 0)
+        fail_at(cycle, $sformatf("completions for aborted commands finished by the block raised DROPPED_LOOKUPS by %0d, on tags%s; they are dropped silently (section 4.4)",
+                                 lookups_total, counted));
       tick(200);
       drain("abort_id_and_races");
     endtask

@@ -25,13 +25,18 @@ package luque_ref_pkg;
   localparam int     LOOKUP_WINDOW  = 128;
 
   // The order of an acknowledgment and an event or completion still inside
-  // the block is not specified. An event or completion for an aborted
-  // command may therefore find the entry already emptied, and then counts
-  // as dropped.
+  // the block is not specified. An event for an aborted command may
+  // therefore find the entry already emptied, and then counts as dropped.
+  // A completion for it is dropped silently either way.
 
   localparam int     STAGE_FETCH    = 0;
   localparam int     STAGE_FLASH    = 1;
   localparam int     STAGE_TRANSFER = 2;
+
+  // What a completion finds on a tag that holds no live command
+  localparam int     LAST_PLAIN     = 0;
+  localparam int     LAST_ABORTED   = 1;
+  localparam int     LAST_UNSURE    = 2;
 
   localparam int     OP_ABORT_TAG   = 1;
   localparam int     OP_ABORT_ID    = 2;
@@ -359,6 +364,8 @@ package luque_ref_pkg;
 
     command_c    tag_cmd[TAGS];
     int          open_count[TAGS];
+    int          newest[TAGS];
+    int          last_kind[TAGS];
     command_list bucket[longint];
     command_c    pending[$];
     command_c    recent_cin[$];
@@ -391,6 +398,8 @@ package luque_ref_pkg;
     function new();
       foreach (tag_cmd[i]) tag_cmd[i] = null;
       foreach (open_count[i]) open_count[i] = 0;
+      foreach (newest[i]) newest[i] = 0;
+      foreach (last_kind[i]) last_kind[i] = LAST_PLAIN;
       foreach (clear_lo[i]) begin
         clear_lo[i] = LONG_AGO;
         clear_hi[i] = LONG_AGO;
@@ -462,9 +471,17 @@ package luque_ref_pkg;
       pending.push_back(c);
     endfunction
 
-    function void finish(command_c c, longint edge_number);
+    // A completion for the tag stays silent after a made completion is
+    // posted, until the next fetch. After any other end of an aborted
+    // command it may or may not be counted.
+    function void finish(command_c c, longint edge_number, bit made = 0);
       if (c.done) return;
       c.done      = 1;
+      if (c.serial == newest[c.tag]) begin
+        if (made)                            last_kind[c.tag] = LAST_ABORTED;
+        else if (c.can_abort || c.confirmed) last_kind[c.tag] = LAST_UNSURE;
+        else                                 last_kind[c.tag] = LAST_PLAIN;
+      end
       bucket_remove(key_of(c.owner, {6'b0, c.sqid}, c.cid), c);
       if (c.cin_sent) bucket_remove(key_of(c.owner, c.cin_data[95:80], c.cin_data[111:96]), c);
       if (tag_cmd[c.tag] == c) tag_cmd[c.tag] = null;
@@ -545,7 +562,9 @@ package luque_ref_pkg;
       c.sqid       = d[21:12];
       c.cid        = d[37:22];
       c.nsid       = d[47:38];
-      tag_cmd[tag] = c;
+      tag_cmd[tag]    = c;
+      newest[tag]     = serial;
+      last_kind[tag]  = LAST_PLAIN;
       open_count[tag]++;
       foreach (open_sweeps[i]) begin
         if (open_sweeps[i].covers(c)) begin
@@ -623,7 +642,7 @@ package luque_ref_pkg;
       if (uncertain(c))
         bench_fail($sformatf("bench: completion for tag %0d while its entry is in doubt", tag));
       if (c == null) begin
-        count(CNT_DROPPED_LOOKUPS, e);
+        if (last_kind[tag] != LAST_ABORTED) count(CNT_DROPPED_LOOKUPS, e, last_kind[tag] == LAST_UNSURE);
         return;
       end
       if (c.cin_sent)
@@ -631,7 +650,12 @@ package luque_ref_pkg;
       c.cin_sent = 1;
       c.cin_edge = e;
       c.cin_data = d;
-      if (c.can_abort) count(CNT_DROPPED_LOOKUPS, e, 1);
+
+      // The completion of an aborted command is dropped silently, also when
+      // the block has finished the command first (section 4.4). Whether a
+      // finish without a made completion, under a controller reset, counts
+      // is not specified.
+      if (c.can_abort && c.drop != 0) count(CNT_DROPPED_LOOKUPS, e, 1);
       if (verbose) $display("model: edge %0d transfer completion for %s, abort possible %0d, fenced %0d", e, c.name(), c.can_abort, c.confirmed);
       if (!c.can_abort) begin
         c.can_normal = 1;
@@ -967,7 +991,7 @@ package luque_ref_pkg;
       end
       if (verbose) $display("model: edge %0d completion on port %0d for %s (%s)", e, port, best.name(), best_normal ? "normal" : "aborted");
       best.cpl_edge = e;
-      finish(best, e);
+      finish(best, e, !best_normal);
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -977,6 +1001,7 @@ package luque_ref_pkg;
     function void core_reset(longint e, bit both);
       foreach (tag_cmd[t]) if (tag_cmd[t] != null) finish(tag_cmd[t], e);
       foreach (pending[i]) if (!pending[i].done) finish(pending[i], e);
+      foreach (last_kind[t]) if (last_kind[t] == LAST_ABORTED) last_kind[t] = LAST_UNSURE;
       prune_pending();
       recent_cin.delete();
       foreach (open_sweeps[i]) begin
