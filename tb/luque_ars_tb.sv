@@ -1613,6 +1613,12 @@ module luque_ars_tb;
       if (xfer) send_wait(LK_XFER, widen(xfer_word(tag)), tag, e);
     endtask
 
+    // A directed case starts only on tags that hold nothing
+    function void expect_free(int tag);
+      if (model.open_count[tag] != 0 || tag_busy[tag] != 0)
+        fail_at(cycle, $sformatf("bench: tag %0d is still in use", tag));
+    endfunction
+
     task complete_cmd(int tag, output longint e);
       command_c c;
       c = model.tag_cmd[tag];
@@ -2365,6 +2371,74 @@ module luque_ars_tb;
         $display("abort_id_and_races: %s came %0d edges apart instead of %0d", what, item_edge[second] - item_edge[first], apart);
     endfunction
 
+    // Tags 1384 to 1407 each hold a command on one channel that is aborted
+    // by tag, starts a second channel after its fence, and so is fenced
+    // again before it completes. Each tag then takes a new command with no
+    // channel, which must be fenced on all 16 channels before its made
+    // completion (section 4.3): fetched while a matching preempt runs,
+    // after the sweep has read its row (row 173) or before (row 174), or
+    // aborted by tag once the sweep is over (row 175).
+    task refenced_reuse();
+      int         tags      [$];
+      command_c   first     [$];
+      int         acks      [$];
+      int         fetch_ids [24];
+      command_c   second    [24];
+      longint     e_req;
+      int         index;
+      int         id;
+
+      for (int i = 0; i < 24; i++) begin
+        tags.push_back(1384 + i);
+        expect_free(tags[i]);
+        fetch_cmd(tags[i], i % 2, 17, 16'h0A00 + i, 41, 16'h0001 << (i % 8));
+        first.push_back(model.tag_cmd[tags[i]]);
+        abort_held(tags[i]);
+      end
+      foreach (tags[i]) void'(send(LK_FLASH, widen(flash_word(tags[i], 16'h0100 << (i % 8), 1)), tags[i]));
+      wait_links_quiet();
+      tick(10);
+      foreach (tags[i]) acks.push_back(send_ack(tags[i], i % 8));
+      foreach (tags[i]) begin
+        wait_item(acks[i], 200);
+        wait_fence(tags[i], item_edge[acks[i]], index, 400);
+        if (fence_log_data[index][15:0] != 16'h0100 << (i % 8))
+          fail_at(cycle, $sformatf("fence 0x%08h of tag %0d after its first fence was acknowledged, expected channel %0d, started after the abort (section 4.3)",
+                                   fence_log_data[index], tags[i], 8 + i % 8));
+        release_acks(tags[i]);
+      end
+      foreach (first[i]) wait_done(first[i], 2000);
+      tick(20);
+
+      // new commands of port 0 in namespace 40, which only the preempt matches
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 0, 40)), -1, e_req);
+      for (int i = 8; i < 16; i++) fetch_ids[i] = send(LK_FETCH, widen(fetch_word(tags[i], 1'b0, 18, 16'h0B00 + i, 40)), tags[i], e_req + 20 + 4 * i);
+      for (int i = 0; i < 8; i++) fetch_ids[i] = send(LK_FETCH, widen(fetch_word(tags[i], 1'b0, 18, 16'h0B00 + i, 40)), tags[i], e_req + 400 + 4 * i);
+      for (int i = 0; i < 16; i++) begin
+        wait_item(fetch_ids[i]);
+        second[i] = item_cmd[fetch_ids[i]];
+      end
+      wait_sweeps_end();
+      for (int i = 16; i < 24; i++) begin
+        fetch_cmd(tags[i], i % 2, 18, 16'h0B00 + i, 42);
+        second[i] = model.tag_cmd[tags[i]];
+        id        = abort_later(tags[i]);
+        wait_item(id, 400);
+      end
+
+      foreach (second[i]) begin
+        wait_done(second[i], 2000);
+        index = -1;
+        foreach (fence_log_edge[k]) begin
+          if (index < 0 && fence_log_edge[k] > second[i].fetch_edge && fence_log_data[k][26:16] == tags[i]) index = k;
+        end
+        if (!aborted(second[i]) || index < 0 || fence_log_data[index][15:0] != 16'hFFFF)
+          fail_at(cycle, $sformatf("%s, on a tag whose last command was fenced again, completed without a first fence of all 16 channels (section 4.3)",
+                                   second[i].name()));
+      end
+      $display("abort_id_and_races: 24 new commands on tags whose last command was fenced again were fenced on all 16 channels before their completion");
+    endtask
+
     task test_abort_id_and_races();
       longint     e;
       longint     e_req;
@@ -2627,6 +2701,9 @@ module luque_ars_tb;
       wait_done(c);
       if (c.last_fence[12] <= e) fail_at(cycle, "channel 12 of tag 1156 started during the sweep and was never fenced (section 4.3)");
       wait_sweeps_end();
+
+      // new commands on tags whose last command was fenced twice
+      refenced_reuse();
 
       // a completion while a sweep that matches the tag runs
       fetch_cmd(1160, 1'b0, 11, 16'h0360, 14, 16'h0040, 1'b1);
