@@ -2280,6 +2280,109 @@ module luque_ars_tb;
       void'(send(LK_CIN, cin_word(t, c.sqid, c.cid, 0, {4'hE, dw0_serial[27:0]}), t));
     endtask
 
+    // Commands of port 0 are aborted by tag and fenced on two channels, and
+    // port 0 then sends a controller reset. On the odd rows 241 to 255 both
+    // acknowledgments return within 16 cycles of the request, long before
+    // the sweep reads those rows. On the even rows 192 to 254 the last one
+    // returns from 20 cycles before to 11 after the sweep reads the row (two
+    // cycles a row), so that the command finishes around the cycle in which
+    // the sweep compares it. None of them may complete to port 0 (section
+    // 5.4), while a command of port 1 aborted alongside completes. In the
+    // stalled round neither host takes a completion from before the request
+    // until after the sweep. A completion of port 0 is presented when the
+    // request is taken and four of port 1 wait at the head of the buffer, so
+    // that nothing made in the window reaches a port before the window
+    // closes. Every tag then takes a new command of port 0, which completes
+    // normally.
+    task finish_in_window(bit stalled);
+      int         early   [$];
+      int         timed   [$];
+      int         tags    [$];
+      int         fillers [$];
+      int         other;
+      int         reset_id;
+      longint     start;
+      longint     e_r;
+      command_c   c;
+      string      how;
+
+      for (int k = 0; k < 8; k++) early.push_back(8 * (241 + 2 * k) + k);
+      for (int k = 0; k < 32; k++) timed.push_back(8 * (192 + 2 * k) + k % 8);
+      for (int k = 0; k < 5; k++) fillers.push_back(8 * 253 + k);
+      other = 8 * 249;
+      foreach (early[k]) expect_free(early[k]);
+      foreach (timed[k]) expect_free(timed[k]);
+      foreach (fillers[k]) expect_free(fillers[k]);
+      expect_free(other);
+      foreach (early[k]) void'(fetch_later(early[k], 1'b0, 50, 16'h5000 + k, 0));
+      foreach (timed[k]) void'(fetch_later(timed[k], 1'b0, 51, 16'h5100 + k, 0));
+      foreach (fillers[k]) void'(fetch_later(fillers[k], k < 4, 52, 16'h5210 + k, 0));
+      void'(fetch_later(other, 1'b1, 52, 16'h5200, 0));
+      wait_links_quiet();
+      foreach (early[k]) void'(send(LK_FLASH, widen(flash_word(early[k], 16'h0003 << (2 * k), 1)), early[k]));
+      foreach (timed[k]) void'(send(LK_FLASH, widen(flash_word(timed[k], 16'h0011 << (k % 4), 1)), timed[k]));
+      void'(send(LK_FLASH, widen(flash_word(other, 16'h0003, 1)), other));
+      wait_links_quiet();
+      tick(20);
+      foreach (early[k]) abort_held(early[k]);
+      foreach (timed[k]) abort_held(timed[k]);
+      abort_held(other);
+      c = model.tag_cmd[other];
+      tick(20);
+      if (stalled) begin
+        sink_mode[SK_HP0] = 1;
+        sink_mode[SK_HP1] = 1;
+        watchdog_on       = 1'b0;
+      end
+      void'(cin_later(fillers[4]));
+      wait_links_quiet();
+      tick(20);
+      for (int k = 0; k < 4; k++) void'(cin_later(fillers[k]));
+      wait_links_quiet();
+      tick(40);
+
+      // acknowledgments in the order of their edges
+      start_polling();
+      start    = cycle + 40;
+      reset_id = send(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, start);
+      foreach (early[k]) begin
+        void'(send_ack(early[k], 2 * k, start + 2 * k));
+        void'(send_ack(early[k], 2 * k + 1, start + 2 * k + 1));
+      end
+      void'(send_ack(other, 0, start + 16));
+      void'(send_ack(other, 1, start + 17));
+      foreach (timed[k]) void'(send_ack(timed[k], k % 4, start + 18 + k));
+      foreach (timed[k]) void'(send_ack(timed[k], k % 4 + 4, start + 2 * (192 + 2 * k) + k - 20));
+      wait_item(reset_id, 200);
+      e_r = item_edge[reset_id];
+      if (e_r != start) $display("ctrl_reset: the controller reset was taken at edge %0d instead of %0d", e_r, start);
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      if (stalled) begin
+        tick(100);
+        sink_mode[SK_HP0] = 0;
+        sink_mode[SK_HP1] = 0;
+        watchdog_on       = 1'b1;
+      end
+      wait_done(c, 400);
+      tick(100);
+      if (stalled) how = ", both hosts stalled until after the sweep";
+      else         how = "";
+      $display("ctrl_reset: controller reset of port 0 taken at edge %0d with %0d of its commands aborted by tag finishing in the window%s; %0d completions posted to port 0 after it",
+               e_r, early.size() + timed.size(), how, posted_between(0, e_r + 1, cycle));
+      drain($sformatf("ctrl_reset, aborted commands finishing in the window%s", how));
+
+      foreach (early[k]) tags.push_back(early[k]);
+      foreach (timed[k]) tags.push_back(timed[k]);
+      foreach (tags[k]) void'(fetch_later(tags[k], 1'b0, 53, 16'h5300 + k, 0));
+      wait_links_quiet();
+      tick(20);
+      foreach (tags[k]) void'(cin_later(tags[k]));
+      wait_links_quiet();
+      tick(100);
+      drain("ctrl_reset, tags reused after the window");
+    endtask
+
     task test_ctrl_reset();
       longint     e;
       longint     e_req;
@@ -2343,6 +2446,10 @@ module luque_ars_tb;
       tick(200);
       drain("ctrl_reset");
       if (model.posted_normal[0] < 11) fail_at(cycle, "port 0 did not complete normally after its controller reset (section 5.4)");
+
+      // aborts by tag that finish in the drop window
+      finish_in_window(1'b0);
+      finish_in_window(1'b1);
     endtask
 
     // ---------------------------------------------------------------------------
