@@ -3922,6 +3922,130 @@ module luque_ars_tb;
                                  dropped_after - dropped_before, tags.size(), swept, what, swept, tags.size()));
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Merges around the sweep (Luque-ARS Interface, sections 4.1 and 5.2)
+    // ---------------------------------------------------------------------------
+
+    // Twenty-five commands of port 1 in namespace 33, one every four rows
+    // from first_row and on every bank, are matched by a preempt. Each first
+    // takes an abort by tag from port 0, which is dropped and leaves the tag
+    // in its lane with nothing to write. Sixteen cycles later an abort by tag
+    // with a wrong cid from port 1, dropped as well, merges into it, sent
+    // from 12 cycles before to 12 after the sweep reads the tag's row. Every
+    // command must still be aborted by the sweep.
+    task probe_clean_merge(int first_row);
+      int         tags  [$];
+      command_c   cmds  [$];
+      int         ids   [$];
+      longint     e_req;
+      bit [31:0]  aborted_before;
+      bit [31:0]  aborted_after;
+      bit [31:0]  dropped_before;
+      bit [31:0]  dropped_after;
+
+      for (int k = 0; k < 25; k++) begin
+        tags.push_back(8 * (first_row + 4 * k) + k % 8);
+        expect_free(tags[k]);
+        void'(fetch_later(tags[k], 1'b1, 93, 16'h9300 + k, 33, 16'h0001 << k % 16));
+      end
+      wait_links_quiet();
+      tick(20);
+      foreach (tags[k]) cmds.push_back(model.tag_cmd[tags[k]]);
+      counter_value(CNT_ABORTED_TAGS, aborted_before);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_before);
+
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1, 33)), -1, e_req);
+      foreach (tags[k]) begin
+        longint     at;
+        at = e_req + 2 * (first_row + 4 * k) + k - 12;
+        void'(send(LK_HP0, widen(request_word(OP_ABORT_TAG, tags[k], 93, 16'h9300 + k)), -1, at - 16));
+        ids.push_back(send(LK_HP1, widen(request_word(OP_ABORT_TAG, tags[k], 93, 16'hA300 + k)), -1, at));
+      end
+      foreach (ids[k]) wait_item(ids[k], 400);
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      tick(60);
+      foreach (cmds[k]) begin
+        if (!aborted(cmds[k]))
+          fail_at(cycle, $sformatf("%s matched the preempt but was not aborted, with an abort by tag that does not match taken %0d edges after the request plus two a row (sections 4.1, 5.2)",
+                                   cmds[k].name(), item_edge[ids[k]] - (e_req + 2 * (first_row + 4 * k))));
+        wait_done(cmds[k], 2000);
+      end
+      poll_sweeps_idle();
+      tick(40);
+      counter_value(CNT_ABORTED_TAGS, aborted_after);
+      counter_value(CNT_DROPPED_REQUESTS, dropped_after);
+      if (aborted_after - aborted_before != tags.size() || dropped_after - dropped_before != 2 * tags.size())
+        fail_at(cycle, $sformatf("%0d commands matched by a preempt, each with two aborts by tag that do not match, raised ABORTED_TAGS by %0d and DROPPED_REQUESTS by %0d, expected %0d and %0d (section 4.1)",
+                                 tags.size(), aborted_after - aborted_before, dropped_after - dropped_before, tags.size(), 2 * tags.size()));
+      $display("mutant_probe: %0d commands matched by a preempt, with dropped aborts by tag merging around their rows' reads, were all aborted", tags.size());
+    endtask
+
+    // Four sweeps of an abort by ID that matches nothing. Around the last
+    // rows of each, 24 commands of rows 250 to 252 or 253 to 255 take a
+    // channel start and a transfer event on one edge and their completion on
+    // cin_ 2r or 2r + 1 edges later in round r, one tag every three edges,
+    // so that lookups merge into the write cycles of dirty states while the
+    // tail waits for its updates. Every sweep must end, and one more must
+    // then start and end (section 5.2).
+    task probe_tail_merges();
+      bit [31:0]  sweeps_before;
+      bit [31:0]  sweeps_after;
+      longint     e_req;
+      longint     at;
+
+      counter_value(CNT_SWEEPS, sweeps_before);
+      for (int round = 0; round < 4; round++) begin
+        int         tags [$];
+        command_c   cmds [$];
+        int         ids  [$];
+        int         nearest;
+        int         farthest;
+
+        for (int i = 0; i < 24; i++) begin
+          tags.push_back(2000 + 24 * (round % 2) + i);
+          expect_free(tags[i]);
+          void'(fetch_later(tags[i], i % 2, 94, 16'h9400 + 32 * round + i, 0));
+        end
+        wait_links_quiet();
+        tick(20);
+        foreach (tags[i]) cmds.push_back(model.tag_cmd[tags[i]]);
+
+        start_polling();
+        send_wait(round % 2 ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_ID, 0, 999, 16'hFFFF)), -1, e_req);
+        foreach (tags[i]) begin
+          at = e_req + 450 + 3 * i;
+          void'(send(LK_FLASH, widen(flash_word(tags[i], 16'h0001 << (i % 16), 1)), tags[i], at));
+          ids.push_back(send(LK_XFER, widen(xfer_word(tags[i])), tags[i], at));
+          ids.push_back(cin_later(tags[i], at + 2 * round + i % 2));
+        end
+        wait_sweep_window(2000);
+        poll_on = 1'b0;
+        foreach (cmds[i]) wait_done(cmds[i], 400);
+        nearest  = 1000;
+        farthest = 0;
+        for (int i = 0; i < ids.size(); i += 2) begin
+          if (item_edge[ids[i + 1]] - item_edge[ids[i]] < nearest) nearest = item_edge[ids[i + 1]] - item_edge[ids[i]];
+          if (item_edge[ids[i + 1]] - item_edge[ids[i]] > farthest) farthest = item_edge[ids[i + 1]] - item_edge[ids[i]];
+        end
+        $display("mutant_probe: tail round %0d, request at edge %0d, events from edge %0d to %0d, completions %0d to %0d edges after their events, SWEEP_BUSY clear at edge %0d",
+                 round, e_req, item_edge[ids[0]], item_edge[ids[ids.size() - 2]], nearest, farthest, idle_after);
+        poll_sweeps_idle();
+      end
+
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 999, 16'hFFFF)), -1, e_req);
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+      tick(40);
+      counter_value(CNT_SWEEPS, sweeps_after);
+      if (sweeps_after - sweeps_before != 5)
+        fail_at(cycle, $sformatf("SWEEPS rose by %0d over five sweeps, four with lookups merging near their ends, expected 5 (section 6)",
+                                 sweeps_after - sweeps_before));
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
@@ -4065,6 +4189,11 @@ module luque_ars_tb;
       probe_abort_in_sweep(OP_CTRL_RESET, 3);
       drain("mutant_probe controller reset");
       delay_summary("after second aborts");
+
+      // merges in a compare cycle and at the end of a sweep
+      probe_clean_merge(134);
+      probe_tail_merges();
+      drain("mutant_probe merges around the sweep");
     endtask
 
     // ---------------------------------------------------------------------------
