@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// abort_vector.sv : abort and drop flags of all 2048 tags
+// abort_vector.sv : live, abort and drop flags of all 2048 tags
 // ---------------------------------------------------------------------------
 
 module abort_vector
@@ -11,10 +11,17 @@ module abort_vector
 
   // read ports of bank_lane
   input  row_t             av_rd_row [BANKS],
+  output logic [BANKS-1:0] av_rd_l,
   output logic [BANKS-1:0] av_rd_a,
   output logic [BANKS-1:0] av_rd_d,
 
+  // compare ports of bank_lane
+  input  row_t             av_cmp_row [BANKS],
+  output logic [BANKS-1:0] av_cmp_l,
+
   // set and clear ports of bank_lane
+  input  logic [BANKS-1:0] av_set_l,
+  input  logic [BANKS-1:0] av_clr_l,
   input  logic [BANKS-1:0] av_set_a,
   input  logic [BANKS-1:0] av_set_d,
   input  logic [BANKS-1:0] av_clr,
@@ -29,9 +36,10 @@ module abort_vector
 );
 
   // A lane request is applied as clear first, then set, so one request can
-  // write the final flags of a reused tag. The sweep only sets, and its set
-  // lands after a lane clear of the same tag in the same cycle, because the
-  // sweep has matched the state that the lane has just created.
+  // write the final flags of a reused tag. The sweep only sets A and D, and
+  // its set lands after a lane clear of the same tag in the same cycle,
+  // because the sweep has matched the state that the lane has just created.
+  // Only the lane changes L.
 
   // one-hot row select from two decoded nibbles
   function automatic logic [ROWS-1:0] row_decode(row_t row);
@@ -46,11 +54,13 @@ module abort_vector
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
 
+    logic [ROWS-1:0] live_flag;
     logic [ROWS-1:0] abort_flag;
     logic [ROWS-1:0] drop_flag;
     logic [ROWS-1:0] lane_sel;
     logic [ROWS-1:0] sweep_sel;
     logic [ROWS-1:0] lane_clear;
+    logic [ROWS-1:0] live_next;
     logic [ROWS-1:0] abort_next;
     logic [ROWS-1:0] drop_next;
 
@@ -60,6 +70,16 @@ module abort_vector
     assign lane_sel   = row_decode(av_row[b]);
     assign sweep_sel  = row_decode(sw_row);
     assign lane_clear = av_clr[b] ? lane_sel : '0;
+
+    always_comb begin
+      live_next = live_flag;
+      if (av_clr_l[b]) begin
+        live_next = live_next & ~lane_sel;
+      end
+      if (av_set_l[b]) begin
+        live_next = live_next | lane_sel;
+      end
+    end
 
     always_comb begin
       abort_next = abort_flag & ~lane_clear;
@@ -80,9 +100,11 @@ module abort_vector
 
     always_ff @(posedge clk) begin
       if (rst) begin
+        live_flag  <= '0;
         abort_flag <= '0;
         drop_flag  <= '0;
       end else begin
+        live_flag  <= live_next;
         abort_flag <= abort_next;
         drop_flag  <= drop_next;
       end
@@ -91,8 +113,25 @@ module abort_vector
     // ========================================================================
     // Lane read
     // ========================================================================
+    assign av_rd_l[b] = live_flag[av_rd_row[b]];
     assign av_rd_a[b] = abort_flag[av_rd_row[b]];
     assign av_rd_d[b] = drop_flag[av_rd_row[b]];
+
+    // ========================================================================
+    // Lane compare read
+    // ========================================================================
+    logic lane_on_compare;
+    logic compare_live;
+
+    assign lane_on_compare = av_row[b] == av_cmp_row[b];
+    assign compare_live    = live_flag[av_cmp_row[b]];
+
+    always_comb begin
+      av_cmp_l[b] = compare_live;
+      if (lane_on_compare) begin
+        av_cmp_l[b] = (compare_live & !av_clr_l[b]) | av_set_l[b];
+      end
+    end
 
     // ========================================================================
     // Sweep read
@@ -120,11 +159,17 @@ module abort_vector
     // Assertions
     // ========================================================================
     // A tag is aborted once, so neither unit sets A where it is already set,
-    // unless a lane clears it in the same request for a new command.
+    // unless a lane clears it in the same request for a new command. A fetch
+    // makes only a dead tag live, only a live tag is emptied, and the sweep
+    // hits only live tags.
     always_ff @(posedge clk) begin
       if (!rst) begin
         lane_aborts_once: assert (!(av_set_a[b] && !av_clr[b] && abort_flag[av_row[b]]));
         sweep_aborts_once: assert (!(sw_set_a[b] && sw_a[b]));
+        live_set_dead: assert (!(av_set_l[b] && live_flag[av_row[b]]));
+        live_clear_live: assert (!(av_clr_l[b] && !live_flag[av_row[b]]));
+        live_one_op: assert (!(av_set_l[b] && av_clr_l[b]));
+        sweep_hits_live: assert (!(sw_set_a[b] || sw_set_d[b]) || live_flag[sw_row]);
       end
     end
 

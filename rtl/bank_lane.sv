@@ -43,8 +43,13 @@ module bank_lane
   output made_cpl_t   mk_cpl,
 
   output row_t        av_rd_row,
+  input  logic        av_rd_l,
   input  logic        av_rd_a,
   input  logic        av_rd_d,
+  output row_t        av_cmp_row,
+  input  logic        av_cmp_l,
+  output logic        av_set_l,
+  output logic        av_clr_l,
   output logic        av_set_a,
   output logic        av_set_d,
   output logic        av_clr,
@@ -166,6 +171,8 @@ module bank_lane
   logic                       check_drop;
 
   entry_t                     stored_entry;
+  entry_t                     read_entry;
+  entry_t                     stored_view;
   logic                       apply;
   source_e                    op_source;
   row_t                       op_row;
@@ -438,13 +445,19 @@ module bank_lane
   // Merge
   // ==========================================================================
   // A sweep hit registered in the last two cycles may not be in the abort
-  // vector yet, so it is forwarded into the data cycle.
+  // vector yet, so it is forwarded into the data cycle. The word's valid bit
+  // is stale once a command retires without a write, so L replaces it.
   assign av_rd_row = read_row;
   assign apply     = read_valid | merge_now;
   assign op_source = read_valid ? read_source : candidate_source;
   assign op_row    = read_valid ? read_row : flight_row;
   assign op_tag    = {op_row, BANK_ID};
-  assign op_entry  = read_valid ? stored_entry : flight_entry;
+  assign op_entry  = read_valid ? read_entry : flight_entry;
+
+  always_comb begin
+    read_entry       = stored_entry;
+    read_entry.valid = av_rd_l;
+  end
 
   assign forward_hit = (forward_now & (forward_now_row == read_row))
                      | (forward_held & (forward_held_row == read_row));
@@ -689,6 +702,8 @@ module bank_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      av_set_l      <= 1'b0;
+      av_clr_l      <= 1'b0;
       av_set_a      <= 1'b0;
       av_set_d      <= 1'b0;
       av_clr        <= 1'b0;
@@ -700,6 +715,8 @@ module bank_lane
       clear_row     <= '0;
     end else begin
       // Abort vector
+      av_set_l <= fetch_clear;
+      av_clr_l <= entry_gone;
       av_set_a <= abort_set | check_abort;
       av_set_d <= check_drop;
       av_clr   <= fetch_clear;
@@ -771,8 +788,11 @@ module bank_lane
   end
 
   // View of the compared tag
-  assign own_turn = compare_valid & (ALL_COMPARE | (HAS_COMPARE ? !compare_pass : compare_pass));
-  assign bypass   = flight_valid & (flight_row == compare_row);
+  // Outside the bypass the word's valid bit is replaced by L, in which the
+  // abort vector forwards this lane's set or clear of the same cycle.
+  assign own_turn   = compare_valid & (ALL_COMPARE | (HAS_COMPARE ? !compare_pass : compare_pass));
+  assign bypass     = flight_valid & (flight_row == compare_row);
+  assign av_cmp_row = compare_row;
 
   assign hit_blocked    = merge_now | write_now;
   assign view_aborted   = bypass & (flight_aborted | hit_blocked);
@@ -780,11 +800,13 @@ module bank_lane
   assign own_hit_flight = own_turn & flight_hit;
 
   always_comb begin
+    stored_view       = stored_entry;
+    stored_view.valid = av_cmp_l;
     if (bypass) begin
       view_entry       = flight_entry;
       view_entry.valid = flight_entry.valid & !(merge_now & entry_gone);
     end else begin
-      view_entry = stored_entry;
+      view_entry = stored_view;
     end
   end
 
@@ -800,13 +822,13 @@ module bank_lane
       assign peer_turn = compare_valid & HAS_PEER & !ALL_COMPARE & compare_pass;
 
       if (HAS_PEER & !ALL_COMPARE) begin : g_peer_mux
-        assign compare_entry = compare_pass ? share_peer_entry : stored_entry;
+        assign compare_entry = compare_pass ? share_peer_entry : stored_view;
       end else begin : g_own_only
-        assign compare_entry = stored_entry;
+        assign compare_entry = stored_view;
       end
 
       assign compare_match = key_match(sweep_key, sweep_care, entry_key(compare_entry));
-      assign view_hit      = bypass ? flight_hit : (stored_entry.valid & compare_match);
+      assign view_hit      = bypass ? flight_hit : (stored_view.valid & compare_match);
       assign peer_hit      = share_peer_valid & share_peer_entry.valid & compare_match;
 
       // Hit registers
@@ -896,6 +918,10 @@ module bank_lane
       a_retire_bound: assert (8'(q_pushed - q_retired) <= 8'(QUEUE_DEPTH + 3));
       a_queue_valid: assert (32'(queue_count) == $countones(queue_valid));
       a_fold_row: assert (!fold_clear || clear_row == op_row);
+      a_live_word: assert (!read_valid || !av_rd_l || stored_entry.valid);
+      a_read_no_request: assert (!read_valid || !(av_set_l || av_clr_l || av_set_a || av_set_d || av_clr));
+      a_compare_forward_bypass: assert (!(compare_valid && (av_set_l || av_clr_l) && av_row == compare_row) || bypass);
+      a_fresh_entry: assert (!fetch_clear || (next_entry.fenced == '0 && !next_entry.fence_seen && next_entry.mask == '0));
     end
   end
 

@@ -147,8 +147,13 @@ module luque_ars
 
   // Abort vector ports of the lanes
   row_t                   av_rd_row   [BANKS];
+  logic [BANKS-1:0]       av_rd_l;
   logic [BANKS-1:0]       av_rd_a;
   logic [BANKS-1:0]       av_rd_d;
+  row_t                   av_cmp_row  [BANKS];
+  logic [BANKS-1:0]       av_cmp_l;
+  logic [BANKS-1:0]       av_set_l;
+  logic [BANKS-1:0]       av_clr_l;
   logic [BANKS-1:0]       av_set_a;
   logic [BANKS-1:0]       av_set_d;
   logic [BANKS-1:0]       av_clr;
@@ -534,8 +539,13 @@ module luque_ars
       .mk_ready           (mk_ready[b]),
       .mk_cpl             (mk_cpl[b]),
       .av_rd_row          (av_rd_row[b]),
+      .av_rd_l            (av_rd_l[b]),
       .av_rd_a            (av_rd_a[b]),
       .av_rd_d            (av_rd_d[b]),
+      .av_cmp_row         (av_cmp_row[b]),
+      .av_cmp_l           (av_cmp_l[b]),
+      .av_set_l           (av_set_l[b]),
+      .av_clr_l           (av_clr_l[b]),
       .av_set_a           (av_set_a[b]),
       .av_set_d           (av_set_d[b]),
       .av_clr             (av_clr[b]),
@@ -580,20 +590,25 @@ module luque_ars
   // Abort vector and service bits
   // ==========================================================================
   abort_vector u_abort_vector (
-    .clk       (clk_core),
-    .rst       (rst),
-    .av_rd_row (av_rd_row),
-    .av_rd_a   (av_rd_a),
-    .av_rd_d   (av_rd_d),
-    .av_set_a  (av_set_a),
-    .av_set_d  (av_set_d),
-    .av_clr    (av_clr),
-    .av_row    (av_row),
-    .sw_row    (sw_row),
-    .sw_a      (sw_a),
-    .sw_d      (sw_d),
-    .sw_set_a  (sw_set_a),
-    .sw_set_d  (sw_set_d)
+    .clk        (clk_core),
+    .rst        (rst),
+    .av_rd_row  (av_rd_row),
+    .av_rd_l    (av_rd_l),
+    .av_rd_a    (av_rd_a),
+    .av_rd_d    (av_rd_d),
+    .av_cmp_row (av_cmp_row),
+    .av_cmp_l   (av_cmp_l),
+    .av_set_l   (av_set_l),
+    .av_clr_l   (av_clr_l),
+    .av_set_a   (av_set_a),
+    .av_set_d   (av_set_d),
+    .av_clr     (av_clr),
+    .av_row     (av_row),
+    .sw_row     (sw_row),
+    .sw_a       (sw_a),
+    .sw_d       (sw_d),
+    .sw_set_a   (sw_set_a),
+    .sw_set_d   (sw_set_d)
   );
 
   service_scanner u_service (
