@@ -164,6 +164,10 @@ module bank_lane
   logic                       flight_dirty;
   logic [2:0]                 flight_merged;
   logic                       flight_match;
+  logic                       mark_dirty;
+  logic                       queue_held;
+  logic                       queue_free;
+  logic                       check_owed;
 
   logic                       row_passed;
   logic                       check_hit;
@@ -194,6 +198,7 @@ module bank_lane
   logic                       made_load;
   logic                       abort_set;
   logic                       fetch_clear;
+  logic                       fields_change;
   logic                       done_mark;
   logic                       service_again;
   logic                       entry_gone;
@@ -217,6 +222,7 @@ module bank_lane
   entry_t                     view_entry;
   logic                       flight_hit;
   logic                       own_hit_flight;
+  logic                       compare_merge;
 
   logic                       forward_now;
   row_t                       forward_now_row;
@@ -489,6 +495,7 @@ module bank_lane
     made_load         = 1'b0;
     abort_set         = 1'b0;
     fetch_clear       = 1'b0;
+    fields_change     = 1'b0;
     done_mark         = 1'b0;
     service_again     = 1'b0;
     entry_gone        = 1'b0;
@@ -514,7 +521,8 @@ module bank_lane
               next_entry.valid = 1'b0;
               entry_gone       = 1'b1;
             end else begin
-              done_mark = 1'b1;
+              done_mark     = 1'b1;
+              fields_change = 1'b1;
             end
           end
         end
@@ -557,6 +565,7 @@ module bank_lane
                 next_aborted          = 1'b0;
                 next_drop             = 1'b0;
                 fetch_clear           = 1'b1;
+                fields_change         = 1'b1;
               end
             end
             UPD_CH_START: begin
@@ -565,6 +574,7 @@ module bank_lane
                 if (op_entry.stage == STAGE_FETCH) begin
                   next_entry.stage = STAGE_FLASH;
                 end
+                fields_change = 1'b1;
               end else begin
                 count_event = 1'b1;
               end
@@ -572,6 +582,7 @@ module bank_lane
             UPD_CH_DONE: begin
               if (op_entry.valid) begin
                 next_entry.mask = op_entry.mask & ~head.mask;
+                fields_change   = 1'b1;
               end else begin
                 count_event = 1'b1;
               end
@@ -579,6 +590,7 @@ module bank_lane
             UPD_XFER: begin
               if (op_entry.valid) begin
                 next_entry.stage = STAGE_XFER;
+                fields_change    = 1'b1;
               end else begin
                 count_event = 1'b1;
               end
@@ -618,8 +630,21 @@ module bank_lane
   // ==========================================================================
   // In-flight register
   // ==========================================================================
-  // A merge in the write cycle leaves the state dirty again, because that
-  // write holds the state from before the merge.
+  // Only an update that changes a stored field marks the state dirty, and
+  // one that writes nothing frees the bank for the next read. A merge in the
+  // tag's own compare cycle is marked too, because its hit is not new and
+  // only the key check of a write can abort the tag. A merge in the write
+  // cycle leaves the state dirty again, because that write holds the state
+  // from before the merge.
+  assign compare_merge = merge_now & own_turn & bypass;
+  assign mark_dirty    = fields_change | compare_merge;
+
+  // Retire count for the sweep tail
+  // A queue update that marks the state dirty retires with the write that
+  // holds it, and any other when it is applied.
+  assign queue_held = queue_applied & mark_dirty;
+  assign queue_free = queue_applied & !mark_dirty;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_valid   <= 1'b0;
@@ -634,16 +659,17 @@ module bank_lane
       flight_entry   <= next_entry;
       flight_aborted <= next_aborted | (own_hit_flight & !hit_blocked);
       flight_drop    <= next_drop | (own_hit_flight & reset_sweep);
-      flight_dirty   <= apply | (flight_dirty & !write_now);
+      flight_dirty   <= mark_dirty | (flight_dirty & !write_now);
       if (read_valid) begin
         flight_valid <= 1'b1;
         flight_row   <= read_row;
       end
       if (write_now) begin
-        flight_merged <= {2'b00, queue_applied};
-        q_retired     <= q_retired + {5'b00000, flight_merged};
+        flight_merged <= {2'b00, queue_held};
+        q_retired     <= q_retired + {5'b00000, flight_merged} + {7'b0000000, queue_free};
       end else begin
-        flight_merged <= flight_merged + {2'b00, queue_applied};
+        flight_merged <= flight_merged + {2'b00, queue_held};
+        q_retired     <= q_retired + {7'b0000000, queue_free};
       end
     end
   end
@@ -894,6 +920,18 @@ module bank_lane
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A hit that a merge in the compare cycle makes not new is owed a key
+  // check, which the next write must make before the bank is read again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_owed <= 1'b0;
+    end else if (write_now | (apply & entry_gone)) begin
+      check_owed <= 1'b0;
+    end else if (own_hit_flight & merge_now & !flight_aborted) begin
+      check_owed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       a_sweep_lanes: assert (SWEEP_LANES >= 4 && SWEEP_LANES <= BANKS);
@@ -922,6 +960,9 @@ module bank_lane
       a_read_no_request: assert (!read_valid || !(av_set_l || av_clr_l || av_set_a || av_set_d || av_clr));
       a_compare_forward_bypass: assert (!(compare_valid && (av_set_l || av_clr_l) && av_row == compare_row) || bypass);
       a_fresh_entry: assert (!fetch_clear || (next_entry.fenced == '0 && !next_entry.fence_seen && next_entry.mask == '0));
+      a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged));
+      a_owed_kept: assert (!(check_owed && read_valid));
+      a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
     end
   end
 

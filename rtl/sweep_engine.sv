@@ -164,10 +164,11 @@ module sweep_engine
   // ==========================================================================
   // Reads take READ_STEPS cycles with a sweep slot in every even one. The
   // tail then waits, with sweep_busy high, until every fetch accepted before
-  // the last read is written by its lane. After sweep_busy falls the key
+  // the last read has retired in its lane. After sweep_busy falls the key
   // stays active while dispatch holds fetches numbered after the fall and the
-  // earlier ones are written, so a fetch accepted before the fall is checked
-  // against the key and none accepted after it is.
+  // earlier ones retire, so a fetch accepted before the fall is checked
+  // against the key and none accepted after it is. A lane retires a fetch
+  // that creates a command with the write that holds it.
   step_t       step;
   logic        run_port;
   logic [7:0]  fetch_snap;
