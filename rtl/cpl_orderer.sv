@@ -183,8 +183,9 @@ module cpl_orderer
   logic      answer_port;
   logic      answer_drop;
 
-  // A made completion for a port in its drop window is still written, and
-  // its entry is freed at the head like any dropped entry.
+  // A made completion for a port in its drop window is taken from its lane
+  // and dropped at once, with no entry and no buffer write. A command aborted
+  // by tag before the reset can finish before the sweep sets its D.
   assign made         = mk_cpl[made_pick];
   assign made_discard = drop_window[made.port] || ctrl_reset_pulse[made.port];
   assign answer_idx   = an_idx[answer_pick];
@@ -216,7 +217,7 @@ module cpl_orderer
   // mux off the ready paths. A read granted to a drop head does nothing.
   assign want_read  = head_valid && (post_used < 3'd2);
   assign want_cin   = ci_valid && init_done && !lk_valid_q && free_any && (free_total > 9'(RESERVE));
-  assign want_made  = made_any && free_any;
+  assign want_made  = made_any && !made_discard && free_any;
 
   // The lookup register lets a cin write through every other cycle at
   // most, so it goes ahead of reads and the reads fill the gaps. Made
@@ -228,7 +229,7 @@ module cpl_orderer
   assign alloc       = grant_cin || grant_made;
   assign read_issue  = grant_read && !head_drop;
 
-  assign take_made   = grant_made;
+  assign take_made   = grant_made || (made_any && made_discard);
   assign take_answer = answer_any && !grant_made;
 
   assign ci_ready = grant_cin;
@@ -519,7 +520,7 @@ module cpl_orderer
           entry_used[i]     <= 1'b1;
           entry_resolved[i] <= grant_made;
           entry_port[i]     <= made.port;
-          entry_drop[i]     <= grant_made && made_discard;
+          entry_drop[i]     <= 1'b0;
         end
         if (answer_hot[i]) begin
           if (answer_drop) begin
@@ -620,6 +621,10 @@ module cpl_orderer
       if (alloc) begin
         assert (!entry_used[free_index])
           else $error("buffer entry %0d allocated while in use", free_index);
+      end
+      if (grant_made) begin
+        assert (!made_discard)
+          else $error("made completion of port %0d written in its drop window", made.port);
       end
       if (take_answer) begin
         assert (entry_used[answer_idx] && !entry_resolved[answer_idx])
