@@ -165,8 +165,10 @@ module bank_lane
   logic [2:0]                 flight_merged;
   logic                       flight_match;
   logic                       mark_dirty;
+  logic                       queue_change;
   logic                       queue_held;
   logic                       queue_free;
+  logic                       free_retired;
   logic                       check_owed;
 
   logic                       row_passed;
@@ -641,9 +643,15 @@ module bank_lane
 
   // Retire count for the sweep tail
   // A queue update that marks the state dirty retires with the write that
-  // holds it, and any other when it is applied.
-  assign queue_held = queue_applied & mark_dirty;
-  assign queue_free = queue_applied & !mark_dirty;
+  // holds it, and any other when it is applied. The queue kinds are decoded
+  // here again, which keeps the finish check of a fence done off the
+  // counter's path, and an update retired when applied is counted one edge
+  // later, which keeps the L select off it. The tail then waits one more
+  // cycle at most.
+  assign queue_change = op_entry.valid ? ((head.kind == UPD_CH_START) | (head.kind == UPD_CH_DONE) | (head.kind == UPD_XFER))
+                                       : (head.kind == UPD_FETCH);
+  assign queue_held   = queue_applied & (queue_change | compare_merge);
+  assign queue_free   = queue_applied & !(queue_change | compare_merge);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -654,6 +662,7 @@ module bank_lane
       flight_drop    <= 1'b0;
       flight_dirty   <= 1'b0;
       flight_merged  <= '0;
+      free_retired   <= 1'b0;
       q_retired      <= '0;
     end else begin
       flight_entry   <= next_entry;
@@ -664,12 +673,13 @@ module bank_lane
         flight_valid <= 1'b1;
         flight_row   <= read_row;
       end
+      free_retired   <= queue_free;
       if (write_now) begin
         flight_merged <= {2'b00, queue_held};
-        q_retired     <= q_retired + {5'b00000, flight_merged} + {7'b0000000, queue_free};
+        q_retired     <= q_retired + {5'b00000, flight_merged} + {7'b0000000, free_retired};
       end else begin
         flight_merged <= flight_merged + {2'b00, queue_held};
-        q_retired     <= q_retired + {7'b0000000, queue_free};
+        q_retired     <= q_retired + {7'b0000000, free_retired};
       end
     end
   end
@@ -960,7 +970,8 @@ module bank_lane
       a_read_no_request: assert (!read_valid || !(av_set_l || av_clr_l || av_set_a || av_set_d || av_clr));
       a_compare_forward_bypass: assert (!(compare_valid && (av_set_l || av_clr_l) && av_row == compare_row) || bypass);
       a_fresh_entry: assert (!fetch_clear || (next_entry.fenced == '0 && !next_entry.fence_seen && next_entry.mask == '0));
-      a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged));
+      a_queue_mark: assert (!queue_applied || ((queue_change | compare_merge) == mark_dirty));
+      a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged) + 8'(free_retired));
       a_owed_kept: assert (!(check_owed && read_valid));
       a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
     end
