@@ -307,8 +307,9 @@ channels finished      If S is empty, a dropped event is counted. Otherwise the
                        channels leave the mask.
 transfer started       If S is empty, a dropped event is counted. Otherwise the stage
                        becomes TRANSFER.
-lookup                 If S is empty, the answer is a drop and a dropped lookup is
-                       counted. If A is set, the answer is a drop. Otherwise the
+lookup                 If S is empty, the answer is a drop, and a dropped lookup is
+                       counted unless A is set (the block has finished the tag's
+                       aborted command). If A is set, the answer is a drop. Otherwise the
                        answer posts to S's owner and S becomes empty.
 abort by tag           If S is live, its owner is the requesting port, sqid and cid
                        agree and A is clear, A is set, the fence slot takes T with its
@@ -347,9 +348,9 @@ runs at a time. Each request kind gives a key and the set of fields compared
 ================  ==============================  =======================================
 Request           Fields compared                 Key
 ================  ==============================  =======================================
-abort by ID       valid, owner, sqid, cid         port N and the request's sqid and cid
-controller reset  valid, owner                    port N
-preempt           valid, owner, nsid              the request's target port and nsid
+abort by ID       L, owner, sqid, cid             port N and the request's sqid and cid
+controller reset  L, owner                        port N
+preempt           L, owner, nsid                  the request's target port and nsid
 ================  ==============================  =======================================
 
 The sweep reads row 0 to row 255, one row of all eight banks in each sweep slot, so
@@ -403,8 +404,8 @@ fetch link's count of accepted events. It waits until the count of fetch events
 moved into lane queues reaches that snapshot, then takes a snapshot of every lane's
 count of queue pushes, and waits until each lane's count of retired queue updates
 reaches it. A queue update that marks the state dirty retires with the write that holds it.
-Any other queue update retires when it is applied, because it creates or changes
-no state that the key check must judge. The key stays active until then, so every fetch event accepted before
+Any other queue update retires one edge after it is applied, because it creates
+or changes no state that the key check must judge. The key stays active until then, so every fetch event accepted before
 the last row read is checked against the key. ``STATUS.SWEEP_BUSY`` is high from the
 first row read to the end of the tail. After it falls, the key stays active while
 dispatch holds every fetch event numbered after the fall and the earlier ones
@@ -530,10 +531,10 @@ the request is accepted. A completion already in the port's output register stay
 there until it is transferred. While the window is open, an answer that would post
 to port N is treated as a drop, and a marked head is freed without posting. The
 window closes at the end of that reset's sweep. A made completion of port N that
-the orderer takes while the window is open is dropped without taking an entry. The
-lane makes no completion for a command with D set, but a command aborted by tag
-before the reset can finish before the sweep reaches its row, while D is still
-clear, and its command was fetched before the sweep ends.
+the orderer takes while the window is open is dropped without taking an entry.
+The lane makes no completion for a command with D set, but a command aborted by
+tag before the reset can finish before the sweep reaches its row, while its D is
+still clear.
 
 ``STATUS.DROP_P0`` and ``STATUS.DROP_P1`` show the window together with a flag that
 the host port raises while it holds an accepted controller reset. Each bit is
@@ -571,8 +572,10 @@ have numbers but are not yet lookups count as waiting updates. Of the heads that
 may go, the two oldest go. A head that waits on a full lane queue could fall a
 whole lap of numbers behind while the other banks flow, so a head goes only while
 it is fewer than 24 numbers younger than the oldest one. The updates further
-behind stay in their sources, at most 31 of them, so the newest number stays
-within 24 + 31 = 55 of the oldest, and ranks in 64 numbers are never ambiguous.
+behind stay in their sources. The sources hold at most 25 numbered updates (five
+in each event link, six for ``cin_`` with the orderer's lookup register, two in
+each host port), so the newest number stays within 23 + 24 = 47 of the oldest,
+and ranks in 64 numbers are never ambiguous.
 Updates for one bank thus enter its queue in acceptance order, and a lookup can never pass the fetch event of its command. Fence-done and
 service updates come from inside the block and use the side slots of section 4.4.
 
@@ -694,8 +697,8 @@ Size                       Derivation                                           
 =========================  ======================================================  =============
 sweep time                 256 rows x 2 cycles = 512 cycles, limit 512             none
 abort path                 section 4.7, limit 6; the workload run measures 5       1 edge
-sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       8 numbers
-                           outstanding, at most 31 more wait in the sources, and
+sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       16 numbers
+                           outstanding, at most 24 more wait in the sources, and
                            a 6-bit rank from the oldest orders 64
 fence table, 64 entries    1 fence per cycle x 64 cycles of acknowledgment time    none
 buffer reserve, 8 entries  kept free by ``cin_ready`` for accepted completions     8 entries
@@ -722,9 +725,11 @@ SRAM inputs  register through the candidate select to the                       
              SRAM address and write data, 55 ps setup
 ===========  ==============================================  ===============  =======  =========  =======
 
-The A and D flags are selected from the abort vector (256 to 1 in each bank) by the
-registered row address in the merge cycle, in parallel with the SRAM's clock-to-data
-time. They must arrive within about 240 ps to leave the merge path as planned. The
+The L, A and D flags are selected from the abort vector (256 to 1 in each bank) by
+the registered row address in the merge cycle, in parallel with the SRAM's
+clock-to-data time. They must arrive within about 240 ps to leave the merge path as
+planned. The compare path takes L of the compared row by a second 256 to 1 select,
+from the registered sweep row, also in parallel with the SRAM. The
 one-cycle merge, from the queue head and the in-flight tag through the tag compare
 and the merge to the in-flight register, has no SRAM in its path. No read wire from
 a bank pin to its lane's first register is longer than 120 um (section 6.3).

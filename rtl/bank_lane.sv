@@ -600,7 +600,7 @@ module bank_lane
             UPD_LOOKUP: begin
               answer_load = 1'b1;
               if (!op_entry.valid) begin
-                count_lookup = 1'b1;
+                count_lookup = !op_aborted;
               end else if (!op_aborted) begin
                 answer_post      = 1'b1;
                 next_entry.valid = 1'b0;
