@@ -419,3 +419,42 @@ No whole run of layout r7 has been made. DRC, LVS, the routing check, gate-level
 simulation and the port census were last run on r4 (all but the census passed)
 and on r2, and a whole run with ``--record`` is the next step.
 
+
+2.12 Event rate at its cause (ev0, ev1)
+---------------------------------------
+
+The workload run was extended to four sweeps under saturated event traffic, each
+from another state: a preempt, an abort by ID, a controller reset that matches
+about 430 tags, and a second preempt. Its ``event_rate`` figure is now the lowest
+rate of the four. Run ev0 is that workload on the RTL of the first freeze, and
+run ev1 the same workload after the live-flag change of the Luque-ARS
+Specification, sections 4.2 to 4.5. Both ran in the sign-off simulator with
+``+seed=N``.
+
+A lane monitor bound into each ``bank_lane`` of the old RTL (seed 1, single
+preempt sweep) counted 74% of the lane slots in use while the sweep ran, but
+the lane whose queue filled first stalled the shared source heads, and 26% of the
+lane updates were fence-done and service updates that each took a read and a
+write. With the live flag L held in flip-flops, an update that changes no
+stored field is read and not written. Over the eight lanes of seed 1, writes
+fell from 985 to 729 and the cycles with a full lane queue from 300 to 138.
+
+The lowest and mean rates of the four sweeps are given below for each seed.
+
+======  ==================  ==================  ==================  ==================
+Seed    ev0 lowest          ev0 mean            ev1 lowest          ev1 mean
+======  ==================  ==================  ==================  ==================
+1       0.892               1.082               1.135               1.224
+2       0.875               1.094               1.081               1.235
+3       0.889               1.062               1.089               1.248
+4       0.993               1.085               1.134               1.242
+5       0.793               1.074               1.126               1.248
+6       0.754               1.024               1.228               1.291
+7       0.893               1.053               1.159               1.266
+8       0.935               1.099               1.121               1.232
+======  ==================  ==================  ==================  ==================
+
+In ev0 the controller reset was the slowest sweep on seven of the eight seeds.
+In ev1 every sweep of every seed absorbs at least 1.081 events per cycle.
+``sweep_cycles`` stays at 512 and ``abort_cycles`` at 5. The change adds 2,048
+registers for L and took the synthesized count from 124,326 to 133,830 cells.
