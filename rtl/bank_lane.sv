@@ -43,8 +43,13 @@ module bank_lane
   output made_cpl_t   mk_cpl,
 
   output row_t        av_rd_row,
+  input  logic        av_rd_l,
   input  logic        av_rd_a,
   input  logic        av_rd_d,
+  output row_t        av_cmp_row,
+  input  logic        av_cmp_l,
+  output logic        av_set_l,
+  output logic        av_clr_l,
   output logic        av_set_a,
   output logic        av_set_d,
   output logic        av_clr,
@@ -159,6 +164,12 @@ module bank_lane
   logic                       flight_dirty;
   logic [2:0]                 flight_merged;
   logic                       flight_match;
+  logic                       mark_dirty;
+  logic                       queue_change;
+  logic                       queue_held;
+  logic                       queue_free;
+  logic                       free_retired;
+  logic                       check_owed;
 
   logic                       row_passed;
   logic                       check_hit;
@@ -166,6 +177,8 @@ module bank_lane
   logic                       check_drop;
 
   entry_t                     stored_entry;
+  entry_t                     read_entry;
+  entry_t                     stored_view;
   logic                       apply;
   source_e                    op_source;
   row_t                       op_row;
@@ -187,6 +200,7 @@ module bank_lane
   logic                       made_load;
   logic                       abort_set;
   logic                       fetch_clear;
+  logic                       fields_change;
   logic                       done_mark;
   logic                       service_again;
   logic                       entry_gone;
@@ -210,6 +224,7 @@ module bank_lane
   entry_t                     view_entry;
   logic                       flight_hit;
   logic                       own_hit_flight;
+  logic                       compare_merge;
 
   logic                       forward_now;
   row_t                       forward_now_row;
@@ -438,13 +453,19 @@ module bank_lane
   // Merge
   // ==========================================================================
   // A sweep hit registered in the last two cycles may not be in the abort
-  // vector yet, so it is forwarded into the data cycle.
+  // vector yet, so it is forwarded into the data cycle. The word's valid bit
+  // is stale once a command retires without a write, so L replaces it.
   assign av_rd_row = read_row;
   assign apply     = read_valid | merge_now;
   assign op_source = read_valid ? read_source : candidate_source;
   assign op_row    = read_valid ? read_row : flight_row;
   assign op_tag    = {op_row, BANK_ID};
-  assign op_entry  = read_valid ? stored_entry : flight_entry;
+  assign op_entry  = read_valid ? read_entry : flight_entry;
+
+  always_comb begin
+    read_entry       = stored_entry;
+    read_entry.valid = av_rd_l;
+  end
 
   assign forward_hit = (forward_now & (forward_now_row == read_row))
                      | (forward_held & (forward_held_row == read_row));
@@ -476,6 +497,7 @@ module bank_lane
     made_load         = 1'b0;
     abort_set         = 1'b0;
     fetch_clear       = 1'b0;
+    fields_change     = 1'b0;
     done_mark         = 1'b0;
     service_again     = 1'b0;
     entry_gone        = 1'b0;
@@ -501,7 +523,8 @@ module bank_lane
               next_entry.valid = 1'b0;
               entry_gone       = 1'b1;
             end else begin
-              done_mark = 1'b1;
+              done_mark     = 1'b1;
+              fields_change = 1'b1;
             end
           end
         end
@@ -544,6 +567,7 @@ module bank_lane
                 next_aborted          = 1'b0;
                 next_drop             = 1'b0;
                 fetch_clear           = 1'b1;
+                fields_change         = 1'b1;
               end
             end
             UPD_CH_START: begin
@@ -552,6 +576,7 @@ module bank_lane
                 if (op_entry.stage == STAGE_FETCH) begin
                   next_entry.stage = STAGE_FLASH;
                 end
+                fields_change = 1'b1;
               end else begin
                 count_event = 1'b1;
               end
@@ -559,6 +584,7 @@ module bank_lane
             UPD_CH_DONE: begin
               if (op_entry.valid) begin
                 next_entry.mask = op_entry.mask & ~head.mask;
+                fields_change   = 1'b1;
               end else begin
                 count_event = 1'b1;
               end
@@ -566,6 +592,7 @@ module bank_lane
             UPD_XFER: begin
               if (op_entry.valid) begin
                 next_entry.stage = STAGE_XFER;
+                fields_change    = 1'b1;
               end else begin
                 count_event = 1'b1;
               end
@@ -573,7 +600,7 @@ module bank_lane
             UPD_LOOKUP: begin
               answer_load = 1'b1;
               if (!op_entry.valid) begin
-                count_lookup = 1'b1;
+                count_lookup = !op_aborted;
               end else if (!op_aborted) begin
                 answer_post      = 1'b1;
                 next_entry.valid = 1'b0;
@@ -605,8 +632,27 @@ module bank_lane
   // ==========================================================================
   // In-flight register
   // ==========================================================================
-  // A merge in the write cycle leaves the state dirty again, because that
-  // write holds the state from before the merge.
+  // Only an update that changes a stored field marks the state dirty, and
+  // one that writes nothing frees the bank for the next read. A merge in the
+  // tag's own compare cycle is marked too, because its hit is not new and
+  // only the key check of a write can abort the tag. A merge in the write
+  // cycle leaves the state dirty again, because that write holds the state
+  // from before the merge.
+  assign compare_merge = merge_now & own_turn & bypass;
+  assign mark_dirty    = fields_change | compare_merge;
+
+  // Retire count for the sweep tail
+  // A queue update that marks the state dirty retires with the write that
+  // holds it, and any other when it is applied. The queue kinds are decoded
+  // here again, which keeps the finish check of a fence done off the
+  // counter's path, and an update retired when applied is counted one edge
+  // later, which keeps the L select off it. The tail then waits one more
+  // cycle at most.
+  assign queue_change = op_entry.valid ? ((head.kind == UPD_CH_START) | (head.kind == UPD_CH_DONE) | (head.kind == UPD_XFER))
+                                       : (head.kind == UPD_FETCH);
+  assign queue_held   = queue_applied & (queue_change | compare_merge);
+  assign queue_free   = queue_applied & !(queue_change | compare_merge);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_valid   <= 1'b0;
@@ -616,21 +662,24 @@ module bank_lane
       flight_drop    <= 1'b0;
       flight_dirty   <= 1'b0;
       flight_merged  <= '0;
+      free_retired   <= 1'b0;
       q_retired      <= '0;
     end else begin
       flight_entry   <= next_entry;
       flight_aborted <= next_aborted | (own_hit_flight & !hit_blocked);
       flight_drop    <= next_drop | (own_hit_flight & reset_sweep);
-      flight_dirty   <= apply | (flight_dirty & !write_now);
+      flight_dirty   <= mark_dirty | (flight_dirty & !write_now);
       if (read_valid) begin
         flight_valid <= 1'b1;
         flight_row   <= read_row;
       end
+      free_retired   <= queue_free;
       if (write_now) begin
-        flight_merged <= {2'b00, queue_applied};
-        q_retired     <= q_retired + {5'b00000, flight_merged};
+        flight_merged <= {2'b00, queue_held};
+        q_retired     <= q_retired + {5'b00000, flight_merged} + {7'b0000000, free_retired};
       end else begin
-        flight_merged <= flight_merged + {2'b00, queue_applied};
+        flight_merged <= flight_merged + {2'b00, queue_held};
+        q_retired     <= q_retired + {7'b0000000, free_retired};
       end
     end
   end
@@ -689,6 +738,8 @@ module bank_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      av_set_l      <= 1'b0;
+      av_clr_l      <= 1'b0;
       av_set_a      <= 1'b0;
       av_set_d      <= 1'b0;
       av_clr        <= 1'b0;
@@ -700,6 +751,8 @@ module bank_lane
       clear_row     <= '0;
     end else begin
       // Abort vector
+      av_set_l <= fetch_clear;
+      av_clr_l <= entry_gone;
       av_set_a <= abort_set | check_abort;
       av_set_d <= check_drop;
       av_clr   <= fetch_clear;
@@ -771,8 +824,11 @@ module bank_lane
   end
 
   // View of the compared tag
-  assign own_turn = compare_valid & (ALL_COMPARE | (HAS_COMPARE ? !compare_pass : compare_pass));
-  assign bypass   = flight_valid & (flight_row == compare_row);
+  // Outside the bypass the word's valid bit is replaced by L, in which the
+  // abort vector forwards this lane's set or clear of the same cycle.
+  assign own_turn   = compare_valid & (ALL_COMPARE | (HAS_COMPARE ? !compare_pass : compare_pass));
+  assign bypass     = flight_valid & (flight_row == compare_row);
+  assign av_cmp_row = compare_row;
 
   assign hit_blocked    = merge_now | write_now;
   assign view_aborted   = bypass & (flight_aborted | hit_blocked);
@@ -780,11 +836,13 @@ module bank_lane
   assign own_hit_flight = own_turn & flight_hit;
 
   always_comb begin
+    stored_view       = stored_entry;
+    stored_view.valid = av_cmp_l;
     if (bypass) begin
       view_entry       = flight_entry;
       view_entry.valid = flight_entry.valid & !(merge_now & entry_gone);
     end else begin
-      view_entry = stored_entry;
+      view_entry = stored_view;
     end
   end
 
@@ -800,13 +858,13 @@ module bank_lane
       assign peer_turn = compare_valid & HAS_PEER & !ALL_COMPARE & compare_pass;
 
       if (HAS_PEER & !ALL_COMPARE) begin : g_peer_mux
-        assign compare_entry = compare_pass ? share_peer_entry : stored_entry;
+        assign compare_entry = compare_pass ? share_peer_entry : stored_view;
       end else begin : g_own_only
-        assign compare_entry = stored_entry;
+        assign compare_entry = stored_view;
       end
 
       assign compare_match = key_match(sweep_key, sweep_care, entry_key(compare_entry));
-      assign view_hit      = bypass ? flight_hit : (stored_entry.valid & compare_match);
+      assign view_hit      = bypass ? flight_hit : (stored_view.valid & compare_match);
       assign peer_hit      = share_peer_valid & share_peer_entry.valid & compare_match;
 
       // Hit registers
@@ -872,6 +930,18 @@ module bank_lane
   // ==========================================================================
   // Assertions
   // ==========================================================================
+  // A hit that a merge in the compare cycle makes not new is owed a key
+  // check, which the next write must make before the bank is read again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_owed <= 1'b0;
+    end else if (write_now | (apply & entry_gone)) begin
+      check_owed <= 1'b0;
+    end else if (own_hit_flight & merge_now & !flight_aborted) begin
+      check_owed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       a_sweep_lanes: assert (SWEEP_LANES >= 4 && SWEEP_LANES <= BANKS);
@@ -896,6 +966,14 @@ module bank_lane
       a_retire_bound: assert (8'(q_pushed - q_retired) <= 8'(QUEUE_DEPTH + 3));
       a_queue_valid: assert (32'(queue_count) == $countones(queue_valid));
       a_fold_row: assert (!fold_clear || clear_row == op_row);
+      a_live_word: assert (!read_valid || !av_rd_l || stored_entry.valid);
+      a_read_no_request: assert (!read_valid || !(av_set_l || av_clr_l || av_set_a || av_set_d || av_clr));
+      a_compare_forward_bypass: assert (!(compare_valid && (av_set_l || av_clr_l) && av_row == compare_row) || bypass);
+      a_fresh_entry: assert (!fetch_clear || (next_entry.fenced == '0 && !next_entry.fence_seen && next_entry.mask == '0));
+      a_queue_mark: assert (!queue_applied || ((queue_change | compare_merge) == mark_dirty));
+      a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged) + 8'(free_retired));
+      a_owed_kept: assert (!(check_owed && read_valid));
+      a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
     end
   end
 
