@@ -10,7 +10,8 @@ Nothing was simulated, synthesized or placed for the review. Concrete cases were
 worked through step by step (area and pin counts against the floorplan, timing
 budgets, the clock and power plans, and the design's own hazards), and only faults
 that a failing case shows are listed. The plan was reviewed once as first written
-(DR-1 to DR-11) and once more after those fixes (SR-1 to SR-6).
+(DR-1 to DR-11) and once more after those fixes (SR-1 to SR-6). The live-flag
+change of the second freeze was reviewed before its RTL (LR-1 to LR-8).
 
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in
@@ -210,12 +211,12 @@ LF-1   A channel-start event for an aborted        serious   In the merge of a f
                                                              of the finish are seen. Other updates cannot
                                                              add a channel and are not waited for.
 
-LF-2   A transfer completion of an aborted         minor     None yet, for the same reason as LF-1. The    abort_id_and_races,           open
-       command, accepted before its last                     completion is dropped either way, so only     backpressure (the testbench
-       acknowledgment, reaches its tag after the             the counter is affected. The testbench        accepts the extra counts)
-       fence-done update has made the block's                accepts the extra counts.
-       completion and emptied the entry. It is
-       counted in ``DROPPED_LOOKUPS`` instead of
+LF-2   A transfer completion of an aborted         minor     A lookup that finds L clear and A set meets   abort_id_and_races (24        fn6
+       command, accepted before its last                     a command that the block aborted and          cases, DROPPED_LOOKUPS must
+       acknowledgment, reaches its tag after the             finished, and is dropped silently (Luque-ARS  not rise; a tag never fetched
+       fence-done update has made the block's                Specification, section 4.4; Luque-ARS         and one completed normally
+       completion and emptied the entry. It is               Interface, section 4.4).                      still count), cfg_reset,
+       counted in ``DROPPED_LOOKUPS`` instead of                                                           both_resets, backpressure
        being dropped silently.
 
 LF-3   The protocol models found that a sweep      moderate  The lane follows rule 3. A tag that merges    models/lane_pipeline.m        open
@@ -245,7 +246,70 @@ LF-5   A controller reset waits in its host port   moderate  The host port repor
        Interface, section 5.4).
 =====  ==========================================  ========  ============================================  ============================  =======
 
-5. Open Coverage
+5. Review of the Live Flag
+==========================
+
+The live-flag change of the Luque-ARS Specification, sections 4.2 to 4.5 and 5.1,
+was reviewed before its RTL was written, from the requirements and the
+specification alone, by working concrete cases cycle by cycle. The findings are
+listed below. LR-1, LR-3 and LR-6 lie in parts of the design that the change did
+not touch. Status ``fn6`` names the function run on the RTL of the second freeze.
+
+=====  ==========================================  ========  ============================================  ============================  =======
+ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
+=====  ==========================================  ========  ============================================  ============================  =======
+LR-1   A command of port N is aborted by tag and   major     A made completion of port N that the orderer  ctrl_reset (40 commands,      fn6
+       fenced, and port N then sends a controller            takes while port N's window is open is        acknowledgments from -20 to
+       reset. The acknowledgments return before              dropped without taking a buffer entry         +11 cycles around the row's
+       the sweep reaches the tag's row, so the               (Luque-ARS Specification, section 4.9). The   read, hosts flowing and
+       fence done finishes it with D clear, and              orderer of the first freeze already dropped   stalled), orderer assertion
+       its made completion could be posted inside            it, but only at the posting head after
+       the drop window (Luque-ARS Interface,                 writing it.
+       section 5.4).
+
+LR-2   The word of a retired command keeps         major     fence_seen is a stored field, and the fetch   abort_id_and_races (24 tags,  fn6
+       fence_seen = 1. A new command on the tag              writes it clear with the new entry (Luque-    aborted by key check, by
+       with an empty mask is aborted and served,             ARS Specification, sections 4.2 and 4.4).     compare and by tag), lane
+       and the service finds the stale flag and                                                            assertion a_fresh_entry
+       finishes it without a fence.
+
+LR-3   A matching fetch accepted after the last    major     None needed in the RTL: after SWEEP_BUSY      host_stall (fetch queued at   fn6
+       row read, while SWEEP_BUSY is still high,             falls the key stays active while dispatch     the sweep's end, SR-4)
+       could be written after the key falls and              holds later fetches and the earlier ones
+       never be aborted.                                     retire. The rule was missing from the
+                                                             specification and is now in section 4.5.
+
+LR-4   A merge that writes nothing, such as a      moderate  Every merge in the tag's own compare cycle    mutant_probe (25 commands,    fn6
+       dropped abort by tag, lands in the compare            marks the state dirty, so its write is key-   wrong-cid aborts from -12 to
+       cycle of a live matching tag. The hit is              checked (Luque-ARS Specification, section     +12 cycles around the row's
+       not new, and no write follows to key-check            4.4).                                         read), lane assertions
+       the state, so the sweep misses it.                                                                  a_owed_kept and
+                                                                                                           a_owed_checked
+
+LR-5   A lookup merges in the write cycle of a     moderate  A queue update that marks the state dirty     mutant_probe (four sweeps     fn6
+       dirty state. It writes nothing, so no                 retires with its write, and any other one     with updates and completions
+       later write retires it, and the tail waits            edge after it is applied (Luque-ARS           on rows 250 to 255, then a
+       for ever.                                             Specification, section 4.5).                  fifth), lane assertion
+                                                                                                           a_retire_count
+
+LR-6   The pairwise rule of section 4.10 (older    moderate  Wording. Dispatch ranks from the oldest       the RTL's in_flight_32        fn6
+       when the difference is 1 to 31) disagrees             outstanding number. The sources hold at most  assertion in every bench run
+       with the ranking from the oldest number,              25 numbered updates, so the newest stays
+       and the 7-number margin of section 5.3 did            within 47 of the oldest, and the margin is
+       not follow.                                           16 numbers (sections 4.10 and 5.3).
+
+LR-7   The 2,048 flip-flops of L are not in the    moderate  The outline of the first freeze stays, and    floorplan report, make        f2
+       area of the outline, so the starting                  the starting utilization of the second        check-floorplan
+       utilization in the fixed outline rises                freeze is reported by the floorplan (Luque-
+       above 52%.                                            ARS Specification, section 6.1).
+
+LR-8   Section 4.3 gave a fetch on a tag with L    minor     Wording corrected in sections 4.3, 4.5 and    reading                       done
+       clear as writing nothing, 5.1 gave 8.0                5.1.
+       lane slots outside a sweep, and 4.5
+       compared the word's valid bit.
+=====  ==========================================  ========  ============================================  ============================  =======
+
+6. Open Coverage
 ================
 
 The rows marked ``part`` or ``open`` lack the checks listed below.
@@ -273,9 +337,18 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   key check that skips a write whose cycle also merges, not the lane's check,
   which runs first and lets the merge see its abort. SEQUENCERS_RESET (LF-4)
   passes for what the ports show, and an old acknowledgment that meets a reused
-  tag's fence is not driven. LF-2 has no directed case.
+  tag's fence is not driven.
+* Live flag (LR-1 to LR-5): the directed cases spread their requests over the
+  cycles around a row's compare and the tail's end, but the ports cannot show
+  that a merge landed exactly in the compare cycle (LR-4) or a lookup in a dirty
+  write cycle (LR-5). The lane's assertions check both rules in every run. A
+  fault that dropped the compare-cycle rule passed every run before the LR-4 case
+  was written, and has not been applied again since. A sweep match that finds the
+  match FIFO full reaches the service path, and no case drives LR-2 through it. A
+  completion for a command whose own completion a controller reset dropped is
+  accepted either counted or not by the testbench.
 
-6. Checked and Found to Hold
+7. Checked and Found to Hold
 ============================
 
 The abort path of 6 cycles, the outline arithmetic, the pin totals of each link,
