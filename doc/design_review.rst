@@ -342,8 +342,12 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   cycles around a row's compare and the tail's end, but the ports cannot show
   that a merge landed exactly in the compare cycle (LR-4) or a lookup in a dirty
   write cycle (LR-5). The lane's assertions check both rules in every run. A
-  fault that dropped the compare-cycle rule passed every run before the LR-4 case
-  was written, and has not been applied again since. A sweep match that finds the
+  fault that drops the compare-cycle rule passed every run before the LR-4 case
+  was written. Applied again to a copy of the RTL of the second freeze, built
+  without its assertions, it makes mutant_probe fail on seeds 1 to 6, because the
+  sweep's tail never ends, and with its assertions ``a_queue_mark`` stops the run.
+  The fault is therefore caught by the LR-5 probe, and no run shows the missed
+  abort of LR-4 itself. A sweep match that finds the
   match FIFO full reaches the service path, and no case drives LR-2 through it. A
   completion for a command whose own completion a controller reset dropped is
   accepted either counted or not by the testbench.
