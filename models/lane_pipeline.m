@@ -28,9 +28,11 @@ const
 --               cycle, whose next write is then aborted by the key check
   HIT_RULE       : 1;
 
---   false  the key check skips a write whose cycle also merges an update
---   true   the key check looks at every write, as the written state stands
-  CHECK_MERGED   : false;
+--   KEY_CHECK 1  the key check skips a write whose cycle also merges an update
+--   KEY_CHECK 2  the key check judges every write, and that merge misses its abort
+--   KEY_CHECK 3  the key check judges every write ahead of the merge of its cycle,
+--                which sees the abort
+  KEY_CHECK      : 3;
 
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
@@ -39,9 +41,17 @@ const
 --   2  the sweep compares the SRAM word even when the tag is in flight
 --   3  the data cycle does not forward the lane's registered hit into A
 --   4  a read takes the lane slot ahead of the write of the in-flight state
+--   5  a merge in the compare cycle of its tag is written only if it changes
+--      a stored field
+--   6  the sweep's view takes the SRAM valid bit instead of L
+--   7  a clean queue update merged into a dirty in-flight state retires at once
+--   8  the sweep's view takes L from the abort vector without the lane's
+--      registered set and clear
+--   9  a clean queue update merged in the write cycle waits for a later write
   FAULT          : 0;
 
   TAG_LIMIT      : ROW_COUNT - 1;
+  HELD_LIMIT     : QUEUE_DEPTH + 1;
 
 -- ===========================================================================
 -- Types
@@ -63,11 +73,12 @@ type
     owner  : port_t;
     chan   : chan_t;
     mask   : mask_t;       -- fenced channels of a fence done
-    tail   : boolean;      -- pushed before the sweep's last row read
     age    : 0..3;         -- cycles since an abort entered a quiet lane
     timed  : boolean;
   end;
 
+  -- valid is L in the in-flight state and in the reference, and is written with
+  -- the entry but never read in the SRAM
   entry_t : record
     valid  : boolean;
     owner  : port_t;
@@ -85,6 +96,7 @@ type
     a      : boolean;
     d      : boolean;
     dirty  : boolean;
+    held   : 0..HELD_LIMIT;  -- queue updates that retire with the next write
   end;
 
   fence_req_t : record
@@ -107,6 +119,8 @@ type
 
   -- registered set and clear outputs of the lane, applied at the next edge
   vector_op_t : record
+    set_l  : array [tag_t] of boolean;
+    clr_l  : array [tag_t] of boolean;
     set_a  : array [tag_t] of boolean;
     set_d  : array [tag_t] of boolean;
     clr    : array [tag_t] of boolean;
@@ -135,6 +149,7 @@ type
     reset  : boolean;      -- controller reset: D is set with A
     owner  : port_t;
     ptr    : ptr_t;        -- rows whose sweep read has been issued
+    owed   : 0..HELD_LIMIT + QUEUE_DEPTH;  -- queue updates the tail still waits for
   end;
 
   outstanding_t : record
@@ -148,6 +163,7 @@ type
 var
   even       : boolean;
   sram       : array [tag_t] of entry_t;
+  av_l       : array [tag_t] of boolean;
   av_a       : array [tag_t] of boolean;
   av_d       : array [tag_t] of boolean;
   service    : array [tag_t] of boolean;
@@ -224,10 +240,12 @@ begin
   return m;
 end;
 
+-- a row never written has no fields, so a live view of it is stale
 function same_entry(x: entry_t; y: entry_t): boolean;
 begin
   if x.valid != y.valid then return false; endif;
   if !x.valid then return true; endif;
+  if isundefined(x.owner) | isundefined(y.owner) then return false; endif;
   return x.owner = y.owner & x.mask = y.mask & x.fenced = y.fenced;
 end;
 
@@ -239,6 +257,35 @@ begin
   return e;
 end;
 
+-- the SRAM word of tag t as its readers see it, with L in place of the valid bit
+function row_word(t: tag_t; live: boolean): entry_t;
+var e: entry_t;
+begin
+  e := sram[t];
+  e.valid := live;
+  return e;
+end;
+
+function row_holds(t: tag_t; live: boolean; x: entry_t): boolean;
+var w: entry_t;
+begin
+  w := row_word(t, live);
+  return same_entry(x, w);
+end;
+
+function queue_kind(k: kind_t): boolean;
+begin
+  return k != UPD_FENCE_DONE & k != UPD_SERVICE;
+end;
+
+-- a channel start of tag t still waits in the lane queue
+function start_waits(t: tag_t): boolean;
+begin
+  return exists i: 0..QUEUE_DEPTH-1 do
+    i < queue_n & queue[i].kind = UPD_CH_START & queue[i].tag = t
+  endexists;
+end;
+
 -- ===========================================================================
 -- Start state
 -- ===========================================================================
@@ -248,6 +295,7 @@ begin
   for t: tag_t do
     sram[t] := invalid_entry();
     logical[t] := invalid_entry();
+    av_l[t] := false;
     av_a[t] := false;
     av_d[t] := false;
     service[t] := false;
@@ -255,6 +303,8 @@ begin
     inst[t] := 0;
     undefine outstanding[t];
     outstanding[t].busy := false;
+    op.set_l[t] := false;
+    op.clr_l[t] := false;
     op.set_a[t] := false;
     op.set_d[t] := false;
     op.clr[t] := false;
@@ -269,6 +319,7 @@ begin
   serv_full := false;
   undefine fly;
   fly.state := FLY_NONE;
+  fly.held := 0;
   undefine fence;
   fence.full := false;
   undefine answer;
@@ -312,39 +363,63 @@ end;
 -- ===========================================================================
 -- Merge
 -- ===========================================================================
--- merges u into (e, a, d) and registers the side effects for the next edge
-procedure merge(var e: entry_t; var a: boolean; var d: boolean; u: update_t);
+-- merges u into (e, a, d), registers the side effects for the next edge and
+-- tells whether a stored field changed, which is what makes a write
+procedure merge(var e: entry_t; var a: boolean; var d: boolean; u: update_t;
+                var stored: boolean);
 var t: tag_t;
 var extra: mask_t;
+var fenced: mask_t;
+var fresh: entry_t;
 begin
   t := u.tag;
+  stored := false;
+  if u.kind = UPD_LOOKUP & e.valid & !a then
+    assert logical[t].valid "lookup answered from a retired entry";
+  endif;
   assert same_entry(e, logical[t]) "merge starts from a stale state";
 
   switch u.kind
   case UPD_FETCH:
     if !e.valid then
+      cover "fetch on a tag whose word holds a retired command" !isundefined(e.owner);
+      undefine fresh;
+      fresh.valid := true;
+      fresh.owner := u.owner;
+      fresh.mask := mask_none();
+      fresh.fenced := mask_none();
       e.valid := true;
       e.owner := u.owner;
       e.mask := mask_none();
       e.fenced := mask_none();
       a := false;
       d := false;
+      op.set_l[t] := true;
       op.clr[t] := true;
       op.sv_clr[t] := true;
       aborted[t] := false;
       inst[t] := inst[t] + 1;
+      stored := true;
+      assert same_entry(e, fresh) & !a & !d "fetch on a retired tag does not start clean";
     endif;
   case UPD_CH_START:
-    if e.valid then e.mask[u.chan] := true; endif;
+    if e.valid then
+      e.mask[u.chan] := true;
+      stored := true;
+    endif;
   case UPD_CH_DONE:
-    if e.valid then e.mask[u.chan] := false; endif;
+    if e.valid then
+      e.mask[u.chan] := false;
+      stored := true;
+    endif;
   case UPD_LOOKUP:
     answer.full := true;
     answer.tag := t;
     answer.post := e.valid & !a;
     if e.valid & !a then
       assert !aborted[t] "transfer completion posted for an aborted command";
-      e := invalid_entry();
+      e.valid := false;
+      op.clr_l[t] := true;
     endif;
   case UPD_ABORT:
     cover "abort by tag finds the command already aborted" e.valid & e.owner = u.owner & a;
@@ -361,8 +436,21 @@ begin
     cover "fence done merged" e.valid;
     if e.valid then
       assert a "fence done for a tag that is not aborted";
-      e.fenced := mask_or(e.fenced, u.mask);
-      op.sv_set[t] := true;
+      fenced := mask_or(e.fenced, u.mask);
+      if mask_empty(mask_andnot(e.mask, fenced)) & !made.full & !start_waits(t) then
+        assert !outstanding[t].busy "completion made while a fence is outstanding";
+        cover "fence done finishes the command" true;
+        if !d then
+          made.full := true;
+          made.tag := t;
+        endif;
+        e.valid := false;
+        op.clr_l[t] := true;
+      else
+        e.fenced := fenced;
+        op.sv_set[t] := true;
+        stored := true;
+      endif;
     endif;
   case UPD_SERVICE:
     if e.valid & a then
@@ -384,14 +472,37 @@ begin
           made.full := true;
           made.tag := t;
         endif;
-        e := invalid_entry();
+        e.valid := false;
+        op.clr_l[t] := true;
       endif;
     else
       error "service for a tag that is not aborted";
     endif;
   endswitch;
 
-  logical[t] := e;
+  -- the reference drops the fields of a retired command
+  if e.valid then
+    logical[t] := e;
+  else
+    logical[t] := invalid_entry();
+  endif;
+end;
+
+-- ===========================================================================
+-- Key check on write
+-- ===========================================================================
+procedure key_check_result(t: tag_t; abort: boolean; drop: boolean);
+begin
+  if abort then
+    fly.a := true;
+    op.set_a[t] := true;
+    op.sv_set[t] := true;
+    note_abort(t);
+  endif;
+  if abort | drop then
+    fly.d := fly.d | sweep.reset;
+    op.set_d[t] := op.set_d[t] | sweep.reset;
+  endif;
 end;
 
 -- ===========================================================================
@@ -422,7 +533,10 @@ begin
   if sweep.phase != SW_IDLE | hit.valid | compare.valid then return false; endif;
   for t: tag_t do
     if service[t] | outstanding[t].busy then return false; endif;
-    if op.set_a[t] | op.set_d[t] | op.clr[t] | op.sv_set[t] | op.sv_clr[t] then return false; endif;
+    if op.set_l[t] | op.clr_l[t] | op.set_a[t] | op.set_d[t] | op.clr[t]
+       | op.sv_set[t] | op.sv_clr[t] then
+      return false;
+    endif;
   endfor;
   return true;
 end;
@@ -447,11 +561,17 @@ var
   e           : entry_t;
   a           : boolean;
   d           : boolean;
+  stored      : boolean;
+  marks       : boolean;  -- the merge makes the state dirty
+  retired     : 0..HELD_LIMIT + 1;
+  check_a     : boolean;
+  check_d     : boolean;
   merged_tag  : ptr_t;
   abort_now   : ptr_t;
   old_fly     : fly_t;
   old_hit     : hit_t;
   old_compare : compare_t;
+  old_av_l    : array [tag_t] of boolean;
   old_av_a    : array [tag_t] of boolean;
   old_op      : vector_op_t;
   view        : entry_t;
@@ -470,9 +590,12 @@ begin
   old_fly := fly;
   old_hit := hit;
   old_compare := compare;
+  old_av_l := av_l;
   old_av_a := av_a;
   old_op := op;
   for x: tag_t do
+    op.set_l[x] := false;
+    op.clr_l[x] := false;
     op.set_a[x] := false;
     op.set_d[x] := false;
     op.clr[x] := false;
@@ -484,6 +607,8 @@ begin
   endfor;
   merged_tag := ROW_COUNT;
   abort_now := ROW_COUNT;
+  retired := 0;
+  marks := false;
 
   -- slot of this cycle
   sweep_slot := sweep.phase = SW_RUN & even & sweep.ptr < ROW_COUNT;
@@ -528,11 +653,42 @@ begin
     undefine queue[queue_n];
   endif;
 
+  -- write slot, which retires the queue updates it holds
+  if write_now then
+    t := old_fly.tag;
+    sram[t] := old_fly.entry;
+    fly.dirty := false;
+    retired := old_fly.held;
+    fly.held := 0;
+  endif;
+
+  -- key check on the written state
+  check_a := false;
+  check_d := false;
+  if write_now & sweep.phase != SW_IDLE then
+    t := old_fly.tag;
+    if row_passed(t) & key_match(old_fly.entry) & (KEY_CHECK != 1 | !act_merge) then
+      a := old_fly.a;
+      if HIT_RULE = 1 & old_compare.valid & old_compare.tag = t then a := true; endif;
+      if !a then
+        cover "key check aborts a command written behind the sweep" true;
+        cover "key check aborts a state whose cycle also merges" act_merge;
+        check_a := true;
+      elsif sweep.reset & !old_fly.d then
+        check_d := true;
+      endif;
+    endif;
+  endif;
+  if check_a then abort_now := old_fly.tag; endif;
+  if (check_a | check_d) & KEY_CHECK = 3 then
+    key_check_result(old_fly.tag, check_a, check_d);
+  endif;
+
   -- merge of this cycle
   if data_cycle then
     t := old_fly.tag;
     u := old_fly.upd;
-    e := sram[t];
+    e := row_word(t, av_l[t]);
     a := av_a[t];
     d := av_d[t];
     if FAULT != 3 & old_hit.valid & old_hit.new & old_hit.tag = t then
@@ -541,13 +697,19 @@ begin
       d := d | sweep.reset;
     endif;
     was_aborted := a;
-    merge(e, a, d, u);
+    merge(e, a, d, u, stored);
+    marks := stored | (old_compare.valid & old_compare.tag = t & FAULT != 5);
+    cover "update applied without a write" !marks;
     fly.state := FLY_HOLD;
     fly.entry := e;
     fly.a := a;
     fly.d := d;
-    fly.dirty := true;
+    fly.dirty := marks;
+    fly.held := 0;
     undefine fly.upd;
+    if queue_kind(u.kind) then
+      if marks then fly.held := 1; else retired := retired + 1; endif;
+    endif;
     merged_tag := t;
     if a & !was_aborted then abort_now := t; endif;
     if u.timed then
@@ -559,9 +721,9 @@ begin
     cover "update merged into the in-flight state in a sweep slot" sweep_slot;
     cover "update merged in the compare cycle of its tag" old_compare.valid & old_compare.tag = old_fly.tag;
     t := old_fly.tag;
-    e := old_fly.entry;
-    a := old_fly.a;
-    d := old_fly.d;
+    e := fly.entry;
+    a := fly.a;
+    d := fly.d;
     -- own hit of this cycle, seen by the merge
     if HIT_RULE = 1 & old_compare.valid & old_compare.tag = t then
       if key_match(old_fly.entry) & !old_fly.a then
@@ -570,11 +732,27 @@ begin
       endif;
     endif;
     was_aborted := a;
-    merge(e, a, d, u);
+    merge(e, a, d, u, stored);
+    -- a merge in the compare cycle is written even when it stores nothing, so
+    -- that the key check judges the state that gave no new hit
+    marks := stored | (old_compare.valid & old_compare.tag = t & FAULT != 5);
+    cover "update merged in the compare cycle that stores nothing"
+      !stored & old_compare.valid & old_compare.tag = t;
+    cover "clean update merged while the state waits for its write"
+      !marks & fly.dirty;
     fly.entry := e;
     fly.a := a;
     fly.d := d;
-    if !write_now | FAULT != 1 then fly.dirty := true; endif;
+    if marks & (!write_now | FAULT != 1) then fly.dirty := true; endif;
+    -- a clean update merged in the write cycle retires with that write, since
+    -- the state it leaves behind is clean and no later write would come
+    if queue_kind(u.kind) then
+      if (fly.dirty & (marks | FAULT != 7)) | (FAULT = 9 & write_now & !marks) then
+        fly.held := fly.held + 1;
+      else
+        retired := retired + 1;
+      endif;
+    endif;
     merged_tag := t;
     if a & !was_aborted then abort_now := t; endif;
     if u.timed then assert u.age <= 1 "abort path longer than the limit"; endif;
@@ -587,34 +765,10 @@ begin
     fly.a := false;
     fly.d := false;
     fly.dirty := false;
+    fly.held := 0;
   endif;
-
-  -- write slot, with the key check on the written state
-  if write_now then
-    t := old_fly.tag;
-    sram[t] := old_fly.entry;
-    if !act_merge | FAULT = 1 then fly.dirty := false; endif;
-    -- a write whose cycle also merges is repeated, so only the repeat is checked
-    if sweep.phase != SW_IDLE & row_passed(t) & key_match(old_fly.entry)
-       & (!act_merge | CHECK_MERGED) then
-      a := fly.a;
-      if HIT_RULE = 1 & old_compare.valid & old_compare.tag = t then
-        if !old_fly.a then a := true; endif;
-      endif;
-      if !a then
-        cover "key check aborts a command written behind the sweep" true;
-        fly.a := true;
-        fly.d := sweep.reset;
-        op.set_a[t] := true;
-        op.set_d[t] := sweep.reset;
-        op.sv_set[t] := true;
-        note_abort(t);
-        abort_now := t;
-      elsif sweep.reset & !fly.d then
-        fly.d := true;
-        op.set_d[t] := true;
-      endif;
-    endif;
+  if (check_a | check_d) & KEY_CHECK != 3 then
+    key_check_result(old_fly.tag, check_a, check_d);
   endif;
 
   -- comparison in the cycle after a sweep read
@@ -622,10 +776,18 @@ begin
     hit_tag := old_compare.tag;
     if old_fly.state = FLY_HOLD & old_fly.tag = hit_tag & FAULT != 2 then
       cover "sweep compares the in-flight copy" old_fly.dirty;
+      cover "sweep compares a clean in-flight copy that has retired" !old_fly.dirty & !old_fly.entry.valid;
       view := old_fly.entry;
       view_a := old_fly.a;
     else
       view := old_compare.word;
+      if FAULT = 8 then
+        view.valid := old_av_l[hit_tag];
+      elsif FAULT != 6 then
+        view.valid := (old_av_l[hit_tag] | old_op.set_l[hit_tag]) & !old_op.clr_l[hit_tag];
+      endif;
+      cover "sweep view finds a retired command in the word"
+        !view.valid & !isundefined(view.owner);
       view_a := old_av_a[hit_tag] | old_op.set_a[hit_tag];
     endif;
     assert same_entry(view, logical[hit_tag]) | merged_tag = hit_tag "sweep compares a stale state";
@@ -684,8 +846,12 @@ begin
       enter_tail := true;
     endif;
   elsif sweep.phase = SW_TAIL then
-    if forall i: 0..QUEUE_DEPTH-1 do i >= queue_n | !queue[i].tail endforall
-       & fly.state != FLY_READ & !(fly.state = FLY_HOLD & fly.dirty) then
+    if retired >= sweep.owed then
+      sweep.owed := 0;
+    else
+      sweep.owed := sweep.owed - retired;
+    endif;
+    if sweep.owed = 0 then
       for x: tag_t do
         assert !(logical[x].valid & logical[x].owner = sweep.owner) | aborted[x]
           "sweep ends with a matching command not aborted";
@@ -706,7 +872,6 @@ begin
     undefine serv_slot;
     serv_slot.kind := UPD_SERVICE;
     serv_slot.tag := offer;
-    serv_slot.tail := false;
     serv_slot.timed := false;
     serv_full := true;
     op.sv_clr[offer] := true;
@@ -714,6 +879,8 @@ begin
 
   -- abort vector and service bits take the registered outputs
   for x: tag_t do
+    if old_op.clr_l[x] then av_l[x] := false; endif;
+    if old_op.set_l[x] then av_l[x] := true; endif;
     if old_op.clr[x] then
       av_a[x] := false;
       av_d[x] := false;
@@ -748,7 +915,6 @@ begin
     done_slot.kind := UPD_FENCE_DONE;
     done_slot.tag := t;
     done_slot.mask := outstanding[t].fenced;
-    done_slot.tail := false;
     done_slot.timed := false;
     done_full := true;
     undefine outstanding[t];
@@ -763,10 +929,16 @@ begin
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_n then
       if queue[i].timed & queue[i].age < 3 then queue[i].age := queue[i].age + 1; endif;
-      -- q_pushed snapshot: the tail waits for every update queued so far
-      if enter_tail then queue[i].tail := true; endif;
     endif;
   endfor;
+
+  -- snapshot of the lane's pushes less its retired queue updates
+  if enter_tail then
+    sweep.owed := queue_n + fly.held;
+    if fly.state = FLY_READ then
+      if queue_kind(fly.upd.kind) then sweep.owed := sweep.owed + 1; endif;
+    endif;
+  endif;
 
   -- sweep request
   if start > 0 then
@@ -793,7 +965,6 @@ var u: update_t;
 var j: 0..3;
 begin
   undefine u;
-  u.tail := false;
   u.timed := false;
   u.age := 0;
   if i >= 1 & i <= 4 then
@@ -852,12 +1023,14 @@ begin
          & forall t: tag_t do !service[t] & !op.sv_set[t] & !outstanding[t].busy endforall;
 end;
 
+-- the terms that rule out most of the 306 instances come first, because the
+-- verifier spends much of its time in this guard
 ruleset pk: 0..PUSH_CHOICES; stall: boolean; done_tag: ptr_t; start: 0..2 do
 rule "clock"
-  push_allowed(pk)
-  & (!stall | fence.full | answer.full | made.full)
+  (start = 0 | (sweep.phase = SW_IDLE & used_sweep < SWEEP_BUDGET))
   & (done_tag = ROW_COUNT | (outstanding[done_tag].busy & !done_full))
-  & (start = 0 | (sweep.phase = SW_IDLE & used_sweep < SWEEP_BUDGET))
+  & (!stall | fence.full | answer.full | made.full)
+  & push_allowed(pk)
 ==>
 var u: update_t;
 begin
@@ -880,10 +1053,13 @@ end;
 -- Properties
 -- ===========================================================================
 invariant "a written in-flight state matches its row"
-  fly.state != FLY_HOLD | fly.dirty | same_entry(fly.entry, sram[fly.tag]);
+  fly.state != FLY_HOLD | fly.dirty | row_holds(fly.tag, fly.entry.valid, fly.entry);
 
 invariant "a quiet lane has written every merged update"
-  !quiet() | forall t: tag_t do same_entry(sram[t], logical[t]) endforall;
+  !quiet() | forall t: tag_t do row_holds(t, av_l[t], logical[t]) endforall;
+
+invariant "queue updates wait only for a write"
+  fly.held = 0 | (fly.state = FLY_HOLD & fly.dirty);
 
 invariant "the in-flight copy holds every merged update"
   fly.state != FLY_HOLD | same_entry(fly.entry, logical[fly.tag]);
