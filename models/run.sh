@@ -5,6 +5,7 @@
 # Usage: models/run.sh [--self-test]
 #   default      checks every scenario of both models, which must pass
 #   --self-test  checks the broken variants, each of which must be reported
+# MODEL_THREADS caps the verifier threads and the parallel compilations.
 
 set -u
 
@@ -12,6 +13,7 @@ MODELS=$(cd "$(dirname "$0")" && pwd)
 REPO=$(dirname "$MODELS")
 WORK=${MODEL_BUILD:-$REPO/build/models}
 LIMIT=${MODEL_LIMIT:-300}
+JOBS=${MODEL_THREADS:-}
 
 # ===========================================================================
 # Tools
@@ -42,22 +44,28 @@ CHECKS=(
 
 # broken variants: name, model, deadlock mode, expected report, settings
 FAULTS=(
-  "bad_lookup_order messages stuck 'update applied ahead' FAULT=1 SWEEP_BUDGET=0 RESET_BUDGET=0"
-  "bad_epoch        messages stuck 'fence of another command' FAULT=2 SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=1 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
-  "bad_own_hit      messages stuck 'left the table' FAULT=3 RESET_BUDGET=0"
-  "bad_tail         messages stuck 'one completion' FAULT=4 RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
-  "old_window       messages stuck 'port in controller reset' WINDOW_AT_PORT=false SWEEP_BUDGET=0 ABORT_BUDGET=0"
-  "old_made         messages stuck 'port in controller reset' MADE_IN_WINDOW=false SWEEP_BUDGET=0"
-  "old_tail         messages stuck 'one completion' TAIL_HOLDS_FETCH=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
-  "old_finish       messages stuck 'still runs the command' ORDERED_FINISH=false SWEEP_BUDGET=0 RESET_BUDGET=0"
-  "old_power_on     messages stuck 'current epoch without a fence' SEQUENCERS_RESET=false SWEEP_BUDGET=0 RESET_BUDGET=0 BOTH_BUDGET=1 FLASH_BUDGET=0 CIN_BUDGET=0"
-  "epoch_wrap       messages stuck 'current epoch without a fence' SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=4 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
-  "bad_dirty        lane_pipeline stuttering 'matches its row' FAULT=1 SWEEP_BUDGET=0"
-  "bad_bypass       lane_pipeline stuttering 'stale state' FAULT=2"
-  "bad_forward      lane_pipeline stuttering 'has completed' FAULT=3 FLASH_BUDGET=0 ABORT_BUDGET=0"
-  "bad_write_order  lane_pipeline stuttering 'stale state|every merged update' FAULT=4"
-  "hit_rule2        lane_pipeline stuttering 'has completed' HIT_RULE=2 FLASH_BUDGET=1"
-  "old_key_check    lane_pipeline stuttering 'abort of an empty tag' CHECK_MERGED=true FLASH_BUDGET=1"
+  "bad_lookup_order  messages      stuck      'update applied ahead' FAULT=1 SWEEP_BUDGET=0 RESET_BUDGET=0"
+  "bad_epoch         messages      stuck      'fence of another command' FAULT=2 SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=1 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
+  "bad_own_hit       messages      stuck      'left the table' FAULT=3 RESET_BUDGET=0"
+  "bad_tail          messages      stuck      'one completion' FAULT=4 RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
+  "old_window        messages      stuck      'port in controller reset' WINDOW_AT_PORT=false SWEEP_BUDGET=0 ABORT_BUDGET=0"
+  "old_made          messages      stuck      'port in controller reset' MADE_IN_WINDOW=false SWEEP_BUDGET=0"
+  "old_tail          messages      stuck      'one completion' TAIL_HOLDS_FETCH=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
+  "old_finish        messages      stuck      'still runs the command' ORDERED_FINISH=false SWEEP_BUDGET=0 RESET_BUDGET=0"
+  "old_power_on      messages      stuck      'current epoch without a fence' SEQUENCERS_RESET=false SWEEP_BUDGET=0 RESET_BUDGET=0 BOTH_BUDGET=1 FLASH_BUDGET=0 CIN_BUDGET=0"
+  "epoch_wrap        messages      stuck      'current epoch without a fence' SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=4 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
+  "bad_dirty         lane_pipeline stuttering 'matches its row' FAULT=1 SWEEP_BUDGET=0"
+  "bad_bypass        lane_pipeline stuttering 'stale state' FAULT=2"
+  "bad_forward       lane_pipeline stuttering 'has completed' FAULT=3 FLASH_BUDGET=0 ABORT_BUDGET=0"
+  "bad_write_order   lane_pipeline stuttering 'stale state|every merged update' FAULT=4"
+  "bad_compare_write lane_pipeline stuttering 'not aborted' FAULT=5 HIT_RULE=3 FLASH_BUDGET=0"
+  "bad_valid_bit     lane_pipeline stuttering 'stale state|has completed' FAULT=6 FLASH_BUDGET=0"
+  "bad_retire        lane_pipeline stuttering 'not aborted' FAULT=7 HIT_RULE=3 FLASH_BUDGET=0"
+  "bad_live_forward  lane_pipeline stuttering 'stale state|has completed' FAULT=8 FLASH_BUDGET=0"
+  "bad_retire_write  lane_pipeline stuttering 'wait only for a write|deadlock' FAULT=9 FLASH_BUDGET=0"
+  "hit_rule2         lane_pipeline stuttering 'has completed' HIT_RULE=2 FLASH_BUDGET=1"
+  "old_key_check     lane_pipeline stuttering 'abort of an empty tag' KEY_CHECK=2 FLASH_BUDGET=1"
+  "skip_key_check    lane_pipeline stuttering 'not aborted' KEY_CHECK=1 HIT_RULE=3 FLASH_BUDGET=0"
 )
 
 # ===========================================================================
@@ -78,7 +86,7 @@ build() {
   done
   rumur --quiet $THREADS --deadlock-detection "$mode" --output "$WORK/$name.c" "$source" \
     > "$WORK/$name.gen.log" 2>&1 || return 1
-  cc -O2 -mcx16 -o "$WORK/$name" "$WORK/$name.c" -lpthread > "$WORK/$name.cc.log" 2>&1
+  cc -O3 -mcx16 -o "$WORK/$name" "$WORK/$name.c" -lpthread > "$WORK/$name.cc.log" 2>&1
 }
 
 # ===========================================================================
@@ -131,22 +139,25 @@ if [ "$SELF_TEST" -eq 1 ]; then
   THREADS="--threads 1"
 else
   LIST=("${CHECKS[@]}")
-  THREADS=""
+  THREADS=${JOBS:+--threads $JOBS}
 fi
 
-pids=()
 for line in "${LIST[@]}"; do
   eval "set -- $line"
   name=$1 model=$2 mode=$3
   shift 3
   [ "$SELF_TEST" -eq 1 ] && shift
-  build "$name" "$model" "$mode" "$@" &
-  pids+=("$!")
+  rm -f "$WORK/$name.built"
+  if [ -n "$JOBS" ]; then
+    while [ "$(jobs -r | wc -l)" -ge "$JOBS" ]; do wait -n; done
+  fi
+  { build "$name" "$model" "$mode" "$@" && touch "$WORK/$name.built"; } &
 done
+wait
 failed_build=0
-for i in "${!pids[@]}"; do
-  if ! wait "${pids[$i]}"; then
-    eval "set -- ${LIST[$i]}"
+for line in "${LIST[@]}"; do
+  eval "set -- $line"
+  if [ ! -f "$WORK/$1.built" ]; then
     echo "run.sh: $1 did not build (see $WORK/$1.gen.log and $WORK/$1.cc.log)" >&2
     failed_build=1
   fi
