@@ -334,8 +334,9 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   the RTL of run fn5. HIT_RULE and CHECK_MERGED (LF-3) show at the ports that no
   command is both posted and aborted around the comparison or the key-checked
   write of its tag, but not which rule the lane follows. The lane model checks a
-  key check that skips a write whose cycle also merges, not the lane's check,
-  which runs first and lets the merge see its abort. SEQUENCERS_RESET (LF-4)
+  key check that runs ahead of the merge of its cycle and lets the merge see its
+  abort, as the lane does (``KEY_CHECK`` 3); the older rule that skipped such a
+  write misses an abort under the live-flag write rule. SEQUENCERS_RESET (LF-4)
   passes for what the ports show, and an old acknowledgment that meets a reused
   tag's fence is not driven.
 * Live flag (LR-1 to LR-5): the directed cases spread their requests over the
@@ -350,7 +351,13 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   abort of LR-4 itself. A sweep match that finds the
   match FIFO full reaches the service path, and no case drives LR-2 through it. A
   completion for a command whose own completion a controller reset dropped is
-  accepted either counted or not by the testbench.
+  accepted either counted or not by the testbench. The lane model follows the
+  live-flag rules, and its ten scenarios pass. Its self-test reports 20 of 22
+  broken variants. The two that are not reported, L not forwarded into the
+  compare view and a clean update retired while the state is dirty, change no
+  state of the model: the tag whose L changes is compared from the in-flight copy
+  in that cycle, and no sweep slot is left after the tail's snapshot to delay a
+  write. They stay listed as misses of ``models/run.sh --self-test``.
 
 7. Checked and Found to Hold
 ============================
