@@ -8,6 +8,7 @@ module cfg_regs
   input  logic         clk,
   input  logic         clk_cfg,
   input  logic         cfg_rst,
+  input  logic         scan_en,
 
   input  logic         awvalid,
   output logic         awready,
@@ -126,56 +127,94 @@ module cfg_regs
   always_ff @(posedge clk_cfg) begin
     if (cfg_rst) begin
       aw_full   <= 1'b0;
-      aw_index  <= '0;
       w_full    <= 1'b0;
-      w_data    <= '0;
-      w_strb    <= '0;
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
       bvalid_q  <= 1'b0;
-      bresp     <= RESP_OKAY;
     end else begin
       aw_full   <= aw_full_next;
       w_full    <= w_full_next;
       bvalid_q  <= bvalid_next;
       awready_q <= !aw_full_next & !bvalid_next;
       wready_q  <= !w_full_next & !bvalid_next;
-      if (aw_take) begin
-        aw_index <= awaddr[11:2];
-      end
-      if (w_take) begin
-        w_data <= wdata;
-        w_strb <= wstrb;
-      end
-      if (write_fire) begin
-        bresp <= address_known(aw_index) ? RESP_OKAY : RESP_SLVERR;
-      end
+    end
+  end
+
+  // Address and data, qualified by aw_full and w_full. Synthesis takes the
+  // enables from the AXI4-Lite pins as late and gates neither, so both gates
+  // are placed here.
+  logic aw_clock;
+  logic w_clock;
+
+  clock_gate u_aw_gate (
+    .clk  (clk_cfg),
+    .en   (aw_take),
+    .te   (scan_en),
+    .gclk (aw_clock)
+  );
+
+  clock_gate u_w_gate (
+    .clk  (clk_cfg),
+    .en   (w_take),
+    .te   (scan_en),
+    .gclk (w_clock)
+  );
+
+  always_ff @(posedge aw_clock) begin
+    aw_index <= awaddr[11:2];
+  end
+
+  always_ff @(posedge w_clock) begin
+    w_data <= wdata;
+    w_strb <= wstrb;
+  end
+
+  // response, qualified by bvalid
+  always_ff @(posedge clk_cfg) begin
+    if (write_fire) begin
+      bresp <= address_known(aw_index) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 
   // Register writes and counter clears
   always_ff @(posedge clk_cfg) begin
     if (cfg_rst) begin
-      ctrl    <= CTRL_RESET;
-      scratch <= '0;
-      clear   <= '0;
+      ctrl  <= CTRL_RESET;
+      clear <= '0;
     end else begin
       clear <= '0;
       if (write_fire) begin
         if ((aw_index == REG_CTRL) & w_strb[0]) begin
           ctrl <= w_data[1:0];
         end
-        if (aw_index == REG_SCRATCH) begin
-          for (int i = 0; i < 4; i++) begin
-            if (w_strb[i]) begin
-              scratch[8*i +: 8] <= w_data[8*i +: 8];
-            end
-          end
-        end
         for (int k = 0; k < COUNTERS; k++) begin
           if (counter_of(aw_index) == k) begin
             clear[k] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  logic scratch_write;
+  logic scratch_clock;
+
+  assign scratch_write = write_fire & (aw_index == REG_SCRATCH);
+
+  clock_gate u_scratch_gate (
+    .clk  (clk_cfg),
+    .en   (cfg_rst | scratch_write),
+    .te   (scan_en),
+    .gclk (scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock) begin
+    if (cfg_rst) begin
+      scratch <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (w_strb[i]) begin
+          scratch[8*i +: 8] <= w_data[8*i +: 8];
         end
       end
     end
@@ -193,7 +232,7 @@ module cfg_regs
   logic [15:0]               last_sweep_cycles;
   logic [COUNTERS-1:0][4:0]  increment;
   logic [COUNTERS-1:0][4:0]  increment_next;
-  logic [COUNTERS-1:0][15:0] counter;
+  logic [15:0]               counter [COUNTERS];
 
   function automatic logic [4:0] ones(logic [15:0] pulses);
     logic [4:0] total;
@@ -218,15 +257,28 @@ module cfg_regs
   // add off the pulse paths.
   always_ff @(posedge clk) begin
     if (cfg_rst) begin
-      status            <= '0;
-      last_sweep_cycles <= '0;
-      increment         <= '0;
+      status    <= '0;
+      increment <= '0;
     end else begin
-      status            <= {drop_window, epoch, sweep_busy, core_ready};
-      increment         <= increment_next;
-      if (cnt_sweep) begin
-        last_sweep_cycles <= sweep_cycles;
-      end
+      status    <= {drop_window, epoch, sweep_busy, core_ready};
+      increment <= increment_next;
+    end
+  end
+
+  logic sweep_cycles_clock;
+
+  clock_gate u_sweep_cycles_gate (
+    .clk  (clk),
+    .en   (cfg_rst | cnt_sweep),
+    .te   (scan_en),
+    .gclk (sweep_cycles_clock)
+  );
+
+  always_ff @(posedge sweep_cycles_clock) begin
+    if (cfg_rst) begin
+      last_sweep_cycles <= '0;
+    end else begin
+      last_sweep_cycles <= sweep_cycles;
     end
   end
 
@@ -239,16 +291,29 @@ module cfg_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < COUNTERS; k++) begin
+  // Each counter is clocked only when it counts or clears.
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    logic        counter_clock;
+    logic [15:0] value;
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (cfg_rst | clear[k] | (increment[k] != '0)),
+      .te   (scan_en),
+      .gclk (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
       if (cfg_rst | clear[k]) begin
-        counter[k] <= '0;
+        value <= '0;
       end else if (counter_sum[k][16]) begin
-        counter[k] <= 16'hFFFF;
+        value <= 16'hFFFF;
       end else begin
-        counter[k] <= counter_sum[k][15:0];
+        value <= counter_sum[k][15:0];
       end
     end
+
+    assign counter[k] = value;
   end
 
   // ==========================================================================
@@ -291,22 +356,33 @@ module cfg_regs
   always_ff @(posedge clk_cfg) begin
     if (cfg_rst) begin
       ar_full   <= 1'b0;
-      ar_index  <= '0;
       arready_q <= 1'b0;
       rvalid_q  <= 1'b0;
-      rdata     <= '0;
-      rresp     <= RESP_OKAY;
     end else begin
       ar_full   <= ar_full_next;
       rvalid_q  <= rvalid_next;
       arready_q <= !ar_full_next & !rvalid_next;
-      if (ar_take) begin
-        ar_index <= araddr[11:2];
-      end
-      if (read_fire) begin
-        rdata <= read_value;
-        rresp <= address_known(ar_index) ? RESP_OKAY : RESP_SLVERR;
-      end
+    end
+  end
+
+  // address and read data, qualified by ar_full and rvalid
+  logic ar_clock;
+
+  clock_gate u_ar_gate (
+    .clk  (clk_cfg),
+    .en   (ar_take),
+    .te   (scan_en),
+    .gclk (ar_clock)
+  );
+
+  always_ff @(posedge ar_clock) begin
+    ar_index <= araddr[11:2];
+  end
+
+  always_ff @(posedge clk_cfg) begin
+    if (read_fire) begin
+      rdata <= read_value;
+      rresp <= address_known(ar_index) ? RESP_OKAY : RESP_SLVERR;
     end
   end
 

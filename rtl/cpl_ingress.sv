@@ -94,8 +94,6 @@ module cpl_ingress
       queue_count <= '0;
       pin_valid   <= 1'b0;
       pin_fresh   <= 1'b0;
-      pin_seq     <= '0;
-      pin_data    <= '0;
       cin_ready_q <= 1'b0;
     end else begin
       if (pop) begin
@@ -109,19 +107,23 @@ module cpl_ingress
       queue_count <= queue_count - 3'(pop) + 3'(pin_move);
       pin_valid   <= pin_valid_next;
       pin_fresh   <= capture;
-      pin_seq     <= pin_seq_now;
-      if (capture) begin
-        pin_data <= cin_data & KEPT_BITS;
-      end
       cin_ready_q <= init_done & cin_room;
+    end
+  end
+
+  // pin and queue payload, qualified by the valid bits
+  always_ff @(posedge clk) begin
+    if (pin_fresh) begin
+      pin_seq <= seq_given;
+    end
+    if (capture) begin
+      pin_data <= cin_data & KEPT_BITS;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (rst) begin
-        queue[i] <= '0;
-      end else if (pin_move & (write_ptr == 2'(i))) begin
+      if (pin_move & (write_ptr == 2'(i))) begin
         queue[i] <= pin_slot;
       end
     end

@@ -7,6 +7,7 @@ module cpl_orderer
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 init_done,
 
   input  logic                 ci_valid,
@@ -279,23 +280,25 @@ module cpl_orderer
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sram_ce    <= 1'b0;
-      sram_we    <= 1'b0;
-      sram_addr  <= '0;
-      sram_wdata <= '0;
+      sram_ce <= 1'b0;
+      sram_we <= 1'b0;
     end else begin
       sram_ce <= read_issue || alloc;
       sram_we <= alloc;
-      if (read_issue) begin
-        sram_addr <= head_idx;
-      end else if (alloc) begin
-        sram_addr <= free_index;
-      end
-      if (grant_cin) begin
-        sram_wdata <= ci_data;
-      end else if (grant_made) begin
-        sram_wdata <= made_word;
-      end
+    end
+  end
+
+  // address and data, qualified by sram_ce and sram_we
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      sram_addr <= head_idx;
+    end else if (alloc) begin
+      sram_addr <= free_index;
+    end
+    if (grant_cin) begin
+      sram_wdata <= ci_data;
+    end else if (grant_made) begin
+      sram_wdata <= made_word;
     end
   end
 
@@ -323,14 +326,17 @@ module cpl_orderer
     if (rst) begin
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
-      read1_idx   <= '0;
-      read2_idx   <= '0;
     end else begin
       read1_valid <= read_issue;
       read2_valid <= read1_valid;
-      if (read_issue) begin
-        read1_idx <= head_idx;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read1_idx <= head_idx;
+    end
+    if (read1_valid) begin
       read2_idx <= read1_idx;
     end
   end
@@ -354,33 +360,35 @@ module cpl_orderer
   always_ff @(posedge clk) begin
     if (rst) begin
       post_valid <= '0;
-      post_port  <= '0;
-      post_data  <= '0;
+    end else if (keep0) begin
+      post_valid[0] <= 1'b1;
+      post_valid[1] <= keep1 || push_post;
+    end else if (keep1) begin
+      post_valid[0] <= 1'b1;
+      post_valid[1] <= push_post;
     end else begin
-      if (keep0) begin
-        post_valid[0] <= 1'b1;
-        post_valid[1] <= keep1 || push_post;
-        if (!keep1 && push_post) begin
-          post_port[1] <= capture_port;
-          post_data[1] <= push_data;
-        end
-      end else if (keep1) begin
-        post_valid[0] <= 1'b1;
-        post_port[0]  <= post_port[1];
-        post_data[0]  <= post_data[1];
-        post_valid[1] <= push_post;
-        if (push_post) begin
-          post_port[1] <= capture_port;
-          post_data[1] <= push_data;
-        end
-      end else begin
-        post_valid[0] <= push_post;
-        post_valid[1] <= 1'b0;
-        if (push_post) begin
-          post_port[0] <= capture_port;
-          post_data[0] <= push_data;
-        end
+      post_valid[0] <= push_post;
+      post_valid[1] <= 1'b0;
+    end
+  end
+
+  // posted words, qualified by post_valid
+  always_ff @(posedge clk) begin
+    if (keep0) begin
+      if (!keep1 && push_post) begin
+        post_port[1] <= capture_port;
+        post_data[1] <= push_data;
       end
+    end else if (keep1) begin
+      post_port[0] <= post_port[1];
+      post_data[0] <= post_data[1];
+      if (push_post) begin
+        post_port[1] <= capture_port;
+        post_data[1] <= push_data;
+      end
+    end else if (push_post) begin
+      post_port[0] <= capture_port;
+      post_data[0] <= push_data;
     end
   end
 
@@ -408,7 +416,6 @@ module cpl_orderer
       order_rd    <= '0;
       order_count <= '0;
       fetch_valid <= 1'b0;
-      fetch_row   <= '0;
     end else begin
       if (append) begin
         order_wr <= order_wr + 8'd1;
@@ -418,7 +425,12 @@ module cpl_orderer
       end
       order_count <= order_count + 9'(append) - 9'(fetch);
       fetch_valid <= fetch;
-      fetch_row   <= order_rd[7:4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch) begin
+      fetch_row <= order_rd[7:4];
     end
   end
 
@@ -426,29 +438,38 @@ module cpl_orderer
     if (append) begin
       order_mem[order_wr[7:4]][order_wr[3:0]] <= append_idx;
     end
-    for (int row = 0; row < 16; row++) begin
-      fetch_column[row] <= order_mem[row][order_rd[3:0]];
+    if (fetch) begin
+      for (int row = 0; row < 16; row++) begin
+        fetch_column[row] <= order_mem[row][order_rd[3:0]];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
-      queue_idx   <= '0;
-    end else begin
-      if (head_pop) begin
-        queue_valid[0] <= queue_valid[1] || fetch_valid;
-        queue_idx[0]   <= queue_valid[1] ? queue_idx[1] : fetch_column[fetch_row];
-        queue_valid[1] <= queue_valid[1] && fetch_valid;
-        queue_idx[1]   <= fetch_column[fetch_row];
-      end else if (fetch_valid) begin
-        if (!queue_valid[0]) begin
-          queue_valid[0] <= 1'b1;
-          queue_idx[0]   <= fetch_column[fetch_row];
-        end else begin
-          queue_valid[1] <= 1'b1;
-          queue_idx[1]   <= fetch_column[fetch_row];
-        end
+    end else if (head_pop) begin
+      queue_valid[0] <= queue_valid[1] || fetch_valid;
+      queue_valid[1] <= queue_valid[1] && fetch_valid;
+    end else if (fetch_valid) begin
+      if (!queue_valid[0]) begin
+        queue_valid[0] <= 1'b1;
+      end else begin
+        queue_valid[1] <= 1'b1;
+      end
+    end
+  end
+
+  // head indexes, qualified by queue_valid
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      queue_idx[0] <= queue_valid[1] ? queue_idx[1] : fetch_column[fetch_row];
+      queue_idx[1] <= fetch_column[fetch_row];
+    end else if (fetch_valid) begin
+      if (!queue_valid[0]) begin
+        queue_idx[0] <= fetch_column[fetch_row];
+      end else begin
+        queue_idx[1] <= fetch_column[fetch_row];
       end
     end
   end
@@ -459,18 +480,19 @@ module cpl_orderer
   always_ff @(posedge clk) begin
     if (rst) begin
       lk_valid_q <= 1'b0;
-      lk_tag     <= '0;
-      lk_idx     <= '0;
-      lk_seq_q   <= '0;
-    end else begin
-      if (grant_cin) begin
-        lk_valid_q <= 1'b1;
-        lk_tag     <= ci_data[42:32];
-        lk_idx     <= free_index;
-        lk_seq_q   <= ci_seq;
-      end else if (lk_ready) begin
-        lk_valid_q <= 1'b0;
-      end
+    end else if (grant_cin) begin
+      lk_valid_q <= 1'b1;
+    end else if (lk_ready) begin
+      lk_valid_q <= 1'b0;
+    end
+  end
+
+  // lookup, qualified by lk_valid_q
+  always_ff @(posedge clk) begin
+    if (grant_cin) begin
+      lk_tag   <= ci_data[42:32];
+      lk_idx   <= free_index;
+      lk_seq_q <= ci_seq;
     end
   end
 
@@ -506,33 +528,96 @@ module cpl_orderer
                | ({ENTRIES{ctrl_reset_pulse[0]}} & ~entry_port);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_used     <= '0;
-      entry_resolved <= '0;
-      entry_port     <= '0;
-      entry_drop     <= '0;
-    end else begin
-      entry_drop <= entry_drop | (entry_used & entry_resolved & port_match);
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc_hot[i]) begin
-          entry_used[i]     <= 1'b1;
-          entry_resolved[i] <= grant_made;
-          entry_port[i]     <= made.port;
-          entry_drop[i]     <= grant_made && made_discard;
-        end
-        if (answer_hot[i]) begin
-          if (answer_drop) begin
-            entry_used[i] <= 1'b0;
-          end else begin
-            entry_resolved[i] <= 1'b1;
-            entry_port[i]     <= answer_port;
-          end
-        end
-        if (head_hot[i] || capture_hot[i]) begin
-          entry_used[i] <= 1'b0;
+  // Flags, in groups of sixteen entries under a gate of their own. A group
+  // is clocked in a cycle that allocates, answers, drops or reads one of its
+  // entries, and in every group at a controller reset pulse, which marks
+  // resolved entries to be dropped. Only entry_used has a reset, because
+  // the other flags are read only while it is set.
+  localparam int GROUP  = 16;
+  localparam int GROUPS = ENTRIES / GROUP;
+
+  logic [ENTRIES-1:0] used_next;
+  logic [ENTRIES-1:0] resolved_next;
+  logic [ENTRIES-1:0] port_next;
+  logic [ENTRIES-1:0] drop_next;
+  logic [ENTRIES-1:0] touched;
+  logic [GROUPS-1:0]  group_touched;
+
+  always_comb begin
+    used_next     = entry_used;
+    resolved_next = entry_resolved;
+    port_next     = entry_port;
+    drop_next     = entry_drop | (entry_used & entry_resolved & port_match);
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (alloc_hot[i]) begin
+        used_next[i]     = 1'b1;
+        resolved_next[i] = grant_made;
+        port_next[i]     = made.port;
+        drop_next[i]     = grant_made && made_discard;
+      end
+      if (answer_hot[i]) begin
+        if (answer_drop) begin
+          used_next[i] = 1'b0;
+        end else begin
+          resolved_next[i] = 1'b1;
+          port_next[i]     = answer_port;
         end
       end
+      if (head_hot[i] || capture_hot[i]) begin
+        used_next[i] = 1'b0;
+      end
+    end
+    touched = alloc_hot | answer_hot | head_hot | capture_hot;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_touched[g] = (touched[g*GROUP +: GROUP] != '0) || (ctrl_reset_pulse != '0);
+    end
+  end
+
+  logic [GROUP-1:0] group_used     [GROUPS];
+  logic [GROUP-1:0] group_resolved [GROUPS];
+  logic [GROUP-1:0] group_port     [GROUPS];
+  logic [GROUP-1:0] group_drop     [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_flags
+    logic             group_clock;
+    logic [GROUP-1:0] used;
+    logic [GROUP-1:0] resolved;
+    logic [GROUP-1:0] port;
+    logic [GROUP-1:0] drop;
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (rst | group_touched[g]),
+      .te   (scan_en),
+      .gclk (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      if (rst) begin
+        used <= '0;
+      end else begin
+        used <= used_next[g*GROUP +: GROUP];
+      end
+    end
+
+    always_ff @(posedge group_clock) begin
+      resolved <= resolved_next[g*GROUP +: GROUP];
+      port     <= port_next[g*GROUP +: GROUP];
+      drop     <= drop_next[g*GROUP +: GROUP];
+    end
+
+    assign group_used[g]     = used;
+    assign group_resolved[g] = resolved;
+    assign group_port[g]     = port;
+    assign group_drop[g]     = drop;
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      entry_used[g*GROUP +: GROUP]     = group_used[g];
+      entry_resolved[g*GROUP +: GROUP] = group_resolved[g];
+      entry_port[g*GROUP +: GROUP]     = group_port[g];
+      entry_drop[g*GROUP +: GROUP]     = group_drop[g];
     end
   end
 
@@ -599,14 +684,19 @@ module cpl_orderer
       free_total  <= 9'(ENTRIES);
       free_gain_q <= '0;
       free_any    <= 1'b0;
-      free_index  <= '0;
     end else begin
       free_gain_q <= free_gain;
       free_total  <= free_total - 9'(alloc) + 9'(free_gain_q);
       if (alloc || !free_any) begin
-        free_any   <= group_free != '0;
-        free_index <= {hot_index(group_hot), low_pick};
+        free_any <= group_free != '0;
       end
+    end
+  end
+
+  // free entry, qualified by free_any
+  always_ff @(posedge clk) begin
+    if (alloc || !free_any) begin
+      free_index <= {hot_index(group_hot), low_pick};
     end
   end
 

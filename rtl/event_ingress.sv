@@ -123,9 +123,6 @@ module event_ingress
       queue_count    <= '0;
       pin_valid      <= 1'b0;
       pin_fresh      <= 1'b0;
-      pin_seq        <= '0;
-      pin_code       <= '0;
-      pin_fields     <= '0;
       ev_ready_q     <= 1'b0;
       cnt_drop_event <= 1'b0;
     end else begin
@@ -137,24 +134,28 @@ module event_ingress
         queue_valid[write_ptr] <= 1'b1;
         write_ptr              <= write_ptr + 2'd1;
       end
-      queue_count <= queue_count - 3'(pop) + 3'(pin_move);
-      pin_valid   <= pin_valid_next;
-      pin_fresh   <= capture;
-      pin_seq     <= pin_seq_now;
-      if (capture) begin
-        pin_code   <= ev_data[63:60];
-        pin_fields <= ev_data[47:0];
-      end
+      queue_count    <= queue_count - 3'(pop) + 3'(pin_move);
+      pin_valid      <= pin_valid_next;
+      pin_fresh      <= capture;
       ev_ready_q     <= init_done & (total_next <= 3'(DEPTH));
       cnt_drop_event <= pin_drop;
     end
   end
 
+  // pin and queue payload, qualified by the valid bits
+  always_ff @(posedge clk) begin
+    if (pin_fresh) begin
+      pin_seq <= seq_given;
+    end
+    if (capture) begin
+      pin_code   <= ev_data[63:60];
+      pin_fields <= ev_data[47:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (rst) begin
-        queue[i] <= '0;
-      end else if (pin_move & (write_ptr == 2'(i))) begin
+      if (pin_move & (write_ptr == 2'(i))) begin
         queue[i] <= pin_entry;
       end
     end

@@ -7,6 +7,7 @@ module fence_unit
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             init_done,
   input  epoch_t           epoch,
 
@@ -233,25 +234,20 @@ module fence_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      b_valid   <= 1'b0;
-      b_hit     <= '0;
-      b_hit_any <= 1'b0;
-    end else begin
-      if (a_to_b) begin
-        b_valid   <= 1'b1;
-        b_hit     <= forward ? alloc_hot : (cam_hit & ~done_take);
-        b_hit_any <= forward || ((cam_hit & ~done_take) != '0);
-      end else if (b_go) begin
-        b_valid   <= 1'b0;
-        b_hit     <= '0;
-        b_hit_any <= 1'b0;
-      end
+      b_valid <= 1'b0;
+    end else if (a_to_b) begin
+      b_valid <= 1'b1;
+    end else if (b_go) begin
+      b_valid <= 1'b0;
     end
   end
 
+  // stage B request and hits, qualified by b_valid
   always_ff @(posedge clk) begin
     if (a_to_b) begin
-      b_req <= a_req;
+      b_req     <= a_req;
+      b_hit     <= forward ? alloc_hot : (cam_hit & ~done_take);
+      b_hit_any <= forward || ((cam_hit & ~done_take) != '0);
     end
   end
 
@@ -278,9 +274,11 @@ module fence_unit
     end
   end
 
-  // The epoch only moves under reset, so it is compared at the pins.
+  // The epoch only moves under reset, so it is compared at the pins. The
+  // fields load on ack_open alone, so that their gate enable stays off the
+  // reset, and ack_valid qualifies them.
   always_ff @(posedge clk) begin
-    if (fn_ack_valid && fn_ack_ready) begin
+    if (fn_ack_valid && ack_open) begin
       ack_current <= fn_ack_data[31:30] == epoch;
       ack_tag     <= fn_ack_data[26:16];
       ack_channel <= fn_ack_data[3:0];
@@ -365,12 +363,16 @@ module fence_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
-      pick_hot   <= '0;
-      pick_bank  <= '0;
     end else begin
       pick_valid <= done_ready != '0;
-      pick_hot   <= pick_next;
-      pick_bank  <= pick_next_bank;
+    end
+  end
+
+  // pick, qualified by pick_valid
+  always_ff @(posedge clk) begin
+    if (done_ready != '0) begin
+      pick_hot  <= pick_next;
+      pick_bank <= pick_next_bank;
     end
   end
 
@@ -390,9 +392,7 @@ module fence_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fd_valid_q  <= '0;
-      fd_tag_q    <= '0;
-      fd_fenced_q <= '0;
+      fd_valid_q <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         if (fd_valid_q[b] && fd_ready[b]) begin
@@ -400,10 +400,16 @@ module fence_unit
         end
       end
       if (take) begin
-        fd_valid_q[pick_bank]  <= 1'b1;
-        fd_tag_q[pick_bank]    <= done_tag;
-        fd_fenced_q[pick_bank] <= done_union;
+        fd_valid_q[pick_bank] <= 1'b1;
       end
+    end
+  end
+
+  // fence-done words, qualified by fd_valid_q
+  always_ff @(posedge clk) begin
+    if (take) begin
+      fd_tag_q[pick_bank]    <= done_tag;
+      fd_fenced_q[pick_bank] <= done_union;
     end
   end
 
@@ -424,21 +430,55 @@ module fence_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entry_state[i] <= ENTRY_FREE;
+  // States, in groups of eight entries under a gate of their own. A group
+  // whose entries are all FREE, with none allocated, is left unclocked.
+  localparam int GROUP  = 8;
+  localparam int GROUPS = ENTRIES / GROUP;
+
+  entry_state_e [ENTRIES-1:0] state_next;
+  logic [GROUPS-1:0]          group_busy;
+  entry_state_e [GROUP-1:0]   group_state [GROUPS];
+
+  always_comb begin
+    group_busy = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      state_next[i] = entry_state[i];
+      if (alloc_hot[i]) begin
+        state_next[i] = ENTRY_OUT;
+      end else if (done_take[i]) begin
+        state_next[i] = ENTRY_FREE;
+      end else if (entry_state[i] != ENTRY_FREE) begin
+        state_next[i] = (outstanding_next[i] != '0) ? ENTRY_OUT : ENTRY_DONE;
       end
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc_hot[i]) begin
-          entry_state[i] <= ENTRY_OUT;
-        end else if (done_take[i]) begin
-          entry_state[i] <= ENTRY_FREE;
-        end else if (entry_state[i] != ENTRY_FREE) begin
-          entry_state[i] <= (outstanding_next[i] != '0) ? ENTRY_OUT : ENTRY_DONE;
-        end
+      if (alloc_hot[i] || (entry_state[i] != ENTRY_FREE)) begin
+        group_busy[i / GROUP] = 1'b1;
       end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_state
+    logic                     group_clock;
+    entry_state_e [GROUP-1:0] state;
+
+    clock_gate u_gate (
+      .clk  (clk),
+      .en   (rst | group_busy[g]),
+      .te   (scan_en),
+      .gclk (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int k = 0; k < GROUP; k++) begin
+        state[k] <= rst ? ENTRY_FREE : state_next[g*GROUP + k];
+      end
+    end
+
+    assign group_state[g] = state;
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      entry_state[g*GROUP +: GROUP] = group_state[g];
     end
   end
 
@@ -508,23 +548,31 @@ module fence_unit
     if (rst) begin
       out0_valid <= 1'b0;
       out1_valid <= 1'b0;
-      out0_data  <= '0;
-      out1_data  <= '0;
     end else begin
       if (!out0_valid || out_taken) begin
         if (out1_valid) begin
           out0_valid <= 1'b1;
-          out0_data  <= out1_data;
           out1_valid <= push;
-          out1_data  <= push_data;
         end else begin
           out0_valid <= push;
-          out0_data  <= push_data;
         end
       end else if (push) begin
         out1_valid <= 1'b1;
-        out1_data  <= push_data;
       end
+    end
+  end
+
+  // fence words, qualified by out0_valid and out1_valid
+  always_ff @(posedge clk) begin
+    if (!out0_valid || out_taken) begin
+      if (out1_valid) begin
+        out0_data <= out1_data;
+        out1_data <= push_data;
+      end else begin
+        out0_data <= push_data;
+      end
+    end else if (push) begin
+      out1_data <= push_data;
     end
   end
 

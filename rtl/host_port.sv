@@ -59,6 +59,9 @@ module host_port
 
   request_t    slot      [2];
   request_t    slot_next [2];
+  request_t    slot_held [2];
+  logic [1:0]  slot_valid;
+  logic [1:0]  slot_fresh;
   request_t    captured;
   logic        req_ready_q;
   logic        capture;
@@ -195,15 +198,35 @@ module host_port
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot[0]          <= '0;
-      slot[1]          <= '0;
+      slot_valid       <= '0;
+      slot_fresh       <= '0;
       req_ready_q      <= 1'b0;
       cnt_drop_request <= 1'b0;
     end else begin
-      slot[0]          <= slot_next[0];
-      slot[1]          <= slot_next[1];
+      for (int i = 0; i < 2; i++) begin
+        slot_valid[i] <= slot_next[i].valid;
+        slot_fresh[i] <= slot_next[i].fresh;
+      end
       req_ready_q      <= init_done & hp_en & (count_next < 2'd2);
       cnt_drop_request <= head_bad;
+    end
+  end
+
+  // Request fields, qualified by the slot's valid bit. Outside a pop or a
+  // capture they change only when a fresh slot takes its number.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (pop | capture | slot_fresh[i]) begin
+        slot_held[i] <= slot_next[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot[i]       = slot_held[i];
+      slot[i].valid = slot_valid[i];
+      slot[i].fresh = slot_fresh[i];
     end
   end
 
@@ -283,21 +306,17 @@ module host_port
     end
   end
 
+  // completion words, qualified by out_valid and skid_valid
   always_ff @(posedge clk) begin
-    if (rst) begin
-      out_data  <= '0;
-      skid_data <= '0;
-    end else begin
-      if (out_free & !drop_active) begin
-        if (skid_valid) begin
-          out_data <= skid_data;
-        end else if (po_take) begin
-          out_data <= po_data;
-        end
+    if (out_free & !drop_active) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (po_take) begin
+        out_data <= po_data;
       end
-      if (po_take & (skid_valid | !out_free)) begin
-        skid_data <= po_data;
-      end
+    end
+    if (po_take & (skid_valid | !out_free)) begin
+      skid_data <= po_data;
     end
   end
 

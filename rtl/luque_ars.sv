@@ -421,6 +421,7 @@ module luque_ars
   cpl_orderer u_orderer (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (scan_en),
     .init_done        (core_ready),
     .ci_valid         (ci_valid),
     .ci_ready         (ci_ready),
@@ -599,6 +600,7 @@ module luque_ars
   service_scanner u_service (
     .clk       (clk_core),
     .rst       (rst),
+    .scan_en   (scan_en),
     .sv_set    (sv_set),
     .sv_clr    (sv_clr),
     .sv_row    (sv_row),
@@ -664,6 +666,7 @@ module luque_ars
   fence_unit u_fence (
     .clk           (clk_core),
     .rst           (rst),
+    .scan_en       (scan_en),
     .init_done     (core_ready),
     .epoch         (epoch),
     .mf_valid      (mf_valid),
@@ -695,6 +698,7 @@ module luque_ars
     .clk              (clk_core),
     .clk_cfg          (clk_cfg),
     .cfg_rst          (cfg_rst),
+    .scan_en          (scan_en),
     .awvalid          (cfg_awvalid),
     .awready          (awready_reg),
     .awaddr           (cfg_awaddr),
@@ -763,10 +767,11 @@ module luque_ars
   // ==========================================================================
   // Scan
   // ==========================================================================
-  // Chains are stitched after synthesis.
+  // Chains are stitched after synthesis. The scan enable is the test enable
+  // of every clock gate but the divider's.
   logic unused_inputs;
 
   assign scan_out      = '0;
-  assign unused_inputs = ^{scan_en, scan_in, cfg_awprot, cfg_arprot};
+  assign unused_inputs = ^{scan_in, cfg_awprot, cfg_arprot};
 
 endmodule

@@ -8,6 +8,7 @@ module service_scanner
   // clock_reset
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // set and clear ports of bank_lane
   input  logic [BANKS-1:0] sv_set,
@@ -25,6 +26,7 @@ module service_scanner
 );
 
   localparam int GROUP_ROWS = 16;
+  localparam int GROUPS     = ROWS / GROUP_ROWS;
 
   // As in the abort vector, a lane request is clear then set, and a sweep set
   // lands after a lane clear of the same tag.
@@ -55,11 +57,46 @@ module service_scanner
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        service <= '0;
-      end else begin
-        service <= service_next;
+    // The bits stand in groups of sixteen rows, each under a gate of its
+    // own that opens only when a set or clear names one of its rows.
+    logic [GROUPS-1:0]     group_hit;
+    logic [GROUP_ROWS-1:0] group_bits_held [GROUPS];
+
+    always_comb begin
+      group_hit = '0;
+      if (sv_clr[b] || sv_set[b]) begin
+        group_hit[sv_row[b][7:4]] = 1'b1;
+      end
+      if (sw_sv_set[b]) begin
+        group_hit[sw_sv_row[7:4]] = 1'b1;
+      end
+    end
+
+    for (genvar r = 0; r < GROUPS; r++) begin : g_rows
+      logic                  group_clock;
+      logic [GROUP_ROWS-1:0] bits;
+
+      clock_gate u_gate (
+        .clk  (clk),
+        .en   (rst | group_hit[r]),
+        .te   (scan_en),
+        .gclk (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        if (rst) begin
+          bits <= '0;
+        end else begin
+          bits <= service_next[r*GROUP_ROWS +: GROUP_ROWS];
+        end
+      end
+
+      assign group_bits_held[r] = bits;
+    end
+
+    always_comb begin
+      for (int r = 0; r < GROUPS; r++) begin
+        service[r*GROUP_ROWS +: GROUP_ROWS] = group_bits_held[r];
       end
     end
 
@@ -122,21 +159,17 @@ module service_scanner
     always_ff @(posedge clk) begin
       if (rst) begin
         offer_valid <= 1'b0;
-        offer_row   <= '0;
         pend_valid  <= 1'b0;
-        pend_row    <= '0;
         group       <= '0;
       end else begin
         if (load) begin
           offer_valid <= 1'b1;
-          offer_row   <= {group, found_index};
         end else if (taken || (clear_on_offer && !set_on_offer)) begin
           offer_valid <= 1'b0;
         end
 
         if (taken) begin
           pend_valid <= !clear_on_offer;
-          pend_row   <= offer_row;
         end else if (pend_cleared) begin
           pend_valid <= 1'b0;
         end
@@ -144,6 +177,16 @@ module service_scanner
         if (!found) begin
           group <= group + 4'd1;
         end
+      end
+    end
+
+    // rows, qualified by offer_valid and pend_valid
+    always_ff @(posedge clk) begin
+      if (load) begin
+        offer_row <= {group, found_index};
+      end
+      if (taken) begin
+        pend_row <= offer_row;
       end
     end
 

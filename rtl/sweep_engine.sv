@@ -142,20 +142,24 @@ module sweep_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_req[0]     <= '0;
-      queue_req[1]     <= '0;
       queue_valid      <= '0;
       last_port        <= 1'b1;
       sq_ready         <= '0;
       ctrl_reset_pulse <= '0;
     end else begin
-      queue_req   <= queue_req_next;
       queue_valid <= queue_valid_next;
       last_port   <= last_port_next;
       sq_ready    <= ready_next;
       for (int p = 0; p < 2; p++) begin
         ctrl_reset_pulse[p] <= accept[p] & (sq_req[p].kind == SWEEP_RESET);
       end
+    end
+  end
+
+  // requests, qualified by queue_valid
+  always_ff @(posedge clk) begin
+    if (start || (accept != 2'b00)) begin
+      queue_req <= queue_req_next;
     end
   end
 
@@ -350,33 +354,31 @@ module sweep_engine
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_key    <= '0;
-      sweep_care   <= '0;
-      sweep_kind   <= SWEEP_ID;
-      run_port     <= 1'b0;
-      fetch_snap   <= '0;
-      sweep_cycles <= '0;
+      sweep_kind <= SWEEP_ID;
+      run_port   <= 1'b0;
+    end else if (load_key) begin
+      sweep_kind <= queue_req[0].kind;
+      run_port   <= queue_req[0].port;
+    end
+  end
+
+  // The key is read only while key_active is high, the snapshots only in the
+  // tail states after their loads, and the sweep length only at cnt_sweep.
+  always_ff @(posedge clk) begin
+    if (load_key) begin
+      sweep_key  <= queue_req[0].key;
+      sweep_care <= queue_req[0].care;
+    end
+    if (fetch_snap_load) begin
+      fetch_snap <= fetch_accepted;
+    end
+    if (lane_snap_load) begin
       for (int b = 0; b < BANKS; b++) begin
-        lane_snap[b] <= '0;
+        lane_snap[b] <= q_pushed[b];
       end
-    end else begin
-      if (load_key) begin
-        sweep_key  <= queue_req[0].key;
-        sweep_care <= queue_req[0].care;
-        sweep_kind <= queue_req[0].kind;
-        run_port   <= queue_req[0].port;
-      end
-      if (fetch_snap_load) begin
-        fetch_snap <= fetch_accepted;
-      end
-      if (lane_snap_load) begin
-        for (int b = 0; b < BANKS; b++) begin
-          lane_snap[b] <= q_pushed[b];
-        end
-      end
-      if (cycles_load) begin
-        sweep_cycles <= 16'(step) + 16'd1;
-      end
+    end
+    if (cycles_load) begin
+      sweep_cycles <= 16'(step) + 16'd1;
     end
   end
 
@@ -497,21 +499,22 @@ module sweep_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       match_valid      <= '0;
-      match_row        <= '0;
       cnt_abort_amount <= '0;
-      for (int k = 0; k < BANKS; k++) begin
-        match_mask[k]  <= '0;
-        match_stage[k] <= STAGE_FETCH;
-      end
     end else begin
       match_valid      <= sw_set_a;
-      match_row        <= row_d2;
       cnt_abort_amount <= abort_count;
-      for (int k = 0; k < BANKS; k++) begin
-        if (sw_set_a[k]) begin
-          match_mask[k]  <= bank_mask[k];
-          match_stage[k] <= bank_stage[k];
-        end
+    end
+  end
+
+  // match words, qualified by match_valid
+  always_ff @(posedge clk) begin
+    if (sw_set_a != '0) begin
+      match_row <= row_d2;
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      if (sw_set_a[k]) begin
+        match_mask[k]  <= bank_mask[k];
+        match_stage[k] <= bank_stage[k];
       end
     end
   end
@@ -572,20 +575,24 @@ module sweep_engine
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < BANKS; k++) begin
+      if (match_fits[k]) begin
+        queue_word[k][queue_wr[k]] <= {match_row, match_mask[k], match_stage[k]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < BANKS; k++) begin
         queue_wr[k]    <= '0;
         queue_rd[k]    <= '0;
         queue_count[k] <= '0;
-        for (int e = 0; e < QUEUE_DEPTH; e++) begin
-          queue_word[k][e] <= '0;
-        end
       end
     end else begin
       for (int k = 0; k < BANKS; k++) begin
         if (match_fits[k]) begin
-          queue_word[k][queue_wr[k]] <= {match_row, match_mask[k], match_stage[k]};
-          queue_wr[k]                <= queue_wr[k] + 1'b1;
+          queue_wr[k] <= queue_wr[k] + 1'b1;
         end
         if (queue_pop[k]) begin
           queue_rd[k] <= queue_rd[k] + 1'b1;
@@ -603,22 +610,28 @@ module sweep_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       mf_valid  <= 1'b0;
-      mf_req    <= '0;
       last_bank <= '0;
       sw_sv_set <= '0;
-      sw_sv_row <= '0;
     end else begin
       if (out_load) begin
-        mf_valid     <= 1'b1;
-        mf_req.tag   <= {out_word[MATCH_BITS-1 -: $bits(row_t)], out_bank};
-        mf_req.mask  <= out_word[$bits(stage_e) +: $bits(chmask_t)];
-        mf_req.prior <= '0;
-        mf_req.stage <= stage_e'(out_word[$bits(stage_e)-1:0]);
-        last_bank    <= out_bank;
+        mf_valid  <= 1'b1;
+        last_bank <= out_bank;
       end else if (mf_ready) begin
         mf_valid <= 1'b0;
       end
       sw_sv_set <= match_valid & ~match_fits;
+    end
+  end
+
+  // fence request and service row, qualified by mf_valid and sw_sv_set
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      mf_req.tag   <= {out_word[MATCH_BITS-1 -: $bits(row_t)], out_bank};
+      mf_req.mask  <= out_word[$bits(stage_e) +: $bits(chmask_t)];
+      mf_req.prior <= '0;
+      mf_req.stage <= stage_e'(out_word[$bits(stage_e)-1:0]);
+    end
+    if (match_valid != '0) begin
       sw_sv_row <= match_row;
     end
   end
