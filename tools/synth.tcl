@@ -31,7 +31,8 @@ flow_source $platform/setRC.tcl
 
 # Only flip-flops with a scan twin, since the layout swaps every register for
 # SDFH after the floorplan. The reset synchronizers keep their asynchronous flops.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG*}
+# Inferred clock gates are the plain LVT ones, x1 to x5.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* DHL* DLL* ICG*DC_* ICG*_ASAP7_75t_SL}
 
 # =============================================================================
 # Sources and settings
@@ -47,6 +48,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Enables of eight bits or more become clock gates. Their test pin is tied
+# low here and joined to scan_en in the layout.
+set_clock_gating -min_bits 8
+
 # =============================================================================
 # Constraints
 # =============================================================================
@@ -61,6 +66,7 @@ set_dont_touch $gates
 # Synthesis
 # =============================================================================
 synthesize -stages $out/stages
+write_hints $out/stages
 
 write_netlist $out/1_synth.v
 report_results                 > $out/synth_results.txt
