@@ -173,17 +173,26 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/l
 checks: check-floorplan check-floorplan-fails check-read-wires check-read-wires-fails check-netlist \
         check-netlist-fails check-reset check-reset-fails
 
-# SLVT share and the withdrawn SRAM, in every netlist built so far. The second
-# target passes only if the check fails on a small bad netlist.
+# SLVT share, the withdrawn SRAM and the gated share of each unit, in every
+# netlist built so far. The second target passes only if the check fails on a
+# small bad netlist, on each of the three and on unit u_bad alone.
 CHECK_NETLIST = python3 scripts/check_netlist.py
 
 check-netlist: $(SYNTH_NETLIST)
 	$(CHECK_NETLIST) $(SYNTH_NETLIST) $(wildcard $(RESULTS_DIR)/6_final.v)
 
 check-netlist-fails:
-	@$(CHECK_NETLIST) tests/cases/netlist_bad/netlist.v; status=$$?; \
-	if [ $$status -eq 1 ]; then echo "check_netlist found the faults of the bad case"; \
-	else echo "check_netlist missed the faults of the bad case (exit $$status)"; false; fi
+	@mkdir -p $(REPORTS_DIR)
+	@$(CHECK_NETLIST) tests/cases/netlist_bad/netlist.v > $(REPORTS_DIR)/check_netlist_bad.txt 2>&1; \
+	status=$$?; cat $(REPORTS_DIR)/check_netlist_bad.txt; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $(REPORTS_DIR)/check_netlist_bad.txt) -eq 3 ] \
+	    && grep -q '^FAIL .*: SLVT share' $(REPORTS_DIR)/check_netlist_bad.txt \
+	    && grep -q '^FAIL .*: withdrawn SRAM' $(REPORTS_DIR)/check_netlist_bad.txt \
+	    && grep -q '^FAIL .*: unit u_bad has 25.0% ' $(REPORTS_DIR)/check_netlist_bad.txt; then \
+	    echo "check_netlist found the faults of the bad case"; \
+	else \
+	    echo "check_netlist missed the faults of the bad case (exit $$status)"; false; \
+	fi
 
 check-floorplan: $(RESULTS_DIR)/3_3_detail.def
 	$(CHECK_FLOORPLAN) --def $(RESULTS_DIR)/3_3_detail.def --plan $(REPORTS_DIR)/floorplan.txt \
