@@ -26,6 +26,84 @@ foreach inst [$block getInsts] {
 }
 
 # =============================================================================
+# Clock gates
+# =============================================================================
+# A gate drives at most as many clock pins as a leaf buffer of the tree. A
+# larger group is cut by location into parts of equal count, each under a copy
+# of the gate, and every gate then moves to the centre of its pins. The tree
+# builder so finds each gate as a leaf, at the depth of the free leaves, and
+# the enable keeps the time of the gate's own clock. The divider gate stays
+# whole, because clk_cfg is defined on its output pin.
+set gate_fanout 24
+set test_mode   [[$block findBTerm test_mode] getNet]
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [$pin getAvgXY] found x y
+        lappend sinks [list $pin $x $y]
+    }
+    return $sinks
+}
+
+# Cuts the sinks into the given number of parts, halving along the wider side
+proc cut_sinks {sinks parts} {
+    if {$parts == 1} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $sinks]
+    set low   [expr {$parts / 2}]
+    set split [expr {round([llength $sinks] * double($low) / $parts)}]
+    concat [cut_sinks [lrange $sinks 0 [expr {$split - 1}]] $low] \
+           [cut_sinks [lrange $sinks $split end] [expr {$parts - $low}]]
+}
+
+proc place_at_centre {inst sinks} {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / double([llength $sinks]))}]
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+set gates  0
+set copies 0
+set pins   0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    if {[[$inst findITerm SE] getNet] eq $test_mode} continue
+    incr gates
+    set output [[$inst findITerm GCLK] getNet]
+    incr pins  [llength [clock_sinks $output]]
+    set parts  [expr {([llength [clock_sinks $output]] + $gate_fanout - 1) / $gate_fanout}]
+    set groups [cut_sinks [clock_sinks $output] $parts]
+    place_at_centre $inst [lindex $groups 0]
+
+    for {set part 1} {$part < $parts} {incr part} {
+        set name [$inst getName]_part$part
+        set copy [odb::dbInst_create $block $master $name]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink [lindex $groups $part] {
+            set pin [lindex $sink 0]
+            $pin disconnect
+            $pin connect $net
+        }
+        place_at_centre $copy [lindex $groups $part]
+        incr copies
+    }
+}
+global_connect
+detailed_placement
+puts "clock gates: $gates over $pins clock pins, $copies copies added"
+
+# =============================================================================
 # Tree
 # =============================================================================
 set tree_cells [lmap size {4 6f 8 12f 16f} { string cat BUFx $size _ASAP7_75t_SL }]
@@ -36,14 +114,19 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_cells
 # =============================================================================
 # Each SRAM's clock pin takes 25 fF, as much as a whole leaf of registers, so
 # it gets a leaf buffer of its own. That buffer hangs on the parent of the
-# nearest register leaf outside the divided branch, so the SRAM is clocked at
-# the registers' depth and time.
-set divided {}
-set front [list [[[$block findInst u_clock_reset.u_cfg_gate.u_cell] findITerm GCLK] getNet]]
+# nearest register leaf outside every gated branch, so the SRAM is clocked
+# ungated at the registers' depth and time.
+set gated {}
+set front {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend front [[$inst findITerm GCLK] getNet]
+    }
+}
 while {[llength $front]} {
     set net   [lindex $front 0]
     set front [lrange $front 1 end]
-    dict set divided [$net getName] 1
+    dict set gated [$net getName] 1
     foreach sink [$net getITerms] {
         if {![$sink isInputSignal]} continue
         set master [[$sink getInst] getMaster]
@@ -60,7 +143,7 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     if {[string match ICG* [[$inst getMaster] getName]]} continue
     set net [$clock_pin getNet]
-    if {[dict exists $divided [$net getName]]} continue
+    if {[dict exists $gated [$net getName]]} continue
     lassign [$clock_pin getAvgXY] found x y
     lappend leaves $x $y $net
 }

@@ -41,11 +41,41 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $scan_enable
     incr swapped
 }
-global_connect
 puts "swapped $swapped registers for their scan twins"
 
+# =============================================================================
+# Clock gate test enables
+# =============================================================================
+# Synthesis ties the test pin of every gate that it infers low, so those gates
+# would stop their registers from shifting. Each gate but the divider, whose
+# test pin is on test_mode, takes scan_en instead, and the tie cells left
+# without a load go.
+set test_mode [[$block findBTerm test_mode] getNet]
+set joined 0
 foreach inst [$block getInsts] {
-    if {[string match DFFHQN* [[$inst getMaster] getName]]} { error "[$inst getName] was not swapped" }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable || $net eq $test_mode} continue
+    $pin disconnect
+    $pin connect $scan_enable
+    incr joined
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set tie [[lindex [$net getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $tie
+    }
+}
+global_connect
+puts "joined the test pins of $joined clock gates to scan_en"
+
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFFHQN* $master]} { error "[$inst getName] was not swapped" }
+    if {[string match ICG* $master] && [[$inst findITerm SE] getNet] ni [list $scan_enable $test_mode]} {
+        error "[$inst getName] has its test pin off scan_en"
+    }
 }
 
 save_stage 2_5_scan_swap
