@@ -779,18 +779,111 @@ supply stripes are joined by M5 straps over it. No strap enters the keep-out. Th
 static drop limit is 3% per rail (19 mV at 0.63 V), with 3 mW assumed for each SRAM,
 27 mW for the nine.
 
-7. Test Structures
-==================
+7. Test Structures and Clock Gates
+==================================
+
+7.1 Scan
+--------
 
 Full scan uses 16 chains of about equal length, stitched by location after the
 first global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. The four
-reset synchronizer registers are the only non-scan registers. Every enabled
-register group is clock-gated through ``clock_gate``, whose test enable is
-``scan_en``, and the divider gate's test enable is ``test_mode``. In the shift mode
-``clk_cfg`` equals ``clk_core``, so every chain begins and ends at registers of one
+reset synchronizer registers are the only non-scan registers. In the shift mode
+``clk_cfg`` equals ``clk_core`` and every clock gate is held open by its test
+enable, so every chain shifts on each edge, begins and ends at registers of one
 clock root and needs no lockup latch. No chain ends on a synchronizer's first
-stage. SLVT cells are at most 32% of all cells. No netlist holds a 256x256 SRAM,
-and the flow's setup removes that macro from its run-time copy of the platform.
+stage.
+
+7.2 Clock Gates
+---------------
+
+Every register group of eight bits or more that holds its value under a
+condition is clocked through an integrated clock gate, except the groups of
+section 7.3. The test enable of every gate is ``scan_en``. The divider gate
+``u_clock_reset/u_cfg_gate`` makes ``clk_cfg`` and gates no group, and its test
+enable is ``test_mode``.
+
+Registers whose contents a valid bit qualifies carry no reset. These are the
+queue entries and pin fields of the links, the host request slots and
+completion words, the sweep requests, key and match words, the fence and
+fence-done words, the words and indexes of the orderer, and the AXI4-Lite
+fields. Synthesis turns their enables into gates. It leaves as a multiplexer
+every enable that depends on a synchronized reset, because the reset inputs are
+asynchronous. Groups that keep a reset and are idle in most cycles are
+therefore gated through ``clock_gate`` instances in the RTL, with the reset in
+the gate's enable. Synthesis also takes the enables that come from the
+AXI4-Lite pins as late, so the address and data registers of that link are
+gated in the RTL as well. The gates of the RTL are listed below.
+
+===============  ===============================  =====  ====  ===================================
+Unit             Group under one gate             Gates  Bits  Enable
+===============  ===============================  =====  ====  ===================================
+``u_service``    service bits of 16 rows of a     128    16    reset, or a set or clear of a row
+                 bank                                          of the group
+``u_orderer``    four flags of 16 entries         16     64    reset, a controller reset pulse, or
+                                                               an entry of the group allocated,
+                                                               answered, dropped or read
+``u_fence``      states of 8 table entries        8      16    reset, or an entry of the group
+                                                               allocated or not FREE
+``u_cfg_regs``   one counter                      7      16    configuration reset, its clear, or
+                                                               a nonzero increment
+``u_cfg_regs``   ``SWEEP_CYCLES``                 1      16    configuration reset or a sweep end
+``u_cfg_regs``   ``SCRATCH``                      1      32    configuration reset or a write of
+                                                               ``SCRATCH``
+``u_cfg_regs``   write address, write data and    3      10,   the AXI4-Lite handshakes
+                 strobes, read address                   36,
+                                                         10
+===============  ===============================  =====  ====  ===================================
+
+In the layout a gate drives at most 24 clock pins, about one leaf of the clock
+tree. A larger group is cut by location among copies of its gate, and each gate
+is placed at the centre of its clock pins before the tree is built. Every gate
+thus stands as a leaf at the depth of the ungated leaves, and its enable is
+timed against a clock that arrives only one gate delay ahead of its registers.
+The divider gate stays whole, because ``clk_cfg`` is defined on its output pin.
+The SRAM clock pins hang on ungated leaves only.
+
+7.3 Ungated Groups
+------------------
+
+The register groups without a gate are listed below, with their count in the
+synthesized netlist.
+
+===========================  ==================================  =========  ================================
+Groups                       Units                               Registers  Reason
+===========================  ==================================  =========  ================================
+lane state, A and D flags    ``g_lane[0..7]``,                   11,480     not gated in this revision
+                             ``u_abort_vector``
+registers loaded in every    ``u_dispatch`` (all), ``u_sweep``   228        no condition to gate on
+cycle: number map and        (hit and row pipeline, pulses),
+counts of dispatch, hit and  ``u_cfg_regs`` (increments,
+row pipeline, status,        status, clear pulses), ``u_fence``
+increments, free-entry       (free entry)
+search
+control state with a reset   every other unit                    334        a gate would need the reset in
+under 16 bits: valid and                                                    its enable and costs more than
+ready bits, pointers,                                                       it saves
+counts, state machines
+data under 8 bits: pin       ``u_ev_*``, ``u_cpl_ingress``,      38         below the eight bits that
+sequence numbers, host slot  ``u_host_port0``,                              synthesis gates
+numbers, ``bresp``           ``u_host_port1``, ``u_cfg_regs``
+synchronizers, divider       ``u_clock_reset``                   8          reset and clock structure
+enable, epoch
+===========================  ==================================  =========  ================================
+
+7.4 Netlist Targets
+-------------------
+
+The netlist check counts a register as gated when its clock, traced back through
+buffers, inverters and the divider gate, meets an enable gate. Every unit (the
+first level of the instance name) has at least 75% of its registers gated,
+except ``u_clock_reset`` and ``u_dispatch``, which have no group to gate, and
+the units of the first row of section 7.3. The ungated rest of a unit is its
+small control state and its registers loaded in every cycle. In ``u_cfg_regs``
+these are 61 of 311 registers, the largest share of any unit, so the limit
+leaves about five points of margin.
+
+SLVT cells are at most 32% of all cells. No netlist holds a 256x256 SRAM, and
+the flow's setup removes that macro from its run-time copy of the platform.
 
 8. Verification and Sign-off
 ============================
