@@ -4,8 +4,8 @@
 # ---------------------------------------------------------------------------
 """Holds gate-level netlists to three targets of the Luque-ARS Specification
 (section 7): SLVT cells are at most 32% of all cells, no netlist holds an
-instance of the withdrawn 256x256 SRAM, and in every unit at least 75% of the
-registers are clocked through an enable gate. Prints one line per netlist, the
+instance of the withdrawn 256x256 SRAM, and in every unit not listed as exempt
+at least 75% of the registers are clocked through an enable gate. Prints one line per netlist, the
 gated share of each unit and a FAIL line per miss; exits 1 on any miss and 2 on
 a netlist it cannot read."""
 
