@@ -99,7 +99,8 @@ Mode      ``scan_en``  ``test_mode``  Clocks
 ========  ===========  =============  ==================================================
 func      0            0              ``clk_core`` 1.176 ns, ``clk_cfg`` 2.352 ns
 shift     1            1              ``clk_core`` 10 ns, divider gate held open by
-                                      ``test_mode``, so every register shifts on
+                                      ``test_mode`` and every other clock gate by
+                                      ``scan_en``, so every register shifts on
                                       ``clk_core``
 ========  ===========  =============  ==================================================
 
@@ -187,19 +188,19 @@ Tag ``t`` lives in bank ``t[2:0]`` at row ``t[10:3]``, one tag per 128-bit word.
 The entry fills the word's low 73 bits and the rest is 0. Its fields are the
 following.
 
-=========  ====  ===================================================================
-Field      Bits  Contents
-=========  ====  ===================================================================
-valid      1     written with the entry, never read (the live flag L decides)
-owner      1     host port that submitted the command
-sqid       10    submission queue ID
-cid        16    command ID
-nsid       10    namespace index
-stage      2     FETCH 0, FLASH 1, TRANSFER 2
-mask       16    flash channels in use
-fenced     16    union of the channels already fenced and acknowledged
-fence_seen 1     a fence round of the command has completed
-=========  ====  ===================================================================
+==========  ====  ===================================================================
+Field       Bits  Contents
+==========  ====  ===================================================================
+valid       1     written with the entry, never read (the live flag L decides)
+owner       1     host port that submitted the command
+sqid        10    submission queue ID
+cid         16    command ID
+nsid        10    namespace index
+stage       2     FETCH 0, FLASH 1, TRANSFER 2
+mask        16    flash channels in use
+fenced      16    union of the channels already fenced and acknowledged
+fence_seen  1     a fence round of the command has completed
+==========  ====  ===================================================================
 
 Three flags per tag are held in ``abort_vector``: L (the tag holds a live
 command), A (the command is aborted) and D (its block-made completion is dropped,
@@ -987,5 +988,6 @@ port budgets, drivers and loads, the cell ceiling of 100,000, the drop limit, th
 signal and supply layers, the SRAM power and the three figures above. The project's
 own scripts measure what the command does not: utilization, the outline and
 keep-out, pin edges and spacing, macro orientation, the scan chains by simulation,
-the SLVT share, the absence of 256x256 instances, clock skew at the port registers,
+the SLVT share, the share of registers behind a clock gate in each unit, the
+absence of 256x256 instances, clock skew at the port registers,
 and a four-state simulation in which no control output is unknown after reset.
