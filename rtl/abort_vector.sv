@@ -41,14 +41,22 @@ module abort_vector
   // because the sweep has matched the state that the lane has just created.
   // Only the lane changes L.
 
+  localparam int GROUP_ROWS = 16;
+  localparam int GROUPS     = ROWS / GROUP_ROWS;
+
+  // one-hot group select from the high nibble
+  function automatic logic [GROUPS-1:0] group_decode(logic [3:0] group);
+    return GROUPS'(1) << group;
+  endfunction
+
   // one-hot row select from two decoded nibbles
   function automatic logic [ROWS-1:0] row_decode(row_t row);
-    logic [15:0] high;
-    logic [15:0] low;
-    high = 16'(1) << row[7:4];
-    low  = 16'(1) << row[3:0];
+    logic [GROUPS-1:0]     high;
+    logic [GROUP_ROWS-1:0] low;
+    high = group_decode(row[7:4]);
+    low  = GROUP_ROWS'(1) << row[3:0];
     for (int r = 0; r < ROWS; r++) begin
-      row_decode[r] = high[r / 16] & low[r % 16];
+      row_decode[r] = high[r / GROUP_ROWS] & low[r % GROUP_ROWS];
     end
   endfunction
 
@@ -98,16 +106,49 @@ module abort_vector
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        live_flag  <= '0;
-        abort_flag <= '0;
-        drop_flag  <= '0;
-      end else begin
-        live_flag  <= live_next;
-        abort_flag <= abort_next;
-        drop_flag  <= drop_next;
+    // ========================================================================
+    // Flag groups
+    // ========================================================================
+    // The flags of sixteen rows share a gate, which opens only when a lane
+    // request or a sweep set names one of those rows. The test pin is tied
+    // low here and joined to scan_en in the layout, as for inferred gates.
+    logic              lane_request;
+    logic              sweep_request;
+    logic [GROUPS-1:0] group_hit;
+
+    assign lane_request  = av_set_l[b] | av_clr_l[b] | av_set_a[b] | av_set_d[b] | av_clr[b];
+    assign sweep_request = sw_set_a[b] | sw_set_d[b];
+    assign group_hit     = (lane_request ? group_decode(av_row[b][7:4]) : '0)
+                         | (sweep_request ? group_decode(sw_row[7:4]) : '0);
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_rows
+      logic                  group_clock;
+      logic [GROUP_ROWS-1:0] live_bits;
+      logic [GROUP_ROWS-1:0] abort_bits;
+      logic [GROUP_ROWS-1:0] drop_bits;
+
+      clock_gate u_gate (
+        .clk  (clk),
+        .en   (rst | group_hit[g]),
+        .te   (1'b0),
+        .gclk (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        if (rst) begin
+          live_bits  <= '0;
+          abort_bits <= '0;
+          drop_bits  <= '0;
+        end else begin
+          live_bits  <= live_next[g*GROUP_ROWS +: GROUP_ROWS];
+          abort_bits <= abort_next[g*GROUP_ROWS +: GROUP_ROWS];
+          drop_bits  <= drop_next[g*GROUP_ROWS +: GROUP_ROWS];
+        end
       end
+
+      assign live_flag[g*GROUP_ROWS +: GROUP_ROWS]  = live_bits;
+      assign abort_flag[g*GROUP_ROWS +: GROUP_ROWS] = abort_bits;
+      assign drop_flag[g*GROUP_ROWS +: GROUP_ROWS]  = drop_bits;
     end
 
     // ========================================================================

@@ -213,6 +213,7 @@ module bank_lane
   logic                       bit_set;
   logic                       bit_clear;
   logic                       fold_clear;
+  logic                       vector_request;
 
   logic                       compare_valid;
   row_t                       compare_row;
@@ -268,9 +269,6 @@ module bank_lane
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_mem[i] <= '0;
-      end
       queue_rd_ptr <= '0;
       queue_wr_ptr <= '0;
       queue_count  <= '0;
@@ -279,7 +277,6 @@ module bank_lane
       q_pushed     <= '0;
     end else begin
       if (queue_push) begin
-        queue_mem[queue_wr_ptr]   <= lq_update;
         queue_valid[queue_wr_ptr] <= 1'b1;
         queue_wr_ptr              <= queue_wr_ptr + 1'b1;
         q_pushed                  <= q_pushed + 8'd1;
@@ -290,6 +287,13 @@ module bank_lane
       end
       queue_count <= queue_count_next;
       lq_ready    <= init_done & (queue_count_next != (QUEUE_BITS+1)'(QUEUE_DEPTH));
+    end
+  end
+
+  // entries, qualified by queue_valid
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_mem[queue_wr_ptr] <= lq_update;
     end
   end
 
@@ -304,24 +308,29 @@ module bank_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       done_valid    <= 1'b0;
-      done_row      <= '0;
-      done_fenced   <= '0;
       service_valid <= 1'b0;
-      service_row   <= '0;
     end else begin
       if (done_accept) begin
-        done_valid  <= 1'b1;
-        done_row    <= fd_tag[10:3];
-        done_fenced <= fd_fenced;
+        done_valid <= 1'b1;
       end else if (apply & (op_source == FROM_DONE)) begin
         done_valid <= 1'b0;
       end
       if (service_accept) begin
         service_valid <= 1'b1;
-        service_row   <= sv_tag[10:3];
       end else if (apply & (op_source == FROM_SERVICE)) begin
         service_valid <= 1'b0;
       end
+    end
+  end
+
+  // slot payloads, qualified by done_valid and service_valid
+  always_ff @(posedge clk) begin
+    if (done_accept) begin
+      done_row    <= fd_tag[10:3];
+      done_fenced <= fd_fenced;
+    end
+    if (service_accept) begin
+      service_row <= sv_tag[10:3];
     end
   end
 
@@ -378,22 +387,25 @@ module bank_lane
   // Read stage
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_valid  <= 1'b0;
-      read_source <= FROM_QUEUE;
-      read_row    <= '0;
+      read_valid <= 1'b0;
     end else begin
       read_valid <= read_now;
-      if (read_now) begin
-        read_source <= candidate_source;
-        read_row    <= candidate_row;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_now) begin
+      read_source <= candidate_source;
+      read_row    <= candidate_row;
     end
   end
 
   // SRAM port
+  // The in-flight entry has no reset, so the initialization writes zeros
+  // through the mask rather than that entry.
   assign sram_ce    = !init_done | sweep_slot | read_now | write_now;
   assign sram_we    = !init_done | write_now;
-  assign sram_wdata = {{(128 - ENTRY_BITS){1'b0}}, flight_entry};
+  assign sram_wdata = {{(128 - ENTRY_BITS){1'b0}}, flight_entry & {ENTRY_BITS{init_done}}};
 
   always_comb begin
     if (!init_done) begin
@@ -656,8 +668,6 @@ module bank_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_valid   <= 1'b0;
-      flight_row     <= '0;
-      flight_entry   <= '0;
       flight_aborted <= 1'b0;
       flight_drop    <= 1'b0;
       flight_dirty   <= 1'b0;
@@ -665,13 +675,11 @@ module bank_lane
       free_retired   <= 1'b0;
       q_retired      <= '0;
     end else begin
-      flight_entry   <= next_entry;
       flight_aborted <= next_aborted | (own_hit_flight & !hit_blocked);
       flight_drop    <= next_drop | (own_hit_flight & reset_sweep);
       flight_dirty   <= mark_dirty | (flight_dirty & !write_now);
       if (read_valid) begin
         flight_valid <= 1'b1;
-        flight_row   <= read_row;
       end
       free_retired   <= queue_free;
       if (write_now) begin
@@ -684,45 +692,62 @@ module bank_lane
     end
   end
 
+  // Tag and entry, qualified by flight_valid
+  // Without an update the next entry is the held one, so the entry loads
+  // only when one is applied.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      flight_row <= read_row;
+    end
+    if (apply) begin
+      flight_entry <= next_entry;
+    end
+  end
+
   // ==========================================================================
   // Output registers
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (rst) begin
       fr_valid <= 1'b0;
-      fr_req   <= '0;
       an_valid <= 1'b0;
-      an_idx   <= '0;
-      an_post  <= 1'b0;
-      an_port  <= 1'b0;
       mk_valid <= 1'b0;
-      mk_cpl   <= '0;
     end else begin
-      // Fence slot
       if (fence_load) begin
         fr_valid <= 1'b1;
-        fr_req   <= fence_data;
       end else if (fr_ready) begin
         fr_valid <= 1'b0;
       end
-      // Lookup answer
       if (answer_load) begin
         an_valid <= 1'b1;
-        an_idx   <= head.idx;
-        an_post  <= answer_post;
-        an_port  <= op_entry.owner;
       end else if (an_ready) begin
         an_valid <= 1'b0;
       end
-      // Made completion
       if (made_load) begin
-        mk_valid    <= 1'b1;
-        mk_cpl.port <= op_entry.owner;
-        mk_cpl.sqid <= op_entry.sqid;
-        mk_cpl.cid  <= op_entry.cid;
+        mk_valid <= 1'b1;
       end else if (mk_ready) begin
         mk_valid <= 1'b0;
       end
+    end
+  end
+
+  // Payloads, qualified by their valid bits
+  always_ff @(posedge clk) begin
+    // Fence slot
+    if (fence_load) begin
+      fr_req <= fence_data;
+    end
+    // Lookup answer
+    if (answer_load) begin
+      an_idx  <= head.idx;
+      an_post <= answer_post;
+      an_port <= op_entry.owner;
+    end
+    // Made completion
+    if (made_load) begin
+      mk_cpl.port <= op_entry.owner;
+      mk_cpl.sqid <= op_entry.sqid;
+      mk_cpl.cid  <= op_entry.cid;
     end
   end
 
@@ -736,6 +761,8 @@ module bank_lane
   assign bit_clear  = fetch_clear;
   assign fold_clear = service_again & clear_pending;
 
+  assign vector_request = fetch_clear | entry_gone | abort_set | check_abort | check_drop;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       av_set_l      <= 1'b0;
@@ -743,12 +770,9 @@ module bank_lane
       av_set_a      <= 1'b0;
       av_set_d      <= 1'b0;
       av_clr        <= 1'b0;
-      av_row        <= '0;
       sv_set        <= 1'b0;
       sv_clr        <= 1'b0;
-      sv_row        <= '0;
       clear_pending <= 1'b0;
-      clear_row     <= '0;
     end else begin
       // Abort vector
       av_set_l <= fetch_clear;
@@ -756,7 +780,6 @@ module bank_lane
       av_set_a <= abort_set | check_abort;
       av_set_d <= check_drop;
       av_clr   <= fetch_clear;
-      av_row   <= op_row;
 
       // Service bits
       // A service set again while the clear of its take still waits sends
@@ -764,23 +787,36 @@ module bank_lane
       if (bit_set | bit_clear) begin
         sv_set <= bit_set;
         sv_clr <= bit_clear | fold_clear;
-        sv_row <= op_row;
         if (service_accept) begin
           clear_pending <= 1'b1;
-          clear_row     <= sv_tag[10:3];
         end else if (fold_clear) begin
           clear_pending <= 1'b0;
         end
       end else if (clear_pending) begin
         sv_set        <= 1'b0;
         sv_clr        <= 1'b1;
-        sv_row        <= clear_row;
         clear_pending <= 1'b0;
       end else begin
         sv_set <= 1'b0;
         sv_clr <= service_accept;
-        sv_row <= sv_tag[10:3];
       end
+    end
+  end
+
+  // Rows, qualified by the requests and clear_pending
+  always_ff @(posedge clk) begin
+    if (vector_request) begin
+      av_row <= op_row;
+    end
+    if (bit_set | bit_clear) begin
+      sv_row <= op_row;
+      if (service_accept) begin
+        clear_row <= sv_tag[10:3];
+      end
+    end else if (clear_pending) begin
+      sv_row <= clear_row;
+    end else if (service_accept) begin
+      sv_row <= sv_tag[10:3];
     end
   end
 
@@ -814,12 +850,16 @@ module bank_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       compare_valid <= 1'b0;
-      compare_row   <= '0;
-      compare_pass  <= 1'b0;
     end else begin
       compare_valid <= sweep_slot;
-      compare_row   <= sweep_row;
-      compare_pass  <= sweep_pass;
+    end
+  end
+
+  // row and pass, qualified by compare_valid
+  always_ff @(posedge clk) begin
+    if (sweep_slot) begin
+      compare_row  <= sweep_row;
+      compare_pass <= sweep_pass;
     end
   end
 
@@ -870,26 +910,30 @@ module bank_lane
       // Hit registers
       always_ff @(posedge clk) begin
         if (rst) begin
-          sw_hit       <= 1'b0;
-          sw_hit_new   <= 1'b0;
-          sw_hit_tag   <= '0;
-          sw_hit_mask  <= '0;
-          sw_hit_stage <= STAGE_FETCH;
+          sw_hit     <= 1'b0;
+          sw_hit_new <= 1'b0;
         end else if (own_turn) begin
-          sw_hit       <= view_hit;
-          sw_hit_new   <= view_hit & !view_aborted;
+          sw_hit     <= view_hit;
+          sw_hit_new <= view_hit & !view_aborted;
+        end else if (peer_turn) begin
+          sw_hit     <= peer_hit;
+          sw_hit_new <= peer_hit & !share_peer_aborted;
+        end else begin
+          sw_hit     <= 1'b0;
+          sw_hit_new <= 1'b0;
+        end
+      end
+
+      // hit payload, qualified by sw_hit
+      always_ff @(posedge clk) begin
+        if (own_turn) begin
           sw_hit_tag   <= {compare_row, BANK_ID};
           sw_hit_mask  <= view_entry.mask;
           sw_hit_stage <= view_entry.stage;
         end else if (peer_turn) begin
-          sw_hit       <= peer_hit;
-          sw_hit_new   <= peer_hit & !share_peer_aborted;
           sw_hit_tag   <= {compare_row, PEER_ID};
           sw_hit_mask  <= share_peer_entry.mask;
           sw_hit_stage <= share_peer_entry.stage;
-        end else begin
-          sw_hit     <= 1'b0;
-          sw_hit_new <= 1'b0;
         end
       end
 
@@ -919,10 +963,15 @@ module bank_lane
   // Forwarded hits
   always_ff @(posedge clk) begin
     if (rst) begin
-      forward_held     <= 1'b0;
-      forward_held_row <= '0;
+      forward_held <= 1'b0;
     end else begin
-      forward_held     <= forward_now;
+      forward_held <= forward_now;
+    end
+  end
+
+  // row, qualified by forward_held
+  always_ff @(posedge clk) begin
+    if (forward_now) begin
       forward_held_row <= forward_now_row;
     end
   end
