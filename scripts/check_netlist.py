@@ -5,9 +5,9 @@
 """Holds gate-level netlists to three targets of the Luque-ARS Specification
 (section 7): SLVT cells are at most 32% of all cells, no netlist holds an
 instance of the withdrawn 256x256 SRAM, and in every unit not listed as exempt
-at least 75% of the registers are clocked through an enable gate. Prints one line per netlist, the
-gated share of each unit and a FAIL line per miss; exits 1 on any miss and 2 on
-a netlist it cannot read."""
+at least 75% of the registers are clocked through an enable gate. Prints one
+line per netlist, the gated share of each unit and a FAIL line per miss; exits
+1 on any miss and 2 on a netlist it cannot read."""
 
 import argparse
 import re
@@ -30,12 +30,10 @@ REPEATER = re.compile(r"^(BUF|INV|HB)")
 # port, where every other gate has scan_en.
 DIVIDER_TEST_PORT = "test_mode"
 
-# Units with no group to gate, or whose gates are not in this revision, and why
+# Units with no group to gate, and why
 EXEMPT = {
     "u_clock_reset": "reset synchronizers, divider enable and epoch",
     "u_dispatch": "every register loads in every cycle",
-    "u_abort_vector": "flags not yet gated",
-    "g_lane": "lanes not yet gated",
 }
 
 
