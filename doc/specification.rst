@@ -162,7 +162,8 @@ Module               Instances                              Contents
 ``bank_lane``        ``g_lane[0..7].u_lane``                SRAM bank ``u_bank``, 8-entry queue, two
                                                             side slots, in-flight register, merge,
                                                             sweep comparator
-``abort_vector``     ``u_abort_vector``                     2,048 x {L, A, D} flags in flip-flops
+``abort_vector``     ``u_abort_vector``                     2,048 x {L, A, D} flags in flip-flops,
+                                                            128 row-group clock gates
 ``service_scanner``  ``u_service``                          2,048 service bits, per-bank search
 ``sweep_engine``     ``u_sweep``                            two-entry request queue, row pointer,
                                                             32-entry match FIFO, tail
@@ -885,33 +886,45 @@ Registers whose contents a valid bit qualifies carry no reset. These are the
 queue entries and pin fields of the links, the host request slots and
 completion words, the sweep requests, key and match words, the fence and
 fence-done words, the words and indexes of the orderer, and the AXI4-Lite
-fields. Synthesis turns their enables into gates. It leaves as a multiplexer
-every enable that depends on a synchronized reset, because the reset inputs are
-asynchronous. Groups that keep a reset and are idle in most cycles are
-therefore gated through ``clock_gate`` instances in the RTL, with the reset in
-the gate's enable. Synthesis also takes the enables that come from the
-AXI4-Lite pins as late, so the address and data registers of that link are
-gated in the RTL as well. The gates of the RTL are listed below.
+fields. In each lane they are the queue entries, the rows and fenced set of the
+side slots, the read stage, the in-flight row and entry, the fence, answer and
+made-completion payloads, the sweep hit payload, the compare and forwarded rows,
+and the rows sent to the abort vector and the service bits. Each of these loads
+only when its valid bit or request is set. The in-flight entry loads only when
+an update is applied, and the initialization writes zeros into the bank through
+a mask instead of that entry. Synthesis turns these enables into gates. It
+leaves as a multiplexer every enable that depends on a synchronized reset,
+because the reset inputs are asynchronous. Groups that keep a reset and are
+idle in most cycles are therefore gated through ``clock_gate`` instances in the
+RTL, with the reset in the gate's enable. Synthesis also takes the enables that
+come from the AXI4-Lite pins as late, so the address and data registers of that
+link are gated in the RTL as well. The gates of the RTL are listed below.
 
-===============  ===============================  =====  ====  ===================================
-Unit             Group under one gate             Gates  Bits  Enable
-===============  ===============================  =====  ====  ===================================
-``u_service``    service bits of 16 rows of a     128    16    reset, or a set or clear of a row
-                 bank                                          of the group
-``u_orderer``    four flags of 16 entries         16     64    reset, a controller reset pulse, or
-                                                               an entry of the group allocated,
-                                                               answered, dropped or read
-``u_fence``      states of 8 table entries        8      16    reset, or an entry of the group
-                                                               allocated or not FREE
-``u_cfg_regs``   one counter                      7      16    configuration reset, its clear, or
-                                                               a nonzero increment
-``u_cfg_regs``   ``SWEEP_CYCLES``                 1      16    configuration reset or a sweep end
-``u_cfg_regs``   ``SCRATCH``                      1      32    configuration reset or a write of
-                                                               ``SCRATCH``
-``u_cfg_regs``   write address, write data and    3      10,   the AXI4-Lite handshakes
-                 strobes, read address                   36,
-                                                         10
-===============  ===============================  =====  ====  ===================================
+==================  ===============================  =====  ====  ===================================
+Unit                Group under one gate             Gates  Bits  Enable
+==================  ===============================  =====  ====  ===================================
+``u_abort_vector``  L, A and D of 16 rows of a       128    48    reset, or a lane request or sweep
+                    bank                                          set on a row of the group
+``u_service``       service bits of 16 rows of a     128    16    reset, or a set or clear of a row
+                    bank                                          of the group
+``u_orderer``       four flags of 16 entries         16     64    reset, a controller reset pulse, or
+                                                                  an entry of the group allocated,
+                                                                  answered, dropped or read
+``u_fence``         states of 8 table entries        8      16    reset, or an entry of the group
+                                                                  allocated or not FREE
+``u_cfg_regs``      one counter                      7      16    configuration reset, its clear, or
+                                                                  a nonzero increment
+``u_cfg_regs``      ``SWEEP_CYCLES``                 1      16    configuration reset or a sweep end
+``u_cfg_regs``      ``SCRATCH``                      1      32    configuration reset or a write of
+                                                                  ``SCRATCH``
+``u_cfg_regs``      write address, write data and    3      10,   the AXI4-Lite handshakes
+                    strobes, read address                   36,
+                                                            10
+==================  ===============================  =====  ====  ===================================
+
+The abort vector has no ``scan_en`` port, so its gates have the test enable
+tied low in the RTL. The layout joins it to ``scan_en``, as it does for the
+gates that synthesis infers.
 
 In the layout a gate drives at most 24 clock pins, about one leaf of the clock
 tree. A larger group is cut by location among copies of its gate, and each gate
@@ -930,18 +943,24 @@ synthesized netlist.
 ===========================  ==================================  =========  ================================
 Groups                       Units                               Registers  Reason
 ===========================  ==================================  =========  ================================
-lane state, A and D flags    ``g_lane[0..7]``,                   11,480     not gated in this revision
-                             ``u_abort_vector``
-registers loaded in every    ``u_dispatch`` (all), ``u_sweep``   228        no condition to gate on
+registers loaded in every    ``u_dispatch`` (all), ``u_sweep``   588        no condition to gate on
 cycle: number map and        (hit and row pipeline, pulses),
 counts of dispatch, hit and  ``u_cfg_regs`` (increments,
 row pipeline, status,        status, clear pulses), ``u_fence``
-increments, free-entry       (free entry)
-search
-control state with a reset   every other unit                    334        a gate would need the reset in
+increments, free-entry       (free entry), ``g_lane[0..7]``
+search, request and counter  (pulses, in-flight flags, queue
+pulses, in-flight flags and  and retire counts, in-flight row)
+counts
+control state with a reset   every other unit                    646        a gate would need the reset in
 under 16 bits: valid and                                                    its enable and costs more than
 ready bits, pointers,                                                       it saves
-counts, state machines
+counts, state machines,
+lane initialization row
+data with split enables:     ``g_lane[0..7]``, ``u_sweep``       243        synthesis splits their enable by
+the in-flight fields that a  (3 request bits)                               field and bit into sets under
+merge changes (valid,                                                       eight bits
+stage, mask, fenced set,
+``fence_seen``)
 data under 8 bits: pin       ``u_ev_*``, ``u_cpl_ingress``,      38         below the eight bits that
 sequence numbers, host slot  ``u_host_port0``,                              synthesis gates
 numbers, ``bresp``           ``u_host_port1``, ``u_cfg_regs``
@@ -949,17 +968,21 @@ synchronizers, divider       ``u_clock_reset``                   8          rese
 enable, epoch
 ===========================  ==================================  =========  ================================
 
+The in-flight row of a lane loads in every cycle in the netlist, because its
+next value is the row select of the merge, which synthesis shares.
+
 7.4 Netlist Targets
 -------------------
 
 The netlist check counts a register as gated when its clock, traced back through
 buffers, inverters and the divider gate, meets an enable gate. Every unit (the
 first level of the instance name) has at least 75% of its registers gated,
-except ``u_clock_reset`` and ``u_dispatch``, which have no group to gate, and
-the units of the first row of section 7.3. The ungated rest of a unit is its
-small control state and its registers loaded in every cycle. In ``u_cfg_regs``
-these are 61 of 311 registers, the largest share of any unit, so the limit
-leaves about five points of margin.
+except ``u_clock_reset`` and ``u_dispatch``, which have no group to gate. The
+ungated rest of a unit is its small control state and its registers loaded in
+every cycle, and in a lane also the in-flight fields of section 7.3. In
+``u_cfg_regs`` these are 61 of 311 registers, the largest share of any unit, so
+the limit leaves about five points of margin. A lane has at most 120 of 926
+registers ungated (87.0% gated), and the abort vector has all 6,144 gated.
 
 SLVT cells are at most 32% of all cells. No netlist holds a 256x256 SRAM, and
 the flow's setup removes that macro from its run-time copy of the platform.
