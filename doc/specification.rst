@@ -923,10 +923,6 @@ Unit                Group under one gate             Gates  Bits  Enable
                                                             10
 ==================  ===============================  =====  ====  ===================================
 
-The abort vector has no ``scan_en`` port, so its gates have the test enable
-tied low in the RTL. The layout joins it to ``scan_en``, as it does for the
-gates that synthesis infers.
-
 In the layout a gate drives at most 24 clock pins, about one leaf of the clock
 tree. A larger group is cut by location among copies of its gate, and each gate
 is placed at the centre of its clock pins before the tree is built. Every gate

@@ -8,6 +8,7 @@ module abort_vector
   // clock_reset
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   // read ports of bank_lane
   input  row_t             av_rd_row [BANKS],
@@ -130,7 +131,7 @@ module abort_vector
       clock_gate u_gate (
         .clk  (clk),
         .en   (rst | group_hit[g]),
-        .te   (1'b0),
+        .te   (scan_en),
         .gclk (group_clock)
       );
 

@@ -593,6 +593,7 @@ module luque_ars
   abort_vector u_abort_vector (
     .clk        (clk_core),
     .rst        (rst),
+    .scan_en    (scan_en),
     .av_rd_row  (av_rd_row),
     .av_rd_l    (av_rd_l),
     .av_rd_a    (av_rd_a),
