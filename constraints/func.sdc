@@ -35,6 +35,15 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # =============================================================================
+# Electrical limits
+# =============================================================================
+# The design limits bind clock nets too. An output port keeps only a limit
+# set on the port itself, so the outputs get theirs again.
+set_max_transition 160 [current_design]
+set_max_transition 160 [all_outputs]
+set_max_fanout     32  [current_design]
+
+# =============================================================================
 # Port environment
 # =============================================================================
 set_load 5 [all_outputs]

@@ -655,6 +655,38 @@ one-cycle merge, from the queue head and the in-flight tag through the tag compa
 and the merge to the in-flight register, has no SRAM in its path. No read wire from
 a bank pin to its lane's first register is longer than 120 um (section 6.3).
 
+5.5 Electrical Limits
+---------------------
+
+The SDC of both modes limits the transition and the fanout of every net, clock
+nets included, and the transition at the output ports. Sign-off's electrical
+check judges these limits together with the Liberty limits, and every repair step
+of the flow reads them with the SDC. The capacitance limit is left to the
+Liberty views, where it runs from 23 fF on the smallest cells to 1,475 fF.
+
+The transition limit is the lower of two bounds. The standard cells allow 320 ps,
+which is also the last point of their input-slew tables (5 to 320 ps in steps of
+two), and the SRAM allows 227 ps. Below 320 ps the next table point is 160 ps, so a
+limit there keeps every delay lookup out of the tables' widest interval. The clock
+bound is 15% of the ``clk_core`` period. The fanout limit follows from the
+transition limit. A routed load of run r7 takes 1.0 fF on average (0.60 fF of pin
+and 0.41 fF of wire, over the nets of 9 loads or more), and a x3 buffer drives 32
+such loads at SS in 129 ps, within the transition limit, where a x2 buffer takes
+189 ps. The values, set alike in both modes, are listed below.
+
+==========================  =================================================  ==========
+Limit                       Derivation                                         Value
+==========================  =================================================  ==========
+maximum transition          lower of 160 ps (table point below the cells'      160 ps
+                            320 ps) and 15% of 1,176 ps (176 ps)
+maximum fanout              32 loads of 1.0 fF within 160 ps from a x3 buffer  32
+                            at SS
+maximum capacitance         Liberty views only                                 per cell
+==========================  =================================================  ==========
+
+In the shift mode the 10 ns period allows far more, so the table bound holds there
+too.
+
 6. Floorplan
 ============
 
