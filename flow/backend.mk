@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# backend.mk : clock tree, routing, fill, GDS and layout picture
+# backend.mk : clock tree, routing, ECO, fill, GDS and picture
 # -----------------------------------------------------------------------------
 # Included by the Makefile, whose variables, stamps and timing it uses.
 
@@ -36,14 +36,25 @@ $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_global_route.odb $(STAMP_DIR)/d
 	$(call timed,detail_route,$(call PNR_STEP,detail_route))
 
 # =============================================================================
+# ECO
+# =============================================================================
+INPUTS_eco = $(FLOW_DIR)/eco.tcl $(BACKEND_FILES)
+
+# The routing step writes its parasitics beside its database.
+$(RESULTS_DIR)/5_2_route.spef: $(RESULTS_DIR)/5_2_route.odb
+
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_2_route.spef $(STAMP_DIR)/eco.sum
+	$(call timed,eco,$(call PNR_STEP,eco))
+
+# =============================================================================
 # Fill and final views
 # =============================================================================
 INPUTS_finish = $(FLOW_DIR)/finish.tcl $(BACKEND_FILES)
 
-# The step writes the database, DEF and netlist together, so the GDS follows a
+# The step writes the database, DEF and netlists together, so the GDS follows a
 # new DEF in the same make run.
-$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v &: \
-        $(RESULTS_DIR)/5_2_route.odb $(STAMP_DIR)/finish.sum
+$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final_routed.v &: \
+        $(RESULTS_DIR)/5_3_eco.odb $(STAMP_DIR)/finish.sum
 	$(call timed,finish,$(call PNR_STEP,finish))
 
 # =============================================================================
@@ -74,8 +85,9 @@ $(REPORTS_DIR)/layout.png: $(PICTURE_DEF) $(STAMP_DIR)/picture.sum
 cts: $(RESULTS_DIR)/4_1_cts.odb
 groute: $(RESULTS_DIR)/5_1_global_route.odb
 route: $(RESULTS_DIR)/5_2_route.odb
+eco: $(RESULTS_DIR)/5_3_eco.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 picture: $(REPORTS_DIR)/layout.png
 
-.PHONY: cts groute route final gds picture
+.PHONY: cts groute route eco final gds picture

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/design.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_eco
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 define_scene slow -liberty $::env(SLOW_LIBERTY_FILES)
 define_scene fast -liberty $::env(FAST_LIBERTY_FILES)
@@ -31,6 +31,7 @@ check_supplies 0
 # Final views
 # =============================================================================
 save_stage 6_final
+write_verilog $results/6_final_routed.v
 write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 
 # =============================================================================
@@ -38,7 +39,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 # =============================================================================
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-read_spef  $results/6_final.spef
+foreach scene {slow fast} { read_spef -corner $scene $results/6_final.spef }
 read_constraints
 
 set timing  $reports/6_final_timing.txt
@@ -52,7 +53,11 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format summary 
 report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $timing
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1  >> $timing
 report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1  >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators             > $reports/6_final_limits.txt
 report_clock_skew -digits 1                                                      > $reports/6_final_clock.txt
 report_clock_latency -digits 1                                                  >> $reports/6_final_clock.txt
 report_design_area                                                               > $reports/6_final_area.txt
+
+# The nets behind the test inputs are left out of the limits while case
+# analysis holds them, and sign-off judges them too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators             > $reports/6_final_limits.txt
