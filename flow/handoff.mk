@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # handoff.mk : block views for the integrator
 # -----------------------------------------------------------------------------
-# Included by the Makefile after backend.mk, whose routed results it reads.
+# Included by the Makefile after backend.mk, whose final results it reads.
 
 # =============================================================================
 # Folders and views
@@ -14,10 +14,14 @@ export HANDOFF_DIR
 
 HANDOFF_GDS     = $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 HANDOFF_LEF     = $(HANDOFF_DIR)/$(DESIGN_TOP).lef
-HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v
+HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN_TOP).v $(HANDOFF_DIR)/$(DESIGN_TOP)_logic.v $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v
 HANDOFF_LIB     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
 HANDOFF_SPEF    = $(HANDOFF_LIB:.lib=.spef)
 HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+HANDOFF_SETUP   = $(HANDOFF_DIR)/platform_setup.tcl
+HANDOFF_ARRIVAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/clock_arrival.txt)
+HANDOFF_VIEWS   = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+                  $(HANDOFF_SETUP)
 
 # Libraries of each corner. The SRAM has a typical view only, which serves
 # all three.
@@ -26,19 +30,51 @@ HANDOFF_LIBERTY_tt = $(subst _SS_,_TT_,$(LIBERTY_FILES))
 HANDOFF_LIBERTY_ff = $(subst _SS_,_FF_,$(LIBERTY_FILES))
 
 # =============================================================================
+# Run and commit
+# =============================================================================
+# Every view names the run of its layout and the commit it was built at. The
+# stamp changes with either, so a new name or commit builds the views again.
+HANDOFF_RUN    ?=
+HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git status --porcelain \
+                  --untracked-files=no 2>/dev/null | grep -q . && echo -modified)
+HANDOFF_NAME    = run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
+
+$(STAMP_DIR)/handoff_name.txt: FORCE
+	@test -n "$(HANDOFF_RUN)" || { echo "name the layout's run: make handoff HANDOFF_RUN=NAME"; false; }
+	@test -n "$(HANDOFF_COMMIT)" || { echo "no git commit to name in the views"; false; }
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_NAME)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+HANDOFF_STAMP = $(STAMP_DIR)/handoff_name.txt
+
+# $(call put_name,FILE,LINE,OPEN,WHAT,CLOSE) writes a comment that names the
+# view, run and commit after line LINE of FILE, or ahead of line 1 for LINE 0.
+put_name = sed -i '$(if $(filter 0,$(2)),1i,$(2)a) $(3) $(DESIGN_TOP) $(4), $(HANDOFF_NAME)$(5)' $(1)
+
+# =============================================================================
 # Copies
 # =============================================================================
-$(HANDOFF_GDS): $(RESULTS_DIR)/6_final.gds
+# The GDS is the stream that sign-off reads, and GDS holds no comment, so the
+# manifest alone names its run.
+$(HANDOFF_GDS): $(RESULTS_DIR)/6_final.gds $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(RESULTS_DIR)/6_final.v
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(RESULTS_DIR)/6_final_routed.v $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call put_name,$@,0,//,routed netlist with fill and tap cells)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/$(DESIGN_TOP)_logic.v: $(RESULTS_DIR)/6_final.v $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
+	$(call put_name,$@,0,//,routed netlist without fill and tap cells)
+
+$(HANDOFF_SETUP): $(FLOW_DIR)/setup.tcl $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call put_name,$@,3,#,platform setup script)
 
 # =============================================================================
 # Abstract and netlist with supplies
@@ -47,28 +83,114 @@ INPUTS_handoff_abstract = $(FLOW_DIR)/handoff_abstract.tcl $(FLOW_DIR)/handoff.m
 
 $(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v: private LOG_DIR = $(HANDOFF_WORK)/abstract
 
-$(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v &: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_abstract.sum
+$(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v &: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_abstract.sum \
+        $(HANDOFF_STAMP)
 	$(call timed,handoff_abstract,$(call PNR_STEP,handoff_abstract))
+	$(call put_name,$(HANDOFF_LEF),1,#,abstract)
+	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v,0,//,routed netlist with supplies)
 
 # =============================================================================
 # Timing views and parasitics
 # =============================================================================
 # One session a corner, each from its own copy of the functional SDC without
 # set_driving_cell, so that no arc of a view holds the slow library's driver.
+# The session also measures the clock arrival that the delivered SDC names.
 INPUTS_handoff_views = $(FLOW_DIR)/handoff_views.tcl $(FLOW_DIR)/handoff.mk $(STEP_FILES)
+HANDOFF_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
+HANDOFF_RULES_SUM    = $(firstword $(shell sha256sum $(HANDOFF_RULES) 2>/dev/null))
+HANDOFF_RULES_NOTE   = // extracted with rcx_patterns.rules of the ASAP7 platform (sha256 $(HANDOFF_RULES_SUM)), \
+                       the one rule set of the kit, for every corner
+CORNER_NAME_ss       = SS
+CORNER_NAME_tt       = TT
+CORNER_NAME_ff       = FF
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: private LOG_DIR = $(HANDOFF_WORK)/$*
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/%/clock_arrival.txt: \
+        private LOG_DIR = $(HANDOFF_WORK)/$*
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_views.sum
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/%/clock_arrival.txt: \
+        $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_views.sum $(HANDOFF_STAMP)
 	@mkdir -p $(LOG_DIR)
 	sed '/^[[:space:]]*set_driving_cell/d' $(DESIGN_SDC) > $(LOG_DIR)/func.sdc
-	$(call timed,handoff_$*,DESIGN_SDC=$(LOG_DIR)/func.sdc HANDOFF_CORNER=$* \
+	$(call timed,handoff_$*,DESIGN_SDC=$(LOG_DIR)/func.sdc HANDOFF_CORNER=$* HANDOFF_CORNER_DIR=$(LOG_DIR) \
 	    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(call PNR_STEP,handoff_views))
+	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.lib,1,/*,timing view at $(CORNER_NAME_$*), */)
+	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef,1,//,parasitics for $(CORNER_NAME_$*))
+	sed -i '2a $(HANDOFF_RULES_NOTE)' $(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef
+
+# =============================================================================
+# Standalone SDC
+# =============================================================================
+# The port budgets are written as numbers against the clock port, from the
+# clock arrival that the SS and FF sessions measured.
+INPUTS_handoff_sdc = $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff.mk $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(HANDOFF_LEF) $(HANDOFF_ARRIVAL) $(STAMP_DIR)/handoff_sdc.sum \
+        $(HANDOFF_STAMP)
+	tclsh $(FLOW_DIR)/handoff_sdc.tcl $< $(HANDOFF_LEF) \
+	    "$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_WORK)/$(corner)/clock_arrival.txt)" \
+	    $@ "$(HANDOFF_RUN)" "$(HANDOFF_COMMIT)"
+
+# =============================================================================
+# Manifest
+# =============================================================================
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/manifest.tsv
+
+view.gds  = GDS
+view.lef  = LEF
+view.lib  = Liberty
+view.spef = SPEF
+view.sdc  = SDC
+view.v    = netlist
+view.tcl  = setup script
+view_of   = $(view$(suffix $(1)))
+
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
+	@printf 'view\tfile\trun\tcommit\tsha256\n' > $@.new
+	@$(foreach file,$(HANDOFF_VIEWS),printf '%s\t%s\t%s\t%s\t%s\n' "$(call view_of,$(file))" $(notdir $(file)) \
+	    "$(HANDOFF_RUN)" "$(HANDOFF_COMMIT)" $$(sha256sum $(file) | cut -d' ' -f1) >> $@.new &&) true
+	@mv $@.new $@
+	@cat $@
+
+# =============================================================================
+# Checks
+# =============================================================================
+# The delivered folder is read back by OpenROAD: manifest and checksums, the
+# names in every view, the SDC free of the sign-off environment, the abstract's
+# pins, supplies and keep-out, each Liberty view, and each SDC and SPEF on the
+# netlist. Neither target builds the views. The second target adds a source
+# line to the functional SDC and a blockage in the keep-out to a copy of the
+# folder, and passes only if the check fails on those and on their checksums.
+HANDOFF_BAD   = $(HANDOFF_WORK)/bad
+HANDOFF_CHECK = set -o pipefail; HANDOFF_CHECK_PLAN=$(REPORTS_DIR)/floorplan.txt \
+                openroad -exit -no_init -threads $(THREADS) $(FLOW_DIR)/handoff_check.tcl 2>&1
+
+handoff-check:
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_CHECK_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) | tee $(HANDOFF_WORK)/check.log \
+	    | grep -E '^(PASS|FAIL|handoff check)'
+
+handoff-check-fails:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@for file in $(HANDOFF_DIR)/*; do ln -s $$(realpath $$file) $(HANDOFF_BAD)/; done
+	@rm $(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc $(HANDOFF_BAD)/$(DESIGN_TOP).lef
+	@{ cat $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc
+	@awk '{ print } /^ *OBS/ { blocked = 1 } blocked && /LAYER M1 ;/ && !done { print "     RECT  290 190 294 197 ;"; done = 1 }' \
+	    $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_BAD)/$(DESIGN_TOP).lef
+	@HANDOFF_CHECK_DIR=$(HANDOFF_BAD) $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check_bad.log; \
+	status=$$?; grep -E '^(FAIL|handoff check)' $(HANDOFF_WORK)/check_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'func.sdc line .* leans on the sign-off environment' $(HANDOFF_WORK)/check_bad.log \
+	    && grep -q 'blockage on M1 enters the keep-out' $(HANDOFF_WORK)/check_bad.log \
+	    && grep -q '$(DESIGN_TOP)_func.sdc differs from its checksum' $(HANDOFF_WORK)/check_bad.log \
+	    && grep -q '$(DESIGN_TOP).lef differs from its checksum' $(HANDOFF_WORK)/check_bad.log; then \
+	    echo "handoff check found the faults of the bad copy"; \
+	else \
+	    echo "handoff check missed the faults of the bad copy (exit $$status)"; false; \
+	fi
 
 # =============================================================================
 # Targets
 # =============================================================================
-handoff: handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc
+handoff: $(HANDOFF_MANIFEST)
 handoff-gds: $(HANDOFF_GDS)
 handoff-lef: $(HANDOFF_LEF)
 handoff-lib: $(HANDOFF_LIB)
@@ -76,4 +198,5 @@ handoff-spef: $(HANDOFF_SPEF)
 handoff-netlist: $(HANDOFF_NETLIST)
 handoff-sdc: $(HANDOFF_SDC)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-check \
+        handoff-check-fails

@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/design.tcl
 set ::clock_tree_built 1
 set corner  $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
-file mkdir $handoff
+set work    $::env(HANDOFF_CORNER_DIR)
+file mkdir $handoff $work
 read_db $results/6_final.odb
 
 # =============================================================================
@@ -29,13 +30,29 @@ define_scene $corner -liberty $libraries
 # =============================================================================
 # The platform's rules hold one model only, so every corner gets the same
 # extraction as the final step.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set rules $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 write_spef $handoff/${top}_$corner.spef
 read_spef  $handoff/${top}_$corner.spef
 
 # =============================================================================
 # Timing view
 # =============================================================================
+# DESIGN_SDC is the functional SDC without its driving cells.
 read_constraints
 puts [format "%s setup WNS %8.1f ps  hold WNS %8.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib
+
+# =============================================================================
+# Clock arrival for the delivered SDC
+# =============================================================================
+# The port budgets of the delivered SDC count from the registers' mean clock
+# arrival with the SDC's port driver, so the driver comes back here from this
+# corner's own library.
+set driver_library [get_name [lindex [get_libs *INVBUF_RVT_[string toupper $corner]_*] 0]]
+set_driving_cell -library $driver_library -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set channel [open $work/clock_arrival.txt w]
+foreach clock {clk_core clk_cfg} {
+    puts $channel [format "%-9s %8.1f" $clock [mean_clock_arrival $clock]]
+}
+close $channel

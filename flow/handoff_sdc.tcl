@@ -1,0 +1,223 @@
+# -----------------------------------------------------------------------------
+# handoff_sdc.tcl : standalone SDC of one mode for integration
+# -----------------------------------------------------------------------------
+# Usage: tclsh flow/handoff_sdc.tcl MODE_SDC LEF ARRIVALS OUTPUT RUN COMMIT
+#
+# ARRIVALS is a list of corner and file pairs, each file holding the mean clock
+# arrival of every clock at that corner.
+
+lassign $argv source_sdc lef arrivals output run commit
+if {$commit eq ""} { error "usage: handoff_sdc.tcl MODE_SDC LEF ARRIVALS OUTPUT RUN COMMIT" }
+
+# =============================================================================
+# Ports of the abstract
+# =============================================================================
+set directions {}
+set channel [open $lef r]
+set pin ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} {
+        dict set directions $pin [string tolower $direction]
+    }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} { set pin "" }
+}
+close $channel
+if {![dict size $directions]} { error "$lef has no pins" }
+
+# =============================================================================
+# Clock arrival by corner
+# =============================================================================
+set arrival {}
+foreach {corner file} $arrivals {
+    set channel [open $file r]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} [string trim $line] -> clock time]} {
+            error "$file: unreadable line '$line'"
+        }
+        dict set arrival $clock $corner $time
+    }
+    close $channel
+}
+foreach corner {ss ff} {
+    foreach clock {clk_core clk_cfg} {
+        if {![dict exists $arrival $clock $corner]} { error "no $corner arrival of $clock in $arrivals" }
+    }
+}
+
+# =============================================================================
+# Recording interpreter
+# =============================================================================
+# The mode's SDC runs in an interpreter of its own, in which each constraint
+# command writes itself out with its arguments evaluated. Object queries give
+# back a token that stands for the query's own text, and the sign-off
+# environment's arrival procedure marks the delays that count from the mean
+# clock arrival.
+set sdc [interp create]
+set queries {}
+set commands {}
+
+proc query {text} {
+    global queries
+    set token "@[dict size $queries]"
+    dict set queries $token $text
+    return $token
+}
+
+proc ports {args} {
+    global directions
+    set filter ""
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word eq "-filter"} {
+            set filter [lindex $args [incr index]]
+        } elseif {[string match -* $word]} {
+            error "get_ports $word is not supported"
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    set wanted ""
+    if {$filter ne "" && ![regexp {^direction\s*==\s*(input|output)$} $filter -> wanted]} {
+        error "get_ports -filter '$filter' is not supported"
+    }
+    set found 0
+    dict for {name direction} $directions {
+        if {$wanted ne "" && $direction ne $wanted} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name] || [string match $pattern [regsub {\[\d+\]$} $name ""]]} { incr found; break }
+        }
+    }
+    if {!$found} { return "" }
+    set text [expr {$filter eq "" ? "get_ports [list $patterns]" : "get_ports -filter [list $filter] [list $patterns]"}]
+    query "\[$text\]"
+}
+
+proc mean_arrival {clock} { list -clock $clock -mean_arrival }
+
+# A token stands for its query's text, and any other word is quoted as Tcl.
+proc render {word} {
+    global queries
+    expr {[dict exists $queries $word] ? [dict get $queries $word] : [list $word]}
+}
+
+proc record {line name args} {
+    global commands
+    if {"" in $args} { error "line $line: $name names ports that match nothing" }
+    lappend commands $line [join [concat [list $name] [lmap word $args { render $word }]] " "]
+}
+
+# A delay that counts from the mean arrival gets that arrival added to it at
+# inputs and taken from it at outputs. Late delays take the SS arrival and
+# early delays the FF arrival.
+proc record_delay {line name args} {
+    global commands
+    if {"" in $args} { error "line $line: $name names ports that match nothing" }
+    if {"-mean_arrival" ni $args} { return [record $line $name {*}$args] }
+    set args  [lsearch -all -inline -not -exact $args -mean_arrival]
+    set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+    if {("-min" in $args) == ("-max" in $args)} { error "line $line: $name needs one of -min and -max" }
+    set side  [expr {"-min" in $args ? "early" : "late"}]
+    set sign  [expr {$name eq "set_input_delay" ? "+" : "-"}]
+    set words [list $name]
+    foreach word $args {
+        if {[string is double -strict $word]} {
+            lappend words [format {[expr {%s %s $%s_%s}]} $word $sign $clock $side]
+        } else {
+            lappend words [render $word]
+        }
+    }
+    lappend commands $line [join $words " "]
+}
+
+# Each command is recorded with the line of the SDC's own statement that led
+# to it, so that the comments above that statement can go with it.
+$sdc alias record record
+$sdc alias record_delay record_delay
+foreach command {create_clock create_generated_clock set_clock_uncertainty set_case_analysis set_timing_derate
+                 set_load set_driving_cell set_max_transition set_max_fanout set_max_delay set_false_path
+                 set_multicycle_path set_min_delay set_clock_groups set_disable_timing
+                 set_input_delay set_output_delay} {
+    set recorder [expr {$command in {set_input_delay set_output_delay} ? "record_delay" : "record"}]
+    $sdc eval [list proc $command {args} "$recorder \[dict get \[info frame 1\] line\] $command {*}\$args"]
+}
+$sdc alias get_ports ports
+foreach command {get_pins get_lib_cells get_clocks get_cells get_nets} {
+    $sdc eval [list proc $command {args} "query_text \[linsert \$args 0 $command\]"]
+}
+$sdc alias query_text apply {{text} { query "\[$text\]" }}
+foreach command {all_inputs all_outputs all_clocks current_design} {
+    $sdc eval [list proc $command {} [list query_text $command]]
+}
+$sdc alias at_mean_arrival mean_arrival
+$sdc eval {
+    proc source {file} {
+        if {$file eq "/opt/signoff/sdc.tcl"} return
+        error "the SDC sources $file, which the hand-off cannot carry"
+    }
+}
+
+set channel [open $source_sdc r]
+set body [read $channel]
+close $channel
+$sdc eval $body
+interp delete $sdc
+
+# =============================================================================
+# Standalone SDC
+# =============================================================================
+set mode [file rootname [file tail $source_sdc]]
+set channel [open $output w]
+puts $channel "# [file tail $output] : mode $mode of luque_ars, standalone"
+puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc, run $run, commit $commit."
+puts $channel "# Times in ps, capacitance in fF."
+puts $channel "#"
+puts $channel "# The port budgets count from the mean clock arrival at the block's registers,"
+puts $channel "# measured on the routed layout in one session a corner, after the clk_core port."
+puts $channel "# Late delays (-max) take the SS arrival and early delays (-min) the FF arrival."
+puts $channel "# To time another corner, set both to that corner's figure."
+puts $channel "#"
+puts $channel [format "#   %-10s %8s %8s %8s" Clock SS TT FF]
+foreach clock {clk_core clk_cfg} {
+    set row [format "#   %-10s" $clock]
+    foreach corner {ss tt ff} {
+        append row [format " %8s" [expr {[dict exists $arrival $clock $corner] ? [dict get $arrival $clock $corner] : "--"}]]
+    }
+    puts $channel $row
+}
+puts $channel "#"
+puts $channel "# clk_cfg is clk_core divided by two at a clock gate inside the block, and"
+puts $channel "# rises with every second rising edge of clk_core. The Liberty views cannot"
+puts $channel "# describe that clock, so their cfg_ arcs refer to clk_core at the block's pin."
+puts $channel "# A top that times the block through them gives each cfg_ path two clk_core"
+puts $channel "# periods for setup and checks its hold at the launching edge."
+puts $channel ""
+foreach clock {clk_core clk_cfg} {
+    puts $channel [format "set %-15s %8s" ${clock}_late  [dict get $arrival $clock ss]]
+    puts $channel [format "set %-15s %8s" ${clock}_early [dict get $arrival $clock ff]]
+}
+
+# The comments between two recorded statements go out ahead of the second, and
+# the opening comments of the SDC stay behind.
+set source_lines [split $body \n]
+set written [lsearch -exact $source_lines ""]
+foreach {line command} $commands {
+    set blank 0
+    for {set index $written} {$index < $line - 1} {incr index} {
+        set text [lindex $source_lines $index]
+        if {[string trim $text] eq ""} {
+            set blank 1
+        } elseif {[string match "#*" [string trim $text]]} {
+            if {$blank} { puts $channel "" }
+            puts $channel [string trim $text]
+            set blank 0
+        }
+    }
+    if {$blank} { puts $channel "" }
+    set written [expr {max($written, $line)}]
+    puts $channel $command
+}
+close $channel
+puts "[file tail $output]: [expr {[llength $commands] / 2}] constraints"
