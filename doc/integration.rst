@@ -151,34 +151,75 @@ The block relies on the chip for the following.
 8. Hand-off Views
 =================
 
-The views below are handed to chip integration. ``make handoff`` writes them into
-the results folder's ``handoff`` folder from the routed layout, and a target for
-each view writes it alone.
+The views below are handed to chip integration. ``make handoff HANDOFF_RUN=NAME``
+writes them into the results folder's ``handoff`` folder from the final database,
+which the ECO stage feeds, and ``make handoff-check`` reads them back. Each view
+names its run and commit in a comment near its top where its format allows, and
+``manifest.tsv`` in the same folder lists every file with its view, run, commit
+and SHA-256 checksum. The files are listed below.
 
-==========  ===================================================================
-View        Contents
-==========  ===================================================================
-GDS         layout of ``luque_ars`` with the SRAM macros merged
-LEF         abstract with the outline, pins, keep-out and blockages on M1 to M9
-Liberty     timing and power model, one per corner (SS, TT and FF)
-netlist     Verilog gate-level netlist with the scan chains
-SPEF        extracted parasitics, one per corner
-SDC         constraints of the modes func and shift
-==========  ===================================================================
+=======================  ============  ===========================================================
+File                     View          Contents
+=======================  ============  ===========================================================
+``luque_ars.gds``        GDS           the stream that sign-off judges, with the cell layouts
+                                       merged and every row gap filled with filler cells
+``luque_ars.lef``        LEF           abstract of the die, with pins and blockages
+``luque_ars_ss.lib``     Liberty       timing model at SS
+``luque_ars_tt.lib``     Liberty       timing model at TT
+``luque_ars_ff.lib``     Liberty       timing model at FF
+``luque_ars.v``          netlist       routed netlist with every cell, fill and tap cells included
+``luque_ars_logic.v``    netlist       routed netlist without fill and tap cells
+``luque_ars_pg.v``       netlist       as ``luque_ars_logic.v``, with supply connections
+``luque_ars_ss.spef``    SPEF          extracted parasitics for SS
+``luque_ars_tt.spef``    SPEF          extracted parasitics for TT
+``luque_ars_ff.spef``    SPEF          extracted parasitics for FF
+``luque_ars_func.sdc``   SDC           standalone constraints of the mode func
+``luque_ars_shift.sdc``  SDC           standalone constraints of the mode shift
+``platform_setup.tcl``   setup script  run-time copy of the ASAP7 platform
+``manifest.tsv``         manifest      view, file, run, commit and checksum of each file
+=======================  ============  ===========================================================
 
-The SRAM has only a typical view, so every figure in these views that involves an
-SRAM path rests on a derated typical model and is an estimate.
+The kit has no layout of the 256x128 SRAM, so its nine instances stay empty cells
+of the name ``fakeram_256x128`` in the GDS, and the chip's stream merge must put the
+memory's own layout in their place. The platform has no metal fill, and none is
+added.
 
-The notes below apply to the views.
+The abstract has the die's outline, 294.462 x 197.100 um. Its signal pins lie on
+the die's edges as section 5 gives, and its supply pins VDD and VSS are the M8 and
+M9 straps as the floorplan places them. Every layer is blocked over the die except
+in the keep-out (x from 220.266 to 294.462 um, y from 137.430 to 197.100 um), which
+is left open on every layer for the fuse bank, so the top connects to the block
+only at its pins.
 
-* Each Liberty view is written in a session that holds only its corner, from the
-  functional SDC without its driving cells. The ``cfg_`` arcs are timed against
-  ``clk_core``, and Liberty cannot show that ``clk_cfg`` runs at half its rate, so
-  the top must give ``cfg_`` paths two ``clk_core`` periods.
-* The kit has one set of extraction rules, so the three SPEF files carry the same
-  resistance and capacitance, and only the cell delays differ by corner.
-* The abstract blocks every layer over the whole die, so the top connects only at
-  the pins.
-* The delivered SDC files take the port budgets from the mean clock arrival by a
-  procedure of the sign-off environment, which the receiving flow must supply
-  or replace with fixed latencies.
+Each Liberty view is written in a session that holds its corner alone, from the
+functional SDC without its driving cells. Liberty cannot describe ``clk_cfg``, so
+the arcs of the ``cfg_`` pins refer to ``clk_core`` at the block's pin and include
+the divider gate's delay. To time the AXI4-Lite paths at 425 MHz through these
+views, the top must give every path to or from a ``cfg_`` pin two ``clk_core``
+periods for setup (``set_multicycle_path 2 -setup``) and check its hold at the
+launching edge (``set_multicycle_path 1 -hold``). The model assumes that the master
+launches only on the ``clk_core`` edges at which ``clk_cfg`` rises, as section 2
+requires. The SRAM has only a typical view, so every figure in these views that
+involves an SRAM path rests on a derated typical model and is an estimate.
+
+The kit has one set of extraction rules, so the three SPEF files carry the same
+resistance and capacitance, and only the cell delays differ by corner. Each file
+names the rules and their checksum in its header.
+
+The delivered SDC files are standalone, and source nothing. The block's own SDC
+counts the port budgets from the registers' mean clock arrival, which a procedure
+of the sign-off environment measures on the layout. In the delivered files the
+budgets are numbers against the ``clk_core`` port, with that arrival added at
+inputs and taken off at outputs. The arrivals measured at each corner are listed
+in a table at the top of each file. Late delays take the SS arrival and early delays
+the FF arrival, and both are set as variables there, so that a flow that times
+another corner can set them to that corner's figures. The files also carry the
+relation of ``clk_cfg`` to ``clk_core`` that the Liberty views assume.
+
+``platform_setup.tcl`` is run as ``tclsh platform_setup.tcl SOURCE TARGET`` on the
+ASAP7 platform of OpenROAD-flow-scripts. It copies the platform and deletes the
+views of the withdrawn 256x256 single-port macro ``fakeram7_256x256``, which are
+its LEF, its Liberty view and its two Verilog models, and it fails if any other
+file of the copy still names that macro. Every other file is left as the platform
+has it, among them the cells' LEF, Liberty and GDS files, the technology LEF, the
+extraction rules and the other memories' views.
