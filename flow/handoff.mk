@@ -161,12 +161,12 @@ $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
 # line to the functional SDC and a blockage in the keep-out to a copy of the
 # folder, and passes only if the check fails on those and on their checksums.
 HANDOFF_BAD   = $(HANDOFF_WORK)/bad
-HANDOFF_CHECK = set -o pipefail; HANDOFF_CHECK_PLAN=$(REPORTS_DIR)/floorplan.txt \
-                openroad -exit -no_init -threads $(THREADS) $(FLOW_DIR)/handoff_check.tcl 2>&1
+HANDOFF_CHECK = HANDOFF_CHECK_PLAN=$(REPORTS_DIR)/floorplan.txt \
+                openroad -exit -no_init -threads $(THREADS) $(FLOW_DIR)/handoff_check.tcl
 
 handoff-check:
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_CHECK_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) | tee $(HANDOFF_WORK)/check.log \
+	@set -o pipefail; HANDOFF_CHECK_DIR=$(HANDOFF_DIR) $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_WORK)/check.log \
 	    | grep -E '^(PASS|FAIL|handoff check)'
 
 handoff-check-fails:
@@ -176,7 +176,7 @@ handoff-check-fails:
 	@{ cat $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(HANDOFF_BAD)/$(DESIGN_TOP)_func.sdc
 	@awk '{ print } /^ *OBS/ { blocked = 1 } blocked && /LAYER M1 ;/ && !done { print "     RECT  290 190 294 197 ;"; done = 1 }' \
 	    $(HANDOFF_DIR)/$(DESIGN_TOP).lef > $(HANDOFF_BAD)/$(DESIGN_TOP).lef
-	@HANDOFF_CHECK_DIR=$(HANDOFF_BAD) $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check_bad.log; \
+	@HANDOFF_CHECK_DIR=$(HANDOFF_BAD) $(HANDOFF_CHECK) > $(HANDOFF_WORK)/check_bad.log 2>&1; \
 	status=$$?; grep -E '^(FAIL|handoff check)' $(HANDOFF_WORK)/check_bad.log; \
 	if [ $$status -eq 1 ] && grep -q 'func.sdc line .* leans on the sign-off environment' $(HANDOFF_WORK)/check_bad.log \
 	    && grep -q 'blockage on M1 enters the keep-out' $(HANDOFF_WORK)/check_bad.log \

@@ -88,7 +88,7 @@ foreach file $sdc_files {
     foreach line [split [read_text $file] \n] {
         incr number
         if {[regexp {^\s*#} $line]} continue
-        if {[regexp {\m(source|proc|at_mean_arrival|mean_clock_arrival|clock_arrival)\M|/opt/signoff} $line]} {
+        if {[regexp {(^|[;\[])\s*(source|proc)\s|\m(at_mean_arrival|mean_clock_arrival|clock_arrival)\M|/opt/signoff} $line]} {
             fault "[file tail $file] line $number leans on the sign-off environment: [string trim $line]"
         }
     }
@@ -117,10 +117,10 @@ if {$master eq "NULL"} {
     }
     set supply_layers {}
     set off_edge 0
-    set signals 0
+    set signals {}
     foreach term [$master getMTerms] {
         set is_supply [expr {[$term getSigType] in {POWER GROUND}}]
-        if {!$is_supply} { incr signals }
+        if {!$is_supply} { lappend signals [$term getName] }
         foreach pin [$term getMPins] {
             foreach box [$pin getGeometry] {
                 if {[enters_keepout $box $keep]} { fault "pin [$term getName] enters the keep-out" }
@@ -145,7 +145,7 @@ if {$master eq "NULL"} {
         if {[enters_keepout $box $keep]} { fault "a blockage on [[$box getTechLayer] getName] enters the keep-out" }
     }
     if {!$blockages} { fault "abstract has no blockage" }
-    pass "abstract: $signals signal pins, $blockages blockages"
+    pass "abstract: [llength $signals] signal pins, $blockages blockages"
 }
 
 # =============================================================================
@@ -157,9 +157,12 @@ foreach corner {ss tt ff} {
     if {[catch { read_liberty $file } message]} { fault "${top}_$corner.lib does not read: $message"; continue }
     set cell [get_lib_cells -quiet ${top}_$corner/$top]
     if {![llength $cell]} { fault "${top}_$corner.lib has no cell $top"; continue }
-    set pins [llength [get_lib_pins -quiet ${top}_$corner/$top/*]]
-    if {[info exists signals] && $pins != $signals} { fault "${top}_$corner.lib has $pins pins, the abstract $signals" }
-    pass "${top}_$corner.lib: cell $top with $pins pins"
+    set pins [lsort [regexp -all -inline {\mpin\("[^"]+"\)} [read_text $file]]]
+    set pins [lmap pin $pins { string range $pin 5 end-2 }]
+    if {[info exists signals] && $pins ne [lsort $signals]} {
+        fault "${top}_$corner.lib has [llength $pins] pins that differ from the abstract's [llength $signals]"
+    }
+    pass "${top}_$corner.lib: cell $top with [llength $pins] pins"
 }
 
 # =============================================================================
@@ -176,6 +179,10 @@ foreach {file fill} [list $top.v 1 ${top}_logic.v 0] {
 # =============================================================================
 # Each SDC is read on the netlist with the kit's slow libraries, and any name
 # that matches nothing is a fault.
+foreach file {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
+              fakeram_256x128.lef} {
+    read_lef $platform/lef/$file
+}
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*.lib*]] { read_liberty $file }
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_2*.lib]
 read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib.gz]
