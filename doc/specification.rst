@@ -665,14 +665,15 @@ of the flow reads them with the SDC. The capacitance limit is left to the
 Liberty views, where it runs from 23 fF on the smallest cells to 1,475 fF.
 
 The transition limit is the lower of two bounds. The standard cells allow 320 ps,
-which is also the last point of their input-slew tables (5 to 320 ps in steps of
-two), and the SRAM allows 227 ps. Below 320 ps the next table point is 160 ps, so a
-limit there keeps every delay lookup out of the tables' widest interval. The clock
-bound is 15% of the ``clk_core`` period. The fanout limit follows from the
-transition limit. A routed load of run r7 takes 1.0 fF on average (0.60 fF of pin
-and 0.41 fF of wire, over the nets of 9 loads or more), and a x3 buffer drives 32
-such loads at SS in 129 ps, within the transition limit, where a x2 buffer takes
-189 ps. The values, set alike in both modes, are listed below.
+which is also the last point of their input-slew tables (5 to 320 ps, each point
+twice the one before), and the SRAM allows 227 ps. Below 320 ps the next table
+point is 160 ps, so a limit there keeps every delay lookup out of the tables'
+widest interval. The clock bound is 15% of the ``clk_core`` period. The fanout
+limit follows from the transition limit. A routed load of run r7 takes 1.0 fF on
+average (0.60 fF of pin and 0.41 fF of wire, on one in ten of the nets with eight
+loads or more), and a x3 buffer drives 32 such loads at SS in 129 ps from an 80 ps
+input, within the transition limit, where a x2 buffer takes 189 ps. The values,
+set alike in both modes, are listed below.
 
 ==========================  =================================================  ==========
 Limit                       Derivation                                         Value
