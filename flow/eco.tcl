@@ -10,8 +10,12 @@ foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 
 set hold_margin  10
 set setup_margin 30
-set slew_margin  10
 set cap_margin   10
+
+# Sign-off's extraction read a net over the SRAM row 12% slower than the
+# router's extraction did, so design repair keeps that much of the slew limit
+# in hand.
+set slew_margin  12
 
 # The test inputs are held by case analysis in both modes, and the timer then
 # leaves the nets behind them out of its limits, scan enable tree included.
