@@ -175,12 +175,66 @@ Module               Instances                              Contents
 ``cfg_regs``         ``u_cfg_regs``                         AXI4-Lite slave, registers, counters
 ===================  =====================================  =========================================
 
-The cell count is estimated at about 57,600 cells with 13,000 flip-flops, to which
-the D flags and the service bits add 4,096 flip-flops. The first synthesis replaces
-this estimate. The sweep comparators are sized by the parameter ``SWEEP_LANES``,
+The plan estimated about 57,600 cells. The sizes of the second RTL freeze, from a
+synthesis that keeps every module apart (run r8), are given below with what sets
+each one. A flat synthesis merges logic across units and gives 119,419 cells. The
+count is set by the flag arrays with their selects and by the tables of the fence
+unit and the orderer, and nothing in it is padded or cut. It lies above the
+limits' ceiling of 100,000 cells, which was set at twice the first estimate.
+
+===================  ========  =========  ====================================================
+Unit                 Cells     Registers  What sets the size
+===================  ========  =========  ====================================================
+abort_vector         35,706    6,144      L, A and D of 2,048 tags, each with its own next-
+                                          state logic, and six 256 to 1 selects in each bank
+                                          (L, A and D for the merge, L for the compare, A and
+                                          D for the sweep)
+
+bank_lane (8)        23,111    7,408      per lane an 8-entry update queue, the in-flight
+                                          entry and its merge, the 38-bit compare with its
+                                          bypass, the finish check over the queue and the
+                                          flash link, and the fence, answer and made-
+                                          completion registers
+
+fence_unit           17,792    3,402      64 outstanding fences with tag, mask, prior channels
+                                          and epoch, a tag match over all 64 for each request,
+                                          and the 16 channels' acknowledgment match
+
+cpl_orderer          14,178    3,718      flags of 256 buffer entries, the posting queue, the
+                                          free-entry search and the arbitration of the
+                                          buffer's single port
+
+service_scanner      12,739    2,224      2,048 service bits and a search of 16 rows of each
+                                          bank per cycle
+
+update_dispatch      6,917     127        ranks of six source heads and of the waiting
+                                          ``cin_`` updates for eight banks, two picks per
+                                          cycle
+
+sweep_engine         3,547     1,507      request queue, key, the 32-entry match FIFO as eight
+                                          4-entry queues, tail counts
+
+event_ingress (3)    3,486     1,149      pin register, 4-entry FIFO and decode of each event
+                                          link
+
+host_port (2)        2,671     766        request pin register and decode, completion output
+                                          register
+
+cpl_ingress          1,713     684        pin register and 4-entry FIFO of 128-bit completions
+
+cfg_regs             1,110     311        AXI4-Lite slave, eight registers and seven counters
+
+rest                 523       8          top-level gating of ready and valid outputs, the
+                                          293 clock gates placed in the RTL, the SRAM
+                                          wrappers and the synchronizers
+
+total                123,493   27,448
+===================  ========  =========  ====================================================
+
+The sweep comparators are sized by the parameter ``SWEEP_LANES``,
 which is 8. The RTL also accepts 4 to 7, where some banks share a comparator, each
-row is read twice and a sweep takes 1,024 cycles. That misses the 512-cycle sweep of the Luque-ARS
-Interface, section 5.2, so only 8 is built and simulated.
+row is read twice and a sweep takes 1,024 cycles. That misses the 512-cycle sweep
+of the Luque-ARS Interface, section 5.2, so only 8 is built and simulated.
 
 4.2 Tag-State Table
 -------------------
