@@ -151,14 +151,16 @@ early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(EARLY_DEF)
 
 # The whole sign-off of the final layout, then every own check. At about
-# 120,000 cells the command needs about 20 GB at four jobs. The own checks run
+# 120,000 cells the command needs about 20 GB at four jobs. SIGNOFF_FLAGS
+# passes --record or --release. The own checks run
 # whatever its verdict, and the target fails if either fails.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist
 
 signoff: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(REPORTS_DIR)
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS_DIR)/signoff.txt; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(REPORTS_DIR)/signoff.txt; \
 	verdict=$${PIPESTATUS[0]}; \
 	$(MAKE) -k $(OWN_CHECKS); own=$$?; \
 	echo "sign-off exit $$verdict, own checks exit $$own"; \
