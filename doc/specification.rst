@@ -177,7 +177,7 @@ Module               Instances                              Contents
 
 The plan estimated about 57,600 cells. The sizes of the second RTL freeze, from a
 synthesis that keeps every module apart (run r8), are given below with what sets
-each one. A flat synthesis merges logic across units and gives 119,419 cells. The
+each one. A flat synthesis of the same run gives 123,823 cells. The
 count is set by the flag arrays with their selects and by the tables of the fence
 unit and the orderer, and nothing in it is padded or cut. It lies above the
 limits' ceiling of 100,000 cells, which was set at twice the first estimate.
@@ -869,6 +869,20 @@ core                  width by height                                         29
 die                   core and a 1.08 um margin on every side                 294.462 x
                                                                               197.100 um,
                                                                               58,038.5 um2
+====================  ======================================================  ================
+
+The RTL was frozen a second time at run r8, after the live flag and the clock
+gates. The outline of the first freeze stays, and the floorplan reports the
+starting utilization of the new netlist within it, as the table below gives.
+
+====================  ======================================================  ================
+Quantity              Source                                                  Second freeze
+                                                                              (r8)
+====================  ======================================================  ================
+A                     synthesized standard-cell area, scan flip-flops         20,130.5 um2
+                      counted at their scan size
+free area             core less macros, halos and the keep-out                37,705.2 um2
+starting utilization  A / free area, at most 60%                              53.4%
 ====================  ======================================================  ================
 
 The 4,096 flip-flops of the D flags and service bits add about 1,500 um2 to A, so
