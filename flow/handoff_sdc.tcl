@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 # Usage: tclsh flow/handoff_sdc.tcl MODE_SDC LEF ARRIVALS OUTPUT RUN COMMIT
 #
-# ARRIVALS is a list of corner and file pairs, each file holding the mean clock
-# arrival of every clock at that corner.
+# ARRIVALS is a list of corner and file pairs. Each file holds a line for each
+# clock with its early and late arrival at that corner, counted from the
+# clock's source.
 
 lassign $argv source_sdc lef arrivals output run commit
 if {$commit eq ""} { error "usage: handoff_sdc.tcl MODE_SDC LEF ARRIVALS OUTPUT RUN COMMIT" }
@@ -33,14 +34,14 @@ foreach {corner file} $arrivals {
     set channel [open $file r]
     foreach line [split [read $channel] \n] {
         if {[string trim $line] eq ""} continue
-        if {![regexp {^(\S+)\s+(-?[0-9.]+)$} [string trim $line] -> clock time]} {
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$} [string trim $line] -> clock early late]} {
             error "$file: unreadable line '$line'"
         }
-        dict set arrival $clock $corner $time
+        dict set arrival $clock $corner [list $early $late]
     }
     close $channel
 }
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     foreach clock {clk_core clk_cfg} {
         if {![dict exists $arrival $clock $corner]} { error "no $corner arrival of $clock in $arrivals" }
     }
@@ -109,9 +110,8 @@ proc record {line name args} {
     lappend commands $line [join [concat [list $name] [lmap word $args { render $word }]] " "]
 }
 
-# A delay that counts from the mean arrival gets that arrival added to it at
-# inputs and taken from it at outputs. Late delays take the SS arrival and
-# early delays the FF arrival.
+# A delay that counts from the mean arrival gets that arrival added at inputs
+# and taken off at outputs, the late one for -max and the early one for -min.
 proc record_delay {line name args} {
     global commands
     if {"" in $args} { error "line $line: $name names ports that match nothing" }
@@ -119,8 +119,8 @@ proc record_delay {line name args} {
     set args  [lsearch -all -inline -not -exact $args -mean_arrival]
     set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
     if {("-min" in $args) == ("-max" in $args)} { error "line $line: $name needs one of -min and -max" }
-    set side  [expr {"-min" in $args ? "early" : "late"}]
-    set sign  [expr {$name eq "set_input_delay" ? "+" : "-"}]
+    set sign [expr {$name eq "set_input_delay" ? "+" : "-"}]
+    set side [expr {"-min" in $args ? "early" : "late"}]
     set words [list $name]
     foreach word $args {
         if {[string is double -strict $word]} {
@@ -174,19 +174,12 @@ puts $channel "# [file tail $output] : mode $mode of luque_ars, standalone"
 puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc, run $run, commit $commit."
 puts $channel "# Times in ps, capacitance in fF."
 puts $channel "#"
-puts $channel "# The port budgets count from the mean clock arrival at the block's registers,"
-puts $channel "# measured on the routed layout in one session a corner, after the clk_core port."
-puts $channel "# Late delays (-max) take the SS arrival and early delays (-min) the FF arrival."
-puts $channel "# To time another corner, set both to that corner's figure."
-puts $channel "#"
-puts $channel [format "#   %-10s %8s %8s %8s" Clock SS TT FF]
-foreach clock {clk_core clk_cfg} {
-    set row [format "#   %-10s" $clock]
-    foreach corner {ss tt ff} {
-        append row [format " %8s" [expr {[dict exists $arrival $clock $corner] ? [dict get $arrival $clock $corner] : "--"}]]
-    }
-    puts $channel $row
-}
+puts $channel "# The port budgets count from the clock arrival at a register near the mean"
+puts $channel "# of the block's tree, measured on the routed layout in one session a corner."
+puts $channel "# Each figure leaves out the arrival at the clock's own source (the clk_core"
+puts $channel "# port, or the divider gate for clk_cfg), which the timer adds itself. Input"
+puts $channel "# delays add the arrival and output delays take it off, the late one for -max"
+puts $channel "# and the early one for -min."
 puts $channel "#"
 puts $channel "# clk_cfg is clk_core divided by two at a clock gate inside the block, and"
 puts $channel "# rises with every second rising edge of clk_core. The Liberty views cannot"
@@ -194,10 +187,24 @@ puts $channel "# describe that clock, so their cfg_ arcs refer to clk_core at th
 puts $channel "# A top that times the block through them gives each cfg_ path two clk_core"
 puts $channel "# periods for setup and checks its hold at the launching edge."
 puts $channel ""
+puts $channel "# Clock, corner, early and late arrival"
+puts $channel "set arrivals {"
 foreach clock {clk_core clk_cfg} {
-    puts $channel [format "set %-15s %8s" ${clock}_late  [dict get $arrival $clock ss]]
-    puts $channel [format "set %-15s %8s" ${clock}_early [dict get $arrival $clock ff]]
+    foreach corner {ss tt ff} {
+        puts $channel [format "    %-9s %s %8s %8s" $clock $corner {*}[dict get $arrival $clock $corner]]
+    }
 }
+puts $channel "}"
+puts $channel ""
+puts $channel "# Late delays take the SS arrival and early delays the FF arrival, which is"
+puts $channel "# exact for setup at SS and hold at FF. To time another corner exactly, set"
+puts $channel "# both to that corner."
+puts $channel "set late_corner  ss"
+puts $channel "set early_corner ff"
+puts $channel "foreach {clock corner early late} \$arrivals {"
+puts $channel "    if {\$corner eq \$late_corner}  { set \${clock}_late  \$late }"
+puts $channel "    if {\$corner eq \$early_corner} { set \${clock}_early \$early }"
+puts $channel "}"
 
 # The comments between two recorded statements go out ahead of the second, and
 # the opening comments of the SDC stay behind.
@@ -219,5 +226,9 @@ foreach {line command} $commands {
     set written [expr {max($written, $line)}]
     puts $channel $command
 }
+puts $channel ""
+puts $channel "# The budgets count from the arrival of the block's built tree, so its"
+puts $channel "# clocks are propagated."
+puts $channel "set_propagated_clock \[all_clocks\]"
 close $channel
 puts "[file tail $output]: [expr {[llength $commands] / 2}] constraints"

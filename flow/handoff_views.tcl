@@ -46,13 +46,25 @@ write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $
 # =============================================================================
 # Clock arrival for the delivered SDC
 # =============================================================================
-# The port budgets of the delivered SDC count from the registers' mean clock
-# arrival with the SDC's port driver, so the driver comes back here from this
-# corner's own library.
+# The delivered SDC counts the port budgets from the register that this SDC's
+# own arrival procedure picks, with its early and late arrival at this corner.
+# The arrival at the clock's source (the clk_core port, or the divider gate for
+# clk_cfg) is taken off, since the timer adds that itself. The port driver
+# comes back for this, from this corner's own library.
+proc rise_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $clock at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
 set driver_library [get_name [lindex [get_libs *INVBUF_RVT_[string toupper $corner]_*] 0]]
 set_driving_cell -library $driver_library -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set channel [open $work/clock_arrival.txt w]
 foreach clock {clk_core clk_cfg} {
-    puts $channel [format "%-9s %8.1f" $clock [mean_clock_arrival $clock]]
+    lassign [rise_arrival [lindex [at_mean_arrival $clock] end] $clock] early late
+    lassign [rise_arrival [get_property [get_clocks $clock] sources] $clock] source_early source_late
+    puts $channel [format "%-9s %8.1f %8.1f" $clock [expr {$early - $source_early}] [expr {$late - $source_late}]]
 }
 close $channel
