@@ -207,14 +207,19 @@ resistance and capacitance, and only the cell delays differ by corner. Each file
 names the rules and their checksum in its header.
 
 The delivered SDC files are standalone, and source nothing. The block's own SDC
-counts the port budgets from the registers' mean clock arrival, which a procedure
-of the sign-off environment measures on the layout. In the delivered files the
-budgets are numbers against the ``clk_core`` port, with that arrival added at
-inputs and taken off at outputs. The arrivals measured at each corner are listed
-in a table at the top of each file. Late delays take the SS arrival and early delays
-the FF arrival, and both are set as variables there, so that a flow that times
-another corner can set them to that corner's figures. The files also carry the
-relation of ``clk_cfg`` to ``clk_core`` that the Liberty views assume.
+counts the port budgets from the clock arrival at a register near the mean of its
+tree, which a procedure of the sign-off environment finds on the layout. In the
+delivered files the budgets are numbers against the clock's source, the
+``clk_core`` port (or the divider gate for ``clk_cfg``, whose latency from the port
+the timer adds), with that register's arrival added at inputs and taken off at
+outputs. A table at the top of each file lists the early and late arrival at SS,
+TT and FF, measured in one session a corner. By default late delays (``-max``)
+take the SS figures and early delays (``-min``) the FF figures, which gives the
+block's own slack for setup at SS and hold at FF within 0.4 ps. At another corner
+these defaults are pessimistic for inputs and optimistic for outputs, so a timing
+run of another corner must set ``late_corner`` and ``early_corner`` to that
+corner. The clocks are propagated, and the files also carry the relation of
+``clk_cfg`` to ``clk_core`` that the Liberty views assume.
 
 ``platform_setup.tcl`` is run as ``tclsh platform_setup.tcl SOURCE TARGET`` on the
 ASAP7 platform of OpenROAD-flow-scripts. It copies the platform and deletes the
