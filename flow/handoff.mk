@@ -121,7 +121,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF
 # Standalone SDC
 # =============================================================================
 # The port budgets are written as numbers against the clock port, from the
-# clock arrival that the SS and FF sessions measured.
+# clock arrival that each corner's session measured.
 INPUTS_handoff_sdc = $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff.mk $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc)
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(HANDOFF_LEF) $(HANDOFF_ARRIVAL) $(STAMP_DIR)/handoff_sdc.sum \
