@@ -21,6 +21,9 @@ r2      committed RTL                 routed, final      +51.0       0       +3.
 r3      RTL freeze, shelves           routed, final      +54.3       0       +7.4      0         0      33,709 (59%)
 r4      as r3, port buffers kept      routed, final      +57.5       0       +4.7      0         0      33,759 (59%)
 r7      as r4, scan-enable trunk      routed, final      +47.4       0       +4.5      0         0      33,757 (59%)
+r7e     r7 through the ECO stage      ECO, final         +32.7       0       +9.9      0         0      34,043 (60%)
+r8      second freeze: live flag,     ECO, final         +47.8       0       +9.8      0         0      36,503 (64%)
+        clock gates
 ======  ============================  =================  ==========  ======  ========  ========  =====  ================
 
 DRC in this table is the router's violation count. The sign-off command's own
@@ -44,6 +47,11 @@ fn5     lock, design, bench, coverage, mutants     all pass; mutants 28 of 30 (9
                                                    17 of 20 (85%)
 mp2     design, bench, coverage, mutants, with     28 of 30 (93.3%), control 18 of 20 (90%)
         ``mutant_probe`` extended
+ev0     workload seeds 1 to 8, four sweeps, RTL    lowest rate 0.754 to 0.993 (section 2.12)
+        of the first freeze
+ev1     as ev0, live-flag RTL                      lowest rate 1.081 to 1.228 (section 2.12)
+fn6     lock, design, bench, coverage, mutants,    all pass; ``event_rate`` 1.194, mutants 26 of
+        RTL of the second freeze (r8)              30 (86.7%), control 17 of 20 (85%)
 ======  =========================================  =============================================
 
 Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
@@ -458,3 +466,106 @@ In ev0 the controller reset was the slowest sweep on seven of the eight seeds.
 In ev1 every sweep of every seed absorbs at least 1.081 events per cycle.
 ``sweep_cycles`` stays at 512 and ``abort_cycles`` at 5. The change adds 2,048
 registers for L and took the synthesized count from 124,326 to 133,830 cells.
+
+2.13 Clock gates (g1, g2, r8)
+-----------------------------
+
+Only the divider was gated at the first freeze. An earlier trial with inferred
+gates had gated 4,890 bits. The cause was not the synchronous resets alone: the
+reset inputs carry exceptions in the SDC, so synthesis takes ``rst`` and
+``cfg_rst`` as late signals and keeps every enable that includes them as a
+multiplexer. The data registers that a valid bit qualifies therefore lost their
+resets, so that synthesis infers their gates, and the control groups keep their
+resets behind ``clock_gate`` instances placed in the RTL (Luque-ARS
+Specification, section 7.2). The floorplan step joins the test pin of every
+inferred gate to ``scan_en``, and the clock tree step cuts a gate with more than
+24 clock pins into copies by location and places each gate at the centre of its
+pins. Run g1 gated every unit but the lanes and the abort vector, and run g2 the
+rest. The bench is cycle-identical at the ports in both.
+
+==================================  ==============  ==============  ==============
+Figure                              r7              g1              r8
+==================================  ==============  ==============  ==============
+synthesized cells                   124,326         117,710         123,823
+clock gates                         1               989             1,587
+registers behind a gate             0               13,288 (52%)    25,925 (94.4%)
+register clock spread at global     26.9 ps         43.0 ps         --
+route (SS, own measurement)
+hold buffers (tree and global       4,172           7,741           --
+route)
+routed setup / hold (router)        +47.4 / +4.5    +44.3 / +2.5    +47.8 / +4.7
+==================================  ==============  ==============  ==============
+
+The r8 column holds the live flag as well, which adds 2,048 registers. The gates
+doubled the hold buffers, partly because the gates placed in the RTL are regular
+Vt while the tree is SLVT, so their registers are clocked about 8 ps early at
+FF. The slack check of a partial sign-off on the routed layout of g1 passed 42
+of 42 items, with 1,023 clock-gating checks met (worst +78.0 ps setup at SS,
++26.7 ps hold at FF). The netlist check gives the share by unit on the final
+netlist of r8: 87.0% to 90.5% in the lanes, 100% in the abort vector, 80.4% in
+the register file (the lowest), and the dispatch and the clock and reset unit
+are exempt with their reasons.
+
+2.14 Electrical limits and the ECO stage (r7e, e1, e2)
+------------------------------------------------------
+
+The SDC of both modes now limits transition to 160 ps and fanout to 32
+(Luque-ARS Specification, section 5.5). On layout r7, which was built without
+them, OpenROAD found 1,511 pins over 160 ps at SS (285 of them scan-enable
+inputs, whose nets the router's timer leaves out while ``scan_en`` is held by
+case analysis) and 951 drivers over a fanout of 32. The ECO stage reads the
+routed database, frees the test inputs for design repair, repairs slew,
+capacitance and fanout with 12% of the slew limit in hand, then hold at FF to
+10 ps and setup at SS to 30 ps, with unchanged cells locked, and routes the
+changed nets incrementally. Its first run, on a copy of r7, is compared below.
+
+=======================================  ==============  ==============
+Figure (router's extraction)             r7 routed       r7e after ECO
+=======================================  ==============  ==============
+setup WNS / TNS at SS                    +47.4 / 0 ps    +32.7 / 0 ps
+hold at FF                               +4.5 ps         +9.9 ps
+slew / capacitance / fanout misses, SS   1,497 / 0 / 951 0 / 0 / 0
+cells added / resized / moved            --              4,810 / 1,767 / 31
+nets rerouted, router violations         --              11,544, 0
+area                                     33,757 um2      34,043 um2
+=======================================  ==============  ==============
+
+Run e1 (sign-off's electrical check on r7e with a 10% margin) failed one pin by
+0.5 ps, because sign-off's extraction read that net, about 100 um long over the
+SRAM row, 12% slower than the router's::
+
+    FAIL  electrical   17 of 19 items passed, 3487 s
+            fail slew/func/SS: 1 pins over; worst hold18012/A 0.1605 ns (at most 0.16)
+
+The margin was raised to 12%, and run e2 passed 19 of 19 items, with the worst
+slew 152.2 ps at SS, the worst fanout exactly 32, and the worst load 9.64 of
+23.04 fF. On layout r8 the ECO stage took 172 s in one round: 4,609 cells
+added, 404 resized, 9,857 nets rerouted, setup unchanged at +47.8 ps and hold
+from +4.7 to +9.8 ps at FF, with 1,261 slew misses at SS before it and none
+after.
+
+2.15 Second freeze (r8)
+-----------------------
+
+The RTL was frozen again at run r8, after the live flag (section 2.12), the
+review of section 5 of the Luque-ARS Design Review and the clock gates. The
+outline of the first freeze was kept. The synthesized cell area at scan size is
+20,130.5 um2, a starting utilization of 53.4% of the free area, against 52.0%
+at the first freeze. Synthesis gives 123,823 cells and 27,448 registers, and the
+final netlist holds 160,346 instances with fill and taps. The units' sizes are
+given in the Luque-ARS Specification, section 4.1.
+
+Run fn6 ran the sign-off command's function checks on this RTL. Every check
+passed, with ``event_rate`` 1.194 in the bench check's own run. Seven mutants
+survived, four of the main draw and three of the control draw::
+
+    PASS  mutants      2 of 2 items passed, 1340 s
+    figures: bench_sweep_cycles=512 bench_event_rate=1.194 bench_abort_cycles=5
+
+The own checks on r8 all pass: floorplan (starting utilization 0.534), read
+wires (longest 117.7 um of 120 on the final layout, eastern shelf 0.436 placed
+and 0.497 final of 0.52), netlist (SLVT 7.0% synthesized and 3.8% final, no
+256x256, gated share by unit as in section 2.13), four-state reset on the RTL
+and the synthesized netlist (4 of 4 cases, 1,735 checks, no fault) and scan
+shift of the final netlist (16 of 16 chains of 1,715 or 1,716 registers). Each
+``-fails`` twin found its bad case.
