@@ -11,6 +11,7 @@ CI_JOBS="${CI_JOBS:-8}"
 passed=0
 failed=0
 failures=""
+times=""
 
 # ============================================================================
 # Steps
@@ -18,15 +19,19 @@ failures=""
 step() {
   local name="$1"
   shift
+  local start=${SECONDS}
+  local result=passed
   echo "=== ${name}: $*"
   if "$@"; then
     passed=$((passed + 1))
-    echo "=== ${name}: passed"
   else
+    result=FAILED
     failed=$((failed + 1))
     failures="${failures} ${name}"
-    echo "=== ${name}: FAILED"
   fi
+  local seconds=$((SECONDS - start))
+  times="${times}$(printf '%-28s %6d s' "${name}" "${seconds}")"$'\n'
+  echo "=== ${name}: ${result} in ${seconds} s"
 }
 
 # A signoff run passes with SIGNOFF PARTIAL (--only, --early) or better.
@@ -50,6 +55,9 @@ step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_
 # ============================================================================
 # Summary
 # ============================================================================
+echo "=== step times"
+printf '%s' "${times}"
+printf '%-28s %6d s\n' "total" "${SECONDS}"
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps:${failures}"
