@@ -11,6 +11,15 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 RECT = re.compile(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
+def text_lines(path):
+    """The lines of a file with their white space stripped, blank ones left out."""
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text:
+                yield text
+
+
 # =============================================================================
 # LEF
 # =============================================================================
@@ -40,36 +49,33 @@ def read_lefs(paths):
     for path in files:
         master = None
         pin = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if not words:
-                    continue
-                key = words[0]
-                if key == "MACRO":
-                    master = masters[words[1]] = Master(words[1])
+        for text in text_lines(path):
+            words = text.split()
+            key = words[0]
+            if key == "MACRO":
+                master = masters[words[1]] = Master(words[1])
+                pin = None
+            elif master is None:
+                continue
+            elif key == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin[0]:
                     pin = None
-                elif master is None:
-                    continue
-                elif key == "END" and len(words) > 1:
-                    if pin is not None and words[1] == pin[0]:
-                        pin = None
-                    elif words[1] == master.name:
-                        master = None
-                elif pin is not None:
-                    if key == "DIRECTION":
-                        pin[1]["direction"] = words[1]
-                    elif key == "USE":
-                        pin[1]["use"] = words[1]
-                    elif key == "RECT" and pin[1]["rect"] is None:
-                        pin[1]["rect"] = tuple(float(value) for value in words[1:5])
-                elif key == "PIN":
-                    pin = (words[1], {"direction": "", "use": "SIGNAL", "rect": None})
-                    master.pins[words[1]] = pin[1]
-                elif key == "SIZE":
-                    master.width, master.height = float(words[1]), float(words[3])
-                elif key == "CLASS":
-                    master.kind = " ".join(words[1:]).rstrip(" ;")
+                elif words[1] == master.name:
+                    master = None
+            elif pin is not None:
+                if key == "DIRECTION":
+                    pin[1]["direction"] = words[1]
+                elif key == "USE":
+                    pin[1]["use"] = words[1]
+                elif key == "RECT" and pin[1]["rect"] is None:
+                    pin[1]["rect"] = tuple(float(value) for value in words[1:5])
+            elif key == "PIN":
+                pin = (words[1], {"direction": "", "use": "SIGNAL", "rect": None})
+                master.pins[words[1]] = pin[1]
+            elif key == "SIZE":
+                master.width, master.height = float(words[1]), float(words[3])
+            elif key == "CLASS":
+                master.kind = " ".join(words[1:]).rstrip(" ;")
     if not masters:
         raise ValueError(f"no MACRO in {' '.join(files)}")
     return masters
@@ -113,82 +119,78 @@ def read_def(path, keep=()):
     in_head = False
     declared = {}
     finished = False
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            if not text:
-                continue
+    for line in text_lines(path):
+        text = line
+        if section is None:
+            words = text.split()
+            if words[0] == "UNITS":
+                layout.dbu = float(words[3])
+            elif words[0] == "DIEAREA":
+                layout.die = [int(value) for value in re.findall(r"-?\d+", text)[:4]]
+            elif words[0] == "ROW":
+                layout.rows.append(words)
+            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                section = words[0]
+            elif words[:2] == ["END", "DESIGN"]:
+                finished = True
+            if section in ("COMPONENTS", "NETS"):
+                declared[section] = int(words[1])
+            continue
 
-            if section is None:
-                words = text.split()
-                if words[0] == "UNITS":
-                    layout.dbu = float(words[3])
-                elif words[0] == "DIEAREA":
-                    layout.die = [int(value) for value in re.findall(r"-?\d+", text)[:4]]
-                elif words[0] == "ROW":
-                    layout.rows.append(words)
-                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
-                    section = words[0]
-                elif words[:2] == ["END", "DESIGN"]:
-                    finished = True
-                if section in ("COMPONENTS", "NETS"):
-                    declared[section] = int(words[1])
-                continue
+        if text.startswith("END ") and text.split()[1] == section:
+            section = None
+            continue
 
-            if text.startswith("END ") and text.split()[1] == section:
-                section = None
-                continue
+        if section in keep:
+            kept.append(text)
+            if text.endswith(";"):
+                layout.statements.setdefault(section, []).append(" ".join(kept))
+                kept = []
+        if section == "SPECIALNETS":
+            continue
 
-            if section in keep:
-                kept.append(text)
-                if text.endswith(";"):
-                    layout.statements.setdefault(section, []).append(" ".join(kept))
-                    kept = []
-            if section == "SPECIALNETS":
-                continue
+        if section == "NETS":
+            if text[0] == "-":
+                words = text.split(None, 2)
+                net = layout.nets[words[1]] = []
+                in_head = True
+                text = words[2] if len(words) > 2 else ""
+            if in_head:
+                head, plus, tail = text.partition("+")
+                net.extend(CONNECTION.findall(head))
+                if CONNECTION.sub("", head).strip(" ;"):
+                    raise ValueError(f"{path}: cannot read the net line '{line}'")
+                if plus or text.endswith(";"):
+                    in_head = False
+            continue
 
-            if section == "NETS":
-                if text[0] == "-":
-                    words = text.split(None, 2)
-                    net = layout.nets[words[1]] = []
-                    in_head = True
-                    text = words[2] if len(words) > 2 else ""
-                if in_head:
-                    head, plus, tail = text.partition("+")
-                    net.extend(CONNECTION.findall(head))
-                    if CONNECTION.sub("", head).strip(" ;"):
-                        raise ValueError(f"{path}: cannot read the net line '{line.strip()}'")
-                    if plus or text.endswith(";"):
-                        in_head = False
-                continue
-
-            statement.append(text)
-            if not text.endswith(";"):
-                continue
-            whole = " ".join(statement)
-            statement = []
-            if section == "COMPONENTS":
-                words = whole.split(None, 3)
-                match = PLACED.search(whole)
-                if words[0] != "-" or len(words) < 3:
-                    raise ValueError(f"{path}: cannot read the component '{whole}'")
-                if match:
-                    layout.components[words[1]] = (words[2], match.group(1), int(match.group(2)),
-                                                   int(match.group(3)), match.group(4))
-                else:
-                    layout.components[words[1]] = (words[2], "UNPLACED", 0, 0, "N")
-            elif section == "PINS":
-                words = whole.split()
-                match = re.search(r"\+\s+NET\s+(\S+)", whole)
-                place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", whole)
-                layout.pins[words[1]] = (match.group(1) if match else None,
-                                         (int(place.group(1)), int(place.group(2))) if place else None)
-            elif section == "BLOCKAGES":
-                kind = "PLACEMENT" if "PLACEMENT" in whole.split()[1:2] else None
-                if (match := re.search(r"LAYER\s+(\S+)", whole)):
-                    kind = match.group(1)
-                for box in RECT.findall(whole):
-                    layout.blockages.append((kind, [int(value) for value in box]))
+        statement.append(text)
+        if not text.endswith(";"):
+            continue
+        whole = " ".join(statement)
+        statement = []
+        if section == "COMPONENTS":
+            words = whole.split(None, 3)
+            match = PLACED.search(whole)
+            if words[0] != "-" or len(words) < 3:
+                raise ValueError(f"{path}: cannot read the component '{whole}'")
+            if match:
+                layout.components[words[1]] = (words[2], match.group(1), int(match.group(2)),
+                                               int(match.group(3)), match.group(4))
+            else:
+                layout.components[words[1]] = (words[2], "UNPLACED", 0, 0, "N")
+        elif section == "PINS":
+            words = whole.split()
+            match = re.search(r"\+\s+NET\s+(\S+)", whole)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", whole)
+            layout.pins[words[1]] = (match.group(1) if match else None,
+                                     (int(place.group(1)), int(place.group(2))) if place else None)
+        elif section == "BLOCKAGES":
+            kind = "PLACEMENT" if "PLACEMENT" in whole.split()[1:2] else None
+            if (match := re.search(r"LAYER\s+(\S+)", whole)):
+                kind = match.group(1)
+            for box in RECT.findall(whole):
+                layout.blockages.append((kind, [int(value) for value in box]))
 
     if not finished:
         raise ValueError(f"{path} ends before END DESIGN")
