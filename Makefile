@@ -142,8 +142,8 @@ place: $(RESULTS_DIR)/3_3_detail.odb
 # constraint that matches nothing, an illegal macro or an open supply.
 ci-flow: $(RESULTS_DIR)/3_1_global.odb
 
-# The last netlist of ci-flow against the RTL
-eqcheck: equivalence
+# The target equivalence, in the tools' include, proves the last netlist of
+# ci-flow against the RTL.
 
 # Constraints and taps of the placed design, before routing
 EARLY_DEF ?= $(RESULTS_DIR)/3_1_global.def
@@ -327,4 +327,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: FORCE ci model signoff check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model signoff check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow early checks check-floorplan check-floorplan-fails stage-times clean

@@ -46,7 +46,7 @@ signoff_step() {
 
 step sign-off-function signoff_step build/ci/function.log --only "${CI_CHECKS:-lock,design,bench,coverage,mutants}" --out build/signoff/ci_function -j "${CI_JOBS}"
 step flow-to-global-placement make ci-flow THREADS="${CI_JOBS}"
-step equivalence make eqcheck THREADS="${CI_JOBS}"
+step equivalence make equivalence THREADS="${CI_JOBS}"
 step sign-off-early signoff_step build/ci/early.log --early build/luque_ars/3_1_global.def --out build/signoff/ci_early -j "${CI_JOBS}"
 step detailed-placement make place THREADS="${CI_JOBS}"
 step floorplan-targets make checks
