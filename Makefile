@@ -310,6 +310,24 @@ check-reset-netlist: $(SYNTH_NETLIST)
 -include flow/handoff.mk
 
 # =============================================================================
+# Unit picture
+# =============================================================================
+# The layout of PICTURE_DEF without wires, its cells coloured by unit, with the
+# SRAM row, shelves, keep-out and pins. Logic that the flat netlist names by
+# number takes the unit of the nearest named cells on its nets.
+UNITS_PICTURE       := $(REPORTS_DIR)/layout_units.png
+UNITS_PICTURE_WIDTH ?= 640
+INPUTS_picture_units = scripts/unit_picture.py scripts/layout_reader.py
+
+$(UNITS_PICTURE): $(PICTURE_DEF) $(STAMP_DIR)/picture_units.sum | $(PLATFORM_DIR)/.copied
+	$(call timed,picture_units,$(PYTHON_EXE) scripts/unit_picture.py --def $(PICTURE_DEF) \
+	    --lef-dir $(PLATFORM_DIR)/lef --width $(UNITS_PICTURE_WIDTH) --output $@)
+
+picture-units: $(UNITS_PICTURE)
+
+.PHONY: picture-units
+
+# =============================================================================
 # Continuous integration and protocol models
 # =============================================================================
 # The CI steps, each counted; the last line is "ci: N passed, M failed".

@@ -8,6 +8,7 @@ import re
 
 PLACED = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 RECT = re.compile(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
@@ -103,6 +104,7 @@ class Layout:
         self.components = {}
         self.pins = {}
         self.blockages = []
+        self.regions = {}
         self.nets = {}
         self.statements = {}
 
@@ -129,7 +131,7 @@ def read_def(path, keep=()):
                 layout.die = [int(value) for value in re.findall(r"-?\d+", text)[:4]]
             elif words[0] == "ROW":
                 layout.rows.append(words)
-            elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+            elif words[0] in ("REGIONS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
                 section = words[0]
             elif words[:2] == ["END", "DESIGN"]:
                 finished = True
@@ -191,6 +193,9 @@ def read_def(path, keep=()):
                 kind = match.group(1)
             for box in RECT.findall(whole):
                 layout.blockages.append((kind, [int(value) for value in box]))
+        elif section == "REGIONS":
+            corners = [int(value) for point in POINT.findall(whole.split("+")[0]) for value in point]
+            layout.regions[whole.split()[1]] = [corners[index:index + 4] for index in range(0, len(corners) - 3, 4)]
 
     if not finished:
         raise ValueError(f"{path} ends before END DESIGN")
