@@ -9,7 +9,9 @@
 # =============================================================================
 # $(call RESET_XCHECK,LIST) runs the reset testbench on the files of LIST.
 # A netlist runs without the cells' timing paths and checks.
-RESET_XCHECK       = $(SIM_RUN) -f $(1) --top reset_xcheck_tb --seed 1 --threads 2 --build-threads 2
+XRESET_THREADS    ?= 2
+RESET_XCHECK       = $(SIM_RUN) -f $(1) --top reset_xcheck_tb --seed 1 --threads $(XRESET_THREADS) \
+                     --build-threads $(XRESET_THREADS)
 RESET_XCHECK_GATES = $(call RESET_XCHECK,$(1)) -nospecify
 
 # =============================================================================
