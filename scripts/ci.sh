@@ -9,10 +9,9 @@ cd "$(dirname "$0")/.."
 CI_JOBS="${CI_JOBS:-8}"
 FUNCTION_CHECKS="${CI_CHECKS:-lock,design,bench,coverage,mutants}"
 
-# The early sign-off and the function lane share the jobs once the flow has
-# placed the design.
+# The two sign-off runs share the jobs once the flow has placed the design.
 early_jobs=$((CI_JOBS - CI_JOBS / 2))
-lane_jobs=$((CI_JOBS / 2 > 0 ? CI_JOBS / 2 : 1))
+function_jobs=$((CI_JOBS / 2 > 0 ? CI_JOBS / 2 : 1))
 
 CI_DIR=build/ci
 RESULTS="${CI_DIR}/steps.tsv"
@@ -47,17 +46,9 @@ signoff_step() {
   [ "${status}" -eq 0 ] && tail -1 "${log}" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-# The function sign-off needs only the sources, and the checks of the placed
-# design come after it in the same lane.
-function_lane() {
-  local jobs="$1"
+function_signoff() {
   step sign-off-function signoff_step "${CI_DIR}/function.log" --only "${FUNCTION_CHECKS}" \
-    --out build/signoff/ci_function -j "${jobs}"
-  step equivalence make equivalence THREADS="${jobs}"
-  step detailed-placement make place THREADS="${jobs}"
-  step floorplan-targets make checks XRESET_THREADS="${jobs}"
-  step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_3_detail.v \
-    SCAN_THREADS="${jobs}"
+    --out build/signoff/ci_function -j "$1"
 }
 
 early_signoff() {
@@ -65,21 +56,43 @@ early_signoff() {
     --out build/signoff/ci_early -j "$1"
 }
 
+placed_checks() {
+  local jobs="$1"
+  step equivalence make equivalence THREADS="${jobs}"
+  step detailed-placement make place THREADS="${jobs}"
+  step floorplan-targets make checks XRESET_THREADS="${jobs}"
+  step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_3_detail.v \
+    SCAN_THREADS="${jobs}"
+}
+
 step flow-to-global-placement make ci-flow THREADS="${CI_JOBS}"
 
-# The two sign-off runs share no input but the sources, and each spends long
-# stretches on one job, so they run side by side. One job runs them in turn.
+# The two sign-off runs share no input but the sources, so they run side by
+# side on the jobs that the flow used. The checks of the placed design follow
+# the run that ends first, on its jobs. With one job all run in turn.
 if [ "${CI_JOBS}" -ge 2 ]; then
-  echo "=== function lane in the background with ${lane_jobs} jobs, output in ${CI_DIR}/function_lane.log"
-  function_lane "${lane_jobs}" > "${CI_DIR}/function_lane.log" 2>&1 &
-  lane=$!
-  early_signoff "${early_jobs}"
-  wait "${lane}"
-  echo "=== function lane output"
-  cat "${CI_DIR}/function_lane.log"
+  echo "=== sign-off runs in the background, early with ${early_jobs} jobs, function with ${function_jobs}"
+  early_signoff "${early_jobs}" > "${CI_DIR}/early_step.log" 2>&1 &
+  early_pid=$!
+  function_signoff "${function_jobs}" > "${CI_DIR}/function_step.log" 2>&1 &
+  function_pid=$!
+
+  wait -n -p first "${early_pid}" "${function_pid}"
+  if [ "${first:-}" = "${early_pid}" ]; then
+    cat "${CI_DIR}/early_step.log"
+    placed_checks "${early_jobs}"
+    wait "${function_pid}"
+    cat "${CI_DIR}/function_step.log"
+  else
+    cat "${CI_DIR}/function_step.log"
+    placed_checks "${function_jobs}"
+    wait "${early_pid}"
+    cat "${CI_DIR}/early_step.log"
+  fi
 else
-  function_lane "${CI_JOBS}"
-  early_signoff "${CI_JOBS}"
+  function_signoff 1
+  early_signoff 1
+  placed_checks 1
 fi
 
 # ============================================================================
@@ -89,12 +102,21 @@ echo "=== step times"
 awk -F '\t' '{ printf "%-28s %-7s %6d s\n", $1, $2, $3 }' "${RESULTS}"
 printf '%-36s %6d s\n' "wall time" "$(($(date +%s) - started))"
 
-# A step that left no line, as when the lane dies, counts as failed.
-expected=7
-passed=$(awk -F '\t' '$2 == "passed"' "${RESULTS}" | wc -l)
-failed=$((expected - passed))
+# A step that left no line, as when a run in the background dies, counts as
+# failed.
+passed=0
+failures=""
+for name in flow-to-global-placement sign-off-function sign-off-early equivalence detailed-placement \
+            floorplan-targets scan-shift; do
+  if awk -F '\t' -v name="${name}" '$1 == name && $2 == "passed" { found = 1 } END { exit !found }' "${RESULTS}"; then
+    passed=$((passed + 1))
+  else
+    failures="${failures} ${name}"
+  fi
+done
+failed=$(($(wc -w <<< "${failures}")))
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
-  echo "failed or missing steps: $(awk -F '\t' '$2 != "passed" { print $1 }' "${RESULTS}" | tr '\n' ' ')"
+  echo "failed or missing steps:${failures}"
   exit 1
 fi
