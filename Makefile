@@ -142,8 +142,8 @@ place: $(RESULTS_DIR)/3_3_detail.odb
 # constraint that matches nothing, an illegal macro or an open supply.
 ci-flow: $(RESULTS_DIR)/3_1_global.odb
 
-# The last netlist of ci-flow against the RTL
-eqcheck: equivalence
+# The target equivalence, in the tools' include, proves the last netlist of
+# ci-flow against the RTL.
 
 # Constraints and taps of the placed design, before routing
 EARLY_DEF ?= $(RESULTS_DIR)/3_1_global.def
@@ -321,6 +321,24 @@ check-reset-netlist: $(SYNTH_NETLIST)
 -include flow/handoff.mk
 
 # =============================================================================
+# Unit picture
+# =============================================================================
+# The layout of PICTURE_DEF without wires, its cells coloured by unit, with the
+# SRAM row, shelves, keep-out and pins. Logic that the flat netlist names by
+# number takes the unit of the nearest named cells on its nets.
+UNITS_PICTURE       := $(REPORTS_DIR)/layout_units.png
+UNITS_PICTURE_WIDTH ?= 640
+INPUTS_picture_units = scripts/unit_picture.py scripts/layout_reader.py
+
+$(UNITS_PICTURE): $(PICTURE_DEF) $(STAMP_DIR)/picture_units.sum | $(PLATFORM_DIR)/.copied
+	$(call timed,picture_units,$(PYTHON_EXE) scripts/unit_picture.py --def $(PICTURE_DEF) \
+	    --lef-dir $(PLATFORM_DIR)/lef --width $(UNITS_PICTURE_WIDTH) --output $@)
+
+picture-units: $(UNITS_PICTURE)
+
+.PHONY: picture-units
+
+# =============================================================================
 # Continuous integration and protocol models
 # =============================================================================
 # The CI steps, each counted; the last line is "ci: N passed, M failed".
@@ -338,4 +356,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: FORCE ci model signoff check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow eqcheck early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model signoff check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow early checks check-floorplan check-floorplan-fails stage-times clean
