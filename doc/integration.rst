@@ -99,8 +99,8 @@ north, west of keep-out  ``cfg_``, ``cfg_phase``, ``clk_core``,      150    M5  
                          resets, scan and test inputs
 =======================  ==========================================  =====  =====  ==========  ==========
 
-The lengths available follow the plan's outline and change with the outline fixed
-at RTL freeze.
+The lengths available are those of the plan's outline. The outline fixed at RTL
+freeze is longer on every edge, so each group fits with more room.
 
 6. Power
 ========
@@ -143,12 +143,40 @@ The block relies on the chip for the following.
   still finds the entry live is dropped and counted in ``TAG_CONFLICTS``.
 * Configuration. The AXI4-Lite master is reset with ``rst_cfg_n`` and keeps to
   the ``clk_cfg`` edges of section 2.
-* Test. ``scan_en`` and ``test_mode`` are tied to 0 in functional use. In the shift
-  mode the 16 chains shift at up to 100 MHz on ``clk_core``.
+* Test. ``scan_en`` and ``test_mode`` are tied to 0 in functional use (section 8).
 * Floorplan. The fuse bank is placed in the keep-out, and the chip's other routes
   reach each link on its own edge.
 
-8. Hand-off Views
+8. Scan
+=======
+
+Every register except the four of the reset synchronizers is a scan flip-flop on
+one of 16 chains, stitched by location after the first placement. Chain N runs
+from ``scan_in[N]`` to ``scan_out[N]``, and the chains hold 1,715 or 1,716
+registers each in layout r8. ASAP7's scan flip-flop has only an inverted output,
+so a chain inverts its data at some registers, and the chain table of the layout
+(``scan_chains.tsv`` in the reports folder) gives, for each chain, its ports, its
+length, whether it inverts from end to end, and its first and last register.
+
+The modes are set by two inputs, as the table below gives.
+
+========  ===========  =============  ===============================================
+Mode      ``scan_en``  ``test_mode``  Use
+========  ===========  =============  ===============================================
+func      0            0              functional use, and the capture cycle of a
+                                      scan pattern
+shift     1            1              the chains shift on ``clk_core`` at up to
+                                      100 MHz; the divider gate is held open by
+                                      ``test_mode`` and every other clock gate by
+                                      ``scan_en``
+========  ===========  =============  ===============================================
+
+In shift mode ``clk_cfg`` equals ``clk_core``, so every chain begins and ends at
+registers of one clock root and needs no lockup latch. The resets must be held
+inactive while the chains shift. The tester's input and output budgets are 3 ns
+of the 10 ns period (the sign-off limits), and the shift mode's SDC holds them.
+
+9. Hand-off Views
 =================
 
 The views below are handed to chip integration. ``make handoff HANDOFF_RUN=NAME``
