@@ -256,3 +256,31 @@ its LEF, its Liberty view and its two Verilog models, and it fails if any other
 file of the copy still names that macro. Every other file is left as the platform
 has it, among them the cells' LEF, Liberty and GDS files, the technology LEF, the
 extraction rules and the other memories' views.
+
+10. Measured Figures
+====================
+
+The testbench measures the throughput and latency that the chip may rely on. Its
+workload run offers about three events per cycle on the three event links with
+completions flowing on ``cin_``, and makes four sweeps from different states: a
+preempt, an abort by ID, a controller reset of about 430 tags and a second
+preempt. The figures are given below with the run that measured them (Luque-ARS
+Runs), the seed and the limit. Runs fn6 and ev1 hold the RTL of the second freeze
+and the same RTL before its clock gates, which leave every port cycle unchanged.
+
+==============================  ==========  ======  ==========  ===============================  ===========
+Figure                          Measured    Run     Seed        Workload                         Limit
+==============================  ==========  ======  ==========  ===============================  ===========
+sweep time (``sweep_cycles``)   512         fn6     none        largest of the four sweeps       at most 512
+sweep time                      512         ev1     1 to 8      every sweep                      at most 512
+event rate (``event_rate``)     1.194       fn6     none        lowest of the four sweeps        at least 1.0
+event rate, lowest over seeds   1.081       ev1     2           lowest of the four sweeps        at least 1.0
+event rate, controller reset    1.081 to    ev1     1 to 8      the controller reset of 393 to   at least 1.0
+of about 430 tags               1.251                           449 tags
+abort by tag to its fence       5 edges     fn6     none        quiet block, three tags          at most 6
+(``abort_cycles``)
+completion from ``cin_`` to     13 edges    fn6     none        quiet block, every bank and      16 edges
+its host port                                                   port
+made completion from the last   13 edges,   fn6     none        quiet block; fence link stalled  16 edges
+acknowledgment                  14 stalled                      with updates waiting
+==============================  ==========  ======  ==========  ===============================  ===========
