@@ -1102,12 +1102,13 @@ model-checked by two protocol models, one of the messages between the units and
 one of the bank-lane pipeline cycle by cycle. The Luque-ARS Design Review lists
 which run or model covers each hazard.
 
-The level ``luque_ars`` is signed off by the ``signoff`` command in the modes func and
-shift at the kit's SS, TT and FF corners. The limits fix the clocks, uncertainty,
-port budgets, drivers and loads, the 100,000 planned cells (the size check allows 1.5 times as many), the drop limit, the
-signal and supply layers, the SRAM power and the three figures above. The project's
-own scripts measure what the command does not: utilization, the outline and
-keep-out, pin edges and spacing, macro orientation, the scan chains by simulation,
-the SLVT share, the share of registers behind a clock gate in each unit, the
-absence of 256x256 instances, clock skew at the port registers,
-and a four-state simulation in which no control output is unknown after reset.
+The level ``luque_ars`` is signed off by the ``signoff`` command in the modes func
+and shift at the kit's SS, TT and FF corners. The limits fix the clocks,
+uncertainty, port budgets, drivers and loads, the 100,000 planned cells (the size
+check allows 1.5 times as many), the drop limit, the signal and supply layers, the
+SRAM power and the three figures above. The project's own scripts measure what the
+command does not: utilization, the outline and keep-out, pin edges and spacing,
+macro orientation, the scan chains by simulation, the SLVT share, the share of
+registers behind a clock gate in each unit, the absence of 256x256 instances, clock
+skew at the port registers, and a four-state simulation in which no control output
+is unknown after reset.
