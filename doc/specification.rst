@@ -1109,6 +1109,6 @@ check allows 1.5 times as many), the drop limit, the signal and supply layers, t
 SRAM power and the three figures above. The project's own scripts measure what the
 command does not: utilization, the outline and keep-out, pin edges and spacing,
 macro orientation, the scan chains by simulation, the SLVT share, the share of
-registers behind a clock gate in each unit, the absence of 256x256 instances, clock
-skew at the port registers, and a four-state simulation in which no control output
-is unknown after reset.
+registers behind a clock gate in each unit, the absence of 256x256 instances and a
+four-state simulation in which no control output is unknown after reset. Clock skew
+at the port registers is measured by the sign-off command's clocks check.
