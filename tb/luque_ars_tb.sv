@@ -4046,12 +4046,277 @@ module luque_ars_tb;
                                  sweeps_after - sweeps_before));
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Queued preempts, lane traffic beside a sweep, the last buffer entry
+    // ---------------------------------------------------------------------------
+
+    // Three preempts of port 1 in namespaces 2, 6 and 10 wait in its host
+    // port behind a full sweep queue, so that each in turn is held behind
+    // the one before it. Four commands of port 0 stand in each of those
+    // namespaces and four in each namespace that differs only in bit 1.
+    // Only the commands in the preempts' namespaces may be aborted (section
+    // 4.1).
+    task probe_queued_preempts();
+      int         nsids [3] = '{2, 6, 10};
+      command_c   hit   [$];
+      command_c   miss  [$];
+      longint     e;
+
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          int         t;
+          t = 1600 + 16 * (4 * k + j) + j;
+          expect_free(t);
+          expect_free(t + 8);
+          void'(fetch_later(t, 1'b0, 95, 16'h9500 + t, nsids[k], 16'h0001 << j));
+          void'(fetch_later(t + 8, 1'b0, 95, 16'h9500 + t + 8, nsids[k] & ~2, 16'h0010 << j));
+        end
+      end
+      wait_links_quiet();
+      tick(20);
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          hit.push_back(model.tag_cmd[1600 + 16 * (4 * k + j) + j]);
+          miss.push_back(model.tag_cmd[1600 + 16 * (4 * k + j) + j + 8]);
+        end
+      end
+
+      fill_sweep_queue();
+      foreach (nsids[k]) void'(send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1'b0, nsids[k]))));
+      wait_links_quiet();
+      poll_sweeps_idle();
+      tick(40);
+      foreach (hit[i]) begin
+        if (!aborted(hit[i]))
+          fail_at(cycle, $sformatf("%s was not aborted by a queued preempt of its namespace (section 4.1)", hit[i].name()));
+        wait_done(hit[i], 2000);
+      end
+      foreach (miss[i]) complete_cmd(miss[i].tag, e);
+      foreach (miss[i]) wait_done(miss[i], 400);
+      $display("mutant_probe: three queued preempts of port 1 aborted %0d commands and left %0d of the neighbouring namespaces", hit.size(), miss.size());
+    endtask
+
+    // A preempt runs, and once the sweep has read row 100, matching commands
+    // are fetched on rows 33 and 34 of every bank, one edge apart, which the
+    // sweep must still abort (section 5.2). Every channel of each fence is
+    // acknowledged from the edge after its transfer, and no channel may be
+    // fenced again while its fence is outstanding.
+    task probe_fetch_pairs_in_sweep();
+      int         tags [$];
+      int         ids  [$];
+      bit         mine [int];
+      int         seen;
+      int         n;
+      longint     e_req;
+
+      for (int b = 0; b < 8; b++) begin
+        for (int row = 33; row <= 34; row++) begin
+          expect_free(8 * row + b);
+          tags.push_back(8 * row + b);
+          mine[8 * row + b] = 1'b1;
+          ack_hold[8 * row + b] = 1'b1;
+        end
+      end
+
+      preempt_polled(1, 34, e_req);
+      foreach (tags[i]) ids.push_back(fetch_later(tags[i], 1'b0, 96, 16'h9600 + i, 34, 16'h0001 << (2 * (i / 2) + i % 2), e_req + 200 + 4 * (i / 2) + i % 2));
+      seen = fence_log_edge.size();
+      n    = 0;
+      foreach (ids[i]) begin
+        wait_item(ids[i], 400);
+        while (!item_cmd[ids[i]].done) begin
+          for (; seen < fence_log_edge.size(); seen++) begin
+            int         t;
+            t = fence_log_data[seen][26:16];
+            if (!mine.exists(t)) continue;
+            withdraw_acks(t);
+            for (int ch = 0; ch < 16; ch++) if (fence_log_data[seen][ch]) void'(send_ack(t, ch));
+          end
+          tick();
+          n++;
+          if (n > 3000) fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, got no completion (section 5.2)", item_cmd[ids[i]].name()));
+        end
+        if (!aborted(item_cmd[ids[i]]))
+          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, was not aborted (section 5.2)", item_cmd[ids[i]].name()));
+      end
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      foreach (tags[i]) release_acks(tags[i]);
+      poll_sweeps_idle();
+      $display("mutant_probe: %0d commands fetched in pairs into a preempt, each fence acknowledged at once", tags.size());
+    endtask
+
+    // A preempt aborts the bank 7 commands on rows 15, 31 and every
+    // sixteenth row after, except row 47. Meanwhile commands on rows 32 to
+    // 46 of bank 7 are fetched and completed over and over, and the command
+    // on row 47 stays live. That command must then complete normally.
+    task probe_bank_churn_in_sweep();
+      command_c   swept [$];
+      command_c   kept;
+      longint     e_req;
+      longint     e;
+      int         n;
+      int         rounds;
+
+      for (int row = 15; row < 256; row += 16) begin
+        if (row == 47) continue;
+        expect_free(8 * row + 7);
+        void'(fetch_later(8 * row + 7, 1'b0, 97, 16'h9700 + row, 35, 16'h0004));
+      end
+      expect_free(383);
+      void'(fetch_later(383, 1'b1, 97, 16'h97FF, 0));
+      wait_links_quiet();
+      tick(20);
+      for (int row = 15; row < 256; row += 16) if (row != 47) swept.push_back(model.tag_cmd[8 * row + 7]);
+      kept = model.tag_cmd[383];
+
+      preempt_polled(1, 35, e_req);
+      n      = 0;
+      rounds = 0;
+      while (idle_after == NEVER) begin
+        for (int row = 32; row < 47; row++) begin
+          int         t;
+          t = 8 * row + 7;
+          if (model.open_count[t] == 0 && tag_busy[t] == 0) begin
+            cid_serial++;
+            void'(fetch_later(t, 1'b1, 97, cid_serial, 0));
+            rounds++;
+          end else begin
+            try_complete(t);
+          end
+        end
+        tick();
+        n++;
+        if (n > 2000) fail_at(cycle, "SWEEP_BUSY did not fall within 2000 cycles (section 5.2)");
+      end
+      poll_on = 1'b0;
+      wait_links_quiet();
+      for (int row = 32; row < 47; row++) try_complete(8 * row + 7);
+      foreach (swept[i]) wait_done(swept[i], 2000);
+      complete_cmd(383, e);
+      wait_done(kept, 400);
+      $display("mutant_probe: %0d fetches on rows 32 to 46 of bank 7 during a preempt of rows 15 to 255, row 47 completed normally", rounds);
+    endtask
+
+    // A preempt matches the bank 2 commands of port 0 on every fourth row
+    // from 0 to 124. Meanwhile port 1 aborts by tag its own commands on rows
+    // 2, 6, 10 and so on of that bank, each on the edge of a channel start
+    // of the same tag, so that the lane applies the abort right behind the
+    // start. The pairs come every eight edges, shifted by 0 to 7 edges, so
+    // that some aborts reach the abort flags in the cycles in which the
+    // sweep reads matching rows. Every matching command must be aborted.
+    task probe_aborts_beside_sweep();
+      command_c   swept  [$];
+      command_c   direct [$];
+      int         ids    [$];
+      longint     e_req;
+
+      for (int row = 0; row < 128; row += 2) begin
+        int         t;
+        t = 8 * row + 2;
+        expect_free(t);
+        if (row % 4 == 0) void'(fetch_later(t, 1'b0, 98, 16'h9800 + row, 36, 16'h0001 << (row % 16)));
+        else              void'(fetch_later(t, 1'b1, 98, 16'h9800 + row, 0, 16'h0001 << (row % 16)));
+      end
+      wait_links_quiet();
+      tick(20);
+      for (int row = 0; row < 128; row += 2) begin
+        if (row % 4 == 0) swept.push_back(model.tag_cmd[8 * row + 2]);
+        else              direct.push_back(model.tag_cmd[8 * row + 2]);
+      end
+
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_PREEMPT, 0, 0, 0, 1'b0, 36)), -1, e_req);
+      foreach (direct[i]) begin
+        longint     at;
+        at = e_req + 8 * i + i % 8;
+        void'(send(LK_FLASH, widen(flash_word(direct[i].tag, 16'h0002 << (2 * i % 15), 1)), direct[i].tag, at));
+        ids.push_back(send(LK_HP1, widen(request_word(OP_ABORT_TAG, direct[i].tag, 98, direct[i].cid)), -1, at));
+      end
+      foreach (ids[i]) wait_item(ids[i], 400);
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+      tick(40);
+      foreach (swept[i]) begin
+        if (!aborted(swept[i]))
+          fail_at(cycle, $sformatf("%s matched a preempt but was not aborted, with aborts by tag of its bank running alongside (section 4.1)", swept[i].name()));
+        wait_done(swept[i], 2000);
+      end
+      foreach (direct[i]) wait_done(direct[i], 2000);
+      poll_sweeps_idle();
+      $display("mutant_probe: preempt of %0d bank 2 commands with %0d aborts by tag of that bank alongside, taken from edge %0d to %0d after the request",
+               swept.size(), direct.size(), item_edge[ids[0]] - e_req, item_edge[ids[ids.size() - 1]] - e_req);
+    endtask
+
+    // Completions of port 1 are sent one at a time while both hosts are
+    // stalled, until one waits on cin_, and made completions of port 0 then
+    // take the last free entries of the buffer (section 4.5). Once the hosts
+    // take completions again, the waiting completion is the first to take a
+    // free entry. Both hosts stall again, so that the made completions of
+    // port 0 hold the waiting one in the buffer, and port 1 sends a
+    // controller reset. None of its completions may be posted after that
+    // (section 5.4).
+    task probe_full_buffer_reset(int made);
+      command_c   made_cmds [$];
+      int         ids       [$];
+      int         waiting;
+      int         taken;
+      int         n;
+      longint     e;
+
+      for (int k = 0; k < 256; k++) begin
+        expect_free(1280 + k);
+        void'(fetch_later(1280 + k, 1'b1, 99, 16'hA000 + k, 0));
+      end
+      for (int k = 0; k < made; k++) begin
+        expect_free(1536 + k);
+        void'(fetch_later(1536 + k, 1'b0, 99, 16'hA400 + k, 0, 16'h0001 << (k % 16)));
+      end
+      wait_links_quiet();
+      tick(20);
+      for (int k = 0; k < made; k++) made_cmds.push_back(model.tag_cmd[1536 + k]);
+
+      probe_stall_hosts();
+      waiting = -1;
+      taken   = 0;
+      for (int k = 0; k < 256 && waiting < 0; k++) begin
+        int         id;
+        id = cin_later(1280 + k);
+        n  = 0;
+        while (!sent(id) && n < 100) begin
+          tick();
+          n++;
+        end
+        if (sent(id)) taken++;
+        else          waiting = id;
+      end
+      if (waiting < 0) fail_at(cycle, "cin_ready stayed high for 256 completions held for a stalled host (section 4.5)");
+      foreach (made_cmds[k]) ids.push_back(abort_later(made_cmds[k].tag));
+      foreach (ids[k]) wait_item(ids[k], 400);
+      probe_settle_fences();
+
+      probe_release_hosts();
+      watchdog_on = 1'b0;
+      wait_item(waiting, 2000);
+      probe_stall_hosts();
+      tick(30);
+      start_polling();
+      send_wait(LK_HP1, widen(request_word(OP_CTRL_RESET)), -1, e);
+      wait_sweep_window(4000);
+      poll_on = 1'b0;
+      tick(100);
+      probe_release_hosts();
+      foreach (made_cmds[k]) wait_done(made_cmds[k], 2000);
+      $display("mutant_probe: %0d completions of port 1 taken with both hosts stalled, %0d made completions of port 0, then a controller reset of port 1 with the next completion held",
+               taken, made);
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
       longint     start;
 
-      max_cycles    = 40000;
+      max_cycles    = 60000;
       ack_delay_min = 2;
       ack_delay_max = 8;
       power_on();
@@ -4194,6 +4459,21 @@ module luque_ars_tb;
       probe_clean_merge(134);
       probe_tail_merges();
       drain("mutant_probe merges around the sweep");
+
+      // queued preempts, and lane traffic beside the sweep
+      probe_queued_preempts();
+      probe_fetch_pairs_in_sweep();
+      drain("mutant_probe queued preempts and fetches into a sweep");
+      probe_bank_churn_in_sweep();
+      probe_aborts_beside_sweep();
+      drain("mutant_probe lane traffic beside the sweep");
+
+      // The last free buffer entry and a controller reset. Six to eight made
+      // completions go around the count that leaves one entry free.
+      for (int made = 6; made <= 8; made++) begin
+        probe_full_buffer_reset(made);
+        drain("mutant_probe full buffer");
+      end
     endtask
 
     // ---------------------------------------------------------------------------
