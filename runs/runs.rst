@@ -52,6 +52,8 @@ ev0     workload seeds 1 to 8, four sweeps, RTL    lowest rate 0.754 to 0.993 (s
 ev1     as ev0, live-flag RTL                      lowest rate 1.081 to 1.228 (section 2.12)
 fn6     lock, design, bench, coverage, mutants,    all pass; ``event_rate`` 1.194, mutants 26 of
         RTL of the second freeze (r8)              30 (86.7%), control 17 of 20 (85%)
+mp3     as fn6, with ``mutant_probe`` extended     all pass; mutants 29 of 30 (96.7%), control
+        for the survivors of fn6                   18 of 20 (90%)
 ======  =========================================  =============================================
 
 Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
@@ -151,6 +153,45 @@ Faults 7, 101 and 106 were also run with the RTL's own assertions, which include
 the dispatch check that each lane takes its updates in order, on six of the runs,
 and all passed. The survivors were judged from the RTL and these runs. None
 of them was proved equivalent by a formal tool.
+
+Run mp3 answered the survivors of fn6, the first draw on the RTL of the second
+freeze. Each fault was applied by hand to a copy of the RTL without its
+assertions and run in the sign-off simulator, and ``mutant_probe`` gained five
+directed cases. Four survivors are now caught, and three remain, as the table
+below gives.
+
+=======  =================================  ==============================================
+Mutant   Change                             Result
+=======  =================================  ==============================================
+6        bit 38 of a host port's waiting    caught: preempts of namespaces 2, 6 and 10
+         request slot stuck at 0            wait behind a full sweep queue, and the one
+                                            in the second slot aborts namespace 4
+19       a dropped answer leaves its entry  caught: the buffer's last entry is taken by a
+         resolved                           held completion, and a controller reset must
+                                            drop it
+21       one row group of bank 7's sweep    caught: bank 7 churns rows 32 to 46 during a
+         select always on                   preempt, and a live tag of row 47 is aborted
+96       bank 2's forward of a lane         caught: aborts by tag on the edge of a channel
+         request into the sweep's read      start beside a preempt's rows; the case hits
+         inverted                           the needed cycle once in each run
+9        the ingress look-ahead of          survives: an update of another link for that
+         ``cin_`` reads an older entry's    bank waits a few cycles longer, and none can
+         number                             pass an older completion; only latency under
+                                            load changes
+103      made completions lose every tie    survives: a made completion waits a few cycles
+         with a buffer read                 under load; the 16-edge limit of the Luque-ARS
+                                            Interface, section 4.5, holds only in a quiet
+                                            block, where no read competes
+110      the service offer carries the      survives: the lane serves a row that has
+         last cycle's search result         nothing to do, or repeats a fence that merges
+                                            with the outstanding one; a second fence
+                                            needs an acknowledgment within a few cycles of
+                                            the fence done, which no case reached
+=======  =================================  ==============================================
+
+The catch of 96 rests on one cycle in each run and that of 19 on exact buffer
+counts, so a change of lane or posting timing can lose them. None of the three
+survivors was proved equivalent by a tool.
 
 2. Records
 ==========
