@@ -54,6 +54,10 @@ fn6     lock, design, bench, coverage, mutants,    all pass; ``event_rate`` 1.19
         RTL of the second freeze (r8)              30 (86.7%), control 17 of 20 (85%)
 mp3     as fn6, with ``mutant_probe`` extended     all pass; mutants 29 of 30 (96.7%), control
         for the survivors of fn6                   18 of 20 (90%)
+m2      ``models/run.sh`` and ``--self-test``     10 of 10 scenarios pass with the live-flag
+        with the lane model on the live-flag       rules; 20 of 22 broken variants reported,
+        rules                                      two listed as misses (Luque-ARS Design
+                                                   Review, section 6)
 ======  =========================================  =============================================
 
 Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
