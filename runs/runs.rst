@@ -614,3 +614,30 @@ and 0.497 final of 0.52), netlist (SLVT 7.0% synthesized and 3.8% final, no
 and the synthesized netlist (4 of 4 cases, 1,735 checks, no fault) and scan
 shift of the final netlist (16 of 16 chains of 1,715 or 1,716 registers). Each
 ``-fails`` twin found its bad case.
+
+2.16 Whole sign-off runs (s6, s7)
+---------------------------------
+
+Run s6 was a whole run of layout r7 with ``--record``, started with the RTL of
+the first freeze. Every check that ended passed, 22 of them with DRC, LVS, slack,
+electrical, gate-level simulation and mutants among them, but it was stopped
+after 3 h 16 min, while its routing check and its port census still ran, because
+the machine's memory ran short with run s7 beside it. It left no record. Its
+lines are in ``runs/signoff_s6.txt``.
+
+Run s7 is the whole run of layout r8, the second freeze, with ``--record``, on
+commit b10d46c, at four jobs. At the stop it had passed every check that had
+ended, 22 of them, and its port census (clocks, sdc, constrained, exceptions) and
+routing check were still running, so it left no verdict and no record. Its lines
+are in ``runs/signoff_s7.txt``. The figures of the checks that ended are compared
+below with the earlier whole and partial runs.
+
+=============================  =============  =============  =============
+Figure                         s2 (r2)        s5 (r7)        s7 (r8)
+=============================  =============  =============  =============
+setup slack, func, SS          +61.1 ps       +57.3 ps       +57.7 ps
+hold slack, FF                 +4.1 ps        +6.3 ps        +9.0 ps
+setup slack, shift, SS         +604 ps        +658.5 ps      +684.7 ps
+electrical items               13 of 13       13 of 13       19 of 19
+IR drop, worst rail            1.23%          --             1.21%
+=============================  =============  =============  =============
