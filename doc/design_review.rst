@@ -213,298 +213,11 @@ LF-1   A channel-start event for an aborted        serious   In the merge of a f
 
 LF-2   A transfer completion of an aborted         minor     A lookup that finds L clear and A set meets   abort_id_and_races (24        fn6
        command, accepted before its last                     a command that the block aborted and          cases, DROPPED_LOOKUPS must
-       acknowledgment, reaches its tag after the             finished, and is dropped silently (Luque-ARS  not rise; a tag never fetched
-       fence-done update has made the block's                Specification, section 4.4; Luque-ARS         and one completed normally
-       completion and emptied the entry. It is               Interface, section 4.4).                      still count), cfg_reset,
-       counted in ``DROPPED_LOOKUPS`` instead of                                                           both_resets, backpressure
-       being dropped silently.
-
-LF-3   The protocol models found that a sweep      moderate  The lane follows rule 3. A tag that merges    models/lane_pipeline.m        open
-       hit must not abort a command that a merge             or is written in its compare cycle gives no   (``HIT_RULE`` 3), cfg_reset,
-       of the same compare cycle completes, and              new hit, and the key check of that write or   abort_id_and_races,
-       that a key check must not judge a write               of the next one aborts it. The lane does not  slow_sequencer. The key
-       whose cycle also merges an update.                    skip the key check on a write whose cycle     check ahead of the merge is
-                                                             also merges. Its check judges the written     not modelled (section 5).
-                                                             state ahead of that merge, and the merge
-                                                             sees the abort, so a lookup merged there is
-                                                             dropped instead of posted. A skip would let
-                                                             the sweep tail end before the repeated
-                                                             write, because the tail counts the queue
-                                                             updates of a write as retired even when
-                                                             another update merges in its cycle.
-
-LF-4   The epoch repeats after four core resets,   minor     The interface now bounds an acknowledgment's  models/messages.m             open
-       and returns to 0 at power-on while the                delay to three core resets and asks that the  (``SEQUENCERS_RESET``,
-       sequencers may keep old fences, so a late             sequencers be reset with the block at         ``epoch_wrap``)
-       acknowledgment can look current.                      power-on (Luque-ARS Interface, section 5.3).
-
-LF-5   A controller reset waits in its host port   moderate  The host port reports a waiting controller    model_cases                   fn5
-       behind a full sweep queue. Completions for            reset, and ``STATUS.DROP_Pn`` shows it with   (``WINDOW_AT_PORT``)
-       its port are already dropped, but                     the sweep engine's window, from the edge
-       ``STATUS.DROP_Pn`` stays clear until the              after the port accepts the request
-       sweep queue takes the request (Luque-ARS              (Luque-ARS Interface, section 5.4).
-       Interface, section 5.4).
-=====  ==========================================  ========  ============================================  ============================  =======
-
-5. Review of the Live Flag
-==========================
-
-The live-flag change of the Luque-ARS Specification, sections 4.2 to 4.5 and 5.1,
-was reviewed before its RTL was written, from the requirements and the
-specification alone, by working concrete cases cycle by cycle. The findings are
-listed below. LR-1, LR-3 and LR-6 lie in parts of the design that the change did
-not touch. Status ``fn6`` names the function run on the RTL of the second freeze.
-
-=====  ==========================================  ========  ============================================  ============================  =======
-ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
-=====  ==========================================  ========  ============================================  ============================  =======
-LR-1   A command of port N is aborted by tag and   major     A made completion of port N that the orderer  ctrl_reset (40 commands,      fn6
-       fenced, and port N then sends a controller            takes while port N's window is open is        acknowledgments from -20 to
-       reset. The acknowledgments return before              dropped without taking a buffer entry         +11 cycles around the row's
-       the sweep reaches the tag's row, so the               (Luque-ARS Specification, section 4.9). The   read, hosts flowing and
-       fence done finishes it with D clear, and              orderer of the first freeze already dropped   stalled), orderer assertion
-       its made completion could be posted inside            it, but only at the posting head after
-       the drop window (Luque-ARS Interface,                 writing it.
-       section 5.4).
-
-LR-2   The word of a retired command keeps         major     fence_seen is a stored field, and the fetch   abort_id_and_races (24 tags,  fn6
-       fence_seen = 1. A new command on the tag              writes it clear with the new entry (Luque-    aborted by key check, by
-       with an empty mask is aborted and served,             ARS Specification, sections 4.2 and 4.4).     compare and by tag), lane
-       and the service finds the stale flag and                                                            assertion a_fresh_entry
-       finishes it without a fence.
-
-LR-3   A matching fetch accepted after the last    major     None needed in the RTL: after SWEEP_BUSY      host_stall (fetch queued at   fn6
-       row read, while SWEEP_BUSY is still high,             falls the key stays active while dispatch     the sweep's end, SR-4)
-       could be written after the key falls and              holds later fetches and the earlier ones
-       never be aborted.                                     retire. The rule was missing from the
-                                                             specification and is now in section 4.5.
-
-LR-4   A merge that writes nothing, such as a      moderate  Every merge in the tag's own compare cycle    mutant_probe (25 commands,    fn6
-       dropped abort by tag, lands in the compare            marks the state dirty, so its write is key-   wrong-cid aborts from -12 to
-       cycle of a live matching tag. The hit is              checked (Luque-ARS Specification, section     +12 cycles around the row's
-       not new, and no write follows to key-check            4.4).                                         read), lane assertions
-       the state, so the sweep misses it.                                                                  a_owed_kept and
-                                                                                                           a_owed_checked
-
-LR-5   A lookup merges in the write cycle of a     moderate  A queue update that marks the state dirty     mutant_probe (four sweeps     fn6
-       dirty state. It writes nothing, so no                 retires with its write, and any other one     with updates and completions
-       later write retires it, and the tail waits            edge after it is applied (Luque-ARS           on rows 250 to 255, then a
-       for ever.                                             Specification, section 4.5).                  fifth), lane assertion
-                                                                                                           a_retire_count
-
-LR-6   The pairwise rule of section 4.10 (older    moderate  Wording. Dispatch ranks from the oldest       the RTL's in_flight_32        fn6
-       when the difference is 1 to 31) disagrees             outstanding number. The sources hold at most  assertion in every bench run
-       with the ranking from the oldest number,              25 numbered updates, so the newest stays
-       and the 7-number margin of section 5.3 did            within 47 of the oldest, and the margin is
-       not follow.                                           16 numbers (sections 4.10 and 5.3).
-
-LR-8).
-
-Each row gives the failing case, its severity, the fix or the reason for none, and
-the testbench run, protocol model or flow run that covers it. Section numbers in
-the fixes refer to the Luque-ARS Specification, which describes the block as fixed.
-The status column names what has covered the row so far: ``fn2`` where every named
-testbench run passed in the sign-off command's bench check of run fn2, ``r2``
-where the floorplan run r2 and its CI check passed, ``part`` where the testbench
-runs passed in fn2 but another named check (a protocol model, the four-state
-simulation, the crossing check or a floorplan run) has not been run on the design
-as it stands, and ``open`` where nothing has covered it yet. Section 5 lists what
-each ``part`` and ``open`` row still lacks.
-
-2. Plan as First Written
-========================
-
-The findings on the plan as first written are listed below.
-
-=====  ==========================================  ========  ============================================  ============================  =======
-ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
-=====  ==========================================  ========  ============================================  ============================  =======
-DR-1   Every sweep match was a lane update. A      serious   The comparators set A in the abort vector,    workload (``sweep_cycles``,   fn2
-       controller reset with 1,024 live tags of              held in flip-flops, and take no lane slot.    ``event_rate``), ctrl_reset
-       one port needs about 218 updates per bank             Matches go to a 32-entry match FIFO that the
-       against the 128 that a 512-cycle sweep                fence unit drains at one fence per cycle,
-       leaves, so the sweep stretches to about               and acknowledgments are collected in the
-       1,707 cycles or the events get no slot.               fence unit. A sweep takes 512 cycles for any
-       The 1,024 fences also need 1,024 cycles of            number of matches (SR-6). One fence per row
-       the fence link.                                       with an eight-tag mask is not used, because
-                                                             the 32-bit fence would then have no room for
-                                                             the epoch of DR-5.
-
-DR-2   Two updates for one tag arrive two cycles   serious   A merge in or after the write cycle marks     abort_id_and_races (two to    part
-       apart. The second merges at the write                 the in-flight state dirty, and the tag stays  four flash events on one tag
-       edge, the state leaves flight, and the                in flight until a write holds every merged    1, 2 and 3 cycles apart, in
-       second change is never written. A lost                update (section 4.4).                         and out of a sweep),
-       update leaves the tag live, so a later                                                              models/lane_pipeline.m
-       sweep aborts a finished command and a
-       second completion is posted.
-
-DR-3   The fence link stalls and a lane holds an   serious   An entry joins the posting order only when    backpressure (this sequence   part
-       abort. A transfer completion for the same             its lane answers, so a waiting lookup never   with a no-progress
-       bank becomes the buffer head and waits for            holds the head. A made completion takes an    watchdog), models/messages.m
-       its lookup behind that lane, 255 other                entry only when it is made. Accepted
-       completions fill the buffer, and the lane             transfer completions are given entries
-       then needs an entry for the abort's                   first, and ``cin_ready`` is high only while
-       completion. Nothing posts, with both host             more than eight entries beyond the accepted
-       ports ready.                                          ones are free (section 4.9).
-
-DR-4   The fence queue is full, a lane holds an    serious   Acknowledgments go to the fence unit's        slow_sequencer,               part
-       abort that waits for it, the bank queue is            64-entry table and never through a lane, so   models/messages.m
-       full, and dispatch holds an acknowledgment            ``fn_ack_ready`` depends only on reset and
-       for that bank, so ``fn_ack_ready`` is low             initialization. An abort by tag starts only
-       for every sequencer. A sequencer that                 with a fence credit. Fence-done and service
-       keeps a fence until its acknowledgment is             updates use side slots that are served while
-       taken holds ``fn_req_ready`` low, and                 the queue head waits (section 4.4).
-       nothing drains.
-
-DR-5   Tag 100 has a fence outstanding on          serious   Every fence and acknowledgment carries a      core_reset,                   part
-       channels 2 and 3 when the core resets. The            2-bit epoch, which advances at each core      models/messages.m
-       tag is reused and aborted on channels 3               reset and is cleared only when both resets
-       and 5, the old channel 3 acknowledgment               are asserted. Acknowledgments of another
-       arrives late and clears bit 3, and the                epoch, and lookups and events for empty
-       aborted completion posts before channel 3             entries, are dropped and counted (section
-       has fenced the new command. A transfer                4.8).
-       completion from before the reset finds an
-       empty entry whose reset owner is port 0
-       and is posted to port 0.
-
-DR-6   The abort of tag T reads the channel mask   serious   After the fences are acknowledged, the        abort_id_and_races (flash     part
-       {3}, and the event that starts channel 7              lane's service compares the mask with the     event 1, 5 and 50 cycles
-       merges one cycle later. The one fence                 fenced union and fences the channels gained   after the abort),
-       covers channel 3 only. Once it is                     since, with the union as prior channels,      models/messages.m
-       acknowledged the command looks finished               before it makes the completion (section
-       while channel 7 still runs it.                        4.6).
-
-DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, check-reset      r3
-       resets, the gate enable is constant and               resets are asserted, so ``clk_cfg`` runs at   (four-state, RTL and
-       the configuration registers see no edge               the ``clk_core`` rate. Ready and valid        synthesized netlist)
-       during their synchronous reset. The                   outputs are gated asynchronously only while
-       AXI4-Lite ready and valid outputs are                 both reset inputs are low. A reset of one
-       unknown or stale at power-up, so the port             domain alone lowers them synchronously
-       can accept a write while in reset.                    (SR-5, section 2.2).
-
-DR-8   Read literally, two lane slots apart gives  moderate  An update takes a read slot and the next      workload (``event_rate``)     fn2
-       six cycles per update during a sweep, 1.33            free write slot, four cycles during a sweep
-       updates per cycle, below the offered load.            and three outside one, so the banks complete
-       Outside a sweep the same schedule gives               2.0 and 2.67 updates per cycle (sections 4.3
-       2.67, not twice the sweep figure.                     and 5.1).
-
-DR-9   With halos on every side the macro row is   moderate  Macros touch back to back where they have no  floorplan run at the first    part
-       194.5 to 210.5 um long, against about 197             pins, so the row is 178.5 um long. The        synthesis's A with the
-       um that the derived width leaves beside               outline derivation checks that the west       flow's illegal-macro check,
-       the west strip.                                       strip, row and east strip fit the width,      and at 6,200 um2, where the
-                                                             which holds while A is at least about 8,200   width check must fail (209
-                                                             um2 (section 6.1).                            um)
-
-DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    check-read-wires (111 to      r4
-       could hold the fence unit only at about               next to the fence pins. Placement fences the  118 um, eastern shelf at
-       73% density, and the eastern pair's read              first read registers of every bank pair in a  0.44)
-       pins were up to 117 um from the nearest               12 um band above the row, and no read wire
-       lane site west of the keep-out.                       is longer than 120 um (section 6.3).
-
-DR-11  At one pin in eight M4 tracks the 392 host  moderate  Pins are placed one in six tracks (0.288      floorplan run (pin            r2
-       pins need 150.5 um, more than the west                um), so the host pins take 113 um and the     placement), CI floorplan
-       edge of about 150 um.                                 completion-in pins 37 um (section 6.4).       check of pin count, spacing
-                                                                                                           and edge
-=====  ==========================================  ========  ============================================  ============================  =======
-
-3. Plan after the First Fixes
-=============================
-
-The findings on the plan after the fixes above are listed below. SR-2, SR-3, SR-5
-and SR-6 change the fixes of DR-3, DR-4, DR-7 and DR-1, and those rows give the
-block as it now stands.
-
-=====  ==========================================  ========  ============================================  ============================  =======
-ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
-=====  ==========================================  ========  ============================================  ============================  =======
-SR-1   Tag T is in flight in its lane when the     serious   Sweep bypass. In the compare cycle the lane   abort_id_and_races            part
-       sweep reads T's row, so the sweep compares            shows the sweep its in-flight state instead   (completion and flash events
-       an older SRAM word. If the lane has just              of the SRAM word. The hit carries a flag      on a matching tag during a
-       completed T, the sweep matches the old                that is clear when the lane has already       sweep),
-       live entry and T gets a second completion.            aborted the tag, and the lane forwards its    models/lane_pipeline.m
-       If the lane has just added a channel, the             own hit into a read of the same tag (section
-       fence misses it.                                      4.5).
-
-SR-2   Host port 0 stops taking completions and    serious   An abort reserves nothing, and its            host_stall,                   part
-       the buffer fills. Port 0 then sends nine              completion takes an entry only when it is     models/messages.m
-       aborts by tag and a controller reset. Each            made. Accepted transfer completions are
-       abort reserves an entry when it is                    given entries first, and ``cin_ready`` keeps
-       decoded, the ninth waits for one, and the             eight entries beyond them free, so lookups
-       controller reset behind it is never                   keep moving and the host port's requests
-       decoded, so nothing frees the buffer.                 decode in order. The drop window opens when
-                                                             the controller reset is decoded and marks
-                                                             port 0's resolved entries to be dropped,
-                                                             which frees the buffer (section 4.9).
-
-SR-3   A completion's lookup is served from the    serious   Lookups are ordinary queue updates. A         host_stall,                   part
-       lane's response slot while the queue head             completion gets its sequence number when      models/messages.m
-       waits for a fence credit. It overtakes the            ``cin_`` accepts it, and dispatch moves the
-       fetch event of its own command, finds the             updates of one bank in sequence order, so a
-       entry empty and is dropped, and the later             lookup never passes an earlier event. Only
-       fetch leaves a live entry for a finished              fence-done and service updates, which no
-       command.                                              link orders, use side slots (section 4.10).
-
-SR-4   The fetch event of a matching command is    serious   Sweep tail. The key stays active until every  host_stall,                   part
-       still in the fetch FIFO or a lane queue               fetch event accepted before the last row      models/messages.m
-       when the last row has been compared. Its              read has been dispatched and every lane
-       row has been passed and the key check has             queue entry pushed up to then has been
-       ended, so the command escapes the abort               written. ``STATUS.SWEEP_BUSY`` falls only
-       although it was accepted in time.                     then (section 4.5).
-
-SR-5   A reset of one domain, asserted             serious   A reset of one domain alone is synchronized   core_reset, cfg_reset,        part
-       asynchronously, changes register outputs              in both directions by two registers of its    both_resets, clock-domain
-       and the ready and valid gating at any                 domain. Assertion is asynchronous only at     crossing check in sign-off
-       time. Registers of the other domain and               power-on, when both inputs are low and both
-       the link partners can see the change                  domains are reset together. The ready and
-       inside their setup window, and the                    valid gating of DR-7 therefore acts
-       configuration synchronizer's output can               asynchronously only while both resets are
-       change at any point of a ``clk_core``                 low (section 2.2).
-       cycle.
-
-SR-6   A controller reset matches 400 commands of  moderate  The sweep never pauses. A match that finds    slow_sequencer (400 tags of   part
-       four channels each. Acknowledgments return            the FIFO full sets the tag's service bit,     four channels), ctrl_reset,
-       at one per cycle, so once the 64-entry                and the lane sends its fence later through    models/messages.m
-       table is full the fence unit takes one                its fence slot. The sweep takes 512 cycles
-       fence per four cycles, the 32-entry FIFO              for any number of matches, and the fences
-       fills and the sweep pauses. The sweep                 follow at the acknowledgment link's rate,
-       takes about (400 - 64 - 32) x 4 = 1,216               about 1,600 cycles in this case (sections
-       cycles, well beyond 512, with far fewer               4.6 and 5.2).
-       than the 540 matches at which the fence
-       link was expected to limit it.
-=====  ==========================================  ========  ============================================  ============================  =======
-
-4. Later Findings
-=================
-
-The findings below came from reasoning about the decided design, from the
-testbench and from the protocol models, after the review. The models found LF-1
-too, as ``ORDERED_FINISH``, and the testbench's directed cases found LF-5.
-
-=====  ==========================================  ========  ============================================  ============================  =======
-ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
-=====  ==========================================  ========  ============================================  ============================  =======
-LF-1   A channel-start event for an aborted        serious   In the merge of a fence done or a service,    models/messages.m             fn5
-       command is accepted before the last                   the lane looks for a channel start of the     (``ORDERED_FINISH``),
-       acknowledgment but waits in a queue. The              same tag in the flash link's pin register     model_cases
-       fence-done update passes it, finds every              and queue and in its own queue. If one        (``ORDERED_FINISH``)
-       channel fenced and makes the completion,              waits, the fence done sets the service bit
-       and the channel is never fenced.                      instead of finishing, and the service sets
-                                                             its bit again. The service after the start
-                                                             has merged fences the new channel before the
-                                                             completion is made. After such a retry the
-                                                             next queue update goes ahead of the service
-                                                             slot, so repeated services cannot hold back
-                                                             the start. Starts accepted up to the cycle
-                                                             of the finish are seen. Other updates cannot
-                                                             add a channel and are not waited for.
-
-LF-2   A transfer completion of an aborted         minor     A lookup that finds L clear and A set meets   abort_id_and_races (24        fn6
-       command, accepted before its last                     a command that the block aborted and          cases, DROPPED_LOOKUPS must
-       acknowledgment, reaches its tag after the             finished, and is dropped silently (Luque-ARS  not rise; a tag never fetched
-       fence-done update has made the block's                Specification, section 4.4; Luque-ARS         and one completed normally
-       completion and emptied the entry. It is               Interface, section 4.4).                      still count), cfg_reset,
-       counted in ``DROPPED_LOOKUPS`` instead of                                                           both_resets, backpressure
-       being dropped silently.
+       acknowledgment, reaches its tag after the             finished, and is dropped silently (Luque-ARS  not rise; a tag never
+       fence-done update has made the block's                Specification, section 4.4; Luque-ARS         fetched and one completed
+       completion and emptied the entry. It is               Interface, section 4.4).                      normally still count),
+       counted in ``DROPPED_LOOKUPS`` instead of                                                           cfg_reset, both_resets,
+       being dropped silently.                                                                             backpressure
 
 LF-3   The protocol models found that a sweep      moderate  The lane follows rule 3. A tag that merges    models/lane_pipeline.m        open
        hit must not abort a command that a merge             or is written in its compare cycle gives no   (``HIT_RULE`` 3), cfg_reset,

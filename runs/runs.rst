@@ -54,7 +54,7 @@ fn6     lock, design, bench, coverage, mutants,    all pass; ``event_rate`` 1.19
         RTL of the second freeze (r8)              30 (86.7%), control 17 of 20 (85%)
 mp3     as fn6, with ``mutant_probe`` extended     all pass; mutants 29 of 30 (96.7%), control
         for the survivors of fn6                   18 of 20 (90%)
-m2      ``models/run.sh`` and ``--self-test``     10 of 10 scenarios pass with the live-flag
+m2      ``models/run.sh`` and ``--self-test``      10 of 10 scenarios pass with the live-flag
         with the lane model on the live-flag       rules; 20 of 22 broken variants reported,
         rules                                      two listed as misses (Luque-ARS Design
                                                    Review, section 6)
@@ -564,16 +564,16 @@ capacitance and fanout with 12% of the slew limit in hand, then hold at FF to
 10 ps and setup at SS to 30 ps, with unchanged cells locked, and routes the
 changed nets incrementally. Its first run, on a copy of r7, is compared below.
 
-=======================================  ==============  ==============
-Figure (router's extraction)             r7 routed       r7e after ECO
-=======================================  ==============  ==============
-setup WNS / TNS at SS                    +47.4 / 0 ps    +32.7 / 0 ps
-hold at FF                               +4.5 ps         +9.9 ps
-slew / capacitance / fanout misses, SS   1,497 / 0 / 951 0 / 0 / 0
-cells added / resized / moved            --              4,810 / 1,767 / 31
-nets rerouted, router violations         --              11,544, 0
-area                                     33,757 um2      34,043 um2
-=======================================  ==============  ==============
+=======================================  ==================  ==================
+Figure (router's extraction)             r7 routed           r7e after ECO
+=======================================  ==================  ==================
+setup WNS / TNS at SS                    +47.4 / 0 ps        +32.7 / 0 ps
+hold at FF                               +4.5 ps             +9.9 ps
+slew / capacitance / fanout misses, SS   1,497 / 0 / 951     0 / 0 / 0
+cells added / resized / moved            --                  4,810 / 1,767 / 31
+nets rerouted, router violations         --                  11,544, 0
+area                                     33,757 um2          34,043 um2
+=======================================  ==================  ==================
 
 Run e1 (sign-off's electrical check on r7e with a 10% margin) failed one pin by
 0.5 ps, because sign-off's extraction read that net, about 100 um long over the
