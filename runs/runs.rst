@@ -626,11 +626,14 @@ the machine's memory ran short with run s7 beside it. It left no record. Its
 lines are in ``runs/signoff_s6.txt``.
 
 Run s7 is the whole run of layout r8, the second freeze, with ``--record``, on
-commit b10d46c, at four jobs. At the stop it had passed every check that had
-ended, 22 of them, and its port census (clocks, sdc, constrained, exceptions) and
-routing check were still running, so it left no verdict and no record. Its lines
-are in ``runs/signoff_s7.txt``. The figures of the checks that ended are compared
-below with the earlier whole and partial runs.
+commit b10d46c, at four jobs, in 3 h 2 min. It passed 28 checks, the port census
+(clocks, sdc, constrained, exceptions), DRC on 120 of 600 windows, LVS, routing,
+slack, electrical and gate-level simulation among them, and wrote the first row
+of ``runs/signoff.csv``. Its record check failed, because the pending row kept
+for the first record was still listed once a record had been written. That row is
+removed, so the next whole run is judged against the figures of s7. Its lines are
+in ``runs/signoff_s7.txt``, and its figures are compared below with the earlier
+whole and partial runs.
 
 =============================  =============  =============  =============
 Figure                         s2 (r2)        s5 (r7)        s7 (r8)
@@ -640,4 +643,7 @@ hold slack, FF                 +4.1 ps        +6.3 ps        +9.0 ps
 setup slack, shift, SS         +604 ps        +658.5 ps      +684.7 ps
 electrical items               13 of 13       13 of 13       19 of 19
 IR drop, worst rail            1.23%          --             1.21%
+power at TT                    91.5 mW        --             64.6 mW
+port census                    pass           not run        pass
+DRC, LVS, routing              pass           not run        pass
 =============================  =============  =============  =============

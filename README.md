@@ -19,11 +19,13 @@ Registers and clock gates take the colour of their unit; other logic takes the
 unit of the named cells on its nets, and cells that the flow added are grey. The
 routed layout is in `runs/layout.png`.*
 
-**Status: not signed off yet. RTL frozen at run r8, layout r8.** The whole sign-off
-run s7 of layout r8, with `--record`, had passed every check that had ended (DRC,
-LVS, slack, electrical, gate-level simulation and mutants among them) when its port
-census was still running. Release 1.0 has not been made. Open items are listed in
-`signoff/pending` and in the table below.
+**Status: not signed off. RTL frozen at run r8, layout r8.** The whole sign-off
+run s7 of layout r8, with `--record`, passed 28 checks, the port census, DRC, LVS,
+slack, electrical and gate-level simulation among them, and failed only the record
+check: the pending row kept for the first record was still listed when the run
+wrote that record. The row is removed and `runs/signoff.csv` holds the figures of
+s7, so the next whole run is judged against them. Release 1.0 has not been made.
+Open items are listed in `signoff/pending` and in the table below.
 
 ## Second RTL freeze
 
@@ -70,10 +72,11 @@ that involves an SRAM path is an estimate.
 | Router violations, overflow | none | 0, 0 | r8 | 85f312c | closed |
 | Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19 | s7 | b10d46c | closed |
 | Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | s7 | b10d46c | closed |
-| Port-register skew at every corner | 5% of the period | census not finished in s7; 5.6 ps of 58.8 in s2 (layout r2) | s7, s2 | b10d46c | open |
+| Power at TT (workload activity) | reported | 64.6 mW | s7 | b10d46c | -- |
+| Port-register skew at every corner | 5% of the period | clocks check 16 of 16 at every corner | s7 | b10d46c | closed |
 | DRC (the command's deck) | no marker in judged rules | pass, 120 of 600 windows | s7 | b10d46c | closed |
 | LVS, equivalence of the final netlist, crossings | every item | pass | s7 | b10d46c | closed |
-| Whole sign-off with `--record` | SIGNOFF PASS | not finished: every check that ended passed | s7 | b10d46c | open |
+| Whole sign-off with `--record` | SIGNOFF PASS | 28 checks pass; record fails on a stale pending row, now removed | s7 | b10d46c | open |
 
 ## Building and testing
 
