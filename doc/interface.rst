@@ -13,8 +13,8 @@ Luque-ARS Specification.
 
 Every link is a valid/ready link. A transfer takes place on a rising edge of its
 clock where valid and ready are both high. A valid output stays high, with its data
-unchanged, until it is transferred. Every link except ``cfg_`` is clocked by
-``clk_core``.
+unchanged, until it is transferred or a reset of its domain takes effect (section
+2.3). Every link except ``cfg_`` is clocked by ``clk_core``.
 
 2. Clocks and Resets
 ====================
@@ -62,24 +62,89 @@ When both reset inputs are low together (power-on), both domains enter reset at
 once, without a clock edge, and every ready and valid output of the block is low
 from that moment. The power-on state ends as each input rises, as above.
 
+The block takes both resets as asserted together whenever the two synchronized
+resets are high in the same ``clk_core`` cycle. Besides a power-on, this happens
+when ``rst_core_n`` falls less than two ``clk_core`` cycles after ``rst_cfg_n``
+rises. Such a core reset returns the fence epoch to 0 instead of advancing it.
+
 After the core reset ends, the block writes an empty entry to each of the 2,048
 tags, which takes 256 cycles plus a few cycles of latency. Only then do the core
 links become ready. ``STATUS.CORE_READY`` shows the end of this step. A testbench
 must not rely on the exact count. A ``clk_core`` link is first ready at most 300
 cycles after the core reset ends.
 
-What a reset of each domain alone does is given below.
+What each reset loses and keeps is given below.
 
-* Core reset alone: every tag becomes empty, every abort flag is cleared, requests,
-  events and completions that were accepted but not finished are discarded, the
-  completion buffer is emptied without posting, and fences not yet acknowledged are
-  forgotten. The fence epoch advances by one (modulo 4), so acknowledgments of
-  fences sent before the reset are dropped and counted (section 5.3). Registers and
-  counters keep their values, and the ``cfg_`` link keeps working.
-* Configuration reset alone: the registers return to their reset values and the
-  counters to zero. An AXI4-Lite transaction in progress is abandoned, with no
-  response. The core keeps running and keeps every tag, fence and completion.
-* Both resets together: both of the above, and the epoch returns to 0.
+===================  ==============================================  ====================================
+Reset                Lost                                            Kept
+===================  ==============================================  ====================================
+core alone           every tag and abort flag, the requests, events  the registers, the counters and
+                     and completions accepted but not finished, the  ``SWEEP_CYCLES``, and the ``cfg_``
+                     completion buffer (emptied without posting),    link with its transaction in
+                     the fences not yet acknowledged, a running or   progress
+                     waiting sweep (not counted in ``SWEEPS``) and
+                     the drop windows of section 5.4
+configuration alone  the AXI4-Lite transaction in progress           every tag, abort flag, fence,
+                     (abandoned with no response), the values of     completion, sweep and drop window,
+                     ``CTRL``, ``SCRATCH``, the counters and         and the fence epoch
+                     ``SWEEP_CYCLES``, which return to their reset
+                     values, and every count of an event during the
+                     reset
+both together        all of the above                                nothing
+===================  ==============================================  ====================================
+
+A core reset alone advances the fence epoch by one (modulo 4), so acknowledgments
+of fences sent before the reset are dropped and counted (section 5.3). Both resets
+together return the epoch to 0.
+
+2.3 Ports Through a Reset
+-------------------------
+
+The links of a domain keep working until its reset takes effect. Transfers on the
+first two rising edges after the reset input falls, the second being the edge where
+the reset takes effect, still take place. What the block takes on those edges is
+lost with the rest of its state, and a completion or fence that it gives on them
+has been delivered. From the edge where the reset takes effect, a valid output
+falls without a transfer, so a completion, fence or AXI4-Lite response that was
+presented and not taken is withdrawn. What each interface does while a reset of one
+domain alone is asserted, and until its logic is ready again, is given below.
+
+=====================================  ====================================  ====================================
+Interface                              Core reset alone                      Configuration reset alone
+=====================================  ====================================  ====================================
+``hpN_req_``                           ready low, and after the reset until  unchanged, except that ``CTRL``
+                                       the tag table is initialized          takes its reset value, so a port
+                                                                             that software had disabled becomes
+                                                                             ready again
+``hpN_cpl_``                           valid low, and no completion of work  unchanged
+                                       from before the reset is posted
+                                       after it
+event links, ``cin_`` and ``fn_ack_``  ready low, and after the reset until  unchanged
+                                       the tag table is initialized
+``fn_req_``                            valid low, and no fence of work from  unchanged
+                                       before the reset is sent after it
+``cfg_``                               unchanged, with                       ready and valid low
+                                       ``STATUS.CORE_READY`` at 0 until the
+                                       tag table is initialized
+``cfg_phase``                          unchanged                             low
+=====================================  ====================================  ====================================
+
+An access presented in the first cycle after a reset ends is handled as follows.
+
+* Core reset. Every ``clk_core`` link is still not ready while the tag table is
+  initialized (section 2.2), so the access waits. It is transferred on the first
+  edge where its link is ready, and it is handled as in a block that was never
+  reset. A fetch event finds every tag empty and creates a command, also on a tag
+  that was live before the reset. A completion on ``cin_`` for a command from before
+  the reset finds its tag empty and is counted in ``DROPPED_LOOKUPS``, and an
+  acknowledgment of a fence from before the reset is counted in ``STALE_ACKS``.
+* Configuration reset. ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` rise on
+  the first ``clk_cfg`` edge after the reset ends, which is also the edge where
+  ``cfg_phase`` first rises. An access presented in the first cycle after the reset
+  is therefore transferred on the second ``clk_cfg`` edge after the reset ends, and
+  it finds the reset values of section 6.
+* Both resets. Each domain behaves as above from the end of its own reset.
+* Controller reset. Section 5.4.
 
 3. Ports
 ========
@@ -140,8 +205,39 @@ Port                   Dir    Width  Description
 ``scan_out``           out    16     scan chain outputs
 =====================  =====  =====  ================================================
 
-In functional use ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored.
-In the RTL ``scan_out`` is 0. The chains are added after synthesis.
+The clock of each interface, its outputs while its domain is in reset, and the rule
+that its ready or valid follows are given below. The core is initialized once the
+step of section 2.2 that ``STATUS.CORE_READY`` shows has ended.
+
+==========================================  ============  ===================  ====================================
+Interface                                   Clock         Outputs in reset     Ready or valid
+==========================================  ============  ===================  ====================================
+``hpN_req_``                                ``clk_core``  ready low            ready while the core is initialized,
+                                                                               ``CTRL.HPn_EN`` is 1 and the port
+                                                                               holds at most one request
+``hpN_cpl_``                                ``clk_core``  valid low            valid while a completion for port N
+                                                                               is presented
+``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  ``clk_core``  ready low            ready while the core is initialized
+                                                                               and the link's input queue has room
+``cin_``                                    ``clk_core``  ready low            section 4.5
+``fn_req_``                                 ``clk_core``  valid low            valid while a fence is presented
+``fn_ack_``                                 ``clk_core``  ready low            section 4.3
+``cfg_`` (AXI4-Lite)                        ``clk_cfg``   ready and valid low  one write and one read at a time
+                                                                               (section 6)
+``cfg_phase``                               ``clk_cfg``   low                  section 2.1
+``rst_core_n``, ``rst_cfg_n``               none          none                 asynchronous inputs (section 2.2)
+``scan_en``, ``test_mode``                  none          none                 held at 0 in functional use
+``scan_in``                                 none          none                 ignored in functional use
+``scan_out``                                none          none                 0 in the RTL, ignored in functional
+                                                                               use
+==========================================  ============  ===================  ====================================
+
+The data outputs (``hpN_cpl_data``, ``fn_req_data``, ``cfg_bresp``, ``cfg_rdata``
+and ``cfg_rresp``) have no reset, and their value is defined only while their valid
+is high. A request waits in its port behind the earlier requests of that port, so
+``hpN_req_ready`` can stay low while the port's head request waits (section 4.1).
+The scan chains are added after synthesis. In a netlist ``scan_out`` carries the
+last register of each chain, and its value in functional use has no meaning.
 
 4. Link Encodings
 =================
