@@ -276,12 +276,16 @@ controller reset     owner N                                       sweep
 preempt              owner ``target`` and nsid agree               sweep
 ===================  ============================================  =============
 
-Every matching command that is not already aborted is aborted (section 5.2). An
-abort by tag that finds no such command, and any request with another op code, is
-dropped and counted in ``DROPPED_REQUESTS``. A sweep visits every tag, and one sweep
-runs at a time. Later sweep requests of either port wait, and a port's requests are
-taken in the order in which it sent them. A controller reset also starts dropping
-completions for port N (section 5.4).
+A field that a request's op code does not use is ignored. Every matching command
+that is not already aborted is aborted (section 5.2). An abort by tag that finds no
+live command of port N with that tag, sqid and cid, or finds that command already
+aborted, is dropped and counted in ``DROPPED_REQUESTS``, and so is any request with
+another op code. A sweep visits every tag, and one sweep runs at a time. Later sweep
+requests of either port wait, and while both ports have one waiting they are taken
+in turn. A port's requests are taken in the order in which it sent them, so an
+abort by tag behind a sweep request of its port waits until the sweep queue has
+taken that request. A controller reset also starts dropping completions for port N
+(section 5.4).
 
 4.2 Events
 ----------
@@ -317,8 +321,9 @@ A fetch event for a tag whose entry is live is dropped and counted in
 ``TAG_CONFLICTS``. Any other event for a tag that is not live, and any event with
 another code, is dropped and counted in ``DROPPED_EVENTS``. An aborted command stays
 live until the block makes its completion, so its events still apply. The stage
-codes are FETCH 0, FLASH 1 and TRANSFER 2. Stage FLASH is not set back by a
-transfer event, and the stage only moves forward.
+codes are FETCH 0, FLASH 1 and TRANSFER 2. A channel start moves only stage FETCH
+to FLASH, and a transfer event sets TRANSFER from either earlier stage, so the stage
+only moves forward. A field that an event's link does not use is ignored.
 
 4.3 Fences and Acknowledgments
 ------------------------------
@@ -350,6 +355,13 @@ fences are these.
   and channel with no fence outstanding, is dropped and counted in ``STALE_ACKS``.
 * ``fn_ack_ready`` is high whenever the core is out of reset and initialized. It
   never waits for ``fn_req_ready`` or for any other link.
+* Within one epoch the block never sends a fence for a tag and channel whose
+  earlier fence is not yet acknowledged. Such a channel is left out of a later
+  fence of the tag.
+* Fences are outstanding for at most 64 tags at a time. A fence for a further tag
+  waits until every acknowledgment of an earlier tag has arrived, so a sequencer
+  must never hold an acknowledgment back to wait for a fence.
+* The order of the fences of different tags is free.
 
 4.4 Completions from the Transfer Stage
 ---------------------------------------
@@ -370,12 +382,15 @@ Bits       Field    Use
 31:0       dw0      command-specific double word 0
 =========  =======  ==============================================================
 
-The completion of a live, unaborted command is posted to the command's owner port,
-and the tag entry becomes empty. The completion of an aborted command is dropped
-silently, since the block makes that command's completion itself. A completion for a
-tag whose last command was aborted and completed by the block is dropped silently as
-well, until the tag takes a new command. A completion for any other tag that is not
-live is dropped and counted in ``DROPPED_LOOKUPS``.
+The block finds a completion's command by the tag alone, and the cid and sqid of
+the completion are not compared with the command's. The completion of a live,
+unaborted command is posted to the command's owner port, and the tag entry becomes
+empty. The completion of an aborted command is dropped silently, since the block
+makes that command's completion itself. A completion for a tag that is not live is
+dropped silently as well when the tag's last command was aborted, whether or not
+the block posted a completion for it, until the tag takes a new command. A
+completion for any other tag that is not live, which includes a tag whose command a
+core reset discarded, is dropped and counted in ``DROPPED_LOOKUPS``.
 
 4.5 Completions to the Hosts
 ----------------------------
@@ -384,13 +399,22 @@ live is dropped and counted in ``DROPPED_LOOKUPS``.
 A completion from the transfer stage keeps its status, cid, sqid and dw0. A
 completion that the block makes for an aborted command has dw0 0, the command's
 sqid and cid from its fetch event, and status ``0x0007`` (status code type 0,
-status code 07h, Command Abort Requested), whatever the request that aborted it.
+status code 07h, Command Abort Requested), whatever the request that aborted it. It
+is posted to the command's owner port, also where the other port's request aborted
+it.
 
 The block posts both ports' completions from one buffer of 256 entries, in one
 order. A completion joins that order when the block has resolved it (for the
 transfer stage's completions, when its tag has been looked up). A completion waiting
-for a stalled port holds the buffer. ``cin_ready`` falls while the buffer has eight
-free entries or fewer.
+for a stalled port holds the buffer. Completions from the transfer stage for tags of
+one bank (equal tag bits 2:0) are posted in the order in which ``cin_`` accepted
+them. The order between any other two completions is free.
+
+``cin_ready`` is high only while the buffer keeps more than eight free entries after
+every completion already accepted on ``cin_`` has been written to it. The last eight
+entries are thus kept for the completions that the block makes. Entries that the
+block frees are counted a cycle late, so ``cin_ready`` can also be low with more
+entries free.
 
 A completion reaches its host port within the limits below, counted in ``clk_core``
 rising edges from the transfer named in the table to the completion's transfer on
@@ -440,17 +464,19 @@ where the fence queue is full, a matched command's fence is sent later.
 
 A sweep also aborts every matching command whose fetch event is accepted after the
 request and before the sweep ends, and the sweep ends only after every fetch event
-accepted before its last tag was read has been applied. A command whose fetch event
-is accepted after ``STATUS.SWEEP_BUSY`` has fallen is not aborted by that sweep.
+accepted before its last tag was read has been applied. The sweep ends on the
+``clk_core`` edge where its busy flag falls, which ``STATUS.SWEEP_BUSY`` shows one
+cycle later. A command whose fetch event is accepted on that edge or later is not
+aborted by that sweep.
 
 5.3 Fence Epoch
 ---------------
 
 Every fence carries the current 2-bit epoch (``STATUS.EPOCH``). The epoch advances
-at each core reset alone and returns to 0 when both resets are asserted together.
-Acknowledgments of another epoch are dropped and counted, so a late acknowledgment of
-a fence sent before a core reset cannot clear a fence of a command that reuses the
-tag.
+at each core reset alone and returns to 0 when both resets are asserted together
+(section 2.2). Acknowledgments of another epoch are dropped and counted, so a late
+acknowledgment of a fence sent before a core reset cannot clear a fence of a
+command that reuses the tag.
 
 The epoch has four values, so an acknowledgment must arrive before three further
 core resets have taken place. The channel sequencers must be reset together with
@@ -462,11 +488,20 @@ fence of the old epoch 0 would again look current.
 
 A controller reset from port N aborts every live command of port N. From the moment
 the request is accepted, no completion is posted to port N for a command that was
-fetched before the reset's sweep ends. The completion already presented on
+fetched before the reset's sweep ends. This includes the completions of port N
+already in the buffer, and the completions that the block makes for commands of
+port N aborted earlier by any request. The completion already presented on
 ``hpN_cpl_`` when the request is accepted stays presented until it is transferred.
-Commands fetched after ``STATUS.SWEEP_BUSY`` has fallen complete normally.
-``STATUS.DROP_P0`` and ``STATUS.DROP_P1`` show the window from the request to the end
-of its sweep.
+The window closes on the edge where the reset's sweep ends (section 5.2), and a
+command fetched on that edge or later completes normally. ``STATUS.DROP_P0`` and
+``STATUS.DROP_P1`` show the window from the request to the end of its sweep.
+
+Port N keeps taking requests while its controller reset waits or its sweep runs,
+and they are carried out, but the commands that they abort were fetched before the
+sweep ends and get no completion. A second controller reset of port N keeps the
+window open until its own sweep ends. The commands and completions of the other
+port are not affected, and its sweep requests wait for the reset's sweep like any
+other (section 4.1).
 
 5.5 Where Requests Meet
 -----------------------
