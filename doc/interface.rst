@@ -548,10 +548,15 @@ any request against a reset                section 2.2: work not finished is dis
 The registers sit on the 32-bit AXI4-Lite slave ``cfg_``, clocked by ``clk_cfg``.
 Addresses are byte addresses, and bits 1:0 of an address are ignored. The slave
 takes one write and one read at a time. The write address and data may come in
-either order or together, and the response follows both. An access to an address
-that is not listed gets ``SLVERR`` (2), and its read data is 0. A write to a
-read-only register is ignored with ``OKAY`` (0). ``cfg_wstrb`` selects the bytes that
-a write changes, and a write of any data to a counter clears it. The map is given
+either order or together, and the write response rises on the ``clk_cfg`` edge after
+the one where the later of the two is taken. The read response rises on the
+``clk_cfg`` edge after the one where the read address is taken. A write takes
+effect on the edge where ``cfg_bvalid`` rises, and a read returns the value that
+the register held just before the edge where ``cfg_rvalid`` rises. A read has no
+side effect. An access to an address that is not listed gets ``SLVERR`` (2), its
+read data is 0, and its write has no effect. A write to a read-only register is
+ignored with ``OKAY`` (0). ``cfg_wstrb`` selects the bytes that a write changes, and
+a write of any data to a counter clears it, whatever its strobes. The map is given
 below.
 
 =======  ====================  ======  ===========  ======================================
@@ -573,14 +578,74 @@ Offset   Name                  Access  Reset        Contents
 0x02C    ``DROPPED_REQUESTS``  RC      0            requests dropped (4.1)
 =======  ====================  ======  ===========  ======================================
 
-RC marks a counter. Counters are 16 bits wide in bits 15:0 and stop at 0xFFFF.
-Counters and ``SWEEP_CYCLES`` belong to the configuration domain: a core reset
-leaves them, and a configuration reset clears them. ``SWEEP_CYCLES`` counts
-``clk_core`` cycles from the first tag read of a sweep to its last one, inclusive,
-and is 512 for a sweep that never pauses. While ``HPn_EN`` is 0, ``hpN_req_ready``
-is low. Completions are still posted to that port. Software must not clear
-``HPn_EN`` of a port whose host has stopped taking completions, because only that
-port's controller reset frees the buffer of its completions.
+RC marks a counter (section 6.2).
+
+6.1 Fields
+----------
+
+The fields of ``CTRL`` and ``STATUS`` are given below. Bits not listed read 0 and
+ignore writes.
+
+==========  ====  ==============  ======  =====  ==================================================
+Register    Bits  Field           Access  Reset  Meaning
+==========  ====  ==============  ======  =====  ==================================================
+``CTRL``    0     ``HP0_EN``      RW      1      1 lets ``hp0_req_`` take requests
+``CTRL``    1     ``HP1_EN``      RW      1      1 lets ``hp1_req_`` take requests
+``STATUS``  0     ``CORE_READY``  RO      --     1 while the core is out of reset and initialized
+``STATUS``  1     ``SWEEP_BUSY``  RO      --     1 while a sweep runs (section 5.2)
+``STATUS``  3:2   ``EPOCH``       RO      --     the current fence epoch (section 5.3)
+``STATUS``  4     ``DROP_P0``     RO      --     1 while the drop window of port 0 is open
+                                                 (section 5.4)
+``STATUS``  5     ``DROP_P1``     RO      --     1 while the drop window of port 1 is open
+==========  ====  ==============  ======  =====  ==================================================
+
+A write changes ``CTRL`` only where ``cfg_wstrb`` bit 0 is set. While ``HPn_EN`` is
+0, ``hpN_req_ready`` is low. It falls on the ``clk_core`` edge after the one where
+the write takes effect, so one more request can be transferred on that edge, and
+the requests that the port already holds are carried out. Completions are still
+posted to that port. Software must not clear ``HPn_EN`` of a port whose host has
+stopped taking completions, because only that port's controller reset frees the
+buffer of its completions.
+
+``STATUS`` has no value of its own. It is a copy of the block's state taken on every
+``clk_core`` edge, so a read shows the state of one ``clk_core`` cycle before the
+edge where ``cfg_rvalid`` rises.
+
+6.2 Counters
+------------
+
+Each counter counts the events below.
+
+======================  ==================================================================
+Counter                 Counts
+======================  ==================================================================
+``STALE_ACKS``          acknowledgments dropped (section 4.3)
+``DROPPED_EVENTS``      events with another code, and events other than a fetch for a
+                        tag that is not live (section 4.2)
+``DROPPED_LOOKUPS``     completions from ``cin_`` for a tag that is not live, other than
+                        those dropped silently (section 4.4)
+``TAG_CONFLICTS``       fetch events for a live tag (section 4.2)
+``ABORTED_TAGS``        commands aborted, once for each command however many requests
+                        match it (section 5.2)
+``SWEEPS``              sweeps that have ended (section 5.2)
+``DROPPED_REQUESTS``    requests with another op code, and aborts by tag that abort
+                        nothing (section 4.1)
+======================  ==================================================================
+
+Counters are 16 bits wide in bits 15:0. Several events of one cycle are added
+together, and a counter stops at 0xFFFF instead of wrapping. A clearing write sets
+the counter to 0, and increments that reach it on the two ``clk_core`` edges after
+the write takes effect are lost. An event reaches its counter a few ``clk_core``
+cycles after the block applies the update, and the update itself can wait inside
+the block after its transfer (section 5.5). A read or a clear therefore has no fixed
+order with an update transferred shortly before it.
+
+Counters and ``SWEEP_CYCLES`` belong to the configuration domain. A core reset
+leaves them, and a configuration reset clears them and loses the events of its
+duration. ``SWEEP_CYCLES`` counts ``clk_core`` cycles from the first tag read of a
+sweep to its last one, inclusive, and is loaded when the sweep ends. A sweep never
+pauses, so every sweep gives the sweep time of section 5.2. A sweep cut short by a
+core reset changes neither ``SWEEPS`` nor ``SWEEP_CYCLES``.
 
 7. Figures
 ==========
