@@ -506,41 +506,138 @@ other (section 4.1).
 5.5 Where Requests Meet
 -----------------------
 
-The table below gives the outcome wherever two requests can meet on one tag,
-register or resource.
+The tables below give the outcome wherever two requests can meet on one tag, on the
+completion buffer, on one flash channel or on one register. An update is applied
+when the block reads and changes the tag's state, which can be many cycles after
+its transfer while the updates of its bank wait. Where the order is free, either
+outcome can be seen, and a testbench must accept both.
 
-=========================================  ====================================================
-Case                                       Outcome
-=========================================  ====================================================
-updates for one tag on different links     applied in the order in which the links accepted
-                                           them; within one edge the order is ``ev_fetch_``,
-                                           ``ev_flash_``, ``ev_xfer_``, ``cin_``, ``hp0_req_``,
-                                           ``hp1_req_``
-two ports abort one tag                    only a request of the owner port can match; the
-                                           other is dropped and counted
-one port aborts one tag twice              the command is aborted once; the second request is
-                                           dropped and counted
-abort by tag against the tag's completion  in link order (first row): the completion first
-                                           posts it and drops the abort; the abort first
-                                           aborts it and drops the transfer stage's completion
-abort by tag against a sweep that matches  the command is aborted once, with one completion,
-                                           and an abort by tag that finds it already aborted
-                                           by the sweep is dropped and counted in
-                                           ``DROPPED_REQUESTS`` (section 4.1)
-event against a running sweep              section 5.2; a command fetched while the sweep runs
-                                           is aborted if it matches
-completion against a running sweep         order free: the command is either posted normally
-                                           or aborted, never both, and has one completion
-channel started after the abort            fenced before the command's completion (4.3)
-acknowledgment against completion          the completion is made only after the last
-                                           acknowledgment
-tag reused after its completion            the new command starts with no abort; a late
-                                           acknowledgment of the old one is counted as stale
-AXI write and read of one register         in the same ``clk_cfg`` cycle the read returns the
-                                           old value
-any request against a reset                section 2.2: work not finished is discarded, and
-                                           no link is ready while its logic is in reset
-=========================================  ====================================================
+The cases on one tag are the following. The finish of an aborted command is the
+point, after its last acknowledgment, where the block empties its entry and makes
+its completion.
+
+==========================================  ==========  ====================================================
+Requests                                    Order       Outcome
+==========================================  ==========  ====================================================
+updates for one tag on different links      link order  applied in the order in which the links accepted
+                                                        them, and within one edge in the order
+                                                        ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``,
+                                                        ``cin_``, ``hp0_req_``, ``hp1_req_``
+abort by tag and fetch on one edge          link order  the fetch is applied first, so the abort can match
+abort by tag against the tag's completion   link order  the completion first posts the command and drops
+                                                        the abort, and the abort first aborts it and drops
+                                                        the transfer stage's completion
+two ports abort one tag                     fixed       only a request of the owner port can match, and
+                                                        the other is dropped and counted
+one port aborts one tag twice               fixed       the command is aborted once, and the second
+                                                        request is dropped and counted
+abort by tag against a sweep that matches   free        the command is aborted once and completed at most
+                                                        once. Where the sweep reaches the tag first, the
+                                                        abort by tag is dropped and counted in
+                                                        ``DROPPED_REQUESTS``
+two sweeps that match one command           sweep       the first sweep that reaches the command aborts it,
+                                            order       and ``ABORTED_TAGS`` counts it once. A controller
+                                                        reset among them still drops its completion
+                                                        (section 5.4)
+event against a running sweep               fixed       section 5.2, so a command fetched while the sweep
+                                                        runs is aborted if it matches
+completion against a matching sweep         free        for a completion accepted before or during the
+                                                        sweep, the command is either posted normally or
+                                                        aborted, never both. It has at most one completion,
+                                                        on its owner port, and none under a controller
+                                                        reset of that port
+abort by tag against the finish             free        the abort is dropped and counted either way
+channel start against the finish            fixed,      a start accepted no later than the edge of the
+                                            then free   command's last acknowledgment is fenced before the
+                                                        completion (section 4.3). A later start is either
+                                                        fenced first, or dropped and counted in
+                                                        ``DROPPED_EVENTS`` after the finish
+other event against the finish              free        the event is applied, or dropped and counted in
+                                                        ``DROPPED_EVENTS`` once the entry is empty
+completion against the finish               fixed       dropped silently either way (section 4.4)
+new fetch against the finish                free, then  a fetch accepted before the block's completion of
+                                            fixed       the old command is transferred on ``hpN_cpl_`` may
+                                                        find the old command (a tag conflict) or create the
+                                                        new one. From that edge on, it creates the new one.
+                                                        A command whose completion a controller reset
+                                                        drops gives no such edge
+new fetch against the tag's completion      link order  for a completion on ``cin_``, a fetch on a later
+                                                        edge creates the new command, and a fetch on the
+                                                        same edge is a tag conflict
+acknowledgment against completion           fixed       the completion is made only after the last
+                                                        acknowledgment
+tag reused after its completion             fixed       the new command starts with no abort. An
+                                                        acknowledgment for the old command can only come
+                                                        from before a core reset, and it is counted as
+                                                        stale (section 5.3)
+controller reset against port N's work      fixed       section 5.4
+any request against a reset                 fixed       section 2.3. Work not finished is discarded, and no
+                                                        link is ready while its logic is in reset
+==========================================  ==========  ====================================================
+
+The cases on the completion buffer are the following.
+
+==========================================  ==========  ====================================================
+Requests                                    Order       Outcome
+==========================================  ==========  ====================================================
+completions of both ports                   fixed       posted in one order, so a completion waiting for
+                                                        its port holds every later one of both ports
+two completions                             free        the posting order is free, except that transfer-
+                                                        stage completions of one bank keep the order of
+                                                        ``cin_`` (section 4.5)
+``cin_`` against made completions           fixed       the last eight entries are kept for made
+                                                        completions, so ``cin_`` waits (section 4.5)
+buffer full                                 fixed       ``cin_ready`` stays low. A completion that the
+                                                        block makes waits inside it until an entry is
+                                                        freed, and fences of other aborted commands of the
+                                                        same bank may wait with it. Requests, events and
+                                                        acknowledgments are still taken while their queues
+                                                        have room
+controller reset against the buffer         fixed       the completions of port N are dropped (section
+                                                        5.4), and the other port keeps its completions and
+                                                        their order
+==========================================  ==========  ====================================================
+
+The cases on one flash channel and on the fence link are the following.
+
+==========================================  ==========  ====================================================
+Requests                                    Order       Outcome
+==========================================  ==========  ====================================================
+fence against an acknowledgment             fixed       within one epoch a further fence for the same tag
+                                                        and channel is sent only after the acknowledgment
+                                                        (section 4.3)
+fences of different tags on one channel     free        they can be outstanding together, and their
+                                                        acknowledgments can come in any order. Each is
+                                                        matched by its epoch, tag and channel
+acknowledgment that matches no fence        fixed       an acknowledgment of another epoch, or for a tag
+                                                        and channel with no fence outstanding, is dropped
+                                                        and counted in ``STALE_ACKS``
+channel started after the abort             fixed       fenced before the command's completion (4.3)
+acknowledgments against a stalled link      fixed       acknowledgments are still taken while
+                                                        ``fn_req_ready`` is low. Fences wait, and an abort
+                                                        by tag whose fence cannot be sent holds the later
+                                                        updates of its bank (section 4.5)
+==========================================  ==========  ====================================================
+
+The cases on one register are the following. Section 6 gives the edges where a
+write takes effect and a read takes its value.
+
+==========================================  ==========  ====================================================
+Requests                                    Order       Outcome
+==========================================  ==========  ====================================================
+write and read of one register              fixed       a read whose response rises on the same ``clk_cfg``
+                                                        edge as the write's returns the old value, and a
+                                                        later one the new value
+clearing write against an increment         fixed       increments that reach the counter on the two
+                                                        ``clk_core`` edges after the write takes effect
+                                                        are lost (section 6.2)
+counter read or clear against an update     free        the read or the clear may or may not include an
+                                                        update still inside the block
+``CTRL.HPn_EN`` cleared against a request   fixed       one more request can be transferred, on the
+                                                        ``clk_core`` edge after the write takes effect.
+                                                        Requests already taken are carried out
+configuration reset against a transaction   fixed       the transaction is abandoned (section 2.2)
+==========================================  ==========  ====================================================
 
 6. Registers
 ============
