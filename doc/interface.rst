@@ -350,7 +350,10 @@ fences are these.
   fence names all 16 channels, because the command may still reach a channel.
 * After the fences of a command are all acknowledged, the block sends a further
   fence for every channel that the command gained since (a channel started after the
-  abort) and waits for it too. Only then is the command's completion made.
+  abort) and waits for it too. Only then is the command's completion made. A channel
+  that reports finished and then starts again on the aborted command is gained in
+  the same way, also when a fence for it was acknowledged before. After such a
+  restart the further fence can name every channel of the command.
 * An acknowledgment whose epoch differs from the current one, or that names a tag
   and channel with no fence outstanding, is dropped and counted in ``STALE_ACKS``.
 * ``fn_ack_ready`` is high whenever the core is out of reset and initialized. It

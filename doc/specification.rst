@@ -240,7 +240,7 @@ of the Luque-ARS Interface, section 5.2, so only 8 is built and simulated.
 -------------------
 
 Tag ``t`` lives in bank ``t[2:0]`` at row ``t[10:3]``, one tag per 128-bit word.
-The entry fills the word's low 73 bits and the rest is 0. Its fields are the
+The entry fills the word's low 74 bits and the rest is 0. Its fields are the
 following.
 
 ==========  ====  ===================================================================
@@ -255,6 +255,7 @@ stage       2     FETCH 0, FLASH 1, TRANSFER 2
 mask        16    flash channels in use
 fenced      16    union of the channels already fenced and acknowledged
 fence_seen  1     a fence round of the command has completed
+restarted   1     a channel started on the aborted command since the last fence done
 ==========  ====  ===================================================================
 
 Three flags per tag are held in ``abort_vector``: L (the tag holds a live
@@ -354,11 +355,13 @@ Update                 Effect
 =====================  ==============================================================
 fetch                  If S is live, a tag conflict is counted and nothing changes.
                        Otherwise S becomes live with the event's owner, sqid, cid and
-                       nsid, stage FETCH, an empty mask, an empty fenced set and a
-                       clear ``fence_seen``, L is set, and A, D and the service bit
-                       of T are cleared.
+                       nsid, stage FETCH, an empty mask, an empty fenced set and
+                       clear ``fence_seen`` and ``restarted``, L is set, and A, D and
+                       the service bit of T are cleared.
 channels started       If S is empty, a dropped event is counted. Otherwise the
-                       channels join the mask, and stage FETCH becomes FLASH.
+                       channels join the mask, and stage FETCH becomes FLASH. If A
+                       is set, the channels also leave the fenced set and
+                       ``restarted`` is set.
 channels finished      If S is empty, a dropped event is counted. Otherwise the
                        channels leave the mask.
 transfer started       If S is empty, a dropped event is counted. Otherwise the stage
@@ -371,9 +374,10 @@ abort by tag           If S is live, its owner is the requesting port, sqid and 
                        agree and A is clear, A is set, the fence slot takes T with its
                        mask, stage and no prior channels, and an aborted tag is
                        counted. Otherwise a dropped request is counted.
-fence done             If S is live, the acknowledged union joins S's fenced set.
-                       The command then finishes, or the service bit of T is set,
-                       as given below.
+fence done             If S is live, the acknowledged union joins S's fenced set,
+                       unless ``restarted`` is set, which is then cleared. The
+                       command then finishes, or the service bit of T is set, as
+                       given below.
 service                Section 4.6. The lane clears T's service bit when it takes the
                        service into its slot.
 =====================  ==============================================================
@@ -383,6 +387,15 @@ empty mask as all 16 channels, because the command may still reach a channel. Th
 fenced union that returns to the lane holds only the channels that were in use,
 and a ``fence_seen`` flag of the entry records that a fence round has completed,
 so a channel started after the abort is fenced again even after an all-16 fence.
+
+A channel can also start again on an aborted command after its sequencer has
+acknowledged a fence for it, once it has reported the channel finished. Such a
+restart takes the channel out of the fenced set, so the service fences it again.
+The lane cannot tell whether a start merged during an open fence round came before
+or after the acknowledgment of its channel, so the fence done that closes such a
+round leaves the fenced set as it is (``restarted``). The service then fences every
+channel of the mask again, at the cost of one more round for a command that
+restarts a channel, which is rare.
 
 A fence-done update of an aborted command that finds every channel of the mask
 fenced finishes the command at once, if the made-completion register is free and no
