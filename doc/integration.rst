@@ -8,10 +8,13 @@ Luque-ARS Integration Notes
 Luque-ARS (level ``luque_ars``) is the abort and reset sequencer of the dual-port
 NVMe SSD controller, with one instance on the die. It is a hard block on ASAP7 with
 a 1.5:1 landscape outline, fixed at RTL freeze as a die of 294.462 x 197.100 um
-(Luque-ARS Specification, section 6.1). A keep-out of a quarter of the width by 30% of the height in the
-north-east corner is left empty on every layer for the die's fuse bank. Signals use
-M1 to M7, and the supply pins are on M8 and M9. The ports, link encodings and
-registers are given in the Luque-ARS Interface.
+(Luque-ARS Specification, section 6.1). A keep-out of a quarter of the width by
+30% of the height in the north-east corner is left empty on every layer for the
+die's fuse bank. Signals use M1 to M7, where the router takes M2 to M7 above the
+cells' own M1, and M8 and M9 carry only the supply and its pins. The ports, link
+encodings and registers are given in the Luque-ARS Interface. The layout figures
+in these notes are those of layout r8, the second RTL freeze, and of its whole
+sign-off run s7 (Luque-ARS Runs).
 
 2. Clocks
 =========
@@ -20,6 +23,13 @@ The block has one clock input, ``clk_core``, with a period of 1.176 ns. It makes
 ``clk_cfg`` inside from ``clk_core`` through a clock gate, so both share one tree
 root, and it balances its own tree. ``clk_cfg`` rises on every second rising edge
 of ``clk_core`` and clocks the AXI4-Lite link ``cfg_``.
+
+The block's tree delays the clock from the ``clk_core`` pin to its registers by
+245.7 ps at SS, 189.5 ps at TT and 160.1 ps at FF on average, and the port
+registers lie within 16.8 ps of that mean for ``clk_core`` and 9.9 ps for
+``clk_cfg`` (run s7, clocks check). The block was closed with a clock uncertainty
+of 35 ps for setup and 8 ps for hold, and the jitter and skew of the chip's clock
+at the pin must fit within those figures.
 
 The AXI4-Lite master runs on ``clk_core`` and finds the ``clk_cfg`` edges from
 ``cfg_phase``, which toggles at every ``clk_cfg`` rising edge (Luque-ARS Interface,
@@ -59,19 +69,50 @@ A core reset alone discards every command, fence and completion that the block
 holds (Luque-ARS Interface, section 2.2). It makes no completion for those
 commands, so the chip must treat them as lost. Acknowledgments of fences sent
 before the reset are dropped and counted as stale, and the sequencers need no reset
-of their own. A configuration reset alone abandons an AXI4-Lite transaction in
-progress without a response, so the AXI4-Lite master must be reset with it.
+of their own for a core reset alone. At power-on the fence epoch returns to 0, so
+the sequencers must then be reset with the block (section 7). A configuration reset
+alone abandons an AXI4-Lite transaction in progress without a response, so the
+AXI4-Lite master must be reset with it.
 
-4. Links
-========
+4. Links and Timing Budgets
+===========================
 
 Every link is a valid/ready link that transfers on a rising edge of its clock where
 both are high. The block keeps a valid output high, with its data unchanged, until
 it is transferred, and its link partners must do the same. Every port has a
-register next to its pins, so no path runs through the block from an input to an
-output. A partner may make its ready depend on the block's valid, or its valid on
-the block's ready, without forming a loop. The external delays that each link may
-use are given in the Luque-ARS Specification, section 3.
+register next to its pins, so no path of a link runs through the block from an
+input to an output. A partner may make its ready depend on the block's valid, or
+its valid on the block's ready, without forming a loop. The only paths from an
+input to an output start at the reset inputs, which clear every ready and valid
+output at power-on through the ``por_n`` gating (section 3).
+
+The chip may use the external delays below in the func mode. Each is the late
+delay outside the block, counted from the clock at the block's registers. The
+early delay is 0 ps on every port, so an input may change at the clock edge
+itself, and an output changes no earlier than that edge. The figures are those of
+the functional SDC and of the sign-off limits, and the time that each leaves
+inside the block is derived in the Luque-ARS Specification, section 3.
+
+============================================  ============  ======  ==========
+Ports                                         Clock         Edge    External
+============================================  ============  ======  ==========
+``hp0_``, ``hp1_``                            ``clk_core``  west    530 ps
+``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``    ``clk_core``  south   470 ps
+``cin_``                                      ``clk_core``  south   470 ps
+``fn_req_``, ``fn_ack_``                      ``clk_core``  east    645 ps
+``cfg_`` (with ``cfg_phase``)                 ``clk_cfg``   north   1,175 ps
+``scan_en``, ``test_mode``, ``scan_in``,      ``clk_core``  north   530 ps
+``scan_out``
+============================================  ============  ======  ==========
+
+In the shift mode every one of these ports has 3,000 ps of the 10 ns period. The SDC
+of both modes drives every input from a ``BUFx4_ASAP7_75t_R`` and loads every output
+with 5 fF. The reset inputs have no budget because they are asynchronous. The path
+from each reset pin to its synchronizer is bounded by one ``clk_core`` period
+(1,176 ps) with no hold check, and each path from a reset pin through the ``por_n``
+gating to a ready, valid or phase output by 1,176 ps plus that output's external
+delay. The chip may therefore deliver the resets without a relation to the clock,
+and need not time the paths from them.
 
 No link is ready while the logic behind it is in reset or initializing.
 ``fn_ack_ready`` is high whenever the core is out of reset and initialized, and
@@ -84,37 +125,55 @@ drops that port's completions.
 5. Pins by Edge
 ===============
 
-The pins are placed one in six tracks (0.288 um) on the edges below. The fence link
-is on the east edge because the sequencers sit across the die, and its external
-delay of 645 ps assumes that.
+The 938 signal pins are placed on the edges below, at least six tracks (0.288 um)
+apart. The fence link is on the east edge because the sequencers sit across the
+die, and its external delay of 645 ps assumes that. Each span is measured along its
+edge from the die's south-west corner, in the abstract of layout r8. The pins of
+``hp0_`` and ``hp1_`` alternate along the whole west edge.
 
-=======================  ==========================================  =====  =====  ==========  ==========
-Edge                     Links                                       Pins   Layer  Length      Available
-=======================  ==========================================  =====  =====  ==========  ==========
-west                     ``hp0_``, ``hp1_``                          392    M4     113 um      150 um
-south, west end          ``cin_``                                    130    M5     37 um       225 um
-south, along the row     ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  198    M5     57 um       225 um
-east, below keep-out     ``fn_req_``, ``fn_ack_``                    68     M4     20 um       105 um
-north, west of keep-out  ``cfg_``, ``cfg_phase``, ``clk_core``,      150    M5     43 um       169 um
+=======================  ==========================================  =====  =====  =================
+Edge                     Links                                       Pins   Layer  Span (r8)
+=======================  ==========================================  =====  =====  =================
+west                     ``hp0_``, ``hp1_``                          392    M4     0.7 to 196.3 um
+south, west end          ``cin_``                                    130    M5     1.3 to 49.7 um
+south, along the row     ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  198    M5     50.0 to 199.5 um
+east, below keep-out     ``fn_req_``, ``fn_ack_``                    68     M4     1.3 to 137.2 um
+north, west of keep-out  ``cfg_``, ``cfg_phase``, ``clk_core``,      150    M5     1.3 to 219.9 um
                          resets, scan and test inputs
-=======================  ==========================================  =====  =====  ==========  ==========
+=======================  ==========================================  =====  =====  =================
 
-The lengths available are those of the plan's outline. The outline fixed at RTL
-freeze is longer on every edge, so each group fits with more room.
+On the north edge ``clk_core`` is at 123.4 um, the scan inputs and outputs stand in
+pairs between 166.9 and 196.9 um, and the two resets are at 219.6 and 219.9 um,
+next to the keep-out. No pin lies on the keep-out's part of the north and east
+edges.
 
 6. Power
 ========
 
 The block's grid ends in M8 and M9 straps, which carry power only and are its
-supply pins (VDD and VSS). The chip's grid must connect to those straps. No strap
-enters the keep-out.
+supply pins (VDD and VSS). Each strap is 1.6 um wide, at a pitch of 21.6 um for
+each net, with 14 vertical M9 straps and 9 horizontal M8 straps per net in layout
+r8. The chip's grid must connect to those straps. No strap enters the keep-out.
 
-The block's own static drop limit is 3% per rail, which is 19 mV at 0.63 V, from
-its supply pins to its cells. It is analyzed with 3 mW assumed for each SRAM, 27 mW
-for the nine, or about 43 mA at 0.63 V, and with the standard-cell activity of the
-testbench's workload run. The chip's drop up to the block's pins adds to the block's
-own, so the chip must budget its part of the supply from its total limit less these
-3%. In the sign-off runs the block's own drop was 1.2% on its worst rail.
+The block's own static drop limit is 3% per rail from its supply pins to its cells,
+which is 19 mV at 0.63 V. The chip's drop up to the block's pins adds to the
+block's own, so the chip must budget its part of the supply from its total limit
+less these 3%. Sign-off analyzes the drop at the typical supply of 0.7 V, where 3%
+is 21 mV, with the power of the testbench's workload run at TT. Each SRAM is given
+its own Liberty power of about 2.46 mW and the 3 mW that the limits assume for it,
+so the nine take 49.1 mW of the block's 64.6 mW. The results of run s7 are listed
+below.
+
+=========  ===========  ========  =======================================
+Rail       Worst drop   Share     Place
+=========  ===========  ========  =======================================
+VSS        8.48 mV      1.21%     bank 6 (``g_lane[6].u_lane.u_bank``)
+VDD        7.17 mV      1.02%     bank 6
+=========  ===========  ========  =======================================
+
+The power and the drop are estimates, because the SRAM has no power view of its
+own beyond the typical Liberty model, and the activity comes from a simulation
+without cell delays.
 
 7. What the Chip Provides
 =========================
@@ -129,6 +188,9 @@ The block relies on the chip for the following.
   own channel number (Luque-ARS Interface, section 4.3). A channel acknowledges even
   when it holds no work of the command, because a fence of an empty mask names all
   16 channels. A sequencer may keep a fence until its acknowledgment is taken.
+* Epoch. An acknowledgment must arrive before three further core resets, and the
+  sequencers must be reset together with the block whenever both resets are
+  asserted, because the epoch then returns to 0 (Luque-ARS Interface, section 5.3).
 * Channel events. A channel that has acknowledged a fence of a command reports
   nothing more for that command on ``ev_flash_``.
 * Event order. The block applies the updates of one tag in the order in which its
@@ -152,11 +214,13 @@ The block relies on the chip for the following.
 
 Every register except the four of the reset synchronizers is a scan flip-flop on
 one of 16 chains, stitched by location after the first placement. Chain N runs
-from ``scan_in[N]`` to ``scan_out[N]``, and the chains hold 1,715 or 1,716
-registers each in layout r8. ASAP7's scan flip-flop has only an inverted output,
-so a chain inverts its data at some registers, and the chain table of the layout
-(``scan_chains.tsv`` in the reports folder) gives, for each chain, its ports, its
-length, whether it inverts from end to end, and its first and last register.
+from ``scan_in[N]`` to ``scan_out[N]``. ASAP7's scan flip-flop has only an
+inverted output, so a chain inverts its data at some registers. In layout r8
+chains 5, 6, 11 and 13 hold 1,716 registers each and do not invert from end to
+end, and the other twelve hold 1,715 each and invert. The chain table of the
+layout (``scan_chains.tsv`` in the build's reports folder) gives, for each chain,
+its ports, its length, whether it inverts, and its first and last register. The
+table is written by the layout and is not one of the hand-off views of section 9.
 
 The modes are set by two inputs, as the table below gives.
 
@@ -166,7 +230,7 @@ Mode      ``scan_en``  ``test_mode``  Use
 func      0            0              functional use, and the capture cycle of a
                                       scan pattern
 shift     1            1              the chains shift on ``clk_core`` at up to
-                                      100 MHz; the divider gate is held open by
+                                      100 MHz, with the divider gate held open by
                                       ``test_mode`` and every other clock gate by
                                       ``scan_en``
 ========  ===========  =============  ===============================================
@@ -175,6 +239,9 @@ In shift mode ``clk_cfg`` equals ``clk_core``, so every chain begins and ends at
 registers of one clock root and needs no lockup latch. The resets must be held
 inactive while the chains shift. The tester's input and output budgets are 3 ns
 of the 10 ns period (the sign-off limits), and the shift mode's SDC holds them.
+``scan_en`` is a constant in the SDC of both modes, so its change between shift
+and capture is not timed, and the tester must allow for the delay of its buffer
+tree before the next clock edge.
 
 9. Hand-off Views
 =================
@@ -184,7 +251,10 @@ writes them into the results folder's ``handoff`` folder from the final database
 which the ECO stage feeds, and ``make handoff-check`` reads them back. Each view
 names its run and commit in a comment near its top where its format allows, and
 ``manifest.tsv`` in the same folder lists every file with its view, run, commit
-and SHA-256 checksum. The files are listed below.
+and SHA-256 checksum. The views of layout r8 name run r8 and commit
+``498a5c0e64b7``, whose RTL, constraints and layout scripts are those of commit
+``b10d46c`` that run s7 signed off, and ``make handoff-check`` found no fault in
+them. The files are listed below.
 
 =======================  ============  ===========================================================
 File                     View          Contents
@@ -227,8 +297,11 @@ views, the top must give every path to or from a ``cfg_`` pin two ``clk_core``
 periods for setup (``set_multicycle_path 2 -setup``) and check its hold at the
 launching edge (``set_multicycle_path 1 -hold``). The model assumes that the master
 launches only on the ``clk_core`` edges at which ``clk_cfg`` rises, as section 2
-requires. The SRAM has only a typical view, so every figure in these views that
-involves an SRAM path rests on a derated typical model and is an estimate.
+requires. The views also hold arcs from ``rst_core_n`` and ``rst_cfg_n`` to the 16
+ready, valid and phase outputs, which the ``por_n`` gating makes, and the top may
+treat them as the paths from the resets of section 4. The SRAM has only a typical
+view, so every figure in these views that involves an SRAM path rests on a derated
+typical model and is an estimate.
 
 The kit has one set of extraction rules, so the three SPEF files carry the same
 resistance and capacitance, and only the cell delays differ by corner. Each file
@@ -277,10 +350,30 @@ event rate (``event_rate``)     1.194       fn6     none        lowest of the fo
 event rate, lowest over seeds   1.081       ev1     2           lowest of the four sweeps        at least 1.0
 event rate, controller reset    1.081 to    ev1     1 to 8      the controller reset of 393 to   at least 1.0
 of about 430 tags               1.251                           449 tags
-abort by tag to its fence       5 edges     fn6     none        quiet block, three tags          at most 6
-(``abort_cycles``)
+abort by tag to its fence       5 edges     fn6     none        quiet block, three tags, each    at most 6
+(``abort_cycles``)                                                  still in flight in its lane
 completion from ``cin_`` to     13 edges    fn6     none        quiet block, every bank and      16 edges
 its host port                                                   port
 made completion from the last   13 edges,   fn6     none        quiet block; fence link stalled  16 edges
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
+
+The testbench aborts tags that it has just fetched, and each is still the tag in
+flight in its lane, so the abort merges without an SRAM read. An abort whose tag
+must first be read from its bank takes the whole limit of 6 edges. While another
+fence is outstanding in the fence table, the fence unit looks the tag up there
+first, and such an abort takes 7 edges (Luque-ARS Specification, section 4.7). No
+run of the testbench measures these two cases.
+
+The whole sign-off run s7 of layout r8 measured the timing below, with its own
+extraction, 5% OCV and a 10% derate on the SRAM.
+
+==============================  ==========  ==========
+Figure                          Measured    Limit
+==============================  ==========  ==========
+setup slack, func, SS           +57.7 ps    at least 0
+hold slack, func, FF            +9.0 ps     at least 0
+setup slack, shift, SS          +684.7 ps   at least 0
+port-register skew, clk_core    16.8 ps     58.8 ps
+port-register skew, clk_cfg     9.9 ps      117.6 ps
+==============================  ==========  ==========
