@@ -35,13 +35,13 @@ Clock          Source                                    Period       Contents
 ``clk_cfg``    clock gate ``u_clock_reset/u_cfg_gate``   2.352 ns     AXI4-Lite slave, registers
 =============  ========================================  ===========  ==================================
 
-The enable of the divider gate (``div_en``) is a ``clk_core`` register that toggles
-every cycle, so ``clk_cfg`` rises on every second rising edge of ``clk_core`` and
-has the same tree root. In the SDC ``clk_cfg`` is a generated clock on the gate's
-output pin with ``-edges {1 2 5}``. While both resets are asserted, ``div_en`` is
-held at 1 and ``clk_cfg`` runs at the ``clk_core`` rate, so the configuration
-registers see clock edges during their synchronous reset. A reset of one domain
-alone leaves the divider running.
+The enable of the divider gate (``divide_enable``) is a ``clk_core`` register that
+toggles every cycle, so ``clk_cfg`` rises on every second rising edge of
+``clk_core`` and has the same tree root. In the SDC ``clk_cfg`` is a generated clock
+on the gate's output pin with ``-edges {1 2 5}``. While both resets are asserted,
+``divide_enable`` is held at 1 and ``clk_cfg`` runs at the ``clk_core`` rate, so the
+configuration registers see clock edges during their synchronous reset. A reset of
+one domain alone leaves the divider running.
 
 Paths between the two domains are synchronous. They are timed as single-cycle
 ``clk_core`` paths, with registers on both sides, and no multicycle path is used.
@@ -127,14 +127,20 @@ completions in                  ``cin_``                       south, west  470 
 fences and acknowledgments      ``fn_req_``, ``fn_ack_``       east, below  645 ps    496 ps
                                                                keep-out
 AXI4-Lite, against ``clk_cfg``  ``cfg_``, ``cfg_phase``        north        1,175 ps  1,142 ps
-resets, scan and test inputs    ``rst_*``, ``scan_*``,         north        530 ps    611 ps
-                                ``test_mode``
+scan and test ports             ``scan_*``, ``test_mode``      north        530 ps    611 ps
 ==============================  =============================  ===========  ========  ==========
 
 The fence link has the least time inside because the sequencers sit across the die.
 The fence unit is therefore placed against the east edge, and its output register
-drives the ``fn_req_`` pins directly. In the shift mode every port has 3.0 ns of
-the 10 ns period outside.
+drives the ``fn_req_`` pins directly. In the shift mode every port but the resets
+has 3.0 ns of the 10 ns period outside.
+
+The reset inputs ``rst_core_n`` and ``rst_cfg_n`` (north edge) have no budget,
+because they are asynchronous. In both modes the SDC bounds the path from each
+reset pin to its synchronizer by one ``clk_core`` period of the func mode
+(1,176 ps) with no hold check. The ``por_n`` gating of section 2.2 also makes a
+path from each reset pin to every ready and valid output and to ``cfg_phase``, and
+each such path is bounded by 1,176 ps plus that output's external delay.
 
 4. Units and Pipeline
 =====================
@@ -222,7 +228,8 @@ host_port (2)        2,671     766        request pin register and decode, compl
 
 cpl_ingress          1,713     684        pin register and 4-entry FIFO of 128-bit completions
 
-cfg_regs             1,110     311        AXI4-Lite slave, eight registers and seven counters
+cfg_regs             1,110     311        AXI4-Lite slave and the 12 registers of the map,
+                                          seven of them counters
 
 rest                 523       8          top-level gating of ready and valid outputs, the
                                           293 clock gates placed in the RTL, the SRAM
@@ -520,14 +527,26 @@ Edge   Step                                                           Unit
        which passes a push to an idle head at once)
 3      merge and abort decision registered, fence slot loaded,        bank lane
        A set in the abort vector
-4      fence request registered, table entry allocated                fence unit
-5      ``fn_req_`` output register loaded, ``fn_req_valid`` high      fence unit
+4      fence request taken into the fence unit's intake register      fence unit
+5      table entry allocated and ``fn_req_`` output register loaded,  fence unit
+       ``fn_req_valid`` high
 6      fence transferred                                              link
 =====  =============================================================  ================
 
-The path uses the whole limit, so no stage may be added to it. The abort does not
-take a buffer entry on this path. Its completion takes one only when it is made
-(section 4.9).
+The path uses the whole limit, so no stage may be added to it. It holds only while
+the fence table is empty. The request then skips the table's lookup stage, because
+an empty table cannot hold its tag. While any entry of the table is in use, the
+request passes through the lookup stage, and its fence is transferred at edge 7. The
+condition of the limit that no fence waits is therefore taken to include a fence
+that waits in the table for its acknowledgments. The abort does not take a buffer
+entry on this path. Its completion takes one only when it is made (section 4.9).
+
+An abort of the tag that is in flight in its lane, which is the last tag that the
+lane read, merges without a read (section 4.4). The fence slot is then loaded at
+edge 2, and the fence is transferred at edge 5. The quiet cases of the testbench
+abort tags that they have just fetched, which are still in flight, so
+``abort_cycles`` measures this shorter path (5 in runs fn6 and s7), and no run
+measures the path with a read.
 
 4.8 Fence Unit
 --------------
@@ -720,8 +739,9 @@ capacity during a sweep                                             4.00
 
 Events then fill the lane slots at (4.00 - 0.50) / 2.33 = 1.50 per cycle, which is
 also the dispatch cap. The workload run makes four sweeps from different states
-under saturated event traffic, a controller reset of about 400 tags among them,
-and its ``event_rate`` figure is the lowest rate of the four.
+under saturated event traffic, among them a controller reset of 393 to 449 tags
+(run ev1, seeds 1 to 8), and its ``event_rate`` figure is the lowest rate of the
+four.
 
 5.2 Fences and Completions
 --------------------------
@@ -752,7 +772,8 @@ The main sizes follow from the figures below.
 Size                       Derivation                                              Margin
 =========================  ======================================================  =============
 sweep time                 256 rows x 2 cycles = 512 cycles, limit 512             none
-abort path                 section 4.7, limit 6; the workload run measures 5       1 edge
+abort path                 section 4.7, 6 edges with a read, limit 6; the          none
+                           workload run measures 5 on tags in flight
 sequence numbers, 6 bits   heads go only within 24 numbers of the oldest one       16 numbers
                            outstanding, at most 24 more wait in the sources, and
                            a 6-bit rank from the oldest orders 64
@@ -864,8 +885,9 @@ A                     synthesized standard-cell area, scan flip-flops         19
 M                     macros, pin channels and end halos as above             14,992.3 um2
 free area             A / 0.52                                                37,686.7 um2
 core area             (A / 0.52 + M) / 0.925                                  56,950.3 um2
-core                  width by height                                         292.302 x
-                                                                              194.940 um
+core                  width by height, rounded up to the placement grid       292.302 x
+                                                                              194.940 um,
+                                                                              56,981.4 um2
 die                   core and a 1.08 um margin on every side                 294.462 x
                                                                               197.100 um,
                                                                               58,038.5 um2
@@ -900,7 +922,7 @@ completion buffer (R0, pins facing west toward the orderer) and then the eight b
 as four mirrored pairs (MY, then R0). The banks of each pair face a 6 um pin
 channel that holds no logic. Neighboring macros without pins touch back to back,
 and the two ends of the row have 2 um halos, so the row is 9 x 16.72 + 4 x 6 + 2 x 2
-= 178.5 um long and 84 um high. The pins of each bank leave on M4 into the channel
+= 178.48 um long and 84 um high. The pins of each bank leave on M4 into the channel
 and rise over the macros on M5 to M7, which the macros do not block.
 
 6.3 Regions
@@ -928,29 +950,36 @@ In the plan's outline the eastern pair lies partly under the keep-out, so its
 first read registers sit on the shelf and the rest of its lanes just west of the
 keep-out. In the outline of RTL freeze the keep-out starts east of the row's end,
 and the lowest read pin of a bank is 84 um under the row's top, so every pair
-needs a shelf. Placement fences the first read registers of each pair (about 396)
-in a band 12 um deep above the row and as wide as the pair, and the rest of the
-lanes stay free. No read wire from a bank pin to its lane's first register is
-longer than 120 um, and the eastern shelf (90 um to 105 um from the south edge)
-holds its cells at no more than 52%.
+needs a shelf. Placement fences the first read registers of each pair (368 in
+layout r8, 396 in r3) in a band 12 um deep above the row and as wide as the pair,
+and the rest of the lanes stay free. No read wire from a bank pin to its lane's
+first register is longer than 120 um, and the eastern shelf (90 um to 105 um from
+the south edge) holds its cells at no more than 52%. On the final layout of r8 the
+longest read wire is 117.7 um and the eastern shelf holds its cells at 49.7%.
 
 6.4 Pins
 --------
 
 Pins are placed one in six tracks, which is 0.288 um on M4 (west and east edges)
-and on M5 (north and south edges). The lengths that they take are listed below.
-The two groups on the south edge share it and take 94 um together.
+and on M5 (north and south edges). The lengths that they take at that pitch are
+listed below with the length of edge that the plan's outline left for each group
+and the region that the pin step gives it in the outline of RTL freeze. The
+``cin_`` region is 1.3 times the group's length, and the event links take the
+south edge from there to the east end of the macro row.
 
-=======================  ==========================================  =====  ==========  ==========
-Edge                     Links                                       Pins   Length      Available
-=======================  ==========================================  =====  ==========  ==========
-west                     ``hp0_``, ``hp1_``                          392    113 um      150 um
-south, west end          ``cin_``                                    130    37 um       225 um
-south, along the row     ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  198    57 um       225 um
-east, below keep-out     ``fn_req_``, ``fn_ack_``                    68     20 um       105 um
-north, west of keep-out  ``cfg_``, ``cfg_phase``, clock, resets,      150    43 um       169 um
+=======================  ==========================================  =====  ==========  ==========  ==========
+Edge                     Links                                       Pins   Length      Plan        Fixed
+=======================  ==========================================  =====  ==========  ==========  ==========
+west                     ``hp0_``, ``hp1_``                          392    113 um      150 um      197.1 um
+south, west end          ``cin_``                                    130    37 um       225 um      48.7 um
+south, along the row     ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``  198    57 um       225 um      149.8 um
+east, below keep-out     ``fn_req_``, ``fn_ack_``                    68     20 um       105 um      136.4 um
+north, west of keep-out  ``cfg_``, ``cfg_phase``, clock, resets,      150    43 um       169 um      219.2 um
                          scan
-=======================  ==========================================  =====  ==========  ==========
+=======================  ==========================================  =====  ==========  ==========  ==========
+
+The south edge of the plan's outline left 225 um for both of its groups, which
+take 94 um together.
 
 6.5 Power Grid
 --------------
@@ -959,7 +988,9 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M
 and M9 straps that carry power only and are the block's supply pins. Each macro's M4
 supply stripes are joined by M5 straps over it. No strap enters the keep-out. The
 static drop limit is 3% per rail (19 mV at 0.63 V), with 3 mW assumed for each SRAM,
-27 mW for the nine.
+27 mW for the nine. Sign-off adds these 3 mW to each SRAM's own Liberty power, about
+2.46 mW at TT, and in run s7 the worst drop of layout r8 was 8.48 mV on VSS, 1.21%
+of the 0.7 V at which it is analyzed.
 
 7. Test Structures and Clock Gates
 ==================================
@@ -967,13 +998,13 @@ static drop limit is 3% per rail (19 mV at 0.63 V), with 3 mW assumed for each S
 7.1 Scan
 --------
 
-Full scan uses 16 chains of about equal length, stitched by location after the
-first global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. The four
-reset synchronizer registers are the only non-scan registers. In the shift mode
-``clk_cfg`` equals ``clk_core`` and every clock gate is held open by its test
-enable, so every chain shifts on each edge, begins and ends at registers of one
-clock root and needs no lockup latch. No chain ends on a synchronizer's first
-stage.
+Full scan uses 16 chains of about equal length, stitched by location after the first
+global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. In layout r8 the
+chains hold 1,715 or 1,716 registers each. The four reset synchronizer registers are
+the only non-scan registers. In the shift mode ``clk_cfg`` equals ``clk_core`` and
+every clock gate is held open by its test enable, so every chain shifts on each
+edge, begins and ends at registers of one clock root and needs no lockup latch. No
+chain ends on a synchronizer's first stage.
 
 7.2 Clock Gates
 ---------------
@@ -1036,7 +1067,7 @@ The SRAM clock pins hang on ungated leaves only.
 ------------------
 
 The register groups without a gate are listed below, with their count in the
-synthesized netlist.
+synthesized netlist of run r8.
 
 ===========================  ==================================  =========  ================================
 Groups                       Units                               Registers  Reason
@@ -1073,17 +1104,19 @@ next value is the row select of the merge, which synthesis shares.
 -------------------
 
 The netlist check counts a register as gated when its clock, traced back through
-buffers, inverters and the divider gate, meets an enable gate. Every unit (the
-first level of the instance name) has at least 75% of its registers gated,
-except ``u_clock_reset`` and ``u_dispatch``, which have no group to gate. The
-ungated rest of a unit is its small control state and its registers loaded in
-every cycle, and in a lane also the in-flight fields of section 7.3. In
-``u_cfg_regs`` these are 61 of 311 registers, the largest share of any unit, so
+buffers, inverters and the divider gate, meets an enable gate. Every unit (the first
+level of the instance name) has at least 75% of its registers gated, except
+``u_clock_reset`` and ``u_dispatch``, which have no group to gate. The ungated rest
+of a unit is its small control state and its registers loaded in every cycle, and in
+a lane also the in-flight fields of section 7.3. In the netlists of run r8
+``u_cfg_regs`` has 61 of 311 registers ungated, the largest share of any unit, so
 the limit leaves about five points of margin. A lane has at most 120 of 926
-registers ungated (87.0% gated), and the abort vector has all 6,144 gated.
+registers ungated (87.0% gated), the abort vector has all 6,144 gated, and the block
+has 25,925 of 27,448 gated (94.5%).
 
-SLVT cells are at most 32% of all cells. No netlist holds a 256x256 SRAM, and
-the flow's setup removes that macro from its run-time copy of the platform.
+SLVT cells are at most 32% of all cells (7.0% of the synthesized and 3.8% of the
+final netlist of run r8). No netlist holds a 256x256 SRAM, and the flow's setup
+removes that macro from its run-time copy of the platform.
 
 8. Verification and Sign-off
 ============================
@@ -1094,10 +1127,11 @@ cfg_reset, both_resets, ctrl_reset, abort_id_and_races, backpressure,
 slow_sequencer, axi_regs, host_stall, mutant_probe and model_cases, which drives
 the protocol models' counterexamples at the ports. The workload run prints
 three figures. It makes four sweeps under saturated event traffic (a preempt, an
-abort by ID, a controller reset of about 400 tags and a second preempt), and
+abort by ID, a controller reset of about 430 tags and a second preempt), and
 prints the largest ``SWEEP_CYCLES`` as ``sweep_cycles`` (at most 512) and the
 lowest rate of the four as ``event_rate`` (at least 1.0). ``abort_cycles`` (at
-most 6) comes from aborts by tag in the quiet block at its end. The abort, fence and completion rules are
+most 6) comes from aborts by tag in the quiet block at its end, on tags still in
+flight in their lanes (section 4.7). The abort, fence and completion rules are
 model-checked by two protocol models, one of the messages between the units and
 one of the bank-lane pipeline cycle by cycle. The Luque-ARS Design Review lists
 which run or model covers each hazard.
