@@ -16,13 +16,17 @@ change of the second freeze was reviewed before its RTL (LR-1 to LR-8).
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in
 the fixes refer to the Luque-ARS Specification, which describes the block as fixed.
-The status column names what has covered the row so far: ``fn2`` where every named
-testbench run passed in the sign-off command's bench check of run fn2, ``r2``
-where the floorplan run r2 and its CI check passed, ``part`` where the testbench
-runs passed in fn2 but another named check (a protocol model, the four-state
-simulation, the crossing check or a floorplan run) has not been run on the design
-as it stands, and ``open`` where nothing has covered it yet. Section 5 lists what
-each ``part`` and ``open`` row still lacks.
+The status column names what has covered the row so far. A function run (``fn2``,
+``fn5`` or ``fn6``) is named where every named testbench run passed in the sign-off
+command's bench check of that run, and a layout run (``r3`` to ``r8``) where that
+layout and the own checks named in the row passed on it. ``s7`` names the whole
+sign-off run of layout r8. ``part`` marks a row whose testbench runs passed but
+another named check (a protocol model, the four-state simulation, the crossing check
+or a floorplan run) has not been run on the design as it stands, ``open`` a row that
+nothing has covered yet, and ``done`` a wording fix. Every testbench run named below
+passed again on the RTL of the second freeze, in run fn6 and in the bench check of
+run s7 (Luque-ARS Runs). Section 6 lists what each ``part`` and ``open`` row still
+lacks.
 
 2. Plan as First Written
 ========================
@@ -87,7 +91,7 @@ DR-6   The abort of tag T reads the channel mask   serious   After the fences ar
        acknowledged the command looks finished               before it makes the completion (section
        while channel 7 still runs it.                        4.6).
 
-DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, check-reset      r3
+DR-7   With the divider cleared under both         moderate  The divider holds its gate open while both    both_resets, check-reset      r8
        resets, the gate enable is constant and               resets are asserted, so ``clk_cfg`` runs at   (four-state, RTL and
        the configuration registers see no edge               the ``clk_core`` rate. Ready and valid        synthesized netlist)
        during their synchronous reset. The                   outputs are gated asynchronously only while
@@ -108,13 +112,13 @@ DR-9   With halos on every side the macro row is   moderate  Macros touch back t
                                                              which holds while A is at least about 8,200   width check must fail (209
                                                              um2 (section 6.1).                            um)
 
-DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    check-read-wires (111 to      r4
+DR-10  The shelf between the row and the keep-out  moderate  The fence unit is placed in the east strip    check-read-wires (111 to      r8
        could hold the fence unit only at about               next to the fence pins. Placement fences the  118 um, eastern shelf at
-       73% density, and the eastern pair's read              first read registers of every bank pair in a  0.44)
+       73% density, and the eastern pair's read              first read registers of every bank pair in a  0.50 on the final layout)
        pins were up to 117 um from the nearest               12 um band above the row, and no read wire
        lane site west of the keep-out.                       is longer than 120 um (section 6.3).
 
-DR-11  At one pin in eight M4 tracks the 392 host  moderate  Pins are placed one in six tracks (0.288      floorplan run (pin            r2
+DR-11  At one pin in eight M4 tracks the 392 host  moderate  Pins are placed one in six tracks (0.288      floorplan run (pin            r8
        pins need 150.5 um, more than the west                um), so the host pins take 113 um and the     placement), CI floorplan
        edge of about 150 um.                                 completion-in pins 37 um (section 6.4).       check of pin count, spacing
                                                                                                            and edge
@@ -164,7 +168,7 @@ SR-4   The fetch event of a matching command is    serious   Sweep tail. The key
        ended, so the command escapes the abort               written. ``STATUS.SWEEP_BUSY`` falls only
        although it was accepted in time.                     then (section 4.5).
 
-SR-5   A reset of one domain, asserted             serious   A reset of one domain alone is synchronized   core_reset, cfg_reset,        part
+SR-5   A reset of one domain, asserted             serious   A reset of one domain alone is synchronized   core_reset, cfg_reset,        s7
        asynchronously, changes register outputs              in both directions by two registers of its    both_resets, clock-domain
        and the ready and valid gating at any                 domain. Assertion is asynchronous only at     crossing check in sign-off
        time. Registers of the other domain and               power-on, when both inputs are low and both
@@ -190,7 +194,9 @@ SR-6   A controller reset matches 400 commands of  moderate  The sweep never pau
 =================
 
 The findings below came from reasoning about the decided design, from the
-testbench and from the protocol models, after the review. The models found LF-1
+testbench and from the protocol models, after the review. LF-6 came from reading
+the RTL of the second freeze against the abort path of the Luque-ARS
+Specification, section 4.7. The models found LF-1
 too, as ``ORDERED_FINISH``, and the testbench's directed cases found LF-5.
 
 =====  ==========================================  ========  ============================================  ============================  =======
@@ -244,6 +250,18 @@ LF-5   A controller reset waits in its host port   moderate  The host port repor
        ``STATUS.DROP_Pn`` stays clear until the              after the port accepts the request
        sweep queue takes the request (Luque-ARS              (Luque-ARS Interface, section 5.4).
        Interface, section 5.4).
+
+LF-6   An abort by tag in a quiet block arrives    moderate  None in the frozen RTL. The 6-edge path       none                          open
+       while a fence of another command still                needs an empty fence table, and the
+       waits in the fence table for its                      specification now reads the limit's
+       acknowledgments. The fence unit then looks            condition that no fence waits as covering
+       the tag up in the table, and the fence is             fences outstanding in the table (Luque-ARS
+       transferred 7 edges after the request,                Specification, section 4.7). A quiet case
+       against a limit of 6. The testbench's                 that reads its tag is still to be added to
+       quiet aborts hit tags still in flight in              the testbench.
+       their lanes, so ``abort_cycles`` (5)
+       measures neither this case nor the 6-edge
+       path with an SRAM read.
 =====  ==========================================  ========  ============================================  ============================  =======
 
 5. Review of the Live Flag
@@ -320,15 +338,22 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Four-state simulation of the resets (DR-7): ``make check-reset`` starts the
   block from unknown values and checks 16 ready, valid and phase outputs through
   power-on, each reset alone and both together. It passes on the RTL and on the
-  synthesized netlist of run r3.
+  synthesized netlist of runs r3 and r8 (4 of 4 cases and 1,735 checks in r8).
 * Crossing check of the sign-off command (SR-5): passed in the whole sign-off run
-  s2 on the layout of run r2, with the RTL before LF-1 and LF-5.
-* Floorplan at 6,200 um2 (DR-9): not run. The floorplan at the synthesized area of
-  run r3 passed with the flow's macro check.
+  s2 on the layout of run r2, with the RTL before LF-1 and LF-5, and again in the
+  whole run s7 on layout r8, with the RTL of the second freeze, so SR-5 is now
+  covered in full.
+* Floorplan at 6,200 um2 (DR-9): not run. The floorplans at the synthesized area
+  of runs r3 and r8 passed with the flow's macro check.
 * Shelf density and read-wire length (DR-10): ``make check-read-wires`` measures
   both. Run r2, with no shelves, missed on eight banks (161 to 282 um), and runs
-  r3 and r4, with the shelves, pass (111 to 118 um). Only the eastern shelf's
-  density is measured.
+  r3, r4 and r8, with the shelves, pass (111 to 118 um). On the final layout of r8
+  the longest read wire is 117.7 um of 120 and the eastern shelf holds 0.497 of
+  its free area against 0.52. Only the eastern shelf's density is measured.
+* Abort path (LF-6): no testbench case aborts a tag that must be read from its
+  bank, or one behind a fence outstanding in the table, so the edges of section
+  4.7 of the Luque-ARS Specification for those two cases are derived from the RTL
+  and not measured.
 * Later findings (LF-1, LF-3, LF-4, LF-5): the protocol models' counterexamples
   are directed cases of the testbench run ``model_cases``, and all seven pass on
   the RTL of run fn5. HIT_RULE and CHECK_MERGED (LF-3) show at the ports that no
