@@ -525,15 +525,15 @@ module bank_lane
         // Fence done
         // A command whose channels are all fenced finishes here when the
         // made-completion register is free and no channel start of it waits,
-        // which saves the service update. After a channel start of the aborted
-        // command the acknowledged union is not taken, because that channel may
-        // have started after its sequencer acknowledged. The service then
-        // fences every channel in use again.
+        // which saves the service update. Channels started on the aborted
+        // command since its fence was sent stay out of the union, because they
+        // may have started after their sequencer acknowledged, so the service
+        // fences them again.
         FROM_DONE: begin
           if (op_entry.valid) begin
-            next_entry.fenced     = op_entry.fenced | (op_entry.restarted ? '0 : done_fenced);
+            next_entry.fenced     = op_entry.fenced | (done_fenced & ~op_entry.started);
             next_entry.fence_seen = 1'b1;
-            next_entry.restarted  = 1'b0;
+            next_entry.started    = '0;
             if (op_aborted & ((op_entry.mask & ~next_entry.fenced) == '0) & !mk_valid & !start_waiting) begin
               made_load        = !op_drop;
               next_entry.valid = 1'b0;
@@ -546,14 +546,20 @@ module bank_lane
         end
 
         // Service of an aborted tag
+        // A fence sent here covers every channel started so far, so the
+        // started set is cleared. Only then does a service write the entry.
         FROM_SERVICE: begin
           if (op_entry.valid & op_aborted) begin
             if (!op_entry.fence_seen) begin
-              fence_load = 1'b1;
+              fence_load         = 1'b1;
+              next_entry.started = '0;
+              fields_change      = (op_entry.started != '0);
             end else if (extra_mask != '0) begin
-              fence_load       = 1'b1;
-              fence_data.mask  = extra_mask;
-              fence_data.prior = op_entry.fenced;
+              fence_load         = 1'b1;
+              fence_data.mask    = extra_mask;
+              fence_data.prior   = op_entry.fenced;
+              next_entry.started = '0;
+              fields_change      = (op_entry.started != '0);
             end else if (start_waiting) begin
               service_again = 1'b1;
             end else begin
@@ -580,7 +586,7 @@ module bank_lane
                 next_entry.mask       = '0;
                 next_entry.fenced     = '0;
                 next_entry.fence_seen = 1'b0;
-                next_entry.restarted  = 1'b0;
+                next_entry.started    = '0;
                 next_aborted          = 1'b0;
                 next_drop             = 1'b0;
                 fetch_clear           = 1'b1;
@@ -593,10 +599,10 @@ module bank_lane
                 if (op_entry.stage == STAGE_FETCH) begin
                   next_entry.stage = STAGE_FLASH;
                 end
-                // restart of an aborted command
+                // channels gained by an aborted command
                 if (op_aborted) begin
-                  next_entry.fenced    = op_entry.fenced & ~head.mask;
-                  next_entry.restarted = 1'b1;
+                  next_entry.fenced  = op_entry.fenced & ~(head.mask & ~op_entry.mask);
+                  next_entry.started = op_entry.started | (head.mask & ~op_entry.mask);
                 end
                 fields_change = 1'b1;
               end else begin
@@ -1028,7 +1034,7 @@ module bank_lane
       a_live_word: assert (!read_valid || !av_rd_l || stored_entry.valid);
       a_read_no_request: assert (!read_valid || !(av_set_l || av_clr_l || av_set_a || av_set_d || av_clr));
       a_compare_forward_bypass: assert (!(compare_valid && (av_set_l || av_clr_l) && av_row == compare_row) || bypass);
-      a_fresh_entry: assert (!fetch_clear || (next_entry.fenced == '0 && !next_entry.fence_seen && !next_entry.restarted && next_entry.mask == '0));
+      a_fresh_entry: assert (!fetch_clear || (next_entry.fenced == '0 && !next_entry.fence_seen && next_entry.started == '0 && next_entry.mask == '0));
       a_queue_mark: assert (!queue_applied || ((queue_change | compare_merge) == mark_dirty));
       a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged) + 8'(free_retired));
       a_owed_kept: assert (!(check_owed && read_valid));

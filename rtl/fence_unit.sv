@@ -195,12 +195,14 @@ module fence_unit
   logic [ENTRIES-1:0] done_take;
   logic               forward;
 
-  // An idle table cannot hold the tag, so the request skips the lookup
-  // stage and the abort path keeps its six edges.
-  assign fast_path = a_valid && !b_valid && table_empty && out_room;
+  // A request whose tag the table does not hold skips the merge stage and
+  // takes a free entry at once, so the abort path keeps its six edges while
+  // fences of other tags are outstanding. a_leaves is written without the
+  // lookup, to keep it off the intake's ready path to the lanes.
+  assign fast_path = a_valid && !b_valid && out_room && (table_empty || (free_any && (cam_hit == '0)));
   assign b_go      = b_valid && (b_hit_any || free_any) && out_room;
   assign a_to_b    = a_valid && !fast_path && (!b_valid || b_go);
-  assign a_leaves  = fast_path || a_to_b;
+  assign a_leaves  = a_valid && (!b_valid || b_go);
 
   assign proc_valid = fast_path || b_go;
   assign proc_req   = fast_path ? a_req : b_req;
@@ -592,8 +594,10 @@ module fence_unit
         else $error("acknowledgment matches two fence entries");
       if (fast_path) begin
         assert (cam_hit == '0)
-          else $error("idle fence table holds tag %0d", a_req.tag);
+          else $error("fence table holds tag %0d on the fast path", a_req.tag);
       end
+      assert (a_leaves == (fast_path || a_to_b))
+        else $error("stage A leaves without a path");
       if (proc_alloc) begin
         assert (entry_state[free_slot] == ENTRY_FREE)
           else $error("fence entry %0d allocated while in use", free_slot);

@@ -67,7 +67,7 @@ package luque_pkg;
     chmask_t     mask;
     chmask_t     fenced;
     logic        fence_seen;
-    logic        restarted;
+    chmask_t     started;
   } entry_t;
 
   localparam int ENTRY_BITS = $bits(entry_t);
