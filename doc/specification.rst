@@ -247,7 +247,7 @@ of the Luque-ARS Interface, section 5.2, so only 8 is built and simulated.
 -------------------
 
 Tag ``t`` lives in bank ``t[2:0]`` at row ``t[10:3]``, one tag per 128-bit word.
-The entry fills the word's low 74 bits and the rest is 0. Its fields are the
+The entry fills the word's low 89 bits and the rest is 0. Its fields are the
 following.
 
 ==========  ====  ===================================================================
@@ -262,7 +262,7 @@ stage       2     FETCH 0, FLASH 1, TRANSFER 2
 mask        16    flash channels in use
 fenced      16    union of the channels already fenced and acknowledged
 fence_seen  1     a fence round of the command has completed
-restarted   1     a channel started on the aborted command since the last fence done
+started     16    channels gained by the aborted command since its last fence was sent
 ==========  ====  ===================================================================
 
 Three flags per tag are held in ``abort_vector``: L (the tag holds a live
@@ -308,6 +308,8 @@ channels started or finished,          2            stored fields change
 transfer started, on a live tag
 fence done on a live tag that does     2            the fenced set and ``fence_seen``
 not finish                                          change
+service that sends a fence while the   2            the started set is cleared
+started set holds a channel
 lookup, abort by tag, service, fence   1            L, A, the answer, the fence slot
 done that finishes                                  or the made completion change,
                                                     and the stored fields do not
@@ -362,13 +364,13 @@ Update                 Effect
 =====================  ==============================================================
 fetch                  If S is live, a tag conflict is counted and nothing changes.
                        Otherwise S becomes live with the event's owner, sqid, cid and
-                       nsid, stage FETCH, an empty mask, an empty fenced set and
-                       clear ``fence_seen`` and ``restarted``, L is set, and A, D and
-                       the service bit of T are cleared.
+                       nsid, stage FETCH, an empty mask, empty fenced and started
+                       sets and a clear ``fence_seen``, L is set, and A, D and the
+                       service bit of T are cleared.
 channels started       If S is empty, a dropped event is counted. Otherwise the
                        channels join the mask, and stage FETCH becomes FLASH. If A
-                       is set, the channels also leave the fenced set and
-                       ``restarted`` is set.
+                       is set, the channels that were not in the mask also leave
+                       the fenced set and join the started set.
 channels finished      If S is empty, a dropped event is counted. Otherwise the
                        channels leave the mask.
 transfer started       If S is empty, a dropped event is counted. Otherwise the stage
@@ -381,10 +383,10 @@ abort by tag           If S is live, its owner is the requesting port, sqid and 
                        agree and A is clear, A is set, the fence slot takes T with its
                        mask, stage and no prior channels, and an aborted tag is
                        counted. Otherwise a dropped request is counted.
-fence done             If S is live, the acknowledged union joins S's fenced set,
-                       unless ``restarted`` is set, which is then cleared. The
-                       command then finishes, or the service bit of T is set, as
-                       given below.
+fence done             If S is live, the acknowledged union, without the channels
+                       of the started set, joins S's fenced set, and the started
+                       set is cleared. The command then finishes, or the service
+                       bit of T is set, as given below.
 service                Section 4.6. The lane clears T's service bit when it takes the
                        service into its slot.
 =====================  ==============================================================
@@ -399,10 +401,12 @@ A channel can also start again on an aborted command after its sequencer has
 acknowledged a fence for it, once it has reported the channel finished. Such a
 restart takes the channel out of the fenced set, so the service fences it again.
 The lane cannot tell whether a start merged during an open fence round came before
-or after the acknowledgment of its channel, so the fence done that closes such a
-round leaves the fenced set as it is (``restarted``). The service then fences every
-channel of the mask again, at the cost of one more round for a command that
-restarts a channel, which is rare.
+or after the acknowledgment of its channel, so the channels gained since the
+round's fence was sent are kept in the started set, and the fence done that closes
+the round leaves them out of the fenced set. The service then fences them again.
+A service that sends a fence clears the started set, and it is the only service
+that writes the entry. A start of a channel already in the mask changes neither
+set, because the interface counts only gained channels.
 
 A fence-done update of an aborted command that finds every channel of the mask
 fenced finishes the command at once, if the made-completion register is free and no
@@ -546,13 +550,13 @@ Edge   Step                                                           Unit
 6      fence transferred                                              link
 =====  =============================================================  ================
 
-The path uses the whole limit, so no stage may be added to it. It holds only while
-the fence table is empty. The request then skips the table's lookup stage, because
-an empty table cannot hold its tag. While any entry of the table is in use, the
-request passes through the lookup stage, and its fence is transferred at edge 7. The
-condition of the limit that no fence waits is therefore taken to include a fence
-that waits in the table for its acknowledgments. The abort does not take a buffer
-entry on this path. Its completion takes one only when it is made (section 4.9).
+The path uses the whole limit, so no stage may be added to it. A request whose tag
+the fence table does not hold skips the table's merge stage and takes a free entry
+at edge 5, also while fences of other tags wait in the table for their
+acknowledgments. Only a request for a tag that the table still holds, or one that
+finds no free entry, passes through the merge stage, and its fence is transferred
+at edge 7 at the earliest. The abort does not take a buffer entry on this path. Its
+completion takes one only when it is made (section 4.9).
 
 An abort of the tag that is in flight in its lane, which is the last tag that the
 lane read, merges without a read (section 4.4). The fence slot is then loaded at
