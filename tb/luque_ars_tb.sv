@@ -293,6 +293,7 @@ module luque_ars_tb;
   longint     first_take          [LINKS]   = '{default: NEVER};
   bit         drop_seen           [2]       = '{default: 1'b0};
   int         saved_percent       [LINKS]   = '{default: 0};
+  bit         late_flash          [TAGS]    = '{default: 1'b0};
 
   // watchdogs
   bit         watchdog_on     = 1'b1;
@@ -1008,7 +1009,13 @@ module luque_ars_tb;
         model.on_fetch(e, data[63:0]);
         if (in_traffic[link]) traffic_fetched(in_tag[link], e);
       end
-      LK_FLASH: model.on_flash(e, data[63:0]);
+      // A restart case may send flash events after the last acknowledgment,
+      // where the block may apply them or drop them (section 5.5). The case
+      // checks which, so the model only allows for a count.
+      LK_FLASH: begin
+        if (late_flash[data[10:0]] && model.uncertain(model.tag_cmd[data[10:0]])) model.count(CNT_DROPPED_EVENTS, e, 1);
+        else model.on_flash(e, data[63:0]);
+      end
       LK_XFER:  model.on_xfer(e, data[63:0]);
       LK_CIN:   model.on_cin(e, data);
       LK_HP0:   model.on_request(e, 0, data[63:0], hp0_cpl_valid === 1'b1 && !hp0_cpl_ready, hp0_cpl_data);
@@ -4047,6 +4054,204 @@ module luque_ars_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // Restarts of aborted commands (Luque-ARS Interface, sections 4.3 and 5.5)
+    // ---------------------------------------------------------------------------
+
+    command_c   restart_cmds       [$];
+    int         restart_fenced     = 0;
+    int         restart_dropped    = 0;
+    int         restart_window     = 0;
+    string      restart_fenced_at  = "";
+    string      restart_dropped_at = "";
+
+    function bit [15:0] fences_after(int tag, longint after);
+      bit [15:0]  mask;
+      mask = '0;
+      foreach (fence_log_edge[i]) if (fence_log_edge[i] > after && fence_log_data[i][26:16] == tag) mask |= fence_log_data[i][15:0];
+      return mask;
+    endfunction
+
+    // Channel ch of c started again at edge s, and the last acknowledgment
+    // of the fences open before it came at edge last. A start no later than
+    // that edge must be fenced again before the completion. A later one is
+    // fenced again, or dropped and counted in DROPPED_EVENTS, together with
+    // the done event where that too came after the finish.
+    task restart_check(command_c c, int ch, longint s, longint last, bit [31:0] dropped_before, string what);
+      bit [31:0]  dropped_after;
+      longint     rise;
+
+      wait_done(c, 2000);
+      tick(40);
+      counter_value(CNT_DROPPED_EVENTS, dropped_after);
+      rise = longint'(dropped_after) - longint'(dropped_before);
+
+      if (c.last_fence[ch] > s) begin
+        if (c.last_ack[ch] <= c.last_fence[ch] || c.cpl_edge <= c.last_ack[ch])
+          fail_at(cycle, $sformatf("%s: %s completed at edge %0d, but channel %0d, started again at edge %0d and fenced again at edge %0d, was acknowledged at edge %0d (section 4.3)",
+                                   what, c.name(), c.cpl_edge, ch, s, c.last_fence[ch], c.last_ack[ch]));
+        if (rise != 0)
+          fail_at(cycle, $sformatf("%s: channel %0d of %s was started again at edge %0d and fenced again, yet DROPPED_EVENTS rose by %0d (section 5.5)",
+                                   what, ch, c.name(), s, rise));
+        restart_fenced++;
+        restart_fenced_at = $sformatf("%s %0d", restart_fenced_at, s - last);
+        if (s > last) restart_window++;
+      end else begin
+        if (s <= last)
+          fail_at(cycle, $sformatf("%s: %s completed at edge %0d, but channel %0d, started again at edge %0d and no later than the last acknowledgment at edge %0d, got no further fence (sections 4.3, 5.5)",
+                                   what, c.name(), c.cpl_edge, ch, s, last));
+        else if (rise < 1 || rise > 2)
+          fail_at(cycle, $sformatf("%s: channel %0d of %s, started again at edge %0d after the last acknowledgment at edge %0d, got no further fence, and DROPPED_EVENTS rose by %0d, expected the start dropped and counted (section 5.5)",
+                                   what, ch, c.name(), s, last, rise));
+        restart_dropped++;
+        restart_dropped_at = $sformatf("%s %0d", restart_dropped_at, s - last);
+      end
+    endtask
+
+    // Every channel of acks but last acknowledges at one edge, and last
+    // acknowledges last_after edges later. Channel ch reports done and starts
+    // again restart_at edges after that first edge.
+    task restart_round(command_c c, int ch, bit [15:0] acks, int last, int last_after, int restart_at, string what);
+      int         t;
+      int         ack_ids [16];
+      int         start_id;
+      longint     start;
+      longint     own;
+      bit [31:0]  dropped_before;
+
+      t = c.tag;
+      counter_value(CNT_DROPPED_EVENTS, dropped_before);
+      late_flash[t] = 1'b1;
+      start         = cycle + 4;
+      for (int k = 0; k < 16; k++) if (acks[k] && k != last) ack_ids[k] = send_ack(t, k, start);
+      ack_ids[last] = send_ack(t, last, start + last_after);
+      void'(send(LK_FLASH, widen(flash_word(t, 16'h0001 << ch, 2)), t, start + restart_at - 1));
+      start_id = send(LK_FLASH, widen(flash_word(t, 16'h0001 << ch, 1)), t, start + restart_at);
+      wait_item(start_id, 100);
+      for (int k = 0; k < 16; k++) if (acks[k]) wait_item(ack_ids[k], 100);
+      ack_hold[t] = 1'b0;
+
+      own = c.last_ack[ch];
+      if (item_edge[start_id] < own)
+        fail_at(cycle, $sformatf("bench: channel %0d of tag %0d started again at edge %0d, before its acknowledgment at edge %0d",
+                                 ch, t, item_edge[start_id], own));
+      restart_check(c, ch, item_edge[start_id], item_edge[ack_ids[last]], dropped_before, what);
+      late_flash[t] = 1'b0;
+    endtask
+
+    // Nine commands of port 0 from row first_row on, one channel each, all
+    // aborted by one preempt or one abort by ID, with every fence held
+    task restart_swept(int op, int first_row);
+      longint     e_req;
+      int         index;
+
+      restart_cmds.delete();
+      for (int k = 0; k < 9; k++) begin
+        int         t;
+        t = 8 * (first_row + k) + k % 8;
+        expect_free(t);
+        ack_hold[t] = 1'b1;
+        if (op == OP_PREEMPT) void'(fetch_later(t, 1'b0, 51, 16'hB100 + k, 38, 16'h0001 << k));
+        else                  void'(fetch_later(t, 1'b0, 52, 16'hB200, 0, 16'h0001 << k));
+      end
+      wait_links_quiet();
+      tick(20);
+      for (int k = 0; k < 9; k++) restart_cmds.push_back(model.tag_cmd[8 * (first_row + k) + k % 8]);
+
+      start_polling();
+      if (op == OP_PREEMPT) send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1'b0, 38)), -1, e_req);
+      else                  send_wait(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 52, 16'hB200)), -1, e_req);
+      foreach (restart_cmds[k]) begin
+        wait_fence(restart_cmds[k].tag, e_req, index, 2000);
+        withdraw_acks(restart_cmds[k].tag);
+      end
+      wait_sweep_window(2000);
+      poll_on = 1'b0;
+    endtask
+
+    task restart_summary(string what, bit window);
+      $display("mutant_probe: restarts %s: %0d fenced again (at%s), %0d dropped after the finish (at%s), edges after the last acknowledgment",
+               what, restart_fenced, restart_fenced_at, restart_dropped, restart_dropped == 0 ? " none" : restart_dropped_at);
+      if (window && restart_window == 0)
+        fail_at(cycle, $sformatf("bench: no restart %s fell between the last acknowledgment and the finish", what));
+      restart_fenced     = 0;
+      restart_dropped    = 0;
+      restart_window     = 0;
+      restart_fenced_at  = "";
+      restart_dropped_at = "";
+    endtask
+
+    // A channel of an aborted command is fenced, acknowledges, reports done
+    // and starts again for the same command, one command per offset:
+    //   rows 150 to 158  abort by tag, one channel, started again 0 to 8
+    //                    edges after its acknowledgment
+    //   rows 160 to 168  the same with a second channel acknowledging 10
+    //                    edges after the first
+    //   rows 170 to 178  as rows 150 to 158, aborted by a preempt
+    //   rows 180 to 188  aborted by an abort by ID, with a channel gained
+    //                    before the first acknowledgment, so that a further
+    //                    round follows, and the first channel started again
+    //                    from 4 edges before to 4 after that round's last
+    //                    acknowledgment
+    task probe_restarts();
+      for (int k = 0; k < 9; k++) begin
+        int         t;
+        command_c   c;
+        t = 8 * (150 + k) + k % 8;
+        expect_free(t);
+        fetch_cmd(t, k % 2, 50, 16'hB000 + k, 0, 16'h0001 << k);
+        c = model.tag_cmd[t];
+        abort_held(t);
+        restart_round(c, k, 16'h0001 << k, k, 0, k, "abort by tag, one channel");
+      end
+      restart_summary("after an abort by tag, one channel", 1'b1);
+
+      for (int k = 0; k < 9; k++) begin
+        int         t;
+        int         other;
+        command_c   c;
+        t     = 8 * (160 + k) + k % 8;
+        other = (k + 8) % 16;
+        expect_free(t);
+        fetch_cmd(t, k % 2, 50, 16'hB080 + k, 0, (16'h0001 << k) | (16'h0001 << other));
+        c = model.tag_cmd[t];
+        abort_held(t);
+        restart_round(c, k, (16'h0001 << k) | (16'h0001 << other), other, 10, k, "abort by tag, second channel acknowledged last");
+      end
+      restart_summary("after an abort by tag, second channel acknowledged last", 1'b0);
+
+      restart_swept(OP_PREEMPT, 170);
+      foreach (restart_cmds[k]) restart_round(restart_cmds[k], k, 16'h0001 << k, k, 0, k, "preempt, one channel");
+      poll_sweeps_idle();
+      restart_summary("after a preempt, one channel", 1'b1);
+
+      restart_swept(OP_ABORT_ID, 180);
+      foreach (restart_cmds[k]) begin
+        command_c   c;
+        int         gained;
+        int         start_id;
+        int         ack_id;
+        int         index;
+        bit [15:0]  round;
+        c      = restart_cmds[k];
+        gained = k + 7;
+        start_id = send(LK_FLASH, widen(flash_word(c.tag, 16'h0001 << gained, 1)), c.tag);
+        wait_item(start_id, 100);
+        ack_id = send_ack(c.tag, k, item_edge[start_id] + 2);
+        wait_item(ack_id, 100);
+        wait_fence(c.tag, item_edge[ack_id], index, 400);
+        tick(10);
+        withdraw_acks(c.tag);
+        round = fences_after(c.tag, item_edge[ack_id]);
+        if (!round[gained])
+          fail_at(cycle, $sformatf("further fences of %s name 0x%04h, expected channel %0d, started after the abort (section 4.3)",
+                                   c.name(), round, gained));
+        restart_round(c, k, round, gained, 8, 4 + k, "abort by ID, around the last acknowledgment of a further round");
+      end
+      poll_sweeps_idle();
+      restart_summary("after an abort by ID, around a further round", 1'b0);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // Queued preempts, lane traffic beside a sweep, the last buffer entry
     // ---------------------------------------------------------------------------
 
@@ -4454,6 +4659,10 @@ module luque_ars_tb;
       probe_abort_in_sweep(OP_CTRL_RESET, 3);
       drain("mutant_probe controller reset");
       delay_summary("after second aborts");
+
+      // channels started again on aborted commands
+      probe_restarts();
+      drain("mutant_probe restarts");
 
       // merges in a compare cycle and at the end of a sweep
       probe_clean_merge(134);
