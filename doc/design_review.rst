@@ -196,7 +196,8 @@ SR-6   A controller reset matches 400 commands of  moderate  The sweep never pau
 The findings below came from reasoning about the decided design, from the
 testbench and from the protocol models, after the review. LF-6 came from reading
 the RTL of the second freeze against the abort path of the Luque-ARS
-Specification, section 4.7. The models found LF-1
+Specification, section 4.7, and LF-7 and LF-8 from reading it against the
+Luque-ARS Interface. The models found LF-1
 too, as ``ORDERED_FINISH``, and the testbench's directed cases found LF-5.
 
 =====  ==========================================  ========  ============================================  ============================  =======
@@ -251,17 +252,35 @@ LF-5   A controller reset waits in its host port   moderate  The host port repor
        sweep queue takes the request (Luque-ARS              (Luque-ARS Interface, section 5.4).
        Interface, section 5.4).
 
-LF-6   An abort by tag in a quiet block arrives    moderate  None in the frozen RTL. The 6-edge path       none                          open
-       while a fence of another command still                needs an empty fence table, and the
-       waits in the fence table for its                      specification now reads the limit's
-       acknowledgments. The fence unit then looks            condition that no fence waits as covering
-       the tag up in the table, and the fence is             fences outstanding in the table (Luque-ARS
-       transferred 7 edges after the request,                Specification, section 4.7). A quiet case
-       against a limit of 6. The testbench's                 that reads its tag is still to be added to
-       quiet aborts hit tags still in flight in              the testbench.
+LF-6   An abort by tag in a quiet block arrives    moderate  The fence unit's fast path takes a free       quiet aborts of the           r10
+       while a fence of another command still                entry whenever the table does not hold the    workload run (tag in flight,
+       waits in the fence table for its                      request's tag, not only when the table is     tag read from its bank, and
+       acknowledgments. The fence unit then looks            empty, so the fence is transferred at edge 6  read with another fence
+       the tag up in the table, and the fence is             (Luque-ARS Specification, section 4.7).       outstanding), each checked
+       transferred 7 edges after the request,                Only a tag that the table still holds takes   against 6 edges
+       against a limit of 6. The testbench's                 the merge stage.
+       quiet aborts hit tags still in flight in
        their lanes, so ``abort_cycles`` (5)
        measures neither this case nor the 6-edge
        path with an SRAM read.
+
+LF-7   A channel of an aborted command is fenced   serious   A channel start that adds a channel to the    mutant_probe (36 restarts     r10
+       and acknowledged, reported finished, and              mask of an aborted command takes it out of    after an abort by tag, a
+       started again on the same command. The                the fenced set and into a started set, the    preempt and an abort by ID,
+       start is accepted after the acknowledgment            fence done leaves the started channels out    0 to 8 edges after the
+       and merges before the command finishes.               of the acknowledged union, and the service    acknowledgment); the RTL of
+       The channel stays in the lane's fenced                fences them again (Luque-ARS Specification,   r8 completes 28 of the 36
+       set, so the command completes with the                section 4.4).                                 with the channel running
+       channel running and no further fence
+       (Luque-ARS Interface, section 4.3).
+
+LF-8   ``rst_core_n`` falls less than two          minor     None. The interface states the case and       none                          open
+       ``clk_core`` cycles after ``rst_cfg_n``               asks that the sequencers be reset whenever
+       rises. The block takes both resets as                 both resets are taken together (Luque-ARS
+       asserted together and returns the epoch to            Interface, sections 2.2 and 5.3). No
+       0, so a late acknowledgment of a fence of             testbench run makes this overlap.
+       the last epoch 0 can look current if the
+       sequencers were not reset.
 =====  ==========================================  ========  ============================================  ============================  =======
 
 5. Review of the Live Flag
