@@ -218,9 +218,10 @@ from ``scan_in[N]`` to ``scan_out[N]``. ASAP7's scan flip-flop has only an
 inverted output, so a chain inverts its data at some registers. In layout r8
 chains 5, 6, 11 and 13 hold 1,716 registers each and do not invert from end to
 end, and the other twelve hold 1,715 each and invert. The chain table of the
-layout (``scan_chains.tsv`` in the build's reports folder) gives, for each chain,
-its ports, its length, whether it inverts, and its first and last register. The
-table is written by the layout and is not one of the hand-off views of section 9.
+layout (``luque_ars_scan_chains.tsv``, one of the hand-off views of section 9)
+gives, for each chain, its ports, its length, whether it inverts, and its first and
+last register, and ``luque_ars_scan_order.tsv`` lists every register in shift
+order.
 
 The modes are set by two inputs, as the table below gives.
 
@@ -256,26 +257,30 @@ and SHA-256 checksum. The views of layout r8 name run r8 and commit
 ``b10d46c`` that run s7 signed off, and ``make handoff-check`` found no fault in
 them. The files are listed below.
 
-=======================  ============  ===========================================================
-File                     View          Contents
-=======================  ============  ===========================================================
-``luque_ars.gds``        GDS           the stream that sign-off judges, with the cell layouts
-                                       merged and every row gap filled with filler cells
-``luque_ars.lef``        LEF           abstract of the die, with pins and blockages
-``luque_ars_ss.lib``     Liberty       timing model at SS
-``luque_ars_tt.lib``     Liberty       timing model at TT
-``luque_ars_ff.lib``     Liberty       timing model at FF
-``luque_ars.v``          netlist       routed netlist with every cell, fill and tap cells included
-``luque_ars_logic.v``    netlist       routed netlist without fill and tap cells
-``luque_ars_pg.v``       netlist       as ``luque_ars_logic.v``, with supply connections
-``luque_ars_ss.spef``    SPEF          extracted parasitics for SS
-``luque_ars_tt.spef``    SPEF          extracted parasitics for TT
-``luque_ars_ff.spef``    SPEF          extracted parasitics for FF
-``luque_ars_func.sdc``   SDC           standalone constraints of the mode func
-``luque_ars_shift.sdc``  SDC           standalone constraints of the mode shift
-``platform_setup.tcl``   setup script  run-time copy of the ASAP7 platform
-``manifest.tsv``         manifest      view, file, run, commit and checksum of each file
-=======================  ============  ===========================================================
+=============================  ============  ===========================================================
+File                           View          Contents
+=============================  ============  ===========================================================
+``luque_ars.gds``              GDS           the stream that sign-off judges, with the cell layouts
+                                             merged and every row gap filled with filler cells
+``luque_ars.lef``              LEF           abstract of the die, with pins and blockages
+``luque_ars_ss.lib``           Liberty       timing model at SS
+``luque_ars_tt.lib``           Liberty       timing model at TT
+``luque_ars_ff.lib``           Liberty       timing model at FF
+``luque_ars.v``                netlist       routed netlist with every cell, fill and tap cells included
+``luque_ars_logic.v``          netlist       routed netlist without fill and tap cells
+``luque_ars_pg.v``             netlist       as ``luque_ars_logic.v``, with supply connections
+``luque_ars_ss.spef``          SPEF          extracted parasitics for SS
+``luque_ars_tt.spef``          SPEF          extracted parasitics for TT
+``luque_ars_ff.spef``          SPEF          extracted parasitics for FF
+``luque_ars_func.sdc``         SDC           standalone constraints of the mode func
+``luque_ars_shift.sdc``        SDC           standalone constraints of the mode shift
+``platform_setup.tcl``         setup script  run-time copy of the ASAP7 platform
+``luque_ars_scan_chains.tsv``  scan chains   each chain's ports, length, inversion, first and last
+                               register
+``luque_ars_scan_order.tsv``   scan chains   every scan register with its chain and position in
+                               shift order
+``manifest.tsv``               manifest      view, file, run, commit and checksum of each file
+=============================  ============  ===========================================================
 
 The kit has no layout of the 256x128 SRAM, so its nine instances stay empty cells
 of the name ``fakeram_256x128`` in the GDS, and the chip's stream merge must put the

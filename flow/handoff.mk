@@ -19,9 +19,10 @@ HANDOFF_LIB     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TO
 HANDOFF_SPEF    = $(HANDOFF_LIB:.lib=.spef)
 HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 HANDOFF_SETUP   = $(HANDOFF_DIR)/platform_setup.tcl
+HANDOFF_SCAN    = $(foreach table,chains order,$(HANDOFF_DIR)/$(DESIGN_TOP)_scan_$(table).tsv)
 HANDOFF_ARRIVAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/clock_arrival.txt)
 HANDOFF_VIEWS   = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
-                  $(HANDOFF_SETUP)
+                  $(HANDOFF_SETUP) $(HANDOFF_SCAN)
 
 # Libraries of each corner. The SRAM has a typical view only, which serves
 # all three.
@@ -70,6 +71,13 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_logic.v: $(RESULTS_DIR)/6_final.v $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call put_name,$@,0,//,routed netlist without fill and tap cells)
+
+# Chains of the routed layout, for pattern generation: each chain's ports,
+# length and inversion, and every register in shift order.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_scan_%.tsv: $(RESULTS_DIR)/6_final.odb $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	cp $(REPORTS_DIR)/scan_$*.tsv $@
+	$(call put_name,$@,0,#,scan $*)
 
 $(HANDOFF_SETUP): $(FLOW_DIR)/setup.tcl $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
@@ -142,6 +150,7 @@ view.spef = SPEF
 view.sdc  = SDC
 view.v    = netlist
 view.tcl  = setup script
+view.tsv  = scan chains
 view_of   = $(view$(suffix $(1)))
 
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
@@ -197,6 +206,7 @@ handoff-lib: $(HANDOFF_LIB)
 handoff-spef: $(HANDOFF_SPEF)
 handoff-netlist: $(HANDOFF_NETLIST)
 handoff-sdc: $(HANDOFF_SDC)
+handoff-scan: $(HANDOFF_SCAN)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-check \
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-scan handoff-check \
         handoff-check-fails
