@@ -1819,7 +1819,6 @@ module luque_ars_tb;
       real        lowest;
       real        mean;
       int         longest;
-      int         worst;
       int         t;
 
       max_cycles = 40000;
@@ -1885,11 +1884,7 @@ module luque_ars_tb;
       // Aborts by tag in the quiet block, on free tags of the banks that the
       // quiet_abort run uses. They come last, so that the sweeps above see
       // the same stimulus whatever these cases do.
-      worst = 0;
-      quiet_abort_case(free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
-      quiet_abort_case(free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
-      quiet_abort_case(free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
-      $display("FIGURE abort_cycles %0d", worst);
+      quiet_aborts();
       delay_summary("in a quiet block");
       drain("workload quiet aborts");
     endtask
@@ -1898,19 +1893,76 @@ module luque_ars_tb;
     // Run quiet_abort: abort by tag in an idle block
     // ---------------------------------------------------------------------------
 
-    task quiet_abort_case(int tag, bit owner, int sqid, int cid, int nsid, bit [15:0] mask, bit xfer, inout int worst);
+    // Where the abort finds its tag: still in flight in its lane, in the
+    // SRAM behind a later fetch of the bank, or in the SRAM with the fence
+    // of another aborted command waiting in the fence table
+    localparam int QUIET_IN_FLIGHT = 0;
+    localparam int QUIET_READ      = 1;
+    localparam int QUIET_TABLE     = 2;
+    localparam int ABORT_LIMIT     = 6;
+
+    int         quiet_cycles [$];
+    string      quiet_what   [$];
+
+    // Acknowledgments that are not held back are sent, and the links stay
+    // idle, before the request
+    task wait_abort_quiet();
+      int         n;
+      n = 0;
+      forever begin
+        bit         open;
+        wait_links_quiet();
+        open = in_valid[LK_ACK] || directed[LK_ACK].size() > 0;
+        foreach (ack_tag[i]) if (!ack_hold[ack_tag[i]]) open = 1'b1;
+        if (!open) break;
+        tick();
+        n++;
+        if (n > 4000) fail_at(cycle, "bench: acknowledgments still queued ahead of a quiet abort");
+      end
+      tick(40);
+      if (sink_mode[SK_FN] != 0 || sequencer_slow || fn_req_ready !== 1'b1)
+        fail_at(cycle, "bench: fn_req_ready is not held high for a quiet abort");
+    endtask
+
+    task quiet_abort_case(int kind, int tag, bit owner, int sqid, int cid, int nsid, bit [15:0] mask, bit xfer);
       command_c   c;
+      command_c   other;
+      command_c   held;
+      int         other_tag;
+      int         held_tag;
+      longint     e;
       longint     e_req;
       int         index;
       int         cycles;
       bit [31:0]  f;
       int         stage;
       bit [127:0] expected;
+      string      what;
+
+      // fence of another command left outstanding
+      held = null;
+      if (kind == QUIET_TABLE) begin
+        held_tag = free_tag_near(tag ^ 1);
+        fetch_cmd(held_tag, !owner, sqid ^ 1, cid ^ 16'h0100, nsid, 16'h0003);
+        held               = model.tag_cmd[held_tag];
+        ack_hold[held_tag] = 1'b1;
+        send_wait(held.owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, held_tag, held.sqid, held.cid)), -1, e);
+        wait_fence(held_tag, e, index, 200);
+      end
 
       fetch_cmd(tag, owner, sqid, cid, nsid, mask, xfer);
       c             = model.tag_cmd[tag];
       ack_hold[tag] = 1'b1;
-      tick(40);
+
+      // a later fetch of the bank takes the lane's in-flight register
+      other = null;
+      if (kind != QUIET_IN_FLIGHT) begin
+        other_tag = free_tag_near(tag + 8 < TAGS ? tag + 8 : tag - 8);
+        fetch_cmd(other_tag, owner, sqid, cid ^ 16'h0200, nsid);
+        other = model.tag_cmd[other_tag];
+      end
+
+      wait_abort_quiet();
       send_wait(owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, tag, sqid, cid)), -1, e_req);
       wait_fence(tag, e_req, index, 200);
       cycles = fence_log_edge[index] - e_req;
@@ -1919,8 +1971,13 @@ module luque_ars_tb;
       if (f !== {2'b00, 1'b0, stage[1:0], tag[10:0], mask == 0 ? 16'hFFFF : mask})
         fail_at(fence_log_edge[index], $sformatf("fence 0x%08h for tag %0d, expected epoch 0, stage %0d, mask 0x%04h (section 4.3)",
                                                  f, tag, stage, mask == 0 ? 16'hFFFF : mask));
-      $display("quiet_abort: tag %0d fenced %0d edges after the request", tag, cycles);
-      if (cycles > worst) worst = cycles;
+      what = $sformatf("tag %0d of bank %0d", tag, tag % 8);
+      if (other == null) what = {what, ", still in flight,"};
+      else if (held == null) what = {what, $sformatf(", read after tag %0d,", other_tag)};
+      else what = {what, $sformatf(", read after tag %0d with the fence of tag %0d outstanding,", other_tag, held_tag)};
+      $display("quiet_abort: %s fenced %0d edges after the request", what, cycles);
+      quiet_cycles.push_back(cycles);
+      quiet_what.push_back(what);
 
       tick(30);
       if (c.done) fail_at(cycle, $sformatf("tag %0d completed before its fence was acknowledged (section 5.2)", tag));
@@ -1930,6 +1987,41 @@ module luque_ars_tb;
       if (cpl_log_data[cpl_log_data.size() - 1] !== expected || cpl_log_port[cpl_log_port.size() - 1] != owner)
         fail_at(cycle, $sformatf("abort completion of tag %0d is 0x%032h on port %0d, expected 0x%032h on port %0d (section 4.5)",
                                tag, cpl_log_data[cpl_log_data.size() - 1], cpl_log_port[cpl_log_port.size() - 1], expected, owner));
+
+      // the other commands end
+      if (held != null) begin
+        release_acks(held_tag);
+        wait_made(held, "quiet block");
+      end
+      if (other != null) begin
+        complete_cmd(other_tag, e);
+        wait_done(other, 400);
+      end
+    endtask
+
+    // Three quiet aborts of each kind, on banks 4, 5 and 7
+    task quiet_aborts();
+      int         worst;
+      string      over;
+
+      quiet_cycles.delete();
+      quiet_what.delete();
+      for (int kind = QUIET_IN_FLIGHT; kind <= QUIET_TABLE; kind++) begin
+        quiet_abort_case(kind, free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1);
+        quiet_abort_case(kind, free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0);
+        quiet_abort_case(kind, free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0);
+      end
+
+      worst = 0;
+      over  = "";
+      foreach (quiet_cycles[i]) begin
+        if (quiet_cycles[i] > worst) worst = quiet_cycles[i];
+        if (quiet_cycles[i] > ABORT_LIMIT) over = {over, $sformatf("; %s %0d edges", quiet_what[i], quiet_cycles[i])};
+      end
+      $display("FIGURE abort_cycles %0d", worst);
+      if (over != "")
+        fail_at(cycle, $sformatf("abort by tag fenced later than %0d edges after the request in a quiet block (Luque-ARS Specification, section 4.7)%s",
+                                 ABORT_LIMIT, over));
     endtask
 
     // The nearest tag of the same bank that holds no command
@@ -1947,16 +2039,11 @@ module luque_ars_tb;
     endfunction
 
     task test_quiet_abort();
-      int         worst;
       max_cycles    = 8000;
       ack_delay_min = 2;
       ack_delay_max = 6;
       power_on();
-      worst = 0;
-      quiet_abort_case(100,  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
-      quiet_abort_case(613,  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
-      quiet_abort_case(2047, 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
-      $display("FIGURE abort_cycles %0d", worst);
+      quiet_aborts();
       drain("quiet_abort");
     endtask
 
