@@ -1698,10 +1698,77 @@ module luque_ars_tb;
     endtask
 
     task pass();
+      flush_live();
       $display("%s: %0d cycles, %0d completions to port 0, %0d to port 1, %0d fences, %0d acknowledgments, %0d stale",
                test_name, cycle, cpl_posted[0], cpl_posted[1], model.fences_seen, model.acks_seen, model.stale_seen);
       $display("BENCH PASS");
       $finish;
+    endtask
+
+    // Every command still live after the last drain is completed on cin_
+    // and must post to its owner. A lane that lost a live entry drops the
+    // completion silently, and no other end-of-run check sees that.
+    localparam int FLUSH_LIMIT = 1000;
+
+    function longint posting_key(longint e, int port, bit [15:0] sqid, bit [15:0] cid);
+      return (e << 33) | (longint'(port) << 32) | (longint'(sqid) << 16) | cid;
+    endfunction
+
+    task flush_live();
+      command_c   cmds   [$];
+      bit         posted [longint];
+      longint     start;
+      int         first;
+      int         next;
+      int         n;
+      int         open;
+      int         left;
+      string      lost;
+
+      start = cycle;
+      first = cpl_log_edge.size();
+      foreach (model.tag_cmd[t]) begin
+        command_c c;
+        c = model.tag_cmd[t];
+        if (c == null) continue;
+        if (c.can_abort || c.cin_sent || c.confirmed || tag_busy[t] != 0)
+          fail_at(cycle, $sformatf("bench: %s is still in doubt at the end of the run", c.name()));
+        cmds.push_back(c);
+        void'(cin_later(t));
+      end
+
+      n    = 0;
+      next = 0;
+      forever begin
+        while (next < cmds.size() && cmds[next].done) next++;
+        if (next == cmds.size()) break;
+        tick();
+        if (links_quiet()) n++;
+        if (n > FLUSH_LIMIT) begin
+          lost = "";
+          left = 0;
+          foreach (cmds[k]) begin
+            if (cmds[k].done) continue;
+            left++;
+            if (left <= 8) lost = {lost, $sformatf("; %s, taken on cin_ at edge %0d", cmds[k].name(), cmds[k].cin_edge)};
+          end
+          fail_at(cycle, $sformatf("flush: %0d of %0d live commands got no completion on their owner port within %0d cycles of the last one on cin_ (Luque-ARS Interface, section 4.4)%s",
+                                   left, cmds.size(), FLUSH_LIMIT, lost));
+        end
+      end
+
+      for (int i = first; i < cpl_log_edge.size(); i++)
+        posted[posting_key(cpl_log_edge[i], cpl_log_port[i], cpl_log_data[i][95:80], cpl_log_data[i][111:96])] = 1'b1;
+      foreach (cmds[k]) begin
+        if (!cmds[k].not_aborted || !posted.exists(posting_key(cmds[k].cpl_edge, cmds[k].owner, cmds[k].sqid, cmds[k].cid)))
+          fail_at(cycle, $sformatf("flush: the completion of %s did not post to port %0d with its own sqid and cid (Luque-ARS Interface, section 4.4)",
+                                   cmds[k].name(), cmds[k].owner));
+      end
+      open = 0;
+      foreach (model.pending[i]) if (!model.pending[i].done) open++;
+      if (count_live() != 0 || open != 0 || model.outstanding_fences() != 0)
+        fail_at(cycle, $sformatf("flush: the model still holds %0d live commands and %0d open completions", count_live(), open));
+      $display("%s: flush of %0d live commands, each posted to its owner, in %0d cycles", test_name, cmds.size(), cycle - start);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3674,6 +3741,7 @@ module luque_ars_tb;
     // slot parities.
     task probe_cin_behind_lookup(int row);
       int         fillers [$];
+      command_c   filled  [$];
       int         others  [$];
       int         first;
       int         held;
@@ -3730,8 +3798,14 @@ module luque_ars_tb;
       if (c == null) fail_at(cycle, $sformatf("bench: no command fetched on tag %0d", t));
       void'(cin_later(t));
       wait_done(c, 400);
-      void'(cin_later(fillers[0]));
-      wait_links_quiet();
+
+      // every filler completes and posts to port 1
+      foreach (fillers[k]) begin
+        filled.push_back(model.tag_cmd[fillers[k]]);
+        if (filled[k] == null) fail_at(cycle, $sformatf("bench: no command on filler tag %0d", fillers[k]));
+        void'(cin_later(fillers[k]));
+      end
+      foreach (filled[k]) wait_done(filled[k], 400);
       tick(40);
     endtask
 
