@@ -1705,10 +1705,77 @@ module luque_ars_tb;
     endtask
 
     task pass();
+      flush_live();
       $display("%s: %0d cycles, %0d completions to port 0, %0d to port 1, %0d fences, %0d acknowledgments, %0d stale",
                test_name, cycle, cpl_posted[0], cpl_posted[1], model.fences_seen, model.acks_seen, model.stale_seen);
       $display("BENCH PASS");
       $finish;
+    endtask
+
+    // Every command still live after the last drain is completed on cin_
+    // and must post to its owner. A lane that lost a live entry drops the
+    // completion silently, and no other end-of-run check sees that.
+    localparam int FLUSH_LIMIT = 1000;
+
+    function longint posting_key(longint e, int port, bit [15:0] sqid, bit [15:0] cid);
+      return (e << 33) | (longint'(port) << 32) | (longint'(sqid) << 16) | cid;
+    endfunction
+
+    task flush_live();
+      command_c   cmds   [$];
+      bit         posted [longint];
+      longint     start;
+      int         first;
+      int         next;
+      int         n;
+      int         open;
+      int         left;
+      string      lost;
+
+      start = cycle;
+      first = cpl_log_edge.size();
+      foreach (model.tag_cmd[t]) begin
+        command_c c;
+        c = model.tag_cmd[t];
+        if (c == null) continue;
+        if (c.can_abort || c.cin_sent || c.confirmed || tag_busy[t] != 0)
+          fail_at(cycle, $sformatf("bench: %s is still in doubt at the end of the run", c.name()));
+        cmds.push_back(c);
+        void'(cin_later(t));
+      end
+
+      n    = 0;
+      next = 0;
+      forever begin
+        while (next < cmds.size() && cmds[next].done) next++;
+        if (next == cmds.size()) break;
+        tick();
+        if (links_quiet()) n++;
+        if (n > FLUSH_LIMIT) begin
+          lost = "";
+          left = 0;
+          foreach (cmds[k]) begin
+            if (cmds[k].done) continue;
+            left++;
+            if (left <= 8) lost = {lost, $sformatf("; %s, taken on cin_ at edge %0d", cmds[k].name(), cmds[k].cin_edge)};
+          end
+          fail_at(cycle, $sformatf("flush: %0d of %0d live commands got no completion on their owner port within %0d cycles of the last one on cin_ (Luque-ARS Interface, section 4.4)%s",
+                                   left, cmds.size(), FLUSH_LIMIT, lost));
+        end
+      end
+
+      for (int i = first; i < cpl_log_edge.size(); i++)
+        posted[posting_key(cpl_log_edge[i], cpl_log_port[i], cpl_log_data[i][95:80], cpl_log_data[i][111:96])] = 1'b1;
+      foreach (cmds[k]) begin
+        if (!cmds[k].not_aborted || !posted.exists(posting_key(cmds[k].cpl_edge, cmds[k].owner, cmds[k].sqid, cmds[k].cid)))
+          fail_at(cycle, $sformatf("flush: the completion of %s did not post to port %0d with its own sqid and cid (Luque-ARS Interface, section 4.4)",
+                                   cmds[k].name(), cmds[k].owner));
+      end
+      open = 0;
+      foreach (model.pending[i]) if (!model.pending[i].done) open++;
+      if (count_live() != 0 || open != 0 || model.outstanding_fences() != 0)
+        fail_at(cycle, $sformatf("flush: the model still holds %0d live commands and %0d open completions", count_live(), open));
+      $display("%s: flush of %0d live commands, each posted to its owner, in %0d cycles", test_name, cmds.size(), cycle - start);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1826,7 +1893,6 @@ module luque_ars_tb;
       real        lowest;
       real        mean;
       int         longest;
-      int         worst;
       int         t;
 
       max_cycles = 40000;
@@ -1892,11 +1958,7 @@ module luque_ars_tb;
       // Aborts by tag in the quiet block, on free tags of the banks that the
       // quiet_abort run uses. They come last, so that the sweeps above see
       // the same stimulus whatever these cases do.
-      worst = 0;
-      quiet_abort_case(free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
-      quiet_abort_case(free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
-      quiet_abort_case(free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
-      $display("FIGURE abort_cycles %0d", worst);
+      quiet_aborts();
       delay_summary("in a quiet block");
       drain("workload quiet aborts");
     endtask
@@ -1905,19 +1967,76 @@ module luque_ars_tb;
     // Run quiet_abort: abort by tag in an idle block
     // ---------------------------------------------------------------------------
 
-    task quiet_abort_case(int tag, bit owner, int sqid, int cid, int nsid, bit [15:0] mask, bit xfer, inout int worst);
+    // Where the abort finds its tag: still in flight in its lane, in the
+    // SRAM behind a later fetch of the bank, or in the SRAM with the fence
+    // of another aborted command waiting in the fence table
+    localparam int QUIET_IN_FLIGHT = 0;
+    localparam int QUIET_READ      = 1;
+    localparam int QUIET_TABLE     = 2;
+    localparam int ABORT_LIMIT     = 6;
+
+    int         quiet_cycles [$];
+    string      quiet_what   [$];
+
+    // Acknowledgments that are not held back are sent, and the links stay
+    // idle, before the request
+    task wait_abort_quiet();
+      int         n;
+      n = 0;
+      forever begin
+        bit         open;
+        wait_links_quiet();
+        open = in_valid[LK_ACK] || directed[LK_ACK].size() > 0;
+        foreach (ack_tag[i]) if (!ack_hold[ack_tag[i]]) open = 1'b1;
+        if (!open) break;
+        tick();
+        n++;
+        if (n > 4000) fail_at(cycle, "bench: acknowledgments still queued ahead of a quiet abort");
+      end
+      tick(40);
+      if (sink_mode[SK_FN] != 0 || sequencer_slow || fn_req_ready !== 1'b1)
+        fail_at(cycle, "bench: fn_req_ready is not held high for a quiet abort");
+    endtask
+
+    task quiet_abort_case(int kind, int tag, bit owner, int sqid, int cid, int nsid, bit [15:0] mask, bit xfer);
       command_c   c;
+      command_c   other;
+      command_c   held;
+      int         other_tag;
+      int         held_tag;
+      longint     e;
       longint     e_req;
       int         index;
       int         cycles;
       bit [31:0]  f;
       int         stage;
       bit [127:0] expected;
+      string      what;
+
+      // fence of another command left outstanding
+      held = null;
+      if (kind == QUIET_TABLE) begin
+        held_tag = free_tag_near(tag ^ 1);
+        fetch_cmd(held_tag, !owner, sqid ^ 1, cid ^ 16'h0100, nsid, 16'h0003);
+        held               = model.tag_cmd[held_tag];
+        ack_hold[held_tag] = 1'b1;
+        send_wait(held.owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, held_tag, held.sqid, held.cid)), -1, e);
+        wait_fence(held_tag, e, index, 200);
+      end
 
       fetch_cmd(tag, owner, sqid, cid, nsid, mask, xfer);
       c             = model.tag_cmd[tag];
       ack_hold[tag] = 1'b1;
-      tick(40);
+
+      // a later fetch of the bank takes the lane's in-flight register
+      other = null;
+      if (kind != QUIET_IN_FLIGHT) begin
+        other_tag = free_tag_near(tag + 8 < TAGS ? tag + 8 : tag - 8);
+        fetch_cmd(other_tag, owner, sqid, cid ^ 16'h0200, nsid);
+        other = model.tag_cmd[other_tag];
+      end
+
+      wait_abort_quiet();
       send_wait(owner ? LK_HP1 : LK_HP0, widen(request_word(OP_ABORT_TAG, tag, sqid, cid)), -1, e_req);
       wait_fence(tag, e_req, index, 200);
       cycles = fence_log_edge[index] - e_req;
@@ -1926,8 +2045,13 @@ module luque_ars_tb;
       if (f !== {2'b00, 1'b0, stage[1:0], tag[10:0], mask == 0 ? 16'hFFFF : mask})
         fail_at(fence_log_edge[index], $sformatf("fence 0x%08h for tag %0d, expected epoch 0, stage %0d, mask 0x%04h (section 4.3)",
                                                  f, tag, stage, mask == 0 ? 16'hFFFF : mask));
-      $display("quiet_abort: tag %0d fenced %0d edges after the request", tag, cycles);
-      if (cycles > worst) worst = cycles;
+      what = $sformatf("tag %0d of bank %0d", tag, tag % 8);
+      if (other == null) what = {what, ", still in flight,"};
+      else if (held == null) what = {what, $sformatf(", read after tag %0d,", other_tag)};
+      else what = {what, $sformatf(", read after tag %0d with the fence of tag %0d outstanding,", other_tag, held_tag)};
+      $display("quiet_abort: %s fenced %0d edges after the request", what, cycles);
+      quiet_cycles.push_back(cycles);
+      quiet_what.push_back(what);
 
       tick(30);
       if (c.done) fail_at(cycle, $sformatf("tag %0d completed before its fence was acknowledged (section 5.2)", tag));
@@ -1937,6 +2061,41 @@ module luque_ars_tb;
       if (cpl_log_data[cpl_log_data.size() - 1] !== expected || cpl_log_port[cpl_log_port.size() - 1] != owner)
         fail_at(cycle, $sformatf("abort completion of tag %0d is 0x%032h on port %0d, expected 0x%032h on port %0d (section 4.5)",
                                tag, cpl_log_data[cpl_log_data.size() - 1], cpl_log_port[cpl_log_port.size() - 1], expected, owner));
+
+      // the other commands end
+      if (held != null) begin
+        release_acks(held_tag);
+        wait_made(held, "quiet block");
+      end
+      if (other != null) begin
+        complete_cmd(other_tag, e);
+        wait_done(other, 400);
+      end
+    endtask
+
+    // Three quiet aborts of each kind, on banks 4, 5 and 7
+    task quiet_aborts();
+      int         worst;
+      string      over;
+
+      quiet_cycles.delete();
+      quiet_what.delete();
+      for (int kind = QUIET_IN_FLIGHT; kind <= QUIET_TABLE; kind++) begin
+        quiet_abort_case(kind, free_tag_near(100),  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1);
+        quiet_abort_case(kind, free_tag_near(613),  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0);
+        quiet_abort_case(kind, free_tag_near(2047), 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0);
+      end
+
+      worst = 0;
+      over  = "";
+      foreach (quiet_cycles[i]) begin
+        if (quiet_cycles[i] > worst) worst = quiet_cycles[i];
+        if (quiet_cycles[i] > ABORT_LIMIT) over = {over, $sformatf("; %s %0d edges", quiet_what[i], quiet_cycles[i])};
+      end
+      $display("FIGURE abort_cycles %0d", worst);
+      if (over != "")
+        fail_at(cycle, $sformatf("abort by tag fenced later than %0d edges after the request in a quiet block (Luque-ARS Specification, section 4.7)%s",
+                                 ABORT_LIMIT, over));
     endtask
 
     // The nearest tag of the same bank that holds no command
@@ -1954,16 +2113,11 @@ module luque_ars_tb;
     endfunction
 
     task test_quiet_abort();
-      int         worst;
       max_cycles    = 8000;
       ack_delay_min = 2;
       ack_delay_max = 6;
       power_on();
-      worst = 0;
-      quiet_abort_case(100,  1'b0, 5,    16'h1234, 3,    16'h0204, 1'b1, worst);
-      quiet_abort_case(613,  1'b0, 9,    16'h0042, 0,    16'h0000, 1'b0, worst);
-      quiet_abort_case(2047, 1'b1, 1023, 16'hFFFF, 1023, 16'h8001, 1'b0, worst);
-      $display("FIGURE abort_cycles %0d", worst);
+      quiet_aborts();
       drain("quiet_abort");
     endtask
 
@@ -3594,6 +3748,7 @@ module luque_ars_tb;
     // slot parities.
     task probe_cin_behind_lookup(int row);
       int         fillers [$];
+      command_c   filled  [$];
       int         others  [$];
       int         first;
       int         held;
@@ -3650,8 +3805,14 @@ module luque_ars_tb;
       if (c == null) fail_at(cycle, $sformatf("bench: no command fetched on tag %0d", t));
       void'(cin_later(t));
       wait_done(c, 400);
-      void'(cin_later(fillers[0]));
-      wait_links_quiet();
+
+      // every filler completes and posts to port 1
+      foreach (fillers[k]) begin
+        filled.push_back(model.tag_cmd[fillers[k]]);
+        if (filled[k] == null) fail_at(cycle, $sformatf("bench: no command on filler tag %0d", fillers[k]));
+        void'(cin_later(fillers[k]));
+      end
+      foreach (filled[k]) wait_done(filled[k], 400);
       tick(40);
     endtask
 
