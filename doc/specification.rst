@@ -560,10 +560,12 @@ completion takes one only when it is made (section 4.9).
 
 An abort of the tag that is in flight in its lane, which is the last tag that the
 lane read, merges without a read (section 4.4). The fence slot is then loaded at
-edge 2, and the fence is transferred at edge 5. The quiet cases of the testbench
-abort tags that they have just fetched, which are still in flight, so
-``abort_cycles`` measures this shorter path (5 in runs fn6 and s7), and no run
-measures the path with a read.
+edge 2, and the fence is transferred at edge 5. The testbench's quiet aborts cover
+three cases on three banks each: a tag still in flight, a tag that needs a read,
+and a tag that needs a read while another command's fence waits in the table for
+its acknowledgments. ``abort_cycles`` is the largest of the nine, and every one is
+checked against the limit. They measure 5, 6 and 6 edges on the RTL of the third
+freeze, and the fence unit of the second freeze took 7 in the third case.
 
 4.8 Fence Unit
 --------------
