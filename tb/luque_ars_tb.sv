@@ -1011,9 +1011,10 @@ module luque_ars_tb;
       end
       // A restart case may send flash events after the last acknowledgment,
       // where the block may apply them or drop them (section 5.5). The case
-      // checks which, so the model only allows for a count.
+      // checks which, so the model only allows for a count and for a further
+      // fence of a late start.
       LK_FLASH: begin
-        if (late_flash[data[10:0]] && model.uncertain(model.tag_cmd[data[10:0]])) model.count(CNT_DROPPED_EVENTS, e, 1);
+        if (late_flash[data[10:0]] && model.uncertain(model.tag_cmd[data[10:0]])) model.on_late_flash(e, data[63:0]);
         else model.on_flash(e, data[63:0]);
       end
       LK_XFER:  model.on_xfer(e, data[63:0]);

@@ -244,6 +244,7 @@ package luque_ref_pkg;
     int         add_channel[$];
     longint     add_edge[$];
     longint     add_removed[$];
+    bit [15:0]  late_adds;
 
     // abort
     bit         can_abort;
@@ -299,6 +300,7 @@ package luque_ref_pkg;
       fences           = 0;
       outstanding      = '0;
       fenced           = '0;
+      late_adds        = '0;
       cin_sent         = 1'b0;
       cin_edge         = NEVER;
       cin_data         = '0;
@@ -615,6 +617,17 @@ package luque_ref_pkg;
       push_mask(c, e);
     endfunction
 
+    // A flash event that the stimulus sent after the last acknowledgment, while
+    // the block may finish the command at any edge. The block may apply it or
+    // drop it and count it (section 5.5). A start it applies is fenced again, so
+    // its channel is kept as one that a further fence may name.
+    function void on_late_flash(longint e, bit [63:0] d);
+      command_c  c;
+      c = tag_cmd[d[10:0]];
+      count(CNT_DROPPED_EVENTS, e, 1);
+      if (c != null && d[63:60] == 4'd1) c.late_adds |= d[27:12];
+    endfunction
+
     function void on_xfer(longint e, bit [63:0] d);
       int       tag;
       command_c c;
@@ -863,9 +876,9 @@ package luque_ref_pkg;
         c.first_fence_edge = e;
         c.can_normal       = 0;
       end else begin
-        if ((m & ~c.adds_since(snapshot_from(c))) != 0)
+        if ((m & ~(c.adds_since(snapshot_from(c)) | c.late_adds)) != 0)
           bench_fail($sformatf("further fence of %s names 0x%04h, but only 0x%04h started after the abort (section 4.3)",
-                               c.name(), m, c.adds_since(snapshot_from(c))));
+                               c.name(), m, c.adds_since(snapshot_from(c)) | c.late_adds));
         if (stage > c.stage)
           bench_fail($sformatf("further fence of %s carries stage %0d, beyond its stage %0d", c.name(), stage, c.stage));
       end
