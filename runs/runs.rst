@@ -24,6 +24,10 @@ r7      as r4, scan-enable trunk      routed, final      +47.4       0       +4.
 r7e     r7 through the ECO stage      ECO, final         +32.7       0       +9.9      0         0      34,043 (60%)
 r8      second freeze: live flag,     ECO, final         +47.8       0       +9.8      0         0      36,503 (64%)
         clock gates
+r9      restart fix, first form       final (stopped     +59.0       0       +9.6      0         0      --
+        (``restarted`` bit)           for the second)
+r10     third freeze: started set,    ECO, final         +56.8       0       +9.9      0         0      36,403 (64%)
+        fence fast path
 ======  ============================  =================  ==========  ======  ========  ========  =====  ================
 
 DRC in this table is the router's violation count. The sign-off command's own
@@ -54,6 +58,15 @@ fn6     lock, design, bench, coverage, mutants,    all pass; ``event_rate`` 1.19
         RTL of the second freeze (r8)              30 (86.7%), control 17 of 20 (85%)
 mp3     as fn6, with ``mutant_probe`` extended     all pass; mutants 29 of 30 (96.7%), control
         for the survivors of fn6                   18 of 20 (90%)
+fn7     design, bench, restart fix with the        bench 8 of 12: four runs fail on a further
+        ``restarted`` bit (21f222e)                fence that names channels not gained
+fn8     design, bench, started set                 bench 11 of 12: backpressure fails on a start
+                                                   of a channel already in the mask
+fn9     design, bench, started set of gained       bench 12 of 12; ``event_rate`` 1.158
+        channels, fence fast path (11700f2)
+ev2     as ev1, RTL of fn9                         lowest rate 1.074 to 1.264 (section 2.17)
+fn10    design, bench, with the restart case       mutant_probe fails: the model did not see a
+                                                   restart sent after the acknowledgment
 m2      ``models/run.sh`` and ``--self-test``      10 of 10 scenarios pass with the live-flag
         with the lane model on the live-flag       rules; 20 of 22 broken variants reported,
         rules                                      two listed as misses (Luque-ARS Design
@@ -647,3 +660,91 @@ power at TT                    91.5 mW        --             64.6 mW
 port census                    pass           not run        pass
 DRC, LVS, routing              pass           not run        pass
 =============================  =============  =============  =============
+
+2.17 Third freeze: restarted channels and the abort path (rel1, fn7 to fn11, ev2, r9, r10)
+------------------------------------------------------------------------------------------
+
+Run rel1 was the first release run, ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone of commit cfaf75a with an empty build folder. Its layout came out equal
+to r8 byte for byte in the DEF and netlists (the GDS differs, which was not looked
+into further), and the eight checks that ended passed (lock, design, size,
+structure, bench, grid, coverage and equivalence). It was stopped 18 minutes into
+the sign-off command, because a check of the Luque-ARS Interface against the RTL,
+made while it ran, found two faults that the release could not carry.
+
+LF-7. A channel of an aborted command that had been fenced and acknowledged, then
+reported finished and started again on the same command, stayed in the lane's
+fenced set. If the start was accepted after the acknowledgment and merged before
+the command finished, the block completed the command with the channel running and
+no further fence (Luque-ARS Interface, section 4.3). The reference model would have
+reported it, but no run made such a restart. The first fix (run r9's RTL, commit
+21f222e) marked the entry ``restarted`` after any start of the aborted command and
+then skipped the acknowledged union, which fenced every channel again. Run fn7
+failed four testbench runs on it, because a further fence then named channels that
+were not gained::
+
+    fail run/test=abort_id_and_races: BENCH FAIL further fence of tag 1151 (owner 0
+    sqid 10 cid 0x0341 nsid 12) names 0x0084, but only 0x0080 started after the abort
+    (section 4.3)
+
+The entry now keeps a 16-bit started set of the channels gained since the last
+fence was sent (Luque-ARS Specification, section 4.4). Run fn8 still failed
+backpressure on a start of a channel already in the mask, which the interface does
+not count as gained, so only channels new to the mask join the set. Run fn9 passed
+12 of 12 with ``event_rate`` 1.158 (1.194 before).
+
+LF-6. The fence unit skipped its merge stage only while its table was empty, so an
+abort by tag that met another command's outstanding fence was transferred at edge 7
+against the limit of 6 (Luque-ARS Specification, section 4.7). The fast path now
+takes a free entry whenever the table does not hold the tag. The testbench's quiet
+aborts had measured only tags still in flight in their lanes (5 edges). They now
+measure three cases on three banks each, with a check of every one against 6 edges,
+and ``FIGURE abort_cycles`` is the largest.
+
+============================================  =========  ==========================
+Quiet abort by tag                            r8 RTL     r10 RTL
+============================================  =========  ==========================
+tag in flight in its lane                     5          5
+tag read from its bank                        6          6
+read, another command's fence outstanding     7          6
+============================================  =========  ==========================
+
+The testbench gained three things with these fixes: 36 restarts in
+``mutant_probe`` (after an abort by tag with one and with two channels, after a
+preempt and after an abort by ID, 0 to 8 edges around the acknowledgment), on which
+the RTL of r8 completes 28 commands with the channel running; the quiet aborts
+above; and a flush at the end of every run, which completes every live command and
+requires its completion on its owner port. The flush found a scratch lane that
+loses one live entry in five runs that had passed without it, and it adds 12,416
+cycles over the twelve runs. The seven fillers of one ``mutant_probe`` case that
+had been left live, which had kept tag 1027 busy for a later case, are now
+completed. Run fn10 failed ``mutant_probe`` on the reference model's further-fence
+rule, because the model was not given a restart sent after the acknowledgment.
+It now records such a start as gained, and the case's own check keeps the
+obligation to fence it.
+
+Run ev2 repeats the workload of ev1 on the RTL of fn9.
+
+======  ==================  ==================
+Seed    ev2 lowest          ev2 mean
+======  ==================  ==================
+1       1.114               1.246
+2       1.264               1.319
+3       1.074               1.201
+4       1.202               1.271
+5       1.091               1.237
+6       1.116               1.230
+7       1.216               1.311
+8       1.078               1.236
+======  ==================  ==================
+
+Every sweep of every seed absorbs at least 1.074 events per cycle, against 1.081
+in ev1.
+
+The RTL was frozen a third time at run r10 (commit 11700f2 for the RTL). Synthesis
+gives 124,289 cells and 27,576 registers (+466 and +128 against r8, the 16 bits of
+the started set in each lane's registers), a starting utilization of 53.7% in the
+outline of the first freeze. The router's figures after the ECO stage are setup
++56.8 ps at SS and hold +9.9 ps at FF (+5.0 ps before it), with no overflow and no
+router violation, in 36,403 um2 (64%). Run r9, the layout of the first form of the
+fix, reached +59.0 ps and +9.6 ps before it was superseded.
