@@ -343,32 +343,30 @@ workload run offers about three events per cycle on the three event links with
 completions flowing on ``cin_``, and makes four sweeps from different states: a
 preempt, an abort by ID, a controller reset of about 430 tags and a second
 preempt. The figures are given below with the run that measured them (Luque-ARS
-Runs), the seed and the limit. Runs fn6 and ev1 hold the RTL of the second freeze
-and the same RTL before its clock gates, which leave every port cycle unchanged.
+Runs), the seed and the limit. Runs fn11 and ev2 hold the RTL of the third freeze
+(run r10). Run ev2 was made before the testbench gained its end-of-run flush and
+its quiet aborts with a read, which come after the four sweeps and change none of
+them.
 
 ==============================  ==========  ======  ==========  ===============================  ===========
 Figure                          Measured    Run     Seed        Workload                         Limit
 ==============================  ==========  ======  ==========  ===============================  ===========
-sweep time (``sweep_cycles``)   512         fn6     none        largest of the four sweeps       at most 512
-sweep time                      512         ev1     1 to 8      every sweep                      at most 512
-event rate (``event_rate``)     1.194       fn6     none        lowest of the four sweeps        at least 1.0
-event rate, lowest over seeds   1.081       ev1     2           lowest of the four sweeps        at least 1.0
-event rate, controller reset    1.081 to    ev1     1 to 8      the controller reset of 393 to   at least 1.0
-of about 430 tags               1.251                           449 tags
-abort by tag to its fence       5 edges     fn6     none        quiet block, three tags, each    at most 6
-(``abort_cycles``)                                                  still in flight in its lane
-completion from ``cin_`` to     13 edges    fn6     none        quiet block, every bank and      16 edges
+sweep time (``sweep_cycles``)   512         fn11    none        largest of the four sweeps       at most 512
+sweep time                      512         ev2     1 to 8      every sweep                      at most 512
+event rate (``event_rate``)     1.158       fn11    none        lowest of the four sweeps        at least 1.0
+event rate, lowest over seeds   1.074       ev2     3           lowest of the four sweeps        at least 1.0
+event rate, controller reset    1.116 to    ev2     1 to 8      the controller reset of 415 to   at least 1.0
+of about 430 tags               1.264                           458 tags
+abort by tag to its fence       6 edges     fn11    none        quiet block, nine aborts: a tag  at most 6
+(``abort_cycles``)                                              in flight (5 edges), a tag read
+                                                                from its bank (6), and a read
+                                                                with another command's fence
+                                                                outstanding (6)
+completion from ``cin_`` to     13 edges    fn11    none        quiet block, every bank and      16 edges
 its host port                                                   port
-made completion from the last   13 edges,   fn6     none        quiet block; fence link stalled  16 edges
+made completion from the last   13 edges,   fn11    none        quiet block; fence link stalled  16 edges
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
-
-The testbench aborts tags that it has just fetched, and each is still the tag in
-flight in its lane, so the abort merges without an SRAM read. An abort whose tag
-must first be read from its bank takes the whole limit of 6 edges. While another
-fence is outstanding in the fence table, the fence unit looks the tag up there
-first, and such an abort takes 7 edges (Luque-ARS Specification, section 4.7). No
-run of the testbench measures these two cases.
 
 The whole sign-off run s7 of layout r8 measured the timing below, with its own
 extraction, 5% OCV and a 10% derate on the SRAM.

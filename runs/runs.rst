@@ -67,6 +67,10 @@ fn9     design, bench, started set of gained       bench 12 of 12; ``event_rate`
 ev2     as ev1, RTL of fn9                         lowest rate 1.074 to 1.264 (section 2.17)
 fn10    design, bench, with the restart case       mutant_probe fails: the model did not see a
                                                    restart sent after the acknowledgment
+fn11    lock, design, bench, coverage, mutants,    all pass; ``abort_cycles`` 6, ``event_rate``
+        RTL of the third freeze with the new       1.158, coverage 99.4% lines and 98.9%
+        cases (462c8d3)                            branches, mutants 28 of 30 (93.3%), control
+                                                   18 of 20 (90%)
 m2      ``models/run.sh`` and ``--self-test``      10 of 10 scenarios pass with the live-flag
         with the lane model on the live-flag       rules; 20 of 22 broken variants reported,
         rules                                      two listed as misses (Luque-ARS Design
