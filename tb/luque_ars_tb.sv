@@ -4678,6 +4678,27 @@ module luque_ars_tb;
                taken, made);
     endtask
 
+    // Completions of port 1 fill the buffer from entry 0 with both hosts
+    // stalled, and those numbered lo to hi, which take the entries around
+    // 130, are of port 0. Answers of port 1 are taken after them, and each
+    // completion must still post to its own owner (section 4.5).
+    task probe_entry_ports(int first_tag, int count, int lo, int hi);
+      for (int k = 0; k < count; k++) begin
+        expect_free(first_tag + k);
+        void'(fetch_later(first_tag + k, !(k >= lo && k <= hi), 13, 16'hB000 + k, 0));
+      end
+      wait_links_quiet();
+      tick(20);
+
+      probe_stall_hosts();
+      for (int k = 0; k < count; k++) void'(cin_later(first_tag + k));
+      wait_links_quiet();
+      tick(60);
+      probe_release_hosts();
+      $display("mutant_probe: %0d completions taken with both hosts stalled, numbers %0d to %0d of port 0 among port 1",
+               count, lo, hi);
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
@@ -4845,6 +4866,10 @@ module luque_ars_tb;
         probe_full_buffer_reset(made);
         drain("mutant_probe full buffer");
       end
+
+      // owner ports of the entries of one flag group
+      probe_entry_ports(1800, 146, 120, 140);
+      drain("mutant_probe entry ports");
     endtask
 
     // ---------------------------------------------------------------------------
