@@ -4699,6 +4699,48 @@ module luque_ars_tb;
                count, lo, hi);
     endtask
 
+    // The command on row 16 of a bank is aborted on channels 0 and 1, and
+    // only channel 0 acknowledges. The command on row 33 gains channel 3
+    // after its abort, so its fence done sets its service bit, and the
+    // service scan reaches row 33 straight from the group of row 16. Row 33
+    // must get its further fence, and row 16 no second fence of channel 0
+    // (section 4.3).
+    task probe_service_after_scan(int bank);
+      command_c   held;
+      command_c   served;
+      int         held_ack;
+      int         start_id;
+      int         ack_id;
+
+      expect_free(8 * 16 + bank);
+      expect_free(8 * 33 + bank);
+      fetch_cmd(8 * 16 + bank, 1'b0, 14, 16'hC100 + bank, 0, 16'h0003);
+      fetch_cmd(8 * 33 + bank, 1'b1, 14, 16'hC200 + bank, 0, 16'h0004);
+      tick(20);
+      held   = model.tag_cmd[8 * 16 + bank];
+      served = model.tag_cmd[8 * 33 + bank];
+
+      abort_held(held.tag);
+      held_ack = send_ack(held.tag, 0);
+      wait_item(held_ack, 100);
+      abort_held(served.tag);
+      start_id = send(LK_FLASH, widen(flash_word(served.tag, 16'h0008, 1)), served.tag);
+      wait_item(start_id, 100);
+      ack_id = send_ack(served.tag, 2, item_edge[start_id] + ACK_GAP);
+      wait_item(ack_id, 100);
+      release_acks(served.tag);
+      wait_done(served, 1000);
+      tick(20);
+
+      if (last_fence_index(held.tag, item_edge[held_ack]) >= 0)
+        fail_at(cycle, $sformatf("%s was fenced again after channel 0 acknowledged, with channel 1 outstanding and no channel gained (section 4.3)",
+                                 held.name()));
+      void'(send_ack(held.tag, 1));
+      release_acks(held.tag);
+      wait_done(held, 1000);
+      tick(20);
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
@@ -4870,6 +4912,11 @@ module luque_ars_tb;
       // owner ports of the entries of one flag group
       probe_entry_ports(1800, 146, 120, 140);
       drain("mutant_probe entry ports");
+
+      // a service offer just after the scan enters its group
+      for (int bank = 0; bank < 8; bank++) probe_service_after_scan(bank);
+      $display("mutant_probe: in each bank a service of row 33 after its further fence, with row 16 fenced on two channels and one acknowledged");
+      drain("mutant_probe service offers");
     endtask
 
     // ---------------------------------------------------------------------------
