@@ -1,6 +1,6 @@
 name,figure,value
-luque_ars,bench_abort_cycles,5
-luque_ars,bench_event_rate,1.194
+luque_ars,bench_abort_cycles,6
+luque_ars,bench_event_rate,1.158
 luque_ars,bench_sweep_cycles,512
 luque_ars,cell_area_um2,23729.4
 luque_ars,core_area_um2,56981.4
@@ -10,7 +10,7 @@ luque_ars,exceptions,13
 luque_ars,hold_slack_ns,0.008953
 luque_ars,max_delays_ns,12.876
 luque_ars,period_ns,1.176
-luque_ars,power_mw,64.6427
+luque_ars,power_mw,63.2946
 luque_ars,setup_slack_ns,0.057687
 luque_ars,synth_cells,123814
 luque_ars,timed_endpoints,114144
