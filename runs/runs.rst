@@ -71,6 +71,11 @@ fn11    lock, design, bench, coverage, mutants,    all pass; ``abort_cycles`` 6,
         RTL of the third freeze with the new       1.158, coverage 99.4% lines and 98.9%
         cases (462c8d3)                            branches, mutants 28 of 30 (93.3%), control
                                                    18 of 20 (90%)
+mp4     design, bench, coverage, mutants, with     all pass; mutants 29 of 30 (96.7%), control
+        two ``mutant_probe`` cases for the         19 of 20 (95%)
+        survivors of fn11 (fdfd39f)
+rec1    bench and power with ``--record`` on       ``abort_cycles`` 6, ``event_rate`` 1.158,
+        layout r10                                 power 63.3 mW written to ``runs/signoff.csv``
 m2      ``models/run.sh`` and ``--self-test``      10 of 10 scenarios pass with the live-flag
         with the lane model on the live-flag       rules; 20 of 22 broken variants reported,
         rules                                      two listed as misses (Luque-ARS Design
@@ -213,6 +218,31 @@ Mutant   Change                             Result
 The catch of 96 rests on one cycle in each run and that of 19 on exact buffer
 counts, so a change of lane or posting timing can lose them. None of the three
 survivors was proved equivalent by a tool.
+
+Run mp4 answered the survivors of fn11, the draw on the RTL of the third freeze,
+in the same way. Two are caught by new ``mutant_probe`` cases and two remain, as
+the table below gives.
+
+=======  =================================  ==============================================
+Mutant   Change                             Result
+=======  =================================  ==============================================
+25       buffer entry 130 keeps the port    caught: with both hosts stalled, 146
+         of the last answer of its group    completions fill the buffer, numbers 120 to
+         of 16 entries                      140 of port 0 among port 1 ones, and the
+                                            completion in entry 130 went out on port 1
+109      bank 4's service offer carries     caught: in every bank a row of an aborted
+         the last cycle's search result     command waits for one acknowledgment while
+                                            the scan enters the group above it; the fault
+                                            serves that row and repeats an acknowledged
+                                            channel's fence
+9        as mutant 9 of mp3                 survives: only latency under load changes
+102      made writes lose every tie with    survives: as 101 and 103 above, a made
+         a buffer read (control draw)       completion waits a few cycles under load
+=======  =================================  ==============================================
+
+The catch of 25 rests on the order in which the buffer hands out its entries, and
+that of 109 on bank 4 having no other service bit set when the case runs. Neither
+survivor was proved equivalent by a tool.
 
 2. Records
 ==========
