@@ -181,9 +181,9 @@ Module               Instances                              Contents
 ``cfg_regs``         ``u_cfg_regs``                         AXI4-Lite slave, registers, counters
 ===================  =====================================  =========================================
 
-The plan estimated about 57,600 cells. The sizes of the second RTL freeze, from a
-synthesis that keeps every module apart (run r8), are given below with what sets
-each one. A flat synthesis of the same run gives 123,823 cells. The
+The plan estimated about 57,600 cells. The sizes of the third RTL freeze, from a
+synthesis that keeps every module apart (run r10), are given below with what sets
+each one. A flat synthesis of the same run gives 124,289 cells. The
 count is set by the flag arrays with their selects and by the tables of the fence
 unit and the orderer, and nothing in it is padded or cut. The limits give 100,000
 planned cells, and the sign-off's size check allows 1.5 times that, 150,000.
@@ -191,51 +191,51 @@ planned cells, and the sign-off's size check allows 1.5 times that, 150,000.
 ===================  ========  =========  ====================================================
 Unit                 Cells     Registers  What sets the size
 ===================  ========  =========  ====================================================
-abort_vector         35,706    6,144      L, A and D of 2,048 tags, each with its own next-
+abort_vector         36,226    6,144      L, A and D of 2,048 tags, each with its own next-
                                           state logic, and six 256 to 1 selects in each bank
                                           (L, A and D for the merge, L for the compare, A and
                                           D for the sweep)
 
-bank_lane (8)        23,111    7,408      per lane an 8-entry update queue, the in-flight
+bank_lane (8)        24,370    7,536      per lane an 8-entry update queue, the in-flight
                                           entry and its merge, the 38-bit compare with its
                                           bypass, the finish check over the queue and the
                                           flash link, and the fence, answer and made-
                                           completion registers
 
-fence_unit           17,792    3,402      64 outstanding fences with tag, mask, prior channels
+fence_unit           16,956    3,402      64 outstanding fences with tag, mask, prior channels
                                           and epoch, a tag match over all 64 for each request,
                                           and the 16 channels' acknowledgment match
 
-cpl_orderer          14,178    3,718      flags of 256 buffer entries, the posting queue, the
+cpl_orderer          14,281    3,718      flags of 256 buffer entries, the posting queue, the
                                           free-entry search and the arbitration of the
                                           buffer's single port
 
-service_scanner      12,739    2,224      2,048 service bits and a search of 16 rows of each
+service_scanner      11,988    2,224      2,048 service bits and a search of 16 rows of each
                                           bank per cycle
 
-update_dispatch      6,917     127        ranks of six source heads and of the waiting
+update_dispatch      6,882     127        ranks of six source heads and of the waiting
                                           ``cin_`` updates for eight banks, two picks per
                                           cycle
 
-sweep_engine         3,547     1,507      request queue, key, the 32-entry match FIFO as eight
+sweep_engine         3,552     1,507      request queue, key, the 32-entry match FIFO as eight
                                           4-entry queues, tail counts
 
-event_ingress (3)    3,486     1,149      pin register, 4-entry FIFO and decode of each event
+event_ingress (3)    3,431     1,149      pin register, 4-entry FIFO and decode of each event
                                           link
 
-host_port (2)        2,671     766        request pin register and decode, completion output
+host_port (2)        2,640     766        request pin register and decode, completion output
                                           register
 
-cpl_ingress          1,713     684        pin register and 4-entry FIFO of 128-bit completions
+cpl_ingress          1,733     684        pin register and 4-entry FIFO of 128-bit completions
 
-cfg_regs             1,110     311        AXI4-Lite slave and the 12 registers of the map,
+cfg_regs             1,127     311        AXI4-Lite slave and the 12 registers of the map,
                                           seven of them counters
 
-rest                 523       8          top-level gating of ready and valid outputs, the
+rest                 285       8          top-level gating of ready and valid outputs, the
                                           293 clock gates placed in the RTL, the SRAM
                                           wrappers and the synchronizers
 
-total                123,493   27,448
+total                123,782   27,576
 ===================  ========  =========  ====================================================
 
 The sweep comparators are sized by the parameter ``SWEEP_LANES``,
@@ -913,18 +913,20 @@ die                   core and a 1.08 um margin on every side                 29
 ====================  ======================================================  ================
 
 The RTL was frozen a second time at run r8, after the live flag and the clock
-gates. The outline of the first freeze stays, and the floorplan reports the
-starting utilization of the new netlist within it, as the table below gives.
+gates, and a third time at run r10, after the restart and abort-path fixes of
+LF-7 and LF-6 (Luque-ARS Design Review, section 4). The outline of the first freeze
+stays, and the floorplan reports the starting utilization of each new netlist
+within it, as the table below gives.
 
-====================  ======================================================  ================
-Quantity              Source                                                  Second freeze
-                                                                              (r8)
-====================  ======================================================  ================
-A                     synthesized standard-cell area, scan flip-flops         20,130.5 um2
-                      counted at their scan size
-free area             core less macros, halos and the keep-out                37,705.2 um2
-starting utilization  A / free area, at most 60%                              53.4%
-====================  ======================================================  ================
+====================  ========================================  ==============  ==============
+Quantity              Source                                    Second freeze   Third freeze
+                                                                (r8)            (r10)
+====================  ========================================  ==============  ==============
+A                     synthesized standard-cell area, scan      20,130.5 um2    20,229.9 um2
+                      flip-flops counted at their scan size
+free area             core less macros, halos and the keep-out  37,705.2 um2    37,705.2 um2
+starting utilization  A / free area, at most 60%                53.4%           53.7%
+====================  ========================================  ==============  ==============
 
 The 4,096 flip-flops of the D flags and service bits add about 1,500 um2 to A, so
 the first synthesis was expected to give a larger outline. The row and strips fit
@@ -969,12 +971,13 @@ In the plan's outline the eastern pair lies partly under the keep-out, so its
 first read registers sit on the shelf and the rest of its lanes just west of the
 keep-out. In the outline of RTL freeze the keep-out starts east of the row's end,
 and the lowest read pin of a bank is 84 um under the row's top, so every pair
-needs a shelf. Placement fences the first read registers of each pair (368 in
-layout r8, 396 in r3) in a band 12 um deep above the row and as wide as the pair,
+needs a shelf. Placement fences the first read registers of each pair (400 in
+layout r10, 368 in r8, 396 in r3) in a band 12 um deep above the row and as wide as the pair,
 and the rest of the lanes stay free. No read wire from a bank pin to its lane's
 first register is longer than 120 um, and the eastern shelf (90 um to 105 um from
-the south edge) holds its cells at no more than 52%. On the final layout of r8 the
-longest read wire is 117.7 um and the eastern shelf holds its cells at 49.7%.
+the south edge) holds its cells at no more than 52%. On the final layout of r10 the
+longest read wire is 117.2 um (117.7 um placed) and the eastern shelf holds its
+cells at 47.5%.
 
 6.4 Pins
 --------
@@ -1018,8 +1021,8 @@ of the 0.7 V at which it is analyzed.
 --------
 
 Full scan uses 16 chains of about equal length, stitched by location after the first
-global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. In layout r8 the
-chains hold 1,715 or 1,716 registers each. The four reset synchronizer registers are
+global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. In layout r10 the
+chains hold 1,723 or 1,724 registers each. The four reset synchronizer registers are
 the only non-scan registers. In the shift mode ``clk_cfg`` equals ``clk_core`` and
 every clock gate is held open by its test enable, so every chain shifts on each
 edge, begins and ends at registers of one clock root and needs no lockup latch. No
@@ -1086,7 +1089,7 @@ The SRAM clock pins hang on ungated leaves only.
 ------------------
 
 The register groups without a gate are listed below, with their count in the
-synthesized netlist of run r8.
+synthesized netlist of run r10.
 
 ===========================  ==================================  =========  ================================
 Groups                       Units                               Registers  Reason
@@ -1104,10 +1107,11 @@ under 16 bits: valid and                                                    its 
 ready bits, pointers,                                                       it saves
 counts, state machines,
 lane initialization row
-data with split enables:     ``g_lane[0..7]``, ``u_sweep``       243        synthesis splits their enable by
+data with split enables:     ``g_lane[0..7]``, ``u_sweep``       371        synthesis splits their enable by
 the in-flight fields that a  (3 request bits)                               field and bit into sets under
 merge changes (valid,                                                       eight bits
-stage, mask, fenced set,
+stage, mask, fenced and
+started sets,
 ``fence_seen``)
 data under 8 bits: pin       ``u_ev_*``, ``u_cpl_ingress``,      38         below the eight bits that
 sequence numbers, host slot  ``u_host_port0``,                              synthesis gates
@@ -1127,14 +1131,14 @@ buffers, inverters and the divider gate, meets an enable gate. Every unit (the f
 level of the instance name) has at least 75% of its registers gated, except
 ``u_clock_reset`` and ``u_dispatch``, which have no group to gate. The ungated rest
 of a unit is its small control state and its registers loaded in every cycle, and in
-a lane also the in-flight fields of section 7.3. In the netlists of run r8
+a lane also the in-flight fields of section 7.3. In the netlists of run r10
 ``u_cfg_regs`` has 61 of 311 registers ungated, the largest share of any unit, so
-the limit leaves about five points of margin. A lane has at most 120 of 926
-registers ungated (87.0% gated), the abort vector has all 6,144 gated, and the block
-has 25,925 of 27,448 gated (94.5%).
+the limit leaves about five points of margin. A lane has at most 136 of 942
+registers ungated (85.6% gated), the abort vector has all 6,144 gated, and the block
+has 25,925 of 27,576 gated (94.0%).
 
-SLVT cells are at most 32% of all cells (7.0% of the synthesized and 3.8% of the
-final netlist of run r8). No netlist holds a 256x256 SRAM, and the flow's setup
+SLVT cells are at most 32% of all cells (7.0% of the synthesized and 3.2% of the
+final netlist of run r10). No netlist holds a 256x256 SRAM, and the flow's setup
 removes that macro from its run-time copy of the platform.
 
 8. Verification and Sign-off
