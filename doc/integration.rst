@@ -13,8 +13,9 @@ a 1.5:1 landscape outline, fixed at RTL freeze as a die of 294.462 x 197.100 um
 die's fuse bank. Signals use M1 to M7, where the router takes M2 to M7 above the
 cells' own M1, and M8 and M9 carry only the supply and its pins. The ports, link
 encodings and registers are given in the Luque-ARS Interface. The layout figures
-in these notes are those of layout r8, the second RTL freeze, and of its whole
-sign-off run s7 (Luque-ARS Runs).
+in these notes are those of layout r10, the third RTL freeze, and of its release
+run rel2 (Luque-ARS Runs). Where a figure comes from another run, that run is
+named.
 
 2. Clocks
 =========
@@ -128,7 +129,8 @@ drops that port's completions.
 The 938 signal pins are placed on the edges below, at least six tracks (0.288 um)
 apart. The fence link is on the east edge because the sequencers sit across the
 die, and its external delay of 645 ps assumes that. Each span is measured along its
-edge from the die's south-west corner, in the abstract of layout r8. The pins of
+edge from the die's south-west corner, in the abstracts of layouts r8 and r10,
+whose pins are placed alike. The pins of
 ``hp0_`` and ``hp1_`` alternate along the whole west edge.
 
 =======================  ==========================================  =====  =====  =================
@@ -152,8 +154,8 @@ edges.
 
 The block's grid ends in M8 and M9 straps, which carry power only and are its
 supply pins (VDD and VSS). Each strap is 1.6 um wide, at a pitch of 21.6 um for
-each net, with 14 vertical M9 straps and 9 horizontal M8 straps per net in layout
-r8. The chip's grid must connect to those straps. No strap enters the keep-out.
+each net, with 14 vertical M9 straps and 9 horizontal M8 straps per net in layouts
+r8 and r10, whose grids are built alike. The chip's grid must connect to those straps. No strap enters the keep-out.
 
 The block's own static drop limit is 3% per rail from its supply pins to its cells,
 which is 19 mV at 0.63 V. The chip's drop up to the block's pins adds to the
@@ -215,9 +217,9 @@ The block relies on the chip for the following.
 Every register except the four of the reset synchronizers is a scan flip-flop on
 one of 16 chains, stitched by location after the first placement. Chain N runs
 from ``scan_in[N]`` to ``scan_out[N]``. ASAP7's scan flip-flop has only an
-inverted output, so a chain inverts its data at some registers. In layout r8
-chains 5, 6, 11 and 13 hold 1,716 registers each and do not invert from end to
-end, and the other twelve hold 1,715 each and invert. The chain table of the
+inverted output, so a chain inverts its data at some registers. In layout r10
+chains 1, 4, 6 and 12 hold 1,724 registers each and do not invert from end to
+end, and the other twelve hold 1,723 each and invert. The chain table of the
 layout (``luque_ars_scan_chains.tsv``, one of the hand-off views of section 9)
 gives, for each chain, its ports, its length, whether it inverts, and its first and
 last register, and ``luque_ars_scan_order.tsv`` lists every register in shift
@@ -252,10 +254,11 @@ writes them into the results folder's ``handoff`` folder from the final database
 which the ECO stage feeds, and ``make handoff-check`` reads them back. Each view
 names its run and commit in a comment near its top where its format allows, and
 ``manifest.tsv`` in the same folder lists every file with its view, run, commit
-and SHA-256 checksum. The views of layout r8 name run r8 and commit
-``498a5c0e64b7``, whose RTL, constraints and layout scripts are those of commit
-``b10d46c`` that run s7 signed off, and ``make handoff-check`` found no fault in
-them. The files are listed below.
+and SHA-256 checksum. The views of release 1.0 were built in the release build
+from layout r10 and name run r10 and commit ``0da5934f9d4a``, the commit of the
+release run rel2. ``make handoff-check`` found no fault in them, and
+``make handoff-check-fails`` saw it find the four faults of its bad copy. The files
+are listed below.
 
 =============================  ============  ===========================================================
 File                           View          Contents
