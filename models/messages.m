@@ -45,6 +45,7 @@ const
   TAIL_HOLDS_FETCH : true;   -- no fetch event taken after the last row read
   ORDERED_FINISH   : true;   -- finish waits for older updates of the tag
   SEQUENCERS_RESET : true;   -- power-on also clears the channel sequencers
+  RESTART_FENCE    : true;   -- a start on an aborted command is fenced again
 
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
@@ -105,13 +106,15 @@ type
   end;
 
   entry_t : record
-    valid  : boolean;
-    owner  : port_t;
-    id     : id_t;
-    stage  : stage_t;
-    mask   : mask_t;
-    fenced : mask_t;
-    inst   : inst_t;
+    valid      : boolean;
+    owner      : port_t;
+    id         : id_t;
+    stage      : stage_t;
+    mask       : mask_t;
+    fenced     : mask_t;
+    fence_seen : boolean;
+    restarted  : boolean;
+    inst       : inst_t;
   end;
 
   fence_req_t : record
@@ -215,6 +218,7 @@ type
     posted    : 0..2;
     running   : mask_t;      -- channels started and not finished
     stopped   : mask_t;      -- channels that acknowledged a fence for it
+    late      : mask_t;      -- channels started since their last acknowledgment
   end;
 
 -- ===========================================================================
@@ -294,6 +298,13 @@ function mask_or(a: mask_t; b: mask_t): mask_t;
 var m: mask_t;
 begin
   for c: chan_t do m[c] := a[c] | b[c]; endfor;
+  return m;
+end;
+
+function mask_and(a: mask_t; b: mask_t): mask_t;
+var m: mask_t;
+begin
+  for c: chan_t do m[c] := a[c] & b[c]; endfor;
   return m;
 end;
 
@@ -930,16 +941,17 @@ begin
   cmd[i].posted := 0;
   cmd[i].running := mask_none();
   cmd[i].stopped := mask_none();
+  cmd[i].late := mask_none();
   last_inst[t] := i;
   inst_next := inst_next + 1;
 end;
 end;
 
--- a channel that has stopped a command never starts it again
+-- a channel may start a command again after it has acknowledged a fence for it
 ruleset t: tag_t; c: chan_t do
 rule "channel started"
   used_flash < FLASH_BUDGET & cmd_open(t) & source[SRC_FLASH].count < SOURCE_DEPTH
-  & !cmd[last_inst[t]].running[c] & !cmd[last_inst[t]].stopped[c]
+  & !cmd[last_inst[t]].running[c]
 ==>
 var u: update_t;
 begin
@@ -950,6 +962,7 @@ begin
   seq_next := seq_next + 1;
   used_flash := used_flash + 1;
   cmd[last_inst[t]].running[c] := true;
+  cmd[last_inst[t]].late[c] := cmd[last_inst[t]].stopped[c];
 end;
 
 rule "channel finished"
@@ -1165,7 +1178,14 @@ begin
   t := fence_tab[f].tag;
   if !table[t].valid then error "fence done for an empty tag"; endif;
   if !aborted(t) then error "fence done for a tag that is not aborted"; endif;
-  table[t].fenced := mask_or(table[t].fenced, fence_tab[f].fenced);
+  -- a channel of the union may have started again after it acknowledged
+  if table[t].restarted & RESTART_FENCE then
+    cover "fence done after a restart keeps the fenced set" true;
+  else
+    table[t].fenced := mask_or(table[t].fenced, fence_tab[f].fenced);
+  endif;
+  table[t].fence_seen := true;
+  table[t].restarted := false;
   service[t] := true;
   clear_fence_entry(fence_tab[f]);
 end;
@@ -1182,7 +1202,10 @@ begin
     if j >= k & j + 1 < ACK_DEPTH then acks[c][j] := acks[c][j+1]; endif;
   endfor;
   clear_ack(acks[c][ACK_DEPTH-1]);
-  if a.inst != 0 then cmd[a.inst].stopped[c] := true; endif;
+  if a.inst != 0 then
+    cmd[a.inst].stopped[c] := true;
+    cmd[a.inst].late[c] := false;
+  endif;
 
   cover "stale acknowledgment dropped" a.epoch != epoch;
   if a.epoch = epoch | FAULT = 2 then
@@ -1314,6 +1337,8 @@ var i: inst_t;
 begin
   i := table[t].inst;
   assert mask_subset(cmd[i].running, cmd[i].stopped) "completion made while a channel still runs the command";
+  assert mask_empty(mask_and(cmd[i].running, cmd[i].late))
+    "completion made while a channel runs that started after its acknowledgment";
   assert !fence_live(i) "completion made while a fence is outstanding";
   cover "aborted completion dropped in the drop window" !abort_d[t] & drop_win[table[t].owner];
   if !abort_d[t] & !(MADE_IN_WINDOW & drop_win[table[t].owner]) then
@@ -1335,10 +1360,11 @@ begin
   if !table[t].valid then error "service for an empty tag"; endif;
   if !aborted(t) then error "service for a tag that is not aborted"; endif;
   extra := mask_andnot(table[t].mask, table[t].fenced);
-  if mask_empty(table[t].fenced) then
-    fence_slot(b, t, mask_fence(table[t].mask), mask_none());
+  if !table[t].fence_seen then
+    fence_slot(b, t, table[t].mask, mask_none());
   elsif !mask_empty(extra) then
     cover "further fence for channels gained after the abort" true;
+    cover "service fences a restarted entry" table[t].restarted;
     fence_slot(b, t, extra, table[t].fenced);
   elsif ORDERED_FINISH & any_pending(t) then
     cover "finish held for an older update of its tag" true;
@@ -1395,6 +1421,8 @@ begin
       table[t].stage := ST_FETCH;
       table[t].mask := mask_none();
       table[t].fenced := mask_none();
+      table[t].fence_seen := false;
+      table[t].restarted := false;
       table[t].inst := u.inst;
       abort_a[t] := false;
       abort_d[t] := false;
@@ -1402,11 +1430,17 @@ begin
     endif;
   case UPD_CH_START:
     cover "channel started after the abort" table[t].valid & aborted(t);
+    cover "channel restarts an aborted command after its fence done"
+      table[t].valid & aborted(t) & table[t].fenced[u.chan];
     cover "event merges while the sweep holds a hit on its tag"
       sweep.phase = PH_HANDLE & sweep.hit[b].valid & sweep.hit[b].tag = t;
     if table[t].valid then
       table[t].mask[u.chan] := true;
       if table[t].stage = ST_FETCH then table[t].stage := ST_FLASH; endif;
+      if aborted(t) & RESTART_FENCE then
+        table[t].fenced[u.chan] := false;
+        table[t].restarted := true;
+      endif;
     endif;
   case UPD_CH_DONE:
     if table[t].valid then table[t].mask[u.chan] := false; endif;
@@ -1441,7 +1475,7 @@ begin
       if table[t].owner = u.owner & table[t].id = u.id & !aborted(t) then
         abort_a[t] := true;
         note_abort(table[t].inst);
-        fence_slot(b, t, mask_fence(table[t].mask), mask_none());
+        fence_slot(b, t, table[t].mask, mask_none());
       endif;
     endif;
   endswitch;
@@ -1482,7 +1516,7 @@ begin
           sweep.hit[b].valid := true;
           sweep.hit[b].new := !abort_a[t];
           sweep.hit[b].tag := t;
-          sweep.hit[b].mask := mask_fence(table[t].mask);
+          sweep.hit[b].mask := table[t].mask;
           sweep.hit[b].inst := table[t].inst;
         endif;
       endif;
@@ -1635,19 +1669,23 @@ begin
   for f: fence_t do
     if fence_tab[f].busy then
       if fence_tab[f].tag = r.tag then
-        return acks_room(mask_andnot(r.mask, fence_tab[f].outst));
+        return acks_room(mask_andnot(mask_fence(r.mask), fence_tab[f].outst));
       endif;
     else
       room := true;
     endif;
   endfor;
-  return room & acks_room(r.mask);
+  return room & acks_room(mask_fence(r.mask));
 end;
 
+-- the union keeps the mask as requested, so a channel that starts after a
+-- fence of all channels is fenced on its own
 procedure fence_take(r: fence_req_t);
 var found: boolean;
 var new: mask_t;
+var link: mask_t;
 begin
+  link := mask_fence(r.mask);
   assert table[r.tag].valid & table[r.tag].inst = r.inst "fence request for a command that has left the table";
   found := false;
   for f: fence_t do
@@ -1655,8 +1693,8 @@ begin
       if fence_tab[f].tag = r.tag then
         found := true;
         assert fence_tab[f].inst = r.inst "fence entry shared by two commands";
-        new := mask_andnot(r.mask, fence_tab[f].outst);
-        fence_tab[f].outst := mask_or(fence_tab[f].outst, r.mask);
+        new := mask_andnot(link, fence_tab[f].outst);
+        fence_tab[f].outst := mask_or(fence_tab[f].outst, link);
         fence_tab[f].fenced := mask_or(fence_tab[f].fenced, mask_or(r.mask, r.prior));
       endif;
     endif;
@@ -1665,10 +1703,10 @@ begin
     for f: fence_t do
       if !found & !fence_tab[f].busy then
         found := true;
-        new := r.mask;
+        new := link;
         fence_tab[f].busy := true;
         fence_tab[f].tag := r.tag;
-        fence_tab[f].outst := r.mask;
+        fence_tab[f].outst := link;
         fence_tab[f].fenced := mask_or(r.mask, r.prior);
         fence_tab[f].inst := r.inst;
       endif;

@@ -30,16 +30,18 @@ mkdir -p "$WORK" || exit 2
 # Scenarios: name, model, deadlock mode, constant settings
 # ===========================================================================
 CHECKS=(
-  "msg_abort      messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=0 ABORT_BUDGET=2 REQUEST_PORTS=2 CIN_BUDGET=1"
-  "msg_sweep      messages      stuck       RESET_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=1"
-  "msg_overflow   messages      stuck       TAG_COUNT=3 FETCH_BUDGET=3 RESET_BUDGET=0 FLASH_BUDGET=0 CIN_BUDGET=1 ABORT_BUDGET=0"
-  "msg_two_sweeps messages      stuck       FLASH_BUDGET=0 CIN_BUDGET=1"
-  "msg_ctrl       messages      stuck       SWEEP_BUDGET=0 STALL_BUDGET=1 FLASH_BUDGET=0 CONFIG_BUDGET=1 CTRL_BUDGET=1"
-  "msg_reset      messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=1 BOTH_BUDGET=1 ABORT_BUDGET=2 FLASH_BUDGET=1 CIN_BUDGET=1"
-  "msg_ctrl_core  messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=1 CORE_BUDGET=1 FLASH_BUDGET=1 CIN_BUDGET=1"
-  "lane_sweep     lane_pipeline stuttering  FLASH_BUDGET=1"
-  "lane_sweep3    lane_pipeline stuttering  FLASH_BUDGET=1 HIT_RULE=3"
-  "lane_merge     lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
+  "msg_abort          messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=0 ABORT_BUDGET=2 REQUEST_PORTS=2 CIN_BUDGET=1"
+  "msg_sweep          messages      stuck       RESET_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=1"
+  "msg_overflow       messages      stuck       TAG_COUNT=3 FETCH_BUDGET=3 RESET_BUDGET=0 FLASH_BUDGET=0 CIN_BUDGET=1 ABORT_BUDGET=0"
+  "msg_two_sweeps     messages      stuck       FLASH_BUDGET=0 CIN_BUDGET=1"
+  "msg_ctrl           messages      stuck       SWEEP_BUDGET=0 STALL_BUDGET=1 FLASH_BUDGET=0 CONFIG_BUDGET=1 CTRL_BUDGET=1"
+  "msg_reset          messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=1 BOTH_BUDGET=1 ABORT_BUDGET=2 FLASH_BUDGET=1 CIN_BUDGET=1"
+  "msg_ctrl_core      messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=1 CORE_BUDGET=1 FLASH_BUDGET=1 CIN_BUDGET=1"
+  "msg_restart        messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=0 FLASH_BUDGET=3 CIN_BUDGET=1"
+  "msg_restart_sweep  messages      stuck       RESET_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3 CIN_BUDGET=1"
+  "lane_sweep         lane_pipeline stuttering  FLASH_BUDGET=1"
+  "lane_sweep3        lane_pipeline stuttering  FLASH_BUDGET=1 HIT_RULE=3"
+  "lane_merge         lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
 )
 
 # broken variants: name, model, deadlock mode, expected report, settings
@@ -51,9 +53,10 @@ FAULTS=(
   "old_window        messages      stuck      'port in controller reset' WINDOW_AT_PORT=false SWEEP_BUDGET=0 ABORT_BUDGET=0"
   "old_made          messages      stuck      'port in controller reset' MADE_IN_WINDOW=false SWEEP_BUDGET=0"
   "old_tail          messages      stuck      'one completion' TAIL_HOLDS_FETCH=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
-  "old_finish        messages      stuck      'still runs the command' ORDERED_FINISH=false SWEEP_BUDGET=0 RESET_BUDGET=0"
+  "old_finish        messages      stuck      'still runs the command|started after its acknowledgment' ORDERED_FINISH=false SWEEP_BUDGET=0 RESET_BUDGET=0"
   "old_power_on      messages      stuck      'current epoch without a fence' SEQUENCERS_RESET=false SWEEP_BUDGET=0 RESET_BUDGET=0 BOTH_BUDGET=1 FLASH_BUDGET=0 CIN_BUDGET=0"
   "epoch_wrap        messages      stuck      'current epoch without a fence' SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=4 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
+  "old_restart       messages      stuck      'started after its acknowledgment' RESTART_FENCE=false SWEEP_BUDGET=0 RESET_BUDGET=0 FLASH_BUDGET=3"
   "bad_dirty         lane_pipeline stuttering 'matches its row' FAULT=1 SWEEP_BUDGET=0"
   "bad_bypass        lane_pipeline stuttering 'stale state' FAULT=2"
   "bad_forward       lane_pipeline stuttering 'has completed' FAULT=3 FLASH_BUDGET=0 ABORT_BUDGET=0"
