@@ -34,6 +34,13 @@ const
 --                which sees the abort
   KEY_CHECK      : 3;
 
+--   RESTART_FENCE true   a channel start merged into an aborted entry takes its
+--                        channel out of the fenced set and marks the entry
+--                        restarted, and the next fence done keeps the fenced set
+--   RESTART_FENCE false  a start leaves the fenced set, and every fence done
+--                        takes the acknowledged union
+  RESTART_FENCE  : true;
+
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
 -- ===========================================================================
@@ -80,10 +87,12 @@ type
   -- valid is L in the in-flight state and in the reference, and is written with
   -- the entry but never read in the SRAM
   entry_t : record
-    valid  : boolean;
-    owner  : port_t;
-    mask   : mask_t;
-    fenced : mask_t;
+    valid      : boolean;
+    owner      : port_t;
+    mask       : mask_t;
+    fenced     : mask_t;
+    fence_seen : boolean;
+    restarted  : boolean;
   end;
 
   fly_state_t : enum { FLY_NONE, FLY_READ, FLY_HOLD };
@@ -152,9 +161,13 @@ type
     owed   : 0..HELD_LIMIT + QUEUE_DEPTH;  -- queue updates the tail still waits for
   end;
 
+  -- sent holds the channels that the fences name, with all channels for an
+  -- empty mask. fenced is the union that the fence done reports, which holds
+  -- the masks as requested and the prior channels.
   outstanding_t : record
     busy   : boolean;
     fenced : mask_t;
+    sent   : mask_t;
   end;
 
 -- ===========================================================================
@@ -174,6 +187,7 @@ var
   done_full  : boolean;
   serv_slot  : update_t;
   serv_full  : boolean;
+  queue_turn : boolean;
 
   fly        : fly_t;
   fence      : fence_req_t;
@@ -190,6 +204,8 @@ var
   logical    : array [tag_t] of entry_t;
   aborted    : array [tag_t] of boolean;
   inst       : array [tag_t] of inst_t;
+  started    : array [tag_t] of mask_t;  -- started since a fence done named them
+  running    : array [tag_t] of mask_t;  -- last event of the channel was a start
   rest       : boolean;
 
   used_fetch : 0..FETCH_BUDGET;
@@ -246,7 +262,8 @@ begin
   if x.valid != y.valid then return false; endif;
   if !x.valid then return true; endif;
   if isundefined(x.owner) | isundefined(y.owner) then return false; endif;
-  return x.owner = y.owner & x.mask = y.mask & x.fenced = y.fenced;
+  return x.owner = y.owner & x.mask = y.mask & x.fenced = y.fenced
+         & x.fence_seen = y.fence_seen & x.restarted = y.restarted;
 end;
 
 function invalid_entry(): entry_t;
@@ -286,6 +303,19 @@ begin
   endexists;
 end;
 
+-- channels whose start of tag t still waits in the lane queue
+function queued_starts(t: tag_t): mask_t;
+var m: mask_t;
+begin
+  m := mask_none();
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue_n then
+      if queue[i].kind = UPD_CH_START & queue[i].tag = t then m[queue[i].chan] := true; endif;
+    endif;
+  endfor;
+  return m;
+end;
+
 -- ===========================================================================
 -- Start state
 -- ===========================================================================
@@ -301,6 +331,8 @@ begin
     service[t] := false;
     aborted[t] := false;
     inst[t] := 0;
+    started[t] := mask_none();
+    running[t] := mask_none();
     undefine outstanding[t];
     outstanding[t].busy := false;
     op.set_l[t] := false;
@@ -317,6 +349,7 @@ begin
   done_full := false;
   undefine serv_slot;
   serv_full := false;
+  queue_turn := false;
   undefine fly;
   fly.state := FLY_NONE;
   fly.held := 0;
@@ -350,6 +383,14 @@ begin
   aborted[t] := true;
 end;
 
+-- e is the state of the aborted command that the lane finishes
+procedure check_finish(t: tag_t; e: entry_t);
+begin
+  assert !outstanding[t].busy "completion made while a fence is outstanding";
+  assert forall c: chan_t do !(e.mask[c] & started[t][c]) endforall
+    "completion made while a channel runs that started after its acknowledgment";
+end;
+
 function key_match(e: entry_t): boolean;
 begin
   return e.valid & e.owner = sweep.owner;
@@ -364,9 +405,10 @@ end;
 -- Merge
 -- ===========================================================================
 -- merges u into (e, a, d), registers the side effects for the next edge and
--- tells whether a stored field changed, which is what makes a write
+-- tells whether a stored field changed, which is what makes a write, and
+-- whether a service has to wait for a channel start
 procedure merge(var e: entry_t; var a: boolean; var d: boolean; u: update_t;
-                var stored: boolean);
+                var stored: boolean; var again: boolean);
 var t: tag_t;
 var extra: mask_t;
 var fenced: mask_t;
@@ -374,6 +416,7 @@ var fresh: entry_t;
 begin
   t := u.tag;
   stored := false;
+  again := false;
   if u.kind = UPD_LOOKUP & e.valid & !a then
     assert logical[t].valid "lookup answered from a retired entry";
   endif;
@@ -388,10 +431,14 @@ begin
       fresh.owner := u.owner;
       fresh.mask := mask_none();
       fresh.fenced := mask_none();
+      fresh.fence_seen := false;
+      fresh.restarted := false;
       e.valid := true;
       e.owner := u.owner;
       e.mask := mask_none();
       e.fenced := mask_none();
+      e.fence_seen := false;
+      e.restarted := false;
       a := false;
       d := false;
       op.set_l[t] := true;
@@ -399,12 +446,18 @@ begin
       op.sv_clr[t] := true;
       aborted[t] := false;
       inst[t] := inst[t] + 1;
+      started[t] := queued_starts(t);
       stored := true;
       assert same_entry(e, fresh) & !a & !d "fetch on a retired tag does not start clean";
     endif;
   case UPD_CH_START:
     if e.valid then
+      cover "channel restarts an aborted command after its fence done" a & e.fenced[u.chan];
       e.mask[u.chan] := true;
+      if a & RESTART_FENCE then
+        e.fenced[u.chan] := false;
+        e.restarted := true;
+      endif;
       stored := true;
     endif;
   case UPD_CH_DONE:
@@ -429,16 +482,22 @@ begin
       note_abort(t);
       fence.full := true;
       fence.tag := t;
-      fence.mask := mask_fence(e.mask);
+      fence.mask := e.mask;
       fence.prior := mask_none();
     endif;
   case UPD_FENCE_DONE:
     cover "fence done merged" e.valid;
     if e.valid then
       assert a "fence done for a tag that is not aborted";
-      fenced := mask_or(e.fenced, u.mask);
+      -- the union may hold a channel that started again after it acknowledged
+      if e.restarted & RESTART_FENCE then
+        cover "fence done after a restart keeps the fenced set" true;
+        fenced := e.fenced;
+      else
+        fenced := mask_or(e.fenced, u.mask);
+      endif;
       if mask_empty(mask_andnot(e.mask, fenced)) & !made.full & !start_waits(t) then
-        assert !outstanding[t].busy "completion made while a fence is outstanding";
+        check_finish(t, e);
         cover "fence done finishes the command" true;
         if !d then
           made.full := true;
@@ -448,6 +507,8 @@ begin
         op.clr_l[t] := true;
       else
         e.fenced := fenced;
+        e.fence_seen := true;
+        e.restarted := false;
         op.sv_set[t] := true;
         stored := true;
       endif;
@@ -455,18 +516,23 @@ begin
   case UPD_SERVICE:
     if e.valid & a then
       extra := mask_andnot(e.mask, e.fenced);
-      if mask_empty(e.fenced) then
+      if !e.fence_seen then
         fence.full := true;
         fence.tag := t;
-        fence.mask := mask_fence(e.mask);
+        fence.mask := e.mask;
         fence.prior := mask_none();
       elsif !mask_empty(extra) then
+        cover "service fences a restarted entry" e.restarted;
         fence.full := true;
         fence.tag := t;
         fence.mask := extra;
         fence.prior := e.fenced;
+      elsif start_waits(t) then
+        cover "service waits for a channel start of its tag" true;
+        op.sv_set[t] := true;
+        again := true;
       else
-        assert !outstanding[t].busy "completion made while a fence is outstanding";
+        check_finish(t, e);
         cover "service finishes an aborted command" true;
         if !d then
           made.full := true;
@@ -585,6 +651,9 @@ var
   engine_sv   : array [tag_t] of boolean;
   offer       : ptr_t;
   enter_tail  : boolean;
+  again       : boolean;  -- a service waits for a channel start
+  queue_merged: boolean;
+  queue_count : 0..QUEUE_DEPTH;
 begin
   enter_tail := false;
   old_fly := fly;
@@ -593,6 +662,9 @@ begin
   old_av_l := av_l;
   old_av_a := av_a;
   old_op := op;
+  again := false;
+  queue_merged := false;
+  queue_count := queue_n;
   for x: tag_t do
     op.set_l[x] := false;
     op.clr_l[x] := false;
@@ -624,7 +696,9 @@ begin
       if cand = 0 then
         undefine u;
         if k = 1 & done_full then u := done_slot; endif;
-        if k = 2 & serv_full then u := serv_slot; endif;
+        if k = 2 & serv_full & !(queue_turn & queue_n > 0 & can_start(queue[0])) then
+          u := serv_slot;
+        endif;
         if k = 3 & queue_n > 0 then u := queue[0]; endif;
         if !isundefined(u.kind) then
           if can_start(u) then
@@ -697,7 +771,8 @@ begin
       d := d | sweep.reset;
     endif;
     was_aborted := a;
-    merge(e, a, d, u, stored);
+    merge(e, a, d, u, stored, again);
+    if queue_kind(u.kind) then queue_merged := true; endif;
     marks := stored | (old_compare.valid & old_compare.tag = t & FAULT != 5);
     cover "update applied without a write" !marks;
     fly.state := FLY_HOLD;
@@ -732,7 +807,8 @@ begin
       endif;
     endif;
     was_aborted := a;
-    merge(e, a, d, u, stored);
+    merge(e, a, d, u, stored, again);
+    if queue_kind(u.kind) then queue_merged := true; endif;
     -- a merge in the compare cycle is written even when it stores nothing, so
     -- that the key check judges the state that gave no new hit
     marks := stored | (old_compare.valid & old_compare.tag = t & FAULT != 5);
@@ -802,7 +878,7 @@ begin
     if hit_now then
       hit.new := hit_new;
       hit.tag := hit_tag;
-      hit.mask := mask_fence(view.mask);
+      hit.mask := view.mask;
       hit.inst := inst[hit_tag];
     endif;
 
@@ -827,6 +903,7 @@ begin
       assert !outstanding[t].busy "second fence for one abort";
       outstanding[t].busy := true;
       outstanding[t].fenced := old_hit.mask;
+      outstanding[t].sent := mask_fence(old_hit.mask);
     elsif sweep.reset then
       engine_d[t] := true;
     endif;
@@ -897,9 +974,11 @@ begin
       t := fence.tag;
       if outstanding[t].busy then
         outstanding[t].fenced := mask_or(outstanding[t].fenced, mask_or(fence.mask, fence.prior));
+        outstanding[t].sent := mask_or(outstanding[t].sent, mask_fence(fence.mask));
       else
         outstanding[t].busy := true;
         outstanding[t].fenced := mask_or(fence.mask, fence.prior);
+        outstanding[t].sent := mask_fence(fence.mask);
       endif;
       undefine fence;
       fence.full := false;
@@ -917,6 +996,7 @@ begin
     done_slot.mask := outstanding[t].fenced;
     done_slot.timed := false;
     done_full := true;
+    started[t] := mask_andnot(started[t], outstanding[t].sent);
     undefine outstanding[t];
     outstanding[t].busy := false;
   endif;
@@ -925,6 +1005,7 @@ begin
   if pushing then
     queue[queue_n] := push;
     queue_n := queue_n + 1;
+    if push.kind = UPD_CH_START then started[push.tag][push.chan] := true; endif;
   endif;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_n then
@@ -947,6 +1028,13 @@ begin
     sweep.owner := 0;
     sweep.ptr := 0;
     used_sweep := used_sweep + 1;
+  endif;
+
+  -- a service that waited lets the next queue update go first
+  if again then
+    queue_turn := true;
+  elsif queue_merged | queue_count = 0 then
+    queue_turn := false;
   endif;
 
   if sweep.phase = SW_RUN then even := !even; else even := false; endif;
@@ -994,20 +1082,30 @@ begin
 end;
 
 -- no fetch event reaches the lane during the tail, since the fetch link is
--- held from the last row read and the tail waits for those already taken
+-- held from the last row read and the tail waits for those already taken.
+-- A channel that runs a command reports it finished before it starts it again.
 function push_allowed(i: 0..PUSH_CHOICES): boolean;
+var u: update_t;
 begin
   if i = 0 then return true; endif;
   if queue_n = QUEUE_DEPTH then return false; endif;
   if i <= 4 then return used_fetch < FETCH_BUDGET & sweep.phase != SW_TAIL; endif;
+  if i <= 8 then
+    u := push_update(i);
+    if running[u.tag][u.chan] then return false; endif;
+  endif;
   if i <= 10 then return used_flash < FLASH_BUDGET; endif;
   if i <= 12 then return used_look < LOOKUP_BUDGET; endif;
   return used_abort < ABORT_BUDGET;
 end;
 
 procedure count_push(i: 0..PUSH_CHOICES);
+var u: update_t;
 begin
   if i = 0 then return; endif;
+  u := push_update(i);
+  if u.kind = UPD_CH_START then running[u.tag][u.chan] := true; endif;
+  if u.kind = UPD_CH_DONE then running[u.tag][u.chan] := false; endif;
   if i <= 4 then used_fetch := used_fetch + 1;
   elsif i <= 10 then used_flash := used_flash + 1;
   elsif i <= 12 then used_look := used_look + 1;

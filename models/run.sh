@@ -42,6 +42,8 @@ CHECKS=(
   "lane_sweep         lane_pipeline stuttering  FLASH_BUDGET=1"
   "lane_sweep3        lane_pipeline stuttering  FLASH_BUDGET=1 HIT_RULE=3"
   "lane_merge         lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
+  "lane_restart       lane_pipeline stuttering  SWEEP_BUDGET=0 FLASH_BUDGET=3"
+  "lane_restart_sweep lane_pipeline stuttering  FETCH_BUDGET=1 FLASH_BUDGET=3 ABORT_BUDGET=0"
 )
 
 # broken variants: name, model, deadlock mode, expected report, settings
@@ -69,6 +71,7 @@ FAULTS=(
   "hit_rule2         lane_pipeline stuttering 'has completed' HIT_RULE=2 FLASH_BUDGET=1"
   "old_key_check     lane_pipeline stuttering 'abort of an empty tag' KEY_CHECK=2 FLASH_BUDGET=1"
   "skip_key_check    lane_pipeline stuttering 'not aborted' KEY_CHECK=1 HIT_RULE=3 FLASH_BUDGET=0"
+  "old_restart_lane  lane_pipeline stuttering 'started after its acknowledgment' RESTART_FENCE=false SWEEP_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3"
 )
 
 # ===========================================================================
