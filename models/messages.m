@@ -45,7 +45,15 @@ const
   TAIL_HOLDS_FETCH : true;   -- no fetch event taken after the last row read
   ORDERED_FINISH   : true;   -- finish waits for older updates of the tag
   SEQUENCERS_RESET : true;   -- power-on also clears the channel sequencers
-  RESTART_FENCE    : true;   -- a start on an aborted command is fenced again
+  RESTART_FENCE    : 3;      -- restart rule, given below
+
+--   RESTART_FENCE 1  as first read: a start leaves the fenced set, and every fence done
+--                    takes the union
+--   RESTART_FENCE 2  a start on an aborted entry takes its channel out of the fenced set
+--                    and marks the entry restarted, and the next fence done keeps the set
+--   RESTART_FENCE 3  a start that gains a channel on an aborted entry moves it from the
+--                    fenced set to the started set, which the next fence done leaves out
+--                    of the union and a service that sends a fence clears
 
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
@@ -113,7 +121,7 @@ type
     mask       : mask_t;
     fenced     : mask_t;
     fence_seen : boolean;
-    restarted  : boolean;
+    started    : mask_t;
     inst       : inst_t;
   end;
 
@@ -219,6 +227,7 @@ type
     running   : mask_t;      -- channels started and not finished
     stopped   : mask_t;      -- channels that acknowledged a fence for it
     late      : mask_t;      -- channels started since their last acknowledgment
+    gained    : mask_t;      -- channels started after the abort and not fenced since
   end;
 
 -- ===========================================================================
@@ -942,6 +951,7 @@ begin
   cmd[i].running := mask_none();
   cmd[i].stopped := mask_none();
   cmd[i].late := mask_none();
+  cmd[i].gained := mask_none();
   last_inst[t] := i;
   inst_next := inst_next + 1;
 end;
@@ -1179,13 +1189,11 @@ begin
   if !table[t].valid then error "fence done for an empty tag"; endif;
   if !aborted(t) then error "fence done for a tag that is not aborted"; endif;
   -- a channel of the union may have started again after it acknowledged
-  if table[t].restarted & RESTART_FENCE then
-    cover "fence done after a restart keeps the fenced set" true;
-  else
-    table[t].fenced := mask_or(table[t].fenced, fence_tab[f].fenced);
-  endif;
+  cover "fence done leaves a started channel out of the union"
+    !mask_empty(mask_and(fence_tab[f].fenced, table[t].started));
+  table[t].fenced := mask_or(table[t].fenced, mask_andnot(fence_tab[f].fenced, table[t].started));
   table[t].fence_seen := true;
-  table[t].restarted := false;
+  table[t].started := mask_none();
   service[t] := true;
   clear_fence_entry(fence_tab[f]);
 end;
@@ -1331,6 +1339,28 @@ begin
   lane[b].fence.inst := table[t].inst;
 end;
 
+-- fences sent by a service, the first round with the whole mask and a further
+-- one only for channels gained since the abort (Luque-ARS Interface, section 4.3)
+procedure service_fence(b: bank_t; t: tag_t; further: boolean);
+var i: inst_t;
+var m: mask_t;
+begin
+  i := table[t].inst;
+  if further then
+    m := mask_andnot(table[t].mask, table[t].fenced);
+    assert mask_subset(m, cmd[i].gained) "further fence names a channel not gained since the abort";
+    fence_slot(b, t, m, table[t].fenced);
+  else
+    m := table[t].mask;
+    fence_slot(b, t, m, mask_none());
+  endif;
+  cmd[i].gained := mask_andnot(cmd[i].gained, m);
+  if RESTART_FENCE != 2 then
+    cover "service fence clears the started set" !mask_empty(table[t].started);
+    table[t].started := mask_none();
+  endif;
+end;
+
 -- the aborted command is finished: make its completion and free the tag
 procedure finish(b: bank_t; t: tag_t);
 var i: inst_t;
@@ -1361,11 +1391,10 @@ begin
   if !aborted(t) then error "service for a tag that is not aborted"; endif;
   extra := mask_andnot(table[t].mask, table[t].fenced);
   if !table[t].fence_seen then
-    fence_slot(b, t, table[t].mask, mask_none());
+    service_fence(b, t, false);
   elsif !mask_empty(extra) then
     cover "further fence for channels gained after the abort" true;
-    cover "service fences a restarted entry" table[t].restarted;
-    fence_slot(b, t, extra, table[t].fenced);
+    service_fence(b, t, true);
   elsif ORDERED_FINISH & any_pending(t) then
     cover "finish held for an older update of its tag" true;
     lane[b].finish_full := true;
@@ -1389,7 +1418,7 @@ begin
   undefine lane[b].finish_tag;
   extra := mask_andnot(table[t].mask, table[t].fenced);
   if !mask_empty(extra) then
-    fence_slot(b, t, extra, table[t].fenced);
+    service_fence(b, t, true);
   else
     finish(b, t);
   endif;
@@ -1422,7 +1451,7 @@ begin
       table[t].mask := mask_none();
       table[t].fenced := mask_none();
       table[t].fence_seen := false;
-      table[t].restarted := false;
+      table[t].started := mask_none();
       table[t].inst := u.inst;
       abort_a[t] := false;
       abort_d[t] := false;
@@ -1435,12 +1464,19 @@ begin
     cover "event merges while the sweep holds a hit on its tag"
       sweep.phase = PH_HANDLE & sweep.hit[b].valid & sweep.hit[b].tag = t;
     if table[t].valid then
+      if aborted(t) & !table[t].mask[u.chan] then
+        cmd[table[t].inst].gained[u.chan] := true;
+      endif;
+      -- the restarted bit stands for a started set of every channel
+      if aborted(t) & RESTART_FENCE = 2 then
+        table[t].fenced[u.chan] := false;
+        table[t].started := mask_all();
+      elsif aborted(t) & RESTART_FENCE = 3 & !table[t].mask[u.chan] then
+        table[t].fenced[u.chan] := false;
+        table[t].started[u.chan] := true;
+      endif;
       table[t].mask[u.chan] := true;
       if table[t].stage = ST_FETCH then table[t].stage := ST_FLASH; endif;
-      if aborted(t) & RESTART_FENCE then
-        table[t].fenced[u.chan] := false;
-        table[t].restarted := true;
-      endif;
     endif;
   case UPD_CH_DONE:
     if table[t].valid then table[t].mask[u.chan] := false; endif;
