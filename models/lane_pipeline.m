@@ -34,12 +34,16 @@ const
 --                which sees the abort
   KEY_CHECK      : 3;
 
---   RESTART_FENCE true   a channel start merged into an aborted entry takes its
---                        channel out of the fenced set and marks the entry
---                        restarted, and the next fence done keeps the fenced set
---   RESTART_FENCE false  a start leaves the fenced set, and every fence done
---                        takes the acknowledged union
-  RESTART_FENCE  : true;
+--   RESTART_FENCE 1  a start leaves the fenced set, and every fence done takes
+--                    the acknowledged union
+--   RESTART_FENCE 2  a channel start merged into an aborted entry takes its
+--                    channel out of the fenced set and marks the entry restarted,
+--                    and the next fence done keeps the fenced set
+--   RESTART_FENCE 3  a start that gains a channel on an aborted entry moves it
+--                    from the fenced set to the started set, which the next fence
+--                    done leaves out of the union and a service that sends a
+--                    fence clears
+  RESTART_FENCE  : 3;
 
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
@@ -92,7 +96,7 @@ type
     mask       : mask_t;
     fenced     : mask_t;
     fence_seen : boolean;
-    restarted  : boolean;
+    started    : mask_t;
   end;
 
   fly_state_t : enum { FLY_NONE, FLY_READ, FLY_HOLD };
@@ -204,8 +208,9 @@ var
   logical    : array [tag_t] of entry_t;
   aborted    : array [tag_t] of boolean;
   inst       : array [tag_t] of inst_t;
-  started    : array [tag_t] of mask_t;  -- started since a fence done named them
+  late       : array [tag_t] of mask_t;  -- started since a fence done named them
   running    : array [tag_t] of mask_t;  -- last event of the channel was a start
+  gained     : array [tag_t] of mask_t;  -- started after the abort, not fenced since
   rest       : boolean;
 
   used_fetch : 0..FETCH_BUDGET;
@@ -232,10 +237,24 @@ begin
   return true;
 end;
 
+function mask_all(): mask_t;
+var m: mask_t;
+begin
+  for c: chan_t do m[c] := true; endfor;
+  return m;
+end;
+
 function mask_or(a: mask_t; b: mask_t): mask_t;
 var m: mask_t;
 begin
   for c: chan_t do m[c] := a[c] | b[c]; endfor;
+  return m;
+end;
+
+function mask_and(a: mask_t; b: mask_t): mask_t;
+var m: mask_t;
+begin
+  for c: chan_t do m[c] := a[c] & b[c]; endfor;
   return m;
 end;
 
@@ -246,13 +265,14 @@ begin
   return m;
 end;
 
-function mask_fence(m: mask_t): mask_t;
-var all: mask_t;
+function mask_subset(a: mask_t; b: mask_t): boolean;
 begin
-  if mask_empty(m) then
-    for c: chan_t do all[c] := true; endfor;
-    return all;
-  endif;
+  return mask_empty(mask_andnot(a, b));
+end;
+
+function mask_fence(m: mask_t): mask_t;
+begin
+  if mask_empty(m) then return mask_all(); endif;
   return m;
 end;
 
@@ -263,7 +283,7 @@ begin
   if !x.valid then return true; endif;
   if isundefined(x.owner) | isundefined(y.owner) then return false; endif;
   return x.owner = y.owner & x.mask = y.mask & x.fenced = y.fenced
-         & x.fence_seen = y.fence_seen & x.restarted = y.restarted;
+         & x.fence_seen = y.fence_seen & x.started = y.started;
 end;
 
 function invalid_entry(): entry_t;
@@ -331,8 +351,9 @@ begin
     service[t] := false;
     aborted[t] := false;
     inst[t] := 0;
-    started[t] := mask_none();
+    late[t] := mask_none();
     running[t] := mask_none();
+    gained[t] := mask_none();
     undefine outstanding[t];
     outstanding[t].busy := false;
     op.set_l[t] := false;
@@ -387,7 +408,7 @@ end;
 procedure check_finish(t: tag_t; e: entry_t);
 begin
   assert !outstanding[t].busy "completion made while a fence is outstanding";
-  assert forall c: chan_t do !(e.mask[c] & started[t][c]) endforall
+  assert forall c: chan_t do !(e.mask[c] & late[t][c]) endforall
     "completion made while a channel runs that started after its acknowledgment";
 end;
 
@@ -404,6 +425,16 @@ end;
 -- ===========================================================================
 -- Merge
 -- ===========================================================================
+-- a service that sends a fence clears the started set, and only then writes
+procedure clear_started(var e: entry_t; var stored: boolean);
+begin
+  if RESTART_FENCE != 2 & !mask_empty(e.started) then
+    cover "service fence clears the started set" true;
+    e.started := mask_none();
+    stored := true;
+  endif;
+end;
+
 -- merges u into (e, a, d), registers the side effects for the next edge and
 -- tells whether a stored field changed, which is what makes a write, and
 -- whether a service has to wait for a channel start
@@ -432,13 +463,13 @@ begin
       fresh.mask := mask_none();
       fresh.fenced := mask_none();
       fresh.fence_seen := false;
-      fresh.restarted := false;
+      fresh.started := mask_none();
       e.valid := true;
       e.owner := u.owner;
       e.mask := mask_none();
       e.fenced := mask_none();
       e.fence_seen := false;
-      e.restarted := false;
+      e.started := mask_none();
       a := false;
       d := false;
       op.set_l[t] := true;
@@ -446,18 +477,24 @@ begin
       op.sv_clr[t] := true;
       aborted[t] := false;
       inst[t] := inst[t] + 1;
-      started[t] := queued_starts(t);
+      late[t] := queued_starts(t);
+      gained[t] := mask_none();
       stored := true;
       assert same_entry(e, fresh) & !a & !d "fetch on a retired tag does not start clean";
     endif;
   case UPD_CH_START:
     if e.valid then
       cover "channel restarts an aborted command after its fence done" a & e.fenced[u.chan];
-      e.mask[u.chan] := true;
-      if a & RESTART_FENCE then
+      if a & !e.mask[u.chan] then gained[t][u.chan] := true; endif;
+      -- the restarted bit stands for a started set of every channel
+      if a & RESTART_FENCE = 2 then
         e.fenced[u.chan] := false;
-        e.restarted := true;
+        e.started := mask_all();
+      elsif a & RESTART_FENCE = 3 & !e.mask[u.chan] then
+        e.fenced[u.chan] := false;
+        e.started[u.chan] := true;
       endif;
+      e.mask[u.chan] := true;
       stored := true;
     endif;
   case UPD_CH_DONE:
@@ -490,12 +527,9 @@ begin
     if e.valid then
       assert a "fence done for a tag that is not aborted";
       -- the union may hold a channel that started again after it acknowledged
-      if e.restarted & RESTART_FENCE then
-        cover "fence done after a restart keeps the fenced set" true;
-        fenced := e.fenced;
-      else
-        fenced := mask_or(e.fenced, u.mask);
-      endif;
+      cover "fence done leaves a started channel out of the union"
+        !mask_empty(mask_and(u.mask, e.started));
+      fenced := mask_or(e.fenced, mask_andnot(u.mask, e.started));
       if mask_empty(mask_andnot(e.mask, fenced)) & !made.full & !start_waits(t) then
         check_finish(t, e);
         cover "fence done finishes the command" true;
@@ -508,7 +542,7 @@ begin
       else
         e.fenced := fenced;
         e.fence_seen := true;
-        e.restarted := false;
+        e.started := mask_none();
         op.sv_set[t] := true;
         stored := true;
       endif;
@@ -521,12 +555,16 @@ begin
         fence.tag := t;
         fence.mask := e.mask;
         fence.prior := mask_none();
+        gained[t] := mask_andnot(gained[t], e.mask);
+        clear_started(e, stored);
       elsif !mask_empty(extra) then
-        cover "service fences a restarted entry" e.restarted;
+        assert mask_subset(extra, gained[t]) "further fence names a channel not gained since the abort";
         fence.full := true;
         fence.tag := t;
         fence.mask := extra;
         fence.prior := e.fenced;
+        gained[t] := mask_andnot(gained[t], extra);
+        clear_started(e, stored);
       elsif start_waits(t) then
         cover "service waits for a channel start of its tag" true;
         op.sv_set[t] := true;
@@ -996,7 +1034,7 @@ begin
     done_slot.mask := outstanding[t].fenced;
     done_slot.timed := false;
     done_full := true;
-    started[t] := mask_andnot(started[t], outstanding[t].sent);
+    late[t] := mask_andnot(late[t], outstanding[t].sent);
     undefine outstanding[t];
     outstanding[t].busy := false;
   endif;
@@ -1005,7 +1043,7 @@ begin
   if pushing then
     queue[queue_n] := push;
     queue_n := queue_n + 1;
-    if push.kind = UPD_CH_START then started[push.tag][push.chan] := true; endif;
+    if push.kind = UPD_CH_START then late[push.tag][push.chan] := true; endif;
   endif;
   for i: 0..QUEUE_DEPTH-1 do
     if i < queue_n then

@@ -72,7 +72,8 @@ FAULTS=(
   "hit_rule2         lane_pipeline stuttering 'has completed' HIT_RULE=2 FLASH_BUDGET=1"
   "old_key_check     lane_pipeline stuttering 'abort of an empty tag' KEY_CHECK=2 FLASH_BUDGET=1"
   "skip_key_check    lane_pipeline stuttering 'not aborted' KEY_CHECK=1 HIT_RULE=3 FLASH_BUDGET=0"
-  "old_restart_lane  lane_pipeline stuttering 'started after its acknowledgment' RESTART_FENCE=false SWEEP_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3"
+  "old_restart_lane  lane_pipeline stuttering 'started after its acknowledgment' RESTART_FENCE=1 SWEEP_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3"
+  "restart_bit_lane  lane_pipeline stuttering 'not gained since the abort' RESTART_FENCE=2 SWEEP_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=2"
 )
 
 # ===========================================================================
