@@ -396,8 +396,10 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   match FIFO full reaches the service path, and no case drives LR-2 through it. A
   completion for a command whose own completion a controller reset dropped is
   accepted either counted or not by the testbench. The lane model follows the
-  live-flag rules, and its ten scenarios pass. Its self-test reports 20 of 22
-  broken variants. The two that are not reported, L not forwarded into the
+  live-flag rules and, since the third freeze, the started set of LF-7, and its
+  fourteen scenarios pass (run m3). Its self-test reports 24 of 26 broken
+  variants, among them the rule of r8 and the first form of the LF-7 fix. The two
+  that are not reported, L not forwarded into the
   compare view and a clean update retired while the state is dirty, change no
   state of the model: the tag whose L changes is compared from the in-flight copy
   in that cycle, and no sweep slot is left after the tail's snapshot to delay a

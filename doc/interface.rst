@@ -352,8 +352,8 @@ fences are these.
   fence for every channel that the command gained since (a channel started after the
   abort) and waits for it too. Only then is the command's completion made. A channel
   that reports finished and then starts again on the aborted command is gained in
-  the same way, also when a fence for it was acknowledged before. After such a
-  restart the further fence can name every channel of the command.
+  the same way, also when a fence for it was acknowledged before. A further fence
+  names only channels gained since the abort.
 * An acknowledgment whose epoch differs from the current one, or that names a tag
   and channel with no fence outstanding, is dropped and counted in ``STALE_ACKS``.
 * ``fn_ack_ready`` is high whenever the core is out of reset and initialized. It

@@ -80,6 +80,11 @@ m2      ``models/run.sh`` and ``--self-test``      10 of 10 scenarios pass with 
         with the lane model on the live-flag       rules; 20 of 22 broken variants reported,
         rules                                      two listed as misses (Luque-ARS Design
                                                    Review, section 6)
+m3      ``models/run.sh`` and ``--self-test``      14 of 14 scenarios pass with the started set
+        with restarts in both models and the       of the third freeze; 24 of 26 broken
+        started set (77a7c6a)                      variants reported, among them the rule of
+                                                   r8 and the ``restarted`` bit; the same two
+                                                   misses as m2
 ======  =========================================  =============================================
 
 Run mp1 added the twelfth testbench run, ``mutant_probe``, for the survivors of
