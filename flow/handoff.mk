@@ -102,7 +102,6 @@ $(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v &: $(RESULTS_DIR)/6_final.odb $
 # =============================================================================
 # One session a corner, each from its own copy of the functional SDC without
 # set_driving_cell, so that no arc of a view holds the slow library's driver.
-# The session also measures the clock arrival that the delivered SDC names.
 INPUTS_handoff_views = $(FLOW_DIR)/handoff_views.tcl $(FLOW_DIR)/handoff.mk $(STEP_FILES)
 HANDOFF_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_RULES_SUM    = $(firstword $(shell sha256sum $(HANDOFF_RULES) 2>/dev/null))
@@ -112,18 +111,40 @@ CORNER_NAME_ss       = SS
 CORNER_NAME_tt       = TT
 CORNER_NAME_ff       = FF
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/%/clock_arrival.txt: \
-        private LOG_DIR = $(HANDOFF_WORK)/$*
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: private LOG_DIR = $(HANDOFF_WORK)/$*
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_WORK)/%/clock_arrival.txt: \
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef &: \
         $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_views.sum $(HANDOFF_STAMP)
 	@mkdir -p $(LOG_DIR)
 	sed '/^[[:space:]]*set_driving_cell/d' $(DESIGN_SDC) > $(LOG_DIR)/func.sdc
-	$(call timed,handoff_$*,DESIGN_SDC=$(LOG_DIR)/func.sdc HANDOFF_CORNER=$* HANDOFF_CORNER_DIR=$(LOG_DIR) \
+	$(call timed,handoff_$*,DESIGN_SDC=$(LOG_DIR)/func.sdc HANDOFF_CORNER=$* \
 	    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(call PNR_STEP,handoff_views))
 	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.lib,1,/*,timing view at $(CORNER_NAME_$*), */)
 	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef,1,//,parasitics for $(CORNER_NAME_$*))
 	sed -i '2a $(HANDOFF_RULES_NOTE)' $(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef
+
+# =============================================================================
+# Clock arrival
+# =============================================================================
+# The delivered SDC names the arrival at the register from which the block's
+# SDC counts its budgets. OpenSTA reads the delivered netlist and parasitics of
+# each corner with the functional SDC, so that it picks the register and times
+# its arrival as the sign-off timer does.
+HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
+INPUTS_handoff_arrival = $(FLOW_DIR)/handoff_arrival.tcl $(FLOW_DIR)/handoff_load.tcl $(FLOW_DIR)/handoff.mk $(DESIGN_SDC)
+
+# $(call handoff_sta,CORNER,SDC,SCRIPT,VARIABLE=FILE,LOG) runs SCRIPT in OpenSTA
+# on the delivered views of CORNER under SDC.
+define handoff_sta
+	DESIGN_SDC=$(2) HANDOFF_CORNER=$(1) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(1))" $(4) \
+	    $(HANDOFF_STA) $(FLOW_DIR)/$(3) > $(5) 2>&1 || { grep -v 1212 $(5) | tail -5; false; }
+endef
+
+$(HANDOFF_WORK)/%/clock_arrival.txt: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(HANDOFF_DIR)/$(DESIGN_TOP).v \
+        $(STAMP_DIR)/handoff_arrival.sum
+	@mkdir -p $(@D)
+	$(call handoff_sta,$*,$(DESIGN_SDC),handoff_arrival.tcl,HANDOFF_ARRIVAL_FILE=$@,$(@D)/arrival.log)
+	@cat $@
 
 # =============================================================================
 # Standalone SDC
@@ -197,6 +218,26 @@ handoff-check-fails:
 	fi
 
 # =============================================================================
+# Port slack under the delivered SDC
+# =============================================================================
+# Each port's worst slack on the final layout under the block's functional SDC
+# and under the delivered one, on the delivered netlist and parasitics, in one
+# OpenSTA session a corner and SDC. The table gives setup at SS and hold at FF,
+# where the delivered defaults apply. Neither target builds the views.
+HANDOFF_TIMING = $(HANDOFF_WORK)/timing
+PORT_SLACK     = $(foreach corner,ss ff,$(foreach sdc,block delivered,$(HANDOFF_TIMING)/$(corner)_$(sdc).tsv))
+SDC_block      = $(DESIGN_SDC)
+SDC_delivered  = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
+
+$(HANDOFF_TIMING)/%.tsv: $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_load.tcl
+	@mkdir -p $(@D)
+	$(call handoff_sta,$(firstword $(subst _, ,$*)),$(SDC_$(lastword $(subst _, ,$*))),handoff_timing.tcl,\
+	    HANDOFF_SLACK_FILE=$@,$(@D)/$*.log)
+
+handoff-timing: $(PORT_SLACK)
+	python3 scripts/compare_port_slack.py $(HANDOFF_TIMING)
+
+# =============================================================================
 # Targets
 # =============================================================================
 handoff: $(HANDOFF_MANIFEST)
@@ -209,4 +250,4 @@ handoff-sdc: $(HANDOFF_SDC)
 handoff-scan: $(HANDOFF_SCAN)
 
 .PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-netlist handoff-sdc handoff-scan handoff-check \
-        handoff-check-fails
+        handoff-check-fails handoff-timing

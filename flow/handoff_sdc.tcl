@@ -58,6 +58,8 @@ foreach corner {ss tt ff} {
 set sdc [interp create]
 set queries {}
 set commands {}
+set port_names {}
+set output_clock {}
 
 proc query {text} {
     global queries
@@ -84,16 +86,18 @@ proc ports {args} {
     if {$filter ne "" && ![regexp {^direction\s*==\s*(input|output)$} $filter -> wanted]} {
         error "get_ports -filter '$filter' is not supported"
     }
-    set found 0
+    set found {}
     dict for {name direction} $directions {
         if {$wanted ne "" && $direction ne $wanted} continue
         foreach pattern $patterns {
-            if {[string match $pattern $name] || [string match $pattern [regsub {\[\d+\]$} $name ""]]} { incr found; break }
+            if {[string match $pattern $name] || [string match $pattern [regsub {\[\d+\]$} $name ""]]} { lappend found $name; break }
         }
     }
-    if {!$found} { return "" }
+    if {![llength $found]} { return "" }
     set text [expr {$filter eq "" ? "get_ports [list $patterns]" : "get_ports -filter [list $filter] [list $patterns]"}]
-    query "\[$text\]"
+    set token [query "\[$text\]"]
+    dict set ::port_names $token $found
+    return $token
 }
 
 proc mean_arrival {clock} { list -clock $clock -mean_arrival }
@@ -107,7 +111,45 @@ proc render {word} {
 proc record {line name args} {
     global commands
     if {"" in $args} { error "line $line: $name names ports that match nothing" }
-    lappend commands $line [join [concat [list $name] [lmap word $args { render $word }]] " "]
+    set lists [list [lmap word $args { render $word }]]
+    if {$name eq "set_max_delay" && "-ignore_clock_latency" in $args} {
+        set lists [max_delay_to_outputs $args]
+    }
+    foreach words $lists {
+        lappend commands $line [join [concat [list $name] $words] " "]
+    }
+}
+
+# A bound that ignores clock latency does not see the register arrival that
+# the block's output delay counts from, while the written output delay has
+# that arrival taken off. The bound to such an output loses the same arrival,
+# in one command for each clock of the outputs.
+proc max_delay_to_outputs {arguments} {
+    global port_names output_clock
+    set at [lsearch -exact $arguments -to]
+    if {$at < 0 || ![dict exists $port_names [lindex $arguments $at+1]]} {
+        return [list [lmap word $arguments { render $word }]]
+    }
+    set groups {}
+    foreach port [dict get $port_names [lindex $arguments $at+1]] {
+        set clock [expr {[dict exists $output_clock $port] ? [dict get $output_clock $port] : ""}]
+        dict lappend groups $clock $port
+    }
+    set lists {}
+    dict for {clock ports} $groups {
+        set words {}
+        foreach word $arguments {
+            if {$word eq [lindex $arguments $at+1]} {
+                lappend words "\[get_ports [list $ports]\]"
+            } elseif {$clock ne "" && [string is double -strict $word]} {
+                lappend words [format {[expr {%s - $%s_late}]} $word $clock]
+            } else {
+                lappend words [render $word]
+            }
+        }
+        lappend lists $words
+    }
+    return $lists
 }
 
 # A delay that counts from the mean arrival gets that arrival added at inputs
@@ -121,6 +163,13 @@ proc record_delay {line name args} {
     if {("-min" in $args) == ("-max" in $args)} { error "line $line: $name needs one of -min and -max" }
     set sign [expr {$name eq "set_input_delay" ? "+" : "-"}]
     set side [expr {"-min" in $args ? "early" : "late"}]
+    if {$name eq "set_output_delay"} {
+        foreach word $args {
+            if {[dict exists $::port_names $word]} {
+                foreach port [dict get $::port_names $word] { dict set ::output_clock $port $clock }
+            }
+        }
+    }
     set words [list $name]
     foreach word $args {
         if {[string is double -strict $word]} {
@@ -175,11 +224,13 @@ puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc, run
 puts $channel "# Times in ps, capacitance in fF."
 puts $channel "#"
 puts $channel "# The port budgets count from the clock arrival at a register near the mean"
-puts $channel "# of the block's tree, measured on the routed layout in one session a corner."
+puts $channel "# of the block's tree, measured on the delivered netlist and parasitics in one"
+puts $channel "# OpenSTA session a corner."
 puts $channel "# Each figure leaves out the arrival at the clock's own source (the clk_core"
 puts $channel "# port, or the divider gate for clk_cfg), which the timer adds itself. Input"
 puts $channel "# delays add the arrival and output delays take it off, the late one for -max"
-puts $channel "# and the early one for -min."
+puts $channel "# and the early one for -min. A bound that ignores clock latency to an output"
+puts $channel "# has the late arrival taken off as well."
 puts $channel "#"
 puts $channel "# clk_cfg is clk_core divided by two at a clock gate inside the block, and"
 puts $channel "# rises with every second rising edge of clk_core. The Liberty views cannot"
