@@ -20,12 +20,12 @@ The status column names what has covered the row so far. A function run (``fn2``
 ``fn5`` or ``fn6``) is named where every named testbench run passed in the sign-off
 command's bench check of that run, and a layout run (``r3`` to ``r8``) where that
 layout and the own checks named in the row passed on it. ``s7`` names the whole
-sign-off run of layout r8. ``part`` marks a row whose testbench runs passed but
+sign-off run of layout r8, and ``rel3`` the release run of layout r10. ``part`` marks a row whose testbench runs passed but
 another named check (a protocol model, the four-state simulation, the crossing check
 or a floorplan run) has not been run on the design as it stands, ``open`` a row that
 nothing has covered yet, and ``done`` a wording fix. Every testbench run named below
-passed again on the RTL of the second freeze, in run fn6 and in the bench check of
-run s7 (Luque-ARS Runs). Section 6 lists what each ``part`` and ``open`` row still
+passed again on the RTL of the third freeze, in the bench check of the release run
+rel3 (Luque-ARS Runs). Section 6 lists what each ``part`` and ``open`` row still
 lacks.
 
 2. Plan as First Written
@@ -357,11 +357,12 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Four-state simulation of the resets (DR-7): ``make check-reset`` starts the
   block from unknown values and checks 16 ready, valid and phase outputs through
   power-on, each reset alone and both together. It passes on the RTL and on the
-  synthesized netlist of runs r3 and r8 (4 of 4 cases and 1,735 checks in r8).
+  synthesized netlist of runs r3, r8 and rel3 (4 of 4 cases and 1,735 checks in r8
+  and rel3).
 * Crossing check of the sign-off command (SR-5): passed in the whole sign-off run
   s2 on the layout of run r2, with the RTL before LF-1 and LF-5, and again in the
-  whole run s7 on layout r8, with the RTL of the second freeze, so SR-5 is now
-  covered in full.
+  whole run s7 on layout r8, with the RTL of the second freeze, and in the release
+  run rel3 on layout r10, so SR-5 is now covered in full.
 * Floorplan at 6,200 um2 (DR-9): not run. The floorplans at the synthesized area
   of runs r3 and r8 passed with the flow's macro check.
 * Shelf density and read-wire length (DR-10): ``make check-read-wires`` measures

@@ -14,7 +14,7 @@ die's fuse bank. Signals use M1 to M7, where the router takes M2 to M7 above the
 cells' own M1, and M8 and M9 carry only the supply and its pins. The ports, link
 encodings and registers are given in the Luque-ARS Interface. The layout figures
 in these notes are those of layout r10, the third RTL freeze, and of its release
-run rel2 (Luque-ARS Runs). Where a figure comes from another run, that run is
+run rel3 (Luque-ARS Runs). Where a figure comes from another run, that run is
 named.
 
 2. Clocks
@@ -26,9 +26,9 @@ root, and it balances its own tree. ``clk_cfg`` rises on every second rising edg
 of ``clk_core`` and clocks the AXI4-Lite link ``cfg_``.
 
 The block's tree delays the clock from the ``clk_core`` pin to its registers by
-245.7 ps at SS, 189.5 ps at TT and 160.1 ps at FF on average, and the port
-registers lie within 16.8 ps of that mean for ``clk_core`` and 9.9 ps for
-``clk_cfg`` (run s7, clocks check). The block was closed with a clock uncertainty
+243.7 ps at SS, 184.8 ps at TT and 154.0 ps at FF on average, and the port
+registers lie within 15.0 ps of that mean for ``clk_core`` and 10.9 ps for
+``clk_cfg`` (run rel3, clocks check). The block was closed with a clock uncertainty
 of 35 ps for setup and 8 ps for hold, and the jitter and skew of the chip's clock
 at the pin must fit within those figures.
 
@@ -163,14 +163,14 @@ block's own, so the chip must budget its part of the supply from its total limit
 less these 3%. Sign-off analyzes the drop at the typical supply of 0.7 V, where 3%
 is 21 mV, with the power of the testbench's workload run at TT. Each SRAM is given
 its own Liberty power of about 2.46 mW and the 3 mW that the limits assume for it,
-so the nine take 49.1 mW of the block's 64.6 mW. The results of run s7 are listed
-below.
+so the nine take 49.1 mW of the block's 63.3 mW. The results of run rel3 are
+listed below.
 
 =========  ===========  ========  =======================================
 Rail       Worst drop   Share     Place
 =========  ===========  ========  =======================================
-VSS        8.48 mV      1.21%     bank 6 (``g_lane[6].u_lane.u_bank``)
-VDD        7.17 mV      1.02%     bank 6
+VSS        8.47 mV      1.21%     bank 6 (``g_lane[6].u_lane.u_bank``)
+VDD        7.16 mV      1.02%     bank 6
 =========  ===========  ========  =======================================
 
 The power and the drop are estimates, because the SRAM has no power view of its
@@ -254,9 +254,10 @@ writes them into the results folder's ``handoff`` folder from the final database
 which the ECO stage feeds, and ``make handoff-check`` reads them back. Each view
 names its run and commit in a comment near its top where its format allows, and
 ``manifest.tsv`` in the same folder lists every file with its view, run, commit
-and SHA-256 checksum. The views of release 1.0 were built in the release build
-from layout r10 and name run r10 and commit ``0da5934f9d4a``, the commit of the
-release run rel2. ``make handoff-check`` found no fault in them, and
+and SHA-256 checksum. The views of release 1.0 were built in the build of the
+release run rel3 (commit 7095b8b) from layout r10, at commit ``620cc0716ffd``,
+whose flow inputs equal those of the release run, and name run r10 and that
+commit. ``make handoff-check`` found no fault in them, and
 ``make handoff-check-fails`` saw it find the four faults of its bad copy. The files
 are listed below.
 
@@ -322,9 +323,16 @@ delivered files the budgets are numbers against the clock's source, the
 ``clk_core`` port (or the divider gate for ``clk_cfg``, whose latency from the port
 the timer adds), with that register's arrival added at inputs and taken off at
 outputs. A table at the top of each file lists the early and late arrival at SS,
-TT and FF, measured in one session a corner. By default late delays (``-max``)
-take the SS figures and early delays (``-min``) the FF figures, which gives the
-block's own slack for setup at SS and hold at FF within 0.4 ps. At another corner
+TT and FF, which OpenSTA measures on the delivered netlist and SPEF under the
+block's SDC, at the register that the block's SDC picks there, as the sign-off
+timer does. By default late delays (``-max``) take the SS figures and early delays
+(``-min``) the FF figures. The bounds from the resets to the ready, valid and
+phase outputs ignore clock latency, so each has the late arrival of its outputs'
+clock taken off as well. ``make handoff-timing`` times every port on the delivered
+netlist and SPEF under both SDCs. In run hc2 the worst slack of each of the 938
+ports agreed within 0.02 ps for setup at SS and within 0.04 ps for hold at FF, and
+the same ports had no timed path under either (the clock, the two test inputs and
+181 input bits that reach no register in the functional mode). At another corner
 these defaults are pessimistic for inputs and optimistic for outputs, so a timing
 run of another corner must set ``late_corner`` and ``early_corner`` to that
 corner. The clocks are propagated, and the files also carry the relation of
@@ -371,15 +379,15 @@ made completion from the last   13 edges,   fn11    none        quiet block; fen
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
 
-The whole sign-off run s7 of layout r8 measured the timing below, with its own
-extraction, 5% OCV and a 10% derate on the SRAM.
+The release run rel3 of layout r10 measured the timing below, with the sign-off
+command's own extraction, 5% OCV and a 10% derate on the SRAM.
 
 ==============================  ==========  ==========
 Figure                          Measured    Limit
 ==============================  ==========  ==========
-setup slack, func, SS           +57.7 ps    at least 0
-hold slack, func, FF            +9.0 ps     at least 0
-setup slack, shift, SS          +684.7 ps   at least 0
-port-register skew, clk_core    16.8 ps     58.8 ps
-port-register skew, clk_cfg     9.9 ps      117.6 ps
+setup slack, func, SS           +63.3 ps    at least 0
+hold slack, func, FF            +9.1 ps     at least 0
+setup slack, shift, SS          +675.6 ps   at least 0
+port-register skew, clk_core    15.0 ps     58.8 ps
+port-register skew, clk_cfg     10.9 ps     117.6 ps
 ==============================  ==========  ==========

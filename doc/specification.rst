@@ -1011,8 +1011,8 @@ and M9 straps that carry power only and are the block's supply pins. Each macro'
 supply stripes are joined by M5 straps over it. No strap enters the keep-out. The
 static drop limit is 3% per rail (19 mV at 0.63 V), with 3 mW assumed for each SRAM,
 27 mW for the nine. Sign-off adds these 3 mW to each SRAM's own Liberty power, about
-2.46 mW at TT, and in run s7 the worst drop of layout r8 was 8.48 mV on VSS, 1.21%
-of the 0.7 V at which it is analyzed.
+2.46 mW at TT, and in the release run rel3 the worst drop of layout r10 was 8.47 mV
+on VSS, 1.21% of the 0.7 V at which it is analyzed.
 
 7. Test Structures and Clock Gates
 ==================================
