@@ -9,37 +9,42 @@ its owner port from one 256-entry buffer held in a ninth SRAM. The block is one
 flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 (0.63 V, 100 C).
 
-![Layout r8 by unit](runs/layout_units.png)
+![Layout r10 by unit](runs/layout_units.png)
 
-*Layout r8 without its wires (`make picture-units`): the SRAM row along the south
-edge, the shelves of first read registers above it (dashed), the hub with the
-lanes, the abort vector and the service bits, the fence unit in the east strip,
-the keep-out in the north-east corner, and the pins as ticks outside the die.
-Registers and clock gates take the colour of their unit; other logic takes the
-unit of the named cells on its nets, and cells that the flow added are grey. The
-routed layout is in `runs/layout.png`.*
+*Layout r10 without its wires (`make picture-units`, from the release build): the
+SRAM row along the south edge, the shelves of first read registers above it
+(dashed), the hub with the lanes, the abort vector and the service bits, the fence
+unit in the east strip, the keep-out in the north-east corner, and the pins as
+ticks outside the die. Registers and clock gates take the colour of their unit;
+other logic takes the unit of the named cells on its nets, and cells that the flow
+added are grey. The routed layout is in `runs/layout.png`.*
 
-**Status: not signed off. RTL frozen at run r8, layout r8.** The whole sign-off
-run s7 of layout r8, with `--record`, passed 28 checks, the port census, DRC, LVS,
-slack, electrical and gate-level simulation among them, and failed only the record
-check: the pending row kept for the first record was still listed when the run
-wrote that record. The row is removed and `runs/signoff.csv` holds the figures of
-s7, so the next whole run is judged against them. Release 1.0 has not been made.
-Open items are listed in `signoff/pending` and in the table below.
+**Status: release 1.0, built from commit 7095b8b (layout r10), signed off.** The
+release run rel3 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+that commit with an empty build folder. The flow built the layout again from the
+RTL, with the router's figures of r10 and pictures equal to those of r10 byte for
+byte, and the sign-off command ended with `SIGNOFF PASS luque_ars: 29 passed` under
+the release bars, the record check among them, and every own check passed after
+it. The hand-off views of the release were rebuilt on that layout at commit
+620cc07, whose delivered SDC reproduces the block's port slack (`runs/runs.rst`,
+section 2.18). No row stands in `signoff/pending`, and the weaknesses that remain
+are listed under "Open items" below.
 
-## Second RTL freeze
+## Third RTL freeze
 
-The RTL was frozen again at run r8 (commit 85f312c), after the live-flag change
-that lifts the event rate and the clock gates. The outline of the first freeze is
-kept and bound as sign-off goals, and the new netlist's starting utilization is
-reported within it (Luque-ARS Specification, section 6.1):
+The RTL was frozen a third time at run r10 (RTL of commit 11700f2), after two
+faults found while the first release run was made: a channel that restarts on an
+aborted command after its fence was acknowledged was not fenced again, and an
+abort by tag took 7 edges while another command's fence was outstanding (Luque-ARS
+Design Review, LF-7 and LF-6). The outline of the first freeze is kept and bound as
+sign-off goals (Luque-ARS Specification, section 6.1):
 
 | Quantity | Figure |
 |---|---|
 | Die (outline of the first freeze) | 294.462 x 197.100 um (58,038.5 um2) |
-| Standard-cell area A (synthesis, scan flip-flops at their scan size) | 20,130.5 um2 |
-| Starting utilization of the free area | 53.4% (52.0% at the first freeze) |
-| Synthesized cells, registers | 123,823 cells, 27,448 registers, 1,587 clock gates |
+| Standard-cell area A (synthesis, scan flip-flops at their scan size) | 20,229.9 um2 |
+| Starting utilization of the free area | 53.7% (52.0% at the first freeze) |
+| Synthesized cells, registers | 124,289 cells, 27,576 registers, 1,587 clock gates |
 
 ## Targets and results
 
@@ -50,33 +55,58 @@ that involves an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +57.7 ps (sign-off); shift +684.7 ps | s7 | b10d46c | closed |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.0 ps (sign-off), +9.8 ps after the ECO stage (router) | s7, r8 | b10d46c | closed |
-| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | fn6, ev1 | b10d46c, 78fe07b | closed |
-| Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.194 (bench check); lowest over seeds 1 to 8: 1.081 (seed 2) | fn6, ev1 | b10d46c, 78fe07b | closed |
-| Abort by tag to fence (`abort_cycles`) | at most 6 cycles | 5 | fn6 | b10d46c | closed |
-| Completion to its host port in a quiet block | at most 16 edges | 13 (14 with the fence link stalled) | fn6 | b10d46c | closed |
-| Testbench on the RTL | every run passes | 12 of 12 | fn6, mp3 | b10d46c, 7cf67c2 | closed |
-| Coverage of lines and branches | 90% | 99.4% lines, 98.9% branches | mp3 | 7cf67c2 | closed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); three survivors argued | mp3 | 7cf67c2 | closed |
-| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | s7 | b10d46c | closed |
-| Clock gating of every enabled register group | share by unit at least 75% | 94.4% of registers; lanes 87.0 to 90.5%, register file 80.4% | r8 | 85f312c | closed |
-| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, RTL and synthesized netlist | r8 | 85f312c | closed |
-| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16, final netlist | r8 | 85f312c | closed |
-| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.7 um; eastern shelf 49.7% | r8 | 85f312c | closed |
-| Outline | die of the first freeze | 294.462 x 197.100 um | r8 | 85f312c | closed |
-| Starting utilization | at most 60% of the free area | 53.4% | r8 | 85f312c | closed |
-| SLVT share | at most 32% of cells | 7.0% synthesized, 3.8% final | r8 | 85f312c | closed |
-| 256x256 instances | none in any netlist | none | r8 | 85f312c | closed |
-| Cells | 100,000 planned, 150,000 by the size check | 123,823 synthesized | s7 | b10d46c | closed |
-| Router violations, overflow | none | 0, 0 | r8 | 85f312c | closed |
-| Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19 | s7 | b10d46c | closed |
-| Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | s7 | b10d46c | closed |
-| Power at TT (workload activity) | reported | 64.6 mW | s7 | b10d46c | -- |
-| Port-register skew at every corner | 5% of the period | clocks check 16 of 16 at every corner | s7 | b10d46c | closed |
-| DRC (the command's deck) | no marker in judged rules | pass, 120 of 600 windows | s7 | b10d46c | closed |
-| LVS, equivalence of the final netlist, crossings | every item | pass | s7 | b10d46c | closed |
-| Whole sign-off with `--record` | SIGNOFF PASS | 28 checks pass; record fails on a stale pending row, now removed | s7 | b10d46c | open |
+| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.3 ps (sign-off); shift +675.6 ps | rel3 | 7095b8b | closed |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.1 ps (sign-off), +9.9 ps after the ECO stage (router) | rel3, r10 | 7095b8b | closed |
+| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | rel3, ev2 | 7095b8b, 11700f2 | closed |
+| Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.158 (bench check); lowest over seeds 1 to 8: 1.074 (seed 3) | rel3, ev2 | 7095b8b, 11700f2 | closed |
+| Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | rel3 | 7095b8b | closed |
+| Completion to its host port in a quiet block | at most 16 edges | 13 (14 with the fence link stalled) | fn11 | 462c8d3 | closed |
+| Testbench on the RTL | every run passes | 12 of 12 | rel3 | 7095b8b | closed |
+| Coverage of lines and branches | 90% | 99.4% lines, 98.9% branches | rel3 | 7095b8b | closed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 95% (19 of 20); survivors 9 and 102 argued | rel3 | 7095b8b | closed |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | rel3 | 7095b8b | closed |
+| Clock gating of every enabled register group | share by unit at least 75% | 94.0% of registers; lanes 85.6 to 90.7%, register file 80.4% | rel3 | 7095b8b | closed |
+| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, synthesized netlist | rel3 | 7095b8b | closed |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist | rel3 | 7095b8b | closed |
+| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.7 um placed, 117.2 um final; eastern shelf 47.5% | rel3 | 7095b8b | closed |
+| Outline | die of the first freeze | 294.462 x 197.100 um | rel3 | 7095b8b | closed |
+| Starting utilization | at most 60% of the free area | 53.7% | rel3 | 7095b8b | closed |
+| SLVT share | at most 32% of cells | 7.0% synthesized, 3.2% final | rel3 | 7095b8b | closed |
+| 256x256 instances | none in any netlist | none | rel3 | 7095b8b | closed |
+| Cells | 100,000 planned, 150,000 by the size check | 124,289 synthesized; 1.2197e+05 by the size check, buffers and ties aside | rel3 | 7095b8b | closed |
+| Router violations, overflow | none | 0, 0 | r10 | 7095b8b | closed |
+| Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 139.8 ps, fanout 32 | rel3 | 7095b8b | closed |
+| Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | rel3 | 7095b8b | closed |
+| Power at TT (workload activity) | reported | 63.3 mW | rel3 | 7095b8b | -- |
+| Port-register skew at every corner | 5% of the period | 15.0 ps clk_core, 10.9 ps clk_cfg (at most 58.8 ps) | rel3 | 7095b8b | closed |
+| DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows; two further draws (`--seed` 2 and 3) pass | rel3, d2, d3 | 7095b8b, 0da5934 | closed |
+| LVS, equivalence of the final netlist, crossings, port census | every item | pass | rel3 | 7095b8b | closed |
+| Delivered SDC against the block's SDC | port slack alike | within 0.02 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports | hc2 | 620cc07 | closed |
+| Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rel3 | 7095b8b | closed |
+
+## Open items
+
+Every target is met. The weaknesses below are known and stay listed, each with
+its record in the documents named.
+
+- Two mutants survive the sign-off draw (9 and 102), and both are argued rather
+  than proved harmless. Four catches (mutants 19, 25, 96 and 109) rest on
+  exact timing or buffer counts in their directed cases (`runs/runs.rst`,
+  section 1).
+- Two broken variants of the lane model (`bad_retire`, `bad_live_forward`) are
+  not reported by the self-test, because no state of the model can show them.
+  The model clause for a start of a channel already in the mask is never
+  exercised (`models/README.rst`).
+- LF-8: when `rst_core_n` falls less than two `clk_core` cycles after `rst_cfg_n`
+  rises, the block takes both resets as one and returns the epoch to 0, so a late
+  acknowledgment of a fence of the last epoch 0 can look current unless the
+  sequencers were reset too (Luque-ARS Design Review). It is minor, open, and no
+  testbench run makes this overlap.
+- Hold keeps +9.1 ps at FF in sign-off, against an aim of 10 ps.
+- The end-of-run flush finds no live command in the runs `mutant_probe` and
+  `axi_regs` ("flush of 0 live commands" in rel3), so it checks nothing there.
+- The state count of the message model's reset scenario rose by 2.8% with the
+  started set, and the rise is not explained.
 
 ## Building and testing
 
@@ -96,6 +126,7 @@ Other targets:
 | `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, the ECO stage, fill, final views, GDS |
 | `make signoff` | the layout to GDS, the whole sign-off run, then every own check; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
 | `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, setup script and manifest; and their check |
+| `make handoff-timing` | each port's worst slack under the block's SDC and under the delivered one, at SS and FF, and their largest difference |
 | `make equivalence` | the synthesized netlist proved equal to the RTL |
 | `make check-scan`, `make check-reset`, `make check-read-wires`, `make check-netlist` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
 | `make picture`, `make picture-units` | the routed picture, and the picture by unit without wires |
@@ -110,8 +141,8 @@ its work only when the content of its inputs changes.
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, router, simulator and equivalence checker named in
 `tools/README.rst`, where every line that names them stands. It also uses
-OpenROAD (pictures, hand-off checks), KLayout (GDS), Verilator and, for
-`make model`, rumur.
+OpenROAD (pictures, hand-off checks), OpenSTA (the delivered SDC's clock arrival
+and its port timing), KLayout (GDS), Verilator and, for `make model`, rumur.
 
 ## Documents
 
