@@ -95,8 +95,8 @@ its record in the documents named.
   section 1).
 - Two broken variants of the lane model (`bad_retire`, `bad_live_forward`) are
   not reported by the self-test, because no state of the model can show them.
-  The model clause for a start of a channel already in the mask is never
-  exercised (`models/README.rst`).
+  The models leave out a start of a channel still in the mask, whose rule is
+  therefore not model-checked (`models/README.rst`).
 - LF-8: when `rst_core_n` falls less than two `clk_core` cycles after `rst_cfg_n`
   rises, the block takes both resets as one and returns the epoch to 0, so a late
   acknowledgment of a fence of the last epoch 0 can look current unless the
@@ -105,8 +105,9 @@ its record in the documents named.
 - Hold keeps +9.1 ps at FF in sign-off, against an aim of 10 ps.
 - The end-of-run flush finds no live command in the runs `mutant_probe` and
   `axi_regs` ("flush of 0 live commands" in rel3), so it checks nothing there.
-- The state count of the message model's reset scenario rose by 2.8% with the
-  started set, and the rise is not explained.
+- The message model's reset scenario has 3% more states with the started set,
+  while the other scenarios with flash events have fewer, and the rise was not
+  looked into (`models/README.rst`).
 
 ## Building and testing
 
