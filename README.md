@@ -83,6 +83,7 @@ that involves an SRAM path is an estimate.
 | LVS, equivalence of the final netlist, crossings, port census | every item | pass | rel3 | 7095b8b | closed |
 | Delivered SDC against the block's SDC | port slack alike | within 0.02 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports | hc2 | 620cc07 | closed |
 | Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rel3 | 7095b8b | closed |
+| Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures of rel3 written to `runs/signoff.csv` | rec2 | 620cc07 | closed |
 
 ## Open items
 
