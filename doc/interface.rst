@@ -37,7 +37,8 @@ Clock          Source                        Period       Used by
 edge, so the master of the ``cfg_`` link finds the ``clk_cfg`` edges as the
 ``clk_core`` rising edges after which ``cfg_phase`` changes. The master must change
 its ``cfg_`` outputs only just after such an edge. While both resets are asserted
-``clk_cfg`` runs at the ``clk_core`` rate.
+``clk_cfg`` runs at the ``clk_core`` rate, and where the configuration reset ends in
+such a cycle ``clk_cfg`` rises on two consecutive ``clk_core`` edges once.
 
 2.2 Resets
 ----------
@@ -62,10 +63,14 @@ When both reset inputs are low together (power-on), both domains enter reset at
 once, without a clock edge, and every ready and valid output of the block is low
 from that moment. The power-on state ends as each input rises, as above.
 
-The block takes both resets as asserted together whenever the two synchronized
-resets are high in the same ``clk_core`` cycle. Besides a power-on, this happens
-when ``rst_core_n`` falls less than two ``clk_core`` cycles after ``rst_cfg_n``
-rises. Such a core reset returns the fence epoch to 0 instead of advancing it.
+Both inputs low at the same time are a power-on, whichever fell first, and the
+fence epoch returns to 0 (section 5.3). For a power-on to be taken, both inputs
+must stay low together over at least two rising edges of ``clk_core``. Resets whose
+low times are at least one ``clk_core`` period apart are two resets of one domain
+alone, even where their synchronized forms overlap, as they do when ``rst_core_n``
+falls less than two ``clk_core`` cycles after ``rst_cfg_n`` rises. Low times that
+overlap by less, or that are less than one period apart, can be taken either way,
+and the epoch then returns to 0 or advances by one.
 
 After the core reset ends, the block writes an empty entry to each of the 2,048
 tags, which takes 256 cycles plus a few cycles of latency. Only then do the core
@@ -94,8 +99,8 @@ both together        all of the above                                nothing
 ===================  ==============================================  ====================================
 
 A core reset alone advances the fence epoch by one (modulo 4), so acknowledgments
-of fences sent before the reset are dropped and counted (section 5.3). Both resets
-together return the epoch to 0.
+of fences sent before the reset are dropped and counted (section 5.3). A power-on
+returns the epoch to 0.
 
 2.3 Ports Through a Reset
 -------------------------
@@ -476,15 +481,41 @@ aborted by that sweep.
 ---------------
 
 Every fence carries the current 2-bit epoch (``STATUS.EPOCH``). The epoch advances
-at each core reset alone and returns to 0 when both resets are asserted together
-(section 2.2). Acknowledgments of another epoch are dropped and counted, so a late
-acknowledgment of a fence sent before a core reset cannot clear a fence of a
-command that reuses the tag.
+by one at each core reset alone, while the reset is asserted, and
+returns to 0 at a power-on, by the second ``clk_core`` edge after both reset
+inputs are high again (section 2.2).
+Acknowledgments of another epoch are dropped and counted, so a late acknowledgment
+of a fence sent before a core reset cannot clear a fence of a command that reuses
+the tag.
 
-The epoch has four values, so an acknowledgment must arrive before three further
-core resets have taken place. The channel sequencers must be reset together with
-the block when both resets are asserted, because the epoch then returns to 0 and a
-fence of the old epoch 0 would again look current.
+The epoch has four values, so an acknowledgment must arrive before the fourth core
+reset after its fence, which would bring the epoch back to the fence's value. The channel sequencers must be reset together with
+the block at every power-on, because the epoch then returns to 0 and a fence of the
+old epoch 0 would again look current. A core reset whose input falls at least one
+``clk_core`` period after ``rst_cfg_n`` has risen is not a power-on and needs no
+reset of the sequencers. Inputs that change closer together can be taken as a
+power-on (section 2.2), so a system that cannot keep them one period apart must
+reset the sequencers with them.
+
+The rule changed between the two releases, as the table below gives.
+
+===========================================  ===================  ===================
+Resets                                       Release 1.0          Release 1.1
+===========================================  ===================  ===================
+both inputs low together (power-on)          0                    0
+``rst_core_n`` alone                         +1                   +1
+``rst_cfg_n`` alone                          kept                 kept
+``rst_core_n`` falls less than two           0, so the            +1
+cycles after ``rst_cfg_n`` rises             sequencers must be
+                                             reset too
+``rst_cfg_n`` falls after ``rst_core_n``     +1 at the core       +1 at the core
+rises                                        reset, then kept     reset, then kept
+===========================================  ===================  ===================
+
+In release 1.0 the block cleared the epoch whenever its two synchronized resets were
+high in the same ``clk_core`` cycle. The configuration reset ends on a ``clk_cfg``
+edge, up to two ``clk_core`` cycles after its input rises, so a core reset that
+followed within that time was taken as a power-on.
 
 5.4 Controller Reset
 --------------------

@@ -58,20 +58,35 @@ instances ``u_core_sync`` on ``clk_core`` and ``u_cfg_sync`` on ``clk_cfg``). Th
 synchronizer's data input is the inverted reset, so a reset of one domain alone is
 both asserted and released on that domain's clock edges. The power-on signal
 ``por_n`` is ``rst_core_n`` OR ``rst_cfg_n``. It is low only while both inputs are
-low, and it sets both synchronizers asynchronously. This is the only asynchronous
-reset path in the block. Every other register is reset synchronously from the
+low, and it sets both synchronizers asynchronously, together with a third one on
+``clk_core`` (``u_power_sync``, release 1.1) whose data input is tied low. That
+synchronizer's output ``power_on`` is high from the power-on until the second
+``clk_core`` edge after ``por_n`` rises. This is the only asynchronous reset path in
+the block. Every other register is reset synchronously from the
 synchronizer outputs (``rst`` and ``cfg_rst``, active high), because the ASAP7
 scan flip-flops have no reset pin.
 
-Every ready and valid output is ANDed with ``por_n`` after its output register, so
-at power-on all of them fall at once, before any clock edge. A reset of one domain
-alone lowers its links' ready and valid outputs through the synchronous reset, from
-the second rising edge of the domain's clock. It never changes a signal of the
+Every ready and valid output is ANDed with ``por_n`` and with the inverse of its
+domain's synchronized reset after its output register, so at power-on all of them
+fall at once, before any clock edge, and a reset of one domain alone lowers its
+links' ready and valid outputs from the second rising edge of the domain's clock,
+the edge where ``rst`` or ``cfg_rst`` rises. It never changes a signal of the
 other domain between clock edges.
 
-The fence epoch is a 2-bit ``clk_core`` register. It is cleared while both
-synchronized resets are asserted, and it advances by one when the synchronized core
-reset is asserted at any other time. The effects of each reset are listed below.
+The fence epoch is a 2-bit ``clk_core`` register. It is cleared on every
+``clk_core`` edge that finds ``power_on`` high. Otherwise it advances by one on the
+edge that finds ``rst`` high and ``core_reset_seen`` low, where
+``core_reset_seen`` holds ``rst`` OR ``power_on`` of the edge before. A core reset
+whose input falls at least one period after ``rst_cfg_n`` has risen therefore
+advances the epoch even where ``rst`` and ``cfg_rst`` overlap, and only both inputs
+low together, which is what a power-on is, return it to 0. Because a power-on
+counts as a seen core reset, a glitch of ``por_n`` from inputs that change almost
+together leaves the epoch at 0 or one step on, never at its old value. Release
+1.0 cleared the epoch while ``rst`` and ``cfg_rst`` were both high. A configuration
+reset ends on a ``clk_cfg`` edge, so a core reset whose input fell less than two
+``clk_core`` cycles after ``rst_cfg_n`` rose was taken as a power-on there
+(Luque-ARS Design Review, LF-8). The divider still holds its gate open while
+``rst`` and ``cfg_rst`` are both high. The effects of each reset are listed below.
 
 =================  ======================  =====================  ==========================  =============  =======
 Inputs low         ``rst``                 ``cfg_rst``            Ready and valid outputs     ``clk_cfg``    Epoch
@@ -137,7 +152,7 @@ has 3.0 ns of the 10 ns period outside.
 
 The reset inputs ``rst_core_n`` and ``rst_cfg_n`` (north edge) have no budget,
 because they are asynchronous. In both modes the SDC bounds the path from each
-reset pin to its synchronizer by one ``clk_core`` period of the func mode
+reset pin to its synchronizers by one ``clk_core`` period of the func mode
 (1,176 ps) with no hold check. The ``por_n`` gating of section 2.2 also makes a
 path from each reset pin to every ready and valid output and to ``cfg_phase``, and
 each such path is bounded by 1,176 ps plus that output's external delay.
@@ -157,7 +172,7 @@ Module               Instances                              Contents
 ===================  =====================================  =========================================
 ``luque_ars``        top                                    wiring, ``por_n`` gating of ready and
                                                             valid outputs
-``clock_reset``      ``u_clock_reset``                      divider gate ``u_cfg_gate``, two
+``clock_reset``      ``u_clock_reset``                      divider gate ``u_cfg_gate``, three
                                                             synchronizers, epoch register
 ``host_port``        ``u_host_port0``, ``u_host_port1``     request pin register and decode,
                                                             completion output register
@@ -1022,8 +1037,9 @@ on VSS, 1.21% of the 0.7 V at which it is analyzed.
 
 Full scan uses 16 chains of about equal length, stitched by location after the first
 global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. In layout r10 the
-chains hold 1,723 or 1,724 registers each. The four reset synchronizer registers are
-the only non-scan registers. In the shift mode ``clk_cfg`` equals ``clk_core`` and
+chains hold 1,723 or 1,724 registers each. The reset synchronizer registers (four,
+and six in release 1.1) are the only non-scan registers, since no scan flip-flop of
+the kit has an asynchronous set. In the shift mode ``clk_cfg`` equals ``clk_core`` and
 every clock gate is held open by its test enable, so every chain shifts on each
 edge, begins and ends at registers of one clock root and needs no lockup latch. No
 chain ends on a synchronizer's first stage.
@@ -1116,8 +1132,8 @@ started sets,
 data under 8 bits: pin       ``u_ev_*``, ``u_cpl_ingress``,      38         below the eight bits that
 sequence numbers, host slot  ``u_host_port0``,                              synthesis gates
 numbers, ``bresp``           ``u_host_port1``, ``u_cfg_regs``
-synchronizers, divider       ``u_clock_reset``                   8          reset and clock structure
-enable, epoch
+synchronizers, divider       ``u_clock_reset``                   8 (10 in   reset and clock structure
+enable, epoch                                                    1.1)
 ===========================  ==================================  =========  ================================
 
 The in-flight row of a lane loads in every cycle in the netlist, because its
