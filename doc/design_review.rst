@@ -11,7 +11,8 @@ worked through step by step (area and pin counts against the floorplan, timing
 budgets, the clock and power plans, and the design's own hazards), and only faults
 that a failing case shows are listed. The plan was reviewed once as first written
 (DR-1 to DR-11) and once more after those fixes (SR-1 to SR-6). The live-flag
-change of the second freeze was reviewed before its RTL (LR-1 to LR-8).
+change of the second freeze was reviewed before its RTL (LR-1 to LR-8), and the
+epoch rule of release 1.1 before its ECO (ER-1 to ER-5).
 
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in
@@ -25,7 +26,7 @@ another named check (a protocol model, the four-state simulation, the crossing c
 or a floorplan run) has not been run on the design as it stands, ``open`` a row that
 nothing has covered yet, and ``done`` a wording fix. Every testbench run named below
 passed again on the RTL of the third freeze, in the bench check of the release run
-rel3 (Luque-ARS Runs). Section 6 lists what each ``part`` and ``open`` row still
+rel3 (Luque-ARS Runs). Section 7 lists what each ``part`` and ``open`` row still
 lacks.
 
 2. Plan as First Written
@@ -346,7 +347,63 @@ LR-8   Section 4.3 gave a fetch on a tag with L    minor     Wording corrected i
        compared the word's valid bit.
 =====  ==========================================  ========  ============================================  ============================  =======
 
-6. Open Coverage
+6. Review of the Epoch Rule
+===========================
+
+The epoch rule of release 1.1 (Luque-ARS Specification, section 2.2, and Luque-ARS
+Interface, sections 2.2 and 5.3) was reviewed before its RTL was written, from the
+requirements and those two documents alone. The reviewer worked power-on with and
+without a running clock, each reset alone, the overlaps of the two resets at every
+offset from -3 to +3 ``clk_core`` cycles in both orders and at both ``clk_cfg``
+phases, a reset during an outstanding fence with a late acknowledgment, and the
+four-state start, edge by edge. Every whole-cycle overlap gives the epoch that the
+rule states. The findings are listed below. ER-2, ER-3 and ER-4 lie in parts that
+release 1.0 already had. Status ``erec1`` names the ECO's whole sign-off run with
+``--record`` and ``e1`` its layout run (Luque-ARS Runs, section 3).
+
+=====  ==========================================  ========  ============================================  ============================  =======
+ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
+=====  ==========================================  ========  ============================================  ============================  =======
+ER-1   ``rst_cfg_n`` rises and ``rst_core_n``      moderate  ``core_reset_seen`` loads ``rst`` OR          reset_overlap cases at k = 0  erec1
+       falls 200 ps later. Unequal pin-to-gate               ``power_on``, so a power-on counts as a       in both_resets (either
+       delays make ``por_n`` dip, which sets the             seen core reset and such a glitch leaves the  outcome, checked for
+       power-on synchronizer, and the epoch                  epoch at 0 or one step on. The interface      consistency); skew of the
+       returns to 0 with no sequencer reset. A               guarantees the outcome only for inputs at     two reset paths to the OR
+       shorter dip that sets only that                       least one ``clk_core`` period apart, and      gate from the ECO's timing
+       synchronizer could leave the epoch at its             asks for a sequencer reset otherwise          report
+       old value.                                            (Luque-ARS Interface, sections 2.2 and 5.3).
+
+ER-2   The specification lets ready and valid      moderate  None in the RTL, which ANDs every ready and   core_reset, cfg_reset         done
+       outputs fall one edge after the reset                 valid output with ``por_n`` and with the
+       takes effect, because they are ANDed with             inverse of its domain's synchronized reset.
+       ``por_n`` only.                                       The specification, section 2.2, now says
+                                                             so.
+
+ER-3   At the end of a power-on, and where         moderate  None in release 1.1, which leaves the         e1 (slack of the paths from   open
+       ``cfg_rst`` falls in a cycle where                    divider as released. The paths from           ``u_cfg_sync`` against one
+       ``rst`` is also high, ``clk_cfg`` rises               ``u_cfg_sync`` and the gate enables are       ``clk_core`` period)
+       on two consecutive ``clk_core`` edges,                timed against the ``clk_cfg`` period, and
+       but the paths from ``u_cfg_sync`` are                 their slack against one ``clk_core`` period
+       timed against 2.352 ns.                               is taken from the layout.
+
+ER-4   Four-state start with no clock edge         minor     The interface asks that both inputs stay      check-reset (power-on with    done
+       during power-on: ``divide_enable`` is                 low over at least two ``clk_core`` edges      the clock running)
+       unknown, so ``clk_cfg`` and the                       for a power-on (section 2.2).
+       configuration synchronizer can stay
+       unknown.
+
+ER-5   The specification still counts two          minor     Sections 4.1, 7.1 and 7.3 now count three     none needed                   done
+       synchronizers, four non-scan registers                synchronizers, six non-scan registers and
+       and eight registers in                                ten registers for release 1.1.
+       ``u_clock_reset``.
+=====  ==========================================  ========  ============================================  ============================  =======
+
+The reviewer also found the wording unclear in places, which is corrected: the
+epoch's advance in the specification, section 2.2, the end of the clearing at a
+power-on, and the number of core resets that an acknowledgment may wait for
+(Luque-ARS Interface, section 5.3).
+
+7. Open Coverage
 ================
 
 The rows marked ``part`` or ``open`` lack the checks listed below.
@@ -406,7 +463,7 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   in that cycle, and no sweep slot is left after the tail's snapshot to delay a
   write. They stay listed as misses of ``models/run.sh --self-test``.
 
-7. Checked and Found to Hold
+8. Checked and Found to Hold
 ============================
 
 The abort path of 6 cycles, the outline arithmetic, the pin totals of each link,
