@@ -43,6 +43,7 @@ export OMP_NUM_THREADS := $(THREADS)
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/eco.mk
 
 # =============================================================================
 # Content stamps
@@ -62,9 +63,10 @@ FORCE:
 
 .PRECIOUS: $(STAMP_DIR)/%.sum
 
-# Each step's wall time goes to a file of its own beside its log.
-timed = mkdir -p $(LOG_DIR) $(REPORTS_DIR) && start=$$(date +%s) && $(2) && \
-        echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(LOG_DIR)/$(1).time
+# Each step's wall time goes to a file of its own beside its log, in the
+# folder that a third argument names, if any.
+timed = mkdir -p $(or $(3),$(LOG_DIR)) $(REPORTS_DIR) && start=$$(date +%s) && $(2) && \
+        echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(LOG_DIR))/$(1).time
 
 STEP_FILES = $(FLOW_DIR)/design.tcl $(DESIGN_SDC)
 
@@ -150,7 +152,7 @@ EARLY_DEF ?= $(RESULTS_DIR)/3_1_global.def
 early: $(EARLY_DEF)
 	signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --early $(EARLY_DEF)
 
-# The whole sign-off of the final layout, then every own check. At about
+# The whole sign-off of each final layout, then every own check. At about
 # 120,000 cells the command needs about 20 GB at four jobs. SIGNOFF_FLAGS
 # passes --record or --release. The own checks run
 # whatever its verdict, and the target fails if either fails.
@@ -158,7 +160,14 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist
 
-signoff: $(RESULTS_DIR)/6_final.gds
+# Release 1.0 and the ECO of release 1.1 (flow/functional_eco.mk) are signed
+# off one after the other, each with its own checks. SIGNOFF_LEVELS can name
+# one of them.
+SIGNOFF_LEVELS ?= release eco
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff-release: $(RESULTS_DIR)/6_final.gds
 	@mkdir -p $(REPORTS_DIR)
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(REPORTS_DIR)/signoff.txt; \
 	verdict=$${PIPESTATUS[0]}; \
@@ -304,13 +313,15 @@ check-reset-fails:
 	    echo "reset check missed $(XRESET_BAD_NAME) in the bad case (exit $$status)"; false; \
 	fi
 
+XRESET_NETLIST ?= $(SYNTH_NETLIST)
+
 check-reset-netlist: $(SYNTH_NETLIST)
 	@rm -rf $(XRESET_DIR)/gates && mkdir -p $(XRESET_DIR)/gates
 	@test -n "$(CELL_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; false; }
 	@{ cat $(CELL_MODELS) | awk '$(FIRST_PRIMITIVE)'; \
 	   for vt in L SL; do cat $(CELL_MODELS) | awk '$(NO_PRIMITIVE)' | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done; \
 	 } > $(XRESET_DIR)/gates/cells.v
-	@printf '%s\n' $(SYNTH_NETLIST) $(XRESET_DIR)/gates/cells.v $(XRESET_BENCH) > $(XRESET_DIR)/gates/gates.f
+	@printf '%s\n' $(XRESET_NETLIST) $(XRESET_DIR)/gates/cells.v $(XRESET_BENCH) > $(XRESET_DIR)/gates/gates.f
 	@timeout $(XRESET_TIMEOUT) $(call RESET_XCHECK_GATES,$(XRESET_DIR)/gates/gates.f) > $(XRESET_DIR)/gates/gates.log 2>&1; \
 	$(call xreset_result,$(XRESET_DIR)/gates/gates.log)
 
@@ -318,6 +329,7 @@ check-reset-netlist: $(SYNTH_NETLIST)
 
 # Clock tree, routing and the final views
 -include flow/backend.mk
+-include flow/functional_eco.mk
 -include flow/handoff.mk
 
 # =============================================================================
@@ -356,4 +368,4 @@ stage-times:
 clean:
 	rm -rf $(RESULTS_DIR)
 
-.PHONY: FORCE ci model signoff check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow early checks check-floorplan check-floorplan-fails stage-times clean
+.PHONY: FORCE ci model signoff signoff-release check-netlist check-netlist-fails check-scan check-scan-fails synth floorplan place ci-flow early checks check-floorplan check-floorplan-fails stage-times clean
