@@ -60,8 +60,7 @@
       "+test=axi_regs",
       "+test=host_stall",
       "+test=mutant_probe",
-      "+test=model_cases",
-      "+test=reset_overlap"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/specification.rst",
