@@ -33,18 +33,22 @@ const
   CORE_BUDGET    : 0;     -- core reset alone
   CONFIG_BUDGET  : 0;     -- configuration reset alone
   BOTH_BUDGET    : 0;     -- both resets together
+  OVERLAP_BUDGET : 0;     -- core reset at the end of a configuration reset
   CTRL_BUDGET    : 0;     -- CTRL writes that disable a host port
   STALL_BUDGET   : 0;     -- host ports that stop taking completions
   REQUEST_PORTS  : 1;     -- host ports that send requests
 
 -- ===========================================================================
--- Design options (true: proposed with the model, false: as the specification first read)
+-- Design options (true: proposed with the model, false: as the specification first read,
+-- or for OVERLAP_ADVANCES as release 1.0)
 -- ===========================================================================
   WINDOW_AT_PORT   : true;   -- drop window opens when the port takes the reset
   MADE_IN_WINDOW   : true;   -- made completions obey the drop window too
   TAIL_HOLDS_FETCH : true;   -- no fetch event taken after the last row read
   ORDERED_FINISH   : true;   -- finish waits for older updates of the tag
   SEQUENCERS_RESET : true;   -- power-on also clears the channel sequencers
+  OVERLAP_ADVANCES : true;   -- a core reset at the end of a configuration reset advances
+                             -- the epoch (release 1.1), and does not return it to 0
   RESTART_FENCE    : 3;      -- restart rule, given below
 
 --   RESTART_FENCE 1  as first read: a start leaves the fenced set, and every fence done
@@ -275,6 +279,7 @@ var
   used_core  : 0..CORE_BUDGET;
   used_cfg   : 0..CONFIG_BUDGET;
   used_both  : 0..BOTH_BUDGET;
+  used_overlap : 0..OVERLAP_BUDGET;
   used_ctrl  : 0..CTRL_BUDGET;
   used_stall : 0..STALL_BUDGET;
 
@@ -878,6 +883,7 @@ begin
   used_core := 0;
   used_cfg := 0;
   used_both := 0;
+  used_overlap := 0;
   used_ctrl := 0;
   used_stall := 0;
 end;
@@ -1179,6 +1185,25 @@ begin
   used_both := used_both + 1;
 end;
 
+-- rst_core_n falls less than two clk_core cycles after rst_cfg_n rises, so the
+-- synchronized resets overlap while the inputs never are low together. It is a
+-- configuration reset followed by a core reset alone, and the sequencers are not
+-- reset. Release 1.0 took the overlap as both resets and returned the epoch to 0.
+rule "core reset at the end of a configuration reset"
+  used_overlap < OVERLAP_BUDGET
+==>
+begin
+  cover "overlapping resets with a fence outstanding" exists f: fence_t do fence_tab[f].busy endexists;
+  config_reset();
+  core_reset();
+  if OVERLAP_ADVANCES then
+    epoch := (epoch + 1) % EPOCH_COUNT;
+  else
+    epoch := 0;
+  endif;
+  used_overlap := used_overlap + 1;
+end;
+
 -- ===========================================================================
 -- Channel sequencers and acknowledgments
 -- ===========================================================================
@@ -1216,6 +1241,9 @@ begin
   endif;
 
   cover "stale acknowledgment dropped" a.epoch != epoch;
+  cover "stale acknowledgment meets a fence of its tag on its channel" a.epoch != epoch
+    & exists f: fence_t do
+        fence_tab[f].busy & fence_tab[f].tag = a.tag & fence_tab[f].outst[c] endexists;
   if a.epoch = epoch | FAULT = 2 then
     found := false;
     for f: fence_t do
