@@ -1,13 +1,17 @@
 # -----------------------------------------------------------------------------
 # handoff.mk : block views for the integrator
 # -----------------------------------------------------------------------------
-# Included by the Makefile after backend.mk, whose final results it reads.
+# Included by the Makefile after backend.mk and functional_eco.mk, whose final
+# results it reads: HANDOFF_RELEASE=1.0 takes the released layout, and 1.1 the
+# ECO's.
 
 # =============================================================================
 # Folders and views
 # =============================================================================
-HANDOFF_DIR     ?= $(RESULTS_DIR)/handoff
-HANDOFF_WORK    ?= $(RESULTS_DIR)/handoff_work
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_SOURCE   = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(RESULTS_DIR),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO_DIR),$(error HANDOFF_RELEASE is 1.0 or 1.1)))
+HANDOFF_DIR     ?= $(HANDOFF_SOURCE)/handoff
+HANDOFF_WORK    ?= $(HANDOFF_SOURCE)/handoff_work
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 export HANDOFF_DIR
@@ -33,21 +37,22 @@ HANDOFF_LIBERTY_ff = $(subst _SS_,_FF_,$(LIBERTY_FILES))
 # =============================================================================
 # Run and commit
 # =============================================================================
-# Every view names the run of its layout and the commit it was built at. The
-# stamp changes with either, so a new name or commit builds the views again.
+# Every view names its release, the run of its layout and the commit it was
+# built at. The stamp changes with any of them, so a new name or commit builds
+# the views again.
 HANDOFF_RUN    ?=
 HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD 2>/dev/null)$(shell git status --porcelain \
                   --untracked-files=no 2>/dev/null | grep -q . && echo -modified)
-HANDOFF_NAME    = run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
+HANDOFF_NAME    = release $(HANDOFF_RELEASE), run $(HANDOFF_RUN), commit $(HANDOFF_COMMIT)
 
-$(STAMP_DIR)/handoff_name.txt: FORCE
+$(HANDOFF_WORK)/handoff_name.txt: FORCE
 	@test -n "$(HANDOFF_RUN)" || { echo "name the layout's run: make handoff HANDOFF_RUN=NAME"; false; }
 	@test -n "$(HANDOFF_COMMIT)" || { echo "no git commit to name in the views"; false; }
 	@mkdir -p $(@D)
 	@echo "$(HANDOFF_NAME)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-HANDOFF_STAMP = $(STAMP_DIR)/handoff_name.txt
+HANDOFF_STAMP = $(HANDOFF_WORK)/handoff_name.txt
 
 # $(call put_name,FILE,LINE,OPEN,WHAT,CLOSE) writes a comment that names the
 # view, run and commit after line LINE of FILE, or ahead of line 1 for LINE 0.
@@ -58,23 +63,24 @@ put_name = sed -i '$(if $(filter 0,$(2)),1i,$(2)a) $(3) $(DESIGN_TOP) $(4), $(HA
 # =============================================================================
 # The GDS is the stream that sign-off reads, and GDS holds no comment, so the
 # manifest alone names its run.
-$(HANDOFF_GDS): $(RESULTS_DIR)/6_final.gds $(HANDOFF_STAMP)
+$(HANDOFF_GDS): $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(RESULTS_DIR)/6_final_routed.v $(HANDOFF_STAMP)
+$(HANDOFF_DIR)/$(DESIGN_TOP).v: $(HANDOFF_SOURCE)/6_final_routed.v $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call put_name,$@,0,//,routed netlist with fill and tap cells)
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_logic.v: $(RESULTS_DIR)/6_final.v $(HANDOFF_STAMP)
+$(HANDOFF_DIR)/$(DESIGN_TOP)_logic.v: $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call put_name,$@,0,//,routed netlist without fill and tap cells)
 
 # Chains of the routed layout, for pattern generation: each chain's ports,
-# length and inversion, and every register in shift order.
-$(HANDOFF_DIR)/$(DESIGN_TOP)_scan_%.tsv: $(RESULTS_DIR)/6_final.odb $(HANDOFF_STAMP)
+# length and inversion, and every register in shift order. The ECO keeps the
+# released chains.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_scan_%.tsv: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
 	cp $(REPORTS_DIR)/scan_$*.tsv $@
 	$(call put_name,$@,0,#,scan $*)
@@ -91,9 +97,9 @@ INPUTS_handoff_abstract = $(FLOW_DIR)/handoff_abstract.tcl $(FLOW_DIR)/handoff.m
 
 $(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v: private LOG_DIR = $(HANDOFF_WORK)/abstract
 
-$(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v &: $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_abstract.sum \
+$(HANDOFF_LEF) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v &: $(HANDOFF_SOURCE)/6_final.odb $(STAMP_DIR)/handoff_abstract.sum \
         $(HANDOFF_STAMP)
-	$(call timed,handoff_abstract,$(call PNR_STEP,handoff_abstract))
+	$(call timed,handoff_abstract,RESULTS_DIR=$(HANDOFF_SOURCE) $(call PNR_STEP,handoff_abstract))
 	$(call put_name,$(HANDOFF_LEF),1,#,abstract)
 	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v,0,//,routed netlist with supplies)
 
@@ -114,10 +120,10 @@ CORNER_NAME_ff       = FF
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: private LOG_DIR = $(HANDOFF_WORK)/$*
 
 $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef &: \
-        $(RESULTS_DIR)/6_final.odb $(STAMP_DIR)/handoff_views.sum $(HANDOFF_STAMP)
+        $(HANDOFF_SOURCE)/6_final.odb $(STAMP_DIR)/handoff_views.sum $(HANDOFF_STAMP)
 	@mkdir -p $(LOG_DIR)
 	sed '/^[[:space:]]*set_driving_cell/d' $(DESIGN_SDC) > $(LOG_DIR)/func.sdc
-	$(call timed,handoff_$*,DESIGN_SDC=$(LOG_DIR)/func.sdc HANDOFF_CORNER=$* \
+	$(call timed,handoff_$*,RESULTS_DIR=$(HANDOFF_SOURCE) DESIGN_SDC=$(LOG_DIR)/func.sdc HANDOFF_CORNER=$* \
 	    HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" $(call PNR_STEP,handoff_views))
 	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.lib,1,/*,timing view at $(CORNER_NAME_$*), */)
 	$(call put_name,$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef,1,//,parasitics for $(CORNER_NAME_$*))
@@ -157,7 +163,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(HANDOFF_LEF) $(HANDOFF_A
         $(HANDOFF_STAMP)
 	tclsh $(FLOW_DIR)/handoff_sdc.tcl $< $(HANDOFF_LEF) \
 	    "$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_WORK)/$(corner)/clock_arrival.txt)" \
-	    $@ "$(HANDOFF_RUN)" "$(HANDOFF_COMMIT)"
+	    $@ "$(HANDOFF_RELEASE)" "$(HANDOFF_RUN)" "$(HANDOFF_COMMIT)"
 
 # =============================================================================
 # Manifest
@@ -175,9 +181,9 @@ view.tsv  = scan chains
 view_of   = $(view$(suffix $(1)))
 
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
-	@printf 'view\tfile\trun\tcommit\tsha256\n' > $@.new
-	@$(foreach file,$(HANDOFF_VIEWS),printf '%s\t%s\t%s\t%s\t%s\n' "$(call view_of,$(file))" $(notdir $(file)) \
-	    "$(HANDOFF_RUN)" "$(HANDOFF_COMMIT)" $$(sha256sum $(file) | cut -d' ' -f1) >> $@.new &&) true
+	@printf 'view\tfile\trelease\trun\tcommit\tsha256\n' > $@.new
+	@$(foreach file,$(HANDOFF_VIEWS),printf '%s\t%s\t%s\t%s\t%s\t%s\n' "$(call view_of,$(file))" $(notdir $(file)) \
+	    "$(HANDOFF_RELEASE)" "$(HANDOFF_RUN)" "$(HANDOFF_COMMIT)" $$(sha256sum $(file) | cut -d' ' -f1) >> $@.new &&) true
 	@mv $@.new $@
 	@cat $@
 

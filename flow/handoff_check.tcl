@@ -21,7 +21,7 @@ proc read_text {file} {
     return $text
 }
 
-# The first lines of a view, where its run and commit are named
+# The first lines of a view, where its release, run and commit are named
 proc head_of {file} {
     set channel [open $file r]
     set lines {}
@@ -51,9 +51,9 @@ if {![file exists $manifest]} {
     fault "no manifest in $folder"
 } else {
     foreach line [lrange [split [string trim [read_text $manifest]] \n] 1 end] {
-        lassign [split $line \t] view file run commit sum
-        if {$run eq "" || $commit eq ""} { fault "manifest: $file names no run or commit" }
-        dict set names "run $run, commit $commit" 1
+        lassign [split $line \t] view file release run commit sum
+        if {$release eq "" || $run eq "" || $commit eq ""} { fault "manifest: $file names no release, run or commit" }
+        dict set names "release $release, run $run, commit $commit" 1
         dict set listed $file $view
         if {![file exists $folder/$file]} {
             fault "manifest: $file is missing"
@@ -61,7 +61,7 @@ if {![file exists $manifest]} {
             fault "manifest: $file differs from its checksum"
         }
     }
-    if {[dict size $names] != 1} { fault "manifest: the views name [dict size $names] runs or commits" }
+    if {[dict size $names] != 1} { fault "manifest: the views name [dict size $names] releases, runs or commits" }
     foreach file [glob -nocomplain -tails -directory $folder *] {
         if {$file ne "manifest.tsv" && ![dict exists $listed $file]} { fault "manifest: $file is not listed" }
     }
@@ -72,7 +72,7 @@ if {![file exists $manifest]} {
 }
 set name [lindex [dict keys $names] 0]
 
-# Each text view names its run and commit near its top.
+# Each text view names its release, run and commit near its top.
 dict for {file view} $listed {
     if {$view eq "GDS" || ![file exists $folder/$file]} continue
     if {$name eq "" || [string first $name [head_of $folder/$file]] < 0} { fault "$file does not name $name" }

@@ -7,8 +7,8 @@
 # clock with its early and late arrival at that corner, counted from the
 # clock's source.
 
-lassign $argv source_sdc lef arrivals output run commit
-if {$commit eq ""} { error "usage: handoff_sdc.tcl MODE_SDC LEF ARRIVALS OUTPUT RUN COMMIT" }
+lassign $argv source_sdc lef arrivals output release run commit
+if {$commit eq ""} { error "usage: handoff_sdc.tcl MODE_SDC LEF ARRIVALS OUTPUT RELEASE RUN COMMIT" }
 
 # =============================================================================
 # Ports of the abstract
@@ -220,7 +220,7 @@ interp delete $sdc
 set mode [file rootname [file tail $source_sdc]]
 set channel [open $output w]
 puts $channel "# [file tail $output] : mode $mode of luque_ars, standalone"
-puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc, run $run, commit $commit."
+puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc, release $release, run $run, commit $commit."
 puts $channel "# Times in ps, capacitance in fF."
 puts $channel "#"
 puts $channel "# The port budgets count from the clock arrival at a register near the mean"
