@@ -109,7 +109,7 @@ max    = 58040
 # ECO size
 # =============================================================================
 # Bounds from the size of the change (the ECO's record in runs/runs.rst,
-# section 3.1).
+# section 3.2).
 [[goal]]
 figure = "cells_added"
 max    = 15
