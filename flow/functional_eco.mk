@@ -72,8 +72,15 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def $(STAMP_DIR)/gds.sum
 	$(call timed,eco_gds,$(PYTHON_EXE) scripts/gds.py --def $(ECO_DIR)/6_final.def \
 	    --platform $(PLATFORM_DIR) --output $@ > $(ECO_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_LOGS)/gds.log; false),$(ECO_LOGS))
 
+# The ECO's cells and rerouted nets, highlighted over the cells around them
+$(ECO_REPORTS)/eco_change.png: $(ECO_DIR)/6_final.def $(FLOW_DIR)/eco_picture.tcl
+	$(call timed,eco_picture,PICTURE_DEF=$(ECO_DIR)/6_final.def REPORTS_DIR=$(ECO_REPORTS) QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(THREADS) -log $(ECO_LOGS)/eco_picture.log $(FLOW_DIR)/eco_picture.tcl \
+	    > /dev/null,$(ECO_LOGS))
+
 eco-layout: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
+eco-picture: $(ECO_REPORTS)/eco_change.png
 
 # =============================================================================
 # Sign-off of the ECO
@@ -108,4 +115,4 @@ eco-check-netlist: $(ECO_SYNTH) $(ECO_DIR)/6_final.v
 eco-check-read-wires: $(ECO_DIR)/6_final.def
 	$(CHECK_READ_WIRES) --def $(ECO_DIR)/6_final.def
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds signoff-eco $(ECO_OWN_CHECKS)
+.PHONY: eco-sources eco-synth eco-layout eco-gds eco-picture signoff-eco $(ECO_OWN_CHECKS)
