@@ -17,6 +17,11 @@ in these notes are those of layout r10, the third RTL freeze, and of its release
 run rel3 (Luque-ARS Runs). Where a figure comes from another run, that run is
 named.
 
+Release 1.1 is an ECO on that layout. It changes the fence epoch's rule at
+overlapping resets (section 3) and adds 12 cells next to the reset logic, and it
+leaves the ports, pins, outline, floorplan, clock tree and every other cell of
+release 1.0 where they were. Its layout is eco1 (Luque-ARS Runs, section 3).
+
 2. Clocks
 =========
 
@@ -65,6 +70,17 @@ domain. Their use is summarized below.
   clock, which is four ``clk_core`` cycles for ``rst_cfg_n``, so that the
   synchronizer is sure to see it. The reset takes effect on the second rising edge
   of the domain's clock, and the other domain keeps running.
+
+In release 1.1 only both inputs low together, over at least two ``clk_core`` edges,
+are a power-on. Resets whose low times are at least one ``clk_core`` period apart
+are two resets of one domain alone, however close they are otherwise. Inputs that
+change closer together can be taken either way. Two timings are to be avoided,
+because the configuration domain then leaves its reset on two ``clk_core`` edges in
+a row, which 172 of its register paths do not meet (Luque-ARS Design Review, ER-3):
+at a power-on, ``rst_cfg_n`` should rise at least one ``clk_core`` period after
+``rst_core_n``, and a core reset should not begin within two ``clk_core`` cycles
+after ``rst_cfg_n`` rises. The epoch is right in either case, but a counter or
+register of the configuration domain can leave reset one ``clk_cfg`` edge late.
 
 A core reset alone discards every command, fence and completion that the block
 holds (Luque-ARS Interface, section 2.2). It makes no completion for those
@@ -190,9 +206,14 @@ The block relies on the chip for the following.
   own channel number (Luque-ARS Interface, section 4.3). A channel acknowledges even
   when it holds no work of the command, because a fence of an empty mask names all
   16 channels. A sequencer may keep a fence until its acknowledgment is taken.
-* Epoch. An acknowledgment must arrive before three further core resets, and the
-  sequencers must be reset together with the block whenever both resets are
-  asserted, because the epoch then returns to 0 (Luque-ARS Interface, section 5.3).
+* Epoch. An acknowledgment must arrive before the fourth core reset after its
+  fence. The sequencers must be reset together with the block at every power-on,
+  because the epoch then returns to 0 (Luque-ARS Interface, section 5.3). Release
+  1.0 also returned the epoch to 0 when ``rst_core_n`` fell less than two
+  ``clk_core`` cycles after ``rst_cfg_n`` rose, so with 1.0 the sequencers must be
+  reset for such a core reset too. That rule no longer binds for release 1.1,
+  which advances the epoch there. A system that cannot keep the two inputs one
+  period apart must still reset the sequencers with them.
 * Channel events. A channel that has acknowledged a fence of a command reports
   nothing more for that command on ``ev_flash_``.
 * Event order. The block applies the updates of one tag in the order in which its
@@ -251,10 +272,17 @@ tree before the next clock edge.
 
 The views below are handed to chip integration. ``make handoff HANDOFF_RUN=NAME``
 writes them into the results folder's ``handoff`` folder from the final database,
-which the ECO stage feeds, and ``make handoff-check`` reads them back. Each view
-names its run and commit in a comment near its top where its format allows, and
-``manifest.tsv`` in the same folder lists every file with its view, run, commit
-and SHA-256 checksum. The views of release 1.0 were built in the build of the
+which the ECO stage feeds, and ``make handoff-check`` reads them back.
+``HANDOFF_RELEASE=1.1`` takes the ECO's final database instead, and writes into
+its own results folder (``build/luque_ars_eco/handoff``). Each view names its
+release, run and commit in a comment near its top where its format allows, and
+``manifest.tsv`` in the same folder lists every file with its view, release, run,
+commit and SHA-256 checksum. The views of release 1.1 differ from those of 1.0 in
+the GDS and netlists (the ECO's cells and wires), in the Liberty and SPEF built
+from them, and in the names. Its LEF and scan tables have the same pins,
+blockages and chains, and its SDC files the same budgets. Only the clock arrivals
+in their tables moved, by at most 1.2 ps, because the two new registers load a
+leaf of the clock tree. The views of release 1.0 were built in the build of the
 release run rel3 (commit 7095b8b) from layout r10, at commit ``620cc0716ffd``,
 whose flow inputs equal those of the release run, and name run r10 and that
 commit. ``make handoff-check`` found no fault in them, and

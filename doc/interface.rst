@@ -481,17 +481,17 @@ aborted by that sweep.
 ---------------
 
 Every fence carries the current 2-bit epoch (``STATUS.EPOCH``). The epoch advances
-by one at each core reset alone, while the reset is asserted, and
-returns to 0 at a power-on, by the second ``clk_core`` edge after both reset
-inputs are high again (section 2.2).
-Acknowledgments of another epoch are dropped and counted, so a late acknowledgment
-of a fence sent before a core reset cannot clear a fence of a command that reuses
-the tag.
+by one at each core reset alone, while the reset is asserted. At a power-on it
+returns to 0, and it is held there until the second ``clk_core`` edge after the
+first of the two inputs rises (section 2.2). Acknowledgments of another epoch are
+dropped and counted, so a late acknowledgment of a fence sent before a core reset
+cannot clear a fence of a command that reuses the tag.
 
 The epoch has four values, so an acknowledgment must arrive before the fourth core
-reset after its fence, which would bring the epoch back to the fence's value. The channel sequencers must be reset together with
-the block at every power-on, because the epoch then returns to 0 and a fence of the
-old epoch 0 would again look current. A core reset whose input falls at least one
+reset after its fence, which would bring the epoch back to the fence's value. The
+channel sequencers must be reset together with the block at every power-on,
+because the epoch then returns to 0 and a fence of the old epoch 0 would again look
+current. A core reset whose input falls at least one
 ``clk_core`` period after ``rst_cfg_n`` has risen is not a power-on and needs no
 reset of the sequencers. Inputs that change closer together can be taken as a
 power-on (section 2.2), so a system that cannot keep them one period apart must
@@ -505,11 +505,15 @@ Resets                                       Release 1.0          Release 1.1
 both inputs low together (power-on)          0                    0
 ``rst_core_n`` alone                         +1                   +1
 ``rst_cfg_n`` alone                          kept                 kept
-``rst_core_n`` falls less than two           0, so the            +1
-cycles after ``rst_cfg_n`` rises             sequencers must be
-                                             reset too
-``rst_cfg_n`` falls after ``rst_core_n``     +1 at the core       +1 at the core
-rises                                        reset, then kept     reset, then kept
+``rst_core_n`` falls one to two cycles       0 or +1 by the       +1
+after ``rst_cfg_n`` rises                    ``clk_cfg`` phase,
+                                             so the sequencers
+                                             must be reset too
+``rst_cfg_n`` falls one cycle or more after  +1 at the core       +1 at the core
+``rst_core_n`` rises                         reset, then kept     reset, then kept
+the inputs change less than one cycle apart  0 or +1              0 or +1, so the
+                                                                  sequencers must be
+                                                                  reset too
 ===========================================  ===================  ===================
 
 In release 1.0 the block cleared the epoch whenever its two synchronized resets were
