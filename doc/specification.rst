@@ -1185,3 +1185,12 @@ macro orientation, the scan chains by simulation, the SLVT share, the share of
 registers behind a clock gate in each unit, the absence of 256x256 instances and a
 four-state simulation in which no control output is unknown after reset. Clock skew
 at the port registers is measured by the sign-off command's clocks check.
+
+Release 1.1 is an ECO on the final layout of release 1.0, with the RTL and
+testbench changes as patches to a copy. It is signed off by its own configuration
+with the same limits, on the patched RTL, testbench and synthesis. A ``[frozen]``
+table compares its layout with the released one, and the number of cells added,
+removed and moved and of nets routed again are bounded as goals. The overlap
+cases of the epoch rule run at the end of both_resets, which keeps the testbench
+at twelve runs. Its own checks are those of release 1.0 on its netlists, except
+the floorplan check, whose placed layout the ECO does not change.
