@@ -203,8 +203,8 @@ proc in_fence {x_low y_low x_high y_high} {
     return 0
 }
 
-# Each new cell takes the run of fillers nearest its target, in a row within
-# ten rows of it, and the fillers that it covers go. No other cell moves.
+# Each cell takes the run of fillers nearest its target, in a row within ten
+# rows of it, and the fillers that it covers go. No other cell moves.
 set site  [[lindex [$block getRows] 0] getSite]
 set pitch [$site getWidth]
 set rows {}
@@ -213,62 +213,105 @@ foreach row [$block getRows] {
     dict set rows $row_y [list $row_x [$row getOrient]]
 }
 set fillers_removed {}
-foreach inst [lsort -command {apply {{a b} { expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]} }}} $new_cells] {
-    set name [$inst getName]
-    if {![dict exists $targets $name]} { error "no connected cell to place $name by" }
-    lassign [dict get $targets $name] x y
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set best ""
-    foreach row_y [lsort -integer [dict keys $fillers]] {
-        if {abs($row_y - $y) > 10 * $height} continue
-        lassign [dict get $rows $row_y] row_x orient
-        set run_start ""
-        set run_end   ""
-        foreach filler [lsort -integer -index 0 [dict get $fillers $row_y]] {
-            lassign $filler low high
-            if {$run_end ne "" && $low == $run_end} {
-                set run_end $high
-            } else {
-                set run_start $low
-                set run_end   $high
-            }
-            if {$run_end - $run_start < $width} continue
-            set left [expr {max($run_start, min($run_end - $width, $x - $width / 2))}]
-            set left [expr {$row_x + (($left - $row_x + $pitch - 1) / $pitch) * $pitch}]
-            if {$left + $width > $run_end} continue
-            if {[in_fence $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]} continue
-            set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
-            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $left $row_y $orient] }
-        }
-    }
-    if {$best eq ""} { error "no run of fillers near the target of $name" }
-    lassign $best cost left row_y orient
-    set kept {}
-    foreach filler [dict get $fillers $row_y] {
-        lassign $filler low high filler_name
-        if {$high <= $left || $low >= $left + $width} {
-            lappend kept $filler
-            continue
-        }
-        lappend fillers_removed $filler_name
-        odb::dbInst_destroy [$block findInst $filler_name]
-    }
-    dict set fillers $row_y $kept
-    $inst setOrient $orient
-    $inst setLocation $left $row_y
-    $inst setPlacementStatus PLACED
-}
-puts "removed [llength $fillers_removed] fillers under the new cells"
 
-foreach inst $new_cells {
-    lassign [dict get $targets [$inst getName]] x y
-    set box [$inst getBBox]
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    puts [format "placed %-52s %-26s at (%.3f, %.3f), %.2f um from its target" [$inst getName] \
-        [[$inst getMaster] getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
-        [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / $dbu}]]
+proc place_on_fillers {cells targets} {
+    global block fillers rows pitch fillers_removed
+    foreach inst [lsort -command {apply {{a b} { expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]} }}} $cells] {
+        set name [$inst getName]
+        if {![dict exists $targets $name]} { error "no connected cell to place $name by" }
+        lassign [dict get $targets $name] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set best ""
+        foreach row_y [lsort -integer [dict keys $fillers]] {
+            if {abs($row_y - $y) > 10 * $height} continue
+            lassign [dict get $rows $row_y] row_x orient
+            set run_start ""
+            set run_end   ""
+            foreach filler [lsort -integer -index 0 [dict get $fillers $row_y]] {
+                lassign $filler low high
+                if {$run_end ne "" && $low == $run_end} {
+                    set run_end $high
+                } else {
+                    set run_start $low
+                    set run_end   $high
+                }
+                if {$run_end - $run_start < $width} continue
+                set left [expr {max($run_start, min($run_end - $width, $x - $width / 2))}]
+                set left [expr {$row_x + (($left - $row_x + $pitch - 1) / $pitch) * $pitch}]
+                if {$left + $width > $run_end} continue
+                if {[in_fence $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]} continue
+                set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $left $row_y $orient] }
+            }
+        }
+        if {$best eq ""} { error "no run of fillers near the target of $name" }
+        lassign $best cost left row_y orient
+        set kept {}
+        foreach filler [dict get $fillers $row_y] {
+            lassign $filler low high filler_name
+            if {$high <= $left || $low >= $left + $width} {
+                lappend kept $filler
+                continue
+            }
+            lappend fillers_removed $filler_name
+            odb::dbInst_destroy [$block findInst $filler_name]
+        }
+        dict set fillers $row_y $kept
+        $inst setOrient $orient
+        $inst setLocation $left $row_y
+        $inst setPlacementStatus PLACED
+
+        set box [$inst getBBox]
+        set dbu [expr {double([$block getDbUnitsPerMicron])}]
+        puts [format "placed %-52s %-26s at (%.3f, %.3f), %.2f um from its target" $name \
+            [[$inst getMaster] getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+            [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / $dbu}]]
+    }
 }
+
+place_on_fillers $new_cells $targets
+
+# =============================================================================
+# Repair of the changed nets
+# =============================================================================
+# A new cell can sit far from some of its loads, and a path through the new
+# cells can be short, so design repair and hold repair run on the nets whose
+# pins changed, with every other net and every cell held by dont_touch, so that
+# they can only buffer those nets. The hold margin is the release's. The
+# buffers take fillers like the new cells.
+proc changed_nets {} {
+    global block nets_before
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+        lappend names $name
+    }
+    return $names
+}
+
+set repair_nets [lsearch -all -inline -not -glob [changed_nets] clknet*]
+estimate_parasitics -placement
+set_dont_touch [get_nets *]
+set_dont_touch [get_cells *]
+foreach name $repair_nets { unset_dont_touch [get_nets $name] }
+repair_design -slew_margin 12 -cap_margin 10
+repair_timing -hold -hold_margin 10
+unset_dont_touch [get_nets *]
+unset_dont_touch [get_cells *]
+
+set repair_cells {}
+set repair_targets {}
+foreach inst [$block getInsts] {
+    if {[is_filler $inst] || [dict exists $cells_before [$inst getName]] || [lsearch -exact $new_cells $inst] >= 0} continue
+    lappend repair_cells $inst
+    dict set repair_targets [$inst getName] [cell_centre $inst]
+}
+puts "design repair added [llength $repair_cells] cells"
+place_on_fillers $repair_cells $repair_targets
+set new_cells [concat $new_cells $repair_cells]
 filler_placement -prefix FILLER_ECO_ [concat {*}[lmap vt {L SL R} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 check_placement -verbose
 
@@ -276,13 +319,9 @@ check_placement -verbose
 # Incremental routing
 # =============================================================================
 # A net is routed again when its pins changed. The others keep their wires.
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
-    lappend rerouted $name
-    set wire [$net getWire]
+set rerouted [changed_nets]
+foreach name $rerouted {
+    set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "nets routed again: [llength $rerouted]"
@@ -351,6 +390,12 @@ close $channel
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
 foreach scene {slow fast} { read_spef -corner $scene $results/6_final.spef }
+read_constraints
+
+# Limits of the extracted layout, with the test inputs freed as sign-off
+# judges them
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.txt
 read_constraints
 
 set timing  $reports/eco_timing.txt

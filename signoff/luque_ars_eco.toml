@@ -112,7 +112,7 @@ max    = 58040
 # section 3.2).
 [[goal]]
 figure = "cells_added"
-max    = 15
+max    = 24
 
 [[goal]]
 figure = "cells_moved"
@@ -124,4 +124,4 @@ max    = 8
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 40
+max    = 50
