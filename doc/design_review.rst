@@ -275,13 +275,14 @@ LF-7   A channel of an aborted command is fenced   serious   A channel start tha
        channel running and no further fence
        (Luque-ARS Interface, section 4.3).
 
-LF-8   ``rst_core_n`` falls less than two          minor     None. The interface states the case and       none                          open
-       ``clk_core`` cycles after ``rst_cfg_n``               asks that the sequencers be reset whenever
-       rises. The block takes both resets as                 both resets are taken together (Luque-ARS
-       asserted together and returns the epoch to            Interface, sections 2.2 and 5.3). No
-       0, so a late acknowledgment of a fence of             testbench run makes this overlap.
-       the last epoch 0 can look current if the
-       sequencers were not reset.
+LF-8   ``rst_core_n`` falls less than two          minor     Release 1.1, an ECO on layout r10: a third    both_resets (28 overlap       erec2
+       ``clk_core`` cycles after ``rst_cfg_n``               synchronizer set by ``por_n`` clears the      cases, failing on the
+       rises. The block takes both resets as                 epoch, so only both inputs low together       released RTL at A k = +1),
+       asserted together and returns the epoch to            return it to 0, and such a core reset         models/messages.m
+       0, so a late acknowledgment of a fence of             advances it (Luque-ARS Specification,         (``msg_overlap``,
+       the last epoch 0 can look current if the              section 2.2; Luque-ARS Interface, sections    ``old_overlap``)
+       sequencers were not reset.                            2.2 and 5.3). Release 1.0 keeps the rule
+                                                             that the sequencers be reset for it too.
 =====  ==========================================  ========  ============================================  ============================  =======
 
 5. Review of the Live Flag
@@ -358,13 +359,13 @@ offset from -3 to +3 ``clk_core`` cycles in both orders and at both ``clk_cfg``
 phases, a reset during an outstanding fence with a late acknowledgment, and the
 four-state start, edge by edge. Every whole-cycle overlap gives the epoch that the
 rule states. The findings are listed below. ER-2, ER-3 and ER-4 lie in parts that
-release 1.0 already had. Status ``erec1`` names the ECO's whole sign-off run with
-``--record`` and ``e1`` its layout run (Luque-ARS Runs, section 3).
+release 1.0 already had. Status ``erec2`` names the ECO's whole sign-off run with
+``--record`` and ``eco2`` its layout run (Luque-ARS Runs, section 3).
 
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-ER-1   ``rst_cfg_n`` rises and ``rst_core_n``      moderate  ``core_reset_seen`` loads ``rst`` OR          reset_overlap cases at k = 0  erec1
+ER-1   ``rst_cfg_n`` rises and ``rst_core_n``      moderate  ``core_reset_seen`` loads ``rst`` OR          reset_overlap cases at k = 0  erec2
        falls 200 ps later. Unequal pin-to-gate               ``power_on``, so a power-on counts as a       in both_resets (either
        delays make ``por_n`` dip, which sets the             seen core reset and such a glitch leaves the  outcome, checked for
        power-on synchronizer, and the epoch                  epoch at 0 or one step on. The interface      consistency); skew of the
@@ -379,12 +380,17 @@ ER-2   The specification lets ready and valid      moderate  None in the RTL, wh
        ``por_n`` only.                                       The specification, section 2.2, now says
                                                              so.
 
-ER-3   At the end of a power-on, and where         moderate  None in release 1.1, which leaves the         e1 (slack of the paths from   open
-       ``cfg_rst`` falls in a cycle where                    divider as released. The paths from           ``u_cfg_sync`` against one
-       ``rst`` is also high, ``clk_cfg`` rises               ``u_cfg_sync`` and the gate enables are       ``clk_core`` period)
-       on two consecutive ``clk_core`` edges,                timed against the ``clk_cfg`` period, and
-       but the paths from ``u_cfg_sync`` are                 their slack against one ``clk_core`` period
-       timed against 2.352 ns.                               is taken from the layout.
+ER-3   At the end of a power-on, and wherever      moderate  None in release 1.1, which leaves the         eco2 (the ECO's timing        open
+       ``cfg_rst`` falls in a cycle where ``rst``            divider as released. The suggested fix,       report lists the endpoints)
+       is also high, ``clk_cfg`` rises on two                holding the divider from the power-on
+       consecutive ``clk_core`` edges, but the               synchronizer's first stage, would feed a
+       paths from ``u_cfg_sync`` are timed                   synchronizer's first stage into the clock
+       against 2.352 ns. In layout eco2, 172                 gate's enable. The integration notes ask
+       endpoints of ``u_cfg_regs`` (counters,                that ``rst_cfg_n`` rise at least one
+       ``status[0]``, counter gate enables) miss             ``clk_core`` period after ``rst_core_n`` at
+       one ``clk_core`` period at SS, the worst              a power-on, which avoids the two edges.
+       by 566.2 ps, so they can leave reset one
+       ``clk_cfg`` edge apart.
 
 ER-4   Four-state start with no clock edge         minor     The interface asks that both inputs stay      check-reset (power-on with    done
        during power-on: ``divide_enable`` is                 low over at least two ``clk_core`` edges      the clock running)
@@ -415,7 +421,9 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   block from unknown values and checks 16 ready, valid and phase outputs through
   power-on, each reset alone and both together. It passes on the RTL and on the
   synthesized netlist of runs r3, r8 and rel3 (4 of 4 cases and 1,735 checks in r8
-  and rel3).
+  and rel3), and on the patched RTL and the final netlist of the ECO eco2 (4 of 4
+  cases). It keeps the clock running through each power-on, so the start without
+  a clock edge of ER-4 is not simulated.
 * Crossing check of the sign-off command (SR-5): passed in the whole sign-off run
   s2 on the layout of run r2, with the RTL before LF-1 and LF-5, and again in the
   whole run s7 on layout r8, with the RTL of the second freeze, and in the release
@@ -424,13 +432,24 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   of runs r3 and r8 passed with the flow's macro check.
 * Shelf density and read-wire length (DR-10): ``make check-read-wires`` measures
   both. Run r2, with no shelves, missed on eight banks (161 to 282 um), and runs
-  r3, r4 and r8, with the shelves, pass (111 to 118 um). On the final layout of r8
-  the longest read wire is 117.7 um of 120 and the eastern shelf holds 0.497 of
-  its free area against 0.52. Only the eastern shelf's density is measured.
-* Abort path (LF-6): no testbench case aborts a tag that must be read from its
-  bank, or one behind a fence outstanding in the table, so the edges of section
-  4.7 of the Luque-ARS Specification for those two cases are derived from the RTL
-  and not measured.
+  r3, r4, r8 and r10, with the shelves, pass. In the release run rel3 the longest
+  read wire is 117.7 um of 120 on the placed layout and 117.2 um on the final one,
+  and the eastern shelf holds 0.475 of its free area against 0.52. The ECO eco2
+  moves no cell and measures the same on its final layout. Only the eastern
+  shelf's density is measured.
+* Abort path (LF-6): since run r10 the quiet aborts of the workload run abort a
+  tag in flight, a tag read from its bank and a tag read while another command's
+  fence is outstanding in the table, and each is checked against 6 edges. The
+  largest of the nine, ``abort_cycles``, was 6 in rel3 and in the ECO's run erec2.
+  An abort of a tag whose own earlier fence is still in the table takes the fence
+  unit's merge stage, which the limit of 6 cycles without contention does not
+  cover, and is not measured.
+* Epoch rule of release 1.1 (LF-8, ER-1 to ER-5): the 28 overlap cases of the run
+  both_resets cover every whole-cycle offset from -3 to +3 in both orders and at
+  both ``clk_cfg`` phases, and fail on the released RTL at order A, k = +1 (Luque-ARS
+  Runs, section 3.1). Offsets inside a cycle, the ``por_n`` glitch of ER-1 and the
+  double ``clk_cfg`` edge of ER-3 are not simulated. The message model's overlap
+  rule is in ``models/README.rst``.
 * Later findings (LF-1, LF-3, LF-4, LF-5): the protocol models' counterexamples
   are directed cases of the testbench run ``model_cases``, and all seven pass on
   the RTL of run fn5. HIT_RULE and CHECK_MERGED (LF-3) show at the ports that no

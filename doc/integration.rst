@@ -18,9 +18,10 @@ run rel3 (Luque-ARS Runs). Where a figure comes from another run, that run is
 named.
 
 Release 1.1 is an ECO on that layout. It changes the fence epoch's rule at
-overlapping resets (section 3) and adds 12 cells next to the reset logic, and it
-leaves the ports, pins, outline, floorplan, clock tree and every other cell of
-release 1.0 where they were. Its layout is eco1 (Luque-ARS Runs, section 3).
+overlapping resets (section 3) and adds 20 cells next to the logic that they
+serve, and it leaves the ports, pins, outline, floorplan, clock tree and every
+other cell of release 1.0 where they were. Its layout is eco2 (Luque-ARS Runs,
+section 3).
 
 2. Clocks
 =========

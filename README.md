@@ -30,6 +30,33 @@ it. The hand-off views of the release were rebuilt on that layout at commit
 section 2.18). No row stands in `signoff/pending`, and the weaknesses that remain
 are listed under "Open items" below.
 
+## Release 1.1
+
+Release 1.1 is a functional ECO on the signed-off layout of release 1.0, for
+the one functional fault that the design review had left open (LF-8). When
+`rst_core_n` fell less than two `clk_core` cycles after `rst_cfg_n` rose, release
+1.0 took the two resets as a power-on and returned the fence epoch to 0, so a late
+acknowledgment of an old fence of epoch 0 could finish a new fence of the same tag
+and channel unless the channel sequencers had been reset too. In release 1.1 only
+both reset inputs low together return the epoch to 0: a third reset synchronizer,
+set by the power-on signal like the other two, clears it, and a power-on counts as
+a seen core reset (Luque-ARS Specification, section 2.2; Luque-ARS Interface,
+section 5.3). The RTL and testbench changes are the patches in `eco/`, which make
+applies to a copy under the build folder, and the released RTL, scripts and
+database stay as they are. `flow/functional_eco.tcl` adds 12 cells for the
+function and 8 buffers from repair of the changed nets on fillers next to their
+logic, removes the 4 gates of the old next-state logic, moves no cell of the
+release and routes 34 nets again (`runs/runs.rst`, section 3). The ECO's
+sign-off configuration is `signoff/luque_ars_eco.toml`.
+
+![The ECO's cells and rerouted nets](runs/eco2_change.png)
+
+*Layout eco2 (`make eco-picture`): the ECO's new cells and the nets that the
+router laid again, highlighted over the cells of release 1.0 around them. The
+synchronizer sits in the north-west and the epoch's next-state gates in the
+middle. The long nets are released nets that gained or lost a pin, the
+power-on net among them.*
+
 ## Third RTL freeze
 
 The RTL was frozen a third time at run r10 (RTL of commit 11700f2), after two
@@ -117,8 +144,10 @@ global placement, then the sign-off command's early checks and its function
 checks (lock, design, bench, coverage, mutants) side by side, each with half of
 `CI_JOBS`. The equivalence check, detailed placement, the own checks (floorplan,
 read wires, netlist with the gated share by unit, four-state reset) and the scan
-shift of the placed netlist follow whichever sign-off run ends first. It prints
-each step's time and ends with `ci: N passed, M failed`.
+shift of the placed netlist follow whichever sign-off run ends first. Beside them
+from the start, on a quarter of the jobs, the patches of release 1.1 are applied
+to a copy and the ECO's configuration runs its lock, design and bench checks on
+it. It prints each step's time and ends with `ci: N passed, M failed`.
 
 Other targets:
 
@@ -126,8 +155,9 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, the ECO stage, fill, final views, GDS |
-| `make signoff` | the layout to GDS, the whole sign-off run, then every own check; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, setup script and manifest; and their check |
+| `make eco-layout`, `make eco-gds` | release 1.1: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the released final layout, and its GDS |
+| `make signoff` | both layouts to GDS, the whole sign-off run of release 1.0 and of the ECO, each followed by its own checks; `SIGNOFF_LEVELS=release` or `eco` runs one, and `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, setup script and manifest; and their check; `HANDOFF_RELEASE=1.1` takes the ECO's layout |
 | `make handoff-timing` | each port's worst slack under the block's SDC and under the delivered one, at SS and FF, and their largest difference |
 | `make equivalence` | the synthesized netlist proved equal to the RTL |
 | `make check-scan`, `make check-reset`, `make check-read-wires`, `make check-netlist` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
