@@ -19,7 +19,8 @@ ticks outside the die. Registers and clock gates take the colour of their unit;
 other logic takes the unit of the named cells on its nets, and cells that the flow
 added are grey. The routed layout is in `runs/layout.png`.*
 
-**Status: release 1.0, built from commit 7095b8b (layout r10), signed off.** The
+**Status: release 1.0 (commit 7095b8b, layout r10) is signed off, and release 1.1
+(an ECO on it, layout eco2) is ECO_STATUS.** For release 1.0 the
 release run rel3 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 that commit with an empty build folder. The flow built the layout again from the
 RTL, with the router's figures of r10 and pictures equal to those of r10 byte for
