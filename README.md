@@ -20,7 +20,8 @@ other logic takes the unit of the named cells on its nets, and cells that the fl
 added are grey. The routed layout is in `runs/layout.png`.*
 
 **Status: release 1.0 (commit 7095b8b, layout r10) is signed off, and release 1.1
-(an ECO on it, layout eco2) is ECO_STATUS.** For release 1.0 the
+(an ECO on it, layout eco2) passes its whole sign-off with `--record` (run erec2),
+with its release run erel1 in progress.** For release 1.0 the
 release run rel3 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 that commit with an empty build folder. The flow built the layout again from the
 RTL, with the router's figures of r10 and pictures equal to those of r10 byte for
@@ -78,12 +79,14 @@ sign-off goals (Luque-ARS Specification, section 6.1):
 
 The table gives each target of the specification against the figure measured,
 with the run that measured it and the commit of that run. Runs are described in
-`runs/runs.rst`. The SRAM has only a typical timing view, so every timing figure
+`runs/runs.rst`. Release 1.1's whole run erec2 measured the same figures as rel3
+for every row that names rel3 alone; where a figure of release 1.1 differs, or
+is its own, the row gives it with erec2 or the run named. The SRAM has only a typical timing view, so every timing figure
 that involves an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.3 ps (sign-off); shift +675.6 ps | rel3 | 7095b8b | closed |
+| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.3 ps (sign-off); shift +675.6 ps, +661.5 ps in release 1.1 | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +9.1 ps (sign-off), +9.9 ps after the ECO stage (router) | rel3, r10 | 7095b8b | closed |
 | Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | rel3, ev2 | 7095b8b, 11700f2 | closed |
 | Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.158 (bench check); lowest over seeds 1 to 8: 1.074 (seed 3) | rel3, ev2 | 7095b8b, 11700f2 | closed |
@@ -94,14 +97,14 @@ that involves an SRAM path is an estimate.
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 95% (19 of 20); survivors 9 and 102 argued | rel3 | 7095b8b | closed |
 | Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | rel3 | 7095b8b | closed |
 | Clock gating of every enabled register group | share by unit at least 75% | 94.0% of registers; lanes 85.6 to 90.7%, register file 80.4% | rel3 | 7095b8b | closed |
-| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, synthesized netlist | rel3 | 7095b8b | closed |
-| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist | rel3 | 7095b8b | closed |
+| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, synthesized netlist; release 1.1: 4 of 4 on the patched RTL and on the final netlist | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist; the same in release 1.1 | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
 | Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.7 um placed, 117.2 um final; eastern shelf 47.5% | rel3 | 7095b8b | closed |
 | Outline | die of the first freeze | 294.462 x 197.100 um | rel3 | 7095b8b | closed |
 | Starting utilization | at most 60% of the free area | 53.7% | rel3 | 7095b8b | closed |
 | SLVT share | at most 32% of cells | 7.0% synthesized, 3.2% final | rel3 | 7095b8b | closed |
 | 256x256 instances | none in any netlist | none | rel3 | 7095b8b | closed |
-| Cells | 100,000 planned, 150,000 by the size check | 124,289 synthesized; 1.2197e+05 by the size check, buffers and ties aside | rel3 | 7095b8b | closed |
+| Cells | 100,000 planned, 150,000 by the size check | 124,289 synthesized; 1.2197e+05 by the size check, buffers and ties aside; release 1.1: 124,628 from the patched RTL, 1.2229e+05 | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
 | Router violations, overflow | none | 0, 0 | r10 | 7095b8b | closed |
 | Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 139.8 ps, fanout 32 | rel3 | 7095b8b | closed |
 | Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | rel3 | 7095b8b | closed |
@@ -109,9 +112,14 @@ that involves an SRAM path is an estimate.
 | Port-register skew at every corner | 5% of the period | 15.0 ps clk_core, 10.9 ps clk_cfg (at most 58.8 ps) | rel3 | 7095b8b | closed |
 | DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows; two further draws (`--seed` 2 and 3) pass | rel3, d2, d3 | 7095b8b, 0da5934 | closed |
 | LVS, equivalence of the final netlist, crossings, port census | every item | pass | rel3 | 7095b8b | closed |
-| Delivered SDC against the block's SDC | port slack alike | within 0.02 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports | hc2 | 620cc07 | closed |
+| Delivered SDC against the block's SDC | port slack alike | within 0.02 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports; release 1.1: 0.02 ps and 0.05 ps | hc2, hc3 | 620cc07, 156db17 | closed |
 | Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rel3 | 7095b8b | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures of rel3 written to `runs/signoff.csv` | rec2 | 620cc07 | closed |
+| Release 1.1: late acknowledgment across overlapping resets (LF-8) | dropped and counted wherever the epoch advances | 28 of 28 overlap cases (order A, k = +1 fails on the released RTL) | erec2, ov1 | 4ab7e4d | closed |
+| Release 1.1: released layout kept (`[frozen]`) | ports, clock tree, placement, pins, pin order, outline, M8 and M9 | 9 of 9 | erec2 | 4ab7e4d | closed |
+| Release 1.1: size of the ECO (goals) | at most 24 cells added, 8 removed, 0 moved, 50 nets rerouted | 20, 4, 0, 42 | erec2 | 4ab7e4d | closed |
+| Release 1.1: whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; figures written to `runs/signoff.csv` | erec2 | 4ab7e4d | closed |
+| Release 1.1: whole sign-off with `--release` | SIGNOFF PASS | in progress | erel1 | e86d0d0 | open |
 
 ## Open items
 
@@ -126,11 +134,23 @@ its record in the documents named.
   not reported by the self-test, because no state of the model can show them.
   The models leave out a start of a channel still in the mask, whose rule is
   therefore not model-checked (`models/README.rst`).
-- LF-8: when `rst_core_n` falls less than two `clk_core` cycles after `rst_cfg_n`
-  rises, the block takes both resets as one and returns the epoch to 0, so a late
-  acknowledgment of a fence of the last epoch 0 can look current unless the
-  sequencers were reset too (Luque-ARS Design Review). It is minor, open, and no
-  testbench run makes this overlap.
+- Release 1.0 keeps LF-8: when `rst_core_n` falls less than two `clk_core` cycles
+  after `rst_cfg_n` rises, it returns the epoch to 0, so the sequencers must be
+  reset with such a core reset too (Luque-ARS Integration Notes, section 7).
+  Release 1.1 fixes it (run erec2).
+- ER-3, found by the review of release 1.1 and present in release 1.0 too: where
+  the configuration reset ends while the core is in reset, as at the end of a
+  power-on with both inputs released together, `clk_cfg` rises on two consecutive
+  `clk_core` edges, and 172 paths from the configuration synchronizer miss that
+  one period by up to 566.2 ps at SS (layout eco2). The divider is unchanged, and
+  the integration notes give the input timings that avoid it (Luque-ARS Design
+  Review, section 6).
+- Release 1.1's overlap cases cover whole-cycle offsets only. A `por_n` glitch
+  from inputs that change almost together (ER-1) is not simulated, so a mutant
+  that drops the power-on term of `core_reset_seen` would survive.
+- The ECO's routing, supply and picture lines repeat those of the released flow
+  scripts (`flow/detail_route.tcl`, `flow/finish.tcl`, `flow/picture.tcl`),
+  because those stay as released.
 - Hold keeps +9.1 ps at FF in sign-off, against an aim of 10 ps.
 - The end-of-run flush finds no live command in the runs `mutant_probe` and
   `axi_regs` ("flush of 0 live commands" in rel3), so it checks nothing there.
