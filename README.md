@@ -54,10 +54,11 @@ sign-off configuration is `signoff/luque_ars_eco.toml`.
 ![The ECO's cells and rerouted nets](runs/eco2_change.png)
 
 *Layout eco2 (`make eco-picture`): the ECO's new cells and the nets that the
-router laid again, highlighted over the cells of release 1.0 around them. The
-synchronizer sits in the north-west and the epoch's next-state gates in the
-middle. The long nets are released nets that gained or lost a pin, the
-power-on net among them.*
+router laid again, highlighted over the cells of release 1.0 around them, in a
+view of the die's middle and east (the keep-out at the top right, four SRAMs at
+the bottom). The synchronizer sits at the top left of the view and the epoch's
+next-state gates in its middle. The long nets are released nets that gained or
+lost a pin, the power-on net among them.*
 
 ## Third RTL freeze
 
