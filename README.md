@@ -19,9 +19,13 @@ ticks outside the die. Registers and clock gates take the colour of their unit;
 other logic takes the unit of the named cells on its nets, and cells that the flow
 added are grey. The routed layout is in `runs/layout.png`.*
 
-**Status: release 1.0 (commit 7095b8b, layout r10) is signed off, and release 1.1
-(an ECO on it, layout eco2) passes its whole sign-off with `--record` (run erec2),
-with its release run erel1 in progress.** For release 1.0 the
+**Status: release 1.0 (commit 7095b8b, layout r10) and release 1.1 (an ECO on it,
+layout eco2, commit e86d0d0) are signed off.** Release 1.1's release run erel1 ran
+`make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` in a clean clone with no
+build folder: the flow built r10 again byte for byte and then the ECO, and the
+sign-off command ended with `SIGNOFF PASS luque_ars_eco: 29 passed`, the record
+check among them, with every own check passing after it (`runs/runs.rst`,
+section 3.5). For release 1.0 the
 release run rel3 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 that commit with an empty build folder. The flow built the layout again from the
 RTL, with the router's figures of r10 and pictures equal to those of r10 byte for
@@ -120,7 +124,7 @@ that involves an SRAM path is an estimate.
 | Release 1.1: released layout kept (`[frozen]`) | ports, clock tree, placement, pins, pin order, outline, M8 and M9 | 9 of 9 | erec2 | 4ab7e4d | closed |
 | Release 1.1: size of the ECO (goals) | at most 24 cells added, 8 removed, 0 moved, 50 nets rerouted | 20, 4, 0, 42 | erec2 | 4ab7e4d | closed |
 | Release 1.1: whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; figures written to `runs/signoff.csv` | erec2 | 4ab7e4d | closed |
-| Release 1.1: whole sign-off with `--release` | SIGNOFF PASS | in progress | erel1 | e86d0d0 | open |
+| Release 1.1: whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; record check within 2% | erel1 | e86d0d0 | closed |
 
 ## Open items
 
