@@ -160,10 +160,10 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist
 
-# Release 1.0 and the ECO of release 1.1 (flow/functional_eco.mk) are signed
-# off one after the other, each with its own checks. SIGNOFF_LEVELS can name
-# one of them.
-SIGNOFF_LEVELS ?= release eco
+# The layout of the main line, and a functional ECO on it while one is open
+# (flow/functional_eco.mk), are signed off one after the other, each with its
+# own checks.
+SIGNOFF_LEVELS ?= release $(if $(wildcard eco/*.patch),eco)
 
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 

@@ -1,11 +1,14 @@
 # -----------------------------------------------------------------------------
-# functional_eco.mk : release 1.1 as an ECO on the released layout
+# functional_eco.mk : functional ECO on the released layout
 # -----------------------------------------------------------------------------
 # Included by the Makefile after backend.mk. The released RTL, scripts and
 # database stay as they are. The patches in eco/ (rtl_*, tb_*) apply to a
 # copy of the RTL and testbench, the copy is synthesized with the release's
 # settings, and the ECO step changes the released final layout to match that
-# netlist.
+# netlist. Release 1.1 was built so on layout r10; its patches now stand in
+# the RTL and testbench of the main line, and eco/ is empty until the next
+# ECO. That ECO also brings its own sign-off configuration (ECO_CONFIG) and
+# names the unit that its patches touch (ECO_SCOPE).
 
 ECO_DIR         := $(BUILD_DIR)/luque_ars_eco
 ECO_SOURCES     := $(ECO_DIR)/src
@@ -16,7 +19,12 @@ ECO_SYNTH       := $(ECO_SYNTH_DIR)/1_synth.v
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_COPIED       = $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
 ECO_RTL_FILES    = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-ECO_SCOPE       := \u_clock_reset.
+ECO_SCOPE       ?=
+ECO_CONFIG      ?= signoff/$(DESIGN_TOP)_eco.toml
+
+# Every target below stops here while no ECO is open.
+eco_open = @test -n "$(ECO_PATCHES)" -a -n "$(ECO_SCOPE)" -a -f "$(ECO_CONFIG)" || \
+	{ echo "no functional ECO is open: eco/*.patch, ECO_SCOPE and $(ECO_CONFIG) are needed"; false; }
 
 # =============================================================================
 # Patched copy
@@ -24,6 +32,7 @@ ECO_SCOPE       := \u_clock_reset.
 INPUTS_eco_sources = $(ECO_COPIED) $(ECO_PATCHES)
 
 $(ECO_SOURCES)/.patched: $(STAMP_DIR)/eco_sources.sum
+	$(eco_open)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp --parents $(ECO_COPIED) $(ECO_SOURCES)
 	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$file || exit 1; done
@@ -93,8 +102,9 @@ eco-picture: $(ECO_REPORTS)/eco_change.png
 ECO_OWN_CHECKS = eco-check-scan eco-check-reset eco-check-reset-netlist eco-check-netlist eco-check-read-wires
 
 signoff-eco: $(ECO_DIR)/6_final.gds
+	$(eco_open)
 	@mkdir -p $(ECO_REPORTS)
-	signoff run signoff/$(DESIGN_TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_REPORTS)/signoff.txt; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_REPORTS)/signoff.txt; \
 	verdict=$${PIPESTATUS[0]}; \
 	$(MAKE) -k $(ECO_OWN_CHECKS); own=$$?; \
 	echo "sign-off exit $$verdict, own checks exit $$own"; \

@@ -2,14 +2,16 @@
 # handoff.mk : block views for the integrator
 # -----------------------------------------------------------------------------
 # Included by the Makefile after backend.mk and functional_eco.mk, whose final
-# results it reads: HANDOFF_RELEASE=1.0 takes the released layout, and 1.1 the
-# ECO's.
+# results it reads: the layout of the main line, or with HANDOFF_LEVEL=eco the
+# layout of an open functional ECO. HANDOFF_RELEASE names the release in every
+# view.
 
 # =============================================================================
 # Folders and views
 # =============================================================================
-HANDOFF_RELEASE ?= 1.0
-HANDOFF_SOURCE   = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(RESULTS_DIR),$(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO_DIR),$(error HANDOFF_RELEASE is 1.0 or 1.1)))
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_LEVEL   ?= release
+HANDOFF_SOURCE   = $(if $(filter release,$(HANDOFF_LEVEL)),$(RESULTS_DIR),$(if $(filter eco,$(HANDOFF_LEVEL)),$(ECO_DIR),$(error HANDOFF_LEVEL is release or eco)))
 HANDOFF_DIR     ?= $(HANDOFF_SOURCE)/handoff
 HANDOFF_WORK    ?= $(HANDOFF_SOURCE)/handoff_work
 HANDOFF_CORNERS := ss tt ff

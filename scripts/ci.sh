@@ -46,15 +46,6 @@ signoff_step() {
   [ "${status}" -eq 0 ] && tail -1 "${log}" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-# The ECO of release 1.1: the patched copy's lock, design and bench checks.
-eco_signoff() {
-  make eco-sources > "${CI_DIR}/eco_sources.log" 2>&1 || { cat "${CI_DIR}/eco_sources.log"; return 1; }
-  signoff run signoff/luque_ars_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j "$1" 2>&1 \
-    | tee "${CI_DIR}/eco.log"
-  local status=${PIPESTATUS[0]}
-  [ "${status}" -eq 0 ] && tail -1 "${CI_DIR}/eco.log" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
-}
-
 function_signoff() {
   step sign-off-function signoff_step "${CI_DIR}/function.log" --only "${FUNCTION_CHECKS}" \
     --out build/signoff/ci_function -j "$1"
@@ -73,12 +64,6 @@ placed_checks() {
   step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_3_detail.v \
     SCAN_THREADS="${jobs}"
 }
-
-# The ECO's checks need no layout, so they run beside everything else on a
-# quarter of the jobs.
-eco_jobs=$((CI_JOBS / 4 > 0 ? CI_JOBS / 4 : 1))
-step eco-sign-off-function eco_signoff "${eco_jobs}" > "${CI_DIR}/eco_step.log" 2>&1 &
-eco_pid=$!
 
 step flow-to-global-placement make ci-flow THREADS="${CI_JOBS}"
 
@@ -110,9 +95,6 @@ else
   placed_checks 1
 fi
 
-wait "${eco_pid}"
-cat "${CI_DIR}/eco_step.log"
-
 # ============================================================================
 # Summary
 # ============================================================================
@@ -125,7 +107,7 @@ printf '%-36s %6d s\n' "wall time" "$(($(date +%s) - started))"
 passed=0
 failures=""
 for name in flow-to-global-placement sign-off-function sign-off-early equivalence detailed-placement \
-            floorplan-targets scan-shift eco-sign-off-function; do
+            floorplan-targets scan-shift; do
   if awk -F '\t' -v name="${name}" '$1 == name && $2 == "passed" { found = 1 } END { exit !found }' "${RESULTS}"; then
     passed=$((passed + 1))
   else

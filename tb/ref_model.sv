@@ -1027,6 +1027,14 @@ package luque_ref_pkg;
       if (unsure_until < e + LAG) unsure_until = e + LAG;
     endfunction
 
+    // Where the interface lets the block take a reset either way (both
+    // inputs changing in one time step, section 2.2), the bench gives the
+    // model the epoch that STATUS.EPOCH shows. A run that counts a failed
+    // epoch check and goes on does the same.
+    function void take_epoch(int value);
+      epoch = value % 4;
+    endfunction
+
     function void cfg_reset(longint effect, longint finish_edge);
       for (int i = 0; i < CNT_NUM; i++) begin
         clear_lo[i] = effect;

@@ -19,22 +19,29 @@ ticks outside the die. Registers and clock gates take the colour of their unit;
 other logic takes the unit of the named cells on its nets, and cells that the flow
 added are grey. The routed layout is in `runs/layout.png`.*
 
-**Status: release 1.0 (commit 7095b8b, layout r10) and release 1.1 (an ECO on it,
-layout eco2, commit e86d0d0) are signed off.** Release 1.1's release run erel1 ran
-`make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` in a clean clone with no
-build folder: the flow built r10 again byte for byte and then the ECO, and the
-sign-off command ended with `SIGNOFF PASS luque_ars_eco: 29 passed`, the record
-check among them, with every own check passing after it (`runs/runs.rst`,
-section 3.5). For release 1.0 the
-release run rel3 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-that commit with an empty build folder. The flow built the layout again from the
-RTL, with the router's figures of r10 and pictures equal to those of r10 byte for
-byte, and the sign-off command ended with `SIGNOFF PASS luque_ars: 29 passed` under
-the release bars, the record check among them, and every own check passed after
-it. The hand-off views of the release were rebuilt on that layout at commit
-620cc07, whose delivered SDC reproduces the block's port slack (`runs/runs.rst`,
-section 2.18). No row stands in `signoff/pending`, and the weaknesses that remain
-are listed under "Open items" below.
+**Status: releases 1.0 and 1.1 are signed off. Release 1.2, a new layout of the
+release 1.1 design that recovers hold buffers, area and power, is in work on the
+main line and not yet signed off.**
+
+## Releases
+
+The table gives each release with the commit of its release run and the commands
+that rebuild it from a clean clone of that commit and sign it off. Each release
+run started from an empty build folder.
+
+| Release | Content | Layout | Commit | Rebuild and sign-off | Hand-off views |
+|---|---|---|---|---|---|
+| 1.0 | third RTL freeze | r10 | 7095b8b (rel3) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=r10` at 620cc07 |
+| 1.1 | 1.0 with the power-on epoch rule (LF-8), a functional ECO on r10 | eco2 | e86d0d0 (erel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN=eco2` at 156db17 |
+| 1.2 | the RTL of 1.1 on a new layout | in work | main line | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=NAME` |
+
+For release 1.0 the release run rel3 built the layout again from the RTL, with
+the router's figures and pictures equal to those of r10 byte for byte, and the
+sign-off command ended with `SIGNOFF PASS luque_ars: 29 passed` under the release
+bars, with every own check passing after it (`runs/runs.rst`, section 2.18). For
+release 1.1 the release run erel1 built r10 again byte for byte and then the ECO,
+and the command ended with `SIGNOFF PASS luque_ars_eco: 29 passed`, with every own
+check passing after it (`runs/runs.rst`, section 3.5).
 
 ## Release 1.1
 
@@ -47,20 +54,21 @@ and channel unless the channel sequencers had been reset too. In release 1.1 onl
 both reset inputs low together return the epoch to 0: a third reset synchronizer,
 set by the power-on signal like the other two, clears it, and a power-on counts as
 a seen core reset (Luque-ARS Specification, section 2.2; Luque-ARS Interface,
-section 5.3). The RTL and testbench changes are the patches in `eco/`, which make
-applies to a copy under the build folder, and the released RTL, scripts and
-database stay as they are. `flow/functional_eco.tcl` adds 12 cells for the
+section 5.3). At commit e86d0d0 the RTL and testbench changes were patches that
+make applied to a copy, and `flow/functional_eco.tcl` added 12 cells for the
 function and 8 buffers from repair of the changed nets on fillers next to their
-logic, removes the 4 gates of the old next-state logic, moves no cell of the
-release and routes 34 nets again (`runs/runs.rst`, section 3). The ECO's
-sign-off configuration is `signoff/luque_ars_eco.toml`.
+logic, removed the 4 gates of the old next-state logic, moved no cell of the
+release and routed 34 nets again (`runs/runs.rst`, section 3). On the main line
+those patches now stand in `rtl/` and `tb/`, and the ECO machinery
+(`flow/functional_eco.mk`, `flow/functional_eco.tcl`, `scripts/eco_cones.py`)
+waits for the next ECO's patches in `eco/` and its own sign-off configuration.
 
 ![The ECO's cells and rerouted nets](runs/eco2_change.png)
 
-*Layout eco2 (`make eco-picture`): the ECO's new cells and the nets that the
-router laid again, highlighted over the cells of release 1.0 around them, in a
-view of the die's middle and east (the keep-out at the top right, four SRAMs at
-the bottom). The synchronizer sits at the top left of the view and the epoch's
+*Layout eco2 (`make eco-picture` at e86d0d0): the ECO's new cells and the nets
+that the router laid again, highlighted over the cells of release 1.0 around them,
+in a view of the die's middle and east (the keep-out at the top right, four SRAMs
+at the bottom). The synchronizer sits at the top left of the view and the epoch's
 next-state gates in its middle. The long nets are released nets that gained or
 lost a pin, the power-on net among them.*
 
@@ -170,10 +178,7 @@ global placement, then the sign-off command's early checks and its function
 checks (lock, design, bench, coverage, mutants) side by side, each with half of
 `CI_JOBS`. The equivalence check, detailed placement, the own checks (floorplan,
 read wires, netlist with the gated share by unit, four-state reset) and the scan
-shift of the placed netlist follow whichever sign-off run ends first. Beside them
-from the start, on a quarter of the jobs, the patches of release 1.1 are applied
-to a copy and the ECO's configuration runs its lock, design and bench checks on
-it. It prints each step's time and ends with `ci: N passed, M failed`.
+shift of the placed netlist follow whichever sign-off run ends first. It prints each step's time and ends with `ci: N passed, M failed`.
 
 Other targets:
 
@@ -181,9 +186,9 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, the ECO stage, fill, final views, GDS |
-| `make eco-layout`, `make eco-gds` | release 1.1: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the released final layout, and its GDS |
-| `make signoff` | both layouts to GDS, the whole sign-off run of release 1.0 and of the ECO, each followed by its own checks; `SIGNOFF_LEVELS=release` or `eco` runs one, and `SIGNOFF_FLAGS=--record` or `--release` is passed on |
-| `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, setup script and manifest; and their check; `HANDOFF_RELEASE=1.1` takes the ECO's layout |
+| `make eco-layout`, `make eco-gds` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the final layout of the main line, and its GDS (none is open) |
+| `make signoff` | the layout to GDS and its whole sign-off run followed by the own checks, and the same for an open ECO; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
+| `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, scan chains, setup script and manifest; and their check; `HANDOFF_LEVEL=eco` takes an open ECO's layout |
 | `make handoff-timing` | each port's worst slack under the block's SDC and under the delivered one, at SS and FF, and their largest difference |
 | `make equivalence` | the synthesized netlist proved equal to the RTL |
 | `make check-scan`, `make check-reset`, `make check-read-wires`, `make check-netlist` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
