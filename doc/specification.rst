@@ -878,6 +878,52 @@ maximum capacitance         Liberty views only                                 p
 In the shift mode the 10 ns period allows far more, so the table bound holds there
 too.
 
+5.6 Closure Margins
+-------------------
+
+Each repair stage of the flow times the layout on its own estimate of the wires,
+and a hold delay that a stage adds is kept by every later stage. The margins of the
+stages are set from the difference d between a stage's slack and sign-off's slack
+on the same endpoints. Run sc1 measured d on the worst 2,000 hold endpoints at FF
+and the worst 2,000 setup endpoints at SS of release 1.1's sign-off, with each
+estimate of the flow, as the table below gives (ps, one corner loaded).
+
+===================  ============  ==========================  ==========================
+Estimate             Stage         Hold d: p5, p95, largest    Setup d: p5, p95, largest
+===================  ============  ==========================  ==========================
+placement            clock tree    -1.0, 1.0, 3.5              -20.7, -5.5, -2.5
+global routes        global route  -1.1, 1.5, 9.5              -30.8, -8.3, 9.5
+router's extraction  ECO           0.0, 0.9, 3.3               -13.0, -5.8, -4.2
+===================  ============  ==========================  ==========================
+
+The flow's timer reads sign-off's own parasitics to within 0.1 ps of hold, so d
+comes from the extraction. The router's extraction has 8% more capacitance than
+sign-off's and no via resistance, which makes it pessimistic for setup and slightly
+optimistic for hold. The one setup endpoint at +9.5 ps on global routes has a
+different driver in the final layout. The margins follow.
+
+============  ======  =====  ==============================================================
+Stage         Setup   Hold   Derivation
+============  ======  =====  ==============================================================
+clock tree    10 ps   0      setup: the global-route estimate reads 10 ps lower than the
+                             placement estimate at the 5th percentile, so the next stage
+                             starts near zero; hold: only ends that miss are repaired
+global route  0       0      setup: the router's extraction reads higher than global
+                             routes; hold: only ends that miss are repaired
+ECO           0       4 ps   setup: every d is below -4.2 ps; hold: the largest d on the
+                             extracted wires (3.3 ps) rounded up
+============  ======  =====  ==============================================================
+
+Only the last stage keeps hold slack in hand, because padding added on an earlier
+estimate stays even where the extracted wires show that it was not needed. No stage
+pads an end that already meets its margin. The specification's uncertainties (35 ps
+setup, 8 ps hold) are part of every check and are not counted in these margins.
+
+Hold repair may use the kit's hold buffers ``HB1xp67`` to ``HB4xp67`` in low Vt,
+which give the most delay for their area, besides the buffers that the other
+repairs use. Their trial on a placed layout is recorded in the runs of release
+1.2.
+
 6. Floorplan
 ============
 
@@ -1035,14 +1081,41 @@ on VSS, 1.21% of the 0.7 V at which it is analyzed.
 7.1 Scan
 --------
 
-Full scan uses 16 chains of about equal length, stitched by location after the first
-global placement through ``scan_in[15:0]`` and ``scan_out[15:0]``. In layout r10 the
-chains hold 1,723 or 1,724 registers each. The reset synchronizer registers (four,
-and six in release 1.1) are the only non-scan registers, since no scan flip-flop of
-the kit has an asynchronous set. In the shift mode ``clk_cfg`` equals ``clk_core`` and
-every clock gate is held open by its test enable, so every chain shifts on each
-edge, begins and ends at registers of one clock root and needs no lockup latch. No
-chain ends on a synchronizer's first stage.
+Full scan uses 16 chains of about equal length through ``scan_in[15:0]`` and
+``scan_out[15:0]``, whose pins stand on the north edge. The chains hold 1,723 or 1,724
+registers each. The reset synchronizer registers (six) are the only non-scan
+registers, since no scan flip-flop of the kit has an asynchronous set. In the shift
+mode ``clk_cfg`` equals ``clk_core`` and every clock gate is held open by its test
+enable, so every chain shifts on each edge, begins and ends at registers of one
+clock root and needs no lockup latch. No chain ends on a synchronizer's first stage.
+
+The chains are stitched twice. After the first global placement they are stitched by
+location, so that placement sees their wires. The die is cut along x into 16 strips
+of equal register count, each chain runs down the west half of its strip and back up
+the east half, and the strips take the scan ports in their order along the north
+edge. Once the clock tree is built, and before any timing repair, every chain is
+stitched again within the same strips and halves by the rule below.
+
+1. A register's leaf is the cell that drives its clock pin, the last buffer of the
+   tree or a clock gate.
+2. The registers are ordered by the centre of their leaf along x and cut by count
+   into the strips and halves, so that a leaf is split only where a strip or half
+   must end at its count.
+3. A half is walked leaf by leaf along the centres' y, north to south in the west
+   half and south to north in the east half.
+4. Inside a leaf the nearest register comes next, starting from where the last leaf
+   ended.
+
+A hop between two registers of one leaf needs no hold delay. Before any repair of
+layout r10, every such hop met hold at FF by at least 7.6 ps (median 20.7 ps), the
+flip-flop's clock-to-output of about 34 ps covering its 5 ps hold time and the 8 ps
+uncertainty, while hops between leaves missed by up to 24 ps with the skew after
+reconvergence pessimism as the cause (run hs1). The location order of release 1.0
+kept 5,997 of 27,556 hops inside a leaf. The order by leaf keeps all but about one
+hop per leaf.
+
+The chain order of the final layout is written with the layout and delivered to
+test-pattern generation (Luque-ARS Integration Notes, section 8).
 
 7.2 Clock Gates
 ---------------
@@ -1156,6 +1229,25 @@ has 25,925 of 27,576 gated (94.0%).
 SLVT cells are at most 32% of all cells (7.0% of the synthesized and 3.2% of the
 final netlist of run r10). No netlist holds a 256x256 SRAM, and the flow's setup
 removes that macro from its run-time copy of the platform.
+
+7.5 Clock Tree
+--------------
+
+The tree is built after placement from ``clk_core`` with a BUFx16f root and BUFx4
+to BUFx16f buffers in super-low Vt, estimated on M5 and routed on M4 to M7. Clock
+gates stand as leaves (section 7.2). The SRAM clock pins are taken off the tree
+before it is built, because the tree builder would put them on a tree of their own
+clocked well ahead of the registers. Each then gets its own buffer, of the size of
+the nearest ungated leaf buffer, hung one level above that leaf's parent, so the
+macro is clocked one buffer ahead of the registers around it.
+
+The SRAM's view gives a hold time of 50 ps on every input. With the macro on its own
+buffer at the registers' depth, as in release 1.0, its clock arrived about 25 ps after
+that of the registers launching into it once reconvergence pessimism was removed,
+and 285 of its inputs missed hold at FF before repair, 264 of them on ``wd_in``. Had
+the skew been zero, 38 would have missed (run hs1). A clock one buffer earlier
+leaves the read path, whose margin is 251 ps (section 5.4), that much more time and
+takes it from the write and address paths, which have more than 1,000 ps.
 
 8. Verification and Sign-off
 ============================

@@ -19,15 +19,27 @@ BACKEND_FILES = $(STEP_FILES) $(FLOW_DIR)/backend.mk
 # =============================================================================
 INPUTS_cts = $(FLOW_DIR)/cts.tcl $(BACKEND_FILES)
 
-$(RESULTS_DIR)/4_1_cts.odb: $(RESULTS_DIR)/3_3_detail.odb $(STAMP_DIR)/cts.sum
+$(RESULTS_DIR)/4_1_tree.odb: $(RESULTS_DIR)/3_3_detail.odb $(STAMP_DIR)/cts.sum
 	$(call timed,cts,$(call PNR_STEP,cts))
+
+# The chains are stitched again once each register's clock leaf is known, and
+# timing is repaired on that order.
+INPUTS_scan_order = $(FLOW_DIR)/scan_order.tcl $(BACKEND_FILES)
+
+$(RESULTS_DIR)/4_2_scan_order.odb: $(RESULTS_DIR)/4_1_tree.odb $(STAMP_DIR)/scan_order.sum
+	$(call timed,scan_order,$(call PNR_STEP,scan_order))
+
+INPUTS_cts_repair = $(FLOW_DIR)/cts_repair.tcl $(BACKEND_FILES)
+
+$(RESULTS_DIR)/4_3_cts.odb: $(RESULTS_DIR)/4_2_scan_order.odb $(STAMP_DIR)/cts_repair.sum
+	$(call timed,cts_repair,$(call PNR_STEP,cts_repair))
 
 # =============================================================================
 # Routing
 # =============================================================================
 INPUTS_global_route = $(FLOW_DIR)/global_route.tcl $(BACKEND_FILES)
 
-$(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/4_1_cts.odb $(STAMP_DIR)/global_route.sum
+$(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/4_3_cts.odb $(STAMP_DIR)/global_route.sum
 	$(call timed,global_route,$(call PNR_STEP,global_route))
 
 INPUTS_detail_route = $(FLOW_DIR)/detail_route.tcl $(BACKEND_FILES)
@@ -82,7 +94,7 @@ $(REPORTS_DIR)/layout.png: $(PICTURE_DEF) $(STAMP_DIR)/picture.sum
 # =============================================================================
 # Targets
 # =============================================================================
-cts: $(RESULTS_DIR)/4_1_cts.odb
+cts: $(RESULTS_DIR)/4_3_cts.odb
 groute: $(RESULTS_DIR)/5_1_global_route.odb
 route: $(RESULTS_DIR)/5_2_route.odb
 eco: $(RESULTS_DIR)/5_3_eco.odb

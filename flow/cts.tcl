@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts.tcl : clock tree, timing repair and legal placement
+# cts.tcl : clock tree and SRAM clock pins
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/design.tcl
@@ -113,9 +113,11 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $tree_cells
 # SRAM clock pins on the register tree
 # =============================================================================
 # Each SRAM's clock pin takes 25 fF, as much as a whole leaf of registers, so
-# it gets a leaf buffer of its own. That buffer hangs on the parent of the
-# nearest register leaf outside every gated branch, so the SRAM is clocked
-# ungated at the registers' depth and time.
+# it gets a leaf buffer of its own. That buffer hangs one level above the
+# parent of the nearest register leaf outside every gated branch, so the SRAM
+# is clocked ungated and one buffer ahead of the registers. The macro's 50 ps
+# hold time then needs less delay on its inputs, and its read path gains what
+# its write path loses.
 set gated {}
 set front {}
 foreach inst [$block getInsts] {
@@ -162,6 +164,7 @@ foreach inst $srams {
     }
     set driver [[$leaf getFirstOutput] getInst]
     set parent [[$driver findITerm A] getNet]
+    set parent [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
     $pin connect $parent
     set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] \
         -load_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"] \
@@ -184,16 +187,8 @@ estimate_parasitics -placement
 # =============================================================================
 # Reports
 # =============================================================================
-proc report_corners {channel label} {
-    foreach {side scene} {max slow min fast} {
-        puts $channel [format "%-13s %s at %-4s WNS %8.1f ps  TNS %10.1f ps" $label \
-            [expr {$side eq "max" ? "setup" : "hold "}] $scene \
-            [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
-    }
-}
-
-# Mean arrival at the registers, against which the ports are timed, and the
-# earliest and latest arrival at any clock pin
+# Timing before any repair, which the chain order and the repair margins are
+# measured against
 proc report_arrivals {file} {
     set channel [open $file w]
     foreach scene {slow fast} {
@@ -206,34 +201,13 @@ proc report_arrivals {file} {
     report_clock_skew -digits 1 >> $file
 }
 
-set timing  $reports/4_1_cts_timing.txt
-set channel [open $timing w]
-report_corners $channel "before repair"
-
-# =============================================================================
-# Repair
-# =============================================================================
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
-
-# =============================================================================
-# Legal placement
-# =============================================================================
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# =============================================================================
-# Final reports
-# =============================================================================
-estimate_parasitics -placement
-report_corners $channel "after repair"
+set channel [open $reports/4_1_tree_timing.txt w]
+foreach {side scene} {max slow min fast} {
+    puts $channel [format "tree          %s at %-4s WNS %8.1f ps  TNS %10.1f ps" \
+        [expr {$side eq "max" ? "setup" : "hold "}] $scene \
+        [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
+}
 close $channel
-report_checks -path_delay max -scenes slow -group_path_count 10 -format summary >> $timing
-report_checks -path_delay min -scenes fast -group_path_count 10 -format summary >> $timing
-report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1  >> $timing
-report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 1  >> $timing
-report_arrivals $reports/4_1_cts_clock.txt
-report_design_area                                                               > $reports/4_1_cts_area.txt
+report_arrivals $reports/4_1_tree_clock.txt
 
-save_stage 4_1_cts
+save_stage 4_1_tree

@@ -55,6 +55,18 @@ proc read_constraints {} {
     set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
 }
 
+# Hold repair may take the kit's hold buffers, which give the most delay for
+# their area, though the platform keeps every xp cell from repair. Low Vt
+# only, since those cells leak the least of the two that repair uses. Ends
+# that already meet the margin get nothing.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+    set_dont_use [get_lib_cells $::hold_cells]
+}
+
 proc load_stage {name} {
     read_db $::results/$name.odb
     read_constraints

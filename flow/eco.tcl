@@ -8,8 +8,9 @@ load_stage 5_2_route
 set block [ord::get_db_block]
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 
-set hold_margin  10
-set setup_margin 30
+# Margins on the router's extraction (Luque-ARS Specification, section 5.6)
+set hold_margin  4
+set setup_margin 0
 set cap_margin   10
 
 # Sign-off's extraction read a net over the SRAM row 12% slower than the
@@ -105,7 +106,7 @@ proc eco_round {round setup_margin hold_margin} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     read_constraints
     if {$setup_margin ne ""} { repair_timing -setup -setup_margin $setup_margin }
-    if {$hold_margin ne ""} { repair_timing -hold -hold_margin $hold_margin }
+    if {$hold_margin ne ""} { repair_hold $hold_margin }
     free_test_inputs
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     read_constraints

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/design.tcl
 set ::clock_tree_built 1
-load_stage 4_1_cts
+load_stage 4_3_cts
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 define_scene slow -liberty $::env(SLOW_LIBERTY_FILES)
 define_scene fast -liberty $::env(FAST_LIBERTY_FILES)
@@ -36,8 +36,8 @@ set timing  $reports/5_1_global_route_timing.txt
 set channel [open $timing w]
 report_corners $channel "before repair"
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0
+repair_hold 0
 detailed_placement
 global_route -end_incremental
 

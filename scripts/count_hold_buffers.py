@@ -17,7 +17,7 @@ from layout_reader import read_lefs
 
 HOLD_NAME = re.compile(r"hold(\d+)$")
 SRAM_MASTER = "fakeram_256x128"
-STAGES = (("cts", "cts.log"), ("global_route", "global_route.log"), ("eco", "eco.log"))
+STAGES = (("cts", "cts_repair.log"), ("global_route", "global_route.log"), ("eco", "eco.log"))
 INSERTED = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
 KINDS = ("SI", "D", "SRAM", "ENA", "port", "other")
 SI_SAMPLE = 200
@@ -225,7 +225,7 @@ def read_scan_order(path):
     with open(path) as handle:
         next(handle)
         for line in handle:
-            chain, _, register = line.rstrip("\n").split("\t")
+            chain, _, register = line.rstrip("\n").split("\t")[:3]
             if chain in previous:
                 predecessor[register] = previous[chain]
             previous[chain] = register
@@ -319,8 +319,23 @@ def main():
     parser.add_argument("--constraints", default=os.path.join(root, "constraints"))
     parser.add_argument("--sta", action="store_true", help="read the hold slacks in OpenSTA too")
     parser.add_argument("--threads", type=int, default=1, help="threads of each of the two sta sessions")
+    parser.add_argument("--max", type=int, help="fail above this many hold buffers")
     args = parser.parse_args()
+    try:
+        report(args, here)
+    finally:
+        if args.max is not None and HOLD_TOTAL:
+            total = HOLD_TOTAL[0]
+            verdict = "PASS" if total <= args.max else "FAIL"
+            print(f"\nhold buffers {total}, at most {args.max}: {verdict}")
+            if verdict == "FAIL":
+                sys.exit(1)
 
+
+HOLD_TOTAL = []
+
+
+def report(args, here):
     clock = time.time()
     try:
         masters = read_lefs([args.lef_dir])
@@ -331,6 +346,7 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"count_hold_buffers: {error}")
     holds = [name for name in netlist.instances if is_hold(name)]
+    HOLD_TOTAL.append(len(holds))
     print(f"netlist {os.path.join(args.build, '6_final.v')}: {len(netlist.instances)} instances, "
           f"{len(holds)} hold buffers, read in {time.time() - clock:.1f} s")
 
