@@ -158,7 +158,7 @@ early: $(EARLY_DEF)
 # whatever its verdict, and the target fails if either fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist
+OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist check-hold-buffers check-hold-buffers-fails
 
 # The layout of the main line, and a functional ECO on it while one is open
 # (flow/functional_eco.mk), are signed off one after the other, each with its
@@ -266,6 +266,31 @@ check-scan-fails:
 	else \
 	    echo "scan_flush missed the bypassed register of chain 5 (exit $$status)"; false; \
 	fi
+
+# Hold buffers of the final netlist by master, stage and sink, against the
+# target of release 1.2. Neither target rebuilds the layout. The second target
+# passes only if the count fails on a small netlist with three hold buffers
+# against a limit of two.
+HOLD_BUFFER_MAX := 5000
+COUNT_HOLDS      = python3 scripts/count_hold_buffers.py --lef-dir $(PLATFORM_DIR)/lef
+
+check-hold-buffers:
+	@mkdir -p $(REPORTS_DIR)
+	@$(COUNT_HOLDS) --build $(RESULTS_DIR) --max $(HOLD_BUFFER_MAX) > $(REPORTS_DIR)/hold_buffers.txt 2>&1; \
+	status=$$?; sed -n '/^2\. /,/^Each stage/p' $(REPORTS_DIR)/hold_buffers.txt; tail -1 $(REPORTS_DIR)/hold_buffers.txt; \
+	exit $$status
+
+check-hold-buffers-fails: $(PLATFORM_DIR)/.copied
+	@mkdir -p $(REPORTS_DIR)
+	@$(COUNT_HOLDS) --build tests/cases/hold_bad --max 2 > $(REPORTS_DIR)/hold_buffers_bad.txt 2>&1; \
+	status=$$?; tail -1 $(REPORTS_DIR)/hold_buffers_bad.txt; \
+	if [ $$status -eq 1 ] && grep -qx 'hold buffers 3, at most 2: FAIL' $(REPORTS_DIR)/hold_buffers_bad.txt; then \
+	    echo "count_hold_buffers found the three buffers of the bad case"; \
+	else \
+	    echo "count_hold_buffers missed the buffers of the bad case (exit $$status)"; false; \
+	fi
+
+.PHONY: check-hold-buffers check-hold-buffers-fails
 
 # Four-state reset check. The testbench starts the block from unknown values
 # and checks every ready, valid and phase output through each kind of reset.

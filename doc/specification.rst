@@ -1094,7 +1094,8 @@ location, so that placement sees their wires. The die is cut along x into 16 str
 of equal register count, each chain runs down the west half of its strip and back up
 the east half, and the strips take the scan ports in their order along the north
 edge. Once the clock tree is built, and before any timing repair, every chain is
-stitched again within the same strips and halves by the rule below.
+stitched again by the rule below. The strips and halves are cut again by count, so
+their edges move by up to one leaf, and each strip keeps its scan ports.
 
 1. A register's leaf is the cell that drives its clock pin, the last buffer of the
    tree or a clock gate.
@@ -1172,7 +1173,7 @@ is placed at the centre of its clock pins before the tree is built. Every gate
 thus stands as a leaf at the depth of the ungated leaves, and its enable is
 timed against a clock that arrives only one gate delay ahead of its registers.
 The divider gate stays whole, because ``clk_cfg`` is defined on its output pin.
-The SRAM clock pins hang on ungated leaves only.
+The SRAM clock pins hang on buffers of their own in the ungated tree (section 7.5).
 
 7.3 Ungated Groups
 ------------------

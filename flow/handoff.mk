@@ -25,7 +25,8 @@ HANDOFF_LIB     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TO
 HANDOFF_SPEF    = $(HANDOFF_LIB:.lib=.spef)
 HANDOFF_SDC     = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 HANDOFF_SETUP   = $(HANDOFF_DIR)/platform_setup.tcl
-HANDOFF_SCAN    = $(foreach table,chains order,$(HANDOFF_DIR)/$(DESIGN_TOP)_scan_$(table).tsv)
+HANDOFF_SCAN    = $(foreach table,chains order,$(HANDOFF_DIR)/$(DESIGN_TOP)_scan_$(table).tsv) \
+                  $(HANDOFF_DIR)/$(DESIGN_TOP)_scan.stil
 HANDOFF_ARRIVAL = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(corner)/clock_arrival.txt)
 HANDOFF_VIEWS   = $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
                   $(HANDOFF_SETUP) $(HANDOFF_SCAN)
@@ -86,6 +87,15 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_%.tsv: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF
 	@mkdir -p $(@D)
 	cp $(REPORTS_DIR)/scan_$*.tsv $@
 	$(call put_name,$@,0,#,scan $*)
+
+# The same chains as a test-pattern tool reads them: signals, shift timing,
+# the scan structures with the inversion at each register, and the load and
+# setup procedures.
+$(HANDOFF_DIR)/$(DESIGN_TOP)_scan.stil: $(HANDOFF_SOURCE)/6_final.odb scripts/scan_stil.py $(HANDOFF_STAMP)
+	@mkdir -p $(@D)
+	python3 scripts/scan_stil.py --chains $(REPORTS_DIR)/scan_chains.tsv --order $(REPORTS_DIR)/scan_order.tsv \
+	    --title "$(DESIGN_TOP) scan chains" --output $@
+	$(call put_name,$@,1,//,scan chains)
 
 $(HANDOFF_SETUP): $(FLOW_DIR)/setup.tcl $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
@@ -180,6 +190,7 @@ view.sdc  = SDC
 view.v    = netlist
 view.tcl  = setup script
 view.tsv  = scan chains
+view.stil = scan chains
 view_of   = $(view$(suffix $(1)))
 
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)

@@ -86,3 +86,18 @@ max    = 197.11
 [[goal]]
 figure = "die_area_um2"
 max    = 58040
+
+# =============================================================================
+# Recovery of release 1.2
+# =============================================================================
+# Standard-cell area against release 1.1's 23,631 um2
+[[goal]]
+figure = "cell_area_um2"
+max    = 23000
+
+# Power at TT with the workload's activity: release 1.1's 63.3 mW less two
+# thirds of the 0.211 mW that its 15,188 hold buffers drew (run pw1), which is
+# 63.159 mW, rounded down.
+[[goal]]
+figure = "power_mw"
+max    = 63.15
