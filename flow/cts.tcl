@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 # builder so finds each gate as a leaf, at the depth of the free leaves, and
 # the enable keeps the time of the gate's own clock. The divider gate stays
 # whole, because clk_cfg is defined on its output pin.
-set gate_fanout 24
-set test_mode   [[$block findBTerm test_mode] getNet]
+set gate_fanout  24
+set divider_gate u_clock_reset.u_cfg_gate.u_cell
 
 proc clock_sinks {net} {
     set sinks {}
@@ -75,7 +75,7 @@ set pins   0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match ICG* [$master getName]]} continue
-    if {[[$inst findITerm SE] getNet] eq $test_mode} continue
+    if {[$inst getName] eq $divider_gate} continue
     incr gates
     set output [[$inst findITerm GCLK] getNet]
     incr pins  [llength [clock_sinks $output]]

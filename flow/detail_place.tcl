@@ -12,6 +12,10 @@ set plan [read_plan]
 # =============================================================================
 estimate_parasitics -placement
 buffer_ports
+
+# test_mode is held in the functional constraints, which buffer_ports takes as a
+# reason to leave it out, but it changes in the shift mode like any other input.
+insert_buffer -net test_mode -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_test_mode
 repair_design
 
 # Timing repair after the tree may bypass a port's buffer and leave the port on
