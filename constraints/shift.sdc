@@ -19,10 +19,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # =============================================================================
 # Mode
 # =============================================================================
-# Scan shift: every scan register takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode opens the divider gate, so both domains shift on clk_core.
-set_case_analysis 1 [get_ports test_mode]
+# scan_en and test_mode are not held, and are timed from the tester like the
+# other inputs. Held at 1, they hold the test pin of every clock gate at 1,
+# where the gate's Liberty view passes only the falling clock edge in OpenSTA
+# and leaves the gated registers untimed. The registers' own SE pins can't be
+# held instead, because the synthesized netlist has no scan registers.
 
 # =============================================================================
 # Derates

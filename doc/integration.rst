@@ -23,6 +23,15 @@ serve, and it leaves the ports, pins, outline, floorplan, clock tree and every
 other cell of release 1.0 where they were. Its layout is eco2 (Luque-ARS Runs,
 section 3).
 
+Release 1.2 is a new layout of the release 1.1 design, which removes most of the
+hold buffers of the earlier layouts (Luque-ARS Runs, section 4). Nothing changes at
+the ports: the function, pins, outline, floorplan, SRAM placement, power grid and
+every port budget are those of release 1.1. For test, the chains keep their ports,
+count and lengths, but their order changes (section 8), so test patterns must be
+generated again from the delivered chain tables. ``test_mode`` now has a port
+buffer like every other input, and the shift mode's SDC no longer holds
+``scan_en`` and ``test_mode`` constant (section 8).
+
 2. Clocks
 =========
 
@@ -236,16 +245,21 @@ The block relies on the chip for the following.
 8. Scan
 =======
 
-Every register except the four of the reset synchronizers is a scan flip-flop on
-one of 16 chains, stitched by location after the first placement. Chain N runs
-from ``scan_in[N]`` to ``scan_out[N]``. ASAP7's scan flip-flop has only an
-inverted output, so a chain inverts its data at some registers. In layout r10
-chains 1, 4, 6 and 12 hold 1,724 registers each and do not invert from end to
-end, and the other twelve hold 1,723 each and invert. The chain table of the
-layout (``luque_ars_scan_chains.tsv``, one of the hand-off views of section 9)
-gives, for each chain, its ports, its length, whether it inverts, and its first and
-last register, and ``luque_ars_scan_order.tsv`` lists every register in shift
-order.
+Every register except the six of the reset synchronizers is a scan flip-flop on
+one of 16 chains. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. From release
+1.2 on, the chains are stitched again once the clock tree is built, register by
+register along the cells that drive their clocks, so that neighbours in a chain
+share a clock buffer and need no hold delay (Luque-ARS Specification, section
+7.1). ASAP7's scan flip-flop has only an inverted output, so the data inverts at
+every register. In the layout of release 1.2 chains 0, 5, 10 and 12 hold 1,724
+registers each and do not invert from end to end, and the other twelve hold 1,723
+each and invert. The chain table of the layout (``luque_ars_scan_chains.tsv``, one
+of the hand-off views of section 9) gives, for each chain, its ports, its length,
+whether it inverts, and its first and last register, and
+``luque_ars_scan_order.tsv`` lists every register in shift order. The same chains
+stand in ``luque_ars_scan.stil`` as a test-pattern tool reads them: the signals,
+the shift timing at 10 ns, each chain's scan cells with the inversion ahead of
+every register but the first, and the load and setup procedures.
 
 The modes are set by two inputs, as the table below gives.
 
@@ -264,9 +278,15 @@ In shift mode ``clk_cfg`` equals ``clk_core``, so every chain begins and ends at
 registers of one clock root and needs no lockup latch. The resets must be held
 inactive while the chains shift. The tester's input and output budgets are 3 ns
 of the 10 ns period (the sign-off limits), and the shift mode's SDC holds them.
-``scan_en`` is a constant in the SDC of both modes, so its change between shift
-and capture is not timed, and the tester must allow for the delay of its buffer
-tree before the next clock edge.
+The functional SDC holds ``scan_en`` and ``test_mode`` at 0. The shift mode's SDC
+holds neither and times them from the tester like the other inputs. Held at 1, they
+would hold the test pin of every clock gate at 1, and the gate's Liberty view then
+passes no rising clock edge in OpenSTA, so such a timer would leave the gated
+registers, 94% of all, untimed in the shift mode (Luque-ARS Runs, section 4.1). With
+both inputs free the shift mode times the functional and the scan paths of every
+register at 10 ns. The change of ``scan_en`` between shift and capture is timed
+only as a path of the shift mode, and the tester must allow for the delay of its
+buffer tree before the next clock edge.
 
 9. Hand-off Views
 =================
@@ -312,6 +332,8 @@ File                           View          Contents
                                register
 ``luque_ars_scan_order.tsv``   scan chains   every scan register with its chain and position in
                                shift order
+``luque_ars_scan.stil``        scan chains   the chains for test-pattern generation, with their
+                                             inversions, shift timing and procedures
 ``manifest.tsv``               manifest      view, file, run, commit and checksum of each file
 =============================  ============  ===========================================================
 

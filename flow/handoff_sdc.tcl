@@ -108,9 +108,19 @@ proc render {word} {
     expr {[dict exists $queries $word] ? [dict get $queries $word] : [list $word]}
 }
 
+# A test input held at 1 holds the test pin of every clock gate on it at 1.
+# The gate's Liberty view then passes only the falling clock edge in OpenSTA,
+# and the integrator's timer would leave the gated registers untimed.
+set gate_test_inputs {scan_en test_mode}
+
 proc record {line name args} {
     global commands
     if {"" in $args} { error "line $line: $name names ports that match nothing" }
+    if {$name eq "set_case_analysis" && [lindex $args 0] in {1 one} && [dict exists $::port_names [lindex $args end]]} {
+        foreach port [dict get $::port_names [lindex $args end]] {
+            if {$port in $::gate_test_inputs} { error "line $line: $port is held at 1, so its clock gates pass no rising edge" }
+        }
+    }
     set lists [list [lmap word $args { render $word }]]
     if {$name eq "set_max_delay" && "-ignore_clock_latency" in $args} {
         set lists [max_delay_to_outputs $args]
