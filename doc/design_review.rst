@@ -409,7 +409,81 @@ epoch's advance in the specification, section 2.2, the end of the clearing at a
 power-on, and the number of core resets that an acknowledgment may wait for
 (Luque-ARS Interface, section 5.3).
 
-7. Open Coverage
+7. Review of the Recovery Plan
+==============================
+
+The recovery plan of release 1.2 (Luque-ARS Specification, sections 5.6, 7.1 and
+7.5) was reviewed before its layout runs were judged, from the requirements and the
+specification's clocking, timing, floorplan, scan, clock-gate and clock-tree
+sections alone. The reviewer worked the chains' ends at the north edge, chain
+balance, shift hold in both modes at SS and FF, a register that moves between
+leaves, the SRAM paths with typical-only views, the floorplan check, the
+test-pattern hand-off and the margins' basis. No case was found fully sound, and the
+findings are listed below. Run names are those of the Luque-ARS Runs, section 4.
+
+=====  ==========================================  ========  ============================================  ============================  =======
+ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
+=====  ==========================================  ========  ============================================  ============================  =======
+RR-1   Chains of strips far from the scan pins     moderate  None in release 1.2, whose pins stay as       port wires measured on h4;    open
+       start and end far from them, and nothing              released. All 32 scan pins stand between      shift timing of the port
+       bounds the port wire.                                 x = 166 and 175 um, and on layout h4 the      hops in sign-off
+                                                             first and last registers lie 6 to 180 um
+                                                             from their pins. The hops are timed in the
+                                                             shift mode at 10 ns.
+
+RR-2   The specification said the chains keep      minor     Section 7.1 now says the strips and halves    check-scan (16 chains of      done
+       their strips and halves, but the cut by               are cut again by count, so their edges move   1,723 or 1,724 on h4)
+       leaf order moves the edges.                           by up to one leaf.
+
+RR-3   Hold is signed off at SS and FF, but every  high      The flow repairs hold at FF, where it binds.  sign-off slack at SS and FF   done
+       hold figure of the plan was measured at               Sign-off times hold at every corner in both   in both modes (hs2: 42 of
+       FF.                                                   modes.                                        42)
+
+RR-4   The 4 ps margin of the ECO stage is a       moderate  The ECO stage's second round repairs any end  sign-off hold slack (hs2:     done
+       sample maximum of 2,000 endpoints of                  still below zero on the extracted wires, and  +2.6 ps at FF, an SRAM
+       another layout, and the plan says nothing             a miss at sign-off would stand in             input)
+       of a miss at sign-off.                                ``signoff/pending`` or go to a scripted ECO
+                                                             round. Over every endpoint within 50 ps of
+                                                             the worst, d reached 7.6 ps (run sc1).
+
+RR-5   A later step can move a register to         moderate  The flow re-parents no register after the     same-leaf hops on h4: 25,458  done
+       another leaf, and nothing checks the order            stitch. The count of same-leaf hops is        at the stitch and in the
+       afterwards.                                           measured on the final layout.                 final layout
+
+RR-6   The write and address paths pay for the     moderate  Section 7.2 now points at section 7.5. The    sign-off setup at SS (hs2:    done
+       earlier SRAM clock, and their margin is               paths are timed by sign-off like any other.   +78.7 ps worst of all
+       not stated. Section 7.2 contradicted 7.5.                                                           paths)
+
+RR-7   The SRAM's 10% derate may apply to its      minor     The SDC derates the macro's delays, not its   sign-off hold at the SRAM     done
+       hold check too, and the counts are not                checks, so its hold stays 50 ps. The counts   inputs (hs2)
+       marked as estimates.                                  are now marked as estimates.
+
+RR-8   CI checks the chains of the first stitch    moderate  make signoff flushes every chain of the       check-scan on the final       open
+       only.                                                 final netlist. CI stops at global placement   netlist
+                                                             and keeps checking the first stitch.
+
+RR-9   The shelf limit is measured over 90 to      minor     None: the read-wire check of release 1.0 is   check-read-wires              open
+       105 um, the fence is 12 um deep.                      kept as it is.
+
+RR-10  A test tool needs polarity, ports,          moderate  The hand-off adds ``luque_ars_scan.stil``     check-scan (shift through     done
+       lengths, shift settings and procedures,               with every inversion, the shift timing and    every chain of the final
+       not only the order.                                   the load procedure. The settling time of      netlist from the tables)
+                                                             ``scan_en`` stays untimed (Luque-ARS
+                                                             Integration Notes, section 8).
+
+RR-11  The hold buffers are xp cells under a       moderate  Section 5.6 gives the reason (most delay      h4: 0 router violations;      done
+       stock don't-use rule, tried only on a                 for their area). Layout h4 uses 737 of them,  DRC, LVS and antennas in the
+       placed layout.                                        routed with no violation.                     whole sign-off
+
+RR-12  Fewer buffers raise the SLVT share.         minor     None needed: the share of the final netlist   check-netlist on h4           done
+                                                             is 3.2% in r10 and in h4 (3.5% in h2),
+                                                             against the limit of 32%.
+
+RR-13  The scan ports' delays are not stated.      minor     The shift mode's SDC gives the tester 3 ns    sign-off shift timing (hs2)   done
+                                                             of the 10 ns period each way.
+=====  ==========================================  ========  ============================================  ============================  =======
+
+8. Open Coverage
 ================
 
 The rows marked ``part`` or ``open`` lack the checks listed below.
@@ -482,7 +556,7 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   in that cycle, and no sweep slot is left after the tail's snapshot to delay a
   write. They stay listed as misses of ``models/run.sh --self-test``.
 
-8. Checked and Found to Hold
+9. Checked and Found to Hold
 ============================
 
 The abort path of 6 cycles, the outline arithmetic, the pin totals of each link,
