@@ -467,9 +467,10 @@ RR-9   The shelf limit is measured over 90 to      minor     None: the read-wire
 
 RR-10  A test tool needs polarity, ports,          moderate  The hand-off adds ``luque_ars_scan.stil``     check-scan (shift through     done
        lengths, shift settings and procedures,               with every inversion, the shift timing and    every chain of the final
-       not only the order.                                   the load procedure. The settling time of      netlist from the tables)
-                                                             ``scan_en`` stays untimed (Luque-ARS
-                                                             Integration Notes, section 8).
+       not only the order.                                   the load procedure. The shift mode now        netlist from the tables)
+                                                             times ``scan_en`` into every SE pin from the
+                                                             tester (Luque-ARS Integration Notes,
+                                                             section 8).
 
 RR-11  The hold buffers are xp cells under a       moderate  Section 5.6 gives the reason (most delay      h4: 0 router violations;      done
        stock don't-use rule, tried only on a                 for their area). Layout h4 uses 737 of them,  DRC, LVS and antennas in the
