@@ -123,7 +123,7 @@ INPUTS_global_place = $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/lane_regions.tcl 
 $(RESULTS_DIR)/3_1_global.odb: $(RESULTS_DIR)/2_5_scan_swap.odb $(STAMP_DIR)/global_place.sum
 	$(call timed,global_place,$(call PNR_STEP,global_place))
 
-INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(STEP_FILES)
+INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_cells.tcl $(STEP_FILES)
 
 $(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global.odb $(STAMP_DIR)/scan_stitch.sum
 	$(call timed,scan_stitch,$(call PNR_STEP,scan_stitch))

@@ -17,19 +17,19 @@ BACKEND_FILES = $(STEP_FILES) $(FLOW_DIR)/backend.mk
 # =============================================================================
 # Clock tree
 # =============================================================================
-INPUTS_cts = $(FLOW_DIR)/cts.tcl $(BACKEND_FILES)
+INPUTS_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/timing_reports.tcl $(BACKEND_FILES)
 
 $(RESULTS_DIR)/4_1_tree.odb: $(RESULTS_DIR)/3_3_detail.odb $(STAMP_DIR)/cts.sum
 	$(call timed,cts,$(call PNR_STEP,cts))
 
 # The chains are stitched again once each register's clock leaf is known, and
 # timing is repaired on that order.
-INPUTS_scan_order = $(FLOW_DIR)/scan_order.tcl $(BACKEND_FILES)
+INPUTS_scan_order = $(FLOW_DIR)/scan_order.tcl $(FLOW_DIR)/scan_cells.tcl $(BACKEND_FILES)
 
 $(RESULTS_DIR)/4_2_scan_order.odb: $(RESULTS_DIR)/4_1_tree.odb $(STAMP_DIR)/scan_order.sum
 	$(call timed,scan_order,$(call PNR_STEP,scan_order))
 
-INPUTS_cts_repair = $(FLOW_DIR)/cts_repair.tcl $(BACKEND_FILES)
+INPUTS_cts_repair = $(FLOW_DIR)/cts_repair.tcl $(FLOW_DIR)/timing_reports.tcl $(BACKEND_FILES)
 
 $(RESULTS_DIR)/4_3_cts.odb: $(RESULTS_DIR)/4_2_scan_order.odb $(STAMP_DIR)/cts_repair.sum
 	$(call timed,cts_repair,$(call PNR_STEP,cts_repair))
@@ -37,7 +37,7 @@ $(RESULTS_DIR)/4_3_cts.odb: $(RESULTS_DIR)/4_2_scan_order.odb $(STAMP_DIR)/cts_r
 # =============================================================================
 # Routing
 # =============================================================================
-INPUTS_global_route = $(FLOW_DIR)/global_route.tcl $(BACKEND_FILES)
+INPUTS_global_route = $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/timing_reports.tcl $(BACKEND_FILES)
 
 $(RESULTS_DIR)/5_1_global_route.odb: $(RESULTS_DIR)/4_3_cts.odb $(STAMP_DIR)/global_route.sum
 	$(call timed,global_route,$(call PNR_STEP,global_route))

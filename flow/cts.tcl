@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/design.tcl
+source $::env(FLOW_DIR)/timing_reports.tcl
 load_stage 3_3_detail
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 define_scene slow -liberty $::env(SLOW_LIBERTY_FILES)
@@ -189,24 +190,8 @@ estimate_parasitics -placement
 # =============================================================================
 # Timing before any repair, which the chain order and the repair margins are
 # measured against
-proc report_arrivals {file} {
-    set channel [open $file w]
-    foreach scene {slow fast} {
-        puts $channel [format "clk_core at %-4s mean arrival %6.1f ps" $scene [mean_clock_arrival clk_core $scene]]
-    }
-    close $channel
-    foreach scene {slow fast} {
-        report_clock_latency -scenes $scene -digits 1 >> $file
-    }
-    report_clock_skew -digits 1 >> $file
-}
-
 set channel [open $reports/4_1_tree_timing.txt w]
-foreach {side scene} {max slow min fast} {
-    puts $channel [format "tree          %s at %-4s WNS %8.1f ps  TNS %10.1f ps" \
-        [expr {$side eq "max" ? "setup" : "hold "}] $scene \
-        [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
-}
+report_corners $channel tree
 close $channel
 report_arrivals $reports/4_1_tree_clock.txt
 

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/design.tcl
+source $::env(FLOW_DIR)/timing_reports.tcl
 set ::clock_tree_built 1
 load_stage 4_2_scan_order
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
@@ -17,28 +18,8 @@ estimate_parasitics -placement
 # =============================================================================
 # Reports
 # =============================================================================
-proc report_corners {channel label} {
-    foreach {side scene} {max slow min fast} {
-        puts $channel [format "%-13s %s at %-4s WNS %8.1f ps  TNS %10.1f ps" $label \
-            [expr {$side eq "max" ? "setup" : "hold "}] $scene \
-            [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
-    }
-}
-
 # Mean arrival at the registers, against which the ports are timed, and the
 # earliest and latest arrival at any clock pin
-proc report_arrivals {file} {
-    set channel [open $file w]
-    foreach scene {slow fast} {
-        puts $channel [format "clk_core at %-4s mean arrival %6.1f ps" $scene [mean_clock_arrival clk_core $scene]]
-    }
-    close $channel
-    foreach scene {slow fast} {
-        report_clock_latency -scenes $scene -digits 1 >> $file
-    }
-    report_clock_skew -digits 1 >> $file
-}
-
 set timing  $reports/4_3_cts_timing.txt
 set channel [open $timing w]
 report_corners $channel "before repair"

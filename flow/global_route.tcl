@@ -3,19 +3,12 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/design.tcl
+source $::env(FLOW_DIR)/timing_reports.tcl
 set ::clock_tree_built 1
 load_stage 4_3_cts
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 define_scene slow -liberty $::env(SLOW_LIBERTY_FILES)
 define_scene fast -liberty $::env(FAST_LIBERTY_FILES)
-
-proc report_corners {channel label} {
-    foreach {side scene} {max slow min fast} {
-        puts $channel [format "%-13s %s at %-4s WNS %8.1f ps  TNS %10.1f ps" $label \
-            [expr {$side eq "max" ? "setup" : "hold "}] $scene \
-            [worst_slack -$side -scene $scene] [total_negative_slack -$side -scene $scene]]
-    }
-}
 
 # =============================================================================
 # Global routes

@@ -3,47 +3,13 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/design.tcl
+source $::env(FLOW_DIR)/scan_cells.tcl
 set ::clock_tree_built 1
 load_stage 4_1_tree
 set block  [ord::get_db_block]
 set chains [dict get [read_plan] scan_chains]
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc driver {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { return [$pin getInst] }
-    }
-    return NULL
-}
-
 proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
-
-# A cell whose outputs reach nothing goes, and so do the buffers before it.
-proc remove_unread {inst} {
-    set inputs {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$term isSpecial]} continue
-        if {[$term isOutputSignal]} {
-            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
-        } else {
-            lappend inputs $net
-        }
-    }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$term isSpecial] && [$term isOutputSignal]} { odb::dbNet_destroy $net }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $inputs {
-        set before [driver $net]
-        if {$before ne "NULL" && [is_buffer $before]} { remove_unread $before }
-    }
-}
 
 # =============================================================================
 # Registers by clock leaf
@@ -69,13 +35,6 @@ puts "$count scan registers on [dict size $leaves] clock leaves"
 # each chain runs down the west half of its strip and back up the east half,
 # and strips go to the scan ports in their order along the north edge. Only
 # the order inside each half changes.
-proc port_x {name} {
-    set port [[ord::get_db_block] findBTerm $name]
-    if {$port eq "NULL"} { error "no port $name" }
-    set box [[lindex [$port getBPins] 0] getBBox]
-    expr {([$box xMin] + [$box xMax]) / 2}
-}
-
 set ports {}
 for {set index 0} {$index < $chains} {incr index} {
     lappend ports [list $index [port_x "scan_in\[$index\]"]]
@@ -154,16 +113,6 @@ proc head_net {index} {
         if {$next eq ""} { return $net }
         set net $next
     }
-}
-
-proc output_net {inst pin} {
-    set term [$inst findITerm $pin]
-    set net  [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-        $term connect $net
-    }
-    return $net
 }
 
 set heads {}

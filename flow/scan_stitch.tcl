@@ -3,22 +3,11 @@
 # -----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/design.tcl
+source $::env(FLOW_DIR)/scan_cells.tcl
 load_stage 3_1_global
 set db     [ord::get_db]
 set block  [ord::get_db_block]
 set chains [dict get [read_plan] scan_chains]
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc driver {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} { return [$pin getInst] }
-    }
-    return NULL
-}
 
 # The port or register output at the top of a clock net, through buffers,
 # inverters and clock gates.
@@ -37,41 +26,6 @@ proc clock_root {net} {
         } else {
             return [$inst getName]
         }
-    }
-}
-
-# A net on an output pin, made if the pin has none.
-proc output_net {inst pin} {
-    set term [$inst findITerm $pin]
-    set net  [$term getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-        $term connect $net
-    }
-    return $net
-}
-
-# Removes a cell whose outputs no longer reach anything, and the same for the
-# cells before it, as the tie cells and buffers that held a scan output low.
-proc remove_unread {inst} {
-    set inputs {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$term isSpecial]} continue
-        if {[$term isOutputSignal]} {
-            if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} return
-        } else {
-            lappend inputs $net
-        }
-    }
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$term isSpecial] && [$term isOutputSignal]} { odb::dbNet_destroy $net }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $inputs {
-        set before [driver $net]
-        if {$before ne "NULL"} { remove_unread $before }
     }
 }
 
@@ -98,13 +52,6 @@ puts "[llength $registers] scan registers on clock root [dict keys $roots]"
 # runs down the west half of its strip and back up the east half, so that it
 # begins and ends at the north edge, where the scan ports are. Strips are
 # matched to the scan ports in their order along that edge.
-proc port_x {name} {
-    set port [[ord::get_db_block] findBTerm $name]
-    if {$port eq "NULL"} { error "no port $name" }
-    set box [[lindex [$port getBPins] 0] getBBox]
-    expr {([$box xMin] + [$box xMax]) / 2}
-}
-
 set ports {}
 for {set index 0} {$index < $chains} {incr index} {
     lappend ports [list $index [port_x "scan_in\[$index\]"]]
