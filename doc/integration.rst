@@ -294,20 +294,16 @@ buffer tree before the next clock edge.
 The views below are handed to chip integration. ``make handoff HANDOFF_RUN=NAME``
 writes them into the results folder's ``handoff`` folder from the final database,
 which the ECO stage feeds, and ``make handoff-check`` reads them back.
-``HANDOFF_RELEASE=1.1`` takes the ECO's final database instead, and writes into
-its own results folder (``build/luque_ars_eco/handoff``). Each view names its
-release, run and commit in a comment near its top where its format allows, and
-``manifest.tsv`` in the same folder lists every file with its view, release, run,
-commit and SHA-256 checksum. The views of release 1.1 differ from those of 1.0 in
-the GDS and netlists (the ECO's cells and wires), in the Liberty and SPEF built
-from them, and in the names. Its LEF and scan tables have the same pins,
-blockages and chains, and its SDC files the same budgets. Only the clock arrivals
-in their tables moved, by at most 1.2 ps, because the two new registers load a
-leaf of the clock tree. The views of release 1.0 were built in the build of the
-release run rel3 (commit 7095b8b) from layout r10, at commit ``620cc0716ffd``,
-whose flow inputs equal those of the release run, and name run r10 and that
-commit. ``make handoff-check`` found no fault in them, and
-``make handoff-check-fails`` saw it find the four faults of its bad copy. The files
+``HANDOFF_LEVEL=eco`` takes the final database of an open functional ECO instead.
+Each view names its release, run and commit in a comment near its top where its
+format allows, and ``manifest.tsv`` in the same folder lists every file with its
+view, release, run, commit and SHA-256 checksum. The views of release 1.2 were built
+from layout h4 at commit 16bf1ca and name run h4. They differ from those of release
+1.1 in every file that the layout shapes, and in the shift mode's SDC, which no
+longer holds the test inputs (section 8), and they add the chains as STIL. The pins,
+blockages, outline and port budgets are unchanged. The views of release 1.1 were
+built from layout eco2 at commit 156db17, and those of release 1.0 from layout r10
+at commit 620cc07. The files
 are listed below.
 
 =============================  ============  ===========================================================
@@ -430,15 +426,18 @@ made completion from the last   13 edges,   fn11    none        quiet block; fen
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
 
-The release run rel3 of layout r10 measured the timing below, with the sign-off
-command's own extraction, 5% OCV and a 10% derate on the SRAM.
+The whole run hrec1 of layout h4 (release 1.2) measured the timing below, with the
+sign-off command's own extraction, 5% OCV and a 10% derate on the SRAM. The release
+run rel3 of layout r10 (release 1.0) is given beside it.
 
-==============================  ==========  ==========
-Figure                          Measured    Limit
-==============================  ==========  ==========
-setup slack, func, SS           +63.3 ps    at least 0
-hold slack, func, FF            +9.1 ps     at least 0
-setup slack, shift, SS          +675.6 ps   at least 0
-port-register skew, clk_core    15.0 ps     58.8 ps
-port-register skew, clk_cfg     10.9 ps     117.6 ps
-==============================  ==========  ==========
+==============================  ==========  ==========  ==========
+Figure                          h4 (1.2)    r10 (1.0)   Limit
+==============================  ==========  ==========  ==========
+setup slack, func, SS           +63.0 ps    +63.3 ps    at least 0
+hold slack, func, FF            +1.1 ps     +9.1 ps     at least 0
+hold slack, func, SS            +7.3 ps     +22.6 ps    at least 0
+setup slack, shift, SS          +610.8 ps   +675.6 ps   at least 0
+port-register skew, clk_core    18.3 ps     15.0 ps     58.8 ps
+port-register skew, clk_cfg     4.6 ps      10.9 ps     117.6 ps
+power at TT, workload           62.84 mW    63.29 mW    reported
+==============================  ==========  ==========  ==========
