@@ -9,19 +9,26 @@ its owner port from one 256-entry buffer held in a ninth SRAM. The block is one
 flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 (0.63 V, 100 C).
 
-![Layout r10 by unit](runs/layout_units.png)
+![Layout h4 by unit](runs/layout_units.png)
 
-*Layout r10 without its wires (`make picture-units`, from the release build): the
-SRAM row along the south edge, the shelves of first read registers above it
-(dashed), the hub with the lanes, the abort vector and the service bits, the fence
-unit in the east strip, the keep-out in the north-east corner, and the pins as
-ticks outside the die. Registers and clock gates take the colour of their unit;
-other logic takes the unit of the named cells on its nets, and cells that the flow
-added are grey. The routed layout is in `runs/layout.png`.*
+*Layout h4 of release 1.2 without its wires (`make picture-units`): the SRAM row
+along the south edge, the shelves of first read registers above it (dashed), the
+hub with the lanes, the abort vector and the service bits, the fence unit in the
+east strip, the keep-out in the north-east corner, and the pins as ticks outside
+the die. Registers and clock gates take the colour of their unit; other logic takes
+the unit of the named cells on its nets, and cells that the flow added are grey.
+The routed layout is in `runs/layout.png` (`make picture`).*
 
-**Status: releases 1.0 and 1.1 are signed off. Release 1.2, a new layout of the
-release 1.1 design that recovers hold buffers, area and power, is in work on the
-main line and not yet signed off.**
+**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 (layout h4) is a
+new layout of the release 1.1 design with 957 hold buffers in place of 15,184. Its
+release run hrel1 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+commit 16bf1ca with no build folder: the flow built h4 again byte for byte, the
+sign-off command ended with `SIGNOFF PASS luque_ars: 28 passed` under the release
+bars, the record check within 2% of hrec1's figures among them, and every own check
+passed after it
+(`runs/runs.rst`, section 4.6). Its whole run hrec1 with `--record` also ended with
+`SIGNOFF PASS luque_ars: 28 passed`. No row stands in `signoff/pending`, and the
+weaknesses that remain are listed under "Open items" below.
 
 ## Releases
 
@@ -33,7 +40,7 @@ run started from an empty build folder.
 |---|---|---|---|---|---|
 | 1.0 | third RTL freeze | r10 | 7095b8b (rel3) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=r10` at 620cc07 |
 | 1.1 | 1.0 with the power-on epoch rule (LF-8), a functional ECO on r10 | eco2 | e86d0d0 (erel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN=eco2` at 156db17 |
-| 1.2 | the RTL of 1.1 on a new layout | in work | main line | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=NAME` |
+| 1.2 | the RTL of 1.1 on a new layout with most hold buffers removed | h4 | 16bf1ca (hrel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=h4` at 16bf1ca |
 
 For release 1.0 the release run rel3 built the layout again from the RTL, with
 the router's figures and pictures equal to those of r10 byte for byte, and the
@@ -42,6 +49,54 @@ bars, with every own check passing after it (`runs/runs.rst`, section 2.18). For
 release 1.1 the release run erel1 built r10 again byte for byte and then the ECO,
 and the command ended with `SIGNOFF PASS luque_ars_eco: 29 passed`, with every own
 check passing after it (`runs/runs.rst`, section 3.5).
+
+## Release 1.2
+
+Release 1.2 is a new layout of the release 1.1 design that removes most of its
+hold buffers at their causes (`runs/runs.rst`, section 4). Layout r10 carried
+15,184 hold buffers, and 10,680 of their strings ended on scan inputs. Measured on
+r10's tree before repair, no scan hop between two registers on one clock leaf
+missed hold, while hops between leaves missed by up to 24 ps of skew. The chains
+were stitched by location before the tree existed, so only 5,997 of 27,556 hops
+stayed on one leaf, and the repair stages' margins (5, 5 and 10 ps, with ends that
+met them padded as well) did the rest. Release 1.2 changes four things, each from a
+measurement (Luque-ARS Specification, sections 5.6, 7.1 and 7.5):
+
+- The chains are stitched again once the clock tree is built, leaf by leaf inside
+  strips cut again by count, so 25,489 hops share a leaf. Ports, count and lengths of the
+  chains stay, and the order is delivered for pattern generation as STIL.
+- Hold is repaired only where it misses before the ECO stage, and 4 ps are kept
+  there, from the measured difference between the router's and sign-off's slack;
+  the ECO stage's setup margin of 30 ps falls to 0. No stage pads an end that meets
+  its margin.
+- Hold repair may take the kit's hold buffers (HB1xp67 to HB4xp67, low Vt), which
+  give the most delay for their area.
+- Each SRAM clock buffer hangs one level higher in the tree, since the macros were
+  clocked about 25 ps after the registers that write them, on top of their 50 ps
+  hold time.
+
+The shift mode's SDC no longer holds `scan_en` and `test_mode` at 1, because a
+clock gate whose test pin is held at 1 passes no rising edge in OpenSTA, which left
+25,925 of the 27,572 scan registers untimed in an integrator's timer; `test_mode`
+gets a port buffer for it. Nothing changes at the ports. The table below compares
+the released layout with release 1.2's.
+
+| Figure | Release 1.1 (eco2, erec2) | Release 1.2 (h4, hrec1) |
+|---|---|---|
+| Hold buffers (clock tree, global route, ECO) | 15,184 (8,468, 2,241, 4,475) in r10 | 957 (611, 210, 136) |
+| Hold buffers on SI, D, SRAM and other inputs | 12,456, 1,041, 813, 874 in r10 | 192, 473, 164, 128 |
+| Scan hops inside one clock leaf | 5,997 of 27,556 in r10 | 25,489 of 27,556 |
+| Placed instances (sign-off) | 159,674 | 146,220 |
+| Standard-cell area | 23,631 um2 | 22,683 um2 |
+| Power at TT: total, clock, registers, hold buffers, other logic, SRAM with allowance | 63.30, 6.74, 3.22, 0.21, 3.99, 49.14 mW | 62.84, 6.38, 3.21, 0.02, 4.14, 49.09 mW |
+| Setup at SS, WNS and TNS | +63.3 ps, 0 | +63.0 ps, 0 |
+| Hold at FF | +9.1 ps | +1.1 ps |
+| Wire length | 1,363,566 um | 1,283,971 um |
+| Overflow, router violations | 0, 0 | 0, 0 |
+
+![Layout h4](runs/layout.png)
+
+*Layout h4 with its wires (`make picture`).*
 
 ## Release 1.1
 
@@ -90,49 +145,49 @@ sign-off goals (Luque-ARS Specification, section 6.1):
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured,
-with the run that measured it and the commit of that run. Runs are described in
-`runs/runs.rst`. Release 1.1's whole run erec2 measured the same figures as rel3
-for every row that names rel3 alone; where a figure of release 1.1 differs, or
-is its own, the row gives it with erec2 or the run named. The SRAM has only a typical timing view, so every timing figure
-that involves an SRAM path is an estimate.
+The table gives each target of the specification and of release 1.2 against the
+figure of release 1.2's layout h4, with the run that measured it and the commit of
+that run. Runs are described in `runs/runs.rst`. The whole run hrec1 (with
+`--record`) and the release run hrel1 build the same layout, and hrel1's record
+check holds its figures to those of hrec1. Rows that no sign-off run measures name
+their own run. The SRAM has only a typical timing view, so every timing figure that
+involves an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.3 ps (sign-off); shift +675.6 ps, +661.5 ps in release 1.1 | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +9.1 ps (sign-off), +9.9 ps after the ECO stage (router) | rel3, r10 | 7095b8b | closed |
-| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | rel3, ev2 | 7095b8b, 11700f2 | closed |
-| Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.158 (bench check); lowest over seeds 1 to 8: 1.074 (seed 3) | rel3, ev2 | 7095b8b, 11700f2 | closed |
-| Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | rel3 | 7095b8b | closed |
+| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.0 ps (sign-off); shift +610.8 ps | hrec1 | e12c5a8 | closed |
+| Hold at FF and SS, 8 ps uncertainty, both modes | slack >= 0 | +1.1 ps at FF (an SI pin of `u_ev_fetch`), +7.3 ps at SS; router +4.1 ps after the ECO stage | hrec1, h4 | e12c5a8 | closed |
+| Hold buffers in the final netlist | at most 5,000 | 957 (611 clock tree, 210 global route, 136 ECO; 192 on SI, 473 on D, 164 on SRAM inputs, 128 on other logic) | hrec1 (`make check-hold-buffers`) | e12c5a8 | closed |
+| Standard-cell area (`cell_area_um2`) | at most 23,000 um2 | 22,683 um2 (release 1.1: 23,631) | hrec1 | e12c5a8 | closed |
+| Power at TT with the workload activity (`power_mw`) | at most 63.15 mW (63.3 less two thirds of the hold buffers' 0.211 mW) | 62.844 mW | hrec1 | e12c5a8 | closed |
+| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | hrec1, ev2 | e12c5a8, 11700f2 | closed |
+| Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.158 (bench check); lowest over seeds 1 to 8: 1.074 (seed 3) | hrec1, ev2 | e12c5a8, 11700f2 | closed |
+| Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | hrec1 | e12c5a8 | closed |
 | Completion to its host port in a quiet block | at most 16 edges | 13 (14 with the fence link stalled) | fn11 | 462c8d3 | closed |
-| Testbench on the RTL | every run passes | 12 of 12 | rel3 | 7095b8b | closed |
-| Coverage of lines and branches | 90% | 99.4% lines, 98.9% branches | rel3 | 7095b8b | closed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 95% (19 of 20); survivors 9 and 102 argued | rel3 | 7095b8b | closed |
-| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | rel3 | 7095b8b | closed |
-| Clock gating of every enabled register group | share by unit at least 75% | 94.0% of registers; lanes 85.6 to 90.7%, register file 80.4% | rel3 | 7095b8b | closed |
-| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, synthesized netlist; release 1.1: 4 of 4 on the patched RTL and on the final netlist | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
-| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist; the same in release 1.1 | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
-| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.7 um placed, 117.2 um final; eastern shelf 47.5% | rel3 | 7095b8b | closed |
-| Outline | die of the first freeze | 294.462 x 197.100 um | rel3 | 7095b8b | closed |
-| Starting utilization | at most 60% of the free area | 53.7% | rel3 | 7095b8b | closed |
-| SLVT share | at most 32% of cells | 7.0% synthesized, 3.2% final | rel3 | 7095b8b | closed |
-| 256x256 instances | none in any netlist | none | rel3 | 7095b8b | closed |
-| Cells | 100,000 planned, 150,000 by the size check | 124,289 synthesized; 1.2197e+05 by the size check, buffers and ties aside; release 1.1: 124,628 from the patched RTL, 1.2229e+05 | rel3, erec2 | 7095b8b, 4ab7e4d | closed |
-| Router violations, overflow | none | 0, 0 | r10 | 7095b8b | closed |
-| Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 139.8 ps, fanout 32 | rel3 | 7095b8b | closed |
-| Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | rel3 | 7095b8b | closed |
-| Power at TT (workload activity) | reported | 63.3 mW | rel3 | 7095b8b | -- |
-| Port-register skew at every corner | 5% of the period | 15.0 ps clk_core, 10.9 ps clk_cfg (at most 58.8 ps) | rel3 | 7095b8b | closed |
-| DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows; two further draws (`--seed` 2 and 3) pass | rel3, d2, d3 | 7095b8b, 0da5934 | closed |
-| LVS, equivalence of the final netlist, crossings, port census | every item | pass | rel3 | 7095b8b | closed |
-| Delivered SDC against the block's SDC | port slack alike | within 0.02 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports; release 1.1: 0.02 ps and 0.05 ps | hc2, hc3 | 620cc07, 156db17 | closed |
-| Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | rel3 | 7095b8b | closed |
-| Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures of rel3 written to `runs/signoff.csv` | rec2 | 620cc07 | closed |
-| Release 1.1: late acknowledgment across overlapping resets (LF-8) | dropped and counted wherever the epoch advances | 28 of 28 overlap cases (order A, k = +1 fails on the released RTL) | erec2, ov1 | 4ab7e4d | closed |
-| Release 1.1: released layout kept (`[frozen]`) | ports, clock tree, placement, pins, pin order, outline, M8 and M9 | 9 of 9 | erec2 | 4ab7e4d | closed |
-| Release 1.1: size of the ECO (goals) | at most 24 cells added, 8 removed, 0 moved, 50 nets rerouted | 20, 4, 0, 42 | erec2 | 4ab7e4d | closed |
-| Release 1.1: whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; figures written to `runs/signoff.csv` | erec2 | 4ab7e4d | closed |
-| Release 1.1: whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; record check within 2% | erel1 | e86d0d0 | closed |
+| Testbench on the RTL (the locked testbench of release 1.1) | every run passes | 12 of 12 | hrec1 | e12c5a8 | closed |
+| Late acknowledgment across overlapping resets (LF-8) | dropped and counted wherever the epoch advances | 28 of 28 overlap cases, in `both_resets` | hrec1 | e12c5a8 | closed |
+| Coverage of lines and branches | 90% | 99.4% lines, 98.9% branches | hrec1 | e12c5a8 | closed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 95% (19 of 20); survivors 9 and 102 argued | hrec1 | e12c5a8 | closed |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | hrec1 | e12c5a8 | closed |
+| Clock gating of every enabled register group | share by unit at least 75% | 94.0% of registers; lanes 85.6 to 90.7%, register file 80.4% | hrec1 | e12c5a8 | closed |
+| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, on the RTL and the synthesized netlist | hrec1 | e12c5a8 | closed |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist | hrec1 | e12c5a8 | closed |
+| Scan chain order for test-pattern generation | delivered | chain tables and `luque_ars_scan.stil` in the hand-off views | hc4 | 16bf1ca | closed |
+| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.2 um placed, 117.7 um final; eastern shelf 42.8% | hrec1 | e12c5a8 | closed |
+| Outline | die of the first freeze | 294.462 x 197.100 um | hrec1 | e12c5a8 | closed |
+| Starting utilization | at most 60% of the free area | 53.7% | hrec1 | e12c5a8 | closed |
+| SLVT share | at most 32% of cells | 6.5% synthesized, 3.2% final | hrec1 | e12c5a8 | closed |
+| 256x256 instances | none in any netlist | none | hrec1 | e12c5a8 | closed |
+| Cells | 100,000 planned, 150,000 by the size check | 124,628 synthesized; 1.2229e+05 by the size check, buffers and ties aside | hrec1 | e12c5a8 | closed |
+| Router violations, overflow | none | 0, 0 | h4 | 19cc68a | closed |
+| Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 141.6 ps, fanout 32 | hrec1 | e12c5a8 | closed |
+| Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | hrec1 | e12c5a8 | closed |
+| Port-register skew at every corner | 5% of the period | 18.3 ps clk_core, 4.6 ps clk_cfg (at most 58.8 ps) | hrec1 | e12c5a8 | closed |
+| DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows | hrec1 | e12c5a8 | closed |
+| LVS, equivalence of the final netlist, crossings, port census | every item | pass | hrec1 | e12c5a8 | closed |
+| Delivered SDC against the block's SDC | port slack alike | within 0.03 ps (setup, SS) and 0.01 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc4 | 16bf1ca | closed |
+| Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | hrec1 | e12c5a8 | closed |
+| Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; record check 18 of 18 within 2% of hrec1 | hrel1 | 16bf1ca | closed |
 
 ## Open items
 
@@ -161,10 +216,25 @@ its record in the documents named.
 - Release 1.1's overlap cases cover whole-cycle offsets only. A `por_n` glitch
   from inputs that change almost together (ER-1) is not simulated, so a mutant
   that drops the power-on term of `core_reset_seen` would survive.
-- The ECO's routing, supply and picture lines repeat those of the released flow
+- The functional ECO's routing, supply and picture lines repeat those of the flow
   scripts (`flow/detail_route.tcl`, `flow/finish.tcl`, `flow/picture.tcl`),
-  because those stay as released.
-- Hold keeps +9.1 ps at FF in sign-off, against an aim of 10 ps.
+  because those stood frozen while release 1.1 was an ECO.
+- Hold at FF has +1.1 ps in sign-off (an SI pin in `u_ev_fetch`), and the next
+  ends are port-fed D pins at +1.5 to +2.1 ps. The ECO stage keeps 4 ps on the
+  router's extraction, derived from 2,000 endpoints of release 1.1 (largest
+  difference 3.3 ps), while over all endpoints within 50 ps of the worst the
+  difference reached 7.6 ps (run sc1). The margin held on h4, but it is a sample
+  figure and not a bound.
+- Most of the 957 hold buffers left are on D pins that ports feed (their budget
+  counts a 0 ps hold against the registers' mean clock arrival) and on SRAM
+  inputs, whose view asks for 50 ps of hold. Neither is changed by this release.
+- The 32 scan pins stand between x = 166 and 175 um on the north edge, so the
+  chains of strips far from them start and end 6 to 180 um from their pins (RR-1).
+  The hops are timed in the shift mode, and the pins stay as released.
+- CI checks the chains of the first stitch, since it stops at global placement.
+  The final chains are checked by `make check-scan` in `make signoff` (RR-8).
+- The shelf limit is measured over a 15 um band above the row while the fence is
+  12 um deep (RR-9), as in the earlier releases.
 - The end-of-run flush finds no live command in the runs `mutant_probe` and
   `axi_regs` ("flush of 0 live commands" in rel3), so it checks nothing there.
 - The message model's reset scenario has 3% more states with the started set,
@@ -185,13 +255,13 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, the ECO stage, fill, final views, GDS |
+| `make route`, `make eco`, `make final`, `make gds` | clock tree, scan order, repair, routing, the ECO stage, fill, final views, GDS |
 | `make eco-layout`, `make eco-gds` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the final layout of the main line, and its GDS (none is open) |
 | `make signoff` | the layout to GDS and its whole sign-off run followed by the own checks, and the same for an open ECO; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
 | `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, scan chains, setup script and manifest; and their check; `HANDOFF_LEVEL=eco` takes an open ECO's layout |
 | `make handoff-timing` | each port's worst slack under the block's SDC and under the delivered one, at SS and FF, and their largest difference |
 | `make equivalence` | the synthesized netlist proved equal to the RTL |
-| `make check-scan`, `make check-reset`, `make check-read-wires`, `make check-netlist` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
+| `make check-scan`, `make check-reset`, `make check-read-wires`, `make check-netlist`, `make check-hold-buffers` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
 | `make picture`, `make picture-units` | the routed picture, and the picture by unit without wires |
 | `make unit-counts` | cells per unit from a synthesis that keeps the hierarchy |
 | `make model` | the two protocol models (outside CI; needs Debian's `rumur`) |
