@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# scan_cells.tcl : cell and net helpers of the chain steps
+# scan_cells.tcl : cell and net procedures of the chain steps
 # -----------------------------------------------------------------------------
 
 proc centre {inst} {
