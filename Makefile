@@ -314,6 +314,16 @@ FIRST_PRIMITIVE = /^primitive/ { name = $$2; sub(/\(.*/, "", name); skip = (name
                   !skip { print } /^endprimitive/ { skip = 0 }
 NO_PRIMITIVE    = /^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }
 
+# Cell models of every Vt, shared by the gate-level runs of the own checks
+GATE_MODELS = $(BUILD_DIR)/cells/cells.v
+
+$(GATE_MODELS): $(PLATFORM_DIR)/.copied
+	@test -n "$(CELL_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; false; }
+	@mkdir -p $(dir $@)
+	@{ cat $(CELL_MODELS) | awk '$(FIRST_PRIMITIVE)'; \
+	   for vt in L SL; do cat $(CELL_MODELS) | awk '$(NO_PRIMITIVE)' | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done; \
+	 } > $@
+
 xreset_result = status=$$?; grep -E '^reset_xcheck:| at cycle ' $(1) | head -40; \
 	if [ $$status -eq 0 ] && grep -qx '$(XRESET_PASS)' $(1); then echo "reset check passed"; \
 	else echo "reset check failed (exit $$status, log $(1))"; false; fi
@@ -340,13 +350,9 @@ check-reset-fails:
 
 XRESET_NETLIST ?= $(SYNTH_NETLIST)
 
-check-reset-netlist: $(SYNTH_NETLIST)
+check-reset-netlist: $(SYNTH_NETLIST) $(GATE_MODELS)
 	@rm -rf $(XRESET_DIR)/gates && mkdir -p $(XRESET_DIR)/gates
-	@test -n "$(CELL_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)/verilog/stdcell"; false; }
-	@{ cat $(CELL_MODELS) | awk '$(FIRST_PRIMITIVE)'; \
-	   for vt in L SL; do cat $(CELL_MODELS) | awk '$(NO_PRIMITIVE)' | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g"; done; \
-	 } > $(XRESET_DIR)/gates/cells.v
-	@printf '%s\n' $(XRESET_NETLIST) $(XRESET_DIR)/gates/cells.v $(XRESET_BENCH) > $(XRESET_DIR)/gates/gates.f
+	@printf '%s\n' $(XRESET_NETLIST) $(GATE_MODELS) $(XRESET_BENCH) > $(XRESET_DIR)/gates/gates.f
 	@timeout $(XRESET_TIMEOUT) $(call RESET_XCHECK_GATES,$(XRESET_DIR)/gates/gates.f) > $(XRESET_DIR)/gates/gates.log 2>&1; \
 	$(call xreset_result,$(XRESET_DIR)/gates/gates.log)
 

@@ -5,10 +5,11 @@
 # database stay as they are. The patches in eco/ (rtl_*, tb_*) apply to a
 # copy of the RTL and testbench, the copy is synthesized with the release's
 # settings, and the ECO step changes the released final layout to match that
-# netlist. Release 1.1 was built so on layout r10; its patches now stand in
-# the RTL and testbench of the main line, and eco/ is empty until the next
-# ECO. That ECO also brings its own sign-off configuration (ECO_CONFIG) and
-# names the unit that its patches touch (ECO_SCOPE).
+# netlist. Release 1.1 was built so on layout r10, and its patches now stand
+# in the main line. Release 1.3 is built so on layout h4: its patches change
+# the divider's hold term and the configuration reset request in
+# u_clock_reset (ECO_SCOPE), and it has its own sign-off configuration
+# (ECO_CONFIG).
 
 ECO_DIR         := $(BUILD_DIR)/luque_ars_eco
 ECO_SOURCES     := $(ECO_DIR)/src
@@ -19,7 +20,7 @@ ECO_SYNTH       := $(ECO_SYNTH_DIR)/1_synth.v
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_COPIED       = $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
 ECO_RTL_FILES    = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-ECO_SCOPE       ?=
+ECO_SCOPE       ?= \u_clock_reset.
 ECO_CONFIG      ?= signoff/$(DESIGN_TOP)_eco.toml
 
 # Every target below stops here while no ECO is open.
@@ -38,7 +39,14 @@ $(ECO_SOURCES)/.patched: $(STAMP_DIR)/eco_sources.sum
 	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$file || exit 1; done
 	touch $@
 
-eco-sources: $(ECO_SOURCES)/.patched
+# The sign-off design file of the ECO: the release's, with the patched copy's
+# sources, bench and model
+$(ECO_DIR)/design.json: design.json $(ECO_SOURCES)/.patched
+	python3 -c 'import json, sys; d = json.load(open("design.json")); p = "$(ECO_SOURCES)/"; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    d["model"] = p + d["model"]; json.dump(d, open("$@", "w"), indent=2)'
+
+eco-sources: $(ECO_SOURCES)/.patched $(ECO_DIR)/design.json
 
 # =============================================================================
 # Synthesis of the patched copy
@@ -69,7 +77,7 @@ $(ECO_DIR)/changes.txt: $(SYNTH_NETLIST) $(ECO_SYNTH) $(RESULTS_DIR)/6_final.v $
 # =============================================================================
 # ECO step
 # =============================================================================
-INPUTS_functional_eco = $(FLOW_DIR)/functional_eco.tcl $(BACKEND_FILES) flow/functional_eco.mk
+INPUTS_functional_eco = $(FLOW_DIR)/functional_eco.tcl $(FLOW_DIR)/divider_timing.tcl $(BACKEND_FILES) flow/functional_eco.mk
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(RESULTS_DIR)/6_final.odb \
         $(ECO_DIR)/changes.txt $(STAMP_DIR)/functional_eco.sum
@@ -87,6 +95,15 @@ $(ECO_REPORTS)/eco_change.png: $(ECO_DIR)/6_final.def $(FLOW_DIR)/eco_picture.tc
 	    openroad -exit -no_init -threads $(THREADS) -log $(ECO_LOGS)/eco_picture.log $(FLOW_DIR)/eco_picture.tcl \
 	    > /dev/null,$(ECO_LOGS))
 
+# The same figures of the divider's cone on the released layout, for the
+# comparison before and after the ECO
+ECO_RELEASE_TIMING := $(ECO_REPORTS)/release/divider_timing.txt
+
+$(ECO_RELEASE_TIMING): $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/divider_timing.tcl
+	$(call timed,eco_release_timing,RESULTS_DIR=$(ECO_DIR) REPORTS_DIR=$(dir $@) DIVIDER_DB=$(RESULTS_DIR)/6_final.odb \
+	    DIVIDER_SPEF=$(RESULTS_DIR)/6_final.spef $(call PNR_STEP_IN,divider_timing,$(ECO_LOGS)),$(ECO_LOGS))
+
+eco-release-timing: $(ECO_RELEASE_TIMING)
 eco-layout: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
 eco-picture: $(ECO_REPORTS)/eco_change.png
@@ -95,11 +112,14 @@ eco-picture: $(ECO_REPORTS)/eco_change.png
 # Sign-off of the ECO
 # =============================================================================
 # The sign-off command on the ECO's configuration, then the own checks on its
-# netlists: scan shift of every chain of the final netlist, which keeps the
-# released chains, the four-state reset check on the patched RTL and on the
-# final netlist, the netlist targets and the read wires. The floorplan check
-# reads the placed layout, which the ECO leaves as released.
-ECO_OWN_CHECKS = eco-check-scan eco-check-reset eco-check-reset-netlist eco-check-netlist eco-check-read-wires
+# netlists: scan shift of every chain of the final netlist, with the chain
+# tables that the ECO step writes; the four-state reset check on the patched
+# RTL and on the final netlist; the netlist targets; the read wires; the hold
+# buffers; and the divided clock check on the patched RTL, on both netlists
+# and, as its failing case, on the released RTL. The floorplan check reads the
+# placed layout, which the ECO leaves as released.
+ECO_OWN_CHECKS = eco-check-scan eco-check-reset eco-check-reset-netlist eco-check-netlist eco-check-read-wires \
+                 eco-check-hold-buffers eco-check-cfg-clock eco-check-cfg-clock-netlists eco-check-cfg-clock-fails
 
 signoff-eco: $(ECO_DIR)/6_final.gds
 	$(eco_open)
@@ -110,8 +130,9 @@ signoff-eco: $(ECO_DIR)/6_final.gds
 	echo "sign-off exit $$verdict, own checks exit $$own"; \
 	[ $$verdict -eq 0 ] && [ $$own -eq 0 ]
 
+# The ECO writes its own chain tables, since a new register joins a chain.
 eco-check-scan:
-	$(MAKE) check-scan SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_DIR=$(BUILD_DIR)/scan_eco
+	$(MAKE) check-scan SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_DIR=$(BUILD_DIR)/scan_eco REPORTS_DIR=$(ECO_REPORTS)
 
 eco-check-reset: $(ECO_SOURCES)/.patched
 	$(MAKE) check-reset RTL_FILES="$(ECO_RTL_FILES)" XRESET_DIR=$(BUILD_DIR)/xreset_eco
@@ -125,4 +146,53 @@ eco-check-netlist: $(ECO_SYNTH) $(ECO_DIR)/6_final.v
 eco-check-read-wires: $(ECO_DIR)/6_final.def
 	$(CHECK_READ_WIRES) --def $(ECO_DIR)/6_final.def
 
-.PHONY: eco-sources eco-synth eco-layout eco-gds eco-picture signoff-eco $(ECO_OWN_CHECKS)
+# Hold buffers of the ECO's final netlist, by the stage that inserted them
+eco-check-hold-buffers: $(ECO_DIR)/6_final.v
+	@mkdir -p $(ECO_REPORTS)
+	@$(COUNT_HOLDS) --build $(RESULTS_DIR) --eco $(ECO_DIR) --max $(HOLD_BUFFER_MAX) > $(ECO_REPORTS)/hold_buffers.txt 2>&1; \
+	status=$$?; sed -n '/^2\. /,/^Each stage/p' $(ECO_REPORTS)/hold_buffers.txt; tail -1 $(ECO_REPORTS)/hold_buffers.txt; \
+	exit $$status
+
+# =============================================================================
+# Divided clock check
+# =============================================================================
+# The testbench of the ECO's copy drives the reset sequences of the
+# specification, section 2.4, and fails where a clk_cfg edge that finds
+# cfg_rst low follows the edge before by less than two clk_core periods. It
+# runs on the patched RTL and on the ECO's synthesized and final netlists.
+# The last target runs it on the released RTL, which must fail at the
+# power-on with both inputs released together.
+CFG_CLOCK_DIR     := $(BUILD_DIR)/cfg_clock
+CFG_CLOCK_BENCH    = $(ECO_SOURCES)/tb/cfg_clock_tb.sv
+CFG_CLOCK_MODELS   = $(ECO_SOURCES)/tb/models/fakeram_256x128.sv
+CFG_CLOCK_TIMEOUT := 900
+CFG_CLOCK_FAILING := CFG CLOCK FAIL power_on.offset+0.phase0
+
+# $(call cfg_clock_run,NAME,FILES,COMMAND) writes the list, runs the testbench
+# in its own folder and passes on its last line.
+cfg_clock_run = rm -rf $(CFG_CLOCK_DIR)/$(1) && mkdir -p $(CFG_CLOCK_DIR)/$(1) && \
+	printf '%s\n' $(abspath $(2)) > $(CFG_CLOCK_DIR)/$(1)/files.f && cd $(CFG_CLOCK_DIR)/$(1) && \
+	timeout $(CFG_CLOCK_TIMEOUT) $(call $(3),files.f) > run.log 2>&1; status=$$?; \
+	grep -E '^CFG CLOCK (FAIL|[0-9])' run.log | head -20; tail -1 run.log
+
+eco-check-cfg-clock: $(ECO_SOURCES)/.patched
+	@$(call cfg_clock_run,rtl,$(ECO_RTL_FILES) $(ECO_SOURCES)/tb/models/ICGx1_ASAP7_75t_R.sv \
+	    $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_SIM); \
+	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
+
+eco-check-cfg-clock-netlists: $(ECO_SYNTH) $(ECO_DIR)/6_final.v $(GATE_MODELS)
+	@$(call cfg_clock_run,synth,$(ECO_SYNTH) $(GATE_MODELS) $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
+	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
+	@$(call cfg_clock_run,final,$(ECO_DIR)/6_final.v $(GATE_MODELS) $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
+	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
+
+eco-check-cfg-clock-fails: $(ECO_SOURCES)/.patched
+	@$(call cfg_clock_run,released,$(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.sv $(CFG_CLOCK_MODELS) \
+	    $(CFG_CLOCK_BENCH),CFG_CLOCK_SIM); \
+	if [ $$status -eq 1 ] && grep -q '^$(CFG_CLOCK_FAILING) ' run.log; then \
+	    echo "the clk_cfg check fails on the released RTL at the power-on with both inputs released together"; \
+	else \
+	    echo "the clk_cfg check missed the failing case of the released RTL (exit $$status)"; false; \
+	fi
+
+.PHONY: eco-sources eco-synth eco-release-timing eco-layout eco-gds eco-picture signoff-eco $(ECO_OWN_CHECKS)
