@@ -12,7 +12,8 @@ budgets, the clock and power plans, and the design's own hazards), and only faul
 that a failing case shows are listed. The plan was reviewed once as first written
 (DR-1 to DR-11) and once more after those fixes (SR-1 to SR-6). The live-flag
 change of the second freeze was reviewed before its RTL (LR-1 to LR-8), and the
-epoch rule of release 1.1 before its ECO (ER-1 to ER-5).
+epoch rule of release 1.1 before its ECO (ER-1 to ER-5), and the divider rule of
+release 1.3 before its RTL (DV-1 to DV-4).
 
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in
@@ -26,7 +27,7 @@ another named check (a protocol model, the four-state simulation, the crossing c
 or a floorplan run) has not been run on the design as it stands, ``open`` a row that
 nothing has covered yet, and ``done`` a wording fix. Every testbench run named below
 passed again on the RTL of the third freeze, in the bench check of the release run
-rel3 (Luque-ARS Runs). Section 7 lists what each ``part`` and ``open`` row still
+rel3 (Luque-ARS Runs). Section 9 lists what each ``part`` and ``open`` row still
 lacks.
 
 2. Plan as First Written
@@ -484,7 +485,64 @@ RR-13  The scan ports' delays are not stated.      minor     The shift mode's SD
                                                              of the 10 ns period each way.
 =====  ==========================================  ========  ============================================  ============================  =======
 
-8. Open Coverage
+8. Review of the Divider Rule
+=============================
+
+The divider rule of release 1.3 (Luque-ARS Specification, section 2.4, and
+Luque-ARS Interface, sections 2.1 and 2.2) was reviewed before its RTL was
+written, from the requirements, those sections and the failing case: the
+``clk_cfg`` edge testbench and its failures on the released RTL (run cc1). The
+reviewed form held the divider's gate on the edges that found ``power_on`` and
+``cfg_rst`` both high, and fed ``power_on`` into the request of ``u_cfg_sync``.
+The reviewer worked, edge by edge, the power-on with both inputs released
+together and in either order at -3 to +3 ``clk_core`` cycles, each reset alone,
+the 28 overlap cases, a core reset within two cycles after ``rst_cfg_n`` rises,
+dips of ``por_n``, the synchronizers' asynchronous set, the gate's latch,
+``test_mode`` and the epoch logic that shares the synchronizers. The findings are
+listed below. Run names are those of the Luque-ARS Runs, section 5.
+
+=====  ==========================================  ========  ============================================  ============================  =======
+ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
+=====  ==========================================  ========  ============================================  ============================  =======
+DV-1   In the reviewed form, a dip of ``por_n``    moderate  ``power_on_seen``, a register that loads      cfg_clock cases               cc2
+       that sets ``u_power_sync`` alone after the            ``power_on``, drives both terms, and holds    dip_power_after_edge and
+       first stage of ``u_cfg_sync`` has loaded 0            the second register of ``u_cfg_sync``         dip_power_core at both
+       raises ``power_on`` between two edges. On             (section 2.4). Both terms see its rise on     phases, which the reviewed
+       the next ``clk_cfg`` edge ``cfg_rst``                 the same edge, one period after the set. A    form fails (run cv1)
+       falls while the gate is held by                       form that held the second register with
+       ``power_on``, so ``clk_cfg`` rises again              ``power_on`` itself passed the testbench but
+       one ``clk_core`` period later on an edge              failed the sign-off crossing check, since a
+       that finds ``cfg_rst`` low.                           signal with an asynchronous set then fed a
+                                                             synchronizer's second register (ECO layout
+                                                             run d2).
+
+DV-2   The changed sections said that a            minor     Section 2.4 now says that such a glitch       cfg_clock dip cases           done
+       ``por_n`` glitch leaves the divider                   acts on the divider as a power-on, that
+       running, while one that sets                          ``clk_cfg`` can move by one ``clk_core``
+       ``u_power_sync`` holds the gate and can               period, and that the configuration domain
+       move the phase of ``clk_cfg``.                        goes through a synchronous reset.
+
+DV-3   The changed sections did not bound         minor     Section 2.4 gives them edge by edge from      cfg_clock power_on cases      done
+       exactly the edges on which ``clk_cfg``                edge 1, the first edge at which               at offsets -3 to +3
+       runs at the ``clk_core`` rate at a                    ``u_power_sync`` takes the end of the
+       power-on.                                             power-on.
+
+DV-4   ``por_n`` rising inside the synchronizers'  minor     Section 2.4 says that every edge number is    cfg_clock cases               done
+       recovery time moves every edge of the                 then one higher; the rule holds on either     together_before_edge and
+       power-on one edge later, so the stated                edge.                                         together_after_edge
+       numbers are not exact.
+=====  ==========================================  ========  ============================================  ============================  =======
+
+The reviewer also answered the two questions put with the review. The change
+alters which ``por_n`` glitches disturb the divider: in releases 1.0 to 1.2 only
+one that set ``u_core_sync`` and ``u_cfg_sync`` both could hold the gate, and in
+release 1.3 only one that sets ``u_power_sync`` can. Its effect on the epoch is
+unchanged. The testbench forces such dips on the synchronizers' set nets, not
+through unequal delays at the pins, so ER-1 stays listed. The change lies in the
+enable and reset cone of the divider's gate, and the clock path from ``clk_core``
+through the gate to every ``clk_cfg`` sink can stay as released.
+
+9. Open Coverage
 ================
 
 The rows marked ``part`` or ``open`` lack the checks listed below.
@@ -557,8 +615,8 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   in that cycle, and no sweep slot is left after the tail's snapshot to delay a
   write. They stay listed as misses of ``models/run.sh --self-test``.
 
-9. Checked and Found to Hold
-============================
+10. Checked and Found to Hold
+=============================
 
 The abort path of 6 cycles, the outline arithmetic, the pin totals of each link,
 the SRAM figures, the merge and compare budgets, the port budgets and the

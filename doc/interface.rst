@@ -36,9 +36,29 @@ Clock          Source                        Period       Used by
 ``cfg_phase`` is a ``clk_cfg`` register that toggles on every ``clk_cfg`` rising
 edge, so the master of the ``cfg_`` link finds the ``clk_cfg`` edges as the
 ``clk_core`` rising edges after which ``cfg_phase`` changes. The master must change
-its ``cfg_`` outputs only just after such an edge. While both resets are asserted
-``clk_cfg`` runs at the ``clk_core`` rate, and where the configuration reset ends in
-such a cycle ``clk_cfg`` rises on two consecutive ``clk_core`` edges once.
+its ``cfg_`` outputs only just after such an edge.
+
+In release 1.3, ``clk_cfg`` runs at the ``clk_core`` rate only at a power-on. It
+rises on every ``clk_core`` edge from the fourth rising edge while both reset inputs
+are low, at the latest, through edge 5, where edge 1 is the first ``clk_core`` rising
+edge after the first of the two inputs rises. It then rises on every second edge
+after edge 5. Where that input rises inside the synchronizers' recovery time, edge 1
+is the rising edge after, and every edge number here is one higher. A reset of one
+domain alone, and resets whose inputs are never low together, leave ``clk_cfg``
+running divided with the phase that it had. The configuration domain always leaves
+reset on an edge after which ``clk_cfg`` runs divided, so the first ``clk_cfg`` edge
+on which its registers can take a new value comes two ``clk_core`` periods after the
+edge where its reset ended (Luque-ARS Specification, section 2.4). A glitch of the
+inputs that acts as a power-on in part (section 2.2) can move the phase of
+``clk_cfg`` by one ``clk_core`` period, and the master then finds it again from
+``cfg_phase``.
+
+Releases 1.0 to 1.2 ran ``clk_cfg`` at the ``clk_core`` rate while both
+synchronized resets were asserted. Where the configuration reset ended in such a
+cycle, as at a power-on with ``rst_cfg_n`` rising no later than ``rst_core_n``, or
+where a core reset began about one ``clk_core`` cycle or less after ``rst_cfg_n``
+rose, ``clk_cfg`` rose on two consecutive ``clk_core`` edges once, as the
+configuration registers left reset (Luque-ARS Design Review, ER-3).
 
 2.2 Resets
 ----------
@@ -61,7 +81,14 @@ reset.
 
 When both reset inputs are low together (power-on), both domains enter reset at
 once, without a clock edge, and every ready and valid output of the block is low
-from that moment. The power-on state ends as each input rises, as above.
+from that moment. The power-on state of the core domain ends as ``rst_core_n``
+rises, as above. In release 1.3 the configuration domain's power-on state ends on
+the second ``clk_cfg`` rising edge after ``rst_cfg_n`` rises and no earlier than
+edge 5 of section 2.1, the fifth ``clk_core`` rising edge after the first input
+rises. With ``rst_cfg_n`` rising with or before ``rst_core_n`` it ends on edge 5, and
+its ready outputs and ``cfg_phase`` first rise on edge 7. Releases 1.0 to 1.2 ended
+it on the second ``clk_cfg`` edge after ``rst_cfg_n`` rose, which at such a power-on
+was edge 2, and the outputs first rose on edge 3.
 
 Both inputs low at the same time are a power-on, whichever fell first, and the
 fence epoch returns to 0 (section 5.3). For a power-on to be taken, both inputs

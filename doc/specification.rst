@@ -38,10 +38,11 @@ Clock          Source                                    Period       Contents
 The enable of the divider gate (``divide_enable``) is a ``clk_core`` register that
 toggles every cycle, so ``clk_cfg`` rises on every second rising edge of
 ``clk_core`` and has the same tree root. In the SDC ``clk_cfg`` is a generated clock
-on the gate's output pin with ``-edges {1 2 5}``. While both resets are asserted,
-``divide_enable`` is held at 1 and ``clk_cfg`` runs at the ``clk_core`` rate, so the
-configuration registers see clock edges during their synchronous reset. A reset of
-one domain alone leaves the divider running.
+on the gate's output pin with ``-edges {1 2 5}``, so every ``clk_cfg`` path is timed
+over two ``clk_core`` periods. The gate is held open, and ``clk_cfg`` runs at the
+``clk_core`` rate, only at a power-on, so that the configuration registers see clock
+edges during their synchronous reset. The rule that decides when it is held, and
+the edges that it gives in each reset sequence, are in section 2.4.
 
 Paths between the two domains are synchronous. They are timed as single-cycle
 ``clk_core`` paths, with registers on both sides, and no multicycle path is used.
@@ -64,7 +65,10 @@ synchronizer's output ``power_on`` is high from the power-on until the second
 ``clk_core`` edge after ``por_n`` rises. This is the only asynchronous reset path in
 the block. Every other register is reset synchronously from the
 synchronizer outputs (``rst`` and ``cfg_rst``, active high), because the ASAP7
-scan flip-flops have no reset pin.
+scan flip-flops have no reset pin. Three registers need no reset:
+``divide_enable`` and, in release 1.3, the two registers of ``u_seen_sync``
+(section 2.4), which load values derived from ``power_on`` on the first three
+edges of a power-on.
 
 Every ready and valid output is ANDed with ``por_n`` and with the inverse of its
 domain's synchronized reset after its output register, so at power-on all of them
@@ -85,8 +89,10 @@ together leaves the epoch at 0 or one step on, never at its old value. Release
 1.0 cleared the epoch while ``rst`` and ``cfg_rst`` were both high. A configuration
 reset ends on a ``clk_cfg`` edge, so a core reset whose input fell less than two
 ``clk_core`` cycles after ``rst_cfg_n`` rose was taken as a power-on there
-(Luque-ARS Design Review, LF-8). The divider still holds its gate open while
-``rst`` and ``cfg_rst`` are both high. The effects of each reset are listed below.
+(Luque-ARS Design Review, LF-8). In release 1.3 ``cfg_rst`` also stays high while
+``power_on_seen``, which follows ``power_on`` two edges later, is high
+(section 2.4). The effects of each reset are listed below, for
+release 1.3.
 
 =================  ======================  =====================  ==========================  =============  =======
 Inputs low         ``rst``                 ``cfg_rst``            Ready and valid outputs     ``clk_cfg``    Epoch
@@ -95,6 +101,8 @@ Inputs low         ``rst``                 ``cfg_rst``            Ready and vali
 ``rst_cfg_n``      no                      2nd ``clk_cfg`` edge   ``cfg_`` links, from that   divided        kept
                                                                   edge, and ``cfg_phase``
 both (power-on)    at once                 at once                all, at once (``por_n``)    ``clk_core``   0
+                                                                                              rate, then
+                                                                                              divided
 =================  ======================  =====================  ==========================  =============  =======
 
 A core reset clears the queues, the abort vector, the service bits, the fence
@@ -122,6 +130,116 @@ shift     1            1              ``clk_core`` 10 ns, divider gate held open
 Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes. Hold is met at
 SS and FF. Timing is signed off with 5% OCV on cells and nets, and with 10% on the
 SRAM, whose only view is typical.
+
+2.4 Divider Through Resets
+--------------------------
+
+The generated clock ``clk_cfg`` is timed over two ``clk_core`` periods. That timing
+is true if no ``clk_cfg`` rising edge at which a configuration register can load
+anything but its reset value follows the previous ``clk_cfg`` rising edge by less
+than two ``clk_core`` periods. A configuration register can load a value other
+than its reset value only on an edge that finds ``cfg_rst`` low. Edges that find
+``cfg_rst`` high may come at the ``clk_core`` rate, since every configuration
+register then loads its reset value.
+
+Release 1.3 keeps that rule with three changes in ``u_clock_reset``:
+
+* A new two-register synchronizer on ``clk_core``, ``u_seen_sync`` (a
+  ``reset_sync`` with its set tied low), takes ``power_on`` to ``power_on_seen``.
+  It has no asynchronous set, so ``power_on_seen`` rises on the second edge after
+  ``power_on`` rises and falls on the second edge after ``power_on`` falls.
+* ``divide_enable`` is held at 1 on the ``clk_core`` edges that find
+  ``power_on_seen`` and ``cfg_rst`` both high (``gate_hold``), and toggles on every
+  other edge. Releases 1.0 to 1.2 held it on the edges that found ``rst`` and
+  ``cfg_rst`` both high.
+* The second register of ``u_cfg_sync`` loads its first stage OR ``power_on_seen``
+  (the ``hold`` input of ``reset_sync``), so ``cfg_rst`` stays high while
+  ``power_on_seen`` is high. Releases 1.0 to 1.2 loaded the first stage alone. The
+  other two synchronizers have ``hold`` tied low.
+
+The rule then follows from the RTL. ``cfg_rst`` can fall only on a ``clk_cfg`` edge
+that finds ``power_on_seen`` low, and that edge therefore finds ``gate_hold`` low.
+For the edge to pass the gate, ``divide_enable`` was 1, so on that edge it loads 0,
+and the next ``clk_cfg`` edge comes two ``clk_core`` periods later. While
+``cfg_rst`` is low, ``gate_hold`` is low and ``divide_enable`` alternates, so every
+later edge comes two periods after the one before, until ``cfg_rst`` rises again.
+``divide_enable`` and ``u_cfg_sync`` take ``power_on_seen`` from one register on the
+same edge, so they cannot take it differently. ``power_on`` itself sets at once
+through its synchronizer's asynchronous set, so it is not used for either term:
+after a glitch of ``por_n`` that sets ``u_power_sync`` alone, its rise could fall
+inside the setup window of the edge on which ``cfg_rst`` falls. A single register
+sampling it could go metastable and be read differently by the two terms, so
+``u_seen_sync`` takes it through two registers and both terms read the second.
+Both registers of ``u_seen_sync`` are scan registers of the chain of
+``divide_enable``.
+
+The edges in each reset sequence follow. Edge 1 is the first ``clk_core`` rising
+edge at which ``u_power_sync`` takes the end of the power-on, which is the first
+rising edge after ``por_n`` rises (after the first of the two reset inputs rises),
+or the edge after it where ``por_n`` rises inside the registers' recovery time.
+In that case every edge number below is one higher.
+
+==============================  ==============================================  ==============================================
+Sequence                        Release 1.3                                     Releases 1.0 to 1.2
+==============================  ==============================================  ==============================================
+power-on, while both inputs     ``por_n`` sets ``power_on``, ``rst`` and        the first edge sets ``divide_enable``, and
+are low                         ``cfg_rst`` at once; the second ``clk_core``    ``clk_cfg`` rises on every edge from the
+                                edge sets ``power_on_seen`` and the third       second at the latest
+                                sets ``divide_enable``, and ``clk_cfg`` rises
+                                on every ``clk_core`` edge from the fourth at
+                                the latest; every configuration register loads
+                                its reset value on each edge
+power-on end, ``rst_cfg_n``     ``power_on`` falls on edge 2 and                ``cfg_rst`` falls on edge 2, while ``rst``
+rising with ``rst_core_n`` or   ``power_on_seen`` on edge 4; ``clk_cfg`` rises  falls on the second edge after ``rst_core_n``
+before it                       on edges 1, 2, 3, 4, 5, 7, 9 and so on;         rises; ``clk_cfg`` rises on edges 1, 2, 3, 5
+                                ``cfg_rst`` falls on edge 5, and the            and so on, so the configuration registers
+                                configuration registers first load on edge 7    first load on edge 3, one period after
+                                                                                ``cfg_rst`` fell (Luque-ARS Design Review,
+                                                                                ER-3)
+power-on end, ``rst_cfg_n``     ``clk_cfg`` as above; ``cfg_rst`` falls on the  ``rst`` falls first and the gate is no longer
+rising at least one period      second ``clk_cfg`` edge after ``rst_cfg_n``     held, so ``cfg_rst`` falls on a divided edge
+after ``rst_core_n``            rises, and no earlier than edge 5
+core reset alone                divider runs on; ``clk_cfg`` keeps its phase    as in 1.3
+configuration reset alone       divider runs on; ``cfg_rst`` rises and falls    as in 1.3
+                                on divided edges
+a core reset whose input falls  divider runs on, as ``power_on_seen`` stays     the gate is held while ``rst`` and ``cfg_rst``
+about one ``clk_core`` cycle    low                                             overlap, and ``cfg_rst`` falls while it is
+or less after ``rst_cfg_n``                                                     held (ER-3)
+rises
+overlaps of two resets whose    divider runs on                                 as in 1.3 where the synchronized resets do not
+inputs are never low together                                                   overlap
+==============================  ==============================================  ==============================================
+
+In every sequence of release 1.3 the configuration reset therefore ends on a
+divided edge, and ``clk_cfg`` rises on two consecutive ``clk_core`` edges only
+where the first of them found ``power_on_seen`` and ``cfg_rst`` both high, so the
+second finds ``cfg_rst`` still high. After a reset of one domain
+alone ``clk_cfg`` keeps the phase against ``clk_core`` that it had before. After a
+power-on its phase is set by edge 1, and it rises on the odd-numbered edges from
+edge 5 on. At a power-on with ``rst_cfg_n`` rising with or before ``rst_core_n``
+the configuration domain leaves reset three ``clk_core`` cycles later than in
+release 1.2 (edge 5 for edge 2), and its ready outputs and ``cfg_phase`` first
+rise on edge 7.
+
+One path of the synchronizer itself keeps a single period at a power-on. Where
+``rst_cfg_n`` rises between edges 3 and 4, the first register of ``u_cfg_sync``
+loads 0 on edge 4 and the second on edge 5, the next ``clk_core`` edge, while
+sign-off times that path over two periods. The second register then has one
+``clk_core`` period to resolve the first, as at every power-on of releases 1.0 to
+1.2; the path's setup slack at one period is given in the Luque-ARS Runs,
+section 5.
+
+A glitch of ``por_n`` that sets ``u_power_sync`` (Luque-ARS Design Review, ER-1)
+acts on the divider as a power-on. While ``cfg_rst`` is high the gate is held on
+the edges that find ``power_on_seen`` high, and the phase of ``clk_cfg`` can move by
+one ``clk_core`` period. While ``cfg_rst`` is low the gate keeps dividing, and the
+configuration domain goes through a synchronous reset that ends on the first
+``clk_cfg`` edge that finds ``power_on_seen`` low. Since ``power_on_seen`` rises
+two ``clk_core`` edges after the glitch, that reset takes effect no earlier than a
+configuration reset requested at the same time would. A glitch that sets only ``u_core_sync``
+or ``u_cfg_sync`` leaves the divider running. In the shift mode ``test_mode``
+holds the gate open whatever ``divide_enable`` is, so the configuration registers
+shift on ``clk_core`` as in every release.
 
 3. Interfaces
 =============

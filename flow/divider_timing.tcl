@@ -9,7 +9,8 @@
 # Endpoints of the divider's enable and reset cone that exist in the layout
 proc divider_endpoints {} {
     set pins {}
-    foreach name {u_clock_reset.divide_enable$_DFF_P_/D u_clock_reset.power_on_seen$_DFF_P_/D
+    foreach name {u_clock_reset.divide_enable$_DFF_P_/D u_clock_reset.u_seen_sync.first_stage$_DFF_P_/D
+                  u_clock_reset.u_seen_sync.rst$_DFF_P_/D
                   u_clock_reset.u_cfg_sync.rst$_DFF_PP1_/D u_clock_reset.u_cfg_gate.u_cell/ENA} {
         set pin [get_pins -quiet $name]
         if {$pin ne ""} { lappend pins $pin }
@@ -30,6 +31,13 @@ proc report_divider_timing {channel} {
                 $scene [get_property $path slack] [get_full_name $pin]]
         }
     }
+    # At a power-on whose rst_cfg_n rises between two clk_core edges, the
+    # synchronizer's own stage path can have one clk_core period.
+    set path [lindex [find_timing_paths -from [get_pins {u_clock_reset.u_cfg_sync.first_stage$_DFF_PP1_/CLK}] \
+        -to [get_pins {u_clock_reset.u_cfg_sync.rst$_DFF_PP1_/D}] -path_delay max -scenes slow] 0]
+    set slack [get_property $path slack]
+    puts $channel [format "configuration synchronizer stage path at slow: slack %.1f ps at two clk_core periods, %.1f ps at one" \
+        $slack [expr {$slack - 1176}]]
     set short {}
     set worst ""
     foreach path [find_timing_paths -from [get_pins {u_clock_reset.u_cfg_sync.rst$_DFF_PP1_/QN}] -path_delay max \

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/design.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/divider_timing.tcl
 set ::clock_tree_built 1
 read_db $::env(RELEASE_DB)
 read_constraints
@@ -55,6 +56,7 @@ proc eco_name {name} { string cat eco_ [string trim $name _] }
 
 set changes [open $::env(ECO_CHANGES) r]
 set created {}
+set scan_new {}
 set new_nets {}
 set released_pins {}
 set ties 0
@@ -65,6 +67,12 @@ foreach line [split [read $changes] \n] {
         endpoint { }
         cell {
             lassign $words - name master_name
+            # A new plain register is made on its scan twin, as the flow does,
+            # and joins a chain below.
+            if {[regsub {^DFFHQN(x\d)_} $master_name {SDFH\1_} twin]} {
+                set master_name $twin
+                lappend scan_new [string map {\\ {}} $name]
+            }
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} { error "no master $master_name for $name" }
             if {![string match _* $name]} {
@@ -273,13 +281,83 @@ proc place_on_fillers {cells targets} {
 place_on_fillers $new_cells $targets
 
 # =============================================================================
+# Scan chains
+# =============================================================================
+# Each new scan register goes into the chain after the nearest chain register
+# on its own clock leaf, and takes that register's scan enable. The chain
+# tables of the release are written again with it.
+proc read_table {path} {
+    set channel [open $path r]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    lmap line $lines { split $line \t }
+}
+
+set release_reports [file join [file dirname $::env(RELEASE_DB)] reports]
+set order  [read_table $release_reports/scan_order.tsv]
+set chains [read_table $release_reports/scan_chains.tsv]
+foreach name $scan_new {
+    set inst  [$block findInst $name]
+    set leaf  [[$inst findITerm CLK] getNet]
+    lassign [cell_centre $inst] x y
+    set best ""
+    set next ""
+    foreach row [lrange $order 1 end] following [lrange $order 2 end] {
+        lassign $row chain position register
+        if {$following eq "" || [lindex $following 0] ne $chain} continue
+        set other [$block findInst $register]
+        if {$other eq "NULL" || [[$other findITerm CLK] getNet] ne $leaf} continue
+        lassign [cell_centre $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $chain $position $register [lindex $following 2]]
+        }
+    }
+    if {$best eq ""} { error "no chain register on the clock leaf of $name" }
+    lassign $best distance chain position register successor
+    set previous [$block findInst $register]
+    set following [$block findInst $successor]
+    set scan_in [[$following findITerm SI] getNet]
+    [$following findITerm SI] disconnect
+    [$following findITerm SI] connect [[$inst findITerm QN] getNet]
+    [$inst findITerm SI] connect $scan_in
+    [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+    puts [format "scan: %s joins chain %s after %s, %.2f um away" $name $chain $register \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+
+    # The register inverts, so the chain's polarity turns over.
+    set order [linsert $order [expr {[lsearch -exact -index 2 $order $register] + 1}] [list $chain 0 $name]]
+    set count 0
+    set order [lmap row $order {
+        if {[lindex $row 0] eq $chain} { lset row 1 [incr count] }
+        set row
+    }]
+    set chains [lmap row $chains {
+        if {[lindex $row 0] eq $chain} {
+            lset row 3 [expr {[lindex $row 3] + 1}]
+            lset row 4 [expr {[lindex $row 4] eq "yes" ? "no" : "yes"}]
+        }
+        set row
+    }]
+}
+foreach {file table} [list scan_order.tsv $order scan_chains.tsv $chains] {
+    set channel [open $reports/$file w]
+    foreach row $table { puts $channel [join $row \t] }
+    close $channel
+}
+
+# =============================================================================
 # Repair of the changed nets
 # =============================================================================
 # A new cell can sit far from some of its loads, and a path through the new
-# cells can be short, so design repair and hold repair run on the nets whose
-# pins changed, with every other net and every cell held by dont_touch, so that
-# they can only buffer those nets. The hold margin is the release's. The
-# buffers take fillers like the new cells.
+# cells can be short, so design repair and hold repair run on the nets of the
+# new cells' pins, with every other net and every cell held by dont_touch, so
+# that they can only buffer those nets. A released net that only loses a load
+# keeps its buffering, which the released layout's sign-off accepted: the
+# placement estimate reads some of those long nets over their slew limit
+# where the routed layout meets it. The limits of the extracted layout are
+# reported below. The hold margin is the release's. The buffers take fillers
+# like the new cells.
 proc changed_nets {} {
     global block nets_before
     set names {}
@@ -292,7 +370,13 @@ proc changed_nets {} {
     return $names
 }
 
-set repair_nets [lsearch -all -inline -not -glob [changed_nets] clknet*]
+set repair_nets {}
+foreach inst [dict values $created] {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend repair_nets [$net getName] }
+    }
+}
 estimate_parasitics -placement
 set_dont_touch [get_nets *]
 set_dont_touch [get_cells *]
@@ -418,10 +502,8 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format summary >
 # Inputs that change almost together can make por_n dip, so the delays of the
 # two reset inputs through the power-on gate are reported at both corners, as
 # the latest arrival at the power-on synchronizer, since hold from the resets
-# is not timed. At the
-# end of a power-on clk_cfg rises on two consecutive clk_core edges, so the
-# paths from the configuration synchronizer must also fit one clk_core
-# period, which is the clk_cfg slack less 1,176 ps.
+# is not timed. The divider's cone and the configuration synchronizer's paths
+# follow (divider_timing.tcl).
 set channel [open $timing a]
 set gate [[[[$block findInst {u_clock_reset.u_power_sync.first_stage$_DFF_PP1_}] findITerm SETN] getNet] getName]
 foreach scene {slow fast} {
@@ -432,13 +514,5 @@ foreach scene {slow fast} {
             [get_property $path arrival]]
     }
 }
-set short {}
-foreach path [find_timing_paths -from [get_pins {u_clock_reset.u_cfg_sync.rst$_DFF_PP1_/QN}] -path_delay max \
-        -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
-    set slack [expr {[get_property $path slack] - 1176}]
-    if {$slack < 0} { lappend short [list $slack [get_full_name [get_property $path endpoint]]] }
-}
-set short [lsort -real -index 0 $short]
-puts $channel "configuration synchronizer output at slow: [llength $short] endpoints miss one clk_core period"
-foreach item [lrange $short 0 9] { puts $channel [format "  %8.1f ps  %s" {*}$item] }
+report_divider_timing $channel
 close $channel

@@ -14,6 +14,7 @@ HANDOFF_LEVEL   ?= release
 HANDOFF_SOURCE   = $(if $(filter release,$(HANDOFF_LEVEL)),$(RESULTS_DIR),$(if $(filter eco,$(HANDOFF_LEVEL)),$(ECO_DIR),$(error HANDOFF_LEVEL is release or eco)))
 HANDOFF_DIR     ?= $(HANDOFF_SOURCE)/handoff
 HANDOFF_WORK    ?= $(HANDOFF_SOURCE)/handoff_work
+HANDOFF_REPORTS  = $(HANDOFF_SOURCE)/reports
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 export HANDOFF_DIR
@@ -81,11 +82,12 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_logic.v: $(HANDOFF_SOURCE)/6_final.v $(HANDOFF_STAM
 	$(call put_name,$@,0,//,routed netlist without fill and tap cells)
 
 # Chains of the routed layout, for pattern generation: each chain's ports,
-# length and inversion, and every register in shift order. The ECO keeps the
-# released chains.
+# length and inversion, and every register in shift order, from the tables
+# of the level delivered: an ECO writes its own where a new register joins a
+# chain.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_%.tsv: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	cp $(REPORTS_DIR)/scan_$*.tsv $@
+	cp $(HANDOFF_REPORTS)/scan_$*.tsv $@
 	$(call put_name,$@,0,#,scan $*)
 
 # The same chains as a test-pattern tool reads them: signals, shift timing,
@@ -93,7 +95,7 @@ $(HANDOFF_DIR)/$(DESIGN_TOP)_scan_%.tsv: $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF
 # setup procedures.
 $(HANDOFF_DIR)/$(DESIGN_TOP)_scan.stil: $(HANDOFF_SOURCE)/6_final.odb scripts/scan_stil.py $(HANDOFF_STAMP)
 	@mkdir -p $(@D)
-	python3 scripts/scan_stil.py --chains $(REPORTS_DIR)/scan_chains.tsv --order $(REPORTS_DIR)/scan_order.tsv \
+	python3 scripts/scan_stil.py --chains $(HANDOFF_REPORTS)/scan_chains.tsv --order $(HANDOFF_REPORTS)/scan_order.tsv \
 	    --title "$(DESIGN_TOP) scan chains" --output $@
 	$(call put_name,$@,1,//,scan chains)
 

@@ -46,6 +46,18 @@ signoff_step() {
   [ "${status}" -eq 0 ] && tail -1 "${log}" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
+# An open functional ECO: the patched copy's lock, design and bench checks
+# under the ECO's configuration, then the divided clock check on the patched
+# RTL and its failing case on the released RTL.
+eco_signoff() {
+  make eco-sources > "${CI_DIR}/eco_sources.log" 2>&1 || { cat "${CI_DIR}/eco_sources.log"; return 1; }
+  signoff run signoff/luque_ars_eco.toml --only lock,design,bench --out build/signoff/ci_eco -j "$1" 2>&1 \
+    | tee "${CI_DIR}/eco.log"
+  local status=${PIPESTATUS[0]}
+  [ "${status}" -eq 0 ] && tail -1 "${CI_DIR}/eco.log" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)" || return 1
+  make eco-check-cfg-clock eco-check-cfg-clock-fails CFG_CLOCK_THREADS="$1"
+}
+
 function_signoff() {
   step sign-off-function signoff_step "${CI_DIR}/function.log" --only "${FUNCTION_CHECKS}" \
     --out build/signoff/ci_function -j "$1"
@@ -64,6 +76,15 @@ placed_checks() {
   step scan-shift make check-scan check-scan-fails SCAN_NETLIST=build/luque_ars/3_3_detail.v \
     SCAN_THREADS="${jobs}"
 }
+
+# The ECO's checks need no layout, so they run beside everything else on a
+# quarter of the jobs.
+eco_open=$(compgen -G "eco/*.patch" > /dev/null && echo yes || echo no)
+if [ "${eco_open}" = yes ]; then
+  eco_jobs=$((CI_JOBS / 4 > 0 ? CI_JOBS / 4 : 1))
+  step eco-sign-off-function eco_signoff "${eco_jobs}" > "${CI_DIR}/eco_step.log" 2>&1 &
+  eco_pid=$!
+fi
 
 step flow-to-global-placement make ci-flow THREADS="${CI_JOBS}"
 
@@ -95,6 +116,11 @@ else
   placed_checks 1
 fi
 
+if [ "${eco_open}" = yes ]; then
+  wait "${eco_pid}"
+  cat "${CI_DIR}/eco_step.log"
+fi
+
 # ============================================================================
 # Summary
 # ============================================================================
@@ -106,8 +132,9 @@ printf '%-36s %6d s\n' "wall time" "$(($(date +%s) - started))"
 # failed.
 passed=0
 failures=""
-for name in flow-to-global-placement sign-off-function sign-off-early equivalence detailed-placement \
-            floorplan-targets scan-shift; do
+steps="flow-to-global-placement sign-off-function sign-off-early equivalence detailed-placement floorplan-targets"
+steps="${steps} scan-shift$([ "${eco_open}" = yes ] && echo " eco-sign-off-function")"
+for name in ${steps}; do
   if awk -F '\t' -v name="${name}" '$1 == name && $2 == "passed" { found = 1 } END { exit !found }' "${RESULTS}"; then
     passed=$((passed + 1))
   else

@@ -194,10 +194,10 @@ def string_kind(graph, string):
 # =============================================================================
 # Stages
 # =============================================================================
-def stage_counts(log_dir):
+def stage_counts(logs):
     counts = []
-    for stage, log in STAGES:
-        with open(os.path.join(log_dir, log)) as handle:
+    for stage, path in logs:
+        with open(path) as handle:
             counts.append((stage, sum(int(found) for found in INSERTED.findall(handle.read()))))
     return counts
 
@@ -320,6 +320,7 @@ def main():
     parser.add_argument("--sta", action="store_true", help="read the hold slacks in OpenSTA too")
     parser.add_argument("--threads", type=int, default=1, help="threads of each of the two sta sessions")
     parser.add_argument("--max", type=int, help="fail above this many hold buffers")
+    parser.add_argument("--eco", help="folder of a functional ECO on the build: its final netlist and stage log")
     args = parser.parse_args()
     try:
         report(args, here)
@@ -339,15 +340,19 @@ def report(args, here):
     clock = time.time()
     try:
         masters = read_lefs([args.lef_dir])
-        netlist = Netlist(os.path.join(args.build, "6_final.v"))
+        final = os.path.join(args.eco or args.build, "6_final.v")
+        netlist = Netlist(final)
         graph = Graph(netlist, masters)
         predecessor = read_scan_order(os.path.join(args.build, "reports", "scan_order.tsv"))
-        counts = stage_counts(os.path.join(args.build, "logs"))
+        logs = [(stage, os.path.join(args.build, "logs", log)) for stage, log in STAGES]
+        if args.eco:
+            logs.append(("functional_eco", os.path.join(args.eco, "logs", "functional_eco.log")))
+        counts = stage_counts(logs)
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"count_hold_buffers: {error}")
     holds = [name for name in netlist.instances if is_hold(name)]
     HOLD_TOTAL.append(len(holds))
-    print(f"netlist {os.path.join(args.build, '6_final.v')}: {len(netlist.instances)} instances, "
+    print(f"netlist {final}: {len(netlist.instances)} instances, "
           f"{len(holds)} hold buffers, read in {time.time() - clock:.1f} s")
 
     # Masters
