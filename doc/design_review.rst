@@ -498,17 +498,21 @@ The reviewer worked, edge by edge, the power-on with both inputs released
 together and in either order at -3 to +3 ``clk_core`` cycles, each reset alone,
 the 28 overlap cases, a core reset within two cycles after ``rst_cfg_n`` rises,
 dips of ``por_n``, the synchronizers' asynchronous set, the gate's latch,
-``test_mode`` and the epoch logic that shares the synchronizers. The findings are
-listed below. Run names are those of the Luque-ARS Runs, section 5.
+``test_mode`` and the epoch logic that shares the synchronizers. Its findings are
+DV-1 to DV-4. The form that fixed DV-1 with a single register ``power_on_seen``
+was then reviewed a second time in the same way, by a second reviewer with the
+requirements, the changed sections, the patch and the failing case, which gave
+DV-5 to DV-10. The final form, with the synchronizer ``u_seen_sync``, is the fix
+of DV-5. Run names are those of the Luque-ARS Runs, section 5.
 
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
 =====  ==========================================  ========  ============================================  ============================  =======
-DV-1   In the reviewed form, a dip of ``por_n``    moderate  ``power_on_seen``, a register that loads      cfg_clock cases               cc2
-       that sets ``u_power_sync`` alone after the            ``power_on``, drives both terms, and holds    dip_power_after_edge and
-       first stage of ``u_cfg_sync`` has loaded 0            the second register of ``u_cfg_sync``         dip_power_core at both
-       raises ``power_on`` between two edges. On             (section 2.4). Both terms see its rise on     phases, which the reviewed
-       the next ``clk_cfg`` edge ``cfg_rst``                 the same edge, one period after the set. A    form fails (run cv1)
+DV-1   In the reviewed form, a dip of ``por_n``    moderate  ``power_on_seen``, which follows              cfg_clock cases               cc2
+       that sets ``u_power_sync`` alone after the            ``power_on`` two ``clk_core`` edges later,    dip_power_after_edge and
+       first stage of ``u_cfg_sync`` has loaded 0            drives both terms and holds the second        dip_power_core at both
+       raises ``power_on`` between two edges. On             register of ``u_cfg_sync`` (section 2.4).     phases, which the reviewed
+       the next ``clk_cfg`` edge ``cfg_rst``                 Both terms see its rise on the same edge. A   form fails (run cv1)
        falls while the gate is held by                       form that held the second register with
        ``power_on``, so ``clk_cfg`` rises again              ``power_on`` itself passed the testbench but
        one ``clk_core`` period later on an edge              failed the sign-off crossing check, since a
@@ -522,7 +526,7 @@ DV-2   The changed sections said that a            minor     Section 2.4 now say
        ``u_power_sync`` holds the gate and can               period, and that the configuration domain
        move the phase of ``clk_cfg``.                        goes through a synchronous reset.
 
-DV-3   The changed sections did not bound         minor     Section 2.4 gives them edge by edge from      cfg_clock power_on cases      done
+DV-3   The changed sections did not bound          minor     Section 2.4 gives them edge by edge from      cfg_clock power_on cases      done
        exactly the edges on which ``clk_cfg``                edge 1, the first edge at which               at offsets -3 to +3
        runs at the ``clk_core`` rate at a                    ``u_power_sync`` takes the end of the
        power-on.                                             power-on.
@@ -531,16 +535,60 @@ DV-4   ``por_n`` rising inside the synchronizers'  minor     Section 2.4 says th
        recovery time moves every edge of the                 then one higher; the rule holds on either     together_before_edge and
        power-on one edge later, so the stated                edge.                                         together_after_edge
        numbers are not exact.
+
+DV-5   In the single-register form,                moderate  ``power_on_seen`` is the output of a          sign-off crossing check       e2
+       ``power_on_seen`` samples ``power_on``,               two-register synchronizer, ``u_seen_sync``    (run e2); cfg_clock cases
+       which a glitch of ``por_n`` sets at once.             on ``clk_core`` behind the ``reset_sync``     (run cc2). A metastable
+       Its rise can fall inside the register's               wrapper, and both terms read its second       first stage is not
+       setup window, and a metastable output can             register (section 2.4).                       simulated.
+       be read as 1 by the gate's hold term and
+       as 0 by the second register of
+       ``u_cfg_sync``. Forcing the two terms
+       apart in the testbench then gives two
+       ``clk_cfg`` edges one period apart with
+       ``cfg_rst`` low at the second.
+
+DV-6   At a power-on with ``rst_cfg_n`` rising     minor     None in the RTL. Section 2.4 states it, and   divider timing report of      done
+       between edges 3 and 4, the path from the              the path has 1,011.2 ps of setup slack at     layout d6
+       first register of ``u_cfg_sync`` to its               one period at SS on the ECO's layout, so
+       second has one ``clk_core`` period, while             the SDC keeps its two-period timing.
+       sign-off times it over two, as at every
+       power-on of releases 1.0 to 1.2.
+
+DV-7   In the single-register form, with           minor     In the final form ``power_on_seen`` rises     reasoning only; no case       open
+       ``rst_cfg_n`` falling as ``rst_core_n``               two ``clk_core`` edges after the set and      drives it
+       rises and a dip of ``por_n`` that sets                holds only the second register, so the
+       ``u_power_sync`` alone, ``cfg_rst`` rose              reset takes effect no earlier than the
+       one ``clk_cfg`` edge before a                         request would (section 2.4).
+       configuration reset requested at the
+       same time would, against section 2.4.
+
+DV-8   Section 2.4 said that ``clk_cfg`` rises at  minor     Reworded: the first of the two edges finds    none needed                   done
+       the ``clk_core`` rate only on edges that              ``power_on_seen`` and ``cfg_rst`` both high,
+       find both terms high, one edge off.                   so the second finds ``cfg_rst`` still high.
+
+DV-9   The column of releases 1.0 to 1.2 said      minor     Reworded: ``cfg_rst`` falls on edge 2, and    none needed                   done
+       that ``rst`` and ``cfg_rst`` fall on edge             ``rst`` on the second edge after
+       2, which is wrong where ``rst_cfg_n``                 ``rst_core_n`` rises.
+       rises first.
+
+DV-10  ``divide_enable`` and the registers of      minor     Section 2.2 lists the three registers         check-reset, 4 of 4 cases on  done
+       ``u_seen_sync`` have no reset, so a                   without a reset, which load values derived    the patched RTL and on the
+       four-state start leaves ``clk_cfg``                   from ``power_on`` on the first three edges    final netlist
+       unknown for the first edges of a                      of a power-on; ER-4 already asks for two
+       power-on.                                             ``clk_core`` edges with both inputs low.
 =====  ==========================================  ========  ============================================  ============================  =======
 
-The reviewer also answered the two questions put with the review. The change
+The first reviewer also answered the two questions put with the review. The change
 alters which ``por_n`` glitches disturb the divider: in releases 1.0 to 1.2 only
 one that set ``u_core_sync`` and ``u_cfg_sync`` both could hold the gate, and in
 release 1.3 only one that sets ``u_power_sync`` can. Its effect on the epoch is
 unchanged. The testbench forces such dips on the synchronizers' set nets, not
 through unequal delays at the pins, so ER-1 stays listed. The change lies in the
 enable and reset cone of the divider's gate, and the clock path from ``clk_core``
-through the gate to every ``clk_cfg`` sink can stay as released.
+through the gate to every ``clk_cfg`` sink can stay as released. The second
+reviewer gave the same answers for the single-register form and found the
+specification's edge table to match the RTL edge by edge.
 
 9. Open Coverage
 ================

@@ -127,9 +127,9 @@ max    = 63.15
 # =============================================================================
 # First bounded at 24 cells added, 8 removed, 0 moved and 50 nets rerouted,
 # then narrowed to the change as the ECO's layout run d6 made it and the
-# partial sign-off run e1 counted it: 8 cells added (the register, its three
-# gates and four repair buffers), 2 removed, none resized or moved, and 19
-# nets rerouted (Luque-ARS Runs, section 5).
+# partial sign-off run e2 counted it: 8 cells added (the two registers of
+# u_seen_sync, four gates and two repair buffers), 2 removed, none resized or
+# moved, and 20 nets rerouted (Luque-ARS Runs, section 5).
 [[goal]]
 figure = "cells_added"
 max    = 8
@@ -148,4 +148,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 19
+max    = 20
