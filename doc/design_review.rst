@@ -361,7 +361,9 @@ phases, a reset during an outstanding fence with a late acknowledgment, and the
 four-state start, edge by edge. Every whole-cycle overlap gives the epoch that the
 rule states. The findings are listed below. ER-2, ER-3 and ER-4 lie in parts that
 release 1.0 already had. Status ``erec2`` names the ECO's whole sign-off run with
-``--record`` and ``eco2`` its layout run (Luque-ARS Runs, section 3).
+``--record`` and ``eco2`` its layout run (Luque-ARS Runs, section 3). ER-3 was
+fixed by release 1.3, and ``drec1`` names that release's whole sign-off run with
+``--record`` (Luque-ARS Runs, section 5).
 
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
@@ -381,17 +383,17 @@ ER-2   The specification lets ready and valid      moderate  None in the RTL, wh
        ``por_n`` only.                                       The specification, section 2.2, now says
                                                              so.
 
-ER-3   At the end of a power-on, and wherever      moderate  None in release 1.1, which leaves the         eco2 (the ECO's timing        open
-       ``cfg_rst`` falls in a cycle where ``rst``            divider as released. The suggested fix,       report lists the endpoints)
-       is also high, ``clk_cfg`` rises on two                holding the divider from the power-on
-       consecutive ``clk_core`` edges, but the               synchronizer's first stage, would feed a
-       paths from ``u_cfg_sync`` are timed                   synchronizer's first stage into the clock
-       against 2.352 ns. In layout eco2, 172                 gate's enable. The integration notes ask
-       endpoints of ``u_cfg_regs`` (counters,                that ``rst_cfg_n`` rise at least one
-       ``status[0]``, counter gate enables) miss             ``clk_core`` period after ``rst_core_n`` at
-       one ``clk_core`` period at SS, the worst              a power-on, which avoids the two edges.
-       by 566.2 ps, so they can leave reset one
-       ``clk_cfg`` edge apart.
+ER-3   At the end of a power-on, and wherever      moderate  Release 1.3 (Luque-ARS Specification,         cfg_clock testbench: fails    drec1
+       ``cfg_rst`` falls in a cycle where ``rst``            section 2.4) holds the gate on                on the released RTL (run
+       is also high, ``clk_cfg`` rises on two                ``power_on_seen`` AND ``cfg_rst`` and keeps   cc1), passes on the patched
+       consecutive ``clk_core`` edges, but the               ``cfg_rst`` high while ``power_on_seen`` is   RTL and the ECO's netlists
+       paths from ``u_cfg_sync`` are timed                   high, so the configuration reset ends on a    (runs cc2, own2, drec1)
+       against 2.352 ns. In layout eco2, 172                 divided edge (section 8). Releases 1.0 to
+       endpoints of ``u_cfg_regs`` (counters,                1.2 are unchanged, and their integration
+       ``status[0]``, counter gate enables) miss             notes still ask that ``rst_cfg_n`` rise at
+       one ``clk_core`` period at SS, the worst              least one ``clk_core`` period after
+       by 566.2 ps, so they can leave reset one              ``rst_core_n`` at a power-on, which avoids
+       ``clk_cfg`` edge apart.                               the two edges.
 
 ER-4   Four-state start with no clock edge         minor     The interface asks that both inputs stay      check-reset (power-on with    done
        during power-on: ``divide_enable`` is                 low over at least two ``clk_core`` edges      the clock running)
@@ -628,9 +630,17 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
 * Epoch rule of release 1.1 (LF-8, ER-1 to ER-5): the 28 overlap cases of the run
   both_resets cover every whole-cycle offset from -3 to +3 in both orders and at
   both ``clk_cfg`` phases, and fail on the released RTL at order A, k = +1 (Luque-ARS
-  Runs, section 3.1). Offsets inside a cycle, the ``por_n`` glitch of ER-1 and the
-  double ``clk_cfg`` edge of ER-3 are not simulated. The message model's overlap
-  rule is in ``models/README.rst``.
+  Runs, section 3.1). Offsets inside a cycle and the ``por_n`` glitch of ER-1 from
+  unequal pin delays are not simulated. The double ``clk_cfg`` edge of ER-3 is
+  simulated by the testbench of release 1.3 (next item). The message model's
+  overlap rule is in ``models/README.rst``.
+* Divider rule of release 1.3 (ER-3, DV-1 to DV-10): the ``clk_cfg`` testbench
+  drives whole-cycle offsets of -3 to +3 cycles, a core reset 0.5 and 1.5 cycles
+  after ``rst_cfg_n``, ``por_n`` rising just before and just after an edge, and
+  ``por_n`` dips forced on the synchronizers' set nets, and it runs on the ECO's
+  netlists without timing. Other offsets inside a cycle, a metastable first
+  stage of ``u_seen_sync`` (DV-5) and the sequence of DV-7 are not simulated, and
+  DV-7 stays open on reasoning alone.
 * Later findings (LF-1, LF-3, LF-4, LF-5): the protocol models' counterexamples
   are directed cases of the testbench run ``model_cases``, and all seven pass on
   the RTL of run fn5. HIT_RULE and CHECK_MERGED (LF-3) show at the ports that no

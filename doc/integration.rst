@@ -32,6 +32,14 @@ generated again from the delivered chain tables. ``test_mode`` now has a port
 buffer like every other input, and the shift mode's SDC no longer holds
 ``scan_en`` and ``test_mode`` constant (section 8).
 
+Release 1.3 is an ECO on layout h4. It changes the divider's gate and the
+configuration synchronizer at a power-on (section 3, and Luque-ARS Specification,
+section 2.4), adds 8 cells next to the logic that they serve and removes 2, and
+leaves the ports, pins, outline, floorplan, clock tree and every other cell of
+release 1.2 where they were. Its layout is d6 (Luque-ARS Runs, section 5). Its two
+new registers join scan chain 14, whose order and length change (section 8), so
+test patterns must be generated again from the delivered chain tables.
+
 2. Clocks
 =========
 
@@ -59,7 +67,10 @@ block's SDC defines it, a clock generated at the gate's output with edges 1, 2 a
 5 of ``clk_core``. Timed against ``clk_core`` alone, these paths would get one
 cycle instead of two. In the shift mode ``test_mode`` holds the divider gate open,
 and ``clk_cfg`` equals ``clk_core``. While both resets are low, ``clk_cfg`` also runs
-at the ``clk_core`` rate.
+at the ``clk_core`` rate. In release 1.3 it keeps that rate up to the fifth
+``clk_core`` edge after the first reset input rises (edge 5 of the Luque-ARS
+Specification, section 2.4), while the configuration domain is still in reset, and
+then divides (section 3).
 
 3. Resets
 =========
@@ -81,16 +92,28 @@ domain. Their use is summarized below.
   synchronizer is sure to see it. The reset takes effect on the second rising edge
   of the domain's clock, and the other domain keeps running.
 
-In release 1.1 only both inputs low together, over at least two ``clk_core`` edges,
-are a power-on. Resets whose low times are at least one ``clk_core`` period apart
-are two resets of one domain alone, however close they are otherwise. Inputs that
-change closer together can be taken either way. Two timings are to be avoided,
+From release 1.1 on, only both inputs low together, over at least two ``clk_core``
+edges, are a power-on. Resets whose low times are at least one ``clk_core`` period
+apart are two resets of one domain alone, however close they are otherwise. Inputs
+that change closer together can be taken either way. In releases 1.0 to 1.2 two
+timings are to be avoided,
 because the configuration domain then leaves its reset on two ``clk_core`` edges in
 a row, which 172 of its register paths do not meet (Luque-ARS Design Review, ER-3):
 at a power-on, ``rst_cfg_n`` should rise at least one ``clk_core`` period after
 ``rst_core_n``, and a core reset should not begin within two ``clk_core`` cycles
 after ``rst_cfg_n`` rises. The epoch is right in either case, but a counter or
 register of the configuration domain can leave reset one ``clk_cfg`` edge late.
+
+Release 1.3 lifts both timings: the reset inputs may rise in any order and a core
+reset may begin at any time. At a power-on the configuration domain now leaves
+reset on the fifth ``clk_core`` edge after the first input rises, or on the second
+``clk_cfg`` edge after ``rst_cfg_n`` rises where that is later, and always on a
+divided ``clk_cfg`` edge, so its registers never leave reset on two edges in a
+row. Where ``rst_cfg_n`` rises with or before ``rst_core_n``, the ``cfg_`` ready
+outputs and ``cfg_phase`` first rise on the seventh ``clk_core`` edge, three cycles
+later than in release 1.2, and the AXI4-Lite master finds the phase from
+``cfg_phase`` as before (Luque-ARS Interface, sections 2.1 and 2.2). A reset of
+either domain alone is unchanged.
 
 A core reset alone discards every command, fence and completion that the block
 holds (Luque-ARS Interface, section 2.2). It makes no completion for those
@@ -253,7 +276,9 @@ share a clock buffer and need no hold delay (Luque-ARS Specification, section
 7.1). ASAP7's scan flip-flop has only an inverted output, so the data inverts at
 every register. In the layout of release 1.2 chains 0, 5, 10 and 12 hold 1,724
 registers each and do not invert from end to end, and the other twelve hold 1,723
-each and invert. The chain table of the layout (``luque_ars_scan_chains.tsv``, one
+each and invert. In the layout of release 1.3 chain 14 holds 1,725 registers and
+still inverts, since the two registers of ``u_seen_sync`` follow
+``divide_enable`` in it. The chain table of the layout (``luque_ars_scan_chains.tsv``, one
 of the hand-off views of section 9) gives, for each chain, its ports, its length,
 whether it inverts, and its first and last register, and
 ``luque_ars_scan_order.tsv`` lists every register in shift order. The same chains
