@@ -121,7 +121,7 @@ eco-picture: $(ECO_REPORTS)/eco_change.png
 ECO_OWN_CHECKS = eco-check-scan eco-check-reset eco-check-reset-netlist eco-check-netlist eco-check-read-wires \
                  eco-check-hold-buffers eco-check-cfg-clock eco-check-cfg-clock-netlists eco-check-cfg-clock-fails
 
-signoff-eco: $(ECO_DIR)/6_final.gds
+signoff-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/design.json
 	$(eco_open)
 	@mkdir -p $(ECO_REPORTS)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_REPORTS)/signoff.txt; \
