@@ -13,7 +13,8 @@ that a failing case shows are listed. The plan was reviewed once as first writte
 (DR-1 to DR-11) and once more after those fixes (SR-1 to SR-6). The live-flag
 change of the second freeze was reviewed before its RTL (LR-1 to LR-8), and the
 epoch rule of release 1.1 before its ECO (ER-1 to ER-5), and the divider rule of
-release 1.3 before its RTL (DV-1 to DV-4).
+release 1.3 twice before its layout (DV-1 to DV-4, and DV-5 to DV-10 on the
+form that fixed DV-1).
 
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in

@@ -322,7 +322,12 @@ which the ECO stage feeds, and ``make handoff-check`` reads them back.
 ``HANDOFF_LEVEL=eco`` takes the final database of an open functional ECO instead.
 Each view names its release, run and commit in a comment near its top where its
 format allows, and ``manifest.tsv`` in the same folder lists every file with its
-view, release, run, commit and SHA-256 checksum. The views of release 1.2 were built
+view, release, run, commit and SHA-256 checksum. The views of release 1.3 were built
+from layout d6 at commit 8face4b and name run d6, with ``make handoff
+HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6``. They differ from those of
+release 1.2 in every file that the layout shapes and in the netlists, and the chain
+tables and STIL give chain 14 two more registers (section 8). The pins, blockages,
+outline and port budgets are unchanged. The views of release 1.2 were built
 from layout h4 at commit 16bf1ca and name run h4. They differ from those of release
 1.1 in every file that the layout shapes, and in the shift mode's SDC, which no
 longer holds the test inputs (section 8), and they add the chains as STIL. The pins,
@@ -451,18 +456,19 @@ made completion from the last   13 edges,   fn11    none        quiet block; fen
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
 
-The whole run hrec1 of layout h4 (release 1.2) measured the timing below, with the
-sign-off command's own extraction, 5% OCV and a 10% derate on the SRAM. The release
-run rel3 of layout r10 (release 1.0) is given beside it.
+The whole runs drec1 of layout d6 (release 1.3) and hrec1 of layout h4 (release
+1.2) measured the timing below, with the sign-off command's own extraction, 5% OCV
+and a 10% derate on the SRAM. The release run rel3 of layout r10 (release 1.0) is
+given beside them.
 
-==============================  ==========  ==========  ==========
-Figure                          h4 (1.2)    r10 (1.0)   Limit
-==============================  ==========  ==========  ==========
-setup slack, func, SS           +63.0 ps    +63.3 ps    at least 0
-hold slack, func, FF            +1.1 ps     +9.1 ps     at least 0
-hold slack, func, SS            +7.3 ps     +22.6 ps    at least 0
-setup slack, shift, SS          +610.8 ps   +675.6 ps   at least 0
-port-register skew, clk_core    18.3 ps     15.0 ps     58.8 ps
-port-register skew, clk_cfg     4.6 ps      10.9 ps     117.6 ps
-power at TT, workload           62.84 mW    63.29 mW    reported
-==============================  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========
+Figure                          d6 (1.3)    h4 (1.2)    r10 (1.0)   Limit
+==============================  ==========  ==========  ==========  ==========
+setup slack, func, SS           +63.0 ps    +63.0 ps    +63.3 ps    at least 0
+hold slack, func, FF            +0.5 ps     +1.1 ps     +9.1 ps     at least 0
+hold slack, func, SS            +11.2 ps    +7.3 ps     +22.6 ps    at least 0
+setup slack, shift, SS          +610.8 ps   +610.8 ps   +675.6 ps   at least 0
+port-register skew, clk_core    18.3 ps     18.3 ps     15.0 ps     58.8 ps
+port-register skew, clk_cfg     4.7 ps      4.6 ps      10.9 ps     117.6 ps
+power at TT, workload           62.85 mW    62.84 mW    63.29 mW    reported
+==============================  ==========  ==========  ==========  ==========

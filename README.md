@@ -19,7 +19,16 @@ the die. Registers and clock gates take the colour of their unit; other logic ta
 the unit of the named cells on its nets, and cells that the flow added are grey.
 The routed layout is in `runs/layout.png` (`make picture`).*
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off.** Release 1.2 (layout h4) is a
+**Status: releases 1.0 to 1.3 are signed off.** Release 1.3 (layout d6) is a functional ECO on h4 that makes
+the divided clock `clk_cfg` correct in every reset sequence (ER-3, section "Release
+1.3" below). Its whole run drec1 with `--record` ended with `SIGNOFF PASS
+luque_ars_eco: 29 passed`, and every own check passed after it (`runs/runs.rst`,
+section 5.5). Its release run drel1 ran `make signoff SIGNOFF_LEVELS=eco
+SIGNOFF_FLAGS=--release` in a clean clone of commit 8face4b with no build folder:
+the flow built h4 and the ECO again byte for byte, the command ended with
+`SIGNOFF PASS luque_ars_eco: 29 passed` under the release bars, the record check
+within 2% of drec1's figures among them, and every own check passed after it
+(`runs/runs.rst`, section 5.6). Release 1.2 (layout h4) is a
 new layout of the release 1.1 design with 957 hold buffers in place of 15,184. Its
 release run hrel1 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 commit 16bf1ca with no build folder: the flow built h4 again byte for byte, the
@@ -41,6 +50,7 @@ run started from an empty build folder.
 | 1.0 | third RTL freeze | r10 | 7095b8b (rel3) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=r10` at 620cc07 |
 | 1.1 | 1.0 with the power-on epoch rule (LF-8), a functional ECO on r10 | eco2 | e86d0d0 (erel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN=eco2` at 156db17 |
 | 1.2 | the RTL of 1.1 on a new layout with most hold buffers removed | h4 | 16bf1ca (hrel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=h4` at 16bf1ca |
+| 1.3 | 1.2 with the divider rule (ER-3), a functional ECO on h4 | d6 | 8face4b (drel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6` at 8face4b |
 
 For release 1.0 the release run rel3 built the layout again from the RTL, with
 the router's figures and pictures equal to those of r10 byte for byte, and the
@@ -49,6 +59,61 @@ bars, with every own check passing after it (`runs/runs.rst`, section 2.18). For
 release 1.1 the release run erel1 built r10 again byte for byte and then the ECO,
 and the command ended with `SIGNOFF PASS luque_ars_eco: 29 passed`, with every own
 check passing after it (`runs/runs.rst`, section 3.5).
+
+## Release 1.3
+
+Release 1.3 is a functional ECO on the signed-off layout of release 1.2 (h4), for
+ER-3 of the design review. At a power-on with both reset inputs released together,
+or with `rst_cfg_n` first, the configuration reset ended on a `clk_core` edge at
+which the core was still in reset, so the divider's gate was still held open and
+`clk_cfg` rose on two consecutive `clk_core` edges. The configuration registers then
+left reset across one `clk_core` period, while sign-off times every `clk_cfg` path
+over two, and 172 of those paths cannot make one period (worst -538.2 ps at SS on
+h4). Releases 1.0 to 1.2 ask chip integration to avoid two input timings for it.
+Release 1.3 holds the gate on the edges that find `power_on_seen` and `cfg_rst`
+both high, where `power_on_seen` is `power_on` taken through a new two-register
+synchronizer `u_seen_sync`, and keeps `cfg_rst` high while `power_on_seen` is high,
+so the configuration reset always ends on a divided edge and no `clk_cfg` edge at
+which a configuration register can load anything but its reset value comes less
+than two `clk_core` periods after the one before (Luque-ARS Specification, section
+2.4; Luque-ARS Interface, sections 2.1 and 2.2). At a power-on the configuration
+domain leaves reset three `clk_core` cycles later than in release 1.2, and the input
+timings no longer matter.
+
+The rule was reviewed twice before its layout (Luque-ARS Design Review, section 8)
+and its failing case written first: a testbench of the `clk_cfg` edges through 70
+reset sequences, which fails on the released RTL in 30 of them (run cc1) and passes
+on the patched RTL and on the ECO's synthesized and final netlists (runs cc2 and
+own2; `make eco-check-cfg-clock`, `make eco-check-cfg-clock-netlists`). The RTL and
+testbench changes are the patches in `eco/`, which make applies to a copy;
+`make` still rebuilds h4 byte for byte. `flow/functional_eco.tcl` added 8 cells
+(the two registers of `u_seen_sync`, four gates and two repair buffers) on fillers
+next to their logic, removed 2 gates, moved or resized no cell of the release,
+joined both registers to scan chain 14 after `divide_enable`, and routed 16 nets
+again, 20 as sign-off counts them (`runs/runs.rst`, section 5).
+
+The table below compares release 1.2's whole run with release 1.3's.
+
+| Figure | Release 1.2 (h4, hrec1) | Release 1.3 (d6, drec1) |
+|---|---|---|
+| `clk_cfg` testbench, 70 reset sequences | 30 cases fail (cc1, released RTL) | 70 of 70 pass on the RTL and both netlists (cc2, own2, drec1) |
+| Configuration reset ends at a power-on (inputs together) | `clk_core` edge 2, on an undivided edge | edge 5, on a divided edge; outputs ready from edge 7 |
+| `u_cfg_sync` stage path at one `clk_core` period (router, SS) | +1,046.0 ps | +1,011.2 ps |
+| Setup at SS, func and shift | +63.0 ps, +610.8 ps | +63.0 ps, +610.8 ps |
+| Hold at FF, at SS | +1.1 ps, +7.3 ps | +0.5 ps, +11.2 ps |
+| Power at TT | 62.844 mW | 62.851 mW |
+| Standard-cell area | 22,683 um2 | 22,684 um2 |
+| Change against h4 | -- | 8 cells added, 2 removed, 0 moved or resized, 20 nets rerouted |
+| Hold buffers | 957 | 957 |
+
+![The ECO's cells and rerouted nets](runs/d6_change.png)
+
+*Layout d6 (`make eco-picture`, run d6): the ECO's new cells and the nets that the
+router laid again, highlighted over the cells of release 1.2 around them, in a view
+of the die's middle and east (the keep-out at the top right, four SRAMs at the
+bottom). The divider, the synchronizers and all new cells but one repair buffer
+sit near the top of the view; the long nets are released nets that gained or lost
+a pin.*
 
 ## Release 1.2
 
@@ -116,7 +181,8 @@ logic, removed the 4 gates of the old next-state logic, moved no cell of the
 release and routed 34 nets again (`runs/runs.rst`, section 3). On the main line
 those patches now stand in `rtl/` and `tb/`, and the ECO machinery
 (`flow/functional_eco.mk`, `flow/functional_eco.tcl`, `scripts/eco_cones.py`)
-waits for the next ECO's patches in `eco/` and its own sign-off configuration.
+took the patches of release 1.3 in `eco/` and its sign-off configuration
+`signoff/luque_ars_eco.toml`.
 
 ![The ECO's cells and rerouted nets](runs/eco2_change.png)
 
@@ -146,8 +212,9 @@ sign-off goals (Luque-ARS Specification, section 6.1):
 ## Targets and results
 
 The table gives each target of the specification and of release 1.2 against the
-figure of release 1.2's layout h4, with the run that measured it and the commit of
-that run. Runs are described in `runs/runs.rst`. The whole run hrec1 (with
+figure of release 1.2's layout h4, and the targets of release 1.3 against its
+layout d6, with the run that measured it and the commit of that run. Release 1.3
+leaves every figure of h4 within the changes given in its section above. Runs are described in `runs/runs.rst`. The whole run hrec1 (with
 `--record`) and the release run hrel1 build the same layout, and hrel1's record
 check holds its figures to those of hrec1. Rows that no sign-off run measures name
 their own run. The SRAM has only a typical timing view, so every timing figure that
@@ -186,6 +253,11 @@ involves an SRAM path is an estimate.
 | DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows | hrec1 | e12c5a8 | closed |
 | LVS, equivalence of the final netlist, crossings, port census | every item | pass | hrec1 | e12c5a8 | closed |
 | Delivered SDC against the block's SDC | port slack alike | within 0.03 ps (setup, SS) and 0.01 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc4 | 16bf1ca | closed |
+| `clk_cfg` edges (the generated clock's definition, ER-3) | no `clk_cfg` edge at which a configuration register can load a non-reset value within two `clk_core` periods of the one before, in every reset sequence | release 1.3: 70 of 70 cases, 1,281 edges, on the patched RTL and the synthesized and final netlists; releases 1.0 to 1.2: 30 of 70 cases fail | cc2, own2, drec1; cc1 | f997f6e | closed in release 1.3 |
+| Release 1.3 ECO size (`cells_added`, `cells_removed`, `cells_moved`, `nets_rerouted`) | at most 8, 2, 0 and 20 | 8, 2, 0, 20 | drec1 | f997f6e | closed |
+| Whole sign-off of release 1.3 with `--record` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; hold +0.53 ps at FF, setup +63.0 ps at SS | drec1 | f997f6e | closed |
+| Whole sign-off of release 1.3 with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; record check 18 of 18 within 2% of drec1 | drel1 | 8face4b | closed |
+| Delivered SDC of release 1.3 against the block's SDC | port slack alike | within 0.01 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc5 | 8face4b | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | hrec1 | e12c5a8 | closed |
 | Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; record check 18 of 18 within 2% of hrec1 | hrel1 | 16bf1ca | closed |
 
@@ -206,13 +278,19 @@ its record in the documents named.
   after `rst_cfg_n` rises, it returns the epoch to 0, so the sequencers must be
   reset with such a core reset too (Luque-ARS Integration Notes, section 7).
   Release 1.1 fixes it (run erec2).
-- ER-3, found by the review of release 1.1 and present in release 1.0 too: where
-  the configuration reset ends while the core is in reset, as at the end of a
-  power-on with both inputs released together, `clk_cfg` rises on two consecutive
-  `clk_core` edges, and 172 paths from the configuration synchronizer miss that
-  one period by up to 566.2 ps at SS (layout eco2). The divider is unchanged, and
-  the integration notes give the input timings that avoid it (Luque-ARS Design
-  Review, section 6).
+- ER-3 stays in releases 1.0 to 1.2: where the configuration reset ends while the
+  core is in reset, as at the end of a power-on with both inputs released
+  together, `clk_cfg` rises on two consecutive `clk_core` edges, and 172 paths from
+  the configuration synchronizer miss that one period by up to 538.2 ps at SS on
+  h4. Their integration notes give the input timings that avoid it. Release 1.3
+  fixes it (runs cc2, drec1; Luque-ARS Design Review, sections 6 and 8).
+- Release 1.3's hold at FF is +0.53 ps, at the scan input of
+  `u_fence.cnt_stale_ack`, whose clock leaf took a new register of the ECO. It
+  passes, and it is the closest hold margin of any release.
+- Release 1.3's testbench forces `por_n` dips on the synchronizers' set nets and
+  runs the netlists without timing, so a metastable first stage of `u_seen_sync`
+  (DV-5) is not simulated, and DV-7 (an early configuration reset after a dip in
+  the single-register form) is taken as removed by reasoning only.
 - Release 1.1's overlap cases cover whole-cycle offsets only. A `por_n` glitch
   from inputs that change almost together (ER-1) is not simulated, so a mutant
   that drops the power-on term of `core_reset_seen` would survive.
@@ -248,7 +326,12 @@ global placement, then the sign-off command's early checks and its function
 checks (lock, design, bench, coverage, mutants) side by side, each with half of
 `CI_JOBS`. The equivalence check, detailed placement, the own checks (floorplan,
 read wires, netlist with the gated share by unit, four-state reset) and the scan
-shift of the placed netlist follow whichever sign-off run ends first. It prints each step's time and ends with `ci: N passed, M failed`.
+shift of the placed netlist follow whichever sign-off run ends first. While a
+functional ECO is open (patches in `eco/`), a further step on a quarter of the jobs
+applies them to a copy, runs the sign-off command's lock, design and bench checks
+on it with the ECO's configuration, and runs the `clk_cfg` testbench on the patched
+RTL and its failing case on the released RTL. It prints each step's time and ends
+with `ci: N passed, M failed`.
 
 Other targets:
 
@@ -256,7 +339,9 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make route`, `make eco`, `make final`, `make gds` | clock tree, scan order, repair, routing, the ECO stage, fill, final views, GDS |
-| `make eco-layout`, `make eco-gds` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the final layout of the main line, and its GDS (none is open) |
+| `make eco-layout`, `make eco-gds` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the final layout of the main line, and its GDS (release 1.3's is open) |
+| `make eco-check-cfg-clock`, `make eco-check-cfg-clock-netlists`, `make eco-check-cfg-clock-fails` | the `clk_cfg` edge testbench on the patched RTL, on the ECO's synthesized and final netlists, and on the released RTL, where it must fail |
+| `make eco-release-timing` | the divider's timing on the released layout: the configuration synchronizer's paths at one and two `clk_core` periods |
 | `make signoff` | the layout to GDS and its whole sign-off run followed by the own checks, and the same for an open ECO; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
 | `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, scan chains, setup script and manifest; and their check; `HANDOFF_LEVEL=eco` takes an open ECO's layout |
 | `make handoff-timing` | each port's worst slack under the block's SDC and under the delivered one, at SS and FF, and their largest difference |
