@@ -364,7 +364,8 @@ rule states. The findings are listed below. ER-2, ER-3 and ER-4 lie in parts tha
 release 1.0 already had. Status ``erec2`` names the ECO's whole sign-off run with
 ``--record`` and ``eco2`` its layout run (Luque-ARS Runs, section 3). ER-3 was
 fixed by release 1.3, and ``drec1`` names that release's whole sign-off run with
-``--record`` (Luque-ARS Runs, section 5).
+``--record``, which its release run drel1 repeated (Luque-ARS Runs,
+section 5).
 
 =====  ==========================================  ========  ============================================  ============================  =======
 ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status

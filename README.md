@@ -23,12 +23,14 @@ The routed layout is in `runs/layout.png` (`make picture`).*
 the divided clock `clk_cfg` correct in every reset sequence (ER-3, section "Release
 1.3" below). Its whole run drec1 with `--record` ended with `SIGNOFF PASS
 luque_ars_eco: 29 passed`, and every own check passed after it (`runs/runs.rst`,
-section 5.5). Its release run drel1 ran `make signoff SIGNOFF_LEVELS=eco
-SIGNOFF_FLAGS=--release` in a clean clone of commit 8face4b with no build folder:
-the flow built h4 and the ECO again byte for byte, the command ended with
-`SIGNOFF PASS luque_ars_eco: 29 passed` under the release bars, the record check
-within 2% of drec1's figures among them, and every own check passed after it
-(`runs/runs.rst`, section 5.6). Release 1.2 (layout h4) is a
+section 5.5). Its release runs drel1 and drel2 ran `make signoff
+SIGNOFF_FLAGS=--release` on both levels in a clean clone of commit 8face4b that
+started with no build folder, the ECO level first (`SIGNOFF_LEVELS=eco`, then
+`release`): the flow built h4 and the ECO again byte for byte, the command ended
+with `SIGNOFF PASS luque_ars_eco: 29 passed` and `SIGNOFF PASS luque_ars: 28
+passed` under the release bars, each record check within 2% of its recorded
+figures, and every own check of both levels passed after it (`runs/runs.rst`,
+section 5.6). Release 1.2 (layout h4) is a
 new layout of the release 1.1 design with 957 hold buffers in place of 15,184. Its
 release run hrel1 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 commit 16bf1ca with no build folder: the flow built h4 again byte for byte, the
@@ -50,7 +52,7 @@ run started from an empty build folder.
 | 1.0 | third RTL freeze | r10 | 7095b8b (rel3) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=r10` at 620cc07 |
 | 1.1 | 1.0 with the power-on epoch rule (LF-8), a functional ECO on r10 | eco2 | e86d0d0 (erel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN=eco2` at 156db17 |
 | 1.2 | the RTL of 1.1 on a new layout with most hold buffers removed | h4 | 16bf1ca (hrel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=h4` at 16bf1ca |
-| 1.3 | 1.2 with the divider rule (ER-3), a functional ECO on h4 | d6 | 8face4b (drel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6` at 8face4b |
+| 1.3 | 1.2 with the divider rule (ER-3), a functional ECO on h4 | d6 | 8face4b (drel1, drel2) | `make signoff SIGNOFF_FLAGS=--release` (both levels; drel1 and drel2 ran them one at a time) | `make handoff HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6` at 8face4b |
 
 For release 1.0 the release run rel3 built the layout again from the RTL, with
 the router's figures and pictures equal to those of r10 byte for byte, and the
@@ -223,10 +225,10 @@ involves an SRAM path is an estimate.
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
 | clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.0 ps (sign-off); shift +610.8 ps | hrec1 | e12c5a8 | closed |
-| Hold at FF and SS, 8 ps uncertainty, both modes | slack >= 0 | +1.1 ps at FF (an SI pin of `u_ev_fetch`), +7.3 ps at SS; router +4.1 ps after the ECO stage | hrec1, h4 | e12c5a8 | closed |
-| Hold buffers in the final netlist | at most 5,000 | 957 (611 clock tree, 210 global route, 136 ECO; 192 on SI, 473 on D, 164 on SRAM inputs, 128 on other logic) | hrec1 (`make check-hold-buffers`) | e12c5a8 | closed |
-| Standard-cell area (`cell_area_um2`) | at most 23,000 um2 | 22,683 um2 (release 1.1: 23,631) | hrec1 | e12c5a8 | closed |
-| Power at TT with the workload activity (`power_mw`) | at most 63.15 mW (63.3 less two thirds of the hold buffers' 0.211 mW) | 62.844 mW | hrec1 | e12c5a8 | closed |
+| Hold at FF and SS, 8 ps uncertainty, both modes | slack >= 0 | +1.1 ps at FF (an SI pin of `u_ev_fetch`), +7.3 ps at SS; router +4.1 ps after the ECO stage. Release 1.3: +0.53 ps at FF (the SI pin of `u_fence.cnt_stale_ack`), +11.2 ps at SS | hrec1, h4; drec1 | e12c5a8; f997f6e | closed |
+| Hold buffers in the final netlist | at most 5,000 | 957 (611 clock tree, 210 global route, 136 ECO; 192 on SI, 473 on D, 164 on SRAM inputs, 128 on other logic); release 1.3: 957, its ECO adds none | hrec1 (`make check-hold-buffers`); drec1 | e12c5a8; f997f6e | closed |
+| Standard-cell area (`cell_area_um2`) | at most 23,000 um2 | 22,683 um2 (release 1.1: 23,631); release 1.3: 22,684 um2 | hrec1; drec1 | e12c5a8; f997f6e | closed |
+| Power at TT with the workload activity (`power_mw`) | at most 63.15 mW (63.3 less two thirds of the hold buffers' 0.211 mW) | 62.844 mW; release 1.3: 62.851 mW | hrec1; drec1 | e12c5a8; f997f6e | closed |
 | Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | hrec1, ev2 | e12c5a8, 11700f2 | closed |
 | Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.158 (bench check); lowest over seeds 1 to 8: 1.074 (seed 3) | hrec1, ev2 | e12c5a8, 11700f2 | closed |
 | Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | hrec1 | e12c5a8 | closed |
@@ -237,26 +239,26 @@ involves an SRAM path is an estimate.
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 95% (19 of 20); survivors 9 and 102 argued | hrec1 | e12c5a8 | closed |
 | Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | hrec1 | e12c5a8 | closed |
 | Clock gating of every enabled register group | share by unit at least 75% | 94.0% of registers; lanes 85.6 to 90.7%, register file 80.4% | hrec1 | e12c5a8 | closed |
-| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, on the RTL and the synthesized netlist | hrec1 | e12c5a8 | closed |
-| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist | hrec1 | e12c5a8 | closed |
+| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, on the RTL and the synthesized netlist; release 1.3: the same on the patched RTL and the ECO's final netlist | hrec1; drec1 | e12c5a8; f997f6e | closed |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist; release 1.3: 16 of 16, chain 14 of 1,725 | hrec1; drec1 | e12c5a8; f997f6e | closed |
 | Scan chain order for test-pattern generation | delivered | chain tables and `luque_ars_scan.stil` in the hand-off views | hc4 | 16bf1ca | closed |
 | Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.2 um placed, 117.7 um final; eastern shelf 42.8% | hrec1 | e12c5a8 | closed |
 | Outline | die of the first freeze | 294.462 x 197.100 um | hrec1 | e12c5a8 | closed |
 | Starting utilization | at most 60% of the free area | 53.7% | hrec1 | e12c5a8 | closed |
 | SLVT share | at most 32% of cells | 6.5% synthesized, 3.2% final | hrec1 | e12c5a8 | closed |
 | 256x256 instances | none in any netlist | none | hrec1 | e12c5a8 | closed |
-| Cells | 100,000 planned, 150,000 by the size check | 124,628 synthesized; 1.2229e+05 by the size check, buffers and ties aside | hrec1 | e12c5a8 | closed |
+| Cells | 100,000 planned, 150,000 by the size check | 124,628 synthesized; 1.2229e+05 by the size check, buffers and ties aside; release 1.3: 126,233 synthesized from the patched copy, 1.2373e+05 by the size check | hrec1; drec1 | e12c5a8; f997f6e | closed |
 | Router violations, overflow | none | 0, 0 | h4 | 19cc68a | closed |
 | Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 141.6 ps, fanout 32 | hrec1 | e12c5a8 | closed |
 | Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | hrec1 | e12c5a8 | closed |
-| Port-register skew at every corner | 5% of the period | 18.3 ps clk_core, 4.6 ps clk_cfg (at most 58.8 ps) | hrec1 | e12c5a8 | closed |
+| Port-register skew at every corner | 5% of the period | 18.3 ps clk_core, 4.6 ps clk_cfg (at most 58.8 ps); release 1.3: 18.3 ps, 4.7 ps | hrec1; drec1 | e12c5a8; f997f6e | closed |
 | DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows | hrec1 | e12c5a8 | closed |
 | LVS, equivalence of the final netlist, crossings, port census | every item | pass | hrec1 | e12c5a8 | closed |
 | Delivered SDC against the block's SDC | port slack alike | within 0.03 ps (setup, SS) and 0.01 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc4 | 16bf1ca | closed |
 | `clk_cfg` edges (the generated clock's definition, ER-3) | no `clk_cfg` edge at which a configuration register can load a non-reset value within two `clk_core` periods of the one before, in every reset sequence | release 1.3: 70 of 70 cases, 1,281 edges, on the patched RTL and the synthesized and final netlists; releases 1.0 to 1.2: 30 of 70 cases fail | cc2, own2, drec1; cc1 | f997f6e | closed in release 1.3 |
 | Release 1.3 ECO size (`cells_added`, `cells_removed`, `cells_moved`, `nets_rerouted`) | at most 8, 2, 0 and 20 | 8, 2, 0, 20 | drec1 | f997f6e | closed |
 | Whole sign-off of release 1.3 with `--record` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; hold +0.53 ps at FF, setup +63.0 ps at SS | drec1 | f997f6e | closed |
-| Whole sign-off of release 1.3 with `--release` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; record check 18 of 18 within 2% of drec1 | drel1 | 8face4b | closed |
+| Whole sign-off of release 1.3 with `--release`, both levels | SIGNOFF PASS | ECO level: SIGNOFF PASS, 29 checks, record 18 of 18 within 2% of drec1; release level: SIGNOFF PASS, 28 checks, record 18 of 18 within 2% of hrec1 | drel1, drel2 | 8face4b | closed |
 | Delivered SDC of release 1.3 against the block's SDC | port slack alike | within 0.01 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc5 | 8face4b | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | hrec1 | e12c5a8 | closed |
 | Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; record check 18 of 18 within 2% of hrec1 | hrel1 | 16bf1ca | closed |
