@@ -28,40 +28,59 @@ module clock_reset
     .clk     (clk_core),
     .preset  (!por_n),
     .request (!rst_core_n),
+    .hold    (1'b0),
     .rst     (rst)
   );
+
+  // The configuration reset lasts while the divider gate may be held, so
+  // that it ends only on a clk_cfg edge after which the gate divides.
+  logic power_on;
+  logic power_on_seen;
 
   reset_sync u_cfg_sync (
     .clk     (clk_cfg),
     .preset  (!por_n),
     .request (!rst_cfg_n),
+    .hold    (power_on_seen),
     .rst     (cfg_rst)
   );
 
-  // Power-on marker for the epoch. Only both inputs low together set it, so
-  // a core reset that overlaps the end of a configuration reset is told
-  // apart from a power-on.
-  logic power_on;
-
+  // Power-on marker for the epoch and the divider. Only both inputs low
+  // together set it, so a core reset that overlaps the end of a
+  // configuration reset is told apart from a power-on.
   reset_sync u_power_sync (
     .clk     (clk_core),
     .preset  (!por_n),
     .request (1'b0),
+    .hold    (1'b0),
     .rst     (power_on)
   );
 
   // ==========================================================================
   // Divider
   // ==========================================================================
-  // The gate is held open while both domains are in reset, so the
-  // configuration registers see clock edges during their synchronous reset.
-  logic both_resets;
+  // power_on sets at once through its synchronizer's preset, also after a
+  // glitch of por_n, so the gate and the configuration synchronizer take it
+  // through a synchronizer of its own. Both then see its rise on the same
+  // edge.
+  reset_sync u_seen_sync (
+    .clk     (clk_core),
+    .preset  (1'b0),
+    .request (power_on),
+    .hold    (1'b0),
+    .rst     (power_on_seen)
+  );
+
+  // The gate is held open through a power-on while the configuration
+  // domain is in reset, so its registers see clock edges during their
+  // synchronous reset.
+  logic gate_hold;
   logic divide_enable;
 
-  assign both_resets = rst & cfg_rst;
+  assign gate_hold = power_on_seen & cfg_rst;
 
   always_ff @(posedge clk_core) begin
-    if (both_resets) begin
+    if (gate_hold) begin
       divide_enable <= 1'b1;
     end else begin
       divide_enable <= !divide_enable;

@@ -5,11 +5,15 @@
 // This is the one place with an asynchronous register set. The set forces
 // the reset on at once at power-on, and the request input is taken
 // through two registers so that a reset of one domain alone is asserted
-// and released on this clock.
+// and released on this clock. The hold input keeps the reset on at the
+// second register, for a reset that must also wait for another
+// synchronized signal. With the set tied low, the two registers take a
+// signal that another synchronizer sets asynchronously.
 module reset_sync (
   input  logic clk,
   input  logic preset,
   input  logic request,
+  input  logic hold,
   output logic rst
 );
 
@@ -21,7 +25,7 @@ module reset_sync (
       rst         <= 1'b1;
     end else begin
       first_stage <= request;
-      rst         <= first_stage;
+      rst         <= first_stage | hold;
     end
   end
 
