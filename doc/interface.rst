@@ -369,7 +369,7 @@ Bits       Field    Use
 =========  =======  ==============================================================
 31:30      epoch    fence epoch (section 2.2); the acknowledgment returns it
 29         --       reserved
-28:27      stage    the command's stage when the fence was made
+28:27      stage    the command's stage when the fence was made (rules below)
 26:16      tag      the command's tag
 15:0       mask     fence: channels to stop (bit 0 is channel 0)
 3:0        channel  acknowledgment: the channel that acknowledges
@@ -382,10 +382,15 @@ fences are these.
   fence names all 16 channels, because the command may still reach a channel.
 * After the fences of a command are all acknowledged, the block sends a further
   fence for every channel that the command gained since (a channel started after the
-  abort) and waits for it too. Only then is the command's completion made. A channel
-  that reports finished and then starts again on the aborted command is gained in
-  the same way, also when a fence for it was acknowledged before. A further fence
-  names only channels gained since the abort.
+  abort), unless its channel has reported finished first, and waits for it too. Only
+  then is the command's completion made. A channel that reports finished and then
+  starts again on the aborted command is gained in the same way, also when a fence
+  for it was acknowledged before. A further fence names only channels gained since
+  the abort, and a channel can be named in more than one further fence.
+* A fence carries the command's mask and stage at one point between the abort and
+  the fence's transfer, and a further fence at one point between the last
+  acknowledgment of the round before and its transfer. A channel gained after that
+  point is fenced in a later round.
 * An acknowledgment whose epoch differs from the current one, or that names a tag
   and channel with no fence outstanding, is dropped and counted in ``STALE_ACKS``.
 * ``fn_ack_ready`` is high whenever the core is out of reset and initialized. It
@@ -438,18 +443,22 @@ status code 07h, Command Abort Requested), whatever the request that aborted it.
 is posted to the command's owner port, also where the other port's request aborted
 it.
 
-The block posts both ports' completions from one buffer of 256 entries, in one
-order. A completion joins that order when the block has resolved it (for the
-transfer stage's completions, when its tag has been looked up). A completion waiting
-for a stalled port holds the buffer. Completions from the transfer stage for tags of
+The block posts both ports' completions from one buffer of 256 entries. A
+completion joins the posting order when the block has resolved it (for the transfer
+stage's completions, when its tag has been looked up). The block hands completions
+to the ports' outputs in one order. Each port's output holds up to two, the
+presented one and one behind it, so a completion for a port whose output is full
+holds every later completion of both ports. Completions from the transfer stage for tags of
 one bank (equal tag bits 2:0) are posted in the order in which ``cin_`` accepted
 them. The order between any other two completions is free.
 
 ``cin_ready`` is high only while the buffer keeps more than eight free entries after
 every completion already accepted on ``cin_`` has been written to it. The last eight
-entries are thus kept for the completions that the block makes. Entries that the
-block frees are counted a cycle late, so ``cin_ready`` can also be low with more
-entries free.
+entries are thus kept for the completions that the block makes. A completion leaves
+the buffer when it is read for posting, so up to six wait outside it: two in the
+posting queue and two in each port's output. With both hosts stopped, ``cin_`` thus
+takes 254 completions. Entries that the block frees are counted a cycle late, so
+``cin_ready`` can also be low with more entries free.
 
 A completion reaches its host port within the limits below, counted in ``clk_core``
 rising edges from the transfer named in the table to the completion's transfer on
@@ -493,7 +502,8 @@ aborted commands is counted in ``ABORTED_TAGS``.
 
 An abort by tag, with no other request, event, sweep or fence waiting, transfers its
 fence at most 6 ``clk_core`` rising edges after the edge that transferred the request
-(``fn_req_ready`` held high). A sweep reads all 2,048 tags in 512 cycles and sets
+(``fn_req_ready`` held high). An update taken on the three edges before the request
+counts as waiting. A sweep reads all 2,048 tags in 512 cycles and sets
 ``STATUS.SWEEP_BUSY`` from its start until its end. It does not pause for fences:
 where the fence queue is full, a matched command's fence is sent later.
 
@@ -559,7 +569,8 @@ port N aborted earlier by any request. The completion already presented on
 ``hpN_cpl_`` when the request is accepted stays presented until it is transferred.
 The window closes on the edge where the reset's sweep ends (section 5.2), and a
 command fetched on that edge or later completes normally. ``STATUS.DROP_P0`` and
-``STATUS.DROP_P1`` show the window from the request to the end of its sweep.
+``STATUS.DROP_P1`` are set from the edge after the one that accepts the request until
+the end of its sweep.
 
 Port N keeps taking requests while its controller reset waits or its sweep runs,
 and they are carried out, but the commands that they abort were fetched before the
@@ -614,7 +625,8 @@ completion against a matching sweep         free        for a completion accepte
 abort by tag against the finish             free        the abort is dropped and counted either way
 channel start against the finish            fixed,      a start accepted no later than the edge of the
                                             then free   command's last acknowledgment is fenced before the
-                                                        completion (section 4.3). A later start is either
+                                                        completion (section 4.3), unless its channel has
+                                                        reported finished first. A later start is either
                                                         fenced first, or dropped and counted in
                                                         ``DROPPED_EVENTS`` after the finish
 other event against the finish              free        the event is applied, or dropped and counted in
@@ -626,9 +638,10 @@ new fetch against the finish                free, then  a fetch accepted before 
                                                         new one. From that edge on, it creates the new one.
                                                         A command whose completion a controller reset
                                                         drops gives no such edge
-new fetch against the tag's completion      link order  for a completion on ``cin_``, a fetch on a later
-                                                        edge creates the new command, and a fetch on the
-                                                        same edge is a tag conflict
+new fetch against the tag's completion      link order  for a completion on ``cin_`` of a command that is
+                                                        not aborted, a fetch on a later edge creates the
+                                                        new command, and a fetch on the same edge is a
+                                                        tag conflict
 acknowledgment against completion           fixed       the completion is made only after the last
                                                         acknowledgment
 tag reused after its completion             fixed       the new command starts with no abort. An
@@ -645,8 +658,9 @@ The cases on the completion buffer are the following.
 ==========================================  ==========  ====================================================
 Requests                                    Order       Outcome
 ==========================================  ==========  ====================================================
-completions of both ports                   fixed       posted in one order, so a completion waiting for
-                                                        its port holds every later one of both ports
+completions of both ports                   fixed       handed to the ports' outputs in one order, so a
+                                                        completion for a port whose two-entry output is
+                                                        full holds every later one of both ports (4.5)
 two completions                             free        the posting order is free, except that transfer-
                                                         stage completions of one bank keep the order of
                                                         ``cin_`` (section 4.5)
@@ -771,7 +785,8 @@ buffer of its completions.
 
 ``STATUS`` has no value of its own. It is a copy of the block's state taken on every
 ``clk_core`` edge, so a read shows the state of one ``clk_core`` cycle before the
-edge where ``cfg_rvalid`` rises.
+edge where ``cfg_rvalid`` rises. After a core reset takes effect, ``STATUS`` shows
+the state from before it for two more ``clk_core`` edges.
 
 6.2 Counters
 ------------

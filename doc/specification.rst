@@ -744,9 +744,9 @@ bank in dispatch (section 4.10). A made
 completion waits in its lane's register until an entry is free. That register blocks
 only the lane's service slot, never its queue.
 
-The head of the posting queue is read from the SRAM and handed to the output
-register of its port. The head waits while its port is not ready, so both ports
-share one order. The SRAM is single-port, so writes and posting reads share its
+The head of the posting queue is read from the SRAM and handed to the two-entry
+output of its port. The head waits while that output is full, so both ports share
+one order. The SRAM is single-port, so writes and posting reads share its
 cycles.
 
 A controller reset of port N opens a drop window for port N when the host port
