@@ -158,7 +158,8 @@ early: $(EARLY_DEF)
 # whatever its verdict, and the target fails if either fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist check-hold-buffers check-hold-buffers-fails
+OWN_CHECKS    = checks check-scan check-scan-fails check-reset-netlist check-cfg-clock-netlists \
+                check-hold-buffers check-hold-buffers-fails
 
 # The layout of the main line, and a functional ECO on it while one is open
 # (flow/functional_eco.mk), are signed off one after the other, each with its
@@ -182,7 +183,7 @@ $(RESULTS_DIR)/3_3_detail.def $(RESULTS_DIR)/3_3_detail.v: $(RESULTS_DIR)/3_3_de
 # same check on a small bad case and passes only if the check fails there.
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef-dir $(PLATFORM_DIR)/lef
 checks: check-floorplan check-floorplan-fails check-read-wires check-read-wires-fails check-netlist \
-        check-netlist-fails check-reset check-reset-fails
+        check-netlist-fails check-reset check-reset-fails check-cfg-clock check-cfg-clock-fails
 
 # SLVT share, the withdrawn SRAM and the gated share of each unit, in every
 # netlist built so far. The second target passes only if the check fails on a
@@ -357,6 +358,51 @@ check-reset-netlist: $(SYNTH_NETLIST) $(GATE_MODELS)
 	$(call xreset_result,$(XRESET_DIR)/gates/gates.log)
 
 .PHONY: check-reset check-reset-fails check-reset-netlist
+
+# Divided clock check. The testbench drives the reset sequences of the
+# specification, section 2.4, and fails where a clk_cfg edge that finds
+# cfg_rst low follows the edge before by less than two clk_core periods. It
+# runs on the RTL, and on the synthesized and final netlists. The last target
+# runs it on a copy of the RTL without the divider's hold term, which must
+# fail at the power-on with both inputs released together.
+CFG_CLOCK_DIR     := $(BUILD_DIR)/cfg_clock
+CFG_CLOCK_BENCH   := tb/cfg_clock_tb.sv
+CFG_CLOCK_MODELS  := tb/models/fakeram_256x128.sv
+CFG_CLOCK_TIMEOUT := 900
+CFG_CLOCK_FAILING := CFG CLOCK FAIL power_on.offset+0.phase0
+CFG_CLOCK_BAD     := tests/cases/cfg_clock_bad/divider_without_hold.patch
+
+# $(call cfg_clock_run,NAME,FILES,COMMAND) writes the list, runs the testbench
+# in its own folder and passes on its last line.
+cfg_clock_run = rm -rf $(CFG_CLOCK_DIR)/$(1) && mkdir -p $(CFG_CLOCK_DIR)/$(1) && \
+	printf '%s\n' $(abspath $(2)) > $(CFG_CLOCK_DIR)/$(1)/files.f && cd $(CFG_CLOCK_DIR)/$(1) && \
+	timeout $(CFG_CLOCK_TIMEOUT) $(call $(3),files.f) > run.log 2>&1; status=$$?; \
+	grep -E '^CFG CLOCK (FAIL|[0-9])' run.log | head -20; tail -1 run.log
+
+check-cfg-clock:
+	@$(call cfg_clock_run,rtl,$(RTL_FILES) tb/models/ICGx1_ASAP7_75t_R.sv $(CFG_CLOCK_MODELS) \
+	    $(CFG_CLOCK_BENCH),CFG_CLOCK_SIM); \
+	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
+
+check-cfg-clock-netlists: $(SYNTH_NETLIST) $(RESULTS_DIR)/6_final.v $(GATE_MODELS)
+	@$(call cfg_clock_run,synth,$(SYNTH_NETLIST) $(GATE_MODELS) $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
+	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
+	@$(call cfg_clock_run,final,$(RESULTS_DIR)/6_final.v $(GATE_MODELS) $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
+	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
+
+check-cfg-clock-fails:
+	@rm -rf $(CFG_CLOCK_DIR)/bad_rtl && mkdir -p $(CFG_CLOCK_DIR)/bad_rtl
+	@cp --parents $(RTL_FILES) $(CFG_CLOCK_DIR)/bad_rtl
+	@patch -s -p1 -d $(CFG_CLOCK_DIR)/bad_rtl < $(CFG_CLOCK_BAD)
+	@$(call cfg_clock_run,bad,$(addprefix $(CFG_CLOCK_DIR)/bad_rtl/,$(RTL_FILES)) tb/models/ICGx1_ASAP7_75t_R.sv \
+	    $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_SIM); \
+	if [ $$status -eq 1 ] && grep -q '^$(CFG_CLOCK_FAILING) ' run.log; then \
+	    echo "the clk_cfg check fails without the hold term at the power-on with both inputs released together"; \
+	else \
+	    echo "the clk_cfg check missed the failing case without the hold term (exit $$status)"; false; \
+	fi
+
+.PHONY: check-cfg-clock check-cfg-clock-netlists check-cfg-clock-fails
 
 # Clock tree, routing and the final views
 -include flow/backend.mk

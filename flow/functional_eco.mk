@@ -5,11 +5,10 @@
 # database stay as they are. The patches in eco/ (rtl_*, tb_*) apply to a
 # copy of the RTL and testbench, the copy is synthesized with the release's
 # settings, and the ECO step changes the released final layout to match that
-# netlist. Release 1.1 was built so on layout r10, and its patches now stand
-# in the main line. Release 1.3 is built so on layout h4: its patches change
-# the divider's hold term and the configuration reset request in
-# u_clock_reset (ECO_SCOPE), and it has its own sign-off configuration
-# (ECO_CONFIG).
+# netlist. Releases 1.1 and 1.3 were built so, on layouts r10 and h4, and
+# their changes now stand in the main line. Release 1.3's patches and sign-off
+# configuration are kept in eco/release_1.3/, and they run as they stand at
+# commit 226b07b. While no patch lies in eco/, no ECO is open.
 
 ECO_DIR         := $(BUILD_DIR)/luque_ars_eco
 ECO_SOURCES     := $(ECO_DIR)/src
@@ -156,34 +155,22 @@ eco-check-hold-buffers: $(ECO_DIR)/6_final.v
 # =============================================================================
 # Divided clock check
 # =============================================================================
-# The testbench of the ECO's copy drives the reset sequences of the
-# specification, section 2.4, and fails where a clk_cfg edge that finds
-# cfg_rst low follows the edge before by less than two clk_core periods. It
-# runs on the patched RTL and on the ECO's synthesized and final netlists.
-# The last target runs it on the released RTL, which must fail at the
-# power-on with both inputs released together.
-CFG_CLOCK_DIR     := $(BUILD_DIR)/cfg_clock
-CFG_CLOCK_BENCH    = $(ECO_SOURCES)/tb/cfg_clock_tb.sv
-CFG_CLOCK_MODELS   = $(ECO_SOURCES)/tb/models/fakeram_256x128.sv
-CFG_CLOCK_TIMEOUT := 900
-CFG_CLOCK_FAILING := CFG CLOCK FAIL power_on.offset+0.phase0
-
-# $(call cfg_clock_run,NAME,FILES,COMMAND) writes the list, runs the testbench
-# in its own folder and passes on its last line.
-cfg_clock_run = rm -rf $(CFG_CLOCK_DIR)/$(1) && mkdir -p $(CFG_CLOCK_DIR)/$(1) && \
-	printf '%s\n' $(abspath $(2)) > $(CFG_CLOCK_DIR)/$(1)/files.f && cd $(CFG_CLOCK_DIR)/$(1) && \
-	timeout $(CFG_CLOCK_TIMEOUT) $(call $(3),files.f) > run.log 2>&1; status=$$?; \
-	grep -E '^CFG CLOCK (FAIL|[0-9])' run.log | head -20; tail -1 run.log
+# The divided clock check of the main line (cfg_clock_run in the Makefile) on
+# the patched copy and on the ECO's synthesized and final netlists. The last
+# target runs it on the released RTL, which must fail at the power-on with
+# both inputs released together.
+ECO_CFG_CLOCK_BENCH  = $(ECO_SOURCES)/tb/cfg_clock_tb.sv
+ECO_CFG_CLOCK_MODELS = $(ECO_SOURCES)/tb/models/fakeram_256x128.sv
 
 eco-check-cfg-clock: $(ECO_SOURCES)/.patched
 	@$(call cfg_clock_run,rtl,$(ECO_RTL_FILES) $(ECO_SOURCES)/tb/models/ICGx1_ASAP7_75t_R.sv \
-	    $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_SIM); \
+	    $(ECO_CFG_CLOCK_MODELS) $(ECO_CFG_CLOCK_BENCH),CFG_CLOCK_SIM); \
 	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
 
 eco-check-cfg-clock-netlists: $(ECO_SYNTH) $(ECO_DIR)/6_final.v $(GATE_MODELS)
-	@$(call cfg_clock_run,synth,$(ECO_SYNTH) $(GATE_MODELS) $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
+	@$(call cfg_clock_run,synth,$(ECO_SYNTH) $(GATE_MODELS) $(ECO_CFG_CLOCK_MODELS) $(ECO_CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
 	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
-	@$(call cfg_clock_run,final,$(ECO_DIR)/6_final.v $(GATE_MODELS) $(CFG_CLOCK_MODELS) $(CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
+	@$(call cfg_clock_run,final,$(ECO_DIR)/6_final.v $(GATE_MODELS) $(ECO_CFG_CLOCK_MODELS) $(ECO_CFG_CLOCK_BENCH),CFG_CLOCK_GATES); \
 	[ $$status -eq 0 ] && tail -1 run.log | grep -qx 'CFG CLOCK PASS'
 
 eco-check-cfg-clock-fails: $(ECO_SOURCES)/.patched
