@@ -93,8 +93,12 @@ package luque_ref_pkg;
   // Failure report
   // ---------------------------------------------------------------------------
 
+  // The rule that the running case checks, added to every failure
+  string fail_rule = "";
+
   function automatic void bench_fail(string reason);
-    $display("BENCH FAIL %s", reason);
+    if (fail_rule == "") $display("BENCH FAIL %s", reason);
+    else                 $display("BENCH FAIL %s; broken rule: %s", reason, fail_rule);
     $fatal(1, "luque_ars_tb stopped on a failed check");
   endfunction
 
@@ -237,6 +241,7 @@ package luque_ref_pkg;
     int         stage;
     bit [15:0]  mask;
     longint     fetch_edge;
+    longint     stage_edge[3];
 
     // mask history and channels started
     longint     mask_edge[$];
@@ -311,6 +316,7 @@ package luque_ref_pkg;
       in_pending       = 1'b0;
       foreach (last_fence[i]) last_fence[i] = LONG_AGO;
       foreach (last_ack[i]) last_ack[i] = LONG_AGO;
+      stage_edge = '{edge_number, NEVER, NEVER};
       mask_edge.push_back(edge_number);
       mask_value.push_back('0);
     endfunction
@@ -324,6 +330,18 @@ package luque_ref_pkg;
       value = mask_value[0];
       foreach (mask_edge[i]) if (mask_edge[i] <= edge_number) value = mask_value[i];
       return value;
+    endfunction
+
+    function int stage_at(longint edge_number);
+      if (stage_edge[STAGE_TRANSFER] <= edge_number) return STAGE_TRANSFER;
+      if (stage_edge[STAGE_FLASH] <= edge_number) return STAGE_FLASH;
+      return STAGE_FETCH;
+    endfunction
+
+    function void set_stage(int value, longint edge_number);
+      if (stage >= value) return;
+      stage = value;
+      if (stage_edge[value] == NEVER) stage_edge[value] = edge_number;
     endfunction
 
     function bit [15:0] adds_since(longint edge_number);
@@ -391,6 +409,15 @@ package luque_ref_pkg;
     int          sweep_serial;
     bit          verbose;
 
+    // Rules that the mended block keeps and release 1.3 does not. With
+    // sweep_after_updates, every update taken before a sweep's request (and
+    // before it within that edge, in link order) is applied before the sweep
+    // reads a tag. With reset_finish_at_ack, a command whose completion a
+    // controller reset drops is finished on the edge of its last
+    // acknowledgment once that reset's sweep has ended.
+    bit          sweep_after_updates;
+    bit          reset_finish_at_ack;
+
     // statistics
     int          posted_normal[2];
     int          fences_seen;
@@ -413,6 +440,8 @@ package luque_ref_pkg;
       serial        = 0;
       sweep_serial  = 0;
       verbose       = 0;
+      sweep_after_updates = 0;
+      reset_finish_at_ack = 0;
       posted_normal = '{0, 0};
       fences_seen   = 0;
       acks_seen     = 0;
@@ -607,7 +636,7 @@ package luque_ref_pkg;
           end
         end
         c.mask |= m;
-        if (c.stage < STAGE_FLASH) c.stage = STAGE_FLASH;
+        c.set_stage(STAGE_FLASH, e);
       end else begin
         foreach (c.add_channel[i]) begin
           if (m[c.add_channel[i]] && c.mask[c.add_channel[i]] && c.add_removed[i] == NEVER) c.add_removed[i] = e;
@@ -644,7 +673,7 @@ package luque_ref_pkg;
         return;
       end
       if (c.can_abort) count(CNT_DROPPED_EVENTS, e, 1);
-      c.stage = STAGE_TRANSFER;
+      c.set_stage(STAGE_TRANSFER, e);
     endfunction
 
     function void on_cin(longint e, bit [127:0] d);
@@ -764,7 +793,7 @@ package luque_ref_pkg;
       foreach (recent_cin[i]) begin
         command_c c;
         c = recent_cin[i];
-        if (c.done || c.cin_edge < e - LOOKUP_WINDOW) continue;
+        if (c.done || c.cin_edge < e - LOOKUP_WINDOW || sweep_after_updates) continue;
         keep.push_back(c);
         if (tag_cmd[c.tag] == null && !c.can_abort && s.covers(c)) begin
           c.sweeps.push_back(s);
@@ -870,6 +899,9 @@ package luque_ref_pkg;
             bench_fail($sformatf("first fence of %s names 0x%04h, which is no mask the command had near its abort (section 4.3)", c.name(), m));
           if (stage > c.stage)
             bench_fail($sformatf("fence of %s carries stage %0d, beyond its stage %0d (section 4.3)", c.name(), stage, c.stage));
+          if (sweep_after_updates && stage < c.stage_at(from))
+            bench_fail($sformatf("fence of %s carries stage %0d, but the command was in stage %0d at edge %0d, where the sweep's request was taken (section 4.3)",
+                                 c.name(), stage, c.stage_at(from), from));
         end
         c.confirmed        = 1;
         c.abort_certain    = 1;
@@ -894,6 +926,7 @@ package luque_ref_pkg;
     // to the table, so its snapshot may be older than the request.
     function longint snapshot_from(command_c c);
       if (c.direct && c.direct_edge == c.abort_lb) return c.abort_lb;
+      if (sweep_after_updates) return c.abort_lb;
       return c.abort_lb - LOOKUP_WINDOW;
     endfunction
 
@@ -923,6 +956,20 @@ package luque_ref_pkg;
       acks_seen++;
       c.outstanding[ch] = 1'b0;
       c.last_ack[ch]    = e;
+      if (reset_finish_at_ack && c.outstanding == 0 && reset_swept(c, e) && coverage_fault(c) == "") begin
+        if (verbose) $display("model: edge %0d last acknowledgment of %s, dropped by a controller reset", e, c.name());
+        finish(c, e);
+      end
+    endfunction
+
+    // The command's completion is dropped by a controller reset whose sweep
+    // was seen to end by this edge.
+    function bit reset_swept(command_c c, longint e);
+      if (c.drop != 2 || !c.confirmed) return 0;
+      foreach (c.sweeps[i]) begin
+        if (c.sweeps[i].op == OP_CTRL_RESET && !c.sweeps[i].discarded && c.sweeps[i].end_edge <= e) return 1;
+      end
+      return 0;
     endfunction
 
     // Every channel the command may have reached is fenced and acknowledged.
