@@ -282,6 +282,8 @@ module luque_ars_tb;
   // event rate
   bit         event_counting = 1'b0;
   longint     event_total    = 0;
+  longint     stall_run      [3];
+  longint     stall_most     [3];
 
   // stimulus of single runs
   bit         flood_bad                     = 1'b0;
@@ -1307,6 +1309,17 @@ module luque_ars_tb;
     end
   end
 
+  // longest run of cycles in which an event link is not ready
+  always @(cycle_done) begin
+    if (event_counting) begin
+      for (int i = LK_FETCH; i <= LK_XFER; i++) begin
+        if (link_ready(i)) stall_run[i] = 0;
+        else               stall_run[i]++;
+        if (stall_run[i] > stall_most[i]) stall_most[i] = stall_run[i];
+      end
+    end
+  end
+
   always @(cycle_done) begin
     for (int i = 0; i < LINKS; i++) begin
       if (core_end != NEVER && cycle >= core_end && first_ready[i] == NEVER && link_ready(i)) first_ready[i] = cycle + 1;
@@ -1962,6 +1975,9 @@ module luque_ars_tb;
       quiet_aborts();
       delay_summary("in a quiet block");
       drain("workload quiet aborts");
+
+      test_name = "workload, abort_in_reset_sweep";
+      case_abort_in_reset_sweep(0);
     endtask
 
     // ---------------------------------------------------------------------------
@@ -2920,6 +2936,9 @@ module luque_ars_tb;
       // aborts by tag that finish in the drop window
       finish_in_window(1'b0);
       finish_in_window(1'b1);
+
+      test_name = "ctrl_reset, reset_tag_reuse";
+      case_reset_tag_reuse();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3421,6 +3440,11 @@ module luque_ars_tb;
                                  lookups_total, counted));
       tick(200);
       drain("abort_id_and_races");
+
+      test_name = "abort_id_and_races, sweep_order_commands";
+      case_sweep_order_commands();
+      test_name = "abort_id_and_races, sweep_order_fences";
+      case_sweep_order_fences();
     endtask
     // ---------------------------------------------------------------------------
     // Run backpressure: stalled host and fence links
@@ -5775,6 +5799,457 @@ module luque_ars_tb;
       case_end("ORDERED_FINISH");
     endtask
 
+    // ---------------------------------------------------------------------------
+    // Cases on sweep order, tag reuse and event rate
+    // ---------------------------------------------------------------------------
+
+    // A case that follows other work in its run starts from an empty table,
+    // with every earlier command completed and checked.
+    task empty_table(int limit);
+      if (count_live() > 0) begin
+        drain({test_name, " before the case"});
+        flush_live();
+      end
+      max_cycles = cycle + limit;
+    endtask
+
+    function int fence_count(int tag, longint after);
+      int         n;
+      n = 0;
+      foreach (fence_log_edge[i]) if (fence_log_edge[i] > after && fence_log_data[i][26:16] == tag) n++;
+      return n;
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // ABORT_BEHIND_SWEEP
+    // ---------------------------------------------------------------------------
+
+    // Port 0 sends four aborts by ID on consecutive edges: one sweep runs,
+    // two fill the sweep queue and the fourth waits in the port. An abort by
+    // tag of bank 0 that matches nothing follows on the next edge, and a
+    // fetch of bank 0 is taken before the first sweep's last row read. Every
+    // request must be answered, so the four sweeps end, the abort by tag is
+    // dropped and counted, and the fetch creates its command.
+    task case_abort_behind_sweep();
+      int         ids [$];
+      int         abort_id;
+      int         fetch_id;
+      longint     start;
+      bit [31:0]  status;
+      longint     e;
+      command_c   c;
+
+      empty_table(20000);
+      fail_rule = "every request is answered, and an abort by tag behind a sweep request of its port takes its place in link order once the sweep queue has taken that request (Luque-ARS Interface, sections 4.1, 5.2 and 5.5)";
+      expect_free(392);
+      expect_free(792);
+      wait_links_quiet();
+      tick(20);
+
+      start = cycle + 4;
+      for (int k = 0; k < 4; k++)
+        ids.push_back(send(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 300 + k, 50000 + k)), -1, start + k));
+      abort_id = send(LK_HP0, widen(request_word(OP_ABORT_TAG, 392, 0, 242)), -1, start + 4);
+      fetch_id = send(LK_FETCH, widen(fetch_word(792, 1'b1, 12, 16'h0792, 2)), 792, start + 472);
+      foreach (ids[k]) wait_item(ids[k], 200);
+      wait_item(fetch_id, 1000);
+      $display("%s: aborts by ID taken at edges %0d %0d %0d %0d, fetch of tag 792 at edge %0d, abort by tag %s",
+               test_name, item_edge[ids[0]], item_edge[ids[1]], item_edge[ids[2]], item_edge[ids[3]], item_edge[fetch_id],
+               sent(abort_id) ? $sformatf("at edge %0d", item_edge[abort_id]) : "still waiting");
+
+      // four sweeps of 512 cycles, with room for the queue to turn over
+      forever begin
+        string      state;
+        reg_read(ADDR_STATUS, status, e);
+        poll_result(status, e, cycle);
+        if (sent(abort_id) && !status[1] && model.open_sweep_count() == 0) break;
+        state = sent(abort_id) ? $sformatf("taken at edge %0d", item_edge[abort_id]) : "not taken";
+        if (cycle > item_edge[ids[0]] + 4000)
+          fail_at(cycle, $sformatf("four aborts by ID and an abort by tag from port 0, the first taken at edge %0d, are not all answered: STATUS 0x%08h reads SWEEP_BUSY, abort by tag %s, hp0_req_ready %b, hp1_req_ready %b, ev_fetch_ready %b, ev_flash_ready %b, ev_xfer_ready %b, cin_ready %b",
+                                   item_edge[ids[0]], status, state, hp0_req_ready, hp1_req_ready, ev_fetch_ready, ev_flash_ready,
+                                   ev_xfer_ready, cin_ready));
+        tick(8);
+      end
+
+      c = item_cmd[fetch_id];
+      if (c == null || model.tag_cmd[792] != c)
+        fail_at(cycle, "bench: the model holds no command for the fetch of tag 792");
+      void'(cin_later(792));
+      wait_done(c, 400);
+      $display("%s: four sweeps ended and the abort by tag was taken at edge %0d; tag 792 completed to port 1 at edge %0d",
+               test_name, item_edge[abort_id], c.cpl_edge);
+      drain(test_name);
+      fail_rule = "";
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // SWEEP_ORDER_COMMANDS
+    // ---------------------------------------------------------------------------
+
+    // Twelve commands of port 1 on bank 1 take a channel start or finish and
+    // a transfer event on every cycle, so that the updates of bank 1 wait in
+    // its queues. Command A of port 0 on tag 1 completes on cin_, command B
+    // of port 1 takes the tag and completes, and port 1 then preempts port
+    // 0's namespace 1, which matches A alone. Command C of port 1 takes the
+    // tag after the request. A completed before the request, so no sweep
+    // may abort it, and B and C are created and complete.
+    task sweep_order_round(int first_cin, int preempt_at);
+      int         fillers [$];
+      int         events;
+      int         preempt_id;
+      int         fetch_b;
+      int         fetch_c;
+      int         cin_a;
+      int         cin_b;
+      int         cin_c;
+      longint     x;
+      bit [31:0]  conflicts_before;
+      bit [31:0]  conflicts_after;
+      command_c   a;
+      command_c   b;
+      command_c   c;
+
+      expect_free(1);
+      for (int k = 0; k < 12; k++) begin
+        fillers.push_back(81 + 8 * k);
+        expect_free(fillers[k]);
+        fetch_cmd(fillers[k], 1'b1, 9, 16'h0900 + k, 2, 16'h0001);
+      end
+      fetch_cmd(1, 1'b0, 1, 16'h0104, 1);
+      wait_links_quiet();
+      tick(20);
+      a = model.tag_cmd[1];
+      counter_value(CNT_TAG_CONFLICTS, conflicts_before);
+
+      // bank 1 kept busy from 40 cycles before A's completion
+      x      = cycle + 60;
+      events = 0;
+      for (longint at = x - 40; at < x + 80; at++) begin
+        int         t;
+        t = fillers[events % 12];
+        void'(send(LK_FLASH, widen(flash_word(t, 16'h0002, events % 24 < 12 ? 1 : 2)), t, at));
+        void'(send(LK_XFER, widen(xfer_word(t)), t, at));
+        events++;
+      end
+
+      cin_a      = cin_later(1, x + first_cin);
+      fetch_b    = send(LK_FETCH, widen(fetch_word(1, 1'b1, 2, 16'h0204, 1)), 1, x + 5);
+      preempt_id = send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1'b0, 1)), -1, x + preempt_at);
+      wait_item(fetch_b, 400);
+      b = item_cmd[fetch_b];
+      if (b == null || model.tag_cmd[1] != b) fail_at(cycle, "bench: the model did not create command B");
+      cin_b   = cin_later(1, x + 9);
+      fetch_c = send(LK_FETCH, widen(fetch_word(1, 1'b1, 3, 16'h0404, 1)), 1, x + 22);
+      void'(send(LK_XFER, widen(xfer_word(1)), 1, x + 23));
+      void'(send(LK_FLASH, widen(flash_word(1, 16'h0064, 1)), 1, x + 50));
+      wait_item(fetch_c, 400);
+      c = item_cmd[fetch_c];
+      wait_links_quiet();
+      tick(40);
+      cin_c = cin_later(1);
+      wait_item(cin_c, 400);
+      $display("%s: A's completion at edge %0d, B fetched at edge %0d, completed at edge %0d, preempt at edge %0d, C fetched at edge %0d",
+               test_name, item_edge[cin_a], item_edge[fetch_b], item_edge[cin_b], item_edge[preempt_id], item_edge[fetch_c]);
+
+      wait_done(a, 600);
+      wait_done(b, 600);
+      wait_done(c, 600);
+      if (aborted(a) || aborted(b) || aborted(c) || fence_count(1, item_edge[cin_a]) != 0)
+        fail_at(cycle, $sformatf("tag 1 was fenced %0d times after A's completion, which came before the preempt", fence_count(1, item_edge[cin_a])));
+      tick(60);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_after);
+      if (conflicts_after != conflicts_before)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over fetches of tag 1 that each followed the completion of the tag's last command",
+                                 conflicts_after - conflicts_before));
+      poll_sweeps_idle();
+    endtask
+
+    task case_sweep_order_commands();
+      empty_table(20000);
+      fail_rule = "every update taken before a sweep's request is applied before the sweep reads a tag, so a completion taken before the request posts its command normally and a later fetch creates the new command (Luque-ARS Interface, section 5.5; Integration Notes, section 7)";
+      model.sweep_after_updates = 1;
+      ack_delay_min = 2;
+      ack_delay_max = 12;
+      sweep_order_round(0, 15);
+      sweep_order_round(0, 10);
+      sweep_order_round(3, 12);
+      drain(test_name);
+      model.sweep_after_updates = 0;
+      fail_rule = "";
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // SWEEP_ORDER_FENCES
+    // ---------------------------------------------------------------------------
+
+    // Command D on tag 0, the first row that a sweep reads, runs with no
+    // channel or on channel 0. Three fillers of bank 0 take a channel start
+    // on the three edges before edge E, D starts channels 7 and 8 on edge E,
+    // and port 1 preempts D's namespace on edge E + k. The first fence of D
+    // must name the channels started on edge E, with stage FLASH.
+    task fence_order_round(int k, bit [15:0] prior);
+      int         fillers [3];
+      int         preempt_id;
+      int         index;
+      longint     e;
+      command_c   d;
+      bit [31:0]  expected;
+
+      expect_free(0);
+      foreach (fillers[i]) begin
+        fillers[i] = 8 * (i + 1);
+        if (model.tag_cmd[fillers[i]] == null) begin
+          expect_free(fillers[i]);
+          fetch_cmd(fillers[i], 1'b1, 4, 16'h0400 + i, 5);
+        end
+      end
+      fetch_cmd(0, 1'b0, 5, 16'h0500 + k, 3, prior);
+      wait_links_quiet();
+      tick(20);
+      d = model.tag_cmd[0];
+      e = cycle + 10;
+      foreach (fillers[i]) void'(send(LK_FLASH, widen(flash_word(fillers[i], 16'h0001 << (k % 16), k % 2 ? 2 : 1)), fillers[i], e - 3 + i));
+      void'(send(LK_FLASH, widen(flash_word(0, 16'h0180, 1)), 0, e));
+      preempt_id = send(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1'b0, 3)), -1, e + k);
+      wait_item(preempt_id, 200);
+      wait_fence(0, item_edge[preempt_id] - 1, index, 2000);
+      expected = {model.epoch[1:0], 1'b0, 2'(STAGE_FLASH), 11'd0, 16'h0180 | prior};
+      if (fence_log_data[index] != expected)
+        fail_at(fence_log_edge[index], $sformatf("first fence of tag 0 is 0x%08h, expected 0x%08h: the channel start taken at edge %0d, before the preempt at edge %0d",
+                                                 fence_log_data[index], expected, e, item_edge[preempt_id]));
+      wait_done(d, 2000);
+      poll_sweeps_idle();
+    endtask
+
+    // Command F on tag 1 runs on channel 3. Its transfer event and a
+    // matching abort by ID are taken on one edge, after three updates of
+    // bank 1, so the fence must carry stage TRANSFER.
+    task transfer_order_round(int k);
+      int         fillers [3];
+      int         xfer_id;
+      int         abort_id;
+      int         index;
+      longint     e;
+      command_c   f;
+      bit [31:0]  expected;
+
+      expect_free(1);
+      foreach (fillers[i]) begin
+        fillers[i] = 8 * (i + 1) + 1;
+        if (model.tag_cmd[fillers[i]] == null) begin
+          expect_free(fillers[i]);
+          fetch_cmd(fillers[i], 1'b1, 4, 16'h0410 + i, 5);
+        end
+      end
+      fetch_cmd(1, 1'b0, 6, 16'h0600 + k, 3, 16'h0008);
+      wait_links_quiet();
+      tick(20);
+      f = model.tag_cmd[1];
+      e = cycle + 10;
+      foreach (fillers[i]) void'(send(LK_FLASH, widen(flash_word(fillers[i], 16'h0010, i % 2 ? 2 : 1)), fillers[i], e - 3 + i));
+      xfer_id  = send(LK_XFER, widen(xfer_word(1)), 1, e);
+      abort_id = send(LK_HP0, widen(request_word(OP_ABORT_ID, 0, 6, 16'h0600 + k)), -1, e + k);
+      wait_item(abort_id, 200);
+      wait_fence(1, item_edge[abort_id] - 1, index, 2000);
+      expected = {model.epoch[1:0], 1'b0, 2'(STAGE_TRANSFER), 11'd1, 16'h0008};
+      if (fence_log_data[index] != expected)
+        fail_at(fence_log_edge[index], $sformatf("first fence of tag 1 is 0x%08h, expected 0x%08h: its transfer event was taken at edge %0d, the abort by ID at edge %0d",
+                                                 fence_log_data[index], expected, item_edge[xfer_id], item_edge[abort_id]));
+      wait_done(f, 2000);
+      poll_sweeps_idle();
+    endtask
+
+    task case_sweep_order_fences();
+      empty_table(40000);
+      fail_rule = "every update taken before a sweep's request is applied before the sweep reads a tag, so the fence names the mask and stage that those updates left (Luque-ARS Interface, sections 4.3 and 5.5)";
+      model.sweep_after_updates = 1;
+      ack_delay_min = 2;
+      ack_delay_max = 12;
+      for (int k = 0; k <= 6; k++) fence_order_round(k, 16'h0000);
+      for (int k = 0; k <= 6; k += 2) fence_order_round(k, 16'h0001);
+      for (int k = 0; k <= 2; k++) transfer_order_round(k);
+      drain(test_name);
+      model.sweep_after_updates = 0;
+      fail_rule = "";
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // RESET_TAG_REUSE
+    // ---------------------------------------------------------------------------
+
+    // Eight commands of port 0 on tags 300 to 307 are aborted by port 0's
+    // controller reset. Their acknowledgments are held until the sweep has
+    // ended, and each command's are then sent on consecutive edges. A fetch
+    // of a new command of port 1 on the same tag follows the last one by d
+    // edges, and must create the command for every d of 1 or more.
+    task case_reset_tag_reuse();
+      bit [15:0]  masks   [8];
+      int         spacing [8];
+      int         fetches [8];
+      bit [15:0]  fenced  [8];
+      command_c   old     [8];
+      longint     e_req;
+      longint     last;
+      bit [31:0]  conflicts_before;
+      bit [31:0]  conflicts_after;
+
+      empty_table(20000);
+      fail_rule = "a fetch taken on any edge after the last acknowledgment of a command whose completion a controller reset drops creates the new command (Luque-ARS Integration Notes, section 7; Interface, section 5.5)";
+      model.reset_finish_at_ack = 1;
+      masks   = '{16'h0000, 16'h0001, 16'h0003, 16'h0000, 16'h0010, 16'h0100, 16'h0000, 16'h8001};
+      spacing = '{1, 1, 2, 1, 3, 1, 4, 1};
+      for (int k = 0; k < 8; k++) begin
+        expect_free(300 + k);
+        ack_hold[300 + k] = 1'b1;
+        fetch_cmd(300 + k, 1'b0, 30, 16'h3000 + k, 4, masks[k]);
+      end
+      wait_links_quiet();
+      tick(20);
+      foreach (old[k]) old[k] = model.tag_cmd[300 + k];
+      counter_value(CNT_TAG_CONFLICTS, conflicts_before);
+
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      wait_sweep_window(3000);
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+
+      last = cycle + 10;
+      for (int k = 0; k < 8; k++) begin
+        int         acks;
+        fenced[k] = '0;
+        foreach (fence_log_edge[i]) if (fence_log_edge[i] > e_req && fence_log_data[i][26:16] == 300 + k) fenced[k] |= fence_log_data[i][15:0];
+        if (fenced[k] == 0) fail_at(cycle, $sformatf("tag %0d got no fence from the controller reset at edge %0d (section 5.4)", 300 + k, e_req));
+        withdraw_acks(300 + k);
+        acks = 0;
+        for (int ch = 0; ch < 16; ch++) begin
+          if (fenced[k][ch]) begin
+            void'(send_ack(300 + k, ch, last + acks));
+            acks++;
+          end
+        end
+        last      += acks - 1;
+        fetches[k] = send(LK_FETCH, widen(fetch_word(300 + k, 1'b1, 31, 16'h3100 + k, 4)), 300 + k, last + spacing[k]);
+        last      += 20;
+      end
+      foreach (fetches[k]) wait_item(fetches[k], 1000);
+      tick(60);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_after);
+      for (int k = 0; k < 8; k++) begin
+        if (!old[k].done || model.tag_cmd[300 + k] != item_cmd[fetches[k]])
+          fail_at(cycle, $sformatf("bench: the model did not finish %s at its last acknowledgment", old[k].name()));
+      end
+      if (conflicts_after != conflicts_before)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over eight fetches taken 1 to 4 edges after the last acknowledgment of the command that the controller reset dropped",
+                                 conflicts_after - conflicts_before));
+      foreach (fetches[k]) void'(cin_later(300 + k));
+      foreach (fetches[k]) wait_done(item_cmd[fetches[k]], 600);
+      $display("%s: eight tags reused 1 to 4 edges after their last acknowledgment, each new command completed to port 1", test_name);
+      for (int k = 0; k < 8; k++) ack_hold[300 + k] = 1'b0;
+      drain(test_name);
+      model.reset_finish_at_ack = 0;
+      fail_rule = "";
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // ABORT_IN_RESET_SWEEP
+    // ---------------------------------------------------------------------------
+
+    // The table holds about 1,950 commands and every event link is offered
+    // an event on every cycle. A controller reset of the port that holds
+    // about a fifth of them fills the fence table, and the other port sends
+    // an abort by tag of one of its own commands 150 cycles later. The table
+    // must still take at least one event per cycle while the sweep runs.
+    task case_abort_in_reset_sweep(int reset_port);
+      longint     e_req;
+      longint     window;
+      longint     events;
+      longint     offered;
+      int         t;
+      int         aborts    [$];
+      int         abort_ids [$];
+      int         matched;
+      real        rate;
+      int         worst;
+      int         worst_link;
+
+      max_cycles = cycle + 20000;
+      fail_rule  = "the table absorbs at least one event per cycle while a sweep runs, also with an abort by tag waiting in a bank that the sweep's fences fill (Luque-ARS Interface, section 7; Specification, section 5.1)";
+      traffic_range(0, TAGS - 1);
+      traffic_owner         = -1;
+      traffic_port0_percent = reset_port == 0 ? 22 : 78;
+      traffic_nsid          = 7;
+      traffic_match_percent = 13;
+      ack_delay_min         = 1;
+      ack_delay_max         = 4;
+      traffic_percent[LK_FETCH] = 100;
+      traffic_percent[LK_FLASH] = 100;
+      traffic_percent[LK_XFER]  = 20;
+      wait_open(1930, 8000);
+      traffic_percent[LK_XFER] = 100;
+      traffic_target_open      = 1950;
+      tick(400);
+
+      matched = count_covered(reset_port, request_word(OP_CTRL_RESET));
+      foreach (stall_run[i]) begin
+        stall_run[i]  = 0;
+        stall_most[i] = 0;
+      end
+      start_polling();
+      event_counting = 1'b1;
+      send_wait(reset_port ? LK_HP1 : LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      for (int k = 0; k < 5; k++) begin
+        while (cycle < e_req + 100 + 75 * k) tick();
+        t = pick_live(0, TAGS - 1, !reset_port);
+        if (t < 0) fail_at(cycle, "bench: no live command for an abort by tag");
+        aborts.push_back(t);
+        abort_ids.push_back(abort_later(t));
+      end
+      wait_sweep_window(8000);
+      poll_on        = 1'b0;
+      event_counting = 1'b0;
+      poll_sweeps_idle();
+
+      window  = idle_after - busy_first;
+      events  = events_at[idle_after] - events_at[busy_first];
+      offered = offers_at[idle_after] - offers_at[busy_first];
+      rate    = real'(events) / real'(window);
+      worst      = 0;
+      worst_link = LK_FETCH;
+      for (int i = LK_FETCH; i <= LK_XFER; i++) begin
+        if (stall_most[i] > worst) begin
+          worst      = stall_most[i];
+          worst_link = i;
+        end
+      end
+      $display("%s: controller reset of port %0d at edge %0d matched %0d tags; aborts by tag of tags %0d %0d %0d %0d %0d from port %0d",
+               test_name, reset_port, e_req, matched, aborts[0], aborts[1], aborts[2], aborts[3], aborts[4], !reset_port);
+      $display("%s: SWEEP_BUSY seen from edge %0d to %0d (%0d cycles), %0d events offered, %0d accepted, rate %0.3f; longest not-ready run %0d cycles on %s",
+               test_name, busy_first, idle_after, window, offered, events, rate, worst, link_name(worst_link));
+      if (rate < 1.0)
+        fail_at(cycle, $sformatf("%0.3f events taken per cycle over the %0d cycles of SWEEP_BUSY, below 1.0, and %s not ready for up to %0d cycles in a row",
+                                 rate, window, link_name(worst_link), worst));
+      tick(300);
+      traffic_target_open = 0;
+      drain(test_name);
+      fail_rule = "";
+    endtask
+
+    // The cases run alone, each from a power-on
+    task test_alone(string name);
+      max_cycles = 40000;
+      ack_delay_min = 2;
+      ack_delay_max = 12;
+      power_on();
+      case (name)
+        "abort_behind_sweep":   case_abort_behind_sweep();
+        "sweep_order_commands": case_sweep_order_commands();
+        "sweep_order_fences":   case_sweep_order_fences();
+        "reset_tag_reuse":      case_reset_tag_reuse();
+        default:                case_abort_in_reset_sweep(1);
+      endcase
+    endtask
+
     // A name from the +case list, or every case when there is no list
     function bit chosen(string list, string name);
       int         from;
@@ -5797,7 +6272,7 @@ module luque_ars_tb;
       ack_delay_min = 2;
       ack_delay_max = 12;
       power_on();
-      $display("model_cases: HIT_RULE, CHECK_MERGED, TAIL_HOLDS_FETCH, SEQUENCERS_RESET, MADE_IN_WINDOW, ORDERED_FINISH, WINDOW_AT_PORT%s",
+      $display("model_cases: HIT_RULE, CHECK_MERGED, TAIL_HOLDS_FETCH, SEQUENCERS_RESET, MADE_IN_WINDOW, ORDERED_FINISH, WINDOW_AT_PORT, ABORT_BEHIND_SWEEP%s",
                only == "" ? "" : {"; only ", only});
       if (chosen(only, "HIT_RULE"))         case_hit_rule();
       if (chosen(only, "CHECK_MERGED"))     case_check_merged();
@@ -5806,6 +6281,11 @@ module luque_ars_tb;
       if (chosen(only, "MADE_IN_WINDOW"))   case_made_in_window();
       if (chosen(only, "ORDERED_FINISH"))   case_ordered_finish();
       if (chosen(only, "WINDOW_AT_PORT"))   case_window_at_port();
+      if (chosen(only, "ABORT_BEHIND_SWEEP")) begin
+        case_start("ABORT_BEHIND_SWEEP", "an abort by tag waits in port 0 behind a sweep request while a fetch of its bank meets the sweep's tail");
+        case_abort_behind_sweep();
+        test_name = "model_cases";
+      end
     endtask
 
   endclass
@@ -5843,6 +6323,8 @@ module luque_ars_tb;
       "host_stall":         tests.test_host_stall();
       "mutant_probe":       tests.test_mutant_probe();
       "model_cases":        tests.test_model_cases();
+      "abort_behind_sweep", "sweep_order_commands", "sweep_order_fences", "reset_tag_reuse", "abort_in_reset_sweep":
+                            tests.test_alone(test_name);
       default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
     endcase
     tests.pass();
