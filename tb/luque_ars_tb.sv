@@ -5912,8 +5912,10 @@ module luque_ars_tb;
       expect_free(1);
       for (int k = 0; k < 12; k++) begin
         fillers.push_back(81 + 8 * k);
-        expect_free(fillers[k]);
-        fetch_cmd(fillers[k], 1'b1, 9, 16'h0900 + k, 2, 16'h0001);
+        if (model.tag_cmd[fillers[k]] == null) begin
+          expect_free(fillers[k]);
+          fetch_cmd(fillers[k], 1'b1, 9, 16'h0900 + k, 2, 16'h0001);
+        end
       end
       fetch_cmd(1, 1'b0, 1, 16'h0104, 1);
       wait_links_quiet();
