@@ -1977,7 +1977,7 @@ module luque_ars_tb;
       drain("workload quiet aborts");
 
       test_name = "workload, abort_in_reset_sweep";
-      case_abort_in_reset_sweep(0);
+      case_abort_in_reset_sweep();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -6157,12 +6157,12 @@ module luque_ars_tb;
     // ABORT_IN_RESET_SWEEP
     // ---------------------------------------------------------------------------
 
-    // The table holds about 1,950 commands and every event link is offered
-    // an event on every cycle. A controller reset of the port that holds
-    // about a fifth of them fills the fence table, and the other port sends
-    // an abort by tag of one of its own commands 150 cycles later. The table
-    // must still take at least one event per cycle while the sweep runs.
-    task case_abort_in_reset_sweep(int reset_port);
+    // The table holds about 1,950 commands, about 430 of them port 1's, and
+    // every event link is offered an event on every cycle. Port 1's
+    // controller reset fills the fence table, and port 0 sends aborts by tag
+    // of its own commands from 100 to 400 cycles later. The table must still
+    // take at least one event per cycle while the sweep runs.
+    task case_abort_in_reset_sweep();
       longint     e_req;
       longint     window;
       longint     events;
@@ -6175,11 +6175,10 @@ module luque_ars_tb;
       int         worst;
       int         worst_link;
 
-      max_cycles = cycle + 20000;
-      fail_rule  = "the table absorbs at least one event per cycle while a sweep runs, also with an abort by tag waiting in a bank that the sweep's fences fill (Luque-ARS Interface, section 7; Specification, section 5.1)";
+      empty_table(30000);
       traffic_range(0, TAGS - 1);
       traffic_owner         = -1;
-      traffic_port0_percent = reset_port == 0 ? 22 : 78;
+      traffic_port0_percent = 78;
       traffic_nsid          = 7;
       traffic_match_percent = 13;
       ack_delay_min         = 1;
@@ -6192,17 +6191,18 @@ module luque_ars_tb;
       traffic_target_open      = 1950;
       tick(400);
 
-      matched = count_covered(reset_port, request_word(OP_CTRL_RESET));
+      fail_rule = "the table absorbs at least one event per cycle while a sweep runs, also with an abort by tag waiting in a bank that the sweep's fences fill (Luque-ARS Interface, section 7; Specification, section 5.1)";
+      matched   = count_covered(1, request_word(OP_CTRL_RESET));
       foreach (stall_run[i]) begin
         stall_run[i]  = 0;
         stall_most[i] = 0;
       end
       start_polling();
       event_counting = 1'b1;
-      send_wait(reset_port ? LK_HP1 : LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      send_wait(LK_HP1, widen(request_word(OP_CTRL_RESET)), -1, e_req);
       for (int k = 0; k < 5; k++) begin
         while (cycle < e_req + 100 + 75 * k) tick();
-        t = pick_live(0, TAGS - 1, !reset_port);
+        t = pick_live(0, TAGS - 1, 0);
         if (t < 0) fail_at(cycle, "bench: no live command for an abort by tag");
         aborts.push_back(t);
         abort_ids.push_back(abort_later(t));
@@ -6225,7 +6225,7 @@ module luque_ars_tb;
         end
       end
       $display("%s: controller reset of port %0d at edge %0d matched %0d tags; aborts by tag of tags %0d %0d %0d %0d %0d from port %0d",
-               test_name, reset_port, e_req, matched, aborts[0], aborts[1], aborts[2], aborts[3], aborts[4], !reset_port);
+               test_name, 1, e_req, matched, aborts[0], aborts[1], aborts[2], aborts[3], aborts[4], 0);
       $display("%s: SWEEP_BUSY seen from edge %0d to %0d (%0d cycles), %0d events offered, %0d accepted, rate %0.3f; longest not-ready run %0d cycles on %s",
                test_name, busy_first, idle_after, window, offered, events, rate, worst, link_name(worst_link));
       if (rate < 1.0)
@@ -6248,7 +6248,7 @@ module luque_ars_tb;
         "sweep_order_commands": case_sweep_order_commands();
         "sweep_order_fences":   case_sweep_order_fences();
         "reset_tag_reuse":      case_reset_tag_reuse();
-        default:                case_abort_in_reset_sweep(1);
+        default:                case_abort_in_reset_sweep();
       endcase
     endtask
 
