@@ -140,6 +140,8 @@ module bank_lane
   logic                       clear_pending;
   row_t                       clear_row;
   logic                       queue_turn;
+  logic                       abort_head;
+  logic                       service_turn;
 
   logic                       done_go;
   logic                       service_go;
@@ -347,14 +349,29 @@ module bank_lane
     end
   end
 
+  // The service slot yields the fence slot to an abort by tag at the queue
+  // head, and takes the next turn itself. Otherwise the services of a large
+  // sweep, whose matches the match FIFO could not take, would hold the abort
+  // and every later update of the bank until nearly all of them had fences.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      service_turn <= 1'b0;
+    end else if (apply & (op_source == FROM_SERVICE)) begin
+      service_turn <= 1'b0;
+    end else if (queue_applied & abort_head & service_valid) begin
+      service_turn <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Candidate selection
   // ==========================================================================
   // A candidate blocked by a busy output register lets the next one go, but
   // one that only waits for the bank holds the lower ones. Otherwise a stream
   // of merges on the in-flight tag could starve it.
+  assign abort_head = (queue_count != '0) & (head.kind == UPD_ABORT);
   assign done_go    = done_valid;
-  assign service_go = service_valid & !fr_valid & !mk_valid & !(queue_turn & queue_go);
+  assign service_go = service_valid & !fr_valid & !mk_valid & !(queue_turn & queue_go) & !(abort_head & !service_turn);
   assign queue_go   = (queue_count != '0)
                     & ((head.kind != UPD_ABORT) | !fr_valid)
                     & ((head.kind != UPD_LOOKUP) | !an_valid);
@@ -1039,6 +1056,7 @@ module bank_lane
       a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged) + 8'(free_retired));
       a_owed_kept: assert (!(check_owed && read_valid));
       a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
+      a_service_yields: assert (!((read_now || merge_now) && candidate_source == FROM_SERVICE && abort_head) || service_turn);
     end
   end
 
