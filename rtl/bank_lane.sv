@@ -20,6 +20,7 @@ module bank_lane
   output logic        fd_ready,
   input  tag_t        fd_tag,
   input  chmask_t     fd_fenced,
+  input  logic        fd_pending,
 
   input  logic        sv_valid,
   output logic        sv_ready,
@@ -142,6 +143,9 @@ module bank_lane
   logic                       queue_turn;
   logic                       abort_head;
   logic                       service_turn;
+  logic                       done_coming;
+  logic                       fetch_defer;
+  logic                       fetch_held;
 
   logic                       done_go;
   logic                       service_go;
@@ -363,6 +367,23 @@ module bank_lane
     end
   end
 
+  // Fetch held for a fence done
+  // A fetch that finds a dropped command live while a fence done of the bank
+  // is on its way waits at the head until a fence done has been applied or
+  // none is left. The fence done of the command's last acknowledgment takes
+  // longer through the fence unit than the fetch takes through dispatch.
+  assign done_coming = fd_pending | done_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_held <= 1'b0;
+    end else if ((apply & (op_source == FROM_DONE)) | !done_coming) begin
+      fetch_held <= 1'b0;
+    end else if (apply & (op_source == FROM_QUEUE) & (head.kind == UPD_FETCH) & fetch_defer) begin
+      fetch_held <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Candidate selection
   // ==========================================================================
@@ -374,7 +395,8 @@ module bank_lane
   assign service_go = service_valid & !fr_valid & !mk_valid & !(queue_turn & queue_go) & !(abort_head & !service_turn);
   assign queue_go   = (queue_count != '0)
                     & ((head.kind != UPD_ABORT) | !fr_valid)
-                    & ((head.kind != UPD_LOOKUP) | !an_valid);
+                    & ((head.kind != UPD_LOOKUP) | !an_valid)
+                    & !fetch_held;
 
   always_comb begin
     candidate_valid  = 1'b1;
@@ -509,7 +531,8 @@ module bank_lane
     end
   end
 
-  assign queue_applied = apply & (op_source == FROM_QUEUE);
+  assign fetch_defer   = op_entry.valid & op_aborted & op_drop & done_coming;
+  assign queue_applied = apply & (op_source == FROM_QUEUE) & !((head.kind == UPD_FETCH) & fetch_defer);
   assign extra_mask    = op_entry.mask & ~op_entry.fenced;
 
   always_comb begin
@@ -540,18 +563,18 @@ module bank_lane
       case (op_source)
 
         // Fence done
-        // A command whose channels are all fenced finishes here when the
-        // made-completion register is free and no channel start of it waits,
-        // which saves the service update. Channels started on the aborted
-        // command since its fence was sent stay out of the union, because they
-        // may have started after their sequencer acknowledged, so the service
-        // fences them again.
+        // A command whose channels are all fenced finishes here when no
+        // channel start of it waits and the made-completion register is free
+        // or not needed, which saves the service update. Channels started on
+        // the aborted command since its fence was sent stay out of the union,
+        // because they may have started after their sequencer acknowledged,
+        // so the service fences them again.
         FROM_DONE: begin
           if (op_entry.valid) begin
             next_entry.fenced     = op_entry.fenced | (done_fenced & ~op_entry.started);
             next_entry.fence_seen = 1'b1;
             next_entry.started    = '0;
-            if (op_aborted & ((op_entry.mask & ~next_entry.fenced) == '0) & !mk_valid & !start_waiting) begin
+            if (op_aborted & ((op_entry.mask & ~next_entry.fenced) == '0) & (op_drop | !mk_valid) & !start_waiting) begin
               made_load        = !op_drop;
               next_entry.valid = 1'b0;
               entry_gone       = 1'b1;
@@ -592,7 +615,7 @@ module bank_lane
           case (head.kind)
             UPD_FETCH: begin
               if (op_entry.valid) begin
-                count_conflict = 1'b1;
+                count_conflict = !fetch_defer;
               end else begin
                 next_entry.valid      = 1'b1;
                 next_entry.owner      = head.owner;
@@ -1056,6 +1079,8 @@ module bank_lane
       a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged) + 8'(free_retired));
       a_owed_kept: assert (!(check_owed && read_valid));
       a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
+      a_done_flagged: assert (!fd_valid || fd_pending);
+      a_held_fetch: assert (!fetch_held || (queue_count != '0 && head.kind == UPD_FETCH));
       a_service_yields: assert (!((read_now || merge_now) && candidate_source == FROM_SERVICE && abort_head) || service_turn);
     end
   end
