@@ -256,9 +256,10 @@ The block relies on the chip for the following.
   block has finished the previous one. That is after ``cin_`` has accepted the
   command's completion, or, for an aborted command, after the block's completion of
   it has been posted on ``hpN_cpl_``. A command whose completion a controller reset
-  drops gives no such signal. Its tag should be reused only after that reset's sweep
-  has ended and every fence of the command has been acknowledged. A fetch event that
-  still finds the entry live is dropped and counted in ``TAG_CONFLICTS``.
+  drops is finished by the edge of its last acknowledgment, once that reset's sweep
+  has ended, so its tag can be reused from the next edge (Luque-ARS Interface,
+  section 5.5). A fetch event that still finds the entry live is dropped and counted
+  in ``TAG_CONFLICTS``.
 * Configuration. The AXI4-Lite master is reset with ``rst_cfg_n`` and keeps to
   the ``clk_cfg`` edges of section 2.
 * Test. ``scan_en`` and ``test_mode`` are tied to 0 in functional use (section 8).

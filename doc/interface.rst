@@ -636,8 +636,10 @@ new fetch against the finish                free, then  a fetch accepted before 
                                             fixed       the old command is transferred on ``hpN_cpl_`` may
                                                         find the old command (a tag conflict) or create the
                                                         new one. From that edge on, it creates the new one.
-                                                        A command whose completion a controller reset
-                                                        drops gives no such edge
+                                                        For a command whose completion a controller reset
+                                                        drops, once that reset's sweep has ended, a fetch
+                                                        on an edge after the command's last
+                                                        acknowledgment creates the new one
 new fetch against the tag's completion      link order  for a completion on ``cin_`` of a command that is
                                                         not aborted, a fetch on a later edge creates the
                                                         new command, and a fetch on the same edge is a

@@ -468,14 +468,29 @@ first candidate that can go, in this order:
 
 1. the fence-done slot,
 2. the service slot, if the lane's fence slot and made-completion register are both
-   free,
-3. the queue head. An abort by tag goes only if the fence slot is free, and a
-   lookup only if the answer register is free.
+   free and no abort by tag waits at the queue head, unless the service has the
+   turn,
+3. the queue head. An abort by tag goes only if the fence slot is free, a lookup
+   only if the answer register is free, and a held fetch (below) not at all.
 
 A candidate that cannot start waits, and a lower one may go. After a service that
 has to wait for a channel start (section 4.6), the service slot yields to a queue
 head that can go, until one queue update has been applied or the queue is empty.
-Repeated services thus cannot hold back the start that they wait for.
+Repeated services thus cannot hold back the start that they wait for. An abort by
+tag at the queue head takes the fence slot ahead of a waiting service, and the
+service then has the turn until it has been applied. Services and aborts by tag
+thus alternate, so neither can hold the other back. Without the turn, the services
+of a controller reset whose matches the match FIFO could not take would keep the
+abort, and every later update of its bank, waiting until nearly every fence of the
+reset had a table entry.
+
+A fetch that finds a live command with A and D set, while a fence done of the bank
+is on its way (the fence unit's flag of section 4.8, or the lane's own fence-done
+slot), is held at the queue head and counts no conflict. It is tried again after
+each fence done that the lane applies, and once no fence done is on its way. The
+fence done of a command's last acknowledgment takes longer through the fence unit
+than a fetch takes through dispatch, so without the hold a fetch sent on the edge
+after that acknowledgment would find the old command still live.
 
 Each cycle the lane compares the next candidate's tag with the in-flight tag. On a
 match the update is merged into the in-flight state in the same cycle, with no new
@@ -542,8 +557,8 @@ that writes the entry. A start of a channel already in the mask changes neither
 set, because the interface counts only gained channels.
 
 A fence-done update of an aborted command that finds every channel of the mask
-fenced finishes the command at once, if the made-completion register is free and no
-channel start of T waits. This saves one lane update for most aborted commands.
+fenced finishes the command at once, if no channel start of T waits and the
+made-completion register is free or, with D set, not needed. This saves one lane update for most aborted commands.
 Otherwise the fence done sets the service bit of T. A channel start waits when it is
 held in the flash link's pin register or queue, or in the lane's own queue. It was
 accepted before the finish, and its channel would never be fenced if the command
@@ -720,7 +735,10 @@ initialized). An acknowledgment of another epoch, or one that names no outstandi
 channel of an OUT entry with its tag, is counted as stale. Otherwise its channel is
 cleared, and an entry with nothing outstanding becomes DONE. A DONE entry sends a
 fence done with its tag and union to the tag's lane, one per bank at a time, and is
-then FREE. The lane adds the union to the entry's fenced set. The fence done itself
+then FREE. The lane adds the union to the entry's fenced set. A per-bank flag tells
+the lane that a fence done is on its way. It is set from the edge after an
+acknowledgment of one of the bank's tags is taken, and while an entry of the bank
+is DONE or its fence done waits in the output register. The fence done itself
 or the service that follows then makes the completion, or the service fences the
 channels that the command gained since (sections 4.4 and 4.6).
 
