@@ -69,6 +69,8 @@ module host_port
   logic [1:0]  count_next;
   seq_t        slot_seq  [2];
   logic [1:0]  slot_tag;
+  logic [1:0]  number_now;
+  logic [1:0]  slot_ordered;
 
   assign capture = req_valid & req_ready_q;
 
@@ -84,15 +86,28 @@ module host_port
     captured.tag    = req_data[10:0];
   end
 
-  // A slot captured at the last edge takes its sequence number this cycle
+  // Sequence numbers
+  // An abort by tag keeps fresh set until it is numbered. The second slot is
+  // numbered only behind a numbered abort by tag, so an abort behind a sweep
+  // request holds no bank in dispatch until the sweep queue has taken the
+  // request. The running sweep's tail can wait for that bank.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slot_seq[i] = slot[i].fresh ? seq_given : slot[i].seq;
       slot_tag[i] = slot[i].valid & (slot[i].op == OP_ABORT_TAG);
     end
   end
 
-  assign seq_new = (slot[0].fresh & slot_tag[0]) | (slot[1].fresh & slot_tag[1]);
+  assign number_now[0] = slot[0].fresh & slot_tag[0];
+  assign number_now[1] = slot[1].fresh & slot_tag[1] & slot_tag[0] & !slot[0].fresh;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slot_seq[i]     = number_now[i] ? seq_given : slot[i].seq;
+      slot_ordered[i] = slot_tag[i] & (number_now[i] | !slot[i].fresh);
+    end
+  end
+
+  assign seq_new = number_now[0] | number_now[1];
 
   // ==========================================================================
   // Head decode
@@ -159,10 +174,10 @@ module host_port
     for (int b = 0; b < BANKS; b++) begin
       wait_bank[b] = 1'b0;
       wait_seq[b]  = slot_seq[1];
-      if (slot_tag[1] & (slot[1].tag[2:0] == 3'(b))) begin
+      if (slot_ordered[1] & (slot[1].tag[2:0] == 3'(b))) begin
         wait_bank[b] = 1'b1;
       end
-      if (slot_tag[0] & (slot[0].tag[2:0] == 3'(b))) begin
+      if (slot_ordered[0] & (slot[0].tag[2:0] == 3'(b))) begin
         wait_bank[b] = 1'b1;
         wait_seq[b]  = slot_seq[0];
       end
@@ -177,7 +192,7 @@ module host_port
     slot_next[1] = slot[1];
     for (int i = 0; i < 2; i++) begin
       slot_next[i].seq   = slot_seq[i];
-      slot_next[i].fresh = 1'b0;
+      slot_next[i].fresh = slot[i].fresh & slot_tag[i] & !number_now[i];
     end
 
     if (pop) begin
@@ -213,10 +228,10 @@ module host_port
   end
 
   // Request fields, qualified by the slot's valid bit. Outside a pop or a
-  // capture they change only when a fresh slot takes its number.
+  // capture they change only when a slot takes its number.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (pop | capture | slot_fresh[i]) begin
+      if (pop | capture | number_now[i]) begin
         slot_held[i] <= slot_next[i];
       end
     end
@@ -343,6 +358,7 @@ module host_port
   always_ff @(posedge clk) begin
     if (!rst) begin
       capture_has_room: assert (!capture || !slot[1].valid || pop);
+      unnumbered_behind_sweep: assert (!head_sweep || !slot_ordered[1]);
       skid_no_overrun:  assert (!po_take || out_free || !skid_valid);
       head_kept:        assert (!head_waiting || src_valid || sq_valid);
       completion_kept:  assert (!cpl_waiting || cpl_valid);
