@@ -108,6 +108,7 @@ module luque_ars
   seq_t [BANKS-1:0]       wait_seq    [SOURCES+1];
   logic                   fetch_hold;
   logic                   fetch_pending;
+  logic                   early_pending;
   logic [7:0]             fetch_accepted;
   logic [7:0]             fetch_dispatched;
 
@@ -471,6 +472,8 @@ module luque_ars
     .lq_valid      (lq_valid),
     .lq_ready      (lq_ready),
     .lq_update     (lq_update),
+    .sweep_busy    (sweep_busy),
+    .early_pending (early_pending),
     .fetch_hold    (fetch_hold),
     .fetch_pending (fetch_pending)
   );
@@ -668,6 +671,7 @@ module luque_ars
     .fetch_dispatched (fetch_dispatched),
     .fetch_hold       (fetch_hold),
     .fetch_pending    (fetch_pending),
+    .early_pending    (early_pending),
     .sweep_busy       (sweep_busy),
     .drop_window      (drop_window),
     .ctrl_reset_pulse (ctrl_reset_pulse),

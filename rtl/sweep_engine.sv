@@ -60,6 +60,9 @@ module sweep_engine
   output logic             fetch_hold,
   input  logic             fetch_pending,
 
+  // updates numbered before the sweep's start, from update_dispatch
+  input  logic             early_pending,
+
   // cfg_regs and cpl_orderer
   output logic             sweep_busy,
   output logic [1:0]       drop_window,
@@ -85,7 +88,9 @@ module sweep_engine
     ST_HOLD_START  = 4'd5,
     ST_HOLD_FETCH  = 4'd6,
     ST_HOLD_SNAP   = 4'd7,
-    ST_HOLD_RETIRE = 4'd8
+    ST_HOLD_RETIRE = 4'd8,
+    ST_SETTLE      = 4'd9,
+    ST_SETTLE_WAIT = 4'd10
   } state_e;
 
   state_e state;
@@ -166,6 +171,10 @@ module sweep_engine
   // ==========================================================================
   // Sweep control
   // ==========================================================================
+  // A sweep first settles. It reads no row until every update numbered
+  // before its start has been dispatched and has retired in its lane, so the
+  // lanes compare states that hold every update taken before the request.
+  // Busy, the key and the drop window are set from the start of this wait.
   // Reads take READ_STEPS cycles with a sweep slot in every even one. The
   // tail then waits, with sweep_busy high, until every fetch accepted before
   // the last read has retired in its lane. After sweep_busy falls the key
@@ -180,6 +189,7 @@ module sweep_engine
   logic        hits_pending;
   logic        fetch_reached;
   logic        lanes_retired;
+  logic        lanes_idle;
   logic [7:0]  fetch_lag;
   logic [7:0]  lane_lag [BANKS];
 
@@ -198,13 +208,18 @@ module sweep_engine
   logic        lane_snap_load;
   logic        cycles_load;
   logic        sweep_done;
+  logic        read_start;
 
   // A count has reached its snapshot when it is at most 127 past it.
   always_comb begin
     fetch_lag     = fetch_dispatched - fetch_snap;
     fetch_reached = fetch_lag < 8'd128;
     lanes_retired = 1'b1;
+    lanes_idle    = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
+      if (q_retired[b] != q_pushed[b]) begin
+        lanes_idle = 1'b0;
+      end
       lane_lag[b] = q_retired[b] - lane_snap[b];
       if (lane_lag[b] >= 8'd128) begin
         lanes_retired = 1'b0;
@@ -228,6 +243,7 @@ module sweep_engine
     lane_snap_load  = 1'b0;
     cycles_load     = 1'b0;
     sweep_done      = 1'b0;
+    read_start      = 1'b0;
 
     // a row counts as passed once its first read slot is over
     if (sweep_slot && !sweep_pass) begin
@@ -240,15 +256,31 @@ module sweep_engine
     case (state)
       ST_IDLE: begin
         if (queue_valid[0]) begin
-          state_next = ST_READ;
-          step_next  = '0;
-          slot_next  = 1'b1;
-          row_next   = '0;
+          state_next = ST_SETTLE;
           ptr_next   = '0;
           tail_next  = 1'b0;
           key_next   = 1'b1;
           busy_next  = 1'b1;
           load_key   = 1'b1;
+        end
+      end
+
+      // The lane snapshot is taken in every cycle of the wait, and the one
+      // taken when early_pending is low holds every early update.
+      ST_SETTLE: begin
+        lane_snap_load = 1'b1;
+        if (!early_pending) begin
+          if (lanes_idle) begin
+            read_start = 1'b1;
+          end else begin
+            state_next = ST_SETTLE_WAIT;
+          end
+        end
+      end
+
+      ST_SETTLE_WAIT: begin
+        if (lanes_retired) begin
+          read_start = 1'b1;
         end
       end
 
@@ -320,6 +352,13 @@ module sweep_engine
         state_next = ST_IDLE;
       end
     endcase
+
+    if (read_start) begin
+      state_next = ST_READ;
+      step_next  = '0;
+      slot_next  = 1'b1;
+      row_next   = '0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -645,6 +684,7 @@ module sweep_engine
       queue_has_room: assert (accept == 2'b00 || !queue_valid[1] || start);
       one_port_ready: assert (sq_ready != 2'b11);
       hits_in_sweep: assert (!slot_d2 || key_active);
+      reads_settled: assert (state != ST_READ || !early_pending);
     end
   end
 

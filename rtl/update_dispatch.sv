@@ -28,7 +28,9 @@ module update_dispatch
   input  logic [BANKS-1:0]       lq_ready,
   output update_t                lq_update [BANKS],
 
-  // sweep tail of sweep_engine
+  // sweep start and tail of sweep_engine
+  input  logic                   sweep_busy,
+  output logic                   early_pending,
   input  logic                   fetch_hold,
   output logic                   fetch_pending
 );
@@ -190,6 +192,37 @@ module update_dispatch
   end
 
   // ==========================================================================
+  // Sweep start
+  // ==========================================================================
+  // A sweep reads no row until every update numbered before its start has
+  // been dispatched. The start is the cycle before sweep_busy rises, so the
+  // boundary is set every cycle as if this one were the start and follows
+  // the counter once the sweep runs. early_pending compares the oldest
+  // number of the last cycle, so it stays high one cycle longer.
+  wide_rank_t early_rank;
+  wide_rank_t early_rank_next;
+
+  always_comb begin
+    if (!sweep_busy) begin
+      early_rank_next = wide_rank_t'(FRESH_TOP) + wide_rank_t'(all_new);
+    end else if (early_rank < wide_rank_t'(SEQ_RANGE - 1)) begin
+      early_rank_next = early_rank + wide_rank_t'(all_new);
+    end else begin
+      early_rank_next = early_rank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_rank    <= wide_rank_t'(FRESH_TOP);
+      early_pending <= 1'b0;
+    end else begin
+      early_rank    <= early_rank_next;
+      early_pending <= oldest_found & (oldest_rank_next > early_rank_next);
+    end
+  end
+
+  // ==========================================================================
   // Eligible heads
   // ==========================================================================
   // A head may go when its lane has room, no other waiter holds an older
@@ -321,6 +354,26 @@ module update_dispatch
     always_ff @(posedge clk) begin
       if (!rst && seq_new[s]) begin
         number_free: assert (!outstanding[seq_given[s]]);
+      end
+    end
+  end
+
+  // Once early_pending has fallen in a sweep, no number from before the
+  // sweep's start is left to go.
+  logic early_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      early_done <= 1'b0;
+    end else begin
+      early_done <= sweep_busy & (early_done | !early_pending);
+    end
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_early_check
+    always_ff @(posedge clk) begin
+      if (!rst && sweep_busy && (early_done || !early_pending) && go[s]) begin
+        early_kept: assert (wide_rank_t'(rank_head[s]) <= early_rank);
       end
     end
   end
