@@ -316,7 +316,9 @@ another op code. A sweep visits every tag, and one sweep runs at a time. Later s
 requests of either port wait, and while both ports have one waiting they are taken
 in turn. A port's requests are taken in the order in which it sent them, so an
 abort by tag behind a sweep request of its port waits until the sweep queue has
-taken that request. A controller reset also starts dropping completions for port N
+taken that request. Such an abort by tag holds back no other update while it waits,
+and it takes its place in link order (section 5.5) on the edge where the sweep
+queue takes the request, after every update of that edge. A controller reset also starts dropping completions for port N
 (section 5.4).
 
 4.2 Events
@@ -503,8 +505,11 @@ aborted commands is counted in ``ABORTED_TAGS``.
 An abort by tag, with no other request, event, sweep or fence waiting, transfers its
 fence at most 6 ``clk_core`` rising edges after the edge that transferred the request
 (``fn_req_ready`` held high). An update taken on the three edges before the request
-counts as waiting. A sweep reads all 2,048 tags in 512 cycles and sets
-``STATUS.SWEEP_BUSY`` from its start until its end. It does not pause for fences:
+counts as waiting. A sweep starts when its request reaches the head of the sweep
+queue, and it first waits until every update transferred before its start has been
+applied. These include every update transferred before its request in link order
+(section 5.5). The wait takes one cycle in a quiet block. The sweep then reads all
+2,048 tags in 512 cycles. ``STATUS.SWEEP_BUSY`` is set from its start until its end. It does not pause for fences:
 where the fence queue is full, a matched command's fence is sent later.
 
 A sweep also aborts every matching command whose fetch event is accepted after the
@@ -607,21 +612,31 @@ two ports abort one tag                     fixed       only a request of the ow
                                                         the other is dropped and counted
 one port aborts one tag twice               fixed       the command is aborted once, and the second
                                                         request is dropped and counted
-abort by tag against a sweep that matches   free        the command is aborted once and completed at most
-                                                        once. Where the sweep reaches the tag first, the
-                                                        abort by tag is dropped and counted in
-                                                        ``DROPPED_REQUESTS``
+abort by tag against a sweep that matches   link        an abort by tag before the sweep's request in link
+                                            order,      order aborts the command, and the sweep does not
+                                            then free   abort it again. For a later one the command is
+                                                        aborted once and completed at most once, and where
+                                                        the sweep reaches the tag first, the abort by tag
+                                                        is dropped and counted in ``DROPPED_REQUESTS``.
+                                                        One that waits behind a sweep request of its port
+                                                        takes its place when the sweep queue takes that
+                                                        request (section 4.1)
 two sweeps that match one command           sweep       the first sweep that reaches the command aborts it,
                                             order       and ``ABORTED_TAGS`` counts it once. A controller
                                                         reset among them still drops its completion
                                                         (section 5.4)
-event against a running sweep               fixed       section 5.2, so a command fetched while the sweep
-                                                        runs is aborted if it matches
-completion against a matching sweep         free        for a completion accepted before or during the
-                                                        sweep, the command is either posted normally or
-                                                        aborted, never both. It has at most one completion,
-                                                        on its owner port, and none under a controller
-                                                        reset of that port
+event against a sweep                       fixed       events before the sweep's request in link order are
+                                                        applied before the sweep reads a tag, so a fence
+                                                        carries the mask and stage that they leave. A
+                                                        command fetched while the sweep runs is aborted if
+                                                        it matches (section 5.2)
+completion against a matching sweep         link        a completion before the sweep's request in link
+                                            order,      order ends the command, and the sweep does not
+                                            then free   abort it. For a later one, up to the end of the
+                                                        sweep, the command is either ended by its
+                                                        completion or aborted, never both. It has at most
+                                                        one completion, on its owner port, and none under
+                                                        a controller reset of that port (section 5.4)
 abort by tag against the finish             free        the abort is dropped and counted either way
 channel start against the finish            fixed,      a start accepted no later than the edge of the
                                             then free   command's last acknowledgment is fenced before the

@@ -581,8 +581,22 @@ controller reset  L, owner                        port N
 preempt           L, owner, nsid                  the request's target port and nsid
 ================  ==============================  =======================================
 
-The sweep reads row 0 to row 255, one row of all eight banks in each sweep slot, so
-it takes 512 cycles. In the cycle after a sweep read, each lane compares its view
+A sweep starts when its request reaches the head of the queue. It loads the key,
+raises ``sweep_busy`` and first waits until every update numbered before its start
+has been applied. Dispatch keeps the rank of that boundary, which follows the
+counter once the sweep runs, and raises ``early_pending`` while any number older
+than it has not been dispatched (section 4.10). Once ``early_pending`` is low, the
+engine takes a snapshot of every lane's count of queue pushes and waits until each
+lane's count of retired queue updates reaches it, as in the tail below. Where every
+lane has already retired all that it was given, the reads start at once. Every
+update transferred before the request in link order was numbered before the start,
+so the sweep judges the state that those updates leave, a completion posted or a
+channel started among them. The wait takes one cycle in a quiet block and 20 to 49
+cycles in the testbench's workload. The key check on write does nothing during the
+wait, because no row has been passed and the tail flag is clear.
+
+The sweep then reads row 0 to row 255, one row of all eight banks in each sweep
+slot, so it takes 512 cycles. In the cycle after a sweep read, each lane compares its view
 of the tag in that row with the key, a 38-bit masked equality. The view is the SRAM
 word with the tag's L from the abort vector, in which a set or clear by the lane in
 the same cycle is forwarded, or the in-flight state when that tag is in flight in
@@ -635,7 +649,7 @@ reaches it. A queue update that marks the state dirty retires with the write tha
 Any other queue update retires one edge after it is applied, because it creates
 or changes no state that the key check must judge. The key stays active until then, so every fetch event accepted before
 the last row read is checked against the key. ``STATUS.SWEEP_BUSY`` is high from the
-first row read to the end of the tail. After it falls, the key stays active while
+start of the wait to the end of the tail. After it falls, the key stays active while
 dispatch holds every fetch event numbered after the fall and the earlier ones
 retire, so a fetch accepted before the fall is checked against the key and none
 accepted after it is. ``SWEEP_CYCLES`` counts the cycles from the
@@ -805,7 +819,12 @@ Source   Link            Updates
 =======  ==============  ======================================================
 
 An entry is given a 6-bit sequence number in the cycle after it is captured in its
-pin register. The counter advances by the number of new entries, and entries of one
+pin register. The exception is an abort by tag in a host port's second slot behind
+a sweep request. It takes its number only when it has moved to the first slot,
+in the cycle after the sweep queue has taken the request, and until then it counts
+as no waiting update. Otherwise it would hold every later update of its bank while
+the request waits for the sweep queue, and the running sweep's tail can wait for
+one of those updates, a fetch taken before its last row read. The counter advances by the number of new entries, and entries of one
 edge are numbered in source order. Dispatch keeps a map of the numbers given and
 not yet dispatched, and ranks every number by its distance from the oldest of
 them, so a number is older than another when its rank is lower. Dispatch moves up
