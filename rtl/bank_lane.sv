@@ -20,7 +20,6 @@ module bank_lane
   output logic        fd_ready,
   input  tag_t        fd_tag,
   input  chmask_t     fd_fenced,
-  input  logic        fd_pending,
 
   input  logic        sv_valid,
   output logic        sv_ready,
@@ -143,7 +142,6 @@ module bank_lane
   logic                       queue_turn;
   logic                       abort_head;
   logic                       service_turn;
-  logic                       done_coming;
   logic                       fetch_defer;
   logic                       fetch_held;
 
@@ -194,6 +192,7 @@ module bank_lane
   logic                       op_drop;
   logic                       queue_applied;
   logic                       start_waiting;
+  logic                       fetch_ahead;
 
   entry_t                     next_entry;
   logic                       next_aborted;
@@ -367,17 +366,16 @@ module bank_lane
     end
   end
 
-  // Fetch held for a fence done
-  // A fetch that finds a dropped command live while a fence done of the bank
-  // is on its way waits at the head until a fence done has been applied or
-  // none is left. The fence done of the command's last acknowledgment takes
-  // longer through the fence unit than the fetch takes through dispatch.
-  assign done_coming = fd_pending | done_valid;
-
+  // Fetch held for a dropped command
+  // A fetch that finds a live command with A and D set waits at the head and
+  // is tried again after each fence done or service, the only updates that
+  // finish a command. The fence done of the command's last acknowledgment
+  // takes longer through the fence unit than the fetch takes through
+  // dispatch, and a dropped command gives the host no other sign of its end.
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_held <= 1'b0;
-    end else if ((apply & (op_source == FROM_DONE)) | !done_coming) begin
+    end else if (apply & (op_source != FROM_QUEUE)) begin
       fetch_held <= 1'b0;
     end else if (apply & (op_source == FROM_QUEUE) & (head.kind == UPD_FETCH) & fetch_defer) begin
       fetch_held <= 1'b1;
@@ -486,6 +484,11 @@ module bank_lane
   // would finish its command. The finish then waits, since that channel would
   // never be fenced. Other updates cannot add a channel, so they are not
   // looked for.
+  // A fetch of the tag at the queue head was dispatched after every older
+  // update of the bank, so the starts of the tag that still wait belong to
+  // its new command.
+  assign fetch_ahead = (queue_count != '0) & (head.kind == UPD_FETCH) & (head.tag[10:3] == op_row);
+
   always_comb begin
     start_waiting = 1'b0;
     for (int i = 0; i <= EV_DEPTH; i++) begin
@@ -497,6 +500,9 @@ module bank_lane
       if (queue_valid[i] & (queue_mem[i].kind == UPD_CH_START) & (queue_mem[i].tag[10:3] == op_row)) begin
         start_waiting = 1'b1;
       end
+    end
+    if (fetch_ahead) begin
+      start_waiting = 1'b0;
     end
   end
 
@@ -531,7 +537,7 @@ module bank_lane
     end
   end
 
-  assign fetch_defer   = op_entry.valid & op_aborted & op_drop & done_coming;
+  assign fetch_defer   = op_entry.valid & op_aborted & op_drop;
   assign queue_applied = apply & (op_source == FROM_QUEUE) & !((head.kind == UPD_FETCH) & fetch_defer);
   assign extra_mask    = op_entry.mask & ~op_entry.fenced;
 
@@ -1079,7 +1085,6 @@ module bank_lane
       a_retire_count: assert (8'(q_pushed - q_retired) == 8'(queue_count) + 8'(flight_merged) + 8'(free_retired));
       a_owed_kept: assert (!(check_owed && read_valid));
       a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
-      a_done_flagged: assert (!fd_valid || fd_pending);
       a_held_fetch: assert (!fetch_held || (queue_count != '0 && head.kind == UPD_FETCH));
       a_service_yields: assert (!((read_now || merge_now) && candidate_source == FROM_SERVICE && abort_head) || service_turn);
     end

@@ -23,7 +23,6 @@ module fence_unit
   input  logic [7:0]       fd_ready,
   output tag_t [7:0]       fd_tag,
   output chmask_t [7:0]    fd_fenced,
-  output logic [7:0]       fd_pending,
 
   output logic             fn_req_valid,
   input  logic             fn_req_ready,
@@ -419,34 +418,6 @@ module fence_unit
   assign fd_valid  = fd_valid_q;
   assign fd_tag    = fd_tag_q;
   assign fd_fenced = fd_fenced_q;
-
-  // Fence done on its way
-  // A bank is flagged from the edge after an acknowledgment of one of its
-  // tags is taken until its fence done has left fd_valid_q, so that a lane
-  // can hold a fetch that would otherwise overtake that fence done. The flag
-  // is per bank and covers every acknowledgment, not only a last one, which
-  // keeps it to one OR of the DONE entries.
-  logic [7:0] pending_next;
-
-  always_comb begin
-    pending_next = fd_valid_q;
-    if (ack_valid) begin
-      pending_next[ack_tag[2:0]] = 1'b1;
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_state[i] == ENTRY_DONE) begin
-        pending_next[entry_tag[i][2:0]] = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fd_pending <= '0;
-    end else begin
-      fd_pending <= pending_next;
-    end
-  end
 
   // ==========================================================================
   // Table update

@@ -124,7 +124,6 @@ module luque_ars
   logic [BANKS-1:0]       fr_ready;
   fence_req_t [BANKS-1:0] fr_req;
   logic [BANKS-1:0]       fd_valid;
-  logic [BANKS-1:0]       fd_pending;
   logic [BANKS-1:0]       fd_ready;
   tag_t [BANKS-1:0]       fd_tag;
   chmask_t [BANKS-1:0]    fd_fenced;
@@ -527,7 +526,6 @@ module luque_ars
       .fd_ready           (fd_ready[b]),
       .fd_tag             (fd_tag[b]),
       .fd_fenced          (fd_fenced[b]),
-      .fd_pending         (fd_pending[b]),
       .sv_valid           (sv_valid[b]),
       .sv_ready           (sv_ready[b]),
       .sv_tag             (sv_tag[b]),
@@ -701,7 +699,6 @@ module luque_ars
     .fd_ready      (fd_ready),
     .fd_tag        (fd_tag),
     .fd_fenced     (fd_fenced),
-    .fd_pending    (fd_pending),
     .fn_req_valid  (fn_req_valid_reg),
     .fn_req_ready  (fn_req_ready),
     .fn_req_data   (fn_req_data),
