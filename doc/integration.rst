@@ -258,7 +258,9 @@ The block relies on the chip for the following.
   it has been posted on ``hpN_cpl_``. A command whose completion a controller reset
   drops is finished by the edge of its last acknowledgment, once that reset's sweep
   has ended, so its tag can be reused from the next edge (Luque-ARS Interface,
-  section 5.5). A fetch event that still finds the entry live is dropped and counted
+  section 5.5). A fetch that comes after the sweep has ended but before the last
+  acknowledgment waits in the block until the command has finished, and holds the
+  later updates of its bank meanwhile. A fetch event that still finds the entry live is dropped and counted
   in ``TAG_CONFLICTS``.
 * Configuration. The AXI4-Lite master is reset with ``rst_cfg_n`` and keeps to
   the ``clk_cfg`` edges of section 2.

@@ -156,8 +156,10 @@ event links, ``cin_`` and ``fn_ack_``  ready low, and after the reset until  unc
 ``fn_req_``                            valid low, and no fence of work from  unchanged
                                        before the reset is sent after it
 ``cfg_``                               unchanged, with                       ready and valid low
-                                       ``STATUS.CORE_READY`` at 0 until the
-                                       tag table is initialized
+                                       ``STATUS.CORE_READY`` at 0 from the
+                                       second edge after the reset takes
+                                       effect until the tag table is
+                                       initialized (section 6.1)
 ``cfg_phase``                          unchanged                             low
 =====================================  ====================================  ====================================
 
@@ -317,8 +319,8 @@ requests of either port wait, and while both ports have one waiting they are tak
 in turn. A port's requests are taken in the order in which it sent them, so an
 abort by tag behind a sweep request of its port waits until the sweep queue has
 taken that request. Such an abort by tag holds back no other update while it waits,
-and it takes its place in link order (section 5.5) on the edge where the sweep
-queue takes the request, after every update of that edge. A controller reset also starts dropping completions for port N
+and it takes its place in link order (section 5.5) as if its port's link had
+transferred it on the edge where the sweep queue takes the request. A controller reset also starts dropping completions for port N
 (section 5.4).
 
 4.2 Events
@@ -459,7 +461,8 @@ every completion already accepted on ``cin_`` has been written to it. The last e
 entries are thus kept for the completions that the block makes. A completion leaves
 the buffer when it is read for posting, so up to six wait outside it: two in the
 posting queue and two in each port's output. With both hosts stopped, ``cin_`` thus
-takes 254 completions. Entries that the block frees are counted a cycle late, so
+takes 254 completions where each port's output has taken two, and 252 where the
+first four are all for one port. Entries that the block frees are counted a cycle late, so
 ``cin_ready`` can also be low with more entries free.
 
 A completion reaches its host port within the limits below, counted in ``clk_core``
@@ -506,9 +509,11 @@ An abort by tag, with no other request, event, sweep or fence waiting, transfers
 fence at most 6 ``clk_core`` rising edges after the edge that transferred the request
 (``fn_req_ready`` held high). An update taken on the three edges before the request
 counts as waiting. A sweep starts when its request reaches the head of the sweep
-queue, and it first waits until every update transferred before its start has been
-applied. These include every update transferred before its request in link order
-(section 5.5). The wait takes one cycle in a quiet block. The sweep then reads all
+queue, and it first waits until every update before its request in link order
+(sections 4.1 and 5.5) has been applied. The wait takes one cycle in a quiet block,
+and it lasts while such an update waits inside the block, as an abort by tag does
+for its fence while ``fn_req_ready`` is low. Updates after the request meet the sweep
+as section 5.5 gives. The sweep then reads all
 2,048 tags in 512 cycles. ``STATUS.SWEEP_BUSY`` is set from its start until its end. It does not pause for fences:
 where the fence queue is full, a matched command's fence is sent later.
 
@@ -603,7 +608,10 @@ Requests                                    Order       Outcome
 updates for one tag on different links      link order  applied in the order in which the links accepted
                                                         them, and within one edge in the order
                                                         ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``,
-                                                        ``cin_``, ``hp0_req_``, ``hp1_req_``
+                                                        ``cin_``, ``hp0_req_``, ``hp1_req_``. An abort by
+                                                        tag behind a sweep request of its port takes its
+                                                        place when the sweep queue takes that request
+                                                        (section 4.1)
 abort by tag and fetch on one edge          link order  the fetch is applied first, so the abort can match
 abort by tag against the tag's completion   link order  the completion first posts the command and drops
                                                         the abort, and the abort first aborts it and drops

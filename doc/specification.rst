@@ -484,13 +484,17 @@ of a controller reset whose matches the match FIFO could not take would keep the
 abort, and every later update of its bank, waiting until nearly every fence of the
 reset had a table entry.
 
-A fetch that finds a live command with A and D set, while a fence done of the bank
-is on its way (the fence unit's flag of section 4.8, or the lane's own fence-done
-slot), is held at the queue head and counts no conflict. It is tried again after
-each fence done that the lane applies, and once no fence done is on its way. The
-fence done of a command's last acknowledgment takes longer through the fence unit
-than a fetch takes through dispatch, so without the hold a fetch sent on the edge
-after that acknowledgment would find the old command still live.
+A fetch that finds a live command with A and D set is held at the queue head and
+counts no conflict. It is tried again after each fence done or service that the
+lane applies, since only these finish a command. The fence done of a command's last
+acknowledgment takes longer through the fence unit than a fetch takes through
+dispatch, so without the hold a fetch sent on the edge after that acknowledgment
+would find the old command still live, and a command that a controller reset drops
+gives the host no other sign of its end. While a fetch of T is at the queue head,
+the starts of T that still wait are younger than it and belong to its new command,
+so they do not count as waiting for the old command's finish (below). The hold ends
+with the old command's own finish, which waits only for its acknowledgments and for
+the lane's side slots.
 
 Each cycle the lane compares the next candidate's tag with the in-flight tag. On a
 match the update is merged into the in-flight state in the same cycle, with no new
@@ -560,7 +564,8 @@ A fence-done update of an aborted command that finds every channel of the mask
 fenced finishes the command at once, if no channel start of T waits and the
 made-completion register is free or, with D set, not needed. This saves one lane update for most aborted commands.
 Otherwise the fence done sets the service bit of T. A channel start waits when it is
-held in the flash link's pin register or queue, or in the lane's own queue. It was
+held in the flash link's pin register or queue, or in the lane's own queue, and no
+fetch of T is at the queue head. It was
 accepted before the finish, and its channel would never be fenced if the command
 finished ahead of it. The lane looks for waiting starts only in the merge of a
 fence done or a service, because no other update can add a channel.
@@ -749,10 +754,7 @@ initialized). An acknowledgment of another epoch, or one that names no outstandi
 channel of an OUT entry with its tag, is counted as stale. Otherwise its channel is
 cleared, and an entry with nothing outstanding becomes DONE. A DONE entry sends a
 fence done with its tag and union to the tag's lane, one per bank at a time, and is
-then FREE. The lane adds the union to the entry's fenced set. A per-bank flag tells
-the lane that a fence done is on its way. It is set from the edge after an
-acknowledgment of one of the bank's tags is taken, and while an entry of the bank
-is DONE or its fence done waits in the output register. The fence done itself
+then FREE. The lane adds the union to the entry's fenced set. The fence done itself
 or the service that follows then makes the completion, or the service fences the
 channels that the command gained since (sections 4.4 and 4.6).
 
@@ -786,8 +788,9 @@ decodes the request and the sweep engine takes it. At that moment every resolved
 entry of port N in the posting queue is marked to be dropped. Between the edge that
 accepts the request on ``hpN_req_`` and the opening of the window, the host port
 itself discards every completion that the orderer hands it, so none is posted after
-the request is accepted. A completion already in the port's output register stays
-there until it is transferred. While the window is open, an answer that would post
+the request is accepted. A completion already presented at the port's output stays
+there until it is transferred, and the port discards the entry behind it at the
+edge that accepts the request. While the window is open, an answer that would post
 to port N is treated as a drop, and a marked head is freed without posting. The
 window closes at the end of that reset's sweep. A made completion of port N that
 the orderer takes while the window is open is dropped without taking an entry.
