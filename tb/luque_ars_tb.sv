@@ -1272,7 +1272,11 @@ module luque_ars_tb;
       end
       // A queued sweep may start a few cycles after the previous one ends,
       // so a sweep is taken as ended only after idle polls 24 cycles apart.
-      if (idle_since == NEVER) idle_since = ar_edge;
+      // An idle poll from before the newest request says nothing of that
+      // sweep, whose whole busy window can fall between two polling rounds,
+      // so the run of idle polls starts again after each request.
+      if (idle_since == NEVER || (model.sweeps.size() > 0 && idle_since <= model.sweeps[model.sweeps.size() - 1].req_edge))
+        idle_since = ar_edge;
       if (ar_edge - idle_since >= 24) model.idle_seen(idle_since, r_edge);
       if (busy_first != NEVER && idle_after == NEVER) idle_after = ar_edge;
     end
@@ -1471,17 +1475,20 @@ module luque_ars_tb;
       reg_read(counter_addr(idx), value, e);
     endtask
 
-    task poll_sweeps_idle(int limit = 20000);
-      int         n;
+    task poll_sweeps_idle(int limit = 8000);
+      longint     start;
       bit [31:0]  status;
-      n = 0;
+      start = cycle;
       forever begin
         longint     e;
         reg_read(ADDR_STATUS, status, e);
         poll_result(status, e, cycle);
         if (!status[1] && model.open_sweep_count() == 0) break;
-        n++;
-        if (n > limit / 8) fail_at(cycle, "SWEEP_BUSY did not fall");
+        if (cycle - start > limit) begin
+          if (status[1]) fail_at(cycle, $sformatf("SWEEP_BUSY did not fall within %0d cycles (section 5.2)", limit));
+          fail_at(cycle, $sformatf("bench: SWEEP_BUSY reads clear, but the model still takes sweep %0d, requested at edge %0d, as open %0d cycles on",
+                                   model.open_sweeps[0].id, model.open_sweeps[0].req_edge, limit));
+        end
         tick(8);
       end
     endtask
