@@ -5976,14 +5976,12 @@ module luque_ars_tb;
     task case_sweep_order_commands();
       empty_table(20000);
       fail_rule = "every update taken before a sweep's request is applied before the sweep reads a tag, so a completion taken before the request posts its command normally and a later fetch creates the new command (Luque-ARS Interface, section 5.5; Integration Notes, section 7)";
-      model.sweep_after_updates = 1;
       ack_delay_min = 2;
       ack_delay_max = 12;
       sweep_order_round(0, 15);
       sweep_order_round(0, 10);
       sweep_order_round(3, 12);
       drain(test_name);
-      model.sweep_after_updates = 0;
       fail_rule = "";
     endtask
 
@@ -6071,14 +6069,12 @@ module luque_ars_tb;
     task case_sweep_order_fences();
       empty_table(40000);
       fail_rule = "every update taken before a sweep's request is applied before the sweep reads a tag, so the fence names the mask and stage that those updates left (Luque-ARS Interface, sections 4.3 and 5.5)";
-      model.sweep_after_updates = 1;
       ack_delay_min = 2;
       ack_delay_max = 12;
       for (int k = 0; k <= 6; k++) fence_order_round(k, 16'h0000);
       for (int k = 0; k <= 6; k += 2) fence_order_round(k, 16'h0001);
       for (int k = 0; k <= 2; k++) transfer_order_round(k);
       drain(test_name);
-      model.sweep_after_updates = 0;
       fail_rule = "";
     endtask
 

@@ -20,10 +20,6 @@ package luque_ref_pkg;
   // taken as either counted or not.
   localparam int     LAG            = 32;
 
-  // A transfer-stage completion whose lookup may still be queued when a sweep
-  // request arrives is treated as racing that sweep.
-  localparam int     LOOKUP_WINDOW  = 128;
-
   // The order of an acknowledgment and an event or completion still inside
   // the block is not specified. An event for an aborted command may
   // therefore find the entry already emptied, and then counts as dropped.
@@ -388,7 +384,6 @@ package luque_ref_pkg;
     int          last_kind[TAGS];
     command_list bucket[longint];
     command_c    pending[$];
-    command_c    recent_cin[$];
     command_c    abort_list[$];
     sweep_c      sweeps[$];
     sweep_c      open_sweeps[$];
@@ -409,13 +404,9 @@ package luque_ref_pkg;
     int          sweep_serial;
     bit          verbose;
 
-    // Rules that the mended block keeps and release 1.3 does not. With
-    // sweep_after_updates, every update taken before a sweep's request (and
-    // before it within that edge, in link order) is applied before the sweep
-    // reads a tag. With reset_finish_at_ack, a command whose completion a
-    // controller reset drops is finished on the edge of its last
-    // acknowledgment once that reset's sweep has ended.
-    bit          sweep_after_updates;
+    // With reset_finish_at_ack, a command whose completion a controller
+    // reset drops is finished on the edge of its last acknowledgment once
+    // that reset's sweep has ended.
     bit          reset_finish_at_ack;
 
     // statistics
@@ -440,7 +431,6 @@ package luque_ref_pkg;
       serial        = 0;
       sweep_serial  = 0;
       verbose       = 0;
-      sweep_after_updates = 0;
       reset_finish_at_ack = 0;
       posted_normal = '{0, 0};
       fences_seen   = 0;
@@ -704,7 +694,6 @@ package luque_ref_pkg;
         tag_cmd[tag] = null;
         bucket_add(key_of(c.owner, d[95:80], d[111:96]), c);
         add_pending(c);
-        recent_cin.push_back(c);
       end else if (c.confirmed || c.direct || (c.abort_certain && sweep_decided(c, e))) begin
         c.can_normal = 0;
       end else begin
@@ -758,7 +747,6 @@ package luque_ref_pkg;
 
     function void start_sweep(longint e, int port, bit [63:0] d, bit presented, bit [127:0] presented_data);
       sweep_c   s;
-      command_c keep[$];
       s = new();
       sweep_serial++;
       s.id            = sweep_serial;
@@ -790,19 +778,6 @@ package luque_ref_pkg;
           end
         end
       end
-      foreach (recent_cin[i]) begin
-        command_c c;
-        c = recent_cin[i];
-        if (c.done || c.cin_edge < e - LOOKUP_WINDOW || sweep_after_updates) continue;
-        keep.push_back(c);
-        if (tag_cmd[c.tag] == null && !c.can_abort && s.covers(c)) begin
-          c.sweeps.push_back(s);
-          c.sweep_must.push_back(1'b0);
-          mark_abort(c, e, 0);
-          tag_cmd[c.tag] = c;
-        end
-      end
-      recent_cin = keep;
       if (verbose) $display("model: edge %0d sweep %0d op %0d from port %0d", e, s.id, s.op, port);
     endfunction
 
@@ -889,7 +864,9 @@ package luque_ref_pkg;
           bit        good;
           bit [15:0] gained;
           longint    from;
-          from   = snapshot_from(c);
+          // a sweep reads the entry once every update taken up to its
+          // request's edge is applied
+          from   = c.abort_lb;
           gained = c.adds_since(from);
           good   = fence_fits(c.mask_at(from), m, gained);
           foreach (c.mask_edge[i]) begin
@@ -899,7 +876,7 @@ package luque_ref_pkg;
             bench_fail($sformatf("first fence of %s names 0x%04h, which is no mask the command had near its abort (section 4.3)", c.name(), m));
           if (stage > c.stage)
             bench_fail($sformatf("fence of %s carries stage %0d, beyond its stage %0d (section 4.3)", c.name(), stage, c.stage));
-          if (sweep_after_updates && stage < c.stage_at(from))
+          if (stage < c.stage_at(from))
             bench_fail($sformatf("fence of %s carries stage %0d, but the command was in stage %0d at edge %0d, where the sweep's request was taken (section 4.3)",
                                  c.name(), stage, c.stage_at(from), from));
         end
@@ -908,9 +885,9 @@ package luque_ref_pkg;
         c.first_fence_edge = e;
         c.can_normal       = 0;
       end else begin
-        if ((m & ~(c.adds_since(snapshot_from(c)) | c.late_adds)) != 0)
+        if ((m & ~(c.adds_since(c.abort_lb) | c.late_adds)) != 0)
           bench_fail($sformatf("further fence of %s names 0x%04h, but only 0x%04h started after the abort (section 4.3)",
-                               c.name(), m, c.adds_since(snapshot_from(c)) | c.late_adds));
+                               c.name(), m, c.adds_since(c.abort_lb) | c.late_adds));
         if (stage > c.stage)
           bench_fail($sformatf("further fence of %s carries stage %0d, beyond its stage %0d", c.name(), stage, c.stage));
       end
@@ -919,15 +896,6 @@ package luque_ref_pkg;
       c.fenced      |= m;
       for (int ch = 0; ch < 16; ch++) if (m[ch]) c.last_fence[ch] = e;
       if (verbose) $display("model: edge %0d fence 0x%08h for %s", e, f, c.name());
-    endfunction
-
-    // An abort by tag reads the entry in link order. A sweep may read it
-    // while events taken shortly before the request are still on their way
-    // to the table, so its snapshot may be older than the request.
-    function longint snapshot_from(command_c c);
-      if (c.direct && c.direct_edge == c.abort_lb) return c.abort_lb;
-      if (sweep_after_updates) return c.abort_lb;
-      return c.abort_lb - LOOKUP_WINDOW;
     endfunction
 
     function bit fence_fits(bit [15:0] snapshot, bit [15:0] m, bit [15:0] gained);
@@ -1063,7 +1031,6 @@ package luque_ref_pkg;
       foreach (pending[i]) if (!pending[i].done) finish(pending[i], e);
       foreach (last_kind[t]) if (last_kind[t] == LAST_ABORTED) last_kind[t] = LAST_UNSURE;
       prune_pending();
-      recent_cin.delete();
       foreach (open_sweeps[i]) begin
         open_sweeps[i].discarded = 1;
         open_sweeps[i].end_edge  = e;
