@@ -6082,28 +6082,34 @@ module luque_ars_tb;
     // RESET_TAG_REUSE
     // ---------------------------------------------------------------------------
 
-    // Eight commands of port 0 on tags 300 to 307 are aborted by port 0's
+    // Nine commands of port 0 on tags 300 to 308 are aborted by port 0's
     // controller reset. Their acknowledgments are held until the sweep has
     // ended, and each command's are then sent on consecutive edges. A fetch
     // of a new command of port 1 on the same tag follows the last one by d
-    // edges, and must create the command for every d of 1 or more.
+    // edges, and must create the command for every d of 1 or more. Tag 308
+    // takes its fetch on the edge of its last acknowledgment, where either
+    // outcome is allowed, and its completion then posts exactly when that
+    // fetch was not counted as a tag conflict.
     task case_reset_tag_reuse();
-      bit [15:0]  masks   [8];
-      int         spacing [8];
-      int         fetches [8];
-      bit [15:0]  fenced  [8];
-      command_c   old     [8];
+      bit [15:0]  masks    [9];
+      int         spacing  [9];
+      int         fetches  [9];
+      int         last_ack [9];
+      bit [15:0]  fenced   [9];
+      command_c   old      [9];
+      command_c   shared;
       longint     e_req;
       longint     last;
       bit [31:0]  conflicts_before;
       bit [31:0]  conflicts_after;
+      int         expected_rise;
 
       empty_table(20000);
-      fail_rule = "a fetch taken on any edge after the last acknowledgment of a command whose completion a controller reset drops creates the new command (Luque-ARS Integration Notes, section 7; Interface, section 5.5)";
+      fail_rule = "a fetch taken on any edge after the last acknowledgment of a command whose completion a controller reset drops creates the new command, and one on the edge of that acknowledgment either creates it or is a tag conflict (Luque-ARS Integration Notes, section 7; Interface, section 5.5)";
       model.reset_finish_at_ack = 1;
-      masks   = '{16'h0000, 16'h0001, 16'h0003, 16'h0000, 16'h0010, 16'h0100, 16'h0000, 16'h8001};
-      spacing = '{1, 1, 2, 1, 3, 1, 4, 1};
-      for (int k = 0; k < 8; k++) begin
+      masks   = '{16'h0000, 16'h0001, 16'h0003, 16'h0000, 16'h0010, 16'h0100, 16'h0000, 16'h8001, 16'h0006};
+      spacing = '{1, 1, 2, 1, 3, 1, 4, 1, 0};
+      for (int k = 0; k < 9; k++) begin
         expect_free(300 + k);
         ack_hold[300 + k] = 1'b1;
         fetch_cmd(300 + k, 1'b0, 30, 16'h3000 + k, 4, masks[k]);
@@ -6120,7 +6126,7 @@ module luque_ars_tb;
       poll_sweeps_idle();
 
       last = cycle + 10;
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < 9; k++) begin
         int         acks;
         fenced[k] = '0;
         foreach (fence_log_edge[i]) if (fence_log_edge[i] > e_req && fence_log_data[i][26:16] == 300 + k) fenced[k] |= fence_log_data[i][15:0];
@@ -6129,7 +6135,7 @@ module luque_ars_tb;
         acks = 0;
         for (int ch = 0; ch < 16; ch++) begin
           if (fenced[k][ch]) begin
-            void'(send_ack(300 + k, ch, last + acks));
+            last_ack[k] = send_ack(300 + k, ch, last + acks);
             acks++;
           end
         end
@@ -6138,19 +6144,36 @@ module luque_ars_tb;
         last      += 20;
       end
       foreach (fetches[k]) wait_item(fetches[k], 1000);
-      tick(60);
-      counter_value(CNT_TAG_CONFLICTS, conflicts_after);
+      for (int k = 0; k < 9; k++) begin
+        if (item_edge[fetches[k]] - item_edge[last_ack[k]] != spacing[k])
+          fail_at(cycle, $sformatf("bench: the fetch of tag %0d came %0d edges after its last acknowledgment, not %0d",
+                                   300 + k, item_edge[fetches[k]] - item_edge[last_ack[k]], spacing[k]));
+      end
       for (int k = 0; k < 8; k++) begin
         if (!old[k].done || model.tag_cmd[300 + k] != item_cmd[fetches[k]])
           fail_at(cycle, $sformatf("bench: the model did not finish %s at its last acknowledgment", old[k].name()));
       end
-      if (conflicts_after != conflicts_before)
-        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over eight fetches taken 1 to 4 edges after the last acknowledgment of the command that the controller reset dropped",
+      shared = model.tag_cmd[308];
+      if (!old[8].done || shared == null || !shared.fetch_unsure)
+        fail_at(cycle, "bench: the model did not leave the fetch of tag 308 open between a new command and a tag conflict");
+      tick(60);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_after);
+      if (conflicts_after - conflicts_before > 1)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over nine fetches taken 0 to 4 edges after the last acknowledgment of the command that the controller reset dropped, where only the fetch of tag 308 on the edge of that acknowledgment may count",
                                  conflicts_after - conflicts_before));
-      foreach (fetches[k]) void'(cin_later(300 + k));
-      foreach (fetches[k]) wait_done(item_cmd[fetches[k]], 600);
-      $display("%s: eight tags reused 1 to 4 edges after their last acknowledgment, each new command completed to port 1", test_name);
-      for (int k = 0; k < 8; k++) ack_hold[300 + k] = 1'b0;
+
+      // every new command completes, tag 308 included where it was created
+      for (int k = 0; k < 9; k++) void'(cin_later(300 + k));
+      for (int k = 0; k < 8; k++) wait_done(item_cmd[fetches[k]], 600);
+      wait_links_quiet();
+      tick(100);
+      expected_rise = shared.done ? 0 : 1;
+      if (conflicts_after - conflicts_before != expected_rise)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d, but the new command of tag 308, fetched on the edge of the old one's last acknowledgment, %s",
+                                 conflicts_after - conflicts_before, shared.done ? "posted its completion" : "got no completion"));
+      $display("%s: eight tags reused 1 to 4 edges after their last acknowledgment, each new command completed to port 1; the fetch of tag 308 on that edge %s",
+               test_name, shared.done ? $sformatf("created its command, completed at edge %0d", shared.cpl_edge) : "was a tag conflict");
+      for (int k = 0; k < 9; k++) ack_hold[300 + k] = 1'b0;
       drain(test_name);
       model.reset_finish_at_ack = 0;
       fail_rule = "";

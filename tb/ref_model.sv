@@ -275,6 +275,7 @@ package luque_ref_pkg;
     bit         done;
     longint     cpl_edge;
     bit         in_pending;
+    bit         fetch_unsure;
 
     // Every field is set here, since a simulator that starts variables at
     // random values may do so for class members too.
@@ -310,6 +311,7 @@ package luque_ref_pkg;
       done             = 1'b0;
       cpl_edge         = NEVER;
       in_pending       = 1'b0;
+      fetch_unsure     = 1'b0;
       foreach (last_fence[i]) last_fence[i] = LONG_AGO;
       foreach (last_ack[i]) last_ack[i] = LONG_AGO;
       stage_edge = '{edge_number, NEVER, NEVER};
@@ -389,6 +391,12 @@ package luque_ref_pkg;
     sweep_c      open_sweeps[$];
     int          freed_tags[$];
 
+    // a fetch that found a dropped command still live, kept in case its
+    // last acknowledgment comes on the same edge
+    longint      held_fetch_edge[TAGS];
+    bit [63:0]   held_fetch_word[TAGS];
+    int          held_fetch_count[TAGS];
+
     // counted events of the counters that are not derived from records
     int          count_idx[$];
     longint      count_edge[$];
@@ -420,6 +428,11 @@ package luque_ref_pkg;
       foreach (open_count[i]) open_count[i] = 0;
       foreach (newest[i]) newest[i] = 0;
       foreach (last_kind[i]) last_kind[i] = LAST_PLAIN;
+      foreach (held_fetch_edge[i]) begin
+        held_fetch_edge[i]  = NEVER;
+        held_fetch_word[i]  = '0;
+        held_fetch_count[i] = 0;
+      end
       foreach (clear_lo[i]) begin
         clear_lo[i] = LONG_AGO;
         clear_hi[i] = LONG_AGO;
@@ -523,6 +536,7 @@ package luque_ref_pkg;
     // is still open, takes no stimulus.
     function bit uncertain(command_c c);
       if (c == null) return 0;
+      if (c.fetch_unsure) return 1;
       if (c.cin_sent && c.can_normal && c.can_abort) return 1;
       if (c.confirmed && c.outstanding == 0) return 1;
       return 0;
@@ -575,8 +589,21 @@ package luque_ref_pkg;
         bench_fail($sformatf("bench: fetch event for tag %0d while its entry is in doubt", tag));
       if (tag_cmd[tag] != null) begin
         count(CNT_TAG_CONFLICTS, e);
+        c = tag_cmd[tag];
+        if (reset_finish_at_ack && c.drop == 2 && c.confirmed && c.outstanding != 0) begin
+          held_fetch_edge[tag]  = e;
+          held_fetch_word[tag]  = d;
+          held_fetch_count[tag] = count_idx.size() - 1;
+        end
         return;
       end
+      void'(create(e, d));
+    endfunction
+
+    function command_c create(longint e, bit [63:0] d);
+      int       tag;
+      command_c c;
+      tag = d[10:0];
       serial++;
       c            = new(serial, tag, e);
       c.owner      = d[11];
@@ -597,6 +624,7 @@ package luque_ref_pkg;
           if (open_sweeps[i].op == OP_CTRL_RESET) c.drop = must ? 2 : (c.drop == 2 ? 2 : 1);
         end
       end
+      return c;
     endfunction
 
     function void on_flash(longint e, bit [63:0] d);
@@ -671,6 +699,21 @@ package luque_ref_pkg;
       command_c c;
       tag = d[42:32];
       c   = tag_cmd[tag];
+
+      // The block may hold the tag empty after a fetch on the edge of the
+      // last acknowledgment, so the completion is either posted or dropped
+      // and counted. Nothing else is sent for such a command.
+      if (c != null && c.fetch_unsure) begin
+        count(CNT_DROPPED_LOOKUPS, e, 1);
+        c.cin_sent   = 1;
+        c.cin_edge   = e;
+        c.cin_data   = d;
+        c.can_normal = 1;
+        tag_cmd[tag] = null;
+        bucket_add(key_of(c.owner, d[95:80], d[111:96]), c);
+        add_pending(c);
+        return;
+      end
       if (uncertain(c))
         bench_fail($sformatf("bench: completion for tag %0d while its entry is in doubt", tag));
       if (c == null) begin
@@ -927,6 +970,15 @@ package luque_ref_pkg;
       if (reset_finish_at_ack && c.outstanding == 0 && reset_swept(c, e) && coverage_fault(c) == "") begin
         if (verbose) $display("model: edge %0d last acknowledgment of %s, dropped by a controller reset", e, c.name());
         finish(c, e);
+
+        // A fetch of the tag on this edge may create the new command or be
+        // a tag conflict (Luque-ARS Interface, section 5.5).
+        if (held_fetch_edge[tag] == e) begin
+          command_c fresh;
+          count_maybe[held_fetch_count[tag]] = 1;
+          fresh              = create(e, held_fetch_word[tag]);
+          fresh.fetch_unsure = 1;
+        end
       end
     endfunction
 
@@ -1113,7 +1165,7 @@ package luque_ref_pkg;
       foreach (pending[i]) begin
         command_c c;
         c = pending[i];
-        if (c.done || c.drop != 0) continue;
+        if (c.done || c.drop != 0 || c.fetch_unsure) continue;
         if (c.cin_sent && c.can_normal) n++;
         else if (c.can_abort && (c.abort_certain || c.confirmed)) n++;
       end
@@ -1163,8 +1215,9 @@ package luque_ref_pkg;
         command_c c;
         c = pending[i];
         if (c.done) continue;
-        if (c.cin_sent && c.can_normal && c.drop == 0)
+        if (c.cin_sent && c.can_normal && c.drop == 0 && !c.fetch_unsure)
           bench_fail($sformatf("completion of %s, sent at edge %0d, was never posted (section 4.4)", c.name(), c.cin_edge));
+        if (c.fetch_unsure) finish(c, e);
         if (c.drop != 0 && tag_cmd[c.tag] != c) finish(c, e);
       end
       prune_pending();
