@@ -20,10 +20,6 @@ package luque_ref_pkg;
   // taken as either counted or not.
   localparam int     LAG            = 32;
 
-  // A transfer-stage completion whose lookup may still be queued when a sweep
-  // request arrives is treated as racing that sweep.
-  localparam int     LOOKUP_WINDOW  = 128;
-
   // The order of an acknowledgment and an event or completion still inside
   // the block is not specified. An event for an aborted command may
   // therefore find the entry already emptied, and then counts as dropped.
@@ -279,6 +275,7 @@ package luque_ref_pkg;
     bit         done;
     longint     cpl_edge;
     bit         in_pending;
+    bit         fetch_unsure;
 
     // Every field is set here, since a simulator that starts variables at
     // random values may do so for class members too.
@@ -314,6 +311,7 @@ package luque_ref_pkg;
       done             = 1'b0;
       cpl_edge         = NEVER;
       in_pending       = 1'b0;
+      fetch_unsure     = 1'b0;
       foreach (last_fence[i]) last_fence[i] = LONG_AGO;
       foreach (last_ack[i]) last_ack[i] = LONG_AGO;
       stage_edge = '{edge_number, NEVER, NEVER};
@@ -388,11 +386,16 @@ package luque_ref_pkg;
     int          last_kind[TAGS];
     command_list bucket[longint];
     command_c    pending[$];
-    command_c    recent_cin[$];
     command_c    abort_list[$];
     sweep_c      sweeps[$];
     sweep_c      open_sweeps[$];
     int          freed_tags[$];
+
+    // a fetch that found a dropped command still live, kept in case its
+    // last acknowledgment comes on the same edge
+    longint      held_fetch_edge[TAGS];
+    bit [63:0]   held_fetch_word[TAGS];
+    int          held_fetch_count[TAGS];
 
     // counted events of the counters that are not derived from records
     int          count_idx[$];
@@ -409,13 +412,9 @@ package luque_ref_pkg;
     int          sweep_serial;
     bit          verbose;
 
-    // Rules that the mended block keeps and release 1.3 does not. With
-    // sweep_after_updates, every update taken before a sweep's request (and
-    // before it within that edge, in link order) is applied before the sweep
-    // reads a tag. With reset_finish_at_ack, a command whose completion a
-    // controller reset drops is finished on the edge of its last
-    // acknowledgment once that reset's sweep has ended.
-    bit          sweep_after_updates;
+    // With reset_finish_at_ack, a command whose completion a controller
+    // reset drops is finished on the edge of its last acknowledgment once
+    // that reset's sweep has ended.
     bit          reset_finish_at_ack;
 
     // statistics
@@ -429,6 +428,11 @@ package luque_ref_pkg;
       foreach (open_count[i]) open_count[i] = 0;
       foreach (newest[i]) newest[i] = 0;
       foreach (last_kind[i]) last_kind[i] = LAST_PLAIN;
+      foreach (held_fetch_edge[i]) begin
+        held_fetch_edge[i]  = NEVER;
+        held_fetch_word[i]  = '0;
+        held_fetch_count[i] = 0;
+      end
       foreach (clear_lo[i]) begin
         clear_lo[i] = LONG_AGO;
         clear_hi[i] = LONG_AGO;
@@ -440,7 +444,6 @@ package luque_ref_pkg;
       serial        = 0;
       sweep_serial  = 0;
       verbose       = 0;
-      sweep_after_updates = 0;
       reset_finish_at_ack = 0;
       posted_normal = '{0, 0};
       fences_seen   = 0;
@@ -533,6 +536,7 @@ package luque_ref_pkg;
     // is still open, takes no stimulus.
     function bit uncertain(command_c c);
       if (c == null) return 0;
+      if (c.fetch_unsure) return 1;
       if (c.cin_sent && c.can_normal && c.can_abort) return 1;
       if (c.confirmed && c.outstanding == 0) return 1;
       return 0;
@@ -585,8 +589,21 @@ package luque_ref_pkg;
         bench_fail($sformatf("bench: fetch event for tag %0d while its entry is in doubt", tag));
       if (tag_cmd[tag] != null) begin
         count(CNT_TAG_CONFLICTS, e);
+        c = tag_cmd[tag];
+        if (reset_finish_at_ack && c.drop == 2 && c.confirmed && c.outstanding != 0) begin
+          held_fetch_edge[tag]  = e;
+          held_fetch_word[tag]  = d;
+          held_fetch_count[tag] = count_idx.size() - 1;
+        end
         return;
       end
+      void'(create(e, d));
+    endfunction
+
+    function command_c create(longint e, bit [63:0] d);
+      int       tag;
+      command_c c;
+      tag = d[10:0];
       serial++;
       c            = new(serial, tag, e);
       c.owner      = d[11];
@@ -607,6 +624,7 @@ package luque_ref_pkg;
           if (open_sweeps[i].op == OP_CTRL_RESET) c.drop = must ? 2 : (c.drop == 2 ? 2 : 1);
         end
       end
+      return c;
     endfunction
 
     function void on_flash(longint e, bit [63:0] d);
@@ -681,6 +699,21 @@ package luque_ref_pkg;
       command_c c;
       tag = d[42:32];
       c   = tag_cmd[tag];
+
+      // The block may hold the tag empty after a fetch on the edge of the
+      // last acknowledgment, so the completion is either posted or dropped
+      // and counted. Nothing else is sent for such a command.
+      if (c != null && c.fetch_unsure) begin
+        count(CNT_DROPPED_LOOKUPS, e, 1);
+        c.cin_sent   = 1;
+        c.cin_edge   = e;
+        c.cin_data   = d;
+        c.can_normal = 1;
+        tag_cmd[tag] = null;
+        bucket_add(key_of(c.owner, d[95:80], d[111:96]), c);
+        add_pending(c);
+        return;
+      end
       if (uncertain(c))
         bench_fail($sformatf("bench: completion for tag %0d while its entry is in doubt", tag));
       if (c == null) begin
@@ -704,7 +737,6 @@ package luque_ref_pkg;
         tag_cmd[tag] = null;
         bucket_add(key_of(c.owner, d[95:80], d[111:96]), c);
         add_pending(c);
-        recent_cin.push_back(c);
       end else if (c.confirmed || c.direct || (c.abort_certain && sweep_decided(c, e))) begin
         c.can_normal = 0;
       end else begin
@@ -758,7 +790,6 @@ package luque_ref_pkg;
 
     function void start_sweep(longint e, int port, bit [63:0] d, bit presented, bit [127:0] presented_data);
       sweep_c   s;
-      command_c keep[$];
       s = new();
       sweep_serial++;
       s.id            = sweep_serial;
@@ -790,19 +821,6 @@ package luque_ref_pkg;
           end
         end
       end
-      foreach (recent_cin[i]) begin
-        command_c c;
-        c = recent_cin[i];
-        if (c.done || c.cin_edge < e - LOOKUP_WINDOW || sweep_after_updates) continue;
-        keep.push_back(c);
-        if (tag_cmd[c.tag] == null && !c.can_abort && s.covers(c)) begin
-          c.sweeps.push_back(s);
-          c.sweep_must.push_back(1'b0);
-          mark_abort(c, e, 0);
-          tag_cmd[c.tag] = c;
-        end
-      end
-      recent_cin = keep;
       if (verbose) $display("model: edge %0d sweep %0d op %0d from port %0d", e, s.id, s.op, port);
     endfunction
 
@@ -889,7 +907,9 @@ package luque_ref_pkg;
           bit        good;
           bit [15:0] gained;
           longint    from;
-          from   = snapshot_from(c);
+          // a sweep reads the entry once every update taken up to its
+          // request's edge is applied
+          from   = c.abort_lb;
           gained = c.adds_since(from);
           good   = fence_fits(c.mask_at(from), m, gained);
           foreach (c.mask_edge[i]) begin
@@ -899,7 +919,7 @@ package luque_ref_pkg;
             bench_fail($sformatf("first fence of %s names 0x%04h, which is no mask the command had near its abort (section 4.3)", c.name(), m));
           if (stage > c.stage)
             bench_fail($sformatf("fence of %s carries stage %0d, beyond its stage %0d (section 4.3)", c.name(), stage, c.stage));
-          if (sweep_after_updates && stage < c.stage_at(from))
+          if (stage < c.stage_at(from))
             bench_fail($sformatf("fence of %s carries stage %0d, but the command was in stage %0d at edge %0d, where the sweep's request was taken (section 4.3)",
                                  c.name(), stage, c.stage_at(from), from));
         end
@@ -908,9 +928,9 @@ package luque_ref_pkg;
         c.first_fence_edge = e;
         c.can_normal       = 0;
       end else begin
-        if ((m & ~(c.adds_since(snapshot_from(c)) | c.late_adds)) != 0)
+        if ((m & ~(c.adds_since(c.abort_lb) | c.late_adds)) != 0)
           bench_fail($sformatf("further fence of %s names 0x%04h, but only 0x%04h started after the abort (section 4.3)",
-                               c.name(), m, c.adds_since(snapshot_from(c)) | c.late_adds));
+                               c.name(), m, c.adds_since(c.abort_lb) | c.late_adds));
         if (stage > c.stage)
           bench_fail($sformatf("further fence of %s carries stage %0d, beyond its stage %0d", c.name(), stage, c.stage));
       end
@@ -919,15 +939,6 @@ package luque_ref_pkg;
       c.fenced      |= m;
       for (int ch = 0; ch < 16; ch++) if (m[ch]) c.last_fence[ch] = e;
       if (verbose) $display("model: edge %0d fence 0x%08h for %s", e, f, c.name());
-    endfunction
-
-    // An abort by tag reads the entry in link order. A sweep may read it
-    // while events taken shortly before the request are still on their way
-    // to the table, so its snapshot may be older than the request.
-    function longint snapshot_from(command_c c);
-      if (c.direct && c.direct_edge == c.abort_lb) return c.abort_lb;
-      if (sweep_after_updates) return c.abort_lb;
-      return c.abort_lb - LOOKUP_WINDOW;
     endfunction
 
     function bit fence_fits(bit [15:0] snapshot, bit [15:0] m, bit [15:0] gained);
@@ -959,6 +970,15 @@ package luque_ref_pkg;
       if (reset_finish_at_ack && c.outstanding == 0 && reset_swept(c, e) && coverage_fault(c) == "") begin
         if (verbose) $display("model: edge %0d last acknowledgment of %s, dropped by a controller reset", e, c.name());
         finish(c, e);
+
+        // A fetch of the tag on this edge may create the new command or be
+        // a tag conflict (Luque-ARS Interface, section 5.5).
+        if (held_fetch_edge[tag] == e) begin
+          command_c fresh;
+          count_maybe[held_fetch_count[tag]] = 1;
+          fresh              = create(e, held_fetch_word[tag]);
+          fresh.fetch_unsure = 1;
+        end
       end
     endfunction
 
@@ -1063,7 +1083,6 @@ package luque_ref_pkg;
       foreach (pending[i]) if (!pending[i].done) finish(pending[i], e);
       foreach (last_kind[t]) if (last_kind[t] == LAST_ABORTED) last_kind[t] = LAST_UNSURE;
       prune_pending();
-      recent_cin.delete();
       foreach (open_sweeps[i]) begin
         open_sweeps[i].discarded = 1;
         open_sweeps[i].end_edge  = e;
@@ -1146,7 +1165,7 @@ package luque_ref_pkg;
       foreach (pending[i]) begin
         command_c c;
         c = pending[i];
-        if (c.done || c.drop != 0) continue;
+        if (c.done || c.drop != 0 || c.fetch_unsure) continue;
         if (c.cin_sent && c.can_normal) n++;
         else if (c.can_abort && (c.abort_certain || c.confirmed)) n++;
       end
@@ -1196,8 +1215,9 @@ package luque_ref_pkg;
         command_c c;
         c = pending[i];
         if (c.done) continue;
-        if (c.cin_sent && c.can_normal && c.drop == 0)
+        if (c.cin_sent && c.can_normal && c.drop == 0 && !c.fetch_unsure)
           bench_fail($sformatf("completion of %s, sent at edge %0d, was never posted (section 4.4)", c.name(), c.cin_edge));
+        if (c.fetch_unsure) finish(c, e);
         if (c.drop != 0 && tag_cmd[c.tag] != c) finish(c, e);
       end
       prune_pending();
