@@ -37,19 +37,25 @@ const
   CTRL_BUDGET    : 0;     -- CTRL writes that disable a host port
   STALL_BUDGET   : 0;     -- host ports that stop taking completions
   REQUEST_PORTS  : 1;     -- host ports that send requests
+  BEHIND_BUDGET  : 0;     -- aborts by tag sent behind a waiting sweep request
+  REUSE_BUDGET   : 0;     -- fetches that reuse a tag as early as the notes allow
 
 -- ===========================================================================
 -- Design options (true: proposed with the model, false: as the specification first read,
--- or for OVERLAP_ADVANCES as release 1.0)
+-- for OVERLAP_ADVANCES as release 1.0, and for the last three as release 1.3)
 -- ===========================================================================
-  WINDOW_AT_PORT   : true;   -- drop window opens when the port takes the reset
-  MADE_IN_WINDOW   : true;   -- made completions obey the drop window too
-  TAIL_HOLDS_FETCH : true;   -- no fetch event taken after the last row read
-  ORDERED_FINISH   : true;   -- finish waits for older updates of the tag
-  SEQUENCERS_RESET : true;   -- power-on also clears the channel sequencers
-  OVERLAP_ADVANCES : true;   -- a core reset at the end of a configuration reset advances
-                             -- the epoch (release 1.1), and does not return it to 0
-  RESTART_FENCE    : 3;      -- restart rule, given below
+  WINDOW_AT_PORT      : true;    -- drop window opens when the port takes the reset
+  MADE_IN_WINDOW      : true;    -- made completions obey the drop window too
+  TAIL_HOLDS_FETCH    : true;    -- no fetch event taken after the last row read
+  ORDERED_FINISH      : true;    -- finish waits for older updates of the tag
+  SEQUENCERS_RESET    : true;    -- power-on also clears the channel sequencers
+  OVERLAP_ADVANCES    : true;    -- a core reset at the end of a configuration reset advances
+                                 -- the epoch (release 1.1), and does not return it to 0
+  RESTART_FENCE       : 3;       -- restart rule, given below
+  ABORT_NUMBERED_LATE : true;    -- an abort by tag behind a waiting sweep request is
+                                 -- numbered once the request has left for the sweep
+  SWEEP_WAITS_OLDER   : true;    -- a sweep reads no row before every older update
+  FETCH_AFTER_FINISH  : true;    -- a fetch waits while its tag holds an aborted command
 
 --   RESTART_FENCE 1  as first read: a start leaves the fenced set, and every fence done
 --                    takes the union
@@ -58,6 +64,11 @@ const
 --   RESTART_FENCE 3  a start that gains a channel on an aborted entry moves it from the
 --                    fenced set to the started set, which the next fence done leaves out
 --                    of the union and a service that sends a fence clears
+
+-- ===========================================================================
+-- Checks
+-- ===========================================================================
+  READ_CHECK     : true;  -- a sweep read finds no older update of its tag pending
 
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
@@ -167,10 +178,12 @@ type
 
   phase_t : enum { PH_IDLE, PH_READ, PH_HANDLE, PH_TAIL };
 
+  -- updates numbered below mark were taken before the sweep started
   sweep_t : record
     phase  : phase_t;
     req    : sweep_req_t;
     ptr    : ptr_t;
+    mark   : seq_t;
     hit    : array [bank_t] of hit_t;
   end;
 
@@ -216,12 +229,18 @@ type
     req    : sweep_req_t;
   end;
 
+  behind_t : record
+    full   : boolean;
+    upd    : update_t;
+  end;
+
   -- reference record of one command
   cmd_rec_t : record
     tag       : tag_t;
     owner     : port_t;
     id        : id_t;
     cin       : boolean;     -- its completion was taken on cin_
+    cin_first : boolean;     -- taken with no abort or matching sweep ahead of it
     looked    : boolean;     -- its lookup has merged
     doomed    : boolean;     -- the transfer stage's completion must not post
     silent    : boolean;     -- no completion may post (controller reset)
@@ -247,6 +266,7 @@ var
   service    : array [tag_t] of boolean;
 
   pin        : array [port_t] of pin_t;
+  behind     : array [port_t] of behind_t;
   sweep      : sweep_t;
   drop_win   : array [port_t] of boolean;
   match_q    : array [0..MATCH_DEPTH-1] of fence_req_t;
@@ -282,6 +302,8 @@ var
   used_overlap : 0..OVERLAP_BUDGET;
   used_ctrl  : 0..CTRL_BUDGET;
   used_stall : 0..STALL_BUDGET;
+  used_behind: 0..BEHIND_BUDGET;
+  used_reuse : 0..REUSE_BUDGET;
 
 -- ===========================================================================
 -- Channel masks
@@ -540,6 +562,35 @@ begin
   return older_pending(t, SEQ_LIMIT);
 end;
 
+-- number of the oldest pending fetch of tag t (SEQ_LIMIT: none)
+function first_fetch(t: tag_t): seq_t;
+var m: seq_t;
+begin
+  m := SEQ_LIMIT;
+  for i: 0..SOURCE_DEPTH-1 do
+    if i < source[SRC_FETCH].count then
+      if source[SRC_FETCH].slot[i].tag = t & source[SRC_FETCH].slot[i].seq < m then
+        m := source[SRC_FETCH].slot[i].seq;
+      endif;
+    endif;
+  endfor;
+  for i: 0..LANE_DEPTH-1 do
+    if i < lane[bank_of(t)].queue.count then
+      if lane[bank_of(t)].queue.slot[i].tag = t & lane[bank_of(t)].queue.slot[i].kind = UPD_FETCH
+         & lane[bank_of(t)].queue.slot[i].seq < m then
+        m := lane[bank_of(t)].queue.slot[i].seq;
+      endif;
+    endif;
+  endfor;
+  return m;
+end;
+
+-- updates of the command in the table, which come before any fetch of a new one
+function command_pending(t: tag_t): boolean;
+begin
+  return older_pending(t, first_fetch(t));
+end;
+
 -- sequence numbers only order the pending updates, so they are renumbered
 -- from 0 after every merge to keep equal states equal
 function seq_min_from(k: seq_t): seq_t;
@@ -595,9 +646,36 @@ begin
   endfor;
 end;
 
+-- pending updates numbered below s
+function count_below(s: seq_t): seq_t;
+var n: seq_t;
+begin
+  n := 0;
+  for src: src_t do
+    for i: 0..SOURCE_DEPTH-1 do
+      if i < source[src].count then
+        if source[src].slot[i].seq < s then n := n + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  if cin_q.full then
+    if cin_q.seq < s then n := n + 1; endif;
+  endif;
+  for b: bank_t do
+    for i: 0..LANE_DEPTH-1 do
+      if i < lane[b].queue.count then
+        if lane[b].queue.slot[i].seq < s then n := n + 1; endif;
+      endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+-- the numbers keep their order, so the sweep's mark becomes the count below it
 procedure seq_renumber();
 var m: seq_t;
 begin
+  if sweep.phase != PH_IDLE then sweep.mark := count_below(sweep.mark); endif;
   seq_next := 0;
   for k: 0..SEQ_LIMIT-1 do
     if seq_next = k then
@@ -657,7 +735,7 @@ begin
   for s: src_t do
     if source[s].count != 0 then return true; endif;
   endfor;
-  return cin_q.full | pin[0].full | pin[1].full;
+  return cin_q.full | pin[0].full | pin[1].full | behind[0].full | behind[1].full;
 end;
 
 -- ===========================================================================
@@ -690,6 +768,20 @@ end;
 function sweep_matches(r: sweep_req_t; owner: port_t; id: id_t): boolean;
 begin
   return owner = r.owner & (!r.use_id | id = r.id);
+end;
+
+-- a sweep that matches command i runs or waits for the engine
+function sweep_ahead(i: inst_t): boolean;
+begin
+  if sweep.phase != PH_IDLE then
+    if sweep_matches(sweep.req, cmd[i].owner, cmd[i].id) then return true; endif;
+  endif;
+  for p: port_t do
+    if pin[p].full then
+      if sweep_matches(pin[p].req, cmd[i].owner, cmd[i].id) then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- ===========================================================================
@@ -799,6 +891,8 @@ begin
   for p: port_t do
     undefine pin[p];
     pin[p].full := false;
+    undefine behind[p];
+    behind[p].full := false;
     drop_win[p] := false;
     reset_win[p] := false;
     undefine out[p];
@@ -839,7 +933,7 @@ begin
     if service[t] then return false; endif;
   endfor;
   for p: port_t do
-    if pin[p].full | out[p].full then return false; endif;
+    if pin[p].full | behind[p].full | out[p].full then return false; endif;
   endfor;
   if sweep.phase != PH_IDLE | cin_q.full then return false; endif;
   for i: 0..MATCH_DEPTH-1 do
@@ -886,6 +980,8 @@ begin
   used_overlap := 0;
   used_ctrl := 0;
   used_stall := 0;
+  used_behind := 0;
+  used_reuse := 0;
 end;
 
 -- ===========================================================================
@@ -901,6 +997,44 @@ begin
   if cmd[i].discarded then return true; endif;
   if table[t].valid then return false; endif;
   return !cmd[i].cin | cmd[i].looked;
+end;
+
+-- the Luque-ARS Integration Notes, section 7, allow a tag again once cin_ has
+-- taken the completion, or for a command whose completion a controller reset
+-- drops, once that reset's sweep has ended and every fence is acknowledged
+function service_fence_owed(t: tag_t; i: inst_t): boolean;
+begin
+  if !table[t].valid then return false; endif;
+  if table[t].inst != i then return false; endif;
+  if !table[t].fence_seen then return true; endif;
+  return !mask_empty(mask_andnot(table[t].mask, table[t].fenced));
+end;
+
+function fences_done(t: tag_t; i: inst_t): boolean;
+begin
+  if fence_live(i) | service_fence_owed(t, i) then return false; endif;
+  for b: bank_t do
+    if lane[b].fence.full then
+      if lane[b].fence.inst = i then return false; endif;
+    endif;
+  endfor;
+  for k: 0..MATCH_DEPTH-1 do
+    if match_q[k].full then
+      if match_q[k].inst = i then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function tag_reusable(t: tag_t): boolean;
+var i: inst_t;
+begin
+  i := last_inst[t];
+  if used_reuse >= REUSE_BUDGET | i = 0 then return false; endif;
+  if cmd[i].discarded then return false; endif;
+  if cmd[i].cin then return cmd[i].cin_first; endif;
+  return cmd[i].silent & cmd[i].aborts > 0 & !reset_win[cmd[i].owner]
+         & !any_pending(t) & fences_done(t, i);
 end;
 
 function fetch_ready(): boolean;
@@ -930,11 +1064,18 @@ end;
 
 ruleset t: tag_t; p: port_t; d: id_t do
 rule "fetch event"
-  inst_next <= INST_LIMIT & fetch_ready() & tag_free(t)
+  inst_next <= INST_LIMIT & fetch_ready() & (tag_free(t) | tag_reusable(t))
 ==>
 var u: update_t;
 var i: cmd_t;
 begin
+  if !tag_free(t) then
+    cover "tag fetched again while the lookup of its last command waits"
+      kind_pending(t, UPD_LOOKUP);
+    cover "tag fetched again before its dropped command finishes"
+      table[t].valid & table[t].inst = last_inst[t];
+    used_reuse := used_reuse + 1;
+  endif;
   i := inst_next;
   u := new_update(UPD_FETCH, t);
   u.owner := p;
@@ -948,6 +1089,7 @@ begin
   cmd[i].owner := p;
   cmd[i].id := d;
   cmd[i].cin := false;
+  cmd[i].cin_first := false;
   cmd[i].looked := false;
   cmd[i].doomed := false;
   cmd[i].silent := reset_win[p];
@@ -1021,33 +1163,66 @@ begin
   seq_next := seq_next + 1;
   used_cin := used_cin + 1;
   cmd[last_inst[t]].cin := true;
+  cmd[last_inst[t]].cin_first := !cmd[last_inst[t]].doomed & cmd[last_inst[t]].aborts = 0
+    & !cmd[last_inst[t]].discarded & !sweep_ahead(last_inst[t]);
 end;
 end;
 
 -- ===========================================================================
 -- Stimulus: host requests
 -- ===========================================================================
+-- the abort takes its place in link order when it is numbered
+procedure number_abort(p: port_t; v: update_t);
+var u: update_t;
+var i: inst_t;
+begin
+  u := v;
+  u.seq := seq_next;
+  if p = 0 then fifo_push(source[SRC_HP0], u); else fifo_push(source[SRC_HP1], u); endif;
+  seq_next := seq_next + 1;
+
+  i := last_inst[u.tag];
+  if i != 0 then
+    if !cmd[i].cin & !cmd[i].discarded & cmd[i].owner = p & cmd[i].id = u.id then
+      cmd[i].doomed := true;
+    endif;
+  endif;
+end;
+
+-- the port's requests keep their order, so an abort sent while the port's sweep
+-- request waits in its pin register is held behind it
 ruleset p: port_t; t: tag_t; d: id_t do
 rule "abort by tag"
-  used_abort < ABORT_BUDGET & p < REQUEST_PORTS & hp_en[p] & !pin[p].full
+  used_abort < ABORT_BUDGET & p < REQUEST_PORTS & hp_en[p] & !behind[p].full
+  & (!pin[p].full | used_behind < BEHIND_BUDGET)
   & source[(p = 0 ? SRC_HP0 : SRC_HP1)].count < SOURCE_DEPTH
 ==>
 var u: update_t;
-var i: inst_t;
 begin
   u := new_update(UPD_ABORT, t);
   u.owner := p;
   u.id := d;
-  if p = 0 then fifo_push(source[SRC_HP0], u); else fifo_push(source[SRC_HP1], u); endif;
-  seq_next := seq_next + 1;
   used_abort := used_abort + 1;
-
-  i := last_inst[t];
-  if i != 0 then
-    if !cmd[i].cin & !cmd[i].discarded & cmd[i].owner = p & cmd[i].id = d then
-      cmd[i].doomed := true;
-    endif;
+  if pin[p].full then used_behind := used_behind + 1; endif;
+  if pin[p].full & ABORT_NUMBERED_LATE then
+    undefine u.seq;
+    behind[p].full := true;
+    behind[p].upd := u;
+  else
+    number_abort(p, u);
   endif;
+end;
+end;
+
+ruleset p: port_t do
+rule "held abort by tag is numbered"
+  behind[p].full & !pin[p].full & source[(p = 0 ? SRC_HP0 : SRC_HP1)].count < SOURCE_DEPTH
+==>
+begin
+  cover "abort by tag numbered once its port's sweep request has left" true;
+  number_abort(p, behind[p].upd);
+  undefine behind[p];
+  behind[p].full := false;
 end;
 end;
 
@@ -1071,7 +1246,7 @@ end;
 
 function port_ready(p: port_t): boolean;
 begin
-  return p < REQUEST_PORTS & hp_en[p] & !pin[p].full
+  return p < REQUEST_PORTS & hp_en[p] & !pin[p].full & !behind[p].full
          & source[(p = 0 ? SRC_HP0 : SRC_HP1)].count = 0;
 end;
 
@@ -1267,6 +1442,7 @@ end;
 ruleset s: src_t do
 rule "dispatch"
   source[s].count > 0
+  & !(s = SRC_HP0 & pin[0].full) & !(s = SRC_HP1 & pin[1].full)
   & lane[bank_of(source[s].slot[0].tag)].queue.count < LANE_DEPTH
   & (!older_waiting(bank_of(source[s].slot[0].tag), source[s].slot[0].seq, s)
      | (FAULT = 1 & s = SRC_CIN))
@@ -1399,6 +1575,7 @@ begin
     "completion made while a channel runs that started after its acknowledgment";
   assert !fence_live(i) "completion made while a fence is outstanding";
   cover "aborted completion dropped in the drop window" !abort_d[t] & drop_win[table[t].owner];
+  cover "finish with a fetch of its tag waiting" first_fetch(t) < SEQ_LIMIT;
   if !abort_d[t] & !(MADE_IN_WINDOW & drop_win[table[t].owner]) then
     lane[b].made_full := true;
     lane[b].made_port := table[t].owner;
@@ -1423,7 +1600,7 @@ begin
   elsif !mask_empty(extra) then
     cover "further fence for channels gained after the abort" true;
     service_fence(b, t, true);
-  elsif ORDERED_FINISH & any_pending(t) then
+  elsif ORDERED_FINISH & command_pending(t) then
     cover "finish held for an older update of its tag" true;
     lane[b].finish_full := true;
     lane[b].finish_tag := t;
@@ -1435,7 +1612,7 @@ end;
 
 ruleset b: bank_t do
 rule "lane finishes held service"
-  lane[b].finish_full & !any_pending(lane[b].finish_tag)
+  lane[b].finish_full & !command_pending(lane[b].finish_tag)
   & !lane[b].fence.full & !lane[b].made_full
 ==>
 var t: tag_t;
@@ -1455,6 +1632,8 @@ end;
 rule "lane applies queue head"
   lane[b].queue.count > 0
   & (lane[b].queue.slot[0].kind != UPD_ABORT | !lane[b].fence.full)
+  & !(FETCH_AFTER_FINISH & lane[b].queue.slot[0].kind = UPD_FETCH
+      & table[lane[b].queue.slot[0].tag].valid & aborted(lane[b].queue.slot[0].tag))
 ==>
 var u: update_t;
 var t: tag_t;
@@ -1468,6 +1647,7 @@ begin
   switch u.kind
   case UPD_FETCH:
     cover "lookup of a command waits behind its fetch event" kind_pending(t, UPD_LOOKUP);
+    assert !table[t].valid "fetch finds its tag held by an earlier command";
     if !table[t].valid then
       cover "tag fetched again while an old acknowledgment is out"
         exists c: chan_t do exists k: 0..ACK_DEPTH-1 do
@@ -1514,6 +1694,10 @@ begin
     i := u.idx;
     if buffer[i].state != B_WAIT then error "answer for a buffer entry that is not waiting"; endif;
     cmd[u.inst].looked := true;
+    if cmd[u.inst].cin_first & !cmd[u.inst].discarded then
+      assert table[t].valid & table[t].inst = u.inst & !aborted(t)
+        "completion taken ahead of the sweep finds its command aborted";
+    endif;
     cover "completion looked up after the abort, fences still out" table[t].valid & aborted(t)
       & fence_live(table[t].inst);
     cover "completion posts ahead of an abort of its tag" table[t].valid & !aborted(t)
@@ -1562,7 +1746,9 @@ begin
   if pin[p].req.kind = SW_RESET & !WINDOW_AT_PORT then ctrl_reset(p); endif;
   undefine pin[p];
   pin[p].full := false;
+  cover "sweep starts with older updates pending" count_below(seq_next) > 0;
   sweep.ptr := 0;
+  sweep.mark := seq_next;
   sweep.phase := PH_READ;
 end;
 end;
@@ -1575,6 +1761,9 @@ begin
   for b: bank_t do
     if tag_exists(r, b) then
       t := tag_at(r, b);
+      if READ_CHECK then
+        assert !older_pending(t, sweep.mark) "sweep reads a tag ahead of an older update of it";
+      endif;
       if table[t].valid then
         if sweep_matches(sweep.req, table[t].owner, table[t].id) then
           sweep.hit[b].valid := true;
@@ -1606,7 +1795,7 @@ begin
 end;
 
 rule "sweep reads first row"
-  sweep.phase = PH_READ
+  sweep.phase = PH_READ & !(SWEEP_WAITS_OLDER & count_below(sweep.mark) > 0)
 ==>
 begin
   read_row();

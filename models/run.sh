@@ -40,6 +40,9 @@ CHECKS=(
   "msg_ctrl_core      messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=1 CORE_BUDGET=1 FLASH_BUDGET=1 CIN_BUDGET=1"
   "msg_restart        messages      stuck       SWEEP_BUDGET=0 RESET_BUDGET=0 FLASH_BUDGET=3 CIN_BUDGET=1"
   "msg_restart_sweep  messages      stuck       RESET_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3 CIN_BUDGET=1"
+  "msg_behind         messages      stuck       SWEEP_BUDGET=2 RESET_BUDGET=0 BEHIND_BUDGET=1 FLASH_BUDGET=0 CIN_BUDGET=1"
+  "msg_reuse_cin      messages      stuck       RESET_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=1 REUSE_BUDGET=1"
+  "msg_reuse_ack      messages      stuck       SWEEP_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=0 REUSE_BUDGET=1"
   "lane_sweep         lane_pipeline stuttering  FLASH_BUDGET=1"
   "lane_sweep3        lane_pipeline stuttering  FLASH_BUDGET=1 HIT_RULE=3"
   "lane_merge         lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
@@ -62,6 +65,10 @@ FAULTS=(
   "epoch_wrap        messages      stuck      'current epoch without a fence' SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=4 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
   "old_restart       messages      stuck      'started after its acknowledgment' RESTART_FENCE=1 SWEEP_BUDGET=0 RESET_BUDGET=0 FLASH_BUDGET=3"
   "restart_bit       messages      stuck      'not gained since the abort' RESTART_FENCE=2 SWEEP_BUDGET=0 RESET_BUDGET=0 FLASH_BUDGET=2"
+  "old_behind        messages      stuck      'deadlock' ABORT_NUMBERED_LATE=false SWEEP_BUDGET=2 RESET_BUDGET=0 BEHIND_BUDGET=1 FETCH_BUDGET=1 FLASH_BUDGET=0 CIN_BUDGET=0"
+  "old_sweep_read    messages      stuck      'ahead of an older update' SWEEP_WAITS_OLDER=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0 CIN_BUDGET=1 REUSE_BUDGET=1"
+  "old_sweep_order   messages      stuck      'ahead of the sweep finds its command aborted' SWEEP_WAITS_OLDER=false READ_CHECK=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0 CIN_BUDGET=1 REUSE_BUDGET=1"
+  "old_reuse_ack     messages      stuck      'held by an earlier command' FETCH_AFTER_FINISH=false SWEEP_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0 CIN_BUDGET=0 REUSE_BUDGET=1"
   "bad_dirty         lane_pipeline stuttering 'matches its row' FAULT=1 SWEEP_BUDGET=0"
   "bad_bypass        lane_pipeline stuttering 'stale state' FAULT=2"
   "bad_forward       lane_pipeline stuttering 'has completed' FAULT=3 FLASH_BUDGET=0 ABORT_BUDGET=0"
@@ -96,7 +103,7 @@ build() {
   done
   rumur --quiet $THREADS --deadlock-detection "$mode" --output "$WORK/$name.c" "$source" \
     > "$WORK/$name.gen.log" 2>&1 || return 1
-  cc -O3 -mcx16 -o "$WORK/$name" "$WORK/$name.c" -lpthread > "$WORK/$name.cc.log" 2>&1
+  cc -O2 -mcx16 -o "$WORK/$name" "$WORK/$name.c" -lpthread > "$WORK/$name.cc.log" 2>&1
 }
 
 # ===========================================================================
