@@ -45,6 +45,10 @@ const
 --                    fence clears
   RESTART_FENCE  : 3;
 
+-- true: a sweep reads no row before the queue updates pushed ahead of its start
+-- have merged, false: it reads at once (release 1.3)
+  SWEEP_WAITS_OLDER : true;
+
 -- ===========================================================================
 -- Deliberate faults for the self-test (0: none)
 -- ===========================================================================
@@ -163,6 +167,7 @@ type
     owner  : port_t;
     ptr    : ptr_t;        -- rows whose sweep read has been issued
     owed   : 0..HELD_LIMIT + QUEUE_DEPTH;  -- queue updates the tail still waits for
+    before : 0..QUEUE_DEPTH + 1;           -- updates pushed ahead of the start, unmerged
   end;
 
   -- sent holds the channels that the fences name, with all channels for an
@@ -334,6 +339,21 @@ begin
     endif;
   endfor;
   return m;
+end;
+
+-- an update of tag t pushed ahead of the sweep's start has not merged. Those
+-- updates are the oldest, first the one whose read is out, then the queue head.
+function early_waits(t: tag_t): boolean;
+var n: 0..QUEUE_DEPTH + 1;
+begin
+  n := sweep.before;
+  if n > 0 & fly.state = FLY_READ then
+    if queue_kind(fly.upd.kind) then
+      if fly.upd.tag = t then return true; endif;
+      n := n - 1;
+    endif;
+  endif;
+  return exists i: 0..QUEUE_DEPTH-1 do i < n & i < queue_n & queue[i].tag = t endexists;
 end;
 
 -- ===========================================================================
@@ -721,7 +741,8 @@ begin
   marks := false;
 
   -- slot of this cycle
-  sweep_slot := sweep.phase = SW_RUN & even & sweep.ptr < ROW_COUNT;
+  sweep_slot := sweep.phase = SW_RUN & even & sweep.ptr < ROW_COUNT
+                & !(SWEEP_WAITS_OLDER & sweep.before > 0);
   data_cycle := old_fly.state = FLY_READ;
   write_now := !sweep_slot & old_fly.state = FLY_HOLD & old_fly.dirty;
 
@@ -953,6 +974,7 @@ begin
   if sweep.phase = SW_RUN then
     if sweep_slot then
       compare.valid := true;
+      assert !early_waits(sweep.ptr) "sweep reads a tag ahead of an older update of it";
       compare.tag := sweep.ptr;
       compare.word := sram[sweep.ptr];
       sweep.ptr := sweep.ptr + 1;
@@ -1059,8 +1081,18 @@ begin
     endif;
   endif;
 
+  -- updates pushed ahead of the sweep's start merge in queue order
+  if sweep.phase = SW_RUN & queue_merged then
+    if sweep.before > 0 then sweep.before := sweep.before - 1; endif;
+  endif;
+
   -- sweep request
   if start > 0 then
+    cover "sweep starts behind queued updates" queue_n > 0;
+    sweep.before := queue_n;
+    if fly.state = FLY_READ then
+      if queue_kind(fly.upd.kind) then sweep.before := sweep.before + 1; endif;
+    endif;
     sweep.phase := SW_RUN;
     sweep.reset := start = 2;
     sweep.owner := 0;

@@ -42,7 +42,7 @@ CHECKS=(
   "msg_restart_sweep  messages      stuck       RESET_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3 CIN_BUDGET=1"
   "msg_behind         messages      stuck       SWEEP_BUDGET=2 RESET_BUDGET=0 BEHIND_BUDGET=1 FLASH_BUDGET=0 CIN_BUDGET=1"
   "msg_reuse_cin      messages      stuck       RESET_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=1 REUSE_BUDGET=1"
-  "msg_reuse_ack      messages      stuck       SWEEP_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=0 REUSE_BUDGET=1"
+  "msg_reuse_ack      messages      stuck       SWEEP_BUDGET=0 FLASH_BUDGET=1 CIN_BUDGET=1 REUSE_BUDGET=1"
   "lane_sweep         lane_pipeline stuttering  FLASH_BUDGET=1"
   "lane_sweep3        lane_pipeline stuttering  FLASH_BUDGET=1 HIT_RULE=3"
   "lane_merge         lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
@@ -83,6 +83,7 @@ FAULTS=(
   "skip_key_check    lane_pipeline stuttering 'not aborted' KEY_CHECK=1 HIT_RULE=3 FLASH_BUDGET=0"
   "old_restart_lane  lane_pipeline stuttering 'started after its acknowledgment' RESTART_FENCE=1 SWEEP_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=3"
   "restart_bit_lane  lane_pipeline stuttering 'not gained since the abort' RESTART_FENCE=2 SWEEP_BUDGET=0 FETCH_BUDGET=1 FLASH_BUDGET=2"
+  "old_sweep_lane    lane_pipeline stuttering 'ahead of an older update' SWEEP_WAITS_OLDER=false FLASH_BUDGET=1"
 )
 
 # ===========================================================================
