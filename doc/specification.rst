@@ -1426,6 +1426,21 @@ model-checked by two protocol models, one of the messages between the units and
 one of the bank-lane pipeline cycle by cycle. The Luque-ARS Design Review lists
 which run or model covers each hazard.
 
+The ordering rules of release 1.4 are design options of both models, with the
+form of release 1.3 as the other value: the late number of an abort by tag behind
+a sweep request, the sweep's wait for older updates, and the fetch that waits
+while its tag holds an aborted command. With the old forms the message model
+deadlocks with two sweeps, lets a sweep abort a command whose completion came
+before its request, and loses a fetch that follows the last acknowledgment of a
+dropped command. The lane model finds a sweep read ahead of an older update of
+its tag. The models forced one decision: a finish waits only for the channel
+starts that are older than a pending fetch of its tag, or the fetch and the finish
+wait for each other (section 4.4). The lane's fence-slot priority is a rate and is
+not modelled. The testbench drives these cases at the ports in abort_behind_sweep,
+sweep_order_commands, sweep_order_fences, reset_tag_reuse and
+abort_in_reset_sweep, which run inside model_cases, abort_id_and_races, ctrl_reset
+and workload.
+
 The level ``luque_ars`` is signed off by the ``signoff`` command in the modes func
 and shift at the kit's SS, TT and FF corners. The limits fix the clocks,
 uncertainty, port budgets, drivers and loads, the 100,000 planned cells (the size
