@@ -6106,7 +6106,6 @@ module luque_ars_tb;
 
       empty_table(20000);
       fail_rule = "a fetch taken on any edge after the last acknowledgment of a command whose completion a controller reset drops creates the new command, and one on the edge of that acknowledgment either creates it or is a tag conflict (Luque-ARS Integration Notes, section 7; Interface, section 5.5)";
-      model.reset_finish_at_ack = 1;
       masks   = '{16'h0000, 16'h0001, 16'h0003, 16'h0000, 16'h0010, 16'h0100, 16'h0000, 16'h8001, 16'h0006};
       spacing = '{1, 1, 2, 1, 3, 1, 4, 1, 0};
       for (int k = 0; k < 9; k++) begin
@@ -6175,7 +6174,6 @@ module luque_ars_tb;
                test_name, shared.done ? $sformatf("created its command, completed at edge %0d", shared.cpl_edge) : "was a tag conflict");
       for (int k = 0; k < 9; k++) ack_hold[300 + k] = 1'b0;
       drain(test_name);
-      model.reset_finish_at_ack = 0;
       fail_rule = "";
     endtask
 

@@ -276,6 +276,7 @@ package luque_ref_pkg;
     longint     cpl_edge;
     bit         in_pending;
     bit         fetch_unsure;
+    bit         fetch_behind;
 
     // Every field is set here, since a simulator that starts variables at
     // random values may do so for class members too.
@@ -312,6 +313,7 @@ package luque_ref_pkg;
       cpl_edge         = NEVER;
       in_pending       = 1'b0;
       fetch_unsure     = 1'b0;
+      fetch_behind     = 1'b0;
       foreach (last_fence[i]) last_fence[i] = LONG_AGO;
       foreach (last_ack[i]) last_ack[i] = LONG_AGO;
       stage_edge = '{edge_number, NEVER, NEVER};
@@ -347,6 +349,10 @@ package luque_ref_pkg;
       value = '0;
       foreach (add_edge[i]) if (add_edge[i] >= edge_number) value[add_channel[i]] = 1'b1;
       return value;
+    endfunction
+
+    function bit [15:0] gained();
+      return adds_since(abort_lb) | late_adds;
     endfunction
 
     function bit [127:0] abort_data();
@@ -391,11 +397,9 @@ package luque_ref_pkg;
     sweep_c      open_sweeps[$];
     int          freed_tags[$];
 
-    // a fetch that found a dropped command still live, kept in case its
-    // last acknowledgment comes on the same edge
+    // a fetch held behind a dropped command until its last acknowledgment
     longint      held_fetch_edge[TAGS];
     bit [63:0]   held_fetch_word[TAGS];
-    int          held_fetch_count[TAGS];
 
     // counted events of the counters that are not derived from records
     int          count_idx[$];
@@ -414,7 +418,9 @@ package luque_ref_pkg;
 
     // With reset_finish_at_ack, a command whose completion a controller
     // reset drops is finished on the edge of its last acknowledgment once
-    // that reset's sweep has ended.
+    // that reset's sweep has ended, or at the sweep's end when every
+    // acknowledgment came during the sweep. A fetch of its tag between the
+    // sweep's end and the last acknowledgment is held until that finish.
     bit          reset_finish_at_ack;
 
     // statistics
@@ -429,9 +435,8 @@ package luque_ref_pkg;
       foreach (newest[i]) newest[i] = 0;
       foreach (last_kind[i]) last_kind[i] = LAST_PLAIN;
       foreach (held_fetch_edge[i]) begin
-        held_fetch_edge[i]  = NEVER;
-        held_fetch_word[i]  = '0;
-        held_fetch_count[i] = 0;
+        held_fetch_edge[i] = NEVER;
+        held_fetch_word[i] = '0;
       end
       foreach (clear_lo[i]) begin
         clear_lo[i] = LONG_AGO;
@@ -444,7 +449,7 @@ package luque_ref_pkg;
       serial        = 0;
       sweep_serial  = 0;
       verbose       = 0;
-      reset_finish_at_ack = 0;
+      reset_finish_at_ack = 1;
       posted_normal = '{0, 0};
       fences_seen   = 0;
       acks_seen     = 0;
@@ -536,7 +541,7 @@ package luque_ref_pkg;
     // is still open, takes no stimulus.
     function bit uncertain(command_c c);
       if (c == null) return 0;
-      if (c.fetch_unsure) return 1;
+      if (c.fetch_unsure || c.fetch_behind) return 1;
       if (c.cin_sent && c.can_normal && c.can_abort) return 1;
       if (c.confirmed && c.outstanding == 0) return 1;
       return 0;
@@ -588,13 +593,21 @@ package luque_ref_pkg;
       if (uncertain(tag_cmd[tag]))
         bench_fail($sformatf("bench: fetch event for tag %0d while its entry is in doubt", tag));
       if (tag_cmd[tag] != null) begin
-        count(CNT_TAG_CONFLICTS, e);
         c = tag_cmd[tag];
-        if (reset_finish_at_ack && c.drop == 2 && c.confirmed && c.outstanding != 0) begin
-          held_fetch_edge[tag]  = e;
-          held_fetch_word[tag]  = d;
-          held_fetch_count[tag] = count_idx.size() - 1;
+
+        // held behind a dropped command whose reset's sweep has ended
+        // (Luque-ARS Integration Notes, section 7)
+        if (reset_finish_at_ack && c.drop == 2 && c.confirmed && c.outstanding != 0 && reset_swept(c, e)) begin
+          if (c.gained() != 0)
+            bench_fail($sformatf("bench: fetch of tag %0d behind %s, which gained channels 0x%04h after its abort and may take a further fence",
+                                 tag, c.name(), c.gained()));
+          held_fetch_edge[tag] = e;
+          held_fetch_word[tag] = d;
+          c.fetch_behind       = 1;
+          if (verbose) $display("model: edge %0d fetch of tag %0d held behind %s", e, tag, c.name());
+          return;
         end
+        count(CNT_TAG_CONFLICTS, e);
         return;
       end
       void'(create(e, d));
@@ -849,6 +862,7 @@ package luque_ref_pkg;
       foreach (open_sweeps[i]) begin
         if (open_sweeps[i].req_edge <= ar_edge - 64 - LAG) begin
           open_sweeps[i].end_edge = r_edge;
+          if (reset_finish_at_ack && open_sweeps[i].op == OP_CTRL_RESET) finish_swept(open_sweeps[i], r_edge);
         end else begin
           keep.push_back(open_sweeps[i]);
         end
@@ -967,19 +981,46 @@ package luque_ref_pkg;
       acks_seen++;
       c.outstanding[ch] = 1'b0;
       c.last_ack[ch]    = e;
-      if (reset_finish_at_ack && c.outstanding == 0 && reset_swept(c, e) && coverage_fault(c) == "") begin
+      if (reset_finish_at_ack && c.outstanding == 0 && reset_swept(c, e) && finish_sure(c)) begin
         if (verbose) $display("model: edge %0d last acknowledgment of %s, dropped by a controller reset", e, c.name());
         finish(c, e);
 
-        // A fetch of the tag on this edge may create the new command or be
-        // a tag conflict (Luque-ARS Interface, section 5.5).
-        if (held_fetch_edge[tag] == e) begin
+        // A held fetch creates the new command. One taken on this edge may
+        // instead be a tag conflict (Luque-ARS Interface, section 5.5).
+        if (c.fetch_behind) begin
           command_c fresh;
-          count_maybe[held_fetch_count[tag]] = 1;
-          fresh              = create(e, held_fetch_word[tag]);
-          fresh.fetch_unsure = 1;
+          fresh = create(e, held_fetch_word[tag]);
+          if (held_fetch_edge[tag] == e) begin
+            count(CNT_TAG_CONFLICTS, e, 1);
+            fresh.fetch_unsure = 1;
+          end
         end
       end
+    endfunction
+
+    // Commands of the reset whose acknowledgments all came during its sweep
+    // finish once the sweep is seen to end. A command acknowledged before
+    // the request may have its completion presented, so it is left alone.
+    function void finish_swept(sweep_c s, longint e);
+      foreach (tag_cmd[t]) begin
+        command_c c;
+        longint   last;
+        c = tag_cmd[t];
+        if (c == null) continue;
+        if (c.outstanding != 0 || !reset_swept(c, e) || !finish_sure(c)) continue;
+        last = LONG_AGO;
+        foreach (c.last_ack[ch]) if (c.last_ack[ch] > last) last = c.last_ack[ch];
+        if (last < s.req_edge) continue;
+        if (verbose) $display("model: edge %0d sweep %0d seen ended, %s finished", e, s.id, c.name());
+        finish(c, e);
+      end
+    endfunction
+
+    // The block finishes the command at its last acknowledgment only when no
+    // channel was gained after the abort. A channel gained during a fence
+    // round may be fenced again (Luque-ARS Specification, section 4.4).
+    function bit finish_sure(command_c c);
+      return coverage_fault(c) == "" && c.gained() == 0;
     endfunction
 
     // The command's completion is dropped by a controller reset whose sweep
