@@ -2946,6 +2946,8 @@ module luque_ars_tb;
 
       test_name = "ctrl_reset, reset_tag_reuse";
       case_reset_tag_reuse();
+      test_name = "ctrl_reset, reuse_start_behind_fetch";
+      case_reuse_start_behind_fetch();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3934,6 +3936,9 @@ module luque_ars_tb;
       poll_on = 1'b0;
       tick(200);
       drain("host_stall");
+
+      test_name = "host_stall, reuse_made_register_busy";
+      case_reuse_made_register_busy();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -6178,6 +6183,241 @@ module luque_ars_tb;
     endtask
 
     // ---------------------------------------------------------------------------
+    // REUSE_START_BEHIND_FETCH
+    // ---------------------------------------------------------------------------
+
+    // Ten commands of port 0 in bank 0 run on channel 2 and are aborted by
+    // port 0's controller reset. Once the sweep has ended, channel 2 of each
+    // acknowledges on edge E, a fetch reuses the tag on edge E + f, with f
+    // from -2 to 3, and channel 5 starts on edge E + s, with s from 1 to 4
+    // and never ahead of the fetch. The start belongs to the new command. A
+    // fetch before E waits in the block until the old command has finished.
+    // Every new command must take channel 5 without a fence, count no tag
+    // conflict and post its completion.
+    task case_reuse_start_behind_fetch();
+      int         fetch_at [10];
+      int         start_at [10];
+      int         tags     [10];
+      int         acks     [10];
+      int         fetches  [10];
+      int         starts   [10];
+      command_c   old      [10];
+      command_c   fresh    [10];
+      longint     e_req;
+      longint     first;
+      int         index;
+      bit [31:0]  conflicts_before;
+      bit [31:0]  conflicts_after;
+
+      empty_table(20000);
+      fail_rule = "once the sweep of the controller reset that drops a command has ended, a fetch of its tag creates the new command, waiting inside the block until the old command has finished, and a channel start taken after that fetch belongs to the new command and is not fenced (Luque-ARS Integration Notes, section 7; Interface, section 5.5)";
+      fetch_at = '{1, 1, 1, 1, 2, 2, 3, 3, -1, -2};
+      start_at = '{1, 2, 3, 4, 2, 4, 3, 4,  1,  2};
+      for (int k = 0; k < 10; k++) begin
+        tags[k] = 8 * (160 + 3 * k);
+        expect_free(tags[k]);
+        ack_hold[tags[k]] = 1'b1;
+        fetch_cmd(tags[k], 1'b0, 32, 16'h3200 + k, 4, 16'h0004);
+      end
+      wait_links_quiet();
+      tick(20);
+      foreach (old[k]) old[k] = model.tag_cmd[tags[k]];
+      counter_value(CNT_TAG_CONFLICTS, conflicts_before);
+
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      wait_sweep_window(3000);
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+      foreach (tags[k]) begin
+        wait_fence(tags[k], e_req, index, 100);
+        if (fence_log_data[index][15:0] != 16'h0004)
+          fail_at(cycle, $sformatf("bench: the controller reset fenced tag %0d on 0x%04h, not on channel 2 alone", tags[k], fence_log_data[index][15:0]));
+        withdraw_acks(tags[k]);
+      end
+
+      // channel 2 acknowledges on edge E, with the fetch and start around it
+      first = cycle + 10;
+      for (int k = 0; k < 10; k++) begin
+        longint     e;
+        e          = first + 30 * k;
+        acks[k]    = send_ack(tags[k], 2, e);
+        fetches[k] = send(LK_FETCH, widen(fetch_word(tags[k], k[0], 33, 16'h3300 + k, 5)), tags[k], e + fetch_at[k]);
+        starts[k]  = send(LK_FLASH, widen(flash_word(tags[k], 16'h0020, 1)), tags[k], e + start_at[k]);
+      end
+      foreach (starts[k]) wait_item(starts[k], 1000);
+      for (int k = 0; k < 10; k++) begin
+        if (item_edge[fetches[k]] - item_edge[acks[k]] != fetch_at[k] || item_edge[starts[k]] - item_edge[acks[k]] != start_at[k])
+          fail_at(cycle, $sformatf("bench: tag %0d took its fetch and start %0d and %0d edges after its last acknowledgment, not %0d and %0d",
+                                   tags[k], item_edge[fetches[k]] - item_edge[acks[k]], item_edge[starts[k]] - item_edge[acks[k]],
+                                   fetch_at[k], start_at[k]));
+        fresh[k] = model.tag_cmd[tags[k]];
+        if (!old[k].done || fresh[k] == null || fresh[k] == old[k] || fresh[k].mask != 16'h0020)
+          fail_at(cycle, $sformatf("bench: the model did not create the new command of tag %0d with channel 5", tags[k]));
+      end
+      tick(60);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_after);
+      if (conflicts_after != conflicts_before)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over ten fetches taken after the sweep of port 0's controller reset, each of which must create its command",
+                                 conflicts_after - conflicts_before));
+
+      // each new command completes on its own, with channel 5 never fenced
+      foreach (tags[k]) void'(cin_later(tags[k]));
+      foreach (fresh[k]) wait_done(fresh[k], 600);
+      for (int k = 0; k < 10; k++) begin
+        if (fence_count(tags[k], item_edge[acks[k]]) != 0)
+          fail_at(cycle, $sformatf("tag %0d was fenced %0d times after its last acknowledgment at edge %0d, with channel 5 started for the new command at edge %0d",
+                                   tags[k], fence_count(tags[k], item_edge[acks[k]]), item_edge[acks[k]], item_edge[starts[k]]));
+        if (aborted(fresh[k]))
+          fail_at(cycle, $sformatf("the new command of tag %0d, fetched at edge %0d, was aborted instead of posting its completion",
+                                   tags[k], item_edge[fetches[k]]));
+      end
+      $display("%s: ten tags fetched 2 edges before to 3 after their last acknowledgment and started on channel 5 up to 4 after it; each new command posted its completion unfenced",
+               test_name);
+      drain(test_name);
+      fail_rule = "";
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // REUSE_MADE_REGISTER_BUSY
+    // ---------------------------------------------------------------------------
+
+    // Host 1 stops taking completions. Completions of port 1 on cin_ fill
+    // the buffer until cin_ready stays low, and twelve aborted commands of
+    // port 1 in banks 1 to 7 make completions for the eight kept entries
+    // and the made-completion registers of those lanes. Command P of port 1
+    // in bank 0 is then aborted, so that lane 0's made-completion register
+    // holds its completion. Three commands of port 0 in rows 246, 250 and
+    // 254 of bank 0 are aborted by tag, and port 0 sends a controller reset.
+    // Each acknowledges long before the sweep reads its row, so the block
+    // cannot finish it until host 1 takes completions again. Once the sweep
+    // is seen to end, each tag is fetched for port 1 and takes a channel
+    // start, a transfer event and a completion. The fetches must wait for
+    // the old commands, count no tag conflict, and create the new ones.
+    task case_reuse_made_register_busy();
+      int         fillers  [$];
+      int         reserved [$];
+      int         ids      [$];
+      int         ack_at   [3];
+      int         fetch_at [3];
+      int         tags     [3];
+      int         acks     [3];
+      int         fetches  [3];
+      int         made;
+      int         waiting;
+      int         n;
+      longint     e_req;
+      longint     first;
+      bit [31:0]  conflicts_before;
+      bit [31:0]  conflicts_held;
+      bit [31:0]  conflicts_after;
+      command_c   fresh    [3];
+
+      empty_table(30000);
+      fail_rule = "once the sweep of the controller reset that drops a command has ended, a fetch after the command's last acknowledgment creates the new command, waiting inside the block while the old command cannot finish, and counts no tag conflict (Luque-ARS Integration Notes, section 7; Interface, section 5.5)";
+      ack_at   = '{20, 120, 260};
+      fetch_at = '{1, 2, 4};
+      tags     = '{8 * 246, 8 * 250, 8 * 254};
+      made     = 8 * 180;
+      for (int k = 0; k < 256; k++) fillers.push_back(1024 + k);
+      for (int k = 0; k < 12; k++) reserved.push_back(8 * (170 + k / 7) + 1 + k % 7);
+      foreach (fillers[k]) begin
+        expect_free(fillers[k]);
+        void'(fetch_later(fillers[k], 1'b1, 34, 16'h3400 + k, 0));
+      end
+      wait_links_quiet();
+      foreach (reserved[k]) begin
+        expect_free(reserved[k]);
+        fetch_cmd(reserved[k], 1'b1, 35, 16'h3500 + k, 0, 16'h0002);
+      end
+      expect_free(made);
+      fetch_cmd(made, 1'b1, 36, 16'h3600, 0, 16'h0002);
+      foreach (tags[k]) begin
+        expect_free(tags[k]);
+        fetch_cmd(tags[k], 1'b0, 37, 16'h3700 + k, 0, 16'h0008);
+      end
+      tick(20);
+
+      // buffer full behind host 1
+      sink_mode[SK_HP1] = 1;
+      watchdog_on       = 1'b0;
+      waiting = -1;
+      for (int k = 0; k < 256 && waiting < 0; k++) begin
+        int         id;
+        id = cin_later(fillers[k]);
+        n  = 0;
+        while (!sent(id) && n < 100) begin
+          tick();
+          n++;
+        end
+        if (!sent(id)) waiting = id;
+      end
+      if (waiting < 0) fail_at(cycle, "cin_ready stayed high for 256 completions held for a stalled host 1 (Luque-ARS Interface, section 4.5)");
+      foreach (reserved[k]) ids.push_back(abort_later(reserved[k]));
+      foreach (ids[k]) wait_item(ids[k], 400);
+      probe_settle_fences();
+      wait_item(abort_later(made), 400);
+      probe_settle_fences();
+
+      // aborts by tag, then the controller reset with the acknowledgments
+      // inside its sweep
+      foreach (tags[k]) abort_held(tags[k]);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_before);
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_req);
+      foreach (tags[k]) acks[k] = send_ack(tags[k], 3, e_req + ack_at[k]);
+      wait_sweep_window(3000);
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+
+      // new commands of port 1 while the old ones cannot finish
+      first = cycle + 4;
+      for (int k = 0; k < 3; k++) begin
+        fetches[k] = send(LK_FETCH, widen(fetch_word(tags[k], 1'b1, 38, 16'h3800 + k, 6)), tags[k], first + fetch_at[k]);
+        void'(send(LK_FLASH, widen(flash_word(tags[k], 16'h0020, 1)), tags[k], first + fetch_at[k] + 1 + k));
+        void'(send(LK_XFER, widen(xfer_word(tags[k])), tags[k], first + fetch_at[k] + 3));
+      end
+      foreach (fetches[k]) wait_item(fetches[k], 400);
+      for (int k = 0; k < 3; k++) begin
+        fresh[k] = item_cmd[fetches[k]];
+        if (fresh[k] == null || model.tag_cmd[tags[k]] != fresh[k])
+          fail_at(cycle, $sformatf("bench: the model did not create the new command of tag %0d", tags[k]));
+        void'(cin_later(tags[k], first + 12));
+      end
+      tick(200);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_held);
+      if (conflicts_held != conflicts_before)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over three fetches taken after the sweep of port 0's controller reset, each after the last acknowledgment of the command that the reset drops, while host 1 held the buffer full",
+                                 conflicts_held - conflicts_before));
+      for (int k = 0; k < 3; k++) begin
+        if (fresh[k].done)
+          fail_at(cycle, $sformatf("bench: the new command of tag %0d completed while host 1 was stalled", tags[k]));
+      end
+
+      // host 1 takes completions again
+      sink_mode[SK_HP1] = 0;
+      watchdog_on       = 1'b1;
+      wait_item(waiting, 2000);
+      foreach (fresh[k]) wait_done(fresh[k], 3000);
+      wait_links_quiet();
+      tick(60);
+      counter_value(CNT_TAG_CONFLICTS, conflicts_after);
+      if (conflicts_after != conflicts_before)
+        fail_at(cycle, $sformatf("TAG_CONFLICTS rose by %0d over three fetches that had to wait for the old commands", conflicts_after - conflicts_before));
+      for (int k = 0; k < 3; k++) begin
+        if (fence_count(tags[k], item_edge[fetches[k]]) != 0 || aborted(fresh[k]))
+          fail_at(cycle, $sformatf("the new command of tag %0d, fetched at edge %0d, was fenced %0d times after its fetch and ended %s",
+                                   tags[k], item_edge[fetches[k]], fence_count(tags[k], item_edge[fetches[k]]),
+                                   aborted(fresh[k]) ? "aborted" : "posted"));
+      end
+      $display("%s: three tags acknowledged %0d, %0d and %0d edges after port 0's controller reset at edge %0d and fetched at edges %0d, %0d and %0d, behind a held made completion; each new command posted at edge %0d, %0d and %0d",
+               test_name, item_edge[acks[0]] - e_req, item_edge[acks[1]] - e_req, item_edge[acks[2]] - e_req, e_req,
+               item_edge[fetches[0]], item_edge[fetches[1]], item_edge[fetches[2]], fresh[0].cpl_edge, fresh[1].cpl_edge, fresh[2].cpl_edge);
+      drain(test_name);
+      fail_rule = "";
+    endtask
+
+    // ---------------------------------------------------------------------------
     // ABORT_IN_RESET_SWEEP
     // ---------------------------------------------------------------------------
 
@@ -6272,6 +6512,8 @@ module luque_ars_tb;
         "sweep_order_commands": case_sweep_order_commands();
         "sweep_order_fences":   case_sweep_order_fences();
         "reset_tag_reuse":      case_reset_tag_reuse();
+        "reuse_start_behind_fetch": case_reuse_start_behind_fetch();
+        "reuse_made_register_busy": case_reuse_made_register_busy();
         default:                case_abort_in_reset_sweep();
       endcase
     endtask
@@ -6349,7 +6591,8 @@ module luque_ars_tb;
       "host_stall":         tests.test_host_stall();
       "mutant_probe":       tests.test_mutant_probe();
       "model_cases":        tests.test_model_cases();
-      "abort_behind_sweep", "sweep_order_commands", "sweep_order_fences", "reset_tag_reuse", "abort_in_reset_sweep":
+      "abort_behind_sweep", "sweep_order_commands", "sweep_order_fences", "reset_tag_reuse", "abort_in_reset_sweep",
+      "reuse_start_behind_fetch", "reuse_made_register_busy":
                             tests.test_alone(test_name);
       default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
     endcase
