@@ -14,7 +14,8 @@ that a failing case shows are listed. The plan was reviewed once as first writte
 change of the second freeze was reviewed before its RTL (LR-1 to LR-8), and the
 epoch rule of release 1.1 before its ECO (ER-1 to ER-5), and the divider rule of
 release 1.3 twice before its layout (DV-1 to DV-4, and DV-5 to DV-10 on the
-form that fixed DV-1).
+form that fixed DV-1), and the ordering rules of release 1.4 after their first RTL
+form (RV-1 to RV-8).
 
 Each row gives the failing case, its severity, the fix or the reason for none, and
 the testbench run, protocol model or flow run that covers it. Section numbers in
@@ -28,7 +29,7 @@ another named check (a protocol model, the four-state simulation, the crossing c
 or a floorplan run) has not been run on the design as it stands, ``open`` a row that
 nothing has covered yet, and ``done`` a wording fix. Every testbench run named below
 passed again on the RTL of the third freeze, in the bench check of the release run
-rel3 (Luque-ARS Runs). Section 9 lists what each ``part`` and ``open`` row still
+rel3 (Luque-ARS Runs). Section 10 lists what each ``part`` and ``open`` row still
 lacks.
 
 2. Plan as First Written
@@ -594,8 +595,91 @@ through the gate to every ``clk_cfg`` sink can stay as released. The second
 reviewer gave the same answers for the single-register form and found the
 specification's edge table to match the RTL edge by edge.
 
-9. Open Coverage
-================
+9. Review of the Release 1.4 Rules
+==================================
+
+The ordering rules of release 1.4 (Luque-ARS Specification, sections 4.4, 4.5 and
+4.10, and Luque-ARS Interface, sections 4.1, 4.3, 5.2 and 5.5) were reviewed after
+their first RTL form, from the requirements and the changed plan alone. The
+reviewer worked waits across the host ports' slots, dispatch, the lanes and their
+side slots, the fence unit, the match FIFO and service bits, the sweep's wait and
+tail, and the completion buffer, the stated figures, the link order of Interface
+5.5, and resets in the middle of the new waits. Its findings are RV-1 to RV-8. The
+first form held a fetch that found a dropped command live only while a fence done
+of its bank was flagged by the fence unit. RV-1 to RV-3 changed that rule, and the
+rest changed wording. Run names are those of the Luque-ARS Runs, section 6.
+
+=====  ==========================================  ========  ============================================  ============================  =======
+ID     Failing case                                Severity  Fix, or reason for none                       Covered by                    Status
+=====  ==========================================  ========  ============================================  ============================  =======
+RV-1   After a controller reset's sweep, T has     serious   A fetch that finds a live command with A      reuse_start_behind_fetch in   f3
+       one fence outstanding. The last                       and D set waits at the queue head until a     ctrl_reset, eleven spacings
+       acknowledgment comes on edge E, a new                 fence done or service has been applied, and   of fetch and start, which
+       fetch of T on E+1 and a start of channel              starts of T behind a fetch of T at the head   the first form fails (run
+       5 for the new command on E+2. The start               no longer hold the old command's finish       f3)
+       waits behind the held fetch, so T's fence             (section 4.4).
+       done finds a start waiting and T does not
+       finish. Once no fence done is flagged the
+       fetch is tried again, counts a tag
+       conflict and is lost, and the start is
+       fenced on the old command.
+
+RV-2   A host holds the buffer full, so a lane's   serious   The fetch of RV-1's fix waits until the old   reuse_made_register_busy in   f3
+       made-completion register is busy. T, of               command has finished, here until the host     host_stall, which the first
+       port 0, is aborted by tag and its last                takes completions again, and then creates     form fails (run f3)
+       acknowledgment comes before the reset's               the new command. The service still waits
+       sweep reaches its row, so its fence done              for the made-completion register, because
+       sets the service bit and the sweep then               a host that stops taking completions holds
+       sets D. The service waits for the                     the block (Luque-ARS Integration Notes,
+       made-completion register, and a fetch of              section 4).
+       T after the sweep's end is lost as a
+       conflict.
+
+RV-3   A fetch was held while any fence done of    minor     The hold ends with the command's own finish   reasoning only; no case       open
+       its bank was flagged, so 256                          (RV-1), not with the bank's                   drives a fetch early under
+       acknowledgments of other bank-0 tags kept             acknowledgment traffic. A fetch sent before   heavy acknowledgment
+       it, and its bank, waiting for about 256               the last acknowledgment still holds its       traffic
+       cycles.                                               bank until then, which the Integration
+                                                             Notes (section 7) state.
+
+RV-4   At a controller reset the port's output     wording   Specification 4.9: the port discards the      not simulated on its own      done
+       also holds a completion behind the                    entry behind the presented completion at
+       presented one, which the plan did not                 the edge that accepts the request, as the
+       place.                                                host port does.
+
+RV-5   With both hosts stopped, ``cin_`` takes     wording   Interface 4.5 gives 254 where each port's     none                          done
+       252 completions where the first four are              output has taken two, and 252 where the
+       all for one port, not 254.                            first four are for one port.
+
+RV-6   An abort by tag behind a sweep request      wording   Interface 4.1, 5.2 and 5.5 count it as        abort_behind_sweep in         done
+       was ordered after every update of the                 transferred on its port's link on the edge    model_cases
+       edge where the sweep queue takes the                  where the sweep queue takes the request,
+       request in Interface 4.1, and in source               and the sweep's wait as covering the updates
+       order there in the plan. Interface 5.2                before its request in link order.
+       said that a sweep waits for updates
+       transferred before its start.
+
+RV-7   A sweep's wait before its first read        wording   Interface 5.2 says that the wait lasts        none                          done
+       lasts while an abort by tag before its                while an update before the request waits
+       request waits for its fence, while the                inside the block, as an abort by tag does
+       Interface gave only one cycle in a quiet              for its fence while ``fn_req_ready`` is low.
+       block.
+
+RV-8   Interface 2.3 gave ``STATUS.CORE_READY``    wording   Interface 2.3 gives 0 from the second edge    none                          done
+       at 0 during a core reset, and 6.1 shows               after the reset takes effect.
+       the state from before the reset for two
+       more edges.
+=====  ==========================================  ========  ============================================  ============================  =======
+
+The reviewer also worked cases that held: the original hang with the unnumbered
+abort by tag, the sweep's wait against every unit that it waits for, the 25
+numbered updates of dispatch, the 6-edge abort and 16-edge completion limits, the
+512-cycle sweep, an abort by tag behind at most one service fence during a
+controller reset of 400 tags, a core reset in the middle of each new wait, and
+``STATUS.DROP_Pn`` from the edge after acceptance.
+
+10. Open Coverage
+=================
 
 The rows marked ``part`` or ``open`` lack the checks listed below.
 
@@ -675,7 +759,7 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   in that cycle, and no sweep slot is left after the tail's snapshot to delay a
   write. They stay listed as misses of ``models/run.sh --self-test``.
 
-10. Checked and Found to Hold
+11. Checked and Found to Hold
 =============================
 
 The abort path of 6 cycles, the outline arithmetic, the pin totals of each link,
