@@ -84,7 +84,17 @@ port_budget $core_outside 645 {fn_*}
 # =============================================================================
 # AXI4-Lite on clk_cfg (north)
 # =============================================================================
-port_budget $cfg_outside 1175 {cfg_*}
+port_budget $cfg_outside 1175 {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*}
+
+# =============================================================================
+# Divided clock phase (north)
+# =============================================================================
+# The master registers cfg_phase on clk_core to find the clk_cfg edges, so a
+# value launched on a clk_cfg edge must reach it by the next clk_core edge.
+# The port is therefore budgeted against clk_core over one period, with the
+# host ports' 530 ps for the wire and the master's setup, and has no clk_cfg
+# budget, which would allow two periods.
+port_budget $core_outside 530 {cfg_phase}
 
 # =============================================================================
 # Scan and test ports (north)
@@ -118,4 +128,7 @@ set_max_delay [expr {1176 + 645}] -ignore_clock_latency -from $resets \
 
 # Reset to the AXI4-Lite outputs
 set_max_delay [expr {1176 + 1175}] -ignore_clock_latency -from $resets \
-    -to [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid cfg_phase}]
+    -to [get_ports {cfg_awready cfg_wready cfg_bvalid cfg_arready cfg_rvalid}]
+
+# Reset to the phase output
+set_max_delay [expr {1176 + 530}] -ignore_clock_latency -from $resets -to [get_ports cfg_phase]
