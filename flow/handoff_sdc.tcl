@@ -228,6 +228,13 @@ interp delete $sdc
 # Standalone SDC
 # =============================================================================
 set mode [file rootname [file tail $source_sdc]]
+
+# The master finds the clk_cfg edges by registering cfg_phase on clk_core, so
+# the functional SDC must time it against clk_core, as the header then says.
+set phase_clock [expr {[dict exists $output_clock cfg_phase] ? [dict get $output_clock cfg_phase] : ""}]
+if {$mode eq "func" && $phase_clock ne "clk_core"} {
+    error "$source_sdc times cfg_phase against '$phase_clock', but the master registers it on clk_core"
+}
 set channel [open $output w]
 puts $channel "# [file tail $output] : mode $mode of luque_ars, standalone"
 puts $channel "# Written by flow/handoff_sdc.tcl from constraints/$mode.sdc, release $release, run $run, commit $commit."
@@ -245,8 +252,14 @@ puts $channel "#"
 puts $channel "# clk_cfg is clk_core divided by two at a clock gate inside the block, and"
 puts $channel "# rises with every second rising edge of clk_core. The Liberty views cannot"
 puts $channel "# describe that clock, so their cfg_ arcs refer to clk_core at the block's pin."
-puts $channel "# A top that times the block through them gives each cfg_ path two clk_core"
-puts $channel "# periods for setup and checks its hold at the launching edge."
+puts $channel "# A top that times the block through them gives each AXI4-Lite path two"
+puts $channel "# clk_core periods for setup and checks its hold at the launching edge."
+if {$phase_clock eq "clk_core"} {
+    puts $channel "# cfg_phase is not one of them. The master registers it on clk_core, so the"
+    puts $channel "# path from its clk_cfg edge to the master is a one-period clk_core path,"
+    puts $channel "# with its output delay set against clk_core below and its hold checked at"
+    puts $channel "# the launching edge."
+}
 puts $channel ""
 puts $channel "# Clock, corner, early and late arrival"
 puts $channel "set arrivals {"
