@@ -58,19 +58,25 @@ at the pin must fit within those figures.
 The AXI4-Lite master runs on ``clk_core`` and finds the ``clk_cfg`` edges from
 ``cfg_phase``, which toggles at every ``clk_cfg`` rising edge (Luque-ARS Interface,
 section 2.1). It must change its ``cfg_`` outputs only just after such an edge, so
-that they are stable for the two ``clk_core`` cycles up to the next one.
-``cfg_phase`` is held low while the configuration domain is in reset, so the master
-finds the phase again from the first toggle after the reset ends.
+that they are stable for the two ``clk_core`` cycles up to the next one. The master
+takes ``cfg_phase`` into a ``clk_core`` register, so the path from the block's
+phase register to it is a one-period ``clk_core`` path, from a ``clk_cfg`` edge to
+the next ``clk_core`` edge, with 530 ps outside the block (section 4). A master
+that sees the toggle one edge late finds the wrong edges and starts every AXI4-Lite
+transfer one ``clk_core`` cycle early. ``cfg_phase`` is held low while the
+configuration domain is in reset, so the master finds the phase again from the
+first toggle after the reset ends.
 
-The chip's constraints must time the ``cfg_`` link against ``clk_cfg`` as the
-block's SDC defines it, a clock generated at the gate's output with edges 1, 2 and
-5 of ``clk_core``. Timed against ``clk_core`` alone, these paths would get one
-cycle instead of two. In the shift mode ``test_mode`` holds the divider gate open,
-and ``clk_cfg`` equals ``clk_core``. While both resets are low, ``clk_cfg`` also runs
-at the ``clk_core`` rate. In release 1.3 it keeps that rate up to the fifth
-``clk_core`` edge after the first reset input rises (edge 5 of the Luque-ARS
-Specification, section 2.4), while the configuration domain is still in reset, and
-then divides (section 3).
+The chip's constraints must time the AXI4-Lite ports of the ``cfg_`` link against
+``clk_cfg`` as the block's SDC defines it, a clock generated at the gate's output
+with edges 1, 2 and 5 of ``clk_core``. Timed against ``clk_core`` alone, these paths
+would get one cycle instead of two. ``cfg_phase`` is timed against ``clk_core``
+over one cycle, in the block's SDC and in the delivered one. In the shift mode
+``test_mode`` holds the divider gate open, and ``clk_cfg`` equals ``clk_core``.
+While both resets are low, ``clk_cfg`` also runs at the ``clk_core`` rate. In
+release 1.3 it keeps that rate up to the fifth ``clk_core`` edge after the first
+reset input rises (edge 5 of the Luque-ARS Specification, section 2.4), while the
+configuration domain is still in reset, and then divides (section 3).
 
 3. Resets
 =========
@@ -140,8 +146,9 @@ The chip may use the external delays below in the func mode. Each is the late
 delay outside the block, counted from the clock at the block's registers. The
 early delay is 0 ps on every port, so an input may change at the clock edge
 itself, and an output changes no earlier than that edge. The figures are those of
-the functional SDC and of the sign-off limits, and the time that each leaves
-inside the block is derived in the Luque-ARS Specification, section 3.
+the functional SDC, and the time that each leaves inside the block is derived in
+the Luque-ARS Specification, section 3. The sign-off limits give the same figures,
+except for ``cfg_phase``, which they still give the AXI4-Lite budget.
 
 ============================================  ============  ======  ==========
 Ports                                         Clock         Edge    External
@@ -150,10 +157,16 @@ Ports                                         Clock         Edge    External
 ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``    ``clk_core``  south   470 ps
 ``cin_``                                      ``clk_core``  south   470 ps
 ``fn_req_``, ``fn_ack_``                      ``clk_core``  east    645 ps
-``cfg_`` (with ``cfg_phase``)                 ``clk_cfg``   north   1,175 ps
+``cfg_`` (but ``cfg_phase``)                  ``clk_cfg``   north   1,175 ps
+``cfg_phase``                                 ``clk_core``  north   530 ps
 ``scan_en``, ``test_mode``, ``scan_in``,      ``clk_core``  north   530 ps
 ``scan_out``
 ============================================  ============  ======  ==========
+
+``cfg_phase`` is a one-period ``clk_core`` path from the block's phase register to
+the master's register (section 2). Its 530 ps hold the wire to the master and the
+setup of that register, and the other 611 ps of the period are left inside the
+block.
 
 In the shift mode every one of these ports has 3,000 ps of the 10 ns period. The SDC
 of both modes drives every input from a ``BUFx4_ASAP7_75t_R`` and loads every output

@@ -48,7 +48,9 @@ Paths between the two domains are synchronous. They are timed as single-cycle
 ``clk_core`` paths, with registers on both sides, and no multicycle path is used.
 The output ``cfg_phase`` toggles on every ``clk_cfg`` rising edge so that the
 AXI4-Lite master can find the divided clock's edges (Luque-ARS Interface,
-section 2.1).
+section 2.1). The master takes it into a ``clk_core`` register, so the path from
+the phase register to the master is also a single-cycle ``clk_core`` path, with the
+budget of section 3.
 
 2.2 Resets
 ----------
@@ -246,27 +248,41 @@ shift on ``clk_core`` as in every release.
 
 The links and their encodings are given in the Luque-ARS Interface, sections 3 and 4.
 Their external delays in the func mode and the time left inside the block for the
-path between a pin and its register are listed below. The time left is the clock
-period less 35 ps of uncertainty and the external delay.
+path between a pin and its register are listed below. The time left is the period
+of the budget's clock less 35 ps of setup uncertainty and the external delay.
 
-==============================  =============================  ===========  ========  ==========
-Link                            Prefix                         Edge         External  Left
-==============================  =============================  ===========  ========  ==========
-host requests and completions   ``hp0_``, ``hp1_``             west         530 ps    611 ps
-events                          ``ev_fetch_``, ``ev_flash_``,  south        470 ps    671 ps
-                                ``ev_xfer_``
-completions in                  ``cin_``                       south, west  470 ps    671 ps
-                                                               end
-fences and acknowledgments      ``fn_req_``, ``fn_ack_``       east, below  645 ps    496 ps
-                                                               keep-out
-AXI4-Lite, against ``clk_cfg``  ``cfg_``, ``cfg_phase``        north        1,175 ps  1,142 ps
-scan and test ports             ``scan_*``, ``test_mode``      north        530 ps    611 ps
-==============================  =============================  ===========  ========  ==========
+========================================  =============================  ===========  ========  ==========
+Link                                      Prefix                         Edge         External  Left
+========================================  =============================  ===========  ========  ==========
+host requests and completions             ``hp0_``, ``hp1_``             west         530 ps    611 ps
+events                                    ``ev_fetch_``, ``ev_flash_``,  south        470 ps    671 ps
+                                          ``ev_xfer_``
+completions in                            ``cin_``                       south, west  470 ps    671 ps
+                                                                         end
+fences and acknowledgments                ``fn_req_``, ``fn_ack_``       east, below  645 ps    496 ps
+                                                                         keep-out
+AXI4-Lite, against ``clk_cfg``            ``cfg_`` but ``cfg_phase``     north        1,175 ps  1,142 ps
+``clk_cfg`` phase, against ``clk_core``   ``cfg_phase``                  north        530 ps    611 ps
+scan and test ports                       ``scan_*``, ``test_mode``      north        530 ps    611 ps
+========================================  =============================  ===========  ========  ==========
 
 The fence link has the least time inside because the sequencers sit across the die.
 The fence unit is therefore placed against the east edge, and its output register
 drives the ``fn_req_`` pins directly. In the shift mode every port but the resets
 has 3.0 ns of the 10 ns period outside.
+
+The AXI4-Lite master takes ``cfg_phase`` into a ``clk_core`` register to find the
+``clk_cfg`` edges (section 2.1), so a value launched on a ``clk_cfg`` edge must reach
+that register by the next ``clk_core`` edge, 1,176 ps later. Its budget is therefore
+counted against ``clk_core`` over one period, and the port has no ``clk_cfg``
+budget, which would allow it two. Outside the block the path holds only a wire to
+the master and the setup of that register, as a host port output does, so it is
+given the host ports' 530 ps. The 611 ps left inside cover the clock-to-output
+delay of the ``u_cfg_regs`` phase register, the ``por_n`` gate and the port buffer,
+together with the offset of the ``clk_cfg`` tree, which starts behind the divider
+gate, from the ``clk_core`` mean arrival that the budget counts from. The early
+delay is 0 ps, as on every port, so the hold check falls on the ``clk_core`` edge
+on which the value is launched.
 
 The reset inputs ``rst_core_n`` and ``rst_cfg_n`` (north edge) have no budget,
 because they are asynchronous. In both modes the SDC bounds the path from each
