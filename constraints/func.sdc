@@ -84,17 +84,19 @@ port_budget $core_outside 645 {fn_*}
 # =============================================================================
 # AXI4-Lite on clk_cfg (north)
 # =============================================================================
-port_budget $cfg_outside 1175 {cfg_aw* cfg_w* cfg_b* cfg_ar* cfg_r*}
+port_budget $cfg_outside 1175 {cfg_*}
 
 # =============================================================================
 # Divided clock phase (north)
 # =============================================================================
 # The master registers cfg_phase on clk_core to find the clk_cfg edges, so a
 # value launched on a clk_cfg edge must reach it by the next clk_core edge.
-# The port is therefore budgeted against clk_core over one period, with the
-# host ports' 530 ps for the wire and the master's setup, and has no clk_cfg
-# budget, which would allow two periods.
-port_budget $core_outside 530 {cfg_phase}
+# The port therefore also gets a budget against clk_core over one period, with
+# the host ports' 530 ps for the wire and the master's setup. It binds, since
+# the AXI4-Lite budget above, which the limits give every cfg_ port, allows two.
+set phase [get_ports cfg_phase]
+set_output_delay {*}$core_outside -max 530 -add_delay $phase
+set_output_delay {*}$core_outside -min 0   -add_delay $phase
 
 # =============================================================================
 # Scan and test ports (north)

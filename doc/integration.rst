@@ -70,8 +70,8 @@ first toggle after the reset ends.
 The chip's constraints must time the AXI4-Lite ports of the ``cfg_`` link against
 ``clk_cfg`` as the block's SDC defines it, a clock generated at the gate's output
 with edges 1, 2 and 5 of ``clk_core``. Timed against ``clk_core`` alone, these paths
-would get one cycle instead of two. ``cfg_phase`` is timed against ``clk_core``
-over one cycle, in the block's SDC and in the delivered one. In the shift mode
+would get one cycle instead of two. ``cfg_phase`` is also timed against ``clk_core``
+over one cycle, in the block's SDC and in the delivered one, and that budget binds. In the shift mode
 ``test_mode`` holds the divider gate open, and ``clk_cfg`` equals ``clk_core``.
 While both resets are low, ``clk_cfg`` also runs at the ``clk_core`` rate. In
 release 1.3 it keeps that rate up to the fifth ``clk_core`` edge after the first
@@ -146,9 +146,10 @@ The chip may use the external delays below in the func mode. Each is the late
 delay outside the block, counted from the clock at the block's registers. The
 early delay is 0 ps on every port, so an input may change at the clock edge
 itself, and an output changes no earlier than that edge. The figures are those of
-the functional SDC, and the time that each leaves inside the block is derived in
-the Luque-ARS Specification, section 3. The sign-off limits give the same figures,
-except for ``cfg_phase``, which they still give the AXI4-Lite budget.
+the functional SDC and of the sign-off limits, and the time that each leaves
+inside the block is derived in the Luque-ARS Specification, section 3.
+``cfg_phase`` has both budgets of its rows, and the ``clk_core`` one binds. The
+sign-off limits give it the first.
 
 ============================================  ============  ======  ==========
 Ports                                         Clock         Edge    External
@@ -157,7 +158,7 @@ Ports                                         Clock         Edge    External
 ``ev_fetch_``, ``ev_flash_``, ``ev_xfer_``    ``clk_core``  south   470 ps
 ``cin_``                                      ``clk_core``  south   470 ps
 ``fn_req_``, ``fn_ack_``                      ``clk_core``  east    645 ps
-``cfg_`` (but ``cfg_phase``)                  ``clk_cfg``   north   1,175 ps
+``cfg_`` (with ``cfg_phase``)                 ``clk_cfg``   north   1,175 ps
 ``cfg_phase``                                 ``clk_core``  north   530 ps
 ``scan_en``, ``test_mode``, ``scan_in``,      ``clk_core``  north   530 ps
 ``scan_out``

@@ -261,7 +261,7 @@ completions in                            ``cin_``                       south, 
                                                                          end
 fences and acknowledgments                ``fn_req_``, ``fn_ack_``       east, below  645 ps    496 ps
                                                                          keep-out
-AXI4-Lite, against ``clk_cfg``            ``cfg_`` but ``cfg_phase``     north        1,175 ps  1,142 ps
+AXI4-Lite, against ``clk_cfg``            ``cfg_``, ``cfg_phase``        north        1,175 ps  1,142 ps
 ``clk_cfg`` phase, against ``clk_core``   ``cfg_phase``                  north        530 ps    611 ps
 scan and test ports                       ``scan_*``, ``test_mode``      north        530 ps    611 ps
 ========================================  =============================  ===========  ========  ==========
@@ -274,8 +274,9 @@ has 3.0 ns of the 10 ns period outside.
 The AXI4-Lite master takes ``cfg_phase`` into a ``clk_core`` register to find the
 ``clk_cfg`` edges (section 2.1), so a value launched on a ``clk_cfg`` edge must reach
 that register by the next ``clk_core`` edge, 1,176 ps later. Its budget is therefore
-counted against ``clk_core`` over one period, and the port has no ``clk_cfg``
-budget, which would allow it two. Outside the block the path holds only a wire to
+counted against ``clk_core`` over one period. The port keeps the AXI4-Lite budget
+against ``clk_cfg`` as well, as every ``cfg_`` port has it, but that one allows two
+periods and never binds. Outside the block the path holds only a wire to
 the master and the setup of that register, as a host port output does, so it is
 given the host ports' 530 ps. The 611 ps left inside cover the clock-to-output
 delay of the ``u_cfg_regs`` phase register, the ``por_n`` gate and the port buffer,
