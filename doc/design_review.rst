@@ -758,6 +758,16 @@ The rows marked ``part`` or ``open`` lack the checks listed below.
   state of the model: the tag whose L changes is compared from the in-flight copy
   in that cycle, and no sweep slot is left after the tail's snapshot to delay a
   write. They stay listed as misses of ``models/run.sh --self-test``.
+* Rules of release 1.4 (RV-1 to RV-8): the testbench drives each fault of release
+  1.3 and RV-1 and RV-2 at the ports (runs f1 to f3). A fetch on the same edge as
+  the last acknowledgment of a dropped command is accepted either way by the
+  testbench, and the RTL created the command in every case run, so the conflict
+  outcome has not been seen. The fetches of reuse_made_register_busy follow the
+  sweep's end by about 40 edges, because the testbench sees that end by polling
+  ``STATUS``. RV-3 rests on reasoning, since no case sends a fetch before the last
+  acknowledgment under heavy acknowledgment traffic. The protocol models check the
+  three ordering rules (run m5) but not the lane's fence-slot priority, which is a
+  rate, nor the fetch hold inside the lane model.
 
 11. Checked and Found to Hold
 =============================
