@@ -339,7 +339,12 @@ which the ECO stage feeds, and ``make handoff-check`` reads them back.
 ``HANDOFF_LEVEL=eco`` takes the final database of an open functional ECO instead.
 Each view names its release, run and commit in a comment near its top where its
 format allows, and ``manifest.tsv`` in the same folder lists every file with its
-view, release, run, commit and SHA-256 checksum. The views of release 1.3 were built
+view, release, run, commit and SHA-256 checksum. The views of release 1.4 were built
+from layout k3 at commit ba32dcb and name run k3, with ``make handoff
+HANDOFF_RUN=k3``. They differ from those of release 1.3 in every file that the
+layout shapes, in the netlists and chain tables, and in the functional SDC, which
+times ``cfg_phase`` against ``clk_core`` as well (section 2). The pins, blockages
+and outline are unchanged. The views of release 1.3 were built
 from layout d6 at commit 8face4b and name run d6, with ``make handoff
 HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6``. They differ from those of
 release 1.2 in every file that the layout shapes and in the netlists, and the chain
@@ -396,9 +401,10 @@ Each Liberty view is written in a session that holds its corner alone, from the
 functional SDC without its driving cells. Liberty cannot describe ``clk_cfg``, so
 the arcs of the ``cfg_`` pins refer to ``clk_core`` at the block's pin and include
 the divider gate's delay. To time the AXI4-Lite paths at 425 MHz through these
-views, the top must give every path to or from a ``cfg_`` pin two ``clk_core``
-periods for setup (``set_multicycle_path 2 -setup``) and check its hold at the
-launching edge (``set_multicycle_path 1 -hold``). The model assumes that the master
+views, the top must give every path to or from a ``cfg_`` pin other than
+``cfg_phase`` two ``clk_core`` periods for setup (``set_multicycle_path 2 -setup``) and check its hold at the
+launching edge (``set_multicycle_path 1 -hold``). ``cfg_phase`` keeps one
+``clk_core`` period (section 2). The model assumes that the master
 launches only on the ``clk_core`` edges at which ``clk_cfg`` rises, as section 2
 requires. The views also hold arcs from ``rst_core_n`` and ``rst_cfg_n`` to the 16
 ready, valid and phase outputs, which the ``por_n`` gating makes, and the top may
@@ -460,6 +466,9 @@ sweep time (``sweep_cycles``)   512         fn11    none        largest of the f
 sweep time                      512         ev2     1 to 8      every sweep                      at most 512
 event rate (``event_rate``)     1.158       fn11    none        lowest of the four sweeps        at least 1.0
 event rate, lowest over seeds   1.074       ev2     3           lowest of the four sweeps        at least 1.0
+event rate, release 1.4         1.044       krec1   none        lowest of the four sweeps        at least 1.0
+event rate, release 1.4, over   1.112 to    f2      1 to 6      lowest of the four sweeps        at least 1.0
+seeds                           1.212
 event rate, controller reset    1.116 to    ev2     1 to 8      the controller reset of 415 to   at least 1.0
 of about 430 tags               1.264                           458 tags
 abort by tag to its fence       6 edges     fn11    none        quiet block, nine aborts: a tag  at most 6
@@ -473,19 +482,19 @@ made completion from the last   13 edges,   fn11    none        quiet block; fen
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
 
-The whole runs drec1 of layout d6 (release 1.3) and hrec1 of layout h4 (release
-1.2) measured the timing below, with the sign-off command's own extraction, 5% OCV
+The whole runs krec1 of layout k3 (release 1.4), drec1 of layout d6 (release 1.3)
+and hrec1 of layout h4 (release 1.2) measured the timing below, with the sign-off command's own extraction, 5% OCV
 and a 10% derate on the SRAM. The release run rel3 of layout r10 (release 1.0) is
 given beside them.
 
-==============================  ==========  ==========  ==========  ==========
-Figure                          d6 (1.3)    h4 (1.2)    r10 (1.0)   Limit
-==============================  ==========  ==========  ==========  ==========
-setup slack, func, SS           +63.0 ps    +63.0 ps    +63.3 ps    at least 0
-hold slack, func, FF            +0.5 ps     +1.1 ps     +9.1 ps     at least 0
-hold slack, func, SS            +11.2 ps    +7.3 ps     +22.6 ps    at least 0
-setup slack, shift, SS          +610.8 ps   +610.8 ps   +675.6 ps   at least 0
-port-register skew, clk_core    18.3 ps     18.3 ps     15.0 ps     58.8 ps
-port-register skew, clk_cfg     4.7 ps      4.6 ps      10.9 ps     117.6 ps
-power at TT, workload           62.85 mW    62.84 mW    63.29 mW    reported
-==============================  ==========  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========  ==========
+Figure                          k3 (1.4)    d6 (1.3)    h4 (1.2)    r10 (1.0)   Limit
+==============================  ==========  ==========  ==========  ==========  ==========
+setup slack, func, SS           +36.5 ps    +63.0 ps    +63.0 ps    +63.3 ps    at least 0
+hold slack, func, FF            +2.1 ps     +0.5 ps     +1.1 ps     +9.1 ps     at least 0
+hold slack, func, SS            +11.3 ps    +11.2 ps    +7.3 ps     +22.6 ps    at least 0
+setup slack, shift, SS          +1,119 ps   +610.8 ps   +610.8 ps   +675.6 ps   at least 0
+port-register skew, clk_core    16.4 ps     18.3 ps     18.3 ps     15.0 ps     58.8 ps
+port-register skew, clk_cfg     6.8 ps      4.7 ps      4.6 ps      10.9 ps     117.6 ps
+power at TT, workload           62.91 mW    62.85 mW    62.84 mW    63.29 mW    reported
+==============================  ==========  ==========  ==========  ==========  ==========

@@ -9,9 +9,9 @@ its owner port from one 256-entry buffer held in a ninth SRAM. The block is one
 flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 (0.63 V, 100 C).
 
-![Layout h4 by unit](runs/layout_units.png)
+![Layout k3 by unit](runs/layout_units.png)
 
-*Layout h4 of release 1.2 without its wires (`make picture-units`): the SRAM row
+*Layout k3 of release 1.4 without its wires (`make picture-units`): the SRAM row
 along the south edge, the shelves of first read registers above it (dashed), the
 hub with the lanes, the abort vector and the service bits, the fence unit in the
 east strip, the keep-out in the north-east corner, and the pins as ticks outside
@@ -19,27 +19,16 @@ the die. Registers and clock gates take the colour of their unit; other logic ta
 the unit of the named cells on its nets, and cells that the flow added are grey.
 The routed layout is in `runs/layout.png` (`make picture`).*
 
-**Status: releases 1.0 to 1.3 are signed off.** Release 1.3 (layout d6) is a functional ECO on h4 that makes
-the divided clock `clk_cfg` correct in every reset sequence (ER-3, section "Release
-1.3" below). Its whole run drec1 with `--record` ended with `SIGNOFF PASS
-luque_ars_eco: 29 passed`, and every own check passed after it (`runs/runs.rst`,
-section 5.5). Its release runs drel1 and drel2 ran `make signoff
-SIGNOFF_FLAGS=--release` on both levels in a clean clone of commit 8face4b that
-started with no build folder, the ECO level first (`SIGNOFF_LEVELS=eco`, then
-`release`): the flow built h4 and the ECO again byte for byte, the command ended
-with `SIGNOFF PASS luque_ars_eco: 29 passed` and `SIGNOFF PASS luque_ars: 28
-passed` under the release bars, each record check within 2% of its recorded
-figures, and every own check of both levels passed after it (`runs/runs.rst`,
-section 5.6). Release 1.2 (layout h4) is a
-new layout of the release 1.1 design with 957 hold buffers in place of 15,184. Its
-release run hrel1 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-commit 16bf1ca with no build folder: the flow built h4 again byte for byte, the
-sign-off command ended with `SIGNOFF PASS luque_ars: 28 passed` under the release
-bars, the record check within 2% of hrec1's figures among them, and every own check
-passed after it
-(`runs/runs.rst`, section 4.6). Its whole run hrec1 with `--record` also ended with
-`SIGNOFF PASS luque_ars: 28 passed`. No row stands in `signoff/pending`, and the
-weaknesses that remain are listed under "Open items" below.
+**Status: release 1.4 (layout k3) is signed off by its whole run krec1; its release
+run in a clean clone has not been made.** Release 1.4 mends four functional faults
+of release 1.3 (a hang, two ways to lose a command, and event links that stopped
+for thousands of cycles during a sweep) and gives `cfg_phase` a one-period
+`clk_core` budget, on a new layout (section "Release 1.4" below). Run krec1 ran
+`make signoff SIGNOFF_FLAGS=--record` on k3 at commit 03aff34 and ended with
+`SIGNOFF PASS luque_ars: 28 passed`, and every own check passed after it
+(`runs/runs.rst`, section 6.4). Releases 1.0 to 1.3 stay signed off by their release
+runs (table below). No row stands in `signoff/pending`, and the weaknesses that
+remain are listed under "Open items" below.
 
 ## Releases
 
@@ -53,6 +42,12 @@ run started from an empty build folder.
 | 1.1 | 1.0 with the power-on epoch rule (LF-8), a functional ECO on r10 | eco2 | e86d0d0 (erel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN=eco2` at 156db17 |
 | 1.2 | the RTL of 1.1 on a new layout with most hold buffers removed | h4 | 16bf1ca (hrel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=h4` at 16bf1ca |
 | 1.3 | 1.2 with the divider rule (ER-3), a functional ECO on h4 | d6 | 8face4b (drel1, drel2) | `make signoff SIGNOFF_FLAGS=--release` (both levels; drel1 and drel2 ran them one at a time) | `make handoff HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6` at 8face4b |
+| 1.4 | 1.3 with four functional faults mended and the `cfg_phase` budget, a new layout | k3 | 03aff34 (krec1, whole run with `--record`; no release run yet) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=k3` at ba32dcb |
+
+At commit 8face4b the patches of release 1.3 lay in `eco/`, where make applies
+them to a copy. From release 1.4 on they stand in `rtl/` and `tb/`, and the patches
+and the ECO's sign-off configuration are kept in `eco/release_1.3/`, outside the
+build and CI; they run as they stand at that commit.
 
 For release 1.0 the release run rel3 built the layout again from the RTL, with
 the router's figures and pictures equal to those of r10 byte for byte, and the
@@ -61,6 +56,54 @@ bars, with every own check passing after it (`runs/runs.rst`, section 2.18). For
 release 1.1 the release run erel1 built r10 again byte for byte and then the ECO,
 and the command ended with `SIGNOFF PASS luque_ars_eco: 29 passed`, with every own
 check passing after it (`runs/runs.rst`, section 3.5).
+
+## Release 1.4
+
+Release 1.4 is a new layout of the main line with release 1.3's divider rule in
+`rtl/` and four mends (`runs/runs.rst`, section 6; Luque-ARS Interface, sections
+4.1, 5.2 and 5.5; Luque-ARS Specification, sections 4.4, 4.5 and 4.10):
+
+- An abort by tag that waits behind a sweep request of its port takes its number
+  only when the sweep queue takes the request, so it no longer holds its bank while
+  the running sweep's tail waits for a fetch of that bank. In release 1.3 the three
+  waited for one another and the block hung.
+- A sweep waits until every update before its request in link order has been
+  applied before it reads a row, so it judges each tag with those updates: a
+  completion or abort by tag that came first ends or aborts the command first, and
+  a fence carries the mask and stage that earlier events left. In release 1.3 a
+  command whose completion came first could be aborted and the next command on its
+  tag lost.
+- A fetch that finds a command with A and D set waits at its lane's queue head
+  until that command has finished, so a tag dropped by a controller reset can be
+  reused on the edge after its last acknowledgment.
+- An abort by tag at a lane's queue head takes the fence slot ahead of a waiting
+  service, so the services of a large controller reset no longer hold its bank and
+  the event links for thousands of cycles.
+
+`cfg_phase` keeps the AXI4-Lite budget and is also timed against `clk_core` over
+one period with 530 ps outside, in the block's SDC and in the delivered one
+(Luque-ARS Specification, section 3). Each fault has a testbench case that fails
+on release 1.3 (run f1) and passes now, and the two faults that a review of the
+first form of the mends found have cases that fail on that form (run f3). The
+protocol models check the three ordering rules (run m5). The table below compares
+release 1.3's whole run with release 1.4's.
+
+| Figure | Release 1.3 (d6, drec1) | Release 1.4 (k3, krec1) |
+|---|---|---|
+| Testbench cases of the four faults and of RV-1, RV-2 | 5 of 5 fail (f1) | 7 of 7 pass, inside the twelve runs |
+| Setup at SS, func and shift | +63.0 ps, +610.8 ps | +36.5 ps, +1,119 ps |
+| Hold at FF, at SS | +0.53 ps, +11.2 ps | +2.1 ps, +11.3 ps |
+| `event_rate`, `sweep_cycles`, `abort_cycles` | 1.158, 512, 6 | 1.044, 512, 6 |
+| Power at TT | 62.851 mW | 62.914 mW |
+| Standard-cell area | 22,684 um2 | 22,797 um2 |
+| Synthesized cells | 126,233 | 125,175 |
+| Hold buffers | 957 | 1,288 |
+| Wire length | 1,284,364 um | 1,318,840 um |
+| Mutants caught, all and control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
+
+![Layout k3](runs/layout.png)
+
+*Layout k3 with its wires (`make picture`).*
 
 ## Release 1.3
 
@@ -86,8 +129,9 @@ The rule was reviewed twice before its layout (Luque-ARS Design Review, section 
 and its failing case written first: a testbench of the `clk_cfg` edges through 70
 reset sequences, which fails on the released RTL in 30 of them (run cc1) and passes
 on the patched RTL and on the ECO's synthesized and final netlists (runs cc2 and
-own2; `make eco-check-cfg-clock`, `make eco-check-cfg-clock-netlists`). The RTL and
-testbench changes are the patches in `eco/`, which make applies to a copy;
+own2; at commit 8face4b `make eco-check-cfg-clock` and `make
+eco-check-cfg-clock-netlists`). The RTL and testbench changes were the patches now
+kept in `eco/release_1.3/`, which make applied to a copy at that commit, where
 `make` still rebuilds h4 byte for byte. `flow/functional_eco.tcl` added 8 cells
 (the two registers of `u_seen_sync`, four gates and two repair buffers) on fillers
 next to their logic, removed 2 gates, moved or resized no cell of the release,
@@ -161,10 +205,6 @@ the released layout with release 1.2's.
 | Wire length | 1,363,566 um | 1,283,971 um |
 | Overflow, router violations | 0, 0 | 0, 0 |
 
-![Layout h4](runs/layout.png)
-
-*Layout h4 with its wires (`make picture`).*
-
 ## Release 1.1
 
 Release 1.1 is a functional ECO on the signed-off layout of release 1.0, for
@@ -213,63 +253,68 @@ sign-off goals (Luque-ARS Specification, section 6.1):
 
 ## Targets and results
 
-The table gives each target of the specification and of release 1.2 against the
-figure of release 1.2's layout h4, and the targets of release 1.3 against its
-layout d6, with the run that measured it and the commit of that run. Release 1.3
-leaves every figure of h4 within the changes given in its section above. Runs are described in `runs/runs.rst`. The whole run hrec1 (with
-`--record`) and the release run hrel1 build the same layout, and hrel1's record
-check holds its figures to those of hrec1. Rows that no sign-off run measures name
-their own run. The SRAM has only a typical timing view, so every timing figure that
-involves an SRAM path is an estimate.
+The table gives each target against the figure of release 1.4's layout k3, from
+its whole run krec1 (`make signoff SIGNOFF_FLAGS=--record` at commit 03aff34) and
+the own checks that ran after it, unless the row names another run. Figures of
+earlier releases are in their sections above and in `runs/runs.rst`. The SRAM has
+only a typical timing view, so every timing figure that involves an SRAM path is an
+estimate.
 
 | Target | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +63.0 ps (sign-off); shift +610.8 ps | hrec1 | e12c5a8 | closed |
-| Hold at FF and SS, 8 ps uncertainty, both modes | slack >= 0 | +1.1 ps at FF (an SI pin of `u_ev_fetch`), +7.3 ps at SS; router +4.1 ps after the ECO stage. Release 1.3: +0.53 ps at FF (the SI pin of `u_fence.cnt_stale_ack`), +11.2 ps at SS | hrec1, h4; drec1 | e12c5a8; f997f6e | closed |
-| Hold buffers in the final netlist | at most 5,000 | 957 (611 clock tree, 210 global route, 136 ECO; 192 on SI, 473 on D, 164 on SRAM inputs, 128 on other logic); release 1.3: 957, its ECO adds none | hrec1 (`make check-hold-buffers`); drec1 | e12c5a8; f997f6e | closed |
-| Standard-cell area (`cell_area_um2`) | at most 23,000 um2 | 22,683 um2 (release 1.1: 23,631); release 1.3: 22,684 um2 | hrec1; drec1 | e12c5a8; f997f6e | closed |
-| Power at TT with the workload activity (`power_mw`) | at most 63.15 mW (63.3 less two thirds of the hold buffers' 0.211 mW) | 62.844 mW; release 1.3: 62.851 mW | hrec1; drec1 | e12c5a8; f997f6e | closed |
-| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | hrec1, ev2 | e12c5a8, 11700f2 | closed |
-| Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.158 (bench check); lowest over seeds 1 to 8: 1.074 (seed 3) | hrec1, ev2 | e12c5a8, 11700f2 | closed |
-| Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | hrec1 | e12c5a8 | closed |
+| clk_core setup at SS, 35 ps uncertainty, 5% derates | slack >= 0 at 1.176 ns | +36.5 ps (`u_ev_fetch.read_ptr` to a request slot of host port 1); shift +1,119 ps | krec1 | 03aff34 | closed |
+| Hold at FF and SS, 8 ps uncertainty, both modes | slack >= 0 | +2.1 ps at FF (`cin_data[9]` to its pin register), +11.3 ps at SS; router +4.1 ps | krec1, k3 | 03aff34 | closed |
+| `cfg_phase` to the master in one `clk_core` period | 530 ps outside, slack >= 0 | met in the sdc and slack checks (20 of 20, 42 of 42) | krec1 | 03aff34 | closed |
+| Hold buffers in the final netlist | at most 5,000 | 1,288 (683 clock tree, 465 global route, 140 ECO) | krec1 (`make check-hold-buffers`) | 03aff34 | closed |
+| Standard-cell area (`cell_area_um2`) | at most 23,000 um2 | 22,797 um2 | krec1 | 03aff34 | closed |
+| Power at TT with the workload activity (`power_mw`) | at most 63.15 mW | 62.914 mW | krec1 | 03aff34 | closed |
+| Sweep of all tags (`sweep_cycles`) | at most 512 cycles | 512 in every sweep | krec1 | 03aff34 | closed |
+| Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.044 (bench check); seeds 1 to 6: 1.112 to 1.212 | krec1, f2 | 03aff34, 3c623b4 | closed |
+| Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | krec1 | 03aff34 | closed |
 | Completion to its host port in a quiet block | at most 16 edges | 13 (14 with the fence link stalled) | fn11 | 462c8d3 | closed |
-| Testbench on the RTL (the locked testbench of release 1.1) | every run passes | 12 of 12 | hrec1 | e12c5a8 | closed |
-| Late acknowledgment across overlapping resets (LF-8) | dropped and counted wherever the epoch advances | 28 of 28 overlap cases, in `both_resets` | hrec1 | e12c5a8 | closed |
-| Coverage of lines and branches | 90% | 99.4% lines, 98.9% branches | hrec1 | e12c5a8 | closed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 95% (19 of 20); survivors 9 and 102 argued | hrec1 | e12c5a8 | closed |
-| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | hrec1 | e12c5a8 | closed |
-| Clock gating of every enabled register group | share by unit at least 75% | 94.0% of registers; lanes 85.6 to 90.7%, register file 80.4% | hrec1 | e12c5a8 | closed |
-| Four-state reset check (`make check-reset`) | no unknown control output | 4 of 4 cases, 1,735 checks, on the RTL and the synthesized netlist; release 1.3: the same on the patched RTL and the ECO's final netlist | hrec1; drec1 | e12c5a8; f997f6e | closed |
-| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,723 or 1,724 registers, final netlist; release 1.3: 16 of 16, chain 14 of 1,725 | hrec1; drec1 | e12c5a8; f997f6e | closed |
-| Scan chain order for test-pattern generation | delivered | chain tables and `luque_ars_scan.stil` in the hand-off views | hc4 | 16bf1ca | closed |
-| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.2 um placed, 117.7 um final; eastern shelf 42.8% | hrec1 | e12c5a8 | closed |
-| Outline | die of the first freeze | 294.462 x 197.100 um | hrec1 | e12c5a8 | closed |
-| Starting utilization | at most 60% of the free area | 53.7% | hrec1 | e12c5a8 | closed |
-| SLVT share | at most 32% of cells | 6.5% synthesized, 3.2% final | hrec1 | e12c5a8 | closed |
-| 256x256 instances | none in any netlist | none | hrec1 | e12c5a8 | closed |
-| Cells | 100,000 planned, 150,000 by the size check | 124,628 synthesized; 1.2229e+05 by the size check, buffers and ties aside; release 1.3: 126,233 synthesized from the patched copy, 1.2373e+05 by the size check | hrec1; drec1 | e12c5a8; f997f6e | closed |
-| Router violations, overflow | none | 0, 0 | h4 | 19cc68a | closed |
-| Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 141.6 ps, fanout 32 | hrec1 | e12c5a8 | closed |
-| Static IR drop | at most 3% per rail | 1.21% (VSS), 1.02% (VDD) | hrec1 | e12c5a8 | closed |
-| Port-register skew at every corner | 5% of the period | 18.3 ps clk_core, 4.6 ps clk_cfg (at most 58.8 ps); release 1.3: 18.3 ps, 4.7 ps | hrec1; drec1 | e12c5a8; f997f6e | closed |
-| DRC (the command's deck) | no marker in judged rules | pass on 120 of 600 windows | hrec1 | e12c5a8 | closed |
-| LVS, equivalence of the final netlist, crossings, port census | every item | pass | hrec1 | e12c5a8 | closed |
-| Delivered SDC against the block's SDC | port slack alike | within 0.03 ps (setup, SS) and 0.01 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc4 | 16bf1ca | closed |
-| `clk_cfg` edges (the generated clock's definition, ER-3) | no `clk_cfg` edge at which a configuration register can load a non-reset value within two `clk_core` periods of the one before, in every reset sequence | release 1.3: 70 of 70 cases, 1,281 edges, on the patched RTL and the synthesized and final netlists; releases 1.0 to 1.2: 30 of 70 cases fail | cc2, own2, drec1; cc1 | f997f6e | closed in release 1.3 |
-| Release 1.3 ECO size (`cells_added`, `cells_removed`, `cells_moved`, `nets_rerouted`) | at most 8, 2, 0 and 20 | 8, 2, 0, 20 | drec1 | f997f6e | closed |
-| Whole sign-off of release 1.3 with `--record` | SIGNOFF PASS | SIGNOFF PASS, 29 checks; hold +0.53 ps at FF, setup +63.0 ps at SS | drec1 | f997f6e | closed |
-| Whole sign-off of release 1.3 with `--release`, both levels | SIGNOFF PASS | ECO level: SIGNOFF PASS, 29 checks, record 18 of 18 within 2% of drec1; release level: SIGNOFF PASS, 28 checks, record 18 of 18 within 2% of hrec1 | drel1, drel2 | 8face4b | closed |
-| Delivered SDC of release 1.3 against the block's SDC | port slack alike | within 0.01 ps (setup, SS) and 0.04 ps (hold, FF) on 938 ports; `make handoff-check` 0 faults | hc5 | 8face4b | closed |
-| Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | hrec1 | e12c5a8 | closed |
-| Whole sign-off with `--release` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; record check 18 of 18 within 2% of hrec1 | hrel1 | 16bf1ca | closed |
+| Testbench on the RTL | every run passes | 12 of 12, with the seven cases of release 1.4 | krec1 | 03aff34 | closed |
+| Faults of release 1.3 and RV-1, RV-2 | each case fails before its mend | 5 of 5 fail on release 1.3, 2 of 2 on the first form | f1, f3 | d8316e4, 28ce4c5 | closed |
+| Coverage of lines and branches | 90% | 99.5% lines, 98.8% branches | krec1 | 03aff34 | closed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); survivors 10, 96 and 102 | krec1 | 03aff34 | closed |
+| Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | krec1 | 03aff34 | closed |
+| Four-state reset check (`make check-reset`, `check-reset-netlist`) | no unknown control output | 4 of 4 cases, 1,735 checks, on the RTL and the synthesized netlist | krec1 | 03aff34 | closed |
+| `clk_cfg` edges (`make check-cfg-clock`, `check-cfg-clock-netlists`) | no `clk_cfg` edge at which a configuration register can load a non-reset value within two `clk_core` periods of the one before | 70 of 70 cases on the RTL (1,281 edges) and both netlists (1,281 and 1,282); 30 fail without the hold term | krec1 | 03aff34 | closed |
+| Scan shift of 16 chains (`make check-scan`) | every chain | 16 of 16 chains of 1,724 or 1,725 registers, final netlist | krec1 | 03aff34 | closed |
+| Read wire, bank pin to first register (`make check-read-wires`) | at most 120 um; shelf at most 52% | 117.6 um placed, 117.7 um final; eastern shelf 43.0% | krec1 | 03aff34 | closed |
+| Outline | die of the first freeze | 294.462 x 197.100 um | krec1 | 03aff34 | closed |
+| Floorplan targets (`make check-floorplan`) | utilization, keep-out, pins, chains, layers | 0 of 7 targets missed | krec1 | 03aff34 | closed |
+| SLVT share, 256x256 instances, gated share (`make check-netlist`) | at most 32% of cells; none; at least 75% by unit | 7.8% synthesized, 4.3% final; none; 93.9% of registers, every unit above 75% | krec1 | 03aff34 | closed |
+| Cells | 100,000 planned, 150,000 by the size check | 125,175 synthesized | krec1 | 03aff34 | closed |
+| Router violations, overflow | none | 0, 0 | k3 | 03aff34 | closed |
+| Electrical (slew 160 ps, fanout 32, capacitance, port buffers) | every item | 19 of 19; worst slew 118.4 ps | krec1 | 03aff34 | closed |
+| Static IR drop | at most 3% per rail | 1.21% | krec1 | 03aff34 | closed |
+| Port-register skew at every corner | 5% of the period | 16.4 ps clk_core, 6.8 ps clk_cfg in func; 22.4 ps the largest in either mode | krec1 | 03aff34 | closed |
+| DRC (the command's deck), LVS, equivalence of the final netlist, crossings | every item | pass | krec1 | 03aff34 | closed |
+| Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | krec1 | 03aff34 | closed |
+| Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | not run for release 1.4 | -- | -- | open |
+| Hand-off views of release 1.4 | built and checked | 17 views and manifest from k3; `make handoff-check` 0 faults; delivered GDS equals krec1's; port-slack comparison not run | hc6 | ba32dcb | closed but for the comparison |
 
 ## Open items
 
 Every target is met. The weaknesses below are known and stay listed, each with
 its record in the documents named.
 
-- Two mutants survive the sign-off draw (9 and 102), and both are argued rather
-  than proved harmless. Four catches (mutants 19, 25, 96 and 109) rest on
+- Release 1.4 has had no release run in a clean clone yet; its whole run krec1
+  with `--record` is its sign-off (`runs/runs.rst`, section 6.4).
+- Mutant 96 (the abort vector's `lane_on_row` of bank 2 inverted, a control
+  mutant) survives the draw of krec1 and has no better test yet. Control mutants
+  are caught at 90% (18 of 20) against 95% in release 1.3.
+- Release 1.4's `event_rate` is 1.044 against the limit of 1.0 (1.158 in release
+  1.3), since `STATUS.SWEEP_BUSY` now also covers the sweep's wait for earlier
+  updates. Over seeds 1 to 6 the lowest rate was 1.112 to 1.212 (run f2).
+- Release 1.4's setup slack at SS is +36.5 ps, on a new path from an event link's
+  read pointer through dispatch's number ranks into a host port's request slot,
+  and its hold buffers rose from 957 to 1,288. Neither was looked into further.
+- The conflict outcome of a fetch on the same edge as the last acknowledgment of
+  a dropped command has not been seen, RV-3 rests on reasoning, and the lane's
+  fence-slot priority is not model-checked (Luque-ARS Design Review, section 10).
+- Two mutants survived earlier draws (9 and 102, now numbered 10 and 102), and both
+  are argued rather than proved harmless. Four catches (mutants 19, 25, 96 and 109) rest on
   exact timing or buffer counts in their directed cases (`runs/runs.rst`,
   section 1).
 - Two broken variants of the lane model (`bad_retire`, `bad_live_forward`) are
@@ -328,11 +373,11 @@ global placement, then the sign-off command's early checks and its function
 checks (lock, design, bench, coverage, mutants) side by side, each with half of
 `CI_JOBS`. The equivalence check, detailed placement, the own checks (floorplan,
 read wires, netlist with the gated share by unit, four-state reset) and the scan
-shift of the placed netlist follow whichever sign-off run ends first. While a
+shift of the placed netlist follow whichever sign-off run ends first; the own
+checks include the `clk_cfg` testbench on the RTL and its failing case. While a
 functional ECO is open (patches in `eco/`), a further step on a quarter of the jobs
-applies them to a copy, runs the sign-off command's lock, design and bench checks
-on it with the ECO's configuration, and runs the `clk_cfg` testbench on the patched
-RTL and its failing case on the released RTL. It prints each step's time and ends
+applies them to a copy and runs the sign-off command's lock, design and bench checks
+on it with the ECO's configuration. No ECO is open in release 1.4. It prints each step's time and ends
 with `ci: N passed, M failed`.
 
 Other targets:
@@ -341,8 +386,8 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make route`, `make eco`, `make final`, `make gds` | clock tree, scan order, repair, routing, the ECO stage, fill, final views, GDS |
-| `make eco-layout`, `make eco-gds` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the final layout of the main line, and its GDS (release 1.3's is open) |
-| `make eco-check-cfg-clock`, `make eco-check-cfg-clock-netlists`, `make eco-check-cfg-clock-fails` | the `clk_cfg` edge testbench on the patched RTL, on the ECO's synthesized and final netlists, and on the released RTL, where it must fail |
+| `make eco-layout`, `make eco-gds` | a functional ECO: the patches of `eco/` applied to a copy, its synthesis, the change list and the ECO step on the final layout of the main line, and its GDS (none is open; release 1.3's runs at commit 8face4b) |
+| `make check-cfg-clock`, `make check-cfg-clock-netlists`, `make check-cfg-clock-fails` | the `clk_cfg` edge testbench on the RTL, on the synthesized and final netlists, and on a copy without the divider's hold term, where it must fail |
 | `make eco-release-timing` | the divider's timing on the released layout: the configuration synchronizer's paths at one and two `clk_core` periods |
 | `make signoff` | the layout to GDS and its whole sign-off run followed by the own checks, and the same for an open ECO; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
 | `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, scan chains, setup script and manifest; and their check; `HANDOFF_LEVEL=eco` takes an open ECO's layout |
