@@ -299,6 +299,13 @@ estimate.
 Every target is met. The weaknesses below are known and stay listed, each with
 its record in the documents named.
 
+- CI's equivalence step, which proves the netlist of global placement equal to
+  the RTL with the team's checker (`tools/`), ends with no answer since release
+  1.3's divider RTL joined the main line: at commit d8316e4 (release 1.3's RTL) and
+  on release 1.4 alike, the checker finds no relation for about 2,090 registers
+  and stops after about 900 s. Named resets with the reset modes did not decide it
+  within 2,500 s. An undecided proof is a failure, so CI fails on that step. The
+  sign-off command's own equivalence check of the final netlist passes (krec1).
 - Release 1.4 has had no release run in a clean clone yet; its whole run krec1
   with `--record` is its sign-off (`runs/runs.rst`, section 6.4).
 - Mutant 96 (the abort vector's `lane_on_row` of bank 2 inverted, a control
