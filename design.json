@@ -13,6 +13,7 @@
     "rtl/fence_unit.sv",
     "rtl/host_port.sv",
     "rtl/luque_ars.sv",
+    "rtl/reset_follow.sv",
     "rtl/reset_sync.sv",
     "rtl/service_scanner.sv",
     "rtl/sram_256x128.sv",

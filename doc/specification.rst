@@ -146,9 +146,9 @@ register then loads its reset value.
 
 Release 1.3 keeps that rule with three changes in ``u_clock_reset``:
 
-* A new two-register synchronizer on ``clk_core``, ``u_seen_sync`` (a
-  ``reset_sync`` with its set tied low), takes ``power_on`` to ``power_on_seen``.
-  It has no asynchronous set, so ``power_on_seen`` rises on the second edge after
+* A new two-register synchronizer on ``clk_core``, ``u_seen_sync`` (module
+  ``reset_follow``), takes ``power_on`` to ``power_on_seen``. It has no
+  asynchronous set, so ``power_on_seen`` rises on the second edge after
   ``power_on`` rises and falls on the second edge after ``power_on`` falls.
 * ``divide_enable`` is held at 1 on the ``clk_core`` edges that find
   ``power_on_seen`` and ``cfg_rst`` both high (``gate_hold``), and toggles on every
@@ -300,14 +300,14 @@ each such path is bounded by 1,176 ps plus that output's external delay.
 
 The block is built from the modules below, one module per file. SRAMs, clock gates
 and synchronizers are used only through the wrappers ``sram_256x128``,
-``clock_gate`` and ``reset_sync``.
+``clock_gate``, ``reset_sync`` and ``reset_follow``.
 
 ===================  =====================================  =========================================
 Module               Instances                              Contents
 ===================  =====================================  =========================================
 ``luque_ars``        top                                    wiring, ``por_n`` gating of ready and
                                                             valid outputs
-``clock_reset``      ``u_clock_reset``                      divider gate ``u_cfg_gate``, three
+``clock_reset``      ``u_clock_reset``                      divider gate ``u_cfg_gate``, four
                                                             synchronizers, epoch register
 ``host_port``        ``u_host_port0``, ``u_host_port1``     request pin register and decode,
                                                             completion output register

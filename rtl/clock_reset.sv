@@ -63,11 +63,9 @@ module clock_reset
   // glitch of por_n, so the gate and the configuration synchronizer take it
   // through a synchronizer of its own. Both then see its rise on the same
   // edge.
-  reset_sync u_seen_sync (
+  reset_follow u_seen_sync (
     .clk     (clk_core),
-    .preset  (1'b0),
     .request (power_on),
-    .hold    (1'b0),
     .rst     (power_on_seen)
   );
 

@@ -7,8 +7,7 @@
 // through two registers so that a reset of one domain alone is asserted
 // and released on this clock. The hold input keeps the reset on at the
 // second register, for a reset that must also wait for another
-// synchronized signal. With the set tied low, the two registers take a
-// signal that another synchronizer sets asynchronously.
+// synchronized signal.
 module reset_sync (
   input  logic clk,
   input  logic preset,
