@@ -4959,6 +4959,94 @@ module luque_ars_tb;
                swept.size(), direct.size(), item_edge[ids[0]] - e_req, item_edge[ids[ids.size() - 1]] - e_req);
     endtask
 
+    // A preempt of port 0's namespace 37 matches the bank 2 commands on
+    // rows 128 to 255, so that the sweep sets abort flags of bank 2 in
+    // nearly every cycle of its second half. Meanwhile lane 2 takes
+    // matching fetches on the odd rows 1 to 71, which its key check aborts
+    // on write, and aborts port 1's commands on the even rows 0 to 30 by
+    // tag, half of them on the edge of a channel start of the same tag. The
+    // lane thus sets abort flags of other rows in the cycles in which the
+    // sweep sets them. The stream fits the lane's slots, so that it ends
+    // before the last row read. Every matching command must be aborted
+    // with exactly one fence, and every command aborted by tag with one.
+    task probe_lane_flags_in_sweep();
+      command_c   swept   [$];
+      command_c   direct  [$];
+      command_c   fetched [$];
+      int         ids     [$];
+      int         late;
+      longint     e_req;
+      longint     e_last;
+
+      for (int row = 0; row < 256; row++) expect_free(8 * row + 2);
+      for (int row = 128; row < 256; row++) void'(fetch_later(8 * row + 2, 1'b0, 99, 16'h9900 + row, 37, 16'h0001 << (row % 16)));
+      for (int row = 0; row < 32; row += 2) void'(fetch_later(8 * row + 2, 1'b1, 99, 16'h9A00 + row, 0, 16'h0001 << (row % 16)));
+      wait_links_quiet();
+      tick(40);
+      for (int row = 128; row < 256; row++) swept.push_back(model.tag_cmd[8 * row + 2]);
+      for (int row = 0; row < 32; row += 2) direct.push_back(model.tag_cmd[8 * row + 2]);
+
+      // lane 2 traffic while the sweep reads rows 128 to 255
+      start_polling();
+      send_wait(LK_HP1, widen(request_word(OP_PREEMPT, 0, 0, 0, 1'b0, 37)), -1, e_req);
+      for (int i = 0; i < 36; i++) begin
+        int         t;
+        t = 8 * (2 * i + 1) + 2;
+        ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b0, 99, 16'h9B00 + i, 37)), t, e_req + 248 + 7 * i));
+      end
+      foreach (direct[i]) begin
+        longint     at;
+        at = e_req + 252 + 16 * i + i % 3;
+        if (i % 2 == 0) void'(send(LK_FLASH, widen(flash_word(direct[i].tag, 16'h0002 << (i % 15), 1)), direct[i].tag, at));
+        void'(send(LK_HP1, widen(request_word(OP_ABORT_TAG, direct[i].tag, 99, direct[i].cid)), -1, at));
+      end
+      foreach (ids[i]) begin
+        wait_item(ids[i], 800);
+        fetched.push_back(item_cmd[ids[i]]);
+      end
+      e_last = item_edge[ids[ids.size() - 1]];
+      wait_sweep_window(3000);
+      poll_on = 1'b0;
+
+      // A fetch taken after the last row read may escape the key check,
+      // so only those the model holds certain are judged.
+      for (int n = 0; n < 2000; n++) begin
+        int         missing;
+        missing = 0;
+        foreach (swept[i]) if (!aborted(swept[i])) missing++;
+        foreach (fetched[i]) if (fetched[i].abort_certain && !aborted(fetched[i])) missing++;
+        foreach (direct[i]) if (!aborted(direct[i])) missing++;
+        if (missing == 0) break;
+        tick();
+      end
+      foreach (swept[i]) begin
+        if (!aborted(swept[i]))
+          fail_at(cycle, $sformatf("%s matched a preempt but was not aborted, with lane 2 setting abort flags beside the sweep (section 4.5)", swept[i].name()));
+        else if (fence_count(swept[i].tag, e_req) != 1)
+          fail_at(cycle, $sformatf("%s, matched by a preempt, took %0d fences (section 4.5)", swept[i].name(), fence_count(swept[i].tag, e_req)));
+      end
+      late = 0;
+      foreach (fetched[i]) begin
+        if (!fetched[i].abort_certain) begin
+          late++;
+        end else if (!aborted(fetched[i])) begin
+          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, was not aborted (section 4.5)", fetched[i].name()));
+        end else if (fence_count(fetched[i].tag, e_req) != 1) begin
+          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, took %0d fences (section 4.5)", fetched[i].name(),
+                                   fence_count(fetched[i].tag, e_req)));
+        end
+      end
+      foreach (direct[i]) begin
+        if (!aborted(direct[i]) || fence_count(direct[i].tag, e_req) != 1)
+          fail_at(cycle, $sformatf("%s, aborted by tag during a preempt, took %0d fences (section 4.7)", direct[i].name(), fence_count(direct[i].tag, e_req)));
+      end
+      foreach (swept[i]) wait_done(swept[i], 3000);
+      foreach (direct[i]) wait_done(direct[i], 3000);
+      poll_sweeps_idle();
+      $display("mutant_probe: preempt of %0d bank 2 commands, %0d aborts by tag and %0d matching fetches of that bank from edge %0d to %0d after the request, %0d fetches after the window",
+               swept.size(), direct.size(), fetched.size(), item_edge[ids[0]] - e_req, e_last - e_req, late);
+    endtask
+
     // Completions of port 1 are sent one at a time while both hosts are
     // stalled, until one waits on cin_, and made completions of port 0 then
     // take the last free entries of the buffer (section 4.5). Once the hosts
@@ -5245,6 +5333,8 @@ module luque_ars_tb;
       probe_bank_churn_in_sweep();
       probe_aborts_beside_sweep();
       drain("mutant_probe lane traffic beside the sweep");
+      probe_lane_flags_in_sweep();
+      drain("mutant_probe lane flags beside the sweep");
 
       // The last free buffer entry and a controller reset. Six to eight made
       // completions go around the count that leaves one entry free.
@@ -6514,6 +6604,10 @@ module luque_ars_tb;
         "reset_tag_reuse":      case_reset_tag_reuse();
         "reuse_start_behind_fetch": case_reuse_start_behind_fetch();
         "reuse_made_register_busy": case_reuse_made_register_busy();
+        "lane_flags_in_sweep": begin
+          probe_lane_flags_in_sweep();
+          drain(name);
+        end
         default:                case_abort_in_reset_sweep();
       endcase
     endtask
@@ -6592,7 +6686,7 @@ module luque_ars_tb;
       "mutant_probe":       tests.test_mutant_probe();
       "model_cases":        tests.test_model_cases();
       "abort_behind_sweep", "sweep_order_commands", "sweep_order_fences", "reset_tag_reuse", "abort_in_reset_sweep",
-      "reuse_start_behind_fetch", "reuse_made_register_busy":
+      "reuse_start_behind_fetch", "reuse_made_register_busy", "lane_flags_in_sweep":
                             tests.test_alone(test_name);
       default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
     endcase
