@@ -5008,8 +5008,8 @@ module luque_ars_tb;
       wait_sweep_window(3000);
       poll_on = 1'b0;
 
-      // A fetch taken after the last row read may escape the key check,
-      // so only those the model holds certain are judged.
+      // Only fetches that the model holds certain to be aborted are judged,
+      // because one taken near the end of the sweep may come after it.
       for (int n = 0; n < 2000; n++) begin
         int         missing;
         missing = 0;
@@ -5021,24 +5021,24 @@ module luque_ars_tb;
       end
       foreach (swept[i]) begin
         if (!aborted(swept[i]))
-          fail_at(cycle, $sformatf("%s matched a preempt but was not aborted, with lane 2 setting abort flags beside the sweep (section 4.5)", swept[i].name()));
+          fail_at(cycle, $sformatf("%s matched a preempt but was not aborted, with lane 2 setting abort flags beside the sweep (Luque-ARS Interface, section 5.2)", swept[i].name()));
         else if (fence_count(swept[i].tag, e_req) != 1)
-          fail_at(cycle, $sformatf("%s, matched by a preempt, took %0d fences (section 4.5)", swept[i].name(), fence_count(swept[i].tag, e_req)));
+          fail_at(cycle, $sformatf("%s, matched by a preempt, took %0d fences (section 5.2)", swept[i].name(), fence_count(swept[i].tag, e_req)));
       end
       late = 0;
       foreach (fetched[i]) begin
         if (!fetched[i].abort_certain) begin
           late++;
         end else if (!aborted(fetched[i])) begin
-          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, was not aborted (section 4.5)", fetched[i].name()));
+          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, was not aborted (section 5.2)", fetched[i].name()));
         end else if (fence_count(fetched[i].tag, e_req) != 1) begin
-          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, took %0d fences (section 4.5)", fetched[i].name(),
+          fail_at(cycle, $sformatf("%s, fetched during a preempt of its namespace, took %0d fences (section 5.2)", fetched[i].name(),
                                    fence_count(fetched[i].tag, e_req)));
         end
       end
       foreach (direct[i]) begin
         if (!aborted(direct[i]) || fence_count(direct[i].tag, e_req) != 1)
-          fail_at(cycle, $sformatf("%s, aborted by tag during a preempt, took %0d fences (section 4.7)", direct[i].name(), fence_count(direct[i].tag, e_req)));
+          fail_at(cycle, $sformatf("%s, aborted by tag during a preempt, took %0d fences (section 5.2)", direct[i].name(), fence_count(direct[i].tag, e_req)));
       end
       foreach (swept[i]) wait_done(swept[i], 3000);
       foreach (direct[i]) wait_done(direct[i], 3000);
