@@ -60,6 +60,7 @@ set queries {}
 set commands {}
 set port_names {}
 set output_clock {}
+set bound_clock  {}
 
 proc query {text} {
     global queries
@@ -133,16 +134,18 @@ proc record {line name args} {
 # A bound that ignores clock latency does not see the register arrival that
 # the block's output delay counts from, while the written output delay has
 # that arrival taken off. The bound to such an output loses the same arrival,
-# in one command for each clock of the outputs.
+# in one command for each clock of the outputs. The timer takes the largest
+# -max output delay of a port off the bound (the AXI4-Lite one of cfg_phase,
+# beside its clk_core budget), so that delay's clock gives the arrival.
 proc max_delay_to_outputs {arguments} {
-    global port_names output_clock
+    global port_names bound_clock
     set at [lsearch -exact $arguments -to]
     if {$at < 0 || ![dict exists $port_names [lindex $arguments $at+1]]} {
         return [list [lmap word $arguments { render $word }]]
     }
     set groups {}
     foreach port [dict get $port_names [lindex $arguments $at+1]] {
-        set clock [expr {[dict exists $output_clock $port] ? [dict get $output_clock $port] : ""}]
+        set clock [expr {[dict exists $bound_clock $port] ? [lindex [dict get $bound_clock $port] 0] : ""}]
         dict lappend groups $clock $port
     }
     set lists {}
@@ -177,6 +180,17 @@ proc record_delay {line name args} {
         foreach word $args {
             if {[dict exists $::port_names $word]} {
                 foreach port [dict get $::port_names $word] { dict set ::output_clock $port $clock }
+            }
+        }
+    }
+    if {$name eq "set_output_delay" && $side eq "late"} {
+        set delay [lsearch -inline -regexp $args {^-?[0-9.]+$}]
+        foreach word $args {
+            if {![dict exists $::port_names $word]} continue
+            foreach port [dict get $::port_names $word] {
+                if {![dict exists $::bound_clock $port] || $delay > [lindex [dict get $::bound_clock $port] 1]} {
+                    dict set ::bound_clock $port [list $clock $delay]
+                }
             }
         }
     }
