@@ -244,13 +244,17 @@ handoff-check-fails:
 # Each port's worst slack on the final layout under the block's functional SDC
 # and under the delivered one, on the delivered netlist and parasitics, in one
 # OpenSTA session a corner and SDC. The table gives setup at SS and hold at FF,
-# where the delivered defaults apply. Neither target builds the views.
+# where the delivered defaults apply. Neither target builds the views, and each
+# table is made again when the content of the SDC or of a view changes.
 HANDOFF_TIMING = $(HANDOFF_WORK)/timing
 PORT_SLACK     = $(foreach corner,ss ff,$(foreach sdc,block delivered,$(HANDOFF_TIMING)/$(corner)_$(sdc).tsv))
 SDC_block      = $(DESIGN_SDC)
 SDC_delivered  = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc
 
-$(HANDOFF_TIMING)/%.tsv: $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_load.tcl
+INPUTS_handoff_timing = $(FLOW_DIR)/handoff_timing.tcl $(FLOW_DIR)/handoff_load.tcl $(SDC_block) $(SDC_delivered) \
+                        $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+
+$(HANDOFF_TIMING)/%.tsv: $(STAMP_DIR)/handoff_timing.sum
 	@mkdir -p $(@D)
 	$(call handoff_sta,$(firstword $(subst _, ,$*)),$(SDC_$(lastword $(subst _, ,$*))),handoff_timing.tcl,\
 	    HANDOFF_SLACK_FILE=$@,$(@D)/$*.log)
