@@ -19,14 +19,15 @@ the die. Registers and clock gates take the colour of their unit; other logic ta
 the unit of the named cells on its nets, and cells that the flow added are grey.
 The routed layout is in `runs/layout.png` (`make picture`).*
 
-**Status: release 1.4 (layout k3) is signed off by its whole run krec1; its release
-run in a clean clone has not been made.** Release 1.4 mends four functional faults
+**Status: release 1.4 (layout k3) is signed off by its release run krel1.** Release 1.4 mends four functional faults
 of release 1.3 (a hang, two ways to lose a command, and event links that stopped
 for thousands of cycles during a sweep) and gives `cfg_phase` a one-period
 `clk_core` budget, on a new layout (section "Release 1.4" below). Run krec1 ran
-`make signoff SIGNOFF_FLAGS=--record` on k3 at commit 03aff34 and ended with
-`SIGNOFF PASS luque_ars: 28 passed`, and every own check passed after it
-(`runs/runs.rst`, section 6.4). Releases 1.0 to 1.3 stay signed off by their release
+`make signoff SIGNOFF_FLAGS=--record` on k3 at commit 03aff34, and the release run
+krel1 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
+6834a89, which rebuilt k3 with the same final DEF and netlist. Both ended with
+`SIGNOFF PASS luque_ars: 28 passed`, and every own check passed after each
+(`runs/runs.rst`, sections 6.4 and 6.7). Releases 1.0 to 1.3 stay signed off by their release
 runs (table below). No row stands in `signoff/pending`, and the weaknesses that
 remain are listed under "Open items" below.
 
@@ -42,7 +43,7 @@ run started from an empty build folder.
 | 1.1 | 1.0 with the power-on epoch rule (LF-8), a functional ECO on r10 | eco2 | e86d0d0 (erel1) | `make signoff SIGNOFF_LEVELS=eco SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RELEASE=1.1 HANDOFF_RUN=eco2` at 156db17 |
 | 1.2 | the RTL of 1.1 on a new layout with most hold buffers removed | h4 | 16bf1ca (hrel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=h4` at 16bf1ca |
 | 1.3 | 1.2 with the divider rule (ER-3), a functional ECO on h4 | d6 | 8face4b (drel1, drel2) | `make signoff SIGNOFF_FLAGS=--release` (both levels; drel1 and drel2 ran them one at a time) | `make handoff HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6` at 8face4b |
-| 1.4 | 1.3 with four functional faults mended and the `cfg_phase` budget, a new layout | k3 | 03aff34 (krec1, whole run with `--record`; no release run yet) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=k3` at ba32dcb |
+| 1.4 | 1.3 with four functional faults mended and the `cfg_phase` budget, a new layout | k3 | 6834a89 (krel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=k3` at 0a5fcb9 |
 
 At commit 8face4b the patches of release 1.3 lay in `eco/`, where make applies
 them to a copy. From release 1.4 on they stand in `rtl/` and `tb/`, and the patches
@@ -85,8 +86,11 @@ one period with 530 ps outside, in the block's SDC and in the delivered one
 (Luque-ARS Specification, section 3). Each fault has a testbench case that fails
 on release 1.3 (run f1) and passes now, and the two faults that a review of the
 first form of the mends found have cases that fail on that form (run f3). The
-protocol models check the three ordering rules (run m5). The table below compares
-release 1.3's whole run with release 1.4's.
+protocol models check the three ordering rules (run m5). From commit 6834a89 the
+synchronizer `u_seen_sync` is written without an asynchronous set
+(`reset_follow`), which lets CI's equivalence check decide (`runs/runs.rst`,
+section 6.6). Synthesis gives the same netlist byte for byte, so k3 stands. The
+table below compares release 1.3's whole run with release 1.4's.
 
 | Figure | Release 1.3 (d6, drec1) | Release 1.4 (k3, krec1) |
 |---|---|---|
@@ -272,10 +276,10 @@ estimate.
 | Event rate during a sweep (`event_rate`, lowest of four sweeps) | at least 1.0 per cycle | 1.044 (bench check); seeds 1 to 6: 1.112 to 1.212 | krec1, f2 | 03aff34, 3c623b4 | closed |
 | Abort by tag to fence (`abort_cycles`, largest of nine quiet aborts) | at most 6 cycles | 6 | krec1 | 03aff34 | closed |
 | Completion to its host port in a quiet block | at most 16 edges | 13 (14 with the fence link stalled) | fn11 | 462c8d3 | closed |
-| Testbench on the RTL | every run passes | 12 of 12, with the seven cases of release 1.4 | krec1 | 03aff34 | closed |
+| Testbench on the RTL | every run passes | 12 of 12, with the seven cases of release 1.4 (krel1), and with `lane_flags_in_sweep` (fn13, 12.1 s of simulation) | krel1, fn13 | 6834a89, 0a5fcb9 | closed |
 | Faults of release 1.3 and RV-1, RV-2 | each case fails before its mend | 5 of 5 fail on release 1.3, 2 of 2 on the first form | f1, f3 | d8316e4, 28ce4c5 | closed |
 | Coverage of lines and branches | 90% | 99.5% lines, 98.8% branches | krec1 | 03aff34 | closed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20); survivors 10, 96 and 102 | krec1 | 03aff34 | closed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), control 90% (18 of 20), survivors 9, 96 and 102; with `lane_flags_in_sweep` control 95% (19 of 20), survivors 9 and 102 | krel1, fn13 | 6834a89, 0a5fcb9 | closed |
 | Gate-level simulation, synthesized and routed netlists | every run passes | 24 of 24 | krec1 | 03aff34 | closed |
 | Four-state reset check (`make check-reset`, `check-reset-netlist`) | no unknown control output | 4 of 4 cases, 1,735 checks, on the RTL and the synthesized netlist | krec1 | 03aff34 | closed |
 | `clk_cfg` edges (`make check-cfg-clock`, `check-cfg-clock-netlists`) | no `clk_cfg` edge at which a configuration register can load a non-reset value within two `clk_core` periods of the one before | 70 of 70 cases on the RTL (1,281 edges) and both netlists (1,281 and 1,282); 30 fail without the hold term | krec1 | 03aff34 | closed |
@@ -291,26 +295,24 @@ estimate.
 | Port-register skew at every corner | 5% of the period | 16.4 ps clk_core, 6.8 ps clk_cfg in func; 22.4 ps the largest in either mode | krec1 | 03aff34 | closed |
 | DRC (the command's deck), LVS, equivalence of the final netlist, crossings | every item | pass | krec1 | 03aff34 | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | krec1 | 03aff34 | closed |
-| Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | not run for release 1.4 | -- | -- | open |
-| Hand-off views of release 1.4 | built and checked | 17 views and manifest from k3; `make handoff-check` 0 faults; delivered GDS equals krec1's; port-slack comparison not run | hc6 | ba32dcb | closed but for the comparison |
+| Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record check 18 of 18; k3 rebuilt with the same final DEF and netlist | krel1 | 6834a89 | closed |
+| CI (`.ci/run` in a clean clone, empty HOME) | `ci: N passed, 0 failed` | `ci: 7 passed, 0 failed` in 892 s; equivalence 67 s | ci2 | 6834a89 | closed |
+| Hand-off views of release 1.4 | built and checked | 17 views and manifest from k3; `make handoff-check` 0 faults; port slack under the delivered SDC within 0.02 ps of the block's on 938 ports; delivered GDS equal to krel1's but for its dates | hc7 | 0a5fcb9 | closed |
 
 ## Open items
 
 Every target is met. The weaknesses below are known and stay listed, each with
 its record in the documents named.
 
-- CI's equivalence step, which proves the netlist of global placement equal to
-  the RTL with the team's checker (`tools/`), ends with no answer since release
-  1.3's divider RTL joined the main line: at commit d8316e4 (release 1.3's RTL) and
-  on release 1.4 alike, the checker finds no relation for about 2,090 registers
-  and stops after about 900 s. Named resets with the reset modes did not decide it
-  within 2,500 s. An undecided proof is a failure, so CI fails on that step. The
-  sign-off command's own equivalence check of the final netlist passes (krec1).
-- Release 1.4 has had no release run in a clean clone yet; its whole run krec1
-  with `--record` is its sign-off (`runs/runs.rst`, section 6.4).
-- Mutant 96 (the abort vector's `lane_on_row` of bank 2 inverted, a control
-  mutant) survives the draw of krec1 and has no better test yet. Control mutants
-  are caught at 90% (18 of 20) against 95% in release 1.3.
+- Mutant 96 (the abort vector's `lane_on_row` of bank 2 inverted) survived
+  krec1 and krel1. The case `lane_flags_in_sweep`, added after krel1, catches it,
+  and run fn13 found control mutants caught at 95% (19 of 20) at commit 0a5fcb9.
+  The case needs lane 2's writes to fall on the sweep's set cycles, which the
+  bench does not count (`runs/runs.rst`, section 6.8).
+- The block's bound from the resets to `cfg_phase` is held to 531 ps rather than
+  the 1,176 ps that its SDC comment intends, because the timer takes the port's
+  AXI4-Lite budget off it. It meets that by 401.6 ps at SS and errs on the safe
+  side, so it was left (`runs/runs.rst`, section 6.9).
 - Release 1.4's `event_rate` is 1.044 against the limit of 1.0 (1.158 in release
   1.3), since `STATUS.SWEEP_BUSY` now also covers the sweep's wait for earlier
   updates. Over seeds 1 to 6 the lowest rate was 1.112 to 1.212 (run f2).
@@ -320,8 +322,9 @@ its record in the documents named.
 - The conflict outcome of a fetch on the same edge as the last acknowledgment of
   a dropped command has not been seen, RV-3 rests on reasoning, and the lane's
   fence-slot priority is not model-checked (Luque-ARS Design Review, section 10).
-- Two mutants survived earlier draws (9 and 102, now numbered 10 and 102), and both
-  are argued rather than proved harmless. Four catches (mutants 19, 25, 96 and 109) rest on
+- Two mutants survive every draw (the ingress's look-ahead, numbered 9 in krel1
+  and fn13, and 102), and both are argued rather than proved harmless
+  (`runs/runs.rst`, section 6.8). Four catches (mutants 19, 25, 96 and 109) rest on
   exact timing or buffer counts in their directed cases (`runs/runs.rst`,
   section 1).
 - Two broken variants of the lane model (`bad_retire`, `bad_live_forward`) are
@@ -399,7 +402,7 @@ Other targets:
 | `make signoff` | the layout to GDS and its whole sign-off run followed by the own checks, and the same for an open ECO; `SIGNOFF_FLAGS=--record` or `--release` is passed on |
 | `make handoff`, `make handoff-check` | GDS, abstract LEF, Liberty and SPEF for SS, TT and FF, netlists, standalone SDC, scan chains, setup script and manifest; and their check; `HANDOFF_LEVEL=eco` takes an open ECO's layout |
 | `make handoff-timing` | each port's worst slack under the block's SDC and under the delivered one, at SS and FF, and their largest difference |
-| `make equivalence` | the synthesized netlist proved equal to the RTL |
+| `make equivalence` | the netlist of global placement proved equal to the RTL |
 | `make check-scan`, `make check-reset`, `make check-read-wires`, `make check-netlist`, `make check-hold-buffers` | own checks; each has a `-fails` twin that must see its check fail on a bad input |
 | `make picture`, `make picture-units` | the routed picture, and the picture by unit without wires |
 | `make unit-counts` | cells per unit from a synthesis that keeps the hierarchy |
