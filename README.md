@@ -296,7 +296,7 @@ estimate.
 | DRC (the command's deck), LVS, equivalence of the final netlist, crossings | every item | pass | krec1 | 03aff34 | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | krec1 | 03aff34 | closed |
 | Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | SIGNOFF PASS, 28 checks, record check 18 of 18; k3 rebuilt with the same final DEF and netlist | krel1 | 6834a89 | closed |
-| CI (`.ci/run` in a clean clone, empty HOME) | `ci: N passed, 0 failed` | `ci: 7 passed, 0 failed` in 892 s; equivalence 67 s | ci2 | 6834a89 | closed |
+| CI (`.ci/run` in a clean clone, empty HOME) | `ci: N passed, 0 failed` | `ci: 7 passed, 0 failed` in 892 s with `CI_JOBS=6` (equivalence 67 s), and in 779 s with `CI_JOBS=8` | ci2, ci3 | 6834a89, a27fae9 | closed |
 | Hand-off views of release 1.4 | built and checked | 17 views and manifest from k3; `make handoff-check` 0 faults; port slack under the delivered SDC within 0.02 ps of the block's on 938 ports; delivered GDS equal to krel1's but for its dates | hc7 | 0a5fcb9 | closed |
 
 ## Open items
