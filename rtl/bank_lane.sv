@@ -204,6 +204,7 @@ module bank_lane
   logic                       answer_post;
   logic                       made_load;
   logic                       abort_set;
+  logic                       abort_defer;
   logic                       fetch_clear;
   logic                       fields_change;
   logic                       done_mark;
@@ -352,10 +353,9 @@ module bank_lane
     end
   end
 
-  // The service slot yields the fence slot to an abort by tag at the queue
-  // head, and takes the next turn itself. Otherwise the services of a large
-  // sweep, whose matches the match FIFO could not take, would hold the abort
-  // and every later update of the bank until nearly all of them had fences.
+  // The service slot yields the lane to an abort by tag at the queue head,
+  // and takes the next turn itself, so that the abort finds the fence slot
+  // empty where it can and sends its fence at once.
   always_ff @(posedge clk) begin
     if (rst) begin
       service_turn <= 1'b0;
@@ -392,7 +392,6 @@ module bank_lane
   assign done_go    = done_valid;
   assign service_go = service_valid & !fr_valid & !mk_valid & !(queue_turn & queue_go) & !(abort_head & !service_turn);
   assign queue_go   = (queue_count != '0)
-                    & ((head.kind != UPD_ABORT) | !fr_valid)
                     & ((head.kind != UPD_LOOKUP) | !an_valid)
                     & !fetch_held;
 
@@ -554,6 +553,7 @@ module bank_lane
     answer_post       = 1'b0;
     made_load         = 1'b0;
     abort_set         = 1'b0;
+    abort_defer       = 1'b0;
     fetch_clear       = 1'b0;
     fields_change     = 1'b0;
     done_mark         = 1'b0;
@@ -681,6 +681,10 @@ module bank_lane
                 entry_gone       = 1'b1;
               end
             end
+            // An abort by tag never waits for the fence slot. Where the
+            // slot is full, the command is aborted at once and its service
+            // bit set, and the service sends the first fence, as for a
+            // sweep's hit.
             UPD_ABORT: begin
               if (op_entry.valid & !op_aborted
                   & (op_entry.owner == head.owner)
@@ -688,7 +692,8 @@ module bank_lane
                   & (op_entry.cid == head.cid)) begin
                 next_aborted = 1'b1;
                 abort_set    = 1'b1;
-                fence_load   = 1'b1;
+                fence_load   = !fr_valid;
+                abort_defer  = fr_valid;
                 count_abort  = 1'b1;
               end else begin
                 count_request = 1'b1;
@@ -819,7 +824,7 @@ module bank_lane
   // The clear of an accepted service waits in clear_pending when the
   // in-flight tag uses the port in the same cycle. No service is accepted
   // while a clear waits.
-  assign bit_set    = done_mark | service_again | (check_abort & !(apply & (op_source == FROM_SERVICE)));
+  assign bit_set    = done_mark | service_again | abort_defer | (check_abort & !(apply & (op_source == FROM_SERVICE)));
   assign bit_clear  = fetch_clear;
   assign fold_clear = service_again & clear_pending;
 
@@ -1086,6 +1091,7 @@ module bank_lane
       a_owed_kept: assert (!(check_owed && read_valid));
       a_owed_checked: assert (!(write_now && check_owed && flight_entry.valid) || check_hit || flight_aborted);
       a_held_fetch: assert (!fetch_held || (queue_count != '0 && head.kind == UPD_FETCH));
+      a_abort_goes: assert (!abort_head || queue_go);
       a_service_yields: assert (!((read_now || merge_now) && candidate_source == FROM_SERVICE && abort_head) || service_turn);
     end
   end
