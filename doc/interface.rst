@@ -478,9 +478,12 @@ from the transfer stage           the completion on ``cin_``                   1
 made for an aborted command       its last acknowledgment on ``fn_ack_``       16 edges
 ================================  ===========================================  =========
 
-The limit for a made completion also holds while ``fn_req_ready`` is low and updates
-of other commands wait behind an abort whose fence cannot be sent, because a command
-waits only for a channel start of its own before it finishes. It does not hold for a
+The limit for a made completion also holds while ``fn_req_ready`` is low and fences
+of other commands wait, because a command waits only for a channel start of its own
+before it finishes. An abort by tag whose fence cannot be sent at once is still
+applied when it reaches its bank, so it holds no later update of the bank. Its first
+fence is sent when the fence path has room, and carries the command's mask and stage
+of that point (section 4.3). It does not hold for a
 command that started a channel after its abort, whose completion follows the further
 fence of section 4.3.
 
@@ -511,8 +514,8 @@ fence at most 6 ``clk_core`` rising edges after the edge that transferred the re
 counts as waiting. A sweep starts when its request reaches the head of the sweep
 queue, and it first waits until every update before its request in link order
 (sections 4.1 and 5.5) has been applied. The wait takes one cycle in a quiet block,
-and it lasts while such an update waits inside the block, as an abort by tag does
-for its fence while ``fn_req_ready`` is low. Updates after the request meet the sweep
+and it lasts while such an update waits inside the block behind other updates of its
+bank. Updates after the request meet the sweep
 as section 5.5 gives. The sweep then reads all
 2,048 tags in 512 cycles. ``STATUS.SWEEP_BUSY`` is set from its start until its end. It does not pause for fences:
 where the fence queue is full, a matched command's fence is sent later.
@@ -718,9 +721,10 @@ acknowledgment that matches no fence        fixed       an acknowledgment of ano
                                                         and counted in ``STALE_ACKS``
 channel started after the abort             fixed       fenced before the command's completion (4.3)
 acknowledgments against a stalled link      fixed       acknowledgments are still taken while
-                                                        ``fn_req_ready`` is low. Fences wait, and an abort
-                                                        by tag whose fence cannot be sent holds the later
-                                                        updates of its bank (section 4.5)
+                                                        ``fn_req_ready`` is low. Fences wait. An abort by
+                                                        tag whose fence cannot be sent is applied all the
+                                                        same and holds no later update of its bank, and
+                                                        its fence follows (section 4.5)
 ==========================================  ==========  ====================================================
 
 The cases on one register are the following. Section 6 gives the edges where a

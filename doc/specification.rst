@@ -487,19 +487,23 @@ first candidate that can go, in this order:
 2. the service slot, if the lane's fence slot and made-completion register are both
    free and no abort by tag waits at the queue head, unless the service has the
    turn,
-3. the queue head. An abort by tag goes only if the fence slot is free, a lookup
-   only if the answer register is free, and a held fetch (below) not at all.
+3. the queue head. A lookup goes only if the answer register is free, and a held
+   fetch (below) not at all. Every other update goes, an abort by tag also with
+   the fence slot full.
 
 A candidate that cannot start waits, and a lower one may go. After a service that
 has to wait for a channel start (section 4.6), the service slot yields to a queue
 head that can go, until one queue update has been applied or the queue is empty.
 Repeated services thus cannot hold back the start that they wait for. An abort by
-tag at the queue head takes the fence slot ahead of a waiting service, and the
-service then has the turn until it has been applied. Services and aborts by tag
-thus alternate, so neither can hold the other back. Without the turn, the services
-of a controller reset whose matches the match FIFO could not take would keep the
-abort, and every later update of its bank, waiting until nearly every fence of the
-reset had a table entry.
+tag at the queue head goes ahead of a waiting service, so it takes the fence slot
+where the slot is free, and the service then has the turn until it has been
+applied.
+
+No queue update waits for the fence slot. During a large controller reset the slot
+holds a service's fence for as long as the fence table has no free entry, which
+can be a hundred cycles and more (section 5.2). An abort by tag that finds the slot
+full sets A and T's service bit, and the service sends its first fence later
+(section 4.6), so the abort holds no later update of its bank.
 
 A fetch that finds a live command with A and D set is held at the queue head and
 counts no conflict. It is tried again after each fence done or service that the
@@ -549,9 +553,10 @@ lookup                 If S is empty, the answer is a drop, and a dropped lookup
                        aborted command). If A is set, the answer is a drop. Otherwise the
                        answer posts to S's owner and S becomes empty.
 abort by tag           If S is live, its owner is the requesting port, sqid and cid
-                       agree and A is clear, A is set, the fence slot takes T with its
-                       mask, stage and no prior channels, and an aborted tag is
-                       counted. Otherwise a dropped request is counted.
+                       agree and A is clear, A is set and an aborted tag is counted.
+                       The fence slot then takes T with its mask, stage and no prior
+                       channels, or, where the slot is full, T's service bit is set.
+                       Otherwise a dropped request is counted.
 fence done             If S is live, the acknowledged union, without the channels
                        of the started set, joins S's fenced set, and the started
                        set is cleared. The command then finishes, or the service
@@ -687,8 +692,9 @@ the tag's service bit instead. Its A flag is already set, so its fence is sent
 later, when the lane serves the tag.
 
 A service bit is set by a lane (after a fence done that does not finish the
-command, after a service that has to wait for a channel start, or after an abort by
-the key check on write) or by the sweep engine (after a match that the FIFO could
+command, after a service that has to wait for a channel start, after an abort by
+the key check on write, or after an abort by tag that found the fence slot full) or
+by the sweep engine (after a match that the FIFO could
 not take). The service scanner examines 16 rows of each bank per cycle from a
 rotating pointer and offers a tag with its bit set to that bank's lane. It never
 offers a tag whose bit is clear, and never offers one again before the lane's clear
@@ -947,7 +953,15 @@ capacity during a sweep                                             4.00
 ===============================  =====================  ==========  ===========
 
 Events then fill the lane slots at (4.00 - 0.50) / 2.33 = 1.50 per cycle, which is
-also the dispatch cap. The workload run makes four sweeps from different states
+also the dispatch cap.
+
+The budget counts lane slots only, so it holds while no queue head waits for a unit
+outside its lane. A lookup waits for the answer register, which the orderer empties
+at one per cycle, and a held fetch waits for the fence done of its old command
+(section 4.4). No update waits for the lane's fence slot, which a large controller
+reset can keep full for a hundred cycles and more (section 5.2). An abort by tag
+that waited there would stop its bank, and once the event links' queues held only
+updates of that bank, every event link. The workload run makes four sweeps from different states
 under saturated event traffic, among them a controller reset of 393 to 449 tags
 (run ev1, seeds 1 to 8), and its ``event_rate`` figure is the lowest rate of the
 four.
@@ -965,6 +979,15 @@ link. A controller reset with 400 matches of four channels each ends its sweep a
 The 64-entry fence table covers one fence per cycle with acknowledgments returning
 within 64 cycles, as in the workload run. Beyond that, requests wait in the match
 FIFO and the lane fence slots, and overflowing matches wait as service bits.
+
+A table entry frees only when the last acknowledgment of its tag has arrived. While a
+controller reset's fences fill the table, a service's fence in a lane's fence slot
+therefore waits until the acknowledgment link has freed an entry, which takes 16
+acknowledgments for a fence of an empty mask and can take over 100 cycles behind
+the fences ahead of it. The slot holds one fence per lane, and only services and the
+first fence of an abort by tag use it. An abort by tag that finds it full leaves
+that fence to a service of its tag (section 4.4), so the fence follows the services
+of its bank, and the limit of section 4.7 holds only in a quiet block.
 
 Each completion needs one write and one posting read of the single-port buffer SRAM,
 so the orderer moves at most 0.5 completions per cycle. During the workload's sweep
