@@ -1108,9 +1108,16 @@ clock tree    10 ps   0      setup: the global-route estimate reads 10 ps lower 
                              starts near zero; hold: only ends that miss are repaired
 global route  0       0      setup: the router's extraction reads higher than global
                              routes; hold: only ends that miss are repaired
-ECO           0       4 ps   setup: every d is below -4.2 ps; hold: the largest d on the
-                             extracted wires (3.3 ps) rounded up
+ECO           0       6 ps   setup: every d is below -4.2 ps; hold: the largest d on the
+                             extracted wires, 5.5 ps over every end within 20 ps on layout
+                             n1 (run sc2), rounded up
 ============  ======  =====  ==============================================================
+
+Run sc1's sample of 2,000 ends gave 3.3 ps, and the ECO stage kept 4 ps up to layout
+k3. On layout n1 one scan input read +4.0 ps on the router's extraction and -1.2 ps in
+sign-off, whose fast corner takes the extraction at minimum RC. Run sc2 read every
+hold end of n1 under both extractions: over the 17,807 ends within 20 ps, d has a
+median of 0.35 ps, a 95th percentile of 1.03 ps and a largest value of 5.54 ps.
 
 Only the last stage keeps hold slack in hand, because padding added on an earlier
 estimate stays even where the extracted wires show that it was not needed. No stage

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 foreach file $::env(FAST_LIBERTY_FILES) { read_liberty $file }
 
 # Margins on the router's extraction (Luque-ARS Specification, section 5.6)
-set hold_margin  4
+set hold_margin  6
 set setup_margin 0
 set cap_margin   10
 
