@@ -911,12 +911,9 @@ package luque_ref_pkg;
         bench_fail($sformatf("fence 0x%08h for %s names channels 0x%04h whose fences are still outstanding", f, c.name(), m & c.outstanding));
       if (c.fences == 0) begin
         if (c.direct && c.direct_edge == c.abort_lb) begin
-          bit [15:0] gained;
-          gained = c.adds_since(c.direct_edge + 1);
-          if (c.direct_mask == 0 ? m != 16'hFFFF : ((m & c.direct_mask) != c.direct_mask || (m & ~(c.direct_mask | gained)) != 0))
-            bench_fail($sformatf("first fence of %s names 0x%04h, the mask at the abort was 0x%04h (section 4.3)", c.name(), m, c.direct_mask));
-          if (stage != c.direct_stage)
-            bench_fail($sformatf("fence of %s carries stage %0d, the stage at the abort was %0d (section 4.3)", c.name(), stage, c.direct_stage));
+          if (!direct_fence_fits(c, e, m, stage))
+            bench_fail($sformatf("first fence of %s names 0x%04h with stage %0d, which no state of the command matches from its abort by tag at edge %0d (mask 0x%04h, stage %0d) to the fence (section 4.3)",
+                                 c.name(), m, stage, c.direct_edge, c.direct_mask, c.direct_stage));
         end else begin
           bit        good;
           bit [15:0] gained;
@@ -958,6 +955,34 @@ package luque_ref_pkg;
     function bit fence_fits(bit [15:0] snapshot, bit [15:0] m, bit [15:0] gained);
       if (snapshot == 0) return m == 16'hFFFF;
       return (m & snapshot) == snapshot && (m & ~(snapshot | gained)) == 0;
+    endfunction
+
+    // Stage after the flash events of an edge and before its transfer event
+    function int stage_before_xfer(command_c c, longint edge_number);
+      if (c.stage_edge[STAGE_TRANSFER] < edge_number) return STAGE_TRANSFER;
+      if (c.stage_edge[STAGE_FLASH] <= edge_number) return STAGE_FLASH;
+      return STAGE_FETCH;
+    endfunction
+
+    // The first fence of an abort by tag carries the mask and stage of one
+    // state between the abort and the fence. The abort is applied after the
+    // events of its own edge. Within a later edge the flash event is applied
+    // ahead of the transfer event, so the state between the two counts too.
+    function bit direct_fence_fits(command_c c, longint e, bit [15:0] m, int stage);
+      bit [15:0] gained;
+      longint    changes [$];
+      gained = c.adds_since(c.direct_edge + 1);
+      if (fence_fits(c.direct_mask, m, gained) && stage == c.direct_stage) return 1;
+      foreach (c.mask_edge[i]) changes.push_back(c.mask_edge[i]);
+      changes.push_back(c.stage_edge[STAGE_FLASH]);
+      changes.push_back(c.stage_edge[STAGE_TRANSFER]);
+      foreach (changes[i]) begin
+        longint x;
+        x = changes[i];
+        if (x <= c.direct_edge || x >= e) continue;
+        if (fence_fits(c.mask_at(x), m, gained) && (stage == c.stage_at(x) || stage == stage_before_xfer(c, x))) return 1;
+      end
+      return 0;
     endfunction
 
     function void on_ack(longint e, bit [31:0] a);
