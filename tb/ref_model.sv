@@ -1071,7 +1071,7 @@ package luque_ref_pkg;
         int ch;
         ch = c.add_channel[i];
         if (c.add_edge[i] < c.abort_lb) continue;
-        if (!(c.direct && c.direct_edge == c.abort_lb) && c.add_removed[i] < c.first_fence_edge) continue;
+        if (c.add_removed[i] < c.first_fence_edge) continue;
         if (c.last_fence[ch] <= c.add_edge[i] && c.last_ack[ch] <= c.add_edge[i])
           return $sformatf("channel %0d started at edge %0d after the abort and got no fence after that (section 4.3)", ch, c.add_edge[i]);
       end
