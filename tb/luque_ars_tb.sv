@@ -5516,16 +5516,21 @@ module luque_ars_tb;
     // TAIL_HOLDS_FETCH
     // ---------------------------------------------------------------------------
 
-    // Lane 0's queue head is an abort whose fence waits on a stalled fence
-    // link, which holds an abort by ID in its tail for several hundred cycles
-    // after the last tag read. Matching fetches of banks 1 to 7 arrive all through
-    // the sweep and its tail, while bank 1's lane is kept busy at the last
-    // reads. Seven more aborts reach lane 0 after the last read, and the
-    // fence link then trickles, so that the tail and the hold after it end
+    // Seven commands of port 0 in bank 0 are aborted by port 0's controller
+    // reset, and their acknowledgments are held. A fetch that reuses one of
+    // their tags after the reset's sweep waits at lane 0's queue head until
+    // the old command finishes, and holds every later update of bank 0
+    // meanwhile, so an abort by ID of port 1 stays in its tail for several
+    // hundred cycles after the last tag read. Matching fetches of banks 1 to
+    // 7 arrive all through the sweep and its tail, while bank 1's lane is
+    // kept busy at the last reads. Six more reusing fetches reach lane 0
+    // after the last read, and the held acknowledgments are then released
+    // one command at a time, so that the tail and the hold after it end
     // slowly under a stream of events. Matching fetches follow once STATUS
     // shows the sweep ended.
     task case_tail_holds_fetch();
       longint     e_req;
+      longint     e_reset;
       longint     busy_seen;
       longint     idle_seen;
       longint     last_aborted;
@@ -5533,30 +5538,52 @@ module luque_ars_tb;
       int         ids     [$];
       int         offsets [$];
       int         noise   [$];
+      int         held    [$];
+      int         reuses  [$];
       int         tail_count;
       int         kept;
       int         next;
       int         noise_left;
+      bit [15:0]  fenced  [7];
+      command_c   fresh   [7];
 
       case_start("TAIL_HOLDS_FETCH", "matching fetches after the last tag read and before SWEEP_BUSY falls are aborted");
       ack_delay_min = 1;
       ack_delay_max = 8;
-      for (int k = 0; k < 13; k++) void'(fetch_later(32 + 8 * k, 1'b0, 300 + k, 16'h5000 + k, 0, 16'h0001 << k));
+      for (int k = 0; k < 7; k++) begin
+        held.push_back(32 + 8 * k);
+        expect_free(held[k]);
+        ack_hold[held[k]] = 1'b1;
+        void'(fetch_later(held[k], 1'b0, 300 + k, 16'h5000 + k, 0, 16'h0001 << k));
+      end
       for (int k = 0; k < 28; k++) begin
         noise.push_back(8 * (64 + k / 7) + 1 + k % 7);
-        void'(fetch_later(noise[k], 1'b0, 310, 16'h5100 + k, 1, 16'h0001));
+        void'(fetch_later(noise[k], 1'b1, 310, 16'h5100 + k, 1, 16'h0001));
       end
       wait_links_quiet();
       tick(20);
 
-      // fence unit, lane 0's fence slot, then lane 0's queue head
-      sink_mode[SK_FN] = 1;
-      for (int k = 0; k < 6; k++) void'(abort_later(32 + 8 * k));
-      wait_links_quiet();
+      // bank 0's holding commands, aborted and not acknowledged
+      start_polling();
+      send_wait(LK_HP0, widen(request_word(OP_CTRL_RESET)), -1, e_reset);
+      wait_sweep_window(3000);
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+      foreach (held[k]) begin
+        fenced[k] = '0;
+        foreach (fence_log_edge[i]) if (fence_log_edge[i] > e_reset && fence_log_data[i][26:16] == held[k]) fenced[k] |= fence_log_data[i][15:0];
+        if (fenced[k] == 0)
+          fail_at(cycle, $sformatf("tag %0d got no fence from port 0's controller reset at edge %0d (section 5.4)", held[k], e_reset));
+        withdraw_acks(held[k]);
+      end
       tick(20);
 
       start_polling();
       send_wait(LK_HP1, widen(request_word(OP_ABORT_ID, 0, 77, 16'h7777)), -1, e_req);
+      reuses.push_back(send(LK_FETCH, widen(fetch_word(held[0], 1'b0, 320, 16'h5200, 2)), held[0], e_req + 50));
+      foreach (held[k]) begin
+        for (int ch = 0; ch < 16; ch++) if (fenced[k][ch]) void'(send_ack(held[k], ch, e_req + 1100 + 40 * k));
+      end
       offsets = '{50, 200, 400, 480, 490, 500, 504, 506, 508, 509, 510, 511, 512, 513, 514, 515, 516, 517, 518,
                   519, 520, 522, 524, 526, 528, 530, 535, 540, 560, 600, 700, 800, 900, 1000, 1080, 1095};
       next = 0;
@@ -5564,6 +5591,10 @@ module luque_ars_tb;
         int         t;
         t = 8 * (4 + next / 7) + 1 + next % 7;
         next++;
+        if (offsets[i] == 600) begin
+          for (int k = 1; k < 7; k++)
+            reuses.push_back(send(LK_FETCH, widen(fetch_word(held[k], 1'b0, 320 + k, 16'h5200 + k, 2)), held[k], e_req + 580));
+        end
         ids.push_back(send(LK_FETCH, widen(fetch_word(t, 1'b1, 77, 16'h7777, 4)), t, e_req + offsets[i]));
       end
       for (int i = 0; i < 48; i++) begin
@@ -5571,12 +5602,7 @@ module luque_ars_tb;
         t = noise[7 * (i % 4)];
         void'(send(LK_FLASH, widen(flash_word(t, 16'h0002 << (i / 8), i % 8 < 4 ? 1 : 2)), t, e_req + 470 + i));
       end
-      for (int k = 6; k < 13; k++) void'(abort_later(32 + 8 * k, e_req + 600));
       while (cycle < e_req + 1100) tick();
-      sink_mode[SK_FN]     = 2;
-      stall_percent[SK_FN] = 50;
-      stall_max[SK_FN]     = 20;
-      flow_max[SK_FN]      = 1;
 
       // events on banks 1 to 7 until 200 cycles after the end is seen
       noise_left = -1;
@@ -5597,10 +5623,10 @@ module luque_ars_tb;
         end
         if (cycle > e_req + 12000) fail_at(cycle, "SWEEP_BUSY did not fall after the fence link came back (section 5.2)");
       end
-      busy_seen        = busy_last;
-      idle_seen        = idle_after;
-      poll_on          = 1'b0;
-      sink_mode[SK_FN] = 0;
+      busy_seen = busy_last;
+      idle_seen = idle_after;
+      poll_on   = 1'b0;
+      foreach (held[k]) release_acks(held[k]);
       wait_links_quiet();
       tick(600);
 
@@ -5637,6 +5663,17 @@ module luque_ars_tb;
                e_req, busy_seen, idle_seen, tail_count, kept, first_kept);
       if (tail_count < 10) fail_at(cycle, $sformatf("bench: only %0d matching fetches fell in the sweep's tail", tail_count));
       if (kept < 16) fail_at(cycle, $sformatf("bench: only %0d matching fetches fell after the end of the sweep", kept));
+
+      // the reusing commands end normally
+      foreach (reuses[k]) begin
+        wait_item(reuses[k], 100);
+        fresh[k] = model.tag_cmd[held[k]];
+        if (fresh[k] == null || fresh[k].fetch_edge < item_edge[reuses[k]])
+          fail_at(cycle, $sformatf("bench: the model did not create the command of tag %0d fetched at edge %0d", held[k], item_edge[reuses[k]]));
+        void'(cin_later(held[k]));
+      end
+      wait_links_quiet();
+      foreach (fresh[k]) wait_done(fresh[k], 600);
       case_end("TAIL_HOLDS_FETCH");
     endtask
 
