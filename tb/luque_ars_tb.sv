@@ -338,6 +338,8 @@ module luque_ars_tb;
   int         traffic_owner                 = -1;
   int         traffic_port0_percent         = -1;
   int         traffic_nsid                  = 7;
+  int         traffic_namespaces            = 16;
+  int         traffic_new_starts            = 1;
   int         traffic_match_percent         = 0;
   int         traffic_max_open              = TAGS;
   int         traffic_open                  = 0;
@@ -637,7 +639,7 @@ module luque_ars_tb;
       else if (traffic_port0_percent >= 0) owner = $urandom_range(99) >= traffic_port0_percent;
       else                                 owner = $urandom_range(1);
       if ($urandom_range(99) < traffic_match_percent) nsid = traffic_nsid;
-      else nsid = (traffic_nsid + 1 + $urandom_range(14)) % 16;
+      else nsid = (traffic_nsid + 1 + $urandom_range(traffic_namespaces - 2)) % traffic_namespaces;
       cid_serial++;
       word        = fetch_word(t, owner, $urandom_range(1023), cid_serial, nsid);
       word[59:48] = noise(12);
@@ -684,7 +686,7 @@ module luque_ars_tb;
       candidate = new_tags.pop_front();
       c         = model.tag_cmd[candidate];
       if (c != null) begin
-        if (c.mask == 0 && !c.cin_sent && c.fences == 0 && !model.uncertain(c) && tag_busy[candidate] == 0) t = candidate;
+        if ($countones(c.mask) < traffic_new_starts && !c.cin_sent && c.fences == 0 && !model.uncertain(c) && tag_busy[candidate] == 0) t = candidate;
       end
     end
     if (t < 0) t = traffic_pick();
@@ -778,7 +780,7 @@ module luque_ars_tb;
     if (c == null) return;
     if (c.fetch_edge == e && t >= traffic_lo && t <= traffic_hi) begin
       live_tags.push_back(t);
-      new_tags.push_back(t);
+      for (int k = 0; k < traffic_new_starts; k++) new_tags.push_back(t);
       traffic_open++;
     end
   endfunction
@@ -1894,10 +1896,10 @@ module luque_ars_tb;
     endtask
 
     // The abort work of the last sweep is done and the table is full again.
-    task refill(int limit);
+    task refill(int limit, int open = 1800);
       int         n;
       n = 0;
-      while (n < 300 || traffic_open < 1800 || model.outstanding_fences() > 8) begin
+      while (n < 300 || traffic_open < open || model.outstanding_fences() > 8) begin
         tick();
         n++;
         if (n > limit) fail_at(cycle, $sformatf("bench: %0d commands open and %0d fenced tags outstanding %0d cycles after a sweep",
@@ -1985,6 +1987,9 @@ module luque_ars_tb;
 
       test_name = "workload, abort_in_reset_sweep";
       case_abort_in_reset_sweep();
+
+      test_name = "workload, aborts_in_full_reset";
+      case_aborts_in_full_reset();
     endtask
 
     // ---------------------------------------------------------------------------
@@ -3459,13 +3464,13 @@ module luque_ars_tb;
     // Run backpressure: stalled host and fence links
     // ---------------------------------------------------------------------------
 
-    function int pick_live(int lo, int hi, int owner = -1);
+    function int pick_live(int lo, int hi, int owner = -1, bit [7:0] skip_banks = '0);
       for (int tries = 0; tries < 64; tries++) begin
         int         t;
         command_c c;
         t = $urandom_range(hi, lo);
         c = model.tag_cmd[t];
-        if (c == null) continue;
+        if (c == null || skip_banks[t % 8]) continue;
         if (!c.cin_sent && !c.can_abort && !model.uncertain(c) && tag_busy[t] == 0 && (owner < 0 || c.owner == owner))
           return t;
       end
@@ -6545,45 +6550,53 @@ module luque_ars_tb;
     endtask
 
     // ---------------------------------------------------------------------------
-    // ABORT_IN_RESET_SWEEP
+    // ABORT_IN_RESET_SWEEP and ABORTS_IN_FULL_RESET
     // ---------------------------------------------------------------------------
 
-    // The table holds about 1,950 commands, about 430 of them port 1's, and
-    // every event link is offered an event on every cycle. Port 1's
-    // controller reset fills the fence table, and port 0 sends aborts by tag
-    // of its own commands from 100 to 400 cycles later. The table must still
-    // take at least one event per cycle while the sweep runs.
-    task case_abort_in_reset_sweep();
-      longint     e_req;
+    // Background traffic for a large controller reset of port 1. The table
+    // is filled to the fill count and then held there, with cin_ either
+    // steered by the open count (capped 0) or offered a completion on one
+    // cycle in three while fetches take only the tags that free up (capped 1).
+    task reset_sweep_traffic(int port0_percent, int namespaces, int starts, int fill, int open, bit capped);
+      traffic_range(0, TAGS - 1);
+      traffic_owner         = -1;
+      traffic_port0_percent = port0_percent;
+      traffic_nsid          = 7;
+      traffic_namespaces    = namespaces;
+      traffic_new_starts    = starts;
+      traffic_match_percent = 13;
+      ack_delay_min         = 1;
+      ack_delay_max         = 4;
+      if (capped) traffic_max_open = open;
+      traffic_percent[LK_FETCH] = 100;
+      traffic_percent[LK_FLASH] = 100;
+      traffic_percent[LK_XFER]  = 20;
+      wait_open(fill, 8000);
+      traffic_percent[LK_XFER] = 100;
+      if (capped) traffic_percent[LK_CIN] = 33;
+      else        traffic_target_open = open;
+      tick(400);
+    endtask
+
+    // Port 1's controller reset with aborts by tag of port 0 from the given
+    // offsets after it, each picked from the commands live at that point,
+    // optionally each in a bank of its own. The event rate is taken over the
+    // SWEEP_BUSY window seen by polling STATUS and must be at least 1.0.
+    task reset_sweep_rate(int first, int gap, int count, bit own_banks, output longint e_req, output int aborts [$],
+                          output int abort_ids [$], output real rate);
       longint     window;
       longint     events;
       longint     offered;
       int         t;
-      int         aborts    [$];
-      int         abort_ids [$];
       int         matched;
-      real        rate;
       int         worst;
       int         worst_link;
+      bit [7:0]   used;
+      string      tags;
 
-      empty_table(30000);
-      traffic_range(0, TAGS - 1);
-      traffic_owner         = -1;
-      traffic_port0_percent = 78;
-      traffic_nsid          = 7;
-      traffic_match_percent = 13;
-      ack_delay_min         = 1;
-      ack_delay_max         = 4;
-      traffic_percent[LK_FETCH] = 100;
-      traffic_percent[LK_FLASH] = 100;
-      traffic_percent[LK_XFER]  = 20;
-      wait_open(1930, 8000);
-      traffic_percent[LK_XFER] = 100;
-      traffic_target_open      = 1950;
-      tick(400);
-
-      fail_rule = "the table absorbs at least one event per cycle while a sweep runs, also with an abort by tag waiting in a bank that the sweep's fences fill (Luque-ARS Interface, section 7; Specification, section 5.1)";
-      matched   = count_covered(1, request_word(OP_CTRL_RESET));
+      aborts.delete();
+      abort_ids.delete();
+      matched = count_covered(1, request_word(OP_CTRL_RESET));
       foreach (stall_run[i]) begin
         stall_run[i]  = 0;
         stall_most[i] = 0;
@@ -6591,10 +6604,12 @@ module luque_ars_tb;
       start_polling();
       event_counting = 1'b1;
       send_wait(LK_HP1, widen(request_word(OP_CTRL_RESET)), -1, e_req);
-      for (int k = 0; k < 5; k++) begin
-        while (cycle < e_req + 100 + 75 * k) tick();
-        t = pick_live(0, TAGS - 1, 0);
+      used = '0;
+      for (int k = 0; k < count; k++) begin
+        while (cycle < e_req + first + gap * k) tick();
+        t = pick_live(0, TAGS - 1, 0, used);
         if (t < 0) fail_at(cycle, "bench: no live command for an abort by tag");
+        if (own_banks) used[t % 8] = 1'b1;
         aborts.push_back(t);
         abort_ids.push_back(abort_later(t));
       end
@@ -6615,15 +6630,88 @@ module luque_ars_tb;
           worst_link = i;
         end
       end
-      $display("%s: controller reset of port %0d at edge %0d matched %0d tags; aborts by tag of tags %0d %0d %0d %0d %0d from port %0d",
-               test_name, 1, e_req, matched, aborts[0], aborts[1], aborts[2], aborts[3], aborts[4], 0);
+      tags = "";
+      foreach (aborts[k]) tags = {tags, $sformatf(" %0d", aborts[k])};
+      $display("%s: controller reset of port %0d at edge %0d matched %0d tags; aborts by tag of tags%s from port %0d",
+               test_name, 1, e_req, matched, tags, 0);
       $display("%s: SWEEP_BUSY seen from edge %0d to %0d (%0d cycles), %0d events offered, %0d accepted, rate %0.3f; longest not-ready run %0d cycles on %s",
                test_name, busy_first, idle_after, window, offered, events, rate, worst, link_name(worst_link));
       if (rate < 1.0)
         fail_at(cycle, $sformatf("%0.3f events taken per cycle over the %0d cycles of SWEEP_BUSY, below 1.0, and %s not ready for up to %0d cycles in a row",
                                  rate, window, link_name(worst_link), worst));
+    endtask
+
+    // The table holds about 1,950 commands, about 430 of them port 1's, and
+    // every event link is offered an event on every cycle. Port 1's
+    // controller reset fills the fence table, and port 0 sends aborts by tag
+    // of its own commands from 100 to 400 cycles later. The table must still
+    // take at least one event per cycle while the sweep runs.
+    task case_abort_in_reset_sweep();
+      longint     e_req;
+      int         aborts    [$];
+      int         abort_ids [$];
+      real        rate;
+
+      empty_table(30000);
+      reset_sweep_traffic(78, 16, 1, 1930, 1950, 1'b0);
+      fail_rule = "the table absorbs at least one event per cycle while a sweep runs, also with an abort by tag waiting in a bank that the sweep's fences fill (Luque-ARS Interface, section 7; Specification, section 5.1)";
+      reset_sweep_rate(100, 75, 5, 1'b0, e_req, aborts, abort_ids, rate);
       tick(300);
       traffic_target_open = 0;
+      drain(test_name);
+      fail_rule = "";
+    endtask
+
+    // The table is held at 2,040 live commands in namespaces 0 to 9, 21%
+    // of them port 1's. Each new command is queued for three channel starts,
+    // so the flash link lags the fetches and many commands still have no
+    // channel, and their fences name all 16 channels. Port 1's controller
+    // reset matches about 430 commands, so its fences fill the fence table
+    // and its services fill the lanes' fence slots. Port 0 aborts one of its
+    // commands by tag in each of four banks, 199 to 379 cycles after the
+    // reset. An abort by tag must not hold its bank's updates until the
+    // fence slot frees, so the table takes at least one event per cycle over
+    // each sweep. The reset runs ABORT_RATE_SWEEPS times, each after port 1
+    // has fetched back about 430 commands, because one sweep does not always
+    // catch a lane that holds the abort.
+    localparam int ABORT_RATE_SWEEPS = 3;
+    localparam int ABORT_RATE_STARTS = 3;
+
+    task case_aborts_in_full_reset();
+      longint     e_req;
+      int         aborts    [$];
+      int         abort_ids [$];
+      real        rates     [ABORT_RATE_SWEEPS];
+      string      edges;
+      string      list;
+
+      empty_table(40000);
+      fail_rule = "an abort by tag never waits for its lane's fence slot, so the table absorbs at least one event per cycle while a controller reset's sweep fills the fence table and aborts by tag arrive (Luque-ARS Interface, section 7; Specification, section 5.1)";
+      for (int s = 0; s < ABORT_RATE_SWEEPS; s++) begin
+        if (s == 0) begin
+          reset_sweep_traffic(79, 10, ABORT_RATE_STARTS, 2040, 2040, 1'b1);
+        end else begin
+          traffic_owner = 1;
+          while (count_covered(1, request_word(OP_CTRL_RESET)) < 430) begin
+            tick(8);
+            if (cycle > e_req + 6000) fail_at(cycle, "bench: port 1 did not fetch back 430 commands after its controller reset");
+          end
+          traffic_owner = -1;
+          refill(6000, 2030);
+          tick(400);
+        end
+        reset_sweep_rate(199, 60, 4, 1'b1, e_req, aborts, abort_ids, rates[s]);
+        edges = "";
+        foreach (abort_ids[k]) edges = {edges, $sformatf(" R+%0d (bank %0d)", item_edge[abort_ids[k]] - e_req, aborts[k] % 8)};
+        $display("%s: sweep %0d of %0d, aborts by tag transferred at%s", test_name, s + 1, ABORT_RATE_SWEEPS, edges);
+      end
+      list = "";
+      foreach (rates[s]) list = {list, $sformatf(" %0.3f", rates[s])};
+      $display("%s: event rates while SWEEP_BUSY was high:%s", test_name, list);
+      tick(300);
+      traffic_max_open   = TAGS;
+      traffic_namespaces = 16;
+      traffic_new_starts = 1;
       drain(test_name);
       fail_rule = "";
     endtask
@@ -6645,6 +6733,7 @@ module luque_ars_tb;
           probe_lane_flags_in_sweep();
           drain(name);
         end
+        "aborts_in_full_reset": case_aborts_in_full_reset();
         default:                case_abort_in_reset_sweep();
       endcase
     endtask
@@ -6723,7 +6812,7 @@ module luque_ars_tb;
       "mutant_probe":       tests.test_mutant_probe();
       "model_cases":        tests.test_model_cases();
       "abort_behind_sweep", "sweep_order_commands", "sweep_order_fences", "reset_tag_reuse", "abort_in_reset_sweep",
-      "reuse_start_behind_fetch", "reuse_made_register_busy", "lane_flags_in_sweep":
+      "reuse_start_behind_fetch", "reuse_made_register_busy", "lane_flags_in_sweep", "aborts_in_full_reset":
                             tests.test_alone(test_name);
       default:              bench_fail($sformatf("unknown or missing +test=%s", test_name));
     endcase
