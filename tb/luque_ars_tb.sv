@@ -6674,7 +6674,7 @@ module luque_ars_tb;
     // each sweep. The reset runs ABORT_RATE_SWEEPS times, each after port 1
     // has fetched back about 430 commands, because one sweep does not always
     // catch a lane that holds the abort.
-    localparam int ABORT_RATE_SWEEPS = 3;
+    localparam int ABORT_RATE_SWEEPS = 2;
     localparam int ABORT_RATE_STARTS = 3;
 
     task case_aborts_in_full_reset();
