@@ -255,6 +255,7 @@ package luque_ref_pkg;
     bit [15:0]  direct_mask;
     int         direct_stage;
     longint     abort_lb;
+    bit         fetch_swept;
     sweep_c     sweeps[$];
     bit         sweep_must[$];
     bit         confirmed;
@@ -297,6 +298,7 @@ package luque_ref_pkg;
       direct_mask      = '0;
       direct_stage     = 0;
       abort_lb         = NEVER;
+      fetch_swept      = 1'b0;
       confirmed        = 1'b0;
       not_aborted      = 1'b0;
       first_fence_edge = NEVER;
@@ -633,6 +635,7 @@ package luque_ref_pkg;
           must = e <= open_sweeps[i].running_until;
           c.sweeps.push_back(open_sweeps[i]);
           c.sweep_must.push_back(must);
+          c.fetch_swept = 1;
           mark_abort(c, e, must);
           if (open_sweeps[i].op == OP_CTRL_RESET) c.drop = must ? 2 : (c.drop == 2 ? 2 : 1);
         end
@@ -915,24 +918,10 @@ package luque_ref_pkg;
             bench_fail($sformatf("first fence of %s names 0x%04h with stage %0d, which no state of the command matches from its abort by tag at edge %0d (mask 0x%04h, stage %0d) to the fence (section 4.3)",
                                  c.name(), m, stage, c.direct_edge, c.direct_mask, c.direct_stage));
         end else begin
-          bit        good;
-          bit [15:0] gained;
-          longint    from;
-          // a sweep reads the entry once every update taken up to its
-          // request's edge is applied
-          from   = c.abort_lb;
-          gained = c.adds_since(from);
-          good   = fence_fits(c.mask_at(from), m, gained);
-          foreach (c.mask_edge[i]) begin
-            if (c.mask_edge[i] > from && c.mask_edge[i] < e && fence_fits(c.mask_value[i], m, gained)) good = 1;
-          end
-          if (!good)
-            bench_fail($sformatf("first fence of %s names 0x%04h, which is no mask the command had near its abort (section 4.3)", c.name(), m));
-          if (stage > c.stage)
-            bench_fail($sformatf("fence of %s carries stage %0d, beyond its stage %0d (section 4.3)", c.name(), stage, c.stage));
-          if (stage < c.stage_at(from))
-            bench_fail($sformatf("fence of %s carries stage %0d, but the command was in stage %0d at edge %0d, where the sweep's request was taken (section 4.3)",
-                                 c.name(), stage, c.stage_at(from), from));
+          if (!sweep_fence_fits(c, e, m, stage))
+            bench_fail($sformatf("first fence of %s names 0x%04h with stage %0d, which no state of the command matches from edge %0d (mask 0x%04h, stage %0d%s) to the fence (section 4.3)",
+                                 c.name(), m, stage, c.abort_lb, c.mask_at(c.abort_lb), c.stage_at(c.abort_lb),
+                                 c.fetch_swept ? ", or empty in stage 0 after its fetch" : ""));
         end
         c.confirmed        = 1;
         c.abort_certain    = 1;
@@ -970,16 +959,36 @@ package luque_ref_pkg;
     // ahead of the transfer event, so the state between the two counts too.
     function bit direct_fence_fits(command_c c, longint e, bit [15:0] m, int stage);
       bit [15:0] gained;
-      longint    changes [$];
       gained = c.adds_since(c.direct_edge + 1);
       if (fence_fits(c.direct_mask, m, gained) && stage == c.direct_stage) return 1;
+      return later_state_fits(c, c.direct_edge, e, m, stage, gained);
+    endfunction
+
+    // The first fence of a sweep carries the mask and stage of one state from
+    // the one that the updates up to the sweep's request leave. A command
+    // fetched while the sweep runs is aborted when its fetch is written, so
+    // the state between the fetch and a channel start of the same edge
+    // counts as well (empty mask, stage FETCH).
+    function bit sweep_fence_fits(command_c c, longint e, bit [15:0] m, int stage);
+      bit [15:0] gained;
+      longint    from;
+      from   = c.abort_lb;
+      gained = c.adds_since(from);
+      if (c.fetch_swept && from == c.fetch_edge && fence_fits('0, m, gained) && stage == STAGE_FETCH) return 1;
+      if (fence_fits(c.mask_at(from), m, gained) && stage == c.stage_at(from)) return 1;
+      return later_state_fits(c, from, e, m, stage, gained);
+    endfunction
+
+    // States of the edges after the given one and before the fence
+    function bit later_state_fits(command_c c, longint after, longint e, bit [15:0] m, int stage, bit [15:0] gained);
+      longint changes [$];
       foreach (c.mask_edge[i]) changes.push_back(c.mask_edge[i]);
       changes.push_back(c.stage_edge[STAGE_FLASH]);
       changes.push_back(c.stage_edge[STAGE_TRANSFER]);
       foreach (changes[i]) begin
         longint x;
         x = changes[i];
-        if (x <= c.direct_edge || x >= e) continue;
+        if (x <= after || x >= e) continue;
         if (fence_fits(c.mask_at(x), m, gained) && (stage == c.stage_at(x) || stage == stage_before_xfer(c, x))) return 1;
       end
       return 0;
