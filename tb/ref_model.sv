@@ -394,6 +394,7 @@ package luque_ref_pkg;
     int          last_kind[TAGS];
     command_list bucket[longint];
     command_c    pending[$];
+    bit          fence_holders[int];
     command_c    abort_list[$];
     sweep_c      sweeps[$];
     sweep_c      open_sweeps[$];
@@ -936,6 +937,7 @@ package luque_ref_pkg;
       end
       c.fences++;
       c.outstanding |= m;
+      fence_holders[tag] = 1'b1;
       c.fenced      |= m;
       for (int ch = 0; ch < 16; ch++) if (m[ch]) c.last_fence[ch] = e;
       if (verbose) $display("model: edge %0d fence 0x%08h for %s", e, f, c.name());
@@ -1234,27 +1236,43 @@ package luque_ref_pkg;
     // ---------------------------------------------------------------------------
 
     // Work that must still show at the ports
+    // Finished commands are dropped from the pending list on the way, as
+    // prune_pending does. Every other reader skips them, and the drain loop
+    // calls this on every cycle.
     function int expected_open();
       int n;
-      n = 0;
+      int kept;
+      n    = 0;
+      kept = 0;
       foreach (pending[i]) begin
         command_c c;
         c = pending[i];
-        if (c.done || c.drop != 0 || c.fetch_unsure) continue;
+        if (c.done) begin
+          c.in_pending = 0;
+          continue;
+        end
+        pending[kept] = c;
+        kept++;
+        if (c.drop != 0 || c.fetch_unsure) continue;
         if (c.cin_sent && c.can_normal) n++;
         else if (c.can_abort && (c.abort_certain || c.confirmed)) n++;
       end
+      while (pending.size() > kept) void'(pending.pop_back());
       return n;
     endfunction
 
+    // Only tags fenced since the last call are looked at. The drain and
+    // refill loops call this on every cycle, and a scan of all 2,048 tags
+    // there took a third of the workload run.
     function int outstanding_fences();
       int n;
+      int settled [$];
       n = 0;
-      foreach (tag_cmd[t]) begin
-        if (tag_cmd[t] != null) begin
-          if (tag_cmd[t].outstanding != 0) n++;
-        end
+      foreach (fence_holders[t]) begin
+        if (tag_cmd[t] != null && tag_cmd[t].outstanding != 0) n++;
+        else settled.push_back(t);
       end
+      foreach (settled[i]) fence_holders.delete(settled[i]);
       return n;
     endfunction
 
