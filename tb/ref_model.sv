@@ -255,6 +255,7 @@ package luque_ref_pkg;
     bit [15:0]  direct_mask;
     int         direct_stage;
     longint     abort_lb;
+    bit         fetch_swept;
     sweep_c     sweeps[$];
     bit         sweep_must[$];
     bit         confirmed;
@@ -297,6 +298,7 @@ package luque_ref_pkg;
       direct_mask      = '0;
       direct_stage     = 0;
       abort_lb         = NEVER;
+      fetch_swept      = 1'b0;
       confirmed        = 1'b0;
       not_aborted      = 1'b0;
       first_fence_edge = NEVER;
@@ -392,6 +394,7 @@ package luque_ref_pkg;
     int          last_kind[TAGS];
     command_list bucket[longint];
     command_c    pending[$];
+    bit          fence_holders[int];
     command_c    abort_list[$];
     sweep_c      sweeps[$];
     sweep_c      open_sweeps[$];
@@ -633,6 +636,7 @@ package luque_ref_pkg;
           must = e <= open_sweeps[i].running_until;
           c.sweeps.push_back(open_sweeps[i]);
           c.sweep_must.push_back(must);
+          c.fetch_swept = 1;
           mark_abort(c, e, must);
           if (open_sweeps[i].op == OP_CTRL_RESET) c.drop = must ? 2 : (c.drop == 2 ? 2 : 1);
         end
@@ -911,31 +915,14 @@ package luque_ref_pkg;
         bench_fail($sformatf("fence 0x%08h for %s names channels 0x%04h whose fences are still outstanding", f, c.name(), m & c.outstanding));
       if (c.fences == 0) begin
         if (c.direct && c.direct_edge == c.abort_lb) begin
-          bit [15:0] gained;
-          gained = c.adds_since(c.direct_edge + 1);
-          if (c.direct_mask == 0 ? m != 16'hFFFF : ((m & c.direct_mask) != c.direct_mask || (m & ~(c.direct_mask | gained)) != 0))
-            bench_fail($sformatf("first fence of %s names 0x%04h, the mask at the abort was 0x%04h (section 4.3)", c.name(), m, c.direct_mask));
-          if (stage != c.direct_stage)
-            bench_fail($sformatf("fence of %s carries stage %0d, the stage at the abort was %0d (section 4.3)", c.name(), stage, c.direct_stage));
+          if (!direct_fence_fits(c, e, m, stage))
+            bench_fail($sformatf("first fence of %s names 0x%04h with stage %0d, which no state of the command matches from its abort by tag at edge %0d (mask 0x%04h, stage %0d) to the fence (section 4.3)",
+                                 c.name(), m, stage, c.direct_edge, c.direct_mask, c.direct_stage));
         end else begin
-          bit        good;
-          bit [15:0] gained;
-          longint    from;
-          // a sweep reads the entry once every update taken up to its
-          // request's edge is applied
-          from   = c.abort_lb;
-          gained = c.adds_since(from);
-          good   = fence_fits(c.mask_at(from), m, gained);
-          foreach (c.mask_edge[i]) begin
-            if (c.mask_edge[i] > from && c.mask_edge[i] < e && fence_fits(c.mask_value[i], m, gained)) good = 1;
-          end
-          if (!good)
-            bench_fail($sformatf("first fence of %s names 0x%04h, which is no mask the command had near its abort (section 4.3)", c.name(), m));
-          if (stage > c.stage)
-            bench_fail($sformatf("fence of %s carries stage %0d, beyond its stage %0d (section 4.3)", c.name(), stage, c.stage));
-          if (stage < c.stage_at(from))
-            bench_fail($sformatf("fence of %s carries stage %0d, but the command was in stage %0d at edge %0d, where the sweep's request was taken (section 4.3)",
-                                 c.name(), stage, c.stage_at(from), from));
+          if (!sweep_fence_fits(c, e, m, stage))
+            bench_fail($sformatf("first fence of %s names 0x%04h with stage %0d, which no state of the command matches from edge %0d (mask 0x%04h, stage %0d%s) to the fence (section 4.3)",
+                                 c.name(), m, stage, c.abort_lb, c.mask_at(c.abort_lb), c.stage_at(c.abort_lb),
+                                 c.fetch_swept ? ", or empty in stage 0 after its fetch" : ""));
         end
         c.confirmed        = 1;
         c.abort_certain    = 1;
@@ -950,6 +937,7 @@ package luque_ref_pkg;
       end
       c.fences++;
       c.outstanding |= m;
+      fence_holders[tag] = 1'b1;
       c.fenced      |= m;
       for (int ch = 0; ch < 16; ch++) if (m[ch]) c.last_fence[ch] = e;
       if (verbose) $display("model: edge %0d fence 0x%08h for %s", e, f, c.name());
@@ -958,6 +946,54 @@ package luque_ref_pkg;
     function bit fence_fits(bit [15:0] snapshot, bit [15:0] m, bit [15:0] gained);
       if (snapshot == 0) return m == 16'hFFFF;
       return (m & snapshot) == snapshot && (m & ~(snapshot | gained)) == 0;
+    endfunction
+
+    // Stage after the flash events of an edge and before its transfer event
+    function int stage_before_xfer(command_c c, longint edge_number);
+      if (c.stage_edge[STAGE_TRANSFER] < edge_number) return STAGE_TRANSFER;
+      if (c.stage_edge[STAGE_FLASH] <= edge_number) return STAGE_FLASH;
+      return STAGE_FETCH;
+    endfunction
+
+    // The first fence of an abort by tag carries the mask and stage of one
+    // state between the abort and the fence. The abort is applied after the
+    // events of its own edge. Within a later edge the flash event is applied
+    // ahead of the transfer event, so the state between the two counts too.
+    function bit direct_fence_fits(command_c c, longint e, bit [15:0] m, int stage);
+      bit [15:0] gained;
+      gained = c.adds_since(c.direct_edge + 1);
+      if (fence_fits(c.direct_mask, m, gained) && stage == c.direct_stage) return 1;
+      return later_state_fits(c, c.direct_edge, e, m, stage, gained);
+    endfunction
+
+    // The first fence of a sweep carries the mask and stage of one state from
+    // the one that the updates up to the sweep's request leave. A command
+    // fetched while the sweep runs is aborted when its fetch is written, so
+    // the state between the fetch and a channel start of the same edge
+    // counts as well (empty mask, stage FETCH).
+    function bit sweep_fence_fits(command_c c, longint e, bit [15:0] m, int stage);
+      bit [15:0] gained;
+      longint    from;
+      from   = c.abort_lb;
+      gained = c.adds_since(from);
+      if (c.fetch_swept && from == c.fetch_edge && fence_fits('0, m, gained) && stage == STAGE_FETCH) return 1;
+      if (fence_fits(c.mask_at(from), m, gained) && stage == c.stage_at(from)) return 1;
+      return later_state_fits(c, from, e, m, stage, gained);
+    endfunction
+
+    // States of the edges after the given one and before the fence
+    function bit later_state_fits(command_c c, longint after, longint e, bit [15:0] m, int stage, bit [15:0] gained);
+      longint changes [$];
+      foreach (c.mask_edge[i]) changes.push_back(c.mask_edge[i]);
+      changes.push_back(c.stage_edge[STAGE_FLASH]);
+      changes.push_back(c.stage_edge[STAGE_TRANSFER]);
+      foreach (changes[i]) begin
+        longint x;
+        x = changes[i];
+        if (x <= after || x >= e) continue;
+        if (fence_fits(c.mask_at(x), m, gained) && (stage == c.stage_at(x) || stage == stage_before_xfer(c, x))) return 1;
+      end
+      return 0;
     endfunction
 
     function void on_ack(longint e, bit [31:0] a);
@@ -1046,7 +1082,7 @@ package luque_ref_pkg;
         int ch;
         ch = c.add_channel[i];
         if (c.add_edge[i] < c.abort_lb) continue;
-        if (!(c.direct && c.direct_edge == c.abort_lb) && c.add_removed[i] < c.first_fence_edge) continue;
+        if (c.add_removed[i] < c.first_fence_edge) continue;
         if (c.last_fence[ch] <= c.add_edge[i] && c.last_ack[ch] <= c.add_edge[i])
           return $sformatf("channel %0d started at edge %0d after the abort and got no fence after that (section 4.3)", ch, c.add_edge[i]);
       end
@@ -1200,27 +1236,43 @@ package luque_ref_pkg;
     // ---------------------------------------------------------------------------
 
     // Work that must still show at the ports
+    // Finished commands are dropped from the pending list on the way, as
+    // prune_pending does. Every other reader skips them, and the drain loop
+    // calls this on every cycle.
     function int expected_open();
       int n;
-      n = 0;
+      int kept;
+      n    = 0;
+      kept = 0;
       foreach (pending[i]) begin
         command_c c;
         c = pending[i];
-        if (c.done || c.drop != 0 || c.fetch_unsure) continue;
+        if (c.done) begin
+          c.in_pending = 0;
+          continue;
+        end
+        pending[kept] = c;
+        kept++;
+        if (c.drop != 0 || c.fetch_unsure) continue;
         if (c.cin_sent && c.can_normal) n++;
         else if (c.can_abort && (c.abort_certain || c.confirmed)) n++;
       end
+      while (pending.size() > kept) void'(pending.pop_back());
       return n;
     endfunction
 
+    // Only tags fenced since the last call are looked at. The drain and
+    // refill loops call this on every cycle, and a scan of all 2,048 tags
+    // there took a third of the workload run.
     function int outstanding_fences();
       int n;
+      int settled [$];
       n = 0;
-      foreach (tag_cmd[t]) begin
-        if (tag_cmd[t] != null) begin
-          if (tag_cmd[t].outstanding != 0) n++;
-        end
+      foreach (fence_holders[t]) begin
+        if (tag_cmd[t] != null && tag_cmd[t].outstanding != 0) n++;
+        else settled.push_back(t);
       end
+      foreach (settled[i]) fence_holders.delete(settled[i]);
       return n;
     endfunction
 
