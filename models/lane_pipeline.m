@@ -63,6 +63,8 @@ const
 --   8  the sweep's view takes L from the abort vector without the lane's
 --      registered set and clear
 --   9  a clean queue update merged in the write cycle waits for a later write
+--  10  an abort by tag that finds the fence slot full does not set the service
+--      bit of its tag
   FAULT          : 0;
 
   TAG_LIMIT      : ROW_COUNT - 1;
@@ -216,6 +218,8 @@ var
   late       : array [tag_t] of mask_t;  -- started since a fence done named them
   running    : array [tag_t] of mask_t;  -- last event of the channel was a start
   gained     : array [tag_t] of mask_t;  -- started after the abort, not fenced since
+  deferred   : array [tag_t] of boolean; -- aborted by tag with the fence slot full,
+                                         -- no fence sent since
   rest       : boolean;
 
   used_fetch : 0..FETCH_BUDGET;
@@ -374,6 +378,7 @@ begin
     late[t] := mask_none();
     running[t] := mask_none();
     gained[t] := mask_none();
+    deferred[t] := false;
     undefine outstanding[t];
     outstanding[t].busy := false;
     op.set_l[t] := false;
@@ -499,6 +504,7 @@ begin
       inst[t] := inst[t] + 1;
       late[t] := queued_starts(t);
       gained[t] := mask_none();
+      deferred[t] := false;
       stored := true;
       assert same_entry(e, fresh) & !a & !d "fetch on a retired tag does not start clean";
     endif;
@@ -531,16 +537,26 @@ begin
       e.valid := false;
       op.clr_l[t] := true;
     endif;
+  -- an abort by tag never waits for the fence slot. Where the slot is full
+  -- the service bit is set, and a service sends the first fence (bank_lane,
+  -- abort_defer)
   case UPD_ABORT:
     cover "abort by tag finds the command already aborted" e.valid & e.owner = u.owner & a;
     if e.valid & e.owner = u.owner & !a then
       a := true;
       op.set_a[t] := true;
       note_abort(t);
-      fence.full := true;
-      fence.tag := t;
-      fence.mask := e.mask;
-      fence.prior := mask_none();
+      if fence.full then
+        assert !u.timed "abort in a quiet lane finds the fence slot full";
+        cover "abort by tag finds the fence slot full" true;
+        deferred[t] := true;
+        if FAULT != 10 then op.sv_set[t] := true; endif;
+      else
+        fence.full := true;
+        fence.tag := t;
+        fence.mask := e.mask;
+        fence.prior := mask_none();
+      endif;
     endif;
   case UPD_FENCE_DONE:
     cover "fence done merged" e.valid;
@@ -571,6 +587,8 @@ begin
     if e.valid & a then
       extra := mask_andnot(e.mask, e.fenced);
       if !e.fence_seen then
+        cover "service sends the first fence of a deferred abort by tag" deferred[t];
+        deferred[t] := false;
         fence.full := true;
         fence.tag := t;
         fence.mask := e.mask;
@@ -635,7 +653,6 @@ end;
 function can_start(u: update_t): boolean;
 begin
   switch u.kind
-  case UPD_ABORT:   return !fence.full;
   case UPD_LOOKUP:  return !answer.full;
   case UPD_SERVICE: return !fence.full & !made.full;
   else              return true;
@@ -1231,3 +1248,8 @@ invariant "queue updates wait only for a write"
 
 invariant "the in-flight copy holds every merged update"
   fly.state != FLY_HOLD | same_entry(fly.entry, logical[fly.tag]);
+
+-- an aborted command keeps a fence, a fence done or a service bit on its way
+-- until it finishes, so that no abort is left without its fences
+invariant "a quiet lane holds no aborted command"
+  !quiet() | forall t: tag_t do !(logical[t].valid & aborted[t]) endforall;
