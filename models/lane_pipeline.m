@@ -199,6 +199,7 @@ var
   serv_slot  : update_t;
   serv_full  : boolean;
   queue_turn : boolean;
+  serv_turn  : boolean;   -- service_turn: the service slot has yielded to an abort
 
   fly        : fly_t;
   fence      : fence_req_t;
@@ -396,6 +397,7 @@ begin
   undefine serv_slot;
   serv_full := false;
   queue_turn := false;
+  serv_turn := false;
   undefine fly;
   fly.state := FLY_NONE;
   fly.held := 0;
@@ -729,6 +731,8 @@ var
   again       : boolean;  -- a service waits for a channel start
   queue_merged: boolean;
   queue_count : 0..QUEUE_DEPTH;
+  applied     : kind_t;   -- kind of the update merged this cycle
+  applied_any : boolean;
 begin
   enter_tail := false;
   old_fly := fly;
@@ -740,6 +744,8 @@ begin
   again := false;
   queue_merged := false;
   queue_count := queue_n;
+  applied_any := false;
+  undefine applied;
   for x: tag_t do
     op.set_l[x] := false;
     op.clr_l[x] := false;
@@ -772,7 +778,10 @@ begin
       if cand = 0 then
         undefine u;
         if k = 1 & done_full then u := done_slot; endif;
-        if k = 2 & serv_full & !(queue_turn & queue_n > 0 & can_start(queue[0])) then
+        -- the service slot yields to an abort by tag at the queue head unless
+        -- it has the turn (bank_lane, service_go)
+        if k = 2 & serv_full & !(queue_turn & queue_n > 0 & can_start(queue[0]))
+           & !(queue_n > 0 & queue[0].kind = UPD_ABORT & !serv_turn) then
           u := serv_slot;
         endif;
         if k = 3 & queue_n > 0 then u := queue[0]; endif;
@@ -848,6 +857,8 @@ begin
     endif;
     was_aborted := a;
     merge(e, a, d, u, stored, again);
+    applied_any := true;
+    applied := u.kind;
     if queue_kind(u.kind) then queue_merged := true; endif;
     marks := stored | (old_compare.valid & old_compare.tag = t & FAULT != 5);
     cover "update applied without a write" !marks;
@@ -884,6 +895,8 @@ begin
     endif;
     was_aborted := a;
     merge(e, a, d, u, stored, again);
+    applied_any := true;
+    applied := u.kind;
     if queue_kind(u.kind) then queue_merged := true; endif;
     -- a merge in the compare cycle is written even when it stores nothing, so
     -- that the key check judges the state that gave no new hit
@@ -1012,6 +1025,17 @@ begin
       endfor;
       undefine sweep;
       sweep.phase := SW_IDLE;
+    endif;
+  endif;
+
+  -- the service slot takes the turn after it has yielded to an abort by tag,
+  -- and gives it back when a service merges (bank_lane, service_turn)
+  if applied_any then
+    if applied = UPD_SERVICE then
+      serv_turn := false;
+    elsif applied = UPD_ABORT & serv_full then
+      cover "service slot yields to an abort by tag" true;
+      serv_turn := true;
     endif;
   endif;
 
