@@ -77,6 +77,8 @@ const
 --   2  the fence unit takes acknowledgments of any epoch
 --   3  a lane ignores the hit that its comparator has registered
 --   4  the sweep ends without waiting for queued fetch events
+--   5  an abort by tag that finds its lane's fence slot full does not set the
+--      service bit of its tag
   FAULT          : 0;
 
   SEQ_LIMIT      : FETCH_BUDGET + FLASH_BUDGET + XFER_BUDGET + CIN_BUDGET + ABORT_BUDGET;
@@ -251,6 +253,7 @@ type
     stopped   : mask_t;      -- channels that acknowledged a fence for it
     late      : mask_t;      -- channels started since their last acknowledgment
     gained    : mask_t;      -- channels started after the abort and not fenced since
+    deferred  : boolean;     -- aborted by tag with the fence slot full, no fence sent
   end;
 
 -- ===========================================================================
@@ -1100,6 +1103,7 @@ begin
   cmd[i].stopped := mask_none();
   cmd[i].late := mask_none();
   cmd[i].gained := mask_none();
+  cmd[i].deferred := false;
   last_inst[t] := i;
   inst_next := inst_next + 1;
 end;
@@ -1555,6 +1559,8 @@ begin
     assert mask_subset(m, cmd[i].gained) "further fence names a channel not gained since the abort";
     fence_slot(b, t, m, table[t].fenced);
   else
+    cover "service sends the first fence of a deferred abort by tag" cmd[i].deferred;
+    cmd[i].deferred := false;
     m := table[t].mask;
     fence_slot(b, t, m, mask_none());
   endif;
@@ -1629,9 +1635,9 @@ begin
   endif;
 end;
 
+-- an abort by tag does not wait for the fence slot (bank_lane, abort_defer)
 rule "lane applies queue head"
   lane[b].queue.count > 0
-  & (lane[b].queue.slot[0].kind != UPD_ABORT | !lane[b].fence.full)
   & !(FETCH_AFTER_FINISH & lane[b].queue.slot[0].kind = UPD_FETCH
       & table[lane[b].queue.slot[0].tag].valid & aborted(lane[b].queue.slot[0].tag))
 ==>
@@ -1723,7 +1729,15 @@ begin
       if table[t].owner = u.owner & table[t].id = u.id & !aborted(t) then
         abort_a[t] := true;
         note_abort(table[t].inst);
-        fence_slot(b, t, table[t].mask, mask_none());
+        -- with the fence slot full the service bit is set, and a service sends
+        -- the first fence with the mask it then finds
+        if lane[b].fence.full then
+          cover "abort by tag finds the fence slot full" true;
+          cmd[table[t].inst].deferred := true;
+          if FAULT != 5 then service[t] := true; endif;
+        else
+          fence_slot(b, t, table[t].mask, mask_none());
+        endif;
       endif;
     endif;
   endswitch;

@@ -56,6 +56,7 @@ FAULTS=(
   "bad_epoch         messages      stuck      'fence of another command' FAULT=2 SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=1 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
   "bad_own_hit       messages      stuck      'left the table' FAULT=3 RESET_BUDGET=0"
   "bad_tail          messages      stuck      'one completion' FAULT=4 RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
+  "bad_defer         messages      stuck      'one completion' FAULT=5 SWEEP_BUDGET=0 RESET_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
   "old_window        messages      stuck      'port in controller reset' WINDOW_AT_PORT=false SWEEP_BUDGET=0 ABORT_BUDGET=0"
   "old_made          messages      stuck      'port in controller reset' MADE_IN_WINDOW=false SWEEP_BUDGET=0"
   "old_tail          messages      stuck      'one completion' TAIL_HOLDS_FETCH=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
