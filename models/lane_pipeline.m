@@ -45,6 +45,12 @@ const
 --                    fence clears
   RESTART_FENCE  : 3;
 
+-- true: the fence unit and the orderer may stall in any cycle, so an output
+-- loaded in a cycle can be held at its edge. false: only in a cycle that starts
+-- with an output held, which never comes, since an output loaded in a cycle is
+-- then always taken in it (section 5.2 of the README)
+  STALL_ANY      : false;
+
 -- true: a sweep reads no row before the queue updates pushed ahead of its start
 -- have merged, false: it reads at once (release 1.3)
   SWEEP_WAITS_OLDER : true;
@@ -1238,7 +1244,7 @@ ruleset pk: 0..PUSH_CHOICES; stall: boolean; done_tag: ptr_t; start: 0..2 do
 rule "clock"
   (start = 0 | (sweep.phase = SW_IDLE & used_sweep < SWEEP_BUDGET))
   & (done_tag = ROW_COUNT | (outstanding[done_tag].busy & !done_full))
-  & (!stall | fence.full | answer.full | made.full)
+  & (!stall | STALL_ANY | fence.full | answer.full | made.full)
   & push_allowed(pk)
 ==>
 var u: update_t;

@@ -48,6 +48,7 @@ CHECKS=(
   "lane_merge         lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
   "lane_restart       lane_pipeline stuttering  SWEEP_BUDGET=0 FLASH_BUDGET=3"
   "lane_restart_sweep lane_pipeline stuttering  FETCH_BUDGET=1 FLASH_BUDGET=3 ABORT_BUDGET=0"
+  "lane_defer         lane_pipeline stuttering  STALL_ANY=true SWEEP_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=1"
 )
 
 # broken variants: name, model, deadlock mode, expected report, settings
@@ -79,7 +80,7 @@ FAULTS=(
   "bad_retire        lane_pipeline stuttering 'not aborted' FAULT=7 HIT_RULE=3 FLASH_BUDGET=0"
   "bad_live_forward  lane_pipeline stuttering 'stale state|has completed' FAULT=8 FLASH_BUDGET=0"
   "bad_retire_write  lane_pipeline stuttering 'wait only for a write|deadlock' FAULT=9 FLASH_BUDGET=0"
-  "bad_defer_lane    lane_pipeline stuttering 'holds no aborted command' FAULT=10 SWEEP_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=0 LOOKUP_BUDGET=0"
+  "bad_defer_lane    lane_pipeline stuttering 'holds no aborted command' FAULT=10 STALL_ANY=true SWEEP_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=0 LOOKUP_BUDGET=0"
   "hit_rule2         lane_pipeline stuttering 'has completed' HIT_RULE=2 FLASH_BUDGET=1"
   "old_key_check     lane_pipeline stuttering 'abort of an empty tag' KEY_CHECK=2 FLASH_BUDGET=1"
   "skip_key_check    lane_pipeline stuttering 'not aborted' KEY_CHECK=1 HIT_RULE=3 FLASH_BUDGET=0"
