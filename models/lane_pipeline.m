@@ -45,6 +45,12 @@ const
 --                    fence clears
   RESTART_FENCE  : 3;
 
+-- true: the fence unit and the orderer may stall in any cycle, so an output
+-- loaded in a cycle can be held at its edge. false: only in a cycle that starts
+-- with an output held, which never comes, since an output loaded in a cycle is
+-- then always taken in it (section 5.2 of the README)
+  STALL_ANY      : false;
+
 -- true: a sweep reads no row before the queue updates pushed ahead of its start
 -- have merged, false: it reads at once (release 1.3)
   SWEEP_WAITS_OLDER : true;
@@ -63,6 +69,8 @@ const
 --   8  the sweep's view takes L from the abort vector without the lane's
 --      registered set and clear
 --   9  a clean queue update merged in the write cycle waits for a later write
+--  10  an abort by tag that finds the fence slot full does not set the service
+--      bit of its tag
   FAULT          : 0;
 
   TAG_LIMIT      : ROW_COUNT - 1;
@@ -197,6 +205,7 @@ var
   serv_slot  : update_t;
   serv_full  : boolean;
   queue_turn : boolean;
+  serv_turn  : boolean;   -- service_turn: the service slot has yielded to an abort
 
   fly        : fly_t;
   fence      : fence_req_t;
@@ -216,6 +225,8 @@ var
   late       : array [tag_t] of mask_t;  -- started since a fence done named them
   running    : array [tag_t] of mask_t;  -- last event of the channel was a start
   gained     : array [tag_t] of mask_t;  -- started after the abort, not fenced since
+  deferred   : array [tag_t] of boolean; -- aborted by tag with the fence slot full,
+                                         -- no fence sent since
   rest       : boolean;
 
   used_fetch : 0..FETCH_BUDGET;
@@ -374,6 +385,7 @@ begin
     late[t] := mask_none();
     running[t] := mask_none();
     gained[t] := mask_none();
+    deferred[t] := false;
     undefine outstanding[t];
     outstanding[t].busy := false;
     op.set_l[t] := false;
@@ -391,6 +403,7 @@ begin
   undefine serv_slot;
   serv_full := false;
   queue_turn := false;
+  serv_turn := false;
   undefine fly;
   fly.state := FLY_NONE;
   fly.held := 0;
@@ -499,6 +512,7 @@ begin
       inst[t] := inst[t] + 1;
       late[t] := queued_starts(t);
       gained[t] := mask_none();
+      deferred[t] := false;
       stored := true;
       assert same_entry(e, fresh) & !a & !d "fetch on a retired tag does not start clean";
     endif;
@@ -531,16 +545,26 @@ begin
       e.valid := false;
       op.clr_l[t] := true;
     endif;
+  -- an abort by tag never waits for the fence slot. Where the slot is full
+  -- the service bit is set, and a service sends the first fence (bank_lane,
+  -- abort_defer)
   case UPD_ABORT:
     cover "abort by tag finds the command already aborted" e.valid & e.owner = u.owner & a;
     if e.valid & e.owner = u.owner & !a then
       a := true;
       op.set_a[t] := true;
       note_abort(t);
-      fence.full := true;
-      fence.tag := t;
-      fence.mask := e.mask;
-      fence.prior := mask_none();
+      if fence.full then
+        assert !u.timed "abort in a quiet lane finds the fence slot full";
+        cover "abort by tag finds the fence slot full" true;
+        deferred[t] := true;
+        if FAULT != 10 then op.sv_set[t] := true; endif;
+      else
+        fence.full := true;
+        fence.tag := t;
+        fence.mask := e.mask;
+        fence.prior := mask_none();
+      endif;
     endif;
   case UPD_FENCE_DONE:
     cover "fence done merged" e.valid;
@@ -571,6 +595,8 @@ begin
     if e.valid & a then
       extra := mask_andnot(e.mask, e.fenced);
       if !e.fence_seen then
+        cover "service sends the first fence of a deferred abort by tag" deferred[t];
+        deferred[t] := false;
         fence.full := true;
         fence.tag := t;
         fence.mask := e.mask;
@@ -635,7 +661,6 @@ end;
 function can_start(u: update_t): boolean;
 begin
   switch u.kind
-  case UPD_ABORT:   return !fence.full;
   case UPD_LOOKUP:  return !answer.full;
   case UPD_SERVICE: return !fence.full & !made.full;
   else              return true;
@@ -712,6 +737,8 @@ var
   again       : boolean;  -- a service waits for a channel start
   queue_merged: boolean;
   queue_count : 0..QUEUE_DEPTH;
+  applied     : kind_t;   -- kind of the update merged this cycle
+  applied_any : boolean;
 begin
   enter_tail := false;
   old_fly := fly;
@@ -723,6 +750,8 @@ begin
   again := false;
   queue_merged := false;
   queue_count := queue_n;
+  applied_any := false;
+  undefine applied;
   for x: tag_t do
     op.set_l[x] := false;
     op.clr_l[x] := false;
@@ -755,7 +784,10 @@ begin
       if cand = 0 then
         undefine u;
         if k = 1 & done_full then u := done_slot; endif;
-        if k = 2 & serv_full & !(queue_turn & queue_n > 0 & can_start(queue[0])) then
+        -- the service slot yields to an abort by tag at the queue head unless
+        -- it has the turn (bank_lane, service_go)
+        if k = 2 & serv_full & !(queue_turn & queue_n > 0 & can_start(queue[0]))
+           & !(queue_n > 0 & queue[0].kind = UPD_ABORT & !serv_turn) then
           u := serv_slot;
         endif;
         if k = 3 & queue_n > 0 then u := queue[0]; endif;
@@ -831,6 +863,8 @@ begin
     endif;
     was_aborted := a;
     merge(e, a, d, u, stored, again);
+    applied_any := true;
+    applied := u.kind;
     if queue_kind(u.kind) then queue_merged := true; endif;
     marks := stored | (old_compare.valid & old_compare.tag = t & FAULT != 5);
     cover "update applied without a write" !marks;
@@ -867,6 +901,8 @@ begin
     endif;
     was_aborted := a;
     merge(e, a, d, u, stored, again);
+    applied_any := true;
+    applied := u.kind;
     if queue_kind(u.kind) then queue_merged := true; endif;
     -- a merge in the compare cycle is written even when it stores nothing, so
     -- that the key check judges the state that gave no new hit
@@ -995,6 +1031,17 @@ begin
       endfor;
       undefine sweep;
       sweep.phase := SW_IDLE;
+    endif;
+  endif;
+
+  -- the service slot takes the turn after it has yielded to an abort by tag,
+  -- and gives it back when a service merges (bank_lane, service_turn)
+  if applied_any then
+    if applied = UPD_SERVICE then
+      serv_turn := false;
+    elsif applied = UPD_ABORT & serv_full then
+      cover "service slot yields to an abort by tag" true;
+      serv_turn := true;
     endif;
   endif;
 
@@ -1197,7 +1244,7 @@ ruleset pk: 0..PUSH_CHOICES; stall: boolean; done_tag: ptr_t; start: 0..2 do
 rule "clock"
   (start = 0 | (sweep.phase = SW_IDLE & used_sweep < SWEEP_BUDGET))
   & (done_tag = ROW_COUNT | (outstanding[done_tag].busy & !done_full))
-  & (!stall | fence.full | answer.full | made.full)
+  & (!stall | STALL_ANY | fence.full | answer.full | made.full)
   & push_allowed(pk)
 ==>
 var u: update_t;
@@ -1231,3 +1278,8 @@ invariant "queue updates wait only for a write"
 
 invariant "the in-flight copy holds every merged update"
   fly.state != FLY_HOLD | same_entry(fly.entry, logical[fly.tag]);
+
+-- an aborted command keeps a fence, a fence done or a service bit on its way
+-- until it finishes, so that no abort is left without its fences
+invariant "a quiet lane holds no aborted command"
+  !quiet() | forall t: tag_t do !(logical[t].valid & aborted[t]) endforall;

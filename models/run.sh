@@ -48,6 +48,7 @@ CHECKS=(
   "lane_merge         lane_pipeline stuttering  SWEEP_BUDGET=0 LOOKUP_BUDGET=2"
   "lane_restart       lane_pipeline stuttering  SWEEP_BUDGET=0 FLASH_BUDGET=3"
   "lane_restart_sweep lane_pipeline stuttering  FETCH_BUDGET=1 FLASH_BUDGET=3 ABORT_BUDGET=0"
+  "lane_defer         lane_pipeline stuttering  STALL_ANY=true SWEEP_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=1"
 )
 
 # broken variants: name, model, deadlock mode, expected report, settings
@@ -56,6 +57,7 @@ FAULTS=(
   "bad_epoch         messages      stuck      'fence of another command' FAULT=2 SWEEP_BUDGET=0 RESET_BUDGET=0 CORE_BUDGET=1 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
   "bad_own_hit       messages      stuck      'left the table' FAULT=3 RESET_BUDGET=0"
   "bad_tail          messages      stuck      'one completion' FAULT=4 RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
+  "bad_defer         messages      stuck      'one completion' FAULT=5 SWEEP_BUDGET=0 RESET_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=0 CIN_BUDGET=0"
   "old_window        messages      stuck      'port in controller reset' WINDOW_AT_PORT=false SWEEP_BUDGET=0 ABORT_BUDGET=0"
   "old_made          messages      stuck      'port in controller reset' MADE_IN_WINDOW=false SWEEP_BUDGET=0"
   "old_tail          messages      stuck      'one completion' TAIL_HOLDS_FETCH=false RESET_BUDGET=0 ABORT_BUDGET=0 FLASH_BUDGET=0"
@@ -78,6 +80,7 @@ FAULTS=(
   "bad_retire        lane_pipeline stuttering 'not aborted' FAULT=7 HIT_RULE=3 FLASH_BUDGET=0"
   "bad_live_forward  lane_pipeline stuttering 'stale state|has completed' FAULT=8 FLASH_BUDGET=0"
   "bad_retire_write  lane_pipeline stuttering 'wait only for a write|deadlock' FAULT=9 FLASH_BUDGET=0"
+  "bad_defer_lane    lane_pipeline stuttering 'holds no aborted command' FAULT=10 STALL_ANY=true SWEEP_BUDGET=0 ABORT_BUDGET=2 FLASH_BUDGET=0 LOOKUP_BUDGET=0"
   "hit_rule2         lane_pipeline stuttering 'has completed' HIT_RULE=2 FLASH_BUDGET=1"
   "old_key_check     lane_pipeline stuttering 'abort of an empty tag' KEY_CHECK=2 FLASH_BUDGET=1"
   "skip_key_check    lane_pipeline stuttering 'not aborted' KEY_CHECK=1 HIT_RULE=3 FLASH_BUDGET=0"
