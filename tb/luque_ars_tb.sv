@@ -255,6 +255,7 @@ module luque_ars_tb;
   bit         seen_ready        [LINKS];
   bit         core_initialized          = 0;
   longint     phase_check_from          = NEVER;
+  longint     cfg_rise_edge             = NEVER;
   longint     phase_last_toggle         = NEVER;
   longint     cfg_edge_ref              = 0;
   bit         phase_sample              = 1'b0;
@@ -883,6 +884,19 @@ module luque_ars_tb;
     for (int p = 0; p < 2; p++) begin
       if (!hp_enable[p] && last >= hp_enable_edge[p] && (p == 0 ? hp0_req_ready : hp1_req_ready) !== 1'b0)
         fail_at(e, $sformatf("hp%0d_req_ready high while CTRL.HP%0d_EN is 0 (section 6)", p, p));
+    end
+
+    // Where both inputs rise together, edge 1 of section 2.1 is the edge
+    // after the change, so the configuration domain leaves reset on edge 5
+    // and cfg_phase and the cfg_ ready outputs first rise on edge 7.
+    if (cfg_rise_edge != NEVER && last < cfg_rise_edge && (!cfg_out_low() || cfg_phase !== 1'b0))
+      fail_at(e, $sformatf("cfg_ output or cfg_phase high after edge %0d of a power-on, before edge 7 (section 2.2): %s phase %b",
+                           7 - (cfg_rise_edge - last), cfg_out_text(), cfg_phase));
+    if (last == cfg_rise_edge) begin
+      if (cfg_phase !== 1'b1 || cfg_awready !== 1'b1 || cfg_wready !== 1'b1 || cfg_arready !== 1'b1)
+        fail_at(e, $sformatf("cfg_phase and the cfg_ ready outputs not all high after edge 7 of a power-on (section 2.2): %s phase %b",
+                             cfg_out_text(), cfg_phase));
+      cfg_rise_edge = NEVER;
     end
 
     // cfg_phase toggles on every second core edge
@@ -1603,6 +1617,7 @@ module luque_ars_tb;
       init_deadline = cycle + 2 + 300;
       foreach (seen_ready[i]) seen_ready[i] = 1'b0;
       phase_check_from   = cycle + 8;
+      cfg_rise_edge      = cycle + 7;
       model.mark_unsure(NEVER, cycle + 2 + LAG);
       model.cfg_reset(cfg_effect, cfg_end);
       sequencer_stop = 1'b0;
