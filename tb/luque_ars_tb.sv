@@ -5193,6 +5193,108 @@ module luque_ars_tb;
       tick(20);
     endtask
 
+    // Port 1's controller reset drops tag H of each bank with its
+    // acknowledgment held, and a fetch that reuses H then waits at the head
+    // of the lane's queue until that command finishes (Luque-ARS
+    // Specification, section 4.4). Channel starts of three other commands
+    // and one of aborted tag S queue behind it. Aborted tag F has no start
+    // of its own waiting, so its last acknowledgment must bring its
+    // completion within the limit, while S must have its new channel fenced
+    // before its completion (Luque-ARS Interface, sections 4.5 and 5.5).
+    task probe_finish_behind_fetch(int row);
+      int         holder   [8];
+      int         finished [8];
+      int         started  [8];
+      int         others   [$];
+      int         reuses   [$];
+      int         ack_id;
+      int         live_port1;
+      longint     e;
+      command_c   dropped   [8];
+      command_c   restarted [8];
+      command_c   c;
+
+      live_port1 = 0;
+      foreach (model.tag_cmd[t]) if (model.tag_cmd[t] != null && model.tag_cmd[t].owner) live_port1++;
+      for (int bank = 0; bank < 8; bank++) begin
+        holder[bank]   = 8 * row + bank;
+        finished[bank] = 8 * (row + 1) + bank;
+        started[bank]  = 8 * (row + 2) + bank;
+        ack_hold[holder[bank]] = 1'b1;
+        void'(fetch_later(holder[bank], 1'b1, 50, 16'h6000 + holder[bank], 0, 16'h0001));
+        void'(fetch_later(finished[bank], 1'b0, 51, 16'h6000 + finished[bank], 0, 16'h0001));
+        void'(fetch_later(started[bank], 1'b0, 51, 16'h6000 + started[bank], 0, 16'h0001));
+        for (int k = 0; k < 3; k++) begin
+          others.push_back(8 * (row + 3 + k) + bank);
+          void'(fetch_later(others[$], 1'b0, 52, 16'h6000 + others[$], 0, 16'h0100));
+        end
+      end
+      wait_links_quiet();
+      tick(20);
+      for (int bank = 0; bank < 8; bank++) begin
+        abort_held(finished[bank]);
+        abort_held(started[bank]);
+      end
+
+      // holders dropped, acknowledgments kept back
+      for (int bank = 0; bank < 8; bank++) dropped[bank] = model.tag_cmd[holder[bank]];
+      start_polling();
+      send_wait(LK_HP1, widen(request_word(OP_CTRL_RESET)), -1, e);
+      wait_sweep_window(3000);
+      poll_on = 1'b0;
+      poll_sweeps_idle();
+      for (int bank = 0; bank < 8; bank++) begin
+        if (dropped[bank].outstanding == 0)
+          fail_at(cycle, $sformatf("%s has no fence outstanding after port 1's controller reset at edge %0d (section 5.4)",
+                                   dropped[bank].name(), e));
+        withdraw_acks(holder[bank]);
+      end
+
+      // reusing fetches, then starts queued behind them
+      for (int bank = 0; bank < 8; bank++)
+        reuses.push_back(send(LK_FETCH, widen(fetch_word(holder[bank], 1'b1, 53, 16'h6100 + holder[bank], 0)), holder[bank]));
+      wait_links_quiet();
+      tick(10);
+      foreach (others[k]) void'(send(LK_FLASH, widen(flash_word(others[k], 16'h0200, 1)), others[k]));
+      for (int bank = 0; bank < 8; bank++) void'(send(LK_FLASH, widen(flash_word(started[bank], 16'h0002, 1)), started[bank]));
+      wait_links_quiet();
+      tick(10);
+
+      for (int bank = 0; bank < 8; bank++) begin
+        c = model.tag_cmd[finished[bank]];
+        ack_id = send_ack(finished[bank], 0);
+        wait_item(ack_id, 100);
+        release_acks(finished[bank]);
+        wait_made(c, $sformatf("lane %0d held by a reusing fetch, starts of other commands queued", bank));
+        tick(10);
+
+        restarted[bank] = model.tag_cmd[started[bank]];
+        ack_id = send_ack(started[bank], 0);
+        wait_item(ack_id, 100);
+        release_acks(started[bank]);
+        tick(30);
+      end
+
+      // holders finish, the lanes move on
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int ch = 0; ch < 16; ch++) if (dropped[bank].outstanding[ch]) void'(send_ack(holder[bank], ch));
+        release_acks(holder[bank]);
+      end
+      wait_links_quiet();
+      tick(100);
+      foreach (reuses[k]) begin
+        wait_item(reuses[k], 100);
+        c = model.tag_cmd[holder[k]];
+        if (c == null || c.fetch_edge < item_edge[reuses[k]])
+          fail_at(cycle, $sformatf("bench: the model did not create the command of tag %0d fetched at edge %0d", holder[k], item_edge[reuses[k]]));
+        void'(cin_later(holder[k]));
+      end
+      foreach (others[k]) void'(cin_later(others[k]));
+      wait_links_quiet();
+      foreach (restarted[bank]) wait_done(restarted[bank], 1000);
+      $display("mutant_probe: lanes held by fetches that reuse dropped tags, %0d other commands of port 1 live at the reset", live_port1);
+    endtask
+
     task test_mutant_probe();
       command_c   c;
       longint     e;
@@ -5328,6 +5430,11 @@ module luque_ars_tb;
       end
       delay_summary("with the fence link stalled and starts of other commands queued");
       drain("mutant_probe delays");
+
+      // finishes behind a fetch held at each lane's head
+      probe_finish_behind_fetch(200);
+      delay_summary("behind a held fetch with starts of other commands queued");
+      drain("mutant_probe held fetches");
 
       // double aborts
       probe_second_abort(60);
