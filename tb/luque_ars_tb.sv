@@ -5196,8 +5196,9 @@ module luque_ars_tb;
     // Port 1's controller reset drops tag H of each bank with its
     // acknowledgment held, and a fetch that reuses H then waits at the head
     // of the lane's queue until that command finishes (Luque-ARS
-    // Specification, section 4.4). Channel starts of three other commands
-    // and one of aborted tag S queue behind it. Aborted tag F has no start
+    // Specification, section 4.4). Channel starts of six other commands
+    // and one of aborted tag S fill the queue behind it, so that a start
+    // sits in every entry but the fetch's. Aborted tag F has no start
     // of its own waiting, so its last acknowledgment must bring its
     // completion within the limit, while S must have its new channel fenced
     // before its completion (Luque-ARS Interface, sections 4.5 and 5.5).
@@ -5224,7 +5225,7 @@ module luque_ars_tb;
         void'(fetch_later(holder[bank], 1'b1, 50, 16'h6000 + holder[bank], 0, 16'h0001));
         void'(fetch_later(finished[bank], 1'b0, 51, 16'h6000 + finished[bank], 0, 16'h0001));
         void'(fetch_later(started[bank], 1'b0, 51, 16'h6000 + started[bank], 0, 16'h0001));
-        for (int k = 0; k < 3; k++) begin
+        for (int k = 0; k < 6; k++) begin
           others.push_back(8 * (row + 3 + k) + bank);
           void'(fetch_later(others[$], 1'b0, 52, 16'h6000 + others[$], 0, 16'h0100));
         end
