@@ -339,7 +339,11 @@ which the ECO stage feeds, and ``make handoff-check`` reads them back.
 ``HANDOFF_LEVEL=eco`` takes the final database of an open functional ECO instead.
 Each view names its release, run and commit in a comment near its top where its
 format allows, and ``manifest.tsv`` in the same folder lists every file with its
-view, release, run, commit and SHA-256 checksum. The views of release 1.4 were built
+view, release, run, commit and SHA-256 checksum. The views of release 1.5 are
+built from layout n2 with ``make handoff HANDOFF_RUN=n2`` and name run n2. They
+differ from those of release 1.4 in every file that the layout shapes and in the
+netlists and chain tables, and the pins, blockages, outline and SDC are unchanged.
+The views of release 1.4 were built
 from layout k3 at commit ba32dcb and name run k3, with ``make handoff
 HANDOFF_RUN=k3``. They differ from those of release 1.3 in every file that the
 layout shapes, in the netlists and chain tables, and in the functional SDC, which

@@ -9,7 +9,7 @@
 # =============================================================================
 # Folders and views
 # =============================================================================
-HANDOFF_RELEASE ?= 1.4
+HANDOFF_RELEASE ?= 1.5
 HANDOFF_LEVEL   ?= release
 HANDOFF_SOURCE   = $(if $(filter release,$(HANDOFF_LEVEL)),$(RESULTS_DIR),$(if $(filter eco,$(HANDOFF_LEVEL)),$(ECO_DIR),$(error HANDOFF_LEVEL is release or eco)))
 HANDOFF_DIR     ?= $(HANDOFF_SOURCE)/handoff
