@@ -473,6 +473,9 @@ event rate, lowest over seeds   1.074       ev2     3           lowest of the fo
 event rate, release 1.4         1.044       krec1   none        lowest of the four sweeps        at least 1.0
 event rate, release 1.4, over   1.112 to    f2      1 to 6      lowest of the four sweeps        at least 1.0
 seeds                           1.212
+event rate, release 1.5, with   1.474,      g2      1           two controller resets of about   at least 1.0
+four aborts by tag              1.476                           430 tags, four aborts by tag
+                                                                each (``aborts_in_full_reset``)
 event rate, controller reset    1.116 to    ev2     1 to 8      the controller reset of 415 to   at least 1.0
 of about 430 tags               1.264                           458 tags
 abort by tag to its fence       6 edges     fn11    none        quiet block, nine aborts: a tag  at most 6
@@ -486,19 +489,19 @@ made completion from the last   13 edges,   fn11    none        quiet block; fen
 acknowledgment                  14 stalled                      with updates waiting
 ==============================  ==========  ======  ==========  ===============================  ===========
 
-The whole runs krec1 of layout k3 (release 1.4), drec1 of layout d6 (release 1.3)
+The whole runs nrec1 of layout n2 (release 1.5), krec1 of layout k3 (release 1.4), drec1 of layout d6 (release 1.3)
 and hrec1 of layout h4 (release 1.2) measured the timing below, with the sign-off command's own extraction, 5% OCV
 and a 10% derate on the SRAM. The release run rel3 of layout r10 (release 1.0) is
 given beside them.
 
-==============================  ==========  ==========  ==========  ==========  ==========
-Figure                          k3 (1.4)    d6 (1.3)    h4 (1.2)    r10 (1.0)   Limit
-==============================  ==========  ==========  ==========  ==========  ==========
-setup slack, func, SS           +36.5 ps    +63.0 ps    +63.0 ps    +63.3 ps    at least 0
-hold slack, func, FF            +2.1 ps     +0.5 ps     +1.1 ps     +9.1 ps     at least 0
-hold slack, func, SS            +11.3 ps    +11.2 ps    +7.3 ps     +22.6 ps    at least 0
-setup slack, shift, SS          +1,119 ps   +610.8 ps   +610.8 ps   +675.6 ps   at least 0
-port-register skew, clk_core    16.4 ps     18.3 ps     18.3 ps     15.0 ps     58.8 ps
-port-register skew, clk_cfg     6.8 ps      4.7 ps      4.6 ps      10.9 ps     117.6 ps
-power at TT, workload           62.91 mW    62.85 mW    62.84 mW    63.29 mW    reported
-==============================  ==========  ==========  ==========  ==========  ==========
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                          n2 (1.5)    k3 (1.4)    d6 (1.3)    h4 (1.2)    r10 (1.0)   Limit
+==============================  ==========  ==========  ==========  ==========  ==========  ==========
+setup slack, func, SS           +39.6 ps    +36.5 ps    +63.0 ps    +63.0 ps    +63.3 ps    at least 0
+hold slack, func, FF            +3.8 ps     +2.1 ps     +0.5 ps     +1.1 ps     +9.1 ps     at least 0
+hold slack, func, SS            +15.5 ps    +11.3 ps    +11.2 ps    +7.3 ps     +22.6 ps    at least 0
+setup slack, shift, SS          +701.0 ps   +1,119 ps   +610.8 ps   +610.8 ps   +675.6 ps   at least 0
+port-register skew, clk_core    13.2 ps     16.4 ps     18.3 ps     18.3 ps     15.0 ps     58.8 ps
+port-register skew, clk_cfg     2.6 ps      6.8 ps      4.7 ps      4.6 ps      10.9 ps     117.6 ps
+power at TT, workload           62.72 mW    62.91 mW    62.85 mW    62.84 mW    63.29 mW    reported
+==============================  ==========  ==========  ==========  ==========  ==========  ==========

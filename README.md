@@ -12,9 +12,10 @@ flat level, `luque_ars`, on the ASAP7 kit, closed at 850 MHz at the SS corner
 ![Layout n2 by unit](runs/layout_units.png)
 
 *Layout n2 of release 1.5 without its wires (`make picture-units`): the SRAM row
-along the south edge, the shelves of first read registers above it (dashed), the
-hub with the lanes, the abort vector and the service bits, the fence unit in the
-east strip, the keep-out in the north-east corner, and the pins as ticks outside
+along the south edge with the shelves of first read registers above it (dashed),
+the lanes and the hub above the row, the service bits along the north edge, the
+fence unit beside the keep-out in the north-east corner, the abort vector in the
+east, the orderer along the west and south edges, and the pins as ticks outside
 the die. Registers and clock gates take the colour of their unit; other logic takes
 the unit of the named cells on its nets, and cells that the flow added are grey.
 The routed layout is in `runs/layout.png` (`make picture`).*
