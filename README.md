@@ -26,7 +26,7 @@ queue head for the fence slot and held its bank, so during a large controller re
 the event rate fell below one per cycle (section "Release 1.5" below). Run nrec1
 ran `make signoff SIGNOFF_FLAGS=--record` on n2 at commit 10477b3 and ended with
 `SIGNOFF PASS luque_ars: 28 passed`, and every own check passed after it
-(`runs/runs.rst`, section 7.5). The release run in a clean clone, nrel1, had not ended when these figures were written. Releases 1.0 to 1.4 stay signed off by
+(`runs/runs.rst`, section 7.5). The release run nrel1 in a clean clone of commit f33ca7e rebuilt n2 with the same final DEF and netlist and had passed 21 checks when it was stopped with this work, so it is still to be made (`runs/runs.rst`, section 7.7). Releases 1.0 to 1.4 stay signed off by
 their release runs (table below). No row stands in `signoff/pending`, and the
 weaknesses that remain are listed under "Open items" below.
 
@@ -43,7 +43,7 @@ run started from an empty build folder.
 | 1.2 | the RTL of 1.1 on a new layout with most hold buffers removed | h4 | 16bf1ca (hrel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=h4` at 16bf1ca |
 | 1.3 | 1.2 with the divider rule (ER-3), a functional ECO on h4 | d6 | 8face4b (drel1, drel2) | `make signoff SIGNOFF_FLAGS=--release` (both levels; drel1 and drel2 ran them one at a time) | `make handoff HANDOFF_RELEASE=1.3 HANDOFF_LEVEL=eco HANDOFF_RUN=d6` at 8face4b |
 | 1.4 | 1.3 with four functional faults mended and the `cfg_phase` budget, a new layout | k3 | 6834a89 (krel1) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=k3` at 0a5fcb9 |
-| 1.5 | 1.4 with the abort by tag that no longer waits for the fence slot, a new layout | n2 | f33ca7e (nrec1; release run nrel1 not ended) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=n2` at 64581b8 |
+| 1.5 | 1.4 with the abort by tag that no longer waits for the fence slot, a new layout | n2 | f33ca7e (nrec1; release run nrel1 not ended) | `make signoff SIGNOFF_FLAGS=--release` | `make handoff HANDOFF_RUN=n2` at 179e5af |
 
 At commit 8face4b the patches of release 1.3 lay in `eco/`, where make applies
 them to a copy. From release 1.4 on they stand in `rtl/` and `tb/`, and the patches
@@ -339,13 +339,15 @@ estimate.
 | Port-register skew at every corner | 5% of the period | 13.2 ps clk_core, 2.6 ps clk_cfg in func; 19.7 ps the largest in either mode | nrec1 | 10477b3 | closed |
 | DRC (the command's deck), LVS, equivalence of the final netlist, crossings | every item | pass | nrec1 | 10477b3 | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | nrec1 | 10477b3 | closed |
-| Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | not ended (nrel1, clean clone of f33ca7e) | nrel1 | f33ca7e | open |
+| Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | not ended: 21 checks passed (mutants 29 of 30 and 19 of 20, slack, gate-level simulation, DRC, LVS) and n2 rebuilt with the same final DEF and netlist; sdc, clocks, constrained, exceptions, routing, goals and record not ended | nrel1 | f33ca7e | open |
 | CI (`.ci/run` in a clean clone, empty HOME) | `ci: N passed, 0 failed` | `ci: 7 passed, 0 failed` in 967 s with `CI_JOBS=8` (equivalence 118 s) | ci4 | a00c1cf | closed |
-| Hand-off views of release 1.5 | built and checked | in progress (hc8) | hc8 | 64581b8 | open |
+| Hand-off views of release 1.5 | built and checked | 17 views and manifest from n2; `make handoff-check` 0 faults (4 in its bad copy); port slack under the delivered SDC within 0.05 ps of the block's on 938 ports; delivered GDS equal to nrec1's | hc8 | 179e5af | closed |
 
 ## Open items
 
-Every target is met. The weaknesses below are known and stay listed, each with
+Every target is met except the release run of release 1.5 in a clean clone, which
+had passed 21 checks and not ended when this work stopped, so release 1.5 stands
+on its whole run nrec1. The weaknesses below are known and stay listed, each with
 its record in the documents named.
 
 - Release 1.5's case `aborts_in_full_reset` fails on release 1.4 in the workload
