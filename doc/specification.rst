@@ -1482,11 +1482,13 @@ before its request, and loses a fetch that follows the last acknowledgment of a
 dropped command. The lane model finds a sweep read ahead of an older update of
 its tag. The models forced one decision: a finish waits only for the channel
 starts that are older than a pending fetch of its tag, or the fetch and the finish
-wait for each other (section 4.4). The lane's fence-slot priority is a rate and is
-not modelled. The testbench drives these cases at the ports in abort_behind_sweep,
-sweep_order_commands, sweep_order_fences, reset_tag_reuse and
-abort_in_reset_sweep, which run inside model_cases, abort_id_and_races, ctrl_reset
-and workload.
+wait for each other (section 4.4). In both models an abort by tag that finds the
+fence slot full leaves its first fence to a service, and the lane model has the
+service turn. The testbench drives these cases at the ports in abort_behind_sweep,
+sweep_order_commands, sweep_order_fences, reset_tag_reuse, abort_in_reset_sweep
+and aborts_in_full_reset, which run inside model_cases, abort_id_and_races,
+ctrl_reset and workload. The last measures the event rate with four aborts by tag
+while a controller reset's fences fill the fence table (section 5.1).
 
 The level ``luque_ars`` is signed off by the ``signoff`` command in the modes func
 and shift at the kit's SS, TT and FF corners. The limits fix the clocks,
