@@ -340,7 +340,7 @@ estimate.
 | DRC (the command's deck), LVS, equivalence of the final netlist, crossings | every item | pass | nrec1 | 10477b3 | closed |
 | Whole sign-off with `--record` | SIGNOFF PASS | SIGNOFF PASS, 28 checks; figures written to `runs/signoff.csv` | nrec1 | 10477b3 | closed |
 | Whole sign-off with `--release` in a clean clone | SIGNOFF PASS | not ended: 21 checks passed (mutants 29 of 30 and 19 of 20, slack, gate-level simulation, DRC, LVS) and n2 rebuilt with the same final DEF and netlist; sdc, clocks, constrained, exceptions, routing, goals and record not ended | nrel1 | f33ca7e | open |
-| CI (`.ci/run` in a clean clone, empty HOME) | `ci: N passed, 0 failed` | `ci: 7 passed, 0 failed` in 967 s with `CI_JOBS=8` (equivalence 118 s) | ci4 | a00c1cf | closed |
+| CI (`.ci/run` in a clean clone, empty HOME) | `ci: N passed, 0 failed` | `ci: 7 passed, 0 failed` in 967 s and in 983 s with `CI_JOBS=8` (equivalence 118 s and 112 s) | ci4, ci5 | a00c1cf, 84c867c | closed |
 | Hand-off views of release 1.5 | built and checked | 17 views and manifest from n2; `make handoff-check` 0 faults (4 in its bad copy); port slack under the delivered SDC within 0.05 ps of the block's on 938 ports; delivered GDS equal to nrec1's | hc8 | 179e5af | closed |
 
 ## Open items
